@@ -1,0 +1,416 @@
+TEQ subsystem interface
+=======================
+
+This document gives what is seen at the ports and registers of both levels.
+The arithmetic behind the results is in the Specification, sections The pass,
+Selection, capture and probe output, and Score unit.
+
+Links
+-----
+
+Every data link is valid/ready: a beat transfers at a rising edge of its clock
+where both ``valid`` and ``ready`` are high. Once ``valid`` is high, the beat's
+signals stay stable and ``valid`` stays high until the transfer. ``ready`` may
+rise or fall at any time. Every partition port is driven from or captured in a
+register, and so is every top port except ``apb_ready``, ``apb_rdata`` and
+``apb_slverr``, which come from registers of the APB half.
+
+Partition ports
+---------------
+
+The port edge is the east edge of the partition outline in R0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, asynchronous assertion
+   * - ``smp_valid``, ``smp_ready``
+     - in, out
+     - 1, 1
+     - sample link
+   * - ``smp_line``
+     - in
+     - 3
+     - line of the sample
+   * - ``smp_data``
+     - in
+     - 12
+     - sample
+   * - ``prb_valid``, ``prb_ready``
+     - out, in
+     - 1, 1
+     - probe link
+   * - ``prb_data``
+     - out
+     - 20
+     - probe result, 0 on a marker
+   * - ``prb_line``
+     - out
+     - 3
+     - line
+   * - ``prb_cand``
+     - out
+     - 4
+     - candidate (0 in bypass)
+   * - ``prb_mode``
+     - out
+     - 2
+     - 0 bypass, 1 test, 2 chosen
+   * - ``prb_marker``
+     - out
+     - 1
+     - 1 on a marker beat
+   * - ``sel_valid``, ``sel_ready``
+     - in, out
+     - 1, 1
+     - selection link
+   * - ``sel_line``, ``sel_cand``, ``sel_mode``
+     - in
+     - 3, 4, 2
+     - selection of a line
+   * - ``cfg_req_valid``, ``cfg_req_ready``
+     - in, out
+     - 1, 1
+     - configuration request
+   * - ``cfg_req_write``
+     - in
+     - 1
+     - 1 write, 0 read
+   * - ``cfg_req_addr``
+     - in
+     - 11
+     - word address (Partition registers)
+   * - ``cfg_req_wdata``
+     - in
+     - 16
+     - write data
+   * - ``cfg_rsp_valid``, ``cfg_rsp_ready``
+     - out, in
+     - 1, 1
+     - configuration response, one for every request, in order
+   * - ``cfg_rsp_rdata``
+     - out
+     - 16
+     - read data, 0 for a write
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1, 1
+     - scan shift enable, scan mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4, 4
+     - scan chains
+
+Partition registers
+-------------------
+
+Word addresses on the configuration link. Unlisted addresses read 0 and ignore
+writes. Bits not listed read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Meaning
+   * - 0x000 + ``c``
+     - ``DELAY[c]``
+     - 5:0
+     - 0
+     - delay of candidate ``c`` (``c`` < ``CANDIDATES``) in samples
+   * - 0x010
+     - ``STEP``
+     - 3:0
+     - 8
+     - step size as a right shift of the sample
+   * - 0x011
+     - ``TRAIN``
+     - 7:0
+     - 0
+     - train bit of each line
+   * - 0x012
+     - ``INFO``
+     - 3:0
+     - ``CANDIDATES``
+     - read only
+   * - 0x400 to 0x5FF
+     - ``TARGET``
+     - 15:0
+     - 0 (after the clear)
+     - target sample ``d`` at {line, index}, address bits 8:0
+
+Register writes take effect at the start of the next pass. A write to
+``DELAY``, ``STEP`` or ``TRAIN`` while a pass of an affected line is under way
+applies from the next pass on. Whether a pass that starts in the same cycle
+sees the old or the new value is free, so a change that must apply to a known
+sample is written while no sample of the line is in the partition.
+
+A ``TARGET`` write and the pass's read of the same word in the same pass: the
+order is free, and the pass uses either the old or the new word. Every other
+``TARGET`` read returns the last value written. A ``TARGET`` access never
+delays a pass.
+
+Selection link
+~~~~~~~~~~~~~~
+
+``sel_ready`` is high whenever the partition is out of reset and its clear has
+finished. A selection is applied in the cycle after its transfer and a marker
+beat for its line is sent as described in the Specification, section
+Selection, capture and probe output. Outcomes where requests meet:
+
+* A selection arrives during a pass of the same line. If it is applied before
+  the pass samples the selection (slot 32), the pass uses it. Otherwise the
+  pass's result leaves after the marker with the old tags. At most one result
+  of the line carries old tags after the marker.
+* A marker and a waiting result. The marker goes first, unless the result is
+  already presented on the port.
+* Two selections for one line before its marker has left. The later one
+  replaces the earlier, and one marker with the later selection is sent. A
+  capture pending from the earlier ``test`` is kept only if the later is also
+  ``test``.
+* Markers of several lines. The lowest line goes first.
+
+Sample link
+~~~~~~~~~~~
+
+A partition accepts a sample into a two-entry input buffer. A pass takes one
+sample from it every 44 cycles at most. ``smp_ready`` is low while the buffer
+is full and while the partition is in reset or clearing. The samples of one line
+are processed in the order they arrive, and samples of different lines are
+processed in arrival order.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Port
+     - Dir
+     - Width
+     - Meaning
+   * - west
+     - ``smp_valid``, ``smp_ready``
+     - in, out
+     - 1, 1
+     - sample link from the decimator
+   * - west
+     - ``smp_line``, ``smp_data``
+     - in
+     - 5, 12
+     - line 0 to 31 (partition ``smp_line[4:3]``), sample
+   * - east
+     - ``fft_valid``, ``fft_ready``
+     - in, out
+     - 1, 1
+     - FFT bin link from the demodulator
+   * - east
+     - ``fft_re``, ``fft_im``
+     - in
+     - 16, 16
+     - bin value
+   * - east
+     - ``fft_bin``, ``fft_line``
+     - in
+     - 5, 5
+     - bin 0 to 31, line 0 to 31
+   * - east
+     - ``fft_first``, ``fft_last``
+     - in
+     - 1, 1
+     - beat of the window's first or last symbol
+   * - east
+     - ``prbP_valid``, ``prbP_ready`` (``P`` = 0 to 3)
+     - out, in
+     - 1, 1
+     - probe link of partition ``P``
+   * - east
+     - ``prbP_data``, ``prbP_line``, ``prbP_cand``, ``prbP_mode``, ``prbP_marker``
+     - out
+     - 20, 3, 4, 2, 1
+     - as the partition's ``prb_*``, two register slices later
+   * - north
+     - ``apb_clk``, ``apb_rst_n``
+     - in
+     - 1, 1
+     - APB clock (50 MHz) and reset
+   * - north
+     - ``apb_addr``, ``apb_sel``, ``apb_enable``, ``apb_write``, ``apb_wdata``
+     - in
+     - 16, 1, 1, 1, 32
+     - AMBA 3 APB request
+   * - north
+     - ``apb_rdata``, ``apb_ready``, ``apb_slverr``
+     - out
+     - 32, 1, 1
+     - AMBA 3 APB response
+   * - north
+     - ``scan_en``, ``scan_mode``
+     - in
+     - 1, 1
+     - scan controls
+   * - north
+     - ``scan_in``, ``scan_out``
+     - in, out
+     - 20, 20
+     - chain ``4 p + q`` is chain ``q`` of partition ``p``; 16 to 19 the top's
+   * - north
+     - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - core clock and reset
+
+``fft_ready`` is high whenever the core domain is out of reset; it never
+depends on the selection links or on APB accesses. ``smp_ready`` is low only
+while the core domain is in reset or the beat in the input register cannot
+move into its partition's FIFO because that FIFO is full.
+
+APB registers
+-------------
+
+Byte addresses; ``apb_addr[1:0]`` are ignored. Every access takes at least
+four ``apb_clk`` cycles through the bridge. ``apb_slverr`` is 1 on an access to
+an unlisted address, which reads 0 and writes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+     - Reset
+     - Meaning
+   * - 0x0000
+     - ``INFO``
+     - R
+     - 3:0
+     - ``CANDIDATES``
+     - candidates per line
+   * - 0x0004
+     - ``WINDOW``
+     - RW
+     - 1:0
+     - 1
+     - ``k - 1``: a scoring window has ``2**k`` symbols
+   * - 0x0008
+     - ``GAP``
+     - RW
+     - 7:0
+     - 24
+     - SNR gap in eighths of a bit
+   * - 0x000C
+     - ``SWEEP``
+     - W
+     - 4:0
+     - none
+     - a write starts a sweep of line ``wdata[4:0]``; reads 0
+   * - 0x0010
+     - ``DONE``
+     - R, W1C
+     - 31:0
+     - 0
+     - bit ``L``: the sweep of line ``L`` has finished
+   * - 0x0014
+     - ``ORDER``
+     - R, W1C
+     - 31:0
+     - 0
+     - bit ``L``: a beat of line ``L`` broke the order
+   * - 0x0018
+     - ``READY``
+     - R
+     - 3:0
+     - 0
+     - bit ``p``: partition ``p`` has finished its clear
+   * - 0x0100 + 4 ``L``
+     - ``BEST[L]``
+     - R
+     - see below
+     - 0
+     - best score (15:0), best candidate (19:16), selection mode (21:20),
+       selection candidate (25:22), sweep running (26)
+   * - 0x1000 + 4 a
+     - ``SCORE[a]``
+     - R
+     - 31:0
+     - none
+     - score memory word ``a`` = {line, candidate[3:1]}: candidate 2 i in
+       15:0, 2 i + 1 in 31:16
+   * - 0x8000 + 0x2000 ``p`` + 4 a
+     - partition ``p``
+     - RW
+     - 15:0
+     - see above
+     - word ``a`` of partition ``p``'s configuration space
+
+A score memory word reads as undefined until a sweep has written it.
+
+Outcomes where requests meet at the top:
+
+* An APB read of the score memory in the cycle of a score write: the write goes
+  first and the read follows in the next cycle, so it returns the new score.
+* A ``SWEEP`` write for a line whose sweep is running restarts it.
+* A write to ``WINDOW`` or ``GAP`` while windows are open applies to the next
+  beat; a window whose symbols span the change is scored with mixed settings,
+  so firmware changes them only while no sweep runs.
+* A ``DONE`` or ``ORDER`` clear in the cycle in which the unit sets the same bit:
+  the bit stays set.
+
+Sweep and window rules
+----------------------
+
+A sweep's selections reach the line's partition as ``test 0``, ``test 1``, up to
+``test CANDIDATES-1``, then ``chosen b`` with ``b`` the candidate of the
+strictly highest score (the lowest such candidate on a tie). For each ``test
+c`` the first window whose ``fft_first`` beat arrives after the issue is
+dropped, and the next window is scored. The demodulator therefore keeps sending
+windows until the line's done bit is set. The order rules for FFT beats are in
+the Specification, section Score unit.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it does
+   * - ``rst_n`` alone
+     - 2 ``clk`` cycles (17.4 ns)
+     - Resets the core domain of the top and every partition: sample FIFOs,
+       score unit state, best table, selections (bypass), registers. The
+       partitions then clear their memories for 512 cycles. An APB access in
+       flight is performed again after the reset ends, so a write takes effect
+       and a read returns the value after reset. Until the clear has finished,
+       an access to a partition waits.
+   * - ``apb_rst_n`` alone
+     - 2 ``apb_clk`` cycles (40 ns)
+     - Resets the APB half. An access in flight is abandoned: its transfer on
+       APB does not complete, a write may or may not take effect, and its
+       response is discarded. The next access after the reset completes with its
+       own response.
+   * - both
+     - 2 cycles of each clock
+     - as both of the above
+
+``apb_ready`` is low while ``apb_rst_n`` is asserted. The lengths above cover
+the asynchronous assertion and the two-flop synchronizers; the request of the
+bridge stays low for at least two ``apb_clk`` cycles after ``apb_rst_n`` is
+released, which is more than the three ``clk`` cycles the core half needs to see
+it fall.

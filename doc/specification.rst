@@ -1,0 +1,519 @@
+TEQ subsystem specification
+===========================
+
+The TEQ subsystem trains and runs the time-domain equalizers of the 32 lines of
+an ADSL2+ central-office transceiver. Each line's channel is shortened to the
+4-sample cyclic prefix by a 16-tap FIR filter, which is chosen from several
+candidates that adapt in parallel during training. The design is built in IHP
+SG13G2 for 115 MHz and has two levels:
+
+* ``teq_partition`` serves eight lines. It holds the candidate lanes, their
+  coefficient, history and target memories, the selector and the probe filter.
+  It is hardened once and placed four times.
+* ``teq_top`` holds the four partition instances, the score unit, the APB
+  register block with its clock-domain crossing, the sample unit and the
+  register slices on the long links.
+
+Ports, registers and the rules that the bench checks are given in the
+Interface document. This document explains how the design works and gives
+the arithmetic exactly, so that the reference model (``tb/teq_model_pkg.sv``)
+and the RTL agree bit for bit.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Used by
+   * - ``clk``
+     - 8.695 ns (115 MHz)
+     - every partition, the score unit, the registers, the sample unit, the links
+   * - ``apb_clk``
+     - 20 ns (50 MHz), asynchronous to ``clk``
+     - the APB half of the register bridge only
+
+Both clocks run at 40 ns (25 MHz) in scan shift. The modes are ``func``
+(``scan_mode`` = 0, ``scan_en`` = 0) and ``shift`` (both 1). Setup
+uncertainty is 260 ps and hold uncertainty 50 ps in both modes.
+
+``rst_n`` resets the core domain and ``apb_rst_n`` the APB domain. Both are
+asserted asynchronously and released through a two-flop synchronizer. Each
+partition has its own synchronizer for ``rst_n``, and the top has one for each
+reset. With ``scan_mode`` high the synchronizers are bypassed so that the
+tester controls the reset directly.
+
+After ``rst_n`` is released, every partition clears its four memories, one
+address per cycle for 512 cycles. Until the clear has finished it keeps
+``smp_ready``, ``sel_ready`` and ``cfg_req_ready`` low. The top's own ports
+follow the same rule: ``smp_ready``, ``fft_ready`` and ``apb_ready`` stay low
+while the logic behind them is in reset. The reset of one domain alone is
+described in the Interface document, section Resets.
+
+The only clock-domain crossing is the APB bridge, a four-phase request and
+acknowledge handshake with two-flop synchronizers and data that is held stable
+while the other side samples it.
+
+Clock gates, SRAMs and synchronizers sit behind wrapper modules in
+``rtl/common``. Clock gates use ``sg13g2_slgcp_1`` with the test enable on
+``scan_en``. Every SRAM ties ``A_DLY`` high and its BIST port inactive.
+
+Number formats
+--------------
+
+All values are two's complement unless they are called unsigned. ``>>>`` is an
+arithmetic shift right, which rounds toward minus infinity. ``sat16(v)``
+limits ``v`` to -32768 ... 32767.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Format
+   * - sample ``x``
+     - 12
+     - integer, -2048 ... 2047
+   * - coefficient ``c``
+     - 16
+     - 2 integer bits and 14 fraction bits, so 1.0 is 16384
+   * - target sample ``d``
+     - 16
+     - integer, same scale as ``x``
+   * - lane accumulator ``y``
+     - 32
+     - sum of 16 products, 14 fraction bits
+   * - probe result
+     - 20
+     - ``y >>> 12``, so a filter of gain 1.0 gives ``4 * x``
+   * - FFT bin ``re``, ``im``
+     - 16
+     - integer
+   * - running mean
+     - 20 + 20
+     - 4 fraction bits
+   * - deviation sum ``M2``
+     - 24
+     - unsigned floating point, 19-bit mantissa, 5-bit exponent
+   * - score
+     - 16
+     - unsigned, sum of 32 bins of 0 to 15 bits
+
+Partition
+---------
+
+A partition has ``CANDIDATES`` lanes (6 to 10, the design uses 8). Lane ``c``
+runs candidate ``c``'s filter for whichever line is being processed. The
+partition processes one sample of one line per pass, and a pass takes 44
+cycles whatever the number of candidates. Eight lines at 276 ksps need a
+sample every 115 MHz / 276 kHz / 8 = 52.1 cycles, so the partition keeps up
+with 15% to spare.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Address
+     - Word
+   * - coefficients ``g`` (``g`` = 0 to ceil(CANDIDATES/4) - 1)
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - {line[2:0], slot[1:0], copy, group[1:0]}
+     - taps 4 group to 4 group + 3 of candidate 4 g + slot; tap 4 group in bits
+       15:0. Copy 0 is the working copy, copy 1 the snapshot.
+   * - history
+     - ``RM_IHPSG13_1P_256x16_c2_bm_bist``
+     - {line[2:0], index[4:0]}
+     - one sample in bits 11:0, sign-extended to 16
+   * - target
+     - ``RM_IHPSG13_1P_512x16_c2_bm_bist``
+     - {line[2:0], index[5:0]}
+     - one target sample ``d``
+
+Every SRAM output is captured in a register next to the macro, with no logic in
+front of it. Read data therefore reach the logic two cycles after the address
+is presented.
+
+The history keeps the last 32 samples of each line. Sample number ``n`` of a
+line (counted from 0 after reset, modulo 32) is stored at index ``n mod 32``.
+
+The pass
+~~~~~~~~
+
+A pass of line ``L`` with sample ``x`` starts when the input buffer holds a
+sample, the previous pass has reached its slot 43, and the probe result queue
+has room for one more result. At the start the pass samples the line's train
+bit, the step size and the candidates' delays.
+
+The window for the pass is ``w[0] = x`` and ``w[k]`` = the sample ``k``
+before ``x`` of the same line, for ``k`` = 1 to 16 (zero after the clear).
+
+For each candidate ``c`` the lane computes, for ``k`` = 0 to 15 in order::
+
+    c_new[k] = sat16(c[k] + s * (w[k+1] >>> step))   if the line trains
+    c_new[k] = c[k]                                   otherwise
+    y        = sum over k of c_new[k] * w[k]          (32 bits, exact)
+
+and writes ``c_new`` back to the working copy. ``s`` is the error sign stored
+for this line and candidate by the line's previous pass (-1, 0 or +1). This is
+the standard sign-error LMS update of the previous sample, applied lazily at
+the next read of the coefficient, so that every coefficient is read once and
+written once in a pass.
+
+The error of candidate ``c`` is then::
+
+    e = d(L, (phase - delay_c) mod 64) * 2**14 - y
+
+where ``d(L, i)`` is the target memory word at {L, i} and ``phase`` is the
+line's 6-bit phase. The lane stores sign(e) for line ``L``: +1 if ``e`` > 0,
+-1 if ``e`` < 0 and 0 if ``e`` = 0. While the line does not train, the stored
+sign is 0. After all candidates, ``phase`` advances by one (modulo 64).
+
+Training start. A pass that sees the line's train bit at 1 when the line's
+previous pass saw it at 0 (or when the line has had no pass since the clear)
+first sets, for every candidate, the working copy to the seed (tap 0 at
+16384, taps 1 to 15 at 0), the error signs to 0 and the phase to 0, and then
+runs as above. The seed is substituted for the read data of the working
+words, so that training start takes no extra memory cycles. Snapshots and the
+selection are left as they are. While the train bit is 0 the working
+coefficients do not change.
+
+Slot table
+~~~~~~~~~~
+
+Slot 0 is the cycle in which the pass presents its first address. Every
+coefficient memory runs the same table for its four lanes (local lane ``i`` =
+0 to 3 is candidate 4 g + i; a lane that does not exist leaves its slots idle).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slots
+     - Coefficient memory ``g``
+     - History
+     - Target
+   * - 0, 2, ..., 30 (``s = 2 m``)
+     - read working word ``m div 4`` of local lane ``m mod 4``
+     - reads of ``w[1]`` to ``w[16]`` in slots 0 to 15
+     - free for firmware
+   * - 7, 9, ..., 37 (``s = 2 m + 7``)
+     - write back working word ``m div 4`` of local lane ``m mod 4``
+     - write of ``x`` in slot 16
+     - reads of ``d`` for candidate ``c`` in slot 20 + ``c``
+   * - 32, 34, 36, 38
+     - probe read of word 0, 1, 2, 3 of the selected candidate
+     - free
+     - free for firmware
+   * - 39, 40, 41, 42
+     - capture write of word 0, 1, 2, 3 to the snapshot (when capturing)
+     - free
+     - free for firmware
+   * - 1, 3, 5, 43
+     - idle (pipeline fill)
+     - free
+     - free for firmware
+
+The history read of ``w[k+1]`` in slot ``k`` is available from slot ``k + 2``,
+and lane ``i`` processes tap ``k = 4 j + t`` (word ``j``) in slot
+``8 j + 2 i + 2 + t``, which is never earlier. The last working write of a
+candidate's word ``j`` is in slot ``8 j + 13`` at the latest, before its probe
+read. The next pass may start in slot 44, while the probe filter and error
+stages of this pass are still busy. The probe filter works on its own copy of
+``w[0]`` to ``w[15]``.
+
+Selection, capture and probe output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each line has a selection: ``bypass`` (mode 0, after reset), ``test c`` (mode
+1) or ``chosen c`` (mode 2). Mode 3, or a candidate number of
+``CANDIDATES`` or more, is taken as bypass. A selection that arrives on the
+selection link is written into the line's selection register in the next
+cycle, and the line's marker-pending bit is set. A selection of mode ``test``
+also sets the line's capture-pending bit, and any other mode clears it.
+
+The selection is always accepted once the clear after reset has finished:
+``sel_ready`` does not depend on the probe link. When a line has a marker
+pending, the next free cycle of the probe output register carries a marker
+beat for it (``prb_marker`` = 1, the line, the line's selection at that time,
+``prb_data`` = 0). A marker goes ahead of every result that is waiting inside
+the partition, but not ahead of a result already presented on the port, which
+must stay until it is accepted. When several lines have markers pending, the
+lowest line number goes first. A second selection for a line whose marker has
+not left yet replaces the first, and one marker carries the newer selection.
+
+A pass samples its line's selection in slot 32, when the probe filter reads its
+coefficients:
+
+* ``test c`` with capture pending: the probe reads candidate ``c``'s working
+  words (already updated in this pass), writes them to ``c``'s snapshot in
+  slots 39 to 42 and uses them. Capture pending is cleared.
+* ``test c`` without capture pending, or ``chosen c``: the probe reads and
+  uses ``c``'s snapshot.
+* ``bypass``: no read.
+
+The probe filter computes ``sum over k of p[k] * w[k]`` for ``k`` = 0 to 15
+with the probe coefficients ``p`` and sends ``sum >>> 12`` (20 bits). In bypass
+the result is ``4 * x``. The result beat carries the line, the mode and the
+candidate that the pass sampled (candidate 0 in bypass). A result of a line
+whose selection changed after slot 32 of its pass leaves after the marker and
+still carries the old tags, and every later result of that line carries the new
+ones. The demodulator attributes results by their tags.
+
+Results wait in a queue of two entries behind the probe output register. A pass
+does not start while the queue has no room for its result, so a stalled probe
+link eventually stops the sample input.
+
+Configuration link
+~~~~~~~~~~~~~~~~~~
+
+The configuration link carries the partition's registers and the target
+memory (Interface document, section Partition registers). A request is
+accepted when the partition has no response waiting, and every request gets
+exactly one response, in order. A register access completes in the next cycle.
+A target memory access waits for a slot that the pass does not use, which is at
+most ``CANDIDATES`` cycles.
+
+Top
+---
+
+Sample unit
+~~~~~~~~~~~
+
+The decimator's beats are captured in an input register and then written into
+an 8-entry FIFO for partition ``smp_line[4:3]``, with the line's lower three bits
+and the sample. ``smp_ready`` falls only while the beat at the head of the
+input register cannot move because its FIFO is full. A whole round of 32
+lines in any order then fits, and a partition drains its eight samples in
+8 x 44 = 352 of the 417 cycles of a round. Without the FIFOs, lines sent in
+ascending order would stall the stream behind one partition and give each
+partition a sample only every 132 cycles.
+
+Score unit
+~~~~~~~~~~
+
+The demodulator sends the FFT bins of one symbol of one line as 32 beats, bins
+0 to 31 in order, back to back or with gaps, and no beat of another line in
+between. ``fft_first`` is high on every beat of the first symbol of a scoring
+window, and ``fft_last`` on every beat of its last symbol. A window has
+``2**k`` symbols, where ``k`` (1 to 4) is set over APB.
+
+For every line and bin the unit keeps a running mean of the bin
+(``m_re``, ``m_im``, 20 bits each with 4 fraction bits) and the sum of squared
+deviations ``M2`` (Welford's method), in one 64-bit word. Even bins are held in
+one ``RM_IHPSG13_1P_512x64_c2_bm_bist`` and odd bins in the other, at address
+{line[4:0], bin[4:1]}. Word layout: ``m_re`` in bits 19:0, ``m_im`` in 39:20,
+the mantissa of ``M2`` in 58:40 and its exponent in 63:59. Noise is never
+formed as the difference of two large sums, so high-SNR bins keep their
+resolution.
+
+Update of symbol ``n`` (``n`` = 1 on the window's first symbol)::
+
+    z       = re * 16                    (and im alike; 20 bits)
+    m       = 0, M2 = 0                  on the first symbol, else the stored word
+    delta   = z - m                      (21 bits)
+    step    = (delta * R[n]) >>> 12
+    m_new   = m + step                   (limited to 20 bits)
+    delta2  = delta - step
+    q       = delta_re * delta2_re + delta_im * delta2_im   (unsigned, 42 bits)
+    M2_new  = fadd(M2, float(q))
+
+with ``R[n] = round(4096 / n)`` = 4096, 2048, 1365, 1024, 819, 683, 585, 512,
+455, 410, 372, 341, 315, 293, 273, 256 for ``n`` = 1 to 16. ``q`` is never
+negative because ``delta`` and ``delta2`` have the same sign.
+
+Floating point. ``M2`` is ``mant * 2**exp`` with a 19-bit mantissa and a 5-bit
+exponent. A value is normalized, with bit 18 of the mantissa set, whenever
+``exp`` > 0. ``float(q)`` is ``(q, 0)`` when ``q`` < 2**19, and otherwise
+``(q >> s, s)`` with ``s = msb(q) - 18``, where ``msb`` is the position of the
+leading one. ``fadd(a, b)`` aligns both to ``e = max(exp_a, exp_b)`` by
+shifting right (truncating), adds, and if the sum reaches 2**19 shifts it right
+by one and increments ``e``. A result beyond exponent 31 is held at the largest
+value.
+
+Score of a window. On the last symbol's update the unit forms, for each bin::
+
+    P   = m_new_re**2 + m_new_im**2                       (unsigned, 40 bits)
+    L8(v) = 8 * msb(v) + the three bits below the leading one (0 for v = 0)
+    LN  = L8 of M2_new, with M2_new taken as 1 when it is 0, minus 8 * k
+    snr = L8(P) - LN
+    bits = min(15, max(0, (snr - gap) >>> 3))
+
+``L8`` of a floating-point value is ``8 * (exp + msb(mant))`` plus the three
+mantissa bits below the leading one. ``gap`` is the SNR gap in eighths of a
+bit (APB). ``P`` and ``M2`` are both in units of 1/256 of a squared input step,
+so the units cancel. The score is the sum of ``bits`` over the 32 bins.
+``L8`` is the leading-one approximation of ``8 * log2``, which is below the
+true value by at most 0.086 bit, so the bits of a bin agree with a
+floating-point model (``floor(log2(P / N) - gap / 8)``, limited to 0 to 15)
+within one, from -40 dBFS to full scale and at SNRs up to 60 dB.
+
+Memory ports. Reads of back-to-back bins alternate between the two macros.
+A bin's word is written back seven cycles after its read, so with beats back to
+back every macro sees reads and writes on alternate cycles. When a gap between
+beats makes a write fall on a read of the same macro, the read goes first and
+the write waits one cycle in the macro's write register. The cycle after a read
+of a macro is never a read of that macro, because consecutive bins of a symbol
+alternate. A beat that breaks the order reads and writes nothing. A word is
+not read again for at least 32 beats after its write, so no read sees a stale
+word.
+
+Scores are kept in ``RM_IHPSG13_1P_256x32_c2_bm_bist`` at address
+{line[4:0], candidate[3:1]}, candidate bit 0 choosing the half (bit mask). The
+best score and best candidate of every line are registers.
+
+Order of beats. The unit tracks, for the stream, the line and bin expected
+next, and for every line whether a window is open and how many symbols it has
+had. A beat breaks the order when it is not bin 0 of a new symbol or the next
+bin of the current symbol, when a window's symbol count does not match
+``fft_first`` and ``fft_last`` (a first symbol while a window is open, a
+symbol without ``fft_first`` when none is open, ``fft_last`` on a symbol other
+than number ``2**k``, or no ``fft_last`` on symbol ``2**k``). Such a beat sets
+the line's sticky order error bit and closes the line's window, which is
+dropped. Later beats of the broken symbol are dropped as well, and the line
+waits for a beat with ``fft_first`` and bin 0.
+
+Sweep. A sweep for a line is started by an APB write. The unit clears the
+line's best (score 0, candidate 0), clears its done bit and issues
+``test 0``. A window that was already under way, and the first window that
+starts after each ``test c`` is issued, are dropped: the demodulator may
+already have collected part of that window's first symbol through the old
+filter. The next window is scored for candidate ``c``. Its score is written to
+the score memory and compared with the line's best, and the best is replaced
+when the score is strictly higher (so ties keep the lower candidate). Then
+``test c+1`` is issued, and after the last candidate ``chosen best`` is issued
+and the line's done bit is set. Windows of a line with no sweep running are
+updated and dropped. A sweep started while one runs restarts it. This rule
+assumes that the demodulator delivers a symbol's first bin less than one symbol
+period after the symbol's last sample, which holds with a 64-sample symbol of
+about 26,700 cycles.
+
+Selection issue. Each line has a selection register and an issue-pending bit
+in the score unit. An issue sets both, and each partition's link takes the
+lowest pending line of that partition whenever its first register slice can
+accept. ``fft_ready`` never depends on the selection links.
+
+Selection latency
+~~~~~~~~~~~~~~~~~
+
+Cycle 0 is the clock edge at which the last bin of the window is transferred.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - 0
+     - beat in the input register
+   * - 1
+     - accumulator read, address from the input register
+   * - 2
+     - read data in the capture register
+   * - 3
+     - ``delta`` and ``step``
+   * - 4
+     - ``m_new``, ``delta2`` and the products
+   * - 5
+     - ``q`` as floating point, mean squares
+   * - 6
+     - ``M2_new``, ``P`` and ``L8(P)``
+   * - 7
+     - ``L8`` of the noise and the bits of the bin
+   * - 8
+     - score sum
+   * - 9
+     - compare with the best, best and selection updated
+   * - 10
+     - selection issue register
+   * - 11, 12
+     - link register slices
+   * - 13
+     - partition's selection input register
+   * - 14
+     - selection applied, marker in the partition's output register
+
+That leaves two cycles against the 16-cycle limit, which is measured to the
+marker at the partition's probe output. The top puts the same two register
+slices between every partition's probe output and its probe port, so the bench
+measures at the port and subtracts two. A marker that has to wait behind a
+result already stalled on the probe link is contention and is reported apart.
+
+APB bridge and registers
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The APB half (``apb_clk``) captures the address, direction and write data of an
+access, holds them and raises its request. The core half synchronizes the
+request, performs the access on the register block, the score memory or a
+partition's configuration link, holds the read data and raises its
+acknowledge. The APB half synchronizes the acknowledge, completes the access
+with ``apb_ready`` and the held read data, and lowers its request. The core half
+then lowers its acknowledge, and the APB half starts no new request until it
+sees the acknowledge low. The held address, data and read data have no reset,
+so they never change while the other side samples them.
+
+If the core half sees the request fall before it has acknowledged (an APB
+reset), it finishes the access in progress, discards the response and waits
+for the next request. An APB reset therefore never completes a new access with
+an old response.
+
+Floorplan
+---------
+
+The partition outline is derived from 54% starting utilization, which is
+(cell area + macro area) / core area for the scan netlist as it enters
+placement. The first plan is 1320 x 810 um at eight candidates. Coefficient
+memory 0 and the target memory lie along the north edge with pins down, and
+coefficient memory 1 and the history memory along the south edge, mirrored
+with pins up. The lanes fill the band between the coefficient strips, so the
+coefficient reads never reach the port edge. The control column on the east
+side holds the pass sequencer, the probe filter and the port registers, and
+all ports are on the east edge. Signals route on Metal1 to Metal5, and the grid
+uses Metal5 and TopMetal1 stripes with supply pins on TopMetal1.
+
+The top is about 2940 x 2100 um (1.4 to 1). The 400 um square at the
+southwest corner belongs to the chip's trim fuse bank and holds no cells, no
+signal wires and no top grid. A strip 440 um tall runs east from it along the
+south edge and holds the score unit with its three SRAMs (pins up) and, at its
+west end, the sample unit. A spine 300 um wide runs north between the two
+partition columns and holds the APB block at its north end, the configuration
+router and the link slices.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Lower left (um)
+     - Orientation
+   * - ``u_part2``
+     - (0, 440)
+     - R0
+   * - ``u_part0``
+     - (0, 1290)
+     - R0
+   * - ``u_part3``
+     - (1620, 440)
+     - MY
+   * - ``u_part1``
+     - (1620, 1290)
+     - MY
+
+The channel between the two partitions of a column is 40 um and holds no
+cells. All partition port edges face the spine. Partition 0 is farthest from
+the score unit (about 2.3 mm). The top routes up to TopMetal1, carries power on
+TopMetal1 and TopMetal2, and joins the partitions' TopMetal1 pins from
+TopMetal2. The static IR-drop limit of 3% is shared as 1.5% in the partition
+and 1.5% at the top, because the drops of the two levels add.
+
+Scan
+----
+
+Every register is a scan flop in the netlist. A partition has four chains
+(``scan_in[q]`` to ``scan_out[q]``). At the top, chain ``4 p + q`` is chain
+``q`` of partition ``p`` and chains 16 to 19 are the top's own. Chain 19 holds
+the ``apb_clk`` registers, so no chain mixes clocks. No chain ends on a
+synchronizer's first stage. The scan ports stand in the RTL with their outputs
+tied low, and are stitched after placement.

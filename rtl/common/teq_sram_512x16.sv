@@ -1,0 +1,40 @@
+// 512x16 single-port SRAM with its read capture register
+module teq_sram_512x16 (
+  input  logic          clk,
+  input  logic          enable,
+  input  logic          write,
+  input  logic [8:0]  addr,
+  input  logic [15:0] wdata,
+  input  logic [15:0] wmask,
+  output logic [15:0] rdata
+);
+
+  logic [15:0] macro_dout;
+
+  // BIST port unused, A_DLY tied high as the datasheet asks
+  RM_IHPSG13_1P_512x16_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (enable),
+    .A_WEN       (write),
+    .A_REN       (~write),
+    .A_ADDR      (addr),
+    .A_DIN       (wdata),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_dout),
+    .A_BM        (wmask),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR ('0),
+    .A_BIST_DIN  ('0),
+    .A_BIST_BM   ('0)
+  );
+
+  // capture at the macro, no logic in front
+  always_ff @(posedge clk) begin
+    rdata <= macro_dout;
+  end
+
+endmodule
