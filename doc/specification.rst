@@ -218,9 +218,12 @@ coefficient memory runs the same table for its four lanes (local lane ``i`` =
      - free
      - free for firmware
 
-The history read of ``w[k+1]`` in slot ``k`` is available from slot ``k + 2``,
-and lane ``i`` processes tap ``k = 4 j + t`` (word ``j``) in slot
-``8 j + 2 i + 2 + t``, which is never earlier. The last working write of a
+The history read of ``w[k+1]`` in slot ``k`` reaches the window register at
+the end of slot ``k + 2``. Lane ``i`` loads word ``j`` from the capture register
+at the end of slot ``8 j + 2 i + 2`` and processes its tap ``k = 4 j + t`` in
+slot ``8 j + 2 i + 3 + t``, which is never earlier than ``k + 3``. The updated
+word is complete at the end of slot ``8 j + 2 i + 6`` and written in the next
+slot. The last working write of a
 candidate's word ``j`` is in slot ``8 j + 13`` at the latest, before its probe
 read. The next pass may start in slot 44, while the probe filter and error
 stages of this pass are still busy. The probe filter works on its own copy of
@@ -391,6 +394,15 @@ updated and dropped. A sweep started while one runs restarts it. This rule
 assumes that the demodulator delivers a symbol's first bin less than one symbol
 period after the symbol's last sample, which holds with a 64-sample symbol of
 about 26,700 cycles.
+
+The sweep state follows the beats in the order they are taken in, not the
+cycle in which the selection leaves. The window's last beat moves the line's
+state at once (edge 1) from scoring candidate ``c`` to waiting for the window
+that is dropped, while the score itself is formed nine cycles later. A window
+that starts right behind the scored one is therefore the dropped one, however
+soon it follows. A ``SWEEP`` write takes effect in the cycle after the core half
+of the bridge performs it. Its outcome is only defined for a line with no
+beats in flight, so firmware starts a sweep between two symbols of the line.
 
 Selection issue. Each line has a selection register and an issue-pending bit
 in the score unit. An issue sets both, and each partition's link takes the
