@@ -1,0 +1,128 @@
+// History memory, window register and the lane tap selection
+//
+// Slots 0 to 15 read w[1] to w[16] of the pass's line into the window
+// register, and slot 16 writes x. For each of the four lane schedules we
+// register, one slot ahead, the update sample w[k+1] >>> step of the tap that
+// the lanes process next and, in the slot of that tap, its product sample w[k].
+// Lanes 4 g + i share schedule i because every coefficient memory runs the
+// same table.
+module teq_history #(
+  parameter int SCHEDULES = 4
+) (
+  input  logic                      clk,
+  input  logic                      scan_en,
+  input  logic [5:0]                slot,
+  input  logic [2:0]                pass_line,
+  input  logic [4:0]                pass_index,
+  input  logic [11:0]               pass_x,
+  input  logic [3:0]                pass_step,
+
+  input  logic                      clear_active,
+  input  logic [7:0]                clear_addr,
+
+  output logic [15:1][11:0]          window,
+  output logic [SCHEDULES-1:0][11:0] update_sample,
+  output logic [SCHEDULES-1:0][11:0] product_sample
+);
+
+  localparam logic [5:0] WRITE_SLOT = 6'd16;
+
+  // memory port
+  logic        enable;
+  logic        write;
+  logic [7:0]  addr;
+  logic [15:0] wdata;
+  // only bits 11:0 of a stored sample are read back
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0] rdata;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        pass_read;
+  logic        pass_write;
+  logic [4:0]  read_index;
+
+  assign pass_read  = (slot < WRITE_SLOT);
+  assign pass_write = (slot == WRITE_SLOT);
+  assign read_index = pass_index - 5'd1 - slot[4:0];
+
+  always_comb begin
+    enable = 1'b1;
+    write  = 1'b1;
+    addr   = clear_addr;
+    wdata  = '0;
+    if (!clear_active) begin
+      enable = pass_read || pass_write;
+      write  = pass_write;
+      addr   = {pass_line, pass_write ? pass_index : read_index};
+      wdata  = {{4{pass_x[11]}}, pass_x};
+    end
+  end
+
+  teq_sram_256x16 u_sram (
+    .clk    (clk),
+    .enable (enable),
+    .write  (write),
+    .addr   (addr),
+    .wdata  (wdata),
+    .wmask  ('1),
+    .rdata  (rdata)
+  );
+
+  // window register, entry e loaded at the end of slot e + 1
+  logic [16:1][11:0] entries;
+
+  for (genvar e = 1; e <= 16; e++) begin : g_window
+    logic        entry_clk;
+    logic [11:0] entry;
+
+    teq_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (slot == 6'(e + 1)),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= rdata[11:0];
+    end
+
+    assign entries[e] = entry;
+  end
+
+  assign window = entries[15:1];
+
+  // tap selection for each schedule
+  logic [16:0][11:0] taps;
+
+  assign taps = {entries, pass_x};
+
+  for (genvar i = 0; i < SCHEDULES; i++) begin : g_schedule
+    localparam logic [5:0] NEXT_BASE = 6'(2 * i + 2);
+    localparam logic [5:0] THIS_BASE = 6'(2 * i + 3);
+
+    logic [3:0]  next_tap;
+    logic [3:0]  this_tap;
+    logic [11:0] next_sample;
+    logic [11:0] this_sample;
+
+    // slot 8 j + t after the base is tap 4 j + t
+    assign next_tap = {2'((slot - NEXT_BASE) >> 3), 2'(slot - NEXT_BASE)};
+    assign this_tap = {2'((slot - THIS_BASE) >> 3), 2'(slot - THIS_BASE)};
+
+    // Schedule 0 takes w[1] to w[4] of word 0 from the capture register in the
+    // slot in which they enter the window, because the window holds them one
+    // slot too late for the update.
+    if (i == 0) begin : g_bypass
+      assign next_sample = (slot < 6'd6) ? rdata[11:0] : taps[5'(next_tap) + 5'd1];
+    end else begin : g_window_only
+      assign next_sample = taps[5'(next_tap) + 5'd1];
+    end
+
+    assign this_sample = taps[this_tap];
+
+    always_ff @(posedge clk) begin
+      update_sample[i]  <= $signed(next_sample) >>> pass_step;
+      product_sample[i] <= this_sample;
+    end
+  end
+
+endmodule

@@ -1,0 +1,101 @@
+// Probe output register with a two-entry result queue behind it
+//
+// A free output register takes a marker first, then the oldest queued result.
+// A result on the port stays until it is accepted, so a marker never
+// overtakes it. Every pass reserves its queue entry at the start and frees it
+// when its result moves to the output register.
+module teq_probe_output (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        pass_start,
+  output logic        result_room,
+
+  input  logic        result_push,
+  input  logic [19:0] result_data,
+  input  logic [2:0]  result_line,
+  input  logic [1:0]  result_mode,
+  input  logic [3:0]  result_cand,
+
+  input  logic        marker_valid,
+  input  logic [2:0]  marker_line,
+  input  logic [1:0]  marker_mode,
+  input  logic [3:0]  marker_cand,
+  output logic        marker_taken,
+
+  output logic        prb_valid,
+  input  logic        prb_ready,
+  output logic [19:0] prb_data,
+  output logic [2:0]  prb_line,
+  output logic [3:0]  prb_cand,
+  output logic [1:0]  prb_mode,
+  output logic        prb_marker
+);
+
+  localparam int ENTRY = 29;
+
+  logic [1:0]            queue_valid;
+  logic [1:0][ENTRY-1:0] queue;
+  logic [1:0]            reserved;
+
+  logic             free;
+  logic             pop;
+  logic [ENTRY-1:0] incoming;
+  logic             first_left;
+  logic             second_left;
+
+  assign free         = !prb_valid || prb_ready;
+  assign marker_taken = free && marker_valid;
+  assign pop          = free && !marker_valid && queue_valid[0];
+  assign result_room  = (reserved < 2'd2);
+  assign incoming     = {result_cand, result_mode, result_line, result_data};
+
+  // queue occupancy after the pop, before the push
+  assign first_left  = pop ? queue_valid[1] : queue_valid[0];
+  assign second_left = pop ? 1'b0 : queue_valid[1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_valid <= '0;
+      reserved    <= '0;
+    end else begin
+      queue_valid[0] <= first_left || result_push;
+      queue_valid[1] <= second_left || (result_push && first_left);
+      reserved       <= reserved + 2'(pass_start) - 2'(pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop && queue_valid[1]) begin
+      queue[0] <= queue[1];
+    end else if (result_push && !first_left) begin
+      queue[0] <= incoming;
+    end
+    if (result_push && first_left) begin
+      queue[1] <= incoming;
+    end
+  end
+
+  // output register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prb_valid  <= 1'b0;
+      prb_marker <= 1'b0;
+    end else if (free) begin
+      prb_valid  <= marker_valid || queue_valid[0];
+      prb_marker <= marker_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (marker_taken) begin
+      prb_data <= '0;
+      prb_line <= marker_line;
+      prb_mode <= marker_mode;
+      prb_cand <= marker_cand;
+    end else if (pop) begin
+      {prb_cand, prb_mode, prb_line, prb_data} <= queue[0];
+    end
+  end
+
+endmodule
