@@ -350,9 +350,9 @@ Score of a window. On the last symbol's update the unit forms, for each bin::
 mantissa bits below the leading one. ``gap`` is the SNR gap in eighths of a
 bit (APB). ``P`` and ``M2`` are both in units of 1/256 of a squared input step,
 so the units cancel. The score is the sum of ``bits`` over the 32 bins.
-``L8`` is the leading-one approximation of ``8 * log2``, which is below the
-true value by at most 0.086 bit, so the bits of a bin agree with a
-floating-point model (``floor(log2(P / N) - gap / 8)``, limited to 0 to 15)
+``L8`` is the leading-one approximation of ``8 * log2`` cut to three fraction
+bits, which is below the true value by at most 0.21 bit, so the bits of a bin
+agree with a floating-point model (``floor(log2(P / N) - gap / 8)``, limited to 0 to 15)
 within one, from -40 dBFS to full scale and at SNRs up to 60 dB.
 
 Memory ports. Reads of back-to-back bins alternate between the two macros.
@@ -369,16 +369,21 @@ Scores are kept in ``RM_IHPSG13_1P_256x32_c2_bm_bist`` at address
 {line[4:0], candidate[3:1]}, candidate bit 0 choosing the half (bit mask). The
 best score and best candidate of every line are registers.
 
-Order of beats. The unit tracks, for the stream, the line and bin expected
-next, and for every line whether a window is open and how many symbols it has
-had. A beat breaks the order when it is not bin 0 of a new symbol or the next
-bin of the current symbol, when a window's symbol count does not match
-``fft_first`` and ``fft_last`` (a first symbol while a window is open, a
-symbol without ``fft_first`` when none is open, ``fft_last`` on a symbol other
-than number ``2**k``, or no ``fft_last`` on symbol ``2**k``). Such a beat sets
-the line's sticky order error bit and closes the line's window, which is
-dropped. Later beats of the broken symbol are dropped as well, and the line
-waits for a beat with ``fft_first`` and bin 0.
+Order of beats. The unit tracks the stream's expected next beat and, for
+every line, whether a window is open and how many symbols it has had. After bins
+0 to 30 of a symbol the only beat in order is the next bin of the same line.
+After bin 31, or after reset, any line's bin 0 may follow. The expected position
+follows every beat, in order or not. A symbol's number is 1 when its bin 0
+arrives with no window open for the line, and otherwise the line's count plus
+one. On every beat, ``fft_first`` must be high exactly when the symbol's number
+is 1 and ``fft_last`` exactly when it is ``2**k``, and a number above ``2**k``
+is out of order too.
+
+A beat that breaks these rules sets the sticky order error bit of its own line
+(if line B's bin 0 cuts into line A's symbol, only B is flagged) and closes that
+line's window, which is dropped. Broken beats read and write no accumulator.
+Every later beat of the line breaks the order again until a bin 0 with
+``fft_first`` opens a new window.
 
 Sweep. A sweep for a line is started by an APB write. The unit clears the
 line's best (score 0, candidate 0), clears its done bit and issues
@@ -390,7 +395,10 @@ the score memory and compared with the line's best, and the best is replaced
 when the score is strictly higher (so ties keep the lower candidate). Then
 ``test c+1`` is issued, and after the last candidate ``chosen best`` is issued
 and the line's done bit is set. Windows of a line with no sweep running are
-updated and dropped. A sweep started while one runs restarts it. This rule
+updated and dropped. A sweep started while one runs restarts it. A sweep started while a window of
+the line is open leaves that window open but unscored, so the third window to
+start is the first one scored. A scored window that breaks the order is dropped,
+and the next window to start is scored for the same candidate. This rule
 assumes that the demodulator delivers a symbol's first bin less than one symbol
 period after the symbol's last sample, which holds with a 64-sample symbol of
 about 26,700 cycles.

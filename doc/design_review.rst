@@ -1,0 +1,127 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, by
+working concrete cases through it. A second review of the plan added rows S1
+to S4. Each row gives the failing case as found, its severity, the fix that the
+Specification now carries, and the bench run or flow run that covers it. Bench
+runs are named by their plusargs (``test=NAME``) in the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 26 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The selection was sampled only at the start of a pass and the marker
+       sent when the selection was applied. With the last bin at cycle 0 and
+       the selection in the partition at 13, a pass that had started at 12
+       delays the marker to cycle 57 to 65. Only 3 of the 52 phases of a pass
+       period met 16 cycles.
+     - serious
+     - Per-line selection register written on arrival, marker sent at once
+       ahead of waiting results, selection sampled late in the pass (slot 32).
+       At most one result with old tags follows the marker.
+     - ``test=latency`` (``FIGURE select_latency``, arrival swept over 52
+       phases, tags checked against the model)
+   * - R2
+     - Samples routed on ``smp_line[4:3]`` with ``smp_ready`` held low while
+       that partition was busy. Lines in ascending order stall the whole
+       stream, and each partition gets a sample only every 132 cycles against
+       52.1 needed.
+     - serious
+     - An 8-entry FIFO per partition in the sample unit. ``smp_ready`` falls
+       only while the addressed FIFO is full.
+     - ``test=workload`` (``FIGURE sample_cycles``, at most 44),
+       ``test=realrate``
+   * - R3
+     - Sums of re, im and power in 20 + 20 + 24 bits dropped 12 bits of the
+       power sum. A bin at 50 dB SNR read 33 dB, and a -30 dBFS bin at 30 dB
+       gave zero or negative noise in most windows.
+     - serious
+     - Welford's running mean and a floating-point deviation sum. Noise is
+       never the difference of two large sums and is floored at one mantissa
+       step.
+     - ``test=precision`` (-40 dBFS to full scale, SNR 0 to 60 dB, noiseless
+       channel), and the score model's own check
+   * - R4
+     - Sweep start issued ``test 0`` and scored the next window to end, so a
+       window begun in bypass scored as candidate 0. The best was never
+       cleared, so a second sweep with lower scores kept the first sweep's
+       winner.
+     - serious
+     - Sweep start clears the best. A window under way when a selection is
+       issued is dropped (see also S1).
+     - ``test=sweep`` (sweep started mid-window, second sweep with lower
+       scores)
+   * - R5
+     - One single-port macro per 16 lines for the accumulators. With 32 bins
+       back to back, a write-back collided with the read of a later bin, so 29
+       of 32 bins lost a read or a write in a 4-symbol window.
+     - serious
+     - Even and odd bins in separate macros, so back-to-back bins alternate
+       and each macro alternates read and write.
+     - ``test=windows`` (4 and 16 symbols, bins back to back)
+   * - R6
+     - One read time of 5.2 ns was planned for every SRAM, but the slow-corner
+       views give up to 6.39 ns (512x16) and 6.56 ns (512x64), and data and
+       mask need more hold than the address.
+     - minor
+     - Per-macro read times in the budget, a capture register at every macro
+       output, hold margin on SRAM inputs.
+     - Placed timing at the slow corner (read paths), sign-off timing at both
+       corners (hold into the SRAMs)
+   * - R7
+     - At 9 or 10 candidates a third coefficient macro fits in neither strip,
+       and utilization reaches 63% in the first outline.
+     - minor
+     - The outline follows ``CANDIDATES``. At 9 or 10 a third strip crosses
+       the lane band and the plan is reviewed again.
+     - First synthesis set ``CANDIDATES`` (see the run records)
+   * - S1
+     - After ``test c`` is issued, the next window's first symbol can already
+       have been collected partly through the old filter, because its bins
+       arrive thousands of cycles after its samples. That window passed the
+       rule of R4 and was scored for the new candidate with a false deviation.
+     - serious
+     - The first window that starts after each issue is dropped as well, and
+       the next one is scored. The sweep state follows the order of the
+       beats, so a window that starts right behind the scored one is always
+       the dropped one.
+     - ``test=sweep`` (windows sent back to back behind each issue), score
+       model check
+   * - S2
+     - A single idle cycle between bins (bin 0, bin 1, gap, bin 2) made the
+       even macro's write-back of bin 0 fall on its read of bin 2, so one of
+       them was lost. Back-to-back or evenly spaced bins never show it.
+     - serious
+     - A write register per macro. A write that meets a read waits one cycle,
+       which is always free because consecutive bins alternate macros. Beats
+       that break the order read and write nothing.
+     - ``test=windows`` (one idle cycle in every position)
+   * - S3
+     - After an APB reset alone, the core half of the bridge could still be
+       waiting on a partition and later acknowledge. A new access started
+       after the reset took that acknowledge as its own, so a status read
+       returned the old write's response.
+     - serious
+     - The core half finishes an access whose request fell before its
+       acknowledge and discards the response. The APB half starts no request
+       until it sees the acknowledge low. Each reset's outcome and minimum
+       length are in the Interface document, section Resets.
+     - ``test=resets`` (APB reset in each cycle of a transfer, status read
+       after a reset during a write to a clearing partition)
+   * - S4
+     - With the probe link stalled, selections for several lines of one
+       partition either stopped the selection link, which in turn had to stop
+       the FFT input and hung the loop through the demodulator, or overwrote a
+       waiting marker.
+     - serious
+     - A marker-pending bit per line in the partition, so selections are
+       always accepted after the clear. ``fft_ready`` never depends on
+       selection delivery.
+     - ``test=backpressure`` (stalled probe link, eight selections)
