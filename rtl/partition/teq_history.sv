@@ -5,7 +5,7 @@
 // register, one slot ahead, the update sample w[k+1] >>> step of the tap that
 // the lanes process next and, in the slot of that tap, its product sample w[k].
 // Lanes 4 g + i share schedule i because every coefficient memory runs the
-// same table.
+// same table, and schedule i lags schedule 0 by 2 i slots.
 module teq_history #(
   parameter int SCHEDULES = 4
 ) (
@@ -90,38 +90,36 @@ module teq_history #(
 
   assign window = entries[15:1];
 
-  // tap selection for each schedule
+  // Schedule 0 selects its samples from the window. Schedule i runs the same
+  // taps 2 i slots later on the same window, so it takes schedule 0's samples
+  // through a delay line of two registers per step instead of a selector.
   logic [16:0][11:0] taps;
+  logic [3:0]        next_tap;
+  logic [3:0]        this_tap;
+  logic [11:0]       next_sample;
 
-  assign taps = {entries, pass_x};
+  assign taps     = {entries, pass_x};
+  assign next_tap = {2'((slot - 6'd2) >> 3), 2'(slot - 6'd2)};
+  assign this_tap = {2'((slot - 6'd3) >> 3), 2'(slot - 6'd3)};
 
-  for (genvar i = 0; i < SCHEDULES; i++) begin : g_schedule
-    localparam logic [5:0] NEXT_BASE = 6'(2 * i + 2);
-    localparam logic [5:0] THIS_BASE = 6'(2 * i + 3);
+  // w[1] to w[4] come from the capture register in the slot in which they
+  // enter the window, one slot before the window holds them
+  assign next_sample = (slot < 6'd6) ? rdata[11:0] : taps[5'(next_tap) + 5'd1];
 
-    logic [3:0]  next_tap;
-    logic [3:0]  this_tap;
-    logic [11:0] next_sample;
-    logic [11:0] this_sample;
+  always_ff @(posedge clk) begin
+    update_sample[0]  <= $signed(next_sample) >>> pass_step;
+    product_sample[0] <= taps[this_tap];
+  end
 
-    // slot 8 j + t after the base is tap 4 j + t
-    assign next_tap = {2'((slot - NEXT_BASE) >> 3), 2'(slot - NEXT_BASE)};
-    assign this_tap = {2'((slot - THIS_BASE) >> 3), 2'(slot - THIS_BASE)};
-
-    // Schedule 0 takes w[1] to w[4] of word 0 from the capture register in the
-    // slot in which they enter the window, because the window holds them one
-    // slot too late for the update.
-    if (i == 0) begin : g_bypass
-      assign next_sample = (slot < 6'd6) ? rdata[11:0] : taps[5'(next_tap) + 5'd1];
-    end else begin : g_window_only
-      assign next_sample = taps[5'(next_tap) + 5'd1];
-    end
-
-    assign this_sample = taps[this_tap];
+  for (genvar i = 1; i < SCHEDULES; i++) begin : g_delay
+    logic [11:0] update_half;
+    logic [11:0] product_half;
 
     always_ff @(posedge clk) begin
-      update_sample[i]  <= $signed(next_sample) >>> pass_step;
-      product_sample[i] <= this_sample;
+      update_half       <= update_sample[i - 1];
+      product_half      <= product_sample[i - 1];
+      update_sample[i]  <= update_half;
+      product_sample[i] <= product_half;
     end
   end
 

@@ -11,6 +11,7 @@ module teq_lane #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [5:0]  slot,
   input  logic        pass_train,
   input  logic        pass_train_start,
@@ -27,37 +28,65 @@ module teq_lane #(
 
   localparam int SCHEDULE = CANDIDATE % 4;
 
-  localparam logic [5:0] LOAD_SLOT     = 6'(2 * SCHEDULE + 2);
-  localparam logic [5:0] TARGET_SLOT   = 6'(22 + CANDIDATE);
-  localparam logic [5:0] SUBTRACT_SLOT = 6'(33 + 2 * SCHEDULE);
-  localparam logic [5:0] SIGN_SLOT     = 6'(34 + 2 * SCHEDULE);
+  localparam logic [5:0] SIGN_LOAD_SLOT = 6'd1;
+  localparam logic [5:0] LOAD_SLOT      = 6'(2 * SCHEDULE + 2);
+  localparam logic [5:0] TARGET_SLOT    = 6'(22 + CANDIDATE);
+  localparam logic [5:0] SUBTRACT_SLOT  = 6'(33 + 2 * SCHEDULE);
+  localparam logic [5:0] SIGN_SLOT      = 6'(34 + 2 * SCHEDULE);
 
   localparam logic [63:0] SEED_WORD = 64'h0000_0000_0000_4000;
 
-  // Slot offsets from the word load. Each word is loaded at offset 0, its taps
-  // are updated at 1 to 4, multiplied at 2 to 5 and accumulated at 3 to 6.
+  // Controls are decoded one slot ahead and registered. Each word is loaded
+  // at offset 0 from its load slot, its taps are updated at 1 to 4,
+  // multiplied at 2 to 5 and accumulated at 3 to 6.
+  logic [5:0] next_slot;
   logic [5:0] load_offset;
   logic [5:0] update_offset;
   logic [5:0] product_offset;
   logic [5:0] sum_offset;
-  logic       load;
-  logic       update;
-  logic       product_enable;
-  logic       sum_enable;
-  logic       sum_first;
-  logic       subtract;
 
-  assign load_offset    = slot - LOAD_SLOT;
-  assign update_offset  = slot - (LOAD_SLOT + 6'd1);
-  assign product_offset = slot - (LOAD_SLOT + 6'd2);
-  assign sum_offset     = slot - (LOAD_SLOT + 6'd3);
+  assign next_slot      = slot + 6'd1;
+  assign load_offset    = next_slot - LOAD_SLOT;
+  assign update_offset  = next_slot - (LOAD_SLOT + 6'd1);
+  assign product_offset = next_slot - (LOAD_SLOT + 6'd2);
+  assign sum_offset     = next_slot - (LOAD_SLOT + 6'd3);
 
-  assign load           = (load_offset < 6'd32) && (load_offset[2:0] == 3'd0);
-  assign update         = (update_offset < 6'd32) && !update_offset[2];
-  assign product_enable = (product_offset < 6'd32) && !product_offset[2];
-  assign sum_enable     = (sum_offset < 6'd32) && !sum_offset[2];
-  assign sum_first      = (sum_offset == 6'd0);
-  assign subtract       = (slot == SUBTRACT_SLOT);
+  logic load;
+  logic load_first;
+  logic update;
+  logic product_enable;
+  logic sum_enable;
+  logic sum_first;
+  logic subtract;
+  logic target_load;
+  logic sign_load;
+  logic sign_store;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load           <= 1'b0;
+      load_first     <= 1'b0;
+      update         <= 1'b0;
+      product_enable <= 1'b0;
+      sum_enable     <= 1'b0;
+      sum_first      <= 1'b0;
+      subtract       <= 1'b0;
+      target_load    <= 1'b0;
+      sign_load      <= 1'b0;
+      sign_store     <= 1'b0;
+    end else begin
+      load           <= (load_offset < 6'd32) && (load_offset[2:0] == 3'd0);
+      load_first     <= (load_offset == 6'd0);
+      update         <= (update_offset < 6'd32) && !update_offset[2];
+      product_enable <= (product_offset < 6'd32) && !product_offset[2];
+      sum_enable     <= (sum_offset < 6'd32) && !sum_offset[2];
+      sum_first      <= (sum_offset == 6'd0);
+      subtract       <= (next_slot == SUBTRACT_SLOT);
+      target_load    <= (next_slot == TARGET_SLOT);
+      sign_load      <= (next_slot == SIGN_LOAD_SLOT);
+      sign_store     <= (next_slot == SIGN_SLOT);
+    end
+  end
 
   // tap update: sat16(c + s * (w[k+1] >>> step))
   logic signed [15:0] tap;
@@ -88,38 +117,53 @@ module teq_lane #(
   end
 
   // coefficient word
-  logic [1:0] word_index;
+  logic word_clk;
 
-  assign word_index = load_offset[4:3];
+  teq_clock_gate u_word_gate (
+    .clk     (clk),
+    .enable  (load || update),
+    .scan_en (scan_en),
+    .gclk    (word_clk)
+  );
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      if (pass_train_start) begin
-        word <= (word_index == 2'd0) ? SEED_WORD : 64'd0;
-      end else begin
-        word <= coef_rdata;
-      end
-    end else if (update) begin
+  always_ff @(posedge word_clk) begin
+    if (!load) begin
       word <= {tap_new, word[63:16]};
+    end else if (!pass_train_start) begin
+      word <= coef_rdata;
+    end else begin
+      word <= load_first ? SEED_WORD : 64'd0;
     end
   end
 
   // product of the newest tap
   logic signed [27:0] product;
+  logic               product_clk;
 
-  always_ff @(posedge clk) begin
-    if (product_enable) begin
-      product <= $signed(word[63:48]) * $signed(product_sample);
-    end
+  teq_clock_gate u_product_gate (
+    .clk     (clk),
+    .enable  (product_enable),
+    .scan_en (scan_en),
+    .gclk    (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    product <= $signed(word[63:48]) * $signed(product_sample);
   end
 
   // target sample, kept negated
   logic signed [16:0] target_negated;
+  logic               target_clk;
 
-  always_ff @(posedge clk) begin
-    if (slot == TARGET_SLOT) begin
-      target_negated <= -17'(signed'(target_rdata));
-    end
+  teq_clock_gate u_target_gate (
+    .clk     (clk),
+    .enable  (target_load),
+    .scan_en (scan_en),
+    .gclk    (target_clk)
+  );
+
+  always_ff @(posedge target_clk) begin
+    target_negated <= -17'(signed'(target_rdata));
   end
 
   // accumulator, ending at y - d * 2**14 = -e
@@ -130,10 +174,17 @@ module teq_lane #(
   assign sum_base = sum_first ? 32'sd0 : sum;
   assign sum_term = subtract ? 32'(signed'({target_negated, 14'd0})) : 32'(product);
 
-  always_ff @(posedge clk) begin
-    if (sum_enable || subtract) begin
-      sum <= sum_base + sum_term;
-    end
+  logic sum_clk;
+
+  teq_clock_gate u_sum_gate (
+    .clk     (clk),
+    .enable  (sum_enable || subtract),
+    .scan_en (scan_en),
+    .gclk    (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum <= sum_base + sum_term;
   end
 
   // error sign: 01 for +1, 11 for -1, 00 for 0
@@ -152,9 +203,9 @@ module teq_lane #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sign <= 2'b00;
-    end else if (slot == 6'd0) begin
+    end else if (sign_load) begin
       sign <= pass_train_start ? 2'b00 : stored_sign;
-    end else if (slot == SIGN_SLOT) begin
+    end else if (sign_store) begin
       sign <= error_sign;
     end
   end

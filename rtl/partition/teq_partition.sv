@@ -216,6 +216,7 @@ module teq_partition #(
     ) u_lane (
       .clk              (clk),
       .rst_n            (reset_n),
+      .scan_en          (scan_en),
       .slot             (slot),
       .pass_train       (pass_train),
       .pass_train_start (pass_train_start),
