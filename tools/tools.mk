@@ -1,0 +1,24 @@
+# Commands of the synthesis, layout, simulation and equivalence tools
+
+SYNTH_THREADS := 8
+PNR_THREADS := 4
+
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+TOOL_VERSIONS := $(shell $(SYNTH) --version 2>&1 | head -1; $(PNR) --version 2>&1 | head -1; $(EQUIV) --version 2>&1 | head -1)
+
+# Synthesis of one level: top, file list, constraints, build folder, Liberty files, parameters, include folders
+synthesize = $(SYNTH) tools/synth.tcl top $(1) files $(2) sdc $(3) out $(4) libs "$(5)" parameters "$(6)" includes "$(7)"
+
+# A layout script, logged beside the stage's database: script, log
+layout = $(PNR) -threads $(PNR_THREADS) -no_splash -exit -log $(2) $(1)
+
+# The same, stopping at the first guess: a constraint that matches nothing, a gap in the constraints
+# or a failed check of the run
+layout_strict = $(PNR) --no-guess -threads $(PNR_THREADS) -no_splash -exit -log $(2) $(1)
+
+# Simulation of a file list: list, bench top, seed
+simulate = $(SIM) sim -f $(1) --top $(2) --seed $(3)
