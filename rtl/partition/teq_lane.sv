@@ -88,23 +88,17 @@ module teq_lane #(
     end
   end
 
-  // tap update: sat16(c + s * (w[k+1] >>> step))
+  // tap update: sat16(c + s * (w[k+1] >>> step)), with -v as ~v plus a carry
   logic signed [15:0] tap;
-  logic signed [12:0] step_term;
+  logic signed [16:0] step_term;
+  logic               step_carry;
   logic signed [16:0] tap_sum;
   logic signed [15:0] tap_new;
 
-  assign tap = word[15:0];
-
-  always_comb begin
-    case (sign)
-      2'b01:   step_term = 13'(signed'(update_sample));
-      2'b11:   step_term = -13'(signed'(update_sample));
-      default: step_term = '0;
-    endcase
-  end
-
-  assign tap_sum = 17'(tap) + 17'(step_term);
+  assign tap        = word[15:0];
+  assign step_term  = sign[0] ? 17'(signed'(sign[1] ? ~update_sample : update_sample)) : 17'sd0;
+  assign step_carry = sign[0] && sign[1];
+  assign tap_sum    = 17'(tap) + step_term + 17'(step_carry);
 
   always_comb begin
     if (!pass_train) begin

@@ -175,13 +175,29 @@ module teq_probe_filter #(
   assign taps    = coef;
   assign samples = {window, tag_x};
 
-  always_ff @(posedge clk) begin
-    if (multiply) begin
-      product <= $signed(taps[mac_step[3:0]]) * $signed(samples[mac_step[3:0]]);
-    end
-    if (accumulate) begin
-      sum <= ((mac_step == 5'd1) ? 32'sd0 : sum) + 32'(product);
-    end
+  logic product_clk;
+  logic sum_clk;
+
+  teq_clock_gate u_product_gate (
+    .clk     (clk),
+    .enable  (multiply),
+    .scan_en (scan_en),
+    .gclk    (product_clk)
+  );
+
+  teq_clock_gate u_sum_gate (
+    .clk     (clk),
+    .enable  (accumulate),
+    .scan_en (scan_en),
+    .gclk    (sum_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    product <= $signed(taps[mac_step[3:0]]) * $signed(samples[mac_step[3:0]]);
+  end
+
+  always_ff @(posedge sum_clk) begin
+    sum <= ((mac_step == 5'd1) ? 32'sd0 : sum) + 32'(product);
   end
 
   assign result_data = tag_read ? sum[31:12] : 20'(signed'({tag_x, 2'b00}));
