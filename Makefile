@@ -15,10 +15,14 @@ TOP_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 
 CELLS_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 sram_slow = $(foreach macro,$(1),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+sram_lef = $(foreach macro,$(1),$(KIT)/sg13g2_sram/lef/$(macro).lef)
+KIT_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 
 # Sources and include folders as the design files list them
 design_files = $(if $(wildcard $(1)),$(shell jq -r '.files[]' $(1)))
 design_includes = $(if $(wildcard $(1)),$(shell jq -r '(.inc // [])[]' $(1)))
+
+FLOW_COMMON := flow/common/kit.tcl flow/common/report.tcl
 
 .PHONY: FORCE
 FORCE:
@@ -33,6 +37,10 @@ $(1): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
+# Layout picture, drawn by OpenROAD from a DEF
+draw = IMAGE_LEF="$(KIT_LEF) $(2)" IMAGE_DEF=$(1) IMAGE_PNG=$(basename $(1)).png \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/image.tcl > $(basename $(1)).image.log 2>&1
+
 ## Partition
 
 P := $(BUILD)/teq_partition
@@ -40,8 +48,10 @@ PARTITION_FILES := $(call design_files,$(PARTITION_DESIGN))
 PARTITION_INCLUDES := $(call design_includes,$(PARTITION_DESIGN))
 PARTITION_LIBS := $(call sram_slow,$(PARTITION_MACROS))
 PARTITION_SDC := constraints/teq_partition.func.sdc
+PARTITION_SETUP := flow/teq_partition/setup.tcl $(FLOW_COMMON) $(PARTITION_SDC)
 
 $(eval $(call stage_inputs,$(P)/synth.inputs,$(PARTITION_DESIGN) $(PARTITION_FILES) tools/synth.tcl $(PARTITION_SDC) $(SIGNOFF_SDC),CANDIDATES=$(CANDIDATES) $(TOOL_VERSIONS)))
+$(eval $(call stage_inputs,$(P)/floorplan.inputs,$(P)/synth.v $(PARTITION_SETUP) flow/teq_partition/floorplan.tcl flow/teq_partition/pdn.tcl,$(TOOL_VERSIONS)))
 
 $(P)/rtl.f: $(P)/synth.inputs
 	@test -f $(PARTITION_DESIGN) || { echo "missing $(PARTITION_DESIGN)"; exit 1; }
@@ -51,8 +61,16 @@ $(P)/synth.v: $(P)/synth.inputs $(P)/rtl.f
 	$(call synthesize,teq_partition,$(P)/rtl.f,$(PARTITION_SDC),$(P),$(PARTITION_LIBS),CANDIDATES=$(CANDIDATES),$(PARTITION_INCLUDES)) > $(P)/synth.log 2>&1 || { tail -20 $(P)/synth.log; exit 1; }
 	@$(call synthesis_result,$(P)/synth.log)
 
-.PHONY: synth-partition
+$(P)/floorplan.odb: $(P)/floorplan.inputs
+	$(call layout,flow/teq_partition/floorplan.tcl,$(P)/floorplan.log) > /dev/null
+	@grep -h '^floorplan:' $(P)/floorplan.log
+
+$(P)/%.png: $(P)/%.def flow/common/image.tcl
+	$(call draw,$<,$(call sram_lef,$(PARTITION_MACROS)))
+
+.PHONY: synth-partition floorplan-partition
 synth-partition: $(P)/synth.v
+floorplan-partition: $(P)/floorplan.odb $(P)/floorplan.png
 
 .PHONY: clean-partition
 clean-partition:

@@ -1,0 +1,97 @@
+# Partition floorplan: outline, SRAM strips, east-edge pins and the grid
+
+source flow/teq_partition/setup.tcl
+read_kit_lef $macros
+read_verilog $build/synth.v
+link_design teq_partition
+read_sdc constraints/teq_partition.func.sdc
+set_kit_rc
+
+# Outline
+# The width holds one SRAM strip and the control column; the height follows from the area of
+# the netlist at the starting utilization, so both follow the number of candidates.
+set utilization 0.54
+set column 288.72
+set halo 10.0
+set row 3.78
+set site 0.48
+set coefficient [instances_of RM_IHPSG13_1P_256x64_c2_bm_bist]
+set history [instances_of RM_IHPSG13_1P_256x16_c2_bm_bist]
+set target [instances_of RM_IHPSG13_1P_512x16_c2_bm_bist]
+
+set dbu [[ord::get_db] getDbuPerMicron]
+set cell_area 0
+set macro_area 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
+}
+proc width_of {inst} { ord::dbu_to_microns [[$inst getMaster] getWidth] }
+proc height_of {inst} { ord::dbu_to_microns [[$inst getMaster] getHeight] }
+set strip [expr {[width_of [lindex $coefficient 0]] + $halo + [width_of [lindex $target 0]]}]
+set width [expr {ceil(($strip + $column) / $site) * $site}]
+set height [expr {ceil(($cell_area + $macro_area) / $utilization / $width / $row) * $row}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
+    $cell_area $macro_area $width $height [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
+
+initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site CoreSite
+make_kit_tracks
+
+# SRAM strips
+# Pins lie on the lower edge in R0. The north strip keeps R0 and the south strip is mirrored (MX),
+# so that all pins face the lane band between them. A third coefficient SRAM, from nine candidates
+# on, crosses the middle of the band with its pins up.
+set west 0.0
+set east_of_coefficient [expr {[width_of [lindex $coefficient 0]] + $halo}]
+set north_coefficient [expr {$height - [height_of [lindex $coefficient 0]]}]
+set north_target [expr {$height - [height_of [lindex $target 0]]}]
+place_macro -macro_name [[lindex $coefficient 0] getName] -location "$west $north_coefficient" -orientation R0
+place_macro -macro_name [[lindex $target 0] getName] -location "$east_of_coefficient $north_target" -orientation R0
+place_macro -macro_name [[lindex $coefficient 1] getName] -location "$west 0" -orientation MX
+place_macro -macro_name [[lindex $history 0] getName] -location "$east_of_coefficient 0" -orientation MX
+if {[llength $coefficient] > 2} {
+    set middle [expr {round(($height - [height_of [lindex $coefficient 2]]) / 2 / $row) * $row}]
+    place_macro -macro_name [[lindex $coefficient 2] getName] -location "$west $middle" -orientation MX
+}
+
+# Keep-outs
+# Rows are cut round each SRAM with a halo, which also clears the gap between the two in a strip.
+cut_rows -halo_width_x $halo -halo_width_y [expr {$halo / 2}]
+
+# Pins
+# All ports face the spine on the east edge, grouped by interface from south to north in the
+# order that the links leave the spine: samples, selection, probes, clock and reset, scan and
+# configuration.
+set groups {
+    {smp_*}
+    {sel_*}
+    {prb_*}
+    {clk rst_n}
+    {scan_*}
+    {cfg_*}
+}
+set ports {}
+foreach group $groups {
+    set names {}
+    foreach pattern $group {
+        foreach port [get_ports $pattern] { lappend names [get_full_name $port] }
+    }
+    lappend ports [lsort -dictionary $names]
+}
+set total [llength [concat {*}$ports]]
+set pitch [expr {floor(0.8 * $height / ($total + 2 * [llength $groups]) / 0.42) * 0.42}]
+set place [expr {0.1 * $height}]
+foreach names $ports {
+    set end [expr {$place + $pitch * ([llength $names] + 1)}]
+    set_io_pin_constraint -pin_names $names -region right:$place-$end
+    set place [expr {$end + $pitch}]
+}
+place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 0.84
+set_routing_layers -signal $signal_layers
+
+source flow/teq_partition/pdn.tcl
+
+report_floorplan $build/floorplan
+write_db $build/floorplan.odb
+write_def $build/floorplan.def

@@ -1,0 +1,13 @@
+# Views and settings for every stage of the partition
+
+set build build/teq_partition
+set macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist}
+
+source flow/common/kit.tcl
+source flow/common/report.tcl
+set_thread_count 4
+
+read_kit_liberty slow $macros
+
+# Signals stay on Metal1 to Metal5, so that the top can route over the partition on TopMetal1
+set signal_layers Metal2-Metal5
