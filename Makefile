@@ -22,7 +22,7 @@ KIT_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/s
 design_files = $(if $(wildcard $(1)),$(shell jq -r '.files[]' $(1)))
 design_includes = $(if $(wildcard $(1)),$(shell jq -r '(.inc // [])[]' $(1)))
 
-FLOW_COMMON := flow/common/kit.tcl flow/common/report.tcl
+FLOW_COMMON := flow/common/kit.tcl flow/common/scan.tcl flow/common/report.tcl
 
 .PHONY: FORCE
 FORCE:

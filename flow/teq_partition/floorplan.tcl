@@ -1,4 +1,4 @@
-# Partition floorplan: outline, SRAM strips, east-edge pins and the grid
+# Partition floorplan: outline, SRAM strips, east-edge pins, scan flops and the grid
 
 source flow/teq_partition/setup.tcl
 read_kit_lef $macros
@@ -9,7 +9,7 @@ set_kit_rc
 
 # Outline
 # The width holds one SRAM strip and the control column; the height follows from the area of
-# the netlist at the starting utilization, so both follow the number of candidates.
+# the scan netlist at the starting utilization, so both follow the number of candidates.
 set utilization 0.54
 set column 288.72
 set halo 10.0
@@ -20,7 +20,7 @@ set history [instances_of RM_IHPSG13_1P_256x16_c2_bm_bist]
 set target [instances_of RM_IHPSG13_1P_512x16_c2_bm_bist]
 
 set dbu [[ord::get_db] getDbuPerMicron]
-set cell_area 0
+set cell_area [scan_swap_area]
 set macro_area 0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
@@ -89,6 +89,9 @@ foreach names $ports {
 }
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 0.84
 set_routing_layers -signal $signal_layers
+
+# Scan flops before the grid
+swap_scan_flops scan_en
 
 source flow/teq_partition/pdn.tcl
 

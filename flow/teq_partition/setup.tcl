@@ -4,6 +4,7 @@ set build build/teq_partition
 set macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist}
 
 source flow/common/kit.tcl
+source flow/common/scan.tcl
 source flow/common/report.tcl
 set_thread_count 4
 
