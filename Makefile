@@ -48,10 +48,13 @@ PARTITION_FILES := $(call design_files,$(PARTITION_DESIGN))
 PARTITION_INCLUDES := $(call design_includes,$(PARTITION_DESIGN))
 PARTITION_LIBS := $(call sram_slow,$(PARTITION_MACROS))
 PARTITION_SDC := constraints/teq_partition.func.sdc
+PARTITION_SHIFT_SDC := constraints/teq_partition.shift.sdc
 PARTITION_SETUP := flow/teq_partition/setup.tcl $(FLOW_COMMON) $(PARTITION_SDC)
 
 $(eval $(call stage_inputs,$(P)/synth.inputs,$(PARTITION_DESIGN) $(PARTITION_FILES) tools/synth.tcl $(PARTITION_SDC) $(SIGNOFF_SDC),CANDIDATES=$(CANDIDATES) $(TOOL_VERSIONS)))
 $(eval $(call stage_inputs,$(P)/floorplan.inputs,$(P)/synth.v $(PARTITION_SETUP) flow/teq_partition/floorplan.tcl flow/teq_partition/pdn.tcl,$(TOOL_VERSIONS)))
+$(eval $(call stage_inputs,$(P)/global.inputs,$(P)/floorplan.odb $(PARTITION_SETUP) flow/teq_partition/place.tcl,$(TOOL_VERSIONS)))
+$(eval $(call stage_inputs,$(P)/checks.inputs,$(P)/global.odb $(PARTITION_SETUP) $(PARTITION_SHIFT_SDC) flow/common/checks.tcl flow/teq_partition/check.tcl,$(TOOL_VERSIONS)))
 
 $(P)/rtl.f: $(P)/synth.inputs
 	@test -f $(PARTITION_DESIGN) || { echo "missing $(PARTITION_DESIGN)"; exit 1; }
@@ -65,12 +68,27 @@ $(P)/floorplan.odb: $(P)/floorplan.inputs
 	$(call layout,flow/teq_partition/floorplan.tcl,$(P)/floorplan.log) > /dev/null
 	@grep -h '^floorplan:' $(P)/floorplan.log
 
+$(P)/global.odb $(P)/global.v &: $(P)/global.inputs
+	$(call layout,flow/teq_partition/place.tcl,$(P)/global.log) > /dev/null
+	@grep -h '^scan:' $(P)/global.log
+
 $(P)/%.png: $(P)/%.def flow/common/image.tcl
 	$(call draw,$<,$(call sram_lef,$(PARTITION_MACROS)))
 
-.PHONY: synth-partition floorplan-partition
+# Flow rules on the placed partition in each mode: every endpoint constrained, every constraint
+# matching, the SRAMs legal and every supply pin on the grid
+$(P)/checks.passed: $(P)/checks.inputs
+	FLOW_SDC=$(PARTITION_SDC) $(call layout_strict,flow/teq_partition/check.tcl,$(P)/check.func.log) > /dev/null \
+		|| { grep -h 'check:\|ERROR\|Warning' $(P)/check.func.log | tail -20; exit 1; }
+	FLOW_SDC=$(PARTITION_SHIFT_SDC) $(call layout_strict,flow/teq_partition/check.tcl,$(P)/check.shift.log) > /dev/null \
+		|| { grep -h 'check:\|ERROR\|Warning' $(P)/check.shift.log | tail -20; exit 1; }
+	@cat $(P)/global.summary
+	touch $@
+
+.PHONY: synth-partition floorplan-partition ci-flow
 synth-partition: $(P)/synth.v
 floorplan-partition: $(P)/floorplan.odb $(P)/floorplan.png
+ci-flow: $(P)/checks.passed
 
 .PHONY: clean-partition
 clean-partition:

@@ -1,0 +1,22 @@
+# Partition placement: a first global placement, the scan chains stitched by location, then the
+# timing-driven global placement that the later stages start from
+
+source flow/teq_partition/setup.tcl
+read_db $build/floorplan.odb
+read_sdc constraints/teq_partition.func.sdc
+set_kit_rc
+
+set density 0.62
+global_placement -density $density -skip_io
+
+# Chains
+# Synchronizer flops sit in modules named *sync*, and none may end a chain.
+stitch_scan_chains 4 8 {*sync*}
+
+global_placement -incremental -timing_driven -density $density
+
+estimate_parasitics -placement
+write_summary $build/global.summary [report_timing_stage $build/global]
+write_db $build/global.odb
+write_def $build/global.def
+write_verilog $build/global.v
