@@ -23,5 +23,9 @@ layout = $(PNR) -threads $(PNR_THREADS) -no_splash -exit -log $(2) $(1)
 # or a failed check of the run
 layout_strict = $(PNR) --no-guess -threads $(PNR_THREADS) -no_splash -exit -log $(2) $(1)
 
+# Equivalence of a netlist against the RTL: work folder, top, netlist, file list, Liberty files,
+# parameters, include folders, folder of the synthesis stages
+equivalence = tools/equivalence.sh $(1) $(2) $(3) $(4) "$(5)" "$(6)" "$(7)" $(8)
+
 # Simulation of a file list: list, bench top, seed
 simulate = $(SIM) sim -f $(1) --top $(2) --seed $(3)
