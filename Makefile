@@ -55,6 +55,7 @@ $(eval $(call stage_inputs,$(P)/synth.inputs,$(PARTITION_DESIGN) $(PARTITION_FIL
 $(eval $(call stage_inputs,$(P)/floorplan.inputs,$(P)/synth.v $(PARTITION_SETUP) flow/teq_partition/floorplan.tcl flow/teq_partition/pdn.tcl,$(TOOL_VERSIONS)))
 $(eval $(call stage_inputs,$(P)/global.inputs,$(P)/floorplan.odb $(PARTITION_SETUP) flow/teq_partition/place.tcl,$(TOOL_VERSIONS)))
 $(eval $(call stage_inputs,$(P)/checks.inputs,$(P)/global.odb $(PARTITION_SETUP) $(PARTITION_SHIFT_SDC) flow/common/checks.tcl flow/teq_partition/check.tcl,$(TOOL_VERSIONS)))
+$(eval $(call stage_inputs,$(P)/equivalence.inputs,$(P)/global.v $(PARTITION_FILES) tools/equivalence.sh,CANDIDATES=$(CANDIDATES) $(TOOL_VERSIONS)))
 
 $(P)/rtl.f: $(P)/synth.inputs
 	@test -f $(PARTITION_DESIGN) || { echo "missing $(PARTITION_DESIGN)"; exit 1; }
@@ -85,10 +86,16 @@ $(P)/checks.passed: $(P)/checks.inputs
 	@cat $(P)/global.summary
 	touch $@
 
-.PHONY: synth-partition floorplan-partition ci-flow
+$(P)/equivalence.passed: $(P)/equivalence.inputs $(P)/rtl.f
+	$(call equivalence,$(P)/equivalence,teq_partition,$(P)/global.v,$(P)/rtl.f,$(CELLS_SLOW) $(PARTITION_LIBS),CANDIDATES=$(CANDIDATES),$(PARTITION_INCLUDES),$(P)/stages) > $(P)/equivalence.log 2>&1 || { tail -5 $(P)/equivalence.log; exit 1; }
+	@tail -1 $(P)/equivalence.log
+	touch $@
+
+.PHONY: synth-partition floorplan-partition ci-flow eqcheck-partition
 synth-partition: $(P)/synth.v
 floorplan-partition: $(P)/floorplan.odb $(P)/floorplan.png
 ci-flow: $(P)/checks.passed
+eqcheck-partition: $(P)/equivalence.passed
 
 .PHONY: clean-partition
 clean-partition:
