@@ -54,6 +54,7 @@ PARTITION_SETUP := flow/teq_partition/setup.tcl $(FLOW_COMMON) $(PARTITION_SDC)
 $(eval $(call stage_inputs,$(P)/synth.inputs,$(PARTITION_DESIGN) $(PARTITION_FILES) tools/synth.tcl $(PARTITION_SDC) $(SIGNOFF_SDC),CANDIDATES=$(CANDIDATES) $(TOOL_VERSIONS)))
 $(eval $(call stage_inputs,$(P)/floorplan.inputs,$(P)/synth.v $(PARTITION_SETUP) flow/teq_partition/floorplan.tcl flow/teq_partition/pdn.tcl,$(TOOL_VERSIONS)))
 $(eval $(call stage_inputs,$(P)/global.inputs,$(P)/floorplan.odb $(PARTITION_SETUP) flow/teq_partition/place.tcl,$(TOOL_VERSIONS)))
+$(eval $(call stage_inputs,$(P)/place.inputs,$(P)/global.odb $(PARTITION_SETUP) flow/teq_partition/place_detail.tcl,$(TOOL_VERSIONS)))
 $(eval $(call stage_inputs,$(P)/checks.inputs,$(P)/global.odb $(PARTITION_SETUP) $(PARTITION_SHIFT_SDC) flow/common/checks.tcl flow/teq_partition/check.tcl,$(TOOL_VERSIONS)))
 $(eval $(call stage_inputs,$(P)/equivalence.inputs,$(P)/global.v $(PARTITION_FILES) tools/equivalence.sh,CANDIDATES=$(CANDIDATES) $(TOOL_VERSIONS)))
 
@@ -73,6 +74,11 @@ $(P)/global.odb $(P)/global.v &: $(P)/global.inputs
 	$(call layout,flow/teq_partition/place.tcl,$(P)/global.log) > /dev/null
 	@grep -h '^scan:' $(P)/global.log
 
+$(P)/place.odb: $(P)/place.inputs
+	$(call layout,flow/teq_partition/place_detail.tcl,$(P)/place.log) > /dev/null
+	@cat $(P)/place.summary
+	$(call draw,$(P)/place.def,$(call sram_lef,$(PARTITION_MACROS)))
+
 $(P)/%.png: $(P)/%.def flow/common/image.tcl
 	$(call draw,$<,$(call sram_lef,$(PARTITION_MACROS)))
 
@@ -91,9 +97,10 @@ $(P)/equivalence.passed: $(P)/equivalence.inputs $(P)/rtl.f
 	@tail -1 $(P)/equivalence.log
 	touch $@
 
-.PHONY: synth-partition floorplan-partition ci-flow eqcheck-partition
+.PHONY: synth-partition floorplan-partition place-partition ci-flow eqcheck-partition
 synth-partition: $(P)/synth.v
 floorplan-partition: $(P)/floorplan.odb $(P)/floorplan.png
+place-partition: $(P)/place.odb
 ci-flow: $(P)/checks.passed
 eqcheck-partition: $(P)/equivalence.passed
 

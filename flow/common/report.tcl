@@ -42,8 +42,8 @@ proc report_floorplan {prefix} {
 }
 
 proc report_timing_stage {prefix} {
-    report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $prefix.setup.rpt
-    report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $prefix.hold.rpt
+    report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded > $prefix.setup.rpt
+    report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded > $prefix.hold.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.limits.rpt
     set figures [area_figures]
     lappend figures wns_ns [format %.3f [worst_slack -max]]

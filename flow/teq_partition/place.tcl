@@ -13,6 +13,9 @@ global_placement -density $density -skip_io
 # Synchronizer flops sit in modules named *sync*, and none may end a chain.
 stitch_scan_chains 4 8 {*sync*}
 
+# Every switching port gets a buffer of its own, scan outputs included
+buffer_ports -inputs -outputs
+
 global_placement -incremental -timing_driven -density $density
 
 estimate_parasitics -placement
