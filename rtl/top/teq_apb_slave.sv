@@ -1,0 +1,74 @@
+// APB half of the register bridge. We capture an access, hold it and raise
+// the request, then complete the access from registers once the synchronized
+// acknowledge rises. A new request waits until the acknowledge is seen low.
+module teq_apb_slave (
+  input  logic        apb_clk,
+  input  logic        rst_n,
+  input  logic [15:0] apb_addr,
+  input  logic        apb_sel,
+  input  logic        apb_enable,
+  input  logic        apb_write,
+  input  logic [31:0] apb_wdata,
+  output logic [31:0] apb_rdata,
+  output logic        apb_ready,
+  output logic        apb_slverr,
+
+  // crossing
+  output logic        request,
+  output logic [15:2] held_addr,
+  output logic        held_write,
+  output logic [31:0] held_wdata,
+  input  logic        acknowledge,
+  input  logic [31:0] core_rdata,
+  input  logic        core_error
+);
+
+  logic acknowledge_sync;
+  logic setup;
+  logic waiting;
+  logic capture;
+  logic complete;
+
+  teq_sync2 u_acknowledge_sync (
+    .clk   (apb_clk),
+    .rst_n (rst_n),
+    .d     (acknowledge),
+    .q     (acknowledge_sync)
+  );
+
+  // a setup phase that meets a high acknowledge waits, the fields stay stable
+  assign setup    = apb_sel && !apb_enable;
+  assign capture  = (setup || waiting) && !acknowledge_sync;
+  assign complete = request && acknowledge_sync;
+
+  always_ff @(posedge apb_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting    <= 1'b0;
+      request    <= 1'b0;
+      apb_ready  <= 1'b0;
+      apb_slverr <= 1'b0;
+    end else begin
+      waiting <= (setup || waiting) && acknowledge_sync;
+      if (capture) begin
+        request <= 1'b1;
+      end else if (complete) begin
+        request <= 1'b0;
+      end
+      apb_ready  <= complete;
+      apb_slverr <= complete && core_error;
+    end
+  end
+
+  // held fields, no reset
+  always_ff @(posedge apb_clk) begin
+    if (capture) begin
+      held_addr  <= apb_addr[15:2];
+      held_write <= apb_write;
+      held_wdata <= apb_wdata;
+    end
+    if (complete) begin
+      apb_rdata <= core_rdata;
+    end
+  end
+
+endmodule
