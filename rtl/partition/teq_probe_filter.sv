@@ -4,8 +4,8 @@
 // reads the selected candidate's words in slots 32 to 38 into the probe
 // coefficient copy, from the working copy when a capture is pending (and then
 // writes them to the snapshot in slots 39 to 42), else from the snapshot. One
-// multiplier runs the 16 taps from slot 35 and the result (sum >>> 12, or
-// 4 * x in bypass) enters the queue in slot 52.
+// multiplier runs the 16 taps from slot 36 and the result (sum >>> 12, or
+// 4 * x in bypass) enters the queue at the end of slot 53.
 module teq_probe_filter #(
   parameter int GROUPS = 2
 ) (
@@ -144,7 +144,10 @@ module teq_probe_filter #(
     assign coef[j] = word;
   end
 
-  // multiply and accumulate, one tap a cycle
+  // Multiply and accumulate, one tap a cycle. The filter reads w[1] to w[15]
+  // from the window register instead of keeping a copy. Tap k is read in
+  // slot 36 + k, and the next pass reloads entry k at the end of its slot
+  // k + 1 at the earliest, which is slot 45 + k of this pass.
   logic        mac_busy;
   logic [4:0]  mac_step;
   logic        multiply;
