@@ -107,7 +107,7 @@ module teq_history #(
   assign next_sample = (slot < 6'd6) ? rdata[11:0] : taps[5'(next_tap) + 5'd1];
 
   always_ff @(posedge clk) begin
-    update_sample[0]  <= $signed(next_sample) >>> pass_step;
+    update_sample[0]  <= signed'(next_sample) >>> pass_step;
     product_sample[0] <= taps[this_tap];
   end
 

@@ -142,7 +142,7 @@ module teq_lane #(
   );
 
   always_ff @(posedge product_clk) begin
-    product <= $signed(word[63:48]) * $signed(product_sample);
+    product <= signed'(word[63:48]) * signed'(product_sample);
   end
 
   // target sample, kept negated

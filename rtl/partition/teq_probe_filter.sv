@@ -196,7 +196,7 @@ module teq_probe_filter #(
   );
 
   always_ff @(posedge product_clk) begin
-    product <= $signed(taps[mac_step[3:0]]) * $signed(samples[mac_step[3:0]]);
+    product <= signed'(taps[mac_step[3:0]]) * signed'(samples[mac_step[3:0]]);
   end
 
   always_ff @(posedge sum_clk) begin
