@@ -1,5 +1,4 @@
-// Coefficient memory port of four lanes: working reads and write-backs, probe
-// reads and snapshot captures by slot
+// Coefficient memory port shared by four lanes and the probe filter
 module teq_coef_port #(
   parameter int GROUP = 0,
   parameter int LANES = 4

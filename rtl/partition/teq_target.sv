@@ -1,4 +1,4 @@
-// Target memory: pass reads in slots 20 + c, firmware in every other slot
+// Target memory, read by the pass in slots 20 + c and by firmware in the others
 module teq_target #(
   parameter int CANDIDATES = 8
 ) (
