@@ -6,7 +6,7 @@
 // sign, and the probe filter sends the selected filter's output. Selections,
 // markers and the configuration link run beside the passes.
 module teq_partition #(
-  parameter int CANDIDATES = 8
+  parameter int CANDIDATES = 7
 ) (
   input  logic        clk,
   input  logic        rst_n,
