@@ -8,10 +8,12 @@ read_sdc constraints/teq_partition.func.sdc
 set_kit_rc
 
 # Outline
-# The width holds one SRAM strip and the control column; the height follows from the area of
-# the scan netlist at the starting utilization, so both follow the number of candidates.
+# The width is fixed, so that the four instances tile the top, and holds one SRAM strip and the
+# control column east of it. The height follows from the area of the scan netlist at the
+# starting utilization, so it follows the number of candidates.
 set utilization 0.54
-set column 288.72
+set outline_width 1320.0
+set margin 2.88
 set halo 10.0
 set row 3.78
 set site 0.48
@@ -29,21 +31,22 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 proc width_of {inst} { ord::dbu_to_microns [[$inst getMaster] getWidth] }
 proc height_of {inst} { ord::dbu_to_microns [[$inst getMaster] getHeight] }
-set strip [expr {[width_of [lindex $coefficient 0]] + $halo + [width_of [lindex $target 0]]}]
-set width [expr {ceil(($strip + $column) / $site) * $site}]
+set width [expr {$outline_width - 2 * $margin}]
 set height [expr {ceil(($cell_area + $macro_area) / $utilization / $width / $row) * $row}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
     $cell_area $macro_area $width $height [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
 
-initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site CoreSite
+# The rails stop short of the east and west edges, so that no supply pin forms there.
+set die_width [expr {$width + 2 * $margin}]
+initialize_floorplan -die_area "0 0 $die_width $height" -core_area "$margin 0 [expr {$width + $margin}] $height" -site CoreSite
 make_kit_tracks
 
 # SRAM strips
 # Pins lie on the lower edge in R0. The north strip keeps R0 and the south strip is mirrored (MX),
 # so that all pins face the lane band between them. A third coefficient SRAM, from nine candidates
 # on, crosses the middle of the band with its pins up.
-set west 0.0
-set east_of_coefficient [expr {[width_of [lindex $coefficient 0]] + $halo}]
+set west $margin
+set east_of_coefficient [expr {$west + [width_of [lindex $coefficient 0]] + $halo}]
 set north_coefficient [expr {$height - [height_of [lindex $coefficient 0]]}]
 set north_target [expr {$height - [height_of [lindex $target 0]]}]
 place_macro -macro_name [[lindex $coefficient 0] getName] -location "$west $north_coefficient" -orientation R0
