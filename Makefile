@@ -97,6 +97,20 @@ $(P)/equivalence.passed: $(P)/equivalence.inputs $(P)/rtl.f
 	@tail -1 $(P)/equivalence.log
 	touch $@
 
+# Floorplan and scan targets on the placed partition, and the same check seen to fail on a
+# spoiled copy
+.PHONY: check-floorplan check-floorplan-bad
+check-floorplan: $(P)/global.odb
+	CHECK_DB=$(P)/global.odb $(call layout,scripts/check_floorplan.tcl,$(P)/check_floorplan.log) > /dev/null \
+		|| { grep -h '  FAIL  \|ERROR\|Error' $(P)/check_floorplan.log; exit 1; }
+	@grep -h '  pass  \|all passed' $(P)/check_floorplan.log
+
+check-floorplan-bad: $(P)/global.odb
+	! CHECK_DB=$(P)/global.odb CHECK_CASE=tests/cases/floorplan_flipped_sram.tcl \
+		$(call layout,scripts/check_floorplan.tcl,$(P)/check_floorplan_bad.log) > /dev/null
+	@grep -h '  FAIL  ' $(P)/check_floorplan_bad.log
+	@grep -q '^orientation  FAIL' $(P)/check_floorplan_bad.log && grep -q '^ports        FAIL' $(P)/check_floorplan_bad.log
+
 .PHONY: synth-partition floorplan-partition place-partition ci-flow eqcheck-partition
 synth-partition: $(P)/synth.v
 floorplan-partition: $(P)/floorplan.odb $(P)/floorplan.png
