@@ -5,7 +5,10 @@ include tools/tools.mk
 BUILD := build
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SIGNOFF_SDC := /opt/signoff/sdc.tcl
-CANDIDATES ?= 8
+
+# The RTL's default number of candidates, unless make is given one
+CANDIDATES ?=
+PARTITION_PARAMETERS := $(if $(CANDIDATES),CANDIDATES=$(CANDIDATES))
 
 PARTITION_DESIGN ?= designs/teq_partition.json
 TOP_DESIGN ?= designs/teq_top.json
@@ -51,19 +54,19 @@ PARTITION_SDC := constraints/teq_partition.func.sdc
 PARTITION_SHIFT_SDC := constraints/teq_partition.shift.sdc
 PARTITION_SETUP := flow/teq_partition/setup.tcl $(FLOW_COMMON) $(PARTITION_SDC)
 
-$(eval $(call stage_inputs,$(P)/synth.inputs,$(PARTITION_DESIGN) $(PARTITION_FILES) tools/synth.tcl $(PARTITION_SDC) $(SIGNOFF_SDC),CANDIDATES=$(CANDIDATES) $(TOOL_VERSIONS)))
+$(eval $(call stage_inputs,$(P)/synth.inputs,$(PARTITION_DESIGN) $(PARTITION_FILES) tools/synth.tcl $(PARTITION_SDC) $(SIGNOFF_SDC),$(PARTITION_PARAMETERS) $(TOOL_VERSIONS)))
 $(eval $(call stage_inputs,$(P)/floorplan.inputs,$(P)/synth.v $(PARTITION_SETUP) flow/teq_partition/floorplan.tcl flow/teq_partition/pdn.tcl,$(TOOL_VERSIONS)))
 $(eval $(call stage_inputs,$(P)/global.inputs,$(P)/floorplan.odb $(PARTITION_SETUP) flow/teq_partition/place.tcl,$(TOOL_VERSIONS)))
 $(eval $(call stage_inputs,$(P)/place.inputs,$(P)/global.odb $(PARTITION_SETUP) flow/teq_partition/place_detail.tcl,$(TOOL_VERSIONS)))
 $(eval $(call stage_inputs,$(P)/checks.inputs,$(P)/global.odb $(PARTITION_SETUP) $(PARTITION_SHIFT_SDC) flow/common/checks.tcl flow/teq_partition/check.tcl,$(TOOL_VERSIONS)))
-$(eval $(call stage_inputs,$(P)/equivalence.inputs,$(P)/global.v $(PARTITION_FILES) tools/equivalence.sh,CANDIDATES=$(CANDIDATES) $(TOOL_VERSIONS)))
+$(eval $(call stage_inputs,$(P)/equivalence.inputs,$(P)/global.v $(PARTITION_FILES) tools/equivalence.sh,$(PARTITION_PARAMETERS) $(TOOL_VERSIONS)))
 
 $(P)/rtl.f: $(P)/synth.inputs
 	@test -f $(PARTITION_DESIGN) || { echo "missing $(PARTITION_DESIGN)"; exit 1; }
 	printf '%s\n' $(PARTITION_FILES) > $@
 
 $(P)/synth.v: $(P)/synth.inputs $(P)/rtl.f
-	$(call synthesize,teq_partition,$(P)/rtl.f,$(PARTITION_SDC),$(P),$(PARTITION_LIBS),CANDIDATES=$(CANDIDATES),$(PARTITION_INCLUDES)) > $(P)/synth.log 2>&1 || { tail -20 $(P)/synth.log; exit 1; }
+	$(call synthesize,teq_partition,$(P)/rtl.f,$(PARTITION_SDC),$(P),$(PARTITION_LIBS),$(PARTITION_PARAMETERS),$(PARTITION_INCLUDES)) > $(P)/synth.log 2>&1 || { tail -20 $(P)/synth.log; exit 1; }
 	@$(call synthesis_result,$(P)/synth.log)
 
 $(P)/floorplan.odb: $(P)/floorplan.inputs
@@ -93,7 +96,7 @@ $(P)/checks.passed: $(P)/checks.inputs
 	touch $@
 
 $(P)/equivalence.passed: $(P)/equivalence.inputs $(P)/rtl.f
-	$(call equivalence,$(P)/equivalence,teq_partition,$(P)/global.v,$(P)/rtl.f,$(CELLS_SLOW) $(PARTITION_LIBS),CANDIDATES=$(CANDIDATES),$(PARTITION_INCLUDES),$(P)/stages) > $(P)/equivalence.log 2>&1 || { tail -5 $(P)/equivalence.log; exit 1; }
+	$(call equivalence,$(P)/equivalence,teq_partition,$(P)/global.v,$(P)/rtl.f,$(CELLS_SLOW) $(PARTITION_LIBS),$(PARTITION_PARAMETERS),$(PARTITION_INCLUDES),$(P)/stages) > $(P)/equivalence.log 2>&1 || { tail -5 $(P)/equivalence.log; exit 1; }
 	@tail -1 $(P)/equivalence.log
 	touch $@
 
