@@ -24,8 +24,6 @@ module teq_apb_slave (
 );
 
   logic acknowledge_sync;
-  logic setup;
-  logic waiting;
   logic capture;
   logic complete;
 
@@ -36,19 +34,18 @@ module teq_apb_slave (
     .q     (acknowledge_sync)
   );
 
-  // a setup phase that meets a high acknowledge waits, the fields stay stable
-  assign setup    = apb_sel && !apb_enable;
-  assign capture  = (setup || waiting) && !acknowledge_sync;
-  assign complete = request && acknowledge_sync;
+  // We capture in the setup or in any later cycle of the transfer, because a
+  // setup phase can fall in reset or meet the acknowledge still high, and the
+  // fields are stable until the transfer completes.
+  assign capture  = apb_sel && !request && !apb_ready && !acknowledge_sync;
+  assign complete = request && acknowledge_sync && apb_sel && apb_enable;
 
   always_ff @(posedge apb_clk or negedge rst_n) begin
     if (!rst_n) begin
-      waiting    <= 1'b0;
       request    <= 1'b0;
       apb_ready  <= 1'b0;
       apb_slverr <= 1'b0;
     end else begin
-      waiting <= (setup || waiting) && acknowledge_sync;
       if (capture) begin
         request <= 1'b1;
       end else if (complete) begin
