@@ -1,19 +1,16 @@
 # Synthesis of one level at the slow corner.
-# Words: top NAME files LIST.f sdc FILE out DIR libs {LIB..} [includes {DIR..}] [parameters {NAME=VALUE..}]
+# Words: top NAME files LIST.f sdc FILE out DIR libs {CELLS MACROS..} lef TECH [includes {DIR..}] [parameters {NAME=VALUE..}]
 
 array set arg {includes {} parameters {}}
 array set arg $argv
 
-set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set_thread_count 8
 
 # Libraries, cells first since they set the units
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach lib $arg(libs) {
     read_liberty $lib
 }
-read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef -library $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef -tech $arg(lef)
 
 # Plain flops only: the layout swaps them for scan flops after the floorplan.
 # dfrbp_2 is barred as in the kit's own flow, and clock gates are never inferred.
