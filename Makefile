@@ -4,6 +4,7 @@ include tools/tools.mk
 
 BUILD := build
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SIGNOFF_SDC := /opt/signoff/sdc.tcl
 
 # The RTL's default number of candidates, unless make is given one
@@ -16,10 +17,13 @@ TOP_DESIGN ?= designs/teq_top.json
 PARTITION_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
 TOP_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 
-CELLS_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-sram_slow = $(foreach macro,$(1),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
-sram_lef = $(foreach macro,$(1),$(KIT)/sg13g2_sram/lef/$(macro).lef)
-KIT_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# Kit views as sign-off reads them: the flow platform's copy where it has one, else the kit's
+view = $(firstword $(wildcard $(PLATFORM)/$(1)/$(2)) $(KIT)/$(3)/$(1)/$(2))
+CELLS_SLOW := $(call view,lib,sg13g2_stdcell_slow_1p08V_125C.lib,sg13g2_stdcell)
+TECH_LEF := $(call view,lef,sg13g2_tech.lef,sg13g2_stdcell)
+KIT_LEF := $(TECH_LEF) $(call view,lef,sg13g2_stdcell.lef,sg13g2_stdcell)
+sram_slow = $(foreach macro,$(1),$(call view,lib,$(macro)_slow_1p08V_125C.lib,sg13g2_sram))
+sram_lef = $(foreach macro,$(1),$(call view,lef,$(macro).lef,sg13g2_sram))
 
 # Sources and include folders as the design files list them
 design_files = $(if $(wildcard $(1)),$(shell jq -r '.files[]' $(1)))
@@ -66,7 +70,7 @@ $(P)/rtl.f: $(P)/synth.inputs
 	printf '%s\n' $(PARTITION_FILES) > $@
 
 $(P)/synth.v: $(P)/synth.inputs $(P)/rtl.f
-	$(call synthesize,teq_partition,$(P)/rtl.f,$(PARTITION_SDC),$(P),$(PARTITION_LIBS),$(PARTITION_PARAMETERS),$(PARTITION_INCLUDES)) > $(P)/synth.log 2>&1 || { tail -20 $(P)/synth.log; exit 1; }
+	$(call synthesize,teq_partition,$(P)/rtl.f,$(PARTITION_SDC),$(P),$(CELLS_SLOW) $(PARTITION_LIBS),$(TECH_LEF),$(PARTITION_PARAMETERS),$(PARTITION_INCLUDES)) > $(P)/synth.log 2>&1 || { tail -20 $(P)/synth.log; exit 1; }
 	@$(call synthesis_result,$(P)/synth.log)
 
 $(P)/floorplan.odb: $(P)/floorplan.inputs

@@ -7,20 +7,26 @@ set kit_platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 array set sram_corner {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m55C}
 array set cell_corner {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m40C}
 
+# A view as sign-off reads it: the flow platform's copy where it has one, else the kit's
+proc kit_view {kind name library} {
+    global kit_ref kit_platform
+    if {[file exists $kit_platform/$kind/$name]} { return $kit_platform/$kind/$name }
+    return $kit_ref/$library/$kind/$name
+}
+
 proc read_kit_lef {macros} {
-    global kit_ref
-    read_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-    read_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+    read_lef [kit_view lef sg13g2_tech.lef sg13g2_stdcell]
+    read_lef [kit_view lef sg13g2_stdcell.lef sg13g2_stdcell]
     foreach macro $macros {
-        read_lef $kit_ref/sg13g2_sram/lef/$macro.lef
+        read_lef [kit_view lef $macro.lef sg13g2_sram]
     }
 }
 
 proc read_kit_liberty {corner macros} {
-    global kit_ref sram_corner cell_corner
-    read_liberty $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib
+    global sram_corner cell_corner
+    read_liberty [kit_view lib sg13g2_stdcell_$cell_corner($corner).lib sg13g2_stdcell]
     foreach macro $macros {
-        read_liberty $kit_ref/sg13g2_sram/lib/${macro}_$sram_corner($corner).lib
+        read_liberty [kit_view lib ${macro}_$sram_corner($corner).lib sg13g2_sram]
     }
 }
 
