@@ -51,8 +51,10 @@ module teq_apb_slave (
       end else if (complete) begin
         request <= 1'b0;
       end
-      apb_ready  <= complete;
-      apb_slverr <= complete && core_error;
+      apb_ready <= complete;
+      if (complete) begin
+        apb_slverr <= core_error;
+      end
     end
   end
 
