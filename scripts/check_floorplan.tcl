@@ -7,6 +7,7 @@ set halo_x 10.0
 set halo_y 5.0
 set chains 4
 
+source flow/common/scan.tcl
 read_db $::env(CHECK_DB)
 
 # A test case may spoil the database first, to show that the check fails
@@ -119,7 +120,9 @@ result keepouts [expr {![llength $intrusions]}] \
     "[llength $intrusions] rows inside the halos ($halo_x um, $halo_y um) [lrange $intrusions 0 2]"
 
 # Scan chains
-# Each chain runs from scan_in[i] to scan_out[i] through scan data pins. Repair may put buffers
+# Each chain runs from scan_in[i] to scan_out[i] through scan data pins, and neither end may be
+# the first stage of a synchronizer (as the flow's scan script finds them) or a flop of a
+# synchronizer module. Repair may put buffers
 # and inverters on the way, which are passed through.
 proc sinks_through_buffers {net} {
     set found {}
@@ -163,8 +166,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set net [[$next findITerm Q] getNet]
         if {$net eq "NULL"} break
     }
-    set ends [list [lindex $path 0] [lindex $path end]]
-    set sync_end [expr {[llength $path] && ([string match *sync* [[lindex $ends 0] getName]] || [string match *sync* [[lindex $ends 1] getName]])}]
+    set sync_end 0
+    foreach flop [lsort -unique [list [lindex $path 0] [lindex $path end]]] {
+        if {$flop ne "" && ([first_sync_stage $flop] || [string match *sync* [$flop getName]])} { set sync_end 1 }
+    }
     result chain$chain [expr {$end ne "" && [llength $path] > 0 && !$sync_end}] \
         "[llength $path] flops from scan_in\[$chain\] to [expr {$end eq "" ? "no scan output" : $end}][expr {$sync_end ? ", ends on a synchronizer" : ""}]"
     incr chained [llength $path]

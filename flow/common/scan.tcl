@@ -57,31 +57,76 @@ proc swap_scan_flops {enable_port} {
     return $count
 }
 
-# Flops of the chains, with their places in um
-proc scan_flops {} {
-    global scan_twin
-    set scan_masters [lmap {plain twin} [array get scan_twin] { set twin }]
+# The net behind a chain of buffers and inverters
+proc through_buffers {net} {
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq ""} break
+        set master [[$driver getMaster] getName]
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} break
+        set net [[$driver findITerm A] getNet]
+    }
+    return $net
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+# The clock port that reaches a flop, through buffers and clock gates
+proc clock_root {flop} {
+    set net [through_buffers [[$flop findITerm CLK] getNet]]
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        set gate [driver_of $net]
+        if {$gate eq "" || [$gate findITerm GCLK] eq "NULL"} { return "" }
+        set net [through_buffers [[$gate findITerm CLK] getNet]]
+    }
+    if {$net eq "NULL"} { return "" }
+    [lindex [$net getBTerms] 0] getName
+}
+
+# The first stage of a synchronizer: a flop that loads a constant and is cleared from a port
+# (a reset synchronizer), or one that loads a flop of another clock
+proc first_sync_stage {flop} {
+    set data [through_buffers [[$flop findITerm D] getNet]]
+    if {$data eq "NULL"} { return 0 }
+    set source [driver_of $data]
+    if {$source eq ""} { return 0 }
+    if {[string match sg13g2_tie* [[$source getMaster] getName]]} {
+        set clear [$flop findITerm RESET_B]
+        return [expr {$clear ne "NULL" && [$clear getNet] ne "NULL" && [llength [[through_buffers [$clear getNet]] getBTerms]]}]
+    }
+    if {[$source findITerm CLK] ne "NULL" && [$source findITerm Q] ne "NULL"} {
+        return [expr {[clock_root $source] ne [clock_root $flop]}]
+    }
+    return 0
+}
+
+# Flops of the chains clocked from the given port, with their places in um
+proc scan_flops {clock} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] ni $scan_masters} continue
+        if {[$inst findITerm SCD] eq "NULL" || [clock_root $inst] ne $clock} continue
         lassign [$inst getLocation] x y
         lappend found [list $inst [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     }
     return $found
 }
 
-# Four chains from east to west and back. Flops are cut into chains by height, and each chain
-# into an even number of lanes that it runs along in turn, so that both its ends lie at the
-# east edge beside the scan ports. Synchronizer flops are kept off the ends of a chain.
-proc stitch_scan_chains {chains lanes sync_pattern} {
+# Chains of one clock, numbered from first, from east to west and back. Flops are cut into
+# chains by height, and each chain into an even number of lanes that it runs along in turn, so
+# that both its ends lie at the east edge beside the scan ports. Synchronizer first stages are
+# kept off the ends of a chain.
+proc stitch_scan_chains {clock first chains lanes} {
     set block [ord::get_db_block]
-    set flops [lsort -real -index 2 [scan_flops]]
+    set flops [lsort -real -index 2 [scan_flops $clock]]
     set total [llength $flops]
     set order {}
     for {set chain 0} {$chain < $chains} {incr chain} {
-        set first [expr {$total * $chain / $chains}]
-        set last [expr {$total * ($chain + 1) / $chains - 1}]
-        set members [lrange $flops $first $last]
+        set members [lrange $flops [expr {$total * $chain / $chains}] [expr {$total * ($chain + 1) / $chains - 1}]]
         set count [llength $members]
         set path {}
         for {set lane 0} {$lane < $lanes} {incr lane} {
@@ -89,10 +134,10 @@ proc stitch_scan_chains {chains lanes sync_pattern} {
             set direction [expr {$lane % 2 ? "-increasing" : "-decreasing"}]
             foreach entry [lsort -real $direction -index 1 $part] { lappend path [lindex $entry 0] }
         }
-        lappend order [keep_sync_inside $path $sync_pattern]
+        lappend order [keep_sync_inside $path]
     }
 
-    set chain 0
+    set chain $first
     foreach path $order {
         set in [$block findBTerm "scan_in\[$chain\]"]
         if {[$in getNet] eq "NULL"} { $in connect [odb::dbNet_create $block "scan_in\[$chain\]"] }
@@ -108,13 +153,13 @@ proc stitch_scan_chains {chains lanes sync_pattern} {
         $out disconnect
         $out connect $data
         remove_dead_net $old
-        puts "scan: chain $chain has [llength $path] flops, from [[lindex $path 0] getName] to [[lindex $path end] getName]"
+        puts "scan: chain $chain ($clock) has [llength $path] flops, from [[lindex $path 0] getName] to [[lindex $path end] getName]"
         incr chain
     }
 }
 
-proc keep_sync_inside {path pattern} {
-    set is_sync [lmap flop $path { string match $pattern [$flop getName] }]
+proc keep_sync_inside {path} {
+    set is_sync [lmap flop $path { first_sync_stage $flop }]
     set first [lsearch -exact $is_sync 0]
     set last [lsearch -exact -all $is_sync 0]
     if {$first < 0 || [llength $last] < 2} { error "scan: a chain of synchronizer flops alone" }

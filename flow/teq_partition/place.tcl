@@ -10,8 +10,7 @@ set density 0.62
 global_placement -density $density -skip_io
 
 # Chains
-# Synchronizer flops sit in modules named *sync*, and none may end a chain.
-stitch_scan_chains 4 8 {*sync*}
+stitch_scan_chains clk 0 4 8
 
 # Every switching port gets a buffer of its own, scan outputs included
 buffer_ports -inputs -outputs
