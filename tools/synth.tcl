@@ -1,7 +1,8 @@
 # Synthesis of one level at the slow corner.
-# Words: top NAME files LIST.f sdc FILE out DIR libs {CELLS MACROS..} lef TECH [includes {DIR..}] [parameters {NAME=VALUE..}]
+# Words: top NAME files LIST.f sdc FILE out DIR libs {CELLS MACROS..} lef TECH [includes {DIR..}]
+# [parameters {NAME=VALUE..}] [blackboxes {MODULE..}]
 
-array set arg {includes {} parameters {}}
+array set arg {includes {} parameters {} blackboxes {}}
 array set arg $argv
 
 set_thread_count 8
@@ -31,6 +32,9 @@ close $list
 set options [list -top $arg(top)]
 foreach dir $arg(includes) { lappend options -include $dir }
 foreach parameter $arg(parameters) { lappend options -parameter $parameter }
+
+# Hardened blocks stay instances, timed by their abstract's Liberty
+foreach module $arg(blackboxes) { lappend options -blackbox $module }
 read_rtl {*}$options {*}$files
 link_design
 
