@@ -62,6 +62,7 @@ $(eval $(call stage_inputs,$(P)/synth.inputs,$(PARTITION_DESIGN) $(PARTITION_FIL
 $(eval $(call stage_inputs,$(P)/floorplan.inputs,$(P)/synth.v $(PARTITION_SETUP) flow/teq_partition/floorplan.tcl flow/teq_partition/pdn.tcl,$(TOOL_VERSIONS)))
 $(eval $(call stage_inputs,$(P)/global.inputs,$(P)/floorplan.odb $(PARTITION_SETUP) flow/teq_partition/place.tcl,$(TOOL_VERSIONS)))
 $(eval $(call stage_inputs,$(P)/place.inputs,$(P)/global.odb $(PARTITION_SETUP) flow/teq_partition/place_detail.tcl,$(TOOL_VERSIONS)))
+$(eval $(call stage_inputs,$(P)/abstract.inputs,$(P)/place.odb $(PARTITION_SETUP) flow/teq_partition/abstract.tcl,$(TOOL_VERSIONS)))
 $(eval $(call stage_inputs,$(P)/checks.inputs,$(P)/global.odb $(PARTITION_SETUP) $(PARTITION_SHIFT_SDC) flow/common/checks.tcl flow/teq_partition/check.tcl,$(TOOL_VERSIONS)))
 $(eval $(call stage_inputs,$(P)/equivalence.inputs,$(P)/global.v $(PARTITION_FILES) tools/equivalence.sh,$(PARTITION_PARAMETERS) $(TOOL_VERSIONS)))
 
@@ -85,6 +86,14 @@ $(P)/place.odb: $(P)/place.inputs
 	$(call layout,flow/teq_partition/place_detail.tcl,$(P)/place.log) > /dev/null
 	@cat $(P)/place.summary
 	$(call draw,$(P)/place.def,$(call sram_lef,$(PARTITION_MACROS)))
+
+# Abstract for the top: the LEF, and a timing view of each corner written in a session of its own,
+# since with several corners loaded every view would get the slow clock-to-output
+PARTITION_ABSTRACT := $(P)/abstract/teq_partition.lef $(foreach corner,slow typical fast,$(P)/abstract/teq_partition_$(corner).lib)
+$(PARTITION_ABSTRACT) &: $(P)/abstract.inputs
+	for corner in slow typical fast; do \
+		FLOW_CORNER=$$corner $(call layout,flow/teq_partition/abstract.tcl,$(P)/abstract.$$corner.log) > /dev/null || exit 1; \
+	done
 
 $(P)/%.png: $(P)/%.def flow/common/image.tcl
 	$(call draw,$<,$(call sram_lef,$(PARTITION_MACROS)))
@@ -118,13 +127,15 @@ check-floorplan-bad: $(P)/global.odb
 	@grep -h '  FAIL  ' $(P)/check_floorplan_bad.log
 	@grep -q '^orientation  FAIL' $(P)/check_floorplan_bad.log && grep -q '^ports        FAIL' $(P)/check_floorplan_bad.log
 
-.PHONY: synth-partition floorplan-partition place-partition ci-flow eqcheck-partition
+.PHONY: synth-partition floorplan-partition place-partition abstract-partition ci-flow eqcheck-partition
 synth-partition: $(P)/synth.v
 floorplan-partition: $(P)/floorplan.odb $(P)/floorplan.png
 place-partition: $(P)/place.odb
+abstract-partition: $(PARTITION_ABSTRACT)
 ci-flow: $(P)/checks.passed
 eqcheck-partition: $(P)/equivalence.passed
 
 .PHONY: clean-partition
 clean-partition:
 	rm -rf $(P)
+

@@ -8,7 +8,9 @@ source flow/common/scan.tcl
 source flow/common/report.tcl
 set_thread_count 4
 
-read_kit_liberty slow $macros
+# Every stage times at the slow corner, but for the abstract's views
+set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "slow"}]
+read_kit_liberty $corner $macros
 
 # Signals stay on Metal1 to Metal5, so that the top can route over the partition on TopMetal1
 set signal_layers Metal2-Metal5

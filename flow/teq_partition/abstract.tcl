@@ -1,0 +1,20 @@
+# Partition abstract for the top: the LEF, and the timing view of the corner in FLOW_CORNER
+
+source flow/teq_partition/setup.tcl
+read_db $build/place.odb
+
+# Views are read with the top's own drivers, so the port driver that the SDC gives for the
+# partition's sign-off must not be counted into every arc: set_driving_cell is passed over.
+rename set_driving_cell set_driving_cell_of_sdc
+proc set_driving_cell {args} {}
+read_sdc constraints/teq_partition.func.sdc
+rename set_driving_cell {}
+rename set_driving_cell_of_sdc set_driving_cell
+set_kit_rc
+
+estimate_parasitics -placement
+file mkdir $build/abstract
+write_timing_model -library_name teq_partition_$corner $build/abstract/teq_partition_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef $build/abstract/teq_partition.lef
+}
