@@ -139,3 +139,51 @@ eqcheck-partition: $(P)/equivalence.passed
 clean-partition:
 	rm -rf $(P)
 
+## Top
+
+T := $(BUILD)/teq_top
+TOP_FILES := $(call design_files,$(TOP_DESIGN))
+TOP_INCLUDES := $(call design_includes,$(TOP_DESIGN))
+TOP_LIBS := $(call sram_slow,$(TOP_MACROS)) $(P)/abstract/teq_partition_slow.lib
+TOP_SDC := constraints/teq_top.func.sdc
+TOP_SHIFT_SDC := constraints/teq_top.shift.sdc
+TOP_SETUP := flow/teq_top/setup.tcl $(FLOW_COMMON) $(TOP_SDC) $(PARTITION_ABSTRACT)
+
+$(eval $(call stage_inputs,$(T)/synth.inputs,$(TOP_DESIGN) $(TOP_FILES) tools/synth.tcl $(TOP_SDC) $(SIGNOFF_SDC) $(P)/abstract/teq_partition_slow.lib,$(TOOL_VERSIONS)))
+$(eval $(call stage_inputs,$(T)/floorplan.inputs,$(T)/synth.v $(TOP_SETUP) flow/teq_top/floorplan.tcl flow/teq_top/pdn.tcl,$(TOOL_VERSIONS)))
+$(eval $(call stage_inputs,$(T)/global.inputs,$(T)/floorplan.odb $(TOP_SETUP) flow/teq_top/place.tcl,$(TOOL_VERSIONS)))
+$(eval $(call stage_inputs,$(T)/place.inputs,$(T)/global.odb $(TOP_SETUP) flow/teq_top/place_detail.tcl,$(TOOL_VERSIONS)))
+
+$(T)/rtl.f: $(T)/synth.inputs
+	@test -f $(TOP_DESIGN) || { echo "missing $(TOP_DESIGN)"; exit 1; }
+	printf '%s\n' $(TOP_FILES) > $@
+
+# The partition is an instance of its abstract here, and its RTL is not built again
+$(T)/synth.v: $(T)/synth.inputs $(T)/rtl.f
+	$(call synthesize,teq_top,$(T)/rtl.f,$(TOP_SDC),$(T),$(CELLS_SLOW) $(TOP_LIBS),$(TECH_LEF),,$(TOP_INCLUDES),teq_partition) > $(T)/synth.log 2>&1 || { tail -20 $(T)/synth.log; exit 1; }
+	@$(call synthesis_result,$(T)/synth.log)
+
+$(T)/floorplan.odb: $(T)/floorplan.inputs
+	$(call layout,flow/teq_top/floorplan.tcl,$(T)/floorplan.log) > /dev/null
+	@grep -h '^floorplan:' $(T)/floorplan.log
+
+$(T)/global.odb $(T)/global.v &: $(T)/global.inputs
+	$(call layout,flow/teq_top/place.tcl,$(T)/global.log) > /dev/null
+	@grep -h '^scan:' $(T)/global.log
+
+$(T)/place.odb: $(T)/place.inputs
+	$(call layout,flow/teq_top/place_detail.tcl,$(T)/place.log) > /dev/null
+	@cat $(T)/place.summary
+	$(call draw,$(T)/place.def,$(call sram_lef,$(TOP_MACROS)) $(P)/abstract/teq_partition.lef)
+
+$(T)/%.png: $(T)/%.def flow/common/image.tcl
+	$(call draw,$<,$(call sram_lef,$(TOP_MACROS)) $(P)/abstract/teq_partition.lef)
+
+.PHONY: synth-top floorplan-top place-top
+synth-top: $(T)/synth.v
+floorplan-top: $(T)/floorplan.odb $(T)/floorplan.png
+place-top: $(T)/place.odb
+
+.PHONY: clean-top
+clean-top:
+	rm -rf $(T)
