@@ -11,6 +11,8 @@ estimate_parasitics -placement
 repair_design -case_ports
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
+detailed_placement
+repair_timing -setup
 
 detailed_placement
 optimize_mirroring
