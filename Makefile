@@ -179,10 +179,16 @@ $(T)/place.odb: $(T)/place.inputs
 $(T)/%.png: $(T)/%.def flow/common/image.tcl
 	$(call draw,$<,$(call sram_lef,$(TOP_MACROS)) $(P)/abstract/teq_partition.lef)
 
-.PHONY: synth-top floorplan-top place-top
+# Top-side time at every partition port on the placed top, for the partition's budgets
+$(T)/budgets.tsv: $(T)/place.odb flow/teq_top/budgets.tcl
+	$(call layout,flow/teq_top/budgets.tcl,$(T)/budgets.log) > /dev/null
+	@grep -h '^budgets:' $(T)/budgets.log
+
+.PHONY: synth-top floorplan-top place-top budgets-top
 synth-top: $(T)/synth.v
 floorplan-top: $(T)/floorplan.odb $(T)/floorplan.png
 place-top: $(T)/place.odb
+budgets-top: $(T)/budgets.tsv
 
 .PHONY: clean-top
 clean-top:

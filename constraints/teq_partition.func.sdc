@@ -27,12 +27,12 @@ set outside [at_mean_arrival clk]
 set samples_in [get_ports {smp_valid smp_line* smp_data*}]
 set_input_delay {*}$outside -max 3.1 $samples_in
 set_input_delay {*}$outside -min 0.0 $samples_in
-set_output_delay {*}$outside -max 3.1 [get_ports smp_ready]
+set_output_delay {*}$outside -max 3.8 [get_ports smp_ready]
 set_output_delay {*}$outside -min 0.0 [get_ports smp_ready]
 
 # Probe stream to the top's link stages
 set probe_out [get_ports {prb_valid prb_data* prb_line* prb_cand* prb_mode* prb_marker}]
-set_output_delay {*}$outside -max 3.9 $probe_out
+set_output_delay {*}$outside -max 4.8 $probe_out
 set_output_delay {*}$outside -min 0.0 $probe_out
 set_input_delay {*}$outside -max 3.9 [get_ports prb_ready]
 set_input_delay {*}$outside -min 0.0 [get_ports prb_ready]
@@ -49,17 +49,17 @@ set config_in [get_ports {cfg_req_valid cfg_req_write cfg_req_addr* cfg_req_wdat
 set config_out [get_ports {cfg_req_ready cfg_rsp_valid cfg_rsp_rdata*}]
 set_input_delay {*}$outside -max 4.3 $config_in
 set_input_delay {*}$outside -min 0.0 $config_in
-set_output_delay {*}$outside -max 4.3 $config_out
+set_output_delay {*}$outside -max 4.4 $config_out
 set_output_delay {*}$outside -min 0.0 $config_out
 
-# Scan data, a quarter of the period
-set_input_delay {*}$outside -max 2.174 [get_ports scan_in*]
+# Scan data, straight from and to the top's ports
+set_input_delay {*}$outside -max 4.2 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 2.174 [get_ports scan_out*]
+set_output_delay {*}$outside -max 4.2 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 
 # Reset
-# rst_n only reaches the synchronizer's clears. A clocked budget, like that of the other links,
-# bounds its wire, and the synchronizer takes care of the release.
-set_input_delay {*}$outside -max 4.3 [get_ports rst_n]
+# rst_n only reaches the synchronizer's clears. A clocked budget bounds its wire from the top's
+# port, and the synchronizer takes care of the release.
+set_input_delay {*}$outside -max 6.5 [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]

@@ -54,6 +54,41 @@ From the trial top placement
 ----------------------------
 
 The four instances see different link lengths, and one partition netlist must close in all four
-places. For each port we will take the longest top-side path over the four instances, add a
-margin for the clock tree, and write that as the port's delay. Where a link cannot close in its
-share, it gets a register slice at the top rather than a larger share from the partition.
+places. ``make budgets-top`` times the placed top, with the partition as its abstract, ideal
+clocks and wires estimated from the placement, and writes for every partition port the worst
+top-side time over the four instances (``build/teq_top/budgets.tsv``). For an input that is the
+arrival at the partition's pin. For an output it is the time that the top needs after the pin,
+the usable 8.435 ns less the path's slack and less the arrival at the pin.
+
+A budget is the worst figure of three trial placements plus 0.8 ns, rounded up to 0.1 ns, and
+never below the first budget. The 0.8 ns (about a tenth of the period) covers the clock trees,
+which the trial leaves ideal, and the detours of routing. The table gives the worst figure of
+each interface and the partition where it was found.
+
+=============  =========  ===============  ===========  ============  =============
+Interface      Direction  Worst trial      Partition    First budget  Budget
+=============  =========  ===============  ===========  ============  =============
+Samples        in         1.890 ns         0            3.1 ns        3.1 ns
+               out        2.970 ns         0            3.1 ns        3.8 ns
+Probes         out        3.978 ns         1            3.9 ns        4.8 ns
+               in         2.236 ns         0            3.9 ns        3.9 ns
+Selection      in         0.953 ns         1            4.3 ns        4.3 ns
+               out        2.390 ns         2            4.3 ns        4.3 ns
+Configuration  in         1.806 ns         2            4.3 ns        4.3 ns
+               out        3.589 ns         0            4.3 ns        4.4 ns
+Reset          in         5.681 ns         2            4.3 ns        6.5 ns
+Scan           in         3.370 ns         2            2.174 ns      4.2 ns
+               out        3.400 ns         2            2.174 ns      4.2 ns
+=============  =========  ===============  ===========  ============  =============
+
+Six budgets grew. The reset and the scan ports come straight from the top's own ports, which
+already take 4.3 ns (reset) and a quarter of the period (scan) outside the top, so the wire
+across the top comes on top of that. The probe and configuration outputs run through the top's
+link slices in the spine, whose input logic sits behind the long wire from the partition's edge.
+Every port of the partition is registered, so the larger shares leave the partition at least
+1.9 ns for its own part (clock-to-output and the port buffer), and its placement still meets
+timing with about 1.4 ns to spare.
+
+These figures rest on a placed, unrouted top with ideal clocks and on the partition's abstract
+from its placement, so they are estimates. They are taken again once the partition is routed
+and the top has its clock tree.
