@@ -190,6 +190,18 @@ floorplan-top: $(T)/floorplan.odb $(T)/floorplan.png
 place-top: $(T)/place.odb
 budgets-top: $(T)/budgets.tsv
 
+## Continuous integration
+
+# The sign-off command's quick groups on both levels, the partition's flow through global placement
+# with its flow rules and equivalence, the floorplan check and its failing case, and the early
+# sign-off of the placed partition and of the synthesized top
+.PHONY: ci
+ci: ci-flow eqcheck-partition check-floorplan check-floorplan-bad synth-top
+	signoff run signoff/teq_partition.toml --only lock,design,bench
+	signoff run signoff/teq_top.toml --only lock,design,bench
+	signoff run signoff/teq_partition.toml --early $(P)/global.def
+	signoff run signoff/teq_top.toml --early $(T)/synth.v
+
 .PHONY: clean-top
 clean-top:
 	rm -rf $(T)
