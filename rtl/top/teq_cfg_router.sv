@@ -1,4 +1,4 @@
-// Configuration router: one request at a time to the addressed partition,
+// Configuration router, one request at a time to the addressed partition and
 // done when that partition's response arrives
 module teq_cfg_router (
   input  logic         clk,

@@ -1,5 +1,5 @@
-// Sample unit: the decimator's beats go through an input register into one
-// eight-entry FIFO per partition, chosen by the line's upper two bits.
+// The sample unit passes the decimator's beats through an input register into
+// one eight-entry FIFO per partition, chosen by the line's upper two bits.
 // smp_ready is a register that we load with the next cycle's answer, so it
 // falls only while the beat in the input register finds its FIFO full.
 module teq_sample_unit (

@@ -1,4 +1,4 @@
-// Score memory, two scores a word; a score write goes ahead of a register read
+// Score memory with two scores a word, where a score write goes ahead of a register read
 module teq_score_memory (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,7 +1,7 @@
 // Sweep control, best table and selection registers of the 32 lines. The
 // last beat of a scored window moves its line's sweep state at once to the
 // next candidate and arms the skip bit, so the next window to start is
-// dropped; the score follows eight cycles later, is compared with the best
+// dropped. The score follows eight cycles later. It is compared with the best
 // in one cycle and issues the next test, or chosen after the last candidate.
 module teq_score_sweep #(
   parameter int CANDIDATES = 8

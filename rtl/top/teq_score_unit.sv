@@ -1,5 +1,5 @@
-// Score unit: order check, accumulators, Welford pipeline, sweep control and
-// the four selection issue registers
+// Score unit with the order check, the accumulators, the Welford pipeline, the
+// sweep control and the four selection issue registers
 module teq_score_unit #(
   parameter int CANDIDATES = 8
 ) (

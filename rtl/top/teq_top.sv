@@ -1,4 +1,4 @@
-// TEQ top: four partitions, the score unit, the sample unit, the APB
+// TEQ top with four partitions, the score unit, the sample unit, the APB
 // register block with its bridge, and the register slices on the links
 module teq_top #(
   parameter int CANDIDATES = 8
