@@ -89,9 +89,9 @@ $(P)/place.odb: $(P)/place.inputs
 
 # Abstract for the top: the LEF, and a timing view of each corner written in a session of its own,
 # since with several corners loaded every view would get the slow clock-to-output
-PARTITION_ABSTRACT := $(P)/abstract/teq_partition.lef $(foreach corner,slow typical fast,$(P)/abstract/teq_partition_$(corner).lib)
+PARTITION_ABSTRACT := $(P)/views/teq_partition.lef $(foreach corner,slow typ fast,$(P)/views/teq_partition_$(corner).lib)
 $(PARTITION_ABSTRACT) &: $(P)/abstract.inputs
-	for corner in slow typical fast; do \
+	for corner in slow typ fast; do \
 		FLOW_CORNER=$$corner $(call layout,flow/teq_partition/abstract.tcl,$(P)/abstract.$$corner.log) > /dev/null || exit 1; \
 	done
 
@@ -144,12 +144,12 @@ clean-partition:
 T := $(BUILD)/teq_top
 TOP_FILES := $(call design_files,$(TOP_DESIGN))
 TOP_INCLUDES := $(call design_includes,$(TOP_DESIGN))
-TOP_LIBS := $(call sram_slow,$(TOP_MACROS)) $(P)/abstract/teq_partition_slow.lib
+TOP_LIBS := $(call sram_slow,$(TOP_MACROS)) $(P)/views/teq_partition_slow.lib
 TOP_SDC := constraints/teq_top.func.sdc
 TOP_SHIFT_SDC := constraints/teq_top.shift.sdc
 TOP_SETUP := flow/teq_top/setup.tcl $(FLOW_COMMON) $(TOP_SDC) $(PARTITION_ABSTRACT)
 
-$(eval $(call stage_inputs,$(T)/synth.inputs,$(TOP_DESIGN) $(TOP_FILES) tools/synth.tcl $(TOP_SDC) $(SIGNOFF_SDC) $(P)/abstract/teq_partition_slow.lib,$(TOOL_VERSIONS)))
+$(eval $(call stage_inputs,$(T)/synth.inputs,$(TOP_DESIGN) $(TOP_FILES) tools/synth.tcl $(TOP_SDC) $(SIGNOFF_SDC) $(P)/views/teq_partition_slow.lib,$(TOOL_VERSIONS)))
 $(eval $(call stage_inputs,$(T)/floorplan.inputs,$(T)/synth.v $(TOP_SETUP) flow/teq_top/floorplan.tcl flow/teq_top/pdn.tcl,$(TOOL_VERSIONS)))
 $(eval $(call stage_inputs,$(T)/global.inputs,$(T)/floorplan.odb $(TOP_SETUP) flow/teq_top/place.tcl,$(TOOL_VERSIONS)))
 $(eval $(call stage_inputs,$(T)/place.inputs,$(T)/global.odb $(TOP_SETUP) flow/teq_top/place_detail.tcl,$(TOOL_VERSIONS)))
@@ -174,10 +174,10 @@ $(T)/global.odb $(T)/global.v &: $(T)/global.inputs
 $(T)/place.odb: $(T)/place.inputs
 	$(call layout,flow/teq_top/place_detail.tcl,$(T)/place.log) > /dev/null
 	@cat $(T)/place.summary
-	$(call draw,$(T)/place.def,$(call sram_lef,$(TOP_MACROS)) $(P)/abstract/teq_partition.lef)
+	$(call draw,$(T)/place.def,$(call sram_lef,$(TOP_MACROS)) $(P)/views/teq_partition.lef)
 
 $(T)/%.png: $(T)/%.def flow/common/image.tcl
-	$(call draw,$<,$(call sram_lef,$(TOP_MACROS)) $(P)/abstract/teq_partition.lef)
+	$(call draw,$<,$(call sram_lef,$(TOP_MACROS)) $(P)/views/teq_partition.lef)
 
 # Top-side time at every partition port on the placed top, for the partition's budgets
 $(T)/budgets.tsv: $(T)/place.odb flow/teq_top/budgets.tcl

@@ -4,8 +4,8 @@ set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set kit_platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 # Corner names as the kit's Liberty files end; the SRAMs' fast view is at -55 C
-array set sram_corner {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m55C}
-array set cell_corner {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m40C}
+array set sram_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+array set cell_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 
 # A view as sign-off reads it: the flow platform's copy where it has one, else the kit's
 proc kit_view {kind name library} {

@@ -13,8 +13,8 @@ rename set_driving_cell_of_sdc set_driving_cell
 set_kit_rc
 
 estimate_parasitics -placement
-file mkdir $build/abstract
-write_timing_model -library_name teq_partition_$corner $build/abstract/teq_partition_$corner.lib
+file mkdir $build/views
+write_timing_model -library_name teq_partition_$corner $build/views/teq_partition_$corner.lib
 if {$corner eq "slow"} {
-    write_abstract_lef $build/abstract/teq_partition.lef
+    write_abstract_lef $build/views/teq_partition.lef
 }

@@ -1,7 +1,7 @@
 # Views and settings for every stage of the top
 
 set build build/teq_top
-set partition build/teq_partition/abstract
+set partition build/teq_partition/views
 set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 
 source flow/common/kit.tcl
