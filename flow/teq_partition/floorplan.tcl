@@ -16,7 +16,6 @@ set outline_width 1320.0
 set margin 2.88
 set halo 10.0
 set row 3.78
-set site 0.48
 set coefficient [instances_of RM_IHPSG13_1P_256x64_c2_bm_bist]
 set history [instances_of RM_IHPSG13_1P_256x16_c2_bm_bist]
 set target [instances_of RM_IHPSG13_1P_512x16_c2_bm_bist]
