@@ -2,9 +2,9 @@ include = "signoff/teq_partition.limits.toml"
 design = "designs/teq_partition.json"
 
 [files]
-synth = "build/teq_partition/synth/teq_partition.v"
-def = "build/teq_partition/final/teq_partition.def"
-gds = "build/teq_partition/final/teq_partition.gds"
+synth = "build/teq_partition/synth.v"
+def = "build/teq_partition/final.def"
+gds = "build/teq_partition/final.gds"
 
 [[mode]]
 name = "func"
@@ -28,3 +28,46 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Port budgets from the trial top placement (Port budgets document)
+[[timing.port]]
+name = "smp_*"
+modes = ["func"]
+input_ns = [0.0, 3.1]
+output_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = "prb_*"
+modes = ["func"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 4.8]
+
+[[timing.port]]
+name = "sel_*"
+modes = ["func"]
+input_ns = [0.0, 4.3]
+output_ns = [0.0, 4.3]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 4.3]
+output_ns = [0.0, 4.4]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 6.5]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.2]
+output_ns = [0.0, 4.2]
+
+# Tester timing in scan shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 25]
+output_pct = [0, 25]

@@ -19,7 +19,13 @@ module teq_reset_sync (
     end
   end
 
-  // the tester drives the reset directly in scan mode
-  assign rst_n_out = scan_mode ? rst_n_in : stage2;
+  // The tester drives the reset directly in scan mode. A kit mux keeps the
+  // bypass a single cell, so synthesis can't fold the reset port into the tree.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stage2),
+    .A1 (rst_n_in),
+    .S  (scan_mode),
+    .X  (rst_n_out)
+  );
 
 endmodule

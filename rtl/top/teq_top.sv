@@ -1,7 +1,7 @@
 // TEQ top with four partitions, the score unit, the sample unit, the APB
 // register block with its bridge, and the register slices on the links
 module teq_top #(
-  parameter int CANDIDATES = 8
+  parameter int CANDIDATES = 7
 ) (
   input  logic        smp_valid,
   output logic        smp_ready,
