@@ -205,3 +205,7 @@ ci: ci-flow eqcheck-partition check-floorplan check-floorplan-bad synth-top
 .PHONY: clean-top
 clean-top:
 	rm -rf $(T)
+
+## Back end of each level, after placement
+-include flow/teq_partition/backend.mk
+-include flow/teq_top/backend.mk
