@@ -1,8 +1,8 @@
 // FFT input register and beat order tracking. We check each beat against the
 // stream's expected line and bin and against its line's window state (open
 // bit and symbol index), and only beats in order go on to read the
-// accumulators. A beat out of order sets its line's sticky error bit and
-// closes that line's window, and the stream then waits for a bin 0.
+// accumulators. A beat out of order sets its own line's sticky error bit and
+// closes that line's window, whose later beats then break the order too.
 module teq_score_order (
   input  logic        clk,
   input  logic        rst_n,
@@ -128,17 +128,16 @@ module teq_score_order (
   assign window_end   = in_order && (in_bin == 5'd31) && in_last;
   assign beat_line    = in_line;
 
+  // the expected position follows every beat, in order or not
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_symbol     <= 1'b0;
       expected_line <= '0;
       expected_bin  <= '0;
-    end else if (in_order) begin
+    end else if (in_valid) begin
       in_symbol     <= in_bin != 5'd31;
       expected_line <= in_line;
       expected_bin  <= in_bin + 5'd1;
-    end else if (broken) begin
-      in_symbol     <= 1'b0;
     end
   end
 
