@@ -71,3 +71,8 @@ name = "*"
 modes = ["shift"]
 input_pct = [0, 25]
 output_pct = [0, 25]
+
+[[allow]]
+what = "constant_output"
+names = ["prb_cand[3]"]
+reason = "with seven candidates the candidate tag never exceeds 6, so its top bit is always 0"

@@ -53,3 +53,19 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 name = "rst_n"
 modes = ["func"]
 input_ns = [0.0, 4.3]
+
+# APB bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.request", "u_apb_core.acknowledge"]
+reason = "four-phase request and acknowledge of the APB bridge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.held_addr", "u_apb_slave.held_write", "u_apb_slave.held_wdata", "u_apb_core.core_rdata", "u_apb_core.core_error"]
+reason = "held stable while the request or the acknowledge stands, and loaded on the other side only after that handshake signal has been synchronized"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]"]
+reason = "APB accesses are word aligned, so the byte address bits are ignored"
