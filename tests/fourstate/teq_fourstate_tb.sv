@@ -29,7 +29,7 @@ module teq_fourstate_tb;
   logic [31:0] apb_wdata;
   logic        scan_en = 1'b0;
   logic        scan_mode = 1'b0;
-  logic [19:0] scan_in = '0;
+  logic [19:0] scan_in;
 
   wire        smp_ready;
   wire        fft_ready;

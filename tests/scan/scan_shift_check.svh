@@ -33,7 +33,7 @@
 
     // compare, bit t seen after the edge that shifts bit t - length + 1 out
     for (int chain = 0; chain < CHAINS; chain++) begin
-      int wrong = 0;
+      automatic int wrong = 0;
       for (int t = length[chain]; t < seen[chain].size(); t++)
         if (seen[chain][t - 1] !== sent[chain][t - length[chain]])
           wrong++;

@@ -1,0 +1,107 @@
+# The project's own checks beside sign-off, each with a *-bad target that passes only when the check
+# fails on a spoiled input
+
+SCAN := $(BUILD)/scan
+FOURSTATE := $(BUILD)/fourstate
+FLAT := $(BUILD)/flat
+CHECKS := $(BUILD)/checks
+
+# Latest layout of a level: routed once it exists, else placed
+latest = $(firstword $(wildcard $(1)/final.$(2)) $(1)/place.$(2))
+PARTITION_NETLIST = $(call latest,$(P),v)
+TOP_NETLIST = $(call latest,$(T),v)
+TOP_DB = $(call latest,$(T),odb)
+
+# Simulation models of the kit's cells and SRAMs
+CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(foreach macro,$(PARTITION_MACROS) $(TOP_MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v)
+MODEL_OPTIONS := -nospecify +define+FUNCTIONAL
+
+# Inputs that a check reads but never builds
+present = for file in $(1); do test -s $$file || { echo "missing $$file"; exit 1; }; done
+
+# Outcome of a simulation: log, word of the bench's verdict
+simulation_passed = test "$$(cat $(1).status)" = 0 && grep -q '^$(2) PASS' $(1).log
+
+# A check expected to fail: its command, then what it said
+define expect_failure
+	@if $(1); then echo "the check passed on a spoiled input"; exit 1; fi
+	@echo "failed as expected:"
+endef
+
+.PHONY: own-checks
+own-checks: scan-shift-partition scan-shift-top fourstate check-top-floorplan flat-timing clock-skew
+
+## Scan shift
+
+# Simulation of every chain in shift mode: name, bench, netlists, and the chain count with the
+# stitching reports
+define scan_shift
+	@mkdir -p $(SCAN)
+	tclsh scripts/scan_lengths.tcl $(4) > $(SCAN)/$(1).lengths
+	@printf '%s\n' $(MODEL_OPTIONS) -I tests/scan $$(cat $(SCAN)/$(1).lengths) $(CELL_MODELS) $(3) tests/scan/$(2).sv > $(SCAN)/$(1).f
+	$(call simulate,$(SCAN)/$(1).f,$(2),1) > $(SCAN)/$(1).log 2>&1; echo $$? > $(SCAN)/$(1).status
+endef
+
+.PHONY: scan-shift-partition scan-shift-partition-bad scan-shift-top scan-shift-top-bad
+scan-shift-partition:
+	@$(call present,$(PARTITION_NETLIST) $(P)/global.log)
+	$(call scan_shift,partition,scan_shift_partition_tb,$(PARTITION_NETLIST),4 $(P)/global.log)
+	@grep -h '^chain\|SCAN' $(SCAN)/partition.log
+	@$(call simulation_passed,$(SCAN)/partition,SCAN)
+
+scan-shift-top:
+	@$(call present,$(PARTITION_NETLIST) $(TOP_NETLIST) $(P)/global.log $(T)/global.log)
+	$(call scan_shift,top,scan_shift_top_tb,$(PARTITION_NETLIST) $(TOP_NETLIST),20 $(T)/global.log $(P)/global.log 4)
+	@grep -h '^chain\|SCAN' $(SCAN)/top.log
+	@$(call simulation_passed,$(SCAN)/top,SCAN)
+
+# The partition with chain 2 reported one flop shorter than it was stitched
+scan-shift-partition-bad:
+	@$(call present,$(PARTITION_NETLIST) $(P)/global.log)
+	@mkdir -p $(SCAN)
+	awk -f tests/cases/scan_chain_shortened.awk $(P)/global.log > $(SCAN)/partition_bad.report
+	$(call scan_shift,partition_bad,scan_shift_partition_tb,$(PARTITION_NETLIST),4 $(SCAN)/partition_bad.report)
+	$(call expect_failure,$(call simulation_passed,$(SCAN)/partition_bad,SCAN))
+	@grep -h 'did not come out\|SCAN' $(SCAN)/partition_bad.log
+
+# The top over a partition netlist whose first scan flop has its enable tied low
+scan-shift-top-bad:
+	@$(call present,$(PARTITION_NETLIST) $(TOP_NETLIST) $(P)/global.log $(T)/global.log)
+	@mkdir -p $(SCAN)
+	awk -f tests/cases/scan_flop_enable_low.awk $(PARTITION_NETLIST) > $(SCAN)/partition_bad.v
+	$(call scan_shift,top_bad,scan_shift_top_tb,$(SCAN)/partition_bad.v $(TOP_NETLIST),20 $(T)/global.log $(P)/global.log 4)
+	$(call expect_failure,$(call simulation_passed,$(SCAN)/top_bad,SCAN))
+	@grep -h 'did not come out\|SCAN' $(SCAN)/top_bad.log
+
+## Four-state reset
+
+# The top's RTL as its design file lists it, else as rtl/teq_top.f does
+TOP_RTL = $(or $(TOP_FILES),$(shell cat rtl/teq_top.f))
+
+# Reset of the top with data inputs unknown: name, sources
+define fourstate
+	@mkdir -p $(FOURSTATE)
+	@printf '%s\n' $(MODEL_OPTIONS) $(addprefix -I ,$(TOP_INCLUDES)) $(CELL_MODELS) $(2) tests/fourstate/teq_fourstate_tb.sv > $(FOURSTATE)/$(1).f
+	$(call simulate,$(FOURSTATE)/$(1).f,teq_fourstate_tb,1) > $(FOURSTATE)/$(1).log 2>&1; echo $$? > $(FOURSTATE)/$(1).status
+endef
+
+.PHONY: fourstate fourstate-bad
+fourstate:
+	@$(call present,$(TOP_RTL) $(P)/synth.v $(T)/synth.v $(PARTITION_NETLIST) $(TOP_NETLIST))
+	$(call fourstate,rtl,$(TOP_RTL))
+	$(call fourstate,synthesis,$(P)/synth.v $(T)/synth.v)
+	$(call fourstate,layout,$(PARTITION_NETLIST) $(TOP_NETLIST))
+	@for run in rtl synthesis layout; do echo "$$run: $$(grep -h 'FOURSTATE' $(FOURSTATE)/$$run.log)"; done
+	@for run in rtl synthesis layout; do $(call simulation_passed,$(FOURSTATE)/$$run,FOURSTATE) || exit 1; done
+
+# A copy of the RTL whose register slices leave out_valid out of their reset
+fourstate-bad:
+	@$(call present,$(TOP_RTL))
+	rm -rf $(FOURSTATE)/bad && mkdir -p $(FOURSTATE)/bad
+	@cp --parents $(TOP_RTL) $(FOURSTATE)/bad
+	patch -d $(FOURSTATE)/bad -p1 < tests/cases/fourstate_slice_valid_unreset.patch
+	$(call fourstate,rtl_bad,$(addprefix $(FOURSTATE)/bad/,$(TOP_RTL)))
+	$(call expect_failure,$(call simulation_passed,$(FOURSTATE)/rtl_bad,FOURSTATE))
+	@grep -h 'unknown control\|FOURSTATE' $(FOURSTATE)/rtl_bad.log
