@@ -105,3 +105,22 @@ fourstate-bad:
 	$(call fourstate,rtl_bad,$(addprefix $(FOURSTATE)/bad/,$(TOP_RTL)))
 	$(call expect_failure,$(call simulation_passed,$(FOURSTATE)/rtl_bad,FOURSTATE))
 	@grep -h 'unknown control\|FOURSTATE' $(FOURSTATE)/rtl_bad.log
+
+## Floorplan targets of the top
+
+.PHONY: check-top-floorplan check-top-floorplan-bad
+check-top-floorplan:
+	@$(call present,$(TOP_DB))
+	@mkdir -p $(CHECKS)
+	CHECK_DB=$(TOP_DB) $(call layout,scripts/check_top_floorplan.tcl,$(CHECKS)/top_floorplan.log) > /dev/null \
+		|| { grep -h '  FAIL  \|ERROR\|Error' $(CHECKS)/top_floorplan.log; exit 1; }
+	@grep -h '  pass  \|all passed' $(CHECKS)/top_floorplan.log
+
+# The placed top's DEF with one cell moved into the fuse square
+check-top-floorplan-bad:
+	@$(call present,$(T)/place.def $(P)/views/teq_partition.lef)
+	@mkdir -p $(CHECKS)
+	sed -f tests/cases/top_cell_in_fuse_square.sed $(T)/place.def > $(CHECKS)/top_fuse_cell.def
+	$(call expect_failure,CHECK_DEF=$(CHECKS)/top_fuse_cell.def $(call layout,scripts/check_top_floorplan.tcl,$(CHECKS)/top_floorplan_bad.log) > /dev/null)
+	@grep -h '  FAIL  \|ERROR\|Error' $(CHECKS)/top_floorplan_bad.log
+	@grep -q '^fuse_cells   FAIL' $(CHECKS)/top_floorplan_bad.log
