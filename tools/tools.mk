@@ -24,6 +24,9 @@ layout = $(PNR) -threads $(PNR_THREADS) -no_splash -exit -log $(2) $(1)
 # or a failed check of the run
 layout_strict = $(PNR) --no-guess -threads $(PNR_THREADS) -no_splash -exit -log $(2) $(1)
 
+# Options of the router's own that some layout scripts take: the file that FLOW_HOOKS names
+LAYOUT_OPTIONS := tools/layout_options.tcl
+
 # Equivalence of a netlist against the RTL: work folder, top, netlist, file list, Liberty files,
 # parameters, include folders, folder of the synthesis stages
 equivalence = tools/equivalence.sh $(1) $(2) $(3) $(4) "$(5)" "$(6)" "$(7)" $(8)
