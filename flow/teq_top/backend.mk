@@ -1,0 +1,72 @@
+# Top back end: clock tree, routing, repair on the routed design, the final views and the GDS
+
+TOP_LATE := flow/teq_top/corners.tcl $(FLOW_COMMON) $(TOP_SDC) $(SIGNOFF_SDC) $(PARTITION_ABSTRACT)
+
+$(eval $(call stage_inputs,$(T)/cts.inputs,$(T)/place.odb $(TOP_LATE) $(LAYOUT_OPTIONS) flow/teq_top/clock.tcl,$(TOOL_VERSIONS)))
+$(eval $(call stage_inputs,$(T)/route.inputs,$(T)/cts.odb $(TOP_LATE) flow/teq_top/route.tcl,$(TOOL_VERSIONS)))
+$(eval $(call stage_inputs,$(T)/eco.inputs,$(T)/route.odb $(TOP_LATE) flow/teq_top/eco.tcl,$(TOOL_VERSIONS)))
+$(eval $(call stage_inputs,$(T)/final.inputs,$(T)/eco.odb $(TOP_LATE) flow/teq_top/finish.tcl,$(TOOL_VERSIONS)))
+
+$(T)/cts.odb: $(T)/cts.inputs
+	FLOW_HOOKS=$(LAYOUT_OPTIONS) $(call layout,flow/teq_top/clock.tcl,$(T)/cts.log) > /dev/null
+	@grep -h '^clock:' $(T)/cts.log
+	@cat $(T)/cts.summary
+
+$(T)/route.odb: $(T)/route.inputs
+	$(call layout,flow/teq_top/route.tcl,$(T)/route.log) > /dev/null
+	@grep -h '^route:' $(T)/route.log
+	@cat $(T)/global_route.summary
+
+$(T)/eco.odb: $(T)/eco.inputs
+	$(call layout,flow/teq_top/eco.tcl,$(T)/eco.log) > /dev/null
+	@grep -h '^eco:' $(T)/eco.log
+
+$(T)/final.odb $(T)/final.def $(T)/final.v &: $(T)/final.inputs
+	$(call layout,flow/teq_top/finish.tcl,$(T)/final.log) > /dev/null
+	@cat $(T)/final.summary
+	$(call draw,$(T)/final.def,$(call sram_lef,$(TOP_MACROS)) $(P)/views/teq_partition.lef)
+
+# GDS of the top with the layouts of the cells, the SRAMs and each partition instance. The
+# partition's own GDS comes from its back end.
+TOP_GDS_INPUTS := $(call view,gds,sg13g2_stdcell.gds,sg13g2_stdcell) \
+	$(foreach macro,$(TOP_MACROS),$(call view,gds,$(macro).gds,sg13g2_sram)) $(P)/final.gds
+TOP_GDS_LEF := $(KIT_LEF) $(call sram_lef,$(TOP_MACROS)) $(P)/views/teq_partition.lef
+$(eval $(call stage_inputs,$(T)/gds.inputs,$(T)/final.def $(TOP_GDS_INPUTS) $(TOP_GDS_LEF) flow/teq_top/stream_gds.py,))
+
+$(T)/final.gds: $(T)/gds.inputs
+	$$PYTHON_EXE flow/teq_top/stream_gds.py --def $(T)/final.def --lef $(TOP_GDS_LEF) \
+		--gds $(TOP_GDS_INPUTS) --map $(PLATFORM)/sg13g2.map --out $@ > $(T)/gds.log 2>&1 \
+		|| { tail -5 $(T)/gds.log; exit 1; }
+	@grep -h '^stream_gds:' $(T)/gds.log
+
+.PHONY: cts-top route-top eco-top final-top
+cts-top: $(T)/cts.odb
+route-top: $(T)/route.odb
+eco-top: $(T)/eco.odb
+final-top: $(T)/final.odb $(T)/final.gds
+
+## Sign-off
+
+# One whole run at a time on the machine: each takes tens of GB
+SIGNOFF_JOBS := 8
+
+.PHONY: signoff-top signoff-levels signoff
+signoff-top: $(T)/final.gds $(T)/final.def $(T)/synth.v
+	signoff run signoff/teq_top.toml -j $(SIGNOFF_JOBS)
+
+# Both levels, the partition first, since the top's run reads its verdict
+signoff-levels: $(P)/final.gds $(P)/final.def $(P)/synth.v $(T)/final.gds $(T)/final.def $(T)/synth.v
+	signoff run signoff/teq_partition.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/teq_top.toml -j $(SIGNOFF_JOBS)
+
+# Everything from a clean checkout, then the project's own checks, which read the layouts and
+# parasitics of both runs
+signoff: signoff-levels own-checks
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+own-checks: | signoff-levels
+endif
+
+# Stands in for the project's own checks where their rules are missing; an explicit own-checks
+# rule always wins over this pattern
+own-%:
+	@echo "own-$*: the rules of the project's own checks are missing (scripts/checks.mk)"; exit 1

@@ -1,0 +1,37 @@
+# Top repair on the routed design: timing and limits on extracted parasitics, then the touched
+# nets routed again
+
+source flow/teq_top/corners.tcl
+read_db $build/route.odb
+set ::clock_tree_built 1
+read_sdc constraints/teq_top.func.sdc
+set_kit_rc
+set_routing_layers -signal $signal_layers
+
+# Extracted parasitics
+extract_parasitics -ext_model_file $kit_platform/IHP_rcx_patterns.rules
+write_spef $build/route.spef
+read_spef $build/route.spef
+write_summary $build/eco.before.summary [report_corners $build/eco.before]
+
+# Repair
+# Fillers leave first, so that new and resized cells find room, and come back before the route.
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.05
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 0.1
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+global_route -end_incremental
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+detailed_route -output_drc $build/eco.drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 -verbose 1
+puts "eco: [check_antennas -report_file $build/eco.antenna.rpt] antenna violations"
+
+write_db $build/eco.odb
+write_def $build/eco.def
