@@ -48,15 +48,18 @@ final-top: $(T)/final.odb $(T)/final.gds
 ## Sign-off
 
 # One whole run at a time on the machine: each takes tens of GB
-SIGNOFF_JOBS := 8
+SIGNOFF_JOBS ?= 8
+TOP_SIGNOFF_FILES := $(T)/synth.v $(T)/final.def $(T)/final.gds
+no_whole_signoff = ! pgrep -af 'signoff run' | grep -v -- '--only\|--early' || { echo "another whole sign-off run is going"; exit 1; }
 
 .PHONY: signoff-top signoff-levels signoff
-signoff-top: $(T)/final.gds $(T)/final.def $(T)/synth.v
+signoff-top: $(TOP_SIGNOFF_FILES)
+	@$(no_whole_signoff)
 	signoff run signoff/teq_top.toml -j $(SIGNOFF_JOBS)
 
 # Both levels, the partition first, since the top's run reads its verdict
-signoff-levels: $(P)/final.gds $(P)/final.def $(P)/synth.v $(T)/final.gds $(T)/final.def $(T)/synth.v
-	signoff run signoff/teq_partition.toml -j $(SIGNOFF_JOBS)
+signoff-levels: signoff-partition $(TOP_SIGNOFF_FILES)
+	@$(no_whole_signoff)
 	signoff run signoff/teq_top.toml -j $(SIGNOFF_JOBS)
 
 # Everything from a clean checkout, then the project's own checks, which read the layouts and

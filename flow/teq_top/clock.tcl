@@ -9,15 +9,14 @@ estimate_parasitics -placement
 # Partition latency
 # The partitions' views give the delay of their own tree as the insertion delay of the clk pin.
 # The tree builder balances that pin against the top's registers, so a partition is reached
-# earlier by that much and its registers clock together with the top's link registers.
+# earlier by that much and its registers clock together with the top's link registers. The
+# figure printed is the view's delay at the sharpest clock edge.
 foreach corner {slow fast} {
     set view [open $partition/teq_partition_$corner.lib]
     set text [read $view]
     close $view
     set latency 0.0
-    foreach {match value} [regexp -all -inline {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $text] {
-        set latency [expr {max($latency, $value)}]
-    }
+    regexp {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([0-9.]+)} $text match latency
     puts [format "clock: partition latency at the %s corner %.3f ns" $corner $latency]
 }
 
@@ -31,24 +30,21 @@ clock_tree_synthesis -buf_list $buffers -root_buf sg13g2_buf_16 \
     -sink_clustering_size 8 -sink_clustering_max_diameter 60 {*}$router_options(clock_tree_synthesis)
 set_propagated_clock [all_clocks]
 
-# Constraints again
-# The port delays count from the mean clock arrival at the registers, which exists only now.
-set ::clock_tree_built 1
-read_sdc constraints/teq_top.func.sdc
+# Both modes, with the port budgets now counted from the tree's mean arrival
+read_constraints
 estimate_parasitics -placement
-report_clock_latency > $build/cts.tree.rpt
+report_clock_latency -include_internal_latency > $build/cts.tree.rpt
 
 # Repair
-repair_design
+# Design repair keeps the buffer trees of scan_en and of the synchronized resets within the
+# limits once the clock buffers have pushed their cells aside. scan_en is held by case analysis,
+# so it is repaired only with -case_ports.
+repair_design -case_ports
 repair_timing -setup -setup_margin 0.05
+detailed_placement
 
-# The functional constraints hold scan_en at 0, which leaves the shift paths without hold
-# checks. It is freed for hold repair alone, so that the chains get their hold buffers too.
-# Hold into the SRAMs needs a margin, since their inputs ask for up to 1.1 ns.
-unset_case_analysis [get_ports scan_en]
+# Hold into the SRAMs needs a margin, since their inputs ask for up to 1.1 ns at the slow corner.
 repair_timing -hold -hold_margin 0.1
-set_case_analysis 0 [get_ports scan_en]
-
 detailed_placement
 optimize_mirroring
 check_placement -verbose

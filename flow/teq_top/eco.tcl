@@ -3,8 +3,7 @@
 
 source flow/teq_top/corners.tcl
 read_db $build/route.odb
-set ::clock_tree_built 1
-read_sdc constraints/teq_top.func.sdc
+read_constraints
 set_kit_rc
 set_routing_layers -signal $signal_layers
 
@@ -18,11 +17,9 @@ write_summary $build/eco.before.summary [report_corners $build/eco.before]
 # Fillers leave first, so that new and resized cells find room, and come back before the route.
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -case_ports
 repair_timing -setup -setup_margin 0.05
-unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.1
-set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental
 

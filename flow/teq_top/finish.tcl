@@ -2,8 +2,7 @@
 
 source flow/teq_top/corners.tcl
 read_db $build/eco.odb
-set ::clock_tree_built 1
-read_sdc constraints/teq_top.func.sdc
+read_constraints
 set_kit_rc
 
 # Final views

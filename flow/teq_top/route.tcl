@@ -3,8 +3,7 @@
 
 source flow/teq_top/corners.tcl
 read_db $build/cts.odb
-set ::clock_tree_built 1
-read_sdc constraints/teq_top.func.sdc
+read_constraints
 set_kit_rc
 set_routing_layers -signal $signal_layers
 
@@ -64,11 +63,9 @@ estimate_parasitics -global_routing
 write_summary $build/global_route.summary [report_corners $build/global_route]
 
 # Repair on the routes
-repair_design
+repair_design -case_ports
 repair_timing -setup -setup_margin 0.05
-unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.1
-set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -congestion_report_file $build/route.congestion.rpt
 

@@ -4,6 +4,7 @@ import argparse
 import os
 import re
 import sys
+import tempfile
 
 import klayout.db as db
 
@@ -25,10 +26,10 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    # Routed design, with the LEF views standing in for its cells
+    # Routed design, with the LEF views standing in for its cells. The reader takes relative
+    # LEF paths from the DEF's folder.
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
-    # The reader takes relative LEF paths from the DEF's folder
     config.lef_files = [os.path.abspath(path) for path in args.lef]
     config.read_lef_with_def = False
     config.map_file = args.map
@@ -36,26 +37,28 @@ def main():
     layout = db.Layout()
     layout.read(args.def_path, options)
     top = layout.top_cell()
-
-    # Via cells of the design get a prefix, so that a block's own via cells of the same name
-    # can't replace them in the merge.
     macros = macro_names(args.lef)
-    used = {layout.cell(index).name for index in top.each_child_cell()}
-    for cell in layout.each_cell():
-        if cell.cell_index() != top.cell_index() and cell.name not in macros:
-            cell.name = f"{top.name}_{cell.name}"
+    used = {layout.cell(index).name for index in top.each_child_cell()} & macros
 
-    # Layouts of the cells replace the LEF views, each cell wholly
+    # Each layout replaces the LEF views of its cells. The SRAMs' files share the names of inner
+    # cells whose contents differ, and a block holds its own vias, so an inner cell whose name is
+    # taken already gets the name of its file as a suffix.
     merge = db.LoadLayoutOptions()
     merge.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
     drawn = set()
     for path in args.gds:
-        source = db.Layout()
-        source.read(path)
-        drawn.update(cell.name for cell in source.each_cell())
-        layout.read(path, merge)
+        library = db.Layout()
+        library.read(path)
+        suffix = os.path.splitext(os.path.basename(path))[0]
+        for cell in library.each_cell():
+            if cell.name not in macros and layout.has_cell(cell.name):
+                cell.name = f"{cell.name}_{suffix}"
+        drawn.update(cell.name for cell in library.each_cell())
+        with tempfile.NamedTemporaryFile(suffix=".gds", dir=os.path.dirname(os.path.abspath(args.out))) as renamed:
+            library.write(renamed.name)
+            layout.read(renamed.name, merge)
 
-    missing = sorted((used & macros) - drawn)
+    missing = sorted(used - drawn)
     if missing:
         sys.exit(f"stream_gds: no layout for {', '.join(missing)}")
 
@@ -64,7 +67,7 @@ def main():
     result.dbu = layout.dbu
     result.create_cell(top.name).copy_tree(top)
     result.write(args.out)
-    print(f"stream_gds: {args.out} with {len(used & macros)} kinds of cell, {result.cells()} cells in all")
+    print(f"stream_gds: {args.out} with {len(used)} kinds of cell, {result.cells()} cells in all")
 
 
 if __name__ == "__main__":
