@@ -9,6 +9,8 @@ set_kit_rc
 # Input diodes
 # The top sees this block through an abstract without antenna values, so its wires into our
 # inputs are never checked against a gate. Each input gets a diode beside its pin, on its own net.
+# Brackets stay out of the diodes' names, since parasitics written with them escaped are read back
+# as bus bits and lost.
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
@@ -18,7 +20,7 @@ foreach port [$block getBTerms] {
     if {$net eq "NULL"} continue
     set pin [lindex [$port getBPins] 0]
     set box [$pin getBBox]
-    set cell [odb::dbInst_create $block $diode "antenna_[$port getName]"]
+    set cell [odb::dbInst_create $block $diode antenna_[string map {\[ _ \] {}} [$port getName]]]
     $cell setLocation [expr {[$box xMin] - 40 * [$diode getWidth]}] [$box yMin]
     $cell setPlacementStatus PLACED
     [$cell findITerm A] connect $net
