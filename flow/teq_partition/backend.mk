@@ -7,7 +7,8 @@ LAYER_MAP := $(PLATFORM)/sg13g2.map
 
 $(eval $(call stage_inputs,$(P)/cts.inputs,$(P)/place.odb $(PARTITION_BACKEND_SETUP) flow/teq_partition/clock.tcl,$(TOOL_VERSIONS)))
 $(eval $(call stage_inputs,$(P)/route.inputs,$(P)/cts.odb $(PARTITION_BACKEND_SETUP) flow/teq_partition/route.tcl,$(TOOL_VERSIONS)))
-$(eval $(call stage_inputs,$(P)/final.inputs,$(P)/route.odb $(PARTITION_BACKEND_SETUP) flow/teq_partition/finish.tcl,$(TOOL_VERSIONS)))
+$(eval $(call stage_inputs,$(P)/eco.inputs,$(P)/route.odb $(PARTITION_BACKEND_SETUP) flow/teq_partition/eco.tcl,$(TOOL_VERSIONS)))
+$(eval $(call stage_inputs,$(P)/final.inputs,$(P)/eco.odb $(PARTITION_BACKEND_SETUP) flow/teq_partition/finish.tcl,$(TOOL_VERSIONS)))
 $(eval $(call stage_inputs,$(P)/gds.inputs,$(P)/final.def flow/common/stream_gds.py $(KIT_LEF) $(call sram_lef,$(PARTITION_MACROS)) $(PARTITION_GDS) $(LAYER_MAP),))
 $(eval $(call stage_inputs,$(P)/views.inputs,$(P)/final.odb $(P)/final.spef flow/teq_partition/abstract.tcl,$(TOOL_VERSIONS)))
 
@@ -17,8 +18,16 @@ $(P)/cts.odb: $(P)/cts.inputs
 
 $(P)/route.odb: $(P)/route.inputs
 	$(call layout,flow/teq_partition/route.tcl,$(P)/route.log) > /dev/null
-	@grep -h 'Overflow:\|Number of violations' $(P)/route.log | tail -2
+	@grep -h 'GRT-9038' $(P)/route.log | tail -1
+	@grep -h 'DRT-0199' $(P)/route.log | tail -1
 	@cat $(P)/route.summary
+
+# Hold on extracted wires, with the new cells placed and routed among the old ones
+$(P)/eco.odb: $(P)/eco.inputs
+	$(call layout,flow/teq_partition/eco.tcl,$(P)/eco.log) > /dev/null
+	@grep -h '^eco:' $(P)/eco.log
+	@grep -h 'DRT-0199' $(P)/eco.log | tail -1
+	@cat $(P)/eco.summary
 
 $(P)/final.odb $(P)/final.def $(P)/final.v $(P)/final.spef &: $(P)/final.inputs
 	$(call layout,flow/teq_partition/finish.tcl,$(P)/final.log) > /dev/null
@@ -38,9 +47,10 @@ $(PARTITION_ABSTRACT): $(P)/views.inputs
 SIGNOFF_JOBS := 8
 PARTITION_SIGNOFF_FILES := $(P)/synth.v $(P)/final.def $(P)/final.gds $(PARTITION_ABSTRACT)
 
-.PHONY: cts-partition route-partition final-partition gds-partition views-partition signoff-partition
+.PHONY: cts-partition route-partition eco-partition final-partition gds-partition views-partition signoff-partition
 cts-partition: $(P)/cts.odb
 route-partition: $(P)/route.odb
+eco-partition: $(P)/eco.odb
 final-partition: $(P)/final.odb $(P)/final.gds
 gds-partition: $(P)/final.gds
 views-partition: $(PARTITION_ABSTRACT)

@@ -2,7 +2,7 @@
 
 source flow/teq_partition/setup.tcl
 source flow/teq_partition/corners.tcl
-read_db $build/route.odb
+read_db $build/eco.odb
 read_constraints
 set_kit_rc
 
