@@ -6,8 +6,18 @@ Date        Level          Stage reached    WNS (ns)    TNS (ns)   Hold (ns)  Ov
 ==========  =============  ===============  ==========  =========  =========  ========  ====  ===========
 2026-12-22  teq_partition  placement        +1.507      0          -0.463     none      --    304,342 um2
 2026-12-22  teq_top        placement        +0.693      0          -0.640     none      --    504,632 um2
+2026-12-22  teq_top        clock tree       +0.816      0          +0.097     --        --    517,126 um2
+2026-12-22  teq_top        clock tree       +0.313      0          +0.095     --        --    518,345 um2
+2026-12-22  teq_top        routed           +1.144      0          +0.127     none      0     522,328 um2
+2026-12-22  teq_top        routed           +1.069      0          +0.127     none      0     532,216 um2
 ==========  =============  ===============  ==========  =========  =========  ========  ====  ===========
 
 Timing is at the slow corner with ideal clocks and wires estimated from the placement. Overflow
 is the global router's estimate on the placed design, and hold is before the clock tree. The
 record of these runs is "First placements of the partition and the top".
+
+The top's rows from the clock tree on give setup at the slow corner and hold at the fast one,
+with propagated clocks. The two clock tree rows are without and with a bound on the tree's
+skew (the record "Clock tree of the top"). The routed rows are around the placed partition's
+abstract and then around the routed partition's views, on the router's own extraction (the
+record "Routed top").
