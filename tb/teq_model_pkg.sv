@@ -150,7 +150,7 @@ package teq_model_pkg;
       if (address == 11'h010) return step;
       if (address == 11'h011) return int'(train);
       if (address == 11'h012) return candidates;
-      if (address >= 11'h400 && address < 11'h600) return target[address - 11'h400];
+      if (address >= 11'h400 && address < 11'h600) return target[address - 11'h400] & 16'hffff;
       return 0;
     endfunction
 
@@ -179,8 +179,8 @@ package teq_model_pkg;
         end
         train = data[7:0];
       end else if (address >= 11'h400 && address < 11'h600) begin
-        teq_write_t entry = '{value: data, start: start, finish: finish};
-        target[address - 11'h400] = data;
+        teq_write_t entry = '{value: int'($signed(data[15:0])), start: start, finish: finish};
+        target[address - 11'h400] = entry.value;
         target_log[address - 11'h400].push_back(entry);
       end
       return "";

@@ -1,0 +1,742 @@
+// Self-checking testbench of teq_top
+`timescale 1ns/1ps
+
+module teq_tb;
+  import teq_model_pkg::*;
+  import teq_score_model_pkg::*;
+
+  localparam int MOST_CANDIDATES = 16;
+  localparam int PARTITIONS = 4;
+  int candidates = 8;
+  localparam int LINES_ALL = 32;
+
+  // Sample stream shapes
+  localparam int SAMPLES_OFF = 0;
+  localparam int SAMPLES_ASCENDING = 1;
+  localparam int SAMPLES_ROUNDS = 2;
+  localparam int SAMPLES_EVEN = 3;
+  localparam int SAMPLES_BURSTS = 4;
+
+  // Cycles between two samples at the line rate (115 MHz / 276 kHz / 32)
+  localparam real SAMPLE_SPACING = 115.0e6 / 276.0e3 / 32.0;
+
+  typedef struct {
+    int line;
+    int bin;
+    int re;
+    int im;
+    bit first;
+    bit last;
+    int gap;
+  } beat_t;
+
+  // Clocks and resets
+  real period_ns = 8.695;
+  logic clk = 0;
+  logic apb_clk = 0;
+  logic rst_n = 0;
+  logic apb_rst_n = 0;
+  longint cycle = 0;
+  longint core_released = 0;
+  bit core_in_reset = 1;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #3.3;
+    forever #10 apb_clk = ~apb_clk;
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // Design ports
+  logic        smp_valid = 0;
+  logic        smp_ready;
+  logic [4:0]  smp_line = 0;
+  logic [11:0] smp_data = 0;
+  logic        fft_valid = 0;
+  logic        fft_ready;
+  logic [15:0] fft_re = 0;
+  logic [15:0] fft_im = 0;
+  logic [4:0]  fft_bin = 0;
+  logic [4:0]  fft_line = 0;
+  logic        fft_first = 0;
+  logic        fft_last = 0;
+  logic        prb_valid [PARTITIONS];
+  logic        prb_ready [PARTITIONS] = '{default: 0};
+  logic [19:0] prb_data [PARTITIONS];
+  logic [2:0]  prb_line [PARTITIONS];
+  logic [3:0]  prb_cand [PARTITIONS];
+  logic [1:0]  prb_mode [PARTITIONS];
+  logic        prb_marker [PARTITIONS];
+  logic [15:0] apb_addr = 0;
+  logic        apb_sel = 0;
+  logic        apb_enable = 0;
+  logic        apb_write = 0;
+  logic [31:0] apb_wdata = 0;
+  logic [31:0] apb_rdata;
+  logic        apb_ready;
+  logic        apb_slverr;
+  logic        scan_en = 0;
+  logic        scan_mode = 0;
+  logic [19:0] scan_in = 0;
+  logic [19:0] scan_out;
+
+  teq_top dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .smp_valid    (smp_valid),
+    .smp_ready    (smp_ready),
+    .smp_line     (smp_line),
+    .smp_data     (smp_data),
+    .fft_valid    (fft_valid),
+    .fft_ready    (fft_ready),
+    .fft_re       (fft_re),
+    .fft_im       (fft_im),
+    .fft_bin      (fft_bin),
+    .fft_line     (fft_line),
+    .fft_first    (fft_first),
+    .fft_last     (fft_last),
+    .prb0_valid   (prb_valid[0]),
+    .prb0_ready   (prb_ready[0]),
+    .prb0_data    (prb_data[0]),
+    .prb0_line    (prb_line[0]),
+    .prb0_cand    (prb_cand[0]),
+    .prb0_mode    (prb_mode[0]),
+    .prb0_marker  (prb_marker[0]),
+    .prb1_valid   (prb_valid[1]),
+    .prb1_ready   (prb_ready[1]),
+    .prb1_data    (prb_data[1]),
+    .prb1_line    (prb_line[1]),
+    .prb1_cand    (prb_cand[1]),
+    .prb1_mode    (prb_mode[1]),
+    .prb1_marker  (prb_marker[1]),
+    .prb2_valid   (prb_valid[2]),
+    .prb2_ready   (prb_ready[2]),
+    .prb2_data    (prb_data[2]),
+    .prb2_line    (prb_line[2]),
+    .prb2_cand    (prb_cand[2]),
+    .prb2_mode    (prb_mode[2]),
+    .prb2_marker  (prb_marker[2]),
+    .prb3_valid   (prb_valid[3]),
+    .prb3_ready   (prb_ready[3]),
+    .prb3_data    (prb_data[3]),
+    .prb3_line    (prb_line[3]),
+    .prb3_cand    (prb_cand[3]),
+    .prb3_mode    (prb_mode[3]),
+    .prb3_marker  (prb_marker[3]),
+    .apb_clk      (apb_clk),
+    .apb_rst_n    (apb_rst_n),
+    .apb_addr     (apb_addr),
+    .apb_sel      (apb_sel),
+    .apb_enable   (apb_enable),
+    .apb_write    (apb_write),
+    .apb_wdata    (apb_wdata),
+    .apb_rdata    (apb_rdata),
+    .apb_ready    (apb_ready),
+    .apb_slverr   (apb_slverr),
+    .scan_en      (scan_en),
+    .scan_mode    (scan_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // Models
+  teq_partition_model part [PARTITIONS];
+  teq_score_model scores;
+  int issued_seen = 0;
+  int selected_mode [LINES_ALL] = '{default: 0};
+  int selected_cand [LINES_ALL] = '{default: 0};
+  int window_reg = 1;
+  int gap_reg = 24;
+
+  // Run settings
+  string test_name = "workload";
+  int seed = 1;
+  int probe_ready_pct [PARTITIONS] = '{default: 100};
+  bit probe_stall [PARTITIONS] = '{default: 0};
+  int sample_mode = SAMPLES_OFF;
+  int sample_gap_pct = 0;
+  int sample_amplitude = 2047;
+  bit [31:0] sample_lines = 32'hffff_ffff;
+  bit sample_shuffle = 0;
+  int fft_gap_pct = 0;
+  int apb_gap_max = 0;
+  bit check_smp_ready = 0;
+
+  // Counters and figures
+  int sample_count = 0;
+  int beat_count = 0;
+  int result_count [PARTITIONS] = '{default: 0};
+  int marker_seen [PARTITIONS] = '{default: 0};
+  int apb_count = 0;
+  int sweeps_running = 0;
+  bit verbose = 0;
+  bit measuring = 0;
+  int measured_results [PARTITIONS] = '{default: 0};
+  longint measured_first [PARTITIONS] = '{default: 0};
+  longint measured_last [PARTITIONS] = '{default: 0};
+  longint issue_cycle [LINES_ALL] = '{default: -1};
+  bit issue_stalled [LINES_ALL] = '{default: 0};
+  int latency_worst = -1;
+  int latency_contended = -1;
+  int latency_count = 0;
+  int latency_histogram [64] = '{default: 0};
+  int marker_order [PARTITIONS][$];
+  longint result_delay_worst = 0;
+  longint last_result [PARTITIONS] = '{default: 0};
+
+  // Failure
+
+  task automatic fail(string message);
+    $display("ERROR at cycle %0d: %s", cycle, message);
+    $display("BENCH FAIL");
+    $fflush();
+    $error("%s", message);
+    $finish;
+  endtask
+
+  task automatic check_text(string message);
+    if (message != "") fail(message);
+  endtask
+
+  // Selections issued by the score unit go to the partition models
+  function automatic void forward_issues(longint when);
+    while (issued_seen < scores.issued.size()) begin
+      teq_selection_t entry = scores.issued[issued_seen];
+      issued_seen++;
+      part[entry.line / 8].select(entry.line % 8, entry.mode, entry.cand);
+      selected_mode[entry.line] = entry.mode;
+      selected_cand[entry.line] = entry.cand;
+      issue_cycle[entry.line] = when;
+      issue_stalled[entry.line] = 0;
+    end
+  endfunction
+
+  function automatic void models_reset();
+    foreach (part[p]) part[p].reset();
+    scores.reset();
+    issued_seen = scores.issued.size();
+    window_reg = 1;
+    gap_reg = 24;
+    foreach (issue_cycle[line]) begin
+      issue_cycle[line] = -1;
+      selected_mode[line] = 0;
+      selected_cand[line] = 0;
+    end
+  endfunction
+
+  // Core reset tracking
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_in_reset <= 1;
+    end else if (core_in_reset) begin
+      core_in_reset <= 0;
+      core_released <= cycle;
+    end
+  end
+
+  // Port rules in every cycle. A reset that was asserted from time zero is
+  // not judged, since registers start unknown until its first clock edge.
+  bit core_reset_edge = 0;
+  bit apb_reset_edge = 0;
+
+  always @(negedge rst_n) core_reset_edge = 1;
+  always @(negedge apb_rst_n) apb_reset_edge = 1;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (core_reset_edge && smp_ready === 1'b1) fail("smp_ready is high while rst_n is asserted");
+      if (core_reset_edge && fft_ready === 1'b1) fail("fft_ready is high while rst_n is asserted");
+    end else if (!core_in_reset && cycle > core_released + 4) begin
+      if (fft_ready !== 1'b1) fail("fft_ready is low while the core domain is out of reset");
+      if (check_smp_ready && smp_ready !== 1'b1) fail("smp_ready fell although every round of samples fits the FIFOs");
+    end
+  end
+
+  always @(posedge apb_clk) begin
+    if (!apb_rst_n && apb_reset_edge && apb_ready === 1'b1) fail("apb_ready is high while apb_rst_n is asserted");
+  end
+
+  // Sample driver
+  int sample_next_line = 0;
+  int sample_round [LINES_ALL];
+  int sample_round_index = LINES_ALL;
+  longint sample_start = 0;
+  longint sample_number = 0;
+
+  function automatic int next_line_of_round(bit shuffled);
+    if (sample_round_index >= LINES_ALL) begin
+      foreach (sample_round[i]) sample_round[i] = i;
+      if (shuffled) sample_round.shuffle();
+      sample_round_index = 0;
+    end
+    return sample_round[sample_round_index++];
+  endfunction
+
+  function automatic bit sample_due();
+    real due;
+    case (sample_mode)
+      SAMPLES_EVEN: due = sample_start + sample_number * SAMPLE_SPACING;
+      SAMPLES_BURSTS: due = sample_start + (sample_number / LINES_ALL) * SAMPLE_SPACING * LINES_ALL;
+      default: due = 0;
+    endcase
+    return real'(cycle) >= due;
+  endfunction
+
+  task automatic samples_begin(int mode, int delay = 0);
+    sample_mode = mode;
+    sample_start = cycle + delay;
+    sample_number = 0;
+    sample_round_index = LINES_ALL;
+    sample_next_line = 0;
+  endtask
+
+  always @(posedge clk) begin
+    automatic bit loaded = smp_valid;
+    if (smp_valid && smp_ready && rst_n) begin
+      automatic int line = smp_line;
+      part[line / 8].sample(line % 8, int'($signed(smp_data)), cycle);
+      if (verbose) $display("%0d: sample line %0d data %0d", cycle, line, $signed(smp_data));
+      sample_count++;
+      loaded = 0;
+    end
+    if (!loaded) begin
+      smp_valid <= 0;
+      if (sample_mode != SAMPLES_OFF && sample_due() && $urandom_range(99) >= sample_gap_pct) begin
+        int line;
+        int tries = 0;
+        do begin
+          case (sample_mode)
+            SAMPLES_ASCENDING, SAMPLES_EVEN: begin
+              line = sample_next_line;
+              sample_next_line = (sample_next_line + 1) % LINES_ALL;
+            end
+            default: line = next_line_of_round(sample_shuffle);
+          endcase
+          tries++;
+        end while (!sample_lines[line] && tries < 64);
+        if (sample_lines[line]) begin
+          smp_valid <= 1;
+          smp_line <= line[4:0];
+          smp_data <= 12'($urandom_range(2 * sample_amplitude) - sample_amplitude);
+        end
+        sample_number++;
+      end
+    end
+  end
+
+  // FFT driver
+  beat_t fft_queue[$];
+  beat_t fft_on_port;
+  int fft_wait = 0;
+  int line_beats [LINES_ALL] = '{default: 0};
+  longint last_beat_cycle = 0;
+  longint window_closed [LINES_ALL] = '{default: -1000};
+
+  task automatic fft_take(beat_t beat);
+    int issued_before = scores.issued.size();
+    scores.beat(beat.line, beat.bin, beat.re, beat.im, beat.first, beat.last);
+    forward_issues(cycle);
+    beat_count++;
+    line_beats[beat.line]--;
+    last_beat_cycle = cycle;
+    if (beat.last && beat.bin == 31) window_closed[beat.line] = cycle;
+  endtask
+
+  always @(posedge clk) begin
+    automatic bit loaded = fft_valid;
+    if (fft_valid && fft_ready && rst_n) begin
+      fft_take(fft_on_port);
+      loaded = 0;
+    end
+    if (!loaded) begin
+      fft_valid <= 0;
+      if (fft_queue.size() != 0) begin
+        if (fft_wait < fft_queue[0].gap) begin
+          fft_wait++;
+        end else begin
+          automatic beat_t beat = fft_queue.pop_front();
+          fft_wait = 0;
+          fft_on_port = beat;
+          fft_valid <= 1;
+          fft_line <= beat.line[4:0];
+          fft_bin <= beat.bin[4:0];
+          fft_re <= beat.re[15:0];
+          fft_im <= beat.im[15:0];
+          fft_first <= beat.first;
+          fft_last <= beat.last;
+        end
+      end
+    end
+  end
+
+  function automatic int beat_gap();
+    return (fft_gap_pct > 0 && $urandom_range(99) < fft_gap_pct) ? $urandom_range(1, 3) : 0;
+  endfunction
+
+  function automatic void push_beat(int line, int bin, int re, int im, bit first, bit last, int gap);
+    beat_t beat = '{line: line, bin: bin, re: re, im: im, first: first, last: last, gap: gap};
+    fft_queue.push_back(beat);
+    line_beats[line]++;
+  endfunction
+
+  // Probe monitors
+  bit probe_held [PARTITIONS] = '{default: 0};
+  logic [30:0] probe_beat [PARTITIONS];
+  longint probe_seen [PARTITIONS] = '{default: 0};
+  bit probe_waited [PARTITIONS] = '{default: 0};
+
+  task automatic probe_take(int p);
+    int line = p * 8 + int'(prb_line[p]);
+    int data = int'(prb_data[p]);
+    if (verbose) $display("%0d: probe %0d %s line %0d mode %0d cand %0d data %0d", cycle, p, prb_marker[p] ? "marker" : "result",
+                          prb_line[p], prb_mode[p], prb_cand[p], signed20(data));
+    if (prb_marker[p]) begin
+      check_text(part[p].marker(prb_line[p], prb_mode[p], prb_cand[p], data));
+      marker_seen[p]++;
+      marker_order[p].push_back(prb_line[p]);
+      if (issue_cycle[line] >= 0) begin
+        int latency = int'(probe_seen[p] - 1 - issue_cycle[line] - 2);
+        if (issue_stalled[line]) begin
+          if (latency > latency_contended) latency_contended = latency;
+        end else begin
+          if (latency > latency_worst) latency_worst = latency;
+          latency_histogram[latency < 0 ? 0 : latency > 63 ? 63 : latency]++;
+          latency_count++;
+        end
+        issue_cycle[line] = -1;
+      end
+    end else begin
+      longint started = part[p].samples.size() != 0 ? part[p].samples[0].start : cycle;
+      check_text(part[p].result(prb_line[p], prb_mode[p], prb_cand[p], data, cycle));
+      result_count[p]++;
+      if (cycle - started > result_delay_worst) result_delay_worst = cycle - started;
+      if (measuring) begin
+        if (measured_results[p] == 0) measured_first[p] = cycle;
+        measured_last[p] = cycle;
+        measured_results[p]++;
+      end
+    end
+  endtask
+
+  always @(posedge clk) begin
+    for (int p = 0; p < PARTITIONS; p++) begin
+      automatic logic [30:0] beat = {prb_marker[p], prb_mode[p], prb_cand[p], prb_line[p], prb_data[p]};
+      if (!rst_n || core_in_reset) begin
+        probe_held[p] = 0;
+      end else begin
+        if (probe_held[p] && (prb_valid[p] !== 1'b1 || beat !== probe_beat[p]))
+          fail($sformatf("probe %0d dropped or changed a beat before its transfer", p));
+        if (prb_valid[p] === 1'b1 && !probe_held[p]) probe_seen[p] = cycle;
+        if (prb_valid[p] === 1'b1 && !prb_ready[p]) begin
+          for (int line = p * 8; line < p * 8 + 8; line++) if (issue_cycle[line] >= 0) issue_stalled[line] = 1;
+        end
+        if (prb_valid[p] === 1'b1 && prb_ready[p]) begin
+          probe_take(p);
+          probe_held[p] = 0;
+        end else begin
+          probe_held[p] = prb_valid[p] === 1'b1;
+          probe_beat[p] = beat;
+        end
+      end
+      prb_ready[p] <= !probe_stall[p] && $urandom_range(99) < probe_ready_pct[p];
+    end
+  end
+
+  // APB master
+  bit apb_busy = 0;
+  longint apb_started = 0;
+  longint apb_finished = 0;
+
+  task automatic apb_access(input bit write, input int address, input int data, output int rdata, output bit slverr);
+    while (apb_busy) @(posedge apb_clk);
+    apb_busy = 1;
+    repeat (apb_gap_max > 0 ? $urandom_range(apb_gap_max) : 0) @(posedge apb_clk);
+    @(posedge apb_clk);
+    apb_sel <= 1;
+    apb_enable <= 0;
+    apb_write <= write;
+    apb_addr <= address[15:0];
+    apb_wdata <= data;
+    apb_started = cycle;
+    @(posedge apb_clk);
+    apb_enable <= 1;
+    do @(posedge apb_clk); while (apb_ready !== 1'b1);
+    rdata = apb_rdata;
+    slverr = apb_slverr;
+    apb_sel <= 0;
+    apb_enable <= 0;
+    apb_finished = cycle;
+    apb_count++;
+    if (verbose) $display("%0d: APB %s 0x%04x 0x%08x -> 0x%08x %0d", cycle, write ? "write" : "read", address, data, rdata, slverr);
+    apb_busy = 0;
+  endtask
+
+  function automatic bit listed(int address);
+    address &= 16'hfffc;
+    return address <= 16'h0018 || (address >= 16'h0100 && address < 16'h0180)
+        || (address >= 16'h1000 && address < 16'h1400) || address >= 16'h8000;
+  endfunction
+
+  function automatic int best_word(int line);
+    bit running = selected_mode[line] == 1;
+    return (scores.best_score(line) & 16'hffff) | (scores.best_cand(line) << 16)
+         | (selected_mode[line] << 20) | (selected_cand[line] << 22) | (running << 26);
+  endfunction
+
+  // Expected read data, with the bits that are defined
+  function automatic void expected_read(int address, output int value, output int mask);
+    int word = (address & 16'hffff) >> 2;
+    value = 0;
+    mask = 32'hffff_ffff;
+    address &= 16'hfffc;
+    if (address == 16'h0000) value = candidates;
+    else if (address == 16'h0004) value = window_reg;
+    else if (address == 16'h0008) value = gap_reg;
+    else if (address == 16'h0010) value = scores.done;
+    else if (address == 16'h0014) value = scores.order_error;
+    else if (address == 16'h0018) value = 4'hf;
+    else if (address >= 16'h0100 && address < 16'h0180) value = best_word((address - 16'h0100) >> 2);
+    else if (address >= 16'h1000 && address < 16'h1400) begin
+      int line = (word & 8'hff) >> 3;
+      int low = (word & 7) * 2 < candidates ? scores.score(line, (word & 7) * 2) : -1;
+      int high = (word & 7) * 2 + 1 < candidates ? scores.score(line, (word & 7) * 2 + 1) : -1;
+      mask = 0;
+      if (low >= 0) begin
+        value |= low & 16'hffff;
+        mask |= 32'h0000_ffff;
+      end
+      if (high >= 0) begin
+        value |= (high & 16'hffff) << 16;
+        mask |= 32'hffff_0000;
+      end
+    end else if (address >= 16'h8000) begin
+      int p = (address - 16'h8000) >> 13;
+      value = part[p].config_read(word & 11'h7ff);
+    end
+  endfunction
+
+  task automatic reg_read(int address, output int value);
+    bit slverr;
+    apb_access(0, address, 0, value, slverr);
+    if (slverr !== !listed(address))
+      fail($sformatf("APB read of 0x%04x: slverr %0d, expected %0d", address, slverr, !listed(address)));
+  endtask
+
+  // Read and compare with the models
+  task automatic reg_check(int address);
+    int value;
+    int expected;
+    int mask;
+    reg_read(address, value);
+    expected_read(address, expected, mask);
+    if (((value ^ expected) & mask) != 0)
+      fail($sformatf("APB read of 0x%04x returned 0x%08x, expected 0x%08x (mask 0x%08x)", address, value, expected, mask));
+  endtask
+
+  task automatic reg_write(int address, int data);
+    bit slverr;
+    int unused;
+    int line = data & 31;
+
+    // The sweep may issue its test 0 before the access completes, so the
+    // models take it first. No beat of the line is in flight meanwhile.
+    if ((address & 16'hfffc) == 16'h000C) begin
+      if (line_beats[line] != 0) fail($sformatf("bench started a sweep of line %0d with beats in flight", line));
+      scores.sweep_start(line);
+      forward_issues(-1);
+    end
+
+    apb_access(1, address, data, unused, slverr);
+    // A write to a listed read-only register is taken as ignored, and its slverr is not judged.
+    if (!listed(address) && slverr !== 1'b1)
+      fail($sformatf("APB write of 0x%04x: slverr %0d, expected 1 for an unlisted address", address, slverr));
+    if (listed(address) && address >= 16'h8000 && slverr !== 1'b0)
+      fail($sformatf("APB write of 0x%04x: slverr %0d, expected 0", address, slverr));
+    address &= 16'hfffc;
+    case (address)
+      16'h0004: begin
+        window_reg = data & 3;
+        scores.set_window(window_reg);
+      end
+      16'h0008: begin
+        gap_reg = data & 255;
+        scores.set_gap(gap_reg);
+      end
+      16'h000C: begin
+        if (line_beats[line] != 0) fail($sformatf("line %0d had beats queued during its sweep start", line));
+      end
+      16'h0010: scores.clear_done(data);
+      16'h0014: scores.clear_order(data);
+      default: begin
+        if (address >= 16'h8000) begin
+          int p = (address - 16'h8000) >> 13;
+          check_text(part[p].config_write((address >> 2) & 11'h7ff, data & 16'hffff, apb_started, apb_finished));
+        end
+      end
+    endcase
+  endtask
+
+  function automatic int partition_address(int p, int word);
+    return 16'h8000 + 16'h2000 * p + 4 * word;
+  endfunction
+
+  // Common sequences
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic start_up();
+    int value;
+    rst_n = 0;
+    apb_rst_n = 0;
+    wait_cycles(10);
+    @(negedge clk);
+    rst_n = 1;
+    @(negedge apb_clk);
+    apb_rst_n = 1;
+    reg_read(16'h0018, value);
+    while (value != 4'hf) begin
+      if (cycle > core_released + 700) fail($sformatf("READY is 0x%x 700 cycles after reset, expected 0xf", value));
+      reg_read(16'h0018, value);
+    end
+    // candidates per line, as the score unit and every partition see them
+    reg_read(16'h0000, value);
+    candidates = value;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      int lanes;
+      reg_read(partition_address(p, 16'h012), lanes);
+      if (lanes != candidates)
+        fail($sformatf("INFO reads %0d candidates per line at the top, but partition %0d has %0d lanes", candidates, p, lanes));
+    end
+    if (candidates < 6 || candidates > 10) fail($sformatf("INFO reads %0d candidates, outside 6 to 10", candidates));
+    scores = new(candidates);
+    foreach (part[p]) part[p] = new(candidates, $sformatf("partition %0d", p));
+    models_reset();
+  endtask
+
+  // Wait until every sample has its result and the FFT queue is empty
+  task automatic drain(int limit = 20000);
+    longint deadline = cycle + limit;
+    bit busy = 1;
+    while (busy) begin
+      busy = fft_queue.size() != 0 || fft_valid || smp_valid;
+      foreach (part[p]) if (part[p].samples.size() != 0) busy = 1;
+      if (cycle > deadline) fail("the design did not drain its samples and beats");
+      @(posedge clk);
+    end
+    wait_cycles(40);
+    foreach (part[p]) check_text(part[p].drained());
+  endtask
+
+  // Partition set-up: delays, step and target words through APB
+  task automatic configure_partition(int p, int step, int delays[MOST_CANDIDATES]);
+    for (int c = 0; c < candidates; c++) reg_write(partition_address(p, c), delays[c]);
+    reg_write(partition_address(p, 16'h010), step);
+  endtask
+
+  task automatic load_targets(int p, int line, int count, int amplitude);
+    for (int i = 0; i < count; i++)
+      reg_write(partition_address(p, 16'h400 + line * 64 + i), ($urandom_range(2 * amplitude) - amplitude) & 16'hffff);
+  endtask
+
+  task automatic set_train(int p, int bits);
+    reg_write(partition_address(p, 16'h011), bits);
+  endtask
+
+  // Demodulator: one symbol of a line, bins of a steady mean and noise of a given SNR
+  int bin_mean_re [LINES_ALL][32];
+  int bin_mean_im [LINES_ALL][32];
+
+  function automatic real gaussian();
+    real u1 = (real'($urandom_range(1_000_000)) + 1.0) / 1_000_002.0;
+    real u2 = real'($urandom_range(1_000_000)) / 1_000_001.0;
+    return $sqrt(-2.0 * $ln(u1)) * $cos(6.283185307179586 * u2);
+  endfunction
+
+  function automatic void choose_means(int line, real level_dbfs);
+    real amplitude = 32767.0 * (10.0 ** (level_dbfs / 20.0));
+    for (int bin = 0; bin < 32; bin++) begin
+      real angle = 6.283185307179586 * real'($urandom_range(999)) / 1000.0;
+      bin_mean_re[line][bin] = int'(amplitude * $cos(angle) * 0.7);
+      bin_mean_im[line][bin] = int'(amplitude * $sin(angle) * 0.7);
+    end
+  endfunction
+
+  function automatic int clip16(real value);
+    if (value > 32767.0) return 32767;
+    if (value < -32768.0) return -32768;
+    return int'(value);
+  endfunction
+
+  // Push one symbol once the line's previous one has left
+  task automatic send_symbol(int line, bit first, bit last, real snr_db, bit back_to_back = 0);
+    real sigma = 0.0;
+    real power = 0.0;
+    for (int bin = 0; bin < 32; bin++) power += real'(bin_mean_re[line][bin]) ** 2 + real'(bin_mean_im[line][bin]) ** 2;
+    sigma = $sqrt(power / 32.0 / 2.0 / (10.0 ** (snr_db / 10.0)));
+    while (line_beats[line] != 0) @(posedge clk);
+    for (int bin = 0; bin < 32; bin++) begin
+      int re = clip16(real'(bin_mean_re[line][bin]) + sigma * gaussian());
+      int im = clip16(real'(bin_mean_im[line][bin]) + sigma * gaussian());
+      push_beat(line, bin, re, im, first, last, back_to_back ? 0 : beat_gap());
+    end
+  endtask
+
+  task automatic send_window(int line, real snr_db);
+    int symbols = 1 << (window_reg + 1);
+    for (int s = 0; s < symbols; s++) send_symbol(line, s == 0, s == symbols - 1, snr_db);
+  endtask
+
+  // Windows of a line until its sweep is done; the SNR follows the candidate under test
+  task automatic demodulate(int line, real snr_of_cand[MOST_CANDIDATES], int most_windows = 40);
+    int windows = 0;
+    while (!scores.done[line]) begin
+      send_window(line, snr_of_cand[selected_cand[line]]);
+      windows++;
+      if (windows > most_windows) fail($sformatf("the sweep of line %0d did not finish in %0d windows", line, most_windows));
+    end
+    while (line_beats[line] != 0) @(posedge clk);
+  endtask
+
+  task automatic start_sweep(int line);
+    while (line_beats[line] != 0) @(posedge clk);
+    reg_write(16'h000C, line);
+  endtask
+
+  // Settled reads of a line's results in the score unit
+  task automatic check_sweep_registers(int line);
+    while (cycle < window_closed[line] + 32) @(posedge clk);
+    reg_check(16'h0100 + 4 * line);
+    for (int word = 0; word < (candidates + 1) / 2; word++) reg_check(16'h1000 + 4 * (line * 8 + word));
+  endtask
+
+  `include "teq_tb_runs.svh"
+
+  // Watchdog
+  longint watchdog_cycles = 400000;
+
+  always @(posedge clk) begin
+    if (cycle > watchdog_cycles) fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, watchdog_cycles));
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cycles=%d", watchdog_cycles));
+    verbose = $test$plusargs("verbose");
+    void'($urandom(seed));
+    scores = new(candidates);
+    foreach (part[p]) part[p] = new(candidates, $sformatf("partition %0d", p));
+    models_reset();
+    run_test();
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
