@@ -35,6 +35,19 @@ proc result {name ok detail} {
 
 proc um {value} { format %.2f [ord::dbu_to_microns $value] }
 
+# Routed shapes of a signal net: via flag, routing level and box
+proc wire_shapes {wire} {
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $iterator begin $wire
+    set shapes {}
+    while {[$iterator next $shape]} {
+        set level [expr {[$shape isVia] ? 0 : [[$shape getTechLayer] getRoutingLevel]}]
+        lappend shapes [list [$shape isVia] $level [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+    return $shapes
+}
+
 proc overlaps {box x0 y0 x1 y1} {
     expr {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]}
 }
@@ -111,8 +124,10 @@ foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
     incr routed
-    foreach shape [$wire getShapes] {
-        if {[overlaps $shape $fx0 $fy0 $fx1 $fy1]} { lappend wires [$net getName]; break }
+    if {![overlaps [$wire getBBox] $fx0 $fy0 $fx1 $fy1]} continue
+    foreach shape [wire_shapes $wire] {
+        lassign $shape via level x0 y0 x1 y1
+        if {$x0 < $fx1 && $fx0 < $x1 && $y0 < $fy1 && $fy0 < $y1} { lappend wires [$net getName]; break }
     }
 }
 set grid [lsort -unique $grid]
@@ -180,8 +195,8 @@ foreach bterm [$block getBTerms] {
 set high_wires {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    foreach shape [[$net getWire] getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} { lappend high_wires [$net getName]; break }
+    foreach shape [wire_shapes [$net getWire]] {
+        if {[lindex $shape 1] > $top_level} { lappend high_wires [$net getName]; break }
     }
 }
 # A DEF carries no layer setting, so there the wires and pins alone are judged.

@@ -124,3 +124,79 @@ check-top-floorplan-bad:
 	$(call expect_failure,CHECK_DEF=$(CHECKS)/top_fuse_cell.def $(call layout,scripts/check_top_floorplan.tcl,$(CHECKS)/top_floorplan_bad.log) > /dev/null)
 	@grep -h '  FAIL  \|ERROR\|Error' $(CHECKS)/top_floorplan_bad.log
 	@grep -q '^fuse_cells   FAIL' $(CHECKS)/top_floorplan_bad.log
+
+## Flat timing across both levels
+
+PARTITION_DB = $(call latest,$(P),odb)
+FLAT_STAGE = $(if $(and $(wildcard $(P)/final.odb),$(wildcard $(T)/final.odb)),routed,placed)
+FLAT_CLOCKS = $(if $(filter routed,$(FLAT_STAGE)),propagated,ideal)
+FLAT_SPEF := $(foreach level,teq_partition teq_top,$(foreach rc,max min,$(FLAT)/$(level).$(rc).spef))
+PORT_BUDGETS := scripts/port_budgets.tsv
+
+# The kit's extraction rules are nominal. Max and min RC lie this share above and below them.
+RC_SPREAD := 0.11
+
+# Each level's parasitics, made again when its layout changes
+$(FLAT)/parasitics.inputs: FORCE
+	@mkdir -p $(@D)
+	@$(call present,$(PARTITION_DB) $(TOP_DB))
+	@sha256sum $(PARTITION_DB) $(TOP_DB) scripts/flat_parasitics.tcl scripts/scale_spef.py > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLAT_SPEF) &: $(FLAT)/parasitics.inputs
+	for level in teq_partition teq_top; do \
+		FLAT_DB=$$(grep -o "build/$$level/[a-z]*\.odb" $< | head -1) FLAT_SPEF=$(FLAT)/$$level.nominal.spef \
+			$(call layout,scripts/flat_parasitics.tcl,$(FLAT)/$$level.parasitics.log) > /dev/null || exit 1; \
+		grep -h '^parasitics:' $(FLAT)/$$level.parasitics.log; \
+		python3 scripts/scale_spef.py $(FLAT)/$$level.nominal.spef $(FLAT)/$$level.max.spef $$(awk 'BEGIN { print 1 + $(RC_SPREAD) }') || exit 1; \
+		python3 scripts/scale_spef.py $(FLAT)/$$level.nominal.spef $(FLAT)/$$level.min.spef $$(awk 'BEGIN { print 1 - $(RC_SPREAD) }') || exit 1; \
+	done
+
+# One session of flat timing: mode, output folder, clocks, partition netlist
+define flat_session
+	@mkdir -p $(2)
+	FLAT_MODE=$(1) FLAT_DIR=$(2) FLAT_PARASITICS=$(FLAT) FLAT_CLOCKS=$(3) FLAT_PARTITION_NETLIST=$(4) FLAT_TOP_NETLIST=$(TOP_NETLIST) \
+		$(call layout,scripts/flat_timing.tcl,$(2)/$(1).log) > /dev/null || { grep -h 'ERROR\|Error' $(2)/$(1).log; exit 1; }
+	@grep -h '^flat:' $(2)/$(1).log
+endef
+
+.PHONY: flat-timing flat-timing-bad
+flat-timing: flat-timing-data
+	tclsh scripts/flat_report.tcl $(FLAT) $(FLAT_STAGE) $(PORT_BUDGETS) $(FLAT)/report.txt
+
+# The budget of the selection inputs tightened to 0.5 ns, below what the top takes to reach them
+flat-timing-bad: flat-timing-data
+	@mkdir -p $(FLAT)/bad
+	sed -f tests/cases/budget_selection_tightened.sed $(PORT_BUDGETS) > $(FLAT)/bad/port_budgets.tsv
+	$(call expect_failure,tclsh scripts/flat_report.tcl $(FLAT) $(FLAT_STAGE) $(FLAT)/bad/port_budgets.tsv $(FLAT)/bad/report.txt > /dev/null)
+	@grep -h '^VIOLATION func .*/sel_' $(FLAT)/bad/report.txt | head -8
+	@grep -q '^VIOLATION func .*/sel_.*top share' $(FLAT)/bad/report.txt
+
+# The sessions of flat timing alone, for a check that reads their tables
+.PHONY: flat-timing-data
+flat-timing-data: $(FLAT_SPEF)
+	@$(call present,$(PARTITION_NETLIST) $(TOP_NETLIST))
+	$(call flat_session,func,$(FLAT),$(FLAT_CLOCKS),$(PARTITION_NETLIST))
+	$(call flat_session,shift,$(FLAT),$(FLAT_CLOCKS),$(PARTITION_NETLIST))
+
+## Clock skew across both levels
+
+# The budgets set this much aside for the clock trees (Port budgets document)
+SKEW_ALLOWANCE := 0.8
+
+# Clocks are propagated here whatever the stage, so that the figures exist before the trees too.
+.PHONY: clock-skew clock-skew-bad
+clock-skew: $(FLAT_SPEF)
+	@$(call present,$(PARTITION_NETLIST) $(TOP_NETLIST))
+	$(call flat_session,func,$(FLAT)/skew,propagated,$(PARTITION_NETLIST))
+	tclsh scripts/clock_skew_report.tcl $(FLAT)/skew $(FLAT_STAGE) $(SKEW_ALLOWANCE)
+
+# A partition netlist whose first scan flop has its clock tied low
+clock-skew-bad: $(FLAT_SPEF)
+	@$(call present,$(PARTITION_NETLIST) $(TOP_NETLIST))
+	@mkdir -p $(FLAT)/skew_bad
+	awk -f tests/cases/flop_clock_cut.awk $(PARTITION_NETLIST) > $(FLAT)/skew_bad/partition.v
+	$(call flat_session,func,$(FLAT)/skew_bad,propagated,$(FLAT)/skew_bad/partition.v)
+	$(call expect_failure,tclsh scripts/clock_skew_report.tcl $(FLAT)/skew_bad $(FLAT_STAGE) $(SKEW_ALLOWANCE) > $(FLAT)/skew_bad/report.log)
+	@grep -h 'FAULT\|clock skew:' $(FLAT)/skew_bad/report.log | head -8
+	@grep -q '^FAULT .*no clock reaches' $(FLAT)/skew_bad/report.log
