@@ -2,6 +2,7 @@
 
 SYNTH_THREADS := 8
 PNR_THREADS := 4
+SIM_THREADS := 4
 
 SYNTH := gatesyn
 PNR := laypnr
@@ -32,4 +33,4 @@ LAYOUT_OPTIONS := tools/layout_options.tcl
 equivalence = tools/equivalence.sh $(1) $(2) $(3) $(4) "$(5)" "$(6)" "$(7)" $(8)
 
 # Simulation of a file list: list, bench top, seed
-simulate = $(SIM) sim -f $(1) --top $(2) --seed $(3)
+simulate = $(SIM) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -f $(1) --top $(2) --seed $(3)
