@@ -116,11 +116,11 @@ check-top-floorplan:
 		|| { grep -h '  FAIL  \|ERROR\|Error' $(CHECKS)/top_floorplan.log; exit 1; }
 	@grep -h '  pass  \|all passed' $(CHECKS)/top_floorplan.log
 
-# The placed top's DEF with one cell moved into the fuse square
+# The top's latest DEF with one cell moved into the fuse square
 check-top-floorplan-bad:
-	@$(call present,$(T)/place.def $(P)/views/teq_partition.lef)
+	@$(call present,$(call latest,$(T),def) $(P)/views/teq_partition.lef)
 	@mkdir -p $(CHECKS)
-	sed -f tests/cases/top_cell_in_fuse_square.sed $(T)/place.def > $(CHECKS)/top_fuse_cell.def
+	sed -f tests/cases/top_cell_in_fuse_square.sed $(call latest,$(T),def) > $(CHECKS)/top_fuse_cell.def
 	$(call expect_failure,CHECK_DEF=$(CHECKS)/top_fuse_cell.def $(call layout,scripts/check_top_floorplan.tcl,$(CHECKS)/top_floorplan_bad.log) > /dev/null)
 	@grep -h '  FAIL  \|ERROR\|Error' $(CHECKS)/top_floorplan_bad.log
 	@grep -q '^fuse_cells   FAIL' $(CHECKS)/top_floorplan_bad.log

@@ -49,6 +49,10 @@ read_sdc constraints/teq_top.$mode.sdc
 if {$propagated} { set_propagated_clock [all_clocks] }
 read_parasitics
 
+# Nets without parasitics keep their pin loads alone: their count goes into the report.
+with_output_to_variable annotation { report_parasitic_annotation }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} { error "unparsed annotation report: $annotation" }
+
 # Worst setup and hold
 set file [open $out/$mode.worst.tsv w]
 puts $file "mode\tcorner\tcheck\tslack_ns\tendpoints_failing"
@@ -153,4 +157,4 @@ foreach clock [all_clocks] {
     puts $file [format "%s\t%s\t%d" [get_name $clock] [get_property $clock period] $propagated]
 }
 close $file
-puts "flat: $mode timed at [join $corners { and }], clocks [expr {$propagated ? "propagated" : "ideal"}]"
+puts "flat: $mode timed at [join $corners { and }], clocks [expr {$propagated ? "propagated" : "ideal"}], $unannotated drivers without parasitics"
