@@ -28,8 +28,8 @@ $(T)/final.odb $(T)/final.def $(T)/final.v &: $(T)/final.inputs
 
 # GDS of the top with the layouts of the cells, the SRAMs and each partition instance. The
 # partition's own GDS comes from its back end.
-TOP_GDS_INPUTS := $(call view,gds,sg13g2_stdcell.gds,sg13g2_stdcell) \
-	$(foreach macro,$(TOP_MACROS),$(call view,gds,$(macro).gds,sg13g2_sram)) $(P)/final.gds
+TOP_GDS_INPUTS := $(P)/final.gds $(call view,gds,sg13g2_stdcell.gds,sg13g2_stdcell) \
+	$(foreach macro,$(TOP_MACROS),$(call view,gds,$(macro).gds,sg13g2_sram))
 TOP_GDS_LEF := $(KIT_LEF) $(call sram_lef,$(TOP_MACROS)) $(P)/views/teq_partition.lef
 $(eval $(call stage_inputs,$(T)/gds.inputs,$(T)/final.def $(TOP_GDS_INPUTS) $(TOP_GDS_LEF) flow/teq_top/stream_gds.py,))
 

@@ -21,7 +21,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first")
-    parser.add_argument("--gds", nargs="+", required=True, help="layouts of the cells and blocks")
+    parser.add_argument("--gds", nargs="+", required=True, help="layouts of the blocks, then of the cells")
     parser.add_argument("--map", required=True, help="layer map of the kit")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -40,9 +40,16 @@ def main():
     macros = macro_names(args.lef)
     used = {layout.cell(index).name for index in top.each_child_cell()} & macros
 
-    # Each layout replaces the LEF views of its cells. The SRAMs' files share the names of inner
-    # cells whose contents differ, and a block holds its own vias, so an inner cell whose name is
-    # taken already gets the name of its file as a suffix.
+    # The design's own via cells get its name as a prefix, so that a block's vias of the same
+    # name stay apart from them.
+    for cell in layout.each_cell():
+        if cell.cell_index() != top.cell_index() and cell.name not in macros:
+            cell.name = f"{top.name}_{cell.name}"
+
+    # Each layout replaces the LEF views of its cells, and the first file to draw a cell keeps
+    # its name. The SRAMs' files share the names of inner cells whose contents differ, so a
+    # later file's cell of a name already drawn gets the name of its file as a suffix. A hardened
+    # block comes first, so that it stays exactly as its own GDS has it.
     merge = db.LoadLayoutOptions()
     merge.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
     drawn = set()
@@ -51,7 +58,7 @@ def main():
         library.read(path)
         suffix = os.path.splitext(os.path.basename(path))[0]
         for cell in library.each_cell():
-            if cell.name not in macros and layout.has_cell(cell.name):
+            if cell.name in drawn:
                 cell.name = f"{cell.name}_{suffix}"
         drawn.update(cell.name for cell in library.each_cell())
         with tempfile.NamedTemporaryFile(suffix=".gds", dir=os.path.dirname(os.path.abspath(args.out))) as renamed:
