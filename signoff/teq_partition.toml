@@ -23,6 +23,13 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 
+# The top's SRAMs, since the testbench runs the partition inside the top's RTL
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -71,8 +78,3 @@ name = "*"
 modes = ["shift"]
 input_pct = [0, 25]
 output_pct = [0, 25]
-
-[[allow]]
-what = "constant_output"
-names = ["prb_cand[3]"]
-reason = "with seven candidates the candidate tag never exceeds 6, so its top bit is always 0"
