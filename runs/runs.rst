@@ -10,6 +10,10 @@ Date        Level          Stage reached    WNS (ns)    TNS (ns)   Hold (ns)  Ov
 2026-12-22  teq_top        clock tree       +0.313      0          +0.095     --        --    518,345 um2
 2026-12-22  teq_top        routed           +1.144      0          +0.127     none      0     522,328 um2
 2026-12-22  teq_top        routed           +1.069      0          +0.127     none      0     532,216 um2
+2026-12-22  teq_partition  clock tree       +1.213      0          +0.086     --        --    323,099 um2
+2026-12-22  teq_partition  routed           +1.154      0          +0.089     1 track   0     323,716 um2
+2026-12-22  teq_partition  sign-off         +1.191      0          +0.071     --        0     323,716 um2
+2026-12-22  teq_partition  ECO, sign-off    +1.191      0          +0.105     --        0     325,558 um2
 ==========  =============  ===============  ==========  =========  =========  ========  ====  ===========
 
 Timing is at the slow corner with ideal clocks and wires estimated from the placement. Overflow
@@ -21,3 +25,9 @@ with propagated clocks. The two clock tree rows are without and with a bound on 
 skew (the record "Clock tree of the top"). The routed rows are around the placed partition's
 abstract and then around the routed partition's views, on the router's own extraction (the
 record "Routed top").
+
+The partition's rows from the clock tree on give setup at the slow corner and hold at the
+fast one, with both modes timed. The routed row is on the router's extraction, and its
+overflow is what global routing left for the detailed router, which cleared it. The sign-off
+rows are the sign-off command's own figures, before and after the ECO that restored the hold
+margin (the records "First routed partition" and "First sign-off of the routed partition").
