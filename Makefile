@@ -212,3 +212,26 @@ clean-top:
 
 ## The project's own checks (scan shift, four-state reset, flat timing, floorplan targets)
 -include scripts/checks.mk
+
+## Hand-off views
+H := $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: final-partition views-partition final-top
+	# the reports are handed over whatever their verdict, which own-checks judges
+	-$(MAKE) -k flat-timing clock-skew
+	mkdir -p $(H)
+	cp $(P)/final.gds $(H)/teq_partition.gds
+	cp $(P)/views/teq_partition.lef $(P)/views/teq_partition_slow.lib $(P)/views/teq_partition_typ.lib $(P)/views/teq_partition_fast.lib $(H)/
+	cp $(P)/final.v $(H)/teq_partition.v
+	cp $(P)/final.spef $(H)/teq_partition.spef
+	cp constraints/teq_partition.func.sdc constraints/teq_partition.shift.sdc $(H)/
+	python3 scripts/pin_order.py $(P)/final.def $(H)/partition_pins.tsv
+	cp $(T)/final.gds $(H)/teq_top.gds
+	cp $(T)/final.v $(H)/teq_top.v
+	cp $(T)/final.spef $(H)/teq_top.spef
+	cp constraints/teq_top.func.sdc constraints/teq_top.shift.sdc $(H)/
+	cp doc/budgets.rst $(H)/
+	cp $(BUILD)/flat/report.txt $(H)/flat_timing.txt
+	cp $(BUILD)/flat/skew/report.txt $(H)/clock_skew.txt
+	@ls $(H)
