@@ -62,11 +62,14 @@
     ],
     "inc": [],
     "instance": "dut.u_part0",
-    "seconds": 8,
+    "seconds": 5,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=realrate +seed=2",
-      "+test=latency +seed=3"
+      "+test=latency +seed=3",
+      "+test=backpressure +seed=7",
+      "+test=resets +seed=8",
+      "+test=firmware +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

@@ -73,12 +73,18 @@
       "tb/teq_tb.sv"
     ],
     "inc": [],
-    "seconds": 10,
+    "seconds": 8,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=realrate +seed=2",
       "+test=latency +seed=3",
-      "+test=sweep +seed=4"
+      "+test=sweep +seed=4",
+      "+test=precision +seed=5",
+      "+test=windows +seed=6",
+      "+test=backpressure +seed=7",
+      "+test=resets +seed=8",
+      "+test=order +seed=9",
+      "+test=firmware +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

@@ -222,6 +222,10 @@ module teq_tb;
     issued_seen = scores.issued.size();
     window_reg = 1;
     gap_reg = 24;
+    foreach (score_changed[line, c]) begin
+      score_changed[line][c] = -1000;
+      score_before[line][c] = -1;
+    end
     foreach (issue_cycle[line]) begin
       issue_cycle[line] = -1;
       selected_mode[line] = 0;
@@ -337,9 +341,20 @@ module teq_tb;
   longint last_beat_cycle = 0;
   longint window_closed [LINES_ALL] = '{default: -1000};
 
+  // Scores before the last beat of each window, for reads that meet a score write
+  int score_before [LINES_ALL][MOST_CANDIDATES];
+  longint score_changed [LINES_ALL][MOST_CANDIDATES];
+
   task automatic fft_take(beat_t beat);
-    int issued_before = scores.issued.size();
+    int earlier[MOST_CANDIDATES];
+    for (int c = 0; c < candidates; c++) earlier[c] = scores.score(beat.line, c);
     scores.beat(beat.line, beat.bin, beat.re, beat.im, beat.first, beat.last);
+    for (int c = 0; c < candidates; c++) begin
+      if (scores.score(beat.line, c) != earlier[c]) begin
+        score_before[beat.line][c] = earlier[c];
+        score_changed[beat.line][c] = cycle;
+      end
+    end
     forward_issues(cycle);
     beat_count++;
     line_beats[beat.line]--;
@@ -449,13 +464,21 @@ module teq_tb;
 
   // APB master
   bit apb_busy = 0;
+  int apb_read_value = 0;
+  int score_meetings = 0;
+  int core_resets = 0;
+  int apb_resets = 0;
   longint apb_started = 0;
   longint apb_finished = 0;
+
+  // An access is abandoned when apb_rst_n is asserted before its transfer
+  bit apb_abandoned = 0;
 
   task automatic apb_access(input bit write, input int address, input int data, output int rdata, output bit slverr);
     while (apb_busy) @(posedge apb_clk);
     apb_busy = 1;
     repeat (apb_gap_max > 0 ? $urandom_range(apb_gap_max) : 0) @(posedge apb_clk);
+    while (!apb_rst_n) @(posedge apb_clk);
     @(posedge apb_clk);
     apb_sel <= 1;
     apb_enable <= 0;
@@ -463,16 +486,23 @@ module teq_tb;
     apb_addr <= address[15:0];
     apb_wdata <= data;
     apb_started = cycle;
+    apb_abandoned = 0;
+    rdata = 0;
+    slverr = 0;
     @(posedge apb_clk);
-    apb_enable <= 1;
-    do @(posedge apb_clk); while (apb_ready !== 1'b1);
+    if (apb_rst_n) begin
+      apb_enable <= 1;
+      do @(posedge apb_clk); while (apb_ready !== 1'b1 && apb_rst_n);
+    end
+    apb_abandoned = !apb_rst_n;
     rdata = apb_rdata;
     slverr = apb_slverr;
     apb_sel <= 0;
     apb_enable <= 0;
     apb_finished = cycle;
     apb_count++;
-    if (verbose) $display("%0d: APB %s 0x%04x 0x%08x -> 0x%08x %0d", cycle, write ? "write" : "read", address, data, rdata, slverr);
+    if (verbose) $display("%0d: APB %s 0x%04x 0x%08x -> 0x%08x %0d%s", cycle, write ? "write" : "read", address, data, rdata, slverr,
+                          apb_abandoned ? " abandoned" : "");
     apb_busy = 0;
   endtask
 
@@ -520,9 +550,30 @@ module teq_tb;
     end
   endfunction
 
+  // A score read that meets the score write may return either score; other
+  // reads are exact. The write follows the window's last beat by a few cycles.
+  function automatic void score_meeting(int address, ref int expected, ref int mask);
+    int word = ((address & 16'hffff) >> 2) & 8'hff;
+    address &= 16'hfffc;
+    if (address < 16'h1000 || address >= 16'h1400) return;
+    for (int half = 0; half < 2; half++) begin
+      int line = word >> 3;
+      int cand = (word & 7) * 2 + half;
+      if (cand < candidates && score_changed[line][cand] >= apb_started - 16 && score_changed[line][cand] <= apb_finished) begin
+        if (((apb_read_value >> (16 * half)) & 16'hffff) == (score_before[line][cand] & 16'hffff) && score_before[line][cand] >= 0)
+          expected = (expected & ~(32'hffff << (16 * half))) | ((score_before[line][cand] & 16'hffff) << (16 * half));
+        else if (score_before[line][cand] < 0)
+          mask &= ~(32'hffff << (16 * half));
+        score_meetings++;
+      end
+    end
+  endfunction
+
   task automatic reg_read(int address, output int value);
     bit slverr;
     apb_access(0, address, 0, value, slverr);
+    apb_read_value = value;
+    if (apb_abandoned) return;
     if (slverr !== !listed(address))
       fail($sformatf("APB read of 0x%04x: slverr %0d, expected %0d", address, slverr, !listed(address)));
   endtask
@@ -533,7 +584,9 @@ module teq_tb;
     int expected;
     int mask;
     reg_read(address, value);
+    if (apb_abandoned) return;
     expected_read(address, expected, mask);
+    score_meeting(address, expected, mask);
     if (((value ^ expected) & mask) != 0)
       fail($sformatf("APB read of 0x%04x returned 0x%08x, expected 0x%08x (mask 0x%08x)", address, value, expected, mask));
   endtask
@@ -552,6 +605,7 @@ module teq_tb;
     end
 
     apb_access(1, address, data, unused, slverr);
+    if (apb_abandoned) return;
     // A write to a listed read-only register is taken as ignored, and its slverr is not judged.
     if (!listed(address) && slverr !== 1'b1)
       fail($sformatf("APB write of 0x%04x: slverr %0d, expected 1 for an unlisted address", address, slverr));
@@ -584,6 +638,48 @@ module teq_tb;
   function automatic int partition_address(int p, int word);
     return 16'h8000 + 16'h2000 * p + 4 * word;
   endfunction
+
+  // Resets. The models follow rst_n at its assertion; an APB access in
+  // flight is left to its own task.
+  task automatic core_reset(int length);
+    #(period_ns * ($urandom_range(10, 90) / 100.0));
+    rst_n = 0;
+    if (verbose) $display("%0d: rst_n asserted for %0d cycles", cycle, length);
+    models_reset();
+    #(period_ns * length);
+    rst_n = 1;
+    core_resets++;
+  endtask
+
+  task automatic apb_reset(int length);
+    #(20.0 * ($urandom_range(10, 90) / 100.0));
+    apb_rst_n = 0;
+    #(20.0 * length);
+    apb_rst_n = 1;
+    apb_resets++;
+  endtask
+
+  task automatic both_resets();
+    #(period_ns * ($urandom_range(10, 90) / 100.0));
+    rst_n = 0;
+    apb_rst_n = 0;
+    models_reset();
+    #(period_ns * 2);
+    rst_n = 1;
+    #(40.0 - period_ns * 2);
+    apb_rst_n = 1;
+    core_resets++;
+    apb_resets++;
+  endtask
+
+  task automatic wait_ready();
+    int value = 0;
+    while (value != 4'hf) begin
+      reg_read(16'h0018, value);
+      if (!apb_abandoned && value != 4'hf && cycle > core_released + 700)
+        fail($sformatf("READY is 0x%x %0d cycles after reset, expected 0xf", value, cycle - core_released));
+    end
+  endtask
 
   // Common sequences
 
@@ -675,7 +771,7 @@ module teq_tb;
   endfunction
 
   // Push one symbol once the line's previous one has left
-  task automatic send_symbol(int line, bit first, bit last, real snr_db, bit back_to_back = 0);
+  task automatic send_symbol(int line, bit first, bit last, real snr_db, bit back_to_back = 0, int gap_at = -1);
     real sigma = 0.0;
     real power = 0.0;
     for (int bin = 0; bin < 32; bin++) power += real'(bin_mean_re[line][bin]) ** 2 + real'(bin_mean_im[line][bin]) ** 2;
@@ -684,7 +780,7 @@ module teq_tb;
     for (int bin = 0; bin < 32; bin++) begin
       int re = clip16(real'(bin_mean_re[line][bin]) + sigma * gaussian());
       int im = clip16(real'(bin_mean_im[line][bin]) + sigma * gaussian());
-      push_beat(line, bin, re, im, first, last, back_to_back ? 0 : beat_gap());
+      push_beat(line, bin, re, im, first, last, bin == gap_at ? 1 : back_to_back ? 0 : beat_gap());
     end
   endtask
 

@@ -251,12 +251,481 @@
     report_results("sweep");
   endtask
 
+  // 5: score precision from -40 dBFS to full scale and SNR 0 to 60 dB
+  teq_bin_source bin_source [LINES_ALL];
+  int precision_windows = 0;
+  real precision_worst = 0.0;
+  int precision_bins = 0;
+
+  task automatic precision_window(int line, real level_dbfs, real snr_db);
+    int symbols = 1 << (window_reg + 1);
+    for (int s = 0; s < symbols; s++) begin
+      int re[32];
+      int im[32];
+      bin_source[line].symbol(level_dbfs, snr_db, re, im);
+      while (line_beats[line] != 0) @(posedge clk);
+      for (int bin = 0; bin < 32; bin++) push_beat(line, bin, re[bin], im[bin], s == 0, s == symbols - 1, beat_gap());
+    end
+    while (line_beats[line] != 0) @(posedge clk);
+
+    // bits of every bin against the floating-point reference
+    for (int bin = 0; bin < 32; bin++) begin
+      real difference = real'(scores.last_bits[line][bin]) - scores.last_float_bits[line][bin];
+      if (difference < 0.0) difference = -difference;
+      if (difference > precision_worst) precision_worst = difference;
+      if (difference > 1.0)
+        fail($sformatf("line %0d bin %0d at %.0f dBFS, SNR %.0f dB: %0d bits against %.3f in floating point",
+                       line, bin, level_dbfs, snr_db, scores.last_bits[line][bin], scores.last_float_bits[line][bin]));
+      precision_bins++;
+    end
+    precision_windows++;
+  endtask
+
+  task automatic precision_sweep(int line, int first);
+    real levels[9] = '{-40.0, -34.0, -28.0, -22.0, -16.0, -10.0, -6.0, -3.0, 0.0};
+    real ratios[8] = '{0.0, 10.0, 20.0, 30.0, 40.0, 50.0, 60.0, 300.0};
+    int index = first;
+    start_sweep(line);
+    while (!scores.done[line]) begin
+      precision_window(line, levels[index % 9], ratios[(index / 9) % 8]);
+      index += 5;
+    end
+    check_sweep_registers(line);
+  endtask
+
+  task automatic run_precision();
+    int sweeps = 8;
+    void'($value$plusargs("sweeps=%d", sweeps));
+    start_up();
+    foreach (bin_source[line]) bin_source[line] = new(seed * 100 + line);
+    for (int i = 0; i < sweeps; i++) begin
+      automatic int line = (i % 4) * 8 + i / 4;
+      sweeps_running++;
+      fork
+        begin
+          precision_sweep(line, i * 11);
+          sweeps_running--;
+        end
+      join_none
+    end
+    wait (sweeps_running == 0);
+    drain();
+    for (int i = 0; i < sweeps; i++) reg_check(16'h0100 + 4 * ((i % 4) * 8 + i / 4));
+    $display("precision: %0d windows, %0d bins, largest difference from floating point %.3f bits", precision_windows,
+             precision_bins, precision_worst);
+    report_results("precision");
+  endtask
+
+  // 6: windows of 4 and 16 symbols, bins back to back or with one idle cycle
+  int gap_position = 1;
+
+  task automatic gap_window(int line, real snr_db, bit with_gaps);
+    int symbols = 1 << (window_reg + 1);
+    for (int s = 0; s < symbols; s++) begin
+      send_symbol(line, s == 0, s == symbols - 1, snr_db, 1, with_gaps ? gap_position : -1);
+      if (with_gaps) gap_position = gap_position % 31 + 1;
+    end
+  endtask
+
+  task automatic gap_sweep(int line, real top, bit with_gaps);
+    real snr[MOST_CANDIDATES];
+    int windows = 0;
+    snr_profile(line, top, snr);
+    start_sweep(line);
+    while (!scores.done[line]) begin
+      gap_window(line, snr[selected_cand[line]], with_gaps);
+      if (++windows > 40) fail($sformatf("the sweep of line %0d did not finish", line));
+    end
+    while (line_beats[line] != 0) @(posedge clk);
+    check_sweep_registers(line);
+    if (scores.best_cand(line) != snr_winner(snr))
+      fail($sformatf("line %0d: the score model chose %0d, the stimulus favours %0d", line, scores.best_cand(line), snr_winner(snr)));
+  endtask
+
+  task automatic run_windows();
+    start_up();
+    for (int line = 0; line < LINES_ALL; line++) choose_means(line, -8.0 - line % 6);
+
+    // four symbols, back to back, two lines whose symbols follow each other
+    reg_write(16'h0004, 1);
+    fork
+      gap_sweep(2, 40.0, 0);
+      gap_sweep(19, 35.0, 0);
+    join
+
+    // sixteen symbols, back to back
+    reg_write(16'h0004, 3);
+    gap_sweep(10, 30.0, 0);
+
+    // one idle cycle after each bin position in turn
+    reg_write(16'h0004, 1);
+    fork
+      gap_sweep(27, 38.0, 1);
+      gap_sweep(4, 33.0, 1);
+    join
+    reg_write(16'h0004, 3);
+    gap_sweep(13, 42.0, 1);
+    drain();
+    report_results("windows");
+  endtask
+
+  // 7: random ready and valid gaps everywhere, then a stalled probe link
+  task automatic run_backpressure();
+    int results_before;
+    start_up();
+    train_all();
+    reg_write(16'h0004, 0);
+    for (int line = 0; line < LINES_ALL; line++) choose_means(line, -6.0);
+
+    foreach (probe_ready_pct[p]) probe_ready_pct[p] = 30 + 15 * p;
+    sample_gap_pct = 30;
+    fft_gap_pct = 30;
+    apb_gap_max = 4;
+    sample_shuffle = 1;
+    samples_begin(SAMPLES_ROUNDS);
+    for (int i = 0; i < 4; i++) begin
+      automatic int line = i * 9;
+      sweeps_running++;
+      fork
+        begin
+          sweep_profiled(line, 30.0);
+          sweeps_running--;
+        end
+      join_none
+    end
+    repeat (40) begin
+      int p = $urandom_range(3);
+      reg_check(partition_address(p, 16'h400 + $urandom_range(511)));
+    end
+    wait (sweeps_running == 0);
+    samples_begin(SAMPLES_OFF);
+    drain(40000);
+    $display("backpressure: random handshakes done at cycle %0d", cycle);
+
+    // eight selections for partition 0 while its probe link is stalled
+    foreach (probe_ready_pct[p]) probe_ready_pct[p] = 100;
+    sample_gap_pct = 0;
+    fft_gap_pct = 0;
+    apb_gap_max = 0;
+    samples_begin(SAMPLES_ASCENDING);
+    wait_cycles(300);
+    probe_stall[0] = 1;
+    wait_cycles(200);
+    results_before = result_count[0];
+    for (int line = 0; line < 8; line++) start_sweep(line);
+    for (int line = 0; line < 8; line++) begin
+      fork
+        automatic int window_line = line;
+        begin
+          send_window(window_line, 20.0);
+          send_window(window_line, 20.0);
+        end
+      join_none
+    end
+    wait_cycles(2000);
+    if (result_count[0] != results_before) fail("partition 0 sent a beat while its probe link was stalled");
+    foreach (scores.issued[i]) begin
+    end
+    marker_order[0].delete();
+    probe_stall[0] = 0;
+    wait_cycles(200);
+    if (marker_order[0].size() < 8) fail($sformatf("only %0d markers left partition 0 after its link returned", marker_order[0].size()));
+    for (int i = 0; i < 8; i++) begin
+      if (marker_order[0][i] != i)
+        fail($sformatf("marker %0d after the stall was for line %0d, expected line %0d (lowest line first)", i, marker_order[0][i], i));
+    end
+
+    // finish the sweeps with the link free
+    for (int line = 0; line < 8; line++) begin
+      automatic int sweep_line_number = line;
+      sweeps_running++;
+      fork
+        begin
+          real snr[MOST_CANDIDATES];
+          snr_profile(sweep_line_number, 30.0, snr);
+          while (line_beats[sweep_line_number] != 0) @(posedge clk);
+          demodulate(sweep_line_number, snr);
+          sweeps_running--;
+        end
+      join_none
+    end
+    wait (sweeps_running == 0);
+    samples_begin(SAMPLES_OFF);
+    drain(40000);
+    for (int line = 0; line < 8; line++) reg_check(16'h0100 + 4 * line);
+    report_results("backpressure");
+  endtask
+
+  // 8: resets
+  bit traffic_on = 0;
+
+  task automatic window_traffic();
+    int line = 0;
+    while (traffic_on) begin
+      send_window(line, 25.0);
+      line = (line + 5) % LINES_ALL;
+    end
+  endtask
+
+  task automatic first_access_check(string after);
+    int value;
+    reg_read(16'h0000, value);
+    if (apb_abandoned) fail($sformatf("the first APB access after %s was abandoned", after));
+    if (value != candidates) fail($sformatf("the first APB access after %s read INFO as 0x%x, expected %0d", after, value, candidates));
+  endtask
+
+  // An access abandoned by apb_rst_n may or may not have written; the
+  // models take what a read then shows.
+  task automatic settle_write(int address, int data, int old_value);
+    int value;
+    reg_read(address, value);
+    value &= (address >= 16'h8000) ? 16'hffff : 32'hff;
+    if (value != (data & ((address >= 16'h8000) ? 16'hffff : 32'hff)) && value != old_value)
+      fail($sformatf("0x%04x reads 0x%x after an abandoned write of 0x%x, expected the write or the old 0x%x", address, value, data, old_value));
+    if (address == 16'h0008) begin
+      gap_reg = value;
+      scores.set_gap(value);
+    end else begin
+      void'(part[(address - 16'h8000) >> 13].config_write((address >> 2) & 11'h7ff, value, apb_started, apb_finished));
+    end
+  endtask
+
+  // Train again once the samples in flight have their results
+  task automatic retrain();
+    samples_begin(SAMPLES_OFF);
+    while (smp_valid) @(posedge clk);
+    foreach (part[p]) while (part[p].samples.size() != 0) @(posedge clk);
+    train_all();
+    samples_begin(SAMPLES_ROUNDS);
+  endtask
+
+  task automatic run_resets();
+    int value;
+    start_up();
+    train_all();
+    for (int line = 0; line < LINES_ALL; line++) choose_means(line, -6.0);
+    reg_write(16'h0004, 0);
+    sample_shuffle = 1;
+    samples_begin(SAMPLES_ROUNDS);
+    traffic_on = 1;
+    fork
+      window_traffic();
+    join_none
+
+    // rst_n alone in mid-traffic, in each cycle of an access through the bridge
+    for (int delay = 0; delay < 26; delay++) begin
+      int kind = delay % 3;
+      int address = kind == 0 ? 16'h0008 : partition_address(delay % 4, kind == 1 ? 16'h400 + $urandom_range(511) : 16'h002);
+      int data = $urandom_range(16'hffff);
+      wait_cycles($urandom_range(20, 200));
+      fork
+        if (kind == 2) reg_check(address);
+        else reg_write(address, data);
+        begin
+          wait (apb_sel);
+          wait_cycles(delay);
+          core_reset(2 + delay % 3);
+        end
+      join
+      if (delay % 5 == 0) begin
+        reg_read(16'h0018, value);
+        if (value == 4'hf && cycle < core_released + 400) fail($sformatf("READY is 0xf %0d cycles after rst_n", cycle - core_released));
+      end
+      wait_ready();
+      if (kind != 2) reg_check(address);
+    end
+    retrain();
+    $display("resets: rst_n alone %0d times", core_resets);
+
+    // apb_rst_n in each cycle of a transfer through the bridge
+    for (int delay = 0; delay < 14; delay++) begin
+      int kind = delay % 3;
+      int address = kind == 0 ? 16'h0008 : kind == 1 ? partition_address(delay % 4, 16'h400 + $urandom_range(511)) : partition_address(1, 16'h003);
+      int old_value;
+      int data = $urandom_range(255);
+      reg_read(address, old_value);
+      old_value &= address >= 16'h8000 ? 16'hffff : 32'hff;
+      fork
+        begin
+          if (kind == 2) reg_check(address);
+          else reg_write(address, data);
+        end
+        begin
+          @(posedge apb_clk);
+          repeat (delay) @(posedge apb_clk);
+          apb_reset(2);
+        end
+      join
+      first_access_check("apb_rst_n");
+      if (kind != 2 && apb_abandoned == 0) settle_write(address, data, old_value);
+      else if (kind != 2) settle_write(address, data, old_value);
+      wait_cycles($urandom_range(20, 60));
+    end
+
+    // an abandoned write to a partition that is still clearing
+    core_reset(2);
+    wait_cycles(20);
+    fork
+      reg_write(partition_address(2, 16'h400 + 77), 16'h1234);
+      begin
+        repeat (4) @(posedge apb_clk);
+        apb_reset(2);
+      end
+    join
+    first_access_check("apb_rst_n during a target write to a clearing partition");
+    wait_ready();
+    settle_write(partition_address(2, 16'h400 + 77), 16'h1234, 0);
+    $display("resets: apb_rst_n alone %0d times", apb_resets);
+
+    // shortest resets, alone and together, at random points of the traffic
+    for (int i = 0; i < 9; i++) begin
+      wait_cycles($urandom_range(50, 700));
+      case (i % 3)
+        0: core_reset(2);
+        1: apb_reset(2);
+        default: both_resets();
+      endcase
+      first_access_check("a reset of minimum length");
+      if (i % 3 != 1) begin
+        wait_ready();
+        retrain();
+      end
+    end
+
+    traffic_on = 0;
+    wait_cycles(200);
+    samples_begin(SAMPLES_OFF);
+    drain(40000);
+    $display("resets: %0d core resets and %0d APB resets", core_resets, apb_resets);
+    report_results("resets");
+  endtask
+
+  // 9: FFT beats that break the order
+  task automatic broken_window(int line, real snr_db, int fault);
+    int symbols = 1 << (window_reg + 1);
+    int other = (line + 16) % LINES_ALL;
+    for (int s = 0; s < symbols; s++) begin
+      bit first = s == 0;
+      bit last = s == symbols - 1;
+      while (line_beats[line] != 0 || line_beats[other] != 0) @(posedge clk);
+      case (fault)
+        // a bin left out
+        1: if (s == symbols / 2) begin
+             for (int bin = 0; bin < 32; bin++) if (bin != 5) push_beat(line, bin, bin_mean_re[line][bin], bin_mean_im[line][bin], first, last, 0);
+             continue;
+           end
+        // a beat of another line inside the symbol
+        2: if (s == 1) begin
+             for (int bin = 0; bin < 32; bin++) begin
+               push_beat(line, bin, bin_mean_re[line][bin], bin_mean_im[line][bin], first, last, 0);
+               if (bin == 11) push_beat(other, 0, 100, 100, 1, 0, 0);
+             end
+             continue;
+           end
+        // fft_last on the wrong symbol
+        3: last = s == symbols - 2;
+        // no fft_first
+        4: first = 0;
+        // fft_first again inside the window
+        5: first = first || s == 1;
+        default: ;
+      endcase
+      send_symbol(line, first, last, snr_db, 1);
+    end
+    while (line_beats[line] != 0 || line_beats[other] != 0) @(posedge clk);
+  endtask
+
+  task automatic broken_sweep(int line, int first_fault);
+    real snr[MOST_CANDIDATES];
+    int windows = 0;
+    int fault = first_fault;
+    snr_profile(line, 32.0, snr);
+    start_sweep(line);
+    while (!scores.done[line]) begin
+      broken_window(line, snr[selected_cand[line]], windows % 3 == 1 ? fault : 0);
+      if (windows % 3 == 1) fault = fault % 5 + 1;
+      if (++windows > 80) fail($sformatf("the sweep of line %0d did not finish", line));
+    end
+    check_sweep_registers(line);
+  endtask
+
+  task automatic run_order();
+    start_up();
+    for (int line = 0; line < LINES_ALL; line++) choose_means(line, -8.0);
+    reg_write(16'h0004, 1);
+    samples_begin(SAMPLES_EVEN);
+    fork
+      broken_sweep(1, 1);
+      broken_sweep(6, 3);
+      sweep_profiled(28, 36.0);
+    join
+    reg_check(16'h0014);
+    $display("order: ORDER reads 0x%08x", scores.order_error);
+    reg_write(16'h0014, scores.order_error & 32'h0000_00ff);
+    reg_check(16'h0014);
+    for (int line = 0; line < LINES_ALL; line++) reg_check(16'h0100 + 4 * line);
+    reg_check(16'h0010);
+    samples_begin(SAMPLES_OFF);
+    drain();
+    report_results("order");
+  endtask
+
+  // 10: firmware accesses that meet the passes and the score writes
+  task automatic run_firmware();
+    int writes = 120;
+    void'($value$plusargs("writes=%d", writes));
+    start_up();
+    train_all();
+    reg_write(16'h0004, 0);
+    for (int line = 0; line < LINES_ALL; line++) choose_means(line, -6.0);
+    samples_begin(SAMPLES_ASCENDING);
+
+    // target words that the passes are reading, then read back
+    for (int i = 0; i < writes; i++) begin
+      int p = i % 4;
+      int line = p;
+      int word = $urandom_range(63);
+      reg_write(partition_address(p, 16'h400 + line * 64 + word), $urandom_range(16'hffff));
+      if (i % 3 == 0) reg_check(partition_address(p, 16'h400 + line * 64 + $urandom_range(63)));
+    end
+
+    // sweeps, while the score words of their lines are read again and again
+    for (int i = 0; i < 4; i++) begin
+      automatic int line = i * 8 + i;
+      sweeps_running++;
+      fork
+        begin
+          sweep_profiled(line, 33.0);
+          sweeps_running--;
+        end
+      join_none
+    end
+    while (sweeps_running != 0) begin
+      int i = $urandom_range(3);
+      reg_check(16'h1000 + 4 * ((i * 8 + i) * 8 + $urandom_range((candidates - 1) / 2)));
+      repeat (2) @(posedge apb_clk);
+    end
+
+    samples_begin(SAMPLES_OFF);
+    drain();
+    for (int p = 0; p < 4; p++) for (int word = 0; word < 64; word++) reg_check(partition_address(p, 16'h400 + p * 64 + word));
+    $display("firmware: %0d score reads met a score write, widest model state count %0d", score_meetings,
+             part[0].widest > part[1].widest ? part[0].widest : part[1].widest);
+    report_results("firmware");
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": run_workload();
       "realrate": run_realrate();
       "latency": run_latency();
       "sweep": run_sweep();
+      "precision": run_precision();
+      "windows": run_windows();
+      "backpressure": run_backpressure();
+      "resets": run_resets();
+      "order": run_order();
+      "firmware": run_firmware();
       default: fail($sformatf("no run named %s", test_name));
     endcase
   endtask
