@@ -20,11 +20,12 @@ set_mode func
 define_scene slow -mode func -liberty [libraries_of slow]
 define_scene fast -mode func -liberty [libraries_of fast]
 
-# Both modes behind the tree. Shift joins at the fast corner alone, since its 40 ns period leaves
-# setup no matter, and its chains link each Q straight to the next flop's scan input, which the
-# functional constraints hold off by case analysis. Port budgets count from the mean arrival at
-# the registers, which the tree has fixed, so the constraints are read after it is built. Each
-# mode's scene must stand before its SDC is read, or the budgets find no arrival to count from.
+# Both modes behind the tree. Shift is timed at the fast corner alone: its 40 ns period leaves
+# setup far from binding, but its chains link each Q straight to the next flop's scan input,
+# which the functional constraints hold off by case analysis. Port budgets count from the mean
+# arrival at the registers, which the tree has fixed, so the constraints are read after it is
+# built. Each mode's scene must exist before its SDC is read, or the budgets find no arrival to
+# count from.
 proc read_constraints {} {
     set ::clock_tree_built 1
     set_mode shift

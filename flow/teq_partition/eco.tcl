@@ -7,9 +7,9 @@ read_constraints
 set_kit_rc
 
 # Extracted wires
-# Repair before routing times hold on estimated wires, and sign-off found ends at the SRAMs'
-# inputs and at the ports down to 0.07 ns on extracted ones. The repair below runs on the same
-# extraction rules as sign-off.
+# Hold repair before routing works on estimated wires, and on extracted ones some SRAM inputs,
+# ports and scan inputs fall back below the 0.1 ns margin. The repair here times the routed
+# wires with the extraction rules that sign-off uses.
 set rules $kit_platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules
 write_spef $build/eco.spef
@@ -24,6 +24,7 @@ repair_timing -hold -hold_margin 0.1
 
 # Only the new and resized cells move, and only their nets are routed again
 set changed {}
+set held {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[info exists master($name)] && $master($name) eq [[$inst getMaster] getName]} {

@@ -7,9 +7,10 @@ read_constraints
 set_kit_rc
 
 # Input diodes
-# The top sees this block through an abstract without antenna values, so its wires into our
-# inputs are never checked against a gate. Each input gets a diode beside its pin, on its own net.
-# Brackets stay out of the diodes' names, since parasitics written with them escaped are read back
+# The top's wires into the partition's inputs end at gates that the top's antenna check can't
+# see, so each input net gets a diode of its own. The diodes start a little way in from the
+# edge, clear of the port buffers that line it, and legalization takes them to free sites.
+# Brackets stay out of their names, since parasitics written with them escaped are read back
 # as bus bits and lost.
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
