@@ -50,7 +50,20 @@ Runs after the fixes
 
 The groups logic, timing, layout and decks then ran again on the new layout, in a folder of
 their own, and all passed. The testbench's groups ran in another, with the design file that
-had landed meanwhile.
+had landed meanwhile. The testbench runs the partition inside the top's RTL, and it did not
+build until the partition's configuration named the top's two SRAM macros.
+
+A second whole run with ``--record`` then took two hours, nearly all of it in building the
+top's testbench for the bench, gate simulation, coverage and mutant checks. Everything passed
+but the mutants::
+
+    FAIL  mutants      1 of 2 items passed, 2996 s
+          fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent, 2 set aside)
+    SIGNOFF FAIL teq_partition (not signed off): 28 passed; failed: mutants
+
+The seven survivors of the general draw lie in the sample buffer, the probe output, the
+history SRAM's write data, a lane's sum, the pass sequencer's gate enable, the selection and
+the configuration read-back. They need tests in the testbench, not a change of the layout.
 
 ==============================  ==================  ==================
 Figure                          First whole run     After the fixes
@@ -63,6 +76,10 @@ Utilization                     57.02%              57.20%
 DRC markers                     0                   0
 Router violations               0                   0
 Nets without parasitics         55                  0
+Power (workload)                not run             20.0 mW
+Static drop (worst rail)        not run             0.041% (0.5 mV)
+Sample cycles, select latency   not run             44, 14 cycles
 ==============================  ==================  ==================
 
-What failed or went unchecked is listed in the sign-off pending file under ``teq_partition``.
+The mutant score stays open in the sign-off pending file under ``teq_partition``. The sign-off
+figures of the second run are recorded for the record check.

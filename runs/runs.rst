@@ -14,6 +14,7 @@ Date        Level          Stage reached    WNS (ns)    TNS (ns)   Hold (ns)  Ov
 2026-12-22  teq_partition  routed           +1.154      0          +0.089     1 track   0     323,716 um2
 2026-12-22  teq_partition  sign-off         +1.191      0          +0.071     --        0     323,716 um2
 2026-12-22  teq_partition  ECO, sign-off    +1.191      0          +0.105     --        0     325,558 um2
+2026-12-22  teq_partition  whole sign-off   +1.191      0          +0.105     --        0     325,558 um2
 ==========  =============  ===============  ==========  =========  =========  ========  ====  ===========
 
 Timing is at the slow corner with ideal clocks and wires estimated from the placement. Overflow
@@ -30,4 +31,5 @@ The partition's rows from the clock tree on give setup at the slow corner and ho
 fast one, with both modes timed. The routed row is on the router's extraction, and its
 overflow is what global routing left for the detailed router, which cleared it. The sign-off
 rows are the sign-off command's own figures, before and after the ECO that restored the hold
-margin (the records "First routed partition" and "First sign-off of the routed partition").
+margin, and the last is the whole run that recorded them (the records "First routed
+partition" and "First sign-off of the routed partition").
