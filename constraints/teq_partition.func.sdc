@@ -32,7 +32,7 @@ set_output_delay {*}$outside -min 0.0 [get_ports smp_ready]
 
 # Probe stream to the top's link stages
 set probe_out [get_ports {prb_valid prb_data* prb_line* prb_cand* prb_mode* prb_marker}]
-set_output_delay {*}$outside -max 4.8 $probe_out
+set_output_delay {*}$outside -max 5.4 $probe_out
 set_output_delay {*}$outside -min 0.0 $probe_out
 set_input_delay {*}$outside -max 3.9 [get_ports prb_ready]
 set_input_delay {*}$outside -min 0.0 [get_ports prb_ready]
@@ -53,9 +53,9 @@ set_output_delay {*}$outside -max 4.4 $config_out
 set_output_delay {*}$outside -min 0.0 $config_out
 
 # Scan data, straight from and to the top's ports
-set_input_delay {*}$outside -max 4.2 [get_ports scan_in*]
+set_input_delay {*}$outside -max 4.8 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 4.2 [get_ports scan_out*]
+set_output_delay {*}$outside -max 4.8 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 
 # Reset

@@ -92,3 +92,29 @@ timing with about 1.4 ns to spare.
 These figures rest on a placed, unrouted top with ideal clocks and on the partition's abstract
 from its placement, so they are estimates. They are taken again once the partition is routed
 and the top has its clock tree.
+
+From flat timing of the routed levels
+-------------------------------------
+
+Flat timing of both routed levels together (``make flat-timing``, the report
+``build/flat/report.txt``) found no negative slack in either mode at either
+corner, but at 75 crossings the top used more of the period than the partition's
+budget left it. Three were in the functional mode and 72 in scan shift:
+
+==============================  ======  ===========  =========  ==========
+Port                            Mode    Worst top    Budget     New budget
+==============================  ======  ===========  =========  ==========
+``prb_*`` outputs (``u_part0``)  func    4.990 ns     4.8 ns     5.4 ns
+``scan_in`` (``u_part3``)        func    4.317 ns     4.2 ns     4.8 ns
+``scan_in``, ``scan_out``        shift   12.143 ns    10.0 ns    14.0 ns
+``rst_n``                        shift   11.830 ns    10.0 ns    14.0 ns
+==============================  ======  ===========  =========  ==========
+
+The probe valid of the farthest partition runs from its corner of the spine to
+the first probe slice, which the routed top places further from the partition's
+edge than the trial did. The scan and reset ports in shift come straight from
+the top's own ports, which the tester already drives a quarter of the period
+late, so the wire across the top (up to 2.1 ns) comes on top of 10 ns. The new
+budgets add about 0.4 ns (func) and 1.9 ns (shift) to the worst figure. They
+leave the partition 3.0 ns in the functional mode for a registered output and
+its port buffer, and 25.7 ns in shift, which its layout meets by far.

@@ -47,7 +47,7 @@ output_ns = [0.0, 3.8]
 name = "prb_*"
 modes = ["func"]
 input_ns = [0.0, 3.9]
-output_ns = [0.0, 4.8]
+output_ns = [0.0, 5.4]
 
 [[timing.port]]
 name = "sel_*"
@@ -69,8 +69,20 @@ input_ns = [0.0, 6.5]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 4.2]
-output_ns = [0.0, 4.2]
+input_ns = [0.0, 4.8]
+output_ns = [0.0, 4.8]
+
+# Scan data and reset in shift, straight from the top's own ports
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_pct = [0, 35]
+output_pct = [0, 35]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_pct = [0, 35]
 
 # Tester timing in scan shift
 [[timing.port]]
