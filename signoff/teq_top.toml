@@ -69,3 +69,64 @@ reason = "held stable while the request or the acknowledge stands, and loaded on
 what = "unread_input"
 names = ["apb_addr[0]", "apb_addr[1]"]
 reason = "APB accesses are word aligned, so the byte address bits are ignored"
+
+# Supplies
+# TopMetal2 is the kit's top metal, so the chip can feed the top only where its straps meet the
+# outline. Each strap that reaches the west or the east edge is fed at that end; those that stop at
+# the fuse square take their current from the east end and from the TopMetal1 stripes.
+[power]
+sources.VDD = [
+    ["TopMetal2", 4.38, 406.00], ["TopMetal2", 4.38, 438.40], ["TopMetal2", 4.38, 488.80],
+    ["TopMetal2", 4.38, 539.20], ["TopMetal2", 4.38, 589.60], ["TopMetal2", 4.38, 640.00],
+    ["TopMetal2", 4.38, 690.40], ["TopMetal2", 4.38, 740.80], ["TopMetal2", 4.38, 791.20],
+    ["TopMetal2", 4.38, 841.60], ["TopMetal2", 4.38, 892.00], ["TopMetal2", 4.38, 942.40],
+    ["TopMetal2", 4.38, 992.80], ["TopMetal2", 4.38, 1043.20], ["TopMetal2", 4.38, 1093.60],
+    ["TopMetal2", 4.38, 1144.00], ["TopMetal2", 4.38, 1194.40], ["TopMetal2", 4.38, 1244.80],
+    ["TopMetal2", 4.38, 1295.20], ["TopMetal2", 4.38, 1345.60], ["TopMetal2", 4.38, 1396.00],
+    ["TopMetal2", 4.38, 1446.40], ["TopMetal2", 4.38, 1496.80], ["TopMetal2", 4.38, 1547.20],
+    ["TopMetal2", 4.38, 1597.60], ["TopMetal2", 4.38, 1648.00], ["TopMetal2", 4.38, 1698.40],
+    ["TopMetal2", 4.38, 1748.80], ["TopMetal2", 4.38, 1799.20], ["TopMetal2", 4.38, 1849.60],
+    ["TopMetal2", 4.38, 1900.00], ["TopMetal2", 4.38, 1950.40], ["TopMetal2", 4.38, 2000.80],
+    ["TopMetal2", 4.38, 2051.20], ["TopMetal2", 2941.38, 35.20], ["TopMetal2", 2941.38, 85.60],
+    ["TopMetal2", 2941.38, 136.00], ["TopMetal2", 2941.38, 186.40], ["TopMetal2", 2941.38, 236.80],
+    ["TopMetal2", 2941.38, 287.20], ["TopMetal2", 2941.38, 337.60], ["TopMetal2", 2941.38, 388.00],
+    ["TopMetal2", 2941.38, 438.40], ["TopMetal2", 2941.38, 488.80], ["TopMetal2", 2941.38, 539.20],
+    ["TopMetal2", 2941.38, 589.60], ["TopMetal2", 2941.38, 640.00], ["TopMetal2", 2941.38, 690.40],
+    ["TopMetal2", 2941.38, 740.80], ["TopMetal2", 2941.38, 791.20], ["TopMetal2", 2941.38, 841.60],
+    ["TopMetal2", 2941.38, 892.00], ["TopMetal2", 2941.38, 942.40], ["TopMetal2", 2941.38, 992.80],
+    ["TopMetal2", 2941.38, 1043.20], ["TopMetal2", 2941.38, 1093.60], ["TopMetal2", 2941.38, 1144.00],
+    ["TopMetal2", 2941.38, 1194.40], ["TopMetal2", 2941.38, 1244.80], ["TopMetal2", 2941.38, 1295.20],
+    ["TopMetal2", 2941.38, 1345.60], ["TopMetal2", 2941.38, 1396.00], ["TopMetal2", 2941.38, 1446.40],
+    ["TopMetal2", 2941.38, 1496.80], ["TopMetal2", 2941.38, 1547.20], ["TopMetal2", 2941.38, 1597.60],
+    ["TopMetal2", 2941.38, 1648.00], ["TopMetal2", 2941.38, 1698.40], ["TopMetal2", 2941.38, 1748.80],
+    ["TopMetal2", 2941.38, 1799.20], ["TopMetal2", 2941.38, 1849.60], ["TopMetal2", 2941.38, 1900.00],
+    ["TopMetal2", 2941.38, 1950.40], ["TopMetal2", 2941.38, 2000.80], ["TopMetal2", 2941.38, 2051.20],
+]
+sources.VSS = [
+    ["TopMetal2", 4.38, 413.20], ["TopMetal2", 4.38, 463.60], ["TopMetal2", 4.38, 514.00],
+    ["TopMetal2", 4.38, 564.40], ["TopMetal2", 4.38, 614.80], ["TopMetal2", 4.38, 665.20],
+    ["TopMetal2", 4.38, 715.60], ["TopMetal2", 4.38, 766.00], ["TopMetal2", 4.38, 816.40],
+    ["TopMetal2", 4.38, 866.80], ["TopMetal2", 4.38, 917.20], ["TopMetal2", 4.38, 967.60],
+    ["TopMetal2", 4.38, 1018.00], ["TopMetal2", 4.38, 1068.40], ["TopMetal2", 4.38, 1118.80],
+    ["TopMetal2", 4.38, 1169.20], ["TopMetal2", 4.38, 1219.60], ["TopMetal2", 4.38, 1230.00],
+    ["TopMetal2", 4.38, 1270.00], ["TopMetal2", 4.38, 1320.40], ["TopMetal2", 4.38, 1370.80],
+    ["TopMetal2", 4.38, 1421.20], ["TopMetal2", 4.38, 1471.60], ["TopMetal2", 4.38, 1522.00],
+    ["TopMetal2", 4.38, 1572.40], ["TopMetal2", 4.38, 1622.80], ["TopMetal2", 4.38, 1673.20],
+    ["TopMetal2", 4.38, 1723.60], ["TopMetal2", 4.38, 1774.00], ["TopMetal2", 4.38, 1824.40],
+    ["TopMetal2", 4.38, 1874.80], ["TopMetal2", 4.38, 1925.20], ["TopMetal2", 4.38, 1975.60],
+    ["TopMetal2", 4.38, 2026.00], ["TopMetal2", 4.38, 2076.40], ["TopMetal2", 2941.38, 10.00],
+    ["TopMetal2", 2941.38, 60.40], ["TopMetal2", 2941.38, 110.80], ["TopMetal2", 2941.38, 161.20],
+    ["TopMetal2", 2941.38, 211.60], ["TopMetal2", 2941.38, 262.00], ["TopMetal2", 2941.38, 312.40],
+    ["TopMetal2", 2941.38, 362.80], ["TopMetal2", 2941.38, 413.20], ["TopMetal2", 2941.38, 463.60],
+    ["TopMetal2", 2941.38, 514.00], ["TopMetal2", 2941.38, 564.40], ["TopMetal2", 2941.38, 614.80],
+    ["TopMetal2", 2941.38, 665.20], ["TopMetal2", 2941.38, 715.60], ["TopMetal2", 2941.38, 766.00],
+    ["TopMetal2", 2941.38, 816.40], ["TopMetal2", 2941.38, 866.80], ["TopMetal2", 2941.38, 917.20],
+    ["TopMetal2", 2941.38, 967.60], ["TopMetal2", 2941.38, 1018.00], ["TopMetal2", 2941.38, 1068.40],
+    ["TopMetal2", 2941.38, 1118.80], ["TopMetal2", 2941.38, 1169.20], ["TopMetal2", 2941.38, 1219.60],
+    ["TopMetal2", 2941.38, 1270.00], ["TopMetal2", 2941.38, 1320.40], ["TopMetal2", 2941.38, 1370.80],
+    ["TopMetal2", 2941.38, 1421.20], ["TopMetal2", 2941.38, 1471.60], ["TopMetal2", 2941.38, 1522.00],
+    ["TopMetal2", 2941.38, 1572.40], ["TopMetal2", 2941.38, 1622.80], ["TopMetal2", 2941.38, 1673.20],
+    ["TopMetal2", 2941.38, 1723.60], ["TopMetal2", 2941.38, 1774.00], ["TopMetal2", 2941.38, 1824.40],
+    ["TopMetal2", 2941.38, 1874.80], ["TopMetal2", 2941.38, 1925.20], ["TopMetal2", 2941.38, 1975.60],
+    ["TopMetal2", 2941.38, 2026.00], ["TopMetal2", 2941.38, 2076.40],
+]
