@@ -32,9 +32,9 @@ set_output_delay {*}$outside -min 0.0 [get_ports smp_ready]
 
 # Probe stream to the top's link stages
 set probe_out [get_ports {prb_valid prb_data* prb_line* prb_cand* prb_mode* prb_marker}]
-set_output_delay {*}$outside -max 5.4 $probe_out
+set_output_delay {*}$outside -max 6.1 $probe_out
 set_output_delay {*}$outside -min 0.0 $probe_out
-set_input_delay {*}$outside -max 3.9 [get_ports prb_ready]
+set_input_delay {*}$outside -max 4.3 [get_ports prb_ready]
 set_input_delay {*}$outside -min 0.0 [get_ports prb_ready]
 
 # Selection from the score unit
@@ -49,7 +49,7 @@ set config_in [get_ports {cfg_req_valid cfg_req_write cfg_req_addr* cfg_req_wdat
 set config_out [get_ports {cfg_req_ready cfg_rsp_valid cfg_rsp_rdata*}]
 set_input_delay {*}$outside -max 4.3 $config_in
 set_input_delay {*}$outside -min 0.0 $config_in
-set_output_delay {*}$outside -max 4.4 $config_out
+set_output_delay {*}$outside -max 6.2 $config_out
 set_output_delay {*}$outside -min 0.0 $config_out
 
 # Scan data, straight from and to the top's ports
@@ -61,5 +61,5 @@ set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 # Reset
 # rst_n only reaches the synchronizer's clears. A clocked budget bounds its wire from the top's
 # port, and the synchronizer takes care of the release.
-set_input_delay {*}$outside -max 6.5 [get_ports rst_n]
+set_input_delay {*}$outside -max 7.2 [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]

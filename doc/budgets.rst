@@ -118,3 +118,24 @@ late, so the wire across the top (up to 2.1 ns) comes on top of 10 ns. The new
 budgets add about 0.4 ns (func) and 1.9 ns (shift) to the worst figure. They
 leave the partition 3.0 ns in the functional mode for a registered output and
 its port buffer, and 25.7 ns in shift, which its layout meets by far.
+
+A second flat run, after the partition and the top were rebuilt with these
+budgets, moved the top's worst figures, because the top's link registers were
+placed again around the new views. The configuration ready of ``u_part3`` took
+5.370 ns against 4.4 ns, and the probe line and the reset came within 0.13 ns of
+their budgets. The budgets were then set by the rule of the trial, the worst
+routed figure plus 0.8 ns and never below the budget before, so that a rebuild
+of the top keeps room:
+
+================================  ============  ==========  ==========
+Port                              Worst routed  Budget      New budget
+================================  ============  ==========  ==========
+``prb_*`` outputs                 5.266 ns      5.4 ns      6.1 ns
+``prb_ready``                     3.460 ns      3.9 ns      4.3 ns
+``cfg_req_ready``, ``cfg_rsp_*``  5.370 ns      4.4 ns      6.2 ns
+``rst_n``                         6.387 ns      6.5 ns      7.2 ns
+================================  ============  ==========  ==========
+
+Every output of the partition is a register at its east edge, so 2.2 ns is
+left for the clock-to-output and the port buffer. The reset only reaches the
+synchronizer's clears, which are placed at the port edge.

@@ -46,8 +46,8 @@ output_ns = [0.0, 3.8]
 [[timing.port]]
 name = "prb_*"
 modes = ["func"]
-input_ns = [0.0, 3.9]
-output_ns = [0.0, 5.4]
+input_ns = [0.0, 4.3]
+output_ns = [0.0, 6.1]
 
 [[timing.port]]
 name = "sel_*"
@@ -59,12 +59,12 @@ output_ns = [0.0, 4.3]
 name = "cfg_*"
 modes = ["func"]
 input_ns = [0.0, 4.3]
-output_ns = [0.0, 4.4]
+output_ns = [0.0, 6.2]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 6.5]
+input_ns = [0.0, 7.2]
 
 [[timing.port]]
 name = "scan_*"
