@@ -32,10 +32,10 @@ func hold, fast             +0.121 ns    +0.127 ns    +0.126 ns
 shift setup, slow           +7.556 ns    +7.546 ns    +7.504 ns
 shift hold, fast            +0.121 ns    +0.127 ns    +0.126 ns
 crossings over budget       75           1            0
-partition setup (own run)   +1.191 ns    +1.257 ns    +0.361 ns
+partition setup (own run)   +1.191 ns    +1.257 ns*   +0.361 ns
 ==========================  ===========  ===========  ===========
 
-The partition's own setup slack fell with the tighter budgets but stays
+The starred figure is from the clock tree stage. The partition's own setup slack fell with the tighter budgets but stays
 positive. The RC corners of the flat run scale the kit's nominal extraction by
 11% up and down, which is an estimate, and 16 drivers without parasitics are
 counted in the report rather than failed.
