@@ -36,11 +36,22 @@ lef = "build/teq_partition/views/teq_partition.lef"
 gds = "build/teq_partition/final.gds"
 lib = { slow = "build/teq_partition/views/teq_partition_slow.lib", typical = "build/teq_partition/views/teq_partition_typ.lib", fast = "build/teq_partition/views/teq_partition_fast.lib" }
 
+# Resets
+# rst_n is asserted at once and released through two flops: the top's own reset synchronizer, and
+# one inside each partition behind its rst_n pin. apb_rst_n needs no entry, since the constraints
+# time it against apb_clk, the clock of its synchronizer.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+modes = ["func"]
+reason = "the core reset reaches only the two flops of the top's reset synchronizer, which release it on clk"
+
 [[crossing]]
 scheme = "synchroniser"
-from = ["apb_rst_n", "rst_n"]
+from = ["rst_n"]
 modes = ["func"]
-reason = "resets are released through two-flop synchronizers in each domain"
+reason = "each partition releases rst_n through a two-flop synchronizer of its own"
 
 [[inserted]]
 hold = { scan_en = 0 }
