@@ -38,8 +38,8 @@ lib = { slow = "build/teq_partition/views/teq_partition_slow.lib", typical = "bu
 
 # Resets
 # rst_n is asserted at once and released through two flops: the top's own reset synchronizer, and
-# one inside each partition behind its rst_n pin. apb_rst_n needs no entry, since the constraints
-# time it against apb_clk, the clock of its synchronizer.
+# one inside each partition. apb_rst_n needs no entry, since the constraints time it against
+# apb_clk, the clock of its synchronizer.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -47,11 +47,14 @@ to = ["u_core_reset.stage1", "u_core_reset.stage2"]
 modes = ["func"]
 reason = "the core reset reaches only the two flops of the top's reset synchronizer, which release it on clk"
 
+# The partitions' synchronizers lie inside their macros, which this level can't search. The
+# partition's own sign-off judges them.
 [[crossing]]
-scheme = "synchroniser"
+scheme = "other"
 from = ["rst_n"]
+to = ["u_part0.rst_n", "u_part1.rst_n", "u_part2.rst_n", "u_part3.rst_n"]
 modes = ["func"]
-reason = "each partition releases rst_n through a two-flop synchronizer of its own"
+reason = "each partition releases rst_n through a two-flop synchronizer of its own, behind its rst_n pin"
 
 [[inserted]]
 hold = { scan_en = 0 }
