@@ -190,11 +190,11 @@ package teq_model_pkg;
     function void target_values(int address, longint start, longint finish, ref int values[$]);
       int earlier = 0;
       values.delete();
-      foreach (target_log[address][i]) begin
+      for (int i = 0; i < target_log[address].size(); i++) begin
         if (target_log[address][i].finish < start) earlier = target_log[address][i].value;
       end
       values.push_back(earlier);
-      foreach (target_log[address][i]) begin
+      for (int i = 0; i < target_log[address].size(); i++) begin
         teq_write_t entry = target_log[address][i];
         if (entry.finish >= start && entry.start <= finish && !(entry.value inside {values}))
           values.push_back(entry.value);
@@ -285,7 +285,7 @@ package teq_model_pkg;
       for (int c = 0; c < candidates; c++) begin
         next.delete();
         foreach (current[i]) begin
-          foreach (signs[c][j]) begin
+          for (int j = 0; j < signs[c].size(); j++) begin
             teq_line_state branch = j == 0 ? current[i] : current[i].copy();
             branch.sign[c] = signs[c][j];
             next.push_back(branch);
@@ -337,7 +337,7 @@ package teq_model_pkg;
       data = signed20(data);
       lowest = since_marker[line] > 0 ? marked[line] : 0;
 
-      foreach (states[line][h]) begin
+      for (int h = 0; h < states[line].size(); h++) begin
         teq_line_state lanes_done[$];
         lanes(states[line][h], pass, now, lanes_done);
         foreach (lanes_done[i]) begin

@@ -151,6 +151,10 @@ module teq_tb;
   int selected_mode [LINES_ALL] = '{default: 0};
   int selected_cand [LINES_ALL] = '{default: 0};
   int window_reg = 1;
+
+  // Scores before the last beat of each window, for reads that meet a score write
+  int score_before [LINES_ALL][MOST_CANDIDATES];
+  longint score_changed [LINES_ALL][MOST_CANDIDATES];
   int gap_reg = 24;
 
   // Run settings
@@ -311,8 +315,8 @@ module teq_tb;
     if (!loaded) begin
       smp_valid <= 0;
       if (sample_mode != SAMPLES_OFF && sample_due() && $urandom_range(99) >= sample_gap_pct) begin
-        int line;
-        int tries = 0;
+        automatic int line;
+        automatic int tries = 0;
         do begin
           case (sample_mode)
             SAMPLES_ASCENDING, SAMPLES_EVEN: begin
@@ -340,10 +344,6 @@ module teq_tb;
   int line_beats [LINES_ALL] = '{default: 0};
   longint last_beat_cycle = 0;
   longint window_closed [LINES_ALL] = '{default: -1000};
-
-  // Scores before the last beat of each window, for reads that meet a score write
-  int score_before [LINES_ALL][MOST_CANDIDATES];
-  longint score_changed [LINES_ALL][MOST_CANDIDATES];
 
   task automatic fft_take(beat_t beat);
     int earlier[MOST_CANDIDATES];

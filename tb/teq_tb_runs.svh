@@ -231,6 +231,18 @@
     if (scores.best_cand(12) != snr_winner(snr))
       fail($sformatf("line 12: the sweep started mid-window chose %0d, the stimulus favours %0d", scores.best_cand(12), snr_winner(snr)));
 
+    // a sweep restarted while it runs
+    start_sweep(21);
+    snr_profile(22, 30.0, snr);
+    send_window(21, snr[0]);
+    send_window(21, snr[0]);
+    send_window(21, snr[1]);
+    start_sweep(21);
+    demodulate(21, snr);
+    check_sweep_registers(21);
+    if (scores.best_cand(21) != snr_winner(snr))
+      fail($sformatf("line 21: the restarted sweep chose %0d, the stimulus favours %0d", scores.best_cand(21), snr_winner(snr)));
+
     // done bits clear on a write of one
     reg_check(16'h0010);
     reg_write(16'h0010, (1 << 3) | (1 << 30));
@@ -671,6 +683,39 @@
   endtask
 
   // 10: firmware accesses that meet the passes and the score writes
+  // The last beat of each scored window goes alone, 20 cycles before to 19
+  // cycles after the start of a read of the score word it writes.
+  task automatic timed_score_sweep(int line, int first_offset);
+    real snr[MOST_CANDIDATES];
+    int offset = first_offset;
+    int symbols;
+    snr_profile(line, 33.0, snr);
+    start_sweep(line);
+    while (!scores.done[line]) begin
+      int cand = selected_cand[line];
+      int shift = offset % 40 - 20;
+      symbols = 1 << (window_reg + 1);
+      send_window(line, snr[cand]);
+      for (int s = 0; s < symbols - 1; s++) send_symbol(line, s == 0, 0, snr[cand]);
+      while (line_beats[line] != 0) @(posedge clk);
+      for (int bin = 0; bin < 31; bin++) push_beat(line, bin, bin_mean_re[line][bin], bin_mean_im[line][bin], 0, 1, 0);
+      while (line_beats[line] != 0) @(posedge clk);
+      fork
+        begin
+          wait_cycles(shift < 0 ? -shift : 0);
+          push_beat(line, 31, bin_mean_re[line][31], bin_mean_im[line][31], 0, 1, 0);
+        end
+        begin
+          wait_cycles(shift > 0 ? shift : 0);
+          reg_check(16'h1000 + 4 * (line * 8 + cand / 2));
+        end
+      join
+      offset += 3;
+    end
+    while (line_beats[line] != 0) @(posedge clk);
+    check_sweep_registers(line);
+  endtask
+
   task automatic run_firmware();
     int writes = 120;
     void'($value$plusargs("writes=%d", writes));
@@ -689,22 +734,32 @@
       if (i % 3 == 0) reg_check(partition_address(p, 16'h400 + line * 64 + $urandom_range(63)));
     end
 
-    // sweeps, while the score words of their lines are read again and again
-    for (int i = 0; i < 4; i++) begin
-      automatic int line = i * 8 + i;
-      sweeps_running++;
-      fork
-        begin
-          sweep_profiled(line, 33.0);
-          sweeps_running--;
-        end
-      join_none
-    end
-    while (sweeps_running != 0) begin
-      int i = $urandom_range(3);
-      reg_check(16'h1000 + 4 * ((i * 8 + i) * 8 + $urandom_range((candidates - 1) / 2)));
-      repeat (2) @(posedge apb_clk);
-    end
+    // sweeps whose score writes meet reads of the same word, at offsets of
+    // 0 to 39 cycles from the window's last beat
+    for (int i = 0; i < 4; i++) timed_score_sweep(i * 8 + i, i * 10);
+
+    // the address map: unlisted addresses, ignored byte address bits, read-only registers
+    reg_check(16'h001C);
+    reg_check(16'h0180);
+    reg_check(16'h0FFC);
+    reg_check(16'h1400);
+    reg_check(16'h7FFC);
+    reg_write(16'h0020, 32'hffff_ffff);
+    reg_write(16'h0000, 5);
+    reg_write(16'h0018, 0);
+    reg_check(16'h0000);
+    reg_check(16'h0018);
+    reg_write(16'h0008 | 2, 40);
+    reg_check(16'h0008 | 1);
+    reg_check(16'h0008 | 3);
+    reg_write(partition_address(1, 16'h012), 3);
+    reg_write(partition_address(1, 16'h013), 3);
+    reg_write(partition_address(1, candidates), 3);
+    reg_write(partition_address(1, 16'h7ff), 3);
+    for (int word = 0; word < 16'h14; word++) reg_check(partition_address(1, word));
+    reg_check(partition_address(1, 16'h7ff));
+    reg_check(partition_address(1, 16'h3ff));
+    reg_check(partition_address(1, 16'h600));
 
     samples_begin(SAMPLES_OFF);
     drain();
