@@ -197,10 +197,7 @@ budgets-top: $(T)/budgets.tsv
 # sign-off of the placed partition and of the synthesized top
 .PHONY: ci
 ci: ci-flow eqcheck-partition check-floorplan check-floorplan-bad synth-top
-	signoff run signoff/teq_partition.toml --only lock,design,bench
-	signoff run signoff/teq_top.toml --only lock,design,bench
-	signoff run signoff/teq_partition.toml --early $(P)/global.def
-	signoff run signoff/teq_top.toml --early $(T)/synth.v
+	BUILD=$(BUILD) scripts/ci.sh
 
 .PHONY: clean-top
 clean-top:

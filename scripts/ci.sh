@@ -1,0 +1,44 @@
+#!/bin/bash
+# Checks of the continuous integration, after the flow targets of `make ci` have run.
+# Each step counts as passed or failed, and the last line says how many of each.
+set -u
+cd "$(dirname "$0")/.."
+build=${BUILD:-build}
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  echo "== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "== $name: passed"
+  else
+    failed=$((failed + 1))
+    echo "== $name: FAILED"
+  fi
+}
+
+# function checks of both levels side by side, since each builds the testbench
+signoff run signoff/teq_partition.toml --only lock,design,bench --out "$build/signoff/ci_partition" -j 4 \
+  > "$build/ci_partition.log" 2>&1 &
+partition_pid=$!
+signoff run signoff/teq_top.toml --only lock,design,bench --out "$build/signoff/ci_top" -j 4 \
+  > "$build/ci_top.log" 2>&1 &
+top_pid=$!
+
+step "score model check" tests/model/run_score_model_check.sh
+step "early sign-off, partition" signoff run signoff/teq_partition.toml --early "$build/teq_partition/global.def" \
+  --out "$build/signoff/ci_partition_early"
+step "early sign-off, top" signoff run signoff/teq_top.toml --early "$build/teq_top/synth.v" \
+  --out "$build/signoff/ci_top_early"
+
+step "function sign-off, partition" wait $partition_pid
+tail -20 "$build/ci_partition.log"
+step "function sign-off, top" wait $top_pid
+tail -20 "$build/ci_top.log"
+
+echo "ci: $passed passed, $failed failed"
+echo "$passed passed, $failed failed"
+test $failed -eq 0
