@@ -15,6 +15,8 @@ Date        Level          Stage reached    WNS (ns)    TNS (ns)   Hold (ns)  Ov
 2026-12-22  teq_partition  sign-off         +1.191      0          +0.071     --        0     323,716 um2
 2026-12-22  teq_partition  ECO, sign-off    +1.191      0          +0.105     --        0     325,558 um2
 2026-12-22  teq_partition  whole sign-off   +1.191      0          +0.105     --        0     325,558 um2
+2026-12-23  teq_partition  routed, budget   +0.361      0          +0.136     none      0     324,955 um2
+2026-12-23  teq_top        routed, budget   +0.717      0          +0.128     none      --    529,968 um2
 ==========  =============  ===============  ==========  =========  =========  ========  ====  ===========
 
 Timing is at the slow corner with ideal clocks and wires estimated from the placement. Overflow
@@ -33,3 +35,9 @@ overflow is what global routing left for the detailed router, which cleared it. 
 rows are the sign-off command's own figures, before and after the ECO that restored the hold
 margin, and the last is the whole run that recorded them (the records "First routed
 partition" and "First sign-off of the routed partition").
+
+The two rows of 2026-12-23 are the rebuilds after the partition's budgets were
+raised (the record "Flat timing of both routed levels and the partition
+budgets"), with setup at the slow and hold at the fast corner on the flow's
+extraction. The partition's DRC count is the router's checker on the final
+database; the top's was not read for this row.
