@@ -114,7 +114,8 @@ runs are named by their plusargs (``test=NAME``) in the top-level testbench.
        until it sees the acknowledge low. Each reset's outcome and minimum
        length are in the Interface document, section Resets.
      - ``test=resets`` (APB reset in each cycle of a transfer, status read
-       after a reset during a write to a clearing partition)
+       after a reset during a write to a clearing partition). The run now
+       stops earlier, in its ``rst_n`` part, and is listed as open.
    * - S4
      - With the probe link stalled, selections for several lines of one
        partition either stopped the selection link, which in turn had to stop
