@@ -1,23 +1,24 @@
 Runs
 ====
 
-==========  =============  ===============  ==========  =========  =========  ========  ====  ===========
-Date        Level          Stage reached    WNS (ns)    TNS (ns)   Hold (ns)  Overflow  DRC   Cell area
-==========  =============  ===============  ==========  =========  =========  ========  ====  ===========
-2026-12-22  teq_partition  placement        +1.507      0          -0.463     none      --    304,342 um2
-2026-12-22  teq_top        placement        +0.693      0          -0.640     none      --    504,632 um2
-2026-12-22  teq_top        clock tree       +0.816      0          +0.097     --        --    517,126 um2
-2026-12-22  teq_top        clock tree       +0.313      0          +0.095     --        --    518,345 um2
-2026-12-22  teq_top        routed           +1.144      0          +0.127     none      0     522,328 um2
-2026-12-22  teq_top        routed           +1.069      0          +0.127     none      0     532,216 um2
-2026-12-22  teq_partition  clock tree       +1.213      0          +0.086     --        --    323,099 um2
-2026-12-22  teq_partition  routed           +1.154      0          +0.089     1 track   0     323,716 um2
-2026-12-22  teq_partition  sign-off         +1.191      0          +0.071     --        0     323,716 um2
-2026-12-22  teq_partition  ECO, sign-off    +1.191      0          +0.105     --        0     325,558 um2
-2026-12-22  teq_partition  whole sign-off   +1.191      0          +0.105     --        0     325,558 um2
-2026-12-23  teq_partition  routed, budget   +0.361      0          +0.136     none      0     324,955 um2
-2026-12-23  teq_top        routed, budget   +0.717      0          +0.128     none      --    529,968 um2
-==========  =============  ===============  ==========  =========  =========  ========  ====  ===========
+==========  =============  ===============  ==========  =========  =========  ========  ======  ===========
+Date        Level          Stage reached    WNS (ns)    TNS (ns)   Hold (ns)  Overflow  DRC     Cell area
+==========  =============  ===============  ==========  =========  =========  ========  ======  ===========
+2026-12-22  teq_partition  placement        +1.507      0          -0.463     none      --      304,342 um2
+2026-12-22  teq_top        placement        +0.693      0          -0.640     none      --      504,632 um2
+2026-12-22  teq_top        clock tree       +0.816      0          +0.097     --        --      517,126 um2
+2026-12-22  teq_top        clock tree       +0.313      0          +0.095     --        --      518,345 um2
+2026-12-22  teq_top        routed           +1.144      0          +0.127     none      0       522,328 um2
+2026-12-22  teq_top        routed           +1.069      0          +0.127     none      0       532,216 um2
+2026-12-22  teq_partition  clock tree       +1.213      0          +0.086     --        --      323,099 um2
+2026-12-22  teq_partition  routed           +1.154      0          +0.089     1 track   0       323,716 um2
+2026-12-22  teq_partition  sign-off         +1.191      0          +0.071     --        0       323,716 um2
+2026-12-22  teq_partition  ECO, sign-off    +1.191      0          +0.105     --        0       325,558 um2
+2026-12-22  teq_partition  whole sign-off   +1.191      0          +0.105     --        0       325,558 um2
+2026-12-23  teq_partition  routed, budget   +0.361      0          +0.136     none      0       324,955 um2
+2026-12-23  teq_top        routed, budget   +0.717      0          +0.128     none      --      529,968 um2
+2026-12-23  teq_top        whole sign-off   +0.677      0          +0.120     --        10240   529,968 um2
+==========  =============  ===============  ==========  =========  =========  ========  ======  ===========
 
 Timing is at the slow corner with ideal clocks and wires estimated from the placement. Overflow
 is the global router's estimate on the placed design, and hold is before the clock tree. The
@@ -41,3 +42,6 @@ raised (the record "Flat timing of both routed levels and the partition
 budgets"), with setup at the slow and hold at the fast corner on the flow's
 extraction. The partition's DRC count is the router's checker on the final
 database; the top's was not read for this row.
+
+The top's whole sign-off row gives sign-off's own slacks over all modes and corners, and its
+DRC count is one rule inside the partitions' SRAMs (the record "First sign-off of the top").
