@@ -10,6 +10,15 @@ module teq_tb;
   int candidates = 8;
   localparam int LINES_ALL = 32;
 
+  // Loop bounds are variables, since the simulator's compiler unrolls loops
+  // of constant bounds together with the tasks inlined into them, and the
+  // bench then took twenty minutes to build.
+  int bin_count = 32;
+  int line_count = LINES_ALL;
+  int partition_count = PARTITIONS;
+  int partition_lines = 8;
+  int line_words = 64;
+
   // Sample stream shapes
   localparam int SAMPLES_OFF = 0;
   localparam int SAMPLES_ASCENDING = 1;
@@ -463,7 +472,6 @@ module teq_tb;
   end
 
   // APB master
-  bit apb_busy = 0;
   int apb_read_value = 0;
   int score_meetings = 0;
   int core_resets = 0;
@@ -471,39 +479,70 @@ module teq_tb;
   longint apb_started = 0;
   longint apb_finished = 0;
 
-  // An access is abandoned when apb_rst_n is asserted before its transfer
+  // APB master. Accesses queue up for one process, so each call site of the
+  // register tasks stays small. An access is abandoned when apb_rst_n is
+  // asserted before its transfer.
+  typedef struct {
+    bit write;
+    int address;
+    int data;
+    int rdata;
+    bit slverr;
+    bit abandoned;
+    longint started;
+    longint finished;
+  } apb_job_t;
+
+  apb_job_t apb_jobs[$];
+  apb_job_t apb_done;
+  int apb_tickets = 0;
+  int apb_served = 0;
   bit apb_abandoned = 0;
 
-  task automatic apb_access(input bit write, input int address, input int data, output int rdata, output bit slverr);
-    while (apb_busy) @(posedge apb_clk);
-    apb_busy = 1;
-    repeat (apb_gap_max > 0 ? $urandom_range(apb_gap_max) : 0) @(posedge apb_clk);
-    while (!apb_rst_n) @(posedge apb_clk);
-    @(posedge apb_clk);
-    apb_sel <= 1;
-    apb_enable <= 0;
-    apb_write <= write;
-    apb_addr <= address[15:0];
-    apb_wdata <= data;
-    apb_started = cycle;
-    apb_abandoned = 0;
-    rdata = 0;
-    slverr = 0;
-    @(posedge apb_clk);
-    if (apb_rst_n) begin
-      apb_enable <= 1;
-      do @(posedge apb_clk); while (apb_ready !== 1'b1 && apb_rst_n);
+  initial begin
+    forever begin
+      apb_job_t job;
+      while (apb_jobs.size() == 0) @(posedge apb_clk);
+      job = apb_jobs[0];
+      repeat (apb_gap_max > 0 ? $urandom_range(apb_gap_max) : 0) @(posedge apb_clk);
+      while (!apb_rst_n) @(posedge apb_clk);
+      @(posedge apb_clk);
+      apb_sel <= 1;
+      apb_enable <= 0;
+      apb_write <= job.write;
+      apb_addr <= job.address[15:0];
+      apb_wdata <= job.data;
+      job.started = cycle;
+      @(posedge apb_clk);
+      if (apb_rst_n) begin
+        apb_enable <= 1;
+        do @(posedge apb_clk); while (apb_ready !== 1'b1 && apb_rst_n);
+      end
+      job.abandoned = !apb_rst_n;
+      job.rdata = apb_rdata;
+      job.slverr = apb_slverr;
+      apb_sel <= 0;
+      apb_enable <= 0;
+      job.finished = cycle;
+      apb_count++;
+      if (verbose) $display("%0d: APB %s 0x%04x 0x%08x -> 0x%08x %0d%s", cycle, job.write ? "write" : "read", job.address, job.data,
+                            job.rdata, job.slverr, job.abandoned ? " abandoned" : "");
+      void'(apb_jobs.pop_front());
+      apb_done = job;
+      apb_served++;
     end
-    apb_abandoned = !apb_rst_n;
-    rdata = apb_rdata;
-    slverr = apb_slverr;
-    apb_sel <= 0;
-    apb_enable <= 0;
-    apb_finished = cycle;
-    apb_count++;
-    if (verbose) $display("%0d: APB %s 0x%04x 0x%08x -> 0x%08x %0d%s", cycle, write ? "write" : "read", address, data, rdata, slverr,
-                          apb_abandoned ? " abandoned" : "");
-    apb_busy = 0;
+  end
+
+  task automatic apb_access(input bit write, input int address, input int data, output int rdata, output bit slverr);
+    apb_job_t job = '{write: write, address: address, data: data, rdata: 0, slverr: 0, abandoned: 0, started: 0, finished: 0};
+    int ticket = apb_tickets++;
+    apb_jobs.push_back(job);
+    while (apb_served <= ticket) @(posedge apb_clk);
+    rdata = apb_done.rdata;
+    slverr = apb_done.slverr;
+    apb_abandoned = apb_done.abandoned;
+    apb_started = apb_done.started;
+    apb_finished = apb_done.finished;
   endtask
 
   function automatic bit listed(int address);
@@ -569,7 +608,7 @@ module teq_tb;
     end
   endfunction
 
-  task automatic reg_read(int address, output int value);
+  task automatic perform_read(int address, output int value);
     bit slverr;
     apb_access(0, address, 0, value, slverr);
     apb_read_value = value;
@@ -579,11 +618,11 @@ module teq_tb;
   endtask
 
   // Read and compare with the models
-  task automatic reg_check(int address);
+  task automatic perform_check(int address);
     int value;
     int expected;
     int mask;
-    reg_read(address, value);
+    perform_read(address, value);
     if (apb_abandoned) return;
     expected_read(address, expected, mask);
     score_meeting(address, expected, mask);
@@ -591,7 +630,7 @@ module teq_tb;
       fail($sformatf("APB read of 0x%04x returned 0x%08x, expected 0x%08x (mask 0x%08x)", address, value, expected, mask));
   endtask
 
-  task automatic reg_write(int address, int data);
+  task automatic perform_write(int address, int data);
     bit slverr;
     int unused;
     int line = data & 31;
@@ -633,6 +672,62 @@ module teq_tb;
         end
       end
     endcase
+  endtask
+
+  // Register accesses with their checks and model updates run in one
+  // process, so that each call site of these tasks stays small.
+  typedef struct {
+    int kind;
+    int address;
+    int data;
+    int value;
+  } register_job_t;
+
+  localparam int REGISTER_READ = 0;
+  localparam int REGISTER_CHECK = 1;
+  localparam int REGISTER_WRITE = 2;
+
+  register_job_t register_jobs[$];
+  register_job_t register_done;
+  int register_tickets = 0;
+  int register_served = 0;
+
+  initial begin
+    forever begin
+      register_job_t job;
+      while (register_jobs.size() == 0) @(posedge clk);
+      job = register_jobs[0];
+      case (job.kind)
+        REGISTER_READ: perform_read(job.address, job.value);
+        REGISTER_CHECK: perform_check(job.address);
+        default: perform_write(job.address, job.data);
+      endcase
+      void'(register_jobs.pop_front());
+      register_done = job;
+      register_served++;
+    end
+  end
+
+  task automatic register_access(int kind, int address, int data, output int value);
+    register_job_t job = '{kind: kind, address: address, data: data, value: 0};
+    int ticket = register_tickets++;
+    register_jobs.push_back(job);
+    while (register_served <= ticket) @(posedge clk);
+    value = register_done.value;
+  endtask
+
+  task automatic reg_read(int address, output int value);
+    register_access(REGISTER_READ, address, 0, value);
+  endtask
+
+  task automatic reg_check(int address);
+    int value;
+    register_access(REGISTER_CHECK, address, 0, value);
+  endtask
+
+  task automatic reg_write(int address, int data);
+    int value;
+    register_access(REGISTER_WRITE, address, data, value);
   endtask
 
   function automatic int partition_address(int p, int word);
@@ -704,7 +799,7 @@ module teq_tb;
     // candidates per line, as the score unit and every partition see them
     reg_read(16'h0000, value);
     candidates = value;
-    for (int p = 0; p < PARTITIONS; p++) begin
+    for (int p = 0; p < partition_count; p++) begin
       int lanes;
       reg_read(partition_address(p, 16'h012), lanes);
       if (lanes != candidates)
@@ -757,7 +852,7 @@ module teq_tb;
 
   function automatic void choose_means(int line, real level_dbfs);
     real amplitude = 32767.0 * (10.0 ** (level_dbfs / 20.0));
-    for (int bin = 0; bin < 32; bin++) begin
+    for (int bin = 0; bin < bin_count; bin++) begin
       real angle = 6.283185307179586 * real'($urandom_range(999)) / 1000.0;
       bin_mean_re[line][bin] = int'(amplitude * $cos(angle) * 0.7);
       bin_mean_im[line][bin] = int'(amplitude * $sin(angle) * 0.7);
@@ -774,10 +869,10 @@ module teq_tb;
   task automatic send_symbol(int line, bit first, bit last, real snr_db, bit back_to_back = 0, int gap_at = -1);
     real sigma = 0.0;
     real power = 0.0;
-    for (int bin = 0; bin < 32; bin++) power += real'(bin_mean_re[line][bin]) ** 2 + real'(bin_mean_im[line][bin]) ** 2;
+    for (int bin = 0; bin < bin_count; bin++) power += real'(bin_mean_re[line][bin]) ** 2 + real'(bin_mean_im[line][bin]) ** 2;
     sigma = $sqrt(power / 32.0 / 2.0 / (10.0 ** (snr_db / 10.0)));
     while (line_beats[line] != 0) @(posedge clk);
-    for (int bin = 0; bin < 32; bin++) begin
+    for (int bin = 0; bin < bin_count; bin++) begin
       int re = clip16(real'(bin_mean_re[line][bin]) + sigma * gaussian());
       int im = clip16(real'(bin_mean_im[line][bin]) + sigma * gaussian());
       push_beat(line, bin, re, im, first, last, bin == gap_at ? 1 : back_to_back ? 0 : beat_gap());

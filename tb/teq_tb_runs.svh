@@ -3,7 +3,7 @@
   // Training on every line: delays, step, one full target line per partition
   task automatic train_all(int step = 6);
     int delays[MOST_CANDIDATES];
-    for (int p = 0; p < PARTITIONS; p++) begin
+    for (int p = 0; p < partition_count; p++) begin
       for (int c = 0; c < candidates; c++) delays[c] = (5 * c + p) % 64;
       configure_partition(p, step + p % 2, delays);
       load_targets(p, p, 64, 3000);
@@ -61,9 +61,9 @@
     start_up();
     train_all();
     reg_write(16'h0004, 0);
-    for (int line = 0; line < LINES_ALL; line++) choose_means(line, -6.0 - line % 5);
+    for (int line = 0; line < line_count; line++) choose_means(line, -6.0 - line % 5);
 
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < partition_lines; i++) begin
       automatic int line = i * 4 + i % 4;
       sweeps_running++;
       fork
@@ -82,7 +82,7 @@
     wait_cycles(rounds * 352 / 2);
     measuring = 0;
     samples_begin(SAMPLES_OFF);
-    wait (sweeps_running == 0);
+    while (sweeps_running != 0) @(posedge clk);
     drain();
 
     foreach (part[p]) begin
@@ -105,7 +105,7 @@
     start_up();
     train_all();
     reg_write(16'h0004, 0);
-    for (int line = 0; line < LINES_ALL; line++) choose_means(line, -10.0);
+    for (int line = 0; line < line_count; line++) choose_means(line, -10.0);
 
     check_smp_ready = 1;
     samples_begin(SAMPLES_EVEN);
@@ -113,7 +113,7 @@
       begin
         wait_cycles(int'(rounds * SAMPLE_SPACING * LINES_ALL / 2));
         // bursts start where the next even round would
-        wait (sample_next_line == 0);
+        while (sample_next_line != 0) @(posedge clk);
         sample_shuffle = 0;
         samples_begin(SAMPLES_BURSTS, 13);
         wait_cycles(int'(rounds * SAMPLE_SPACING * LINES_ALL / 4));
@@ -135,11 +135,12 @@
   // 3: selection latency over every phase of the pass period
   task automatic run_latency();
     int measurements = 52;
+    int histogram_size = 64;
     void'($value$plusargs("measurements=%d", measurements));
     start_up();
     train_all();
     reg_write(16'h0004, 0);
-    for (int line = 0; line < LINES_ALL; line++) choose_means(line, -10.0);
+    for (int line = 0; line < line_count; line++) choose_means(line, -10.0);
 
     samples_begin(SAMPLES_ASCENDING);
     wait_cycles(400);
@@ -149,7 +150,7 @@
     latency_phases("real rate", measurements);
     samples_begin(SAMPLES_OFF);
     drain();
-    for (int i = 0; i < 64; i++) if (latency_histogram[i] != 0) $display("latency: %0d cycles, %0d selections", i, latency_histogram[i]);
+    for (int i = 0; i < histogram_size; i++) if (latency_histogram[i] != 0) $display("latency: %0d cycles, %0d selections", i, latency_histogram[i]);
     $display("latency: %0d selections measured, largest %0d cycles without contention, %0d with contention",
              latency_count, latency_worst, latency_contended);
     if (latency_count < 2 * measurements * 7 / 8) fail($sformatf("only %0d selection latencies were measured", latency_count));
@@ -196,7 +197,7 @@
     reg_check(16'h0008);
     reg_write(16'h0004, 0);
     reg_check(16'h0004);
-    for (int line = 0; line < LINES_ALL; line++) choose_means(line, -4.0 - 2.0 * (line % 8));
+    for (int line = 0; line < line_count; line++) choose_means(line, -4.0 - 2.0 * (line % 8));
     samples_begin(SAMPLES_EVEN);
 
     // one line in each partition, side by side
@@ -257,7 +258,7 @@
 
     samples_begin(SAMPLES_OFF);
     drain();
-    for (int line = 0; line < LINES_ALL; line++) reg_check(16'h0100 + 4 * line);
+    for (int line = 0; line < line_count; line++) reg_check(16'h0100 + 4 * line);
     reg_check(16'h0010);
     reg_check(16'h0014);
     report_results("sweep");
@@ -276,12 +277,12 @@
       int im[32];
       bin_source[line].symbol(level_dbfs, snr_db, re, im);
       while (line_beats[line] != 0) @(posedge clk);
-      for (int bin = 0; bin < 32; bin++) push_beat(line, bin, re[bin], im[bin], s == 0, s == symbols - 1, beat_gap());
+      for (int bin = 0; bin < bin_count; bin++) push_beat(line, bin, re[bin], im[bin], s == 0, s == symbols - 1, beat_gap());
     end
     while (line_beats[line] != 0) @(posedge clk);
 
     // bits of every bin against the floating-point reference
-    for (int bin = 0; bin < 32; bin++) begin
+    for (int bin = 0; bin < bin_count; bin++) begin
       real difference = real'(scores.last_bits[line][bin]) - scores.last_float_bits[line][bin];
       if (difference < 0.0) difference = -difference;
       if (difference > precision_worst) precision_worst = difference;
@@ -320,7 +321,7 @@
         end
       join_none
     end
-    wait (sweeps_running == 0);
+    while (sweeps_running != 0) @(posedge clk);
     drain();
     for (int i = 0; i < sweeps; i++) reg_check(16'h0100 + 4 * ((i % 4) * 8 + i / 4));
     $display("precision: %0d windows, %0d bins, largest difference from floating point %.3f bits", precision_windows,
@@ -356,7 +357,7 @@
 
   task automatic run_windows();
     start_up();
-    for (int line = 0; line < LINES_ALL; line++) choose_means(line, -8.0 - line % 6);
+    for (int line = 0; line < line_count; line++) choose_means(line, -8.0 - line % 6);
 
     // four symbols, back to back, two lines whose symbols follow each other
     reg_write(16'h0004, 1);
@@ -384,10 +385,11 @@
   // 7: random ready and valid gaps everywhere, then a stalled probe link
   task automatic run_backpressure();
     int results_before;
+    int target_reads = 40;
     start_up();
     train_all();
     reg_write(16'h0004, 0);
-    for (int line = 0; line < LINES_ALL; line++) choose_means(line, -6.0);
+    for (int line = 0; line < line_count; line++) choose_means(line, -6.0);
 
     foreach (probe_ready_pct[p]) probe_ready_pct[p] = 30 + 15 * p;
     sample_gap_pct = 30;
@@ -395,7 +397,7 @@
     apb_gap_max = 4;
     sample_shuffle = 1;
     samples_begin(SAMPLES_ROUNDS);
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < partition_count; i++) begin
       automatic int line = i * 9;
       sweeps_running++;
       fork
@@ -405,11 +407,11 @@
         end
       join_none
     end
-    repeat (40) begin
+    for (int i = 0; i < target_reads; i++) begin
       int p = $urandom_range(3);
       reg_check(partition_address(p, 16'h400 + $urandom_range(511)));
     end
-    wait (sweeps_running == 0);
+    while (sweeps_running != 0) @(posedge clk);
     samples_begin(SAMPLES_OFF);
     drain(40000);
     $display("backpressure: random handshakes done at cycle %0d", cycle);
@@ -424,8 +426,8 @@
     probe_stall[0] = 1;
     wait_cycles(200);
     results_before = result_count[0];
-    for (int line = 0; line < 8; line++) start_sweep(line);
-    for (int line = 0; line < 8; line++) begin
+    for (int line = 0; line < partition_lines; line++) start_sweep(line);
+    for (int line = 0; line < partition_lines; line++) begin
       fork
         automatic int window_line = line;
         begin
@@ -442,13 +444,13 @@
     probe_stall[0] = 0;
     wait_cycles(200);
     if (marker_order[0].size() < 8) fail($sformatf("only %0d markers left partition 0 after its link returned", marker_order[0].size()));
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < partition_lines; i++) begin
       if (marker_order[0][i] != i)
         fail($sformatf("marker %0d after the stall was for line %0d, expected line %0d (lowest line first)", i, marker_order[0][i], i));
     end
 
     // finish the sweeps with the link free
-    for (int line = 0; line < 8; line++) begin
+    for (int line = 0; line < partition_lines; line++) begin
       automatic int sweep_line_number = line;
       sweeps_running++;
       fork
@@ -461,10 +463,10 @@
         end
       join_none
     end
-    wait (sweeps_running == 0);
+    while (sweeps_running != 0) @(posedge clk);
     samples_begin(SAMPLES_OFF);
     drain(40000);
-    for (int line = 0; line < 8; line++) reg_check(16'h0100 + 4 * line);
+    for (int line = 0; line < partition_lines; line++) reg_check(16'h0100 + 4 * line);
     report_results("backpressure");
   endtask
 
@@ -513,9 +515,12 @@
 
   task automatic run_resets();
     int value;
+    int transfer_cycles = 26;
+    int apb_transfer_cycles = 14;
+    int short_resets = 9;
     start_up();
     train_all();
-    for (int line = 0; line < LINES_ALL; line++) choose_means(line, -6.0);
+    for (int line = 0; line < line_count; line++) choose_means(line, -6.0);
     reg_write(16'h0004, 0);
     sample_shuffle = 1;
     samples_begin(SAMPLES_ROUNDS);
@@ -525,7 +530,7 @@
     join_none
 
     // rst_n alone in mid-traffic, in each cycle of an access through the bridge
-    for (int delay = 0; delay < 26; delay++) begin
+    for (int delay = 0; delay < transfer_cycles; delay++) begin
       int kind = delay % 3;
       int address = kind == 0 ? 16'h0008 : partition_address(delay % 4, kind == 1 ? 16'h400 + $urandom_range(511) : 16'h002);
       int data = $urandom_range(16'hffff);
@@ -550,7 +555,7 @@
     $display("resets: rst_n alone %0d times", core_resets);
 
     // apb_rst_n in each cycle of a transfer through the bridge
-    for (int delay = 0; delay < 14; delay++) begin
+    for (int delay = 0; delay < apb_transfer_cycles; delay++) begin
       int kind = delay % 3;
       int address = kind == 0 ? 16'h0008 : kind == 1 ? partition_address(delay % 4, 16'h400 + $urandom_range(511)) : partition_address(1, 16'h003);
       int old_value;
@@ -590,7 +595,7 @@
     $display("resets: apb_rst_n alone %0d times", apb_resets);
 
     // shortest resets, alone and together, at random points of the traffic
-    for (int i = 0; i < 9; i++) begin
+    for (int i = 0; i < short_resets; i++) begin
       wait_cycles($urandom_range(50, 700));
       case (i % 3)
         0: core_reset(2);
@@ -623,12 +628,12 @@
       case (fault)
         // a bin left out
         1: if (s == symbols / 2) begin
-             for (int bin = 0; bin < 32; bin++) if (bin != 5) push_beat(line, bin, bin_mean_re[line][bin], bin_mean_im[line][bin], first, last, 0);
+             for (int bin = 0; bin < bin_count; bin++) if (bin != 5) push_beat(line, bin, bin_mean_re[line][bin], bin_mean_im[line][bin], first, last, 0);
              continue;
            end
         // a beat of another line inside the symbol
         2: if (s == 1) begin
-             for (int bin = 0; bin < 32; bin++) begin
+             for (int bin = 0; bin < bin_count; bin++) begin
                push_beat(line, bin, bin_mean_re[line][bin], bin_mean_im[line][bin], first, last, 0);
                if (bin == 11) push_beat(other, 0, 100, 100, 1, 0, 0);
              end
@@ -663,7 +668,7 @@
 
   task automatic run_order();
     start_up();
-    for (int line = 0; line < LINES_ALL; line++) choose_means(line, -8.0);
+    for (int line = 0; line < line_count; line++) choose_means(line, -8.0);
     reg_write(16'h0004, 1);
     samples_begin(SAMPLES_EVEN);
     fork
@@ -675,7 +680,7 @@
     $display("order: ORDER reads 0x%08x", scores.order_error);
     reg_write(16'h0014, scores.order_error & 32'h0000_00ff);
     reg_check(16'h0014);
-    for (int line = 0; line < LINES_ALL; line++) reg_check(16'h0100 + 4 * line);
+    for (int line = 0; line < line_count; line++) reg_check(16'h0100 + 4 * line);
     reg_check(16'h0010);
     samples_begin(SAMPLES_OFF);
     drain();
@@ -698,7 +703,7 @@
       send_window(line, snr[cand]);
       for (int s = 0; s < symbols - 1; s++) send_symbol(line, s == 0, 0, snr[cand]);
       while (line_beats[line] != 0) @(posedge clk);
-      for (int bin = 0; bin < 31; bin++) push_beat(line, bin, bin_mean_re[line][bin], bin_mean_im[line][bin], 0, 1, 0);
+      for (int bin = 0; bin < bin_count - 1; bin++) push_beat(line, bin, bin_mean_re[line][bin], bin_mean_im[line][bin], 0, 1, 0);
       while (line_beats[line] != 0) @(posedge clk);
       fork
         begin
@@ -722,7 +727,7 @@
     start_up();
     train_all();
     reg_write(16'h0004, 0);
-    for (int line = 0; line < LINES_ALL; line++) choose_means(line, -6.0);
+    for (int line = 0; line < line_count; line++) choose_means(line, -6.0);
     samples_begin(SAMPLES_ASCENDING);
 
     // target words that the passes are reading, then read back
@@ -736,7 +741,7 @@
 
     // sweeps whose score writes meet reads of the same word, at offsets of
     // 0 to 39 cycles from the window's last beat
-    for (int i = 0; i < 4; i++) timed_score_sweep(i * 8 + i, i * 10);
+    for (int i = 0; i < partition_count; i++) timed_score_sweep(i * 8 + i, i * 10);
 
     // the address map: unlisted addresses, ignored byte address bits, read-only registers
     reg_check(16'h001C);
@@ -763,7 +768,8 @@
 
     samples_begin(SAMPLES_OFF);
     drain();
-    for (int p = 0; p < 4; p++) for (int word = 0; word < 64; word++) reg_check(partition_address(p, 16'h400 + p * 64 + word));
+    for (int p = 0; p < partition_count; p++)
+      for (int word = 0; word < line_words; word++) reg_check(partition_address(p, 16'h400 + p * 64 + word));
     $display("firmware: %0d score reads met a score write, widest model state count %0d", score_meetings,
              part[0].widest > part[1].widest ? part[0].widest : part[1].widest);
     report_results("firmware");
