@@ -160,11 +160,11 @@ module teq_tb;
   int selected_mode [LINES_ALL] = '{default: 0};
   int selected_cand [LINES_ALL] = '{default: 0};
   int window_reg = 1;
+  int gap_reg = 24;
 
   // Scores before the last beat of each window, for reads that meet a score write
   int score_before [LINES_ALL][MOST_CANDIDATES];
   longint score_changed [LINES_ALL][MOST_CANDIDATES];
-  int gap_reg = 24;
 
   // Run settings
   string test_name = "workload";
@@ -174,7 +174,6 @@ module teq_tb;
   int sample_mode = SAMPLES_OFF;
   int sample_gap_pct = 0;
   int sample_amplitude = 2047;
-  bit [31:0] sample_lines = 32'hffff_ffff;
   bit sample_shuffle = 0;
   int fft_gap_pct = 0;
   int apb_gap_max = 0;
@@ -325,22 +324,16 @@ module teq_tb;
       smp_valid <= 0;
       if (sample_mode != SAMPLES_OFF && sample_due() && $urandom_range(99) >= sample_gap_pct) begin
         automatic int line;
-        automatic int tries = 0;
-        do begin
-          case (sample_mode)
-            SAMPLES_ASCENDING, SAMPLES_EVEN: begin
-              line = sample_next_line;
-              sample_next_line = (sample_next_line + 1) % LINES_ALL;
-            end
-            default: line = next_line_of_round(sample_shuffle);
-          endcase
-          tries++;
-        end while (!sample_lines[line] && tries < 64);
-        if (sample_lines[line]) begin
-          smp_valid <= 1;
-          smp_line <= line[4:0];
-          smp_data <= 12'($urandom_range(2 * sample_amplitude) - sample_amplitude);
-        end
+        case (sample_mode)
+          SAMPLES_ASCENDING, SAMPLES_EVEN: begin
+            line = sample_next_line;
+            sample_next_line = (sample_next_line + 1) % LINES_ALL;
+          end
+          default: line = next_line_of_round(sample_shuffle);
+        endcase
+        smp_valid <= 1;
+        smp_line <= line[4:0];
+        smp_data <= 12'($urandom_range(2 * sample_amplitude) - sample_amplitude);
         sample_number++;
       end
     end
@@ -351,7 +344,6 @@ module teq_tb;
   beat_t fft_on_port;
   int fft_wait = 0;
   int line_beats [LINES_ALL] = '{default: 0};
-  longint last_beat_cycle = 0;
   longint window_closed [LINES_ALL] = '{default: -1000};
 
   task automatic fft_take(beat_t beat);
@@ -367,7 +359,6 @@ module teq_tb;
     forward_issues(cycle);
     beat_count++;
     line_beats[beat.line]--;
-    last_beat_cycle = cycle;
     if (beat.last && beat.bin == 31) window_closed[beat.line] = cycle;
   endtask
 
@@ -412,7 +403,6 @@ module teq_tb;
   bit probe_held [PARTITIONS] = '{default: 0};
   logic [30:0] probe_beat [PARTITIONS];
   longint probe_seen [PARTITIONS] = '{default: 0};
-  bit probe_waited [PARTITIONS] = '{default: 0};
 
   task automatic probe_take(int p);
     int line = p * 8 + int'(prb_line[p]);

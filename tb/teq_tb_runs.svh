@@ -18,8 +18,9 @@
       results += result_count[p];
       markers += marker_seen[p];
     end
-    $display("%s: %0d cycles, %0d samples, %0d results, %0d markers, %0d beats, %0d APB accesses",
-             name, cycle, sample_count, results, markers, beat_count, apb_count);
+    $display("%s: %0d cycles, %0d samples, %0d results, %0d markers, %0d beats, %0d APB accesses, %0d captures",
+             name, cycle, sample_count, results, markers, beat_count, apb_count,
+             part[0].captures() + part[1].captures() + part[2].captures() + part[3].captures());
   endfunction
 
   function automatic int snr_winner(real snr[MOST_CANDIDATES]);
@@ -438,8 +439,6 @@
     end
     wait_cycles(2000);
     if (result_count[0] != results_before) fail("partition 0 sent a beat while its probe link was stalled");
-    foreach (scores.issued[i]) begin
-    end
     marker_order[0].delete();
     probe_stall[0] = 0;
     wait_cycles(200);
@@ -574,8 +573,7 @@
         end
       join
       first_access_check("apb_rst_n");
-      if (kind != 2 && apb_abandoned == 0) settle_write(address, data, old_value);
-      else if (kind != 2) settle_write(address, data, old_value);
+      if (kind != 2) settle_write(address, data, old_value);
       wait_cycles($urandom_range(20, 60));
     end
 
