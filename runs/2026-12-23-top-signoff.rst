@@ -70,3 +70,24 @@ boxes; at the top the partition's inside is checked, kit SRAMs included, until a
 has passed DRC and LVS on the same GDS file. That is also what LVS (``inside/teq_partition``) and
 ``levels`` ask for: the partition's last whole run judged its GDS from before its budgets
 changed. Each open item stands in the pending list with its figure.
+
+Runs after
+----------
+
+We then signed off the partition's current GDS in a run of DRC and LVS alone
+(``signoff run signoff/teq_partition.toml --only drc,lvs``, both passed), and ran the top's
+``drc``, ``lvs`` and ``levels`` again in a folder of their own. The partition is now a black box
+that its own run has passed, so the markers inside its SRAMs are no longer counted, and DRC
+took 16 minutes instead of over two hours.
+
+==========================  ====================  ====================
+Check                       Whole run             Run after
+==========================  ====================  ====================
+drc                         10,240 markers        0
+lvs                         inside not signed     pass (13 items)
+levels                      fail                  open (partial run)
+==========================  ====================  ====================
+
+``levels`` stays open until a whole run of the partition judges its current GDS, and
+``make signoff`` gives it that run ahead of the top's. The reset run of the testbench, gate
+simulation from random starts, and with them coverage and mutants are still open.
