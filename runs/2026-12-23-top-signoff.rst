@@ -88,6 +88,11 @@ lvs                         inside not signed     pass (13 items)
 levels                      fail                  open (partial run)
 ==========================  ====================  ====================
 
+The static drop of the whole run left the partitions' current out. With each partition
+counted at the 20 mW of its own sign-off (``power.macro_mw``), the top draws 104.7 mW and the
+drop is 0.34% on VDD (4.0 mV, in the score unit's strip) and 0.30% on VSS, against the top's
+share of 1.5%. The partitions' figure comes from their own workload, so this is an estimate.
+
 ``levels`` stays open until a whole run of the partition judges its current GDS, and
 ``make signoff`` gives it that run ahead of the top's. The reset run of the testbench, gate
 simulation from random starts, and with them coverage and mutants are still open.
