@@ -18,6 +18,7 @@ Date        Level          Stage reached    WNS (ns)    TNS (ns)   Hold (ns)  Ov
 2026-12-23  teq_partition  routed, budget   +0.361      0          +0.136     none      0       324,955 um2
 2026-12-23  teq_top        routed, budget   +0.717      0          +0.128     none      --      529,968 um2
 2026-12-23  teq_top        whole sign-off   +0.677      0          +0.120     --        10240   529,968 um2
+2026-12-23  teq_top        DRC, LVS again   --          --         --         --        0       529,968 um2
 ==========  =============  ===============  ==========  =========  =========  ========  ======  ===========
 
 Timing is at the slow corner with ideal clocks and wires estimated from the placement. Overflow
@@ -44,4 +45,5 @@ extraction. The partition's DRC count is the router's checker on the final
 database; the top's was not read for this row.
 
 The top's whole sign-off row gives sign-off's own slacks over all modes and corners, and its
-DRC count is one rule inside the partitions' SRAMs (the record "First sign-off of the top").
+DRC count is one rule inside the partitions' SRAMs, which is gone once the partition's GDS is
+signed off and the top checks it as a black box (the record "First sign-off of the top").
