@@ -1,9 +1,15 @@
 // APB half of the register bridge. We capture an access, hold it and raise
 // the request, then complete the access from registers once the synchronized
 // acknowledge rises. A new request waits until the acknowledge is seen low.
+// An access completes only while the core domain is out of reset, as a copy
+// of rst_n that falls at once and rises through two apb_clk flops shows: an
+// acknowledge still in the synchronizer when rst_n falls is then never used,
+// the request stays high, and the core half performs the access again after
+// its reset.
 module teq_apb_slave (
   input  logic        apb_clk,
   input  logic        rst_n,
+  input  logic        core_up,
   input  logic [15:0] apb_addr,
   input  logic        apb_sel,
   input  logic        apb_enable,
@@ -38,7 +44,7 @@ module teq_apb_slave (
   // setup phase can fall in reset or meet the acknowledge still high, and the
   // fields are stable until the transfer completes.
   assign capture  = apb_sel && !request && !apb_ready && !acknowledge_sync;
-  assign complete = request && acknowledge_sync && apb_sel && apb_enable;
+  assign complete = request && acknowledge_sync && core_up && apb_sel && apb_enable;
 
   always_ff @(posedge apb_clk or negedge rst_n) begin
     if (!rst_n) begin

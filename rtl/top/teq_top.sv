@@ -84,6 +84,16 @@ module teq_top #(
     .rst_n_out (apb_core_rst_n)
   );
 
+  // rst_n as the APB half sees it: low at once, high two apb_clk cycles after release
+  logic apb_core_up;
+
+  teq_reset_sync u_apb_core_up (
+    .clk       (apb_clk),
+    .rst_n_in  (rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (apb_core_up)
+  );
+
   // APB bridge
   logic        request;
   logic [15:2] held_addr;
@@ -96,6 +106,7 @@ module teq_top #(
   teq_apb_slave u_apb_slave (
     .apb_clk     (apb_clk),
     .rst_n       (apb_core_rst_n),
+    .core_up     (apb_core_up),
     .apb_addr    (apb_addr),
     .apb_sel     (apb_sel),
     .apb_enable  (apb_enable),
