@@ -397,8 +397,12 @@ Resets
        score unit state, best table, selections (bypass), registers. The
        partitions then clear their memories for 512 cycles. An APB access in
        flight is performed again after the reset ends, so a write takes effect
-       and a read returns the value after reset. Until the clear has finished,
-       an access to a partition waits.
+       and a read returns the value after reset. An access is in flight until
+       the ``apb_clk`` edge at which ``apb_ready`` rises; one whose
+       ``apb_ready`` has risen before ``rst_n`` falls was performed before the
+       reset, so its write is cleared by the reset and its read returns the
+       value from before it. Until the clear has finished, an access to a
+       partition waits.
    * - ``apb_rst_n`` alone
      - 2 ``apb_clk`` cycles (40 ns)
      - Resets the APB half. An access in flight is abandoned: its transfer on

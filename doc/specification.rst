@@ -42,7 +42,7 @@ uncertainty is 260 ps and hold uncertainty 50 ps in both modes.
 ``rst_n`` resets the core domain and ``apb_rst_n`` the APB domain. Both are
 asserted asynchronously and released through a two-flop synchronizer. Each
 partition has its own synchronizer for ``rst_n``, and the top has one for each
-reset. With ``scan_mode`` high the synchronizers are bypassed so that the
+reset, and a second one for ``rst_n`` on ``apb_clk`` that the bridge uses. With ``scan_mode`` high the synchronizers are bypassed so that the
 tester controls the reset directly.
 
 After ``rst_n`` is released, every partition clears its four memories, one
@@ -479,6 +479,13 @@ If the core half sees the request fall before it has acknowledged (an APB
 reset), it finishes the access in progress, discards the response and waits
 for the next request. An APB reset therefore never completes a new access with
 an old response.
+
+The APB half also keeps its own copy of ``rst_n``: a reset synchronizer on
+``apb_clk`` whose output falls as soon as ``rst_n`` does and rises two
+``apb_clk`` cycles after its release. An access completes only while that copy
+is high. An acknowledge that is still passing the synchronizer when ``rst_n``
+falls is therefore never used: the request stays high, and the core half,
+after its reset, performs the access again and acknowledges it anew.
 
 Floorplan
 ---------

@@ -37,15 +37,15 @@ gds = "build/teq_partition/final.gds"
 lib = { slow = "build/teq_partition/views/teq_partition_slow.lib", typical = "build/teq_partition/views/teq_partition_typ.lib", fast = "build/teq_partition/views/teq_partition_fast.lib" }
 
 # Resets
-# rst_n is asserted at once and released through two flops: the top's own reset synchronizer, and
-# one inside each partition. apb_rst_n needs no entry, since the constraints time it against
-# apb_clk, the clock of its synchronizer.
+# rst_n is asserted at once and released through two flops: the top's own reset synchronizer on
+# clk, its copy on apb_clk for the bridge, and one inside each partition. apb_rst_n needs no
+# entry, since the constraints time it against apb_clk, the clock of its synchronizer.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_apb_core_up.stage1", "u_apb_core_up.stage2"]
 modes = ["func"]
-reason = "the core reset reaches only the two flops of the top's reset synchronizer, which release it on clk"
+reason = "the core reset reaches only the flops of the top's two reset synchronizers for it, which release it on clk and on apb_clk"
 
 # The partitions' synchronizers lie inside their macros, which this level can't search. The
 # partition's own sign-off judges them.

@@ -479,6 +479,7 @@ module teq_tb;
     int rdata;
     bit slverr;
     bit abandoned;
+    bit reset_after_ready;
     longint started;
     longint finished;
   } apb_job_t;
@@ -488,6 +489,16 @@ module teq_tb;
   int apb_tickets = 0;
   int apb_served = 0;
   bit apb_abandoned = 0;
+
+  // An access is performed once apb_ready has risen (Interface, Resets). When
+  // rst_n falls in the cycle between that edge and the one at which the
+  // transfer completes, the access came before the reset: a write is cleared
+  // by it and a read returns the value from before it.
+  bit apb_reset_after_ready = 0;
+  bit ready_reset_seen = 0;
+  int ready_resets = 0;
+  int ready_reset_expected = 0;
+  int ready_reset_mask = 0;
 
   initial begin
     forever begin
@@ -502,6 +513,7 @@ module teq_tb;
       apb_write <= job.write;
       apb_addr <= job.address[15:0];
       apb_wdata <= job.data;
+      ready_reset_seen = 0;
       job.started = cycle;
       @(posedge apb_clk);
       if (apb_rst_n) begin
@@ -509,6 +521,7 @@ module teq_tb;
         do @(posedge apb_clk); while (apb_ready !== 1'b1 && apb_rst_n);
       end
       job.abandoned = !apb_rst_n;
+      job.reset_after_ready = ready_reset_seen;
       job.rdata = apb_rdata;
       job.slverr = apb_slverr;
       apb_sel <= 0;
@@ -524,13 +537,14 @@ module teq_tb;
   end
 
   task automatic apb_access(input bit write, input int address, input int data, output int rdata, output bit slverr);
-    apb_job_t job = '{write: write, address: address, data: data, rdata: 0, slverr: 0, abandoned: 0, started: 0, finished: 0};
+    apb_job_t job = '{write: write, address: address, data: data, rdata: 0, slverr: 0, abandoned: 0, reset_after_ready: 0, started: 0, finished: 0};
     int ticket = apb_tickets++;
     apb_jobs.push_back(job);
     while (apb_served <= ticket) @(posedge apb_clk);
     rdata = apb_done.rdata;
     slverr = apb_done.slverr;
     apb_abandoned = apb_done.abandoned;
+    apb_reset_after_ready = apb_done.reset_after_ready;
     apb_started = apb_done.started;
     apb_finished = apb_done.finished;
   endtask
@@ -614,7 +628,12 @@ module teq_tb;
     int mask;
     perform_read(address, value);
     if (apb_abandoned) return;
-    expected_read(address, expected, mask);
+    if (apb_reset_after_ready) begin
+      expected = ready_reset_expected;
+      mask = ready_reset_mask;
+    end else begin
+      expected_read(address, expected, mask);
+    end
     score_meeting(address, expected, mask);
     if (((value ^ expected) & mask) != 0)
       fail($sformatf("APB read of 0x%04x returned 0x%08x, expected 0x%08x (mask 0x%08x)", address, value, expected, mask));
@@ -640,6 +659,8 @@ module teq_tb;
       fail($sformatf("APB write of 0x%04x: slverr %0d, expected 1 for an unlisted address", address, slverr));
     if (listed(address) && address >= 16'h8000 && slverr !== 1'b0)
       fail($sformatf("APB write of 0x%04x: slverr %0d, expected 0", address, slverr));
+    // performed before the reset that followed, which cleared it in the models too
+    if (apb_reset_after_ready) return;
     address &= 16'hfffc;
     case (address)
       16'h0004: begin
@@ -726,9 +747,20 @@ module teq_tb;
 
   // Resets. The models follow rst_n at its assertion; an APB access in
   // flight is left to its own task.
+  // rst_n falls: an access whose apb_ready is already high was performed
+  // before the reset, so its read value is taken from the models first
+  function automatic void core_reset_falls();
+    if (apb_ready === 1'b1 && apb_sel && apb_enable && apb_rst_n) begin
+      ready_reset_seen = 1;
+      ready_resets++;
+      if (apb_jobs.size() != 0) expected_read(apb_jobs[0].address, ready_reset_expected, ready_reset_mask);
+    end
+    rst_n = 0;
+  endfunction
+
   task automatic core_reset(int length);
     #(period_ns * ($urandom_range(10, 90) / 100.0));
-    rst_n = 0;
+    core_reset_falls();
     if (verbose) $display("%0d: rst_n asserted for %0d cycles", cycle, length);
     models_reset();
     #(period_ns * length);
@@ -746,7 +778,7 @@ module teq_tb;
 
   task automatic both_resets();
     #(period_ns * ($urandom_range(10, 90) / 100.0));
-    rst_n = 0;
+    core_reset_falls();
     apb_rst_n = 0;
     models_reset();
     #(period_ns * 2);

@@ -551,7 +551,7 @@
       if (kind != 2) reg_check(address);
     end
     retrain();
-    $display("resets: rst_n alone %0d times", core_resets);
+    $display("resets: rst_n alone %0d times, %0d of them after apb_ready rose", core_resets, ready_resets);
 
     // apb_rst_n in each cycle of a transfer through the bridge
     for (int delay = 0; delay < apb_transfer_cycles; delay++) begin
