@@ -257,6 +257,41 @@
     snr_profile(25, 38.0, snr);
     sweep_line(25, snr);
 
+    // Every line of every partition: targets of both signs for each line, so
+    // that every lane's error takes both signs, then a sweep of all 32 lines at
+    // once, so that each partition's issue register serves every line and
+    // several at a time. The done bits are then cleared under random masks.
+    reg_write(16'h0004, 0);
+    for (int p = 0; p < partition_count; p++)
+      for (int l = 0; l < partition_lines; l++) load_targets(p, l, 16, 3000);
+    for (int line = 0; line < line_count; line++) begin
+      automatic int sweep_line_number = line;
+      sweeps_running++;
+      fork
+        begin
+          sweep_profiled(sweep_line_number, 30.0 + sweep_line_number % 7);
+          sweeps_running--;
+        end
+      join_none
+    end
+    while (sweeps_running != 0) @(posedge clk);
+    reg_check(16'h0010);
+    for (int i = 0; i < 6; i++) begin
+      int mask = {$urandom_range(16'hffff), $urandom_range(16'hffff)};
+      reg_write(16'h0010, mask);
+      reg_check(16'h0010);
+    end
+    reg_write(16'h0010, 32'hffff_ffff);
+    reg_check(16'h0010);
+    $display("sweep: all %0d lines swept at once", line_count);
+
+    // A line whose bins are one LSB or less and carry no noise: the deviation
+    // sum stays zero, so each bin's bits follow its power alone and stay below 15
+    choose_means(14, -90.0);
+    for (int c = 0; c < candidates; c++) snr[c] = 300.0;
+    sweep_line(14, snr, 0);
+    $display("sweep: line 14 at one LSB with no noise scored %0d", scores.best_score(14));
+
     samples_begin(SAMPLES_OFF);
     drain();
     for (int line = 0; line < line_count; line++) reg_check(16'h0100 + 4 * line);
@@ -323,8 +358,23 @@
       join_none
     end
     while (sweeps_running != 0) @(posedge clk);
+
+    // The quiet end of the range: -40 and -34 dBFS with no noise and with 60 dB
+    // SNR, where the deviation sum is zero or small and the bits are not held at 15
+    begin
+      real levels[4] = '{-40.0, -40.0, -34.0, -40.0};
+      real ratios[4] = '{300.0, 60.0, 300.0, 50.0};
+      int index = 0;
+      start_sweep(5);
+      while (!scores.done[5]) begin
+        precision_window(5, levels[index % 4], ratios[index % 4]);
+        index++;
+      end
+      check_sweep_registers(5);
+    end
     drain();
     for (int i = 0; i < sweeps; i++) reg_check(16'h0100 + 4 * ((i % 4) * 8 + i / 4));
+    reg_check(16'h0100 + 4 * 5);
     $display("precision: %0d windows, %0d bins, largest difference from floating point %.3f bits", precision_windows,
              precision_bins, precision_worst);
     report_results("precision");
