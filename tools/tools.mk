@@ -34,3 +34,8 @@ equivalence = tools/equivalence.sh $(1) $(2) $(3) $(4) "$(5)" "$(6)" "$(7)" $(8)
 
 # Simulation of a file list: list, bench top, seed
 simulate = $(SIM) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -f $(1) --top $(2) --seed $(3)
+
+# The same from a random two-state start of the named modules: list, bench top, seed, start number,
+# modules
+simulate_random = $(SIM) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --two-state=random:$(4) \
+	$(foreach module,$(5),--two-state-module $(module)) -f $(1) --top $(2) --seed $(3)
