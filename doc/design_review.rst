@@ -114,8 +114,10 @@ runs are named by their plusargs (``test=NAME``) in the top-level testbench.
        until it sees the acknowledge low. Each reset's outcome and minimum
        length are in the Interface document, section Resets.
      - ``test=resets`` (APB reset in each cycle of a transfer, status read
-       after a reset during a write to a clearing partition). The run now
-       stops earlier, in its ``rst_n`` part, and is listed as open.
+       after a reset during a write to a clearing partition). The run passes
+       on both levels, including its ``rst_n`` part, since the APB half
+       completes an access only while its copy of ``rst_n`` is high
+       (Specification, APB bridge and registers).
    * - S4
      - With the probe link stalled, selections for several lines of one
        partition either stopped the selection link, which in turn had to stop

@@ -492,7 +492,10 @@ Floorplan
 
 The partition outline is derived from 54% starting utilization, which is
 (cell area + macro area) / core area for the scan netlist as it enters
-placement. The first plan is 1320 x 810 um at eight candidates. Coefficient
+placement. The first plan was 1320 x 810 um at eight candidates. At seven
+candidates the floorplan stage gives a core of 1314.24 x 778.68 um for
+290,393 um2 of cells and 259,797 um2 of SRAMs, 53.8% (outline 1320 x 778.68
+um; record "Sign-off after RTL freeze"). Coefficient
 memory 0 and the target memory lie along the north edge with pins down, and
 coefficient memory 1 and the history memory along the south edge, mirrored
 with pins up. The lanes fill the band between the coefficient strips, so the
@@ -501,7 +504,11 @@ side holds the pass sequencer, the probe filter and the port registers, and
 all ports are on the east edge. Signals route on Metal1 to Metal5, and the grid
 uses Metal5 and TopMetal1 stripes with supply pins on TopMetal1.
 
-The top is about 2940 x 2100 um (1.4 to 1). The 400 um square at the
+The top is about 2940 x 2100 um (1.4 to 1). Its width follows from that
+partition outline: two partitions, the 300 um spine and a 2.88 um margin at
+each side give 2945.76 um, and 2100 um of height holds the 440 um strip, two
+partition rows and the 40 um channel (2945.76 x 2100 um, 1.403 to 1, same
+record). The 400 um square at the
 southwest corner belongs to the chip's trim fuse bank and holds no cells, no
 signal wires and no top grid. A strip 440 um tall runs east from it along the
 south edge and holds the score unit with its three SRAMs (pins up) and, at its
@@ -544,3 +551,11 @@ Every register is a scan flop in the netlist. A partition has four chains
 the ``apb_clk`` registers, so no chain mixes clocks. No chain ends on a
 synchronizer's first stage. The scan ports stand in the RTL with their outputs
 tied low, and are stitched after placement.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 86b71f1 (2026-12-23), whose bridge change made the
+bench's ``resets`` run pass. From that commit on, an RTL change needs a reason
+from a report, a review finding or a failing test, and its commit message
+names it.
