@@ -31,7 +31,7 @@ define expect_failure
 endef
 
 .PHONY: own-checks
-own-checks: scan-shift-partition scan-shift-top fourstate check-top-floorplan flat-timing clock-skew
+own-checks: scan-shift-partition scan-shift-top fourstate gatesim-layout check-top-floorplan flat-timing clock-skew
 
 ## Scan shift
 
@@ -74,6 +74,46 @@ scan-shift-top-bad:
 	$(call scan_shift,top_bad,scan_shift_top_tb,$(SCAN)/partition_bad.v $(TOP_NETLIST),20 $(T)/global.log $(P)/global.log 4)
 	$(call expect_failure,$(call simulation_passed,$(SCAN)/top_bad,SCAN))
 	@grep -h 'did not come out\|SCAN' $(SCAN)/top_bad.log
+
+## Gate-level bench runs on both levels' final netlists
+
+# The bench's order run on the top's and the partition's final netlists together, from unknown
+# state and from three random start states of both netlists' registers: each start must reach
+# BENCH PASS, so reset clears every register whose state the run can see.
+GATES := $(BUILD)/gates
+GATE_RUN := +test=order +seed=9
+GATE_STARTS := 1 2 3
+GATE_MODULES := teq_partition teq_top
+BENCH_FILES := tb/teq_model_pkg.sv tb/teq_score_model_pkg.sv tb/teq_tb.sv
+
+# name, partition netlist, top netlist
+define gate_runs
+	@mkdir -p $(GATES)
+	@printf '%s\n' $(MODEL_OPTIONS) -Itb --timescale 1ns/1ps $(CELL_MODELS) $(2) $(3) $(BENCH_FILES) > $(GATES)/$(1).f
+	( $(call simulate,$(GATES)/$(1).f,teq_tb,9) $(GATE_RUN) > $(GATES)/$(1).x.log 2>&1; echo $$? > $(GATES)/$(1).x.status ) & \
+	for start in $(GATE_STARTS); do \
+	  ( $(call simulate_random,$(GATES)/$(1).f,teq_tb,9,$$start,$(GATE_MODULES)) $(GATE_RUN) > $(GATES)/$(1).r$$start.log 2>&1; \
+	    echo $$? > $(GATES)/$(1).r$$start.status ) & \
+	done; wait
+	@for start in x $(addprefix r,$(GATE_STARTS)); do \
+	  echo "$(1), start $$start: $$(grep -h -m1 'ERROR\|BENCH' $(GATES)/$(1).$$start.log)"; done
+endef
+
+gate_runs_passed = ( for start in x $(addprefix r,$(GATE_STARTS)); do $(call simulation_passed,$(GATES)/$(1).$$start,BENCH) || exit 1; done )
+
+.PHONY: gatesim-layout gatesim-layout-bad
+gatesim-layout:
+	@$(call present,$(P)/final.v $(T)/final.v)
+	$(call gate_runs,layout,$(P)/final.v,$(T)/final.v)
+	@$(call gate_runs_passed,layout)
+
+# The partition's selection registers with their clear tied off
+gatesim-layout-bad:
+	@$(call present,$(P)/final.v $(T)/final.v)
+	@mkdir -p $(GATES)
+	awk -f tests/cases/selection_reset_lost.awk $(P)/final.v > $(GATES)/partition_bad.v
+	$(call gate_runs,layout_bad,$(GATES)/partition_bad.v,$(T)/final.v)
+	$(call expect_failure,$(call gate_runs_passed,layout_bad))
 
 ## Four-state reset
 

@@ -20,11 +20,12 @@ step() {
   fi
 }
 
-# function checks of both levels side by side, since each builds the testbench
-signoff run signoff/teq_partition.toml --only lock,design,bench --out "$build/signoff/ci_partition" -j 4 \
+# function checks of both levels side by side, since each builds the testbench: the bench, its
+# coverage of the RTL and its mutants
+signoff run signoff/teq_partition.toml --only lock,design,bench,coverage,mutants --out "$build/signoff/ci_partition" -j 4 \
   > "$build/ci_partition.log" 2>&1 &
 partition_pid=$!
-signoff run signoff/teq_top.toml --only lock,design,bench --out "$build/signoff/ci_top" -j 4 \
+signoff run signoff/teq_top.toml --only lock,design,bench,coverage,mutants --out "$build/signoff/ci_top" -j 4 \
   > "$build/ci_top.log" 2>&1 &
 top_pid=$!
 
