@@ -3,7 +3,7 @@ Port budgets
 
 Every port of the partition is driven from, or captured in, a register at the partition's east
 edge, and the link on the other side starts or ends at a register of the top. Each such path
-crosses the level boundary once, so we split its clock period between the two levels. The
+crosses the level boundary once, so its clock period is split between the two levels. The
 partition's constraints hold the top's share as the port delay, counted from the mean clock
 arrival at the partition's registers (``at_mean_arrival``), and the partition must close its own
 part in the time that is left.

@@ -3,7 +3,7 @@ Candidates per line from the first synthesis
 
 The requirements leave the number of candidates per line between 6 and 10 and
 ask for the value whose partition comes nearest the estimate of 16,000 cells.
-We synthesized the partition at the slow corner with 7 and with 8 candidates,
+The partition was synthesized at the slow corner with 7 and with 8 candidates,
 from the same sources (the partition RTL of commit c0abe61 with the lane and
 probe filter changes that followed it), with the flow's synthesis step
 (``make BUILD=build/trial7 CANDIDATES=7 ...``).

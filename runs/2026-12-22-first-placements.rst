@@ -1,7 +1,7 @@
 First placements of the partition and the top
 =============================================
 
-We took the partition RTL at seven candidates through synthesis, floorplan, scan swap, global
+The partition RTL went at seven candidates through synthesis, floorplan, scan swap, global
 placement with stitched chains and detailed placement (``make place-partition``), wrote its
 abstract, and placed a trial top around four instances of it (``make place-top``). Both levels
 are timed at the slow corner with 5% derates, 260 ps of setup uncertainty, ideal clocks and

@@ -1,7 +1,7 @@
 First routed partition
 ======================
 
-We took the placed partition (18,075 cells, WNS +1.52 ns) through the clock tree, repair behind
+The placed partition went (18,075 cells, WNS +1.52 ns) through the clock tree, repair behind
 it, global and detailed routing, fill and the GDS merge with ``make final-partition
 views-partition``. Each stage took seconds with the router at four threads. From the clock tree
 on, every session times the slow and the fast corner together, and the shift mode at the fast

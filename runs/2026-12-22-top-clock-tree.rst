@@ -1,7 +1,7 @@
 Clock tree of the top
 =====================
 
-We built the top's trees on the placed top (``make cts-top``), with the partition as its abstract
+The top's trees were built on the placed top (``make cts-top``), with the partition as its abstract
 from the placed partition, where the partition's own tree did not exist yet. The trees use
 ``sg13g2_buf_2`` to ``sg13g2_buf_16`` with clusters of eight leaves at most, because Liberty's
 fanout limit of 8 holds on clock nets too. Timing repair then ran on the built tree with the
@@ -17,7 +17,7 @@ builder spends skew on setup unless a limit bounds it, and it clocked the score 
                2.14 network latency u_score.u_sweep.g_line[16].best_reg[16]$_DFF_PP0_/CLK
 
 Sign-off holds the registers on port paths to 300 ps of their mean arrival, and a tree that
-trades skew for slack also breaks the balance against the partitions' own trees. We bound the
+trades skew for slack also breaks the balance against the partitions' own trees. The flow bounds the
 tree's skew at 0.2 ns (an option of the router's own, in the tools folder). The builder then
 balanced the registers, and setup still met with 0.3 ns to spare.
 

@@ -1,7 +1,7 @@
 Routed top
 ==========
 
-We routed the top twice: first around the placed partition's abstract, then around the views
+The top was routed twice: first around the placed partition's abstract, then around the views
 that the partition's back end writes from its routed design (``make final-top``). Before global
 routing an ``sg13g2_antennanp`` is placed just outside every partition input and beside every
 gate that a partition drives (535 cells), since the partition's abstract gives the router no

@@ -1,7 +1,7 @@
 First sign-off of the top
 =========================
 
-We ran ``signoff run signoff/teq_top.toml -j 8 --record`` on the routed top of "Routed top",
+The run was ``signoff run signoff/teq_top.toml -j 8 --record`` on the routed top of "Routed top",
 rebuilt around the partition's views and GDS of 01:25, once the partition's own whole run had
 ended. It took 129 minutes, most of them in DRC (the extra rules alone ran over an hour in one
 of six parts) and in the testbench's builds.
@@ -74,9 +74,9 @@ changed. Each open item stands in the pending list with its figure.
 Runs after
 ----------
 
-We then signed off the partition's current GDS in a run of DRC and LVS alone
-(``signoff run signoff/teq_partition.toml --only drc,lvs``, both passed), and ran the top's
-``drc``, ``lvs`` and ``levels`` again in a folder of their own. The partition is now a black box
+The partition's current GDS was then signed off in a run of DRC and LVS alone
+(``signoff run signoff/teq_partition.toml --only drc,lvs``, both passed), and the top's
+``drc``, ``lvs`` and ``levels`` ran again in a folder of their own. The partition is now a black box
 that its own run has passed, so the markers inside its SRAMs are no longer counted, and DRC
 took 16 minutes instead of over two hours.
 
