@@ -48,3 +48,11 @@ set_max_delay -ignore_clock_latency 8.695 -from [get_clocks clk] -to [get_clocks
 set_max_delay -ignore_clock_latency 8.695 -from [get_clocks apb_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
+
+# rst_n into the APB half
+# The bridge's copy of rst_n passes its synchronizer's bypass in this mode, so the tester's rst_n
+# reaches the APB half's clears and its completion logic directly. It is a level set a quarter
+# period after the tester's clock edge, like every input, and both clocks take the same 40 ns
+# period from the tester, so the APB registers see it a period after that edge. The crossing
+# bound above is the functional synchronizers' and does not apply to it.
+set_max_delay 30.0 -from [get_ports rst_n] -to [get_clocks apb_clk]

@@ -43,8 +43,10 @@ $(P)/final.gds: $(P)/gds.inputs
 # The views come from the routed design, in the Makefile's recipe: each corner in a session of its own
 $(PARTITION_ABSTRACT): $(P)/views.inputs
 
-# Sign-off empties its folder on every run, so a partial run gets one of its own
+# Sign-off empties its folder on every run, so a partial run gets one of its own. A whole run
+# made to renew runs/signoff.csv gets SIGNOFF_RECORD=--record on make's command line.
 SIGNOFF_JOBS := 8
+SIGNOFF_RECORD :=
 PARTITION_SIGNOFF_FILES := $(P)/synth.v $(P)/final.def $(P)/final.gds $(PARTITION_ABSTRACT)
 
 .PHONY: cts-partition route-partition eco-partition final-partition gds-partition views-partition signoff-partition
@@ -56,4 +58,4 @@ gds-partition: $(P)/final.gds
 views-partition: $(PARTITION_ABSTRACT)
 signoff-partition: $(PARTITION_SIGNOFF_FILES)
 	@! pgrep -af 'signoff run' | grep -v -- '--only\|--early' || { echo "another whole sign-off run is going"; exit 1; }
-	signoff run signoff/teq_partition.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/teq_partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)

@@ -55,12 +55,12 @@ no_whole_signoff = ! pgrep -af 'signoff run' | grep -v -- '--only\|--early' || {
 .PHONY: signoff-top signoff-levels signoff
 signoff-top: $(TOP_SIGNOFF_FILES)
 	@$(no_whole_signoff)
-	signoff run signoff/teq_top.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/teq_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 # Both levels, the partition first, since the top's run reads its verdict
 signoff-levels: signoff-partition $(TOP_SIGNOFF_FILES)
 	@$(no_whole_signoff)
-	signoff run signoff/teq_top.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/teq_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 # Everything from a clean checkout, then the project's own checks, which read the layouts and
 # parasitics of both runs

@@ -3,6 +3,7 @@
 source flow/teq_top/corners.tcl
 read_db $build/place.odb
 read_sdc constraints/teq_top.func.sdc
+apply_port_budgets
 set_kit_rc
 estimate_parasitics -placement
 

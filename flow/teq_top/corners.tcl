@@ -37,6 +37,7 @@ proc read_constraints {} {
     set_propagated_clock [all_clocks]
     set_mode func
     read_sdc constraints/teq_top.func.sdc
+    apply_port_budgets
     set_propagated_clock [all_clocks]
 }
 

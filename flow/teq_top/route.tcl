@@ -64,7 +64,9 @@ write_summary $build/global_route.summary [report_corners $build/global_route]
 
 # Repair on the routes
 repair_design -case_ports
-repair_timing -setup -setup_margin 0.05
+# The flow extracts with the nominal rules, and sign-off's slow corner takes 1.12 times their
+# capacitance, which cost a long score-unit path about 0.07 ns: the margin covers that.
+repair_timing -setup -setup_margin 0.2
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -congestion_report_file $build/route.congestion.rpt

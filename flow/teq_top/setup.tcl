@@ -15,3 +15,43 @@ read_liberty $partition/teq_partition_$corner.lib
 
 # The top routes up to TopMetal1 and keeps TopMetal2 for the grid
 set signal_layers Metal2-TopMetal1
+
+# Port budgets as path delays
+# The partition's views time its ports against its own registers, so they let the top take more of
+# the period at a partition port than the Port budgets document gives it. Each port with a
+# budget in functional mode therefore gets a path delay from or to its pin, clock latency left
+# out, of the budget less a margin for the clock skew between the two levels' registers and for
+# the difference between the flow's extraction and sign-off's. Repair then keeps the top's share
+# within the budget, which the flat timing check judges.
+proc apply_port_budgets {{margin 0.2}} {
+    set file [open scripts/port_budgets.tsv]
+    set rows {}
+    foreach line [split [read $file] "\n"] {
+        if {$line eq "" || [string index $line 0] eq "#"} { continue }
+        lassign [split $line "\t"] pattern direction func_ns
+        if {$pattern ne "pattern"} { lappend rows [list $pattern $direction $func_ns] }
+    }
+    close $file
+    set count 0
+    foreach inst [get_cells -filter "ref_name == teq_partition" *] {
+        foreach pin [get_pins -of_objects $inst] {
+            set name [get_property $pin lib_pin_name]
+            set direction [get_property $pin direction]
+            foreach row $rows {
+                lassign $row pattern row_direction budget
+                if {![string match $pattern $name] || $row_direction ne $direction} { continue }
+                if {[string is double -strict $budget]} {
+                    set bound [expr {$budget - $margin}]
+                    if {$direction eq "input"} {
+                        set_max_delay -ignore_clock_latency $bound -to $pin
+                    } else {
+                        set_max_delay -ignore_clock_latency $bound -from $pin
+                    }
+                    incr count
+                }
+                break
+            }
+        }
+    }
+    puts "budgets: $count partition pins bounded by their budgets less $margin ns"
+}
