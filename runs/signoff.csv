@@ -1,18 +1,18 @@
 name,figure,value
 teq_partition,bench_sample_cycles,44
 teq_partition,bench_select_latency,14
-teq_partition,cell_area_um2,325558
+teq_partition,cell_area_um2,324955
 teq_partition,core_area_um2,1.02337e+06
 teq_partition,die_area_um2,1.02786e+06
 teq_partition,excepted_endpoints,0
 teq_partition,exceptions,4
-teq_partition,hold_slack_ns,0.104748
+teq_partition,hold_slack_ns,0.111647
 teq_partition,period_ns,8.695
-teq_partition,power_mw,19.9763
-teq_partition,setup_slack_ns,1.19131
-teq_partition,synth_cells,15872
+teq_partition,power_mw,19.732
+teq_partition,setup_slack_ns,0.372799
+teq_partition,synth_cells,15871
 teq_partition,timed_endpoints,11638
-teq_partition,wire_length_um,1.01468e+06
+teq_partition,wire_length_um,988660
 teq_top,bench_sample_cycles,44
 teq_top,bench_select_latency,14
 teq_top,cell_area_um2,529968
