@@ -232,3 +232,9 @@ handoff: final-partition views-partition final-top
 	cp $(BUILD)/flat/report.txt $(H)/flat_timing.txt
 	cp $(BUILD)/flat/skew/report.txt $(H)/clock_skew.txt
 	@ls $(H)
+
+## Pictures in the documents, made from the final layouts' pictures
+.PHONY: pictures
+pictures: $(P)/final.png $(T)/final.png
+	convert $(T)/final.png -resize 720x doc/layout_top.png
+	convert $(P)/final.png -resize 720x doc/layout_partition.png
