@@ -139,3 +139,22 @@ Port                              Worst routed  Budget      New budget
 Every output of the partition is a register at its east edge, so 2.2 ns is
 left for the clock-to-output and the port buffer. The reset only reaches the
 synchronizer's clears, which are placed at the port edge.
+
+Budgets in the top's flow
+-------------------------
+
+The partition's timing views time its ports against its own registers, so a
+top flow that reads only the views may take more of the period at a partition
+port than the budget gives it. After RTL freeze the rebuilt top did so at two
+ports by a few picoseconds (the sample link to ``u_part0``, 3.108 ns against
+3.1 ns, and its ``smp_ready``, 3.802 ns against 3.8 ns; record "Sign-off after
+RTL freeze"). The top's clock tree, routing and ECO stages therefore bound
+every partition pin by a path delay of its budget less 0.2 ns, with clock
+latency left out: into an input pin, and from an output pin to the top's
+registers. The margin is meant for the clock skew between the registers of
+the two levels (0.301 ns at most over all crossings in that run) and for the
+flow's nominal extraction against the flat run's larger capacitance; the flat
+run, not the margin, is the check. Global placement does not take the
+bounds, since with them the score unit's multipliers were placed worse and lost
+their slack. In the flat run that followed, every crossing kept at least
+1.199 ns of its budget.
