@@ -19,6 +19,9 @@ Date        Level          Stage reached    WNS (ns)    TNS (ns)   Hold (ns)  Ov
 2026-12-23  teq_top        routed, budget   +0.717      0          +0.128     none      --      529,968 um2
 2026-12-23  teq_top        whole sign-off   +0.677      0          +0.120     --        10240   529,968 um2
 2026-12-23  teq_top        DRC, LVS again   --          --         --         --        0       529,968 um2
+2026-12-23  teq_top        routed, frozen   +0.132      0          +0.127     none      --      526,628 um2
+2026-12-23  teq_partition  whole sign-off   +0.373      0          +0.112     --        0       324,955 um2
+2026-12-23  teq_top        whole sign-off   +0.171      0          +0.127     --        0       526,628 um2
 ==========  =============  ===============  ==========  =========  =========  ========  ======  ===========
 
 Timing is at the slow corner with ideal clocks and wires estimated from the placement. Overflow
@@ -47,3 +50,10 @@ database; the top's was not read for this row.
 The top's whole sign-off row gives sign-off's own slacks over all modes and corners, and its
 DRC count is one rule inside the partitions' SRAMs, which is gone once the partition's GDS is
 signed off and the top checks it as a black box (the record "First sign-off of the top").
+
+The last three rows come from the frozen RTL (record "Sign-off after RTL freeze"). The
+partition's layout is the one of the routed, budget row, and its whole run said SIGNOFF PASS.
+The top's routed row is the flow's own figures on its extraction, after the partition pins were
+bounded by their budgets in repair; its whole run passed every check but ``gatesim``, which is
+open under a ``tool:`` row, and flat timing across both levels gave setup +0.049 ns and hold
++0.128 ns with every crossing within budget.

@@ -15,16 +15,16 @@ teq_partition,timed_endpoints,11638
 teq_partition,wire_length_um,988660
 teq_top,bench_sample_cycles,44
 teq_top,bench_select_latency,14
-teq_top,cell_area_um2,529968
+teq_top,cell_area_um2,526628
 teq_top,core_area_um2,6.16783e+06
 teq_top,die_area_um2,6.1861e+06
-teq_top,excepted_endpoints,328
-teq_top,exceptions,12
-teq_top,hold_slack_ns,0.119508
-teq_top,max_delays_ns,8.695
+teq_top,excepted_endpoints,377
+teq_top,exceptions,13
+teq_top,hold_slack_ns,0.127436
+teq_top,max_delays_ns,38.695
 teq_top,period_ns,8.695
-teq_top,power_mw,24.8463
-teq_top,setup_slack_ns,0.677221
-teq_top,synth_cells,23354
-teq_top,timed_endpoints,22304
-teq_top,wire_length_um,2.31092e+06
+teq_top,power_mw,105.268
+teq_top,setup_slack_ns,0.170738
+teq_top,synth_cells,23333
+teq_top,timed_endpoints,22314
+teq_top,wire_length_um,2.38721e+06
