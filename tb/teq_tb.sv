@@ -174,6 +174,8 @@ module teq_tb;
   int sample_mode = SAMPLES_OFF;
   int sample_gap_pct = 0;
   int sample_amplitude = 2047;
+  // lines whose samples all take one value, by line
+  int steady_value [int];
   bit sample_shuffle = 0;
   int fft_gap_pct = 0;
   int apb_gap_max = 0;
@@ -333,7 +335,11 @@ module teq_tb;
         endcase
         smp_valid <= 1;
         smp_line <= line[4:0];
-        smp_data <= 12'($urandom_range(2 * sample_amplitude) - sample_amplitude);
+        if (steady_value.exists(line)) begin
+          smp_data <= 12'(steady_value[line]);
+        end else begin
+          smp_data <= 12'($urandom_range(2 * sample_amplitude) - sample_amplitude);
+        end
         sample_number++;
       end
     end

@@ -189,6 +189,43 @@
   endtask
 
   // 4: whole sweeps through APB with the bench as the demodulator
+  // Sweep starts of another line that meet the end of a scored window of a
+  // sweeping line, at 20 cycles before to 19 cycles after its last beat, so
+  // that some arrive with the window's end or with its compare and wait
+  task automatic timed_sweep_starts(int line, int other);
+    real snr[MOST_CANDIDATES];
+    real other_snr[MOST_CANDIDATES];
+    int symbols;
+    snr_profile(line, 33.0, snr);
+    snr_profile(other, 31.0, other_snr);
+    start_sweep(line);
+    for (int offset = 0; offset < 40 && !scores.done[line]; offset++) begin
+      int cand = selected_cand[line];
+      int shift = offset - 20;
+      symbols = 1 << (window_reg + 1);
+      for (int s = 0; s < symbols - 1; s++) send_symbol(line, s == 0, 0, snr[cand]);
+      while (line_beats[line] != 0) @(posedge clk);
+      for (int bin = 0; bin < bin_count - 1; bin++) push_beat(line, bin, bin_mean_re[line][bin], bin_mean_im[line][bin], 0, 1, 0);
+      while (line_beats[line] != 0) @(posedge clk);
+      fork
+        begin
+          wait_cycles(shift < 0 ? -shift : 0);
+          push_beat(line, 31, bin_mean_re[line][31], bin_mean_im[line][31], 0, 1, 0);
+        end
+        begin
+          wait_cycles(shift > 0 ? shift : 0);
+          start_sweep(other);
+        end
+      join
+    end
+    fork
+      demodulate(line, snr);
+      demodulate(other, other_snr);
+    join
+    check_sweep_registers(line);
+    check_sweep_registers(other);
+  endtask
+
   task automatic run_sweep();
     real snr[MOST_CANDIDATES];
     int first_best;
@@ -256,6 +293,9 @@
     reg_check(16'h0008);
     snr_profile(25, 38.0, snr);
     sweep_line(25, snr);
+
+    // sweep starts that meet another line's window end or compare
+    timed_sweep_starts(7, 18);
 
     // Every line of every partition: targets of both signs for each line, so
     // that every lane's error takes both signs, then a sweep of all 32 lines at
@@ -813,6 +853,39 @@
     reg_check(partition_address(1, 16'h7ff));
     reg_check(partition_address(1, 16'h3ff));
     reg_check(partition_address(1, 16'h600));
+
+    // Coefficients at both limits: two lines of one partition whose samples
+    // hold at +1000 and at -1000, trained with step 0 towards a target of 32767.
+    // No coefficients within sat16 reach that output from such samples
+    // (16 * 32768 * 1000 < 32767 * 16384), so each line's error keeps its sign
+    // and its coefficients run into one limit; sweeps then check every
+    // candidate's results on both lines.
+    begin
+      int sat_part = 2;
+      int at_limit[2] = '{0, 0};
+      teq_line_state state;
+      samples_begin(SAMPLES_OFF);
+      drain();
+      reg_write(partition_address(sat_part, 16'h010), 0);
+      for (int l = 5; l <= 6; l++) begin
+        for (int i = 0; i < 64; i++) reg_write(partition_address(sat_part, 16'h400 + l * 64 + i), 32767);
+        steady_value[sat_part * 8 + l] = l == 5 ? 1000 : -1000;
+      end
+      samples_begin(SAMPLES_ASCENDING);
+      wait_cycles(90 * 352);
+      for (int l = 5; l <= 6; l++) begin
+        state = part[sat_part].states[l][0];
+        foreach (state.working[c, k]) if (state.working[c][k] == (l == 5 ? 32767 : -32768)) at_limit[l - 5]++;
+      end
+      $display("firmware: %0d coefficients at 32767 on line %0d, %0d at -32768 on line %0d", at_limit[0], sat_part * 8 + 5,
+               at_limit[1], sat_part * 8 + 6);
+      if (at_limit[0] == 0 || at_limit[1] == 0) fail("the steady lines did not bring their coefficients to both limits");
+      fork
+        sweep_profiled(sat_part * 8 + 5, 30.0);
+        sweep_profiled(sat_part * 8 + 6, 30.0);
+      join
+      steady_value.delete();
+    end
 
     samples_begin(SAMPLES_OFF);
     drain();
