@@ -51,6 +51,9 @@ Clocks and resets
 ``clk`` (115 MHz) and ``apb_clk`` (50 MHz) are asynchronous to each other and
 enter on the north edge. ``rst_n`` and ``apb_rst_n`` are asserted
 asynchronously and released through two-flop synchronizers inside the block.
+``rst_n`` also reaches a synchronizer on ``apb_clk`` in the APB half, so its
+wire is timed against both clocks; in shift it is taken as a tester level that
+settles a quarter period after the tester's clock edge, like every input.
 Their minimum lengths and what each does alone are in the Interface document,
 section Resets. After ``rst_n`` the partitions clear their memories for 512
 cycles, and firmware should poll ``READY`` before it starts training.

@@ -37,9 +37,16 @@ Mutants, general draw       29 of 30                 26 of 30 (was 22)
 Mutants, control logic      18 of 20                 20 of 20
 ==========================  =======================  =======================
 
-Not covered: the coefficient saturation in ``teq_lane`` (lines 106 and 107, both levels), and at
-the top a sweep start while the sweep state is held (``teq_score_sweep``, lines 75, 81 and 82).
-No exclusion is used.
+Not covered then: the coefficient saturation in ``teq_lane`` (lines 106 and 107, both levels),
+and at the top a sweep start while the sweep state is held (``teq_score_sweep``, lines 75, 81
+and 82). The firmware run then gained two lines whose samples hold at +1000 and -1000, trained
+with step 0 towards a target that no coefficients within sat16 can reach; the run checks in the
+model that all 112 coefficients of each line end at 32767 and at -32768, and it failed that check
+while the stimulus fell short (samples alternating in sign, then too few passes). Sweeps of both
+lines then check their results. The sweep run starts a sweep of line 18 at 40 offsets around
+each window end of a sweeping line 7. With these, the same function checks gave 100% of lines
+and branches at both levels (832 and 342 at the top, 373 and 151 in the partition), with the
+mutant counts unchanged. No exclusion is used.
 
 Survivors, which no run catches yet. At the top: an inverted clock at line 15's best-table gate,
 the partition's history write one slot late, a lost reset of the configuration start pulse, and
