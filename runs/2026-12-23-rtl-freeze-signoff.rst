@@ -113,6 +113,12 @@ Partition sign-off
 Setup +0.373 ns, hold +0.112 ns, 15,871 synthesized cells, cell area 324,960 um2, power
 19.7 mW. runs/signoff.csv holds the figures of that run.
 
+Both whole runs were made once more after the bench's saturation and timed sweep-start tests
+(commit e8e1c9f), on the same layouts: the partition again said ``SIGNOFF PASS`` (12 minutes,
+coverage 100% of lines and branches), and the top again ``SIGNOFF OPEN`` with only ``gatesim``
+open (21 minutes, coverage 100% of lines and branches). Their figures equal the first runs', so
+runs/signoff.csv did not change.
+
 Top sign-off
 ------------
 
@@ -155,7 +161,7 @@ Wire length                     2,310,923 um        2,387,212 um
 Power                           24.8 mW (top only)  105.3 mW (with partitions)
 Static drop, VDD and VSS        0.28% (estimate)    0.34%, 0.31%
 DRC, LVS                        failed              0, clean
-Coverage (lines, branches)      not run             99.40%, 98.54%
+Coverage (lines, branches)      not run             100%, 100%
 Mutants                         not run             26 of 30, 20 of 20
 Cells of all levels             --                  83,251
 ==============================  ==================  ==================
