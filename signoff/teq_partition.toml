@@ -90,3 +90,8 @@ name = "*"
 modes = ["shift"]
 input_pct = [0, 25]
 output_pct = [0, 25]
+
+# Faults of this project's own, each planted in a copy of the project by sign-off
+[[fault]]
+patch = "tests/faults/lane_saturation_short.patch"
+fails = "bench"

@@ -147,3 +147,8 @@ sources.VSS = [
     ["TopMetal2", 2941.38, 1874.80], ["TopMetal2", 2941.38, 1925.20], ["TopMetal2", 2941.38, 1975.60],
     ["TopMetal2", 2941.38, 2026.00], ["TopMetal2", 2941.38, 2076.40],
 ]
+
+# Faults of this project's own, each planted in a copy of the project by sign-off
+[[fault]]
+patch = "tests/faults/bridge_without_core_reset.patch"
+fails = "bench"
