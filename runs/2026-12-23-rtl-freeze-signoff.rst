@@ -171,8 +171,36 @@ The worst setup path is in the score unit's Welford multiplier (``s3_step_re`` t
 its own passing run on the same GDS (19.7 mW), where the first top run had none.
 runs/signoff.csv holds this run's figures for the top.
 
+Faults
+------
+
+Sign-off's ``faults`` check had nothing to plant in these runs. Each level then got a fault of
+its own (``tests/faults``): at the top the APB half completing without its copy of ``rst_n``,
+caught by the bench's resets run (``GAP`` read 0x18 against 0x71), and in the partition a
+coefficient held at 32766 on upward overflow, caught by the firmware run (partition 2, line 5:
+result 127992 against 127996). Both were caught in runs of that check alone
+(``build/signoff/faults_top``, ``faults_part``).
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` then ran in a fresh clone of commit 60d0916 with no build folder: both levels
+from the RTL to GDS, the partition's whole run, the top's whole run and the project's own
+checks, in 37 minutes, exit 0::
+
+    SIGNOFF PASS teq_partition: 30 passed; not applicable: lock, frozen, rebuilt, levels
+    SIGNOFF OPEN teq_top (not signed off): 30 passed; open: gatesim; not applicable: lock,
+    frozen, rebuilt
+
+``faults`` and ``record`` passed at both levels there: the planted faults were caught, and every
+main figure came within 2% of runs/signoff.csv (setup, hold, drop, coverage and mutant figures
+equal those above). ``lock`` was not applicable only because that clone lies outside the
+project's usual place. Scan shift (4 and 20 chains), the four-state reset, the gate-level runs
+from all four starts, the top floorplan targets, flat timing (func setup +0.049 ns, hold
++0.128 ns, shift +7.062 ns, no crossing over budget) and clock skew passed there too.
+
 What was not run
 ----------------
 
-No ``[[fault]]`` entries are configured, so sign-off's ``faults`` check had nothing to plant. The
-four surviving mutants of the top and the three of the partition have no test that catches them.
+The four surviving mutants of the top and the three of the partition have no test that catches
+them.
