@@ -34,3 +34,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_max_sample_cycles"
 max = 44
+
+# Outline at RTL freeze: 1320 x 778.68 um, from the 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1028000

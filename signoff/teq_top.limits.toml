@@ -88,3 +88,8 @@ max = 44
 [[goal]]
 figure = "bench_max_select_latency"
 max = 16
+
+# Outline at RTL freeze: 2945.76 x 2100 um, four partitions with 40 um channels, the spine and the south strip
+[[goal]]
+figure = "die_area_um2"
+max = 6187000
