@@ -141,7 +141,7 @@ module teq_config #(
 
     teq_clock_gate u_gate (
       .clk     (clk),
-      .enable  (reg_write && (req_addr == 11'(c))),
+      .enable  ((reg_write && (req_addr == 11'(c))) || !rst_n),
       .scan_en (scan_en),
       .gclk    (delay_clk)
     );
@@ -161,7 +161,7 @@ module teq_config #(
 
   teq_clock_gate u_train_gate (
     .clk     (clk),
-    .enable  (reg_write && (req_addr == TRAIN_ADDR)),
+    .enable  ((reg_write && (req_addr == TRAIN_ADDR)) || !rst_n),
     .scan_en (scan_en),
     .gclk    (train_clk)
   );

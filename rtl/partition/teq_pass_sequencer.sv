@@ -88,7 +88,7 @@ module teq_pass_sequencer #(
 
     teq_clock_gate u_gate (
       .clk     (clk),
-      .enable  (sample_take && (sample_line == 3'(line))),
+      .enable  ((sample_take && (sample_line == 3'(line))) || !rst_n),
       .scan_en (scan_en),
       .gclk    (line_clk)
     );
@@ -115,7 +115,7 @@ module teq_pass_sequencer #(
 
   teq_clock_gate u_pass_gate (
     .clk     (clk),
-    .enable  (sample_take),
+    .enable  (sample_take || !rst_n),
     .scan_en (scan_en),
     .gclk    (pass_clk)
   );

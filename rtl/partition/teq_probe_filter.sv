@@ -57,7 +57,7 @@ module teq_probe_filter #(
 
   teq_clock_gate u_tag_gate (
     .clk     (clk),
-    .enable  (pass_sample),
+    .enable  (pass_sample || !rst_n),
     .scan_en (scan_en),
     .gclk    (tag_clk)
   );

@@ -77,9 +77,11 @@ module teq_selection #(
 
     assign in_hit[line] = in_valid && (in_line == 3'(line));
 
+    // The gate stays open in reset, so that an event-driven simulation from
+    // any start state sees the clear too.
     teq_clock_gate u_gate (
       .clk     (clk),
-      .enable  (in_hit[line]),
+      .enable  (in_hit[line] || !rst_n),
       .scan_en (scan_en),
       .gclk    (line_clk)
     );
