@@ -127,13 +127,13 @@ check-floorplan-bad: $(P)/global.odb
 	@grep -h '  FAIL  ' $(P)/check_floorplan_bad.log
 	@grep -q '^orientation  FAIL' $(P)/check_floorplan_bad.log && grep -q '^ports        FAIL' $(P)/check_floorplan_bad.log
 
-.PHONY: synth-partition floorplan-partition place-partition abstract-partition ci-flow eqcheck-partition
+.PHONY: synth-partition floorplan-partition place-partition abstract-partition ci-flow equivalence-partition
 synth-partition: $(P)/synth.v
 floorplan-partition: $(P)/floorplan.odb $(P)/floorplan.png
 place-partition: $(P)/place.odb
 abstract-partition: $(PARTITION_ABSTRACT)
 ci-flow: $(P)/checks.passed
-eqcheck-partition: $(P)/equivalence.passed
+equivalence-partition: $(P)/equivalence.passed
 
 .PHONY: clean-partition
 clean-partition:
@@ -196,7 +196,7 @@ budgets-top: $(T)/budgets.tsv
 # with its flow rules and equivalence, the floorplan check and its failing case, and the early
 # sign-off of the placed partition and of the synthesized top
 .PHONY: ci
-ci: ci-flow eqcheck-partition check-floorplan check-floorplan-bad synth-top
+ci: ci-flow equivalence-partition check-floorplan check-floorplan-bad synth-top
 	BUILD=$(BUILD) scripts/ci.sh
 
 .PHONY: clean-top
