@@ -26,8 +26,8 @@ sram_slow = $(foreach macro,$(1),$(call view,lib,$(macro)_slow_1p08V_125C.lib,sg
 sram_lef = $(foreach macro,$(1),$(call view,lef,$(macro).lef,sg13g2_sram))
 
 # Sources and include folders as the design files list them
-design_files = $(if $(wildcard $(1)),$(shell jq -r '.files[]' $(1)))
-design_includes = $(if $(wildcard $(1)),$(shell jq -r '(.inc // [])[]' $(1)))
+design_files = $(shell jq -r '.files[]' $(1))
+design_includes = $(shell jq -r '(.inc // [])[]' $(1))
 
 FLOW_COMMON := flow/common/kit.tcl flow/common/scan.tcl flow/common/report.tcl
 
@@ -52,6 +52,9 @@ draw = IMAGE_LEF="$(KIT_LEF) $(2)" IMAGE_DEF=$(1) IMAGE_PNG=$(basename $(1)).png
 
 P := $(BUILD)/teq_partition
 PARTITION_FILES := $(call design_files,$(PARTITION_DESIGN))
+ifeq ($(strip $(PARTITION_FILES)),)
+$(error no source files read from $(PARTITION_DESIGN))
+endif
 PARTITION_INCLUDES := $(call design_includes,$(PARTITION_DESIGN))
 PARTITION_LIBS := $(call sram_slow,$(PARTITION_MACROS))
 PARTITION_SDC := constraints/teq_partition.func.sdc
@@ -143,6 +146,9 @@ clean-partition:
 
 T := $(BUILD)/teq_top
 TOP_FILES := $(call design_files,$(TOP_DESIGN))
+ifeq ($(strip $(TOP_FILES)),)
+$(error no source files read from $(TOP_DESIGN))
+endif
 TOP_INCLUDES := $(call design_includes,$(TOP_DESIGN))
 TOP_LIBS := $(call sram_slow,$(TOP_MACROS)) $(P)/views/teq_partition_slow.lib
 TOP_SDC := constraints/teq_top.func.sdc
