@@ -212,6 +212,18 @@ flat-timing-bad: flat-timing-data
 	@grep -h '^VIOLATION func .*/sel_' $(FLAT)/bad/report.txt | head -8
 	@grep -q '^VIOLATION func .*/sel_.*top share' $(FLAT)/bad/report.txt
 
+# The top's parasitics without one loaded net: the session stops on the unmeasured driver
+.PHONY: flat-parasitics-bad
+flat-parasitics-bad: $(FLAT_SPEF)
+	@$(call present,$(PARTITION_NETLIST) $(TOP_NETLIST))
+	@mkdir -p $(FLAT)/parasitics_bad
+	cp $(FLAT)/teq_partition.max.spef $(FLAT)/teq_partition.min.spef $(FLAT)/parasitics_bad/
+	for rc in max min; do awk -f tests/cases/spef_net_dropped.awk $(FLAT)/teq_top.$$rc.spef > $(FLAT)/parasitics_bad/teq_top.$$rc.spef; done
+	$(call expect_failure,FLAT_MODE=func FLAT_DIR=$(FLAT)/parasitics_bad FLAT_PARASITICS=$(FLAT)/parasitics_bad FLAT_CLOCKS=$(FLAT_CLOCKS) \
+		FLAT_PARTITION_NETLIST=$(PARTITION_NETLIST) FLAT_TOP_NETLIST=$(TOP_NETLIST) \
+		$(call layout,scripts/flat_timing.tcl,$(FLAT)/parasitics_bad/func.log) > /dev/null)
+	@grep -h 'drivers with loads have no parasitics' $(FLAT)/parasitics_bad/func.log
+
 # The sessions of flat timing alone, for a check that reads their tables
 .PHONY: flat-timing-data
 flat-timing-data: $(FLAT_SPEF)

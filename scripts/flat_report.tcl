@@ -70,6 +70,24 @@ foreach mode $modes {
 }
 line ""
 
+# Drivers without parasitics
+# Each must drive no load, which the timing session has already required.
+foreach mode $modes {
+    set path $folder/$mode.unannotated.tsv
+    if {![file exists $path]} { error "missing $path" }
+    set file [open $path]
+    set rows [lrange [split [read -nonewline $file] \n] 1 end]
+    close $file
+    line "Drivers without parasitics in $mode: [llength $rows], none with a load"
+    foreach row $rows {
+        lassign [split $row \t] driver net loads
+        if {![string is integer -strict $loads]} { error "$path: unparsed line: $row" }
+        if {$loads > 0} { violation "$mode: $driver drives $loads loads without parasitics" }
+        line "  $driver"
+    }
+}
+line ""
+
 # Crossings
 # The top's share at a port is counted from the mean clock arrival at the instance's registers,
 # as the partition's constraints count their port delays. On an input it is the arrival at the

@@ -49,9 +49,26 @@ read_sdc constraints/teq_top.$mode.sdc
 if {$propagated} { set_propagated_clock [all_clocks] }
 read_parasitics
 
-# Nets without parasitics keep their pin loads alone: their count goes into the report.
-with_output_to_variable annotation { report_parasitic_annotation }
+# Drivers without parasitics
+# Only a driver whose net has no load may lack parasitics (the history SRAM's unread data bits).
+# Any other would leave its slack unmeasured, so the run stops on it.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} { error "unparsed annotation report: $annotation" }
+set file [open $out/$mode.unannotated.tsv w]
+puts $file "driver\tnet\tloads"
+set loaded {}
+foreach line [lrange [split $annotation \n] 1 end] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} { continue }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { error "unannotated driver not found: $name" }
+    set net [get_nets -of_objects $pin]
+    set loads [expr {[llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
+    puts $file [format "%s\t%s\t%d" $name [get_full_name $net] $loads]
+    if {$loads > 0} { lappend loaded $name }
+}
+close $file
+if {[llength $loaded] > 0} { error "[llength $loaded] drivers with loads have no parasitics: [join [lrange $loaded 0 9] { }]" }
 
 # Worst setup and hold
 set file [open $out/$mode.worst.tsv w]
@@ -157,4 +174,4 @@ foreach clock [all_clocks] {
     puts $file [format "%s\t%s\t%d" [get_name $clock] [get_property $clock period] $propagated]
 }
 close $file
-puts "flat: $mode timed at [join $corners { and }], clocks [expr {$propagated ? "propagated" : "ideal"}], $unannotated drivers without parasitics"
+puts "flat: $mode timed at [join $corners { and }], clocks [expr {$propagated ? "propagated" : "ideal"}], $unannotated drivers without parasitics, none with a load"
