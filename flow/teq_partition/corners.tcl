@@ -49,6 +49,14 @@ proc report_corners {prefix} {
         lappend figures ${corner}_hold_tns_ns [format %.3f [total_negative_slack -min -scene $corner]]
     }
     lappend figures shift_hold_wns_ns [format %.3f [worst_slack -min -scene shift_fast]]
+
+    # Data port paths under their budgets, the partition's own headroom at its ports
+    set inputs [lsearch -all -inline -not [lmap port [all_inputs -no_clocks] { get_full_name $port }] rst_n]
+    foreach {name side} {input_wns_ns -from output_wns_ns -to} {
+        set ports [expr {$side eq "-from" ? [get_ports $inputs] : [all_outputs]}]
+        set path [find_timing_paths $side $ports -path_delay max -scenes slow -sort_by_slack -group_path_count 1]
+        lappend figures $name [expr {[llength $path] ? [format %.3f [get_property [lindex $path 0] slack]] : "none"}]
+    }
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.limits.rpt
     report_clock_skew > $prefix.skew.rpt
     return $figures
