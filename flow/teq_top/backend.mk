@@ -1,4 +1,5 @@
-# Top back end: clock tree, routing, repair on the routed design, the final views and the GDS
+# Top back end: clock tree, routing, repair on the routed design, the final views, the GDS and the
+# abstract
 
 TOP_LATE := flow/teq_top/corners.tcl $(FLOW_COMMON) $(TOP_SDC) $(SIGNOFF_SDC) $(PARTITION_ABSTRACT)
 
@@ -21,7 +22,7 @@ $(T)/eco.odb: $(T)/eco.inputs
 	$(call layout,flow/teq_top/eco.tcl,$(T)/eco.log) > /dev/null
 	@grep -h '^eco:' $(T)/eco.log
 
-$(T)/final.odb $(T)/final.def $(T)/final.v &: $(T)/final.inputs
+$(T)/final.odb $(T)/final.def $(T)/final.v $(T)/final.spef &: $(T)/final.inputs
 	$(call layout,flow/teq_top/finish.tcl,$(T)/final.log) > /dev/null
 	@cat $(T)/final.summary
 	$(call draw,$(T)/final.def,$(call sram_lef,$(TOP_MACROS)) $(P)/views/teq_partition.lef)
@@ -39,11 +40,23 @@ $(T)/final.gds: $(T)/gds.inputs
 		|| { tail -5 $(T)/gds.log; exit 1; }
 	@grep -h '^stream_gds:' $(T)/gds.log
 
-.PHONY: cts-top route-top eco-top final-top
+# Abstract for chip integration: the LEF, and a timing view of each corner written in a session of
+# its own, as for the partition
+TOP_ABSTRACT := $(T)/views/teq_top.lef $(foreach corner,slow typ fast,$(T)/views/teq_top_$(corner).lib)
+$(eval $(call stage_inputs,$(T)/views.inputs,$(T)/final.odb $(T)/final.spef $(TOP_SETUP) $(SIGNOFF_SDC) flow/teq_top/abstract.tcl,$(TOOL_VERSIONS)))
+
+$(TOP_ABSTRACT) &: $(T)/views.inputs
+	for corner in slow typ fast; do \
+		FLOW_CORNER=$$corner $(call layout,flow/teq_top/abstract.tcl,$(T)/abstract.$$corner.log) > /dev/null || exit 1; \
+	done
+	@$(call view_header,$(TOP_ABSTRACT),views-top)
+
+.PHONY: cts-top route-top eco-top final-top views-top
 cts-top: $(T)/cts.odb
 route-top: $(T)/route.odb
 eco-top: $(T)/eco.odb
 final-top: $(T)/final.odb $(T)/final.gds
+views-top: $(TOP_ABSTRACT)
 
 ## Sign-off
 

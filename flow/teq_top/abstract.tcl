@@ -1,0 +1,22 @@
+# Top abstract for chip integration: the LEF, and the timing view of the corner in FLOW_CORNER, from
+# the routed top and its extracted wires, with the partitions by their views of the same corner
+
+source flow/teq_top/setup.tcl
+read_db $build/final.odb
+
+# As for the partition's views, the SDC's port driver is passed over, since the chip's own drivers
+# take its place and would otherwise be counted twice into every arc.
+rename set_driving_cell set_driving_cell_of_sdc
+proc set_driving_cell {args} {}
+set ::clock_tree_built 1
+read_sdc constraints/teq_top.func.sdc
+rename set_driving_cell {}
+rename set_driving_cell_of_sdc set_driving_cell
+set_propagated_clock [all_clocks]
+read_spef $build/final.spef
+
+file mkdir $build/views
+write_timing_model -library_name teq_top_$corner $build/views/teq_top_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef $build/views/teq_top.lef
+}
