@@ -225,7 +225,13 @@ clean-top:
 -include scripts/checks.mk
 
 ## Hand-off views
+
+# Both levels as chip integration takes them, built into build/handoff. The folder is emptied
+# first, so that a view that can't be built, or a failing flat timing or clock skew check, leaves
+# no hand-off behind.
 H := $(BUILD)/handoff
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow typ fast
 
 # Committed copies of both levels' abstracts, which sign-off's rebuilt check compares with the
 # built ones
@@ -234,24 +240,93 @@ views: $(PARTITION_ABSTRACT) $(TOP_ABSTRACT)
 	mkdir -p views
 	cp $^ views/
 
-.PHONY: handoff
-handoff: final-partition views-partition final-top
-	# the reports are handed over whatever their verdict, which own-checks judges
-	-$(MAKE) -k flat-timing clock-skew
-	mkdir -p $(H)
-	cp $(P)/final.gds $(H)/teq_partition.gds
-	cp $(P)/views/teq_partition.lef $(P)/views/teq_partition_slow.lib $(P)/views/teq_partition_typ.lib $(P)/views/teq_partition_fast.lib $(H)/
-	cp $(P)/final.v $(H)/teq_partition.v
-	cp $(P)/final.spef $(H)/teq_partition.spef
-	cp constraints/teq_partition.func.sdc constraints/teq_partition.shift.sdc $(H)/
-	python3 scripts/pin_order.py $(P)/final.def $(H)/partition_pins.tsv
-	cp $(T)/final.gds $(H)/teq_top.gds
-	cp $(T)/final.v $(H)/teq_top.v
-	cp $(T)/final.spef $(H)/teq_top.spef
-	cp constraints/teq_top.func.sdc constraints/teq_top.shift.sdc $(H)/
+# Parasitics at the RC corners that flat timing uses: the nominal extraction at the typical corner,
+# and max and min RC (RC_SPREAD in scripts/checks.mk) at the slow and fast ones
+$(BUILD)/%/handoff/max.spef: $(BUILD)/%/final.spef scripts/scale_spef.py scripts/checks.mk
+	@test -n "$(RC_SPREAD)" || { echo "RC_SPREAD is not set (scripts/checks.mk)"; exit 1; }
+	@mkdir -p $(@D)
+	python3 scripts/scale_spef.py $< $@ $$(awk 'BEGIN { print 1 + $(RC_SPREAD) }')
+
+$(BUILD)/%/handoff/min.spef: $(BUILD)/%/final.spef scripts/scale_spef.py scripts/checks.mk
+	@test -n "$(RC_SPREAD)" || { echo "RC_SPREAD is not set (scripts/checks.mk)"; exit 1; }
+	@mkdir -p $(@D)
+	python3 scripts/scale_spef.py $< $@ $$(awk 'BEGIN { print 1 - $(RC_SPREAD) }')
+
+# Constraints that stand alone, one for each mode and corner, since their port delays include the
+# clock tree's arrival at that corner
+handoff_sdc = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)/handoff/$(mode).$(corner).sdc))
+
+# level, build folder
+define write_handoff_sdc
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+		case $$corner in slow) spef=$(2)/handoff/max.spef ;; fast) spef=$(2)/handoff/min.spef ;; *) spef=$(2)/final.spef ;; esac; \
+		FLOW_CORNER=$$corner HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$mode HANDOFF_SPEF=$$spef HANDOFF_SDC=$(2)/handoff/$$mode.$$corner.sdc \
+			$(call layout,scripts/handoff_sdc.tcl,$(2)/handoff/$$mode.$$corner.log) > /dev/null || exit 1; \
+		grep -h '^handoff:' $(2)/handoff/$$mode.$$corner.log; \
+	done; done
+endef
+
+$(eval $(call stage_inputs,$(P)/handoff/sdc.inputs,$(P)/final.odb $(P)/final.spef $(P)/handoff/max.spef $(P)/handoff/min.spef $(PARTITION_SETUP) $(PARTITION_SHIFT_SDC) $(SIGNOFF_SDC) scripts/handoff_sdc.tcl,$(TOOL_VERSIONS)))
+$(eval $(call stage_inputs,$(T)/handoff/sdc.inputs,$(T)/final.odb $(T)/final.spef $(T)/handoff/max.spef $(T)/handoff/min.spef $(TOP_SETUP) $(TOP_SHIFT_SDC) $(SIGNOFF_SDC) scripts/handoff_sdc.tcl,$(TOOL_VERSIONS)))
+
+$(call handoff_sdc,$(P)) &: $(P)/handoff/sdc.inputs
+	$(call write_handoff_sdc,teq_partition,$(P))
+
+$(call handoff_sdc,$(T)) &: $(T)/handoff/sdc.inputs
+	$(call write_handoff_sdc,teq_top,$(T))
+
+# Sign-off's timing of the same layouts, for the table beside the hand-off's own
+HANDOFF_SIGNOFF := $(BUILD)/signoff/handoff
+$(HANDOFF_SIGNOFF)_teq_partition/report.json: $(P)/final.def $(PARTITION_SDC) $(PARTITION_SHIFT_SDC) $(SIGNOFF_SDC) signoff/teq_partition.toml
+	signoff run signoff/teq_partition.toml --only slack --out $(@D) -j $(PNR_THREADS) > $(@D).log 2>&1 \
+		|| { tail -5 $(@D).log; rm -f $@; exit 1; }
+	@grep -h '^figures:' $(@D).log
+
+$(HANDOFF_SIGNOFF)_teq_top/report.json: $(T)/final.def $(PARTITION_ABSTRACT) $(TOP_SDC) $(TOP_SHIFT_SDC) $(SIGNOFF_SDC) signoff/teq_top.toml
+	signoff run signoff/teq_top.toml --only slack --out $(@D) -j $(PNR_THREADS) > $(@D).log 2>&1 \
+		|| { tail -5 $(@D).log; rm -f $@; exit 1; }
+	@grep -h '^figures:' $(@D).log
+
+HANDOFF_INPUTS := $(foreach level,$(P) $(T),$(addprefix $(level)/,final.gds final.v final.def final.spef handoff/max.spef handoff/min.spef)) \
+	$(PARTITION_ABSTRACT) $(TOP_ABSTRACT) $(call handoff_sdc,$(P)) $(call handoff_sdc,$(T)) \
+	$(HANDOFF_SIGNOFF)_teq_partition/report.json $(HANDOFF_SIGNOFF)_teq_top/report.json doc/budgets.rst scripts/port_budgets.tsv
+
+.PHONY: handoff handoff-files
+handoff:
+	rm -rf $(H)
+	$(MAKE) --no-print-directory handoff-files
+
+# The flat timing and clock skew checks run in this make call, on the layouts handed over, and the
+# hand-off stops where either fails
+ifneq ($(filter handoff-files,$(MAKECMDGOALS)),)
+$(FLAT)/parasitics.inputs flat-timing-data clock-skew: | $(P)/final.odb $(T)/final.odb
+endif
+
+handoff-files: $(HANDOFF_INPUTS) flat-timing clock-skew
+	mkdir -p $(H)/timing
+	for level in teq_partition teq_top; do \
+		cp $(BUILD)/$$level/final.gds $(H)/$$level.gds && cp $(BUILD)/$$level/final.v $(H)/$$level.v \
+			&& cp $(BUILD)/$$level/final.spef $(H)/$$level.nominal.spef && cp $(BUILD)/$$level/handoff/max.spef $(H)/$$level.max.spef \
+			&& cp $(BUILD)/$$level/handoff/min.spef $(H)/$$level.min.spef || exit 1; \
+		for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+			cp $(BUILD)/$$level/handoff/$$mode.$$corner.sdc $(H)/$$level.$$mode.$$corner.sdc || exit 1; \
+		done; done; \
+	done
+	cp $(PARTITION_ABSTRACT) $(TOP_ABSTRACT) $(H)/
+	python3 scripts/pin_order.py $(P)/final.def $(H)/partition_pins.tsv scripts/port_budgets.tsv
+	python3 scripts/pin_order.py $(T)/final.def $(H)/top_pins.tsv
 	cp doc/budgets.rst $(H)/
-	cp $(BUILD)/flat/report.txt $(H)/flat_timing.txt
-	cp $(BUILD)/flat/skew/report.txt $(H)/clock_skew.txt
+	cp $(FLAT)/report.txt $(H)/flat_timing.txt
+	cp $(FLAT)/skew/report.txt $(H)/clock_skew.txt
+
+# Timing from the hand-off files alone
+	for level in teq_partition teq_top; do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+		HANDOFF_DIR=$(H) HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_REPORTS=$(H)/timing \
+			$(call layout,scripts/handoff_timing.tcl,$(H)/timing/$$level.$$mode.$$corner.log) > /dev/null \
+			|| { grep -h 'ERROR\|Error' $(H)/timing/$$level.$$mode.$$corner.log; exit 1; }; \
+	done; done; done
+	python3 scripts/handoff_table.py $(H) $(H)/timing.txt \
+		teq_partition=$(HANDOFF_SIGNOFF)_teq_partition/report.json teq_top=$(HANDOFF_SIGNOFF)_teq_top/report.json
 	@ls $(H)
 
 ## Pictures in the documents, made from the final layouts' pictures

@@ -1,0 +1,102 @@
+# Hand-off SDC of one level (HANDOFF_LEVEL), mode (HANDOFF_MODE) and corner (FLOW_CORNER), from the
+# routed design with its tree and the corner's parasitics (HANDOFF_SPEF), written to HANDOFF_SDC
+
+set level $::env(HANDOFF_LEVEL)
+set mode $::env(HANDOFF_MODE)
+set parasitics $::env(HANDOFF_SPEF)
+set output $::env(HANDOFF_SDC)
+
+source flow/$level/setup.tcl
+read_db $build/final.odb
+read_spef $parasitics
+
+# Port delays as numbers
+# The constraints count each port delay from the clock arrival at one register (-reference_pin),
+# found by a helper that integration does not have. Here that arrival is folded into the number:
+# added to an input's delay (the late arrival to -max, the early one to -min) and taken off an
+# output's (the early arrival off -max, the late one off -min). Arrivals differ by corner, so each
+# corner gets an SDC of its own. An output path loses the reconvergence credit of the clock
+# buffers that its register shares with that register, a few picoseconds.
+proc clock_arrival {clock pin edge} {
+    with_output_to_variable text { report_arrival -digits 6 $pin }
+    set pattern "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)"
+    if {![regexp $pattern $text -> early late]} {
+        error "no rising arrival of $clock at [get_full_name $pin]: $text"
+    }
+    return [set $edge]
+}
+
+proc port_delay_in_numbers {command direction words} {
+    set at [lsearch -exact $words -reference_pin]
+    if {$at < 0} { return [$command {*}$words] }
+    set pin [lindex $words $at+1]
+    set words [lreplace $words $at $at+1]
+    if {"-clock_fall" in $words} { error "a falling reference edge is not resolved: $words" }
+
+    set clock ""
+    set delay_at -1
+    for {set index 0} {$index < [llength $words]} {incr index} {
+        set word [lindex $words $index]
+        if {$word eq "-clock"} {
+            incr index
+            set clock [get_name [get_clocks [lindex $words $index]]]
+        } elseif {[string is double -strict $word] && $delay_at < 0} {
+            set delay_at $index
+        }
+    }
+    if {$clock eq "" || $delay_at < 0} { error "port delay without a clock or a value: $words" }
+
+    set sides {}
+    foreach side {max min} {
+        if {"-$side" in $words} { lappend sides $side }
+    }
+    if {![llength $sides]} { set sides {max min} }
+    foreach side $sides {
+        if {$direction eq "input"} {
+            set arrival [clock_arrival $clock $pin [expr {$side eq "max" ? "late" : "early"}]]
+        } else {
+            set arrival [expr {-[clock_arrival $clock $pin [expr {$side eq "max" ? "early" : "late"}]]}]
+        }
+        set delay [expr {[lindex $words $delay_at] + $arrival}]
+        set resolved [lreplace $words $delay_at $delay_at [format %.4f $delay]]
+        if {"-$side" ni $resolved} { lappend resolved -$side }
+        $command {*}$resolved
+    }
+}
+
+foreach direction {input output} {
+    rename set_${direction}_delay set_${direction}_delay_of_sdc
+    proc set_${direction}_delay {args} "port_delay_in_numbers set_${direction}_delay_of_sdc $direction \$args"
+}
+set ::clock_tree_built 1
+read_sdc constraints/$level.$mode.sdc
+foreach direction {input output} {
+    rename set_${direction}_delay {}
+    rename set_${direction}_delay_of_sdc set_${direction}_delay
+}
+set_propagated_clock [all_clocks]
+
+# SDC of the mode and corner
+# Our own first line stands in for the writer's stamp. The writer names the library of each
+# driving cell, which a session of another corner lacks, so the name is dropped and the cell is
+# found by its own.
+set scratch $output.written
+write_sdc -digits 4 $scratch
+set file [open $scratch]
+set text [read $file]
+close $file
+file delete $scratch
+
+set file [open $output w]
+puts $file "# $level, mode $mode, $corner corner: port delays include the clock tree's arrival at this corner"
+foreach line [split [string trimright $text \n] \n] {
+    if {[string match "# generated-by:*" $line]} { continue }
+    if {[string match "set_driving_cell *" $line]} {
+        regsub { -library \S+} $line {} line
+    }
+    puts $file $line
+}
+close $file
+
+read_spef $parasitics
+puts "handoff: $level $mode $corner, setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
