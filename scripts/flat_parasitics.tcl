@@ -13,7 +13,8 @@ foreach net [[ord::get_db_block] getNets] {
 # Routed nets are extracted with the kit's rules. Before routing, wires are estimated from the
 # placement, as the flow's own placement reports do.
 if {$routed} {
-    extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+    set_kit_cut_resistance
+    extract_parasitics -ext_model_file $kit_platform/IHP_rcx_patterns.rules
     write_spef $::env(FLAT_SPEF)
     puts "parasitics: extracted $routed routed nets of [[ord::get_db_block] getName]"
 } else {

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy of a SPEF file with every resistance and capacitance scaled by one factor."""
+"""Copy of a SPEF file with every capacitance scaled by one factor, resistances as they are."""
 
 import sys
 
@@ -25,11 +25,13 @@ def scale(source, target, factor):
                 section = head
             elif head.startswith("*") and not head[1:].isdigit():
                 section = None
-            elif section in ("*CAP", "*RES"):
+            elif section == "*CAP":
                 if len(words) not in (3, 4):
-                    raise ValueError(f"{source}: unparsed {section[1:].lower()} line: {line.strip()}")
+                    raise ValueError(f"{source}: unparsed cap line: {line.strip()}")
                 words[-1] = f"{float(words[-1]) * factor:.6g}"
                 line = " ".join(words) + "\n"
+            elif section == "*RES" and len(words) != 4:
+                raise ValueError(f"{source}: unparsed res line: {line.strip()}")
             outputs.write(line)
     if not nets:
         raise ValueError(f"{source}: no net")
@@ -40,4 +42,4 @@ if __name__ == "__main__":
     if len(sys.argv) != 4:
         sys.exit("usage: scale_spef.py SOURCE TARGET FACTOR")
     count = scale(sys.argv[1], sys.argv[2], float(sys.argv[3]))
-    print(f"spef: {count} nets of {sys.argv[1]} scaled by {sys.argv[3]} into {sys.argv[2]}")
+    print(f"spef: {count} nets of {sys.argv[1]} with capacitance scaled by {sys.argv[3]} into {sys.argv[2]}")

@@ -44,6 +44,23 @@ proc set_kit_rc {} {
     source $kit_platform/setRC.tcl
 }
 
+# The wire estimates above leave a tenth of each via's resistance in the database, which
+# extraction then reads. Each cut layer gets the technology LEF's resistance back before it.
+proc set_kit_cut_resistance {} {
+    set lef [open [kit_view lef sg13g2_tech.lef sg13g2_stdcell]]
+    set layer ""
+    set cut 0
+    foreach line [split [read $lef] \n] {
+        if {[regexp {^LAYER (\S+)} $line -> name]} { set layer $name; set cut 0 }
+        if {[regexp {^\s+TYPE\s+CUT} $line]} { set cut 1 }
+        if {$cut && [regexp {^\s+RESISTANCE ([0-9.]+)} $line -> ohms]} {
+            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+            set cut 0
+        }
+    }
+    close $lef
+}
+
 # Instances of a library cell or macro, sorted by name
 proc instances_of {master} {
     set found {}

@@ -11,6 +11,7 @@ set_kit_rc
 # ports and scan inputs fall back below the 0.1 ns margin. The repair here times the routed
 # wires with the extraction rules that sign-off uses.
 set rules $kit_platform/rcx_patterns.rules
+set_kit_cut_resistance
 extract_parasitics -ext_model_file $rules
 write_spef $build/eco.spef
 read_spef $build/eco.spef
@@ -49,6 +50,7 @@ check_antennas -report_file $build/eco.antenna.rpt
 write_db $build/eco.odb
 write_def $build/eco.def
 
+set_kit_cut_resistance
 extract_parasitics -ext_model_file $rules
 write_spef $build/eco.spef
 read_spef $build/eco.spef

@@ -22,6 +22,7 @@ write_def $build/final.def
 write_verilog -remove_cells $fillers $build/final.v
 
 # Extracted timing
+set_kit_cut_resistance
 extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
 write_spef $build/final.spef
 read_spef $build/final.spef

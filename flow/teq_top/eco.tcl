@@ -8,6 +8,7 @@ set_kit_rc
 set_routing_layers -signal $signal_layers
 
 # Extracted parasitics
+set_kit_cut_resistance
 extract_parasitics -ext_model_file $kit_platform/IHP_rcx_patterns.rules
 write_spef $build/route.spef
 read_spef $build/route.spef

@@ -12,6 +12,7 @@ write_def $build/final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build/final.v
 
 # Extracted timing
+set_kit_cut_resistance
 extract_parasitics -ext_model_file $kit_platform/IHP_rcx_patterns.rules
 write_spef $build/final.spef
 read_spef $build/final.spef
