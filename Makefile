@@ -278,11 +278,13 @@ $(call handoff_sdc,$(T)) &: $(T)/handoff/sdc.inputs
 # Sign-off's timing of the same layouts, for the table beside the hand-off's own
 HANDOFF_SIGNOFF := $(BUILD)/signoff/handoff
 $(HANDOFF_SIGNOFF)_teq_partition/report.json: $(P)/final.def $(PARTITION_SDC) $(PARTITION_SHIFT_SDC) $(SIGNOFF_SDC) signoff/teq_partition.toml
+	@mkdir -p $(@D)
 	signoff run signoff/teq_partition.toml --only slack --out $(@D) -j $(PNR_THREADS) > $(@D).log 2>&1 \
 		|| { tail -5 $(@D).log; rm -f $@; exit 1; }
 	@grep -h '^figures:' $(@D).log
 
 $(HANDOFF_SIGNOFF)_teq_top/report.json: $(T)/final.def $(PARTITION_ABSTRACT) $(TOP_SDC) $(TOP_SHIFT_SDC) $(SIGNOFF_SDC) signoff/teq_top.toml
+	@mkdir -p $(@D)
 	signoff run signoff/teq_top.toml --only slack --out $(@D) -j $(PNR_THREADS) > $(@D).log 2>&1 \
 		|| { tail -5 $(@D).log; rm -f $@; exit 1; }
 	@grep -h '^figures:' $(@D).log
