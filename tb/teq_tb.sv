@@ -166,6 +166,10 @@ module teq_tb;
   int score_before [LINES_ALL][MOST_CANDIDATES];
   longint score_changed [LINES_ALL][MOST_CANDIDATES];
 
+  // BEST words before the last beat of each scored window, for reads that meet its compare
+  int best_before [LINES_ALL];
+  longint best_changed [LINES_ALL];
+
   // Run settings
   string test_name = "workload";
   int seed = 1;
@@ -240,6 +244,7 @@ module teq_tb;
       score_changed[line][c] = -1000;
       score_before[line][c] = -1;
     end
+    foreach (best_changed[line]) best_changed[line] = -1000;
     foreach (issue_cycle[line]) begin
       issue_cycle[line] = -1;
       selected_mode[line] = 0;
@@ -354,6 +359,7 @@ module teq_tb;
 
   task automatic fft_take(beat_t beat);
     int earlier[MOST_CANDIDATES];
+    int best_earlier = best_word(beat.line);
     for (int c = 0; c < candidates; c++) earlier[c] = scores.score(beat.line, c);
     scores.beat(beat.line, beat.bin, beat.re, beat.im, beat.first, beat.last);
     for (int c = 0; c < candidates; c++) begin
@@ -363,6 +369,10 @@ module teq_tb;
       end
     end
     forward_issues(cycle);
+    if (best_word(beat.line) != best_earlier) begin
+      best_before[beat.line] = best_earlier;
+      best_changed[beat.line] = cycle;
+    end
     beat_count++;
     line_beats[beat.line]--;
     if (beat.last && beat.bin == 31) window_closed[beat.line] = cycle;
@@ -618,6 +628,22 @@ module teq_tb;
     end
   endfunction
 
+  // A BEST read that meets the compare of its line's scored window returns the
+  // word from before the compare or the one after it, since the best and the
+  // selection change at one edge. The running bit is left out, because the
+  // last candidate's window end clears it eight cycles before its compare.
+  int best_meetings = 0;
+
+  function automatic void best_meeting(int address, ref int expected, ref int mask);
+    int line = ((address & 16'hffff) >> 2) & 31;
+    address &= 16'hfffc;
+    if (address < 16'h0100 || address >= 16'h0180) return;
+    if (best_changed[line] < apb_started - 16 || best_changed[line] > apb_finished) return;
+    mask &= ~(1 << 26);
+    if (((apb_read_value ^ best_before[line]) & mask) == 0) expected = best_before[line];
+    best_meetings++;
+  endfunction
+
   task automatic perform_read(int address, output int value);
     bit slverr;
     apb_access(0, address, 0, value, slverr);
@@ -641,6 +667,7 @@ module teq_tb;
       expected_read(address, expected, mask);
     end
     score_meeting(address, expected, mask);
+    best_meeting(address, expected, mask);
     if (((value ^ expected) & mask) != 0)
       fail($sformatf("APB read of 0x%04x returned 0x%08x, expected 0x%08x (mask 0x%08x)", address, value, expected, mask));
   endtask

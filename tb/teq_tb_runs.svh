@@ -553,6 +553,16 @@
       join_none
     end
     while (sweeps_running != 0) @(posedge clk);
+
+    // Stalls of the same link while its lines run the chosen filters of
+    // different candidates: a result then waits at the partition's output with
+    // ready low while the next one, tagged with another candidate, is queued
+    for (int i = 0; i < 3; i++) begin
+      probe_stall[0] = 1;
+      wait_cycles(300);
+      probe_stall[0] = 0;
+      wait_cycles(150 + 37 * i);
+    end
     samples_begin(SAMPLES_OFF);
     drain(40000);
     for (int line = 0; line < partition_lines; line++) reg_check(16'h0100 + 4 * line);
@@ -809,6 +819,40 @@
     check_sweep_registers(line);
   endtask
 
+  // Reads of a line's BEST word that meet the compares of its sweep. Each
+  // scored window's last beat goes from 3 cycles before to 3 cycles after the
+  // read is queued, which brings some reads into the cycle of the compare.
+  // Every candidate has a higher SNR than the one before, so each compare
+  // replaces the best.
+  task automatic timed_best_sweep(int line, int first_shift);
+    real snr[MOST_CANDIDATES];
+    int shift = first_shift;
+    for (int c = 0; c < candidates; c++) snr[c] = 10.0 + 5.0 * c;
+    start_sweep(line);
+    while (!scores.done[line]) begin
+      int cand = selected_cand[line];
+      int symbols = 1 << (window_reg + 1);
+      send_window(line, snr[cand]);
+      for (int s = 0; s < symbols - 1; s++) send_symbol(line, s == 0, 0, snr[cand]);
+      while (line_beats[line] != 0) @(posedge clk);
+      for (int bin = 0; bin < bin_count - 1; bin++) push_beat(line, bin, bin_mean_re[line][bin], bin_mean_im[line][bin], 0, 1, 0);
+      while (line_beats[line] != 0) @(posedge clk);
+      fork
+        begin
+          wait_cycles(shift < 0 ? -shift : 0);
+          push_beat(line, 31, bin_mean_re[line][31], bin_mean_im[line][31], 0, 1, 0);
+        end
+        begin
+          wait_cycles(shift > 0 ? shift : 0);
+          reg_check(16'h0100 + 4 * line);
+        end
+      join
+      shift++;
+    end
+    while (line_beats[line] != 0) @(posedge clk);
+    check_sweep_registers(line);
+  endtask
+
   task automatic run_firmware();
     int writes = 120;
     void'($value$plusargs("writes=%d", writes));
@@ -830,6 +874,10 @@
     // sweeps whose score writes meet reads of the same word, at offsets of
     // 0 to 39 cycles from the window's last beat
     for (int i = 0; i < partition_count; i++) timed_score_sweep(i * 8 + i, i * 10);
+
+    // BEST reads that meet the compares, in a second sweep at other phases of apb_clk too
+    timed_best_sweep(15, -3);
+    timed_best_sweep(15, -3);
 
     // the address map: unlisted addresses, ignored byte address bits, read-only registers
     reg_check(16'h001C);
@@ -891,7 +939,8 @@
     drain();
     for (int p = 0; p < partition_count; p++)
       for (int word = 0; word < line_words; word++) reg_check(partition_address(p, 16'h400 + p * 64 + word));
-    $display("firmware: %0d score reads met a score write, widest model state count %0d", score_meetings,
+    $display("firmware: %0d score reads met a score write, %0d BEST reads met a compare, widest model state count %0d",
+             score_meetings, best_meetings,
              part[0].widest > part[1].widest ? part[0].widest : part[1].widest);
     report_results("firmware");
   endtask
