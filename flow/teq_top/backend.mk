@@ -1,7 +1,7 @@
 # Top back end: clock tree, routing, repair on the routed design, the final views, the GDS and the
 # abstract
 
-TOP_LATE := flow/teq_top/corners.tcl $(FLOW_COMMON) $(TOP_SDC) $(SIGNOFF_SDC) $(PARTITION_ABSTRACT)
+TOP_LATE := flow/teq_top/setup.tcl flow/teq_top/corners.tcl $(FLOW_COMMON) $(TOP_SDC) $(SIGNOFF_SDC) $(PARTITION_ABSTRACT)
 
 $(eval $(call stage_inputs,$(T)/cts.inputs,$(T)/place.odb $(TOP_LATE) $(LAYOUT_OPTIONS) flow/teq_top/clock.tcl,$(TOOL_VERSIONS)))
 $(eval $(call stage_inputs,$(T)/route.inputs,$(T)/cts.odb $(TOP_LATE) flow/teq_top/route.tcl,$(TOOL_VERSIONS)))

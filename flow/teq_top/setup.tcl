@@ -41,6 +41,11 @@ proc apply_port_budgets {{margin 0.2}} {
                 lassign $row pattern row_direction budget
                 if {![string match $pattern $name] || $row_direction ne $direction} { continue }
                 if {[string is double -strict $budget]} {
+                    # A pin wired straight to a top port (scan data, the reset) keeps the top's own
+                    # port delay, which counts from the clock's mean arrival, not from its root.
+                    set ends [expr {$direction eq "input" ? [get_fanin -to $pin -startpoints_only -only_cells] \
+                        : [get_fanout -from $pin -endpoints_only -only_cells]}]
+                    if {"" in [lmap cell $ends { get_full_name $cell }]} { break }
                     set bound [expr {$budget - $margin}]
                     if {$direction eq "input"} {
                         set_max_delay -ignore_clock_latency $bound -to $pin
