@@ -370,6 +370,11 @@ Outcomes where requests meet at the top:
   so firmware changes them only while no sweep runs.
 * A ``DONE`` or ``ORDER`` clear in the cycle in which the unit sets the same bit:
   the bit stays set.
+* A ``BEST[L]`` read that meets a compare of line ``L``: bits 25:0 come whole
+  from before the compare or whole from after it, since the best score, the best
+  candidate and the selection are written at one clock edge. The running bit (26)
+  of the last candidate falls at that window's end, eight cycles before the
+  compare, so it may already read 0 beside the old best.
 
 Sweep and window rules
 ----------------------
