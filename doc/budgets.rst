@@ -11,6 +11,37 @@ part in the time that is left.
 The usable time on a link is the period less the setup uncertainty, 8.695 ns - 0.26 ns =
 8.435 ns, with 5% derates on cells and wires at both levels.
 
+Budgets in force
+----------------
+
+The table gives the top's share at every partition port as the partition's constraints and
+``scripts/port_budgets.tsv`` hold it, which the pin order file of the hand-off repeats for each
+pin. The sections below derive each figure and give every change with its reason and run.
+
+=================================================  =========  ===========  ============  ======================================
+Ports                                              Direction  ``func``     ``shift``     Last change
+=================================================  =========  ===========  ============  ======================================
+``smp_valid``, ``smp_line``, ``smp_data``          in         3.1 ns       10.0 ns       first budget
+``smp_ready``                                      out        3.8 ns       10.0 ns       trial top placement
+``prb_valid``, ``prb_data``, ``prb_line``,         out        6.1 ns       10.0 ns       second flat run of the routed levels
+``prb_cand``, ``prb_mode``, ``prb_marker``
+``prb_ready``                                      in         4.3 ns       10.0 ns       second flat run of the routed levels
+``sel_valid``, ``sel_line``, ``sel_cand``,         in         4.3 ns       10.0 ns       first budget
+``sel_mode``
+``sel_ready``                                      out        4.3 ns       10.0 ns       first budget
+``cfg_req_*`` inputs, ``cfg_rsp_ready``            in         4.3 ns       10.0 ns       first budget
+``cfg_req_ready``, ``cfg_rsp_valid``,              out        6.2 ns       10.0 ns       second flat run of the routed levels
+``cfg_rsp_rdata``
+``rst_n``                                          in         7.2 ns       14.0 ns       second flat run (func), first flat run
+                                                                                         (shift)
+``scan_in``                                        in         4.8 ns       14.0 ns       first flat run of the routed levels
+``scan_out``                                       out        4.8 ns       14.0 ns       first flat run of the routed levels
+``scan_en``, ``scan_mode``                         in         held         held          case analysis in each mode
+=================================================  =========  ===========  ============  ======================================
+
+The runs are recorded in "First placements of the partition and the top" (trial placement) and
+"Flat timing of both routed levels and the partition budgets" (both flat runs).
+
 First budgets
 -------------
 
@@ -101,14 +132,14 @@ Flat timing of both routed levels together (``make flat-timing``, the report
 corner, but at 75 crossings the top used more of the period than the partition's
 budget left it. Three were in the functional mode and 72 in scan shift:
 
-==============================  ======  ===========  =========  ==========
-Port                            Mode    Worst top    Budget     New budget
-==============================  ======  ===========  =========  ==========
-``prb_*`` outputs (``u_part0``)  func    4.990 ns     4.8 ns     5.4 ns
-``scan_in`` (``u_part3``)        func    4.317 ns     4.2 ns     4.8 ns
-``scan_in``, ``scan_out``        shift   12.143 ns    10.0 ns    14.0 ns
-``rst_n``                        shift   11.830 ns    10.0 ns    14.0 ns
-==============================  ======  ===========  =========  ==========
+=================================  ======  ===========  =========  ==========
+Port                               Mode    Worst top    Budget     New budget
+=================================  ======  ===========  =========  ==========
+``prb_*`` outputs (``u_part0``)    func    4.990 ns     4.8 ns     5.4 ns
+``scan_in`` (``u_part3``)          func    4.317 ns     4.2 ns     4.8 ns
+``scan_in``, ``scan_out``          shift   12.143 ns    10.0 ns    14.0 ns
+``rst_n``                          shift   11.830 ns    10.0 ns    14.0 ns
+=================================  ======  ===========  =========  ==========
 
 The probe valid of the farthest partition runs from its corner of the spine to
 the first probe slice, which the routed top places further from the partition's
@@ -158,3 +189,11 @@ run, not the margin, is the check. Global placement does not take the
 bounds, since with them the score unit's multipliers were placed worse and lost
 their slack. In the flat run that followed, every crossing kept at least
 1.199 ns of its budget.
+
+The bounds count from the clock's root, while the top's own port delays count
+from the mean clock arrival at its registers. A partition pin wired straight to
+a top port (``scan_in``, ``scan_out`` and ``rst_n`` of each instance, 36 pins)
+therefore failed its bound by 0.26 ns in one rebuild, although the flat run
+gave it 2.6 ns of its 4.8 ns budget, and the repair spent its effort there.
+Those pins now keep only the top's port constraint, and 432 pins stay bounded
+(record "Closure of both levels"). Flat timing still judges all of them.
