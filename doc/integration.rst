@@ -1,13 +1,23 @@
 Integration notes
 =================
 
-The TEQ top (``teq_top``) is delivered as a hard block with the four placed
-instances of the partition (``teq_partition``) inside it. Chip integration
-receives the views listed below, built by ``make handoff`` into
-``build/handoff/`` from a clean checkout.
+The TEQ top (``teq_top``) is delivered to the chip as a hard block of
+2945.76 x 2100 um with the four placed instances of the partition
+(``teq_partition``) inside it. Its signal pins are on the west, east and north
+edges, its supplies are TopMetal2 straps that the chip feeds from the west and
+east edges, and the 400 um square at its southwest corner is left to the
+chip's trim fuse bank. Every figure below names the run that made it, either
+a make target or a run record by its title, and will change when the layouts
+are built again.
 
 Hand-off views
 --------------
+
+``make handoff`` empties ``build/handoff/`` and builds every view of both
+levels into it from the routed layouts. It runs flat timing and the clock skew
+check across both levels in the same make call, on the layouts it hands over,
+and stops if either fails or a view cannot be built, so a failed call leaves no
+hand-off behind.
 
 .. list-table::
    :header-rows: 1
@@ -17,77 +27,631 @@ Hand-off views
      - Top
    * - GDS
      - ``teq_partition.gds`` (cells and SRAMs merged)
-     - ``teq_top.gds`` (assembled with the partition's GDS)
+     - ``teq_top.gds`` (assembled with the partition's GDS, the cells and the
+       SRAMs)
    * - LEF
      - ``teq_partition.lef``
-     - not built
+     - ``teq_top.lef``
    * - Liberty
-     - ``teq_partition_{slow,typ,fast}.lib``, one corner per session
-     - not built
+     - ``teq_partition_{slow,typ,fast}.lib``
+     - ``teq_top_{slow,typ,fast}.lib``
    * - netlist
      - ``teq_partition.v`` (routed, with scan)
-     - ``teq_top.v``
+     - ``teq_top.v`` (routed, with scan)
    * - parasitics
-     - ``teq_partition.spef``
-     - ``teq_top.spef``
+     - ``teq_partition.{nominal,max,min}.spef``
+     - ``teq_top.{nominal,max,min}.spef``
    * - constraints
-     - ``teq_partition.{func,shift}.sdc``
-     - ``teq_top.{func,shift}.sdc``
+     - ``teq_partition.{func,shift}.{slow,typ,fast}.sdc``
+     - ``teq_top.{func,shift}.{slow,typ,fast}.sdc``
    * - pin order
-     - ``partition_pins.tsv`` (generated from the routed DEF)
-     - the top's pins are in its DEF
-   * - flat timing
-     - the flat timing and clock skew reports of both levels together
+     - ``partition_pins.tsv``, with each pin's direction and budgets
+     - ``top_pins.tsv``
+   * - reports
+     - ``flat_timing.txt`` and ``clock_skew.txt``, both levels together
+     - ``timing.txt``, the check of the views below
+   * - port budgets
+     - ``budgets.rst``, the Port budgets document
      -
 
 The corners are the kit's ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
-``fast_1p32V_m40C``. Timing views were written from an SDC without
-``set_driving_cell``, one corner in each session, so the fast view carries
-the fast clock-to-output.
+``fast_1p32V_m40C`` (the SRAMs' fast view is the kit's ``fast_1p32V_m55C``).
 
-Clocks and resets
------------------
+The LEF and Liberty views are written from the routed layout and its nominal
+parasitics, each corner in a session of its own, because with several corners
+loaded every view would get the slow clock-to-output. The constraints read for
+them pass over ``set_driving_cell``, since the chip's own drivers take the place
+of the SDC's port driver and would otherwise be counted twice into every arc.
+Clocks are propagated, so the arcs to and from a clock pin carry the block's
+insertion delay. The top's views read each partition through the partition's
+view of the same corner.
 
-``clk`` (115 MHz) and ``apb_clk`` (50 MHz) are asynchronous to each other and
-enter on the north edge. ``rst_n`` and ``apb_rst_n`` are asserted
-asynchronously and released through two-flop synchronizers inside the block.
-``rst_n`` also reaches a synchronizer on ``apb_clk`` in the APB half, so its
-wire is timed against both clocks; in shift it is taken as a tester level that
-settles a quarter period after the tester's clock edge, like every input.
-Their minimum lengths and what each does alone are in the Interface document,
-section Resets. After ``rst_n`` the partitions clear their memories for 512
-cycles, and firmware should poll ``READY`` before it starts training.
+The nominal SPEF is the flow's extraction with the kit's nominal rules, and it
+goes with the typical corner. The max and min files scale its capacitance by
+1.12 and 0.88 for the slow and fast corners, as sign-off's corners and flat
+timing do. The netlists leave out the filler cells.
 
-Scan
+Our own constraints count each port delay from the clock's mean arrival at the
+block's registers, which they find with ``at_mean_arrival`` from the sign-off
+tool's SDC library, and the chip does not have that library. The hand-off's
+SDCs therefore stand alone. The timer writes one for each level, mode and
+corner from the routed design with its clock tree and that corner's parasitics,
+with the arrival folded into every port delay as a number (added to an input's
+delay, taken off an output's). An output path loses the clock reconvergence
+credit of the buffers its register shares with the reference register, a few
+picoseconds.
+
+As a check of the views themselves, ``make handoff`` times each level, mode
+and corner from the hand-off files alone with the kit's cell and SRAM views, and
+lists the worst setup and hold beside sign-off's timing of the same layouts
+(``timing.txt``).
+
+Pins
 ----
 
-There are 20 chains. Chain ``4 p + q`` runs through partition ``p`` (chain
-``q`` of the partition), and chains 16 to 19 hold the top's own flops, chain 19
-on ``apb_clk``. In shift, ``scan_mode`` and ``scan_en`` are 1 and both clocks
-run at 25 MHz. The chains are stitched by location after placement, so their
-order is in the netlist and not fixed by the RTL.
+The floorplan stage places the pins inside a region of each edge: the samples
+on the west edge just above the fuse square, the FFT bins and probes on the
+east edge beside the score unit's strip, and APB, scan, clocks and resets on the
+north edge over the spine. Within a region the pin placer chooses the order, so
+the bits of a bus are not in index order, the spans of neighbouring interfaces
+overlap, and the order can change whenever the top's floorplan is built again.
+The chip must take the pins from the hand-off's ``top_pins.tsv``. The table
+below is from the routed top's DEF of the latest ``make final-top`` and lists
+the interfaces in the order in which they begin along each edge, the west and
+east edges from south to north and the north edge from west to east.
+Positions are pin centres.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Interface
+     - Ports
+     - Layer
+     - Span along the edge (um)
+     - Pins
+   * - west
+     - samples
+     - ``smp_valid``, ``smp_ready``, ``smp_line``, ``smp_data``
+     - Metal3
+     - y 422.52 to 437.64
+     - 19
+   * - east
+     - FFT bin data
+     - ``fft_re``, ``fft_im``
+     - Metal3
+     - y 234.36 to 313.32
+     - 32
+   * - east
+     - FFT bin control
+     - ``fft_valid``, ``fft_ready``, ``fft_bin``, ``fft_line``,
+       ``fft_first``, ``fft_last``
+     - Metal3
+     - y 251.16 to 429.24
+     - 14
+   * - east
+     - probes of partition 2
+     - ``prb2_*``
+     - Metal3
+     - y 311.64 to 357.84
+     - 32
+   * - east
+     - probes of partition 3
+     - ``prb3_*``
+     - Metal3
+     - y 328.44 to 375.48
+     - 32
+   * - east
+     - probes of partition 0
+     - ``prb0_*``
+     - Metal3
+     - y 366.24 to 420.84
+     - 32
+   * - east
+     - probes of partition 1
+     - ``prb1_*``
+     - Metal3
+     - y 377.16 to 425.88
+     - 32
+   * - north
+     - scan data in
+     - ``scan_in``
+     - Metal4
+     - x 1123.20 to 1626.24
+     - 20
+   * - north
+     - core clock
+     - ``clk``
+     - Metal4
+     - x 1183.68
+     - 1
+   * - north
+     - scan data out
+     - ``scan_out``
+     - Metal4
+     - x 1315.20 to 1630.08
+     - 20
+   * - north
+     - core reset
+     - ``rst_n``
+     - Metal4
+     - x 1394.88
+     - 1
+   * - north
+     - APB
+     - ``apb_addr``, ``apb_sel``, ``apb_enable``, ``apb_write``,
+       ``apb_wdata``, ``apb_rdata``, ``apb_ready``, ``apb_slverr``
+     - Metal4
+     - x 1395.84 to 1822.08
+     - 85
+   * - north
+     - APB reset
+     - ``apb_rst_n``
+     - Metal4
+     - x 1416.96
+     - 1
+   * - north
+     - test controls
+     - ``scan_mode``, ``scan_en``
+     - Metal4
+     - x 1464.00, 1465.92
+     - 2
+   * - north
+     - APB clock
+     - ``apb_clk``
+     - Metal4
+     - x 1473.60
+     - 1
+
+There are 324 signal pins and none on the south edge. Every pin is 0.2 um
+wide along its edge and 0.72 um deep, and pins stand at least 0.84 um apart.
+The meaning of each port is in the Interface document, section Top ports.
+
+Clocks
+------
+
+``clk`` and ``apb_clk`` are asynchronous to each other. The only crossing
+between them is the APB bridge, whose request and acknowledge pass two-flop
+synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Function
+     - Scan shift
+     - Uncertainty (setup, hold)
+   * - ``clk``
+     - 8.695 ns (115 MHz)
+     - 40 ns (25 MHz)
+     - 0.26 ns, 0.05 ns
+   * - ``apb_clk``
+     - 20 ns (50 MHz)
+     - 40 ns (25 MHz)
+     - 0.26 ns, 0.05 ns
+
+Every port constraint of the top counts from the mean clock arrival at the
+block's own registers. The chip therefore sees each clock pin as a sink with an
+insertion delay of its own, and its clock tree must balance the arrival at the
+block's pin plus that insertion against the arrival at the registers on the
+other side of each link (the decimator and the demodulator for ``clk``, the
+APB master for ``apb_clk``). Any difference it leaves comes out of the chip's
+share of the link (Port timing, below). Chip timing with the hand-off's Liberty
+views sees the insertion directly, since their arcs carry it.
+
+The insertion to balance is the mean arrival at the top's port registers (322
+on ``clk``, 84 on ``apb_clk``). Sign-off measured it on the signed-off layouts,
+in the top's whole run of the record "Sign-off after RTL freeze":
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion at the port registers
+     - Skew at the port registers
+   * - ``clk``
+     - slow
+     - 1.860 ns
+     - 0.063 ns
+   * - ``clk``
+     - typical
+     - 1.166 ns
+     - 0.039 ns
+   * - ``clk``
+     - fast
+     - 0.769 ns
+     - 0.029 ns
+   * - ``apb_clk``
+     - slow
+     - 0.462 ns
+     - 0.012 ns
+   * - ``apb_clk``
+     - typical
+     - 0.290 ns
+     - 0.008 ns
+   * - ``apb_clk``
+     - fast
+     - 0.196 ns
+     - 0.006 ns
+
+The same run gave a clock skew of 165 ps over the top's tree and a clock slew
+of 56 ps at the typical corner.
+
+``make clock-skew`` times both routed levels together, with the partition's
+netlist in every instance and each level's extracted parasitics, and gives the
+arrival at every register. It ran on the layouts as last rebuilt, which are
+newer than the signed-off ones and not yet signed off, so the two tables do
+not describe the same layouts. It times the slow and fast corners only, with
+the kit's nominal extraction scaled up for the slow corner and down for the
+fast one, so its figures are estimates. The typical corner across both levels
+was not measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Arrival, all registers
+     - Mean, top's own registers
+     - Skew, both levels
+     - Skew, top's own
+     - Skew, one partition
+   * - ``clk``
+     - slow
+     - 1.872 to 2.338 ns
+     - 2.239 ns
+     - 0.466 ns
+     - 0.323 ns
+     - 0.244 ns
+   * - ``clk``
+     - fast
+     - 0.782 to 0.954 ns
+     - 0.920 ns
+     - 0.171 ns
+     - 0.115 ns
+     - 0.111 ns
+   * - ``apb_clk``
+     - slow
+     - 0.438 to 0.454 ns
+     - 0.445 ns
+     - 0.015 ns
+     - 0.015 ns
+     -
+   * - ``apb_clk``
+     - fast
+     - 0.188 to 0.195 ns
+     - 0.191 ns
+     - 0.006 ns
+     - 0.006 ns
+     -
+
+The 88 ``apb_clk`` registers are all in the top, and each partition holds 2,540
+of the 14,499 ``clk`` registers. Inside the block the trees of the top and of
+the partitions are balanced by the block's own flow. The same run found the
+largest skew between the two registers of any path through a partition port to
+be 0.313 ns at the slow corner, within the 0.8 ns that the port budgets set
+aside for the clock trees.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``apb_rst_n`` the APB half. Both are
+asserted asynchronously and released through two-flop synchronizers inside the
+block, so the chip can drive them from any source. ``rst_n`` also reaches a
+synchronizer on ``apb_clk`` in the APB half, so its wire is timed against both
+clocks. ``rst_n`` alone resets the core domain of the top and of every
+partition, and an APB access in flight is performed again once it ends.
+``apb_rst_n`` alone resets the APB half and abandons an access in flight. The
+full behaviour is in the Interface document, section Resets, and the figures
+the chip needs are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum assertion
+     - After release
+   * - ``rst_n``
+     - 2 ``clk`` cycles (17.4 ns)
+     - every partition clears its memories for 512 cycles (4.45 us), and
+       ``READY`` bit ``p`` rises when partition ``p`` has finished
+   * - ``apb_rst_n``
+     - 2 ``apb_clk`` cycles (40 ns)
+     - ``apb_ready`` is low while the reset is asserted
+
+The constraints take ``rst_n`` as arriving 4.3 ns after the mean ``clk``
+arrival and ``apb_rst_n`` 8 ns after ``apb_clk``, which only bounds the wire
+inside the block from the pin to the synchronizers' clears. The chip need not
+time the resets against the clocks. Firmware should poll ``READY`` before it
+starts training, because an access to a partition waits until its clear has
+finished. With ``scan_mode`` at 1 the synchronizers are bypassed and the tester
+drives both resets directly. In shift, ``rst_n`` is taken as a tester level
+that settles a quarter period after the tester's clock edge, like every input.
 
 Power
 -----
 
-The top carries ``VDD`` and ``VSS`` on TopMetal1 and TopMetal2 and joins each
-partition's TopMetal1 supply pins from TopMetal2. The static IR-drop limit of
-3% is shared as 1.5% in the partition and 1.5% at the top. The top's supply
-pins are its TopMetal2 stripes.
+The block has one supply pair, ``VDD`` and ``VSS`` (1.2 V typical). Both
+supply pins are horizontal TopMetal2 straps, 3.0 um wide on a 50.4 um pitch,
+that run across the whole width of the top from x 2.88 to 2942.88 um. Below
+y 400 um the straps start at x 402 um, east of the fuse square, and reach the
+east edge only.
 
-Keep-outs
----------
+.. list-table::
+   :header-rows: 1
 
-The 400 um square at the southwest corner of the top belongs to the chip's
-trim fuse bank. It holds no cells, no signal routing and no grid of this
-block, so the chip may route the fuse bank's own wiring over it.
+   * - Level
+     - Layer
+     - Stripes
+     - Use
+   * - partition
+     - Metal1
+     - rails, 0.44 um
+     - standard cell rows
+   * - partition
+     - Metal5
+     - horizontal, 2.0 um on 12.6 um, over the SRAMs only
+     - the SRAMs' Metal4 supply bars
+   * - partition
+     - TopMetal1
+     - vertical, 2.2 um on 50.4 um
+     - supply pins of the partition
+   * - top
+     - Metal1
+     - rails, 0.44 um
+     - standard cell rows
+   * - top
+     - Metal5
+     - horizontal, 2.0 um on 12.6 um, over the score unit's SRAMs only
+     - the SRAMs' Metal4 supply bars
+   * - top
+     - TopMetal1
+     - vertical, 2.2 um on 50.4 um
+     - joins the rails to TopMetal2
+   * - top
+     - TopMetal2
+     - horizontal, 3.0 um on 50.4 um
+     - supply pins of the top, joined to the partitions' TopMetal1 pins
+
+The partition keeps Metal5 off its rows because a Metal5 stripe there would
+block the via stacks from the rails to TopMetal1. The top's grid is built by its
+floorplan stage and the partition's by its own.
+
+The chip's TopMetal2 must connect at the west and east ends of the straps. The
+top's sign-off measured the static drop below with ideal supplies at these
+points (the strap ends at x 4.38 um on the west edge and x 2941.38 um on the
+east edge, as its configuration lists them), so a strap left open at one end
+will drop more than the figures say.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Edge
+     - x (um)
+     - y of the feed points (um)
+     - Points
+   * - ``VDD``
+     - west
+     - 4.38
+     - 406.00, then 438.40 to 2051.20 every 50.4
+     - 34
+   * - ``VDD``
+     - east
+     - 2941.38
+     - 35.20 to 2051.20 every 50.4
+     - 41
+   * - ``VSS``
+     - west
+     - 4.38
+     - 413.20 to 1219.60 every 50.4, 1230.00, then 1270.00 to 2076.40 every
+       50.4
+     - 35
+   * - ``VSS``
+     - east
+     - 2941.38
+     - 10.00 to 2076.40 every 50.4
+     - 42
+
+The ``VDD`` strap at y 406.00 and the ``VSS`` strap at y 1230.00 are short
+pieces from the west edge (to x 442.38 and 1072.38 um), and they are fed all
+the same.
+
+The static IR-drop limit is 3% of the supply, shared as 1.5% in the partition
+and 1.5% at the top, because the drops of the two levels add. Both figures come
+from the whole sign-off runs of the two levels in the record "Sign-off after
+RTL freeze", at the typical corner on the workload run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``VDD``
+     - ``VSS``
+     - Limit
+   * - partition, fed at its TopMetal1 pins
+     - 0.041% (0.5 mV)
+     - 0.035%
+     - 1.5%
+   * - top, fed at the points above (estimate)
+     - 0.34% (4.1 mV)
+     - 0.31% (3.7 mV)
+     - 1.5%
+   * - both levels added
+     - 0.38%
+     - 0.35%
+     - 3%
+
+The top's figure is an estimate. Its run counts each partition at the 20 mW
+of the partition's own workload through the partition's abstract, and the
+activity comes from a simulation without cell delays, so glitch power is left
+out. The 3% is the block's own and counts from the feed points, so the drop in
+the chip's grid up to them is not part of it and must have a limit of its own in
+the chip's budget. By the allocation no part of the 3% is left to the chip. By
+the measured figures 2.62% of it is unused on ``VDD`` and 2.65% on ``VSS``, and
+that is what a chip budget that counts from its pads through this block could
+give to the chip's grid.
+
+Fuse-bank keep-out
+------------------
+
+The 400 um square at the southwest corner of the top (x and y from 0 to
+400 um) belongs to the chip's trim fuse bank. It holds no cells, no signal
+routing and no grid of this block. The top's floorplan puts a placement
+blockage over it and an obstruction on every layer from Metal1 to TopMetal2, so
+the chip may route the fuse bank's own wiring over it. The top's floorplan check
+(``make check-top-floorplan``, part of the own checks in the record "Sign-off
+after RTL freeze") found no cell, no routed net and no supply net in the
+square.
+
+Scan
+----
+
+Every register is a scan flop. The top has 20 chains. Chain ``4 p + q`` is
+chain ``q`` of partition ``p``, and chains 16 to 19 hold the top's own flops,
+chain 19 those on ``apb_clk``, so no chain mixes clocks. The chains are
+stitched by location after placement, so their order is in the netlist and not
+fixed by the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+     - Clock
+     - Registers
+   * - 0 to 15
+     - 634 each
+     - ``clk``
+     - chain ``q`` of partition ``p`` for chain ``4 p + q``
+   * - 16, 17
+     - 1445 each
+     - ``clk``
+     - the top's own
+   * - 18
+     - 1446
+     - ``clk``
+     - the top's own
+   * - 19
+     - 88
+     - ``apb_clk``
+     - the top's APB half
+
+The lengths are the stitching reports' (the lines starting ``scan:`` in each
+level's global placement log), as ``make scan-shift-top`` collects them for the
+shift simulation. In shift, ``scan_mode`` and ``scan_en`` are both held at 1
+and both clocks run at 25 MHz from the tester. ``scan_mode`` bypasses the reset
+synchronizers and ``scan_en`` opens the clock gates and selects the scan data.
+In functional mode both must be held at 0. The longest chain has 1446 flops, so
+a full load takes 1446 shift cycles, 57.8 us at 25 MHz.
 
 Port timing
 -----------
 
-The top's port budgets are the specification's: samples 3.1 ns, FFT bins
-4.3 ns, probes 3.9 ns and APB 8 ns of its 20 ns period, each in both
-directions of its link, counted from the mean clock arrival at the block's
-registers. In scan shift every port gets a quarter of the 40 ns period. The
-partition's own port budgets, derived from the trial and routed top
-placements, are in the Port budgets document.
+The top's port budgets are the specification's. Each is the chip's share of
+the link in both directions, set as the port delay in the top's constraints and
+counted from the mean clock arrival at the block's registers. The block closes
+its own part in what is left of the usable period, the period less the 0.26 ns
+setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Chip's share
+     - Block's share
+   * - samples
+     - ``clk``
+     - 3.1 ns
+     - 5.335 ns
+   * - FFT bins
+     - ``clk``
+     - 4.3 ns
+     - 4.135 ns
+   * - probes
+     - ``clk``
+     - 3.9 ns
+     - 4.535 ns
+   * - APB
+     - ``apb_clk``
+     - 8 ns
+     - 11.74 ns
+
+As an example, an FFT beat launched by the demodulator must reach the
+``fft_*`` pins within 4.3 ns of the mean ``clk`` arrival at the block's
+registers, and a late clock at the demodulator's launching register takes from
+those 4.3 ns. The minimum delay is 0 at every port. In scan shift every port
+gets a quarter of the 40 ns period (10 ns) outside the block. The partition's
+own port budgets, derived from the trial and routed top placements, are in the
+Port budgets document.
+
+What was run
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Record
+   * - whole sign-off of the partition (``make signoff-partition``)
+     - ``SIGNOFF PASS``, setup +0.373 ns, hold +0.112 ns, DRC 0, LVS clean
+     - "Sign-off after RTL freeze"
+   * - whole sign-off of the top (``make signoff-top``)
+     - ``SIGNOFF OPEN``, only ``gatesim`` open, setup +0.171 ns, hold
+       +0.127 ns, DRC 0, LVS clean
+     - "Sign-off after RTL freeze"
+   * - both levels from a clean clone (``make signoff``)
+     - the same verdicts and figures, every own check passed
+     - "Sign-off after RTL freeze"
+   * - flat timing of both levels (``make flat-timing``)
+     - func setup +0.049 ns (slow), hold +0.128 ns (fast), shift setup
+       +7.062 ns, 0 of 1,920 crossings over budget
+     - "Sign-off after RTL freeze"
+   * - clock skew of both levels (``make clock-skew``)
+     - passed, largest crossing skew 0.313 ns against 0.8 ns
+     - not recorded, run on the layouts as last rebuilt
+   * - scan shift simulation (``make scan-shift-partition scan-shift-top``)
+     - all 4 chains of the partition and all 20 of the top shift
+     - "Sign-off after RTL freeze"
+   * - four-state reset simulation (``make fourstate``)
+     - no unknown control output after 700 cycles, on the RTL, the
+       synthesized and the routed netlists
+     - "Sign-off after RTL freeze"
+   * - gate-level runs on both routed netlists (``make gatesim-layout``)
+     - ``BENCH PASS`` from unknown state and from three random starts
+     - "Sign-off after RTL freeze"
+
+Sign-off's ``gatesim`` check is open at the top because it simulates the
+partitions from their RTL, and a register with an asynchronous clear behind a
+closed clock gate keeps its random start value there. The partition's own
+gate-level runs pass, and ``make gatesim-layout`` stands in for the top. The
+top's sign-off times the partitions through their timing views, so its slacks
+on paths through a partition pin rest on an abstract. Flat timing, which reads
+the partition's routed netlist in every instance, is the check of those paths.
+The flat timing of the record was made while the flow's extraction still left
+out most of each via's resistance (about a fifth of sign-off's total resistance
+was extracted), so its slacks may be optimistic until it runs again on the
+rebuilt layouts.
+
+Not run:
+
+* No silicon has been made or measured.
+* There is no ATPG, so there are no test patterns and no fault coverage
+  figure. The scan check only shifts the chains.
+* Capture (``scan_mode`` at 1, ``scan_en`` at 0) is not timed, since the
+  constraints hold only the functional and shift modes.
+* There is no chip-level timing. The port budgets and the clock insertion above
+  stand in for it.
+* Flat timing and the clock skew check were not run at the typical corner.
+* The layouts as last rebuilt, which the clock skew figures above describe, have
+  not been signed off. No run record yet covers the top's LEF and Liberty views
+  or the stand-alone SDCs, which ``make handoff`` checks against sign-off in
+  ``timing.txt``.
+* The seven surviving mutants (four at the top, three in the partition) have
+  no test that catches them.
+
+The top's static drop and power, and the slow and fast parasitics of the flat
+runs, are estimates, as noted where they are given.
