@@ -58,7 +58,11 @@ while the other side samples it.
 
 Clock gates, SRAMs and synchronizers sit behind wrapper modules in
 ``rtl/common``. Clock gates use ``sg13g2_slgcp_1`` with the test enable on
-``scan_en``. Every SRAM ties ``A_DLY`` high and its BIST port inactive.
+``scan_en``. A gate in front of registers with an asynchronous clear is held
+open while its domain's synchronized reset is asserted (one more term on its
+enable), so that those registers see clock edges during reset. The clear alone
+would do in silicon, but an event-driven simulation that starts with the reset
+already low sees no edge at all and leaves such a register at its start value. Every SRAM ties ``A_DLY`` high and its BIST port inactive.
 
 Number formats
 --------------
@@ -504,6 +508,16 @@ side holds the pass sequencer, the probe filter and the port registers, and
 all ports are on the east edge. Signals route on Metal1 to Metal5, and the grid
 uses Metal5 and TopMetal1 stripes with supply pins on TopMetal1.
 
+.. image:: layout_partition.png
+   :width: 600
+
+The routed partition (``make pictures``): coefficient and target memories along
+the north edge, the coefficient and history memories along the south edge, the
+lanes between them and the ports on the east edge. The east column stays
+sparse at 54% starting utilization. Placing the port registers in a strip next
+to their pins was tried and left out, since it shortened no port path that
+binds (record "Closure of both levels").
+
 The top is about 2940 x 2100 um (1.4 to 1). Its width follows from that
 partition outline: two partitions, the 300 um spine and a 2.88 um margin at
 each side give 2945.76 um, and 2100 um of height holds the 440 um strip, two
@@ -559,3 +573,10 @@ The RTL is frozen at commit 86b71f1 (2026-12-23), whose bridge change made the
 bench's ``resets`` run pass. From that commit on, an RTL change needs a reason
 from a report, a review finding or a failing test, and its commit message
 names it.
+
+One change has been made since. Commit a51807a holds the partition's six clock
+gates in front of cleared registers open during reset, as the top's gates
+already were. Its reason is the top's gate-level simulation at sign-off, which
+starts the partitions' RTL from random states: with the synchronized reset
+low from the start, the selection, sequencer, configuration and probe tag
+registers kept their start values (record "Closure of both levels").
