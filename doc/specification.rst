@@ -108,7 +108,7 @@ limits ``v`` to -32768 ... 32767.
 Partition
 ---------
 
-A partition has ``CANDIDATES`` lanes (6 to 10, the design uses 8). Lane ``c``
+A partition has ``CANDIDATES`` lanes (6 to 10, the design uses 7, chosen at the first synthesis). Lane ``c``
 runs candidate ``c``'s filter for whichever line is being processed. The
 partition processes one sample of one line per pass, and a pass takes 44
 cycles whatever the number of candidates. Eight lines at 276 ksps need a
