@@ -22,6 +22,11 @@ Date        Level          Stage reached    WNS (ns)    TNS (ns)   Hold (ns)  Ov
 2026-12-23  teq_top        routed, frozen   +0.132      0          +0.127     none      --      526,628 um2
 2026-12-23  teq_partition  whole sign-off   +0.373      0          +0.112     --        0       324,955 um2
 2026-12-23  teq_top        whole sign-off   +0.171      0          +0.127     --        0       526,628 um2
+2026-12-23  teq_partition  routed, via R    +0.482      0          +0.124     3 tracks  0       324,429 um2
+2026-12-23  teq_top        routed, bounds   -0.262      -1.781     +0.129     --        0       520,943 um2
+2026-12-23  teq_top        routed, closed   +0.755      0          +0.129     --        0       524,115 um2
+2026-12-23  teq_partition  whole sign-off   +0.470      0          +0.133     --        0       324,430 um2
+2026-12-23  teq_top        whole sign-off   +0.715      0          +0.125     --        0       524,115 um2
 ==========  =============  ===============  ==========  =========  =========  ========  ======  ===========
 
 Timing is at the slow corner with ideal clocks and wires estimated from the placement. Overflow
@@ -57,3 +62,11 @@ The top's routed row is the flow's own figures on its extraction, after the part
 bounded by their budgets in repair; its whole run passed every check but ``gatesim``, which is
 open under a ``tool:`` row, and flat timing across both levels gave setup +0.049 ns and hold
 +0.128 ns with every crossing within budget.
+
+The last five rows come from the record "Closure of both levels": the partition rebuilt from the
+RTL with its gates open in reset and extracted with the kit's via resistances, the top's first
+rebuild on it (the flow's bounds failed at 36 partition pins wired to top ports, and the ECO left
+the score unit's worst path unrepaired), the top once those pins kept only their port
+constraints, and the whole sign-off runs of both. Timing rows are the flow's own figures at the
+slow corner for setup and the fast corner for hold; the overflow is what global routing left,
+which the detailed router cleared.

@@ -205,6 +205,11 @@ endef
 flat-timing: flat-timing-data
 	tclsh scripts/flat_report.tcl $(FLAT) $(FLAT_STAGE) $(PORT_BUDGETS) $(FLAT)/report.txt
 
+# The worst crossing of each port group and instance, the excerpt kept in runs/
+.PHONY: flat-excerpt
+flat-excerpt: flat-timing
+	python3 scripts/flat_excerpt.py $(FLAT)/report.txt runs/flat-crossings.rst $$(git rev-parse --short HEAD)
+
 # The budget of the selection inputs tightened to 0.5 ns, below what the top takes to reach them
 flat-timing-bad: flat-timing-data
 	@mkdir -p $(FLAT)/bad
