@@ -240,8 +240,8 @@ share of the link (Port timing, below). Chip timing with the hand-off's Liberty
 views sees the insertion directly, since their arcs carry it.
 
 The insertion to balance is the mean arrival at the top's port registers (322
-on ``clk``, 84 on ``apb_clk``). Sign-off measured it on the signed-off layouts,
-in the top's whole run of the record "Sign-off after RTL freeze":
+on ``clk``, 84 on ``apb_clk``). Sign-off measured it in the top's whole run of
+the record "Closure of both levels":
 
 .. list-table::
    :header-rows: 1
@@ -252,37 +252,36 @@ in the top's whole run of the record "Sign-off after RTL freeze":
      - Skew at the port registers
    * - ``clk``
      - slow
-     - 1.860 ns
-     - 0.063 ns
+     - 2.148 ns
+     - 0.068 ns
    * - ``clk``
      - typical
-     - 1.166 ns
-     - 0.039 ns
+     - 1.345 ns
+     - 0.043 ns
    * - ``clk``
      - fast
-     - 0.769 ns
-     - 0.029 ns
+     - 0.887 ns
+     - 0.024 ns
    * - ``apb_clk``
      - slow
-     - 0.462 ns
-     - 0.012 ns
-   * - ``apb_clk``
-     - typical
-     - 0.290 ns
+     - 0.441 ns
      - 0.008 ns
    * - ``apb_clk``
+     - typical
+     - 0.279 ns
+     - 0.004 ns
+   * - ``apb_clk``
      - fast
-     - 0.196 ns
-     - 0.006 ns
+     - 0.190 ns
+     - 0.003 ns
 
-The same run gave a clock skew of 165 ps over the top's tree and a clock slew
-of 56 ps at the typical corner.
+The same run gave a clock skew of 175 ps over the top's tree and a clock slew
+of 64 ps at the typical corner.
 
 ``make clock-skew`` times both routed levels together, with the partition's
 netlist in every instance and each level's extracted parasitics, and gives the
-arrival at every register. It ran on the layouts as last rebuilt, which are
-newer than the signed-off ones and not yet signed off, so the two tables do
-not describe the same layouts. It times the slow and fast corners only, with
+arrival at every register. It ran on the same layouts (record "Closure of
+both levels"). It times the slow and fast corners only, with
 the kit's nominal extraction scaled up for the slow corner and down for the
 fast one, so its figures are estimates. The typical corner across both levels
 was not measured.
@@ -330,7 +329,7 @@ The 88 ``apb_clk`` registers are all in the top, and each partition holds 2,540
 of the 14,499 ``clk`` registers. Inside the block the trees of the top and of
 the partitions are balanced by the block's own flow. The same run found the
 largest skew between the two registers of any path through a partition port to
-be 0.313 ns at the slow corner, within the 0.8 ns that the port budgets set
+be 0.284 ns at the slow corner, within the 0.8 ns that the port budgets set
 aside for the clock trees.
 
 Resets
@@ -460,8 +459,8 @@ the same.
 
 The static IR-drop limit is 3% of the supply, shared as 1.5% in the partition
 and 1.5% at the top, because the drops of the two levels add. Both figures come
-from the whole sign-off runs of the two levels in the record "Sign-off after
-RTL freeze", at the typical corner on the workload run.
+from the whole sign-off runs of the two levels in the record "Closure of both
+levels", at the typical corner on the workload run.
 
 .. list-table::
    :header-rows: 1
@@ -471,16 +470,16 @@ RTL freeze", at the typical corner on the workload run.
      - ``VSS``
      - Limit
    * - partition, fed at its TopMetal1 pins
-     - 0.041% (0.5 mV)
-     - 0.035%
+     - 0.034% (0.41 mV)
+     - 0.031% (0.38 mV)
      - 1.5%
    * - top, fed at the points above (estimate)
-     - 0.34% (4.1 mV)
-     - 0.31% (3.7 mV)
+     - 0.34% (4.0 mV)
+     - 0.30% (3.6 mV)
      - 1.5%
    * - both levels added
-     - 0.38%
-     - 0.35%
+     - 0.37%
+     - 0.33%
      - 3%
 
 The top's figure is an estimate. Its run counts each partition at the 20 mW
@@ -489,7 +488,7 @@ activity comes from a simulation without cell delays, so glitch power is left
 out. The 3% is the block's own and counts from the feed points, so the drop in
 the chip's grid up to them is not part of it and must have a limit of its own in
 the chip's budget. By the allocation no part of the 3% is left to the chip. By
-the measured figures 2.62% of it is unused on ``VDD`` and 2.65% on ``VSS``, and
+the measured figures 2.63% of it is unused on ``VDD`` and 2.67% on ``VSS``, and
 that is what a chip budget that counts from its pads through this block could
 give to the chip's grid.
 
@@ -501,8 +500,8 @@ The 400 um square at the southwest corner of the top (x and y from 0 to
 routing and no grid of this block. The top's floorplan puts a placement
 blockage over it and an obstruction on every layer from Metal1 to TopMetal2, so
 the chip may route the fuse bank's own wiring over it. The top's floorplan check
-(``make check-top-floorplan``, part of the own checks in the record "Sign-off
-after RTL freeze") found no cell, no routed net and no supply net in the
+(``make check-top-floorplan``, part of the own checks in the record "Closure of
+both levels") found no cell, no routed net and no supply net in the
 square.
 
 Scan
@@ -597,44 +596,34 @@ What was run
      - Result
      - Record
    * - whole sign-off of the partition (``make signoff-partition``)
-     - ``SIGNOFF PASS``, setup +0.373 ns, hold +0.112 ns, DRC 0, LVS clean
-     - "Sign-off after RTL freeze"
+     - ``SIGNOFF PASS``, setup +0.470 ns, hold +0.133 ns, DRC 0, LVS clean
+     - "Closure of both levels"
    * - whole sign-off of the top (``make signoff-top``)
-     - ``SIGNOFF OPEN``, only ``gatesim`` open, setup +0.171 ns, hold
-       +0.127 ns, DRC 0, LVS clean
-     - "Sign-off after RTL freeze"
-   * - both levels from a clean clone (``make signoff``)
-     - the same verdicts and figures, every own check passed
-     - "Sign-off after RTL freeze"
+     - ``SIGNOFF PASS``, setup +0.715 ns, hold +0.125 ns, DRC 0, LVS clean,
+       gate-level runs from every start
+     - "Closure of both levels"
    * - flat timing of both levels (``make flat-timing``)
-     - func setup +0.049 ns (slow), hold +0.128 ns (fast), shift setup
-       +7.062 ns, 0 of 1,920 crossings over budget
-     - "Sign-off after RTL freeze"
+     - func setup +0.434 ns (slow), hold +0.129 ns (fast), shift setup
+       +6.894 ns, 0 of 1,920 crossings over budget
+     - "Closure of both levels"
    * - clock skew of both levels (``make clock-skew``)
-     - passed, largest crossing skew 0.313 ns against 0.8 ns
-     - not recorded, run on the layouts as last rebuilt
+     - passed, largest crossing skew 0.284 ns against 0.8 ns
+     - "Closure of both levels"
    * - scan shift simulation (``make scan-shift-partition scan-shift-top``)
      - all 4 chains of the partition and all 20 of the top shift
-     - "Sign-off after RTL freeze"
+     - "Closure of both levels"
    * - four-state reset simulation (``make fourstate``)
      - no unknown control output after 700 cycles, on the RTL, the
        synthesized and the routed netlists
-     - "Sign-off after RTL freeze"
+     - "Closure of both levels"
    * - gate-level runs on both routed netlists (``make gatesim-layout``)
      - ``BENCH PASS`` from unknown state and from three random starts
-     - "Sign-off after RTL freeze"
+     - "Closure of both levels"
 
-Sign-off's ``gatesim`` check is open at the top because it simulates the
-partitions from their RTL, and a register with an asynchronous clear behind a
-closed clock gate keeps its random start value there. The partition's own
-gate-level runs pass, and ``make gatesim-layout`` stands in for the top. The
-top's sign-off times the partitions through their timing views, so its slacks
-on paths through a partition pin rest on an abstract. Flat timing, which reads
-the partition's routed netlist in every instance, is the check of those paths.
-The flat timing of the record was made while the flow's extraction still left
-out most of each via's resistance (about a fifth of sign-off's total resistance
-was extracted), so its slacks may be optimistic until it runs again on the
-rebuilt layouts.
+The top's sign-off times the partitions through their timing views, so its
+slacks on paths through a partition pin rest on an abstract. Flat timing, which
+reads the partition's routed netlist in every instance with parasitics
+extracted as sign-off extracts them, is the check of those paths.
 
 Not run:
 
@@ -646,12 +635,9 @@ Not run:
 * There is no chip-level timing. The port budgets and the clock insertion above
   stand in for it.
 * Flat timing and the clock skew check were not run at the typical corner.
-* The layouts as last rebuilt, which the clock skew figures above describe, have
-  not been signed off. No run record yet covers the top's LEF and Liberty views
-  or the stand-alone SDCs, which ``make handoff`` checks against sign-off in
-  ``timing.txt``.
-* The seven surviving mutants (four at the top, three in the partition) have
-  no test that catches them.
+* Four mutants survive the bench within its bars (three at the top, one in the
+  partition). The record "Closure of both levels" gives the reason why each
+  changes no output, read from the RTL and not run.
 
 The top's static drop and power, and the slow and fast parasitics of the flat
 runs, are estimates, as noted where they are given.

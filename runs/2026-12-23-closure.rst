@@ -181,5 +181,29 @@ Mutants, all and control        29/30, 18/20         29/30, 19/20         26/30,
 gatesim                         pass                 pass                 open (tool row)      pass
 ==============================  ===================  ===================  ===================  ===================
 
-The partition's control mutants rose to 20 of 20 with its link bench, after these runs. The
-runs with ``--record`` that renew runs/signoff.csv follow in the next section.
+The partition's control mutants rose to 20 of 20 with its link bench, after these runs.
+
+Recorded runs
+-------------
+
+On the same layouts, with the link bench and the emptied pending list, ``make signoff-partition
+SIGNOFF_RECORD=--record`` (12.8 minutes) and then ``make signoff-top SIGNOFF_RECORD=--record``
+(19.1 minutes) renewed runs/signoff.csv::
+
+    SIGNOFF PASS teq_partition: 30 passed; not applicable: frozen, rebuilt, levels, record
+    SIGNOFF PASS teq_top: 31 passed; not applicable: frozen, rebuilt, record
+
+Their figures equal the runs above: partition setup +0.470 ns, hold +0.133 ns, mutants 29 of 30
+and 20 of 20, coverage 100% of lines and branches; top setup +0.715 ns, hold +0.125 ns, mutants
+27 of 30 and 20 of 20, coverage 100%, static drop 0.34% (VDD) and 0.30% (VSS). The survivors
+left are the three at the top that are read, not run, and the partition's history data bit.
+``rebuilt`` was not applicable, since no committed view was listed yet.
+
+``signoff run signoff/teq_partition.toml --release`` (16.8 minutes) then said ``SIGNOFF PASS
+teq_partition: 31 passed``; it ran without the kit's extra DRC rules and without density, which
+sign-off leaves out of a release of over 10,000 cells.
+
+The project's own checks (``make own-checks``) passed on these layouts: scan shift through all
+20 chains, the four-state reset on RTL, synthesized and routed netlists, the gate-level runs
+from unknown state and three random starts, the top floorplan targets, flat timing and clock
+skew.
