@@ -120,3 +120,12 @@ plusargs = ["+seed=1", "+seed=2"]
 [[fault]]
 patch = "tests/faults/lane_saturation_short.patch"
 fails = "bench"
+
+# Committed views, made by make views from this level's routed layout
+[[rebuilt]]
+committed = "views/teq_partition.lef"
+built = "build/teq_partition/views/teq_partition.lef"
+
+[[rebuilt]]
+committed = "views/teq_partition_*.lib"
+built = "build/teq_partition/views/teq_partition_*.lib"

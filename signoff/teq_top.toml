@@ -152,3 +152,12 @@ sources.VSS = [
 [[fault]]
 patch = "tests/faults/bridge_without_core_reset.patch"
 fails = "bench"
+
+# Committed views, made by make views from this level's routed layout
+[[rebuilt]]
+committed = "views/teq_top.lef"
+built = "build/teq_top/views/teq_top.lef"
+
+[[rebuilt]]
+committed = "views/teq_top_*.lib"
+built = "build/teq_top/views/teq_top_*.lib"
