@@ -62,7 +62,7 @@ views-top: $(TOP_ABSTRACT)
 
 # One whole run at a time on the machine: each takes tens of GB
 SIGNOFF_JOBS ?= 8
-TOP_SIGNOFF_FILES := $(T)/synth.v $(T)/final.def $(T)/final.gds
+TOP_SIGNOFF_FILES := $(T)/synth.v $(T)/final.def $(T)/final.gds $(TOP_ABSTRACT)
 no_whole_signoff = ! pgrep -af 'signoff run' | grep -v -- '--only\|--early' || { echo "another whole sign-off run is going"; exit 1; }
 
 .PHONY: signoff-top signoff-levels signoff
