@@ -207,3 +207,31 @@ The project's own checks (``make own-checks``) passed on these layouts: scan shi
 20 chains, the four-state reset on RTL, synthesized and routed netlists, the gate-level runs
 from unknown state and three random starts, the top floorplan targets, flat timing and clock
 skew.
+
+Hand-off
+--------
+
+``make handoff`` (2.5 minutes on these layouts) built every view of both levels into
+``build/handoff/``: the GDS of both levels, the LEF and the Liberty of each corner of both
+levels, routed netlists, SPEF (nominal, and capacitance times 1.12 and 0.88), stand-alone SDCs
+for each level, mode and corner, the pin order of both levels, the budgets and the flat timing
+and clock skew reports, which it ran again on the same layouts. A timer session that read only
+those files and the kit's cell and SRAM views gave these worst slacks beside sign-off's on the
+same layouts (``timing.txt``)::
+
+    level          mode   corner  check   hand-off  sign-off  difference
+    teq_partition  func   slow    setup     +0.434    +0.470      -0.036
+    teq_partition  func   fast    hold      +0.128    +0.133      -0.005
+    teq_partition  shift  slow    setup    +20.927   +20.966      -0.039
+    teq_top        func   slow    setup     +0.705    +0.715      -0.010
+    teq_top        func   fast    hold      +0.128    +0.125      +0.003
+    teq_top        shift  slow    setup     +6.894    +6.860      +0.034
+
+The partition's hand-off setup is its lane path with the capacitance scaled as sign-off scales
+it, on the flow's extraction. ``make views`` then copied the LEF and Liberty of both levels into
+``views/``, and sign-off's ``rebuilt`` check (``--only rebuilt``) passed 4 of 4 items at each
+level against the built ones.
+
+``signoff run signoff/teq_top.toml --release`` (12.6 minutes) said ``SIGNOFF PASS teq_top: 32
+passed``, with the kit's extra DRC rules and density left out as for the partition.
+
