@@ -128,3 +128,63 @@ runs are named by their plusargs (``test=NAME``) in the top-level testbench.
        always accepted after the clear. ``fft_ready`` never depends on
        selection delivery.
      - ``test=backpressure`` (stalled probe link, eight selections)
+
+Review of the first full pass
+-----------------------------
+
+Once both levels had been routed and signed off once, the layouts, the flow and
+the reports were reviewed again in the same way. These rows are what it found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 26 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F0
+     - The partitions' cleared registers behind closed clock gates relied on
+       the clear alone. An event-driven simulation of the RTL that starts with
+       the synchronized reset low sees no edge and leaves them at random
+       values, so the top's gate-level runs failed from two of three starts.
+     - serious
+     - Each gate in front of cleared registers is held open while its
+       domain's synchronized reset is asserted.
+     - sign-off's ``gatesim`` at the top (20 of 20 items) and ``make
+       gatesim-layout``
+   * - F1
+     - Flat timing counted 16 drivers without parasitics and still passed, so
+       a loaded net without parasitics would have gone unmeasured.
+     - minor
+     - The run lists every such driver and stops on one that drives a load.
+       The 16 are the history SRAM's unread data bits.
+     - ``make flat-timing``, ``make flat-parasitics-bad``
+   * - F2
+     - A make target named a tool.
+     - minor
+     - The target is named for its step (``equivalence-partition``).
+     - ``make ci``
+   * - F3
+     - CI installed make and tcl only, and without jq the design file lists
+       came out empty without an error.
+     - minor
+     - CI installs every package that ``make ci`` uses, and make stops on an
+       empty file list.
+     - ``.ci/run``; make stops with jq off the path
+   * - F4
+     - Flat setup was +0.049 ns against sign-off's +0.171 ns, with RC
+       corners scaled by an estimated 11%.
+     - minor
+     - Extraction restores the via resistances, flat corners scale the
+       capacitance by 1.12 and 0.88 as sign-off does, and the top flow no
+       longer bounds pins wired to top ports, which had used up its repair.
+     - ``make flat-timing`` (+0.434 ns; sign-off's worst top path within
+       10 ps of flat)
+   * - F5
+     - The partition's port registers lie about 250 um from their pins.
+     - minor
+     - Tried with a placement region along the east edge: the port paths got
+       worse, since the worst is logic behind ``prb_ready``. Not kept.
+     - record "Closure of both levels"
