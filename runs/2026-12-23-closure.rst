@@ -235,3 +235,20 @@ level against the built ones.
 ``signoff run signoff/teq_top.toml --release`` (12.6 minutes) said ``SIGNOFF PASS teq_top: 32
 passed``, with the kit's extra DRC rules and density left out as for the partition.
 
+Release 1.0
+-----------
+
+``make signoff handoff`` ran in a fresh clone of commit f3feded with no build folder: both
+levels from the RTL to GDS, the whole sign-off of each, the project's own checks and the
+hand-off, in 34 minutes, exit 0::
+
+    SIGNOFF PASS teq_partition: 31 passed; not applicable: lock, frozen, levels
+    SIGNOFF PASS teq_top: 32 passed; not applicable: lock, frozen
+
+``rebuilt``, ``faults`` and ``record`` passed at both levels there, so the committed views and
+runs/signoff.csv agree with a new build. Setup, hold, drop, coverage and mutant figures equal
+the recorded runs, flat timing gave the same table (func setup +0.434 ns, hold +0.129 ns, no
+crossing over budget), and the hand-off's own timing the same figures. ``lock`` was not
+applicable only because the clone lies outside the project's usual place. That commit is
+tagged ``v1.0``.
+
