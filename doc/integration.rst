@@ -329,7 +329,7 @@ The 88 ``apb_clk`` registers are all in the top, and each partition holds 2,540
 of the 14,499 ``clk`` registers. Inside the block the trees of the top and of
 the partitions are balanced by the block's own flow. The same run found the
 largest skew between the two registers of any path through a partition port to
-be 0.284 ns at the slow corner, within the 0.8 ns that the port budgets set
+be 0.313 ns at the slow corner, within the 0.8 ns that the port budgets set
 aside for the clock trees.
 
 Resets
@@ -607,7 +607,7 @@ What was run
        +6.894 ns, 0 of 1,920 crossings over budget
      - "Closure of both levels"
    * - clock skew of both levels (``make clock-skew``)
-     - passed, largest crossing skew 0.284 ns against 0.8 ns
+     - passed, largest crossing skew 0.313 ns against 0.8 ns
      - "Closure of both levels"
    * - scan shift simulation (``make scan-shift-partition scan-shift-top``)
      - all 4 chains of the partition and all 20 of the top shift

@@ -118,7 +118,7 @@ Flat setup, shift slow          +7.062 ns                    +6.894 ns
 Flat hold, shift fast           +0.128 ns                    +0.129 ns
 Crossings over budget           0 of 1,920                   0 of 1,920
 Least budget headroom           1.199 ns                     0.555 ns (``rst_n``)
-Largest crossing skew           0.301 ns                     0.284 ns
+Largest crossing skew           0.301 ns                     0.313 ns
 Flat RC corners                 R and C x 1.11 and 0.89      C x 1.12 and 0.88
 ==============================  ===========================  ===========================
 
