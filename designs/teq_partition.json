@@ -37,6 +37,7 @@
     "files": [
       "rtl/common/teq_sync2.sv",
       "rtl/common/teq_reg_slice.sv",
+      "rtl/common/teq_layout_revision.sv",
       "rtl/common/teq_sram_256x32.sv",
       "rtl/common/teq_sram_512x64.sv",
       "rtl/top/teq_score_pkg.sv",

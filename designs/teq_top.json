@@ -5,6 +5,7 @@
     "rtl/common/teq_reset_sync.sv",
     "rtl/common/teq_sync2.sv",
     "rtl/common/teq_reg_slice.sv",
+    "rtl/common/teq_layout_revision.sv",
     "rtl/common/teq_sram_256x16.sv",
     "rtl/common/teq_sram_256x32.sv",
     "rtl/common/teq_sram_256x64.sv",
