@@ -10,6 +10,9 @@ module teq_tb;
   int candidates = 8;
   localparam int LINES_ALL = 32;
 
+  // INFO bits 7:4 in release 1.1 (Interface document, section APB registers)
+  localparam int LAYOUT_REVISION = 1;
+
   // Loop bounds are variables, since the simulator's compiler unrolls loops
   // of constant bounds together with the tasks inlined into them, and the
   // bench then took twenty minutes to build.
@@ -577,13 +580,17 @@ module teq_tb;
          | (selected_mode[line] << 20) | (selected_cand[line] << 22) | (running << 26);
   endfunction
 
+  function automatic int info_word();
+    return (LAYOUT_REVISION << 4) | candidates;
+  endfunction
+
   // Expected read data, with the bits that are defined
   function automatic void expected_read(int address, output int value, output int mask);
     int word = (address & 16'hffff) >> 2;
     value = 0;
     mask = 32'hffff_ffff;
     address &= 16'hfffc;
-    if (address == 16'h0000) value = candidates;
+    if (address == 16'h0000) value = info_word();
     else if (address == 16'h0004) value = window_reg;
     else if (address == 16'h0008) value = gap_reg;
     else if (address == 16'h0010) value = scores.done;
@@ -851,9 +858,13 @@ module teq_tb;
       if (cycle > core_released + 700) fail($sformatf("READY is 0x%x 700 cycles after reset, expected 0xf", value));
       reg_read(16'h0018, value);
     end
-    // candidates per line, as the score unit and every partition see them
+    // candidates per line, as the score unit and every partition see them,
+    // and the layout revision above them
     reg_read(16'h0000, value);
-    candidates = value;
+    candidates = value & 4'hf;
+    if (((value >> 4) & 4'hf) != LAYOUT_REVISION)
+      fail($sformatf("INFO reads layout revision %0d in bits 7:4, expected %0d", (value >> 4) & 4'hf, LAYOUT_REVISION));
+    if ((value >> 8) != 0) fail($sformatf("INFO reads 0x%08x, but bits 31:8 must read 0", value));
     for (int p = 0; p < partition_count; p++) begin
       int lanes;
       reg_read(partition_address(p, 16'h012), lanes);

@@ -584,7 +584,7 @@
     int value;
     reg_read(16'h0000, value);
     if (apb_abandoned) fail($sformatf("the first APB access after %s was abandoned", after));
-    if (value != candidates) fail($sformatf("the first APB access after %s read INFO as 0x%x, expected %0d", after, value, candidates));
+    if (value != info_word()) fail($sformatf("the first APB access after %s read INFO as 0x%x, expected 0x%x", after, value, info_word()));
   endtask
 
   // An access abandoned by apb_rst_n may or may not have written; the

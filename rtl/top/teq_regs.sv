@@ -122,6 +122,17 @@ module teq_regs #(
   assign done_clear  = done_strobe ? access_wdata : '0;
   assign order_clear = order_strobe ? access_wdata : '0;
 
+  // layout revision, raised by every metal-only revision
+  localparam logic [3:0] LAYOUT_REVISION = 4'd1;
+
+  logic [3:0] revision;
+
+  teq_layout_revision #(
+    .VALUE (LAYOUT_REVISION)
+  ) u_revision (
+    .revision (revision)
+  );
+
   // read data of the registers answering at once
   logic [31:0] local_data;
 
@@ -133,7 +144,7 @@ module teq_regs #(
       local_data = {5'd0, best_data};
     end else if (is_local) begin
       case (offset)
-        INFO:    local_data = 32'(CANDIDATES);
+        INFO:    local_data = {24'd0, revision, 4'(CANDIDATES)};
         WINDOW:  local_data = {30'd0, window};
         GAP:     local_data = {24'd0, gap};
         DONE:    local_data = done;
