@@ -301,6 +301,15 @@ an unlisted address, which reads 0 and writes nothing.
      - 3:0
      - ``CANDIDATES``
      - candidates per line
+   * -
+     -
+     - R
+     - 7:4
+     - 1
+     - ``LAYOUT_REVISION``, the count of metal-only revisions of the layout,
+       which is changed by the metal and via layers alone. It reads 1 in
+       release 1.1 (release 1.0 had no such field and reads 0). Bits 31:8
+       read 0.
    * - 0x0004
      - ``WINDOW``
      - RW
