@@ -1,11 +1,11 @@
 # Synthesis of one level at the slow corner.
 # Words: top NAME files LIST.f sdc FILE out DIR libs {CELLS MACROS..} lef TECH [includes {DIR..}]
-# [parameters {NAME=VALUE..}] [blackboxes {MODULE..}]
+# [parameters {NAME=VALUE..}] [blackboxes {MODULE..}] [threads N]
 
-array set arg {includes {} parameters {} blackboxes {}}
+array set arg {includes {} parameters {} blackboxes {} threads 8}
 array set arg $argv
 
-set_thread_count 8
+set_thread_count $arg(threads)
 
 # Libraries, cells first since they set the units
 foreach lib $arg(libs) {

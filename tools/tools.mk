@@ -13,7 +13,8 @@ TOOL_VERSIONS := $(shell $(SYNTH) --version 2>&1 | head -1; $(PNR) --version 2>&
 
 # Synthesis of one level: top, file list, constraints, build folder, Liberty files (cells first),
 # technology LEF, parameters, include folders, hardened blocks
-synthesize = $(SYNTH) tools/synth.tcl top $(1) files $(2) sdc $(3) out $(4) libs "$(5)" lef $(6) parameters "$(7)" includes "$(8)" blackboxes "$(9)"
+synthesize = $(SYNTH) tools/synth.tcl top $(1) files $(2) sdc $(3) out $(4) libs "$(5)" lef $(6) parameters "$(7)" includes "$(8)" blackboxes "$(9)" \
+	threads $(SYNTH_THREADS)
 
 # Cells, registers and area from a synthesis log
 synthesis_result = sed -n 's/.*FLOW-040\] \([0-9]*\) cells, \([0-9]*\) of them registers, area \([0-9.]*\).*/synthesis: \1 cells, \2 registers, area \3 um2/p' $(1)
