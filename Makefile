@@ -71,7 +71,8 @@ PARTITION_SETUP := flow/teq_partition/setup.tcl $(FLOW_COMMON) $(PARTITION_SDC)
 $(eval $(call stage_inputs,$(P)/synth.inputs,$(PARTITION_DESIGN) $(PARTITION_FILES) tools/synth.tcl $(PARTITION_SDC) $(SIGNOFF_SDC),$(PARTITION_PARAMETERS) $(TOOL_VERSIONS)))
 $(eval $(call stage_inputs,$(P)/floorplan.inputs,$(P)/synth.v $(PARTITION_SETUP) flow/teq_partition/floorplan.tcl flow/teq_partition/pdn.tcl,$(TOOL_VERSIONS)))
 $(eval $(call stage_inputs,$(P)/global.inputs,$(P)/floorplan.odb $(PARTITION_SETUP) flow/teq_partition/place.tcl,$(TOOL_VERSIONS)))
-$(eval $(call stage_inputs,$(P)/place.inputs,$(P)/global.odb $(PARTITION_SETUP) flow/teq_partition/place_detail.tcl,$(TOOL_VERSIONS)))
+$(eval $(call stage_inputs,$(P)/spares.inputs,$(P)/global.odb $(PARTITION_SETUP) flow/common/spares.tcl flow/teq_partition/spares.tcl,$(TOOL_VERSIONS)))
+$(eval $(call stage_inputs,$(P)/place.inputs,$(P)/spares.odb $(PARTITION_SETUP) flow/teq_partition/place_detail.tcl,$(TOOL_VERSIONS)))
 $(eval $(call stage_inputs,$(P)/abstract.inputs,$(P)/place.odb $(PARTITION_SETUP) flow/teq_partition/abstract.tcl,$(TOOL_VERSIONS)))
 $(eval $(call stage_inputs,$(P)/checks.inputs,$(P)/global.odb $(PARTITION_SETUP) $(PARTITION_SHIFT_SDC) flow/common/checks.tcl flow/teq_partition/check.tcl,$(TOOL_VERSIONS)))
 $(eval $(call stage_inputs,$(P)/equivalence.inputs,$(P)/global.v $(PARTITION_FILES) tools/equivalence.sh,$(PARTITION_PARAMETERS) $(TOOL_VERSIONS)))
@@ -91,6 +92,11 @@ $(P)/floorplan.odb: $(P)/floorplan.inputs
 $(P)/global.odb $(P)/global.v &: $(P)/global.inputs
 	$(call layout,flow/teq_partition/place.tcl,$(P)/global.log) > /dev/null
 	@grep -h '^scan:' $(P)/global.log
+
+# Spare cell clusters among the placed registers
+$(P)/spares.odb: $(P)/spares.inputs
+	$(call layout,flow/teq_partition/spares.tcl,$(P)/spares.log) > /dev/null
+	@grep -h '^spares:' $(P)/spares.log
 
 $(P)/place.odb: $(P)/place.inputs
 	$(call layout,flow/teq_partition/place_detail.tcl,$(P)/place.log) > /dev/null
@@ -166,7 +172,8 @@ TOP_SETUP := flow/teq_top/setup.tcl $(FLOW_COMMON) $(TOP_SDC) $(PARTITION_ABSTRA
 $(eval $(call stage_inputs,$(T)/synth.inputs,$(TOP_DESIGN) $(TOP_FILES) tools/synth.tcl $(TOP_SDC) $(SIGNOFF_SDC) $(P)/views/teq_partition_slow.lib,$(TOOL_VERSIONS)))
 $(eval $(call stage_inputs,$(T)/floorplan.inputs,$(T)/synth.v $(TOP_SETUP) flow/teq_top/floorplan.tcl flow/teq_top/pdn.tcl,$(TOOL_VERSIONS)))
 $(eval $(call stage_inputs,$(T)/global.inputs,$(T)/floorplan.odb $(TOP_SETUP) flow/teq_top/place.tcl,$(TOOL_VERSIONS)))
-$(eval $(call stage_inputs,$(T)/place.inputs,$(T)/global.odb $(TOP_SETUP) flow/teq_top/place_detail.tcl,$(TOOL_VERSIONS)))
+$(eval $(call stage_inputs,$(T)/spares.inputs,$(T)/global.odb $(TOP_SETUP) flow/common/spares.tcl flow/teq_top/spares.tcl,$(TOOL_VERSIONS)))
+$(eval $(call stage_inputs,$(T)/place.inputs,$(T)/spares.odb $(TOP_SETUP) flow/teq_top/place_detail.tcl,$(TOOL_VERSIONS)))
 
 $(T)/rtl.f: $(T)/synth.inputs
 	@test -f $(TOP_DESIGN) || { echo "missing $(TOP_DESIGN)"; exit 1; }
@@ -184,6 +191,11 @@ $(T)/floorplan.odb: $(T)/floorplan.inputs
 $(T)/global.odb $(T)/global.v &: $(T)/global.inputs
 	$(call layout,flow/teq_top/place.tcl,$(T)/global.log) > /dev/null
 	@grep -h '^scan:' $(T)/global.log
+
+# Spare cell clusters among the placed registers
+$(T)/spares.odb: $(T)/spares.inputs
+	$(call layout,flow/teq_top/spares.tcl,$(T)/spares.log) > /dev/null
+	@grep -h '^spares:' $(T)/spares.log
 
 $(T)/place.odb: $(T)/place.inputs
 	$(call layout,flow/teq_top/place_detail.tcl,$(T)/place.log) > /dev/null
@@ -206,11 +218,18 @@ budgets-top: $(T)/budgets.tsv
 
 ## Continuous integration
 
+# The spare clusters of the partition after global placement, and their distance check with its
+# failing case, run in order since both read the same report
+.PHONY: spares-ci
+spares-ci: $(P)/spares.odb
+	$(MAKE) --no-print-directory spare-distance-partition
+	$(MAKE) --no-print-directory spare-distance-partition-bad
+
 # The sign-off command's quick groups on both levels, the partition's flow through global placement
 # with its flow rules and equivalence, the floorplan check and its failing case, and the early
 # sign-off of the placed partition and of the synthesized top
 .PHONY: ci
-ci: ci-flow equivalence-partition check-floorplan check-floorplan-bad synth-top
+ci: ci-flow equivalence-partition check-floorplan check-floorplan-bad synth-top spares-ci
 	BUILD=$(BUILD) scripts/ci.sh
 
 .PHONY: clean-top

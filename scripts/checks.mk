@@ -258,3 +258,41 @@ clock-skew-bad: $(FLAT_SPEF)
 	$(call expect_failure,tclsh scripts/clock_skew_report.tcl $(FLAT)/skew_bad $(FLAT_STAGE) $(SKEW_ALLOWANCE) > $(FLAT)/skew_bad/report.log)
 	@grep -h 'FAULT\|clock skew:' $(FLAT)/skew_bad/report.log | head -8
 	@grep -q '^FAULT .*no clock reaches' $(FLAT)/skew_bad/report.log
+
+## Spare cells
+
+# Every register of a level within SPARE_REACH_UM of a spare cluster, on its latest layout: routed,
+# placed, or just after the spares went in
+SPARE_REACH_UM := 150
+spare_def = $(firstword $(wildcard $(1)/final.def $(1)/place.def) $(1)/spares.def)
+SPARE_LEF := $(KIT_LEF) $(call sram_lef,$(PARTITION_MACROS) $(TOP_MACROS))
+
+# level, build folder
+define spare_distance
+	@$(call present,$(call spare_def,$(2)))
+	@mkdir -p $(CHECKS)
+	python3 scripts/spare_distance.py $(1) $(call spare_def,$(2)) $(CHECKS)/$(1).spares.tsv $(SPARE_REACH_UM) $(SPARE_LEF)
+endef
+
+# The same layout without the cluster that is nearest to the most registers
+define spare_distance_bad
+	$(call spare_distance,$(1),$(2))
+	python3 tests/cases/spare_cluster_removed.py $(call spare_def,$(2)) $(CHECKS)/$(1).spares.tsv $(CHECKS)/$(1).spares_removed.def
+	$(call expect_failure,python3 scripts/spare_distance.py $(1) $(CHECKS)/$(1).spares_removed.def $(CHECKS)/$(1).spares_removed.tsv $(SPARE_REACH_UM) $(SPARE_LEF))
+endef
+
+.PHONY: spare-distance spare-distance-partition spare-distance-top spare-distance-bad spare-distance-partition-bad spare-distance-top-bad
+spare-distance: spare-distance-partition spare-distance-top
+spare-distance-bad: spare-distance-partition-bad spare-distance-top-bad
+
+spare-distance-partition:
+	$(call spare_distance,teq_partition,$(P))
+
+spare-distance-top:
+	$(call spare_distance,teq_top,$(T))
+
+spare-distance-partition-bad:
+	$(call spare_distance_bad,teq_partition,$(P))
+
+spare-distance-top-bad:
+	$(call spare_distance_bad,teq_top,$(T))

@@ -1,7 +1,7 @@
 # Partition detailed placement: design repair, legal rows and the placement timing report
 
 source flow/teq_partition/setup.tcl
-read_db $build/global.odb
+read_db $build/spares.odb
 read_sdc constraints/teq_partition.func.sdc
 set_kit_rc
 

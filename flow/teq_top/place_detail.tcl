@@ -1,7 +1,7 @@
 # Top detailed placement: design repair, legal rows and the placement timing report
 
 source flow/teq_top/setup.tcl
-read_db $build/global.odb
+read_db $build/spares.odb
 read_sdc constraints/teq_top.func.sdc
 set_kit_rc
 

@@ -1,0 +1,167 @@
+# Spare cell clusters for metal-only changes, placed among the legal registers after global placement
+
+# Cells of one cluster
+# The flop is the scan flop with asynchronous clear that the design's registers become, so that
+# a later change can also put it on a chain. Every input is tied low, which holds the flop in
+# clear with its clock still.
+set spare_mix {
+    inv sg13g2_inv_2 2
+    nand2 sg13g2_nand2_2 2
+    nor2 sg13g2_nor2_2 2
+    mux2 sg13g2_mux2_1 1
+    xor2 sg13g2_xor2_1 1
+    buf sg13g2_buf_8 1
+    flop sg13g2_sdfrbpq_1 1
+}
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 8
+
+proc register_points {} {
+    set points {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^sg13g2_s?dfrbp} [[$inst getMaster] getName]]} continue
+        if {[string match spare_* [$inst getName]]} continue
+        set box [$inst getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    return $points
+}
+
+proc distance {a b} {
+    expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1])}
+}
+
+proc nearest {point sites} {
+    set best 0
+    set best_distance Inf
+    set index 0
+    foreach site $sites {
+        set d [distance $point $site]
+        if {$d < $best_distance} {
+            set best $index
+            set best_distance $d
+        }
+        incr index
+    }
+    list $best $best_distance
+}
+
+# The register nearest the middle of a group, so that every site lies in a row among logic
+proc middle_register {points} {
+    set x 0.0
+    set y 0.0
+    foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+    }
+    set middle [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+    lindex $points [lindex [nearest $middle $points] 0]
+}
+
+# Sites in database units: one for each square of the given pitch that holds registers, drawn to
+# the registers it serves, then more at the farthest register until every register lies within
+# the given reach
+proc spare_sites {points pitch reach} {
+    set groups [dict create]
+    foreach point $points {
+        dict lappend groups [list [expr {int([lindex $point 0] / $pitch)}] [expr {int([lindex $point 1] / $pitch)}]] $point
+    }
+    set sites {}
+    dict for {square members} $groups { lappend sites [middle_register $members] }
+
+    for {set round 0} {$round < 8} {incr round} {
+        set served [dict create]
+        foreach point $points { dict lappend served [lindex [nearest $point $sites] 0] $point }
+        set sites [lmap index [lsort -integer [dict keys $served]] { middle_register [dict get $served $index] }]
+    }
+
+    while 1 {
+        set farthest ""
+        set largest 0
+        foreach point $points {
+            set d [lindex [nearest $point $sites] 1]
+            if {$d > $largest} {
+                set largest $d
+                set farthest $point
+            }
+        }
+        if {$largest <= $reach} break
+        lappend sites $farthest
+    }
+    list $sites $largest
+}
+
+# Clusters named spare_N_*, each placed around its site for the legalizer to settle, every cell
+# and net dont_touch. Returns the figures of the stage.
+proc insert_spare_clusters {pitch_um reach_um} {
+    global spare_mix spare_tie spare_tie_fanout
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set dbu [$db getDbuPerMicron]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+    lassign [spare_sites [register_points] [expr {$pitch_um * $dbu}] [expr {$reach_um * $dbu}]] sites largest
+    set cells 0
+    set cluster 0
+    foreach site $sites {
+        lassign $site x y
+        set inputs {}
+        set members {}
+        set slot 0
+        foreach {kind master count} $spare_mix {
+            for {set index 0} {$index < $count} {incr index} {
+                set inst [odb::dbInst_create $block [$db findMaster $master] spare_${cluster}_${kind}_$index]
+                $inst setLocation [expr {$x + ($slot % 4 - 2) * 8 * $dbu}] [expr {$y + ($slot / 4 - 2) * $row_height}]
+                $inst setPlacementStatus PLACED
+                lappend members $inst
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isInputSignal]} { lappend inputs $iterm }
+                }
+                incr slot
+                incr cells
+            }
+        }
+
+        set tie 0
+        for {set first 0} {$first < [llength $inputs]} {incr first $spare_tie_fanout} {
+            set inst [odb::dbInst_create $block [$db findMaster $spare_tie] spare_${cluster}_tie_$tie]
+            $inst setLocation [expr {$x + ($slot % 4 - 2) * 8 * $dbu}] [expr {$y + ($slot / 4 - 2) * $row_height}]
+            $inst setPlacementStatus PLACED
+            lappend members $inst
+            set net [odb::dbNet_create $block spare_${cluster}_low_$tie]
+            [$inst findITerm L_LO] connect $net
+            foreach iterm [lrange $inputs $first [expr {$first + $spare_tie_fanout - 1}]] { $iterm connect $net }
+            lappend members $net
+            incr tie
+            incr slot
+            incr cells
+        }
+        foreach member $members { $member setDoNotTouch 1 }
+        incr cluster
+    }
+    global_connect
+    detailed_placement
+
+    set placed 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isFiller] && ![[$inst getMaster] isBlock]} { incr placed }
+    }
+    set reach [format %.1f [expr {$largest / double($dbu)}]]
+    puts "spares: $cluster clusters, $cells cells ([format %.2f [expr {100.0 * $cells / $placed}]]% of $placed), every register within $reach um of a site"
+    list spare_clusters $cluster spare_cells $cells spare_share_pct [format %.2f [expr {100.0 * $cells / $placed}]] spare_site_reach_um $reach
+}
+
+# The layout revision's tie cells and nets keep their places and wiring
+proc keep_revision_cells {} {
+    set kept 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match *u_revision* [$inst getName]]} continue
+        $inst setDoNotTouch 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} { [$iterm getNet] setDoNotTouch 1 }
+        }
+        incr kept
+    }
+    puts "spares: $kept revision cells kept"
+    return $kept
+}

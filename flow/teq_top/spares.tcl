@@ -1,0 +1,15 @@
+# Top spare cells: clusters among the registers after global placement, and the layout revision kept
+
+source flow/teq_top/setup.tcl
+source flow/common/spares.tcl
+read_db $build/global.odb
+
+# Registers that global placement left on a block land elsewhere, so clusters go where the
+# legalizer puts the registers.
+detailed_placement
+
+set figures [insert_spare_clusters 250 140]
+lappend figures revision_cells [keep_revision_cells]
+write_summary $build/spares.summary $figures
+write_db $build/spares.odb
+write_def $build/spares.def
