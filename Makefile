@@ -170,7 +170,7 @@ TOP_SHIFT_SDC := constraints/teq_top.shift.sdc
 TOP_SETUP := flow/teq_top/setup.tcl $(FLOW_COMMON) $(TOP_SDC) $(PARTITION_ABSTRACT)
 
 $(eval $(call stage_inputs,$(T)/synth.inputs,$(TOP_DESIGN) $(TOP_FILES) tools/synth.tcl $(TOP_SDC) $(SIGNOFF_SDC) $(P)/views/teq_partition_slow.lib,$(TOOL_VERSIONS)))
-$(eval $(call stage_inputs,$(T)/floorplan.inputs,$(T)/synth.v $(TOP_SETUP) flow/teq_top/floorplan.tcl flow/teq_top/pdn.tcl,$(TOOL_VERSIONS)))
+$(eval $(call stage_inputs,$(T)/floorplan.inputs,$(T)/synth.v $(TOP_SETUP) flow/teq_top/floorplan.tcl flow/teq_top/pins.tcl flow/teq_top/pdn.tcl,$(TOOL_VERSIONS)))
 $(eval $(call stage_inputs,$(T)/global.inputs,$(T)/floorplan.odb $(TOP_SETUP) flow/teq_top/place.tcl,$(TOOL_VERSIONS)))
 $(eval $(call stage_inputs,$(T)/spares.inputs,$(T)/global.odb $(TOP_SETUP) flow/common/spares.tcl flow/teq_top/spares.tcl,$(TOOL_VERSIONS)))
 $(eval $(call stage_inputs,$(T)/place.inputs,$(T)/spares.odb $(TOP_SETUP) flow/teq_top/place_detail.tcl,$(TOOL_VERSIONS)))

@@ -64,15 +64,11 @@ create_blockage -region "$east_column $channel_bottom [expr {$east_column + $par
 cut_rows -halo_width_x $halo -halo_width_y [expr {$halo / 2}]
 
 # Pins
-# Samples enter on the west edge just above the fuse square; FFT bins and probes leave on the east
-# edge beside the score unit; APB, scan, clock and reset sit on the north edge over the spine.
-proc port_names {patterns} { lmap port [get_ports $patterns] { get_full_name $port } }
-set_io_pin_constraint -pin_names [port_names {smp_*}] -region left:[expr {$fuse + 2}]-[expr {$strip - 2}]
-set_io_pin_constraint -pin_names [port_names {fft_* prb*}] -region right:10-[expr {$strip - 10}]
-set north [port_names {apb_* scan_* clk rst_n}]
-set spine_west [expr {$west_column + $partition_width}]
-set_io_pin_constraint -pin_names $north -region top:[expr {$spine_west - 200}]-[expr {$east_column + 200}]
-place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 0.84
+# Samples enter on the west edge just above the fuse square, FFT bins and probes leave on the east
+# edge beside the score unit, and APB, scan, clock and reset sit on the north edge over the spine.
+# Each pin keeps the place it had in release 1.0, which the chip is wired to, whatever the netlist
+# does to the placer's choice.
+source flow/teq_top/pins.tcl
 set_routing_layers -signal $signal_layers
 
 # Scan flops before the grid
