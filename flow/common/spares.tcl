@@ -151,17 +151,29 @@ proc insert_spare_clusters {pitch_um reach_um} {
     list spare_clusters $cluster spare_cells $cells spare_share_pct [format %.2f [expr {100.0 * $cells / $placed}]] spare_site_reach_um $reach
 }
 
-# The layout revision's tie cells and nets keep their places and wiring
+# The layout revision's tie cells and nets keep their places and wiring. The unused cell of each
+# bit goes beside the used one, so that a metal-only revision rewires the bit over a few microns.
 proc keep_revision_cells {} {
+    set block [ord::get_db_block]
     set kept 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match *u_revision* [$inst getName]]} continue
-        $inst setDoNotTouch 1
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} { [$iterm getNet] setDoNotTouch 1 }
+    foreach used [$block getInsts] {
+        if {![regexp {^(.*u_revision\.g_bit\\?\[\d+\\?\])\.u_(one|zero)$} [$used getName] -> bit side]} continue
+        set output [lindex [lmap iterm [$used getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+        if {[$output getNet] eq "NULL" || [llength [[$output getNet] getITerms]] < 2} continue
+        set other [$block findInst $bit.u_[expr {$side eq "one" ? "zero" : "one"}]]
+        if {$other eq "NULL"} { error "spares: $bit has no second tie cell" }
+        lassign [$used getLocation] x y
+        $other setLocation [expr {$x + [[$used getMaster] getWidth]}] $y
+        $other setPlacementStatus PLACED
+        foreach inst [list $used $other] {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} { [$iterm getNet] setDoNotTouch 1 }
+            }
+            $inst setDoNotTouch 1
+            incr kept
         }
-        incr kept
     }
-    puts "spares: $kept revision cells kept"
+    if {$kept != 8} { error "spares: $kept revision cells found, 8 expected" }
+    puts "spares: $kept revision cells kept, each unused one beside its bit's used one"
     return $kept
 }
