@@ -35,11 +35,14 @@ set faults {}
 
 # Insertion at every register
 # A register's insertion is the middle of its early and late arrival. A register that no clock
-# reaches is a fault, since its skew can't be judged.
+# reaches is a fault, since its skew can't be judged, but for a spare flop, whose clock is tied low
+# until a metal change puts it to use.
 set insertion {}
+set spares 0
 foreach row [read_table $folder/func.arrivals.tsv] {
     set corner [dict get $row corner]
     set register [dict get $row register]
+    if {[dict get $row clock] eq "-" && [regexp {(^|/)spare_\d+_flop_\d+$} $register]} { incr spares; continue }
     if {[dict get $row clock] eq "-"} { lappend faults "$corner: no clock reaches $register"; continue }
     foreach key {early_ns late_ns} {
         if {![string is double -strict [dict get $row $key]]} { error "unparsed arrival of $register: [dict get $row $key]" }
@@ -52,6 +55,7 @@ foreach row [read_table $folder/func.arrivals.tsv] {
 
 set tree [expr {$stage eq "routed" ? "clock trees on both levels" : "no clock tree yet, clock nets estimated from the placement"}]
 line "Clock insertion and skew across both levels in functional mode ($stage, $tree)"
+line "Spare flops with their clocks tied low, left out: [expr {$spares / [llength $corners]}] at each corner"
 line ""
 line [format "%-5s %-8s %-8s %9s %9s %9s %9s %9s" corner clock level registers min_ns max_ns mean_ns skew_ns]
 foreach key [lsort [dict keys $groups]] {

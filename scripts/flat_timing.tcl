@@ -50,7 +50,8 @@ if {$propagated} { set_propagated_clock [all_clocks] }
 read_parasitics
 
 # Drivers without parasitics
-# Only a driver whose net has no load may lack parasitics (the history SRAM's unread data bits).
+# Only a driver whose net has no load may lack parasitics (the history SRAM's unread data bits,
+# the spare cells' open outputs and the unused revision tie cells).
 # Any other would leave its slack unmeasured, so the run stops on it.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} { error "unparsed annotation report: $annotation" }
@@ -62,7 +63,11 @@ foreach line [lrange [split $annotation \n] 1 end] {
     if {$name eq "" || [string match "Found *" $name]} { continue }
     set pin [get_pins -quiet $name]
     if {$pin eq ""} { error "unannotated driver not found: $name" }
-    set net [get_nets -of_objects $pin]
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        puts $file "$name\t-\t0"
+        continue
+    }
     set loads [expr {[llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
     puts $file [format "%s\t%s\t%d" $name [get_full_name $net] $loads]
     if {$loads > 0} { lappend loaded $name }
