@@ -1,30 +1,30 @@
 name,figure,value
 teq_partition,bench_sample_cycles,44
 teq_partition,bench_select_latency,14
-teq_partition,cell_area_um2,324429
+teq_partition,cell_area_um2,329147
 teq_partition,core_area_um2,1.02337e+06
 teq_partition,die_area_um2,1.02786e+06
 teq_partition,excepted_endpoints,0
 teq_partition,exceptions,4
-teq_partition,hold_slack_ns,0.133428
+teq_partition,hold_slack_ns,0.134246
 teq_partition,period_ns,8.695
-teq_partition,power_mw,19.6573
-teq_partition,setup_slack_ns,0.46959
+teq_partition,power_mw,19.9521
+teq_partition,setup_slack_ns,0.451652
 teq_partition,synth_cells,15834
 teq_partition,timed_endpoints,11638
-teq_partition,wire_length_um,1.00062e+06
+teq_partition,wire_length_um,1.00295e+06
 teq_top,bench_sample_cycles,44
 teq_top,bench_select_latency,14
-teq_top,cell_area_um2,524115
+teq_top,cell_area_um2,527773
 teq_top,core_area_um2,6.16783e+06
 teq_top,die_area_um2,6.1861e+06
 teq_top,excepted_endpoints,377
 teq_top,exceptions,13
-teq_top,hold_slack_ns,0.124807
+teq_top,hold_slack_ns,0.127707
 teq_top,max_delays_ns,38.695
 teq_top,period_ns,8.695
-teq_top,power_mw,104.529
-teq_top,setup_slack_ns,0.715066
-teq_top,synth_cells,23485
+teq_top,power_mw,104.93
+teq_top,setup_slack_ns,0.890088
+teq_top,synth_cells,23335
 teq_top,timed_endpoints,22314
-teq_top,wire_length_um,2.29551e+06
+teq_top,wire_length_um,2.27485e+06
