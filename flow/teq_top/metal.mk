@@ -1,0 +1,51 @@
+# Top metal-only change: an edit of connections on the routed top, rerouted on the metal and via
+# layers alone, with its views, GDS and checks
+
+M := $(T)/metal
+METAL_START ?= $(T)/final.odb
+METAL_EDIT ?=
+METAL_START_GDS = $(basename $(METAL_START)).gds
+METAL_VIEWS := $(addprefix $(M)/final.,odb def v spef summary)
+
+ifneq ($(filter $(M)/%,$(METAL_START)),)
+$(error METAL_START lies in $(M), which the stage overwrites)
+endif
+
+$(eval $(call stage_inputs,$(M)/metal.inputs,$(METAL_START) $(METAL_EDIT) $(TOP_LATE) $(LAYOUT_OPTIONS) flow/teq_top/metal.tcl scripts/rerouted_nets.py,$(METAL_START) $(METAL_EDIT) $(TOOL_VERSIONS)))
+
+# Every net outside the edit must keep its wiring exactly, so a route that moved one fails the stage
+# and leaves no views behind.
+$(METAL_VIEWS) &: $(M)/metal.inputs
+	@test -n "$(METAL_EDIT)" || { echo "metal: METAL_EDIT names no edit file"; exit 1; }
+	@rm -f $(METAL_VIEWS)
+	@date +%s > $(M)/started
+	FLOW_HOOKS=$(LAYOUT_OPTIONS) METAL_START=$(METAL_START) METAL_EDIT=$(METAL_EDIT) \
+		$(call layout,flow/teq_top/metal.tcl,$(M)/final.log) > /dev/null \
+		|| { grep -h '^metal:\|ERROR\|Error' $(M)/final.log | tail -20; rm -f $(METAL_VIEWS); exit 1; }
+	python3 scripts/rerouted_nets.py $(M)/start.def $(M)/final.def --changed-file $(M)/changed_nets.txt > $(M)/rerouted.txt \
+		|| { cat $(M)/rerouted.txt; rm -f $(METAL_VIEWS); exit 1; }
+	@sed -n 's/.* \([0-9]*\) with other wiring.*/nets_rerouted \1/p' $(M)/rerouted.txt >> $(M)/final.summary
+	@echo "wall_s $$(( $$(date +%s) - $$(cat $(M)/started) ))" >> $(M)/final.summary
+
+# GDS of the changed top, streamed as the top's own
+$(eval $(call stage_inputs,$(M)/gds.inputs,$(M)/final.def $(TOP_GDS_INPUTS) $(TOP_GDS_LEF) flow/teq_top/stream_gds.py,))
+
+$(M)/final.gds: $(M)/gds.inputs
+	$$PYTHON_EXE flow/teq_top/stream_gds.py --def $(M)/final.def --lef $(TOP_GDS_LEF) \
+		--gds $(TOP_GDS_INPUTS) --map $(PLATFORM)/sg13g2.map --out $@ > $(M)/gds.log 2>&1 \
+		|| { tail -5 $(M)/gds.log; exit 1; }
+	@grep -h '^stream_gds:' $(M)/gds.log
+
+.PHONY: metal-top
+metal-top: $(METAL_VIEWS) $(M)/final.gds
+	@awk '{ value[$$1] = $$2 } END { printf "metal: %d nets changed, %d rerouted, %d router violations, %d antenna violations, %d s\n", \
+		value["nets_changed"], value["nets_rerouted"], value["router_violations"], value["antenna_violations"], value["wall_s"] }' $(M)/final.summary
+
+# The comparison of wiring seen to fail: the changed top's DEF with one segment of its first net
+# moved by a track
+.PHONY: rerouted-nets-bad
+rerouted-nets-bad:
+	@for file in $(M)/start.def $(M)/final.def $(M)/changed_nets.txt; do test -s $$file || { echo "missing $$file"; exit 1; }; done
+	awk -f tests/cases/def_wire_moved.awk $(M)/final.def > $(M)/wire_moved.def
+	! python3 scripts/rerouted_nets.py $(M)/start.def $(M)/wire_moved.def --changed-file $(M)/changed_nets.txt > $(M)/rerouted_bad.txt
+	@grep -h 'HELD NET MOVED' $(M)/rerouted_bad.txt
