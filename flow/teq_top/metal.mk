@@ -11,17 +11,25 @@ ifneq ($(filter $(M)/%,$(METAL_START)),)
 $(error METAL_START lies in $(M), which the stage overwrites)
 endif
 
-$(eval $(call stage_inputs,$(M)/metal.inputs,$(METAL_START) $(METAL_EDIT) $(TOP_LATE) $(LAYOUT_OPTIONS) flow/teq_top/metal.tcl scripts/rerouted_nets.py,$(METAL_START) $(METAL_EDIT) $(TOOL_VERSIONS)))
+$(eval $(call stage_inputs,$(M)/metal.inputs,$(METAL_START) $(METAL_EDIT) $(TOP_LATE) $(LAYOUT_OPTIONS) flow/teq_top/metal.tcl scripts/splice_nets.py scripts/rerouted_nets.py $(TOP_GDS_LEF),$(METAL_START) $(METAL_EDIT) $(TOOL_VERSIONS)))
 
-# Every net outside the edit must keep its wiring exactly, so a route that moved one fails the stage
-# and leaves no views behind.
+# A session of the stage: step, log
+metal_session = FLOW_HOOKS=$(LAYOUT_OPTIONS) METAL_STEP=$(1) METAL_START=$(METAL_START) METAL_EDIT=$(METAL_EDIT) \
+	$(call layout,flow/teq_top/metal.tcl,$(M)/$(1).log) > /dev/null \
+	|| { grep -h '^metal:\|ERROR\|Error' $(M)/$(1).log | tail -20; rm -f $(METAL_VIEWS); exit 1; }
+
+# The edit is applied to the start database, the changed nets are routed in a scratch session that
+# holds every other wire, and their new entries replace the old ones in the start DEF, which the
+# last session reads to write the views. Every net outside the edit must then keep its wiring
+# exactly, or the stage fails and leaves no views behind.
 $(METAL_VIEWS) &: $(M)/metal.inputs
 	@test -n "$(METAL_EDIT)" || { echo "metal: METAL_EDIT names no edit file"; exit 1; }
-	@rm -f $(METAL_VIEWS)
+	@rm -f $(METAL_VIEWS) $(M)/rerouted.txt
 	@date +%s > $(M)/started
-	FLOW_HOOKS=$(LAYOUT_OPTIONS) METAL_START=$(METAL_START) METAL_EDIT=$(METAL_EDIT) \
-		$(call layout,flow/teq_top/metal.tcl,$(M)/final.log) > /dev/null \
-		|| { grep -h '^metal:\|ERROR\|Error' $(M)/final.log | tail -20; rm -f $(METAL_VIEWS); exit 1; }
+	$(call metal_session,edit)
+	$(call metal_session,route)
+	python3 scripts/splice_nets.py $(M)/start.def $(M)/route.def $(M)/changed_nets.txt $(M)/patched.def
+	$(call metal_session,write)
 	python3 scripts/rerouted_nets.py $(M)/start.def $(M)/final.def --changed-file $(M)/changed_nets.txt > $(M)/rerouted.txt \
 		|| { cat $(M)/rerouted.txt; rm -f $(METAL_VIEWS); exit 1; }
 	@sed -n 's/.* \([0-9]*\) with other wiring.*/nets_rerouted \1/p' $(M)/rerouted.txt >> $(M)/final.summary
@@ -49,3 +57,14 @@ rerouted-nets-bad:
 	awk -f tests/cases/def_wire_moved.awk $(M)/final.def > $(M)/wire_moved.def
 	! python3 scripts/rerouted_nets.py $(M)/start.def $(M)/wire_moved.def --changed-file $(M)/changed_nets.txt > $(M)/rerouted_bad.txt
 	@grep -h 'HELD NET MOVED' $(M)/rerouted_bad.txt
+
+# The check of cells seen to fail: the neighbouring-tie edit with a tie cell moved by a site, a
+# buffer sized up and a filler added
+.PHONY: metal-cells-bad
+metal-cells-bad: $(METAL_START)
+	@mkdir -p $(M)/cells_bad
+	! FLOW_HOOKS=$(LAYOUT_OPTIONS) METAL_STEP=edit METAL_DIR=$(M)/cells_bad METAL_EDIT=tests/metal/bist_pin_to_neighbouring_tie.edit \
+		METAL_CASE=tests/cases/metal_cells_changed.tcl $(call layout,flow/teq_top/metal.tcl,$(M)/cells_bad/edit.log) > /dev/null
+	@grep -h '^metal: \(added\|removed\|changed\)\|Error' $(M)/cells_bad/edit.log
+	@grep -q '^metal: added spoiled_filler' $(M)/cells_bad/edit.log && grep -q '^metal: changed .*sg13g2_buf_2' $(M)/cells_bad/edit.log \
+		&& grep -q '^metal: changed u_score.u_memory.u_sram.u_macro_6678' $(M)/cells_bad/edit.log

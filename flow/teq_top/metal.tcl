@@ -1,30 +1,34 @@
 # Top metal-only change: connections edited on the routed top, then rerouted on the metal and via
-# layers alone
+# layers alone around every other wire, held as it was
 
 source flow/teq_top/corners.tcl
-set metal $build/metal
-set start [expr {[info exists ::env(METAL_START)] ? $::env(METAL_START) : "$build/final.odb"}]
-read_db $start
-read_constraints
-set_kit_rc
-set block [ord::get_db_block]
-write_def $metal/start.def
+set metal [expr {[info exists ::env(METAL_DIR)] ? $::env(METAL_DIR) : "$build/metal"}]
+file mkdir $metal
+set step $::env(METAL_STEP)
 
-# Cells of the start
-# Every cell keeps its master, place and orientation through the change, fill included.
+# Every cell keeps its master, place and orientation through the change, fill included
 proc cell_places {} {
     set places {}
     foreach inst [[ord::get_db_block] getInsts] {
-        lappend places [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        lappend places [join [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] \t]
     }
-    lsort -index 0 $places
+    lsort $places
 }
 
-proc check_cells {places when} {
+proc check_cells {when} {
+    global metal
+    set file [open $metal/cells.start]
     set before [dict create]
-    foreach place $places { dict set before [lindex $place 0] [lrange $place 1 end] }
+    foreach line [split [string trim [read $file]] \n] {
+        set fields [split $line \t]
+        dict set before [lindex $fields 0] [lrange $fields 1 end]
+    }
+    close $file
     set after [dict create]
-    foreach place [cell_places] { dict set after [lindex $place 0] [lrange $place 1 end] }
+    foreach line [cell_places] {
+        set fields [split $line \t]
+        dict set after [lindex $fields 0] [lrange $fields 1 end]
+    }
     set faults {}
     dict for {name place} $before {
         if {![dict exists $after $name]} {
@@ -43,12 +47,19 @@ proc check_cells {places when} {
     puts "metal: cells $when: [dict size $after], every master, place and orientation as in the start"
 }
 
-set start_cells [cell_places]
+proc read_lines {path} {
+    set file [open $path]
+    set lines [split [string trim [read $file]] \n]
+    close $file
+    return $lines
+}
 
-# Edits
-# One operation a line: disconnect INSTANCE PIN, or connect INSTANCE PIN NET, where a net that
-# does not exist is made. A pin must be free before it is connected, so that a mistyped line can't
-# move a pin unseen.
+proc write_lines {path lines} {
+    set file [open $path w]
+    puts $file [join $lines \n]
+    close $file
+}
+
 proc edit_pin {number name pin} {
     set inst [[ord::get_db_block] findInst $name]
     if {$inst eq "NULL"} { error "metal: line $number: no instance $name" }
@@ -57,92 +68,203 @@ proc edit_pin {number name pin} {
     return $iterm
 }
 
-set changed [dict create]
-set edits 0
-set file [open $::env(METAL_EDIT)]
-set number 0
-foreach line [split [read $file] \n] {
-    incr number
-    set words [regexp -all -inline {\S+} [regsub {#.*} $line {}]]
-    if {![llength $words]} continue
-    lassign $words operation name pin net_name
-    if {$operation eq "disconnect" && [llength $words] == 3} {
-        set iterm [edit_pin $number $name $pin]
-        set net [$iterm getNet]
-        if {$net eq "NULL"} { error "metal: line $number: $name/$pin is not connected" }
-        if {[$net isSpecial]} { error "metal: line $number: $name/$pin is on supply net [$net getName]" }
-        $iterm disconnect
-    } elseif {$operation eq "connect" && [llength $words] == 4} {
-        set iterm [edit_pin $number $name $pin]
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net isSpecial]} { error "metal: line $number: $name/$pin is a supply pin" }
-        if {$net ne "NULL"} { error "metal: line $number: $name/$pin is on net [$net getName]; disconnect it first" }
-        set net [$block findNet $net_name]
-        if {$net eq "NULL"} {
-            set net [odb::dbNet_create $block $net_name]
-            puts "metal: net $net_name made"
+proc read_views {def} {
+    global macros partition
+    read_kit_lef $macros
+    read_lef $partition/teq_partition.lef
+    read_def $def
+}
+
+# Edit session, on the start database
+if {$step eq "edit"} {
+    set start [expr {[info exists ::env(METAL_START)] ? $::env(METAL_START) : "$build/final.odb"}]
+    read_db $start
+    set block [ord::get_db_block]
+    write_def $metal/start.def
+    write_lines $metal/cells.start [cell_places]
+
+    # What the DEF leaves out of the database
+    # The write session reads the DEF, so it gets back the marks and rules that only the start
+    # database holds.
+    set keep {}
+    foreach inst [$block getInsts] {
+        if {[$inst isDoNotTouch]} { lappend keep [join [list dont_touch_cell [$inst getName]] \t] }
+        if {[$inst getPlacementStatus] ne "PLACED"} {
+            lappend keep [join [list status [$inst getName] [$inst getPlacementStatus]] \t]
         }
-        if {[$net isSpecial]} { error "metal: line $number: $net_name is a supply net" }
-        $iterm connect $net
-    } else {
-        error "metal: line $number: not an edit: [string trim $line]"
     }
-    dict set changed [$net getName] $net
-    incr edits
-}
-close $file
-if {!$edits} { error "metal: $::env(METAL_EDIT) holds no edit" }
-
-# Each changed net must keep one driver, and a net with loads must have it
-dict for {name net} $changed {
-    set drivers [llength [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]]
-    set loads [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} { incr drivers } else { incr loads }
+    foreach net [$block getNets] {
+        if {[$net isDoNotTouch]} { lappend keep [join [list dont_touch_net [$net getName]] \t] }
     }
-    if {$drivers > 1} { error "metal: net $name has $drivers drivers" }
-    if {$loads && !$drivers} { error "metal: net $name has loads ($loads) and no driver" }
-    puts "metal: net $name: $drivers driver, $loads loads"
+    foreach rule [$block getGlobalConnects] {
+        if {[$rule getRegion] ne "NULL"} { error "metal: a global connection in a region can't be carried over" }
+        lappend keep [join [list global_connect [[$rule getNet] getName] [$rule getInstPattern] [$rule getPinPattern]] \t]
+    }
+    write_lines $metal/keep.tsv $keep
+
+    # Edits
+    # One operation a line: disconnect INSTANCE PIN, or connect INSTANCE PIN NET, where a net that
+    # does not exist is made. A pin must be free before it is connected, so that a mistyped line
+    # can't move a pin unseen.
+    set changed [dict create]
+    set edits 0
+    set made 0
+    set number 0
+    foreach line [read_lines $::env(METAL_EDIT)] {
+        incr number
+        set words [regexp -all -inline {\S+} [regsub {#.*} $line {}]]
+        if {![llength $words]} continue
+        lassign $words operation name pin net_name
+        if {$operation eq "disconnect" && [llength $words] == 3} {
+            set iterm [edit_pin $number $name $pin]
+            set net [$iterm getNet]
+            if {$net eq "NULL"} { error "metal: line $number: $name/$pin is not connected" }
+            if {[$net isSpecial]} { error "metal: line $number: $name/$pin is a supply pin" }
+            $iterm disconnect
+        } elseif {$operation eq "connect" && [llength $words] == 4} {
+            set iterm [edit_pin $number $name $pin]
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net isSpecial]} { error "metal: line $number: $name/$pin is a supply pin" }
+            if {$net ne "NULL"} { error "metal: line $number: $name/$pin is on net [$net getName]; disconnect it first" }
+            set net [$block findNet $net_name]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block $net_name]
+                puts "metal: net $net_name made"
+                incr made
+            }
+            if {[$net isSpecial]} { error "metal: line $number: $net_name is a supply net" }
+            $iterm connect $net
+        } else {
+            error "metal: line $number: not an edit: [string trim $line]"
+        }
+        dict set changed [$net getName] $net
+        incr edits
+    }
+    if {!$edits} { error "metal: $::env(METAL_EDIT) holds no edit" }
+    if {[info exists ::env(METAL_CASE)]} { source $::env(METAL_CASE) }
+
+    # Each changed net keeps one driver, and a net with loads must have it
+    dict for {name net} $changed {
+        set drivers 0
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { incr drivers } elseif {[$iterm isInputSignal]} { incr loads }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { incr drivers } else { incr loads }
+        }
+        if {$drivers > 1} { error "metal: net $name has $drivers drivers" }
+        if {$loads && !$drivers} { error "metal: net $name has loads ($loads) and no driver" }
+        puts "metal: net $name: $drivers driver, $loads loads"
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    check_cells "after the edits"
+
+    write_lines $metal/changed_nets.txt [lsort [dict keys $changed]]
+    write_summary $metal/edit.summary [list edits $edits nets_changed [dict size $changed] nets_made $made]
+    write_def $metal/edited.def
+
+# Scratch session from the edited DEF, in which only the changed nets are routed
+} elseif {$step eq "route"} {
+    read_views $metal/edited.def
+    set block [ord::get_db_block]
+    set changed [read_lines $metal/changed_nets.txt]
+
+    # Held wiring
+    # The router moves sound wires of other nets to make way for new ones (a jog in the Metal5 of
+    # net3305 for the distant-tie test edit), so every net outside the edit becomes special here, its
+    # wire copied shape by shape into special wiring, which the router leaves alone. Only the
+    # changed nets are then routed.
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    set held {}
+    set boxes 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getName] in $changed || [$net getWire] eq "NULL"} continue
+        set swire [odb::dbSWire_create $net ROUTED]
+        $shapes begin [$net getWire]
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
+            } else {
+                odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+            }
+            incr boxes
+        }
+        odb::dbWire_destroy [$net getWire]
+        $net setSpecial
+        lappend held $net
+    }
+    puts "metal: [llength $held] nets held as special wiring of $boxes shapes"
+
+    # Route of the changed nets
+    # The router may cure antennas only with metal, and the hook file says how, where the router
+    # takes such an option. A net that still needs a diode fails the edit.
+    set_routing_layers -signal $signal_layers
+    global_route
+    array set router_options {metal_route {}}
+    if {[info exists ::env(FLOW_HOOKS)]} { source $::env(FLOW_HOOKS) }
+    detailed_route -output_drc $metal/route.drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 -verbose 1 \
+        {*}$router_options(metal_route)
+    check_cells "after routing"
+    set antennas [check_antennas -report_file $metal/route.antenna.rpt]
+    if {$antennas} { error "metal: $antennas antenna violations, which only a diode would cure" }
+
+    # Only the changed nets are taken from this DEF. The held nets leave it without wires, since
+    # special wiring can't carry some of their patches (odd-sized rectangles).
+    foreach net $held {
+        foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+        $net clearSpecial
+    }
+    write_def $metal/route.def
+
+# Write session, on the start DEF with the changed nets' new entries spliced in
+} elseif {$step eq "write"} {
+    read_views $metal/patched.def
+    set block [ord::get_db_block]
+    foreach line [read_lines $metal/keep.tsv] {
+        lassign [split $line \t] kind name value extra
+        switch $kind {
+            dont_touch_cell { [$block findInst $name] setDoNotTouch 1 }
+            status { [$block findInst $name] setPlacementStatus $value }
+            dont_touch_net { [$block findNet $name] setDoNotTouch 1 }
+            global_connect {
+                set type [expr {[[$block findNet $name] getSigType] eq "GROUND" ? "-ground" : "-power"}]
+                add_global_connection -net $name -inst_pattern $value -pin_pattern $extra $type
+            }
+        }
+    }
+    set_routing_layers -signal $signal_layers
+    check_cells "in the patched layout"
+    read_constraints
+    set_kit_rc
+
+    # Final views, written before extraction as in the finish stage
+    write_db $metal/final.odb
+    write_def $metal/final.def
+    write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $metal/final.v
+
+    # Rules and antennas over the whole patched layout
+    drt::check_drc -output_file $metal/final.drc.rpt
+    set file [open $metal/final.drc.rpt]
+    set violations [regexp -all -line {^violation type:} [read $file]]
+    close $file
+    set antennas [check_antennas -report_file $metal/final.antenna.rpt]
+
+    # Extracted timing
+    set_kit_cut_resistance
+    extract_parasitics -ext_model_file $kit_platform/IHP_rcx_patterns.rules
+    write_spef $metal/final.spef
+    read_spef $metal/final.spef
+
+    set figures [report_corners $metal/final]
+    foreach line [read_lines $metal/edit.summary] { lappend figures {*}$line }
+    lappend figures router_violations $violations antenna_violations $antennas
+    write_summary $metal/final.summary $figures
+    if {$violations || $antennas} { error "metal: $violations router violations and $antennas antenna violations left" }
+
+} else {
+    error "metal: METAL_STEP is edit, route or write, not $step"
 }
-check_cells $start_cells "after the edits"
-
-# Reroute
-set_routing_layers -signal $signal_layers
-global_route -start_incremental
-dict for {name net} $changed {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-global_route -end_incremental
-
-# The router may cure antennas only with metal, and the hook file says how, where the router takes
-# such an option. A net that still needs a diode fails the edit.
-array set router_options {metal_route {}}
-if {[info exists ::env(FLOW_HOOKS)]} { source $::env(FLOW_HOOKS) }
-detailed_route -output_drc $metal/route.drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 -verbose 1 \
-    {*}$router_options(metal_route)
-check_cells $start_cells "after routing"
-set antennas [check_antennas -report_file $metal/final.antenna.rpt]
-drt::check_drc -output_file $metal/final.drc.rpt
-set file [open $metal/final.drc.rpt]
-set violations [regexp -all -line {^violation type:} [read $file]]
-close $file
-if {$antennas} { error "metal: $antennas antenna violations, which only a diode would cure" }
-
-set file [open $metal/changed_nets.txt w]
-puts $file [join [lsort [dict keys $changed]] \n]
-close $file
-
-# Final views, written before extraction as in the finish stage
-write_db $metal/final.odb
-write_def $metal/final.def
-write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $metal/final.v
-
-# Extracted timing
-set_kit_cut_resistance
-extract_parasitics -ext_model_file $kit_platform/IHP_rcx_patterns.rules
-write_spef $metal/final.spef
-read_spef $metal/final.spef
-
-set figures [report_corners $metal/final]
-lappend figures edits $edits nets_changed [dict size $changed] router_violations $violations antenna_violations $antennas
-write_summary $metal/final.summary $figures
