@@ -68,3 +68,20 @@ metal-cells-bad: $(METAL_START)
 	@grep -h '^metal: \(added\|removed\|changed\)\|Error' $(M)/cells_bad/edit.log
 	@grep -q '^metal: added spoiled_filler' $(M)/cells_bad/edit.log && grep -q '^metal: changed .*sg13g2_buf_2' $(M)/cells_bad/edit.log \
 		&& grep -q '^metal: changed u_score.u_memory.u_sram.u_macro_6678' $(M)/cells_bad/edit.log
+
+# Base layers of the changed top against the start: every layer but the routing metals and vias,
+# flat, by XOR. The check is seen to fail on a copy of the start with one cell moved 3 um.
+.PHONY: base-layers base-layers-bad
+base-layers:
+	@for file in $(METAL_START_GDS) $(M)/final.gds; do test -s $$file || { echo "missing $$file"; exit 1; }; done
+	$$PYTHON_EXE scripts/base_layers.py $(METAL_START_GDS) $(M)/final.gds > $(M)/base_layers.log 2>&1 \
+		|| { cat $(M)/base_layers.log; exit 1; }
+	@cat $(M)/base_layers.log
+
+base-layers-bad:
+	@test -s $(METAL_START_GDS) || { echo "missing $(METAL_START_GDS)"; exit 1; }
+	@mkdir -p $(M)
+	$$PYTHON_EXE tests/cases/gds_cell_moved.py $(METAL_START_GDS) $(M)/cell_moved.gds
+	! $$PYTHON_EXE scripts/base_layers.py $(METAL_START_GDS) $(M)/cell_moved.gds > $(M)/base_layers_bad.log 2>&1
+	@cat $(M)/base_layers_bad.log
+	@grep -q '^Activ.drawing .* [1-9][0-9]* shapes' $(M)/base_layers_bad.log && grep -q 'base layers differ$$' $(M)/base_layers_bad.log
