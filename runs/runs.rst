@@ -27,6 +27,7 @@ Date        Level          Stage reached    WNS (ns)    TNS (ns)   Hold (ns)  Ov
 2026-12-23  teq_top        routed, closed   +0.755      0          +0.129     --        0       524,115 um2
 2026-12-23  teq_partition  whole sign-off   +0.470      0          +0.133     --        0       324,430 um2
 2026-12-23  teq_top        whole sign-off   +0.715      0          +0.125     --        0       524,115 um2
+2026-12-23  teq_top        metal change     +0.755      0          +0.129     --        0       524,115 um2
 ==========  =============  ===============  ==========  =========  =========  ========  ======  ===========
 
 Timing is at the slow corner with ideal clocks and wires estimated from the placement. Overflow
@@ -70,3 +71,7 @@ the score unit's worst path unrepaired), the top once those pins kept only their
 constraints, and the whole sign-off runs of both. Timing rows are the flow's own figures at the
 slow corner for setup and the fast corner for hold; the overflow is what global routing left,
 which the detailed router cleared.
+
+The last row is the top's metal-only change for the distant-tie test edit on release 1.0 (record
+"Metal-only change of the top"): the flow's own figures on its extraction, and the router's
+checker over the whole patched layout.
