@@ -1,10 +1,4 @@
-"""Base layers of two GDS files of one design, compared flat by XOR, layer by layer.
-
-A metal-only change may touch the routing metals and vias alone (Metal1 to Metal5, Via1 to Via4,
-TopVia1, TopMetal1, TopVia2, TopMetal2, every datatype of them). Every other layer, from Cont
-down and the marker layers too, must stay exactly as it was. The layer numbers come from the
-kit's KLayout layer properties and must agree with the layer map that streams the GDS.
-"""
+"""Base layers of two GDS files of one design, compared flat by XOR, layer by layer."""
 
 import argparse
 import os
@@ -13,6 +7,8 @@ import xml.etree.ElementTree as ElementTree
 
 import klayout.db as db
 
+# Routing metals and vias, every datatype of them. Cont and everything below it, and the marker
+# layers, are base layers.
 METALS = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5",
           "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 

@@ -1,10 +1,4 @@
-"""Nets whose wiring differs between two DEF files of one design.
-
-Every net of the NETS and SPECIALNETS sections is compared by its wiring, taken as a set of
-paths with every "*" resolved, so that the order in which a writer lists them does not count.
-Nets named by --changed may differ; any other net that differs, or that only one file holds,
-fails the check.
-"""
+"""Nets whose wiring differs between two DEF files of one design."""
 
 import argparse
 import collections
@@ -154,6 +148,7 @@ def main():
         print(f"rerouted_nets: {error}")
         return 1
 
+    # Special nets count too, and a net that only one file holds has moved
     rerouted = []
     reconnected = []
     for section in ("NETS", "SPECIALNETS"):

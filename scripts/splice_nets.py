@@ -1,8 +1,4 @@
-"""Copy of a DEF with the NETS entries of some nets taken from another DEF of the same design.
-
-Every other line of the first DEF is kept as it stands. A net that the first DEF lacks is added at
-the end of its NETS section, and a via that only the second DEF defines joins its VIAS section.
-"""
+"""Copy of a DEF with the NETS entries of some nets taken from another DEF of the same design."""
 
 import argparse
 import re
@@ -71,6 +67,8 @@ def main():
     added_vias = [name for name in new_vias if name not in old_vias]
     old_nets, net_start, net_end = entries(lines, "NETS")
 
+    # Every other line stays as it stands. A net that the start lacks goes at the end of its NETS,
+    # and a via that only the routed DEF defines joins its VIAS.
     out = []
     number = 0
     replaced = set()

@@ -1,8 +1,4 @@
-"""A copy of a GDS with one standard cell of its top cell moved 3 um east.
-
-The cell is the lowest, then leftmost, instance of an sg13g2 logic cell (fill and antenna cells
-are passed over), so that the spoiled copy is the same on every run.
-"""
+"""A copy of a GDS with one standard cell of its top cell moved 3 um east."""
 
 import sys
 
@@ -13,6 +9,7 @@ layout = db.Layout()
 layout.read(source)
 top = layout.top_cell()
 
+# The lowest, then leftmost, logic cell, so that every run spoils the same one
 candidates = []
 for instance in top.each_inst():
     name = instance.cell.name
