@@ -11,7 +11,21 @@ ifneq ($(filter $(M)/%,$(METAL_START)),)
 $(error METAL_START lies in $(M), which the stage overwrites)
 endif
 
-$(eval $(call stage_inputs,$(M)/metal.inputs,$(METAL_START) $(METAL_EDIT) $(TOP_LATE) $(LAYOUT_OPTIONS) flow/teq_top/metal.tcl scripts/splice_nets.py scripts/rerouted_nets.py $(TOP_GDS_LEF),$(METAL_START) $(METAL_EDIT) $(TOOL_VERSIONS)))
+# Stage inputs as stage_inputs writes them, except that the start and the partition's views and
+# GDS are hashed but never made from here: a back end changed since the start must not rebuild the
+# layout that a metal-only change keeps.
+define metal_inputs
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@for file in $(3); do test -s $$$$file || { echo "missing $$$$file"; exit 1; }; done
+	@{ sha256sum $(3) $(2); echo '$(4)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+METAL_GIVEN = $(METAL_START) $(PARTITION_ABSTRACT)
+METAL_FILES := flow/teq_top/metal.tcl flow/teq_top/setup.tcl flow/teq_top/corners.tcl $(FLOW_COMMON) $(TOP_SDC) $(TOP_SHIFT_SDC) \
+	$(SIGNOFF_SDC) $(LAYOUT_OPTIONS) $(KIT_LEF) $(call sram_lef,$(TOP_MACROS)) scripts/splice_nets.py scripts/rerouted_nets.py
+$(eval $(call metal_inputs,$(M)/metal.inputs,$(METAL_EDIT) $(METAL_FILES),$(METAL_GIVEN),$(METAL_START) $(METAL_EDIT) $(TOOL_VERSIONS)))
 
 # A session of the stage: step, log
 metal_session = FLOW_HOOKS=$(LAYOUT_OPTIONS) METAL_STEP=$(1) METAL_START=$(METAL_START) METAL_EDIT=$(METAL_EDIT) \
@@ -36,7 +50,7 @@ $(METAL_VIEWS) &: $(M)/metal.inputs
 	@echo "wall_s $$(( $$(date +%s) - $$(cat $(M)/started) ))" >> $(M)/final.summary
 
 # GDS of the changed top, streamed as the top's own
-$(eval $(call stage_inputs,$(M)/gds.inputs,$(M)/final.def $(TOP_GDS_INPUTS) $(TOP_GDS_LEF) flow/teq_top/stream_gds.py,))
+$(eval $(call metal_inputs,$(M)/gds.inputs,$(M)/final.def $(filter-out $(P)/%,$(TOP_GDS_INPUTS) $(TOP_GDS_LEF)) flow/teq_top/stream_gds.py,$(filter $(P)/%,$(TOP_GDS_INPUTS) $(TOP_GDS_LEF)),))
 
 $(M)/final.gds: $(M)/gds.inputs
 	$$PYTHON_EXE flow/teq_top/stream_gds.py --def $(M)/final.def --lef $(TOP_GDS_LEF) \
