@@ -59,7 +59,7 @@ and a copy of the start with one ``sg13g2_inv_2`` moved 3 um fails the same chec
     Cont.drawing             6/0         44 shapes and 0 of 0 and 0 texts differ
     base_layers: 5 of 10 base layers differ
 
-Sign-off's ``frozen`` check, with ``keep = ["base_layers"]``, refused the laypnr database as its
+Sign-off's ``frozen`` check, with ``keep = ["base_layers"]``, refused the router's database as its
 start (``incompatible database schema revision 0.139 > 0.129``), so it was given the start DEF.
 On the distant edit it passed, and so did ``routing``::
 
