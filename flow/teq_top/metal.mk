@@ -1,0 +1,101 @@
+# Top metal-only change: an edit of connections on the routed top, rerouted on the metal and via
+# layers alone, with its views, GDS and checks
+
+M := $(T)/metal
+METAL_START ?= $(T)/final.odb
+METAL_EDIT ?=
+METAL_START_GDS = $(basename $(METAL_START)).gds
+METAL_VIEWS := $(addprefix $(M)/final.,odb def v spef summary)
+
+ifneq ($(filter $(M)/%,$(METAL_START)),)
+$(error METAL_START lies in $(M), which the stage overwrites)
+endif
+
+# Stage inputs as stage_inputs writes them, except that the start and the partition's views and
+# GDS are hashed but never made from here: a back end changed since the start must not rebuild the
+# layout that a metal-only change keeps.
+define metal_inputs
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@for file in $(3); do test -s $$$$file || { echo "missing $$$$file"; exit 1; }; done
+	@{ sha256sum $(3) $(2); echo '$(4)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+METAL_GIVEN = $(METAL_START) $(PARTITION_ABSTRACT)
+METAL_FILES := flow/teq_top/metal.tcl flow/teq_top/setup.tcl flow/teq_top/corners.tcl $(FLOW_COMMON) $(TOP_SDC) $(TOP_SHIFT_SDC) \
+	$(SIGNOFF_SDC) $(LAYOUT_OPTIONS) $(KIT_LEF) $(call sram_lef,$(TOP_MACROS)) scripts/splice_nets.py scripts/rerouted_nets.py
+$(eval $(call metal_inputs,$(M)/metal.inputs,$(METAL_EDIT) $(METAL_FILES),$(METAL_GIVEN),$(METAL_START) $(METAL_EDIT) $(TOOL_VERSIONS)))
+
+# A session of the stage: step, log
+metal_session = FLOW_HOOKS=$(LAYOUT_OPTIONS) METAL_STEP=$(1) METAL_START=$(METAL_START) METAL_EDIT=$(METAL_EDIT) \
+	$(call layout,flow/teq_top/metal.tcl,$(M)/$(1).log) > /dev/null \
+	|| { grep -h '^metal:\|ERROR\|Error' $(M)/$(1).log | tail -20; rm -f $(METAL_VIEWS); exit 1; }
+
+# The edit is applied to the start database, the changed nets are routed in a scratch session that
+# holds every other wire, and their new entries replace the old ones in the start DEF, which the
+# last session reads to write the views. Every net outside the edit must then keep its wiring
+# exactly, or the stage fails and leaves no views behind.
+$(METAL_VIEWS) &: $(M)/metal.inputs
+	@test -n "$(METAL_EDIT)" || { echo "metal: METAL_EDIT names no edit file"; exit 1; }
+	@rm -f $(METAL_VIEWS) $(M)/rerouted.txt
+	@date +%s > $(M)/started
+	$(call metal_session,edit)
+	$(call metal_session,route)
+	python3 scripts/splice_nets.py $(M)/start.def $(M)/route.def $(M)/changed_nets.txt $(M)/patched.def
+	$(call metal_session,write)
+	python3 scripts/rerouted_nets.py $(M)/start.def $(M)/final.def --changed-file $(M)/changed_nets.txt > $(M)/rerouted.txt \
+		|| { cat $(M)/rerouted.txt; rm -f $(METAL_VIEWS); exit 1; }
+	@sed -n 's/.* \([0-9]*\) with other wiring.*/nets_rerouted \1/p' $(M)/rerouted.txt >> $(M)/final.summary
+	@echo "wall_s $$(( $$(date +%s) - $$(cat $(M)/started) ))" >> $(M)/final.summary
+
+# GDS of the changed top, streamed as the top's own
+$(eval $(call metal_inputs,$(M)/gds.inputs,$(M)/final.def $(filter-out $(P)/%,$(TOP_GDS_INPUTS) $(TOP_GDS_LEF)) flow/teq_top/stream_gds.py,$(filter $(P)/%,$(TOP_GDS_INPUTS) $(TOP_GDS_LEF)),))
+
+$(M)/final.gds: $(M)/gds.inputs
+	$$PYTHON_EXE flow/teq_top/stream_gds.py --def $(M)/final.def --lef $(TOP_GDS_LEF) \
+		--gds $(TOP_GDS_INPUTS) --map $(PLATFORM)/sg13g2.map --out $@ > $(M)/gds.log 2>&1 \
+		|| { tail -5 $(M)/gds.log; exit 1; }
+	@grep -h '^stream_gds:' $(M)/gds.log
+
+.PHONY: metal-top
+metal-top: $(METAL_VIEWS) $(M)/final.gds
+	@awk '{ value[$$1] = $$2 } END { printf "metal: %d nets changed, %d rerouted, %d router violations, %d antenna violations, %d s\n", \
+		value["nets_changed"], value["nets_rerouted"], value["router_violations"], value["antenna_violations"], value["wall_s"] }' $(M)/final.summary
+
+# The comparison of wiring seen to fail: the changed top's DEF with one segment of its first net
+# moved by a track
+.PHONY: rerouted-nets-bad
+rerouted-nets-bad:
+	@for file in $(M)/start.def $(M)/final.def $(M)/changed_nets.txt; do test -s $$file || { echo "missing $$file"; exit 1; }; done
+	awk -f tests/cases/def_wire_moved.awk $(M)/final.def > $(M)/wire_moved.def
+	! python3 scripts/rerouted_nets.py $(M)/start.def $(M)/wire_moved.def --changed-file $(M)/changed_nets.txt > $(M)/rerouted_bad.txt
+	@grep -h 'HELD NET MOVED' $(M)/rerouted_bad.txt
+
+# The check of cells seen to fail: the neighbouring-tie edit with a tie cell moved by a site, a
+# buffer sized up and a filler added
+.PHONY: metal-cells-bad
+metal-cells-bad: $(METAL_START)
+	@mkdir -p $(M)/cells_bad
+	! FLOW_HOOKS=$(LAYOUT_OPTIONS) METAL_STEP=edit METAL_DIR=$(M)/cells_bad METAL_EDIT=tests/metal/bist_pin_to_neighbouring_tie.edit \
+		METAL_CASE=tests/cases/metal_cells_changed.tcl $(call layout,flow/teq_top/metal.tcl,$(M)/cells_bad/edit.log) > /dev/null
+	@grep -h '^metal: \(added\|removed\|changed\)\|Error' $(M)/cells_bad/edit.log
+	@grep -q '^metal: added spoiled_filler' $(M)/cells_bad/edit.log && grep -q '^metal: changed .*sg13g2_buf_2' $(M)/cells_bad/edit.log \
+		&& grep -q '^metal: changed u_score.u_memory.u_sram.u_macro_6678' $(M)/cells_bad/edit.log
+
+# Base layers of the changed top against the start: every layer but the routing metals and vias,
+# flat, by XOR. The check is seen to fail on a copy of the start with one cell moved 3 um.
+.PHONY: base-layers base-layers-bad
+base-layers:
+	@for file in $(METAL_START_GDS) $(M)/final.gds; do test -s $$file || { echo "missing $$file"; exit 1; }; done
+	$$PYTHON_EXE scripts/base_layers.py $(METAL_START_GDS) $(M)/final.gds > $(M)/base_layers.log 2>&1 \
+		|| { cat $(M)/base_layers.log; exit 1; }
+	@cat $(M)/base_layers.log
+
+base-layers-bad:
+	@test -s $(METAL_START_GDS) || { echo "missing $(METAL_START_GDS)"; exit 1; }
+	@mkdir -p $(M)
+	$$PYTHON_EXE tests/cases/gds_cell_moved.py $(METAL_START_GDS) $(M)/cell_moved.gds
+	! $$PYTHON_EXE scripts/base_layers.py $(METAL_START_GDS) $(M)/cell_moved.gds > $(M)/base_layers_bad.log 2>&1
+	@cat $(M)/base_layers_bad.log
+	@grep -q '^Activ.drawing .* [1-9][0-9]* shapes' $(M)/base_layers_bad.log && grep -q 'base layers differ$$' $(M)/base_layers_bad.log
