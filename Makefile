@@ -239,6 +239,7 @@ clean-top:
 ## Back end of each level, after placement
 -include flow/teq_partition/backend.mk
 -include flow/teq_top/backend.mk
+-include flow/teq_top/metal.mk
 
 ## The project's own checks (scan shift, four-state reset, flat timing, floorplan targets)
 -include scripts/checks.mk
