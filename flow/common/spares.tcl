@@ -177,3 +177,32 @@ proc keep_revision_cells {} {
     puts "spares: $kept revision cells kept, each unused one beside its bit's used one"
     return $kept
 }
+
+# The unused tie cell of a revision bit has an open output, which the router would bury under other
+# nets' wires, and a metal-only revision could then not reach it without moving them. Metal2 and
+# Metal3 stay clear for a stacked via (0.3 um square) over the middle of each such pin, and the
+# revision cells are locked in place so that the reservations stay over them. A metal-only change
+# removes the reservation of each pin that it connects.
+proc reserve_revision_outputs {} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set layers [list [$tech findLayer Metal2] [$tech findLayer Metal3]]
+    set pins 0
+    foreach inst [$block getInsts] {
+        if {![string match *u_revision* [$inst getName]]} continue
+        $inst setPlacementStatus LOCKED
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} continue
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} { error "spares: [$inst getName]/[[$iterm getMTerm] getName] has no shape" }
+            foreach layer $layers {
+                odb::dbObstruction_create $block $layer [expr {$x - 150}] [expr {$y - 150}] [expr {$x + 150}] [expr {$y + 150}]
+            }
+            incr pins
+        }
+    }
+    puts "spares: $pins open revision outputs kept clear on Metal2 and Metal3"
+    return $pins
+}
