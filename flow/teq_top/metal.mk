@@ -81,7 +81,7 @@ metal-cells-bad: $(METAL_START)
 		METAL_CASE=tests/cases/metal_cells_changed.tcl $(call layout,flow/teq_top/metal.tcl,$(M)/cells_bad/edit.log) > /dev/null
 	@grep -h '^metal: \(added\|removed\|changed\)\|Error' $(M)/cells_bad/edit.log
 	@grep -q '^metal: added spoiled_filler' $(M)/cells_bad/edit.log && grep -q '^metal: changed .*sg13g2_buf_2' $(M)/cells_bad/edit.log \
-		&& grep -q '^metal: changed u_score.u_memory.u_sram.u_macro_6678' $(M)/cells_bad/edit.log
+		&& grep -q '^metal: changed u_score.u_memory.u_sram.u_macro_[0-9]' $(M)/cells_bad/edit.log
 
 # Base layers of the changed top against the start: every layer but the routing metals and vias,
 # flat, by XOR. The check is seen to fail on a copy of the start with one cell moved 3 um.

@@ -47,6 +47,39 @@ proc check_cells {when} {
     puts "metal: cells $when: [dict size $after], every master, place and orientation as in the start"
 }
 
+# Spare and revision cells and their nets are dont_touch, which odb enforces on every connection.
+# An edit lifts the mark on what it touches, and the write session sets every mark of the start
+# database again.
+proc lift_dont_touch {args} {
+    foreach object $args {
+        if {[$object isDoNotTouch]} {
+            $object setDoNotTouch 0
+            puts "metal: dont_touch lifted on [$object getName] for the edit"
+        }
+    }
+}
+
+# The layout keeps Metal2 and Metal3 clear over every open output of a spare or revision cell.
+# The reservation goes wherever a changed net now has a pin.
+proc release_reservations {names} {
+    set block [ord::get_db_block]
+    set released 0
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "metal: changed net $name not found" }
+        foreach iterm [$net getITerms] {
+            set pin [$iterm getBBox]
+            foreach obstruction [$block getObstructions] {
+                set box [$obstruction getBBox]
+                if {[$box xMax] <= [$pin xMin] || [$box xMin] >= [$pin xMax] || [$box yMax] <= [$pin yMin] || [$box yMin] >= [$pin yMax]} continue
+                odb::dbObstruction_destroy $obstruction
+                incr released
+            }
+        }
+    }
+    puts "metal: $released reservations over the changed nets' pins released"
+}
+
 proc read_lines {path} {
     set file [open $path]
     set lines [split [string trim [read $file]] \n]
@@ -120,6 +153,7 @@ if {$step eq "edit"} {
             set net [$iterm getNet]
             if {$net eq "NULL"} { error "metal: line $number: $name/$pin is not connected" }
             if {[$net isSpecial]} { error "metal: line $number: $name/$pin is a supply pin" }
+            lift_dont_touch [$iterm getInst] $net
             $iterm disconnect
         } elseif {$operation eq "connect" && [llength $words] == 4} {
             set iterm [edit_pin $number $name $pin]
@@ -133,6 +167,7 @@ if {$step eq "edit"} {
                 incr made
             }
             if {[$net isSpecial]} { error "metal: line $number: $net_name is a supply net" }
+            lift_dont_touch [$iterm getInst] $net
             $iterm connect $net
         } else {
             error "metal: line $number: not an edit: [string trim $line]"
@@ -169,6 +204,7 @@ if {$step eq "edit"} {
     read_views $metal/edited.def
     set block [ord::get_db_block]
     set changed [read_lines $metal/changed_nets.txt]
+    release_reservations $changed
 
     # Held wiring
     # The router moves sound wires of other nets to make way for new ones (a jog in the Metal5 of
@@ -224,6 +260,7 @@ if {$step eq "edit"} {
 } elseif {$step eq "write"} {
     read_views $metal/patched.def
     set block [ord::get_db_block]
+    release_reservations [read_lines $metal/changed_nets.txt]
     foreach line [read_lines $metal/keep.tsv] {
         lassign [split $line \t] kind name value extra
         switch $kind {

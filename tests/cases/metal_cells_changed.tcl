@@ -1,7 +1,11 @@
 # An edit that moves a tie cell by one site, sizes up a buffer and adds a filler
 
 set block [ord::get_db_block]
-set tie [$block findInst u_score.u_memory.u_sram.u_macro_6678]
+set pin [[$block findInst u_score.u_memory.u_sram.u_macro] findITerm {A_BIST_BM[20]}]
+set tie ""
+foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set tie [$iterm getInst] }
+}
 lassign [$tie getLocation] x y
 $tie setLocation [expr {$x + 480}] $y
 
