@@ -60,8 +60,8 @@ $(M)/final.gds: $(M)/gds.inputs
 
 .PHONY: metal-top
 metal-top: $(METAL_VIEWS) $(M)/final.gds
-	@awk '{ value[$$1] = $$2 } END { printf "metal: %d nets changed, %d rerouted, %d router violations, %d antenna violations, %d s\n", \
-		value["nets_changed"], value["nets_rerouted"], value["router_violations"], value["antenna_violations"], value["wall_s"] }' $(M)/final.summary
+	@awk '{ value[$$1] = $$2 } END { printf "metal: %d nets changed, %d released over their pins, %d rerouted, %d router violations, %d antenna violations, %d s\n", \
+		value["nets_changed"], value["nets_released"], value["nets_rerouted"], value["router_violations"], value["antenna_violations"], value["wall_s"] }' $(M)/final.summary
 
 # The comparison of wiring seen to fail: the changed top's DEF with one segment of its first net
 # moved by a track

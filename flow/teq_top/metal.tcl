@@ -140,6 +140,7 @@ if {$step eq "edit"} {
     # does not exist is made. A pin must be free before it is connected, so that a mistyped line
     # can't move a pin unseen.
     set changed [dict create]
+    set connected {}
     set edits 0
     set made 0
     set number 0
@@ -169,6 +170,7 @@ if {$step eq "edit"} {
             if {[$net isSpecial]} { error "metal: line $number: $net_name is a supply net" }
             lift_dont_touch [$iterm getInst] $net
             $iterm connect $net
+            lappend connected $iterm
         } else {
             error "metal: line $number: not an edit: [string trim $line]"
         }
@@ -194,9 +196,46 @@ if {$step eq "edit"} {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     check_cells "after the edits"
+    set edited [dict size $changed]
+
+    # Buried pins
+    # A pin that was open when the layout was routed may lie under another net's Metal2 or Metal3,
+    # where no via can reach it. A net over the middle of a newly connected pin is released and
+    # routed again with the changed ones, and the summary counts it. A clock net is never released.
+    set tech [[ord::get_db] getTech]
+    set layers [list [$tech findLayer Metal2] [$tech findLayer Metal3]]
+    set sites {}
+    foreach iterm $connected {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} { lappend sites [list [expr {$x - 150}] [expr {$y - 150}] [expr {$x + 150}] [expr {$y + 150}] [[$iterm getInst] getName]] }
+    }
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    set released {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $changed [$net getName]]} continue
+        set over ""
+        $shapes begin [$net getWire]
+        while {$over eq "" && [$shapes next $shape]} {
+            if {[$shape isVia] || [lsearch -exact $layers [$shape getTechLayer]] < 0} continue
+            foreach site $sites {
+                lassign $site x1 y1 x2 y2 inst
+                if {[$shape xMax] <= $x1 || [$shape xMin] >= $x2 || [$shape yMax] <= $y1 || [$shape yMin] >= $y2} continue
+                set over $inst
+                break
+            }
+        }
+        if {$over eq ""} continue
+        if {[$net getSigType] eq "CLOCK" || [string match clknet* [$net getName]]} { error "metal: clock net [$net getName] lies over a pin of $over" }
+        puts "metal: net [$net getName] released, since it lies over a pin of $over"
+        odb::dbWire_destroy [$net getWire]
+        dict set changed [$net getName] $net
+        lappend released [$net getName]
+    }
+    write_lines $metal/released_nets.txt $released
 
     write_lines $metal/changed_nets.txt [lsort [dict keys $changed]]
-    write_summary $metal/edit.summary [list edits $edits nets_changed [dict size $changed] nets_made $made]
+    write_summary $metal/edit.summary [list edits $edits nets_changed $edited nets_released [llength $released] nets_made $made]
     write_def $metal/edited.def
 
 # Scratch session from the edited DEF, in which only the changed nets are routed
