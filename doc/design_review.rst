@@ -188,3 +188,32 @@ the reports were reviewed again in the same way. These rows are what it found.
      - Tried with a placement region along the east edge: the port paths got
        worse, since the worst is logic behind ``prb_ready``. Not kept.
      - record "Closure of both levels"
+
+Review of release 1.0 for production
+------------------------------------
+
+Release 1.0 was read again as a block in production, whose base layers stay
+fixed once made. This row is what that found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 26 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Release 1.0 has no spare cells, so any later change of function needs
+       every layer again, and nothing on the part tells firmware which metal
+       revision it carries.
+     - serious
+     - Clusters of spare cells in both levels, within 150 um of every
+       register, a four-bit layout revision in ``INFO`` from paired tie cells,
+       and a metal-only change stage on the routed top (Specification,
+       sections Spare cells and Layout revision).
+     - ``make spare-distance``, ``make spare-distance-bad``, every bench run
+       (each reads ``INFO`` and checks the revision), both levels' sign-off
+       at ``--release``, and the rehearsal of revision 2 in record "Release
+       1.1"

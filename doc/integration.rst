@@ -545,6 +545,70 @@ synchronizers and ``scan_en`` opens the clock gates and selects the scan data.
 In functional mode both must be held at 0. The longest chain has 1446 flops, so
 a full load takes 1446 shift cycles, 57.8 us at 25 MHz.
 
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry clusters of spare cells for changes made in the metal and
+via layers alone. Each cluster holds two ``sg13g2_inv_2``, two
+``sg13g2_nand2_2``, two ``sg13g2_nor2_2``, a ``sg13g2_mux2_1``, a
+``sg13g2_xor2_1``, a ``sg13g2_buf_8``, a ``sg13g2_sdfrbpq_1`` and three
+``sg13g2_tielo`` that hold every input low. Cells are named
+``spare_N_KIND_INDEX`` (``spare_12_nand2_1``), and their tie nets
+``spare_N_low_INDEX``. The Specification, section Spare cells, gives the
+reason for each cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Where
+     - Largest distance from a register
+   * - Partition (each of the four instances)
+     - 21
+     - among the lanes and the control column, spread over the band between
+       the SRAM strips
+     - 128.6 um
+   * - Top
+     - 41
+     - along the 300 um spine, across the score unit's strip and along the
+       north edge, where the top's registers lie
+     - 136.4 um
+
+``make spare-distance`` measures the distances on the routed layouts (record
+"Release 1.1"). No spare lies in an SRAM halo, a channel or the fuse square.
+The spare flops' clocks are tied low, off the clock tree and off the scan
+chains, so a change that uses one must connect its clock to a nearby leaf of
+the tree with fewer than eight sinks and its ``RESET_B`` to the level's
+synchronized reset (Specification, section Spare cells).
+
+``INFO`` bits 7:4 at APB address 0x0000 read the layout revision, which is 1
+in release 1.1 (release 1.0 has no such field and reads 0 there). Each bit
+comes from a pair of tie cells, ``u_regs.u_revision.g_bit[i].u_one`` and
+``u_zero``, placed side by side, and a metal-only revision moves the bit's
+net from one to the other. Every metal-only change of either level also sets
+the next revision.
+
+A metal-only change of the top is requested as an edit file of connections,
+one ``disconnect INSTANCE PIN`` or ``connect INSTANCE PIN NET`` a line, on the
+instances of the released database, and made with ``make metal-top
+METAL_EDIT=FILE``. The stage applies the edit to the routed top, refuses any
+cell that is added, removed, moved or resized, routes the changed nets in a
+session where every other wire is held, and writes the patched database, DEF,
+netlist, SPEF and GDS into ``build/teq_top/metal/``. A net that lies over the
+middle of a newly connected pin, such as an open spare output that the router
+covered, is released and routed again with the changed nets, and the stage
+reports it. ``make base-layers`` then compares the base layers of the two
+GDS files, and the change is judged by sign-off with a ``[frozen]`` section
+that keeps ``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline``
+against the released DEF, and with the resynthesized RTL as its netlist.
+
+The rehearsal of such a change, revision 1 to 2 on the routed top of release
+1.1, changed 4 nets and rerouted 4 in 24 s, left every base layer equal, and
+passed sign-off's ``logic`` (``frozen`` with no cell added, removed, resized
+or moved), ``timing``, ``routing``, ``lvs`` and ``drc`` groups (record
+"Release 1.1"). It was not released, and release 1.1 reads revision 1.
+
 Port timing
 -----------
 

@@ -566,6 +566,133 @@ the ``apb_clk`` registers, so no chain mixes clocks. No chain ends on a
 synchronizer's first stage. The scan ports stand in the RTL with their outputs
 tied low, and are stitched after placement.
 
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells, so that a later functional change
+can be made in metal and via layers alone. A stage after global placement
+legalizes the registers, chooses a site for each cluster among them and places
+the cluster's cells around it for the legalizer. Every input of a spare cell
+is tied low through tie cells of the cluster, every output is left open, and
+cells and tie nets are dont_touch, so no later stage sizes, buffers or removes
+them. Rows are cut out of the SRAM halos, the partition channels are blocked
+and the fuse square is empty, so no spare lands there.
+
+Each cluster holds 13 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Reason
+   * - ``sg13g2_inv_2``
+     - 2
+     - The commonest fix is an inverted signal. Drive 2 serves a net across
+       the cluster's reach.
+   * - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``
+     - 2 each
+     - Any small function can be built from them, and a gate on an enable or
+       a clear is the usual shape of a fix.
+   * - ``sg13g2_mux2_1``
+     - 1
+     - A select or an AND-OR in one cell, where NAND gates would take three.
+   * - ``sg13g2_xor2_1``
+     - 1
+     - A compare or parity bit, which costs four NAND gates otherwise.
+   * - ``sg13g2_buf_8``
+     - 1
+     - Drives a new net to registers up to the next cluster without a chain
+       of repeaters.
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - The design's own register, a scan flop with asynchronous clear, so a
+       new register keeps the reset scheme and can join a scan chain.
+   * - ``sg13g2_tielo``
+     - 3
+     - The 21 inputs, at most eight to a tie cell, the Liberty fanout limit.
+
+A cluster therefore covers a change of a few gates and one register, and a
+change of some tens of gates and a few registers draws on the clusters around
+it (the score unit's strip alone holds about 20). The sites follow the
+registers: one cluster for each 250 um square that holds registers, drawn
+towards the registers it serves, and more at the farthest register until every
+register lies within 140 um of a site. The check ``make spare-distance``
+measures every register's distance to the middle of its nearest cluster on the
+routed layout against a limit of 150 um, and ``make spare-distance-bad`` shows
+it failing on a layout with the busiest cluster removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spare cells
+     - Share of placed cells
+     - Largest register distance
+   * - Partition
+     - 21
+     - 273
+     - 1.39% of 19,570
+     - 128.6 um
+   * - Top
+     - 41
+     - 533
+     - 1.71% of 31,136
+     - 136.4 um
+
+These figures come from the layouts of the record "Release 1.1". Ties
+included, the share stays inside 1 to 2% at both levels. The top needs twice
+the partition's clusters for a third more registers, because its registers lie
+in a 300 um spine, a 440 um strip and along the north edge, which no square
+grid fits.
+
+A spare's output is open when the layout is routed, so the router is free to
+run other nets over it. On the routed top, a metal-only change that connects
+such an output therefore releases the nets over the middle of the pin and
+routes them again with the changed nets (Integration notes, section Spare
+cells and metal-only changes). Keeping every spare output clear on Metal2 and
+Metal3 was tried and left out, because the reservations beside the clusters'
+tie nets left 45 router violations in the partition and 232 at the top
+(record "Release 1.1").
+
+The spare flops' clocks are tied low and stay off the clock tree. Tied clocks
+cost the tree nothing: no sinks, no clock power and no skew to balance. A
+metal change that uses a spare flop must connect its ``CLK`` to a leaf net of
+the clock tree near it that has fewer than eight sinks, since Liberty's
+fanout limit of 8 binds the tree too, and move ``RESET_B`` to the level's
+synchronized reset net. The leaf's load then grows by one clock pin and its
+wire (about 3 fF at 30 um), which delays that leaf by a few picoseconds, and
+the change is judged by sign-off's timing at every corner like any other. A
+spare on a leaf with eight sinks would need the tree changed, which a
+metal-only change can't do.
+
+The spare flops stay off the scan chains. A spare flop put into use is then not
+scannable: the tester can neither load nor read it, so the faults in its input
+and output logic are tested only through functional paths, and the test
+program loses about as many faults as the changed logic has. Where that loss
+matters, the change also stitches the flop into the nearest chain by metal
+(its ``SCD`` from the chain's previous flop, the next flop's ``SCD`` from its
+``Q``, ``SCE`` to ``scan_en``), which lengthens that chain by one, so the
+patterns must be generated again and the scan shift check run with the new
+length.
+
+Layout revision
+---------------
+
+``INFO`` bits 7:4 read the layout revision (Interface, section APB registers),
+which is 1 from release 1.1. Each bit has a tie-high and a tie-low cell
+(``u_regs.u_revision.g_bit[i].u_one`` and ``u_zero``), both kept by synthesis
+and dont_touch in the flow from the spare stage on, so the tie repair after
+placement leaves them as they are. The spare stage places the unused cell of
+each bit beside the used one, locks both and keeps Metal2 and Metal3 clear for
+a stacked via over the unused cell's output. The bit's net is wired to one of
+the two. A
+metal-only revision moves the net to the other cell, which changes metal and
+via layers only. Every metal-only revision of either level also changes the
+top's revision cells, so the field counts revisions of the subsystem as a
+whole.
+
 RTL freeze
 ----------
 
@@ -580,3 +707,9 @@ already were. Its reason is the top's gate-level simulation at sign-off, which
 starts the partitions' RTL from random states: with the synchronized reset
 low from the start, the selection, sequencer, configuration and probe tag
 registers kept their start values (record "Closure of both levels").
+
+A second change follows release 1.0. Commit 7242124 adds the layout revision
+field to ``INFO`` (section Layout revision), from the tie cells of
+``teq_layout_revision``. Its reason is release 1.1, which must tell firmware
+which metal revision the part carries, a question that release 1.0 could not
+answer. It changes no other register and no function of either level.

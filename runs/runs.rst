@@ -28,6 +28,11 @@ Date        Level          Stage reached    WNS (ns)    TNS (ns)   Hold (ns)  Ov
 2026-12-23  teq_partition  whole sign-off   +0.470      0          +0.133     --        0       324,430 um2
 2026-12-23  teq_top        whole sign-off   +0.715      0          +0.125     --        0       524,115 um2
 2026-12-23  teq_top        metal change     +0.755      0          +0.129     --        0       524,115 um2
+2026-12-23  teq_partition  routed, spares   +0.491      0          +0.134     --        0       329,147 um2
+2026-12-23  teq_top        routed, spares   +0.914      0          +0.127     --        0       531,871 um2
+2026-12-23  teq_partition  whole sign-off   +0.452      0          +0.134     --        0       329,147 um2
+2026-12-23  teq_top        whole sign-off   +0.879      0          +0.125     --        0       531,871 um2
+2026-12-23  teq_top        metal rehearsal  +0.879      0          +0.125     --        0       531,871 um2
 ==========  =============  ===============  ==========  =========  =========  ========  ======  ===========
 
 Timing is at the slow corner with ideal clocks and wires estimated from the placement. Overflow
@@ -75,3 +80,8 @@ which the detailed router cleared.
 The last row is the top's metal-only change for the distant-tie test edit on release 1.0 (record
 "Metal-only change of the top"): the flow's own figures on its extraction, and the router's
 checker over the whole patched layout.
+
+The last five rows come from the record "Release 1.1": both levels routed with spare cells and
+the layout revision (the flow's own figures), their whole sign-off runs, and the top's
+rehearsal of revision 2 as a metal-only change, judged by sign-off's timing, routing, DRC and
+LVS on the patched layout.

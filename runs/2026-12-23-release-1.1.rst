@@ -1,0 +1,130 @@
+Release 1.1
+===========
+
+Release 1.0 could only be changed with every layer made again, and nothing on the part said
+which metal revision it carried. Release 1.1 adds clusters of spare cells to both levels, a
+four-bit layout revision in ``INFO`` that reads 1, and a metal-only change stage for the routed
+top, which we rehearsed once on a scratch build. The outlines, the pin order and the port
+budgets are those of release 1.0.
+
+Spare cells
+-----------
+
+A stage after global placement (``flow/teq_*/spares.tcl``) legalizes the registers, picks a
+site for each 250 um square that holds registers, draws it towards them, adds sites at the
+farthest register until every register lies within 140 um of one, and places a cluster of 13
+cells around each site (Specification, section Spare cells). The first try placed the clusters
+on the registers as global placement left them. At the top, 27 registers then sat on the
+partitions, and the legalizer moved 43 to the north edge, so the stage asked for 58 clusters
+(3.0% of the cells). Sites chosen among legal registers brought it to 41.
+
+The check ``make spare-distance`` on the routed layouts::
+
+    spare-distance: teq_partition: 21 clusters of 13 cells, 273 cells, 2536 registers, cluster spread 22.8 um
+    spare-distance: teq_partition: largest distance 128.6 um, from u_history.g_delay[1].product_half[6]$_DFF_P_ to spare_11, limit 150 um: pass
+    spare-distance: teq_top: 41 clusters of 13 cells, 533 cells, 4424 registers, cluster spread 30.4 um
+    spare-distance: teq_top: largest distance 136.4 um, from u_score.u_accum.g_macro[0].u_sram.rdata[46]$_DFF_P_ to spare_26, limit 150 um: pass
+
+``make spare-distance-bad`` removes the cluster nearest to the most registers from a copy of
+each DEF, and the check then fails at 192.5 um in the partition and 210.8 um at the top.
+
+The revision's tie cells changed the top's netlist, and the pin placer then gave a different
+pin order on the east edge. The top floorplan now places every pin where release 1.0 had it,
+from ``flow/teq_top/pins.tcl``, generated from that release's routed DEF, and the pin order
+file of the hand-off equals release 1.0's at both levels.
+
+Open outputs under other wires
+------------------------------
+
+The first rehearsal stopped in the router with no access point on the unused tie cell of
+revision bit 0: two other nets' Metal2 ran over its output, which had been open when the layout
+was routed. We then kept Metal2 and Metal3 clear over every open spare output. That left 45
+router violations in the partition and 232 at the top, all between the reservations and the
+clusters' own tie nets, so the reservations were kept only over the four unused revision
+outputs. A change that connects a spare output instead releases the nets over the middle of
+that pin and routes them again with the changed nets. The test edit
+``tests/metal/spare_inverters_to_spare_nands.edit`` (four spare inverters driving spare NAND
+gates) released 4 nets, changed 8 and rerouted 12, with no router violation, in 36 s.
+
+Before and after
+----------------
+
+Release 1.0 figures are from the record "Closure of both levels". Release 1.1 figures are from
+the whole sign-off runs of the layouts of commit c562357, which renewed runs/signoff.csv, and from
+``make own-checks`` on the same layouts.
+
+==========================  ================  ================  ================  ================
+Figure                      Partition 1.0     Partition 1.1     Top 1.0           Top 1.1
+==========================  ================  ================  ================  ================
+setup, slow corner          +0.470 ns         +0.452 ns         +0.715 ns         +0.879 ns
+hold, fast corner           +0.133 ns         +0.134 ns         +0.125 ns         +0.125 ns
+shift setup                 +20.966 ns        +21.262 ns        +6.860 ns         +7.325 ns
+static drop, VDD            0.034%            0.046%            0.34%             0.34%
+cells placed                19,351            19,570            30,943            31,136
+spare cells (clusters)      none              273 (21)          none              533 (41)
+largest register distance   --                128.6 um          --                136.4 um
+power                       19.66 mW          19.95 mW          104.53 mW         104.72 mW
+DRC, LVS                    0, clean          0, clean          0, clean          0, clean
+==========================  ================  ================  ================  ================
+
+Flat timing across both levels (``make flat-timing``) gave func setup +0.470 ns and hold +0.128
+ns, against +0.434 ns and +0.129 ns for release 1.0, shift setup +7.321 ns, 0 of 1,920 crossings
+over budget and the least headroom 0.453 ns (``scan_in[0]`` into ``u_part3`` in functional
+mode, runs/flat-crossings.rst), against 0.555 ns on the reset for release 1.0. The clock skew
+check gave a largest crossing skew of 0.382 ns against 0.8 ns (0.313 ns for release 1.0). Flat
+timing now lists the spares' open outputs among the drivers without parasitics, and the clock
+skew check leaves out the 125 spare flops whose clocks are tied low and counts them.
+
+Rehearsal of a metal-only change
+--------------------------------
+
+On a scratch copy of the checkout with ``tests/metal/layout_revision_2.patch`` applied (RTL and
+testbench at revision 2, and the top's sign-off reading the patched layout with a ``[frozen]``
+section against the release DEF), we ran::
+
+    make synth-top SYNTH_THREADS=4
+    make metal-top METAL_EDIT=tests/metal/layout_revision_1_to_2.edit
+    make base-layers base-layers-bad rerouted-nets-bad
+    signoff run signoff/teq_top.toml --only GROUP --out build/signoff/rehearsal_GROUP -j 4 -v
+
+on a copy of the build folder that held release 1.1's routed top. The stage was that of commit
+ee6ec5f. The later stage, which also releases nets over newly connected pins, released one net
+on the same edit (``_00923_`` over the read gate's pin) and routed it back onto its own wires,
+so its DEF equals the rehearsal's.
+
+=================================  =============================================  ========
+Step                               Result                                         Time
+=================================  =============================================  ========
+synthesis at revision 2            23,476 cells, 4,424 registers                  5 s
+metal-only change                  4 nets changed, 4 rerouted, 0 router and 0     24 s
+                                   antenna violations
+base layers (start and patched)    all 10 base layers equal                       2.5 min
+base layers with a moved inverter  5 of 10 base layers differ (fails)             2.5 min
+sign-off ``logic``                 PASS, 6 checks (``frozen`` 5 of 5)             182 s
+sign-off ``timing``                PASS, 8 checks, setup +0.879 ns, hold +0.125   133 s
+                                   ns
+sign-off ``routing``               PASS, 0 router violations                      118 s
+sign-off ``lvs``                   PASS, 12 of 12                                 319 s
+sign-off ``drc``                   PASS, 0 violations of 862 rules                1010 s
+=================================  =============================================  ========
+
+The frozen check's figures::
+
+    pass base_layers: 0 changes
+    pass ports: 0 changes
+    pass pins: 0 changes
+    pass pin_order: 0 changes
+    pass outline: 0 changes
+    figures: ... cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=4
+
+``equiv`` proved all 4,424 registers of the patched netlist equal to the netlist synthesized
+at revision 2, and ``rtl`` matched the revision 2 RTL. The rehearsal was not released, and main
+reads revision 1.
+
+What was not run
+----------------
+
+The rehearsal ran no bench, gate-level simulation, power or drop on the patched layout, since
+the change touches only the read path of ``INFO``. No metal-only change of the partition was
+tried, since the stage is the top's. The spare outputs' reservations were judged by the router's
+count alone. Nothing was run on silicon.
