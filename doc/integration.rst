@@ -239,9 +239,9 @@ APB master for ``apb_clk``). Any difference it leaves comes out of the chip's
 share of the link (Port timing, below). Chip timing with the hand-off's Liberty
 views sees the insertion directly, since their arcs carry it.
 
-The insertion to balance is the mean arrival at the top's port registers (322
+The insertion to balance is the mean arrival at the top's port registers (323
 on ``clk``, 84 on ``apb_clk``). Sign-off measured it in the top's whole run of
-the record "Closure of both levels":
+the record "Release 1.1":
 
 .. list-table::
    :header-rows: 1
@@ -252,36 +252,36 @@ the record "Closure of both levels":
      - Skew at the port registers
    * - ``clk``
      - slow
-     - 2.148 ns
-     - 0.068 ns
+     - 2.094 ns
+     - 0.063 ns
    * - ``clk``
      - typical
-     - 1.345 ns
-     - 0.043 ns
+     - 1.329 ns
+     - 0.042 ns
    * - ``clk``
      - fast
-     - 0.887 ns
-     - 0.024 ns
+     - 0.904 ns
+     - 0.028 ns
    * - ``apb_clk``
      - slow
-     - 0.441 ns
-     - 0.008 ns
+     - 0.449 ns
+     - 0.010 ns
    * - ``apb_clk``
      - typical
-     - 0.279 ns
-     - 0.004 ns
+     - 0.282 ns
+     - 0.006 ns
    * - ``apb_clk``
      - fast
-     - 0.190 ns
-     - 0.003 ns
+     - 0.191 ns
+     - 0.004 ns
 
-The same run gave a clock skew of 175 ps over the top's tree and a clock slew
-of 64 ps at the typical corner.
+The same run gave a clock skew of 200 ps over the top's tree and a clock slew
+of 63 ps at the typical corner.
 
 ``make clock-skew`` times both routed levels together, with the partition's
 netlist in every instance and each level's extracted parasitics, and gives the
-arrival at every register. It ran on the same layouts (record "Closure of
-both levels"). It times the slow and fast corners only, with
+arrival at every register. It ran on the same layouts (record "Release 1.1"),
+and leaves out the 125 spare flops, whose clocks are tied low. It times the slow and fast corners only, with
 the kit's nominal extraction scaled up for the slow corner and down for the
 fast one, so its figures are estimates. The typical corner across both levels
 was not measured.
@@ -298,38 +298,38 @@ was not measured.
      - Skew, one partition
    * - ``clk``
      - slow
-     - 1.872 to 2.338 ns
-     - 2.239 ns
-     - 0.466 ns
-     - 0.323 ns
-     - 0.244 ns
+     - 1.868 to 2.300 ns
+     - 2.172 ns
+     - 0.432 ns
+     - 0.345 ns
+     - 0.163 ns
    * - ``clk``
      - fast
-     - 0.782 to 0.954 ns
-     - 0.920 ns
-     - 0.171 ns
-     - 0.115 ns
-     - 0.111 ns
+     - 0.817 to 0.984 ns
+     - 0.934 ns
+     - 0.167 ns
+     - 0.133 ns
+     - 0.085 ns
    * - ``apb_clk``
      - slow
-     - 0.438 to 0.454 ns
-     - 0.445 ns
+     - 0.452 to 0.467 ns
+     - 0.456 ns
      - 0.015 ns
      - 0.015 ns
      -
    * - ``apb_clk``
      - fast
-     - 0.188 to 0.195 ns
-     - 0.191 ns
-     - 0.006 ns
-     - 0.006 ns
+     - 0.191 to 0.197 ns
+     - 0.193 ns
+     - 0.007 ns
+     - 0.007 ns
      -
 
 The 88 ``apb_clk`` registers are all in the top, and each partition holds 2,540
 of the 14,499 ``clk`` registers. Inside the block the trees of the top and of
 the partitions are balanced by the block's own flow. The same run found the
 largest skew between the two registers of any path through a partition port to
-be 0.313 ns at the slow corner, within the 0.8 ns that the port budgets set
+be 0.382 ns at the slow corner, within the 0.8 ns that the port budgets set
 aside for the clock trees.
 
 Resets
@@ -459,8 +459,8 @@ the same.
 
 The static IR-drop limit is 3% of the supply, shared as 1.5% in the partition
 and 1.5% at the top, because the drops of the two levels add. Both figures come
-from the whole sign-off runs of the two levels in the record "Closure of both
-levels", at the typical corner on the workload run.
+from the whole sign-off runs of the two levels in the record "Release 1.1", at
+the typical corner on the workload run.
 
 .. list-table::
    :header-rows: 1
@@ -470,16 +470,16 @@ levels", at the typical corner on the workload run.
      - ``VSS``
      - Limit
    * - partition, fed at its TopMetal1 pins
-     - 0.034% (0.41 mV)
-     - 0.031% (0.38 mV)
+     - 0.046% (0.55 mV)
+     - 0.041% (0.50 mV)
      - 1.5%
    * - top, fed at the points above (estimate)
-     - 0.34% (4.0 mV)
-     - 0.30% (3.6 mV)
+     - 0.34% (4.1 mV)
+     - 0.31% (3.7 mV)
      - 1.5%
    * - both levels added
-     - 0.37%
-     - 0.33%
+     - 0.39%
+     - 0.35%
      - 3%
 
 The top's figure is an estimate. Its run counts each partition at the 20 mW
@@ -488,7 +488,7 @@ activity comes from a simulation without cell delays, so glitch power is left
 out. The 3% is the block's own and counts from the feed points, so the drop in
 the chip's grid up to them is not part of it and must have a limit of its own in
 the chip's budget. By the allocation no part of the 3% is left to the chip. By
-the measured figures 2.63% of it is unused on ``VDD`` and 2.67% on ``VSS``, and
+the measured figures 2.61% of it is unused on ``VDD`` and 2.65% on ``VSS``, and
 that is what a chip budget that counts from its pads through this block could
 give to the chip's grid.
 
@@ -660,29 +660,37 @@ What was run
      - Result
      - Record
    * - whole sign-off of the partition (``make signoff-partition``)
-     - ``SIGNOFF PASS``, setup +0.470 ns, hold +0.133 ns, DRC 0, LVS clean
-     - "Closure of both levels"
+     - ``SIGNOFF PASS``, setup +0.452 ns, hold +0.134 ns, DRC 0, LVS clean
+     - "Release 1.1"
    * - whole sign-off of the top (``make signoff-top``)
-     - ``SIGNOFF PASS``, setup +0.715 ns, hold +0.125 ns, DRC 0, LVS clean,
+     - ``SIGNOFF PASS``, setup +0.879 ns, hold +0.125 ns, DRC 0, LVS clean,
        gate-level runs from every start
-     - "Closure of both levels"
+     - "Release 1.1"
    * - flat timing of both levels (``make flat-timing``)
-     - func setup +0.434 ns (slow), hold +0.129 ns (fast), shift setup
-       +6.894 ns, 0 of 1,920 crossings over budget
-     - "Closure of both levels"
+     - func setup +0.470 ns (slow), hold +0.128 ns (fast), shift setup
+       +7.321 ns, 0 of 1,920 crossings over budget
+     - "Release 1.1"
    * - clock skew of both levels (``make clock-skew``)
-     - passed, largest crossing skew 0.313 ns against 0.8 ns
-     - "Closure of both levels"
+     - passed, largest crossing skew 0.382 ns against 0.8 ns
+     - "Release 1.1"
    * - scan shift simulation (``make scan-shift-partition scan-shift-top``)
      - all 4 chains of the partition and all 20 of the top shift
-     - "Closure of both levels"
+     - "Release 1.1"
    * - four-state reset simulation (``make fourstate``)
      - no unknown control output after 700 cycles, on the RTL, the
        synthesized and the routed netlists
-     - "Closure of both levels"
+     - "Release 1.1"
    * - gate-level runs on both routed netlists (``make gatesim-layout``)
      - ``BENCH PASS`` from unknown state and from three random starts
-     - "Closure of both levels"
+     - "Release 1.1"
+   * - spare distance (``make spare-distance``)
+     - largest register distance 128.6 um (partition) and 136.4 um (top),
+       limit 150 um
+     - "Release 1.1"
+   * - metal-only change rehearsal, revision 1 to 2 on the routed top
+     - sign-off's logic, timing, routing, LVS and DRC pass, base layers
+       equal, 4 nets rerouted
+     - "Release 1.1"
 
 The top's sign-off times the partitions through their timing views, so its
 slacks on paths through a partition pin rest on an abstract. Flat timing, which
