@@ -121,6 +121,36 @@ The frozen check's figures::
 at revision 2, and ``rtl`` matched the revision 2 RTL. The rehearsal was not released, and main
 reads revision 1.
 
+Release runs
+------------
+
+Release 1.1 is commit b7a14c3. ``signoff run ... --release`` on its layouts, with the rehearsal
+build kept apart::
+
+    SIGNOFF PASS teq_partition: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS teq_top: 33 passed; not applicable: frozen
+
+``record`` passed at both levels (16 and 17 figures within 2% of runs/signoff.csv), and
+``levels`` at the top found the partition's whole run on the same GDS and RTL.
+
+``make signoff handoff`` in a fresh clone of b7a14c3, with no build folder and an empty HOME,
+took 43 minutes and exited 0::
+
+    SIGNOFF PASS teq_partition: 31 passed; not applicable: lock, frozen, levels
+    SIGNOFF PASS teq_top: 32 passed; not applicable: lock, frozen
+
+``lock`` had nothing to compare, since the clone has no locked limits beside it. Every own check
+passed, the routed top's DEF equals the one signed off here, and the hand-off's pin order files
+equal release 1.0's at both levels. The hand-off's own timing session (``timing.txt``) came out
+below sign-off's by up to 0.109 ns (top, func setup at the slow corner, +0.770 against +0.879 ns)
+and 0.085 ns (partition, hold at the slow corner on ``cfg_rsp_rdata[6]``), where release 1.0 had
+stayed within 40 ps. Both are on the safe side, and the cause was not looked into.
+
+Release 1.0 still builds from its commit: ``make final-partition final-top`` in a fresh clone of
+f3feded took 194 s and gave DEFs of both levels equal byte for byte to those built at the start
+of this work from the release 1.0 flow, from which ``flow/teq_top/pins.tcl`` was generated. The
+whole sign-off of that clone was not run again.
+
 What was not run
 ----------------
 
