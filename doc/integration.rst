@@ -511,7 +511,7 @@ Every register is a scan flop. The top has 20 chains. Chain ``4 p + q`` is
 chain ``q`` of partition ``p``, and chains 16 to 19 hold the top's own flops,
 chain 19 those on ``apb_clk``, so no chain mixes clocks. The chains are
 stitched by location after placement, so their order is in the netlist and not
-fixed by the RTL.
+fixed by the RTL. The spare flops are on no chain.
 
 .. list-table::
    :header-rows: 1

@@ -564,7 +564,8 @@ Every register is a scan flop in the netlist. A partition has four chains
 ``q`` of partition ``p`` and chains 16 to 19 are the top's own. Chain 19 holds
 the ``apb_clk`` registers, so no chain mixes clocks. No chain ends on a
 synchronizer's first stage. The scan ports stand in the RTL with their outputs
-tied low, and are stitched after placement.
+tied low, and are stitched after placement. The spare flops, placed after the
+chains are stitched, are on no chain (section Spare cells).
 
 Spare cells
 -----------
