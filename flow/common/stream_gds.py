@@ -41,5 +41,8 @@ missing = sorted(cell.name for cell in children if cell.is_ghost_cell() or cell.
 if missing:
     sys.exit(f"stream_gds: no layout for {', '.join(missing)}")
 
-layout.write(args.gds_file)
+# Without timestamps, a layout built again from the same files streams to the same bytes
+written = db.SaveLayoutOptions()
+written.gds2_write_timestamps = False
+layout.write(args.gds_file, written)
 print(f"stream_gds: {top.name} written to {args.gds_file}, {len(children)} cells and vias under it")

@@ -73,7 +73,10 @@ def main():
     result = db.Layout()
     result.dbu = layout.dbu
     result.create_cell(top.name).copy_tree(top)
-    result.write(args.out)
+    # Without timestamps, a layout built again from the same files streams to the same bytes
+    written = db.SaveLayoutOptions()
+    written.gds2_write_timestamps = False
+    result.write(args.out, written)
     print(f"stream_gds: {args.out} with {len(used)} kinds of cell, {result.cells()} cells in all")
 
 
