@@ -307,9 +307,9 @@ an unlisted address, which reads 0 and writes nothing.
      - 7:4
      - 1
      - ``LAYOUT_REVISION``, the count of metal-only revisions of the layout,
-       which is changed by the metal and via layers alone. It reads 1 in
-       release 1.1 (release 1.0 had no such field and reads 0). Bits 31:8
-       read 0.
+       which is changed by the metal and via layers alone. It reads 2 in
+       release 1.2 and 1 in release 1.1 (release 1.0 had no such field and
+       reads 0). Bits 31:8 read 0.
    * - 0x0004
      - ``WINDOW``
      - RW
@@ -352,7 +352,7 @@ an unlisted address, which reads 0 and writes nothing.
      - see below
      - 0
      - best score (15:0), best candidate (19:16), selection mode (21:20),
-       selection candidate (25:22), sweep running (26)
+       selection candidate (25:22), sweep running (26, see below)
    * - 0x1000 + 4 a
      - ``SCORE[a]``
      - R
@@ -369,6 +369,14 @@ an unlisted address, which reads 0 and writes nothing.
 
 A score memory word reads as undefined until a sweep has written it.
 
+The running bit (26) of ``BEST[L]`` reads 1 from the clock edge that starts a
+sweep of line ``L`` (a restart included) until the edge of the compare that sets
+``DONE[L]``, and 0 otherwise. It changes at the same edge as bits 25:0, so a
+poll that sees it at 0 after a sweep start reads the final best and selection
+in the same word. In release 1.1 and earlier (layout revision 1 and 0) the bit
+fell at the last candidate's window end, eight cycles before that compare, and
+a read in those cycles returned 0 beside the old best.
+
 Outcomes where requests meet at the top:
 
 * An APB read of the score memory in the cycle of a score write: the write goes
@@ -379,11 +387,9 @@ Outcomes where requests meet at the top:
   so firmware changes them only while no sweep runs.
 * A ``DONE`` or ``ORDER`` clear in the cycle in which the unit sets the same bit:
   the bit stays set.
-* A ``BEST[L]`` read that meets a compare of line ``L``: bits 25:0 come whole
+* A ``BEST[L]`` read that meets a compare of line ``L``: bits 26:0 come whole
   from before the compare or whole from after it, since the best score, the best
-  candidate and the selection are written at one clock edge. The running bit (26)
-  of the last candidate falls at that window's end, eight cycles before the
-  compare, so it may already read 0 beside the old best.
+  candidate, the selection and the running bit are written at one clock edge.
 
 Sweep and window rules
 ----------------------
