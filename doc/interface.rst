@@ -284,7 +284,11 @@ APB registers
 
 Byte addresses; ``apb_addr[1:0]`` are ignored. Every access takes at least
 four ``apb_clk`` cycles through the bridge. ``apb_slverr`` is 1 on an access to
-an unlisted address, which reads 0 and writes nothing.
+an unlisted address, which reads 0 and writes nothing. The bridge takes an
+access at the ``apb_clk`` edge of its setup phase, or at the first later edge at
+which the acknowledge of the access before it has fallen. A read of a register
+below 0x1000 returns the register as it stands after the third rising edge of
+``clk`` that follows that ``apb_clk`` edge.
 
 .. list-table::
    :header-rows: 1

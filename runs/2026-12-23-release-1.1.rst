@@ -4,7 +4,7 @@ Release 1.1
 Release 1.0 could only be changed with every layer made again, and nothing on the part said
 which metal revision it carried. Release 1.1 adds clusters of spare cells to both levels, a
 four-bit layout revision in ``INFO`` that reads 1, and a metal-only change stage for the routed
-top, which we rehearsed once on a scratch build. The outlines, the pin order and the port
+top, which was rehearsed once on a scratch build. The outlines, the pin order and the port
 budgets are those of release 1.0.
 
 Spare cells
@@ -38,7 +38,7 @@ Open outputs under other wires
 
 The first rehearsal stopped in the router with no access point on the unused tie cell of
 revision bit 0: two other nets' Metal2 ran over its output, which had been open when the layout
-was routed. We then kept Metal2 and Metal3 clear over every open spare output. That left 45
+was routed. Metal2 and Metal3 were then kept clear over every open spare output. That left 45
 router violations in the partition and 232 at the top, all between the reservations and the
 clusters' own tie nets, so the reservations were kept only over the four unused revision
 outputs. A change that connects a spare output instead releases the nets over the middle of
@@ -80,7 +80,7 @@ Rehearsal of a metal-only change
 
 On a scratch copy of the checkout with ``tests/metal/layout_revision_2.patch`` applied (RTL and
 testbench at revision 2, and the top's sign-off reading the patched layout with a ``[frozen]``
-section against the release DEF), we ran::
+section against the release DEF), the following was run::
 
     make synth-top SYNTH_THREADS=4
     make metal-top METAL_EDIT=tests/metal/layout_revision_1_to_2.edit
