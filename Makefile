@@ -175,6 +175,19 @@ $(eval $(call stage_inputs,$(T)/global.inputs,$(T)/floorplan.odb $(TOP_SETUP) fl
 $(eval $(call stage_inputs,$(T)/spares.inputs,$(T)/global.odb $(TOP_SETUP) flow/common/spares.tcl flow/teq_top/spares.tcl,$(TOOL_VERSIONS)))
 $(eval $(call stage_inputs,$(T)/place.inputs,$(T)/spares.odb $(TOP_SETUP) flow/teq_top/place_detail.tcl,$(TOOL_VERSIONS)))
 
+# The top as released
+# Release 1.2 is release 1.1's routed top changed in metal by the revision in eco/. Its RTL and
+# bench are patches that make applies to a copy of rtl/, tb/ and designs/, and its layout is the
+# edit that the metal-only change stage makes on the routed top (flow/teq_top/metal.mk). The
+# flow above still builds release 1.1's top, which is the start of that change.
+TOP_REVISION := revision_2
+R := $(BUILD)/eco/$(TOP_REVISION)
+M := $(T)/metal
+TOP_RELEASE := $(M)
+TOP_RELEASE_SIGNOFF := signoff/teq_top.toml
+REVISION_DESIGN := $(R)/teq_top.json
+RELEASE_ABSTRACT := $(M)/views/teq_top.lef $(foreach corner,slow typ fast,$(M)/views/teq_top_$(corner).lib)
+
 $(T)/rtl.f: $(T)/synth.inputs
 	@test -f $(TOP_DESIGN) || { echo "missing $(TOP_DESIGN)"; exit 1; }
 	printf '%s\n' $(TOP_FILES) > $@
@@ -227,9 +240,9 @@ spares-ci: $(P)/spares.odb
 
 # The sign-off command's quick groups on both levels, the partition's flow through global placement
 # with its flow rules and equivalence, the floorplan check and its failing case, and the early
-# sign-off of the placed partition and of the synthesized top
+# sign-off of the placed partition and of the released top's synthesized RTL
 .PHONY: ci
-ci: ci-flow equivalence-partition check-floorplan check-floorplan-bad synth-top spares-ci
+ci: ci-flow equivalence-partition check-floorplan check-floorplan-bad revision-synth spares-ci
 	BUILD=$(BUILD) scripts/ci.sh
 
 .PHONY: clean-top
@@ -253,10 +266,10 @@ H := $(BUILD)/handoff
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typ fast
 
-# Committed copies of both levels' abstracts, which sign-off's rebuilt check compares with the
-# built ones
+# Committed copies of both levels' abstracts as released, which sign-off's rebuilt check compares
+# with the built ones
 .PHONY: views
-views: $(PARTITION_ABSTRACT) $(TOP_ABSTRACT)
+views: $(PARTITION_ABSTRACT) $(RELEASE_ABSTRACT)
 	mkdir -p views
 	cp $^ views/
 
@@ -280,20 +293,20 @@ handoff_sdc = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS
 define write_handoff_sdc
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 		case $$corner in slow) spef=$(2)/handoff/max.spef ;; fast) spef=$(2)/handoff/min.spef ;; *) spef=$(2)/final.spef ;; esac; \
-		FLOW_CORNER=$$corner HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$mode HANDOFF_SPEF=$$spef HANDOFF_SDC=$(2)/handoff/$$mode.$$corner.sdc \
+		FLOW_LAYOUT=$(2) FLOW_CORNER=$$corner HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$mode HANDOFF_SPEF=$$spef HANDOFF_SDC=$(2)/handoff/$$mode.$$corner.sdc \
 			$(call layout,scripts/handoff_sdc.tcl,$(2)/handoff/$$mode.$$corner.log) > /dev/null || exit 1; \
 		grep -h '^handoff:' $(2)/handoff/$$mode.$$corner.log; \
 	done; done
 endef
 
 $(eval $(call stage_inputs,$(P)/handoff/sdc.inputs,$(P)/final.odb $(P)/final.spef $(P)/handoff/max.spef $(P)/handoff/min.spef $(PARTITION_SETUP) $(PARTITION_SHIFT_SDC) $(SIGNOFF_SDC) scripts/handoff_sdc.tcl,$(TOOL_VERSIONS)))
-$(eval $(call stage_inputs,$(T)/handoff/sdc.inputs,$(T)/final.odb $(T)/final.spef $(T)/handoff/max.spef $(T)/handoff/min.spef $(TOP_SETUP) $(TOP_SHIFT_SDC) $(SIGNOFF_SDC) scripts/handoff_sdc.tcl,$(TOOL_VERSIONS)))
+$(eval $(call stage_inputs,$(TOP_RELEASE)/handoff/sdc.inputs,$(TOP_RELEASE)/final.odb $(TOP_RELEASE)/final.spef $(TOP_RELEASE)/handoff/max.spef $(TOP_RELEASE)/handoff/min.spef $(TOP_SETUP) $(TOP_SHIFT_SDC) $(SIGNOFF_SDC) scripts/handoff_sdc.tcl,$(TOOL_VERSIONS)))
 
 $(call handoff_sdc,$(P)) &: $(P)/handoff/sdc.inputs
 	$(call write_handoff_sdc,teq_partition,$(P))
 
-$(call handoff_sdc,$(T)) &: $(T)/handoff/sdc.inputs
-	$(call write_handoff_sdc,teq_top,$(T))
+$(call handoff_sdc,$(TOP_RELEASE)) &: $(TOP_RELEASE)/handoff/sdc.inputs
+	$(call write_handoff_sdc,teq_top,$(TOP_RELEASE))
 
 # Sign-off's timing of the same layouts, for the table beside the hand-off's own
 HANDOFF_SIGNOFF := $(BUILD)/signoff/handoff
@@ -303,14 +316,14 @@ $(HANDOFF_SIGNOFF)_teq_partition/report.json: $(P)/final.def $(PARTITION_SDC) $(
 		|| { tail -5 $(@D).log; rm -f $@; exit 1; }
 	@grep -h '^figures:' $(@D).log
 
-$(HANDOFF_SIGNOFF)_teq_top/report.json: $(T)/final.def $(PARTITION_ABSTRACT) $(TOP_SDC) $(TOP_SHIFT_SDC) $(SIGNOFF_SDC) signoff/teq_top.toml
+$(HANDOFF_SIGNOFF)_teq_top/report.json: $(TOP_SIGNOFF_FILES) $(PARTITION_ABSTRACT) $(TOP_SDC) $(TOP_SHIFT_SDC) $(SIGNOFF_SDC) $(TOP_RELEASE_SIGNOFF)
 	@mkdir -p $(@D)
-	signoff run signoff/teq_top.toml --only slack --out $(@D) -j $(PNR_THREADS) > $(@D).log 2>&1 \
+	signoff run $(TOP_RELEASE_SIGNOFF) --only slack --out $(@D) -j $(PNR_THREADS) > $(@D).log 2>&1 \
 		|| { tail -5 $(@D).log; rm -f $@; exit 1; }
 	@grep -h '^figures:' $(@D).log
 
-HANDOFF_INPUTS := $(foreach level,$(P) $(T),$(addprefix $(level)/,final.gds final.v final.def final.spef handoff/max.spef handoff/min.spef)) \
-	$(PARTITION_ABSTRACT) $(TOP_ABSTRACT) $(call handoff_sdc,$(P)) $(call handoff_sdc,$(T)) \
+HANDOFF_INPUTS := $(foreach level,$(P) $(TOP_RELEASE),$(addprefix $(level)/,final.gds final.v final.def final.spef handoff/max.spef handoff/min.spef)) \
+	$(PARTITION_ABSTRACT) $(RELEASE_ABSTRACT) $(call handoff_sdc,$(P)) $(call handoff_sdc,$(TOP_RELEASE)) \
 	$(HANDOFF_SIGNOFF)_teq_partition/report.json $(HANDOFF_SIGNOFF)_teq_top/report.json doc/budgets.rst scripts/port_budgets.tsv
 
 .PHONY: handoff handoff-files
@@ -321,22 +334,22 @@ handoff:
 # The flat timing and clock skew checks run in this make call, on the layouts handed over, and the
 # hand-off stops where either fails
 ifneq ($(filter handoff-files,$(MAKECMDGOALS)),)
-$(FLAT)/parasitics.inputs flat-timing-data clock-skew: | $(P)/final.odb $(T)/final.odb
+$(FLAT)/parasitics.inputs flat-timing-data clock-skew: | $(P)/final.odb $(TOP_RELEASE)/final.odb
 endif
 
 handoff-files: $(HANDOFF_INPUTS) flat-timing clock-skew
 	mkdir -p $(H)/timing
-	for level in teq_partition teq_top; do \
-		cp $(BUILD)/$$level/final.gds $(H)/$$level.gds && cp $(BUILD)/$$level/final.v $(H)/$$level.v \
-			&& cp $(BUILD)/$$level/final.spef $(H)/$$level.nominal.spef && cp $(BUILD)/$$level/handoff/max.spef $(H)/$$level.max.spef \
-			&& cp $(BUILD)/$$level/handoff/min.spef $(H)/$$level.min.spef || exit 1; \
+	for pair in teq_partition:$(P) teq_top:$(TOP_RELEASE); do level=$${pair%%:*}; layout=$${pair#*:}; \
+		cp $$layout/final.gds $(H)/$$level.gds && cp $$layout/final.v $(H)/$$level.v \
+			&& cp $$layout/final.spef $(H)/$$level.nominal.spef && cp $$layout/handoff/max.spef $(H)/$$level.max.spef \
+			&& cp $$layout/handoff/min.spef $(H)/$$level.min.spef || exit 1; \
 		for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-			cp $(BUILD)/$$level/handoff/$$mode.$$corner.sdc $(H)/$$level.$$mode.$$corner.sdc || exit 1; \
+			cp $$layout/handoff/$$mode.$$corner.sdc $(H)/$$level.$$mode.$$corner.sdc || exit 1; \
 		done; done; \
 	done
-	cp $(PARTITION_ABSTRACT) $(TOP_ABSTRACT) $(H)/
+	cp $(PARTITION_ABSTRACT) $(RELEASE_ABSTRACT) $(H)/
 	python3 scripts/pin_order.py $(P)/final.def $(H)/partition_pins.tsv scripts/port_budgets.tsv
-	python3 scripts/pin_order.py $(T)/final.def $(H)/top_pins.tsv
+	python3 scripts/pin_order.py $(TOP_RELEASE)/final.def $(H)/top_pins.tsv
 	cp doc/budgets.rst $(H)/
 	cp $(FLAT)/report.txt $(H)/flat_timing.txt
 	cp $(FLAT)/skew/report.txt $(H)/clock_skew.txt
@@ -353,6 +366,6 @@ handoff-files: $(HANDOFF_INPUTS) flat-timing clock-skew
 
 ## Pictures in the documents, made from the final layouts' pictures
 .PHONY: pictures
-pictures: $(P)/final.png $(T)/final.png
-	convert $(T)/final.png -resize 720x doc/layout_top.png
+pictures: $(P)/final.png $(TOP_RELEASE)/final.png
+	convert $(TOP_RELEASE)/final.png -resize 720x doc/layout_top.png
 	convert $(P)/final.png -resize 720x doc/layout_partition.png

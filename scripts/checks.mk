@@ -6,11 +6,12 @@ FOURSTATE := $(BUILD)/fourstate
 FLAT := $(BUILD)/flat
 CHECKS := $(BUILD)/checks
 
-# Latest layout of a level: routed once it exists, else placed
+# Latest layout of a level: routed once it exists, else placed. The top is the one released,
+# which its metal-only revision gives, and no earlier layout stands in for it.
 latest = $(firstword $(wildcard $(1)/final.$(2)) $(1)/place.$(2))
 PARTITION_NETLIST = $(call latest,$(P),v)
-TOP_NETLIST = $(call latest,$(T),v)
-TOP_DB = $(call latest,$(T),odb)
+TOP_NETLIST = $(TOP_RELEASE)/final.v
+TOP_DB = $(TOP_RELEASE)/final.odb
 
 # Simulation models of the kit's cells and SRAMs
 CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -84,12 +85,12 @@ GATES := $(BUILD)/gates
 GATE_RUN := +test=order +seed=9
 GATE_STARTS := 1 2 3
 GATE_MODULES := teq_partition teq_top
-BENCH_FILES := tb/teq_model_pkg.sv tb/teq_score_model_pkg.sv tb/teq_tb.sv
+BENCH_FILES = $(shell jq -r '.bench.files[]' $(REVISION_DESIGN))
 
 # name, partition netlist, top netlist
 define gate_runs
 	@mkdir -p $(GATES)
-	@printf '%s\n' $(MODEL_OPTIONS) -Itb --timescale 1ns/1ps $(CELL_MODELS) $(2) $(3) $(BENCH_FILES) > $(GATES)/$(1).f
+	@printf '%s\n' $(MODEL_OPTIONS) -I$(R)/src/tb --timescale 1ns/1ps $(CELL_MODELS) $(2) $(3) $(BENCH_FILES) > $(GATES)/$(1).f
 	( $(call simulate,$(GATES)/$(1).f,teq_tb,9) $(GATE_RUN) > $(GATES)/$(1).x.log 2>&1; echo $$? > $(GATES)/$(1).x.status ) & \
 	for start in $(GATE_STARTS); do \
 	  ( $(call simulate_random,$(GATES)/$(1).f,teq_tb,9,$$start,$(GATE_MODULES)) $(GATE_RUN) > $(GATES)/$(1).r$$start.log 2>&1; \
@@ -102,23 +103,23 @@ endef
 gate_runs_passed = ( for start in x $(addprefix r,$(GATE_STARTS)); do $(call simulation_passed,$(GATES)/$(1).$$start,BENCH) || exit 1; done )
 
 .PHONY: gatesim-layout gatesim-layout-bad
-gatesim-layout:
-	@$(call present,$(P)/final.v $(T)/final.v)
-	$(call gate_runs,layout,$(P)/final.v,$(T)/final.v)
+gatesim-layout: $(REVISION_DESIGN)
+	@$(call present,$(P)/final.v $(TOP_NETLIST))
+	$(call gate_runs,layout,$(P)/final.v,$(TOP_NETLIST))
 	@$(call gate_runs_passed,layout)
 
 # The partition's selection registers with their clear tied off
-gatesim-layout-bad:
-	@$(call present,$(P)/final.v $(T)/final.v)
+gatesim-layout-bad: $(REVISION_DESIGN)
+	@$(call present,$(P)/final.v $(TOP_NETLIST))
 	@mkdir -p $(GATES)
 	awk -f tests/cases/selection_reset_lost.awk $(P)/final.v > $(GATES)/partition_bad.v
-	$(call gate_runs,layout_bad,$(GATES)/partition_bad.v,$(T)/final.v)
+	$(call gate_runs,layout_bad,$(GATES)/partition_bad.v,$(TOP_NETLIST))
 	$(call expect_failure,$(call gate_runs_passed,layout_bad))
 
 ## Four-state reset
 
-# The top's RTL as its design file lists it, else as rtl/teq_top.f does
-TOP_RTL = $(or $(TOP_FILES),$(shell cat rtl/teq_top.f))
+# The released top's RTL, as the revision's design file lists it
+TOP_RTL = $(shell jq -r '.files[]' $(REVISION_DESIGN))
 
 # Reset of the top with data inputs unknown: name, sources
 define fourstate
@@ -128,20 +129,20 @@ define fourstate
 endef
 
 .PHONY: fourstate fourstate-bad
-fourstate:
-	@$(call present,$(TOP_RTL) $(P)/synth.v $(T)/synth.v $(PARTITION_NETLIST) $(TOP_NETLIST))
+fourstate: $(REVISION_DESIGN) $(R)/teq_top/synth.v
+	@$(call present,$(TOP_RTL) $(P)/synth.v $(R)/teq_top/synth.v $(PARTITION_NETLIST) $(TOP_NETLIST))
 	$(call fourstate,rtl,$(TOP_RTL))
-	$(call fourstate,synthesis,$(P)/synth.v $(T)/synth.v)
+	$(call fourstate,synthesis,$(P)/synth.v $(R)/teq_top/synth.v)
 	$(call fourstate,layout,$(PARTITION_NETLIST) $(TOP_NETLIST))
 	@for run in rtl synthesis layout; do echo "$$run: $$(grep -h 'FOURSTATE' $(FOURSTATE)/$$run.log)"; done
 	@for run in rtl synthesis layout; do $(call simulation_passed,$(FOURSTATE)/$$run,FOURSTATE) || exit 1; done
 
 # A copy of the RTL whose register slices leave out_valid out of their reset
-fourstate-bad:
+fourstate-bad: $(REVISION_DESIGN)
 	@$(call present,$(TOP_RTL))
 	rm -rf $(FOURSTATE)/bad && mkdir -p $(FOURSTATE)/bad
 	@cp --parents $(TOP_RTL) $(FOURSTATE)/bad
-	patch -d $(FOURSTATE)/bad -p1 < tests/cases/fourstate_slice_valid_unreset.patch
+	patch -d $(FOURSTATE)/bad/$(R)/src -p1 < tests/cases/fourstate_slice_valid_unreset.patch
 	$(call fourstate,rtl_bad,$(addprefix $(FOURSTATE)/bad/,$(TOP_RTL)))
 	$(call expect_failure,$(call simulation_passed,$(FOURSTATE)/rtl_bad,FOURSTATE))
 	@grep -h 'unknown control\|FOURSTATE' $(FOURSTATE)/rtl_bad.log
@@ -158,9 +159,9 @@ check-top-floorplan:
 
 # The top's latest DEF with one cell moved into the fuse square
 check-top-floorplan-bad:
-	@$(call present,$(call latest,$(T),def) $(P)/views/teq_partition.lef)
+	@$(call present,$(TOP_RELEASE)/final.def $(P)/views/teq_partition.lef)
 	@mkdir -p $(CHECKS)
-	sed -f tests/cases/top_cell_in_fuse_square.sed $(call latest,$(T),def) > $(CHECKS)/top_fuse_cell.def
+	sed -f tests/cases/top_cell_in_fuse_square.sed $(TOP_RELEASE)/final.def > $(CHECKS)/top_fuse_cell.def
 	$(call expect_failure,CHECK_DEF=$(CHECKS)/top_fuse_cell.def $(call layout,scripts/check_top_floorplan.tcl,$(CHECKS)/top_floorplan_bad.log) > /dev/null)
 	@grep -h '  FAIL  \|ERROR\|Error' $(CHECKS)/top_floorplan_bad.log
 	@grep -q '^fuse_cells   FAIL' $(CHECKS)/top_floorplan_bad.log
@@ -168,7 +169,7 @@ check-top-floorplan-bad:
 ## Flat timing across both levels
 
 PARTITION_DB = $(call latest,$(P),odb)
-FLAT_STAGE = $(if $(and $(wildcard $(P)/final.odb),$(wildcard $(T)/final.odb)),routed,placed)
+FLAT_STAGE = $(if $(and $(wildcard $(P)/final.odb),$(wildcard $(TOP_DB))),routed,placed)
 FLAT_CLOCKS = $(if $(filter routed,$(FLAT_STAGE)),propagated,ideal)
 FLAT_SPEF := $(foreach level,teq_partition teq_top,$(foreach rc,max min,$(FLAT)/$(level).$(rc).spef))
 PORT_BUDGETS := scripts/port_budgets.tsv
@@ -185,8 +186,8 @@ $(FLAT)/parasitics.inputs: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLAT_SPEF) &: $(FLAT)/parasitics.inputs
-	for level in teq_partition teq_top; do \
-		FLAT_DB=$$(grep -o "build/$$level/[a-z]*\.odb" $< | head -1) FLAT_SPEF=$(FLAT)/$$level.nominal.spef \
+	for pair in teq_partition:$(PARTITION_DB) teq_top:$(TOP_DB); do level=$${pair%%:*}; \
+		FLAT_DB=$${pair#*:} FLAT_SPEF=$(FLAT)/$$level.nominal.spef \
 			$(call layout,scripts/flat_parasitics.tcl,$(FLAT)/$$level.parasitics.log) > /dev/null || exit 1; \
 		grep -h '^parasitics:' $(FLAT)/$$level.parasitics.log; \
 		python3 scripts/scale_spef.py $(FLAT)/$$level.nominal.spef $(FLAT)/$$level.max.spef $$(awk 'BEGIN { print 1 + $(RC_SPREAD) }') || exit 1; \

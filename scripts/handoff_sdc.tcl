@@ -7,7 +7,8 @@ set parasitics $::env(HANDOFF_SPEF)
 set output $::env(HANDOFF_SDC)
 
 source flow/$level/setup.tcl
-read_db $build/final.odb
+set layout [expr {[info exists ::env(FLOW_LAYOUT)] ? $::env(FLOW_LAYOUT) : $build}]
+read_db $layout/final.odb
 read_spef $parasitics
 
 # Port delays as numbers

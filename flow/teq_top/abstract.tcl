@@ -1,8 +1,10 @@
 # Top abstract for chip integration: the LEF, and the timing view of the corner in FLOW_CORNER, from
-# the routed top and its extracted wires, with the partitions by their views of the same corner
+# the routed top (or the layout in FLOW_LAYOUT) and its extracted wires, with the partitions by
+# their views of the same corner
 
 source flow/teq_top/setup.tcl
-read_db $build/final.odb
+set layout [expr {[info exists ::env(FLOW_LAYOUT)] ? $::env(FLOW_LAYOUT) : $build}]
+read_db $layout/final.odb
 
 # As for the partition's views, the SDC's port driver is passed over, since the chip's own drivers
 # take its place and would otherwise be counted twice into every arc.
@@ -13,10 +15,10 @@ read_sdc constraints/teq_top.func.sdc
 rename set_driving_cell {}
 rename set_driving_cell_of_sdc set_driving_cell
 set_propagated_clock [all_clocks]
-read_spef $build/final.spef
+read_spef $layout/final.spef
 
-file mkdir $build/views
-write_timing_model -library_name teq_top_$corner $build/views/teq_top_$corner.lib
+file mkdir $layout/views
+write_timing_model -library_name teq_top_$corner $layout/views/teq_top_$corner.lib
 if {$corner eq "slow"} {
-    write_abstract_lef $build/views/teq_top.lef
+    write_abstract_lef $layout/views/teq_top.lef
 }

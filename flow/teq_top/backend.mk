@@ -62,18 +62,20 @@ views-top: $(TOP_ABSTRACT)
 
 # One whole run at a time on the machine: each takes tens of GB
 SIGNOFF_JOBS ?= 8
-TOP_SIGNOFF_FILES := $(T)/synth.v $(T)/final.def $(T)/final.gds $(TOP_ABSTRACT)
+# The top as released: its revision's RTL, synthesis and views, and the changed layout beside the
+# routed one it starts from (flow/teq_top/metal.mk)
+TOP_SIGNOFF_FILES := $(REVISION_DESIGN) $(R)/teq_top/synth.v $(T)/final.def $(M)/final.def $(M)/final.gds $(RELEASE_ABSTRACT)
 no_whole_signoff = ! pgrep -af 'signoff run' | grep -v -- '--only\|--early' || { echo "another whole sign-off run is going"; exit 1; }
 
 .PHONY: signoff-top signoff-levels signoff
 signoff-top: $(TOP_SIGNOFF_FILES)
 	@$(no_whole_signoff)
-	signoff run signoff/teq_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+	signoff run $(TOP_RELEASE_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 # Both levels, the partition first, since the top's run reads its verdict
 signoff-levels: signoff-partition $(TOP_SIGNOFF_FILES)
 	@$(no_whole_signoff)
-	signoff run signoff/teq_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+	signoff run $(TOP_RELEASE_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 # Everything from a clean checkout, then the project's own checks, which read the layouts and
 # parasitics of both runs

@@ -1,9 +1,8 @@
 # Top metal-only change: an edit of connections on the routed top, rerouted on the metal and via
 # layers alone, with its views, GDS and checks
 
-M := $(T)/metal
 METAL_START ?= $(T)/final.odb
-METAL_EDIT ?=
+METAL_EDIT ?= eco/$(TOP_REVISION)/teq_top.edit
 METAL_START_GDS = $(basename $(METAL_START)).gds
 METAL_VIEWS := $(addprefix $(M)/final.,odb def v spef summary)
 
@@ -99,3 +98,56 @@ base-layers-bad:
 	! $$PYTHON_EXE scripts/base_layers.py $(METAL_START_GDS) $(M)/cell_moved.gds > $(M)/base_layers_bad.log 2>&1
 	@cat $(M)/base_layers_bad.log
 	@grep -q '^Activ.drawing .* [1-9][0-9]* shapes' $(M)/base_layers_bad.log && grep -q 'base layers differ$$' $(M)/base_layers_bad.log
+
+## RTL, bench and views of the released revision
+
+REVISION_PATCHES := $(sort $(wildcard eco/$(TOP_REVISION)/*.patch))
+REVISION_SOURCES = $(shell find rtl tb designs -type f | sort)
+
+# The patched copy of rtl/, tb/ and designs/, made again when a source or a patch changes
+$(eval $(call stage_inputs,$(R)/source.inputs,$(REVISION_SOURCES) $(REVISION_PATCHES),))
+
+$(R)/source.done: $(R)/source.inputs
+	@test -n "$(REVISION_PATCHES)" || { echo "revision: eco/$(TOP_REVISION) holds no patch"; exit 1; }
+	rm -rf $(R)/src && mkdir -p $(R)/src
+	cp -r rtl tb designs $(R)/src/
+	for patch in $(REVISION_PATCHES); do patch -s -d $(R)/src -p1 < $$patch || exit 1; done
+	touch $@
+
+# Design file of the revision: the patched one, its paths leading into the copy
+$(REVISION_DESIGN): $(R)/source.done
+	jq --arg copy $(R)/src/ "$$REVISION_PATHS" $(R)/src/designs/teq_top.json > $@.new && mv $@.new $@
+
+$(REVISION_DESIGN): export REVISION_PATHS = .files |= map($$copy + .) | .inc |= map($$copy + .) \
+	| .bench.files |= map($$copy + .) | .bench.inc |= map($$copy + .) | .model |= $$copy + .
+
+# Synthesis of the revision's RTL, the reference that equivalence compares the changed layout with
+$(R)/synth.inputs: $(REVISION_DESIGN) $(P)/views/teq_partition_slow.lib FORCE
+	@{ find $(R)/src -type f | sort | xargs sha256sum; sha256sum $(REVISION_DESIGN) tools/synth.tcl $(TOP_SDC) $(SIGNOFF_SDC) $(P)/views/teq_partition_slow.lib; \
+		echo '$(TOOL_VERSIONS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(R)/teq_top/synth.v: $(R)/synth.inputs
+	@mkdir -p $(@D)
+	jq -r '.files[]' $(REVISION_DESIGN) > $(R)/rtl.f
+	$(call synthesize,teq_top,$(R)/rtl.f,$(TOP_SDC),$(R)/teq_top,$(CELLS_SLOW) $(TOP_LIBS),$(TECH_LEF),,,teq_partition) > $(R)/synth.log 2>&1 \
+		|| { tail -20 $(R)/synth.log; exit 1; }
+	@$(call synthesis_result,$(R)/synth.log)
+
+# Views of the changed top, as for the routed one
+$(eval $(call stage_inputs,$(M)/views.inputs,$(M)/final.odb $(M)/final.spef $(TOP_SETUP) $(SIGNOFF_SDC) flow/teq_top/abstract.tcl,$(TOOL_VERSIONS)))
+
+$(RELEASE_ABSTRACT) &: $(M)/views.inputs
+	for corner in slow typ fast; do \
+		FLOW_LAYOUT=$(M) FLOW_CORNER=$$corner $(call layout,flow/teq_top/abstract.tcl,$(M)/abstract.$$corner.log) > /dev/null || exit 1; \
+	done
+	@$(call view_header,$(RELEASE_ABSTRACT),views-release)
+
+$(M)/final.png: $(M)/final.def flow/common/image.tcl
+	$(call draw,$<,$(call sram_lef,$(TOP_MACROS)) $(P)/views/teq_partition.lef)
+
+.PHONY: revision-design revision-synth views-release
+revision-design: $(REVISION_DESIGN)
+revision-synth: $(R)/teq_top/synth.v
+views-release: $(RELEASE_ABSTRACT)
+
