@@ -217,3 +217,35 @@ fixed once made. This row is what that found.
        (each reads ``INFO`` and checks the revision), both levels' sign-off
        at ``--release``, and the rehearsal of revision 2 in record "Release
        1.1"
+
+Review of release 1.1
+---------------------
+
+Release 1.1 was read again against the Interface document, as firmware uses it.
+This row is what that found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 26 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P2
+     - The running bit (26) of ``BEST[L]`` fell at the last candidate's window
+       end, eight cycles before the compare that writes the final best and
+       sets ``DONE[L]``. Firmware that polls bit 26 and reads the best when it
+       falls takes the best from before the last compare: a read in any of
+       those eight cycles returns 0 beside the old best. The bench hid it by
+       masking bit 26 where a read met a compare.
+     - serious
+     - Layout revision 2, made in metal on release 1.1's routed top: bit 26
+       falls at that compare, with bits 25:0 (Interface, section APB
+       registers; Specification, section RTL freeze).
+     - ``test=running`` (reads in each of the eight cycles and at the
+       compare), the meeting rule without the mask in every run, the same
+       run on release 1.1's RTL, which fails, and the top's sign-off at
+       ``--release`` with the gate-level run on the changed netlist (record
+       "Release 1.2")

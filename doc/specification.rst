@@ -682,7 +682,7 @@ Layout revision
 ---------------
 
 ``INFO`` bits 7:4 read the layout revision (Interface, section APB registers),
-which is 1 from release 1.1. Each bit has a tie-high and a tie-low cell
+which is 2 in release 1.2 and 1 in release 1.1. Each bit has a tie-high and a tie-low cell
 (``u_regs.u_revision.g_bit[i].u_one`` and ``u_zero``), both kept by synthesis
 and dont_touch in the flow from the spare stage on, so the tie repair after
 placement leaves them as they are. The spare stage places the unused cell of
@@ -692,7 +692,17 @@ the two. A
 metal-only revision moves the net to the other cell, which changes metal and
 via layers only. Every metal-only revision of either level also changes the
 top's revision cells, so the field counts revisions of the subsystem as a
-whole.
+whole. Revision 2 moved bit 0 to its tie-low cell and bit 1 to its tie-high
+cell.
+
+A metal-only revision is kept in ``eco/`` as a folder of its own: the RTL and
+bench changes as patches, and the connection edit of the routed layout. The
+released RTL in ``rtl/`` and the flow stay as they were, so make still builds
+the routed top that the revision starts from. It then applies the patches to a
+copy of ``rtl/``, ``tb/`` and ``designs/`` in ``build/eco/``, synthesizes that
+copy as the reference for equivalence, and makes the edit on the routed top
+(Integration notes, section Spare cells and metal-only changes). The top's
+sign-off reads the copy's RTL and bench and the changed layout.
 
 RTL freeze
 ----------
@@ -714,3 +724,14 @@ field to ``INFO`` (section Layout revision), from the tie cells of
 ``teq_layout_revision``. Its reason is release 1.1, which must tell firmware
 which metal revision the part carries, a question that release 1.0 could not
 answer. It changes no other register and no function of either level.
+
+A third change is layout revision 2 of the top, made in metal for release 1.2
+and kept as the patch ``eco/revision_2/running_bit.patch`` to the frozen RTL.
+The running bit of ``BEST[L]`` now falls at the compare that sets the line's
+done bit, with the final best and selection, instead of at the last
+candidate's window end eight cycles earlier. Its reason is release 1.2:
+firmware that polled the running bit took a best that was not yet final
+(Interface, section APB registers). The gates take the bit from bit 0 of the
+line's selection mode, which reads 1 exactly while the selection is a test, and
+the RTL says so in the same form, with a comment, because that holds only
+since mode 3 is never written. ``INFO`` reads revision 2 in the same change.

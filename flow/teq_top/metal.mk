@@ -151,3 +151,12 @@ revision-design: $(REVISION_DESIGN)
 revision-synth: $(R)/teq_top/synth.v
 views-release: $(RELEASE_ABSTRACT)
 
+
+# Worst paths through the edit's nets on the routed top and on the changed one, a report
+.PHONY: edit-paths
+edit-paths:
+	@$(call present,$(T)/final.odb $(T)/final.spef $(M)/final.odb $(M)/final.spef $(M)/changed_nets.txt)
+	for layout in $(T) $(M); do \
+		EDIT_LAYOUT=$$layout EDIT_NETS=$(M)/changed_nets.txt $(call layout,scripts/edit_paths.tcl,$(M)/edit_paths.$$(basename $$layout).log) > /dev/null || exit 1; \
+		echo "$$layout:"; grep -h '^edit_paths:' $(M)/edit_paths.$$(basename $$layout).log; \
+	done | tee $(M)/edit_paths.txt
