@@ -582,8 +582,9 @@ chains, so a change that uses one must connect its clock to a nearby leaf of
 the tree with fewer than eight sinks and its ``RESET_B`` to the level's
 synchronized reset (Specification, section Spare cells).
 
-``INFO`` bits 7:4 at APB address 0x0000 read the layout revision, which is 1
-in release 1.1 (release 1.0 has no such field and reads 0 there). Each bit
+``INFO`` bits 7:4 at APB address 0x0000 read the layout revision, which is 2
+in release 1.2 and 1 in release 1.1 (release 1.0 has no such field and reads
+0 there). Each bit
 comes from a pair of tie cells, ``u_regs.u_revision.g_bit[i].u_one`` and
 ``u_zero``, placed side by side, and a metal-only revision moves the bit's
 net from one to the other. Every metal-only change of either level also sets
@@ -600,14 +601,46 @@ middle of a newly connected pin, such as an open spare output that the router
 covered, is released and routed again with the changed nets, and the stage
 reports it. ``make base-layers`` then compares the base layers of the two
 GDS files, and the change is judged by sign-off with a ``[frozen]`` section
-that keeps ``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline``
-against the released DEF, and with the resynthesized RTL as its netlist.
+that keeps ``base_layers``, ``ports``, ``pins``, ``pin_order``, ``outline``
+and ``clock_tree`` against the released DEF, and with the resynthesized RTL
+as its netlist.
 
-The rehearsal of such a change, revision 1 to 2 on the routed top of release
-1.1, changed 4 nets and rerouted 4 in 24 s, left every base layer equal, and
-passed sign-off's ``logic`` (``frozen`` with no cell added, removed, resized
-or moved), ``timing``, ``routing``, ``lvs`` and ``drc`` groups (record
-"Release 1.1"). It was not released, and release 1.1 reads revision 1.
+A released change is kept in ``eco/`` as a folder of its own: its RTL and
+bench changes as patches, which make applies to a copy of the released RTL
+in ``build/eco/``, and its edit file. The flow still builds the routed top
+that the change starts from, and ``make signoff`` makes the change on it and
+signs off the result.
+
+ECOs so far:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO
+     - Date
+     - Change
+     - Revision
+     - Layers changed
+   * - 1 (``eco/revision_2``)
+     - 2026-12-23
+     - The running bit (26) of ``BEST[L]`` falls at the compare that sets
+       ``DONE[L]``, with bits 25:0, instead of eight cycles before it
+       (Interface, section APB registers). Bit 26's read gate takes the mux
+       of mode bit 0 in place of the mux of the running bits, through the
+       ``sg13g2_buf_8`` of spare cluster 20 (``spare_20_buf_0``), and the
+       revision nets of bits 0 and 1 move to their other tie cells. The
+       top of release 1.2, made on the routed top of release 1.1.
+     - 2
+     - Metal1 to Metal5, Via1 to Via4
+
+ECO 1 changed 8 nets, released 1 over a newly connected pin, and added 665 um
+of wire (571 um from the spare buffer to bit 26's read gate, 94 um from the
+mode mux to the buffer). The mux of the running bits stays in place with its
+output open, since taking a cell out would change the base layers. No cell was
+added, removed, resized or moved (record "Release 1.2").
+
+The rehearsal of revision 2 in release 1.1 changed the revision nets alone
+and was not released (record "Release 1.1").
 
 Port timing
 -----------
