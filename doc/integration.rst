@@ -77,9 +77,13 @@ tool's SDC library, and the chip does not have that library. The hand-off's
 SDCs therefore stand alone. The timer writes one for each level, mode and
 corner from the routed design with its clock tree and that corner's parasitics,
 with the arrival folded into every port delay as a number (added to an input's
-delay, taken off an output's). An output path loses the clock reconvergence
-credit of the buffers its register shares with the reference register, a few
-picoseconds.
+delay, taken off an output's). The arrival is taken as sign-off's timer reads a
+reference pin, the late one for a setup check and the early one for a hold
+check, with no clock reconvergence credit. The router's timer reads an output's
+reference pin the other way round, as it would a capture clock, and an SDC
+written that way was 0.117 ns tighter than sign-off at every output of the
+partition in functional mode at the slow corner, and up to 0.21 ns at the
+top's.
 
 As a check of the views themselves, ``make handoff`` times each level, mode
 and corner from the hand-off files alone with the kit's cell and SRAM views, and

@@ -12,11 +12,13 @@ read_spef $parasitics
 
 # Port delays as numbers
 # The constraints count each port delay from the clock arrival at one register (-reference_pin),
-# found by a helper that integration does not have. Here that arrival is folded into the number:
-# added to an input's delay (the late arrival to -max, the early one to -min) and taken off an
-# output's (the early arrival off -max, the late one off -min). Arrivals differ by corner, so each
-# corner gets an SDC of its own. An output path loses the reconvergence credit of the clock
-# buffers that its register shares with that register, a few picoseconds.
+# found by a helper that integration does not have. Here that arrival is folded into the number,
+# added to an input's delay and taken off an output's. Sign-off's timer reads a reference pin on
+# the side of the check, the late arrival for -max and the early one for -min, with no
+# reconvergence credit, so every port takes that arrival here. The router's timer takes an
+# output's reference pin as a capture clock instead (early for -max, late for -min), which at the
+# slow corner tightens every output of the partition by 0.117 ns.
+# Arrivals differ by corner, so each corner gets an SDC of its own.
 proc clock_arrival {clock pin edge} {
     with_output_to_variable text { report_arrival -digits 6 $pin }
     set pattern "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)"
@@ -52,11 +54,8 @@ proc port_delay_in_numbers {command direction words} {
     }
     if {![llength $sides]} { set sides {max min} }
     foreach side $sides {
-        if {$direction eq "input"} {
-            set arrival [clock_arrival $clock $pin [expr {$side eq "max" ? "late" : "early"}]]
-        } else {
-            set arrival [expr {-[clock_arrival $clock $pin [expr {$side eq "max" ? "early" : "late"}]]}]
-        }
+        set arrival [clock_arrival $clock $pin [expr {$side eq "max" ? "late" : "early"}]]
+        if {$direction eq "output"} { set arrival [expr {-$arrival}] }
         set delay [expr {[lindex $words $delay_at] + $arrival}]
         set resolved [lreplace $words $delay_at $delay_at [format %.4f $delay]]
         if {"-$side" ni $resolved} { lappend resolved -$side }
