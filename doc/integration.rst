@@ -88,7 +88,100 @@ top's.
 As a check of the views themselves, ``make handoff`` times each level, mode
 and corner from the hand-off files alone with the kit's cell and SRAM views, and
 lists the worst setup and hold beside sign-off's timing of the same layouts
-(``timing.txt``).
+(``timing.txt``). The two agree where the parasitics agree. Given sign-off's own
+parasitics in place of the hand-off's SPEF, the same session gives sign-off's
+worst slack within 1 ps in every level, mode and corner, and the slack of every
+output port within 2 ps.
+
+The differences that remain come from the extraction. The hand-off's SPEF is the
+flow's, from which its Liberty views and flat timing are made as well. Sign-off
+extracts the DEF afresh inside each of its runs, with its own extractor and the
+same rules, so the hand-off cannot carry that extraction. On
+the release 1.1 layouts the flow's extraction has more capacitance than
+sign-off's, and most on long wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets
+     - Partition
+     - Top
+   * - signal nets below TopMetal1
+     - +2.8%
+     - +1.6%
+   * - clock nets below TopMetal1
+     - +6.7%
+     - +8.1%
+   * - signal nets on TopMetal1
+     -
+     - +9.9%
+   * - clock nets on TopMetal1
+     -
+     - +16.6%
+   * - every net
+     - +3.0%
+     - +2.2%
+
+A long path therefore reads slower from the hand-off files, most of all at the
+slow corner, where both scale the capacitance by 1.12. The top's worst path runs
+through the Welford stage from ``s3_delta_im[1]`` to ``s4_product_im[39]`` in
+``u_score.u_welford``, with +0.770 ns from the hand-off files and +0.890 ns in
+sign-off. Its data path takes 7.243 ns against 7.127 ns, each of its 36 stages
+0.5 to 3.2% slower. The launch and capture clocks arrive 0.064 and 0.055 ns
+later, which the larger reconvergence credit brings within 4 ps of sign-off's
+skew. These are the rows of ``timing.txt``
+from ``make handoff`` on the release 1.1 layouts that differ by 10 ps or more
+(slack in ns; shift hold equals func hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mode, corner and check
+     - Hand-off
+     - Sign-off
+     - Difference
+   * - top
+     - func, slow, setup
+     - +0.770
+     - +0.879
+     - -0.109
+   * - partition
+     - shift, slow, setup
+     - +21.208
+     - +21.262
+     - -0.054
+   * - top
+     - func, typ, setup
+     - +2.574
+     - +2.603
+     - -0.029
+   * - partition
+     - shift, typ, setup
+     - +22.943
+     - +22.972
+     - -0.029
+   * - top
+     - func, fast, setup
+     - +3.163
+     - +3.179
+     - -0.016
+   * - partition
+     - shift, fast, setup
+     - +23.956
+     - +23.971
+     - -0.015
+   * - partition
+     - func, slow, hold
+     - +0.402
+     - +0.392
+     - +0.010
+
+Sign-off's figures are the block's margins and the ones to budget against.
+Setup timed from the hand-off files is pessimistic, by up to 0.11 ns on the
+top's long register paths. Hold can read up to 10 ps better than sign-off's,
+because the extra capacitance delays some data paths more than their clocks, so
+a chip that times hold from the hand-off files must keep 10 ps aside.
 
 Pins
 ----
