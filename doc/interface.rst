@@ -309,7 +309,7 @@ below 0x1000 returns the register as it stands after the third rising edge of
      -
      - R
      - 7:4
-     - 1
+     - 2
      - ``LAYOUT_REVISION``, the count of metal-only revisions of the layout,
        which is changed by the metal and via layers alone. It reads 2 in
        release 1.2 and 1 in release 1.1 (release 1.0 had no such field and
