@@ -32,7 +32,7 @@ define expect_failure
 endef
 
 .PHONY: own-checks
-own-checks: scan-shift-partition scan-shift-top fourstate gatesim-layout check-top-floorplan flat-timing clock-skew
+own-checks: scan-shift-partition scan-shift-top fourstate gatesim-layout gatesim-running check-top-floorplan flat-timing clock-skew
 
 ## Scan shift
 
@@ -87,13 +87,13 @@ GATE_STARTS := 1 2 3
 GATE_MODULES := teq_partition teq_top
 BENCH_FILES = $(shell jq -r '.bench.files[]' $(REVISION_DESIGN))
 
-# name, partition netlist, top netlist
+# name, partition netlist, top netlist, run and its seed (default: the order run)
 define gate_runs
 	@mkdir -p $(GATES)
 	@printf '%s\n' $(MODEL_OPTIONS) -I$(R)/src/tb --timescale 1ns/1ps $(CELL_MODELS) $(2) $(3) $(BENCH_FILES) > $(GATES)/$(1).f
-	( $(call simulate,$(GATES)/$(1).f,teq_tb,9) $(GATE_RUN) > $(GATES)/$(1).x.log 2>&1; echo $$? > $(GATES)/$(1).x.status ) & \
+	( $(call simulate,$(GATES)/$(1).f,teq_tb,$(or $(5),9)) $(or $(4),$(GATE_RUN)) > $(GATES)/$(1).x.log 2>&1; echo $$? > $(GATES)/$(1).x.status ) & \
 	for start in $(GATE_STARTS); do \
-	  ( $(call simulate_random,$(GATES)/$(1).f,teq_tb,9,$$start,$(GATE_MODULES)) $(GATE_RUN) > $(GATES)/$(1).r$$start.log 2>&1; \
+	  ( $(call simulate_random,$(GATES)/$(1).f,teq_tb,$(or $(5),9),$$start,$(GATE_MODULES)) $(or $(4),$(GATE_RUN)) > $(GATES)/$(1).r$$start.log 2>&1; \
 	    echo $$? > $(GATES)/$(1).r$$start.status ) & \
 	done; wait
 	@for start in x $(addprefix r,$(GATE_STARTS)); do \
@@ -107,6 +107,29 @@ gatesim-layout: $(REVISION_DESIGN)
 	@$(call present,$(P)/final.v $(TOP_NETLIST))
 	$(call gate_runs,layout,$(P)/final.v,$(TOP_NETLIST))
 	@$(call gate_runs_passed,layout)
+
+# The revision's running-bit run on both netlists, which reads BEST in each cycle up to the compare
+# that sets DONE
+.PHONY: gatesim-running
+gatesim-running: $(REVISION_DESIGN)
+	@$(call present,$(P)/final.v $(TOP_NETLIST))
+	$(call gate_runs,running,$(P)/final.v,$(TOP_NETLIST),+test=running +seed=11,11)
+	@$(call gate_runs_passed,running)
+
+# The same run on the RTL with release 1.1's sweep block, seen to fail on the running bit. INFO
+# reads revision 2 there, so the run gets past its start-up check.
+RUNNING_BAD := $(R)/running_bad
+.PHONY: revision-bench-bad
+revision-bench-bad: $(REVISION_DESIGN)
+	rm -rf $(RUNNING_BAD) && mkdir -p $(RUNNING_BAD)
+	cp -r $(R)/src/. $(RUNNING_BAD)/
+	cp rtl/top/teq_score_sweep.sv $(RUNNING_BAD)/rtl/top/
+	{ printf '%s\n' $(MODEL_OPTIONS) -I$(RUNNING_BAD)/tb --timescale 1ns/1ps $(CELL_MODELS); \
+		jq -r --arg copy $(RUNNING_BAD)/ '.files[], .bench.files[] | $$copy + .' $(R)/src/designs/teq_top.json; } > $(RUNNING_BAD)/run.f
+	$(call simulate,$(RUNNING_BAD)/run.f,teq_tb,11) +test=running +seed=11 > $(RUNNING_BAD)/run.log 2>&1; echo $$? > $(RUNNING_BAD)/run.status
+	$(call expect_failure,$(call simulation_passed,$(RUNNING_BAD)/run,BENCH))
+	@grep -h -m2 'ERROR\|BENCH' $(RUNNING_BAD)/run.log
+	@grep -q 'has running bit 0, expected 1' $(RUNNING_BAD)/run.log
 
 # The partition's selection registers with their clear tied off
 gatesim-layout-bad: $(REVISION_DESIGN)
