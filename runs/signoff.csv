@@ -27,4 +27,4 @@ teq_top,power_mw,104.719
 teq_top,setup_slack_ns,0.878565
 teq_top,synth_cells,23335
 teq_top,timed_endpoints,22314
-teq_top,wire_length_um,2.27692e+06
+teq_top,wire_length_um,2.27758e+06
