@@ -789,37 +789,43 @@ What was run
    * - Run
      - Result
      - Record
-   * - whole sign-off of the partition (``make signoff-partition``)
+   * - sign-off of the partition at ``--release``
      - ``SIGNOFF PASS``, setup +0.452 ns, hold +0.134 ns, DRC 0, LVS clean
-     - "Release 1.1"
-   * - whole sign-off of the top (``make signoff-top``)
+     - "Release 1.2"
+   * - sign-off of the top at ``--release``, on the layout changed by ECO 1
      - ``SIGNOFF PASS``, setup +0.879 ns, hold +0.125 ns, DRC 0, LVS clean,
-       gate-level runs from every start
-     - "Release 1.1"
+       ``frozen`` with 0 cells added, removed, resized or moved, gate-level
+       runs from every start
+     - "Release 1.2"
    * - flat timing of both levels (``make flat-timing``)
      - func setup +0.470 ns (slow), hold +0.128 ns (fast), shift setup
        +7.321 ns, 0 of 1,920 crossings over budget
-     - "Release 1.1"
+     - "Release 1.2"
    * - clock skew of both levels (``make clock-skew``)
      - passed, largest crossing skew 0.382 ns against 0.8 ns
-     - "Release 1.1"
+     - "Release 1.2"
    * - scan shift simulation (``make scan-shift-partition scan-shift-top``)
      - all 4 chains of the partition and all 20 of the top shift
-     - "Release 1.1"
+     - "Release 1.2"
    * - four-state reset simulation (``make fourstate``)
-     - no unknown control output after 700 cycles, on the RTL, the
-       synthesized and the routed netlists
-     - "Release 1.1"
-   * - gate-level runs on both routed netlists (``make gatesim-layout``)
-     - ``BENCH PASS`` from unknown state and from three random starts
-     - "Release 1.1"
+     - no unknown control output after 700 cycles, on the revision's RTL,
+       its synthesized netlist and the changed layout
+     - "Release 1.2"
+   * - gate-level runs on both released netlists (``make gatesim-layout
+       gatesim-running``)
+     - ``BENCH PASS`` for the order and the running-bit runs, from unknown
+       state and from three random starts
+     - "Release 1.2"
+   * - running-bit run on release 1.1's sweep block (``make
+       revision-bench-bad``)
+     - fails on bit 26, seven cycles after the window end
+     - "Release 1.2"
+   * - base layers of ECO 1 (``make base-layers``)
+     - all 10 base layers equal to release 1.1's routed top
+     - "Release 1.2"
    * - spare distance (``make spare-distance``)
      - largest register distance 128.6 um (partition) and 136.4 um (top),
        limit 150 um
-     - "Release 1.1"
-   * - metal-only change rehearsal, revision 1 to 2 on the routed top
-     - sign-off's logic, timing, routing, LVS and DRC pass, base layers
-       equal, 4 nets rerouted
      - "Release 1.1"
 
 The top's sign-off times the partitions through their timing views, so its

@@ -33,6 +33,8 @@ Date        Level          Stage reached    WNS (ns)    TNS (ns)   Hold (ns)  Ov
 2026-12-23  teq_partition  whole sign-off   +0.452      0          +0.134     --        0       329,147 um2
 2026-12-23  teq_top        whole sign-off   +0.879      0          +0.125     --        0       531,871 um2
 2026-12-23  teq_top        metal rehearsal  +0.879      0          +0.125     --        0       531,871 um2
+2026-12-23  teq_top        ECO 1, metal     +0.914      0          +0.127     --        0       531,871 um2
+2026-12-23  teq_top        whole sign-off   +0.879      0          +0.125     --        0       531,871 um2
 ==========  =============  ===============  ==========  =========  =========  ========  ======  ===========
 
 Timing is at the slow corner with ideal clocks and wires estimated from the placement. Overflow
@@ -85,3 +87,8 @@ The last five rows come from the record "Release 1.1": both levels routed with s
 the layout revision (the flow's own figures), their whole sign-off runs, and the top's
 rehearsal of revision 2 as a metal-only change, judged by sign-off's timing, routing, DRC and
 LVS on the patched layout.
+
+The last two rows come from the record "Release 1.2": ECO 1 made in metal on release 1.1's
+routed top (the flow's own figures on its extraction, and the router's checker over the whole
+changed layout), and the top's sign-off of the changed layout, which failed only ``rebuilt``
+until the committed views were renewed and then passed at ``--release``.
