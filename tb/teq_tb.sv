@@ -10,8 +10,8 @@ module teq_tb;
   int candidates = 8;
   localparam int LINES_ALL = 32;
 
-  // INFO bits 7:4 in release 1.1 (Interface document, section APB registers)
-  localparam int LAYOUT_REVISION = 1;
+  // INFO bits 7:4 in layout revision 2 (Interface document, section APB registers)
+  localparam int LAYOUT_REVISION = 2;
 
   // Loop bounds are variables, since the simulator's compiler unrolls loops
   // of constant bounds together with the tasks inlined into them, and the
@@ -57,8 +57,11 @@ module teq_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // At 1 ps precision the clk half period rounds to 4.348 ns, so every clk
+  // edge lies on a multiple of 4 ps. apb_clk edges lie 2 ps off that grid, so
+  // no edge of one clock coincides with an edge of the other.
   initial begin
-    #3.3;
+    #3.302;
     forever #10 apb_clk = ~apb_clk;
   end
 
@@ -359,6 +362,7 @@ module teq_tb;
   int fft_wait = 0;
   int line_beats [LINES_ALL] = '{default: 0};
   longint window_closed [LINES_ALL] = '{default: -1000};
+  realtime window_closed_time [LINES_ALL];
 
   task automatic fft_take(beat_t beat);
     int earlier[MOST_CANDIDATES];
@@ -378,7 +382,10 @@ module teq_tb;
     end
     beat_count++;
     line_beats[beat.line]--;
-    if (beat.last && beat.bin == 31) window_closed[beat.line] = cycle;
+    if (beat.last && beat.bin == 31) begin
+      window_closed[beat.line] = cycle;
+      window_closed_time[beat.line] = $realtime;
+    end
   endtask
 
   always @(posedge clk) begin
@@ -488,6 +495,42 @@ module teq_tb;
   longint apb_started = 0;
   longint apb_finished = 0;
 
+  // Core sample of each access. The bridge takes an access at the apb_clk
+  // edge that ends its setup phase, once the acknowledge of the one before
+  // has fallen, and a register read returns the state after the third clk
+  // edge that follows (Interface, APB registers). The APB master marks that
+  // edge itself, since a monitor that samples apb_sel at the edge can see
+  // the master's own assignment there in some simulators. Times rather than
+  // cycle numbers are kept for the same reason.
+  event setup_edge;
+  realtime access_sampled = 0.0;
+  realtime access_quiet = 0.0;
+  realtime access_end = 0.0;
+  bit access_edge_met = 0;
+  realtime clk_edge_time = -1.0;
+  realtime clk_period = 0.0;
+
+  always @(posedge clk) begin
+    clk_period = $realtime - clk_edge_time;
+    clk_edge_time = $realtime;
+  end
+
+  always @(setup_edge) begin
+    fork
+      begin
+        automatic realtime taken = $realtime;
+        automatic realtime quiet = taken - access_end;
+        automatic bit met = clk_edge_time == taken;
+        @(posedge clk);
+        if ($realtime == taken) met = 1;
+        repeat (2) @(posedge clk);
+        access_sampled = $realtime;
+        access_edge_met = met;
+        access_quiet = quiet;
+      end
+    join_none
+  end
+
   // APB master. Accesses queue up for one process, so each call site of the
   // register tasks stays small. An access is abandoned when apb_rst_n is
   // asserted before its transfer.
@@ -535,6 +578,7 @@ module teq_tb;
       ready_reset_seen = 0;
       job.started = cycle;
       @(posedge apb_clk);
+      -> setup_edge;
       if (apb_rst_n) begin
         apb_enable <= 1;
         do @(posedge apb_clk); while (apb_ready !== 1'b1 && apb_rst_n);
@@ -546,6 +590,7 @@ module teq_tb;
       apb_sel <= 0;
       apb_enable <= 0;
       job.finished = cycle;
+      access_end = $realtime;
       apb_count++;
       if (verbose) $display("%0d: APB %s 0x%04x 0x%08x -> 0x%08x %0d%s", cycle, job.write ? "write" : "read", job.address, job.data,
                             job.rdata, job.slverr, job.abandoned ? " abandoned" : "");
@@ -635,10 +680,9 @@ module teq_tb;
     end
   endfunction
 
-  // A BEST read that meets the compare of its line's scored window returns the
-  // word from before the compare or the one after it, since the best and the
-  // selection change at one edge. The running bit is left out, because the
-  // last candidate's window end clears it eight cycles before its compare.
+  // A BEST read that meets the compare of its line's scored window returns
+  // bits 26:0 whole from before the compare or whole from after it, since the
+  // best, the selection and the running bit change at one edge.
   int best_meetings = 0;
 
   function automatic void best_meeting(int address, ref int expected, ref int mask);
@@ -646,7 +690,6 @@ module teq_tb;
     address &= 16'hfffc;
     if (address < 16'h0100 || address >= 16'h0180) return;
     if (best_changed[line] < apb_started - 16 || best_changed[line] > apb_finished) return;
-    mask &= ~(1 << 26);
     if (((apb_read_value ^ best_before[line]) & mask) == 0) expected = best_before[line];
     best_meetings++;
   endfunction

@@ -945,6 +945,114 @@
     report_results("firmware");
   endtask
 
+  // 11: the running bit of BEST around the compare that sets DONE
+  // One sweep per read. The last candidate's scored window ends while a read
+  // of the line's BEST word is under way, and the read's sample cycle is
+  // counted from the edge at which that window's last beat is transferred.
+  // Cycles 1 to 8 must return the word from before the compare with bit 26
+  // set, cycle 9 (the compare) and later the final word with it clear.
+  localparam int COMPARE_CYCLE = 9;
+
+  task automatic running_sweep(int line, int shift, output int sampled);
+    real snr[MOST_CANDIDATES];
+    int last = candidates - 1;
+    int symbols = 1 << (window_reg + 1);
+    int value;
+    int word_before;
+    int word_after;
+    int expected;
+
+    // on odd lines the last candidate also takes the best at its compare
+    for (int c = 0; c < candidates; c++) snr[c] = 12.0 + 2.0 * ((3 * c + line) % candidates);
+    if (line % 2 == 1) snr[last] = 40.0;
+
+    start_sweep(line);
+    while (selected_cand[line] != last) begin
+      send_window(line, snr[selected_cand[line]]);
+      send_window(line, snr[selected_cand[line]]);
+      while (line_beats[line] != 0) @(posedge clk);
+    end
+
+    // the dropped window, then the scored one but for its last beat
+    send_window(line, snr[last]);
+    for (int s = 0; s < symbols - 1; s++) send_symbol(line, s == 0, 0, snr[last]);
+    while (line_beats[line] != 0) @(posedge clk);
+    for (int bin = 0; bin < bin_count - 1; bin++) push_beat(line, bin, bin_mean_re[line][bin], bin_mean_im[line][bin], 0, 1, 0);
+    while (line_beats[line] != 0) @(posedge clk);
+
+    // shift is the start of the read less that of the last beat, in cycles
+    fork
+      begin
+        wait_cycles(shift < 0 ? -shift : 0);
+        push_beat(line, 31, bin_mean_re[line][31], bin_mean_im[line][31], 0, 1, 0);
+      end
+      begin
+        wait_cycles(shift > 0 ? shift : 0);
+        reg_read(16'h0100 + 4 * line, value);
+      end
+    join
+    while (line_beats[line] != 0) @(posedge clk);
+
+    // The acknowledge of the access before falls within three clk cycles of
+    // its completion and crosses two apb_clk flops, so eight quiet apb_clk
+    // cycles leave the setup edge as the edge that takes the read.
+    if (access_edge_met) fail($sformatf("the setup edge of the BEST[%0d] read met a clk edge", line));
+    if (access_quiet < 8 * 20.0)
+      fail($sformatf("the BEST[%0d] read followed the access before it by %.1f ns only", line, access_quiet));
+    if (best_changed[line] != window_closed[line])
+      fail($sformatf("line %0d: the models did not change BEST at the last candidate's window end", line));
+    if (!scores.done[line]) fail($sformatf("line %0d: the models did not finish the sweep", line));
+
+    sampled = int'((access_sampled - window_closed_time[line]) / clk_period);
+    word_before = best_before[line];
+    word_after = best_word(line);
+    expected = sampled < COMPARE_CYCLE ? word_before : word_after;
+    if (verbose) $display("%0d: BEST[%0d] sampled in cycle %0d after the window end, read 0x%08x, before 0x%08x, after 0x%08x",
+                          cycle, line, sampled, value, word_before, word_after);
+    if (value[26] != expected[26])
+      fail($sformatf("BEST[%0d] read sampled %0d cycles after the last candidate's window end has running bit %0d, expected %0d (read 0x%08x, expected 0x%08x)",
+                     line, sampled, value[26], expected[26], value, expected));
+    if (((value ^ expected) & ~(1 << 26)) != 0)
+      fail($sformatf("BEST[%0d] read sampled %0d cycles after the last candidate's window end returned 0x%08x, expected 0x%08x beside the running bit",
+                     line, sampled, value, expected));
+    check_sweep_registers(line);
+  endtask
+
+  // Each sweep aims its read at the first cycle from 1 to 9 not sampled yet.
+  // The read's sample moves with the phase of apb_clk as well, which differs
+  // from sweep to sweep, so a miss is aimed again.
+  task automatic run_running();
+    bit seen [COMPARE_CYCLE + 1] = '{default: 0};
+    int missing = COMPARE_CYCLE;
+    int most_sweeps = 40;
+    int sweeps = 0;
+    int shift = -2;
+    start_up();
+    reg_write(16'h0004, 0);
+    for (int line = 0; line < line_count; line++) choose_means(line, -8.0);
+
+    while (missing != 0) begin
+      int line = (5 * sweeps + 2) % LINES_ALL;
+      int sampled;
+      int target = 1;
+      if (sweeps == most_sweeps) begin
+        string cycles = "";
+        for (int d = 1; d <= COMPARE_CYCLE; d++) if (!seen[d]) cycles = {cycles, $sformatf(" %0d", d)};
+        fail($sformatf("%0d sweeps left cycles%s after the window end without a BEST read", sweeps, cycles));
+      end
+      running_sweep(line, shift, sampled);
+      sweeps++;
+      if (sampled >= 1 && sampled <= COMPARE_CYCLE && !seen[sampled]) begin
+        seen[sampled] = 1;
+        missing--;
+      end
+      while (target < COMPARE_CYCLE && seen[target]) target++;
+      shift += target - sampled;
+    end
+    $display("running: %0d sweeps read BEST in each of cycles 1 to %0d after the last candidate's window end", sweeps, COMPARE_CYCLE);
+    report_results("running");
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": run_workload();
@@ -957,6 +1065,7 @@
       "resets": run_resets();
       "order": run_order();
       "firmware": run_firmware();
+      "running": run_running();
       default: fail($sformatf("no run named %s", test_name));
     endcase
   endtask
