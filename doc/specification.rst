@@ -567,6 +567,160 @@ synchronizer's first stage. The scan ports stand in the RTL with their outputs
 tied low, and are stitched after placement. The spare flops, placed after the
 chains are stitched, are on no chain (section Spare cells).
 
+Power
+-----
+
+Release 1.2 draws 104.72 mW at the top on the bench's workload run (sign-off's
+power check, typical corner, functional mode, activity of the final
+netlists), of which each partition is counted at 20.0 mW and the top's own
+cells draw 24.72 mW (record "Power of release 1.2"). The workload keeps a
+partition busy in about 59% of the cycles (505 passes of 44 cycles in
+37,776), and 78% of those passes train. Most of the power goes into registers
+that are clocked in every cycle whether they take new data or not, and into
+clock trees of small clusters. A register of ``sg13g2_sdfrbpq_1`` that is
+clocked in every cycle draws about 4.5 uW at 115 MHz even when its data stand
+still, and about 0.2 uW behind a closed gate.
+
+Release 2.0 keeps the function, the ports, the cycle counts (44 cycles a
+sample, 14 cycles of selection latency), full scan, the spare cells and the
+revision field. It recovers power with the measures below, each of which
+removes work whose result is never used.
+
+.. list-table:: Power budget on the workload run (mW)
+   :header-rows: 1
+
+   * - Level and unit
+     - Release 1.2
+     - Planned
+     - Release 2.0
+   * - partition, clock tree and gates
+     - 3.55
+     - 2.4
+     -
+   * - partition, registers
+     - 6.19
+     - 4.9
+     -
+   * - partition, logic
+     - 3.63
+     - 3.2
+     -
+   * - partition, SRAMs
+     - 6.57
+     - 6.0
+     -
+   * - partition, total (goal 16.5)
+     - 19.95
+     - 16.5
+     -
+   * - top own cells, clock tree and gates
+     - 7.03
+     - 4.5
+     -
+   * - top own cells, registers
+     - 13.73
+     - 4.5
+     -
+   * - top own cells, logic and SRAMs
+     - 3.96
+     - 3.8
+     -
+   * - top with four partitions (goal 84.0)
+     - 104.72
+     - 78.8
+     -
+
+Measures
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Reason (record "Power of release 1.2")
+     - Expected saving
+   * - P1. The lanes work only in passes that train. The coefficient reads of
+       slots 0 to 30 and the target reads of slots 20 + ``c`` are made only
+       when ``pass_train`` is 1, and the lanes' word, product, target and sum
+       gates open only then.
+     - While a line does not train, the lane's error sign is forced to 0 and
+       its words are never written back, so those reads and registers give
+       nothing that is used. 22% of the passes do not train.
+     - 0.6 mW of SRAM reads, 0.5 mW of lane registers and logic
+   * - P2. Every SRAM read capture register loads only in the cycle after a
+       read, behind a gate in the SRAM wrapper.
+     - 156 capture flops in the partition (0.71 mW) and 160 at the top
+       (0.76 mW) are clocked in every cycle.
+     - 0.45 mW in the partition, 0.6 mW at the top
+   * - P3. The history's schedule registers (``update_sample``,
+       ``product_sample`` and their delay stages) load only in the slots of a
+       training pass.
+     - 168 flops clocked in every cycle draw 1.2 mW, and only the lanes read
+       them.
+     - 0.6 mW
+   * - P4. The probe output queue, the configuration response data and the
+       sample buffer's data load only when they take a word.
+     - 110 flops with a load enable are clocked in every cycle (0.45 mW).
+     - 0.35 mW
+   * - P5. The partition's clock tree is built to the plan below.
+     - 853 buffers for 2,557 flops, 3.7 sinks a leaf net.
+     - 0.9 mW
+   * - T1. The link slices' data and skid registers load only on a transfer.
+     - 1,180 flops draw 5.37 mW, and each link carries a word in a few
+       percent of the cycles.
+     - 4.8 mW
+   * - T2. Each stage of the score pipeline loads its data registers only when
+       the stage before it holds a valid beat.
+     - The score unit's registers draw 7.12 mW, nearly all of it as clock
+       power, since the data change only with FFT beats.
+     - 4 mW
+   * - T3. The APB core's held address, data and read registers load only on
+       an access.
+     - 64 flops with a load enable are clocked in every cycle (0.3 mW).
+     - 0.25 mW
+   * - T4. The top's clock tree is built to the plan below.
+     - 1,501 buffers for 4,465 flops.
+     - 2.5 mW
+
+Every new gate is a ``teq_clock_gate`` with ``scan_en`` on its test enable,
+so that scan shift clocks every register. A gate in front of registers with an
+asynchronous clear is held open during reset, as the existing gates are. Each
+enable is a register output or a decode of registered state, so it reaches
+the gate early in the cycle. A gate's enable is sampled at the gate's clock
+pin, which sits about 0.3 ns ahead of its registers' clock pins at the slow
+corner, and the enable's setup is timed there. The data that a gated register
+holds while its gate is closed is never read: every reader qualifies it by
+the valid bit or the slot that loaded it. Where a firmware access depends on a
+slot that a measure leaves free (the target memory in slots 20 to
+20 + ``CANDIDATES`` - 1 of a pass that does not train), firmware keeps the
+slot rule of section Slot table, so its access timing does not change.
+
+Clock trees
+~~~~~~~~~~~
+
+The kit's fanout limit of 8 holds on clock nets too. The partition has 2,536
+register clock pins on ``clk``, four SRAM clock pins and about 90 gates. At
+eight sinks a leaf net this needs about 320 leaf buffers, 40 buffers above
+them and a root of five, against 853 buffers in release 1.2. The leaves were
+3.7 sinks apart on average because a cluster was limited to 60 um across. The
+lanes' registers sit at about 40 per 100 x 100 um, so a cluster of up to
+150 um holds eight sinks. Leaf buffers are ``sg13g2_buf_4`` or smaller, the
+tree above them ``sg13g2_buf_8``, and the root ``sg13g2_buf_16``. A gate sits at
+the root of the registers it serves (the placer puts it at the centre of its
+loads), and a gate with more than eight registers drives a small tree of its
+own. The target skew is 0.15 ns, as in release 1.2, and the insertion delay
+stays within 1.1 to 1.3 ns at the slow corner, because the partition's port
+budgets and the top's tree were set for the tree's mean arrival of release
+1.2 (Port budgets document).
+
+The top has about 4,500 register clock pins on ``clk``, 84 on ``apb_clk``, five
+SRAM clock pins and four partition clock pins. The same cluster rule gives
+about 570 leaf buffers, against 1,501 buffers in release 1.2. Most of the new
+gates sit at the root of a link slice or a score stage and drive one to four
+leaf buffers. The partitions' clock pins stay on the tree's first level, since
+their insertion delay of about 1.2 ns is the longest branch, and the target
+skew at the top's registers stays 0.15 ns.
+
 Spare cells
 -----------
 
