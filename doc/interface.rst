@@ -282,13 +282,10 @@ move into its partition's FIFO because that FIFO is full.
 APB registers
 -------------
 
-Byte addresses; ``apb_addr[1:0]`` are ignored. Every access takes at least
-four ``apb_clk`` cycles through the bridge. ``apb_slverr`` is 1 on an access to
-an unlisted address, which reads 0 and writes nothing. The bridge takes an
-access at the ``apb_clk`` edge of its setup phase, or at the first later edge at
-which the acknowledge of the access before it has fallen. A read of a register
-below 0x1000 returns the register as it stands after the third rising edge of
-``clk`` that follows that ``apb_clk`` edge.
+Byte addresses; ``apb_addr[1:0]`` are ignored. ``apb_slverr`` is 1 on an access
+to an unlisted address, which reads 0 and writes nothing. How many cycles an
+access takes, and at which ``clk`` edge a read samples its register, is given
+in Access timing below.
 
 .. list-table::
    :header-rows: 1
@@ -394,6 +391,96 @@ Outcomes where requests meet at the top:
 * A ``BEST[L]`` read that meets a compare of line ``L``: bits 26:0 come whole
   from before the compare or whole from after it, since the best score, the best
   candidate, the selection and the running bit are written at one clock edge.
+
+Access timing
+~~~~~~~~~~~~~
+
+An access crosses the bridge as a four-phase handshake. The APB half raises its
+request at the ``apb_clk`` edge that takes the access. The core half performs
+the access once the request has passed its two-flop synchronizer and raises its
+acknowledge, and the APB half raises ``apb_ready`` once the acknowledge has
+passed a second synchronizer. Both then fall in the same order before the next
+access can be taken. The counts therefore depend on the phase between ``clk``
+and ``apb_clk``, and the table gives their range over every phase.
+
+The bridge takes an access at the ``apb_clk`` edge that ends its setup phase
+(the take edge), or, if the access before it has not yet returned to idle, at
+the first later edge at which it has. Cycles in the table are ``apb_clk``
+cycles, counted from the edge that starts the setup phase (``apb_sel`` high,
+``apb_enable`` low) or from the edge at which a transfer completes (the
+completing edge). ``clk``
+edges are rising edges counted after the take edge or after the edge at which
+``apb_ready`` rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 34 28
+
+   * - Interval
+     - Core half
+     - At 115 MHz ``clk``
+   * - setup phase to ``apb_ready`` high, a read or write of any address but
+       ``SCORE`` and the partitions
+     - acknowledge at the 5th ``clk`` edge
+     - 5 to 6 cycles
+   * - the same, a ``SCORE`` read
+     - acknowledge at the 8th, or the 9th where the read meets a score write
+     - 7 cycles
+   * - the same, a partition access
+     - acknowledge at the 12th for a register, later for a ``TARGET`` word
+     - 8 to 9 cycles for a register, at least 8 for a ``TARGET`` word
+   * - completed transfer to the first edge that can take the next access
+     - acknowledge low at the 3rd ``clk`` edge after ``apb_ready`` rises
+     - 2 to 3 cycles
+   * - take edge to the sample of a read below 0x1000
+     - the register as it stands after the 3rd ``clk`` edge
+     - 17.4 to 26.1 ns
+   * - take edge to a write of ``WINDOW`` or ``GAP``
+     - written at the 4th ``clk`` edge
+     - 26.1 to 34.8 ns
+
+Take a read of ``DONE`` as an example. The first ``clk`` edge comes within one
+period (8.7 ns) of the take edge, so the 5th lies 34.8 to 43.5 ns after it. The
+APB half's synchronizer passes the acknowledge at the second ``apb_clk`` edge
+after that ``clk`` edge, and ``apb_ready`` rises at the third. Counting the setup
+cycle, ``apb_ready`` is high after 5 cycles where the take edge lies more than
+3.48 ns after a ``clk`` edge and after 6 cycles otherwise. The transfer completes
+one cycle later, with 4 or 5 wait states. A write behaves the same.
+
+``apb_ready`` is high for one cycle, and the request falls at the edge at which
+it rises. The core half lowers its acknowledge at the third ``clk`` edge after
+that, and the APB half sees it low two ``apb_clk`` edges later and can take the
+next access at the edge after. At 115 MHz that is the second edge after the
+completing edge where the completing edge lies less than 2.6 ns after a ``clk``
+edge, and the third otherwise. An access whose setup phase ends before
+that edge is not refused. It waits with ``apb_ready`` low, is taken at that edge
+during its access phase, and its count grows by the cycles it waited. A master
+that goes from one transfer straight into the next setup phase therefore waits
+1 or 2 cycles, and such accesses to registers below 0x1000 complete every 7 to
+9 cycles.
+
+A slower ``clk`` stretches the core half's share of both. For an acknowledge at
+the ``k``-th ``clk`` edge and a ``clk`` period ``T``, ``apb_ready`` is high after
+4 + floor((k - 1) T / 20 ns) to 3 + ceil(k T / 20 ns) cycles, and the return to
+idle takes 2 + floor(2 T / 20 ns) to 1 + ceil(3 T / 20 ns) cycles. At 80 MHz,
+for example, a register access gives 6 to 7 cycles and the return to idle 3.
+
+A ``clk`` edge that meets the take edge may or may not count as the first,
+because the request synchronizer can resolve either way there. A bench that aims
+a read at one ``clk`` edge therefore keeps the take edge off the ``clk`` edges,
+and leaves the bridge idle long enough for the return to idle, so that the read
+is taken at its setup edge. The testbench's running-bit run (``test=running``)
+does both and fails where either is not met. It starts each timed ``BEST[L]``
+read at least eight cycles after the completing edge of the access before it.
+That is more than the 3 cycles of the return to idle at 115 MHz, and enough for
+any ``clk`` period up to 46 ns, so the read is always taken at once and samples
+``BEST[L]`` at the third ``clk`` edge after its setup edge.
+
+The ranges follow from the RTL of the bridge. A sweep of the phase between the
+clocks in a simulation of ``teq_top``'s RTL, which is not kept in the project,
+measured the same ranges over 200 phases at 115 MHz and 100 at 80 MHz. It did
+not meet a score write during a ``SCORE`` read or a pass during a ``TARGET``
+access.
 
 Sweep and window rules
 ----------------------
