@@ -249,3 +249,43 @@ This row is what that found.
        run on release 1.1's RTL, which fails, and the top's sign-off at
        ``--release`` with the gate-level run on the changed netlist (record
        "Release 1.2")
+
+Review of release 1.2
+---------------------
+
+Release 1.2 was read again against the Interface document, as the testbench
+uses it. This row is what that found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 26 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P3
+     - ``test=running`` leaves eight quiet ``apb_clk`` cycles before each timed
+       ``BEST[L]`` read and counts the read's sample cycle from its setup edge.
+       That holds only if the bridge takes the read at that edge, and the
+       Interface document gave no cycle count for the acknowledge or for the
+       return to idle, so the eight rested on a reading of the synchronizers
+       that nothing stated. A master that started a timed read too early
+       would have had it taken one or two cycles late, and the run would
+       have judged a different cycle from the one sampled.
+     - minor
+     - The Interface document, section APB registers, states the access
+       timing in one table: ``apb_ready`` high 5 to 6 cycles after the setup
+       phase of a register access, read or write, the next access taken 2 to
+       3 cycles after the completing edge, an earlier one waiting with
+       ``apb_ready`` low, and a read sampled at the third ``clk`` edge after
+       the take edge. Eight cycles exceed the return to idle at 115 MHz and
+       at any ``clk`` period up to 46 ns.
+     - ``test=running``, which fails where a timed read follows the access
+       before it by fewer than eight cycles or its setup edge meets a ``clk``
+       edge, and the bench's APB master, which waits for ``apb_ready`` with
+       no bound on the count. No project run checks the counts themselves.
+       They were derived from the RTL and measured by a phase sweep of
+       ``teq_top``'s RTL (200 phases at 115 MHz, 100 at 80 MHz) in a
+       simulation that is not kept in the project.
