@@ -284,7 +284,7 @@ APB registers
 
 Byte addresses; ``apb_addr[1:0]`` are ignored. ``apb_slverr`` is 1 on an access
 to an unlisted address, which reads 0 and writes nothing. How many cycles an
-access takes, and at which ``clk`` edge a read samples its register, is given
+access takes, and at which ``clk`` edge a read samples its register, are given
 in Access timing below.
 
 .. list-table::
