@@ -85,7 +85,8 @@
       "+test=backpressure +seed=7",
       "+test=resets +seed=8",
       "+test=order +seed=9",
-      "+test=firmware +seed=10"
+      "+test=firmware +seed=10",
+      "+test=running +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

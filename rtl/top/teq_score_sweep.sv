@@ -229,7 +229,10 @@ module teq_score_sweep #(
   assign score_upper   = end_cand[0];
   assign score_value   = s8_score;
 
-  assign best_data = {running[best_line], mode_cand[best_line], mode[best_line],
+  // The running bit of a BEST read is bit 0 of the line's mode. The selection
+  // reads test from the sweep start to the compare that sets done, and mode 3
+  // is never written, so the bit falls at that compare, with bits 25:0.
+  assign best_data = {mode[best_line][0], mode_cand[best_line], mode[best_line],
                       best_cand[best_line], best_score[best_line]};
 
 endmodule
