@@ -175,18 +175,10 @@ $(eval $(call stage_inputs,$(T)/global.inputs,$(T)/floorplan.odb $(TOP_SETUP) fl
 $(eval $(call stage_inputs,$(T)/spares.inputs,$(T)/global.odb $(TOP_SETUP) flow/common/spares.tcl flow/teq_top/spares.tcl,$(TOOL_VERSIONS)))
 $(eval $(call stage_inputs,$(T)/place.inputs,$(T)/spares.odb $(TOP_SETUP) flow/teq_top/place_detail.tcl,$(TOOL_VERSIONS)))
 
-# The top as released
-# Release 1.2 is release 1.1's routed top changed in metal by the revision in eco/. Its RTL and
-# bench are patches that make applies to a copy of rtl/, tb/ and designs/, and its layout is the
-# edit that the metal-only change stage makes on the routed top (flow/teq_top/metal.mk). The
-# flow above still builds release 1.1's top, which is the start of that change.
-TOP_REVISION := revision_2
-R := $(BUILD)/eco/$(TOP_REVISION)
-M := $(T)/metal
-TOP_RELEASE := $(M)
+# The top as released: the flow's own routed top and its views
+TOP_RELEASE := $(T)
 TOP_RELEASE_SIGNOFF := signoff/teq_top.toml
-REVISION_DESIGN := $(R)/teq_top.json
-RELEASE_ABSTRACT := $(M)/views/teq_top.lef $(foreach corner,slow typ fast,$(M)/views/teq_top_$(corner).lib)
+RELEASE_ABSTRACT = $(TOP_ABSTRACT)
 
 $(T)/rtl.f: $(T)/synth.inputs
 	@test -f $(TOP_DESIGN) || { echo "missing $(TOP_DESIGN)"; exit 1; }
@@ -240,9 +232,9 @@ spares-ci: $(P)/spares.odb
 
 # The sign-off command's quick groups on both levels, the partition's flow through global placement
 # with its flow rules and equivalence, the floorplan check and its failing case, and the early
-# sign-off of the placed partition and of the released top's synthesized RTL
+# sign-off of the placed partition and of the top's synthesized RTL
 .PHONY: ci
-ci: ci-flow equivalence-partition check-floorplan check-floorplan-bad revision-synth spares-ci
+ci: ci-flow equivalence-partition check-floorplan check-floorplan-bad synth-top spares-ci
 	BUILD=$(BUILD) scripts/ci.sh
 
 .PHONY: clean-top

@@ -6,8 +6,8 @@ FOURSTATE := $(BUILD)/fourstate
 FLAT := $(BUILD)/flat
 CHECKS := $(BUILD)/checks
 
-# Latest layout of a level: routed once it exists, else placed. The top is the one released,
-# which its metal-only revision gives, and no earlier layout stands in for it.
+# Latest layout of a level: routed once it exists, else placed. The top is the routed one, and no
+# earlier layout stands in for it.
 latest = $(firstword $(wildcard $(1)/final.$(2)) $(1)/place.$(2))
 PARTITION_NETLIST = $(call latest,$(P),v)
 TOP_NETLIST = $(TOP_RELEASE)/final.v
@@ -85,12 +85,12 @@ GATES := $(BUILD)/gates
 GATE_RUN := +test=order +seed=9
 GATE_STARTS := 1 2 3
 GATE_MODULES := teq_partition teq_top
-BENCH_FILES = $(shell jq -r '.bench.files[]' $(REVISION_DESIGN))
+BENCH_FILES = $(shell jq -r '.bench.files[]' $(TOP_DESIGN))
 
 # name, partition netlist, top netlist, run and its seed (default: the order run)
 define gate_runs
 	@mkdir -p $(GATES)
-	@printf '%s\n' $(MODEL_OPTIONS) -I$(R)/src/tb --timescale 1ns/1ps $(CELL_MODELS) $(2) $(3) $(BENCH_FILES) > $(GATES)/$(1).f
+	@printf '%s\n' $(MODEL_OPTIONS) -Itb --timescale 1ns/1ps $(CELL_MODELS) $(2) $(3) $(BENCH_FILES) > $(GATES)/$(1).f
 	( $(call simulate,$(GATES)/$(1).f,teq_tb,$(or $(5),9)) $(or $(4),$(GATE_RUN)) > $(GATES)/$(1).x.log 2>&1; echo $$? > $(GATES)/$(1).x.status ) & \
 	for start in $(GATE_STARTS); do \
 	  ( $(call simulate_random,$(GATES)/$(1).f,teq_tb,$(or $(5),9),$$start,$(GATE_MODULES)) $(or $(4),$(GATE_RUN)) > $(GATES)/$(1).r$$start.log 2>&1; \
@@ -103,36 +103,21 @@ endef
 gate_runs_passed = ( for start in x $(addprefix r,$(GATE_STARTS)); do $(call simulation_passed,$(GATES)/$(1).$$start,BENCH) || exit 1; done )
 
 .PHONY: gatesim-layout gatesim-layout-bad
-gatesim-layout: $(REVISION_DESIGN)
+gatesim-layout:
 	@$(call present,$(P)/final.v $(TOP_NETLIST))
 	$(call gate_runs,layout,$(P)/final.v,$(TOP_NETLIST))
 	@$(call gate_runs_passed,layout)
 
-# The revision's running-bit run on both netlists, which reads BEST in each cycle up to the compare
-# that sets DONE
+# The running-bit run on both netlists, which reads BEST in each cycle up to the compare that sets
+# DONE
 .PHONY: gatesim-running
-gatesim-running: $(REVISION_DESIGN)
+gatesim-running:
 	@$(call present,$(P)/final.v $(TOP_NETLIST))
 	$(call gate_runs,running,$(P)/final.v,$(TOP_NETLIST),+test=running +seed=11,11)
 	@$(call gate_runs_passed,running)
 
-# The same run on the RTL with release 1.1's sweep block, seen to fail on the running bit. INFO
-# reads revision 2 there, so the run gets past its start-up check.
-RUNNING_BAD := $(R)/running_bad
-.PHONY: revision-bench-bad
-revision-bench-bad: $(REVISION_DESIGN)
-	rm -rf $(RUNNING_BAD) && mkdir -p $(RUNNING_BAD)
-	cp -r $(R)/src/. $(RUNNING_BAD)/
-	cp rtl/top/teq_score_sweep.sv $(RUNNING_BAD)/rtl/top/
-	{ printf '%s\n' $(MODEL_OPTIONS) -I$(RUNNING_BAD)/tb --timescale 1ns/1ps $(CELL_MODELS); \
-		jq -r --arg copy $(RUNNING_BAD)/ '.files[], .bench.files[] | $$copy + .' $(R)/src/designs/teq_top.json; } > $(RUNNING_BAD)/run.f
-	$(call simulate,$(RUNNING_BAD)/run.f,teq_tb,11) +test=running +seed=11 > $(RUNNING_BAD)/run.log 2>&1; echo $$? > $(RUNNING_BAD)/run.status
-	$(call expect_failure,$(call simulation_passed,$(RUNNING_BAD)/run,BENCH))
-	@grep -h -m2 'ERROR\|BENCH' $(RUNNING_BAD)/run.log
-	@grep -q 'has running bit 0, expected 1' $(RUNNING_BAD)/run.log
-
 # The partition's selection registers with their clear tied off
-gatesim-layout-bad: $(REVISION_DESIGN)
+gatesim-layout-bad:
 	@$(call present,$(P)/final.v $(TOP_NETLIST))
 	@mkdir -p $(GATES)
 	awk -f tests/cases/selection_reset_lost.awk $(P)/final.v > $(GATES)/partition_bad.v
@@ -141,8 +126,7 @@ gatesim-layout-bad: $(REVISION_DESIGN)
 
 ## Four-state reset
 
-# The released top's RTL, as the revision's design file lists it
-TOP_RTL = $(shell jq -r '.files[]' $(REVISION_DESIGN))
+TOP_RTL = $(TOP_FILES)
 
 # Reset of the top with data inputs unknown: name, sources
 define fourstate
@@ -152,20 +136,20 @@ define fourstate
 endef
 
 .PHONY: fourstate fourstate-bad
-fourstate: $(REVISION_DESIGN) $(R)/teq_top/synth.v
-	@$(call present,$(TOP_RTL) $(P)/synth.v $(R)/teq_top/synth.v $(PARTITION_NETLIST) $(TOP_NETLIST))
+fourstate: $(T)/synth.v
+	@$(call present,$(TOP_RTL) $(P)/synth.v $(T)/synth.v $(PARTITION_NETLIST) $(TOP_NETLIST))
 	$(call fourstate,rtl,$(TOP_RTL))
-	$(call fourstate,synthesis,$(P)/synth.v $(R)/teq_top/synth.v)
+	$(call fourstate,synthesis,$(P)/synth.v $(T)/synth.v)
 	$(call fourstate,layout,$(PARTITION_NETLIST) $(TOP_NETLIST))
 	@for run in rtl synthesis layout; do echo "$$run: $$(grep -h 'FOURSTATE' $(FOURSTATE)/$$run.log)"; done
 	@for run in rtl synthesis layout; do $(call simulation_passed,$(FOURSTATE)/$$run,FOURSTATE) || exit 1; done
 
 # A copy of the RTL whose register slices leave out_valid out of their reset
-fourstate-bad: $(REVISION_DESIGN)
+fourstate-bad:
 	@$(call present,$(TOP_RTL))
 	rm -rf $(FOURSTATE)/bad && mkdir -p $(FOURSTATE)/bad
 	@cp --parents $(TOP_RTL) $(FOURSTATE)/bad
-	patch -d $(FOURSTATE)/bad/$(R)/src -p1 < tests/cases/fourstate_slice_valid_unreset.patch
+	patch -d $(FOURSTATE)/bad -p1 < tests/cases/fourstate_slice_valid_unreset.patch
 	$(call fourstate,rtl_bad,$(addprefix $(FOURSTATE)/bad/,$(TOP_RTL)))
 	$(call expect_failure,$(call simulation_passed,$(FOURSTATE)/rtl_bad,FOURSTATE))
 	@grep -h 'unknown control\|FOURSTATE' $(FOURSTATE)/rtl_bad.log

@@ -32,7 +32,7 @@ top_pid=$!
 step "score model check" tests/model/run_score_model_check.sh
 step "early sign-off, partition" signoff run signoff/teq_partition.toml --early "$build/teq_partition/global.def" \
   --out "$build/signoff/ci_partition_early"
-step "early sign-off, top" signoff run signoff/teq_top.toml --early "$build/eco/revision_2/teq_top/synth.v" \
+step "early sign-off, top" signoff run signoff/teq_top.toml --early "$build/teq_top/synth.v" \
   --out "$build/signoff/ci_top_early"
 
 step "function sign-off, partition" wait $partition_pid

@@ -62,9 +62,8 @@ views-top: $(TOP_ABSTRACT)
 
 # One whole run at a time on the machine: each takes tens of GB
 SIGNOFF_JOBS ?= 8
-# The top as released: its revision's RTL, synthesis and views, and the changed layout beside the
-# routed one it starts from (flow/teq_top/metal.mk)
-TOP_SIGNOFF_FILES := $(REVISION_DESIGN) $(R)/teq_top/synth.v $(T)/final.def $(M)/final.def $(M)/final.gds $(RELEASE_ABSTRACT)
+# The top as released: its design file, synthesis, routed layout and views
+TOP_SIGNOFF_FILES := $(TOP_DESIGN) $(T)/synth.v $(T)/final.def $(T)/final.gds $(RELEASE_ABSTRACT)
 no_whole_signoff = ! pgrep -af 'signoff run' | grep -v -- '--only\|--early' || { echo "another whole sign-off run is going"; exit 1; }
 
 .PHONY: signoff-top signoff-levels signoff

@@ -1,8 +1,8 @@
 # Top metal-only change: an edit of connections on the routed top, rerouted on the metal and via
 # layers alone, with its views, GDS and checks
 
+M := $(T)/metal
 METAL_START ?= $(T)/final.odb
-METAL_EDIT ?= eco/$(TOP_REVISION)/teq_top.edit
 METAL_START_GDS = $(basename $(METAL_START)).gds
 METAL_VIEWS := $(addprefix $(M)/final.,odb def v spef summary)
 
@@ -26,6 +26,16 @@ METAL_FILES := flow/teq_top/metal.tcl flow/teq_top/setup.tcl flow/teq_top/corner
 	$(SIGNOFF_SDC) $(LAYOUT_OPTIONS) $(KIT_LEF) $(call sram_lef,$(TOP_MACROS)) scripts/splice_nets.py scripts/rerouted_nets.py
 $(eval $(call metal_inputs,$(M)/metal.inputs,$(METAL_EDIT) $(METAL_FILES),$(METAL_GIVEN),$(METAL_START) $(METAL_EDIT) $(TOOL_VERSIONS)))
 
+# The edit has no default, since an edit names cells of one layout only. It is given on make's
+# command line, and the stage stops before its first session without it.
+$(M)/metal.inputs: | metal-edit-given
+
+.PHONY: metal-edit-given
+metal-edit-given:
+	@test "$(origin METAL_EDIT)" = "command line" -a -n "$(METAL_EDIT)" \
+		|| { echo "metal: no edit file; give one on make's command line (make metal-top METAL_EDIT=FILE)"; exit 1; }
+	@test -s "$(METAL_EDIT)" || { echo "metal: edit file $(METAL_EDIT) is missing or empty"; exit 1; }
+
 # A session of the stage: step, log
 metal_session = FLOW_HOOKS=$(LAYOUT_OPTIONS) METAL_STEP=$(1) METAL_START=$(METAL_START) METAL_EDIT=$(METAL_EDIT) \
 	$(call layout,flow/teq_top/metal.tcl,$(M)/$(1).log) > /dev/null \
@@ -36,7 +46,6 @@ metal_session = FLOW_HOOKS=$(LAYOUT_OPTIONS) METAL_STEP=$(1) METAL_START=$(METAL
 # last session reads to write the views. Every net outside the edit must then keep its wiring
 # exactly, or the stage fails and leaves no views behind.
 $(METAL_VIEWS) &: $(M)/metal.inputs
-	@test -n "$(METAL_EDIT)" || { echo "metal: METAL_EDIT names no edit file"; exit 1; }
 	@rm -f $(METAL_VIEWS) $(M)/rerouted.txt
 	@date +%s > $(M)/started
 	$(call metal_session,edit)
@@ -99,58 +108,22 @@ base-layers-bad:
 	@cat $(M)/base_layers_bad.log
 	@grep -q '^Activ.drawing .* [1-9][0-9]* shapes' $(M)/base_layers_bad.log && grep -q 'base layers differ$$' $(M)/base_layers_bad.log
 
-## RTL, bench and views of the released revision
+## Views of the changed top, as for the routed one
 
-REVISION_PATCHES := $(sort $(wildcard eco/$(TOP_REVISION)/*.patch))
-REVISION_SOURCES = $(shell find rtl tb designs -type f | sort)
-
-# The patched copy of rtl/, tb/ and designs/, made again when a source or a patch changes
-$(eval $(call stage_inputs,$(R)/source.inputs,$(REVISION_SOURCES) $(REVISION_PATCHES),))
-
-$(R)/source.done: $(R)/source.inputs
-	@test -n "$(REVISION_PATCHES)" || { echo "revision: eco/$(TOP_REVISION) holds no patch"; exit 1; }
-	rm -rf $(R)/src && mkdir -p $(R)/src
-	cp -r rtl tb designs $(R)/src/
-	for patch in $(REVISION_PATCHES); do patch -s -d $(R)/src -p1 < $$patch || exit 1; done
-	touch $@
-
-# Design file of the revision: the patched one, its paths leading into the copy
-$(REVISION_DESIGN): $(R)/source.done
-	jq --arg copy $(R)/src/ "$$REVISION_PATHS" $(R)/src/designs/teq_top.json > $@.new && mv $@.new $@
-
-$(REVISION_DESIGN): export REVISION_PATHS = .files |= map($$copy + .) | .inc |= map($$copy + .) \
-	| .bench.files |= map($$copy + .) | .bench.inc |= map($$copy + .) | .model |= $$copy + .
-
-# Synthesis of the revision's RTL, the reference that equivalence compares the changed layout with
-$(R)/synth.inputs: $(REVISION_DESIGN) $(P)/views/teq_partition_slow.lib FORCE
-	@{ find $(R)/src -type f | sort | xargs sha256sum; sha256sum $(REVISION_DESIGN) tools/synth.tcl $(TOP_SDC) $(SIGNOFF_SDC) $(P)/views/teq_partition_slow.lib; \
-		echo '$(TOOL_VERSIONS)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(R)/teq_top/synth.v: $(R)/synth.inputs
-	@mkdir -p $(@D)
-	jq -r '.files[]' $(REVISION_DESIGN) > $(R)/rtl.f
-	$(call synthesize,teq_top,$(R)/rtl.f,$(TOP_SDC),$(R)/teq_top,$(CELLS_SLOW) $(TOP_LIBS),$(TECH_LEF),,,teq_partition) > $(R)/synth.log 2>&1 \
-		|| { tail -20 $(R)/synth.log; exit 1; }
-	@$(call synthesis_result,$(R)/synth.log)
-
-# Views of the changed top, as for the routed one
+METAL_ABSTRACT := $(M)/views/teq_top.lef $(foreach corner,slow typ fast,$(M)/views/teq_top_$(corner).lib)
 $(eval $(call stage_inputs,$(M)/views.inputs,$(M)/final.odb $(M)/final.spef $(TOP_SETUP) $(SIGNOFF_SDC) flow/teq_top/abstract.tcl,$(TOOL_VERSIONS)))
 
-$(RELEASE_ABSTRACT) &: $(M)/views.inputs
+$(METAL_ABSTRACT) &: $(M)/views.inputs
 	for corner in slow typ fast; do \
 		FLOW_LAYOUT=$(M) FLOW_CORNER=$$corner $(call layout,flow/teq_top/abstract.tcl,$(M)/abstract.$$corner.log) > /dev/null || exit 1; \
 	done
-	@$(call view_header,$(RELEASE_ABSTRACT),views-release)
+	@$(call view_header,$(METAL_ABSTRACT),views-metal)
 
 $(M)/final.png: $(M)/final.def flow/common/image.tcl
 	$(call draw,$<,$(call sram_lef,$(TOP_MACROS)) $(P)/views/teq_partition.lef)
 
-.PHONY: revision-design revision-synth views-release
-revision-design: $(REVISION_DESIGN)
-revision-synth: $(R)/teq_top/synth.v
-views-release: $(RELEASE_ABSTRACT)
-
+.PHONY: views-metal
+views-metal: $(METAL_ABSTRACT)
 
 # Worst paths through the edit's nets on the routed top and on the changed one, a report
 .PHONY: edit-paths
