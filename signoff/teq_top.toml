@@ -1,39 +1,12 @@
 include = "signoff/teq_top.limits.toml"
 patience = 3
 
-# Layout revision 2: release 1.1's routed top changed in metal. The RTL and bench are the patched
-# copy that make revision-design writes, and the reference netlist is that RTL synthesized.
-design = "build/eco/revision_2/teq_top.json"
+design = "designs/teq_top.json"
 
 [files]
-synth = "build/eco/revision_2/teq_top/synth.v"
-def = "build/teq_top/metal/final.def"
-gds = "build/teq_top/metal/final.gds"
-
-# The change leaves every cell of release 1.1's routed top in its place and its clock tree as it
-# was, and takes its pins and outline unchanged.
-[frozen]
-start = "build/teq_top/final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
+synth = "build/teq_top/synth.v"
+def = "build/teq_top/final.def"
+gds = "build/teq_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -179,14 +152,17 @@ sources.VSS = [
 # Faults of this project's own, each planted in a copy of the project by sign-off
 [[fault]]
 patch = "tests/faults/bridge_without_core_reset.patch"
-build = "make revision-design"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/running_bit_at_window_end.patch"
 fails = "bench"
 
 # Committed views, made by make views from this level's routed layout
 [[rebuilt]]
 committed = "views/teq_top.lef"
-built = "build/teq_top/metal/views/teq_top.lef"
+built = "build/teq_top/views/teq_top.lef"
 
 [[rebuilt]]
 committed = "views/teq_top_*.lib"
-built = "build/teq_top/metal/views/teq_top_*.lib"
+built = "build/teq_top/views/teq_top_*.lib"
