@@ -289,3 +289,136 @@ uses it. This row is what that found.
        They were derived from the RTL and measured by a phase sweep of
        ``teq_top``'s RTL (200 phases at 115 MHz, 100 at 80 MHz) in a
        simulation that is not kept in the project.
+
+Review of the power plan
+------------------------
+
+The power plan of release 2.0 (Specification, section Power) was reviewed
+against the requirements before its RTL was written, by working the cases
+below through the plan as first drafted. Rows W1 to W13 give what was found.
+The cases that showed no fault were: every reader of the partition's and the
+top's SRAM capture registers reads them in a cycle just after a read; P1 at
+training start, in the first pass after training stops, against the probe
+reads and snapshot capture of slots 32 to 42, and against the firmware's
+target accesses; the last lane load by slot 37, before the next pass can
+start; the probe queue with a marker waiting; the new gates in reset, in the
+first cycle after reset and in scan shift; hold at the fast corner; the cycle
+counts; and the IR-drop share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 26 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The plan said P1 stops the lanes' reads and word gates in a pass that
+       does not train, while the Pass section and slot table said every pass
+       writes its words back. A non-training pass of line 5 after a training
+       pass of line 2 would then write line 2's words into line 5's working
+       copy, which a later capture copies into a snapshot.
+     - serious
+     - The RTL already makes the working write-backs only when ``pass_train``
+       is 1. The Pass section and the slot table now say so, and P1 states
+       it.
+     - the coefficient port's write enable; ``test=firmware`` and
+       ``test=workload``, which stop training on lines and sweep them
+       afterwards against the model
+   * - W2
+     - Gate enables of link slices, the probe output and the score input
+       would have used partition and chip ports (``prb_valid``,
+       ``cfg_req_ready``, ``prb_ready``, ``smp_valid``, ``fft_valid``). Such
+       a port into a gate's enable is timed about 0.3 ns earlier than into a
+       register, and ``prb_valid`` of partition 0 would have kept about
+       0.13 ns of its top-side bound.
+     - major
+     - No port reaches a gate's enable. A register whose only useful enable
+       needs a port stays ungated, or its gate uses a superset without the
+       port, and every register keeps its load enable.
+     - sign-off's timing of both levels and flat timing of every crossing
+   * - W3
+     - T1 did not say which transfer opens each register. Read as the input
+       transfer, a skid slice under back-pressure (A in the main register,
+       B in the skid register, ``out_ready`` low for four cycles) would show
+       A twice when ``out_ready`` rose, since no input transfer opens the main
+       register then.
+     - major
+     - Each register keeps its load enable, and its gate's enable is that
+       condition or a superset of it, so B moves in at the edge where A
+       leaves.
+     - ``test=backpressure`` on the RTL and both netlists
+   * - W4
+     - Leaves packed to eight sinks would leave no leaf with a free slot near
+       each spare cluster, so a metal change could not clock a spare flop.
+     - major
+     - The clock-tree plan requires a leaf with fewer than eight sinks,
+       behind no gate, within 150 um of every spare cluster.
+     - the spare leaf check on both levels' routed layouts
+   * - W5
+     - The plan explained the 3.7 sinks a leaf by the 60 um span, while its
+       own density figure put 14 lane registers in a 60 um square, and it
+       counted leaves as if every leaf held eight sinks.
+     - major
+     - The span was tried at placement (60, 120, 150 and 300 um): 150 um gave
+       6.1 sinks a leaf and 539 buffers, and the clock power fell from 3.73
+       to 2.83 mW. The plan gives these figures in place of the count.
+     - the tree stage's clock report and the project's power estimate
+   * - W6
+     - The partition's measures added up to 3.40 mW, which leaves 16.55 mW
+       against the goal of 16.5 mW, and the new gates' own power was counted
+       nowhere.
+     - major
+     - The leaf buffers behind the new gates (0.2 mW) are counted under P5,
+       and the plan's total is 16.5 mW. The goal stays where it is.
+     - sign-off's power check of the partition
+   * - W7
+     - The plan did not say which RTL release 2.0 starts from. Built from the
+       frozen RTL, the running bit of ``BEST[L]`` would fall eight cycles
+       early again, and ``INFO`` would read revision 1.
+     - major
+     - The running-bit change of layout revision 2 is part of release 2.0's
+       RTL, and ``INFO`` reads 2 (section Layout revision).
+     - ``test=running`` and the bench's ``INFO`` check
+   * - W8
+     - The top's register figures left 0.18 mW for 1,440 other flops, which
+       showed that T2 and P2 counted the score unit's capture flops twice.
+     - minor
+     - Each saving is counted once. The top's capture flops are under T2.
+     - the record of the top's power
+   * - W9
+     - The partition's release 1.2 lines summed to 19.94 mW while the text
+       said 20.0 mW, and 4 x 19.95 + 24.72 is not 104.72 mW.
+     - minor
+     - The text gives 20.0 mW as the figure the top counted and 19.95 mW as
+       the rebuild's.
+     - the record "Power of release 1.2"
+   * - W10
+     - The top's tree plan counted five SRAM clock pins and about 4,500
+       registers on ``clk``. The top has three SRAMs and 4,340 registers on
+       ``clk``.
+     - minor
+     - The counts are corrected.
+     - the top's clock report
+   * - W11
+     - An insertion window of 1.1 to 1.3 ns was set, not derived, and a tree
+       under it would need padding buffers.
+     - minor
+     - The window is dropped. The top's tree balances each partition's clock
+       pin by the delay that the new views give.
+     - flat timing and the clock skew check
+   * - W12
+     - Holding a new gate open during reset serves only the simulator.
+     - minor
+     - New gates sit only in front of registers without a clear, so none
+       needs that term.
+     - the RTL
+   * - W13
+     - T3 was read as the bridge's ``apb_clk`` registers, and the target slot
+       rule was given as a firmware rule.
+     - minor
+     - T3 names ``core_rdata`` and ``access_wdata`` on ``clk``, and the target
+       memory's arbiter keeps the slots reserved.
+     - ``test=firmware`` target accesses

@@ -163,7 +163,7 @@ For each candidate ``c`` the lane computes, for ``k`` = 0 to 15 in order::
     c_new[k] = c[k]                                   otherwise
     y        = sum over k of c_new[k] * w[k]          (32 bits, exact)
 
-and writes ``c_new`` back to the working copy. ``s`` is the error sign stored
+and, when the line trains, writes ``c_new`` back to the working copy. ``s`` is the error sign stored
 for this line and candidate by the line's previous pass (-1, 0 or +1). This is
 the standard sign-error LMS update of the previous sample, applied lazily at
 the next read of the coefficient, so that every coefficient is read once and
@@ -202,13 +202,16 @@ coefficient memory runs the same table for its four lanes (local lane ``i`` =
      - History
      - Target
    * - 0, 2, ..., 30 (``s = 2 m``)
-     - read working word ``m div 4`` of local lane ``m mod 4``
+     - read working word ``m div 4`` of local lane ``m mod 4`` (training
+       passes only)
      - reads of ``w[1]`` to ``w[16]`` in slots 0 to 15
      - free for firmware
    * - 7, 9, ..., 37 (``s = 2 m + 7``)
-     - write back working word ``m div 4`` of local lane ``m mod 4``
+     - write back working word ``m div 4`` of local lane ``m mod 4`` (training
+       passes only)
      - write of ``x`` in slot 16
-     - reads of ``d`` for candidate ``c`` in slot 20 + ``c``
+     - reads of ``d`` for candidate ``c`` in slot 20 + ``c`` (training passes
+       only, the slots reserved in every pass)
    * - 32, 34, 36, 38
      - probe read of word 0, 1, 2, 3 of the selected candidate
      - free
@@ -572,14 +575,15 @@ Power
 
 Release 1.2 draws 104.72 mW at the top on the bench's workload run (sign-off's
 power check, typical corner, functional mode, activity of the final
-netlists), of which each partition is counted at 20.0 mW and the top's own
-cells draw 24.72 mW (record "Power of release 1.2"). The workload keeps a
-partition busy in about 59% of the cycles (505 passes of 44 cycles in
-37,776), and 78% of those passes train. Most of the power goes into registers
-that are clocked in every cycle whether they take new data or not, and into
-clock trees of small clusters. A register of ``sg13g2_sdfrbpq_1`` that is
-clocked in every cycle draws about 4.5 uW at 115 MHz even when its data stand
-still, and about 0.2 uW behind a closed gate.
+netlists). The top's own cells draw 24.72 mW, and each partition is counted at
+20.0 mW, its own sign-off figure at the time (19.98 mW) rounded up. A rebuild
+of the same partition reads 19.95 mW (record "Power of release 1.2"). The
+workload keeps a partition busy in about 59% of the cycles (505 passes of 44
+cycles in 37,776), and 78% of those passes train. Most of the power goes into
+registers that are clocked in every cycle whether they take new data or not,
+and into clock trees of small clusters. A register of ``sg13g2_sdfrbpq_1``
+that is clocked in every cycle draws about 4.5 uW at 115 MHz even when its
+data stand still, and about 0.2 uW behind a closed gate.
 
 Release 2.0 keeps the function, the ports, the cycle counts (44 cycles a
 sample, 14 cycles of selection latency), full scan, the spare cells and the
@@ -595,11 +599,11 @@ removes work whose result is never used.
      - Release 2.0
    * - partition, clock tree and gates
      - 3.55
-     - 2.4
+     - 2.45
      -
    * - partition, registers
      - 6.19
-     - 4.9
+     - 4.85
      -
    * - partition, logic
      - 3.63
@@ -615,111 +619,129 @@ removes work whose result is never used.
      -
    * - top own cells, clock tree and gates
      - 7.03
-     - 4.5
+     - 5.0
      -
    * - top own cells, registers
      - 13.73
-     - 4.5
+     - 6.5
      -
    * - top own cells, logic and SRAMs
      - 3.96
-     - 3.8
+     - 3.9
      -
-   * - top with four partitions (goal 84.0)
+   * - top with four partitions at 16.5 (goal 84.0)
      - 104.72
-     - 78.8
+     - 81.4
      -
 
 Measures
 ~~~~~~~~
 
+Each measure's saving is counted once, against the register groups of the
+record "Power of release 1.2".
+
 .. list-table::
    :header-rows: 1
 
    * - Measure
-     - Reason (record "Power of release 1.2")
+     - Reason
      - Expected saving
    * - P1. The lanes work only in passes that train. The coefficient reads of
        slots 0 to 30 and the target reads of slots 20 + ``c`` are made only
        when ``pass_train`` is 1, and the lanes' word, product, target and sum
-       gates open only then.
+       gates open only then. The working write-backs are made only in
+       training passes, as before.
      - While a line does not train, the lane's error sign is forced to 0 and
-       its words are never written back, so those reads and registers give
+       its words are not written back, so those reads and registers give
        nothing that is used. 22% of the passes do not train.
      - 0.6 mW of SRAM reads, 0.5 mW of lane registers and logic
    * - P2. Every SRAM read capture register loads only in the cycle after a
        read, behind a gate in the SRAM wrapper.
-     - 156 capture flops in the partition (0.71 mW) and 160 at the top
-       (0.76 mW) are clocked in every cycle.
-     - 0.45 mW in the partition, 0.6 mW at the top
+     - 156 capture flops in the partition (0.71 mW) are clocked in every
+       cycle. At the top the 160 capture flops are part of the score unit
+       and are counted under T2.
+     - 0.45 mW in the partition
    * - P3. The history's schedule registers (``update_sample``,
-       ``product_sample`` and their delay stages) load only in the slots of a
-       training pass.
+       ``product_sample`` and their delay stages) load only during a training
+       pass.
      - 168 flops clocked in every cycle draw 1.2 mW, and only the lanes read
        them.
      - 0.6 mW
-   * - P4. The probe output queue, the configuration response data and the
-       sample buffer's data load only when they take a word.
-     - 110 flops with a load enable are clocked in every cycle (0.45 mW).
-     - 0.35 mW
+   * - P4. The probe output queue and output data, the configuration response
+       data and the sample buffer's data load only when they take a word.
+     - 106 flops with a load enable are clocked in every cycle (0.45 mW).
+     - 0.3 mW
    * - P5. The partition's clock tree is built to the plan below.
      - 853 buffers for 2,557 flops, 3.7 sinks a leaf net.
-     - 0.9 mW
-   * - T1. The link slices' data and skid registers load only on a transfer.
+     - 0.9 mW, and 0.2 mW more from the leaf buffers behind the gates of P2
+       to P4
+   * - T1. The link slices' data and skid registers load only on a transfer,
+       except where the only enable that would save anything depends on a
+       partition or chip port.
      - 1,180 flops draw 5.37 mW, and each link carries a word in a few
        percent of the cycles.
-     - 4.8 mW
+     - 3.5 mW
    * - T2. Each stage of the score pipeline loads its data registers only when
-       the stage before it holds a valid beat.
+       the stage before it holds a valid beat, and the SRAM capture registers
+       of the score unit load only after a read.
      - The score unit's registers draw 7.12 mW, nearly all of it as clock
        power, since the data change only with FFT beats.
      - 4 mW
-   * - T3. The APB core's held address, data and read registers load only on
-       an access.
-     - 64 flops with a load enable are clocked in every cycle (0.3 mW).
-     - 0.25 mW
+   * - T3. The enabled register groups of the APB core (``core_rdata`` and
+       ``access_wdata``, on ``clk``), the order check and the sweep load only
+       on their load conditions.
+     - About 400 flops with a load enable are clocked in every cycle.
+     - 0.3 mW at the top, counted outside T2
    * - T4. The top's clock tree is built to the plan below.
      - 1,501 buffers for 4,465 flops.
-     - 2.5 mW
+     - 2 mW, most of it from the leaf buffers behind the gates of T1 to T3
 
 Every new gate is a ``teq_clock_gate`` with ``scan_en`` on its test enable,
-so that scan shift clocks every register. A gate in front of registers with an
-asynchronous clear is held open during reset, as the existing gates are. Each
-enable is a register output or a decode of registered state, so it reaches
-the gate early in the cycle. A gate's enable is sampled at the gate's clock
-pin, which sits about 0.3 ns ahead of its registers' clock pins at the slow
-corner, and the enable's setup is timed there. The data that a gated register
-holds while its gate is closed is never read: every reader qualifies it by
-the valid bit or the slot that loaded it. Where a firmware access depends on a
-slot that a measure leaves free (the target memory in slots 20 to
-20 + ``CANDIDATES`` - 1 of a pass that does not train), firmware keeps the
-slot rule of section Slot table, so its access timing does not change.
+so that scan shift clocks every register. The new gates sit only in front of
+data registers without an asynchronous clear, so none needs the term that holds
+a gate open during reset. Each register keeps its load enable, and its gate's
+enable is that load condition or a superset of it, built from the level's own
+registers and logic. A partition or chip port never reaches a gate's enable:
+those inputs arrive late within their port budgets, and a gate's enable is
+timed at the gate's clock pin, which sits about 0.3 ns ahead of its registers'
+clock pins at the slow corner. Where only a port signal would close a gate
+(for example ``prb_valid`` from a partition into the top's first probe
+slice), the register stays ungated or its gate uses a superset without it. The
+data that a gated register holds while its gate is closed is never read: every
+reader qualifies it by the valid bit or by the slot that loaded it. The target
+memory's arbiter keeps slots 20 to 20 + ``CANDIDATES`` - 1 reserved in every
+pass, also where P1 leaves them unused, so a firmware access waits exactly as
+before.
 
 Clock trees
 ~~~~~~~~~~~
 
 The kit's fanout limit of 8 holds on clock nets too. The partition has 2,536
-register clock pins on ``clk``, four SRAM clock pins and about 90 gates. At
-eight sinks a leaf net this needs about 320 leaf buffers, 40 buffers above
-them and a root of five, against 853 buffers in release 1.2. The leaves were
-3.7 sinks apart on average because a cluster was limited to 60 um across. The
-lanes' registers sit at about 40 per 100 x 100 um, so a cluster of up to
-150 um holds eight sinks. Leaf buffers are ``sg13g2_buf_4`` or smaller, the
-tree above them ``sg13g2_buf_8``, and the root ``sg13g2_buf_16``. A gate sits at
-the root of the registers it serves (the placer puts it at the centre of its
-loads), and a gate with more than eight registers drives a small tree of its
-own. The target skew is 0.15 ns, as in release 1.2, and the insertion delay
-stays within 1.1 to 1.3 ns at the slow corner, because the partition's port
-budgets and the top's tree were set for the tree's mean arrival of release
-1.2 (Port budgets document).
+register clock pins on ``clk``, four SRAM clock pins and 85 gates in release
+1.2. Its leaf nets carried 3.7 sinks on average, because the tree builder
+closes a cluster at its largest span and the span was 60 um. At the
+placement stage of release 1.2 a span of 150 um gave 6.1 sinks a leaf and 539
+buffers instead of 853, with the smallest buffer (``sg13g2_buf_2``) allowed
+where it meets the slew, and the tree's power on the workload's activity fell
+from 3.73 to 2.83 mW at the same slack and hold. Spans of 120 and 300 um, and
+a tree without ``sg13g2_buf_16``, drew more (record "Power of release 1.2").
+A gate sits at the root of the registers it serves (the placer puts it at the
+centre of its loads), and a gate with more than eight registers drives a small
+tree of its own. The target skew is 0.15 ns, as in release 1.2. The insertion
+delay is what the tree needs, about 1.2 ns at the slow corner. The partition's
+views carry it to the top, whose tree balances each partition's clock pin by
+that delay, and flat timing judges the crossings.
 
-The top has about 4,500 register clock pins on ``clk``, 84 on ``apb_clk``, five
-SRAM clock pins and four partition clock pins. The same cluster rule gives
-about 570 leaf buffers, against 1,501 buffers in release 1.2. Most of the new
-gates sit at the root of a link slice or a score stage and drive one to four
-leaf buffers. The partitions' clock pins stay on the tree's first level, since
-their insertion delay of about 1.2 ns is the longest branch, and the target
-skew at the top's registers stays 0.15 ns.
+The top has 4,340 register clock pins on ``clk``, 84 on ``apb_clk``, three SRAM
+clock pins and four partition clock pins. The same span of 150 um cut its
+buffers from 1,478 to 866 at the placement stage, but not its power (7.42 to
+7.35 mW), because the top's registers are delayed by about 1.2 ns to meet the
+partitions' trees, and that delay is built above the leaves. The top's clock
+power therefore falls mainly with the leaves that the gates of T1 to T3 close.
+
+Every spare cluster must keep a leaf net of the clock tree with fewer than
+eight sinks, behind no gate, within 150 um, so that a metal change can clock
+a spare flop (section Spare cells).
 
 Spare cells
 -----------
