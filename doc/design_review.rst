@@ -324,9 +324,9 @@ counts; and the IR-drop share.
      - The RTL already makes the working write-backs only when ``pass_train``
        is 1. The Pass section and the slot table now say so, and P1 states
        it.
-     - the coefficient port's write enable; ``test=firmware`` and
-       ``test=workload``, which stop training on lines and sweep them
-       afterwards against the model
+     - the coefficient port's write enable, unchanged since release 1.0.
+       No bench run stops training on a line and sweeps it afterwards (the
+       runs only start training), so no test covers the case.
    * - W2
      - Gate enables of link slices, the probe output and the score input
        would have used partition and chip ports (``prb_valid``,
