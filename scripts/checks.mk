@@ -32,7 +32,7 @@ define expect_failure
 endef
 
 .PHONY: own-checks
-own-checks: scan-shift-partition scan-shift-top fourstate gatesim-layout gatesim-running check-top-floorplan flat-timing clock-skew
+own-checks: scan-shift-partition scan-shift-top fourstate gatesim-layout gatesim-running check-top-floorplan flat-timing clock-skew spare-leaves
 
 ## Scan shift
 
@@ -288,6 +288,20 @@ define spare_distance_bad
 	python3 tests/cases/spare_cluster_removed.py $(call spare_def,$(2)) $(CHECKS)/$(1).spares.tsv $(CHECKS)/$(1).spares_removed.def
 	$(call expect_failure,python3 scripts/spare_distance.py $(1) $(CHECKS)/$(1).spares_removed.def $(CHECKS)/$(1).spares_removed.tsv $(SPARE_REACH_UM) $(SPARE_LEF))
 endef
+
+# A clock leaf with a free slot, behind no gate, near every spare cluster of a routed level, and
+# the same check seen to fail with the reach cut to 1 um
+.PHONY: spare-leaves spare-leaves-bad
+spare-leaves:
+	@$(call present,$(P)/final.def $(TOP_RELEASE)/final.def)
+	@mkdir -p $(CHECKS)
+	python3 scripts/spare_leaves.py teq_partition $(P)/final.def $(CHECKS)/teq_partition.spare_leaves.tsv $(SPARE_REACH_UM)
+	python3 scripts/spare_leaves.py teq_top $(TOP_RELEASE)/final.def $(CHECKS)/teq_top.spare_leaves.tsv $(SPARE_REACH_UM)
+
+spare-leaves-bad:
+	@$(call present,$(P)/final.def)
+	@mkdir -p $(CHECKS)
+	$(call expect_failure,python3 scripts/spare_leaves.py teq_partition $(P)/final.def $(CHECKS)/teq_partition.spare_leaves_bad.tsv 1)
 
 .PHONY: spare-distance spare-distance-partition spare-distance-top spare-distance-bad spare-distance-partition-bad spare-distance-top-bad
 spare-distance: spare-distance-partition spare-distance-top
