@@ -22,14 +22,13 @@ foreach corner {slow fast} {
 }
 
 # Trees
-# Liberty's fanout limit of 8 binds clock nets too, so no cluster of leaves is larger. Clusters may
-# span 150 um, as in the partition (Specification, section Power). A limit on skew, where the
-# router takes one, comes from the hook file.
+# Liberty's fanout limit of 8 binds clock nets too, so no cluster of leaves is larger. A limit on
+# skew, where the router takes one, comes from the hook file.
 array set router_options {clock_tree_synthesis {}}
 if {[info exists ::env(FLOW_HOOKS)]} { source $::env(FLOW_HOOKS) }
 set buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 clock_tree_synthesis -buf_list $buffers -root_buf sg13g2_buf_16 \
-    -sink_clustering_size 8 -sink_clustering_max_diameter 150 {*}$router_options(clock_tree_synthesis)
+    -sink_clustering_size 8 -sink_clustering_max_diameter 60 {*}$router_options(clock_tree_synthesis)
 set_propagated_clock [all_clocks]
 
 # Both modes, with the port budgets now counted from the tree's mean arrival
