@@ -736,8 +736,10 @@ The top has 4,340 register clock pins on ``clk``, 84 on ``apb_clk``, three SRAM
 clock pins and four partition clock pins. The same span of 150 um cut its
 buffers from 1,478 to 866 at the placement stage, but not its power (7.42 to
 7.35 mW), because the top's registers are delayed by about 1.2 ns to meet the
-partitions' trees, and that delay is built above the leaves. The top's clock
-power therefore falls mainly with the leaves that the gates of T1 to T3 close.
+partitions' trees, and that delay is built above the leaves. It also left 13
+of the 41 spare clusters without a free leaf within 150 um, so the top keeps
+its span of 60 um. The top's clock power falls with the leaves that the gates
+of T1 to T3 close.
 
 Every spare cluster must keep a leaf net of the clock tree with fewer than
 eight sinks, behind no gate, within 150 um, so that a metal change can clock
