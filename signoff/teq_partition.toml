@@ -116,6 +116,11 @@ files = [
 ]
 plusargs = ["+seed=1", "+seed=2"]
 
+# Power on the workload run, release 2.0's goal (Specification, section Power)
+[[goal]]
+figure = "power_mw"
+max = 16.5
+
 # Faults of this project's own, each planted in a copy of the project by sign-off
 [[fault]]
 patch = "tests/faults/lane_saturation_short.patch"

@@ -149,6 +149,11 @@ sources.VSS = [
     ["TopMetal2", 2941.38, 2026.00], ["TopMetal2", 2941.38, 2076.40],
 ]
 
+# Power on the workload run, release 2.0's goal (Specification, section Power)
+[[goal]]
+figure = "power_mw"
+max = 84.0
+
 # Faults of this project's own, each planted in a copy of the project by sign-off
 [[fault]]
 patch = "tests/faults/bridge_without_core_reset.patch"
