@@ -7,6 +7,15 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SIGNOFF_SDC := /opt/signoff/sdc.tcl
 
+# Extraction of the final layouts, with the kit's rules file that sign-off reads and by the same
+# extractor (OpenROAD's). The rules are nominal. Max and min RC take the capacitance this share
+# above and below them, as sign-off's corners do.
+EXTRACTION_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+EXTRACTOR_VERSION := $(shell openroad -version 2>&1 | head -1)
+RC_SPREAD := 0.12
+extraction_settings = FLOW_EXTRACTION_RULES=$(EXTRACTION_RULES) FLOW_RC_SPREAD=$(RC_SPREAD)
+FINISH_EXTRACTION := flow/common/extract.tcl scripts/scale_spef.py $(EXTRACTION_RULES)
+
 # The RTL's default number of candidates, unless make is given one
 CANDIDATES ?=
 PARTITION_PARAMETERS := $(if $(CANDIDATES),CANDIDATES=$(CANDIDATES))
@@ -274,14 +283,14 @@ views: $(PARTITION_ABSTRACT) $(RELEASE_ABSTRACT)
 	cp $^ views/
 
 # Parasitics at the RC corners that flat timing uses: the nominal extraction at the typical corner,
-# and max and min RC (RC_SPREAD in scripts/checks.mk) at the slow and fast ones
-$(BUILD)/%/handoff/max.spef: $(BUILD)/%/final.spef scripts/scale_spef.py scripts/checks.mk
-	@test -n "$(RC_SPREAD)" || { echo "RC_SPREAD is not set (scripts/checks.mk)"; exit 1; }
+# and max and min RC (RC_SPREAD, above) at the slow and fast ones
+$(BUILD)/%/handoff/max.spef: $(BUILD)/%/final.spef scripts/scale_spef.py Makefile
+	@test -n "$(RC_SPREAD)" || { echo "RC_SPREAD is not set (Makefile)"; exit 1; }
 	@mkdir -p $(@D)
 	python3 scripts/scale_spef.py $< $@ $$(awk 'BEGIN { print 1 + $(RC_SPREAD) }')
 
-$(BUILD)/%/handoff/min.spef: $(BUILD)/%/final.spef scripts/scale_spef.py scripts/checks.mk
-	@test -n "$(RC_SPREAD)" || { echo "RC_SPREAD is not set (scripts/checks.mk)"; exit 1; }
+$(BUILD)/%/handoff/min.spef: $(BUILD)/%/final.spef scripts/scale_spef.py Makefile
+	@test -n "$(RC_SPREAD)" || { echo "RC_SPREAD is not set (Makefile)"; exit 1; }
 	@mkdir -p $(@D)
 	python3 scripts/scale_spef.py $< $@ $$(awk 'BEGIN { print 1 - $(RC_SPREAD) }')
 

@@ -197,10 +197,6 @@ FLAT_CLOCKS = $(if $(filter routed,$(FLAT_STAGE)),propagated,ideal)
 FLAT_SPEF := $(foreach level,teq_partition teq_top,$(foreach rc,max min,$(FLAT)/$(level).$(rc).spef))
 PORT_BUDGETS := scripts/port_budgets.tsv
 
-# The kit's extraction rules are nominal. Max and min RC take the capacitance this share above
-# and below them, as sign-off's corners do.
-RC_SPREAD := 0.12
-
 # Each level's parasitics, made again when its layout changes
 $(FLAT)/parasitics.inputs: FORCE
 	@mkdir -p $(@D)

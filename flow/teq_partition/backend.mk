@@ -8,7 +8,7 @@ LAYER_MAP := $(PLATFORM)/sg13g2.map
 $(eval $(call stage_inputs,$(P)/cts.inputs,$(P)/place.odb $(PARTITION_BACKEND_SETUP) flow/teq_partition/clock.tcl,$(TOOL_VERSIONS)))
 $(eval $(call stage_inputs,$(P)/route.inputs,$(P)/cts.odb $(PARTITION_BACKEND_SETUP) flow/teq_partition/route.tcl,$(TOOL_VERSIONS)))
 $(eval $(call stage_inputs,$(P)/eco.inputs,$(P)/route.odb $(PARTITION_BACKEND_SETUP) flow/teq_partition/eco.tcl,$(TOOL_VERSIONS)))
-$(eval $(call stage_inputs,$(P)/final.inputs,$(P)/eco.odb $(PARTITION_BACKEND_SETUP) flow/teq_partition/finish.tcl,$(TOOL_VERSIONS)))
+$(eval $(call stage_inputs,$(P)/final.inputs,$(P)/eco.odb $(PARTITION_BACKEND_SETUP) flow/teq_partition/finish.tcl $(FINISH_EXTRACTION),$(TOOL_VERSIONS) $(EXTRACTOR_VERSION) $(RC_SPREAD)))
 $(eval $(call stage_inputs,$(P)/gds.inputs,$(P)/final.def flow/common/stream_gds.py $(KIT_LEF) $(call sram_lef,$(PARTITION_MACROS)) $(PARTITION_GDS) $(LAYER_MAP),))
 $(eval $(call stage_inputs,$(P)/views.inputs,$(P)/final.odb $(P)/final.spef flow/teq_partition/abstract.tcl $(SIGNOFF_SDC),$(TOOL_VERSIONS)))
 
@@ -30,7 +30,7 @@ $(P)/eco.odb: $(P)/eco.inputs
 	@cat $(P)/eco.summary
 
 $(P)/final.odb $(P)/final.def $(P)/final.v $(P)/final.spef &: $(P)/final.inputs
-	$(call layout,flow/teq_partition/finish.tcl,$(P)/final.log) > /dev/null
+	$(extraction_settings) $(call layout,flow/teq_partition/finish.tcl,$(P)/final.log) > /dev/null
 	@cat $(P)/final.summary
 	$(call draw,$(P)/final.def,$(call sram_lef,$(PARTITION_MACROS)))
 

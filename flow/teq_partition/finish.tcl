@@ -21,11 +21,23 @@ write_db $build/final.odb
 write_def $build/final.def
 write_verilog -remove_cells $fillers $build/final.v
 
+# Extraction
+# The router's own extractor reads about 3% more capacitance than sign-off's from the same rules,
+# so OpenROAD extracts the DEF above, as sign-off does.
+set ::env(EXTRACT_MACROS) $macros
+set ::env(EXTRACT_LEF) {}
+set ::env(EXTRACT_DEF) $build/final.def
+set ::env(EXTRACT_SPEF) $build/final.spef
+exec openroad -no_splash -exit flow/common/extract.tcl >& $build/final.extract.log
+
 # Extracted timing
-set_kit_cut_resistance
-extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
-write_spef $build/final.spef
-read_spef $build/final.spef
+# The rules are nominal. The slow and fast corners take max and min RC, as in sign-off.
+set spread $::env(FLOW_RC_SPREAD)
+exec python3 scripts/scale_spef.py $build/final.spef $build/final.max.spef [expr {1 + $spread}]
+exec python3 scripts/scale_spef.py $build/final.spef $build/final.min.spef [expr {1 - $spread}]
+read_spef -corner slow $build/final.max.spef
+read_spef -corner fast $build/final.min.spef
+read_spef -corner shift_fast $build/final.min.spef
 set figures [report_corners $build/final]
 
 # Static drop with the default activity, fed at the TopMetal1 pins

@@ -6,7 +6,7 @@ TOP_LATE := flow/teq_top/setup.tcl flow/teq_top/corners.tcl $(FLOW_COMMON) $(TOP
 $(eval $(call stage_inputs,$(T)/cts.inputs,$(T)/place.odb $(TOP_LATE) $(LAYOUT_OPTIONS) flow/teq_top/clock.tcl,$(TOOL_VERSIONS)))
 $(eval $(call stage_inputs,$(T)/route.inputs,$(T)/cts.odb $(TOP_LATE) flow/teq_top/route.tcl,$(TOOL_VERSIONS)))
 $(eval $(call stage_inputs,$(T)/eco.inputs,$(T)/route.odb $(TOP_LATE) flow/teq_top/eco.tcl,$(TOOL_VERSIONS)))
-$(eval $(call stage_inputs,$(T)/final.inputs,$(T)/eco.odb $(TOP_LATE) flow/teq_top/finish.tcl,$(TOOL_VERSIONS)))
+$(eval $(call stage_inputs,$(T)/final.inputs,$(T)/eco.odb $(TOP_LATE) flow/teq_top/finish.tcl $(FINISH_EXTRACTION),$(TOOL_VERSIONS) $(EXTRACTOR_VERSION) $(RC_SPREAD)))
 
 $(T)/cts.odb: $(T)/cts.inputs
 	FLOW_HOOKS=$(LAYOUT_OPTIONS) $(call layout,flow/teq_top/clock.tcl,$(T)/cts.log) > /dev/null
@@ -23,7 +23,7 @@ $(T)/eco.odb: $(T)/eco.inputs
 	@grep -h '^eco:' $(T)/eco.log
 
 $(T)/final.odb $(T)/final.def $(T)/final.v $(T)/final.spef &: $(T)/final.inputs
-	$(call layout,flow/teq_top/finish.tcl,$(T)/final.log) > /dev/null
+	$(extraction_settings) $(call layout,flow/teq_top/finish.tcl,$(T)/final.log) > /dev/null
 	@cat $(T)/final.summary
 	$(call draw,$(T)/final.def,$(call sram_lef,$(TOP_MACROS)) $(P)/views/teq_partition.lef)
 
