@@ -23,11 +23,12 @@ endef
 
 METAL_GIVEN = $(METAL_START) $(PARTITION_ABSTRACT)
 METAL_FILES := flow/teq_top/metal.tcl flow/teq_top/setup.tcl flow/teq_top/corners.tcl $(FLOW_COMMON) $(TOP_SDC) $(TOP_SHIFT_SDC) \
-	$(SIGNOFF_SDC) $(LAYOUT_OPTIONS) $(KIT_LEF) $(call sram_lef,$(TOP_MACROS)) scripts/splice_nets.py scripts/rerouted_nets.py
-$(eval $(call metal_inputs,$(M)/metal.inputs,$(METAL_EDIT) $(METAL_FILES),$(METAL_GIVEN),$(METAL_START) $(METAL_EDIT) $(TOOL_VERSIONS)))
+	$(SIGNOFF_SDC) $(LAYOUT_OPTIONS) $(KIT_LEF) $(call sram_lef,$(TOP_MACROS)) scripts/splice_nets.py scripts/rerouted_nets.py \
+	$(FINISH_EXTRACTION)
+$(eval $(call metal_inputs,$(M)/metal.inputs,$(METAL_EDIT) $(METAL_FILES),$(METAL_GIVEN),$(METAL_START) $(METAL_EDIT) $(TOOL_VERSIONS) $(EXTRACTOR_VERSION) $(RC_SPREAD)))
 
 # A session of the stage: step, log
-metal_session = FLOW_HOOKS=$(LAYOUT_OPTIONS) METAL_STEP=$(1) METAL_START=$(METAL_START) METAL_EDIT=$(METAL_EDIT) \
+metal_session = FLOW_HOOKS=$(LAYOUT_OPTIONS) $(extraction_settings) METAL_STEP=$(1) METAL_START=$(METAL_START) METAL_EDIT=$(METAL_EDIT) \
 	$(call layout,flow/teq_top/metal.tcl,$(M)/$(1).log) > /dev/null \
 	|| { grep -h '^metal:\|ERROR\|Error' $(M)/$(1).log | tail -20; rm -f $(METAL_VIEWS); exit 1; }
 

@@ -329,11 +329,18 @@ if {$step eq "edit"} {
     close $file
     set antennas [check_antennas -report_file $metal/final.antenna.rpt]
 
-    # Extracted timing
-    set_kit_cut_resistance
-    extract_parasitics -ext_model_file $kit_platform/IHP_rcx_patterns.rules
-    write_spef $metal/final.spef
-    read_spef $metal/final.spef
+    # Extraction and timing as in the finish stage
+    set ::env(EXTRACT_MACROS) $macros
+    set ::env(EXTRACT_LEF) $partition/teq_partition.lef
+    set ::env(EXTRACT_DEF) $metal/final.def
+    set ::env(EXTRACT_SPEF) $metal/final.spef
+    exec openroad -no_splash -exit flow/common/extract.tcl >& $metal/final.extract.log
+    set spread $::env(FLOW_RC_SPREAD)
+    exec python3 scripts/scale_spef.py $metal/final.spef $metal/final.max.spef [expr {1 + $spread}]
+    exec python3 scripts/scale_spef.py $metal/final.spef $metal/final.min.spef [expr {1 - $spread}]
+    read_spef -corner slow $metal/final.max.spef
+    read_spef -corner fast $metal/final.min.spef
+    read_spef -corner shift_fast $metal/final.min.spef
 
     set figures [report_corners $metal/final]
     foreach line [read_lines $metal/edit.summary] { lappend figures {*}$line }
