@@ -66,10 +66,11 @@ Clocks are propagated, so the arcs to and from a clock pin carry the block's
 insertion delay. The top's views read each partition through the partition's
 view of the same corner.
 
-The nominal SPEF is the flow's extraction with the kit's nominal rules, and it
-goes with the typical corner. The max and min files scale its capacitance by
-1.12 and 0.88 for the slow and fast corners, as sign-off's corners and flat
-timing do. The netlists leave out the filler cells.
+The nominal SPEF is extracted from the routed DEF by OpenROAD with the kit's
+nominal rules, as sign-off extracts it, and it goes with the typical corner. The
+max and min files scale its capacitance by 1.12 and 0.88 for the slow and fast
+corners, as sign-off's corners and flat timing do. The netlists leave out the
+filler cells.
 
 Our own constraints count each port delay from the clock's mean arrival at the
 block's registers, which they find with ``at_mean_arrival`` from the sign-off
@@ -88,100 +89,25 @@ top's.
 As a check of the views themselves, ``make handoff`` times each level, mode
 and corner from the hand-off files alone with the kit's cell and SRAM views, and
 lists the worst setup and hold beside sign-off's timing of the same layouts
-(``timing.txt``). The two agree where the parasitics agree. Given sign-off's own
-parasitics in place of the hand-off's SPEF, the same session gives sign-off's
-worst slack within 1 ps in every level, mode and corner, and the slack of every
-output port within 2 ps.
+(``timing.txt``). Since the hand-off's SPEF is sign-off's own extraction, net by
+net, the two should agree within a picosecond. On release 1.2's layouts the
+hand-off's timing scripts gave sign-off's worst slack within 1 ps in all 24
+rows of both levels (record "Hand-off extraction against sign-off"). A chip can
+therefore budget against the hand-off files directly.
 
-The differences that remain come from the extraction. The hand-off's SPEF is the
-flow's, from which its Liberty views and flat timing are made as well. Sign-off
-extracts the DEF afresh inside each of its runs, with its own extractor and the
-same rules, so the hand-off cannot carry that extraction. On
-the release 1.1 layouts the flow's extraction has more capacitance than
-sign-off's, and most on long wires:
+Up to release 1.2 the SPEF was the router's own extraction, which read 3.05% more
+capacitance than sign-off's on the partition and 2.16% more on the top, and up
+to 16.6% more on the top's clock nets in TopMetal1. Setup timed from the files
+of release 1.2 as released is therefore pessimistic, by up to 0.109 ns on the
+top's slow setup (+0.770 ns against sign-off's +0.879 ns), and hold up to 10 ps
+optimistic (the partition's slow hold, +0.402 ns against +0.392 ns). Sign-off's
+figures are the ones to budget against for that release. The Liberty views of
+the partition are written from its SPEF, so they changed with the extraction,
+and the top built on them is a new layout, which needs a whole sign-off of its
+own before it can be handed off.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Nets
-     - Partition
-     - Top
-   * - signal nets below TopMetal1
-     - +2.8%
-     - +1.6%
-   * - clock nets below TopMetal1
-     - +6.7%
-     - +8.1%
-   * - signal nets on TopMetal1
-     -
-     - +9.9%
-   * - clock nets on TopMetal1
-     -
-     - +16.6%
-   * - every net
-     - +3.0%
-     - +2.2%
-
-A long path therefore reads slower from the hand-off files, most of all at the
-slow corner, where both scale the capacitance by 1.12. The top's worst path runs
-through the Welford stage from ``s3_delta_im[1]`` to ``s4_product_im[39]`` in
-``u_score.u_welford``, with +0.770 ns from the hand-off files and +0.890 ns in
-sign-off. Its data path takes 7.243 ns against 7.127 ns, each of its 36 stages
-0.5 to 3.2% slower. The launch and capture clocks arrive 0.064 and 0.055 ns
-later, which the larger reconvergence credit brings within 4 ps of sign-off's
-skew. These are the rows of ``timing.txt``
-from ``make handoff`` on the release 1.1 layouts that differ by 10 ps or more
-(slack in ns; shift hold equals func hold):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Mode, corner and check
-     - Hand-off
-     - Sign-off
-     - Difference
-   * - top
-     - func, slow, setup
-     - +0.770
-     - +0.879
-     - -0.109
-   * - partition
-     - shift, slow, setup
-     - +21.208
-     - +21.262
-     - -0.054
-   * - top
-     - func, typ, setup
-     - +2.574
-     - +2.603
-     - -0.029
-   * - partition
-     - shift, typ, setup
-     - +22.943
-     - +22.972
-     - -0.029
-   * - top
-     - func, fast, setup
-     - +3.163
-     - +3.179
-     - -0.016
-   * - partition
-     - shift, fast, setup
-     - +23.956
-     - +23.971
-     - -0.015
-   * - partition
-     - func, slow, hold
-     - +0.402
-     - +0.392
-     - +0.010
-
-Sign-off's figures are the block's margins and the ones to budget against.
-Setup timed from the hand-off files is pessimistic, by up to 0.11 ns on the
-top's long register paths. Hold can read up to 10 ps better than sign-off's,
-because the extra capacitance delays some data paths more than their clocks, so
-a chip that times hold from the hand-off files must keep 10 ps aside.
+Flat timing and the clock skew check still extract with the router, so their
+figures keep its extra capacitance.
 
 Pins
 ----
@@ -827,11 +753,16 @@ What was run
      - largest register distance 128.6 um (partition) and 136.4 um (top),
        limit 150 um
      - "Release 1.1"
+   * - extraction of both levels against sign-off's, and the hand-off's
+       timing scripts on release 1.2's layouts
+     - SPEFs equal net by net (was +3.05% and +2.16%), every hand-off row
+       within 1 ps of sign-off (top slow setup +0.878 ns against +0.879 ns)
+     - "Hand-off extraction against sign-off"
 
 The top's sign-off times the partitions through their timing views, so its
 slacks on paths through a partition pin rest on an abstract. Flat timing, which
 reads the partition's routed netlist in every instance with parasitics
-extracted as sign-off extracts them, is the check of those paths.
+extracted by the router with the kit's rules, is the check of those paths.
 
 Not run:
 

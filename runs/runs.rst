@@ -35,6 +35,12 @@ Date        Level          Stage reached    WNS (ns)    TNS (ns)   Hold (ns)  Ov
 2026-12-23  teq_top        metal rehearsal  +0.879      0          +0.125     --        0       531,871 um2
 2026-12-23  teq_top        ECO 1, metal     +0.914      0          +0.127     --        0       531,871 um2
 2026-12-23  teq_top        whole sign-off   +0.879      0          +0.125     --        0       531,871 um2
+2026-12-24  teq_partition  finish, new RC   +0.489      0          +0.134     --        0       329,147 um2
+2026-12-24  teq_partition  slack group      +0.452      0          +0.134     --        --      329,147 um2
+2026-12-24  teq_top        routed, new RC   +0.679      0          +0.124     --        0       530,603 um2
+2026-12-24  teq_top        slack group      +0.680      0          +0.123     --        --      530,603 um2
+2026-12-24  teq_top        ECO 1, new RC    +0.878      0          +0.125     --        0       531,871 um2
+2026-12-24  teq_top        slack group      +0.879      0          +0.125     --        --      531,871 um2
 ==========  =============  ===============  ==========  =========  =========  ========  ======  ===========
 
 Timing is at the slow corner with ideal clocks and wires estimated from the placement. Overflow
@@ -92,3 +98,10 @@ The last two rows come from the record "Release 1.2": ECO 1 made in metal on rel
 routed top (the flow's own figures on its extraction, and the router's checker over the whole
 changed layout), and the top's sign-off of the changed layout, which failed only ``rebuilt``
 until the committed views were renewed and then passed at ``--release``.
+
+The last six rows come from the record "Hand-off extraction against sign-off": the partition's
+finish stage run again with OpenROAD's extraction on its unchanged layout, the top rebuilt by
+make on the partition's new views, and the write session of ECO 1 run again on release 1.2's
+layout in a scratch folder, each with the flow's own figures on max RC at the slow corner and
+min RC at the fast one. Each is followed by sign-off's parasitics and slack groups on the same
+layout.
