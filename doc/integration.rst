@@ -680,12 +680,12 @@ the tree with fewer than eight sinks and its ``RESET_B`` to the level's
 synchronized reset (Specification, section Spare cells).
 
 ``INFO`` bits 7:4 at APB address 0x0000 read the layout revision, which is 2
-in release 1.2 and 1 in release 1.1 (release 1.0 has no such field and reads
-0 there). Each bit
-comes from a pair of tie cells, ``u_regs.u_revision.g_bit[i].u_one`` and
-``u_zero``, placed side by side, and a metal-only revision moves the bit's
-net from one to the other. Every metal-only change of either level also sets
-the next revision.
+in releases 2.0 and 1.2 and 1 in release 1.1 (release 1.0 has no such field
+and reads 0 there). The Interface document, section APB registers, says how
+the count goes on across a new base layout. Each bit comes from a pair of tie
+cells, ``u_regs.u_revision.g_bit[i].u_one`` and ``u_zero``, placed side by
+side, and a metal-only revision moves the bit's net from one to the other.
+Every metal-only change of either level also sets the next revision.
 
 A metal-only change of the top is requested as an edit file of connections,
 one ``disconnect INSTANCE PIN`` or ``connect INSTANCE PIN NET`` a line, on the
@@ -696,17 +696,16 @@ session where every other wire is held, and writes the patched database, DEF,
 netlist, SPEF and GDS into ``build/teq_top/metal/``. A net that lies over the
 middle of a newly connected pin, such as an open spare output that the router
 covered, is released and routed again with the changed nets, and the stage
-reports it. ``make base-layers`` then compares the base layers of the two
-GDS files, and the change is judged by sign-off with a ``[frozen]`` section
-that keeps ``base_layers``, ``ports``, ``pins``, ``pin_order``, ``outline``
-and ``clock_tree`` against the released DEF, and with the resynthesized RTL
-as its netlist.
+reports it. The edit file has no default and is named on make's command line.
+``make base-layers`` then compares the base layers of the two GDS files.
 
-A released change is kept in ``eco/`` as a folder of its own: its RTL and
-bench changes as patches, which make applies to a copy of the released RTL
-in ``build/eco/``, and its edit file. The flow still builds the routed top
-that the change starts from, and ``make signoff`` makes the change on it and
-signs off the result.
+In release 1.2 the change was judged by sign-off with a ``[frozen]`` section
+that kept ``base_layers``, ``ports``, ``pins``, ``pin_order``, ``outline`` and
+``clock_tree`` against the released DEF, and with the changed RTL synthesized
+as its netlist. Release 2.0 holds no change in metal, so the top's sign-off
+reads the routed top and its synthesized RTL, with no ``[frozen]`` section. A
+metal-only change of release 2.0's top will need that section again, with its
+edit written on the names of the new layout.
 
 ECOs so far:
 
@@ -718,7 +717,7 @@ ECOs so far:
      - Change
      - Revision
      - Layers changed
-   * - 1 (``eco/revision_2``)
+   * - 1
      - 2026-12-23
      - The running bit (26) of ``BEST[L]`` falls at the compare that sets
        ``DONE[L]``, with bits 25:0, instead of eight cycles before it
@@ -726,15 +725,20 @@ ECOs so far:
        of mode bit 0 in place of the mux of the running bits, through the
        ``sg13g2_buf_8`` of spare cluster 20 (``spare_20_buf_0``), and the
        revision nets of bits 0 and 1 move to their other tie cells. The
-       top of release 1.2, made on the routed top of release 1.1.
+       top of release 1.2, made on the routed top of release 1.1. Part of
+       release 2.0's RTL (commit 830ef97), from which its top is laid out
+       again.
      - 2
      - Metal1 to Metal5, Via1 to Via4
 
-ECO 1 changed 8 nets, released 1 over a newly connected pin, and added 665 um
-of wire (571 um from the spare buffer to bit 26's read gate, 94 um from the
-mode mux to the buffer). The mux of the running bits stays in place with its
-output open, since taking a cell out would change the base layers. No cell was
-added, removed, resized or moved (record "Release 1.2").
+In release 1.2, ECO 1 changed 8 nets, released 1 over a newly connected pin,
+and added 665 um of wire (571 um from the spare buffer to bit 26's read gate,
+94 um from the mode mux to the buffer). The mux of the running bits stayed in
+place with its output open, since taking a cell out would change the base
+layers. No cell was added, removed, resized or moved (record "Release 1.2").
+In release 2.0 the change is in the RTL, so synthesis takes bit 26 from the
+mux of mode bit 0 and builds no mux of the running bits (record "ECO 1 folded
+into the RTL").
 
 The rehearsal of revision 2 in release 1.1 changed the revision nets alone
 and was not released (record "Release 1.1").
@@ -783,6 +787,11 @@ Port budgets document.
 What was run
 ------------
 
+The rows of record "Release 1.2" ran on release 1.2's layouts, whose top is
+release 1.1's routed top changed in metal. The top that release 2.0 lays out
+from its RTL has had only the runs of record "ECO 1 folded into the RTL", and
+its whole sign-off has not been run.
+
 .. list-table::
    :header-rows: 1
 
@@ -816,10 +825,27 @@ What was run
      - ``BENCH PASS`` for the order and the running-bit runs, from unknown
        state and from three random starts
      - "Release 1.2"
-   * - running-bit run on release 1.1's sweep block (``make
-       revision-bench-bad``)
+   * - running-bit run on release 1.1's sweep block
      - fails on bit 26, seven cycles after the window end
      - "Release 1.2"
+   * - bench, design and lock groups of both levels' sign-off, on the RTL
+       with ECO 1
+     - passed, the running run among the top's
+     - "ECO 1 folded into the RTL"
+   * - ``make ci`` on the RTL with ECO 1
+     - ``ci: 5 passed, 0 failed``, with the early sign-off of the top's
+       synthesized netlist
+     - "ECO 1 folded into the RTL"
+   * - running-bit run on release 2.0's rebuilt netlists (``make
+       gatesim-running``)
+     - ``BENCH PASS`` from unknown state and from three random starts
+     - "ECO 1 folded into the RTL"
+   * - running-bit run on the RTL of release 2.0 with release 1.1's running
+       bit, by hand (the top's planted fault
+       ``running_bit_at_window_end``)
+     - fails on bit 26, seven cycles after the window end, and passes
+       without the fault
+     - "ECO 1 folded into the RTL"
    * - base layers of ECO 1 (``make base-layers``)
      - all 10 base layers equal to release 1.1's routed top
      - "Release 1.2"

@@ -310,10 +310,8 @@ below 0x1000 returns the register as it stands after the third rising edge of
      - R
      - 7:4
      - 2
-     - ``LAYOUT_REVISION``, the count of metal-only revisions of the layout,
-       which is changed by the metal and via layers alone. It reads 2 in
-       release 1.2 and 1 in release 1.1 (release 1.0 had no such field and
-       reads 0). Bits 31:8 read 0.
+     - ``LAYOUT_REVISION``, the layout revision, which names the function
+       the part carries (see below). Bits 31:8 read 0.
    * - 0x0004
      - ``WINDOW``
      - RW
@@ -380,6 +378,32 @@ poll that sees it at 0 after a sweep start reads the final best and selection
 in the same word. In release 1.1 and earlier (layout revision 1 and 0) the bit
 fell at the last candidate's window end, eight cycles before that compare, and
 a read in those cycles returned 0 beside the old best.
+
+The layout revision in ``INFO`` bits 7:4 tells firmware which function of the
+top it is talking to. Each metal-only revision raises it by one, and changes
+it in the metal and via layers alone. A new base layout, laid out from the
+RTL, reads the revision whose function it equals, so the count does not start
+again. The base layout of release 2.0 has the function of layout revision 2
+and reads 2. Its first metal-only revision will read 3, the next 4, and so on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Layout
+     - ``INFO`` bits 7:4
+   * - 1.0
+     - base
+     - 0 (no such field)
+   * - 1.1
+     - base
+     - 1
+   * - 1.2
+     - 1.1's base, changed in metal by ECO 1
+     - 2
+   * - 2.0
+     - new base, from RTL that holds ECO 1
+     - 2
 
 Outcomes where requests meet at the top:
 

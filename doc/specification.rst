@@ -682,27 +682,25 @@ Layout revision
 ---------------
 
 ``INFO`` bits 7:4 read the layout revision (Interface, section APB registers),
-which is 2 in release 1.2 and 1 in release 1.1. Each bit has a tie-high and a tie-low cell
-(``u_regs.u_revision.g_bit[i].u_one`` and ``u_zero``), both kept by synthesis
-and dont_touch in the flow from the spare stage on, so the tie repair after
-placement leaves them as they are. The spare stage places the unused cell of
-each bit beside the used one, locks both and keeps Metal2 and Metal3 clear for
-a stacked via over the unused cell's output. The bit's net is wired to one of
-the two. A
-metal-only revision moves the net to the other cell, which changes metal and
-via layers only. Every metal-only revision of either level also changes the
-top's revision cells, so the field counts revisions of the subsystem as a
-whole. Revision 2 moved bit 0 to its tie-low cell and bit 1 to its tie-high
-cell.
+which is 2 in releases 2.0 and 1.2 and 1 in release 1.1. Each bit has a
+tie-high and a tie-low cell (``u_regs.u_revision.g_bit[i].u_one`` and
+``u_zero``), both kept by synthesis and dont_touch in the flow from the spare
+stage on, so the tie repair after placement leaves them as they are. The spare
+stage places the unused cell of each bit beside the used one, locks both and
+keeps Metal2 and Metal3 clear for a stacked via over the unused cell's output.
+The bit's net is wired to one of the two. A metal-only revision moves the net
+to the other cell, which changes metal and via layers only. Every metal-only
+revision of either level also changes the top's revision cells, so the field
+counts revisions of the subsystem as a whole. Revision 2 moved bit 0 to its
+tie-low cell and bit 1 to its tie-high cell. Release 2.0's RTL sets the value 2
+in ``teq_regs``, so its new base layout is wired for 2 from the start, and its
+first metal-only revision will make it 3.
 
-A metal-only revision is kept in ``eco/`` as a folder of its own: the RTL and
-bench changes as patches, and the connection edit of the routed layout. The
-released RTL in ``rtl/`` and the flow stay as they were, so make still builds
-the routed top that the revision starts from. It then applies the patches to a
-copy of ``rtl/``, ``tb/`` and ``designs/`` in ``build/eco/``, synthesizes that
-copy as the reference for equivalence, and makes the edit on the routed top
-(Integration notes, section Spare cells and metal-only changes). The top's
-sign-off reads the copy's RTL and bench and the changed layout.
+The metal-only change stage takes an edit of connections on the routed top and
+writes the changed layout beside it (Integration notes, section Spare cells and
+metal-only changes). Release 1.2 kept its RTL and bench changes as patches,
+applied by make to a copy of the frozen RTL. Release 2.0 has that change in
+``rtl/`` and ``tb/`` themselves, and its top is the flow's own routed top.
 
 RTL freeze
 ----------
@@ -725,13 +723,21 @@ field to ``INFO`` (section Layout revision), from the tie cells of
 which metal revision the part carries, a question that release 1.0 could not
 answer. It changes no other register and no function of either level.
 
-A third change is layout revision 2 of the top, made in metal for release 1.2
-and kept as the patch ``eco/revision_2/running_bit.patch`` to the frozen RTL.
-The running bit of ``BEST[L]`` now falls at the compare that sets the line's
-done bit, with the final best and selection, instead of at the last
+A third change is layout revision 2 of the top, made in metal for release 1.2.
+Its RTL was kept then as a patch to the frozen RTL, which make applied to a
+copy. The running bit of ``BEST[L]`` now falls at the compare that sets the
+line's done bit, with the final best and selection, instead of at the last
 candidate's window end eight cycles earlier. Its reason is release 1.2:
 firmware that polled the running bit took a best that was not yet final
 (Interface, section APB registers). The gates take the bit from bit 0 of the
 line's selection mode, which reads 1 exactly while the selection is a test, and
-the RTL says so in the same form, with a comment, because that holds only
-since mode 3 is never written. ``INFO`` reads revision 2 in the same change.
+the RTL says so in the same form, with a comment, because that holds only since
+mode 3 is never written. ``INFO`` reads revision 2 in the same change.
+
+A fourth change folds that patch into ``rtl/`` for release 2.0 (commit
+830ef97), unchanged, comment included. Its reason is a failing test: the bench
+in ``tb/`` is release 1.2's, and on the frozen RTL its runs fail at the
+start-up check of ``INFO``, which every run makes, since ``INFO`` reads
+revision 1 where the bench expects 2 (record "ECO 1 folded into the RTL").
+Release 2.0 lays the top out again from this RTL, so the base layout itself
+carries the change and reads revision 2. The partition's RTL is not touched.
