@@ -35,6 +35,7 @@ Date        Level          Stage reached    WNS (ns)    TNS (ns)   Hold (ns)  Ov
 2026-12-23  teq_top        metal rehearsal  +0.879      0          +0.125     --        0       531,871 um2
 2026-12-23  teq_top        ECO 1, metal     +0.914      0          +0.127     --        0       531,871 um2
 2026-12-23  teq_top        whole sign-off   +0.879      0          +0.125     --        0       531,871 um2
+2026-12-24  teq_top        routed, ECO RTL  +0.981      0          +0.116     --        0       529,698 um2
 ==========  =============  ===============  ==========  =========  =========  ========  ======  ===========
 
 Timing is at the slow corner with ideal clocks and wires estimated from the placement. Overflow
@@ -92,3 +93,6 @@ The last two rows come from the record "Release 1.2": ECO 1 made in metal on rel
 routed top (the flow's own figures on its extraction, and the router's checker over the whole
 changed layout), and the top's sign-off of the changed layout, which failed only ``rebuilt``
 until the committed views were renewed and then passed at ``--release``.
+
+The last row is the top laid out again from the RTL that holds ECO 1, with the flow's own
+figures on its extraction and the router's count of faults (record "ECO 1 folded into the RTL").
