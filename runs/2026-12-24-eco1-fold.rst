@@ -45,11 +45,12 @@ Layout
 ------
 
 ``make final-partition final-top views-partition views-top`` rebuilt the top
-from synthesis to GDS and its views in 2 min 10 s. The new LEF has the same
+from synthesis to GDS and its views in 2 min 10 s. Every make call of this
+record had ``SYNTH_THREADS=4`` on its command line. The new LEF has the same
 outline and the same pin shapes as release 1.2's, and only the pins' antenna
-figures and the obstructions differ. ``make views`` and ``make pictures`` renewed the committed
-top views and the top's picture (71,873 pixels differ). The partition's picture
-came out the same.
+figures and the obstructions differ. ``make views`` and ``make pictures``
+renewed the committed top views and the top's picture (71,873 pixels differ).
+The partition's picture came out the same.
 
 The flow's own figures, on its extraction:
 
@@ -74,18 +75,22 @@ spare-distance-top``::
 Checks
 ------
 
-=======================================================  ===========================================
-Run                                                      Result
-=======================================================  ===========================================
-``signoff run signoff/teq_top.toml --only                lock 3/3, design 14/14, bench 15/15, in
-lock,design,bench``                                      1 min 47 s, ``SIGNOFF PARTIAL``
-``signoff run signoff/teq_partition.toml --only          lock 3/3, design 14/14, bench 9/9, in
-lock,design,bench``                                      1 min 47 s, ``SIGNOFF PARTIAL``
-``make ci``                                              ``ci: 5 passed, 0 failed``, 9 min 3 s
-``make gatesim-running``                                 ``BENCH PASS`` from unknown state and from
-                                                         three random starts, 4 min 8 s
-running run with release 1.1's running bit, by hand      fails on bit 26, as below
-=======================================================  ===========================================
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``signoff run signoff/teq_top.toml --only lock,design,bench``
+     - lock 3/3, design 14/14, bench 15/15, in 1 min 47 s, ``SIGNOFF PARTIAL``
+   * - ``signoff run signoff/teq_partition.toml --only lock,design,bench``
+     - lock 3/3, design 14/14, bench 9/9, in 1 min 47 s, ``SIGNOFF PARTIAL``
+   * - ``make ci``
+     - ``ci: 5 passed, 0 failed``, in 9 min 3 s
+   * - ``make gatesim-running``
+     - ``BENCH PASS`` from unknown state and from three random starts, in
+       4 min 8 s
+   * - running run with release 1.1's running bit, by hand
+     - fails on bit 26, as below
 
 In ``make ci`` the function checks of the top passed bench, coverage (100% of
 lines and branches) and mutants (27 of 30, 20 of 20 in control logic), and
@@ -93,11 +98,11 @@ those of the partition 29 of 30 and 20 of 20. The early sign-off of the top
 read ``build/teq_top/synth.v``.
 
 The check that the running run fails on release 1.1's running bit is now a
-planted fault of the top's sign-off (``tests/faults/running_bit_at_window_end.patch``,
-``fails = "bench"``). We applied the patch to a copy of ``rtl/``, ``tb/`` and
-``designs/`` in ``/tmp`` and ran ``+test=running +seed=11`` there and on a
-clean copy in the simulator. The clean copy said ``BENCH PASS`` after 21
-sweeps, and the patched one::
+planted fault of the top's sign-off
+(``tests/faults/running_bit_at_window_end.patch``, ``fails = "bench"``). We
+applied the patch to a copy of ``rtl/``, ``tb/`` and ``designs/`` in ``/tmp``
+and ran ``+test=running +seed=11`` there and on a clean copy in the simulator.
+The clean copy said ``BENCH PASS`` after 21 sweeps, and the patched one::
 
     ERROR at cycle 1651: BEST[2] read sampled 7 cycles after the last candidate's window end has running bit 0, expected 1 (read 0x019300bc, expected 0x059300bc)
 
@@ -113,9 +118,8 @@ Neither level's whole sign-off was run, so the top's ``faults`` check has not
 yet planted the new fault, and equivalence, the RTL check, the gate-level runs
 of sign-off, DRC, LVS, timing, power and ``rebuilt`` are unchecked on the new
 top. runs/signoff.csv still holds release 1.2's figures. Of the own checks only
-``gatesim-running`` ran, and of the other checks ``spare-distance-top``. Scan shift, the four-state
-reset, ``gatesim-layout``, the floorplan targets, flat timing, clock skew and
-the hand-off were not run.
+``gatesim-running`` ran. Scan shift, the four-state reset, ``gatesim-layout``,
+the floorplan targets, flat timing, clock skew and the hand-off were not run.
 
 The example edits in ``tests/metal`` name cells and nets of release 1.1's
 routed top. ``make metal-cells-bad``, which reads
