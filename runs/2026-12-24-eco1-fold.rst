@@ -89,6 +89,10 @@ Checks
    * - ``make gatesim-running``
      - ``BENCH PASS`` from unknown state and from three random starts, in
        4 min 8 s
+   * - ``make fourstate``
+     - ``FOURSTATE PASS`` on the RTL, the synthesized and the routed netlists
+   * - ``make fourstate-bad``
+     - fails as it must: 186 of 700 cycles with an unknown control output
    * - running run with release 1.1's running bit, by hand
      - fails on bit 26, as below
 
@@ -118,8 +122,8 @@ Neither level's whole sign-off was run, so the top's ``faults`` check has not
 yet planted the new fault, and equivalence, the RTL check, the gate-level runs
 of sign-off, DRC, LVS, timing, power and ``rebuilt`` are unchecked on the new
 top. runs/signoff.csv still holds release 1.2's figures. Of the own checks only
-``gatesim-running`` ran. Scan shift, the four-state reset, ``gatesim-layout``,
-the floorplan targets, flat timing, clock skew and the hand-off were not run.
+``gatesim-running`` and ``fourstate`` ran. Scan shift, ``gatesim-layout``, the
+floorplan targets, flat timing, clock skew and the hand-off were not run.
 
 The example edits in ``tests/metal`` name cells and nets of release 1.1's
 routed top. ``make metal-cells-bad``, which reads
