@@ -41,6 +41,7 @@ Date        Level          Stage reached    WNS (ns)    TNS (ns)   Hold (ns)  Ov
 2026-12-24  teq_top        slack group      +0.680      0          +0.123     --        --      530,603 um2
 2026-12-24  teq_top        ECO 1, new RC    +0.878      0          +0.125     --        0       531,871 um2
 2026-12-24  teq_top        slack group      +0.879      0          +0.125     --        --      531,871 um2
+2026-12-24  teq_top        routed, ECO RTL  +0.981      0          +0.116     --        0       529,698 um2
 ==========  =============  ===============  ==========  =========  =========  ========  ======  ===========
 
 Timing is at the slow corner with ideal clocks and wires estimated from the placement. Overflow
@@ -99,9 +100,12 @@ routed top (the flow's own figures on its extraction, and the router's checker o
 changed layout), and the top's sign-off of the changed layout, which failed only ``rebuilt``
 until the committed views were renewed and then passed at ``--release``.
 
-The last six rows come from the record "Hand-off extraction against sign-off": the partition's
+Six rows of 2026-12-24 come from the record "Hand-off extraction against sign-off": the partition's
 finish stage run again with OpenROAD's extraction on its unchanged layout, the top rebuilt by
 make on the partition's new views, and the write session of ECO 1 run again on release 1.2's
 layout in a scratch folder, each with the flow's own figures on max RC at the slow corner and
 min RC at the fast one. Each is followed by sign-off's parasitics and slack groups on the same
 layout.
+
+The last row is the top laid out again from the RTL that holds ECO 1, with the flow's own
+figures on its extraction and the router's count of faults (record "ECO 1 folded into the RTL").
