@@ -257,6 +257,9 @@ clean-top:
 ## The project's own checks (scan shift, four-state reset, flat timing, floorplan targets)
 -include scripts/checks.mk
 
+## Clock tree reports
+-include scripts/power.mk
+
 ## Hand-off views
 
 # Both levels as chip integration takes them, built into build/handoff. The folder is emptied
