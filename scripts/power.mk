@@ -1,4 +1,4 @@
-# Clock tree reports of both levels
+# Clock tree reports and power tables of both levels
 
 POWER := $(BUILD)/power
 
@@ -32,3 +32,20 @@ clock-report-partition:
 
 clock-report-top:
 	$(call clock_report,teq_top,$(call top_stage,odb),$(call stage_spef,$(call top_stage,spef)),$(TOP_SDC))
+
+## Power tables from sign-off's power check
+
+# A folder that `signoff run CONFIG --only power --out FOLDER` wrote, and the clock tree report of
+# the same layout for the split of registers behind clock gates
+POWER_SIGNOFF_PARTITION ?= $(BUILD)/signoff/power_partition
+POWER_SIGNOFF_TOP ?= $(BUILD)/signoff/power_top
+
+.PHONY: power-table-partition power-table-top
+power-table-partition power-table-top: STAGE = final
+power-table-partition: clock-report-partition
+	python3 scripts/power_table.py $(POWER_SIGNOFF_PARTITION) --clock-tree $(POWER)/clock_tree.teq_partition.final.txt \
+		--out $(POWER)/table.teq_partition.signoff.txt
+
+power-table-top: clock-report-top
+	python3 scripts/power_table.py $(POWER_SIGNOFF_TOP) --clock-tree $(POWER)/clock_tree.teq_top.final.txt \
+		--config $(TOP_RELEASE_SIGNOFF) --out $(POWER)/table.teq_top.signoff.txt
