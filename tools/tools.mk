@@ -40,3 +40,14 @@ simulate = $(SIM) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -f
 # modules
 simulate_random = $(SIM) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --two-state=random:$(4) \
 	$(foreach module,$(5),--two-state-module $(module)) -f $(1) --top $(2) --seed $(3)
+
+# The same, writing the toggles and time at 0, 1 and X of every net under a scope as SAIF: list,
+# bench top, seed, SAIF file, scope
+simulate_activity = $(SIM) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps \
+	--activity $(4) --activity-scope $(5) -f $(1) --top $(2) --seed $(3)
+
+# Power of a layout: script, log. OpenROAD runs it, because on the same activity the router's
+# report_power read the partition 11% below sign-off, all of it at the registers' clock pins
+# (README.rst). POWER_TOOL=$(PNR) runs it in the router.
+POWER_TOOL := openroad
+power_session = $(POWER_TOOL) -threads $(PNR_THREADS) -no_splash -exit -log $(2) $(1)
