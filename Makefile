@@ -257,7 +257,7 @@ clean-top:
 ## The project's own checks (scan shift, four-state reset, flat timing, floorplan targets)
 -include scripts/checks.mk
 
-## Clock tree reports and power tables
+## Clock tree reports, power tables and the power estimate
 -include scripts/power.mk
 
 ## Hand-off views

@@ -104,6 +104,20 @@ def read_clock_tree(path):
     return buffers, gates, registers, counts
 
 
+def read_macro_pins(path):
+    """Transitions per ns and duty at each macro pin, where the estimate wrote them"""
+    pins = defaultdict(dict)
+    if not path.is_file():
+        return pins
+    with open(path, newline="") as file:
+        for row in csv.DictReader(file, delimiter="\t"):
+            try:
+                pins[row["instance"]][row["pin"]] = (float(row["transitions_per_ns"]), float(row["duty"]))
+            except (TypeError, ValueError):
+                fail(f"{path}: unread row {row}")
+    return pins
+
+
 def partition_power(config):
     """The power that the top's sign-off configuration gives each hardened block, in watts"""
     with open(config, "rb") as file:
@@ -259,6 +273,24 @@ def main():
     # Macros
     rows = [[name, cell, mw(own), mw(added) if added else ""] for name, cell, own, added in sorted(macros)]
     out += ["Macros (mW)", "", table(["Instance", "Cell", "own", "configured"], rows), ""]
+
+    # SRAM accesses, where the folder holds the activity at the macros' pins. The power engine
+    # weighs each state of the clock pin by the pins' duties taken as independent, so it also
+    # counts cycles with both enables high, which the wrappers (read enable = not write) never make.
+    pins = read_macro_pins(folder.path / "macros.tsv")
+    rows = []
+    for name in sorted(pins):
+        pin = pins[name]
+        if not {"A_CLK", "A_MEN", "A_WEN", "A_REN"} <= pin.keys():
+            continue
+        cycles = pin["A_CLK"][0] / 2 * folder.workload_ns
+        enable, write, read = (pin[key][1] for key in ("A_MEN", "A_WEN", "A_REN"))
+        rows.append([name.replace(".u_macro", ""), f"{cycles:.0f}", f"{enable * cycles:.0f}", f"{write * cycles:.0f}",
+                     f"{enable * (1 - write) * read * cycles:.0f}", f"{enable * write * (1 - read) * cycles:.0f}",
+                     f"{enable * write * read * cycles:.0f}"])
+    if rows:
+        header = ["SRAM", "cycles", "enabled", "write high", "read (engine)", "write (engine)", "both (engine)"]
+        out += ["SRAM accesses in the workload run", "", table(header, rows), ""]
 
     # Registers
     busy = [power for *_, power, _ in registers if power > BUSY_REGISTER_W]
