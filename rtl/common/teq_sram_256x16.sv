@@ -1,6 +1,7 @@
 // 256x16 single-port SRAM with its read capture register
 module teq_sram_256x16 (
   input  logic          clk,
+  input  logic          scan_en,
   input  logic          enable,
   input  logic          write,
   input  logic [7:0]  addr,
@@ -32,8 +33,25 @@ module teq_sram_256x16 (
     .A_BIST_BM   ('0)
   );
 
-  // capture at the macro, no logic in front
+  // The macro's output changes only at a read, so the capture register is
+  // clocked only in the cycle after one.
+  logic read_strobe;
+  logic capture_clk;
+
   always_ff @(posedge clk) begin
+    read_strobe <= enable && !write;
+  end
+
+  // capture gate
+  teq_clock_gate u_capture_gate (
+    .clk     (clk),
+    .enable  (read_strobe),
+    .scan_en (scan_en),
+    .gclk    (capture_clk)
+  );
+
+  // capture at the macro, no logic in front
+  always_ff @(posedge capture_clk) begin
     rdata <= macro_dout;
   end
 

@@ -4,6 +4,7 @@ module teq_coef_port #(
   parameter int LANES = 4
 ) (
   input  logic                  clk,
+  input  logic                  scan_en,
   input  logic [5:0]            slot,
   input  logic [2:0]            pass_line,
   input  logic                  pass_train,
@@ -79,13 +80,14 @@ module teq_coef_port #(
   end
 
   teq_sram_256x64 u_sram (
-    .clk    (clk),
-    .enable (enable),
-    .write  (write),
-    .addr   (addr),
-    .wdata  (wdata),
-    .wmask  ('1),
-    .rdata  (rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (enable),
+    .write   (write),
+    .addr    (addr),
+    .wdata   (wdata),
+    .wmask   ('1),
+    .rdata   (rdata)
   );
 
 endmodule

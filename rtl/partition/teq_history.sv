@@ -58,13 +58,14 @@ module teq_history #(
   end
 
   teq_sram_256x16 u_sram (
-    .clk    (clk),
-    .enable (enable),
-    .write  (write),
-    .addr   (addr),
-    .wdata  (wdata),
-    .wmask  ('1),
-    .rdata  (rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (enable),
+    .write   (write),
+    .addr    (addr),
+    .wdata   (wdata),
+    .wmask   ('1),
+    .rdata   (rdata)
   );
 
   // window register, entry e loaded at the end of slot e + 1

@@ -190,6 +190,7 @@ module teq_partition #(
     .CANDIDATES (CANDIDATES)
   ) u_target (
     .clk          (clk),
+    .scan_en      (scan_en),
     .slot         (slot),
     .pass_line    (pass_line),
     .pass_phase   (pass_phase),
@@ -257,6 +258,7 @@ module teq_partition #(
       .LANES (LANES)
     ) u_port (
       .clk          (clk),
+      .scan_en      (scan_en),
       .slot         (slot),
       .pass_line    (pass_line),
       .pass_train   (pass_train),

@@ -3,6 +3,7 @@ module teq_target #(
   parameter int CANDIDATES = 8
 ) (
   input  logic                       clk,
+  input  logic                       scan_en,
   input  logic [5:0]                 slot,
   input  logic [2:0]                 pass_line,
   input  logic [5:0]                 pass_phase,
@@ -62,13 +63,14 @@ module teq_target #(
   end
 
   teq_sram_512x16 u_sram (
-    .clk    (clk),
-    .enable (enable),
-    .write  (write),
-    .addr   (addr),
-    .wdata  (wdata),
-    .wmask  ('1),
-    .rdata  (rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (enable),
+    .write   (write),
+    .addr    (addr),
+    .wdata   (wdata),
+    .wmask   ('1),
+    .rdata   (rdata)
   );
 
 endmodule
