@@ -28,7 +28,8 @@ module teq_coef_port #(
   localparam logic [5:0] FIRST_WRITE = 6'd7;
   localparam logic [5:0] LAST_WRITE  = 6'd37;
 
-  // working accesses: read m in slot 2 m, write m back in slot 2 m + 7
+  // working accesses of a training pass: read m in slot 2 m, write m back in
+  // slot 2 m + 7
   logic       work_read;
   logic       work_write;
   logic [3:0] access;
@@ -66,7 +67,7 @@ module teq_coef_port #(
         end
       end
       if (work_read) begin
-        enable = lane_present;
+        enable = lane_present && pass_train;
       end else if (work_write) begin
         enable = lane_present && pass_train;
         write  = 1'b1;

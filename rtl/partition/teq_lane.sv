@@ -5,7 +5,8 @@
 // new tap in at the top so the word is in order after four slots), multiplies
 // each new tap with its sample and accumulates the 16 products. After the last
 // product it subtracts d * 2**14 and keeps the sign of the error, which the
-// error store saves for the line's next pass.
+// error store saves for the line's next pass. In a pass that does not train
+// the lane's gates stay closed and the sign it keeps is 0.
 module teq_lane #(
   parameter int CANDIDATE = 0
 ) (
@@ -115,7 +116,7 @@ module teq_lane #(
 
   teq_clock_gate u_word_gate (
     .clk     (clk),
-    .enable  (load || update),
+    .enable  (pass_train && (load || update)),
     .scan_en (scan_en),
     .gclk    (word_clk)
   );
@@ -136,7 +137,7 @@ module teq_lane #(
 
   teq_clock_gate u_product_gate (
     .clk     (clk),
-    .enable  (product_enable),
+    .enable  (pass_train && product_enable),
     .scan_en (scan_en),
     .gclk    (product_clk)
   );
@@ -151,7 +152,7 @@ module teq_lane #(
 
   teq_clock_gate u_target_gate (
     .clk     (clk),
-    .enable  (target_load),
+    .enable  (pass_train && target_load),
     .scan_en (scan_en),
     .gclk    (target_clk)
   );
@@ -172,7 +173,7 @@ module teq_lane #(
 
   teq_clock_gate u_sum_gate (
     .clk     (clk),
-    .enable  (sum_enable || subtract),
+    .enable  (pass_train && (sum_enable || subtract)),
     .scan_en (scan_en),
     .gclk    (sum_clk)
   );

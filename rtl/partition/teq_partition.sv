@@ -194,6 +194,7 @@ module teq_partition #(
     .slot         (slot),
     .pass_line    (pass_line),
     .pass_phase   (pass_phase),
+    .pass_train   (pass_train),
     .pass_delay   (pass_delay),
     .clear_active (clear_active),
     .clear_addr   (clear_addr),

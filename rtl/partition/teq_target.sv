@@ -1,4 +1,4 @@
-// Target memory, read by the pass in slots 20 + c and by firmware in the others
+// Target memory, read by a training pass in slots 20 + c and by firmware in the others
 module teq_target #(
   parameter int CANDIDATES = 8
 ) (
@@ -7,6 +7,7 @@ module teq_target #(
   input  logic [5:0]                 slot,
   input  logic [2:0]                 pass_line,
   input  logic [5:0]                 pass_phase,
+  input  logic                       pass_train,
   input  logic [CANDIDATES-1:0][5:0] pass_delay,
 
   input  logic                       clear_active,
@@ -24,12 +25,14 @@ module teq_target #(
   localparam logic [5:0] FIRST_READ = 6'd20;
 
   logic [5:0] offset;
+  logic       pass_slot;
   logic       pass_read;
   logic [5:0] delay;
   logic [5:0] index;
 
   assign offset    = slot - FIRST_READ;
-  assign pass_read = (slot >= FIRST_READ) && (offset < 6'(CANDIDATES));
+  assign pass_slot = (slot >= FIRST_READ) && (offset < 6'(CANDIDATES));
+  assign pass_read = pass_slot && pass_train;
 
   always_comb begin
     delay = '0;
@@ -41,7 +44,9 @@ module teq_target #(
   end
 
   assign index    = pass_phase - delay;
-  assign fw_grant = fw_valid && !pass_read && !clear_active;
+  // The slots stay reserved in a pass that does not train, so that firmware
+  // waits exactly as long in every pass.
+  assign fw_grant = fw_valid && !pass_slot && !clear_active;
 
   // port
   logic        enable;
@@ -56,7 +61,7 @@ module teq_target #(
     wdata  = '0;
     if (!clear_active) begin
       enable = pass_read || fw_grant;
-      write  = !pass_read && fw_write;
+      write  = !pass_slot && fw_write;
       addr   = pass_read ? {pass_line, index} : fw_addr;
       wdata  = fw_wdata;
     end
