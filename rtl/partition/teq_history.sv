@@ -16,6 +16,7 @@ module teq_history #(
   input  logic [4:0]                pass_index,
   input  logic [11:0]               pass_x,
   input  logic [3:0]                pass_step,
+  input  logic                      pass_train,
 
   input  logic                      clear_active,
   input  logic [7:0]                clear_addr,
@@ -25,7 +26,8 @@ module teq_history #(
   output logic [SCHEDULES-1:0][11:0] product_sample
 );
 
-  localparam logic [5:0] WRITE_SLOT = 6'd16;
+  localparam logic [5:0] WRITE_SLOT         = 6'd16;
+  localparam logic [5:0] LAST_SCHEDULE_SLOT = 6'd36;
 
   // memory port
   logic        enable;
@@ -107,7 +109,19 @@ module teq_history #(
   // enter the window, one slot before the window holds them
   assign next_sample = (slot < 6'd6) ? rdata[11:0] : taps[5'(next_tap) + 5'd1];
 
-  always_ff @(posedge clk) begin
+  // Only a training pass uses the schedules. The lanes take their samples in
+  // slots 3 to 37, so every stage of the delay line loads at the ends of slots
+  // 2 to 36, and the gate opens from slot 0 to 36 of such a pass.
+  logic schedule_clk;
+
+  teq_clock_gate u_schedule_gate (
+    .clk     (clk),
+    .enable  (pass_train && (slot <= LAST_SCHEDULE_SLOT)),
+    .scan_en (scan_en),
+    .gclk    (schedule_clk)
+  );
+
+  always_ff @(posedge schedule_clk) begin
     update_sample[0]  <= signed'(next_sample) >>> pass_step;
     product_sample[0] <= taps[this_tap];
   end
@@ -116,7 +130,7 @@ module teq_history #(
     logic [11:0] update_half;
     logic [11:0] product_half;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge schedule_clk) begin
       update_half       <= update_sample[i - 1];
       product_half      <= product_sample[i - 1];
       update_sample[i]  <= update_half;

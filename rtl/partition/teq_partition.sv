@@ -178,6 +178,7 @@ module teq_partition #(
     .pass_index     (pass_index),
     .pass_x         (pass_x),
     .pass_step      (pass_step),
+    .pass_train     (pass_train),
     .clear_active   (clear_active),
     .clear_addr     (clear_addr[7:0]),
     .window         (window),
