@@ -122,7 +122,16 @@ module teq_config #(
   end
 
   // response data
-  always_ff @(posedge clk) begin
+  logic rsp_clk;
+
+  teq_clock_gate u_rsp_gate (
+    .clk     (clk),
+    .enable  (complete),
+    .scan_en (scan_en),
+    .gclk    (rsp_clk)
+  );
+
+  always_ff @(posedge rsp_clk) begin
     if (read_wait2) begin
       cfg_rsp_rdata <= target_rdata;
     end else if (complete) begin

@@ -75,6 +75,7 @@ module teq_partition #(
   teq_sample_buffer u_sample_buffer (
     .clk        (clk),
     .rst_n      (reset_n),
+    .scan_en    (scan_en),
     .clear_done (clear_done),
     .smp_valid  (smp_valid),
     .smp_ready  (smp_ready),
@@ -351,6 +352,7 @@ module teq_partition #(
   teq_probe_output u_probe_output (
     .clk          (clk),
     .rst_n        (reset_n),
+    .scan_en      (scan_en),
     .pass_start   (pass_start),
     .result_room  (result_room),
     .result_push  (result_push),

@@ -7,6 +7,7 @@
 module teq_probe_output (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        pass_start,
   output logic        result_room,
@@ -35,7 +36,8 @@ module teq_probe_output (
   localparam int ENTRY = 29;
 
   logic [1:0]            queue_valid;
-  logic [1:0][ENTRY-1:0] queue;
+  logic [ENTRY-1:0]      queue_first;
+  logic [ENTRY-1:0]      queue_second;
   logic [1:0]            reserved;
 
   logic             free;
@@ -65,14 +67,37 @@ module teq_probe_output (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // queue entries
+  // pop and first_left follow prb_ready, which arrives late, so the gates leave
+  // them out and open on every cycle in which an entry could move.
+  logic first_clk;
+  logic second_clk;
+
+  teq_clock_gate u_first_gate (
+    .clk     (clk),
+    .enable  (queue_valid[1] || result_push),
+    .scan_en (scan_en),
+    .gclk    (first_clk)
+  );
+
+  teq_clock_gate u_second_gate (
+    .clk     (clk),
+    .enable  (result_push),
+    .scan_en (scan_en),
+    .gclk    (second_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
     if (pop && queue_valid[1]) begin
-      queue[0] <= queue[1];
+      queue_first <= queue_second;
     end else if (result_push && !first_left) begin
-      queue[0] <= incoming;
+      queue_first <= incoming;
     end
+  end
+
+  always_ff @(posedge second_clk) begin
     if (result_push && first_left) begin
-      queue[1] <= incoming;
+      queue_second <= incoming;
     end
   end
 
@@ -87,14 +112,25 @@ module teq_probe_output (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // output data
+  // The gate opens while a beat waits, since prb_ready is late too.
+  logic data_clk;
+
+  teq_clock_gate u_data_gate (
+    .clk     (clk),
+    .enable  (marker_valid || queue_valid[0]),
+    .scan_en (scan_en),
+    .gclk    (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     if (marker_taken) begin
       prb_data <= '0;
       prb_line <= marker_line;
       prb_mode <= marker_mode;
       prb_cand <= marker_cand;
     end else if (pop) begin
-      {prb_cand, prb_mode, prb_line, prb_data} <= queue[0];
+      {prb_cand, prb_mode, prb_line, prb_data} <= queue_first;
     end
   end
 

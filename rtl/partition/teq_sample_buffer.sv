@@ -2,6 +2,7 @@
 module teq_sample_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        clear_done,
 
   input  logic        smp_valid,
@@ -46,7 +47,27 @@ module teq_sample_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // entry data
+  // smp_valid arrives late, so the gates open wherever a push could land and
+  // the push still decides what is loaded.
+  logic head_clk;
+  logic tail_clk;
+
+  teq_clock_gate u_head_gate (
+    .clk     (clk),
+    .enable  ((take && tail_valid) || (smp_ready && !head_left)),
+    .scan_en (scan_en),
+    .gclk    (head_clk)
+  );
+
+  teq_clock_gate u_tail_gate (
+    .clk     (clk),
+    .enable  (smp_ready && head_left),
+    .scan_en (scan_en),
+    .gclk    (tail_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
     if (take && tail_valid) begin
       head_line <= tail_line;
       head_data <= tail_data;
@@ -54,6 +75,9 @@ module teq_sample_buffer (
       head_line <= smp_line;
       head_data <= smp_data;
     end
+  end
+
+  always_ff @(posedge tail_clk) begin
     if (push && head_left) begin
       tail_line <= smp_line;
       tail_data <= smp_data;
