@@ -35,6 +35,9 @@ Date        Level          Stage reached    WNS (ns)    TNS (ns)   Hold (ns)  Ov
 2026-12-23  teq_top        metal rehearsal  +0.879      0          +0.125     --        0       531,871 um2
 2026-12-23  teq_top        ECO 1, metal     +0.914      0          +0.127     --        0       531,871 um2
 2026-12-23  teq_top        whole sign-off   +0.879      0          +0.125     --        0       531,871 um2
+2026-12-24  teq_partition  routed, tree     +0.503      0          +0.116     --        --      322,860 um2
+2026-12-24  teq_partition  routed, P1-P4    +0.464      0          +0.119     --        0       326,006 um2
+2026-12-24  teq_partition  timing, P1-P4    +0.359      0          +0.130     --        --      326,006 um2
 ==========  =============  ===============  ==========  =========  =========  ========  ======  ===========
 
 Timing is at the slow corner with ideal clocks and wires estimated from the placement. Overflow
@@ -92,3 +95,9 @@ The last two rows come from the record "Release 1.2": ECO 1 made in metal on rel
 routed top (the flow's own figures on its extraction, and the router's checker over the whole
 changed layout), and the top's sign-off of the changed layout, which failed only ``rebuilt``
 until the committed views were renewed and then passed at ``--release``.
+
+The last three rows come from the record "Partition power measures P1 to P4": release 1.2's
+RTL through the flow with the new clock tree, and the same flow after the four RTL measures
+(the flow's own figures on its extraction, and the router's checker on the final database), and
+sign-off's slack, clocks and electrical groups on that layout, whose hold is the removal of the
+reset synchronizer at the fast corner. The power check gave 19.02 and 17.27 mW.
