@@ -578,8 +578,10 @@ power check, typical corner, functional mode, activity of the final
 netlists). The top's own cells draw 24.72 mW, and each partition is counted at
 20.0 mW, its own sign-off figure at the time (19.98 mW) rounded up. A rebuild
 of the same partition reads 19.95 mW (record "Power of release 1.2"). The
-workload keeps a partition busy in about 59% of the cycles (505 passes of 44
-cycles in 37,776), and 78% of those passes train. Most of the power goes into
+workload keeps a partition busy in about 78% of the cycles (partition 0 makes
+667 passes of 44 cycles in 37,771), and every one of those passes trains,
+since the bench sets every line's train bit before the first sample and never
+clears it (record "Partition power measures P1 to P4"). Most of the power goes into
 registers that are clocked in every cycle whether they take new data or not,
 and into clock trees of small clusters. A register of ``sg13g2_sdfrbpq_1``
 that is clocked in every cycle draws about 4.5 uW at 115 MHz even when its
@@ -600,23 +602,23 @@ removes work whose result is never used.
    * - partition, clock tree and gates
      - 3.55
      - 2.45
-     -
+     - 2.60
    * - partition, registers
      - 6.19
      - 4.85
-     -
+     - 4.83
    * - partition, logic
      - 3.63
      - 3.2
-     -
+     - 3.27
    * - partition, SRAMs
      - 6.57
      - 6.0
-     -
+     - 6.57
    * - partition, total (goal 16.5)
      - 19.95
      - 16.5
-     -
+     - 17.27
    * - top own cells, clock tree and gates
      - 7.03
      - 5.0
@@ -633,6 +635,10 @@ removes work whose result is never used.
      - 104.72
      - 81.4
      -
+
+The partition's figures of release 2.0 are sign-off's after P1 to P5 (record
+"Partition power measures P1 to P4"). They miss the goal by 0.77 mW, mainly
+because P1 saves nothing on the workload run.
 
 Measures
 ~~~~~~~~
@@ -653,8 +659,9 @@ record "Power of release 1.2".
        training passes, as before.
      - While a line does not train, the lane's error sign is forced to 0 and
        its words are not written back, so those reads and registers give
-       nothing that is used. 22% of the passes do not train.
-     - 0.6 mW of SRAM reads, 0.5 mW of lane registers and logic
+       nothing that is used. The saving appears once training stops, which
+       the workload run never does.
+     - none on the workload run
    * - P2. Every SRAM read capture register loads only in the cycle after a
        read, behind a gate in the SRAM wrapper.
      - 156 capture flops in the partition (0.71 mW) are clocked in every
