@@ -42,6 +42,9 @@ Date        Level          Stage reached    WNS (ns)    TNS (ns)   Hold (ns)  Ov
 2026-12-24  teq_top        ECO 1, new RC    +0.878      0          +0.125     --        0       531,871 um2
 2026-12-24  teq_top        slack group      +0.879      0          +0.125     --        --      531,871 um2
 2026-12-24  teq_top        routed, ECO RTL  +0.981      0          +0.116     --        0       529,698 um2
+2026-12-24  teq_partition  routed, tree     +0.503      0          +0.116     --        --      322,860 um2
+2026-12-24  teq_partition  routed, P1-P4    +0.464      0          +0.119     --        0       326,006 um2
+2026-12-24  teq_partition  timing, P1-P4    +0.359      0          +0.130     --        --      326,006 um2
 ==========  =============  ===============  ==========  =========  =========  ========  ======  ===========
 
 Timing is at the slow corner with ideal clocks and wires estimated from the placement. Overflow
@@ -109,3 +112,9 @@ layout.
 
 The last row is the top laid out again from the RTL that holds ECO 1, with the flow's own
 figures on its extraction and the router's count of faults (record "ECO 1 folded into the RTL").
+
+The last three rows come from the record "Partition power measures P1 to P4": release 1.2's
+RTL through the flow with the new clock tree, and the same flow after the four RTL measures
+(the flow's own figures on its extraction, and the router's checker on the final database), and
+sign-off's slack, clocks and electrical groups on that layout, whose hold is the removal of the
+reset synchronizer at the fast corner. The power check gave 19.02 and 17.27 mW.

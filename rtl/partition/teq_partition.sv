@@ -75,6 +75,7 @@ module teq_partition #(
   teq_sample_buffer u_sample_buffer (
     .clk        (clk),
     .rst_n      (reset_n),
+    .scan_en    (scan_en),
     .clear_done (clear_done),
     .smp_valid  (smp_valid),
     .smp_ready  (smp_ready),
@@ -178,6 +179,7 @@ module teq_partition #(
     .pass_index     (pass_index),
     .pass_x         (pass_x),
     .pass_step      (pass_step),
+    .pass_train     (pass_train),
     .clear_active   (clear_active),
     .clear_addr     (clear_addr[7:0]),
     .window         (window),
@@ -190,9 +192,11 @@ module teq_partition #(
     .CANDIDATES (CANDIDATES)
   ) u_target (
     .clk          (clk),
+    .scan_en      (scan_en),
     .slot         (slot),
     .pass_line    (pass_line),
     .pass_phase   (pass_phase),
+    .pass_train   (pass_train),
     .pass_delay   (pass_delay),
     .clear_active (clear_active),
     .clear_addr   (clear_addr),
@@ -257,6 +261,7 @@ module teq_partition #(
       .LANES (LANES)
     ) u_port (
       .clk          (clk),
+      .scan_en      (scan_en),
       .slot         (slot),
       .pass_line    (pass_line),
       .pass_train   (pass_train),
@@ -347,6 +352,7 @@ module teq_partition #(
   teq_probe_output u_probe_output (
     .clk          (clk),
     .rst_n        (reset_n),
+    .scan_en      (scan_en),
     .pass_start   (pass_start),
     .result_room  (result_room),
     .result_push  (result_push),
