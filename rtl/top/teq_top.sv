@@ -313,6 +313,9 @@ module teq_top #(
   logic [3:0]   port_prb_ready;
   logic [119:0] port_prb_data;
 
+  // A slice's gates may use its in_valid or out_ready only where a register of
+  // the top drives it (LOCAL_VALID, LOCAL_READY). The partitions' valid and
+  // ready outputs and prbN_ready come in late within their port budgets.
   for (genvar p = 0; p < 4; p++) begin : g_link
     logic        sel_mid_valid;
     logic        sel_mid_ready;
@@ -323,10 +326,13 @@ module teq_top #(
 
     // selection, two slices
     teq_reg_slice #(
-      .WIDTH (9)
+      .WIDTH        (9),
+      .LOCAL_VALID  (1'b1),
+      .LOCAL_READY  (1'b1)
     ) u_sel_slice0 (
       .clk       (clk),
       .rst_n     (core_rst_n),
+      .scan_en   (scan_en),
       .in_valid  (issue_valid[p]),
       .in_ready  (issue_ready[p]),
       .in_data   (issue_data[9*p +: 9]),
@@ -336,10 +342,13 @@ module teq_top #(
     );
 
     teq_reg_slice #(
-      .WIDTH (9)
+      .WIDTH        (9),
+      .LOCAL_VALID  (1'b1),
+      .LOCAL_READY  (1'b0)
     ) u_sel_slice1 (
       .clk       (clk),
       .rst_n     (core_rst_n),
+      .scan_en   (scan_en),
       .in_valid  (sel_mid_valid),
       .in_ready  (sel_mid_ready),
       .in_data   (sel_mid_data),
@@ -350,10 +359,13 @@ module teq_top #(
 
     // probe, two slices
     teq_reg_slice #(
-      .WIDTH (30)
+      .WIDTH        (30),
+      .LOCAL_VALID  (1'b0),
+      .LOCAL_READY  (1'b1)
     ) u_prb_slice0 (
       .clk       (clk),
       .rst_n     (core_rst_n),
+      .scan_en   (scan_en),
       .in_valid  (part_prb_valid[p]),
       .in_ready  (part_prb_ready[p]),
       .in_data   (part_prb_data[30*p +: 30]),
@@ -362,11 +374,16 @@ module teq_top #(
       .out_data  (prb_mid_data)
     );
 
+    // the marker bit stays on the free clock, so prbN_marker is known from reset on
     teq_reg_slice #(
-      .WIDTH (30)
+      .WIDTH        (30),
+      .LOCAL_VALID  (1'b1),
+      .LOCAL_READY  (1'b0),
+      .UNGATED_BITS (1)
     ) u_prb_slice1 (
       .clk       (clk),
       .rst_n     (core_rst_n),
+      .scan_en   (scan_en),
       .in_valid  (prb_mid_valid),
       .in_ready  (prb_mid_ready),
       .in_data   (prb_mid_data),
@@ -377,10 +394,13 @@ module teq_top #(
 
     // samples
     teq_reg_slice #(
-      .WIDTH (15)
+      .WIDTH        (15),
+      .LOCAL_VALID  (1'b1),
+      .LOCAL_READY  (1'b0)
     ) u_smp_slice (
       .clk       (clk),
       .rst_n     (core_rst_n),
+      .scan_en   (scan_en),
       .in_valid  (fifo_valid[p]),
       .in_ready  (fifo_ready[p]),
       .in_data   (fifo_data[15*p +: 15]),
@@ -391,10 +411,13 @@ module teq_top #(
 
     // configuration request and response
     teq_reg_slice #(
-      .WIDTH (28)
+      .WIDTH        (28),
+      .LOCAL_VALID  (1'b1),
+      .LOCAL_READY  (1'b0)
     ) u_req_slice (
       .clk       (clk),
       .rst_n     (core_rst_n),
+      .scan_en   (scan_en),
       .in_valid  (router_req_valid[p]),
       .in_ready  (router_req_ready[p]),
       .in_data   (router_req_data),
@@ -404,10 +427,13 @@ module teq_top #(
     );
 
     teq_reg_slice #(
-      .WIDTH (16)
+      .WIDTH        (16),
+      .LOCAL_VALID  (1'b0),
+      .LOCAL_READY  (1'b1)
     ) u_rsp_slice (
       .clk       (clk),
       .rst_n     (core_rst_n),
+      .scan_en   (scan_en),
       .in_valid  (part_rsp_valid[p]),
       .in_ready  (part_rsp_ready[p]),
       .in_data   (part_rsp_data[16*p +: 16]),
