@@ -5,6 +5,7 @@
 module teq_score_accum (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        read_enable,
   input  logic        read_odd,
   input  logic [8:0]  read_address,
@@ -24,6 +25,7 @@ module teq_score_accum (
     logic [8:0]  pending_address;
     logic [63:0] pending_data;
     logic        load;
+    logic        pending_clock;
 
     assign read_here = read_enable && (read_odd == m[0]);
     assign load      = write_enable && (write_odd == m[0]);
@@ -39,7 +41,15 @@ module teq_score_accum (
       end
     end
 
-    always_ff @(posedge clk) begin
+    // write register data
+    teq_clock_gate u_pending_gate (
+      .clk     (clk),
+      .enable  (load),
+      .scan_en (scan_en),
+      .gclk    (pending_clock)
+    );
+
+    always_ff @(posedge pending_clock) begin
       if (load) begin
         pending_address <= write_address;
         pending_data    <= write_data;

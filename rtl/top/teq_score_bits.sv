@@ -4,6 +4,7 @@ module teq_score_bits
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [1:0]  window,
   input  logic [7:0]  gap,
 
@@ -54,7 +55,17 @@ module teq_score_bits
     end
   end
 
-  always_ff @(posedge clk) begin
+  // stage 7 data
+  logic s7_clock;
+
+  teq_clock_gate u_s7_gate (
+    .clk     (clk),
+    .enable  (s6_valid),
+    .scan_en (scan_en),
+    .gclk    (s7_clock)
+  );
+
+  always_ff @(posedge s7_clock) begin
     s7_first_bin <= s6_bin == 5'd0;
     s7_bits      <= bits;
   end
@@ -68,7 +79,17 @@ module teq_score_bits
     end
   end
 
-  always_ff @(posedge clk) begin
+  // stage 8 data
+  logic s8_clock;
+
+  teq_clock_gate u_s8_gate (
+    .clk     (clk),
+    .enable  (s7_score),
+    .scan_en (scan_en),
+    .gclk    (s8_clock)
+  );
+
+  always_ff @(posedge s8_clock) begin
     if (s7_score) begin
       s8_score <= (s7_first_bin ? 16'd0 : s8_score) + {12'd0, s7_bits};
     end

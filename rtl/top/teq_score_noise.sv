@@ -6,6 +6,7 @@ module teq_score_noise
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        s4_valid,
   input  logic [4:0]  s4_line,
@@ -58,7 +59,17 @@ module teq_score_noise
     end
   end
 
-  always_ff @(posedge clk) begin
+  // stage 5 data
+  logic s5_clock;
+
+  teq_clock_gate u_s5_gate (
+    .clk     (clk),
+    .enable  (s4_valid),
+    .scan_en (scan_en),
+    .gclk    (s5_clock)
+  );
+
+  always_ff @(posedge s5_clock) begin
     s5_line      <= s4_line;
     s5_bin       <= s4_bin;
     s5_last      <= s4_last;
@@ -84,7 +95,17 @@ module teq_score_noise
     end
   end
 
-  always_ff @(posedge clk) begin
+  // stage 6 data
+  logic s6_clock;
+
+  teq_clock_gate u_s6_gate (
+    .clk     (clk),
+    .enable  (s5_valid),
+    .scan_en (scan_en),
+    .gclk    (s6_clock)
+  );
+
+  always_ff @(posedge s6_clock) begin
     s6_line      <= s5_line;
     s6_bin       <= s5_bin;
     s6_last      <= s5_last;

@@ -6,6 +6,7 @@
 module teq_score_order (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        fft_valid,
   output logic        fft_ready,
@@ -176,7 +177,18 @@ module teq_score_order (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Stage 1 data load with every beat taken, in order or not, since in_valid
+  // is a register and in_order a deep decode.
+  logic s1_clock;
+
+  teq_clock_gate u_s1_gate (
+    .clk     (clk),
+    .enable  (in_valid),
+    .scan_en (scan_en),
+    .gclk    (s1_clock)
+  );
+
+  always_ff @(posedge s1_clock) begin
     s1_line  <= in_line;
     s1_bin   <= in_bin;
     s1_re    <= in_re;

@@ -56,6 +56,7 @@ module teq_score_unit #(
   teq_score_order u_order (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .fft_valid    (fft_valid),
     .fft_ready    (fft_ready),
     .fft_re       (fft_re),
@@ -100,6 +101,7 @@ module teq_score_unit #(
   teq_score_accum u_accum (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .read_enable    (read_enable),
     .read_odd       (read_odd),
     .read_address   (read_address),
@@ -126,6 +128,7 @@ module teq_score_unit #(
   teq_score_welford u_welford (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .s1_valid       (s1_valid),
     .s1_line        (s1_line),
     .s1_bin         (s1_bin),
@@ -153,6 +156,7 @@ module teq_score_unit #(
   teq_score_noise u_noise (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .s4_valid      (s4_valid),
     .s4_line       (s4_line),
     .s4_bin        (s4_bin),
@@ -181,6 +185,7 @@ module teq_score_unit #(
   teq_score_bits u_bits (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .window       (window),
     .gap          (gap),
     .s6_valid     (s6_valid),

@@ -7,6 +7,7 @@ module teq_score_welford
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        s1_valid,
   input  logic [4:0]  s1_line,
@@ -52,7 +53,17 @@ module teq_score_welford
     end
   end
 
-  always_ff @(posedge clk) begin
+  // stage 2 data
+  logic s2_clock;
+
+  teq_clock_gate u_s2_gate (
+    .clk     (clk),
+    .enable  (s1_valid),
+    .scan_en (scan_en),
+    .gclk    (s2_clock)
+  );
+
+  always_ff @(posedge s2_clock) begin
     s2_line  <= s1_line;
     s2_bin   <= s1_bin;
     s2_re    <= s1_re;
@@ -102,7 +113,17 @@ module teq_score_welford
     end
   end
 
-  always_ff @(posedge clk) begin
+  // stage 3 data
+  logic s3_clock;
+
+  teq_clock_gate u_s3_gate (
+    .clk     (clk),
+    .enable  (s2_valid),
+    .scan_en (scan_en),
+    .gclk    (s3_clock)
+  );
+
+  always_ff @(posedge s3_clock) begin
     s3_line     <= s2_line;
     s3_bin      <= s2_bin;
     s3_last     <= s2_last;
@@ -150,7 +171,17 @@ module teq_score_welford
     end
   end
 
-  always_ff @(posedge clk) begin
+  // stage 4 data
+  logic s4_clock;
+
+  teq_clock_gate u_s4_gate (
+    .clk     (clk),
+    .enable  (s3_valid),
+    .scan_en (scan_en),
+    .gclk    (s4_clock)
+  );
+
+  always_ff @(posedge s4_clock) begin
     s4_line       <= s3_line;
     s4_bin        <= s3_bin;
     s4_last       <= s3_last;
