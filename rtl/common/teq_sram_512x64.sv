@@ -1,6 +1,7 @@
 // 512x64 single-port SRAM with its read capture register
 module teq_sram_512x64 (
   input  logic          clk,
+  input  logic          scan_en,
   input  logic          enable,
   input  logic          write,
   input  logic [8:0]  addr,
@@ -32,8 +33,23 @@ module teq_sram_512x64 (
     .A_BIST_BM   ('0)
   );
 
-  // capture at the macro, no logic in front
+  // capture gate, open in the cycle after a read
+  logic read_done;
+  logic capture_clock;
+
   always_ff @(posedge clk) begin
+    read_done <= enable && !write;
+  end
+
+  teq_clock_gate u_capture_gate (
+    .clk     (clk),
+    .enable  (read_done),
+    .scan_en (scan_en),
+    .gclk    (capture_clock)
+  );
+
+  // capture at the macro, no logic in front
+  always_ff @(posedge capture_clock) begin
     rdata <= macro_dout;
   end
 

@@ -57,13 +57,14 @@ module teq_score_accum (
     end
 
     teq_sram_512x64 u_sram (
-      .clk    (clk),
-      .enable (read_here || pending),
-      .write  (!read_here),
-      .addr   (read_here ? read_address : pending_address),
-      .wdata  (pending_data),
-      .wmask  ({64{1'b1}}),
-      .rdata  (read_data[m])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (read_here || pending),
+      .write   (!read_here),
+      .addr    (read_here ? read_address : pending_address),
+      .wdata   (pending_data),
+      .wmask   ({64{1'b1}}),
+      .rdata   (read_data[m])
     );
   end
 

@@ -2,6 +2,7 @@
 module teq_score_memory (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        score_write,
   input  logic [7:0]  score_address,
   input  logic        score_upper,
@@ -31,13 +32,14 @@ module teq_score_memory (
   end
 
   teq_sram_256x32 u_sram (
-    .clk    (clk),
-    .enable (score_write || read_issue),
-    .write  (score_write),
-    .addr   (score_write ? score_address : read_address),
-    .wdata  ({score_value, score_value}),
-    .wmask  (score_upper ? 32'hFFFF_0000 : 32'h0000_FFFF),
-    .rdata  (read_data)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (score_write || read_issue),
+    .write   (score_write),
+    .addr    (score_write ? score_address : read_address),
+    .wdata   ({score_value, score_value}),
+    .wmask   (score_upper ? 32'hFFFF_0000 : 32'h0000_FFFF),
+    .rdata   (read_data)
   );
 
 endmodule

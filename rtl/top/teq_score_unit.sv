@@ -236,6 +236,7 @@ module teq_score_unit #(
   teq_score_memory u_memory (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .score_write   (score_write),
     .score_address (score_address),
     .score_upper   (score_upper),
