@@ -5,6 +5,7 @@
 module teq_apb_core (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // crossing
   input  logic        request,
@@ -66,12 +67,32 @@ module teq_apb_core (
   end
 
   // core copies of the held fields and the held result, no reset
-  always_ff @(posedge clk) begin
+  logic access_clock;
+  logic result_clock;
+
+  teq_clock_gate u_access_gate (
+    .clk     (clk),
+    .enable  (begin_access),
+    .scan_en (scan_en),
+    .gclk    (access_clock)
+  );
+
+  teq_clock_gate u_result_gate (
+    .clk     (clk),
+    .enable  (respond),
+    .scan_en (scan_en),
+    .gclk    (result_clock)
+  );
+
+  always_ff @(posedge access_clock) begin
     if (begin_access) begin
       access_addr  <= held_addr;
       access_write <= held_write;
       access_wdata <= held_wdata;
     end
+  end
+
+  always_ff @(posedge result_clock) begin
     if (respond) begin
       core_rdata <= access_rdata;
       core_error <= access_error;

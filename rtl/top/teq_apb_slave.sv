@@ -9,6 +9,7 @@
 module teq_apb_slave (
   input  logic        apb_clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        core_up,
   input  logic [15:0] apb_addr,
   input  logic        apb_sel,
@@ -71,6 +72,21 @@ module teq_apb_slave (
       held_write <= apb_write;
       held_wdata <= apb_wdata;
     end
+  end
+
+  // read data
+  // The gate opens while the synchronized acknowledge meets the request,
+  // which covers complete without the APB ports.
+  logic rdata_clock;
+
+  teq_clock_gate u_rdata_gate (
+    .clk     (apb_clk),
+    .enable  (request && acknowledge_sync),
+    .scan_en (scan_en),
+    .gclk    (rdata_clock)
+  );
+
+  always_ff @(posedge rdata_clock) begin
     if (complete) begin
       apb_rdata <= core_rdata;
     end

@@ -3,6 +3,7 @@
 module teq_cfg_router (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         cfg_start,
   input  logic [1:0]   cfg_part,
   input  logic         cfg_write,
@@ -50,7 +51,17 @@ module teq_cfg_router (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // response data
+  logic answer_clock;
+
+  teq_clock_gate u_answer_gate (
+    .clk     (clk),
+    .enable  (waiting),
+    .scan_en (scan_en),
+    .gclk    (answer_clock)
+  );
+
+  always_ff @(posedge answer_clock) begin
     if (answer) begin
       cfg_rdata <= rsp_data[16*cfg_part +: 16];
     end

@@ -186,7 +186,19 @@ module teq_regs #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // read data
+  // The gate opens at every access start and every late answer, which
+  // covers each load below with registers alone.
+  logic answer_clock;
+
+  teq_clock_gate u_answer_gate (
+    .clk     (clk),
+    .enable  (access_start || score_read_valid || cfg_done),
+    .scan_en (scan_en),
+    .gclk    (answer_clock)
+  );
+
+  always_ff @(posedge answer_clock) begin
     if (answer_now) begin
       access_rdata <= local_data;
       access_error <= unlisted;

@@ -2,6 +2,7 @@
 module teq_score_issue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [7:0]  pending,
   input  logic [47:0] selection,
   output logic [7:0]  issue_clear,
@@ -36,7 +37,16 @@ module teq_score_issue (
   end
 
   // line, candidate, mode
-  always_ff @(posedge clk) begin
+  logic data_clock;
+
+  teq_clock_gate u_data_gate (
+    .clk     (clk),
+    .enable  (load),
+    .scan_en (scan_en),
+    .gclk    (data_clock)
+  );
+
+  always_ff @(posedge data_clock) begin
     if (load) begin
       out_data <= {lowest, selection[6*lowest +: 6]};
     end

@@ -252,6 +252,7 @@ module teq_score_unit #(
     teq_score_issue u_issue (
       .clk         (clk),
       .rst_n       (rst_n),
+      .scan_en     (scan_en),
       .pending     (pending[8*p +: 8]),
       .selection   (selection[48*p +: 48]),
       .issue_clear (issue_clear[8*p +: 8]),

@@ -106,6 +106,7 @@ module teq_top #(
   teq_apb_slave u_apb_slave (
     .apb_clk     (apb_clk),
     .rst_n       (apb_core_rst_n),
+    .scan_en     (scan_en),
     .core_up     (apb_core_up),
     .apb_addr    (apb_addr),
     .apb_sel     (apb_sel),
@@ -135,6 +136,7 @@ module teq_top #(
   teq_apb_core u_apb_core (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .request      (request),
     .held_addr    (held_addr),
     .held_write   (held_write),
@@ -223,6 +225,7 @@ module teq_top #(
   teq_cfg_router u_cfg_router (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .cfg_start (cfg_start),
     .cfg_part  (cfg_part),
     .cfg_write (cfg_write),
