@@ -695,6 +695,64 @@ slot that a measure leaves free (the target memory in slots 20 to
 20 + ``CANDIDATES`` - 1 of a pass that does not train), firmware keeps the
 slot rule of section Slot table, so its access timing does not change.
 
+At the top, a gate's enable never takes a partition port or a chip port,
+because those arrive late within their port budgets, while the enable must
+be at the gate about 0.3 ns before the registers' clock. Each link slice is
+therefore told whether its ``in_valid`` and its ``out_ready`` come from a
+register of the top. The data register opens for an input transfer or a skid
+word, since the skid word moves up when ``out_ready`` rises with no transfer
+at the input. Without a local ``in_valid`` the only enable left would be open
+nearly always, and the data register stays on the free clock. The skid
+register opens for an input transfer while the output is stalled. Where
+``in_valid`` is not local the slice's ``in_ready`` stands in for the transfer,
+and where ``out_ready`` is not local a held output word stands in for the
+stall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - ``in_valid`` from
+     - ``out_ready`` from
+     - Data register
+   * - ``sel_slice0``
+     - issue register
+     - ``sel_slice1``
+     - gated
+   * - ``sel_slice1``
+     - ``sel_slice0``
+     - partition port
+     - gated
+   * - ``prb_slice0``
+     - partition port
+     - ``prb_slice1``
+     - free clock
+   * - ``prb_slice1``
+     - ``prb_slice0``
+     - chip port
+     - gated, but the marker bit on the free clock
+   * - ``smp_slice``
+     - sample FIFO
+     - partition port
+     - gated
+   * - ``req_slice``
+     - configuration router
+     - partition port
+     - gated
+   * - ``rsp_slice``
+     - partition port
+     - configuration router
+     - free clock
+
+The marker bit of ``prb_slice1`` follows its input from reset on as before, so
+``prbP_marker`` is known while ``prbP_valid`` is low. The other data outputs
+of a slice now hold the last beat while ``valid`` is low, which the links
+allow. New gates at the top sit only in front of registers without an
+asynchronous clear, so none of them is held open in reset. The order check's
+symbol counts and the sweep's per-line bits have such a clear and keep their
+clock. The input registers behind the ``fft_*`` and ``smp_*`` ports keep
+theirs too, because only the ports tell when they load.
+
 Clock trees
 ~~~~~~~~~~~
 
