@@ -35,6 +35,9 @@ Date        Level          Stage reached    WNS (ns)    TNS (ns)   Hold (ns)  Ov
 2026-12-23  teq_top        metal rehearsal  +0.879      0          +0.125     --        0       531,871 um2
 2026-12-23  teq_top        ECO 1, metal     +0.914      0          +0.127     --        0       531,871 um2
 2026-12-23  teq_top        whole sign-off   +0.879      0          +0.125     --        0       531,871 um2
+2026-12-24  teq_top        routed, before   +0.881      0          +0.120     --        --      524,160 um2
+2026-12-24  teq_top        routed, gated    +0.991      0          +0.120     --        0       537,556 um2
+2026-12-24  teq_top        sign-off groups  +0.949      0          +0.122     --        --      537,556 um2
 ==========  =============  ===============  ==========  =========  =========  ========  ======  ===========
 
 Timing is at the slow corner with ideal clocks and wires estimated from the placement. Overflow
@@ -92,3 +95,8 @@ The last two rows come from the record "Release 1.2": ECO 1 made in metal on rel
 routed top (the flow's own figures on its extraction, and the router's checker over the whole
 changed layout), and the top's sign-off of the changed layout, which failed only ``rebuilt``
 until the committed views were renewed and then passed at ``--release``.
+
+The last three rows come from the record "Power measures of the top": the top rebuilt by make at
+commit cdeb389 as the baseline and again with the clock gates of T1 to T3 and P2 (the flow's
+own figures on its extraction, and the router's count of faults), then sign-off's slack,
+clocks and electrical groups on the gated layout, which passed.
