@@ -45,6 +45,9 @@ Date        Level          Stage reached    WNS (ns)    TNS (ns)   Hold (ns)  Ov
 2026-12-24  teq_partition  routed, tree     +0.503      0          +0.116     --        --      322,860 um2
 2026-12-24  teq_partition  routed, P1-P4    +0.464      0          +0.119     --        0       326,006 um2
 2026-12-24  teq_partition  timing, P1-P4    +0.359      0          +0.130     --        --      326,006 um2
+2026-12-24  teq_top        routed, before   +0.881      0          +0.120     --        --      524,160 um2
+2026-12-24  teq_top        routed, gated    +0.991      0          +0.120     --        0       537,556 um2
+2026-12-24  teq_top        sign-off groups  +0.949      0          +0.122     --        --      537,556 um2
 ==========  =============  ===============  ==========  =========  =========  ========  ======  ===========
 
 Timing is at the slow corner with ideal clocks and wires estimated from the placement. Overflow
@@ -118,3 +121,8 @@ RTL through the flow with the new clock tree, and the same flow after the four R
 (the flow's own figures on its extraction, and the router's checker on the final database), and
 sign-off's slack, clocks and electrical groups on that layout, whose hold is the removal of the
 reset synchronizer at the fast corner. The power check gave 19.02 and 17.27 mW.
+
+The last three rows come from the record "Power measures of the top": the top rebuilt by make at
+commit cdeb389 as the baseline and again with the clock gates of T1 to T3 and P2 (the flow's
+own figures on its extraction, and the router's count of faults), then sign-off's slack,
+clocks and electrical groups on the gated layout, which passed.
