@@ -9,12 +9,12 @@ set_kit_rc
 
 # Clock tree
 # The cells' fanout limit of 8 holds on clock nets too, so no cluster or tree buffer drives more.
-# Clusters may span 150 um, which holds eight of the lanes' registers, and the smallest buffer
-# drives a cluster where it meets the slew (Specification, section Power). The skew bound keeps
-# the builder from trading skew for slack at the port registers.
+# Clusters may span 150 um, and every cluster is driven by the smallest buffer, which costs more
+# leaves but draws least (Specification, section Power). The skew bound keeps the builder from
+# trading skew for slack at the port registers.
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-    -sink_clustering_size 8 -sink_clustering_max_diameter 150 -max_skew 0.15
+    -sink_clustering_buffer sg13g2_buf_2 -sink_clustering_size 8 -sink_clustering_max_diameter 150 -max_skew 0.15
 set_propagated_clock [all_clocks]
 report_clock_skew
 
