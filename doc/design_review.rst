@@ -422,3 +422,39 @@ counts; and the IR-drop share.
      - T3 names ``core_rdata`` and ``access_wdata`` on ``clk``, and the target
        memory's arbiter keeps the slots reserved.
      - ``test=firmware`` target accesses
+   * - W14
+     - P6 did not say in which slot the product reads its tap. Read through
+       the update's selector in the update slot, the product would take the
+       old tap (c[0] = 0 and c_new[0] = 64 give a product of 0 for 6400), and
+       one slot later with the same offset it would take the next, unchanged
+       tap.
+     - major
+     - The product of slot ``8 j + 2 i + 4 + t`` reads tap ``t`` through a
+       selector on the update's offset registered one slot later, which is
+       when the shifted word's top tap was read before.
+     - ``test=workload``, ``test=precision`` and the model's check of every
+       probe result and selection
+   * - W15
+     - P6's saving was derived from five clock edges a word, which gives half
+       of the group's 1.54 mW, and the figure stated would have left the
+       partition at 16.57 mW.
+     - minor
+     - Each tap is clocked at its word's load and at its own update (8 of 44
+       slots). The saving is restated as 1.1 mW less 0.2 mW for the
+       selectors and the gates.
+     - sign-off's power check of the partition
+   * - W16
+     - P6 said the taps load from the capture register, which leaves out the
+       seed at training start, so a line that trains again would keep its
+       old coefficients.
+     - minor
+     - The taps load from the capture register or from the seed.
+     - ``test=resets`` and ``test=workload``, which start training on every
+       line after a reset
+   * - W17
+     - P6 did not show that its selectors earn their place against narrowing
+       the word's gate alone.
+     - minor
+     - The word's gate already opens only in the load and update slots, so
+       narrowing it saves nothing, and the plan says so.
+     - the Specification's measure table

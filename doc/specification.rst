@@ -683,16 +683,22 @@ record "Power of release 1.2".
      - 0.9 mW, and 0.2 mW more from the leaf buffers behind the gates of P2
        to P4
    * - P6. Each lane keeps its coefficient word as four tap registers of 16
-       bits, each behind its own gate. A tap register loads from the capture
-       register when its word is loaded, and once more in the slot in which
-       its own tap is updated. The update takes its tap, and the product its
-       newly updated tap, through a selector on the offset within the word,
-       and the word written back is the four taps in order, as before.
+       bits, each behind its own gate. At the word's load slot all four load
+       from the capture register, or from the seed at training start. Tap
+       ``t`` loads once more at the end of its update slot ``8 j + 2 i + 3 +
+       t``. The update reads tap ``t`` through a selector on ``t``, and the
+       product of slot ``8 j + 2 i + 4 + t`` reads the updated tap ``t``
+       through a selector on the same offset one slot later, as the shifted
+       word's top tap was read before. The word written back is the four
+       taps in order, as before.
      - After P1 to P4 the lanes' word registers are the largest group (448
        flops, 1.54 mW). The 64-bit word shifts by one tap in each of four
        update slots, so every flop is clocked five times a word and its data
-       move four times, where each tap changes only once.
-     - 0.8 mW of word registers, less about 0.1 mW for the selectors
+       move four times, where each tap changes only once. Narrowing the word's
+       gate alone saves nothing, since it already opens only in the load and
+       update slots.
+     - 1.1 mW of word registers, less about 0.1 mW for the selectors and 0.1
+       mW for the 21 more gates
    * - T1. The link slices' data and skid registers load only on a transfer,
        except where the only enable that would save anything depends on a
        partition or chip port.
