@@ -1,12 +1,13 @@
 // Candidate lane
 //
-// The lane loads one coefficient word at a time, updates its four taps with
-// the sign-error LMS step of the previous pass (one tap a slot, shifting the
-// new tap in at the top so the word is in order after four slots), multiplies
-// each new tap with its sample and accumulates the 16 products. After the last
-// product it subtracts d * 2**14 and keeps the sign of the error, which the
-// error store saves for the line's next pass. In a pass that does not train
-// the lane's gates stay closed and the sign it keeps is 0.
+// The lane loads one coefficient word at a time into four tap registers,
+// updates one tap a slot with the sign-error LMS step of the previous pass,
+// multiplies each new tap with its sample and accumulates the 16 products.
+// Each tap has its own gate, so it is clocked only at the word's load and at
+// its own update. After the last product the lane subtracts d * 2**14 and
+// keeps the sign of the error, which the error store saves for the line's next
+// pass. In a pass that does not train the lane's gates stay closed and the
+// sign it keeps is 0.
 module teq_lane #(
   parameter int CANDIDATE = 0
 ) (
@@ -35,11 +36,12 @@ module teq_lane #(
   localparam logic [5:0] SUBTRACT_SLOT  = 6'(33 + 2 * SCHEDULE);
   localparam logic [5:0] SIGN_SLOT      = 6'(34 + 2 * SCHEDULE);
 
-  localparam logic [63:0] SEED_WORD = 64'h0000_0000_0000_4000;
+  localparam logic [15:0] SEED_TAP = 16'h4000;
 
   // Controls are decoded one slot ahead and registered. Each word is loaded
   // at offset 0 from its load slot, its taps are updated at 1 to 4,
-  // multiplied at 2 to 5 and accumulated at 3 to 6.
+  // multiplied at 2 to 5 and accumulated at 3 to 6. The tap offset names the
+  // tap of an update slot and rests at 0 in every other slot.
   logic [5:0] next_slot;
   logic [5:0] load_offset;
   logic [5:0] update_offset;
@@ -62,6 +64,7 @@ module teq_lane #(
   logic target_load;
   logic sign_load;
   logic sign_store;
+  logic [1:0] tap_offset;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -75,6 +78,7 @@ module teq_lane #(
       target_load    <= 1'b0;
       sign_load      <= 1'b0;
       sign_store     <= 1'b0;
+      tap_offset     <= 2'd0;
     end else begin
       load           <= (load_offset < 6'd32) && (load_offset[2:0] == 3'd0);
       load_first     <= (load_offset == 6'd0);
@@ -86,20 +90,32 @@ module teq_lane #(
       target_load    <= (next_slot == TARGET_SLOT);
       sign_load      <= (next_slot == SIGN_LOAD_SLOT);
       sign_store     <= (next_slot == SIGN_SLOT);
+      tap_offset     <= ((update_offset < 6'd32) && !update_offset[2]) ? update_offset[1:0] : 2'd0;
     end
   end
 
+  // tap registers, tap 0 in bits 15:0 of the word
+  logic [3:0][15:0] taps;
+
+  assign word = taps;
+
   // tap update: sat16(c + s * (w[k+1] >>> step)), with -v as ~v plus a carry
+  //
+  // The step is taken only in update slots. The history moves update_sample
+  // in nearly every slot of a training pass, and tap_new reaches the data
+  // inputs of all four taps, so they would toggle behind closed gates.
   logic signed [15:0] tap;
+  logic               step_active;
   logic signed [16:0] step_term;
   logic               step_carry;
   logic signed [16:0] tap_sum;
   logic signed [15:0] tap_new;
 
-  assign tap        = word[15:0];
-  assign step_term  = sign[0] ? 17'(signed'(sign[1] ? ~update_sample : update_sample)) : 17'sd0;
-  assign step_carry = sign[0] && sign[1];
-  assign tap_sum    = 17'(tap) + step_term + 17'(step_carry);
+  assign tap         = taps[tap_offset];
+  assign step_active = update && sign[0];
+  assign step_term   = step_active ? 17'(signed'(sign[1] ? ~update_sample : update_sample)) : 17'sd0;
+  assign step_carry  = step_active && sign[1];
+  assign tap_sum     = 17'(tap) + step_term + 17'(step_carry);
 
   always_comb begin
     if (!pass_train) begin
@@ -111,29 +127,47 @@ module teq_lane #(
     end
   end
 
-  // coefficient word
-  logic word_clk;
+  // coefficient taps
+  for (genvar t = 0; t < 4; t++) begin : g_tap
+    logic [15:0] seed;
+    logic [15:0] value;
+    logic        tap_clk;
 
-  teq_clock_gate u_word_gate (
-    .clk     (clk),
-    .enable  (pass_train && (load || update)),
-    .scan_en (scan_en),
-    .gclk    (word_clk)
-  );
+    assign seed = (t == 0 && load_first) ? SEED_TAP : 16'd0;
 
-  always_ff @(posedge word_clk) begin
-    if (!load) begin
-      word <= {tap_new, word[63:16]};
-    end else if (!pass_train_start) begin
-      word <= coef_rdata;
-    end else begin
-      word <= load_first ? SEED_WORD : 64'd0;
+    teq_clock_gate u_tap_gate (
+      .clk     (clk),
+      .enable  (pass_train && (load || (update && tap_offset == 2'(t)))),
+      .scan_en (scan_en),
+      .gclk    (tap_clk)
+    );
+
+    always_ff @(posedge tap_clk) begin
+      if (!load) begin
+        value <= tap_new;
+      end else if (!pass_train_start) begin
+        value <= coef_rdata[16 * t +: 16];
+      end else begin
+        value <= seed;
+      end
     end
+
+    assign taps[t] = value;
   end
 
   // product of the newest tap
+  //
+  // The product of tap t is made one slot after its update, when the offset
+  // already names tap t + 1, so it reads the tap below the offset. After the
+  // last update the offset falls back to 0, which selects tap 3 for the last
+  // product.
+  logic [1:0]         product_offset_tap;
+  logic signed [15:0] product_tap;
   logic signed [27:0] product;
   logic               product_clk;
+
+  assign product_offset_tap = tap_offset - 2'd1;
+  assign product_tap        = taps[product_offset_tap];
 
   teq_clock_gate u_product_gate (
     .clk     (clk),
@@ -143,7 +177,7 @@ module teq_lane #(
   );
 
   always_ff @(posedge product_clk) begin
-    product <= signed'(word[63:48]) * signed'(product_sample);
+    product <= product_tap * signed'(product_sample);
   end
 
   // target sample, kept negated
