@@ -48,6 +48,9 @@ Date        Level          Stage reached    WNS (ns)    TNS (ns)   Hold (ns)  Ov
 2026-12-24  teq_top        routed, before   +0.881      0          +0.120     --        --      524,160 um2
 2026-12-24  teq_top        routed, gated    +0.991      0          +0.120     --        0       537,556 um2
 2026-12-24  teq_top        sign-off groups  +0.949      0          +0.122     --        --      537,556 um2
+2026-12-24  teq_partition  routed, P6       +0.452      0          +0.133     --        0       334,142 um2
+2026-12-24  teq_partition  timing, P6       +0.422      0          +0.133     --        --      334,142 um2
+2026-12-24  teq_top        routed, P6       +0.698      0          +0.126     --        0       544,278 um2
 ==========  =============  ===============  ==========  =========  =========  ========  ======  ===========
 
 Timing is at the slow corner with ideal clocks and wires estimated from the placement. Overflow
@@ -126,3 +129,9 @@ The last three rows come from the record "Power measures of the top": the top re
 commit cdeb389 as the baseline and again with the clock gates of T1 to T3 and P2 (the flow's
 own figures on its extraction, and the router's count of faults), then sign-off's slack,
 clocks and electrical groups on the gated layout, which passed.
+
+The last three rows come from the record "Lane tap registers (P6)": the partition routed with the
+lanes' tap registers (the flow's own figures on its extraction, and the router's count of
+faults), sign-off's slack, clocks and electrical groups on that layout, whose setup figure is
+the recovery of the reset synchronizer at the slow corner, and the top rebuilt by make on the new
+partition views. The power check gave 16.32 mW.
