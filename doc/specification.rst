@@ -602,15 +602,15 @@ removes work whose result is never used.
    * - partition, clock tree and gates
      - 3.55
      - 2.45
-     - 2.60
+     - 2.07
    * - partition, registers
      - 6.19
      - 4.85
-     - 4.83
+     - 4.19
    * - partition, logic
      - 3.63
      - 3.2
-     - 3.27
+     - 3.49
    * - partition, SRAMs
      - 6.57
      - 6.0
@@ -618,7 +618,7 @@ removes work whose result is never used.
    * - partition, total (goal 16.5)
      - 19.95
      - 16.5
-     - 17.27
+     - 16.32
    * - top own cells, clock tree and gates
      - 7.03
      - 5.0
@@ -636,9 +636,10 @@ removes work whose result is never used.
      - 81.4
      -
 
-The partition's figures of release 2.0 are sign-off's after P1 to P5 (record
-"Partition power measures P1 to P4"). They miss the goal by 0.77 mW, mainly
-because P1 saves nothing on the workload run.
+The partition's figures of release 2.0 are sign-off's after P1 to P6 (record
+"Lane tap registers (P6)"). They meet the goal with 0.18 mW to spare, although
+P1 saves nothing on the workload run. P6 alone took the partition from 16.75
+to 16.32 mW, while its logic rose by 0.22 mW.
 
 Measures
 ~~~~~~~~
