@@ -9,10 +9,11 @@ set_kit_rc
 
 # Outline
 # The width is fixed, so that the four instances tile the top, and holds one SRAM strip and the
-# control column east of it. The height follows from the area of the scan netlist at the
-# starting utilization, so it follows the number of candidates.
-set utilization 0.54
+# control column east of it. The height was derived at RTL freeze from the scan netlist's area at
+# 54% utilization (778.68 um at seven candidates) and is frozen since, so that the top keeps its
+# floorplan. Release 2.0's tap registers start it at 54.7%.
 set outline_width 1320.0
+set outline_height 778.68
 set margin 2.88
 set halo 10.0
 set row 3.78
@@ -31,7 +32,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 proc width_of {inst} { ord::dbu_to_microns [[$inst getMaster] getWidth] }
 proc height_of {inst} { ord::dbu_to_microns [[$inst getMaster] getHeight] }
 set width [expr {$outline_width - 2 * $margin}]
-set height [expr {ceil(($cell_area + $macro_area) / $utilization / $width / $row) * $row}]
+set height $outline_height
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
     $cell_area $macro_area $width $height [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
 
