@@ -825,14 +825,15 @@ its span of 60 um. The top's clock power falls with the leaves that the gates
 of T1 to T3 close.
 
 Every spare cluster must keep a leaf net of the clock tree with fewer than
-eight sinks, behind no gate, within 150 um, so that a metal change can clock
-a spare flop (section Spare cells). The partition meets this. At the top, T2
-leaves no ungated register in the east half of the score strip, and three of
-its clusters there have their nearest free leaf 155 to 232 um away in the
-layouts tried (smaller leaf clusters did not change that). A spare flop there
-gets a clock wire of up to 250 um, which adds about 40 fF and some 20 ps to
-that leaf, and the change's own sign-off judges it like any other timing, so
-the top's reach is 250 um.
+eight sinks, behind no gate, near it, so that a metal change can clock a
+spare flop (section Spare cells). Since P1 to P6 and T1 to T3 gate nearly all
+registers of the lane band and of the score strip, some clusters there have
+no ungated register near them. In release 2.0's layouts the farthest free leaf
+is 169 um from a partition cluster and 185 um from a top cluster (smaller leaf
+clusters did not change that at the top). A spare flop there gets a clock wire
+of up to 250 um, which adds about 40 fF and some 20 ps to that leaf, and the
+change's own sign-off judges it like any other timing, so the reach is 250
+um at both levels.
 
 Spare cells
 -----------

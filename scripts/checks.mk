@@ -286,16 +286,16 @@ define spare_distance_bad
 endef
 
 # A clock leaf with a free slot, behind no gate, near every spare cluster of a routed level, and
-# the same check seen to fail with the reach cut to 1 um. The top's score strip has no ungated
-# register since its stages are gated, so its clusters there reach farther (Specification,
-# section Power).
-SPARE_LEAF_REACH_TOP_UM := 250
+# the same check seen to fail with the reach cut to 1 um. Since the lanes and the score strip are
+# gated, some clusters have no ungated register near them, so a free leaf may be farther than
+# the registers are (Specification, section Power).
+SPARE_LEAF_REACH_UM := 250
 .PHONY: spare-leaves spare-leaves-bad
 spare-leaves:
 	@$(call present,$(P)/final.def $(TOP_RELEASE)/final.def)
 	@mkdir -p $(CHECKS)
-	python3 scripts/spare_leaves.py teq_partition $(P)/final.def $(CHECKS)/teq_partition.spare_leaves.tsv $(SPARE_REACH_UM)
-	python3 scripts/spare_leaves.py teq_top $(TOP_RELEASE)/final.def $(CHECKS)/teq_top.spare_leaves.tsv $(SPARE_LEAF_REACH_TOP_UM)
+	python3 scripts/spare_leaves.py teq_partition $(P)/final.def $(CHECKS)/teq_partition.spare_leaves.tsv $(SPARE_LEAF_REACH_UM)
+	python3 scripts/spare_leaves.py teq_top $(TOP_RELEASE)/final.def $(CHECKS)/teq_top.spare_leaves.tsv $(SPARE_LEAF_REACH_UM)
 
 spare-leaves-bad:
 	@$(call present,$(P)/final.def)
