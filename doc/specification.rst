@@ -700,6 +700,14 @@ record "Power of release 1.2".
        update slots.
      - 1.1 mW of word registers, less about 0.1 mW for the selectors and 0.1
        mW for the 21 more gates
+   * - P7. The lane's multiplier takes the history's product sample only in
+       product slots, and zero in every other slot.
+     - After P6 the lanes' logic is the largest part left besides the SRAMs
+       (3.55 mW). The history's samples move in every slot of a training
+       pass, and the multiplier followed them in the half of the slots whose
+       product is never taken.
+     - 0.9 mW of logic (the project's estimate at the tree stage, 16.46 to
+       15.52 mW)
    * - T1. The link slices' data and skid registers load only on a transfer,
        except where the only enable that would save anything depends on a
        partition or chip port.
@@ -1009,3 +1017,44 @@ start-up check of ``INFO``, which every run makes, since ``INFO`` reads
 revision 1 where the bench expects 2 (record "ECO 1 folded into the RTL").
 Release 2.0 lays the top out again from this RTL, so the base layout itself
 carries the change and reads revision 2. The partition's RTL is not touched.
+
+The power recovery of release 2.0 makes the changes below, each the measure of
+section Power that its reason line in the record "Power of release 1.2"
+supports. None changes a value that the ports or the registers show, and the
+bench in ``tb/`` passes on each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason (record "Power of release 1.2")
+   * - 7af5441, 2475da7
+     - P2: the SRAM wrappers' capture registers load only after a read
+     - 156 capture flops in the partition and 160 at the top clocked in every
+       cycle
+   * - 5500e3d
+     - P1: the lanes' reads and gates only in training passes
+     - the lanes' registers, 3.09 mW, and the coefficient SRAMs, 5.66 mW
+   * - da5f94c
+     - P3: the history's schedule registers behind one gate
+     - the history's registers, 1.41 mW, 168 of them clocked in every cycle
+   * - 80cb6fb
+     - P4: the probe output, response data and sample buffer behind gates
+     - registers with a load enable clocked in every cycle
+   * - ee0c5c3
+     - P6: the lane's word as four gated tap registers
+     - the lanes' word registers, the largest group (448 flops)
+   * - (this release)
+     - P7: the multiplier's sample held at zero outside product slots
+     - the partition's logic, 3.63 mW, most of it in the lanes
+   * - a03b8f2
+     - T1: the link slices' data and skid registers behind gates
+     - the link slices' 1,180 flops, 5.37 mW
+   * - c8337a9
+     - T2: one gate for each score pipeline stage
+     - the score unit's registers, 7.12 mW
+   * - 49e082e
+     - T3: the bridge's core half, register block, router and issue
+       registers behind gates
+     - 2,854 top flops over 2.5 uW each, 13.42 mW together

@@ -169,6 +169,12 @@ module teq_lane #(
   assign product_offset_tap = tap_offset - 2'd1;
   assign product_tap        = taps[product_offset_tap];
 
+  // The sample reaches the multiplier only in product slots, so that the multiplier does not
+  // follow the history's samples, which move in every slot of a training pass.
+  logic signed [11:0] product_operand;
+
+  assign product_operand = product_enable ? signed'(product_sample) : 12'sd0;
+
   teq_clock_gate u_product_gate (
     .clk     (clk),
     .enable  (pass_train && product_enable),
@@ -177,7 +183,7 @@ module teq_lane #(
   );
 
   always_ff @(posedge product_clk) begin
-    product <= product_tap * signed'(product_sample);
+    product <= product_tap * product_operand;
   end
 
   // target sample, kept negated
