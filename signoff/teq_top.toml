@@ -154,7 +154,7 @@ sources.VSS = [
 figure = "power_mw"
 max = 84.0
 
-# The kit's extra DRC rules took over an hour on the top's 6.2 mm2 and never finished; a release
+# The kit's extra DRC rules had not finished after 55 minutes on the top's 6.2 mm2; a release
 # leaves them out for a block of this size, and every other run now does the same.
 [decks]
 extra_rules = false
