@@ -289,6 +289,17 @@ uses it. This row is what that found.
        They were derived from the RTL and measured by a phase sweep of
        ``teq_top``'s RTL (200 phases at 115 MHz, 100 at 80 MHz) in a
        simulation that is not kept in the project.
+   * - P4
+     - The hand-off SPEF was the router's own extraction, with 3.05% more
+       capacitance than sign-off's in the partition and 2.16% more at the
+       top (up to 16.6% on the top's TopMetal1 clock nets), so timing from
+       the hand-off files read up to 0.109 ns less setup slack than sign-off
+       on the same layout.
+     - minor
+     - The finish stages extract the final layouts with OpenROAD and the
+       kit's rules, as sign-off does. The SPEFs now agree net by net.
+     - the record "Hand-off extraction against sign-off": every hand-off
+       timing row within 1 ps of sign-off on release 1.2's layouts
 
 Review of the power plan
 ------------------------
@@ -458,3 +469,4 @@ counts; and the IR-drop share.
      - The word's gate already opens only in the load and update slots, so
        narrowing it saves nothing, and the plan says so.
      - the Specification's measure table
+

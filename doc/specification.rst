@@ -837,7 +837,7 @@ eight sinks, behind no gate, near it, so that a metal change can clock a
 spare flop (section Spare cells). Since P1 to P6 and T1 to T3 gate nearly all
 registers of the lane band and of the score strip, some clusters there have
 no ungated register near them. In release 2.0's layouts the farthest free leaf
-is 169 um from a partition cluster and 185 um from a top cluster (smaller leaf
+is 146 um from a partition cluster and 175 um from a top cluster (smaller leaf
 clusters did not change that at the top). A spare flop there gets a clock wire
 of up to 250 um, which adds about 40 fF and some 20 ps to that leaf, and the
 change's own sign-off judges it like any other timing, so the reach is 250

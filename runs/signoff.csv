@@ -1,18 +1,18 @@
 name,figure,value
 teq_partition,bench_sample_cycles,44
 teq_partition,bench_select_latency,14
-teq_partition,cell_area_um2,329147
+teq_partition,cell_area_um2,333746
 teq_partition,core_area_um2,1.02337e+06
 teq_partition,die_area_um2,1.02786e+06
 teq_partition,excepted_endpoints,0
 teq_partition,exceptions,4
-teq_partition,hold_slack_ns,0.134246
+teq_partition,hold_slack_ns,0.129261
 teq_partition,period_ns,8.695
-teq_partition,power_mw,19.9521
-teq_partition,setup_slack_ns,0.451652
-teq_partition,synth_cells,15834
-teq_partition,timed_endpoints,11638
-teq_partition,wire_length_um,1.00295e+06
+teq_partition,power_mw,15.5533
+teq_partition,setup_slack_ns,0.467621
+teq_partition,synth_cells,16802
+teq_partition,timed_endpoints,11802
+teq_partition,wire_length_um,1.0596e+06
 teq_top,bench_sample_cycles,44
 teq_top,bench_select_latency,14
 teq_top,cell_area_um2,531871
