@@ -15,16 +15,16 @@ teq_partition,timed_endpoints,11802
 teq_partition,wire_length_um,1.0596e+06
 teq_top,bench_sample_cycles,44
 teq_top,bench_select_latency,14
-teq_top,cell_area_um2,531871
+teq_top,cell_area_um2,541687
 teq_top,core_area_um2,6.16783e+06
 teq_top,die_area_um2,6.1861e+06
 teq_top,excepted_endpoints,377
 teq_top,exceptions,13
-teq_top,hold_slack_ns,0.124839
+teq_top,hold_slack_ns,0.119559
 teq_top,max_delays_ns,38.695
 teq_top,period_ns,8.695
-teq_top,power_mw,104.719
-teq_top,setup_slack_ns,0.878565
-teq_top,synth_cells,23335
-teq_top,timed_endpoints,22314
-teq_top,wire_length_um,2.27758e+06
+teq_top,power_mw,76.3222
+teq_top,setup_slack_ns,0.977683
+teq_top,synth_cells,23699
+teq_top,timed_endpoints,22466
+teq_top,wire_length_um,2.34818e+06
