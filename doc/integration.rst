@@ -482,36 +482,53 @@ the same.
 
 The static IR-drop limit is 3% of the supply, shared as 1.5% in the partition
 and 1.5% at the top, because the drops of the two levels add. Both figures come
-from the whole sign-off runs of the two levels in the record "Release 1.1", at
+from the whole sign-off runs of the two levels in the record "Release 2.0", at
 the typical corner on the workload run.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - ``VDD``
-     - ``VSS``
+     - Drop
      - Limit
    * - partition, fed at its TopMetal1 pins
-     - 0.046% (0.55 mV)
-     - 0.041% (0.50 mV)
+     - 0.035% (0.42 mV)
      - 1.5%
    * - top, fed at the points above (estimate)
-     - 0.34% (4.1 mV)
-     - 0.31% (3.7 mV)
+     - 0.22% (2.6 mV)
      - 1.5%
    * - both levels added
-     - 0.39%
-     - 0.35%
+     - 0.25%
      - 3%
 
-The top's figure is an estimate. Its run counts each partition at the 20 mW
+For the chip's supply plan, the block draws the figures below on the bench's
+workload run (1.2 V, typical corner, activity of the final netlists, the whole
+run as the window). The top's run counts each partition at 15.6 mW, the
+partition's own figure of 15.55 mW rounded up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Release 1.2
+     - Release 2.0
+   * - one partition
+     - 19.95 mW
+     - 15.55 mW
+   * - the top's own cells and SRAMs
+     - 24.72 mW
+     - 13.93 mW
+   * - the block, with four partitions
+     - 104.72 mW
+     - 76.32 mW
+
+The top's figure is an estimate. Its run counts each partition at the 15.6 mW
 of the partition's own workload through the partition's abstract, and the
 activity comes from a simulation without cell delays, so glitch power is left
 out. The 3% is the block's own and counts from the feed points, so the drop in
 the chip's grid up to them is not part of it and must have a limit of its own in
 the chip's budget. By the allocation no part of the 3% is left to the chip. By
-the measured figures 2.61% of it is unused on ``VDD`` and 2.65% on ``VSS``, and
+the measured figures 2.75% of it is unused, and
 that is what a chip budget that counts from its pads through this block could
 give to the chip's grid.
 

@@ -602,15 +602,15 @@ removes work whose result is never used.
    * - partition, clock tree and gates
      - 3.55
      - 2.45
-     - 2.07
+     - 2.24
    * - partition, registers
      - 6.19
      - 4.85
-     - 4.19
+     - 4.09
    * - partition, logic
      - 3.63
      - 3.2
-     - 3.49
+     - 2.66
    * - partition, SRAMs
      - 6.57
      - 6.0
@@ -618,28 +618,29 @@ removes work whose result is never used.
    * - partition, total (goal 16.5)
      - 19.95
      - 16.5
-     - 16.32
+     - 15.55
    * - top own cells, clock tree and gates
      - 7.03
      - 5.0
-     -
+     - 4.63
    * - top own cells, registers
      - 13.73
      - 6.5
-     -
+     - 5.32
    * - top own cells, logic and SRAMs
      - 3.96
      - 3.9
-     -
-   * - top with four partitions at 16.5 (goal 84.0)
-     - 104.72
-     - 81.4
-     -
+     - 3.98
+   * - top with four partitions (goal 84.0)
+     - 104.72 (partitions at 20.0)
+     - 81.4 (partitions at 16.5)
+     - 76.32 (partitions at 15.6)
 
-The partition's figures of release 2.0 are sign-off's after P1 to P6 (record
-"Lane tap registers (P6)"). They meet the goal with 0.18 mW to spare, although
-P1 saves nothing on the workload run. P6 alone took the partition from 16.75
-to 16.32 mW, while its logic rose by 0.22 mW.
+The figures of release 2.0 are sign-off's whole runs of both levels (record
+"Release 2.0"). The partition meets its goal by 0.95 mW and the top by 7.7 mW.
+P1 saves nothing on the workload run, since every pass of that run trains, and
+the partition's SRAM power is release 1.2's. The top counts each partition at
+its sign-off figure of 15.55 mW rounded up to 15.6 mW.
 
 Measures
 ~~~~~~~~
