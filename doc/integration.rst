@@ -730,10 +730,8 @@ Port budgets document.
 What was run
 ------------
 
-The rows of record "Release 1.2" ran on release 1.2's layouts, whose top is
-release 1.1's routed top changed in metal. The top that release 2.0 lays out
-from its RTL has had only the runs of record "ECO 1 folded into the RTL", and
-its whole sign-off has not been run.
+Every row below ran on release 2.0's layouts, which make lays out from
+``rtl/`` as it stands.
 
 .. list-table::
    :header-rows: 1
@@ -741,65 +739,48 @@ its whole sign-off has not been run.
    * - Run
      - Result
      - Record
-   * - sign-off of the partition at ``--release``
-     - ``SIGNOFF PASS``, setup +0.452 ns, hold +0.134 ns, DRC 0, LVS clean
-     - "Release 1.2"
-   * - sign-off of the top at ``--release``, on the layout changed by ECO 1
-     - ``SIGNOFF PASS``, setup +0.879 ns, hold +0.125 ns, DRC 0, LVS clean,
-       ``frozen`` with 0 cells added, removed, resized or moved, gate-level
-       runs from every start
-     - "Release 1.2"
+   * - whole sign-off of the partition, and at ``--release`` in a fresh
+       clone
+     - ``SIGNOFF PASS``, power 15.55 mW, setup +0.468 ns, hold +0.129 ns,
+       DRC 0, LVS clean
+     - "Release 2.0"
+   * - whole sign-off of the top, and at ``--release`` in a fresh clone
+     - ``SIGNOFF PASS``, power 76.32 mW, setup +0.978 ns, hold +0.120 ns,
+       DRC 0, LVS clean, gate-level runs from every start, the planted
+       faults caught
+     - "Release 2.0"
    * - flat timing of both levels (``make flat-timing``)
-     - func setup +0.470 ns (slow), hold +0.128 ns (fast), shift setup
-       +7.321 ns, 0 of 1,920 crossings over budget
-     - "Release 1.2"
+     - func setup +0.404 ns (slow), hold +0.120 ns (fast), shift setup
+       +7.473 ns, 0 of 1,920 crossings over budget
+     - "Release 2.0"
    * - clock skew of both levels (``make clock-skew``)
-     - passed, largest crossing skew 0.382 ns against 0.8 ns
-     - "Release 1.2"
+     - passed, largest crossing skew 0.317 ns against 0.8 ns
+     - "Release 2.0"
    * - scan shift simulation (``make scan-shift-partition scan-shift-top``)
      - all 4 chains of the partition and all 20 of the top shift
-     - "Release 1.2"
+     - "Release 2.0"
    * - four-state reset simulation (``make fourstate``)
-     - no unknown control output after 700 cycles, on the revision's RTL,
-       its synthesized netlist and the changed layout
-     - "Release 1.2"
-   * - gate-level runs on both released netlists (``make gatesim-layout
+     - no unknown control output after 700 cycles, on the RTL, its
+       synthesized netlist and the routed layout
+     - "Release 2.0"
+   * - gate-level runs on both netlists (``make gatesim-layout
        gatesim-running``)
      - ``BENCH PASS`` for the order and the running-bit runs, from unknown
        state and from three random starts
-     - "Release 1.2"
-   * - running-bit run on release 1.1's sweep block
-     - fails on bit 26, seven cycles after the window end
-     - "Release 1.2"
-   * - bench, design and lock groups of both levels' sign-off, on the RTL
-       with ECO 1
-     - passed, the running run among the top's
-     - "ECO 1 folded into the RTL"
-   * - ``make ci`` on the RTL with ECO 1
-     - ``ci: 5 passed, 0 failed``, with the early sign-off of the top's
-       synthesized netlist
-     - "ECO 1 folded into the RTL"
-   * - running-bit run on release 2.0's rebuilt netlists (``make
-       gatesim-running``)
-     - ``BENCH PASS`` from unknown state and from three random starts
-     - "ECO 1 folded into the RTL"
-   * - running-bit run on the RTL of release 2.0 with release 1.1's running
-       bit, by hand (the top's planted fault
-       ``running_bit_at_window_end``)
-     - fails on bit 26, seven cycles after the window end, and passes
-       without the fault
-     - "ECO 1 folded into the RTL"
-   * - base layers of ECO 1 (``make base-layers``)
-     - all 10 base layers equal to release 1.1's routed top
-     - "Release 1.2"
-   * - spare distance (``make spare-distance``)
-     - largest register distance 128.6 um (partition) and 136.4 um (top),
-       limit 150 um
-     - "Release 1.1"
-   * - extraction of both levels against sign-off's, and the hand-off's
-       timing scripts on release 1.2's layouts
-     - SPEFs equal net by net (was +3.05% and +2.16%), every hand-off row
-       within 1 ps of sign-off (top slow setup +0.878 ns against +0.879 ns)
+     - "Release 2.0"
+   * - the four metal-only examples on the routed top (``make metal-top``)
+     - each made with 0 router and 0 antenna violations, base layers equal
+       after the revision edit
+     - "Release 2.0"
+   * - spare distance and spare leaves (``make spare-distance
+       spare-leaves``)
+     - every register within 142.1 um (partition) and 141.0 um (top) of a
+       cluster, a free ungated clock leaf within 146 um and 175 um of every
+       cluster
+     - "Release 2.0"
+   * - extraction of both levels against sign-off's
+     - SPEFs equal net by net, every hand-off timing row within 1 ps of
+       sign-off (on release 1.2's layouts)
      - "Hand-off extraction against sign-off"
 
 The top's sign-off times the partitions through their timing views, so its
@@ -817,9 +798,12 @@ Not run:
 * There is no chip-level timing. The port budgets and the clock insertion above
   stand in for it.
 * Flat timing and the clock skew check were not run at the typical corner.
-* Four mutants survive the bench within its bars (three at the top, one in the
-  partition). The record "Closure of both levels" gives the reason why each
-  changes no output, read from the RTL and not run.
+* Seven mutants survive the bench within its bars (four at the top, three in
+  the partition), listed in the README. The bench is locked, so none was
+  given a new test.
+* The partition's power measures were compared cycle by cycle with the RTL
+  before them in lockstep simulations that are not kept in the project, and
+  P7 had no such run.
 
 The top's static drop and power, and the slow and fast parasitics of the flat
 runs, are estimates, as noted where they are given.

@@ -51,6 +51,9 @@ Date        Level          Stage reached    WNS (ns)    TNS (ns)   Hold (ns)  Ov
 2026-12-24  teq_partition  routed, P6       +0.452      0          +0.133     --        0       334,142 um2
 2026-12-24  teq_partition  timing, P6       +0.422      0          +0.133     --        --      334,142 um2
 2026-12-24  teq_top        routed, P6       +0.698      0          +0.126     --        0       544,278 um2
+2026-12-24  teq_partition  routed, P7       +0.442      0          +0.131     --        0       333,746 um2
+2026-12-24  teq_partition  whole sign-off   +0.468      0          +0.129     --        0       333,746 um2
+2026-12-24  teq_top        whole sign-off   +0.978      0          +0.120     --        0       541,687 um2
 ==========  =============  ===============  ==========  =========  =========  ========  ======  ===========
 
 Timing is at the slow corner with ideal clocks and wires estimated from the placement. Overflow
@@ -135,3 +138,7 @@ lanes' tap registers (the flow's own figures on its extraction, and the router's
 faults), sign-off's slack, clocks and electrical groups on that layout, whose setup figure is
 the recovery of the reset synchronizer at the slow corner, and the top rebuilt by make on the new
 partition views. The power check gave 16.32 mW.
+
+The last three rows are release 2.0: the partition routed with P1 to P7 and the outline held at
+1320 x 778.68 um (the flow's own figures), and the whole sign-off runs of both levels that wrote
+``runs/signoff.csv`` (records "Multiplier sample in product slots (P7)" and "Release 2.0").
