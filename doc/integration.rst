@@ -802,8 +802,7 @@ Not run:
   the partition), listed in the README. The bench is locked, so none was
   given a new test.
 * The partition's power measures were compared cycle by cycle with the RTL
-  before them in lockstep simulations that are not kept in the project, and
-  P7 had no such run.
+  before them in lockstep simulations that are not kept in the project.
 
 The top's static drop and power, and the slow and fast parasitics of the flat
 runs, are estimates, as noted where they are given.

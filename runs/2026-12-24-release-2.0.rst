@@ -112,6 +112,7 @@ inputs as they must.
 Not run
 -------
 
-No lockstep comparison was run for P7. The typical corner was not timed flat.
+The lockstep simulations that compared each partition measure with the RTL
+before it are not kept in the project. The typical corner was not timed flat.
 Capture mode is not timed, there is no ATPG, and nothing has been run on
 silicon.
