@@ -32,7 +32,7 @@ Release 1.2's top counted each partition at 20.0 mW and release 2.0's at
 15.6 mW, the partition's own figure rounded up. The measures and the run that
 decided each are in the records "Partition clock tree for power" (P5),
 "Partition power measures P1 to P4", "Lane tap registers (P6)", "Multiplier
-sample in product slots (P7)" and "Top power measures" (T1 to T3). P1 saves
+sample in product slots (P7)" and "Power measures of the top" (T1 to T3). P1 saves
 nothing on this run, because the bench sets every train bit before the first
 sample and never clears it, so every pass trains and the SRAM power stays
 release 1.2's.
