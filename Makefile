@@ -78,7 +78,7 @@ PARTITION_SHIFT_SDC := constraints/teq_partition.shift.sdc
 PARTITION_SETUP := flow/teq_partition/setup.tcl $(FLOW_COMMON) $(PARTITION_SDC)
 
 $(eval $(call stage_inputs,$(P)/synth.inputs,$(PARTITION_DESIGN) $(PARTITION_FILES) tools/synth.tcl $(PARTITION_SDC) $(SIGNOFF_SDC),$(PARTITION_PARAMETERS) $(TOOL_VERSIONS)))
-$(eval $(call stage_inputs,$(P)/floorplan.inputs,$(P)/synth.v $(PARTITION_SETUP) flow/teq_partition/floorplan.tcl flow/teq_partition/pdn.tcl,$(TOOL_VERSIONS)))
+$(eval $(call stage_inputs,$(P)/floorplan.inputs,$(P)/synth.v $(PARTITION_SETUP) flow/teq_partition/floorplan.tcl flow/teq_partition/pins.tcl flow/teq_partition/pdn.tcl,$(TOOL_VERSIONS)))
 $(eval $(call stage_inputs,$(P)/global.inputs,$(P)/floorplan.odb $(PARTITION_SETUP) flow/teq_partition/place.tcl,$(TOOL_VERSIONS)))
 $(eval $(call stage_inputs,$(P)/spares.inputs,$(P)/global.odb $(PARTITION_SETUP) flow/common/spares.tcl flow/teq_partition/spares.tcl,$(TOOL_VERSIONS)))
 $(eval $(call stage_inputs,$(P)/place.inputs,$(P)/spares.odb $(PARTITION_SETUP) flow/teq_partition/place_detail.tcl,$(TOOL_VERSIONS)))

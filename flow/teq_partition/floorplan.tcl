@@ -65,32 +65,9 @@ cut_rows -halo_width_x $halo -halo_width_y [expr {$halo / 2}]
 # Pins
 # All ports face the spine on the east edge, grouped by interface from south to north in the
 # order that the links leave the spine: samples, selection, probes, clock and reset, scan and
-# configuration.
-set groups {
-    {smp_*}
-    {sel_*}
-    {prb_*}
-    {clk rst_n}
-    {scan_*}
-    {cfg_*}
-}
-set ports {}
-foreach group $groups {
-    set names {}
-    foreach pattern $group {
-        foreach port [get_ports $pattern] { lappend names [get_full_name $port] }
-    }
-    lappend ports [lsort -dictionary $names]
-}
-set total [llength [concat {*}$ports]]
-set pitch [expr {floor(0.8 * $height / ($total + 2 * [llength $groups]) / 0.42) * 0.42}]
-set place [expr {0.1 * $height}]
-foreach names $ports {
-    set end [expr {$place + $pitch * ([llength $names] + 1)}]
-    set_io_pin_constraint -pin_names $names -region right:$place-$end
-    set place [expr {$end + $pitch}]
-}
-place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 0.84
+# configuration. Each pin keeps the place it had in release 1.2, whose order is release 1.0's,
+# since the top and the chip are wired to it, whatever the netlist does to the placer's choice.
+source flow/teq_partition/pins.tcl
 set_routing_layers -signal $signal_layers
 
 # Scan flops before the grid
