@@ -835,14 +835,16 @@ of T1 to T3 close.
 
 Every spare cluster must keep a leaf net of the clock tree with fewer than
 eight sinks, behind no gate, near it, so that a metal change can clock a
-spare flop (section Spare cells). Since P1 to P6 and T1 to T3 gate nearly all
-registers of the lane band and of the score strip, some clusters there have
-no ungated register near them. In release 2.0's layouts the farthest free leaf
-is 146 um from a partition cluster and 175 um from a top cluster (smaller leaf
-clusters did not change that at the top). A spare flop there gets a clock wire
-of up to 250 um, which adds about 40 fF and some 20 ps to that leaf, and the
-change's own sign-off judges it like any other timing, so the reach is 250
-um at both levels.
+spare flop (section Spare cells). Since P1 to P7 and T1 to T3 gate nearly all
+registers of the lane band, the links and the score strip, some clusters there
+have no ungated register near them. In release 2.0's layouts the farthest free
+leaf is 154 um from a partition cluster and 283 um from a top cluster (a
+cluster in the strip north of partition 1, among gated link slices), and other
+builds of the same RTL gave 175 to 232 um at the top. Smaller leaf clusters
+did not change that. A spare flop there gets a clock wire of up to 300 um,
+which adds about 50 fF and some 25 ps to that leaf, and the change's own
+sign-off judges it like any other timing, so the reach is 300 um at both
+levels.
 
 Spare cells
 -----------

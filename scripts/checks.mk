@@ -289,7 +289,7 @@ endef
 # the same check seen to fail with the reach cut to 1 um. Since the lanes and the score strip are
 # gated, some clusters have no ungated register near them, so a free leaf may be farther than
 # the registers are (Specification, section Power).
-SPARE_LEAF_REACH_UM := 250
+SPARE_LEAF_REACH_UM := 300
 .PHONY: spare-leaves spare-leaves-bad
 spare-leaves:
 	@$(call present,$(P)/final.def $(TOP_RELEASE)/final.def)
