@@ -492,13 +492,13 @@ the typical corner on the workload run.
      - Drop
      - Limit
    * - partition, fed at its TopMetal1 pins
-     - 0.035% (0.42 mV)
+     - 0.045% (0.54 mV)
      - 1.5%
    * - top, fed at the points above (estimate)
-     - 0.22% (2.6 mV)
+     - 0.22% (2.7 mV)
      - 1.5%
    * - both levels added
-     - 0.25%
+     - 0.27%
      - 3%
 
 For the chip's supply plan, the block draws the figures below on the bench's
@@ -517,10 +517,10 @@ partition's own figure of 15.55 mW rounded up.
      - 15.55 mW
    * - the top's own cells and SRAMs
      - 24.72 mW
-     - 13.93 mW
+     - 14.19 mW
    * - the block, with four partitions
      - 104.72 mW
-     - 76.32 mW
+     - 76.59 mW
 
 The top's figure is an estimate. Its run counts each partition at the 15.6 mW
 of the partition's own workload through the partition's abstract, and the
@@ -528,7 +528,7 @@ activity comes from a simulation without cell delays, so glitch power is left
 out. The 3% is the block's own and counts from the feed points, so the drop in
 the chip's grid up to them is not part of it and must have a limit of its own in
 the chip's budget. By the allocation no part of the 3% is left to the chip. By
-the measured figures 2.75% of it is unused, and
+the measured figures 2.73% of it is unused, and
 that is what a chip budget that counts from its pads through this block could
 give to the chip's grid.
 
@@ -741,20 +741,20 @@ Every row below ran on release 2.0's layouts, which make lays out from
      - Record
    * - whole sign-off of the partition, and at ``--release`` in a fresh
        clone
-     - ``SIGNOFF PASS``, power 15.55 mW, setup +0.468 ns, hold +0.129 ns,
+     - ``SIGNOFF PASS``, power 15.55 mW, setup +0.504 ns, hold +0.132 ns,
        DRC 0, LVS clean
      - "Release 2.0"
    * - whole sign-off of the top, and at ``--release`` in a fresh clone
-     - ``SIGNOFF PASS``, power 76.32 mW, setup +0.978 ns, hold +0.120 ns,
+     - ``SIGNOFF PASS``, power 76.59 mW, setup +0.663 ns, hold +0.125 ns,
        DRC 0, LVS clean, gate-level runs from every start, the planted
        faults caught
      - "Release 2.0"
    * - flat timing of both levels (``make flat-timing``)
-     - func setup +0.404 ns (slow), hold +0.120 ns (fast), shift setup
-       +7.473 ns, 0 of 1,920 crossings over budget
+     - func setup +0.415 ns (slow), hold +0.115 ns (fast), shift setup
+       +7.369 ns, 0 of 1,920 crossings over budget
      - "Release 2.0"
    * - clock skew of both levels (``make clock-skew``)
-     - passed, largest crossing skew 0.317 ns against 0.8 ns
+     - passed, largest crossing skew 0.358 ns against 0.8 ns
      - "Release 2.0"
    * - scan shift simulation (``make scan-shift-partition scan-shift-top``)
      - all 4 chains of the partition and all 20 of the top shift
@@ -774,8 +774,8 @@ Every row below ran on release 2.0's layouts, which make lays out from
      - "Release 2.0"
    * - spare distance and spare leaves (``make spare-distance
        spare-leaves``)
-     - every register within 142.1 um (partition) and 141.0 um (top) of a
-       cluster, a free ungated clock leaf within 146 um and 175 um of every
+     - every register within 129.6 um (partition) and 140.0 um (top) of a
+       cluster, a free ungated clock leaf within 154 um and 283 um of every
        cluster
      - "Release 2.0"
    * - extraction of both levels against sign-off's

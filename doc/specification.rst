@@ -602,15 +602,15 @@ removes work whose result is never used.
    * - partition, clock tree and gates
      - 3.55
      - 2.45
-     - 2.24
+     - 2.23
    * - partition, registers
      - 6.19
      - 4.85
-     - 4.09
+     - 4.11
    * - partition, logic
      - 3.63
      - 3.2
-     - 2.66
+     - 2.64
    * - partition, SRAMs
      - 6.57
      - 6.0
@@ -622,7 +622,7 @@ removes work whose result is never used.
    * - top own cells, clock tree and gates
      - 7.03
      - 5.0
-     - 4.63
+     - 4.87
    * - top own cells, registers
      - 13.73
      - 6.5
@@ -630,14 +630,14 @@ removes work whose result is never used.
    * - top own cells, logic and SRAMs
      - 3.96
      - 3.9
-     - 3.98
+     - 4.00
    * - top with four partitions (goal 84.0)
      - 104.72 (partitions at 20.0)
      - 81.4 (partitions at 16.5)
-     - 76.32 (partitions at 15.6)
+     - 76.59 (partitions at 15.6)
 
 The figures of release 2.0 are sign-off's whole runs of both levels (record
-"Release 2.0"). The partition meets its goal by 0.95 mW and the top by 7.7 mW.
+"Release 2.0"). The partition meets its goal by 0.95 mW and the top by 7.4 mW.
 P1 saves nothing on the workload run, since every pass of that run trains, and
 the partition's SRAM power is release 1.2's. The top counts each partition at
 its sign-off figure of 15.55 mW rounded up to 15.6 mW.

@@ -3,7 +3,7 @@ Release 2.0
 
 Release 2.0 is a power recovery of both levels in a new base layout, with the
 function, ports, outlines, pin order and cycle counts of release 1.2. It is
-commit a602448. The commits after it touch only documents and records.
+commit f4ae747. The commits after it touch only documents and records.
 
 Power
 -----
@@ -11,21 +11,21 @@ Power
 Sign-off's power check on the bench's workload run (typical corner,
 functional mode, activity of the final netlists, the whole run as the window),
 from the whole runs of both levels that wrote ``runs/signoff.csv``
-(``make signoff-partition signoff-top SIGNOFF_RECORD=--record`` at a602448):
+(``make signoff-partition signoff-top SIGNOFF_RECORD=--record`` at f4ae747's design and flow files):
 
 =========================================  ===========  ===========  =====
 mW                                         Release 1.2  Release 2.0  Goal
 =========================================  ===========  ===========  =====
-partition, clock tree and gates            3.550        2.237
-partition, registers                       6.195        4.086
-partition, logic                           3.634        2.656
-partition, SRAMs                           6.574        6.574
-partition, total                           19.952       15.553       16.5
-top's own cells, clock tree and gates      7.026        4.630
-top's own cells, registers                 13.730       5.317
-top's own cells, logic                     1.020        1.033
+partition, clock tree and gates            3.550        2.229
+partition, registers                       6.195        4.108
+partition, logic                           3.634        2.639
+partition, SRAMs                           6.574        6.575
+partition, total                           19.952       15.550       16.5
+top's own cells, clock tree and gates      7.026        4.869
+top's own cells, registers                 13.730       5.324
+top's own cells, logic                     1.020        1.055
 top's own cells, SRAMs                     2.943        2.943
-top, with four partitions                  104.72       76.32        84.0
+top, with four partitions                  104.72       76.59        84.0
 =========================================  ===========  ===========  =====
 
 Release 1.2's top counted each partition at 20.0 mW and release 2.0's at
@@ -48,12 +48,12 @@ Both whole runs passed::
 ==============================  ===============  ===============
 Figure                          Partition        Top
 ==============================  ===============  ===============
-setup slack, slow corner        +0.468 ns        +0.978 ns
-hold slack, fast corner         +0.129 ns        +0.120 ns
-scan shift setup, slow          +18.481 ns       +7.478 ns
-static IR drop                  0.035%           0.22%
-cells synthesized               16,802           23,699 own
-cells placed and routed         20,462           32,085
+setup slack, slow corner        +0.504 ns        +0.663 ns
+hold slack, fast corner         +0.132 ns        +0.125 ns
+scan shift setup, slow          +20.918 ns       +7.375 ns
+static IR drop                  0.045%           0.22%
+cells synthesized               16,802           23,639 own
+cells placed and routed         20,641           32,149
 coverage, lines and branches    100%, 99.4%      100%, 98.3%
 mutants, all and control        27/30, 17/20     26/30, 20/20
 DRC, LVS                        0, clean         0, clean
@@ -71,24 +71,38 @@ rows (1,042,826 um2, over the die area goal), so the height is now held at the
 outline of RTL freeze, where the netlist starts at 54.7% (the floorplan check
 allows 54 +- 2%).
 
+Partition pins
+--------------
+
+A first fresh clone's ``make signoff handoff`` (at a602448) passed both levels
+at ``--release``, but its hand-off showed 110 of the partition's 120 pins away
+from their release 1.2 places: the floorplan constrained each interface group
+to its stretch of the east edge and let the placer order the pins within it,
+and the new netlist changed that order. The partition's floorplan now places
+every pin where release 1.2 had it (``flow/teq_partition/pins.tcl``, generated
+from release 1.2's routed partition by ``scripts/pin_placement.py``), as the
+top's floorplan has done since release 1.1. Both levels were laid out and
+signed off again, and both pin tables now equal release 1.2's, whose order is
+release 1.0's. The figures in this record are those of the second layout.
+
 Own checks
 ----------
 
-``make own-checks`` passed on these layouts (4 min 21 s): the scan shift
+``make own-checks`` passed on these layouts in the fresh clone below: the scan shift
 simulation through all 4 and 20 chains, the four-state reset check, the order
 and running-bit runs on both netlists from unknown state and three random
 starts, the top's floorplan check, flat timing and clock skew across both
 levels, and the spare leaf check.
 
-Flat timing gave func setup +0.404 ns (slow) and hold +0.120 ns (fast), shift
-setup +7.473 ns, and 0 of 1,920 crossings over budget, with the least headroom
-0.601 ns on ``rst_n`` into ``u_part2``. The largest crossing skew was 0.317 ns
+Flat timing gave func setup +0.415 ns (slow) and hold +0.115 ns (fast), shift
+setup +7.369 ns, and 0 of 1,920 crossings over budget, with the least headroom
+0.859 ns on ``scan_in[1]`` into ``u_part3``. The largest crossing skew was 0.358 ns
 against the budgets' 0.8 ns.
 
 The spare leaf check found a clock leaf with a free slot, behind no gate,
-within 146 um of every partition cluster and 175 um of every top cluster,
-against its reach of 250 um. Every register is within 142.1 um of a spare
-cluster in the partition and 141.0 um at the top.
+within 154 um of every partition cluster and 283 um of every top cluster,
+against its reach of 300 um. Every register is within 129.6 um of a spare
+cluster in the partition and 140.0 um at the top.
 
 Metal-only changes on the new base
 ----------------------------------
