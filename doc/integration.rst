@@ -605,18 +605,18 @@ reason for each cell.
      - Where
      - Largest distance from a register
    * - Partition (each of the four instances)
-     - 21
+     - 19
      - among the lanes and the control column, spread over the band between
        the SRAM strips
-     - 128.6 um
+     - 129.6 um
    * - Top
-     - 41
+     - 39
      - along the 300 um spine, across the score unit's strip and along the
        north edge, where the top's registers lie
-     - 136.4 um
+     - 140.0 um
 
 ``make spare-distance`` measures the distances on the routed layouts (record
-"Release 1.1"). No spare lies in an SRAM halo, a channel or the fuse square.
+"Release 2.0"). No spare lies in an SRAM halo, a channel or the fuse square.
 The spare flops' clocks are tied low, off the clock tree and off the scan
 chains, so a change that uses one must connect its clock to a nearby leaf of
 the tree with fewer than eight sinks and its ``RESET_B`` to the level's

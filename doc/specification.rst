@@ -911,17 +911,17 @@ it failing on a layout with the busiest cluster removed.
      - Share of placed cells
      - Largest register distance
    * - Partition
-     - 21
-     - 273
-     - 1.39% of 19,570
-     - 128.6 um
+     - 19
+     - 247
+     - 1.20% of 20,641
+     - 129.6 um
    * - Top
-     - 41
-     - 533
-     - 1.71% of 31,136
-     - 136.4 um
+     - 39
+     - 507
+     - 1.58% of 32,149
+     - 140.0 um
 
-These figures come from the layouts of the record "Release 1.1". Ties
+These figures come from the layouts of the record "Release 2.0" (release 1.1 had 21 and 41 clusters). Ties
 included, the share stays inside 1 to 2% at both levels. The top needs twice
 the partition's clusters for a third more registers, because its registers lie
 in a 300 um spine, a 440 um strip and along the north edge, which no square
