@@ -123,6 +123,23 @@ After the revision edit, ``make base-layers`` found all 10 base layers equal,
 and ``rerouted-nets-bad`` and ``metal-cells-bad`` failed on their spoiled
 inputs as they must.
 
+Fresh clone
+-----------
+
+A clone of f4ae747 with no build folder ran ``make signoff handoff
+SIGNOFF_RECORD=--release`` with an empty home in 37 minutes, exit 0::
+
+    SIGNOFF PASS teq_partition: 31 passed; not applicable: lock, frozen, levels
+    SIGNOFF PASS teq_top: 32 passed; not applicable: lock, frozen
+
+Every own check passed (spare leaves at 154.0 and 283.4 um, crossing skew
+0.358 ns), every hand-off view was built, and the hand-off's own timing came
+within 1 ps of sign-off's in every row. Both pin tables equal release 1.2's.
+The clone's routed DEF and GDS of both levels are byte-equal to those of the
+working build that the record runs read, and its SPEFs differ only in the
+date line. ``.ci/run`` on a clean clone of f4ae747 gave ``ci: 5 passed, 0
+failed`` in 13 minutes.
+
 Not run
 -------
 
