@@ -5,7 +5,8 @@ The TEQ subsystem trains and runs the time-domain equalizers of the 32 lines of
 an ADSL2+ central-office transceiver. Each line's channel is shortened to the
 4-sample cyclic prefix by a 16-tap FIR filter, which is chosen from several
 candidates that adapt in parallel during training. The design is built in IHP
-SG13G2 for 115 MHz and has two levels:
+SG13G2 for 115 MHz, with a second grade at 130 MHz on the same layouts
+(section Speed grade), and has two levels:
 
 * ``teq_partition`` serves eight lines. It holds the candidate lanes, their
   coefficient, history and target memories, the selector and the probe filter.
@@ -29,7 +30,7 @@ Clocks, resets and modes
      - Period
      - Used by
    * - ``clk``
-     - 8.695 ns (115 MHz)
+     - 8.695 ns (115 MHz), or 7.692 ns (130 MHz) in the faster grade
      - every partition, the score unit, the registers, the sample unit, the links
    * - ``apb_clk``
      - 20 ns (50 MHz), asynchronous to ``clk``
@@ -845,6 +846,139 @@ did not change that. A spare flop there gets a clock wire of up to 300 um,
 which adds about 50 fF and some 25 ps to that leaf, and the change's own
 sign-off judges it like any other timing, so the reach is 300 um at both
 levels.
+
+Speed grade
+-----------
+
+The 130 MHz grade runs ``clk`` at 7.692 ns, so that a chip with a faster core
+clock can take the same blocks. Function, cycle counts, outlines, pin order,
+``apb_clk`` and the scan clock are those of the 115 MHz grade. One layout of
+each level serves both grades: synthesis, placement, the clock tree, repair,
+routing and the ECO stage all work against the 130 MHz constraints, and the
+layout is signed off at 7.692 ns and at 8.695 ns. Every path constraint of the
+130 MHz grade is at least as tight as the 115 MHz one (the partition's port
+budgets included), so a layout that meets the first also meets the second.
+
+Path budgets
+~~~~~~~~~~~~
+
+At the slow corner every cell and wire delay carries the 5% late derate, and
+setup uncertainty is 0.26 ns. A path between two scan flops (``sg13g2_sdfrbpq_1``)
+spends about 0.40 ns in clock-to-output and 0.33 ns in setup, so 6.70 ns of
+the 7.692 ns period is left for logic and wire when both ends are clocked
+together. The SRAMs leave far less. The table gives each class of path, what
+its budget leaves, how release 2.0's layouts fare at 7.692 ns (record "Timing
+of release 2.0 at 130 MHz") and what the class needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Budget at the slow corner
+     - Release 2.0 at 7.692 ns
+     - Needs
+   * - SRAM read, 512x64 (top)
+     - access 6.42 ns, 6.74 ns derated, + setup 0.32 + uncertainty 0.26 =
+       7.32 ns, so 0.37 ns for the wire and any clock lead of the macro
+     - +0.008 ns. Two buffers on the data wire take 0.49 ns.
+     - placement: capture register beside the data pin, clock plan
+   * - SRAM read, 512x16 and 256x64 (partition)
+     - access 6.25 and 5.15 ns, 6.56 and 5.41 ns derated, 0.55 ns left at
+       least
+     - +0.546 ns
+     - placement, as above
+   * - SRAM inputs
+     - register and select logic into ``A_ADDR`` and ``A_DIN``, whose setup
+       is negative, but every data input carries hold buffers of up to 0.7 ns
+     - +0.119 ns (partition), +0.830 ns (top)
+     - sizing
+   * - Lane product (partition)
+     - tap select and 16 x 16 multiply, 7.0 ns of logic as synthesized for
+       8.695 ns
+     - -0.484 ns, 31 endpoints
+     - synthesis at 7.692 ns and sizing, split of the operand select if that
+       is short
+   * - Probe filter accumulator (partition)
+     - 32-bit add behind the step decode, 7.2 ns as synthesized for 8.695 ns
+     - -0.476 ns, 10 endpoints
+     - as the lane product
+   * - Welford multiplier (top)
+     - 40-bit product of the step and the deviation
+     - -0.340 ns, 14 endpoints
+     - as the lane product
+   * - Clock gate enables
+     - enable into ``sg13g2_slgcp_1``, setup 0.21 ns
+     - +0.222 ns (top)
+     - placement of the gate beside its enable register
+   * - Partition ports
+     - the grade's budgets (Port budgets document, section The 130 MHz
+       grade), every port registered
+     - +0.401 ns (``rst_n`` into the synchronizer)
+     - none beyond the budgets
+   * - Top ports
+     - the same budgets in ns as at 115 MHz
+     - +0.398 ns (``fft_line``)
+     - none
+   * - Crossings between the levels
+     - the top's share against each partition budget, in flat timing
+     - record "Timing of release 2.0 at 130 MHz"
+     - budgets rederived for the grade
+
+A synthesized netlist meets a period only as well as synthesis was asked to,
+so the lanes, the probe filter and the Welford stage first get synthesis and
+repair at 7.692 ns. Their operands are registered and the logic between is a
+single multiply or add, so a pipeline split is the next step only if that
+falls short. A split would have to stay inside the 44-cycle pass schedule
+(section The pass), and no port's cycle timing may change.
+
+SRAM read and the clock plan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every SRAM output goes straight into a capture register, with no logic
+between (``rtl/common/teq_sram_*.sv``). The placement stage puts each capture
+register in the row just outside its macro's pin edge, below or above its data
+pin, and fixes it there before the chains are stitched, so no later stage
+moves it or puts a buffer on the wire. The wire is then a few microns, and the
+512x64 read keeps about 0.3 ns at 7.692 ns.
+
+The tree builder takes each SRAM clock pin as a sink like a register's. The
+plan is that each capture register is clocked at its SRAM's clock-pin
+latency or later. Useful skew would add to the read what it takes from the
+capture register's next path, and the placement above leaves the read enough
+that we use none. The clock-tree stage stops if any capture register is
+clocked more than 0.05 ns before its SRAM at either corner, and its log gives
+both latencies of every SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock point
+     - Latency target at the slow corner
+   * - Partition registers and SRAM clock pins
+     - the tree's own insertion delay, about 1.2 ns, skew bound 0.15 ns
+   * - Partition capture registers
+     - their SRAM's clock pin, to 0.15 ns later (behind the capture gate)
+   * - Top registers, SRAM clock pins and partition clock pins
+     - balanced, with each partition pin early by its view's insertion delay
+       (about 1.1 ns)
+   * - Top capture registers
+     - their SRAM's clock pin, to 0.15 ns later
+
+Hold at the fast corner costs nothing at the capture register: the SRAMs'
+fastest clock-to-output there is 1.83 ns, against a hold requirement under
+0.1 ns, so even a clock lead of 1.5 ns on the capture side would hold. A
+capture register clocked later by a margin gives that margin away on its own
+next path, which starts in the score unit or a lane and has more than 1 ns
+to spare in release 2.0's layouts.
+
+Port cycle timing
+~~~~~~~~~~~~~~~~~
+
+No port changes its cycle timing in this grade. The sample, FFT, probe and
+selection handshakes, the configuration link and the APB bridge behave cycle
+for cycle as at 115 MHz, and the bench's 44 sample cycles and 14 cycles of
+selection latency stay. The APB bridge's crossing bound is the faster clock's
+period, so it is 7.692 ns in this grade's constraints.
 
 Spare cells
 -----------
