@@ -59,6 +59,7 @@ set paths [find_timing_paths -path_delay max -slack_max $window -group_path_coun
 set file [open $::env(CLASS_OUT) w]
 puts $file "class\tslack_ns\tstart\tend\tx_um\ty_um"
 set counted 0
+set worst [dict create]
 foreach path $paths {
     set start [get_property $path startpoint]
     set end [get_property $path endpoint]
@@ -76,7 +77,20 @@ foreach path $paths {
         }
     }
     puts $file [format "%s\t%.3f\t%s\t%s\t%s\t%s" $class [get_property $path slack] [get_full_name $start] [get_full_name $end] $x $y]
+    if {![dict exists $worst $class]} { dict set worst $class [list $start $end] }
     incr counted
 }
 close $file
+
+# Worst path of each class, with the clock paths of both ends
+set report [file rootname $::env(CLASS_OUT)].paths.rpt
+close [open $report w]
+dict for {class ends} $worst {
+    lassign $ends start end
+    set file [open $report a]
+    puts $file "Class: $class"
+    close $file
+    report_checks -path_delay max -through $start -to $end -format full_clock_expanded -fields {cap slew fanout} -digits 3 >> $report
+}
+
 puts "classes: $counted endpoints within $window ns of failing at the slow corner"
