@@ -38,7 +38,7 @@ sram_lef = $(foreach macro,$(1),$(call view,lef,$(macro).lef,sg13g2_sram))
 design_files = $(shell jq -r '.files[]' $(1))
 design_includes = $(shell jq -r '(.inc // [])[]' $(1))
 
-FLOW_COMMON := flow/common/kit.tcl flow/common/scan.tcl flow/common/report.tcl
+FLOW_COMMON := flow/common/kit.tcl flow/common/scan.tcl flow/common/report.tcl flow/common/capture.tcl
 
 .PHONY: FORCE
 FORCE:
@@ -73,7 +73,7 @@ $(error no source files read from $(PARTITION_DESIGN))
 endif
 PARTITION_INCLUDES := $(call design_includes,$(PARTITION_DESIGN))
 PARTITION_LIBS := $(call sram_slow,$(PARTITION_MACROS))
-PARTITION_SDC := constraints/teq_partition.func.sdc
+PARTITION_SDC := constraints/teq_partition_130.func.sdc
 PARTITION_SHIFT_SDC := constraints/teq_partition.shift.sdc
 PARTITION_SETUP := flow/teq_partition/setup.tcl $(FLOW_COMMON) $(PARTITION_SDC)
 
@@ -174,7 +174,7 @@ $(error no source files read from $(TOP_DESIGN))
 endif
 TOP_INCLUDES := $(call design_includes,$(TOP_DESIGN))
 TOP_LIBS := $(call sram_slow,$(TOP_MACROS)) $(P)/views/teq_partition_slow.lib
-TOP_SDC := constraints/teq_top.func.sdc
+TOP_SDC := constraints/teq_top_130.func.sdc
 TOP_SHIFT_SDC := constraints/teq_top.shift.sdc
 TOP_SETUP := flow/teq_top/setup.tcl $(FLOW_COMMON) $(TOP_SDC) $(PARTITION_ABSTRACT)
 
@@ -187,6 +187,7 @@ $(eval $(call stage_inputs,$(T)/place.inputs,$(T)/spares.odb $(TOP_SETUP) flow/t
 # The top as released: the flow's own routed top and its views
 TOP_RELEASE := $(T)
 TOP_RELEASE_SIGNOFF := signoff/teq_top.toml
+TOP_RELEASE_SIGNOFF_130 := signoff/teq_top_130.toml
 RELEASE_ABSTRACT = $(TOP_ABSTRACT)
 
 $(T)/rtl.f: $(T)/synth.inputs

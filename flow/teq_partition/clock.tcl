@@ -3,7 +3,7 @@
 source flow/teq_partition/setup.tcl
 source flow/teq_partition/corners.tcl
 read_db $build/place.odb
-set sdc constraints/teq_partition.func.sdc
+set sdc $func_sdc
 read_sdc $sdc
 set_kit_rc
 
@@ -21,6 +21,8 @@ report_clock_skew
 # Both modes, with the port budgets now counted from the tree's mean arrival
 read_constraints
 estimate_parasitics -placement
+check_sram_capture_latency slow
+check_sram_capture_latency fast
 foreach scene {slow fast shift_fast} { puts "tree: $scene setup [worst_slack -max -scene $scene] hold [worst_slack -min -scene $scene]" }
 
 # Repair behind the tree

@@ -33,7 +33,7 @@ proc read_constraints {} {
     read_sdc constraints/teq_partition.shift.sdc
     set_propagated_clock [all_clocks]
     set_mode func
-    read_sdc constraints/teq_partition.func.sdc
+    read_sdc $::func_sdc
     set_propagated_clock [all_clocks]
 }
 

@@ -4,7 +4,7 @@ source flow/teq_partition/setup.tcl
 read_kit_lef $macros
 read_verilog $build/synth.v
 link_design teq_partition
-read_sdc constraints/teq_partition.func.sdc
+read_sdc $::func_sdc
 set_kit_rc
 
 # Outline

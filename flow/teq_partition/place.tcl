@@ -3,11 +3,14 @@
 
 source flow/teq_partition/setup.tcl
 read_db $build/floorplan.odb
-read_sdc constraints/teq_partition.func.sdc
+read_sdc $::func_sdc
 set_kit_rc
 
 set density 0.62
 global_placement -density $density -skip_io
+
+# SRAM read capture
+place_sram_captures
 
 # Chains
 stitch_scan_chains clk 0 4 8

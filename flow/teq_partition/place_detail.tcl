@@ -2,7 +2,7 @@
 
 source flow/teq_partition/setup.tcl
 read_db $build/spares.odb
-read_sdc constraints/teq_partition.func.sdc
+read_sdc $::func_sdc
 set_kit_rc
 
 # Repair

@@ -3,9 +3,14 @@
 set build build/teq_partition
 set macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist}
 
+# The layout is built for the 130 MHz grade, whose constraints are tighter than the 115 MHz
+# grade's in every path, so one layout serves both (Specification, section Speed grade).
+set func_sdc constraints/teq_partition_130.func.sdc
+
 source flow/common/kit.tcl
 source flow/common/scan.tcl
 source flow/common/report.tcl
+source flow/common/capture.tcl
 set_thread_count 4
 
 # Every stage times at the slow corner, but for the abstract's views

@@ -11,7 +11,7 @@ read_db $layout/final.odb
 rename set_driving_cell set_driving_cell_of_sdc
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
-read_sdc constraints/teq_top.func.sdc
+read_sdc $::func_sdc
 rename set_driving_cell {}
 rename set_driving_cell_of_sdc set_driving_cell
 set_propagated_clock [all_clocks]

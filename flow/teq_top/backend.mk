@@ -66,15 +66,21 @@ SIGNOFF_JOBS ?= 8
 TOP_SIGNOFF_FILES := $(TOP_DESIGN) $(T)/synth.v $(T)/final.def $(T)/final.gds $(RELEASE_ABSTRACT)
 no_whole_signoff = ! pgrep -af 'signoff run' | grep -v -- '--only\|--early' || { echo "another whole sign-off run is going"; exit 1; }
 
-.PHONY: signoff-top signoff-levels signoff
+.PHONY: signoff-top signoff-top-130 signoff-levels signoff
 signoff-top: $(TOP_SIGNOFF_FILES)
 	@$(no_whole_signoff)
 	signoff run $(TOP_RELEASE_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
-# Both levels, the partition first, since the top's run reads its verdict
-signoff-levels: signoff-partition $(TOP_SIGNOFF_FILES)
+signoff-top-130: $(TOP_SIGNOFF_FILES)
+	@$(no_whole_signoff)
+	signoff run $(TOP_RELEASE_SIGNOFF_130) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+
+# Both levels at both grades, each partition run first, since the top's run of the same grade
+# reads its verdict
+signoff-levels: signoff-partition signoff-partition-130 $(TOP_SIGNOFF_FILES)
 	@$(no_whole_signoff)
 	signoff run $(TOP_RELEASE_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+	signoff run $(TOP_RELEASE_SIGNOFF_130) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 # Everything from a clean checkout, then the project's own checks, which read the layouts and
 # parasitics of both runs

@@ -2,7 +2,7 @@
 
 source flow/teq_top/corners.tcl
 read_db $build/place.odb
-read_sdc constraints/teq_top.func.sdc
+read_sdc $::func_sdc
 apply_port_budgets
 set_kit_rc
 estimate_parasitics -placement
@@ -34,6 +34,8 @@ set_propagated_clock [all_clocks]
 # Both modes, with the port budgets now counted from the tree's mean arrival
 read_constraints
 estimate_parasitics -placement
+check_sram_capture_latency slow
+check_sram_capture_latency fast
 report_clock_latency -include_internal_latency > $build/cts.tree.rpt
 
 # Repair

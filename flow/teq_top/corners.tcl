@@ -36,7 +36,7 @@ proc read_constraints {} {
     read_sdc constraints/teq_top.shift.sdc
     set_propagated_clock [all_clocks]
     set_mode func
-    read_sdc constraints/teq_top.func.sdc
+    read_sdc $::func_sdc
     apply_port_budgets
     set_propagated_clock [all_clocks]
 }

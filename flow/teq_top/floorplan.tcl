@@ -5,7 +5,7 @@ read_kit_lef $macros
 read_lef $partition/teq_partition.lef
 read_verilog $build/synth.v
 link_design teq_top
-read_sdc constraints/teq_top.func.sdc
+read_sdc $::func_sdc
 set_kit_rc
 
 # Outline

@@ -3,11 +3,14 @@
 
 source flow/teq_top/setup.tcl
 read_db $build/floorplan.odb
-read_sdc constraints/teq_top.func.sdc
+read_sdc $::func_sdc
 set_kit_rc
 
 set density 0.55
 global_placement -density $density -skip_io
+
+# SRAM read capture
+place_sram_captures
 
 # Chains
 # Chains 0 to 15 are the partitions' own. The top's core registers take chains 16 to 18, and its

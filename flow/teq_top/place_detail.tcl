@@ -2,7 +2,7 @@
 
 source flow/teq_top/setup.tcl
 read_db $build/spares.odb
-read_sdc constraints/teq_top.func.sdc
+read_sdc $::func_sdc
 set_kit_rc
 
 # Repair

@@ -4,9 +4,15 @@ set build build/teq_top
 set partition build/teq_partition/views
 set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 
+# The layout is built for the 130 MHz grade, whose constraints are tighter than the 115 MHz
+# grade's in every path, so one layout serves both (Specification, section Speed grade).
+set func_sdc constraints/teq_top_130.func.sdc
+set budget_column func_130_ns
+
 source flow/common/kit.tcl
 source flow/common/scan.tcl
 source flow/common/report.tcl
+source flow/common/capture.tcl
 set_thread_count 4
 
 set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "slow"}]
@@ -26,10 +32,16 @@ set signal_layers Metal2-TopMetal1
 proc apply_port_budgets {{margin 0.2}} {
     set file [open scripts/port_budgets.tsv]
     set rows {}
+    set column -1
     foreach line [split [read $file] "\n"] {
         if {$line eq "" || [string index $line 0] eq "#"} { continue }
-        lassign [split $line "\t"] pattern direction func_ns
-        if {$pattern ne "pattern"} { lappend rows [list $pattern $direction $func_ns] }
+        set fields [split $line "\t"]
+        if {[lindex $fields 0] eq "pattern"} {
+            set column [lsearch -exact $fields $::budget_column]
+            continue
+        }
+        if {$column < 0} { error "scripts/port_budgets.tsv has no column $::budget_column" }
+        lappend rows [list [lindex $fields 0] [lindex $fields 1] [lindex $fields $column]]
     }
     close $file
     set count 0
