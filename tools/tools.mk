@@ -46,6 +46,9 @@ simulate_random = $(SIM) sim --threads $(SIM_THREADS) --build-threads $(SIM_THRE
 simulate_activity = $(SIM) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps \
 	--activity $(4) --activity-scope $(5) -f $(1) --top $(2) --seed $(3)
 
+# Elaboration of a file list without a run, which fails where the list does not build: list, top
+elaborate = $(SIM) sim --lint-only --build-threads $(SIM_THREADS) -f $(1) --top $(2)
+
 # Power of a layout: script, log. OpenROAD runs it, because on the same activity the router's
 # report_power read the partition 11% below sign-off, all of it at the registers' clock pins
 # (README.rst). POWER_TOOL=$(PNR) runs it in the router.
