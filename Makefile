@@ -258,6 +258,9 @@ clean-top:
 ## The project's own checks (scan shift, four-state reset, flat timing, floorplan targets)
 -include scripts/checks.mk
 
+## Lockstep comparison of the RTL with earlier releases
+-include scripts/lockstep.mk
+
 ## Clock tree reports, power tables and the power estimate
 -include scripts/power.mk
 
