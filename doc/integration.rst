@@ -802,7 +802,9 @@ Not run:
   the partition), listed in the README. The bench is locked, so none was
   given a new test.
 * The partition's power measures were compared cycle by cycle with the RTL
-  before them in lockstep simulations that are not kept in the project.
+  before them in lockstep simulations that are not kept in the project. The
+  kept lockstep check compares the RTL of both levels with release 1.2's at
+  every port (record "Lockstep comparison with releases 1.2 and 2.0").
 
 The top's static drop and power, and the slow and fast parasitics of the flat
 runs, are estimates, as noted where they are given.

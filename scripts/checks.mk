@@ -32,7 +32,7 @@ define expect_failure
 endef
 
 .PHONY: own-checks
-own-checks: scan-shift-partition scan-shift-top fourstate gatesim-layout gatesim-running check-top-floorplan flat-timing clock-skew spare-leaves
+own-checks: scan-shift-partition scan-shift-top fourstate gatesim-layout gatesim-running check-top-floorplan flat-timing clock-skew spare-leaves lockstep
 
 ## Scan shift
 
