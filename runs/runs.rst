@@ -54,6 +54,8 @@ Date        Level          Stage reached    WNS (ns)    TNS (ns)   Hold (ns)  Ov
 2026-12-24  teq_partition  routed, P7       +0.442      0          +0.131     --        0       333,746 um2
 2026-12-24  teq_partition  whole sign-off   +0.468      0          +0.129     --        0       333,746 um2
 2026-12-24  teq_top        whole sign-off   +0.978      0          +0.120     --        0       541,687 um2
+2026-12-24  teq_top        RTL lockstep     --          --         --         --        --      --
+2026-12-24  teq_partition  RTL lockstep     --          --         --         --        --      --
 ==========  =============  ===============  ==========  =========  =========  ========  ======  ===========
 
 Timing is at the slow corner with ideal clocks and wires estimated from the placement. Overflow
@@ -142,3 +144,10 @@ partition views. The power check gave 16.32 mW.
 The last three rows are release 2.0: the partition routed with P1 to P7 and the outline held at
 1320 x 778.68 um (the flow's own figures), and the whole sign-off runs of both levels that wrote
 ``runs/signoff.csv`` (records "Multiplier sample in product slots (P7)" and "Release 2.0").
+
+The last two rows are the RTL as it stands at commit d36528b compared in
+lockstep with the RTL of releases 1.2 and 2.0 at every port of both levels
+(record "Lockstep comparison with releases 1.2 and 2.0"). They are simulations
+with no layout, so the timing and layout columns are empty. The 16 runs of
+each release passed, with 1,536,595 ``clk`` cycles compared, and every run of
+``make lockstep-bad`` stopped on its planted gate fault.
