@@ -56,6 +56,8 @@ Date        Level          Stage reached    WNS (ns)    TNS (ns)   Hold (ns)  Ov
 2026-12-24  teq_top        whole sign-off   +0.978      0          +0.120     --        0       541,687 um2
 2026-12-24  teq_partition  2.0 at 130 MHz   -0.484      -9.524     +0.132     --        --      333,746 um2
 2026-12-24  teq_top        2.0 at 130 MHz   -0.340      -3.014     +0.125     --        --      541,687 um2
+2026-12-24  teq_top        RTL lockstep     --          --         --         --        --      --
+2026-12-24  teq_partition  RTL lockstep     --          --         --         --        --      --
 ==========  =============  ===============  ==========  =========  =========  ========  ======  ===========
 
 Timing is at the slow corner with ideal clocks and wires estimated from the placement. Overflow
@@ -147,3 +149,10 @@ The last three rows are release 2.0: the partition routed with P1 to P7 and the 
 
 The rows "2.0 at 130 MHz" are release 2.0's routed layouts timed by sign-off's timing groups at
 7.692 ns with the 130 MHz grade's configurations (record "Timing of release 2.0 at 130 MHz").
+
+The two "RTL lockstep" rows are the RTL as it stands at commit d36528b compared in
+lockstep with the RTL of releases 1.2 and 2.0 at every port of both levels
+(record "Lockstep comparison with releases 1.2 and 2.0"). They are simulations
+with no layout, so the timing and layout columns are empty. The 16 runs of
+each release passed, with 1,536,595 ``clk`` cycles compared, and every run of
+``make lockstep-bad`` stopped on its planted gate fault.
