@@ -20,13 +20,16 @@ proc sram_captures {} {
 }
 
 # Each capture register goes to the row outside the macro's pin edge, below its pin, and is fixed
-# there once legal, with its data wire kept free of buffers. The read access leaves under half a nanosecond at 130 MHz for the wire into
+# there once legal, with its data wire kept free of buffers. A fixed register is never sized
+# again, and its output runs to logic that the placer keeps near the rest of its inputs, so it
+# gets the stronger drive of the two scan flops at once. The read access leaves under half a nanosecond at 130 MHz for the wire into
 # the register, which a register left to the placer can use up with a detour and a buffer
 # (Specification, section Speed grade).
 proc place_sram_captures {} {
     set block [ord::get_db_block]
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
     set placed {}
+    set strong [[ord::get_db] findMaster sg13g2_sdfrbpq_2]
     foreach {pin register} [sram_captures] {
         set macro [[$pin getInst] getBBox]
         lassign [$pin getAvgXY] found x y
@@ -38,6 +41,7 @@ proc place_sram_captures {} {
         } else {
             set target_y [expr {[$macro yMax] + 2 * $row_height}]
         }
+        $register swapMaster $strong
         $register setLocation [expr {$x - $width / 2}] $target_y
         $register setPlacementStatus PLACED
         lappend placed $register

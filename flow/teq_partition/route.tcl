@@ -43,7 +43,7 @@ global_route -congestion_report_file $build/groute.congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 foreach corner {slow fast shift_fast} { puts "groute: $corner setup [worst_slack -max -scene $corner] hold [worst_slack -min -scene $corner]" }
-repair_timing -setup
+repair_timing -setup -setup_margin 0.2
 repair_timing -hold -hold_margin 0.1
 
 # Antennas
