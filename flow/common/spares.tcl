@@ -206,3 +206,27 @@ proc reserve_revision_outputs {} {
     puts "spares: $pins open revision outputs kept clear on Metal2 and Metal3"
     return $pins
 }
+
+# Spare flops on the ungated clock
+# Each spare flop becomes a sink of the tree, so that a metal-only change that uses it needs no
+# new clock wire. Its clear stays tied low, so it holds 0 while clocked. The tree builder can't
+# reconnect a pin of a dont_touch cell, so the flop is freed, and its tie net only while the
+# clock pin is taken off it.
+proc clock_spare_flops {clock_port} {
+    set block [ord::get_db_block]
+    set clock [[$block findBTerm $clock_port] getNet]
+    set flops 0
+    foreach inst [$block getInsts] {
+        if {![string match spare_*_flop_* [$inst getName]]} continue
+        set pin [$inst findITerm CLK]
+        set tie [$pin getNet]
+        $inst setDoNotTouch 0
+        $tie setDoNotTouch 0
+        $pin disconnect
+        $tie setDoNotTouch 1
+        $pin connect $clock
+        incr flops
+    }
+    puts "spares: $flops spare flops clocked from $clock_port"
+    return $flops
+}

@@ -5,7 +5,7 @@ PARTITION_GDS := $(call view,gds,sg13g2_stdcell.gds,sg13g2_stdcell) \
 	$(foreach macro,$(PARTITION_MACROS),$(call view,gds,$(macro).gds,sg13g2_sram))
 LAYER_MAP := $(PLATFORM)/sg13g2.map
 
-$(eval $(call stage_inputs,$(P)/cts.inputs,$(P)/place.odb $(PARTITION_BACKEND_SETUP) flow/teq_partition/clock.tcl,$(TOOL_VERSIONS)))
+$(eval $(call stage_inputs,$(P)/cts.inputs,$(P)/place.odb $(PARTITION_BACKEND_SETUP) flow/teq_partition/clock.tcl flow/common/spares.tcl,$(TOOL_VERSIONS)))
 $(eval $(call stage_inputs,$(P)/route.inputs,$(P)/cts.odb $(PARTITION_BACKEND_SETUP) flow/teq_partition/route.tcl,$(TOOL_VERSIONS)))
 $(eval $(call stage_inputs,$(P)/eco.inputs,$(P)/route.odb $(PARTITION_BACKEND_SETUP) flow/teq_partition/eco.tcl,$(TOOL_VERSIONS)))
 $(eval $(call stage_inputs,$(P)/final.inputs,$(P)/eco.odb $(PARTITION_BACKEND_SETUP) flow/teq_partition/finish.tcl $(FINISH_EXTRACTION),$(TOOL_VERSIONS) $(EXTRACTOR_VERSION) $(RC_SPREAD)))

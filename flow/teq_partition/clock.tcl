@@ -7,6 +7,10 @@ set sdc constraints/teq_partition.func.sdc
 read_sdc $sdc
 set_kit_rc
 
+# Spare flops as sinks of the tree
+source flow/common/spares.tcl
+clock_spare_flops clk
+
 # Clock tree
 # The cells' fanout limit of 8 holds on clock nets too, so no cluster or tree buffer drives more.
 # Clusters may span 150 um, and every cluster is driven by the smallest buffer, which costs more

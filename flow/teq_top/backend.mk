@@ -3,7 +3,7 @@
 
 TOP_LATE := flow/teq_top/setup.tcl flow/teq_top/corners.tcl $(FLOW_COMMON) $(TOP_SDC) $(SIGNOFF_SDC) $(PARTITION_ABSTRACT)
 
-$(eval $(call stage_inputs,$(T)/cts.inputs,$(T)/place.odb $(TOP_LATE) $(LAYOUT_OPTIONS) flow/teq_top/clock.tcl,$(TOOL_VERSIONS)))
+$(eval $(call stage_inputs,$(T)/cts.inputs,$(T)/place.odb $(TOP_LATE) $(LAYOUT_OPTIONS) flow/teq_top/clock.tcl flow/common/spares.tcl,$(TOOL_VERSIONS)))
 $(eval $(call stage_inputs,$(T)/route.inputs,$(T)/cts.odb $(TOP_LATE) flow/teq_top/route.tcl,$(TOOL_VERSIONS)))
 $(eval $(call stage_inputs,$(T)/eco.inputs,$(T)/route.odb $(TOP_LATE) flow/teq_top/eco.tcl,$(TOOL_VERSIONS)))
 $(eval $(call stage_inputs,$(T)/final.inputs,$(T)/eco.odb $(TOP_LATE) flow/teq_top/finish.tcl $(FINISH_EXTRACTION),$(TOOL_VERSIONS) $(EXTRACTOR_VERSION) $(RC_SPREAD)))

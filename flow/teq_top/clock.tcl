@@ -21,6 +21,10 @@ foreach corner {slow fast} {
     puts [format "clock: partition latency at the %s corner %.3f ns" $corner $latency]
 }
 
+# Spare flops as sinks of the tree
+source flow/common/spares.tcl
+clock_spare_flops clk
+
 # Trees
 # Liberty's fanout limit of 8 binds clock nets too, so no cluster of leaves is larger. A limit on
 # skew, where the router takes one, comes from the hook file.
