@@ -285,11 +285,11 @@ define spare_distance_bad
 	$(call expect_failure,python3 scripts/spare_distance.py $(1) $(CHECKS)/$(1).spares_removed.def $(CHECKS)/$(1).spares_removed.tsv $(SPARE_REACH_UM) $(SPARE_LEF))
 endef
 
-# A clock leaf with a free slot, behind no gate, near every spare cluster of a routed level, and
-# the same check seen to fail with the reach cut to 1 um. Since the lanes and the score strip are
-# gated, some clusters have no ungated register near them, so a free leaf may be farther than
-# the registers are (Specification, section Power).
-SPARE_LEAF_REACH_UM := 300
+# A clock for every spare cluster of a routed level: its spare flop on the tree behind no gate,
+# or a clock leaf with a free slot behind no gate within the reach. The flow puts every spare flop
+# on the tree, so the reach only matters where that is lost. The bad case takes the spare flop of
+# one top cluster off its clock, the cluster that is then farthest from a free leaf.
+SPARE_LEAF_REACH_UM := 150
 .PHONY: spare-leaves spare-leaves-bad
 spare-leaves:
 	@$(call present,$(P)/final.def $(TOP_RELEASE)/final.def)
@@ -298,9 +298,10 @@ spare-leaves:
 	python3 scripts/spare_leaves.py teq_top $(TOP_RELEASE)/final.def $(CHECKS)/teq_top.spare_leaves.tsv $(SPARE_LEAF_REACH_UM)
 
 spare-leaves-bad:
-	@$(call present,$(P)/final.def)
+	@$(call present,$(TOP_RELEASE)/final.def)
 	@mkdir -p $(CHECKS)
-	$(call expect_failure,python3 scripts/spare_leaves.py teq_partition $(P)/final.def $(CHECKS)/teq_partition.spare_leaves_bad.tsv 1)
+	python3 tests/cases/spare_clock_cut.py $(TOP_RELEASE)/final.def $(CHECKS)/teq_top.spare_clock_cut.def
+	$(call expect_failure,python3 scripts/spare_leaves.py teq_top $(CHECKS)/teq_top.spare_clock_cut.def $(CHECKS)/teq_top.spare_leaves_bad.tsv $(SPARE_LEAF_REACH_UM))
 
 .PHONY: spare-distance spare-distance-partition spare-distance-top spare-distance-bad spare-distance-partition-bad spare-distance-top-bad
 spare-distance: spare-distance-partition spare-distance-top

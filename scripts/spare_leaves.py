@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
-"""Free clock leaves near the spare cell clusters of a layout with its clock tree.
+"""A clock for the spare flop of every spare cell cluster of a layout with its clock tree.
 
 Usage: spare_leaves.py LEVEL DEF REPORT LIMIT_UM
 
-A metal change clocks a spare flop from a leaf net of the clock tree that has fewer than eight
-sinks and sits behind no clock gate. The tree is walked from the clk port through buffers and
-inverters, and a leaf net is one that reaches a register, an SRAM or a block. REPORT gets a row for
-each spare cluster with its nearest free leaf. Exits 1 if a cluster has none within LIMIT_UM.
+A cluster is served when its spare flop is clocked from the tree behind no clock gate and lies
+within the cluster, so that a metal change can use it as it stands. Otherwise it needs a leaf net
+of that tree with fewer than eight sinks within LIMIT_UM, which a metal change can extend to the
+flop. The tree is walked from the clk port through buffers and inverters, and a leaf net is one
+that reaches a register, an SRAM or a block. REPORT gets a row for each cluster. Exits 1 if a
+cluster is served neither way.
 """
 
 import math
@@ -62,24 +64,15 @@ def read_def(path):
     return components, nets
 
 
-def main():
-    if len(sys.argv) != 5:
-        fail("usage: spare_leaves.py LEVEL DEF REPORT LIMIT_UM")
-    level, def_path, report_path, limit = sys.argv[1], sys.argv[2], sys.argv[3], float(sys.argv[4])
-    components, nets = read_def(def_path)
-
-    # Driver and sinks of every net, and the net on each output pin
+def ungated_tree(components, nets):
+    """Nets of the tree behind no gate, and its leaf nets as (net, sinks, driver x, driver y)."""
     output_net = {}
     for net, pins in nets.items():
         for inst, pin in pins:
             if inst != "PIN" and pin in ("X", "Y", "GCLK"):
                 output_net[inst] = net
-    if "clk" not in nets:
-        fail(f"{def_path} has no clk net")
 
-    # Walk the tree from the port, through buffers and inverters only
-    free_leaves = []
-    leaves = 0
+    leaves = []
     queue = ["clk"]
     seen = set()
     while queue:
@@ -96,41 +89,102 @@ def main():
             elif "lgcp" not in master and not inst.startswith("antenna"):
                 leaf = True
         if leaf:
-            leaves += 1
             driver = [inst for inst, pin in nets[net] if pin in ("X", "Y")]
-            if len(sinks) < FANOUT and driver and driver[0] in components:
-                free_leaves.append((net, len(sinks), components[driver[0]][1], components[driver[0]][2]))
+            if driver and driver[0] in components:
+                leaves.append((net, len(sinks), components[driver[0]][1], components[driver[0]][2]))
+            else:
+                leaves.append((net, len(sinks), None, None))
+    return seen, leaves
 
-    # Spare clusters and their nearest free leaf
+
+def spare_clusters(components):
     clusters = {}
     for name, (master, x, y) in components.items():
         found = SPARE.match(name)
         if found:
-            clusters.setdefault(int(found.group(1)), []).append((x, y))
+            clusters.setdefault(int(found.group(1)), []).append((name, found.group(2), x, y))
+    return clusters
+
+
+def clock_nets(nets):
+    """The net on each spare flop's clock pin."""
+    clocks = {}
+    for net, pins in nets.items():
+        for inst, pin in pins:
+            if pin == "CLK" and inst.startswith("spare_"):
+                clocks[inst] = net
+    return clocks
+
+
+def middle(points):
+    return sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points)
+
+
+def main():
+    if len(sys.argv) != 5:
+        fail("usage: spare_leaves.py LEVEL DEF REPORT LIMIT_UM")
+    level, def_path, report_path, limit = sys.argv[1], sys.argv[2], sys.argv[3], float(sys.argv[4])
+    components, nets = read_def(def_path)
+    if "clk" not in nets:
+        fail(f"{def_path} has no clk net")
+    tree, leaves = ungated_tree(components, nets)
+    free_leaves = [leaf for leaf in leaves if leaf[1] < FANOUT and leaf[2] is not None]
+    clusters = spare_clusters(components)
     if not clusters:
         fail(f"{def_path} has no spare cells")
-    if not free_leaves:
-        fail(f"{def_path} has no leaf net with fewer than {FANOUT} sinks behind no gate")
+    clocks = clock_nets(nets)
 
-    worst = 0.0
-    misses = 0
+    # A flop counts as within its cluster when it lies no farther from the middle of the
+    # cluster's other cells than the farthest of them
+    served = 0
+    misses = []
+    farthest_clock = 0.0
+    farthest_leaf = 0.0
+    rows = []
+    for cluster in sorted(clusters):
+        cells = clusters[cluster]
+        others = [(x, y) for name, kind, x, y in cells if kind != "flop"]
+        x, y = middle(others)
+        extent = max(math.hypot(cell[0] - x, cell[1] - y) for cell in others)
+
+        flop, flop_net, flop_distance = "-", "-", None
+        for name, kind, flop_x, flop_y in cells:
+            if kind != "flop":
+                continue
+            distance = math.hypot(flop_x - x, flop_y - y)
+            if clocks.get(name) in tree and distance <= extent:
+                flop, flop_net, flop_distance = name, clocks[name], distance
+                break
+
+        if free_leaves:
+            leaf_net, sinks, leaf_x, leaf_y = min(free_leaves, key=lambda leaf: math.hypot(leaf[2] - x, leaf[3] - y))
+            leaf_distance = math.hypot(leaf_x - x, leaf_y - y)
+            farthest_leaf = max(farthest_leaf, leaf_distance)
+        else:
+            leaf_net, sinks, leaf_distance = "-", 0, math.inf
+
+        if flop_distance is not None:
+            served += 1
+            clock_distance = flop_distance
+            way = "flop"
+        else:
+            clock_distance = leaf_distance
+            way = "leaf" if leaf_distance <= limit else "none"
+            if way == "none":
+                misses.append(cluster)
+        farthest_clock = max(farthest_clock, clock_distance)
+        rows.append(f"{cluster}\t{x:.1f}\t{y:.1f}\t{flop}\t{flop_net}\t{leaf_net}\t{sinks}\t{leaf_distance:.1f}\t{way}\t{clock_distance:.1f}\n")
+
     with open(report_path, "w") as report:
-        report.write("cluster\tx_um\ty_um\tleaf_net\tsinks\tdistance_um\n")
-        for cluster in sorted(clusters):
-            cells = clusters[cluster]
-            x = sum(cell[0] for cell in cells) / len(cells)
-            y = sum(cell[1] for cell in cells) / len(cells)
-            net, sinks, leaf_x, leaf_y = min(free_leaves, key=lambda leaf: math.hypot(leaf[2] - x, leaf[3] - y))
-            distance = math.hypot(leaf_x - x, leaf_y - y)
-            worst = max(worst, distance)
-            if distance > limit:
-                misses += 1
-            report.write(f"{cluster}\t{x:.1f}\t{y:.1f}\t{net}\t{sinks}\t{distance:.1f}\n")
+        report.write("cluster\tx_um\ty_um\tspare_flop\tflop_clock_net\tfree_leaf_net\tleaf_sinks\tleaf_um\tclock_by\tclock_um\n")
+        report.writelines(rows)
 
-    print(f"spare-leaves: {level}: {len(clusters)} clusters, {leaves} leaf nets behind no gate, "
-          f"{len(free_leaves)} of them with fewer than {FANOUT} sinks, farthest cluster {worst:.1f} um from one")
+    print(f"spare-leaves: {level}: {len(clusters)} clusters, {served} with their spare flop on the ungated tree, "
+          f"farthest cluster {farthest_clock:.1f} um from a clock; {len(leaves)} leaf nets behind no gate, "
+          f"{len(free_leaves)} of them with fewer than {FANOUT} sinks, farthest cluster {farthest_leaf:.1f} um from one")
     if misses:
-        fail(f"{misses} clusters farther than {limit:g} um from a free leaf")
+        fail(f"{len(misses)} clusters ({', '.join(map(str, misses))}) have no clocked spare flop and no free leaf "
+             f"within {limit:g} um")
 
 
 if __name__ == "__main__":
