@@ -592,7 +592,8 @@ Both levels carry clusters of spare cells for changes made in the metal and
 via layers alone. Each cluster holds two ``sg13g2_inv_2``, two
 ``sg13g2_nand2_2``, two ``sg13g2_nor2_2``, a ``sg13g2_mux2_1``, a
 ``sg13g2_xor2_1``, a ``sg13g2_buf_8``, a ``sg13g2_sdfrbpq_1`` and three
-``sg13g2_tielo`` that hold every input low. Cells are named
+``sg13g2_tielo`` that hold every input low (from commit 0a711ca on, all but
+the flop's clock). Cells are named
 ``spare_N_KIND_INDEX`` (``spare_12_nand2_1``), and their tie nets
 ``spare_N_low_INDEX``. The Specification, section Spare cells, gives the
 reason for each cell.
@@ -617,10 +618,12 @@ reason for each cell.
 
 ``make spare-distance`` measures the distances on the routed layouts (record
 "Release 2.0"). No spare lies in an SRAM halo, a channel or the fuse square.
-The spare flops' clocks are tied low, off the clock tree and off the scan
-chains, so a change that uses one must connect its clock to a nearby leaf of
-the tree with fewer than eight sinks and its ``RESET_B`` to the level's
-synchronized reset (Specification, section Spare cells).
+The spare flops are off the scan chains. From commit 0a711ca on, the flow
+clocks them by the tree behind no gate, with ``RESET_B`` tied low, so a change
+that uses one moves its ``RESET_B`` to the level's synchronized reset and
+needs no clock wire (Specification, section Spare cells). In release 2.0's
+layouts their clocks are still tied low, and such a change must also connect
+the clock to a nearby leaf of the tree with fewer than eight sinks.
 
 ``INFO`` bits 7:4 at APB address 0x0000 read the layout revision, which is 2
 in releases 2.0 and 1.2 and 1 in release 1.1 (release 1.0 has no such field

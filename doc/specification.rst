@@ -833,18 +833,65 @@ of the 41 spare clusters without a free leaf within 150 um, so the top keeps
 its span of 60 um. The top's clock power falls with the leaves that the gates
 of T1 to T3 close.
 
-Every spare cluster must keep a leaf net of the clock tree with fewer than
-eight sinks, behind no gate, near it, so that a metal change can clock a
-spare flop (section Spare cells). Since P1 to P7 and T1 to T3 gate nearly all
-registers of the lane band, the links and the score strip, some clusters there
-have no ungated register near them. In release 2.0's layouts the farthest free
-leaf is 154 um from a partition cluster and 283 um from a top cluster (a
-cluster in the strip north of partition 1, among gated link slices), and other
-builds of the same RTL gave 175 to 232 um at the top. Smaller leaf clusters
-did not change that. A spare flop there gets a clock wire of up to 300 um,
-which adds about 50 fF and some 25 ps to that leaf, and the change's own
-sign-off judges it like any other timing, so the reach is 300 um at both
-levels.
+Every spare flop is a sink of the tree behind no gate, so that a metal change
+can use it without a new clock wire (section Spare cells). Since P1 to P7 and
+T1 to T3 gate nearly all registers of the lane band, the links and the score
+strip, some clusters there have no ungated register near them. While the
+spare clocks were tied low, release 2.0's layouts had their nearest free leaf
+up to 154 um from a partition cluster and 283 um from a top cluster, so a
+metal change would have needed a clock wire that long. The clock stage of each
+level now connects every spare flop's clock to ``clk`` before the tree is
+built, and the tree builder gives it a leaf like any other register. In the
+layouts built from commit 0a711ca every spare flop is on the ungated tree, and
+the figures of the tree and of sign-off's timing and power groups compare with
+release 2.0's as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition, release 2.0
+     - Partition, 0a711ca
+     - Top, release 2.0
+     - Top, 0a711ca
+   * - spare flops on the ungated tree
+     - 0 of 19
+     - 19 of 19
+     - 0 of 39
+     - 40 of 40
+   * - farthest cluster from a free ungated leaf
+     - 154 um
+     - 71.5 um
+     - 283 um
+     - 31.9 um
+   * - mean clock latency, slow corner
+     - 1.240 ns
+     - 1.230 ns
+     - 2.235 ns
+     - 2.468 ns
+   * - clock skew
+     - 0.204 ns
+     - 0.154 ns
+     - 0.187 ns
+     - 0.185 ns
+   * - clock power of the spare flops
+     - none
+     - 0.09 mW
+     - none
+     - 0.19 mW
+   * - power on the workload run
+     - 15.55 mW
+     - 15.61 mW
+     - 76.59 mW
+     - 76.60 mW
+
+The tree builder's result moves with any change of its sinks. On the same
+placement of the partition, the spare flops took 12 buffers off the tree and
+left its latency as it was. On two placements of the top, the mean latency at
+the tree stage fell by 0.25 ns on one and rose by 0.40 ns on the other, so the
+top's change of latency above belongs to the build rather than to the spare
+flops. The top of commit 0a711ca was synthesized and placed again with the
+partition's new views, which is also why it has 40 clusters.
 
 Spare cells
 -----------
@@ -855,8 +902,10 @@ legalizes the registers, chooses a site for each cluster among them and places
 the cluster's cells around it for the legalizer. Every input of a spare cell
 is tied low through tie cells of the cluster, every output is left open, and
 cells and tie nets are dont_touch, so no later stage sizes, buffers or removes
-them. Rows are cut out of the SRAM halos, the partition channels are blocked
-and the fuse square is empty, so no spare lands there.
+them. The clock stage then moves each spare flop's clock to the clock tree and
+lifts the flop's dont_touch, because the tree builder can't connect a pin of a
+dont_touch cell. Rows are cut out of the SRAM halos, the partition channels are
+blocked and the fuse square is empty, so no spare lands there.
 
 Each cluster holds 13 cells:
 
@@ -890,7 +939,9 @@ Each cluster holds 13 cells:
        new register keeps the reset scheme and can join a scan chain.
    * - ``sg13g2_tielo``
      - 3
-     - The 21 inputs, at most eight to a tie cell, the Liberty fanout limit.
+     - The 21 inputs at the spare stage, at most eight to a tie cell, the
+       Liberty fanout limit. The flop's clock leaves its tie cell at the
+       clock stage.
 
 A cluster therefore covers a change of a few gates and one register, and a
 change of some tens of gates and a few registers draws on the clusters around
@@ -936,16 +987,23 @@ Metal3 was tried and left out, because the reservations beside the clusters'
 tie nets left 45 router violations in the partition and 232 at the top
 (record "Release 1.1").
 
-The spare flops' clocks are tied low and stay off the clock tree. Tied clocks
-cost the tree nothing: no sinks, no clock power and no skew to balance. A
-metal change that uses a spare flop must connect its ``CLK`` to a leaf net of
-the clock tree near it that has fewer than eight sinks, since Liberty's
-fanout limit of 8 binds the tree too, and move ``RESET_B`` to the level's
-synchronized reset net. The leaf's load then grows by one clock pin and its
-wire (about 3 fF at 30 um), which delays that leaf by a few picoseconds, and
-the change is judged by sign-off's timing at every corner like any other. A
-spare on a leaf with eight sinks would need the tree changed, which a
-metal-only change can't do.
+Each spare flop is clocked by the tree of ``clk`` behind no gate. The clock
+stage of each level connects its ``CLK`` to ``clk`` just before the tree is
+built, so the tree builder takes it as a sink and balances it with the
+registers around it. ``RESET_B`` stays tied low, so the flop is held in clear
+and ``Q`` stays 0 while the clock runs. A metal change that uses a spare flop
+moves ``RESET_B`` to the level's synchronized reset net and ``D`` to the new
+logic, and needs no clock wire, since the flop's clock is already balanced and
+judged by sign-off. The cost is one clock pin a cluster, about 4.8 uW on the
+workload run.
+
+``make spare-leaves`` checks every cluster of both routed levels. A cluster
+passes when its spare flop lies within the cluster and is clocked from the
+tree behind no gate, or else when a leaf net of that tree with fewer than
+eight sinks lies within 150 um of it, which a metal change could extend to the
+flop. ``make spare-leaves-bad`` takes the spare flop of one top cluster off its
+clock net, the cluster that is then farthest from a free leaf (198.9 um in the
+layouts of commit 0a711ca), and shows the check failing.
 
 The spare flops stay off the scan chains. A spare flop put into use is then not
 scannable: the tester can neither load nor read it, so the faults in its input
