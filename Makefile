@@ -335,12 +335,6 @@ handoff:
 	rm -rf $(H)
 	$(MAKE) --no-print-directory handoff-files
 
-# The flat timing and clock skew checks run in this make call, on the layouts handed over, and the
-# hand-off stops where either fails
-ifneq ($(filter handoff-files,$(MAKECMDGOALS)),)
-$(FLAT)/parasitics.inputs flat-timing-data clock-skew: | $(P)/final.odb $(TOP_RELEASE)/final.odb
-endif
-
 handoff-files: $(HANDOFF_INPUTS) flat-timing clock-skew
 	mkdir -p $(H)/timing
 	for pair in teq_partition:$(P) teq_top:$(TOP_RELEASE); do level=$${pair%%:*}; layout=$${pair#*:}; \

@@ -175,39 +175,30 @@ check-top-floorplan-bad:
 
 ## Flat timing across both levels
 
-PARTITION_DB = $(call latest,$(P),odb)
-FLAT_STAGE = $(if $(and $(wildcard $(P)/final.odb),$(wildcard $(TOP_DB))),routed,placed)
-FLAT_CLOCKS = $(if $(filter routed,$(FLAT_STAGE)),propagated,ideal)
-FLAT_SPEF := $(foreach level,teq_partition teq_top,$(foreach rc,max min,$(FLAT)/$(level).$(rc).spef))
+# Both routed levels with sign-off's extraction: the finish stage's nominal SPEF of each, scaled to
+# max and min RC by the hand-off's rules
+FLAT_PARTITION_NETLIST := $(P)/final.v
+FLAT_INPUTS := $(FLAT_PARTITION_NETLIST) $(TOP_NETLIST) \
+	$(foreach level,$(P) $(TOP_RELEASE),$(level)/handoff/max.spef $(level)/handoff/min.spef)
 PORT_BUDGETS := scripts/port_budgets.tsv
 
-# Each level's parasitics, made again when its layout changes
-$(FLAT)/parasitics.inputs: FORCE
-	@mkdir -p $(@D)
-	@$(call present,$(PARTITION_DB) $(TOP_DB))
-	@sha256sum $(PARTITION_DB) $(TOP_DB) scripts/flat_parasitics.tcl scripts/scale_spef.py > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# A flat timing session: mode, constraints, output folder, partition netlist, the top's max and min
+# SPEF folder
+flat_command = FLAT_MODE=$(1) FLAT_SDC=$(2) FLAT_DIR=$(3) FLAT_PARTITION_NETLIST=$(4) FLAT_TOP_NETLIST=$(TOP_NETLIST) \
+	FLAT_PARTITION_PARASITICS=$(P)/handoff FLAT_TOP_PARASITICS=$(5) \
+	$(call layout,scripts/flat_timing.tcl,$(3)/$(1).log) > /dev/null
 
-$(FLAT_SPEF) &: $(FLAT)/parasitics.inputs
-	for pair in teq_partition:$(PARTITION_DB) teq_top:$(TOP_DB); do level=$${pair%%:*}; \
-		FLAT_DB=$${pair#*:} FLAT_SPEF=$(FLAT)/$$level.nominal.spef \
-			$(call layout,scripts/flat_parasitics.tcl,$(FLAT)/$$level.parasitics.log) > /dev/null || exit 1; \
-		grep -h '^parasitics:' $(FLAT)/$$level.parasitics.log; \
-		python3 scripts/scale_spef.py $(FLAT)/$$level.nominal.spef $(FLAT)/$$level.max.spef $$(awk 'BEGIN { print 1 + $(RC_SPREAD) }') || exit 1; \
-		python3 scripts/scale_spef.py $(FLAT)/$$level.nominal.spef $(FLAT)/$$level.min.spef $$(awk 'BEGIN { print 1 - $(RC_SPREAD) }') || exit 1; \
-	done
-
-# One session of flat timing: mode, output folder, clocks, partition netlist
+# mode, constraints, output folder, partition netlist
 define flat_session
-	@mkdir -p $(2)
-	FLAT_MODE=$(1) FLAT_DIR=$(2) FLAT_PARASITICS=$(FLAT) FLAT_CLOCKS=$(3) FLAT_PARTITION_NETLIST=$(4) FLAT_TOP_NETLIST=$(TOP_NETLIST) \
-		$(call layout,scripts/flat_timing.tcl,$(2)/$(1).log) > /dev/null || { grep -h 'ERROR\|Error' $(2)/$(1).log; exit 1; }
-	@grep -h '^flat:' $(2)/$(1).log
+	@mkdir -p $(3)
+	$(call flat_command,$(1),$(2),$(3),$(or $(4),$(FLAT_PARTITION_NETLIST)),$(TOP_RELEASE)/handoff) \
+		|| { grep -h 'ERROR\|Error' $(3)/$(1).log; exit 1; }
+	@grep -h '^flat:' $(3)/$(1).log
 endef
 
 .PHONY: flat-timing flat-timing-bad
 flat-timing: flat-timing-data
-	tclsh scripts/flat_report.tcl $(FLAT) $(FLAT_STAGE) $(PORT_BUDGETS) $(FLAT)/report.txt
+	tclsh scripts/flat_report.tcl $(FLAT) $(PORT_BUDGETS) $(FLAT)/report.txt
 
 # The worst crossing of each port group and instance, the excerpt kept in runs/
 .PHONY: flat-excerpt
@@ -218,48 +209,40 @@ flat-excerpt: flat-timing
 flat-timing-bad: flat-timing-data
 	@mkdir -p $(FLAT)/bad
 	sed -f tests/cases/budget_selection_tightened.sed $(PORT_BUDGETS) > $(FLAT)/bad/port_budgets.tsv
-	$(call expect_failure,tclsh scripts/flat_report.tcl $(FLAT) $(FLAT_STAGE) $(FLAT)/bad/port_budgets.tsv $(FLAT)/bad/report.txt > /dev/null)
+	$(call expect_failure,tclsh scripts/flat_report.tcl $(FLAT) $(FLAT)/bad/port_budgets.tsv $(FLAT)/bad/report.txt > /dev/null)
 	@grep -h '^VIOLATION func .*/sel_' $(FLAT)/bad/report.txt | head -8
 	@grep -q '^VIOLATION func .*/sel_.*top share' $(FLAT)/bad/report.txt
 
 # The top's parasitics without one loaded net: the session stops on the unmeasured driver
 .PHONY: flat-parasitics-bad
-flat-parasitics-bad: $(FLAT_SPEF)
-	@$(call present,$(PARTITION_NETLIST) $(TOP_NETLIST))
+flat-parasitics-bad: $(FLAT_INPUTS)
 	@mkdir -p $(FLAT)/parasitics_bad
-	cp $(FLAT)/teq_partition.max.spef $(FLAT)/teq_partition.min.spef $(FLAT)/parasitics_bad/
-	for rc in max min; do awk -f tests/cases/spef_net_dropped.awk $(FLAT)/teq_top.$$rc.spef > $(FLAT)/parasitics_bad/teq_top.$$rc.spef; done
-	$(call expect_failure,FLAT_MODE=func FLAT_DIR=$(FLAT)/parasitics_bad FLAT_PARASITICS=$(FLAT)/parasitics_bad FLAT_CLOCKS=$(FLAT_CLOCKS) \
-		FLAT_PARTITION_NETLIST=$(PARTITION_NETLIST) FLAT_TOP_NETLIST=$(TOP_NETLIST) \
-		$(call layout,scripts/flat_timing.tcl,$(FLAT)/parasitics_bad/func.log) > /dev/null)
+	for rc in max min; do awk -f tests/cases/spef_net_dropped.awk $(TOP_RELEASE)/handoff/$$rc.spef > $(FLAT)/parasitics_bad/$$rc.spef; done
+	$(call expect_failure,$(call flat_command,func,$(TOP_SDC),$(FLAT)/parasitics_bad,$(FLAT_PARTITION_NETLIST),$(FLAT)/parasitics_bad))
 	@grep -h 'drivers with loads have no parasitics' $(FLAT)/parasitics_bad/func.log
 
 # The sessions of flat timing alone, for a check that reads their tables
 .PHONY: flat-timing-data
-flat-timing-data: $(FLAT_SPEF)
-	@$(call present,$(PARTITION_NETLIST) $(TOP_NETLIST))
-	$(call flat_session,func,$(FLAT),$(FLAT_CLOCKS),$(PARTITION_NETLIST))
-	$(call flat_session,shift,$(FLAT),$(FLAT_CLOCKS),$(PARTITION_NETLIST))
+flat-timing-data: $(FLAT_INPUTS)
+	$(call flat_session,func,$(TOP_SDC),$(FLAT))
+	$(call flat_session,shift,$(TOP_SHIFT_SDC),$(FLAT))
 
 ## Clock skew across both levels
 
 # The budgets set this much aside for the clock trees (Port budgets document)
 SKEW_ALLOWANCE := 0.8
 
-# Clocks are propagated here whatever the stage, so that the figures exist before the trees too.
 .PHONY: clock-skew clock-skew-bad
-clock-skew: $(FLAT_SPEF)
-	@$(call present,$(PARTITION_NETLIST) $(TOP_NETLIST))
-	$(call flat_session,func,$(FLAT)/skew,propagated,$(PARTITION_NETLIST))
-	tclsh scripts/clock_skew_report.tcl $(FLAT)/skew $(FLAT_STAGE) $(SKEW_ALLOWANCE)
+clock-skew: $(FLAT_INPUTS)
+	$(call flat_session,func,$(TOP_SDC),$(FLAT)/skew)
+	tclsh scripts/clock_skew_report.tcl $(FLAT)/skew $(SKEW_ALLOWANCE)
 
 # A partition netlist whose first scan flop has its clock tied low
-clock-skew-bad: $(FLAT_SPEF)
-	@$(call present,$(PARTITION_NETLIST) $(TOP_NETLIST))
+clock-skew-bad: $(FLAT_INPUTS)
 	@mkdir -p $(FLAT)/skew_bad
-	awk -f tests/cases/flop_clock_cut.awk $(PARTITION_NETLIST) > $(FLAT)/skew_bad/partition.v
-	$(call flat_session,func,$(FLAT)/skew_bad,propagated,$(FLAT)/skew_bad/partition.v)
-	$(call expect_failure,tclsh scripts/clock_skew_report.tcl $(FLAT)/skew_bad $(FLAT_STAGE) $(SKEW_ALLOWANCE) > $(FLAT)/skew_bad/report.log)
+	awk -f tests/cases/flop_clock_cut.awk $(FLAT_PARTITION_NETLIST) > $(FLAT)/skew_bad/partition.v
+	$(call flat_session,func,$(TOP_SDC),$(FLAT)/skew_bad,$(FLAT)/skew_bad/partition.v)
+	$(call expect_failure,tclsh scripts/clock_skew_report.tcl $(FLAT)/skew_bad $(SKEW_ALLOWANCE) > $(FLAT)/skew_bad/report.log)
 	@grep -h 'FAULT\|clock skew:' $(FLAT)/skew_bad/report.log | head -8
 	@grep -q '^FAULT .*no clock reaches' $(FLAT)/skew_bad/report.log
 

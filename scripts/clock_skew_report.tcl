@@ -1,6 +1,6 @@
 # Clock insertion and skew over the registers of both levels, and between the registers at each crossing
 
-lassign $argv folder stage allowance
+lassign $argv folder allowance
 set corners {slow fast}
 set levels {top u_part0 u_part1 u_part2 u_part3}
 
@@ -53,8 +53,7 @@ foreach row [read_table $folder/func.arrivals.tsv] {
     dict lappend groups [list $corner [dict get $row clock] [dict get $row instance]] $time
 }
 
-set tree [expr {$stage eq "routed" ? "clock trees on both levels" : "no clock tree yet, clock nets estimated from the placement"}]
-line "Clock insertion and skew across both levels in functional mode ($stage, $tree)"
+line "Clock insertion and skew across both levels in functional mode (routed, clock trees on both levels)"
 line "Spare flops with their clocks tied low, left out: [expr {$spares / [llength $corners]}] at each corner"
 line ""
 line [format "%-5s %-8s %-8s %9s %9s %9s %9s %9s" corner clock level registers min_ns max_ns mean_ns skew_ns]
@@ -100,14 +99,9 @@ foreach key [lsort [dict keys $crossing]] {
 }
 line ""
 
-# The budgets set aside a margin for the clock trees, which a crossing's skew must stay within once
-# both levels have their trees.
-if {$stage eq "routed"} {
-    set verdict [format "largest crossing skew %.3f ns against the budgets' %.3f ns" $worst $allowance]
-    if {$worst > $allowance} { lappend faults $verdict }
-} else {
-    set verdict [format "largest crossing skew %.3f ns, not held to the budgets' %.3f ns before the clock trees" $worst $allowance]
-}
+# The budgets set aside a margin for the clock trees, which a crossing's skew must stay within
+set verdict [format "largest crossing skew %.3f ns against the budgets' %.3f ns" $worst $allowance]
+if {$worst > $allowance} { lappend faults $verdict }
 line $verdict
 foreach text $faults { line "FAULT $text" }
 

@@ -1,6 +1,6 @@
 # Report of flat timing: worst slack per mode and corner, and flat slack against budget at every crossing
 
-lassign $argv folder stage budgets_file report_path
+lassign $argv folder budgets_file report_path
 set modes {func shift}
 set corners {slow fast}
 set instances {u_part0 u_part1 u_part2 u_part3}
@@ -46,10 +46,8 @@ set violations {}
 proc line {text} { lappend ::report $text }
 proc violation {text} { lappend ::violations $text }
 
-set clocks [expr {$stage eq "routed" ? "propagated clocks" : "ideal clocks"}]
-set wires [expr {$stage eq "routed" ? "extracted parasitics" : "wires estimated from the placement"}]
 line "Flat timing of teq_top with the partition netlist in u_part0 to u_part3"
-line "Layouts: $stage, $wires (max RC at slow, min RC at fast), $clocks"
+line "Layouts: routed, with the finish stage's extraction (max RC at slow, min RC at fast) and propagated clocks"
 line ""
 
 # Worst slack

@@ -2,7 +2,6 @@
 
 set mode $::env(FLAT_MODE)
 set out $::env(FLAT_DIR)
-set parasitics $::env(FLAT_PARASITICS)
 set corners {slow fast}
 set rc {slow max fast min}
 set partitions {u_part0 u_part1 u_part2 u_part3}
@@ -27,31 +26,31 @@ read_verilog $::env(FLAT_TOP_NETLIST)
 link_design -hier teq_top
 
 # Parasitics
+# Each level's max and min RC files, scaled from the nominal extraction of its finish stage
 proc read_parasitics {} {
-    global corners rc partitions parasitics
+    global corners rc partitions
     foreach corner $corners {
+        set file [dict get $rc $corner].spef
         foreach inst $partitions {
-            read_spef -corner $corner -path $inst $parasitics/teq_partition.[dict get $rc $corner].spef
+            read_spef -corner $corner -path $inst $::env(FLAT_PARTITION_PARASITICS)/$file
         }
-        read_spef -corner $corner $parasitics/teq_top.[dict get $rc $corner].spef
+        read_spef -corner $corner $::env(FLAT_TOP_PARASITICS)/$file
     }
 }
 read_parasitics
 
 # Constraints
-# With clock trees on both levels the clocks are propagated before the SDC is read, so that its
-# port delays count from the mean arrival at the registers. The port loads of the SDC need the
-# parasitics read again.
-set propagated [expr {$::env(FLAT_CLOCKS) eq "propagated"}]
-set ::clock_tree_built $propagated
-if {$propagated} { set_propagated_clock [all_clocks] }
-read_sdc constraints/teq_top.$mode.sdc
-if {$propagated} { set_propagated_clock [all_clocks] }
+# The clocks are propagated before the SDC is read, so that its port delays count from the mean
+# arrival at the registers. The port loads of the SDC need the parasitics read again.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
 read_parasitics
 
 # Drivers without parasitics
 # Only a driver whose net has no load may lack parasitics (the history SRAM's unread data bits,
-# the spare cells' open outputs and the unused revision tie cells).
+# the spare cells' open outputs, the unused revision tie cells and the two low APB address bits).
 # Any other would leave its slack unmeasured, so the run stops on it.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} { error "unparsed annotation report: $annotation" }
@@ -62,6 +61,7 @@ foreach line [lrange [split $annotation \n] 1 end] {
     set name [string trim $line]
     if {$name eq "" || [string match "Found *" $name]} { continue }
     set pin [get_pins -quiet $name]
+    if {$pin eq ""} { set pin [get_ports -quiet $name] }
     if {$pin eq ""} { error "unannotated driver not found: $name" }
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} {
@@ -174,9 +174,9 @@ foreach inst $partitions {
 close $file
 
 set file [open $out/$mode.clocks.tsv w]
-puts $file "clock\tperiod_ns\tpropagated"
+puts $file "clock\tperiod_ns"
 foreach clock [all_clocks] {
-    puts $file [format "%s\t%s\t%d" [get_name $clock] [get_property $clock period] $propagated]
+    puts $file [format "%s\t%s" [get_name $clock] [get_property $clock period]]
 }
 close $file
-puts "flat: $mode timed at [join $corners { and }], clocks [expr {$propagated ? "propagated" : "ideal"}], $unannotated drivers without parasitics, none with a load"
+puts "flat: $mode timed at [join $corners { and }] on [file tail $::env(FLAT_SDC)], $unannotated drivers without parasitics, none with a load"
