@@ -264,8 +264,8 @@ clean-top:
 ## Hand-off views
 
 # Both levels as chip integration takes them, built into build/handoff. The folder is emptied
-# first, so that a view that can't be built, or a failing flat timing or clock skew check, leaves
-# no hand-off behind.
+# first, so that a view that can't be built, or a failing flat timing or clock skew check of the
+# 115 MHz grade, leaves no hand-off behind.
 H := $(BUILD)/handoff
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typ fast
@@ -351,6 +351,15 @@ handoff-files: $(HANDOFF_INPUTS) flat-timing clock-skew
 	cp doc/budgets.rst $(H)/
 	cp $(FLAT)/report.txt $(H)/flat_timing.txt
 	cp $(FLAT)/skew/report.txt $(H)/clock_skew.txt
+
+# The 130 MHz grade is timed on the same layouts, which were closed at 115 MHz, so its reports are
+# handed over with whatever verdict they give. A run that stops early leaves no report to copy,
+# and that stops the hand-off.
+	rm -f $(FLAT_130)/report.txt $(FLAT_130)/skew/report.txt
+	-$(MAKE) --no-print-directory flat-timing-130
+	-$(MAKE) --no-print-directory clock-skew-130
+	cp $(FLAT_130)/report.txt $(H)/flat_timing_130.txt
+	cp $(FLAT_130)/skew/report.txt $(H)/clock_skew_130.txt
 
 # Timing from the hand-off files alone
 	for level in teq_partition teq_top; do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \

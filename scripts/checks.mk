@@ -4,6 +4,7 @@
 SCAN := $(BUILD)/scan
 FOURSTATE := $(BUILD)/fourstate
 FLAT := $(BUILD)/flat
+FLAT_130 := $(BUILD)/flat_130
 CHECKS := $(BUILD)/checks
 
 # Latest layout of a level: routed once it exists, else placed. The top is the routed one, and no
@@ -32,7 +33,8 @@ define expect_failure
 endef
 
 .PHONY: own-checks
-own-checks: scan-shift-partition scan-shift-top fourstate gatesim-layout gatesim-running check-top-floorplan flat-timing clock-skew spare-leaves
+own-checks: scan-shift-partition scan-shift-top fourstate gatesim-layout gatesim-running check-top-floorplan flat-timing clock-skew \
+	flat-timing-130 clock-skew-130 spare-leaves
 
 ## Scan shift
 
@@ -182,6 +184,10 @@ FLAT_INPUTS := $(FLAT_PARTITION_NETLIST) $(TOP_NETLIST) \
 	$(foreach level,$(P) $(TOP_RELEASE),$(level)/handoff/max.spef $(level)/handoff/min.spef)
 PORT_BUDGETS := scripts/port_budgets.tsv
 
+# The 130 MHz grade on the same layouts: its own functional constraints and budget column. Shift
+# mode is the same in both grades.
+TOP_SDC_130 := constraints/teq_top_130.func.sdc
+
 # A flat timing session: mode, constraints, output folder, partition netlist, the top's max and min
 # SPEF folder
 flat_command = FLAT_MODE=$(1) FLAT_SDC=$(2) FLAT_DIR=$(3) FLAT_PARTITION_NETLIST=$(4) FLAT_TOP_NETLIST=$(TOP_NETLIST) \
@@ -196,9 +202,12 @@ define flat_session
 	@grep -h '^flat:' $(3)/$(1).log
 endef
 
-.PHONY: flat-timing flat-timing-bad
+.PHONY: flat-timing flat-timing-130 flat-timing-bad
 flat-timing: flat-timing-data
-	tclsh scripts/flat_report.tcl $(FLAT) $(PORT_BUDGETS) $(FLAT)/report.txt
+	tclsh scripts/flat_report.tcl $(FLAT) 115 $(PORT_BUDGETS) func_ns $(FLAT)/report.txt
+
+flat-timing-130: flat-timing-data-130
+	tclsh scripts/flat_report.tcl $(FLAT_130) 130 $(PORT_BUDGETS) func_130_ns $(FLAT_130)/report.txt
 
 # The worst crossing of each port group and instance, the excerpt kept in runs/
 .PHONY: flat-excerpt
@@ -209,7 +218,7 @@ flat-excerpt: flat-timing
 flat-timing-bad: flat-timing-data
 	@mkdir -p $(FLAT)/bad
 	sed -f tests/cases/budget_selection_tightened.sed $(PORT_BUDGETS) > $(FLAT)/bad/port_budgets.tsv
-	$(call expect_failure,tclsh scripts/flat_report.tcl $(FLAT) $(FLAT)/bad/port_budgets.tsv $(FLAT)/bad/report.txt > /dev/null)
+	$(call expect_failure,tclsh scripts/flat_report.tcl $(FLAT) 115 $(FLAT)/bad/port_budgets.tsv func_ns $(FLAT)/bad/report.txt > /dev/null)
 	@grep -h '^VIOLATION func .*/sel_' $(FLAT)/bad/report.txt | head -8
 	@grep -q '^VIOLATION func .*/sel_.*top share' $(FLAT)/bad/report.txt
 
@@ -222,27 +231,35 @@ flat-parasitics-bad: $(FLAT_INPUTS)
 	@grep -h 'drivers with loads have no parasitics' $(FLAT)/parasitics_bad/func.log
 
 # The sessions of flat timing alone, for a check that reads their tables
-.PHONY: flat-timing-data
+.PHONY: flat-timing-data flat-timing-data-130
 flat-timing-data: $(FLAT_INPUTS)
 	$(call flat_session,func,$(TOP_SDC),$(FLAT))
 	$(call flat_session,shift,$(TOP_SHIFT_SDC),$(FLAT))
 
+flat-timing-data-130: $(FLAT_INPUTS)
+	$(call flat_session,func,$(TOP_SDC_130),$(FLAT_130))
+	$(call flat_session,shift,$(TOP_SHIFT_SDC),$(FLAT_130))
+
 ## Clock skew across both levels
 
-# The budgets set this much aside for the clock trees (Port budgets document)
+# The budgets set this much aside for the clock trees in both grades (Port budgets document)
 SKEW_ALLOWANCE := 0.8
 
-.PHONY: clock-skew clock-skew-bad
+.PHONY: clock-skew clock-skew-130 clock-skew-bad
 clock-skew: $(FLAT_INPUTS)
 	$(call flat_session,func,$(TOP_SDC),$(FLAT)/skew)
-	tclsh scripts/clock_skew_report.tcl $(FLAT)/skew $(SKEW_ALLOWANCE)
+	tclsh scripts/clock_skew_report.tcl $(FLAT)/skew 115 $(SKEW_ALLOWANCE)
+
+clock-skew-130: $(FLAT_INPUTS)
+	$(call flat_session,func,$(TOP_SDC_130),$(FLAT_130)/skew)
+	tclsh scripts/clock_skew_report.tcl $(FLAT_130)/skew 130 $(SKEW_ALLOWANCE)
 
 # A partition netlist whose first scan flop has its clock tied low
 clock-skew-bad: $(FLAT_INPUTS)
 	@mkdir -p $(FLAT)/skew_bad
 	awk -f tests/cases/flop_clock_cut.awk $(FLAT_PARTITION_NETLIST) > $(FLAT)/skew_bad/partition.v
 	$(call flat_session,func,$(TOP_SDC),$(FLAT)/skew_bad,$(FLAT)/skew_bad/partition.v)
-	$(call expect_failure,tclsh scripts/clock_skew_report.tcl $(FLAT)/skew_bad $(SKEW_ALLOWANCE) > $(FLAT)/skew_bad/report.log)
+	$(call expect_failure,tclsh scripts/clock_skew_report.tcl $(FLAT)/skew_bad 115 $(SKEW_ALLOWANCE) > $(FLAT)/skew_bad/report.log)
 	@grep -h 'FAULT\|clock skew:' $(FLAT)/skew_bad/report.log | head -8
 	@grep -q '^FAULT .*no clock reaches' $(FLAT)/skew_bad/report.log
 

@@ -1,6 +1,6 @@
 # Clock insertion and skew over the registers of both levels, and between the registers at each crossing
 
-lassign $argv folder allowance
+lassign $argv folder grade allowance
 set corners {slow fast}
 set levels {top u_part0 u_part1 u_part2 u_part3}
 
@@ -53,7 +53,13 @@ foreach row [read_table $folder/func.arrivals.tsv] {
     dict lappend groups [list $corner [dict get $row clock] [dict get $row instance]] $time
 }
 
+set period [lindex [lmap row [read_table $folder/func.clocks.tsv] {
+    expr {[dict get $row clock] eq "clk" ? [dict get $row period_ns] : [continue]}
+}] 0]
+if {$period eq "" || abs(1000.0 / $period - $grade) > 0.5} { error "func clock period '$period' is not the $grade MHz grade" }
+
 line "Clock insertion and skew across both levels in functional mode (routed, clock trees on both levels)"
+line [format "Grade: %s MHz, core clock period %.3f ns" $grade $period]
 line "Spare flops with their clocks tied low, left out: [expr {$spares / [llength $corners]}] at each corner"
 line ""
 line [format "%-5s %-8s %-8s %9s %9s %9s %9s %9s" corner clock level registers min_ns max_ns mean_ns skew_ns]

@@ -1,6 +1,6 @@
 # Report of flat timing: worst slack per mode and corner, and flat slack against budget at every crossing
 
-lassign $argv folder budgets_file report_path
+lassign $argv folder grade budgets_file func_column report_path
 set modes {func shift}
 set corners {slow fast}
 set instances {u_part0 u_part1 u_part2 u_part3}
@@ -29,10 +29,17 @@ proc read_table {path} {
 proc budget_of {port direction mode} {
     foreach row $::budgets {
         if {[string match [dict get $row pattern] $port] && [dict get $row direction] eq $direction} {
-            return [dict get $row ${mode}_ns]
+            return [dict get $row [dict get $::columns $mode]]
         }
     }
     error "no budget for $direction port $port"
+}
+
+proc core_period {mode} {
+    foreach row [read_table $::folder/$mode.clocks.tsv] {
+        if {[dict get $row clock] eq "clk"} { return [dict get $row period_ns] }
+    }
+    error "$mode: no core clock"
 }
 
 proc number {value} {
@@ -41,12 +48,23 @@ proc number {value} {
 }
 
 set budgets [read_table $budgets_file]
+set columns [dict create func $func_column shift shift_ns]
+foreach column [dict values $columns] {
+    if {![dict exists [lindex $budgets 0] $column]} { error "$budgets_file: no column $column" }
+}
+
+# The functional constraints must be the grade's, or its budgets would be held against another period
+set func_period [core_period func]
+if {abs(1000.0 / $func_period - $grade) > 0.5} { error "func clock period $func_period ns is not the $grade MHz grade" }
+
 set report {}
 set violations {}
 proc line {text} { lappend ::report $text }
 proc violation {text} { lappend ::violations $text }
 
 line "Flat timing of teq_top with the partition netlist in u_part0 to u_part3"
+line [format "Grade: %s MHz, core clock period %.3f ns in func and %.3f ns in shift, budgets %s and shift_ns" \
+    $grade $func_period [core_period shift] $func_column]
 line "Layouts: routed, with the finish stage's extraction (max RC at slow, min RC at fast) and propagated clocks"
 line ""
 
@@ -95,9 +113,7 @@ line "Crossings: the worst path through every partition port, with the top's sha
 line [format "%-6s %-5s %-8s %-18s %-6s %9s %9s %8s %8s  %s" mode corner instance port dir setup_ns hold_ns top_ns budget status]
 set crossings 0
 foreach mode $modes {
-    set period [dict get [lindex [lmap row [read_table $folder/$mode.clocks.tsv] {
-        expr {[dict get $row clock] eq "clk" ? $row : [continue]}
-    }] 0] period_ns]
+    set period [core_period $mode]
     set mean {}
     foreach row [read_table $folder/$mode.arrivals.tsv] {
         if {[dict get $row clock] ne "clk"} continue
