@@ -239,9 +239,10 @@ spares-ci: $(P)/spares.odb
 	$(MAKE) --no-print-directory spare-distance-partition
 	$(MAKE) --no-print-directory spare-distance-partition-bad
 
-# The sign-off command's quick groups on both levels, the partition's flow through global placement
-# with its flow rules and equivalence, the floorplan check and its failing case, and the early
-# sign-off of the placed partition and of the top's synthesized RTL
+# The sign-off command's quick groups on both levels, and lock, design and bench of both levels at
+# the 130 MHz grade, the partition's flow through global placement with its flow rules and
+# equivalence, the floorplan check and its failing case, and the early sign-off of the placed
+# partition and of the top's synthesized RTL
 .PHONY: ci
 ci: ci-flow equivalence-partition check-floorplan check-floorplan-bad synth-top spares-ci
 	BUILD=$(BUILD) scripts/ci.sh

@@ -29,6 +29,14 @@ signoff run signoff/teq_top.toml --only lock,design,bench,coverage,mutants --out
   > "$build/ci_top.log" 2>&1 &
 top_pid=$!
 
+# the 130 MHz grade's configurations of both levels: lock, design and bench
+signoff run signoff/teq_partition_130.toml --only lock,design,bench --out "$build/signoff/ci_partition_130" -j 4 \
+  > "$build/ci_partition_130.log" 2>&1 &
+partition_130_pid=$!
+signoff run signoff/teq_top_130.toml --only lock,design,bench --out "$build/signoff/ci_top_130" -j 4 \
+  > "$build/ci_top_130.log" 2>&1 &
+top_130_pid=$!
+
 step "score model check" tests/model/run_score_model_check.sh
 step "early sign-off, partition" signoff run signoff/teq_partition.toml --early "$build/teq_partition/global.def" \
   --out "$build/signoff/ci_partition_early"
@@ -39,6 +47,10 @@ step "function sign-off, partition" wait $partition_pid
 tail -20 "$build/ci_partition.log"
 step "function sign-off, top" wait $top_pid
 tail -20 "$build/ci_top.log"
+step "function sign-off, partition at 130 MHz" wait $partition_130_pid
+tail -20 "$build/ci_partition_130.log"
+step "function sign-off, top at 130 MHz" wait $top_130_pid
+tail -20 "$build/ci_top_130.log"
 
 echo "ci: $passed passed, $failed failed"
 echo "$passed passed, $failed failed"
