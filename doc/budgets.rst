@@ -184,8 +184,10 @@ every partition pin by a path delay of its budget less 0.2 ns, with clock
 latency left out: into an input pin, and from an output pin to the top's
 registers. The margin is meant for the clock skew between the registers of
 the two levels (0.301 ns at most over all crossings in that run) and for the
-flow's nominal extraction against the flat run's larger capacitance; the flat
-run, not the margin, is the check. Global placement does not take the
+gap between the parasitics of those stages and the flat run's. The flat run
+reads sign-off's extraction of each routed level, the finish stage's SPEF
+scaled to max and min RC as the hand-off's files are, and it is the check,
+not the margin. Global placement does not take the
 bounds, since with them the score unit's multipliers were placed worse and lost
 their slack. In the flat run that followed, every crossing kept at least
 1.199 ns of its budget.
