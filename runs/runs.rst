@@ -54,6 +54,8 @@ Date        Level          Stage reached    WNS (ns)    TNS (ns)   Hold (ns)  Ov
 2026-12-24  teq_partition  routed, P7       +0.442      0          +0.131     --        0       333,746 um2
 2026-12-24  teq_partition  whole sign-off   +0.468      0          +0.129     --        0       333,746 um2
 2026-12-24  teq_top        whole sign-off   +0.978      0          +0.120     --        0       541,687 um2
+2026-12-24  both levels    flat, new RC     +0.519      0          +0.118     --        --      --
+2026-12-24  both levels    flat, 130 MHz    -0.484      -41.236    +0.118     --        --      --
 ==========  =============  ===============  ==========  =========  =========  ========  ======  ===========
 
 Timing is at the slow corner with ideal clocks and wires estimated from the placement. Overflow
@@ -142,3 +144,8 @@ partition views. The power check gave 16.32 mW.
 The last three rows are release 2.0: the partition routed with P1 to P7 and the outline held at
 1320 x 778.68 um (the flow's own figures), and the whole sign-off runs of both levels that wrote
 ``runs/signoff.csv`` (records "Multiplier sample in product slots (P7)" and "Release 2.0").
+
+The last two rows come from the record "Flat timing on sign-off's extraction": flat timing of
+release 2.0's routed levels on each level's finish-stage extraction, at 115 MHz (commit be5eb02)
+and with the 130 MHz grade's constraints and budgets (commit 8b21bbc), as the functional mode's
+setup at the slow corner and hold at the fast one.
