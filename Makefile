@@ -240,9 +240,10 @@ spares-ci: $(P)/spares.odb
 	$(MAKE) --no-print-directory spare-distance-partition
 	$(MAKE) --no-print-directory spare-distance-partition-bad
 
-# The sign-off command's quick groups on both levels, the partition's flow through global placement
-# with its flow rules and equivalence, the floorplan check and its failing case, and the early
-# sign-off of the placed partition and of the top's synthesized RTL
+# The sign-off command's quick groups on both levels, and lock, design and bench of both levels at
+# the 130 MHz grade, the partition's flow through global placement with its flow rules and
+# equivalence, the floorplan check and its failing case, and the early sign-off of the placed
+# partition and of the top's synthesized RTL
 .PHONY: ci
 ci: ci-flow equivalence-partition check-floorplan check-floorplan-bad synth-top spares-ci
 	BUILD=$(BUILD) scripts/ci.sh
@@ -268,8 +269,8 @@ clean-top:
 ## Hand-off views
 
 # Both levels as chip integration takes them, built into build/handoff. The folder is emptied
-# first, so that a view that can't be built, or a failing flat timing or clock skew check, leaves
-# no hand-off behind.
+# first, so that a view that can't be built, or a failing flat timing or clock skew check of the
+# 115 MHz grade, leaves no hand-off behind.
 H := $(BUILD)/handoff
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typ fast
@@ -339,12 +340,6 @@ handoff:
 	rm -rf $(H)
 	$(MAKE) --no-print-directory handoff-files
 
-# The flat timing and clock skew checks run in this make call, on the layouts handed over, and the
-# hand-off stops where either fails
-ifneq ($(filter handoff-files,$(MAKECMDGOALS)),)
-$(FLAT)/parasitics.inputs flat-timing-data clock-skew: | $(P)/final.odb $(TOP_RELEASE)/final.odb
-endif
-
 handoff-files: $(HANDOFF_INPUTS) flat-timing clock-skew
 	mkdir -p $(H)/timing
 	for pair in teq_partition:$(P) teq_top:$(TOP_RELEASE); do level=$${pair%%:*}; layout=$${pair#*:}; \
@@ -361,6 +356,15 @@ handoff-files: $(HANDOFF_INPUTS) flat-timing clock-skew
 	cp doc/budgets.rst $(H)/
 	cp $(FLAT)/report.txt $(H)/flat_timing.txt
 	cp $(FLAT)/skew/report.txt $(H)/clock_skew.txt
+
+# The 130 MHz grade is timed on the same layouts, which were closed at 115 MHz, so its reports are
+# handed over with whatever verdict they give. A run that stops early leaves no report to copy,
+# and that stops the hand-off.
+	rm -f $(FLAT_130)/report.txt $(FLAT_130)/skew/report.txt
+	-$(MAKE) --no-print-directory flat-timing-130
+	-$(MAKE) --no-print-directory clock-skew-130
+	cp $(FLAT_130)/report.txt $(H)/flat_timing_130.txt
+	cp $(FLAT_130)/skew/report.txt $(H)/clock_skew_130.txt
 
 # Timing from the hand-off files alone
 	for level in teq_partition teq_top; do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \

@@ -58,6 +58,8 @@ Date        Level          Stage reached    WNS (ns)    TNS (ns)   Hold (ns)  Ov
 2026-12-24  teq_top        2.0 at 130 MHz   -0.340      -3.014     +0.125     --        --      541,687 um2
 2026-12-24  teq_top        RTL lockstep     --          --         --         --        --      --
 2026-12-24  teq_partition  RTL lockstep     --          --         --         --        --      --
+2026-12-24  both levels    flat, new RC     +0.519      0          +0.118     --        --      --
+2026-12-24  both levels    flat, 130 MHz    -0.484      -41.236    +0.118     --        --      --
 ==========  =============  ===============  ==========  =========  =========  ========  ======  ===========
 
 Timing is at the slow corner with ideal clocks and wires estimated from the placement. Overflow
@@ -156,3 +158,8 @@ lockstep with the RTL of releases 1.2 and 2.0 at every port of both levels
 with no layout, so the timing and layout columns are empty. The 16 runs of
 each release passed, with 1,536,595 ``clk`` cycles compared, and every run of
 ``make lockstep-bad`` stopped on its planted gate fault.
+
+The two "flat" rows come from the record "Flat timing on sign-off's extraction": flat timing of
+release 2.0's routed levels on each level's finish-stage extraction, at 115 MHz (commit be5eb02)
+and with the 130 MHz grade's constraints and budgets (commit 8b21bbc), as the functional mode's
+setup at the slow corner and hold at the fast one.
