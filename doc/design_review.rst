@@ -6,6 +6,9 @@ working concrete cases through it. A second review of the plan added rows S1
 to S4. Each row gives the failing case as found, its severity, the fix that the
 Specification now carries, and the bench run or flow run that covers it. Bench
 runs are named by their plusargs (``test=NAME``) in the top-level testbench.
+Rows G1 onwards come from a review of the 130 MHz grade's plan (Specification,
+section Speed grade) and of its baseline record "Timing of release 2.0 at 130
+MHz", and their fixes are not made yet.
 
 .. list-table::
    :header-rows: 1
@@ -469,4 +472,181 @@ counts; and the IR-drop share.
      - The word's gate already opens only in the load and update slots, so
        narrowing it saves nothing, and the plan says so.
      - the Specification's measure table
+   * - G1
+     - Nothing times the two levels together at 7.692 ns. ``make
+       flat-timing``, which ``make signoff`` and ``make handoff`` run, reads
+       the top's 115 MHz constraints and judges every crossing against the
+       ``func_ns`` column. No check reads ``func_130_ns``, and sign-off
+       judges neither flat paths nor whether the two levels' budgets match.
+       The tightest case is ``rst_n``. Its 130 MHz budget of 6.3 ns left
+       0.201 ns over release 2.0's top (6.099 ns at ``u_part2``), an earlier
+       build of the same top took 6.387 ns (Port budgets document, section
+       From flat timing of the routed levels), and the top flow leaves that
+       pin unbounded. Such a top still passes ``make flat-timing`` against
+       7.2 ns. The clock skew check allows
+       0.8 ns, while release 2.0's largest crossing skew (0.358 ns) is
+       already more than that headroom. The Port budgets document does not
+       derive the grade's budgets, although the Specification cites a
+       section for them.
+     - serious
+     - Flat timing and its report take the grade, and a second pair of
+       sessions reads the 130 MHz functional constraints and judges the
+       crossings against ``func_130_ns``. ``make signoff`` and ``make
+       handoff`` run both grades. The top flow bounds the wire from the
+       ``rst_n`` port to each partition pin by 1.8 ns (6.3 ns less the
+       port's 4.3 ns and the 0.2 ns margin). At 130 MHz the clock skew check
+       compares each crossing's skew with that crossing's headroom. The Port
+       budgets document gets the section "The 130 MHz grade" with the rule
+       and its table.
+     - ``make flat-timing-130`` (no violation in either mode at either
+       corner, no crossing over ``func_130_ns``), and its failing case with
+       the ``rst_n`` budget set below the top's share
+   * - G2
+     - Both levels write their timing views from the nominal SPEF (Integration
+       notes, section Hand-off views), so the slow views leave out the 12%
+       of wire capacitance that sign-off's slow corner adds. At 130 MHz the
+       top's sign-off is the only check of the paths through a partition
+       pin, and it reads them from these views. On release 2.0's layouts at
+       7.692 ns the top read the partition's worst path at -0.363 ns where
+       the partition's own sign-off read -0.484 ns (record "Timing of
+       release 2.0 at 130 MHz"), which is 0.121 ns of slack that the
+       silicon does not have. The top's own views take the same error to the
+       chip. Timed with its max-RC SPEF, the grade's first routed top reads
+       ``fft_valid`` 0.100 ns later than with the nominal one.
+     - serious
+     - Each view is written from its own corner's parasitics at both levels
+       (slow from the max-RC SPEF, fast from the min-RC one, typical from
+       the nominal one), as sign-off and the hand-off's SPEFs pair them. The
+       top is then built and signed off again on the partition's new views.
+     - sign-off's slack group of ``teq_top_130`` at 7.692 ns, whose minimum
+       period of the partition view must agree with the worst setup of
+       ``teq_partition_130`` within 10 ps, and ``make flat-timing-130``,
+       whose crossings must agree with the top's sign-off within 10 ps
+   * - G3
+     - The hand-off describes the 115 MHz grade alone. Its constraints are
+       written from each level's 115 MHz functional SDC, with ``clk`` and the
+       bridge's crossing bound at 8.695 ns and the partition's probe and
+       response outputs at 6.1 and 6.2 ns where the grade uses 5.1 and
+       4.2 ns. Its view check and flat report are those of the 115 MHz
+       sign-off and budgets. The Integration notes give ``clk`` at 8.695 ns,
+       a block share of 4.135 ns at the FFT pins where 7.692 ns leaves
+       3.132 ns, and reset figures of 17.4 ns and 4.45 us. A 130 MHz chip
+       timed from these files passes with 1.003 ns that its silicon lacks.
+     - serious
+     - ``make handoff`` writes the functional SDCs, the view check and the
+       flat report for each grade from that grade's constraints and budgets,
+       named by grade, and the shift files stay shared. The Integration
+       notes give both periods in the sections Clocks, Resets, Port timing
+       and What was run. At 130 MHz the block keeps 4.332, 3.132 and
+       3.532 ns at the sample, FFT and probe pins, the shortest ``rst_n`` is
+       15.4 ns and the clear takes 3.94 us.
+     - ``make handoff``, whose timing table lists both grades with every row
+       within 1 ps of sign-off's slack group of ``teq_top`` or
+       ``teq_top_130``
+   * - G4
+     - Both grades are cut from one set of masks, so every metal-only
+       revision also ships on 130 MHz parts. The plan signs off the layout at
+       both periods but says nothing of revisions, which are judged, as
+       ECO 1 was in release 1.2, by one sign-off configuration with a
+       ``[frozen]`` section (Integration notes, section Spare cells and
+       metal-only changes). ECO 1 added 571 um of wire on a read path, and a
+       spare flop adds about 25 ps to its clock leaf (Specification, section
+       Spare cells). A revision judged at 8.695 ns keeps 1.003 ns that a
+       130 MHz part does not have, so a change that costs a path more than
+       its slack at 7.692 ns passes sign-off and fails on those parts.
+     - serious
+     - The Speed grade section and the Integration notes require every
+       metal-only revision to pass both grades' sign-off, each configuration
+       with the same ``[frozen]`` section.
+     - the rehearsal of the revision 2 to 3 edit, signed off with
+       ``[frozen]`` copies of ``teq_top`` and ``teq_top_130``
+   * - G5
+     - The Speed grade section says that every 130 MHz path constraint is
+       at least as tight as the 115 MHz one. Two partition budgets break
+       this. At ``cfg_rsp_valid`` and ``cfg_rsp_rdata`` the partition keeps
+       3.232 ns after the uncertainty at 130 MHz and 2.235 ns at 115 MHz,
+       and at ``prb_ready`` 4.232 against 4.135 ns. Every flow stage now
+       works against the 130 MHz constraints alone, so a response path of
+       3.0 ns passes synthesis, placement, repair and the ECO stage and
+       misses the partition's 115 MHz sign-off by 0.765 ns.
+     - major
+     - Every 130 MHz budget lies between the 115 MHz budget less 1.003 ns
+       and the 115 MHz budget, so ``cfg_rsp_*`` becomes 5.2 ns and
+       ``prb_ready`` 3.3 ns. A check of the budget table in CI holds every
+       row to that window.
+     - the partition's sign-off at 8.695 ns (``teq_partition``) on the
+       layout built for 130 MHz, and the budget table check
+   * - G6
+     - The plan fixes each capture register at its SRAM pin and says the
+       register's next path keeps more than 1 ns. The runs of the record
+       "Timing of release 2.0 at 130 MHz" have that path at +0.007 ns
+       (``rdata[31]`` of accumulator SRAM 0 to ``s3_step_im[17]``), because
+       the read and the next path share about 1 mm of wire from the macro's
+       pins to the Welford stage, and fixing the register moves all of it
+       into the next path. In the grade's first routed top the read kept
+       +0.455 ns and that path +0.120 ns. The tree stage's check compares
+       late arrivals only, on placement wires, and bounds only the early
+       side, so it passed accumulator SRAM 1's capture registers at
+       0.274 ns after the clock pin against the plan's 0.15 ns. A data pin
+       whose net has a buffer or a second sink is skipped without a
+       message, and a check that finds no pair passes.
+     - major
+     - The Speed grade section budgets the capture register's next path
+       with the read, from release 2.0's figures. The tree stage compares
+       the macro's late arrival with each capture register's early one,
+       bounds the late side at 0.15 ns, stops when it finds fewer pairs than
+       the wrappers hold (156 in the partition, 160 at the top), and runs
+       again after routing.
+     - sign-off's slack group of ``teq_top_130`` at 7.692 ns on the read and
+       on the next path, and the tree stage's log at both levels
+   * - G7
+     - The fallback for the lane product is a split of the operand select.
+       Tap ``t`` loads its update at the end of slot ``8 j + 2 i + 3 + t``
+       and the product of the next slot reads it (W14). A register behind
+       the tap select loads at that same edge and takes the old tap, so with
+       c[0] = 0, c_new[0] = 64 and a sample of 100 the product is 0 instead
+       of 6400, which is W14's case again. The Welford stage's split would
+       add a cycle to the 14-cycle selection latency that the section Port
+       cycle timing keeps. The table also calls the lane's multiply
+       16 x 16, where the sample is 12 bits.
+     - major
+     - The lane's fallback registers the update's result (the new tap) as
+       the operand in the update slot, not the select of the stored taps.
+       The Welford stage gets no split, and the table says 16 x 12.
+     - ``test=workload`` and ``test=precision`` with the model's check of
+       every probe result and selection, on any split
+   * - G8
+     - W2 and the section Power say that no partition port reaches a gate's
+       enable, and the Port budgets document that every port ends in a
+       register. ``cfg_req_valid`` drives the enable of the configuration's
+       request gate directly, and ``prb_ready`` passes logic before its
+       register. Both are timed, and the grade cut both budgets (by 0.5 and
+       1.1 ns) on that rule.
+     - minor
+     - The request gate opens on ``cfg_req_ready`` alone, with ``accept``
+       kept as the registers' load enable, and the documents name
+       ``prb_ready`` as the one port with logic behind it.
+     - sign-off's slack group of ``teq_partition`` and ``teq_partition_130``
+   * - G9
+     - Some figures hold at one period only. The shared shift constraints
+       keep the bridge's bound at 8.695 ns and call it the functional one,
+       which is 7.692 ns in this grade. The Interface document gives the
+       shortest ``rst_n`` as 17.4 ns. The grade's sign-off configurations
+       take their power goals from the Speed grade section, which gives
+       none.
+     - minor
+     - The shift constraints say why the bound does not bind in shift. The
+       Interface document gives reset lengths in cycles for both periods,
+       and the Speed grade section gives the power goals (18.6 and 94.9 mW)
+       with their reason.
+     - the grade's whole sign-off runs and ``test=resets`` at 7.692 ns
+   * - G10
+     - The grade's limits files say that nothing locks them, and the lock
+       comparison reads only the two locked limits files. A relaxed
+       130 MHz limit, a setup uncertainty of 0.16 ns for example, would pass
+       both the lock comparison and the grade's sign-off.
+     - minor
+     - A CI step holds each grade limits file equal to its locked file
+       except for the period of ``clk``.
+     - ``make ci``
 
