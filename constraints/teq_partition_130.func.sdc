@@ -36,7 +36,7 @@ set_output_delay {*}$outside -min 0.0 [get_ports smp_ready]
 set probe_out [get_ports {prb_valid prb_data* prb_line* prb_cand* prb_mode* prb_marker}]
 set_output_delay {*}$outside -max 5.1 $probe_out
 set_output_delay {*}$outside -min 0.0 $probe_out
-set_input_delay {*}$outside -max 3.2 [get_ports prb_ready]
+set_input_delay {*}$outside -max 3.3 [get_ports prb_ready]
 set_input_delay {*}$outside -min 0.0 [get_ports prb_ready]
 
 # Selection from the score unit
@@ -52,8 +52,7 @@ set config_out [get_ports {cfg_req_ready cfg_rsp_valid cfg_rsp_rdata*}]
 set_input_delay {*}$outside -max 3.8 [get_ports {cfg_req_valid cfg_req_write cfg_req_addr* cfg_req_wdata*}]
 set_input_delay {*}$outside -max 3.7 [get_ports cfg_rsp_ready]
 set_input_delay {*}$outside -min 0.0 $config_in
-set_output_delay {*}$outside -max 5.2 [get_ports cfg_req_ready]
-set_output_delay {*}$outside -max 4.2 [get_ports {cfg_rsp_valid cfg_rsp_rdata*}]
+set_output_delay {*}$outside -max 5.2 $config_out
 set_output_delay {*}$outside -min 0.0 $config_out
 
 # Scan data, straight from and to the top's ports

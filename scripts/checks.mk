@@ -34,7 +34,7 @@ endef
 
 .PHONY: own-checks
 own-checks: scan-shift-partition scan-shift-top fourstate gatesim-layout gatesim-running check-top-floorplan flat-timing clock-skew \
-	flat-timing-130 clock-skew-130 spare-leaves lockstep
+	flat-timing-130 clock-skew-130 spare-leaves lockstep grade-check
 
 ## Scan shift
 
@@ -318,3 +318,26 @@ spare-distance-partition-bad:
 
 spare-distance-top-bad:
 	$(call spare_distance_bad,teq_top,$(T))
+
+## The 130 MHz grade against the 115 MHz one
+
+# Its limits equal the locked ones but for the core clock's period, and no partition budget gives
+# the partition more of the period than at 115 MHz (Port budgets document, section The 130 MHz
+# grade)
+GRADE_LIMITS := teq_partition:signoff/teq_partition.limits.toml:signoff/teq_partition_130.limits.toml \
+	teq_top:signoff/teq_top.limits.toml:signoff/teq_top_130.limits.toml
+
+.PHONY: grade-check grade-check-bad
+grade-check:
+	python3 scripts/grade_check.py $(PORT_BUDGETS) $(GRADE_LIMITS)
+
+# The response budget set below the 115 MHz one less the period's difference, and the top's setup
+# uncertainty loosened in the grade's limits
+grade-check-bad:
+	@mkdir -p $(CHECKS)
+	sed -f tests/cases/grade_budget_loosened.sed $(PORT_BUDGETS) > $(CHECKS)/grade_budgets.tsv
+	sed -f tests/cases/grade_uncertainty_loosened.sed signoff/teq_top_130.limits.toml > $(CHECKS)/teq_top_130.limits.toml
+	$(call expect_failure,python3 scripts/grade_check.py $(CHECKS)/grade_budgets.tsv \
+		teq_top:signoff/teq_top.limits.toml:$(CHECKS)/teq_top_130.limits.toml > $(CHECKS)/grade_bad.log)
+	@grep -h 'FAIL' $(CHECKS)/grade_bad.log
+	@grep -q 'FAIL cfg_rsp_' $(CHECKS)/grade_bad.log && grep -q 'FAIL teq_top: .*differs' $(CHECKS)/grade_bad.log

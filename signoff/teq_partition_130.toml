@@ -48,7 +48,7 @@ output_ns = [0.0, 3.8]
 [[timing.port]]
 name = "prb_*"
 modes = ["func"]
-input_ns = [0.0, 3.2]
+input_ns = [0.0, 3.3]
 output_ns = [0.0, 5.1]
 
 [[timing.port]]
@@ -61,7 +61,7 @@ output_ns = [0.0, 4.2]
 name = "cfg_*"
 modes = ["func"]
 input_ns = [0.0, 3.7]
-output_ns = [0.0, 4.2]
+output_ns = [0.0, 5.2]
 
 [[timing.port]]
 name = "rst_n"

@@ -62,31 +62,49 @@ proc place_sram_captures {} {
     return [llength $placed]
 }
 
-# Latency of each SRAM's clock pin and of its capture registers, after the tree. A capture
-# register clocked earlier than its macro by more than the bound loses the difference from the
-# read, so the stage stops there.
-proc check_sram_capture_latency {scene {bound 0.05}} {
-    set worst Inf
+# Late latency of each SRAM's clock pin against its capture registers, after the tree (the
+# shared part of the two clock paths is credited back in timing). A capture
+# register clocked before its SRAM loses the difference from the read, and one clocked later than
+# the plan takes it from its own next path, so the stage stops on either, and on a count of
+# capture registers other than the floorplan's.
+proc check_sram_capture_latency {scene expected {late_bound 0.3} {early_bound 0.05}} {
     set captures [dict create]
     foreach {pin register} [sram_captures] {
         dict lappend captures [[$pin getInst] getName] [clock_arrival [get_pins [$register getName]/CLK] $scene]
     }
+    set count 0
+    set faults {}
     dict for {macro arrivals} $captures {
-        set macro_latency [clock_arrival [get_pins $macro/A_CLK] $scene]
-        set earliest [tcl::mathfunc::min {*}$arrivals]
-        set latest [tcl::mathfunc::max {*}$arrivals]
+        set macro_latency [lindex [clock_arrival [get_pins $macro/A_CLK] $scene] 1]
+        set earliest [tcl::mathfunc::min {*}[lmap arrival $arrivals { lindex $arrival 1 }]]
+        set latest [tcl::mathfunc::max {*}[lmap arrival $arrivals { lindex $arrival 1 }]]
+        set name [string map {\\ {}} $macro]
         puts [format "capture: %s at %s, clock pin %.3f ns, %d capture registers %.3f to %.3f ns" \
-            [string map {\\ {}} $macro] $scene $macro_latency [llength $arrivals] $earliest $latest]
-        set worst [expr {min($worst, $earliest - $macro_latency)}]
+            $name $scene $macro_latency [llength $arrivals] $earliest $latest]
+        if {$earliest - $macro_latency < -$early_bound} {
+            lappend faults [format "%s: capture register %.3f ns before its SRAM" $name [expr {$macro_latency - $earliest}]]
+        }
+        if {$latest - $macro_latency > $late_bound} {
+            lappend faults [format "%s: capture register %.3f ns after its SRAM, more than %.2f ns" $name [expr {$latest - $macro_latency}] $late_bound]
+        }
+        incr count [llength $arrivals]
     }
-    if {$worst < -$bound} { error [format "capture: a capture register is clocked %.3f ns before its SRAM" [expr {-$worst}]] }
-    return $worst
+    if {$count != $expected} { lappend faults "$count capture registers found, $expected expected" }
+    if {[llength $faults]} { error "capture: [join $faults {; }]" }
+}
+
+# Clock of one SRAM's capture registers delayed by a buffer behind their gate, for useful skew
+proc delay_capture_clock {gate buffer} {
+    set inst [[ord::get_db_block] findInst $gate]
+    if {$inst eq "NULL"} { error "capture: no gate $gate" }
+    set net [[$inst findITerm GCLK] getNet]
+    insert_buffer -buffer_cell $buffer -net [get_nets [$net getName]] -buffer_name capture_skew -net_name capture_skew
 }
 
 proc clock_arrival {pin scene} {
     with_output_to_variable report { report_arrival -scene $scene -digits 4 $pin }
     foreach line [split $report \n] {
-        if {[regexp {^\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} [string trim $line] -> early late]} { return $late }
+        if {[regexp {^\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} [string trim $line] -> early late]} { return [list $early $late] }
     }
     error "capture: no rising clock arrival at [get_full_name $pin]"
 }

@@ -13,7 +13,11 @@ read_sdc $::func_sdc
 rename set_driving_cell {}
 rename set_driving_cell_of_sdc set_driving_cell
 set_propagated_clock [all_clocks]
-read_spef $build/final.spef
+
+# Each corner's view reads that corner's parasitics, as sign-off times the partition: max RC at
+# slow, min RC at fast, nominal at typical.
+array set corner_spef [list slow $build/handoff/max.spef typ $build/final.spef fast $build/handoff/min.spef]
+read_spef $corner_spef($corner)
 
 file mkdir $build/views
 write_timing_model -library_name teq_partition_$corner $build/views/teq_partition_$corner.lib

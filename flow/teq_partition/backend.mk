@@ -10,7 +10,7 @@ $(eval $(call stage_inputs,$(P)/route.inputs,$(P)/cts.odb $(PARTITION_BACKEND_SE
 $(eval $(call stage_inputs,$(P)/eco.inputs,$(P)/route.odb $(PARTITION_BACKEND_SETUP) flow/teq_partition/eco.tcl,$(TOOL_VERSIONS)))
 $(eval $(call stage_inputs,$(P)/final.inputs,$(P)/eco.odb $(PARTITION_BACKEND_SETUP) flow/teq_partition/finish.tcl $(FINISH_EXTRACTION),$(TOOL_VERSIONS) $(EXTRACTOR_VERSION) $(RC_SPREAD)))
 $(eval $(call stage_inputs,$(P)/gds.inputs,$(P)/final.def flow/common/stream_gds.py $(KIT_LEF) $(call sram_lef,$(PARTITION_MACROS)) $(PARTITION_GDS) $(LAYER_MAP),))
-$(eval $(call stage_inputs,$(P)/views.inputs,$(P)/final.odb $(P)/final.spef flow/teq_partition/abstract.tcl $(SIGNOFF_SDC),$(TOOL_VERSIONS)))
+$(eval $(call stage_inputs,$(P)/views.inputs,$(P)/final.odb $(P)/final.spef $(P)/handoff/max.spef $(P)/handoff/min.spef flow/teq_partition/abstract.tcl $(SIGNOFF_SDC),$(TOOL_VERSIONS)))
 
 $(P)/cts.odb: $(P)/cts.inputs
 	$(call layout,flow/teq_partition/clock.tcl,$(P)/cts.log) > /dev/null

@@ -15,7 +15,10 @@ read_sdc $::func_sdc
 rename set_driving_cell {}
 rename set_driving_cell_of_sdc set_driving_cell
 set_propagated_clock [all_clocks]
-read_spef $layout/final.spef
+
+# Each corner's view reads that corner's parasitics: max RC at slow, min RC at fast
+array set corner_spef [list slow $layout/handoff/max.spef typ $layout/final.spef fast $layout/handoff/min.spef]
+read_spef $corner_spef($corner)
 
 file mkdir $layout/views
 write_timing_model -library_name teq_top_$corner $layout/views/teq_top_$corner.lib

@@ -43,7 +43,7 @@ $(T)/final.gds: $(T)/gds.inputs
 # Abstract for chip integration: the LEF, and a timing view of each corner written in a session of
 # its own, as for the partition
 TOP_ABSTRACT := $(T)/views/teq_top.lef $(foreach corner,slow typ fast,$(T)/views/teq_top_$(corner).lib)
-$(eval $(call stage_inputs,$(T)/views.inputs,$(T)/final.odb $(T)/final.spef $(TOP_SETUP) $(SIGNOFF_SDC) flow/teq_top/abstract.tcl,$(TOOL_VERSIONS)))
+$(eval $(call stage_inputs,$(T)/views.inputs,$(T)/final.odb $(T)/final.spef $(T)/handoff/max.spef $(T)/handoff/min.spef $(TOP_SETUP) $(SIGNOFF_SDC) flow/teq_top/abstract.tcl,$(TOOL_VERSIONS)))
 
 $(TOP_ABSTRACT) &: $(T)/views.inputs
 	for corner in slow typ fast; do \

@@ -35,11 +35,20 @@ clock_tree_synthesis -buf_list $buffers -root_buf sg13g2_buf_16 \
     -sink_clustering_size 8 -sink_clustering_max_diameter 60 {*}$router_options(clock_tree_synthesis)
 set_propagated_clock [all_clocks]
 
+# Useful skew at the accumulator reads
+# The accumulator SRAMs are 784 um wide, so their read data crosses the strip to the Welford
+# stage after the capture register. A buffer behind each capture gate clocks those registers
+# later, which gives part of the read's slack to that next path (Specification, section Speed
+# grade).
+foreach memory {0 1} {
+    delay_capture_clock "u_score.u_accum.g_macro\\\[$memory\\\].u_sram.u_capture_gate.u_cell" sg13g2_buf_2
+}
+
 # Both modes, with the port budgets now counted from the tree's mean arrival
 read_constraints
 estimate_parasitics -placement
-check_sram_capture_latency slow
-check_sram_capture_latency fast
+check_sram_capture_latency slow 160 0.45
+check_sram_capture_latency fast 160 0.45
 report_clock_latency -include_internal_latency > $build/cts.tree.rpt
 
 # Repair

@@ -12,6 +12,8 @@ set_kit_cut_resistance
 extract_parasitics -ext_model_file $kit_platform/IHP_rcx_patterns.rules
 write_spef $build/route.spef
 read_spef $build/route.spef
+check_sram_capture_latency slow 160 0.45
+check_sram_capture_latency fast 160 0.45
 write_summary $build/eco.before.summary [report_corners $build/eco.before]
 
 # Repair

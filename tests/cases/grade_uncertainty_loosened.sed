@@ -1,0 +1,1 @@
+0,/uncertainty_ns = \[0.05, 0.26\]/s//uncertainty_ns = [0.05, 0.20]/
