@@ -199,3 +199,47 @@ therefore failed its bound by 0.26 ns in one rebuild, although the flat run
 gave it 2.6 ns of its 4.8 ns budget, and the repair spent its effort there.
 Those pins now keep only the top's port constraint, and 432 pins stay bounded
 (record "Closure of both levels"). Flat timing still judges all of them.
+
+The 130 MHz grade
+-----------------
+
+At 7.692 ns the usable time on a link is 7.692 ns - 0.26 ns = 7.432 ns, 1.003 ns less than at
+115 MHz. The wires and the link registers of the top do not get faster with the clock, so the
+top's share cannot simply shrink with the period. Each budget of the grade (column
+``func_130_ns`` of ``scripts/port_budgets.tsv``, the grade's partition constraints and the
+configuration ``teq_partition_130``) was set from the flat timing of release 2.0's routed levels
+at 115 MHz. For each port group we took the worst top share over the four instances and the
+partition's worst own part (the usable time less the top's share and the flat slack), and put
+the budget midway between the two in the 7.432 ns that are left, rounded to 0.1 ns. Two rules
+then bound it:
+
+* A budget never exceeds its 115 MHz value, so the top never takes more at 130 MHz.
+* A budget is never below its 115 MHz value less 1.003 ns, so the partition never keeps more of
+  the period than at 115 MHz. A layout built against the grade's constraints then meets the
+  115 MHz ones at every port too.
+
+The second rule raised the response outputs from 4.2 to 5.2 ns and ``prb_ready`` from 3.2 to
+3.3 ns. ``make grade-check`` holds every row of the table to both rules, and CI runs it.
+
+=================================================  =========  ==========  ========  ========  ==========
+Ports                                              Direction  Top share   Own part  115 MHz   130 MHz
+=================================================  =========  ==========  ========  ========  ==========
+``smp_valid``, ``smp_line``, ``smp_data``          in         1.760 ns    1.687 ns  3.1 ns    3.1 ns
+``smp_ready``                                      out        1.772 ns    1.140 ns  3.8 ns    3.8 ns
+``prb_*`` outputs                                  out        4.283 ns    1.404 ns  6.1 ns    5.1 ns
+``prb_ready``                                      in         1.633 ns    2.646 ns  4.3 ns    3.3 ns
+``sel_*`` inputs                                   in         1.370 ns    1.821 ns  4.3 ns    3.4 ns
+``sel_ready``                                      out        2.239 ns    1.243 ns  4.3 ns    4.2 ns
+``cfg_req_*`` inputs                               in         1.513 ns    1.245 ns  4.3 ns    3.8 ns
+``cfg_rsp_ready``                                  in         1.151 ns    1.146 ns  4.3 ns    3.7 ns
+``cfg_req_ready``                                  out        3.988 ns    1.014 ns  6.2 ns    5.2 ns
+``cfg_rsp_valid``, ``cfg_rsp_rdata``               out        2.215 ns    1.147 ns  6.2 ns    5.2 ns
+``rst_n``                                          in         6.099 ns    0.865 ns  7.2 ns    6.3 ns
+``scan_in``                                        in         3.941 ns    1.343 ns  4.8 ns    4.8 ns
+``scan_out``                                       out        3.884 ns    1.939 ns  4.8 ns    4.6 ns
+=================================================  =========  ==========  ========  ========  ==========
+
+Scan shift keeps its budgets, since its clock stays at 40 ns. The reset is the tightest port:
+release 2.0's top took 6.099 ns of its 6.3 ns. The top's flow bounds the partition pins by the
+grade's budgets less 0.2 ns, as at 115 MHz, and flat timing at 130 MHz (``make
+flat-timing-130``) judges every crossing against the grade's column.

@@ -940,19 +940,20 @@ of release 2.0 at 130 MHz") and what the class needs.
      - +0.119 ns (partition), +0.830 ns (top)
      - sizing
    * - Lane product (partition)
-     - tap select and 16 x 16 multiply, 7.0 ns of logic as synthesized for
+     - tap select and 16 x 12 multiply, 7.0 ns of logic as synthesized for
        8.695 ns
      - -0.484 ns, 31 endpoints
-     - synthesis at 7.692 ns and sizing, split of the operand select if that
-       is short
+     - synthesis at 7.692 ns and sizing
    * - Probe filter accumulator (partition)
      - 32-bit add behind the step decode, 7.2 ns as synthesized for 8.695 ns
      - -0.476 ns, 10 endpoints
      - as the lane product
-   * - Welford multiplier (top)
-     - 40-bit product of the step and the deviation
+   * - Welford stages (top)
+     - stage 3 takes the accumulator read from its capture register, selects
+       the even or odd word, subtracts and multiplies by the rate, and stage
+       4 forms the 40-bit product of the two deviations
      - -0.340 ns, 14 endpoints
-     - as the lane product
+     - as the lane product, and the clock plan of the accumulator reads
    * - Clock gate enables
      - enable into ``sg13g2_slgcp_1``, setup 0.21 ns
      - +0.222 ns (top)
@@ -972,11 +973,14 @@ of release 2.0 at 130 MHz") and what the class needs.
      - budgets rederived for the grade
 
 A synthesized netlist meets a period only as well as synthesis was asked to,
-so the lanes, the probe filter and the Welford stage first get synthesis and
-repair at 7.692 ns. Their operands are registered and the logic between is a
-single multiply or add, so a pipeline split is the next step only if that
-falls short. A split would have to stay inside the 44-cycle pass schedule
-(section The pass), and no port's cycle timing may change.
+so the lanes, the probe filter and the Welford stages get synthesis and
+repair at 7.692 ns, with 0.2 ns of setup margin in the repair after global
+routing. Their operands are registered and the logic between is a single
+multiply or add, so we split none of them. A split of a lane's product would
+have to register the update's new tap as the operand in its update slot,
+since a register behind the tap select loads at the same edge as the tap and
+would take the old one (review row G7). A split of the Welford stage would add
+a cycle to the 14 cycles of selection latency.
 
 SRAM read and the clock plan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -990,11 +994,20 @@ moves it or puts a buffer on the wire. The wire is then a few microns, and the
 
 The tree builder takes each SRAM clock pin as a sink like a register's. The
 plan is that each capture register is clocked at its SRAM's clock-pin
-latency or later. Useful skew would add to the read what it takes from the
-capture register's next path, and the placement above leaves the read enough
-that we use none. The clock-tree stage stops if any capture register is
-clocked more than 0.05 ns before its SRAM at either corner, and its log gives
-both latencies of every SRAM.
+latency or later. Useful skew adds to the read what it takes from the
+capture register's next path, so the two are budgeted together. The
+accumulator SRAMs are 784 um wide, and their data cross the strip to the
+Welford stage wherever the capture register stands. With the registers fixed
+at the pins, the grade's first routed top kept +0.455 ns on the read and
+only +0.042 to +0.120 ns on stage 3 of the Welford update (record "Closure
+at 130 MHz"). A buffer (``sg13g2_buf_2``) behind each accumulator capture
+gate therefore clocks those 128 registers about 0.1 ns later than their
+neighbours, so that they stand 0.2 to 0.25 ns after the SRAM's clock pin. The
+clock-tree stage and again the ECO stage, on routed wires, stop if any
+capture register is clocked more than 0.05 ns before its SRAM, more than
+0.3 ns after it (0.45 ns for the accumulators), or if the count of capture
+registers is not the wrappers' (156 in the partition, 160 at the top). The
+logs give both latencies of every SRAM.
 
 .. list-table::
    :header-rows: 1
@@ -1009,14 +1022,24 @@ both latencies of every SRAM.
      - balanced, with each partition pin early by its view's insertion delay
        (about 1.1 ns)
    * - Top capture registers
-     - their SRAM's clock pin, to 0.15 ns later
+     - their SRAM's clock pin, to 0.15 ns later, and 0.2 to 0.45 ns later at
+       the two accumulators
 
 Hold at the fast corner costs nothing at the capture register: the SRAMs'
 fastest clock-to-output there is 1.83 ns, against a hold requirement under
 0.1 ns, so even a clock lead of 1.5 ns on the capture side would hold. A
 capture register clocked later by a margin gives that margin away on its own
 next path, which starts in the score unit or a lane and has more than 1 ns
-to spare in release 2.0's layouts.
+to spare in release 2.0's layouts, but for the Welford stage above.
+
+Power goals
+~~~~~~~~~~~
+
+Power on the workload run grows with the clock, while the energy of one
+sample stays. The grade's goals are release 2.0's scaled by 130/115: 18.6 mW
+for the partition (16.5 mW at 115 MHz) and 94.9 mW for the top with its four
+partitions (84.0 mW), each partition counted at its own run's figure at that
+grade. The layout built for 130 MHz must meet the 115 MHz goals as well.
 
 Port cycle timing
 ~~~~~~~~~~~~~~~~~

@@ -112,7 +112,7 @@ base-layers-bad:
 ## Views of the changed top, as for the routed one
 
 METAL_ABSTRACT := $(M)/views/teq_top.lef $(foreach corner,slow typ fast,$(M)/views/teq_top_$(corner).lib)
-$(eval $(call stage_inputs,$(M)/views.inputs,$(M)/final.odb $(M)/final.spef $(TOP_SETUP) $(SIGNOFF_SDC) flow/teq_top/abstract.tcl,$(TOOL_VERSIONS)))
+$(eval $(call stage_inputs,$(M)/views.inputs,$(M)/final.odb $(M)/final.spef $(M)/handoff/max.spef $(M)/handoff/min.spef $(TOP_SETUP) $(SIGNOFF_SDC) flow/teq_top/abstract.tcl,$(TOOL_VERSIONS)))
 
 $(METAL_ABSTRACT) &: $(M)/views.inputs
 	for corner in slow typ fast; do \
