@@ -741,7 +741,12 @@ those inputs arrive late within their port budgets, and a gate's enable is
 timed at the gate's clock pin, which sits about 0.3 ns ahead of its registers'
 clock pins at the slow corner. Where only a port signal would close a gate
 (for example ``prb_valid`` from a partition into the top's first probe
-slice), the register stays ungated or its gate uses a superset without it. The
+slice), the register stays ungated or its gate uses a superset without it.
+One gate of release 2.0 breaks this rule: the configuration's request gate
+opens on ``accept``, which takes ``cfg_req_valid`` straight from the port
+(review row G8). Its enable is timed at both grades, and release 3.0 keeps
+the RTL as it is. ``prb_ready`` is also the one partition input with logic
+before its register. The
 data that a gated register holds while its gate is closed is never read: every
 reader qualifies it by the valid bit or by the slot that loaded it. The target
 memory's arbiter keeps slots 20 to 20 + ``CANDIDATES`` - 1 reserved in every
@@ -1276,3 +1281,10 @@ bench in ``tb/`` passes on each.
      - T3: the bridge's core half, register block, router and issue
        registers behind gates
      - 2,854 top flops over 2.5 uW each, 13.42 mW together
+
+Release 3.0 adds the 130 MHz grade (section Speed grade) and changes no RTL.
+Every class of path closed at 7.692 ns by synthesis, placement, the clock plan
+of the SRAM reads and sizing, so the RTL of release 2.0 (commit f4ae747) stands,
+and ``make lockstep-2.0`` compares the two at every port. Review row G8 (the
+configuration's request gate on a port signal) is left for a later RTL
+change.
