@@ -489,18 +489,19 @@ counts; and the IR-drop share.
        derive the grade's budgets, although the Specification cites a
        section for them.
      - serious
-     - Flat timing and its report take the grade, and a second pair of
-       sessions reads the 130 MHz functional constraints and judges the
-       crossings against ``func_130_ns``. ``make signoff`` and ``make
-       handoff`` run both grades. The top flow bounds the wire from the
-       ``rst_n`` port to each partition pin by 1.8 ns (6.3 ns less the
-       port's 4.3 ns and the 0.2 ns margin). At 130 MHz the clock skew check
-       compares each crossing's skew with that crossing's headroom. The Port
-       budgets document gets the section "The 130 MHz grade" with the rule
-       and its table.
-     - ``make flat-timing-130`` (no violation in either mode at either
-       corner, no crossing over ``func_130_ns``), and its failing case with
-       the ``rst_n`` budget set below the top's share
+     - Flat timing and its report take the grade: ``make flat-timing-130``
+       reads the 130 MHz functional constraints and judges every crossing
+       against ``func_130_ns``, and ``make clock-skew-130`` does the same for
+       the skew. Both are own checks of ``make signoff`` and stop ``make
+       handoff``. The Port budgets document has the section "The 130 MHz
+       grade" with the rule and its table. The top flow does not bound the
+       ``rst_n`` wire further. On release 3.0's layouts ``u_part3/rst_n``
+       keeps 0.465 ns of its 6.3 ns, the least headroom of all crossings, and
+       the largest crossing skew is 0.405 ns.
+     - ``make flat-timing-130`` and ``make clock-skew-130`` at commit 340701b
+       (setup +0.331 ns, hold +0.123 ns, no crossing over its budget); the
+       failing cases were run by hand with a tightened ``func_130_ns``
+       (record "Flat timing on sign-off's extraction")
    * - G2
      - Both levels write their timing views from the nominal SPEF (Integration
        notes, section Hand-off views), so the slow views leave out the 12%
@@ -518,10 +519,9 @@ counts; and the IR-drop share.
        (slow from the max-RC SPEF, fast from the min-RC one, typical from
        the nominal one), as sign-off and the hand-off's SPEFs pair them. The
        top is then built and signed off again on the partition's new views.
-     - sign-off's slack group of ``teq_top_130`` at 7.692 ns, whose minimum
-       period of the partition view must agree with the worst setup of
-       ``teq_partition_130`` within 10 ps, and ``make flat-timing-130``,
-       whose crossings must agree with the top's sign-off within 10 ps
+     - done from commit af8a439 on (``flow/*/abstract.tcl``); sign-off's
+       slack groups of ``teq_top_130`` and ``teq_partition_130`` and ``make
+       flat-timing-130`` on release 3.0's layouts (record "Release 3.0")
    * - G3
      - The hand-off describes the 115 MHz grade alone. Its constraints are
        written from each level's 115 MHz functional SDC, with ``clk`` and the
@@ -574,8 +574,9 @@ counts; and the IR-drop share.
        and the 115 MHz budget, so ``cfg_rsp_*`` becomes 5.2 ns and
        ``prb_ready`` 3.3 ns. A check of the budget table in CI holds every
        row to that window.
-     - the partition's sign-off at 8.695 ns (``teq_partition``) on the
-       layout built for 130 MHz, and the budget table check
+     - ``make grade-check`` in CI, seen to fail on the old response budget
+       (``make grade-check-bad``), and the partition's sign-off at 8.695 ns
+       (``teq_partition``) on the layout built for 130 MHz
    * - G6
      - The plan fixes each capture register at its SRAM pin and says the
        register's next path keeps more than 1 ns. The runs of the record
@@ -592,11 +593,14 @@ counts; and the IR-drop share.
        message, and a check that finds no pair passes.
      - major
      - The Speed grade section budgets the capture register's next path
-       with the read, from release 2.0's figures. The tree stage compares
-       the macro's late arrival with each capture register's early one,
-       bounds the late side at 0.15 ns, stops when it finds fewer pairs than
-       the wrappers hold (156 in the partition, 160 at the top), and runs
-       again after routing.
+       with the read, and the accumulator capture registers are clocked 0.2
+       to 0.25 ns after their SRAM through a buffer behind the capture gate.
+       The tree stage and the ECO stage, on routed wires, stop when a capture
+       register is clocked more than 0.05 ns before its SRAM or more than
+       0.3 ns after it (0.45 ns at the accumulators), or when the count of
+       pairs is not the wrappers' (156 in the partition, 160 at the top). Both
+       sides compare late arrivals, since the clock paths share their root
+       and the shared part is credited back in timing.
      - sign-off's slack group of ``teq_top_130`` at 7.692 ns on the read and
        on the next path, and the tree stage's log at both levels
    * - G7
@@ -610,11 +614,11 @@ counts; and the IR-drop share.
        cycle timing keeps. The table also calls the lane's multiply
        16 x 16, where the sample is 12 bits.
      - major
-     - The lane's fallback registers the update's result (the new tap) as
-       the operand in the update slot, not the select of the stored taps.
-       The Welford stage gets no split, and the table says 16 x 12.
-     - ``test=workload`` and ``test=precision`` with the model's check of
-       every probe result and selection, on any split
+     - The Speed grade section says that a lane split would register the
+       update's new tap, and that the Welford stage gets no split. No split
+       was needed: release 3.0 changes no RTL. The table says 16 x 12.
+     - ``make lockstep-2.0`` (the RTL equals release 2.0's) and the bench
+       runs of the grade's sign-off
    * - G8
      - W2 and the section Power say that no partition port reaches a gate's
        enable, and the Port budgets document that every port ends in a
@@ -623,9 +627,10 @@ counts; and the IR-drop share.
        register. Both are timed, and the grade cut both budgets (by 0.5 and
        1.1 ns) on that rule.
      - minor
-     - The request gate opens on ``cfg_req_ready`` alone, with ``accept``
-       kept as the registers' load enable, and the documents name
-       ``prb_ready`` as the one port with logic behind it.
+     - Left for a later RTL change, since release 3.0 changes no RTL. The
+       Specification, section Power, names the request gate as the
+       exception and ``prb_ready`` as the one input with logic before its
+       register. Both paths are timed at both grades.
      - sign-off's slack group of ``teq_partition`` and ``teq_partition_130``
    * - G9
      - Some figures hold at one period only. The shared shift constraints
@@ -646,7 +651,8 @@ counts; and the IR-drop share.
        130 MHz limit, a setup uncertainty of 0.16 ns for example, would pass
        both the lock comparison and the grade's sign-off.
      - minor
-     - A CI step holds each grade limits file equal to its locked file
-       except for the period of ``clk``.
-     - ``make ci``
+     - A CI step (``make grade-check``) holds each grade limits file equal
+       to its locked file except for the period of ``clk``.
+     - ``make ci``, and ``make grade-check-bad`` with the top's setup
+       uncertainty loosened in a copy
 
