@@ -94,9 +94,8 @@ reason = "APB accesses are word aligned, so the byte address bits are ignored"
 # outline. Each strap that reaches the west or the east edge is fed at that end; those that stop at
 # the fuse square take their current from the east end and from the TopMetal1 stripes.
 [power]
-# Each partition draws what the grade's partition sign-off measured on its workload at 130 MHz,
-# rounded up, since its timing views carry no power of their own. Until that run, release 2.0's
-# 15.55 mW scaled by 130/115.
+# Each partition draws what the grade's partition sign-off measured on its workload at 130 MHz
+# (17.60 mW), rounded up, since its timing views carry no power of their own.
 macro_mw.teq_partition = 17.6
 sources.VDD = [
     ["TopMetal2", 4.38, 406.00], ["TopMetal2", 4.38, 438.40], ["TopMetal2", 4.38, 488.80],
