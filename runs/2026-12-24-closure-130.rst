@@ -39,12 +39,12 @@ By class
 =========================  ===========  ==========  ==========  ==========  ==========
 Class                      2.0          Run 1       Run 2       Run 3       Run 4
 =========================  ===========  ==========  ==========  ==========  ==========
-Lane product               -0.484 ns    +0.425 ns   +0.386 ns   +0.341 ns   see below
-Probe filter               -0.476 ns    +0.273 ns   +0.212 ns   +0.139 ns   see below
-SRAM read, partition       +0.546 ns    +0.552 ns   +0.553 ns   +0.523 ns   see below
-Welford stages (top)       -0.340 ns    +0.300 ns   +0.120 ns   +0.042 ns   see below
-SRAM read, top             +0.008 ns    +0.224 ns   +0.455 ns   +0.371 ns   see below
-Clock gate enables (top)   +0.222 ns    +0.720 ns   +0.426 ns   +0.170 ns   see below
+Lane product               -0.484 ns    +0.425 ns   +0.386 ns   +0.341 ns   +0.331 ns
+Probe filter               -0.476 ns    +0.273 ns   +0.212 ns   +0.139 ns   +0.338 ns
+SRAM read, partition       +0.546 ns    +0.552 ns   +0.553 ns   +0.523 ns   +0.713 ns
+Welford stages (top)       -0.340 ns    +0.300 ns   +0.120 ns   +0.042 ns   +0.417 ns
+SRAM read, top             +0.008 ns    +0.224 ns   +0.455 ns   +0.371 ns   +0.438 ns
+Clock gate enables (top)   +0.222 ns    +0.720 ns   +0.426 ns   +0.170 ns   +0.735 ns
 =========================  ===========  ==========  ==========  ==========  ==========
 
 Synthesis at 7.692 ns closed the three arithmetic classes in run 1 without any change to the
@@ -64,7 +64,8 @@ after the SRAM's clock pin, against 0.13 to 0.18 ns in run 3. The tree and ECO s
 latencies of every SRAM and stop outside the planned window.
 
 The partition's figure moved by up to 0.13 ns from run to run without a change aimed at it, as
-placement and repair found other solutions. Run 4's views also carry each corner's parasitics,
+placement and repair found other solutions. In run 4 the Welford stages lead the top at
++0.417 ns with the accumulator read next at +0.438 ns, so the buffer split the two about evenly. Run 4's views also carry each corner's parasitics,
 so the top now sees the partition's slow paths as sign-off does.
 
 Not run

@@ -60,6 +60,14 @@ Date        Level          Stage reached    WNS (ns)    TNS (ns)   Hold (ns)  Ov
 2026-12-24  teq_partition  RTL lockstep     --          --         --         --        --      --
 2026-12-24  both levels    flat, new RC     +0.519      0          +0.118     --        --      --
 2026-12-24  both levels    flat, 130 MHz    -0.484      -41.236    +0.118     --        --      --
+2026-12-24  teq_partition  130 MHz, run 1   +0.273      0          +0.126     --        --      --
+2026-12-24  teq_top        130 MHz, run 1   +0.224      0          +0.123     --        --      --
+2026-12-24  teq_partition  130 MHz, run 2   +0.212      0          +0.129     --        --      --
+2026-12-24  teq_top        130 MHz, run 2   +0.120      0          +0.124     --        --      --
+2026-12-24  teq_partition  130 MHz, run 3   +0.139      0          +0.131     --        --      --
+2026-12-24  teq_top        130 MHz, run 3   +0.042      0          +0.128     --        --      --
+2026-12-24  teq_partition  130 MHz, run 4   +0.331      0          +0.124     --        --      --
+2026-12-24  teq_top        130 MHz, run 4   +0.417      0          +0.125     --        --      --
 ==========  =============  ===============  ==========  =========  =========  ========  ======  ===========
 
 Timing is at the slow corner with ideal clocks and wires estimated from the placement. Overflow
@@ -163,3 +171,7 @@ The two "flat" rows come from the record "Flat timing on sign-off's extraction":
 release 2.0's routed levels on each level's finish-stage extraction, at 115 MHz (commit be5eb02)
 and with the 130 MHz grade's constraints and budgets (commit 8b21bbc), as the functional mode's
 setup at the slow corner and hold at the fast one.
+
+The rows "130 MHz, run 1" to "run 4" are the four rebuilds of both levels for the 130 MHz grade,
+timed by sign-off's slack groups of the grade's configurations at 7.692 ns (record "Closure at
+130 MHz"). Run 4 is release 3.0's layout.
