@@ -184,8 +184,10 @@ FLAT_INPUTS := $(FLAT_PARTITION_NETLIST) $(TOP_NETLIST) \
 	$(foreach level,$(P) $(TOP_RELEASE),$(level)/handoff/max.spef $(level)/handoff/min.spef)
 PORT_BUDGETS := scripts/port_budgets.tsv
 
-# The 130 MHz grade on the same layouts: its own functional constraints and budget column. Shift
-# mode is the same in both grades.
+# Functional constraints of each grade on the same layouts, each with its own budget column. The
+# flow's TOP_SDC is the 130 MHz one, so the 115 MHz checks name theirs. Shift mode is the same in
+# both grades.
+TOP_SDC_115 := constraints/teq_top.func.sdc
 TOP_SDC_130 := constraints/teq_top_130.func.sdc
 
 # A flat timing session: mode, constraints, output folder, partition netlist, the top's max and min
@@ -227,13 +229,13 @@ flat-timing-bad: flat-timing-data
 flat-parasitics-bad: $(FLAT_INPUTS)
 	@mkdir -p $(FLAT)/parasitics_bad
 	for rc in max min; do awk -f tests/cases/spef_net_dropped.awk $(TOP_RELEASE)/handoff/$$rc.spef > $(FLAT)/parasitics_bad/$$rc.spef; done
-	$(call expect_failure,$(call flat_command,func,$(TOP_SDC),$(FLAT)/parasitics_bad,$(FLAT_PARTITION_NETLIST),$(FLAT)/parasitics_bad))
+	$(call expect_failure,$(call flat_command,func,$(TOP_SDC_115),$(FLAT)/parasitics_bad,$(FLAT_PARTITION_NETLIST),$(FLAT)/parasitics_bad))
 	@grep -h 'drivers with loads have no parasitics' $(FLAT)/parasitics_bad/func.log
 
 # The sessions of flat timing alone, for a check that reads their tables
 .PHONY: flat-timing-data flat-timing-data-130
 flat-timing-data: $(FLAT_INPUTS)
-	$(call flat_session,func,$(TOP_SDC),$(FLAT))
+	$(call flat_session,func,$(TOP_SDC_115),$(FLAT))
 	$(call flat_session,shift,$(TOP_SHIFT_SDC),$(FLAT))
 
 flat-timing-data-130: $(FLAT_INPUTS)
@@ -247,7 +249,7 @@ SKEW_ALLOWANCE := 0.8
 
 .PHONY: clock-skew clock-skew-130 clock-skew-bad
 clock-skew: $(FLAT_INPUTS)
-	$(call flat_session,func,$(TOP_SDC),$(FLAT)/skew)
+	$(call flat_session,func,$(TOP_SDC_115),$(FLAT)/skew)
 	tclsh scripts/clock_skew_report.tcl $(FLAT)/skew 115 $(SKEW_ALLOWANCE)
 
 clock-skew-130: $(FLAT_INPUTS)
@@ -258,7 +260,7 @@ clock-skew-130: $(FLAT_INPUTS)
 clock-skew-bad: $(FLAT_INPUTS)
 	@mkdir -p $(FLAT)/skew_bad
 	awk -f tests/cases/flop_clock_cut.awk $(FLAT_PARTITION_NETLIST) > $(FLAT)/skew_bad/partition.v
-	$(call flat_session,func,$(TOP_SDC),$(FLAT)/skew_bad,$(FLAT)/skew_bad/partition.v)
+	$(call flat_session,func,$(TOP_SDC_115),$(FLAT)/skew_bad,$(FLAT)/skew_bad/partition.v)
 	$(call expect_failure,tclsh scripts/clock_skew_report.tcl $(FLAT)/skew_bad 115 $(SKEW_ALLOWANCE) > $(FLAT)/skew_bad/report.log)
 	@grep -h 'FAULT\|clock skew:' $(FLAT)/skew_bad/report.log | head -8
 	@grep -q '^FAULT .*no clock reaches' $(FLAT)/skew_bad/report.log
