@@ -42,8 +42,11 @@ set_output_delay {*}$apb -max 10.0 $apb_out
 set_output_delay {*}$apb -min 0.0 $apb_out
 
 # APB bridge crossing
-# The functional crossing stays as in functional mode, bounded and without hold, since the
-# chains never mix the two clocks.
+# The bound is the 115 MHz grade's functional one, and it binds nothing in shift, at either grade.
+# With scan_en high every flop takes its scan input, so the crossing paths, which end at
+# functional data pins but for rst_n's below, carry no data here, and no chain mixes the two
+# clocks. It stays, without hold as in functional mode, because every crossing keeps a bound, and
+# each grade's functional constraints hold the same paths to that grade's period.
 set_max_delay -ignore_clock_latency 8.695 -from [get_clocks clk] -to [get_clocks apb_clk]
 set_max_delay -ignore_clock_latency 8.695 -from [get_clocks apb_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
