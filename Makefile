@@ -269,10 +269,11 @@ clean-top:
 ## Hand-off views
 
 # Both levels as chip integration takes them, built into build/handoff. The folder is emptied
-# first, so that a view that can't be built, or a failing flat timing or clock skew check of the
-# 115 MHz grade, leaves no hand-off behind.
+# first, so that a view that can't be built, a failing flat timing or clock skew check of either
+# grade, or hand-off timing that strays from sign-off's leaves no hand-off behind.
 H := $(BUILD)/handoff
-HANDOFF_MODES := func shift
+HANDOFF_TIMING := $(BUILD)/handoff_timing
+HANDOFF_MODES := func func_130 shift
 HANDOFF_CORNERS := slow typ fast
 
 # Committed copies of both levels' abstracts as released, which sign-off's rebuilt check compares
@@ -295,21 +296,25 @@ $(BUILD)/%/handoff/min.spef: $(BUILD)/%/final.spef scripts/scale_spef.py Makefil
 	python3 scripts/scale_spef.py $< $@ $$(awk 'BEGIN { print 1 - $(RC_SPREAD) }')
 
 # Constraints that stand alone, one for each mode and corner, since their port delays include the
-# clock tree's arrival at that corner
+# clock tree's arrival at that corner. Mode func is the 115 MHz grade and func_130 the 130 MHz
+# one, each from its own functional SDC. Shift is the same in both grades.
 handoff_sdc = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)/handoff/$(mode).$(corner).sdc))
+handoff_constraints = constraints/$(1).func.sdc constraints/$(1)_130.func.sdc constraints/$(1).shift.sdc
 
 # level, build folder
 define write_handoff_sdc
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+		case $$mode in func_130) sdc=constraints/$(1)_130.func.sdc ;; *) sdc=constraints/$(1).$$mode.sdc ;; esac; \
 		case $$corner in slow) spef=$(2)/handoff/max.spef ;; fast) spef=$(2)/handoff/min.spef ;; *) spef=$(2)/final.spef ;; esac; \
-		FLOW_LAYOUT=$(2) FLOW_CORNER=$$corner HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$mode HANDOFF_SPEF=$$spef HANDOFF_SDC=$(2)/handoff/$$mode.$$corner.sdc \
+		FLOW_LAYOUT=$(2) FLOW_CORNER=$$corner HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$mode HANDOFF_CONSTRAINTS=$$sdc \
+			HANDOFF_SPEF=$$spef HANDOFF_SDC=$(2)/handoff/$$mode.$$corner.sdc \
 			$(call layout,scripts/handoff_sdc.tcl,$(2)/handoff/$$mode.$$corner.log) > /dev/null || exit 1; \
 		grep -h '^handoff:' $(2)/handoff/$$mode.$$corner.log; \
 	done; done
 endef
 
-$(eval $(call stage_inputs,$(P)/handoff/sdc.inputs,$(P)/final.odb $(P)/final.spef $(P)/handoff/max.spef $(P)/handoff/min.spef $(PARTITION_SETUP) $(PARTITION_SHIFT_SDC) $(SIGNOFF_SDC) scripts/handoff_sdc.tcl,$(TOOL_VERSIONS)))
-$(eval $(call stage_inputs,$(TOP_RELEASE)/handoff/sdc.inputs,$(TOP_RELEASE)/final.odb $(TOP_RELEASE)/final.spef $(TOP_RELEASE)/handoff/max.spef $(TOP_RELEASE)/handoff/min.spef $(TOP_SETUP) $(TOP_SHIFT_SDC) $(SIGNOFF_SDC) scripts/handoff_sdc.tcl,$(TOOL_VERSIONS)))
+$(eval $(call stage_inputs,$(P)/handoff/sdc.inputs,$(P)/final.odb $(P)/final.spef $(P)/handoff/max.spef $(P)/handoff/min.spef $(PARTITION_SETUP) $(call handoff_constraints,teq_partition) $(SIGNOFF_SDC) scripts/handoff_sdc.tcl,$(TOOL_VERSIONS)))
+$(eval $(call stage_inputs,$(TOP_RELEASE)/handoff/sdc.inputs,$(TOP_RELEASE)/final.odb $(TOP_RELEASE)/final.spef $(TOP_RELEASE)/handoff/max.spef $(TOP_RELEASE)/handoff/min.spef $(TOP_SETUP) $(call handoff_constraints,teq_top) $(SIGNOFF_SDC) scripts/handoff_sdc.tcl,$(TOOL_VERSIONS)))
 
 $(call handoff_sdc,$(P)) &: $(P)/handoff/sdc.inputs
 	$(call write_handoff_sdc,teq_partition,$(P))
@@ -317,31 +322,38 @@ $(call handoff_sdc,$(P)) &: $(P)/handoff/sdc.inputs
 $(call handoff_sdc,$(TOP_RELEASE)) &: $(TOP_RELEASE)/handoff/sdc.inputs
 	$(call write_handoff_sdc,teq_top,$(TOP_RELEASE))
 
-# Sign-off's timing of the same layouts, for the table beside the hand-off's own
+# Sign-off's slack group on the same layouts, for the table beside the hand-off's own timing, in
+# a folder of each configuration: level, grade suffix, configuration, layout files, constraints
 HANDOFF_SIGNOFF := $(BUILD)/signoff/handoff
-$(HANDOFF_SIGNOFF)_teq_partition/report.json: $(P)/final.def $(PARTITION_SDC) $(PARTITION_SHIFT_SDC) $(SIGNOFF_SDC) signoff/teq_partition.toml
-	@mkdir -p $(@D)
-	signoff run signoff/teq_partition.toml --only slack --out $(@D) -j $(PNR_THREADS) > $(@D).log 2>&1 \
-		|| { tail -5 $(@D).log; rm -f $@; exit 1; }
-	@grep -h '^figures:' $(@D).log
 
-$(HANDOFF_SIGNOFF)_teq_top/report.json: $(TOP_SIGNOFF_FILES) $(PARTITION_ABSTRACT) $(TOP_SDC) $(TOP_SHIFT_SDC) $(SIGNOFF_SDC) $(TOP_RELEASE_SIGNOFF)
-	@mkdir -p $(@D)
-	signoff run $(TOP_RELEASE_SIGNOFF) --only slack --out $(@D) -j $(PNR_THREADS) > $(@D).log 2>&1 \
-		|| { tail -5 $(@D).log; rm -f $@; exit 1; }
-	@grep -h '^figures:' $(@D).log
+define signoff_slack
+$(HANDOFF_SIGNOFF)_$(1)$(2)/report.json: $(4) $(5) $(SIGNOFF_SDC) $(3) $(3:.toml=.limits.toml)
+	@mkdir -p $$(@D)
+	signoff run $(3) --only slack --out $$(@D) -j $(PNR_THREADS) > $$(@D).log 2>&1 \
+		|| { tail -5 $$(@D).log; rm -f $$@; exit 1; }
+	@grep -h '^figures:' $$(@D).log
+endef
+
+$(eval $(call signoff_slack,teq_partition,,signoff/teq_partition.toml,$(P)/final.def,constraints/teq_partition.func.sdc $(PARTITION_SHIFT_SDC)))
+$(eval $(call signoff_slack,teq_partition,_130,signoff/teq_partition_130.toml,$(P)/final.def,constraints/teq_partition_130.func.sdc $(PARTITION_SHIFT_SDC)))
+$(eval $(call signoff_slack,teq_top,,$(TOP_RELEASE_SIGNOFF),$(TOP_SIGNOFF_FILES) $(PARTITION_ABSTRACT),constraints/teq_top.func.sdc $(TOP_SHIFT_SDC)))
+$(eval $(call signoff_slack,teq_top,_130,$(TOP_RELEASE_SIGNOFF_130),$(TOP_SIGNOFF_FILES) $(PARTITION_ABSTRACT),constraints/teq_top_130.func.sdc $(TOP_SHIFT_SDC)))
+
+HANDOFF_REPORTS := teq_partition:115=$(HANDOFF_SIGNOFF)_teq_partition/report.json \
+	teq_partition:130=$(HANDOFF_SIGNOFF)_teq_partition_130/report.json \
+	teq_top:115=$(HANDOFF_SIGNOFF)_teq_top/report.json teq_top:130=$(HANDOFF_SIGNOFF)_teq_top_130/report.json
 
 HANDOFF_INPUTS := $(foreach level,$(P) $(TOP_RELEASE),$(addprefix $(level)/,final.gds final.v final.def final.spef handoff/max.spef handoff/min.spef)) \
 	$(PARTITION_ABSTRACT) $(RELEASE_ABSTRACT) $(call handoff_sdc,$(P)) $(call handoff_sdc,$(TOP_RELEASE)) \
-	$(HANDOFF_SIGNOFF)_teq_partition/report.json $(HANDOFF_SIGNOFF)_teq_top/report.json doc/budgets.rst scripts/port_budgets.tsv
+	$(foreach report,$(HANDOFF_REPORTS),$(lastword $(subst =, ,$(report)))) doc/budgets.rst scripts/port_budgets.tsv
 
 .PHONY: handoff handoff-files
 handoff:
 	rm -rf $(H)
 	$(MAKE) --no-print-directory handoff-files
 
-handoff-files: $(HANDOFF_INPUTS) flat-timing clock-skew
-	mkdir -p $(H)/timing
+handoff-files: $(HANDOFF_INPUTS) flat-timing clock-skew flat-timing-130 clock-skew-130
+	mkdir -p $(H)
 	for pair in teq_partition:$(P) teq_top:$(TOP_RELEASE); do level=$${pair%%:*}; layout=$${pair#*:}; \
 		cp $$layout/final.gds $(H)/$$level.gds && cp $$layout/final.v $(H)/$$level.v \
 			&& cp $$layout/final.spef $(H)/$$level.nominal.spef && cp $$layout/handoff/max.spef $(H)/$$level.max.spef \
@@ -356,24 +368,19 @@ handoff-files: $(HANDOFF_INPUTS) flat-timing clock-skew
 	cp doc/budgets.rst $(H)/
 	cp $(FLAT)/report.txt $(H)/flat_timing.txt
 	cp $(FLAT)/skew/report.txt $(H)/clock_skew.txt
-
-# The 130 MHz grade is timed on the same layouts, which were closed at 115 MHz, so its reports are
-# handed over with whatever verdict they give. A run that stops early leaves no report to copy,
-# and that stops the hand-off.
-	rm -f $(FLAT_130)/report.txt $(FLAT_130)/skew/report.txt
-	-$(MAKE) --no-print-directory flat-timing-130
-	-$(MAKE) --no-print-directory clock-skew-130
 	cp $(FLAT_130)/report.txt $(H)/flat_timing_130.txt
 	cp $(FLAT_130)/skew/report.txt $(H)/clock_skew_130.txt
 
-# Timing from the hand-off files alone
+# Timing from the hand-off files alone, at both grades, beside sign-off's. Its sessions write
+# outside the hand-off, and the table goes in only when every row agrees with sign-off.
+	rm -rf $(HANDOFF_TIMING) && mkdir -p $(HANDOFF_TIMING)
 	for level in teq_partition teq_top; do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-		HANDOFF_DIR=$(H) HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_REPORTS=$(H)/timing \
-			$(call layout,scripts/handoff_timing.tcl,$(H)/timing/$$level.$$mode.$$corner.log) > /dev/null \
-			|| { grep -h 'ERROR\|Error' $(H)/timing/$$level.$$mode.$$corner.log; exit 1; }; \
+		HANDOFF_DIR=$(H) HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_REPORTS=$(HANDOFF_TIMING) \
+			$(call layout,scripts/handoff_timing.tcl,$(HANDOFF_TIMING)/$$level.$$mode.$$corner.log) > /dev/null \
+			|| { grep -h 'ERROR\|Error' $(HANDOFF_TIMING)/$$level.$$mode.$$corner.log; rm -rf $(H); exit 1; }; \
 	done; done; done
-	python3 scripts/handoff_table.py $(H) $(H)/timing.txt \
-		teq_partition=$(HANDOFF_SIGNOFF)_teq_partition/report.json teq_top=$(HANDOFF_SIGNOFF)_teq_top/report.json
+	python3 scripts/handoff_table.py $(HANDOFF_TIMING) $(HANDOFF_TIMING)/timing.txt $(HANDOFF_REPORTS) || { rm -rf $(H); exit 1; }
+	cp $(HANDOFF_TIMING)/timing.txt $(H)/timing.txt
 	@ls $(H)
 
 ## Pictures in the documents, made from the final layouts' pictures

@@ -1,8 +1,10 @@
-# Hand-off SDC of one level (HANDOFF_LEVEL), mode (HANDOFF_MODE) and corner (FLOW_CORNER), from the
-# routed design with its tree and the corner's parasitics (HANDOFF_SPEF), written to HANDOFF_SDC
+# Hand-off SDC of one level (HANDOFF_LEVEL), mode (HANDOFF_MODE, named by grade) and corner
+# (FLOW_CORNER) from the constraints in HANDOFF_CONSTRAINTS, the routed design with its tree and the
+# corner's parasitics (HANDOFF_SPEF), written to HANDOFF_SDC
 
 set level $::env(HANDOFF_LEVEL)
 set mode $::env(HANDOFF_MODE)
+set constraints $::env(HANDOFF_CONSTRAINTS)
 set parasitics $::env(HANDOFF_SPEF)
 set output $::env(HANDOFF_SDC)
 
@@ -69,7 +71,7 @@ foreach direction {input output} {
     proc set_${direction}_delay {args} "port_delay_in_numbers set_${direction}_delay_of_sdc $direction \$args"
 }
 set ::clock_tree_built 1
-read_sdc constraints/$level.$mode.sdc
+read_sdc $constraints
 foreach direction {input output} {
     rename set_${direction}_delay {}
     rename set_${direction}_delay_of_sdc set_${direction}_delay
@@ -88,7 +90,7 @@ close $file
 file delete $scratch
 
 set file [open $output w]
-puts $file "# $level, mode $mode, $corner corner: port delays include the clock tree's arrival at this corner"
+puts $file "# $level from $constraints, $corner corner: port delays include the clock tree's arrival at this corner"
 foreach line [split [string trimright $text \n] \n] {
     if {[string match "# generated-by:*" $line]} { continue }
     if {[string match "set_driving_cell *" $line]} {
