@@ -5,6 +5,11 @@ This document gives what is seen at the ports and registers of both levels.
 The arithmetic behind the results is in the Specification, sections The pass,
 Selection, capture and probe output, and Score unit.
 
+The block comes in two speed grades, with ``clk`` at 8.695 ns (115 MHz) or
+7.692 ns (130 MHz), and behaves the same cycle for cycle in both. Where a
+figure is a time that depends on ``clk``, it is given in cycles and at both
+periods.
+
 Links
 -----
 
@@ -272,7 +277,7 @@ Top ports
      - ``clk``, ``rst_n``
      - in
      - 1, 1
-     - core clock and reset
+     - core clock (115 or 130 MHz) and reset
 
 ``fft_ready`` is high whenever the core domain is out of reset; it never
 depends on the selection links or on APB accesses. ``smp_ready`` is low only
@@ -427,6 +432,12 @@ passed a second synchronizer. Both then fall in the same order before the next
 access can be taken. The counts therefore depend on the phase between ``clk``
 and ``apb_clk``, and the table gives their range over every phase.
 
+The address, write data and read data are held while the handshake signal that
+qualifies them passes its synchronizer. The constraints bound every path across
+the bridge by the faster clock's period, which is that of ``clk`` (8.695 ns at
+115 MHz, 7.692 ns at 130 MHz), and check no hold on it, so the held data
+arrive before the other side loads them.
+
 The bridge takes an access at the ``apb_clk`` edge that ends its setup phase
 (the take edge), or, if the access before it has not yet returned to idle, at
 the first later edge at which it has. Cycles in the table are ``apb_clk``
@@ -438,30 +449,39 @@ edges are rising edges counted after the take edge or after the edge at which
 
 .. list-table::
    :header-rows: 1
-   :widths: 38 34 28
+   :widths: 32 30 19 19
 
    * - Interval
      - Core half
      - At 115 MHz ``clk``
+     - At 130 MHz ``clk``
    * - setup phase to ``apb_ready`` high, a read or write of any address but
        ``SCORE`` and the partitions
      - acknowledge at the 5th ``clk`` edge
      - 5 to 6 cycles
+     - 5 cycles
    * - the same, a ``SCORE`` read
      - acknowledge at the 8th, or the 9th where the read meets a score write
      - 7 cycles
+     - 6 to 7 cycles
    * - the same, a partition access
      - acknowledge at the 12th for a register, later for a ``TARGET`` word
      - 8 to 9 cycles for a register, at least 8 for a ``TARGET`` word
+     - 8 cycles for a register, at least 8 for a ``TARGET`` word
    * - completed transfer to the first edge that can take the next access
      - acknowledge low at the 3rd ``clk`` edge after ``apb_ready`` rises
      - 2 to 3 cycles
+     - 2 to 3 cycles
    * - take edge to the sample of a read below 0x1000
-     - the register as it stands after the 3rd ``clk`` edge
+     - the register as it stands after the 3rd ``clk`` edge, 2 to 3 ``clk``
+       periods after the take edge
      - 17.4 to 26.1 ns
+     - 15.4 to 23.1 ns
    * - take edge to a write of ``WINDOW`` or ``GAP``
-     - written at the 4th ``clk`` edge
+     - written at the 4th ``clk`` edge, 3 to 4 ``clk`` periods after the take
+       edge
      - 26.1 to 34.8 ns
+     - 23.1 to 30.8 ns
 
 Take a read of ``DONE`` as an example. The first ``clk`` edge comes within one
 period (8.7 ns) of the take edge, so the 5th lies 34.8 to 43.5 ns after it. The
@@ -469,19 +489,23 @@ APB half's synchronizer passes the acknowledge at the second ``apb_clk`` edge
 after that ``clk`` edge, and ``apb_ready`` rises at the third. Counting the setup
 cycle, ``apb_ready`` is high after 5 cycles where the take edge lies more than
 3.48 ns after a ``clk`` edge and after 6 cycles otherwise. The transfer completes
-one cycle later, with 4 or 5 wait states. A write behaves the same.
+one cycle later, with 4 or 5 wait states. At 130 MHz the 5th ``clk`` edge lies
+30.8 to 38.5 ns after the take edge, always before the second ``apb_clk`` edge
+after it, so ``apb_ready`` is high after 5 cycles in every phase and the
+transfer has 4 wait states. A write behaves the same.
 
 ``apb_ready`` is high for one cycle, and the request falls at the edge at which
 it rises. The core half lowers its acknowledge at the third ``clk`` edge after
 that, and the APB half sees it low two ``apb_clk`` edges later and can take the
 next access at the edge after. At 115 MHz that is the second edge after the
 completing edge where the completing edge lies less than 2.6 ns after a ``clk``
-edge, and the third otherwise. An access whose setup phase ends before
+edge, and the third otherwise. At 130 MHz the same holds with 4.6 ns in place
+of 2.6 ns. An access whose setup phase ends before
 that edge is not refused. It waits with ``apb_ready`` low, is taken at that edge
 during its access phase, and its count grows by the cycles it waited. A master
 that goes from one transfer straight into the next setup phase therefore waits
 1 or 2 cycles, and such accesses to registers below 0x1000 complete every 7 to
-9 cycles.
+9 cycles at 115 MHz and every 7 to 8 cycles at 130 MHz.
 
 A slower ``clk`` stretches the core half's share of both. For an acknowledge at
 the ``k``-th ``clk`` edge and a ``clk`` period ``T``, ``apb_ready`` is high after
@@ -496,15 +520,16 @@ and leaves the bridge idle long enough for the return to idle, so that the read
 is taken at its setup edge. The testbench's running-bit run (``test=running``)
 does both and fails where either is not met. It starts each timed ``BEST[L]``
 read at least eight cycles after the completing edge of the access before it.
-That is more than the 3 cycles of the return to idle at 115 MHz, and enough for
-any ``clk`` period up to 46 ns, so the read is always taken at once and samples
+That is more than the 3 cycles of the return to idle in either grade, and enough
+for any ``clk`` period up to 46 ns, so the read is always taken at once and samples
 ``BEST[L]`` at the third ``clk`` edge after its setup edge.
 
 The ranges follow from the RTL of the bridge. A sweep of the phase between the
 clocks in a simulation of ``teq_top``'s RTL, which is not kept in the project,
 measured the same ranges over 200 phases at 115 MHz and 100 at 80 MHz. It did
 not meet a score write during a ``SCORE`` read or a pass during a ``TARGET``
-access.
+access. The 130 MHz column follows from the rule above, and no sweep has been
+run at that period.
 
 Sweep and window rules
 ----------------------
@@ -527,10 +552,11 @@ Resets
      - Minimum length
      - What it does
    * - ``rst_n`` alone
-     - 2 ``clk`` cycles (17.4 ns)
+     - 2 ``clk`` cycles (17.4 ns at 115 MHz, 15.4 ns at 130 MHz)
      - Resets the core domain of the top and every partition: sample FIFOs,
        score unit state, best table, selections (bypass), registers. The
-       partitions then clear their memories for 512 cycles. An APB access in
+       partitions then clear their memories for 512 ``clk`` cycles (4.45 us at
+       115 MHz, 3.94 us at 130 MHz). An APB access in
        flight is performed again after the reset ends, so a write takes effect
        and a read returns the value after reset. An access is in flight until
        the ``apb_clk`` edge at which ``apb_ready`` rises; one whose
@@ -549,7 +575,7 @@ Resets
      - as both of the above
 
 ``apb_ready`` is low while ``apb_rst_n`` is asserted. The lengths above cover
-the asynchronous assertion and the two-flop synchronizers; the request of the
-bridge stays low for at least two ``apb_clk`` cycles after ``apb_rst_n`` is
-released, which is more than the three ``clk`` cycles the core half needs to see
-it fall.
+the asynchronous assertion and the two-flop synchronizers. The request of the
+bridge stays low for at least two ``apb_clk`` cycles (40 ns) after
+``apb_rst_n`` is released, which is more than the three ``clk`` cycles the core
+half needs to see it fall (26.1 ns at 115 MHz, 23.1 ns at 130 MHz).
