@@ -6,17 +6,21 @@ The TEQ top (``teq_top``) is delivered to the chip as a hard block of
 (``teq_partition``) inside it. Its signal pins are on the west, east and north
 edges, its supplies are TopMetal2 straps that the chip feeds from the west and
 east edges, and the 400 um square at its southwest corner is left to the
-chip's trim fuse bank. Every figure below names the run that made it, either
-a make target or a run record by its title, and will change when the layouts
-are built again.
+chip's trim fuse bank. The block comes in two speed grades, with ``clk`` at
+115 MHz (8.695 ns) or 130 MHz (7.692 ns). One layout of each level is built for
+the 130 MHz grade and signed off at both periods, so the chip takes the same
+views at either grade and only the functional constraints differ. Every figure
+below names the run that made it, either a make target or a run record by its
+title, and will change when the layouts are built again.
 
 Hand-off views
 --------------
 
 ``make handoff`` empties ``build/handoff/`` and builds every view of both
-levels into it from the routed layouts. It runs flat timing and the clock skew
-check across both levels in the same make call, on the layouts it hands over,
-and stops if either fails or a view cannot be built, so a failed call leaves no
+levels into it from the routed layouts. In the same make call it runs flat
+timing and the clock skew check across both levels at both grades, on the
+layouts it hands over, and the check of the views described below. It stops if
+any of these fails or a view cannot be built, so a failed call leaves no
 hand-off behind.
 
 .. list-table::
@@ -42,14 +46,16 @@ hand-off behind.
      - ``teq_partition.{nominal,max,min}.spef``
      - ``teq_top.{nominal,max,min}.spef``
    * - constraints
-     - ``teq_partition.{func,shift}.{slow,typ,fast}.sdc``
-     - ``teq_top.{func,shift}.{slow,typ,fast}.sdc``
+     - ``teq_partition.{func,func_130,shift}.{slow,typ,fast}.sdc``
+     - ``teq_top.{func,func_130,shift}.{slow,typ,fast}.sdc``
    * - pin order
      - ``partition_pins.tsv``, with each pin's direction and budgets
      - ``top_pins.tsv``
    * - reports
-     - ``flat_timing.txt`` and ``clock_skew.txt``, both levels together
-     - ``timing.txt``, the check of the views below
+     - ``flat_timing.txt`` and ``clock_skew.txt`` at 115 MHz,
+       ``flat_timing_130.txt`` and ``clock_skew_130.txt`` at 130 MHz, both
+       levels together
+     - ``timing.txt``, the check of the views at both grades (below)
    * - port budgets
      - ``budgets.rst``, the Port budgets document
      -
@@ -57,11 +63,39 @@ hand-off behind.
 The corners are the kit's ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
 ``fast_1p32V_m40C`` (the SRAMs' fast view is the kit's ``fast_1p32V_m55C``).
 
-The LEF and Liberty views are written from the routed layout and its nominal
-parasitics, each corner in a session of its own, because with several corners
-loaded every view would get the slow clock-to-output. The constraints read for
-them pass over ``set_driving_cell``, since the chip's own drivers take the place
-of the SDC's port driver and would otherwise be counted twice into every arc.
+Every view but the functional constraints serves both grades. The chip times
+the block with the SDCs of the grade it runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk``
+     - Functional mode
+     - Scan shift
+   * - 115 MHz
+     - 8.695 ns
+     - ``teq_top.func.CORNER.sdc``
+     - ``teq_top.shift.CORNER.sdc``
+   * - 130 MHz
+     - 7.692 ns
+     - ``teq_top.func_130.CORNER.sdc``
+     - ``teq_top.shift.CORNER.sdc``
+
+``CORNER`` is ``slow``, ``typ`` or ``fast``, and the partition's files follow
+the same pattern for a chip that times a partition on its own. The 130 MHz
+files differ from the 115 MHz ones in the period of ``clk``, the APB bridge's
+crossing bound (Clocks, below), the quarter period at the scan ports in
+functional mode and, for the partition, its port budgets (Port budgets
+document, section The 130 MHz grade). Shift runs both clocks at 40 ns in both
+grades, so its files are shared.
+
+The LEF and Liberty views are written from the routed layout, each corner from
+that corner's parasitics (max RC at slow, nominal at typical, min RC at fast)
+and in a session of its own, because with several corners loaded every view
+would get the slow clock-to-output. The constraints read for them pass over
+``set_driving_cell``, since the chip's own drivers take the place of the SDC's
+port driver and would otherwise be counted twice into every arc.
 Clocks are propagated, so the arcs to and from a clock pin carry the block's
 insertion delay. The top's views read each partition through the partition's
 view of the same corner.
@@ -86,14 +120,17 @@ written that way was 0.117 ns tighter than sign-off at every output of the
 partition in functional mode at the slow corner, and up to 0.21 ns at the
 top's.
 
-As a check of the views themselves, ``make handoff`` times each level, mode
-and corner from the hand-off files alone with the kit's cell and SRAM views, and
-lists the worst setup and hold beside sign-off's timing of the same layouts
+As a check of the views themselves, ``make handoff`` times each level from the
+hand-off files alone with the kit's cell and SRAM views, in the modes ``func``,
+``func_130`` and ``shift`` at every corner. It lists the worst setup and hold
+beside sign-off's slack group on the same layouts in each of the four
+configurations (``teq_partition``, ``teq_partition_130``, ``teq_top`` and
+``teq_top_130``), the shared shift rows against both grades' runs
 (``timing.txt``). Since the hand-off's SPEF is sign-off's own extraction, net by
-net, the two should agree within a picosecond. On release 1.2's layouts the
-hand-off's timing scripts gave sign-off's worst slack within 1 ps in all 24
-rows of both levels (record "Hand-off extraction against sign-off"). A chip can
-therefore budget against the hand-off files directly.
+net, the two agree to rounding, and the hand-off stops if a row differs by more
+than 1 ps. In ``make handoff`` at commit 26558a8 all 48 rows agreed within
+1 ps (section What was run). A chip can therefore budget against the hand-off
+files directly, at either grade.
 
 Up to release 1.2 the SPEF was the router's own extraction, which read 3.05% more
 capacitance than sign-off's on the partition and 2.16% more on the top, and up
@@ -106,8 +143,9 @@ the partition are written from its SPEF, so they changed with the extraction,
 and the top built on them is a new layout, which needs a whole sign-off of its
 own before it can be handed off.
 
-Flat timing and the clock skew check still extract with the router, so their
-figures keep its extra capacitance.
+Flat timing and the clock skew check read the same parasitics as sign-off and
+the hand-off: each level's SPEF from its finish stage, which is sign-off's
+extraction, scaled to max RC at the slow corner and min RC at the fast one.
 
 Pins
 ----
@@ -235,7 +273,9 @@ Clocks
 
 ``clk`` and ``apb_clk`` are asynchronous to each other. The only crossing
 between them is the APB bridge, whose request and acknowledge pass two-flop
-synchronizers.
+synchronizers. The constraints bound every path across the bridge by the
+faster clock's period, that of ``clk`` (8.695 ns at 115 MHz, 7.692 ns at
+130 MHz), with no hold check.
 
 .. list-table::
    :header-rows: 1
@@ -245,7 +285,7 @@ synchronizers.
      - Scan shift
      - Uncertainty (setup, hold)
    * - ``clk``
-     - 8.695 ns (115 MHz)
+     - 8.695 ns (115 MHz) or 7.692 ns (130 MHz)
      - 40 ns (25 MHz)
      - 0.26 ns, 0.05 ns
    * - ``apb_clk``
@@ -353,7 +393,9 @@ of the 14,499 ``clk`` registers. Inside the block the trees of the top and of
 the partitions are balanced by the block's own flow. The same run found the
 largest skew between the two registers of any path through a partition port to
 be 0.382 ns at the slow corner, within the 0.8 ns that the port budgets set
-aside for the clock trees.
+aside for the clock trees at both grades. On the layouts built for 130 MHz the
+largest such skew is 0.405 ns (``make clock-skew`` and ``clock-skew-130`` in
+``make handoff`` at commit 26558a8).
 
 Resets
 ------
@@ -375,19 +417,20 @@ the chip needs are these:
      - Minimum assertion
      - After release
    * - ``rst_n``
-     - 2 ``clk`` cycles (17.4 ns)
-     - every partition clears its memories for 512 cycles (4.45 us), and
-       ``READY`` bit ``p`` rises when partition ``p`` has finished
+     - 2 ``clk`` cycles (17.4 ns at 115 MHz, 15.4 ns at 130 MHz)
+     - every partition clears its memories for 512 ``clk`` cycles (4.45 us at
+       115 MHz, 3.94 us at 130 MHz), and ``READY`` bit ``p`` rises when
+       partition ``p`` has finished
    * - ``apb_rst_n``
      - 2 ``apb_clk`` cycles (40 ns)
      - ``apb_ready`` is low while the reset is asserted
 
-The constraints take ``rst_n`` as arriving 4.3 ns after the mean ``clk``
-arrival and ``apb_rst_n`` 8 ns after ``apb_clk``, which only bounds the wire
-inside the block from the pin to the synchronizers' clears. The chip need not
-time the resets against the clocks. Firmware should poll ``READY`` before it
-starts training, because an access to a partition waits until its clear has
-finished. With ``scan_mode`` at 1 the synchronizers are bypassed and the tester
+At both grades the constraints take ``rst_n`` as arriving 4.3 ns after the
+mean ``clk`` arrival and ``apb_rst_n`` 8 ns after ``apb_clk``, which only
+bounds the wire inside the block from the pin to the synchronizers' clears.
+The chip need not time the resets against the clocks. Firmware should poll
+``READY`` before it starts training, because an access to a partition waits
+until its clear has finished. With ``scan_mode`` at 1 the synchronizers are bypassed and the tester
 drives both resets directly. In shift, ``rst_n`` is taken as a tester level
 that settles a quarter period after the tester's clock edge, like every input.
 
@@ -483,7 +526,9 @@ the same.
 The static IR-drop limit is 3% of the supply, shared as 1.5% in the partition
 and 1.5% at the top, because the drops of the two levels add. Both figures come
 from the whole sign-off runs of the two levels in the record "Release 2.0", at
-the typical corner on the workload run.
+the typical corner on the workload run at 115 MHz and on release 2.0's layouts.
+The drop grows with the current, so the 130 MHz grade has its own figures from
+its sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -503,34 +548,54 @@ the typical corner on the workload run.
 
 For the chip's supply plan, the block draws the figures below on the bench's
 workload run (1.2 V, typical corner, activity of the final netlists, the whole
-run as the window). The top's run counts each partition at 15.6 mW, the
-partition's own figure of 15.55 mW rounded up.
+run as the window). Power grows with the clock, so each grade has its own
+figures.
 
-.. list-table::
+The table below is to be completed from the sign-off runs of the layouts built
+for 130 MHz. Its 115 MHz figures are still release 2.0's, measured on release
+2.0's layouts (record "Release 2.0"), and its 130 MHz figures are in the record
+"Release 3.0".
+
+.. list-table:: Power of each level at each grade
    :header-rows: 1
 
    * - Level
-     - Release 1.2
-     - Release 2.0
+     - Grade
+     - Power on the workload run
    * - one partition
-     - 19.95 mW
+     - 115 MHz
      - 15.55 mW
+   * - one partition
+     - 130 MHz
+     - see record "Release 3.0"
    * - the top's own cells and SRAMs
-     - 24.72 mW
+     - 115 MHz
      - 14.19 mW
+   * - the top's own cells and SRAMs
+     - 130 MHz
+     - see record "Release 3.0"
    * - the block, with four partitions
-     - 104.72 mW
+     - 115 MHz
      - 76.59 mW
+   * - the block, with four partitions
+     - 130 MHz
+     - see record "Release 3.0"
 
-The top's figure is an estimate. Its run counts each partition at the 15.6 mW
-of the partition's own workload through the partition's abstract, and the
-activity comes from a simulation without cell delays, so glitch power is left
-out. The 3% is the block's own and counts from the feed points, so the drop in
-the chip's grid up to them is not part of it and must have a limit of its own in
+The goals are 16.5 mW for a partition and 84.0 mW for the block at 115 MHz,
+and 18.6 mW and 94.9 mW at 130 MHz, the same energy per sample (Specification,
+section Speed grade). The block's figure is an estimate. The top's run counts
+each partition through the partition's abstract at its own run's figure rounded
+up (15.6 mW at 115 MHz in release 2.0), and the activity comes from a
+simulation without cell delays, so glitch power is left out. At 130 MHz the
+top's configuration counts each partition at 17.6 mW, release 2.0's figure
+scaled by 130/115, until the grade's partition run gives its own.
+
+The 3% is the block's own and counts from the feed points, so the drop in the
+chip's grid up to them is not part of it and must have a limit of its own in
 the chip's budget. By the allocation no part of the 3% is left to the chip. By
-the measured figures 2.73% of it is unused, and
-that is what a chip budget that counts from its pads through this block could
-give to the chip's grid.
+the measured figures at 115 MHz 2.73% of it is unused, and that is what a chip
+budget that counts from its pads through this block could give to the chip's
+grid.
 
 Fuse-bank keep-out
 ------------------
@@ -692,11 +757,13 @@ and was not released (record "Release 1.1").
 Port timing
 -----------
 
-The top's port budgets are the specification's. Each is the chip's share of
-the link in both directions, set as the port delay in the top's constraints and
-counted from the mean clock arrival at the block's registers. The block closes
-its own part in what is left of the usable period, the period less the 0.26 ns
-setup uncertainty.
+The top's port budgets are the specification's, the same in ns at both grades.
+Each is the chip's share of the link in both directions, set as the port delay
+in the top's constraints and counted from the mean clock arrival at the block's
+registers. The block closes its own part in what is left of the usable period,
+the period less the 0.26 ns setup uncertainty (8.435 ns at 115 MHz and
+7.432 ns at 130 MHz on ``clk``), so at 130 MHz the block keeps 1.003 ns less at
+every ``clk`` port.
 
 .. list-table::
    :header-rows: 1
@@ -704,37 +771,78 @@ setup uncertainty.
    * - Interface
      - Clock
      - Chip's share
-     - Block's share
+     - Block's share at 115 MHz
+     - Block's share at 130 MHz
    * - samples
      - ``clk``
      - 3.1 ns
      - 5.335 ns
+     - 4.332 ns
    * - FFT bins
      - ``clk``
      - 4.3 ns
      - 4.135 ns
+     - 3.132 ns
    * - probes
      - ``clk``
      - 3.9 ns
      - 4.535 ns
+     - 3.532 ns
    * - APB
      - ``apb_clk``
      - 8 ns
+     - 11.74 ns
      - 11.74 ns
 
 As an example, an FFT beat launched by the demodulator must reach the
 ``fft_*`` pins within 4.3 ns of the mean ``clk`` arrival at the block's
 registers, and a late clock at the demodulator's launching register takes from
-those 4.3 ns. The minimum delay is 0 at every port. In scan shift every port
-gets a quarter of the 40 ns period (10 ns) outside the block. The partition's
-own port budgets, derived from the trial and routed top placements, are in the
-Port budgets document.
+those 4.3 ns. The minimum delay is 0 at every port. In functional mode the scan
+ports of ``clk``'s chains get a quarter of its period outside the block
+(2.174 ns at 115 MHz, 1.923 ns at 130 MHz), and those of chain 19 5 ns of
+``apb_clk``'s. In scan shift every port gets a quarter of the 40 ns period
+(10 ns) outside the block. The partition's own port budgets at each grade,
+derived from the trial and routed top placements, are in the Port budgets
+document.
 
 What was run
 ------------
 
-Every row below ran on release 2.0's layouts, which make lays out from
-``rtl/`` as it stands.
+The hand-off carries the layouts built for 130 MHz, which make lays out from
+``rtl/`` as it stands. The runs below are from ``make handoff`` on those
+layouts at commit 26558a8, at both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - 115 MHz
+     - 130 MHz
+   * - sign-off's slack group of the partition (``teq_partition``,
+       ``teq_partition_130``)
+     - setup +0.449 ns (slow), hold +0.124 ns (fast)
+     - setup +0.331 ns (slow), hold +0.124 ns (fast)
+   * - sign-off's slack group of the top (``teq_top``, ``teq_top_130``)
+     - setup +1.420 ns (slow), hold +0.125 ns (fast)
+     - setup +0.417 ns (slow), hold +0.125 ns (fast)
+   * - flat timing of both levels (``make flat-timing``,
+       ``flat-timing-130``)
+     - func setup +1.334 ns (slow), hold +0.123 ns (fast), shift setup
+       +7.501 ns, 0 of 1,920 crossings over ``func_ns``, least headroom
+       0.584 ns (``scan_out[1]``)
+     - func setup +0.331 ns (slow), hold +0.123 ns (fast), shift setup
+       +7.501 ns, 0 of 1,920 crossings over ``func_130_ns``, least headroom
+       0.465 ns (``rst_n``)
+   * - clock skew of both levels (``make clock-skew``, ``clock-skew-130``)
+     - passed, largest crossing skew 0.405 ns against 0.8 ns
+     - passed, the same trees and 0.405 ns
+   * - timing from the hand-off files alone (``timing.txt``)
+     - 24 rows, each within 1 ps of sign-off's slack group
+     - 24 rows, each within 1 ps of sign-off's slack group
+
+The rows below ran on release 2.0's layouts at 115 MHz (the last on release
+1.2's) and have not been repeated on the layouts built for 130 MHz in a run
+that these notes name.
 
 .. list-table::
    :header-rows: 1
@@ -751,13 +859,6 @@ Every row below ran on release 2.0's layouts, which make lays out from
      - ``SIGNOFF PASS``, power 76.59 mW, setup +0.663 ns, hold +0.125 ns,
        DRC 0, LVS clean, gate-level runs from every start, the planted
        faults caught
-     - "Release 2.0"
-   * - flat timing of both levels (``make flat-timing``)
-     - func setup +0.415 ns (slow), hold +0.115 ns (fast), shift setup
-       +7.369 ns, 0 of 1,920 crossings over budget
-     - "Release 2.0"
-   * - clock skew of both levels (``make clock-skew``)
-     - passed, largest crossing skew 0.358 ns against 0.8 ns
      - "Release 2.0"
    * - scan shift simulation (``make scan-shift-partition scan-shift-top``)
      - all 4 chains of the partition and all 20 of the top shift
@@ -788,11 +889,15 @@ Every row below ran on release 2.0's layouts, which make lays out from
 
 The top's sign-off times the partitions through their timing views, so its
 slacks on paths through a partition pin rest on an abstract. Flat timing, which
-reads the partition's routed netlist in every instance with parasitics
-extracted by the router with the kit's rules, is the check of those paths.
+reads the partition's routed netlist in every instance with each level's
+finish-stage extraction, the same as sign-off's, is the check of those paths at
+each grade.
 
 Not run:
 
+* The whole sign-off of the layouts built for 130 MHz is not among the runs
+  that these notes name, at either grade. Of it, only the slack group ran
+  (above), so their power, IR drop, DRC and LVS are not given here.
 * No silicon has been made or measured.
 * There is no ATPG, so there are no test patterns and no fault coverage
   figure. The scan check only shifts the chains.
