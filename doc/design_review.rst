@@ -533,16 +533,22 @@ counts; and the IR-drop share.
        3.132 ns, and reset figures of 17.4 ns and 4.45 us. A 130 MHz chip
        timed from these files passes with 1.003 ns that its silicon lacks.
      - serious
-     - ``make handoff`` writes the functional SDCs, the view check and the
-       flat report for each grade from that grade's constraints and budgets,
-       named by grade, and the shift files stay shared. The Integration
-       notes give both periods in the sections Clocks, Resets, Port timing
+     - ``make handoff`` writes each level's functional SDCs of both grades
+       from that grade's constraints (``LEVEL.func.CORNER.sdc`` and
+       ``LEVEL.func_130.CORNER.sdc``), and the shift files stay shared. It
+       times each level from the hand-off files at both grades beside
+       sign-off's slack group of all four configurations and stops on a row
+       more than 1 ps from it, and the flat timing and clock skew reports of
+       either grade stop it on failure. The Integration notes give both
+       periods in the sections Hand-off views, Clocks, Resets, Port timing
        and What was run. At 130 MHz the block keeps 4.332, 3.132 and
        3.532 ns at the sample, FFT and probe pins, the shortest ``rst_n`` is
        15.4 ns and the clear takes 3.94 us.
-     - ``make handoff``, whose timing table lists both grades with every row
-       within 1 ps of sign-off's slack group of ``teq_top`` or
-       ``teq_top_130``
+     - ``make handoff`` at commit 26558a8, which passed in 5 min 11 s. Its
+       ``timing.txt`` lists both grades with all 48 rows within 1 ps of
+       sign-off's slack group of ``teq_partition``, ``teq_partition_130``,
+       ``teq_top`` and ``teq_top_130``, and it ran ``make flat-timing-130``
+       and ``clock-skew-130`` as steps that stop it
    * - G4
      - Both grades are cut from one set of masks, so every metal-only
        revision also ships on 130 MHz parts. The plan signs off the layout at
@@ -635,11 +641,20 @@ counts; and the IR-drop share.
        take their power goals from the Speed grade section, which gives
        none.
      - minor
-     - The shift constraints say why the bound does not bind in shift. The
-       Interface document gives reset lengths in cycles for both periods,
-       and the Speed grade section gives the power goals (18.6 and 94.9 mW)
-       with their reason.
-     - the grade's whole sign-off runs and ``test=resets`` at 7.692 ns
+     - The shift constraints keep the 8.695 ns bound and say why it binds
+       nothing in shift at either grade. With ``scan_en`` high every flop
+       takes its scan input, the crossing paths end at functional data pins
+       and no chain mixes the clocks, while ``rst_n``'s paths keep their own
+       bound. The Interface document gives the reset lengths in cycles and at
+       both periods (2 ``clk`` cycles, 17.4 or 15.4 ns), the bridge's times
+       at both periods and its crossing bound as the faster clock's period.
+       The Speed grade section gives the power goals (18.6 and 94.9 mW) with
+       their reason.
+     - sign-off's slack group of ``teq_top`` and ``teq_top_130`` in ``make
+       handoff`` at commit 26558a8 (shift setup +7.501 ns in both, the bound
+       unchanged), and ``test=resets`` with ``+period_ns=7.692``, which
+       passed in the simulator on the RTL at commit e264f9f, outside make.
+       The grade's whole sign-off runs are not among these
    * - G10
      - The grade's limits files say that nothing locks them, and the lock
        comparison reads only the two locked limits files. A relaxed
