@@ -60,6 +60,10 @@ Date        Level          Stage reached    WNS (ns)    TNS (ns)   Hold (ns)  Ov
 2026-12-24  teq_partition  RTL lockstep     --          --         --         --        --      --
 2026-12-24  both levels    flat, new RC     +0.519      0          +0.118     --        --      --
 2026-12-24  both levels    flat, 130 MHz    -0.484      -41.236    +0.118     --        --      --
+2026-12-24  teq_partition  hand-off, 115    +0.449      0          +0.124     --        --      335,325 um2
+2026-12-24  teq_partition  hand-off, 130    +0.331      0          +0.124     --        --      335,325 um2
+2026-12-24  teq_top        hand-off, 115    +1.420      0          +0.125     --        --      550,420 um2
+2026-12-24  teq_top        hand-off, 130    +0.417      0          +0.125     --        --      550,420 um2
 ==========  =============  ===============  ==========  =========  =========  ========  ======  ===========
 
 Timing is at the slow corner with ideal clocks and wires estimated from the placement. Overflow
@@ -163,3 +167,7 @@ The two "flat" rows come from the record "Flat timing on sign-off's extraction":
 release 2.0's routed levels on each level's finish-stage extraction, at 115 MHz (commit be5eb02)
 and with the 130 MHz grade's constraints and budgets (commit 8b21bbc), as the functional mode's
 setup at the slow corner and hold at the fast one.
+
+The four "hand-off" rows come from the record "Hand-off of both grades": sign-off's slack group
+of the layouts built for 130 MHz in the configurations of each grade, run by ``make handoff`` at
+commit 26558a8, with the cell area of each level's finish stage.
