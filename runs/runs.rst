@@ -68,6 +68,10 @@ Date        Level          Stage reached    WNS (ns)    TNS (ns)   Hold (ns)  Ov
 2026-12-24  teq_top        130 MHz, run 3   +0.042      0          +0.128     --        --      --
 2026-12-24  teq_partition  130 MHz, run 4   +0.331      0          +0.124     --        --      --
 2026-12-24  teq_top        130 MHz, run 4   +0.417      0          +0.125     --        --      --
+2026-12-24  teq_partition  hand-off, 115    +0.449      0          +0.124     --        --      335,325 um2
+2026-12-24  teq_partition  hand-off, 130    +0.331      0          +0.124     --        --      335,325 um2
+2026-12-24  teq_top        hand-off, 115    +1.420      0          +0.125     --        --      550,420 um2
+2026-12-24  teq_top        hand-off, 130    +0.417      0          +0.125     --        --      550,420 um2
 ==========  =============  ===============  ==========  =========  =========  ========  ======  ===========
 
 Timing is at the slow corner with ideal clocks and wires estimated from the placement. Overflow
@@ -175,3 +179,7 @@ setup at the slow corner and hold at the fast one.
 The rows "130 MHz, run 1" to "run 4" are the four rebuilds of both levels for the 130 MHz grade,
 timed by sign-off's slack groups of the grade's configurations at 7.692 ns (record "Closure at
 130 MHz"). Run 4 is release 3.0's layout.
+
+The four "hand-off" rows come from the record "Hand-off of both grades": sign-off's slack group
+of the layouts built for 130 MHz in the configurations of each grade, run by ``make handoff`` at
+commit 26558a8, with the cell area of each level's finish stage.

@@ -184,8 +184,9 @@ FLAT_INPUTS := $(FLAT_PARTITION_NETLIST) $(TOP_NETLIST) \
 	$(foreach level,$(P) $(TOP_RELEASE),$(level)/handoff/max.spef $(level)/handoff/min.spef)
 PORT_BUDGETS := scripts/port_budgets.tsv
 
-# The 130 MHz grade on the same layouts: its own functional constraints and budget column. Shift
-# mode is the same in both grades.
+# Functional constraints of each grade on the same layouts, each with its own budget column. The
+# flow's TOP_SDC is the 130 MHz one, so the 115 MHz checks name theirs. Shift mode is the same in
+# both grades.
 TOP_SDC_115 := constraints/teq_top.func.sdc
 TOP_SDC_130 := constraints/teq_top_130.func.sdc
 
