@@ -8,7 +8,8 @@ Specification now carries, and the bench run or flow run that covers it. Bench
 runs are named by their plusargs (``test=NAME``) in the top-level testbench.
 Rows G1 onwards come from a review of the 130 MHz grade's plan (Specification,
 section Speed grade) and of its baseline record "Timing of release 2.0 at 130
-MHz", and their fixes are not made yet.
+MHz". Their fix cells say what release 3.0 did, and G8 is left for a later
+RTL change.
 
 .. list-table::
    :header-rows: 1
