@@ -126,6 +126,24 @@ $(M)/final.png: $(M)/final.def flow/common/image.tcl
 .PHONY: views-metal
 views-metal: $(METAL_ABSTRACT)
 
+# The example edits' lines as the start database's pin connections give them, compared with the
+# operations in tests/metal. A rebuilt top renames its generated nets and gates, and the examples
+# must then be written again from these lines.
+EXAMPLES := $(T)/metal_examples
+
+.PHONY: metal-examples
+metal-examples:
+	@$(call present,$(METAL_START))
+	@rm -rf $(EXAMPLES)
+	METAL_START=$(METAL_START) EXAMPLES_DIR=$(EXAMPLES) $(call layout,scripts/metal_examples.tcl,$(EXAMPLES).log) > /dev/null \
+		|| { grep -h '^metal_examples:\|Error' $(EXAMPLES).log; exit 1; }
+	@grep -h '^metal_examples:' $(EXAMPLES).log
+	@stale=0; for edit in $(EXAMPLES)/*.edit; do \
+		grep -v '^#\|^ *$$' tests/metal/$$(basename $$edit) | diff - $$edit > $$edit.diff \
+			|| { echo "metal_examples: tests/metal/$$(basename $$edit) differs from $(METAL_START)"; cat $$edit.diff; stale=1; }; \
+	done; test $$stale = 0
+	@echo "metal_examples: every example names the cells and nets of $(METAL_START)"
+
 # Worst paths through the edit's nets on the routed top and on the changed one, a report
 .PHONY: edit-paths
 edit-paths:
