@@ -126,6 +126,26 @@ $(M)/final.png: $(M)/final.def flow/common/image.tcl
 .PHONY: views-metal
 views-metal: $(METAL_ABSTRACT)
 
+## Sign-off of the changed top at both grades
+
+# Both grades are cut from one set of masks, so a metal-only revision must pass the sign-off of
+# each. The two runs go one after the other, the second even when the first fails, so that one
+# call gives both verdicts. METAL_SIGNOFF_ONLY takes sign-off's groups or checks for a partial
+# run, which may go beside another's whole run; a whole run also needs the changed top's views.
+METAL_SIGNOFF := 115:signoff/teq_top_metal.toml 130:signoff/teq_top_130_metal.toml
+METAL_SIGNOFF_ONLY ?=
+
+.PHONY: signoff-metal
+signoff-metal: $(METAL_VIEWS) $(M)/final.gds $(if $(METAL_SIGNOFF_ONLY),,$(METAL_ABSTRACT))
+	@$(if $(METAL_SIGNOFF_ONLY),true,$(no_whole_signoff))
+	@mkdir -p $(BUILD)/signoff
+	@failed=0; for pair in $(METAL_SIGNOFF); do \
+		grade=$${pair%%:*}; out=$(BUILD)/signoff/metal_$$grade; \
+		signoff run $${pair#*:} $(if $(METAL_SIGNOFF_ONLY),--only $(METAL_SIGNOFF_ONLY)) --out $$out -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
+			> $$out.log 2>&1 || failed=1; \
+		echo "$$grade MHz:"; grep -h '^PASS\|^FAIL\|^figures:\|^SIGNOFF' $$out.log; \
+	done; test $$failed = 0
+
 # The example edits' lines as the start database's pin connections give them, compared with the
 # operations in tests/metal. A rebuilt top renames its generated nets and gates, and the examples
 # must then be written again from these lines.
