@@ -556,10 +556,15 @@ counts; and the IR-drop share.
        its slack at 7.692 ns passes sign-off and fails on those parts.
      - serious
      - The Speed grade section and the Integration notes require every
-       metal-only revision to pass both grades' sign-off, each configuration
-       with the same ``[frozen]`` section.
-     - the rehearsal of the revision 2 to 3 edit, signed off with
-       ``[frozen]`` copies of ``teq_top`` and ``teq_top_130``
+       metal-only revision to pass both grades' sign-off. The configurations
+       ``teq_top_metal`` and ``teq_top_130_metal`` read the changed top with
+       the same ``[frozen]`` section against the stage's start, and ``make
+       signoff-metal`` runs both and fails unless both pass.
+     - ``make signoff-metal`` on the revision 2 to 3 edit on release 3.0's
+       routed top (commit e594e83): slack, clocks, electrical and frozen
+       passed at 8.695 ns (+1.420 ns) and at 7.692 ns (+0.417 ns), and
+       ``frozen`` failed on the changed DEF with one inverter moved 3 um
+       (record "Metal-only stage on release 3.0")
    * - G5
      - The Speed grade section says that every 130 MHz path constraint is
        at least as tight as the 115 MHz one. Two partition budgets break

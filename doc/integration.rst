@@ -643,15 +643,59 @@ netlist, SPEF and GDS into ``build/teq_top/metal/``. A net that lies over the
 middle of a newly connected pin, such as an open spare output that the router
 covered, is released and routed again with the changed nets, and the stage
 reports it. The edit file has no default and is named on make's command line.
-``make base-layers`` then compares the base layers of the two GDS files.
+``make base-layers`` then compares the base layers of the two GDS files. An
+edit names generated cells and nets (``_36915_``, ``net6658``), which change
+whenever the top is synthesized again, so it is written on the names of the
+released database. ``make metal-examples`` shows how the examples in
+``tests/metal`` are found there by their pin connections.
 
-In release 1.2 the change was judged by sign-off with a ``[frozen]`` section
-that kept ``base_layers``, ``ports``, ``pins``, ``pin_order``, ``outline`` and
-``clock_tree`` against the released DEF, and with the changed RTL synthesized
-as its netlist. Release 2.0 holds no change in metal, so the top's sign-off
-reads the routed top and its synthesized RTL, with no ``[frozen]`` section. A
-metal-only change of release 2.0's top will need that section again, with its
-edit written on the names of the new layout.
+Both grades are cut from one set of masks, so every revision ships on 115 MHz
+and 130 MHz parts alike and must pass the top's sign-off at both periods. A
+path has 1.003 ns less at 7.692 ns than at 8.695 ns, and a change that costs a
+path more than its slack at 130 MHz would pass the 115 MHz run alone.
+``signoff/teq_top_metal.toml`` and ``signoff/teq_top_130_metal.toml`` are the
+two grades' configurations of the top with the changed layout in place of the
+routed one, and both carry the same ``[frozen]`` section. It compares the
+changed DEF with the start that the stage wrote out, keeps ``base_layers``,
+``ports``, ``pins``, ``pin_order``, ``outline`` and ``clock_tree``, and the
+goals hold the cells added, removed, resized and moved at 0. ``make
+signoff-metal METAL_EDIT=FILE`` runs the 115 MHz configuration and then the
+130 MHz one, and fails unless both pass. A revision that changes the function
+also names its own RTL's design file and that RTL synthesized in both
+configurations, as ECO 1 did in release 1.2, since the release's RTL would fail
+the logic checks.
+
+The procedure was rehearsed on release 3.0's routed top with
+``tests/metal/layout_revision_2_to_3.edit``, which changed 2 nets and released
+1 over the read gate's pin (commit e594e83, record "Metal-only stage on release
+3.0"). Both runs took the slack, clocks, electrical and frozen checks alone,
+because the edit changes ``INFO`` and the release's RTL does not:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Period
+     - Setup, slow corner
+     - Hold, fast corner
+     - ``frozen``
+     - Verdict
+   * - ``teq_top_metal``
+     - 8.695 ns
+     - +1.420 ns
+     - +0.125 ns
+     - 6 of 6 items, 0 cells changed, 3 nets rerouted
+     - ``SIGNOFF PARTIAL``, 4 checks passed
+   * - ``teq_top_130_metal``
+     - 7.692 ns
+     - +0.417 ns
+     - +0.125 ns
+     - 6 of 6 items, 0 cells changed, 3 nets rerouted
+     - ``SIGNOFF PARTIAL``, 4 checks passed
+
+Both slacks equal those of the routed top before the change. Release 1.2 was
+judged by one such run at 8.695 ns, with the changed RTL synthesized as its
+netlist, and release 2.0 holds no change in metal.
 
 ECOs so far:
 

@@ -902,9 +902,12 @@ clock can take the same blocks. Function, cycle counts, outlines, pin order,
 ``apb_clk`` and the scan clock are those of the 115 MHz grade. One layout of
 each level serves both grades: synthesis, placement, the clock tree, repair,
 routing and the ECO stage all work against the 130 MHz constraints, and the
-layout is signed off at 7.692 ns and at 8.695 ns. Every path constraint of the
-130 MHz grade is at least as tight as the 115 MHz one (the partition's port
-budgets included), so a layout that meets the first also meets the second.
+layout is signed off at 7.692 ns and at 8.695 ns. A metal-only revision goes
+into the same masks for both grades, so it is signed off at both periods too
+(Integration notes, section Spare cells and metal-only changes). Every path
+constraint of the 130 MHz grade is at least as tight as the 115 MHz one (the
+partition's port budgets included), so a layout that meets the first also
+meets the second.
 
 Path budgets
 ~~~~~~~~~~~~
