@@ -60,6 +60,9 @@ Date        Level          Stage reached    WNS (ns)    TNS (ns)   Hold (ns)  Ov
 2026-12-24  teq_partition  RTL lockstep     --          --         --         --        --      --
 2026-12-24  both levels    flat, new RC     +0.519      0          +0.118     --        --      --
 2026-12-24  both levels    flat, 130 MHz    -0.484      -41.236    +0.118     --        --      --
+2026-12-24  teq_top        metal, 3.0       +0.416      0          +0.122     --        0       550,420 um2
+2026-12-24  teq_top        metal, 115 MHz   +1.420      0          +0.125     --        --      550,420 um2
+2026-12-24  teq_top        metal, 130 MHz   +0.417      0          +0.125     --        --      550,420 um2
 ==========  =============  ===============  ==========  =========  =========  ========  ======  ===========
 
 Timing is at the slow corner with ideal clocks and wires estimated from the placement. Overflow
@@ -163,3 +166,9 @@ The two "flat" rows come from the record "Flat timing on sign-off's extraction":
 release 2.0's routed levels on each level's finish-stage extraction, at 115 MHz (commit be5eb02)
 and with the 130 MHz grade's constraints and budgets (commit 8b21bbc), as the functional mode's
 setup at the slow corner and hold at the fast one.
+
+The last three rows come from the record "Metal-only stage on release 3.0": layout revision 3
+made in metal on release 3.0's routed top (the flow's own figures on its extraction with the
+130 MHz constraints, and the router's checker over the whole changed layout), then sign-off's
+slack, clocks, electrical and frozen checks on the changed top with the configurations of both
+grades (commit e594e83), which passed with the slacks of the routed top before the change.
