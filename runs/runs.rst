@@ -72,6 +72,9 @@ Date        Level          Stage reached    WNS (ns)    TNS (ns)   Hold (ns)  Ov
 2026-12-24  teq_partition  hand-off, 130    +0.331      0          +0.124     --        --      335,325 um2
 2026-12-24  teq_top        hand-off, 115    +1.420      0          +0.125     --        --      550,420 um2
 2026-12-24  teq_top        hand-off, 130    +0.417      0          +0.125     --        --      550,420 um2
+2026-12-24  teq_top        metal, 3.0       +0.416      0          +0.122     --        0       550,420 um2
+2026-12-24  teq_top        metal, 115 MHz   +1.420      0          +0.125     --        --      550,420 um2
+2026-12-24  teq_top        metal, 130 MHz   +0.417      0          +0.125     --        --      550,420 um2
 ==========  =============  ===============  ==========  =========  =========  ========  ======  ===========
 
 Timing is at the slow corner with ideal clocks and wires estimated from the placement. Overflow
@@ -183,3 +186,9 @@ timed by sign-off's slack groups of the grade's configurations at 7.692 ns (reco
 The four "hand-off" rows come from the record "Hand-off of both grades": sign-off's slack group
 of the layouts built for 130 MHz in the configurations of each grade, run by ``make handoff`` at
 commit 26558a8, with the cell area of each level's finish stage.
+
+The last three rows come from the record "Metal-only stage on release 3.0": layout revision 3
+made in metal on release 3.0's routed top (the flow's own figures on its extraction with the
+130 MHz constraints, and the router's checker over the whole changed layout), then sign-off's
+slack, clocks, electrical and frozen checks on the changed top with the configurations of both
+grades (commit e594e83), which passed with the slacks of the routed top before the change.
