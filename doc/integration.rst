@@ -524,26 +524,29 @@ pieces from the west edge (to x 442.38 and 1072.38 um), and they are fed all
 the same.
 
 The static IR-drop limit is 3% of the supply, shared as 1.5% in the partition
-and 1.5% at the top, because the drops of the two levels add. Both figures come
-from the whole sign-off runs of the two levels in the record "Release 2.0", at
-the typical corner on the workload run at 115 MHz and on release 2.0's layouts.
-The drop grows with the current, so the 130 MHz grade has its own figures from
-its sign-off runs.
+and 1.5% at the top, because the drops of the two levels add. The figures come
+from the whole sign-off runs of release 3.0's layouts (record "Release 3.0"),
+at the typical corner on the workload run of each grade. The drop grows with
+the current, so the 130 MHz figures are the larger.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Drop
+     - Drop at 115 MHz
+     - Drop at 130 MHz
      - Limit
    * - partition, fed at its TopMetal1 pins
-     - 0.045% (0.54 mV)
+     - 0.034% (0.41 mV)
+     - 0.038% (0.46 mV)
      - 1.5%
    * - top, fed at the points above (estimate)
-     - 0.22% (2.7 mV)
+     - 0.23% (2.8 mV)
+     - 0.26% (3.1 mV)
      - 1.5%
    * - both levels added
-     - 0.27%
+     - 0.26%
+     - 0.29%
      - 3%
 
 For the chip's supply plan, the block draws the figures below on the bench's
@@ -551,10 +554,8 @@ workload run (1.2 V, typical corner, activity of the final netlists, the whole
 run as the window). Power grows with the clock, so each grade has its own
 figures.
 
-The table below is to be completed from the sign-off runs of the layouts built
-for 130 MHz. Its 115 MHz figures are still release 2.0's, measured on release
-2.0's layouts (record "Release 2.0"), and its 130 MHz figures are in the record
-"Release 3.0".
+The figures come from the whole sign-off runs of release 3.0's layouts, which
+are built for 130 MHz and serve both grades (record "Release 3.0").
 
 .. list-table:: Power of each level at each grade
    :header-rows: 1
@@ -564,36 +565,34 @@ for 130 MHz. Its 115 MHz figures are still release 2.0's, measured on release
      - Power on the workload run
    * - one partition
      - 115 MHz
-     - 15.55 mW
+     - 15.86 mW
    * - one partition
      - 130 MHz
-     - see record "Release 3.0"
+     - 17.60 mW
    * - the top's own cells and SRAMs
      - 115 MHz
-     - 14.19 mW
+     - 14.94 mW
    * - the top's own cells and SRAMs
      - 130 MHz
-     - see record "Release 3.0"
+     - 16.73 mW
    * - the block, with four partitions
      - 115 MHz
-     - 76.59 mW
+     - 78.54 mW
    * - the block, with four partitions
      - 130 MHz
-     - see record "Release 3.0"
+     - 87.13 mW
 
 The goals are 16.5 mW for a partition and 84.0 mW for the block at 115 MHz,
 and 18.6 mW and 94.9 mW at 130 MHz, the same energy per sample (Specification,
 section Speed grade). The block's figure is an estimate. The top's run counts
-each partition through the partition's abstract at its own run's figure rounded
-up (15.6 mW at 115 MHz in release 2.0), and the activity comes from a
-simulation without cell delays, so glitch power is left out. At 130 MHz the
-top's configuration counts each partition at 17.6 mW, release 2.0's figure
-scaled by 130/115, until the grade's partition run gives its own.
+each partition through the partition's abstract at its own grade's figure
+rounded up (15.9 mW at 115 MHz, 17.6 mW at 130 MHz), and the activity comes
+from a simulation without cell delays, so glitch power is left out.
 
 The 3% is the block's own and counts from the feed points, so the drop in the
 chip's grid up to them is not part of it and must have a limit of its own in
 the chip's budget. By the allocation no part of the 3% is left to the chip. By
-the measured figures at 115 MHz 2.73% of it is unused, and that is what a chip
+the measured figures 2.74% of it is unused at 115 MHz and 2.71% at 130 MHz, and that is what a chip
 budget that counts from its pads through this block could give to the chip's
 grid.
 
@@ -671,24 +670,25 @@ reason for each cell.
      - Where
      - Largest distance from a register
    * - Partition (each of the four instances)
-     - 19
+     - 24
      - among the lanes and the control column, spread over the band between
        the SRAM strips
-     - 129.6 um
+     - 133.7 um
    * - Top
-     - 39
+     - 45
      - along the 300 um spine, across the score unit's strip and along the
        north edge, where the top's registers lie
-     - 140.0 um
+     - 131.7 um
 
 ``make spare-distance`` measures the distances on the routed layouts (record
-"Release 2.0"). No spare lies in an SRAM halo, a channel or the fuse square.
+"Release 3.0"). No spare lies in an SRAM halo, a channel or the fuse square.
 The spare flops are off the scan chains. From commit 0a711ca on, the flow
 clocks them by the tree behind no gate, with ``RESET_B`` tied low, so a change
 that uses one moves its ``RESET_B`` to the level's synchronized reset and
 needs no clock wire (Specification, section Spare cells). In release 2.0's
-layouts their clocks are still tied low, and such a change must also connect
-the clock to a nearby leaf of the tree with fewer than eight sinks.
+layouts their clocks were still tied low. In release 3.0's partition one
+cluster's flop is not on the tree, and a free ungated leaf lies within 76.6 um
+of it.
 
 ``INFO`` bits 7:4 at APB address 0x0000 read the layout revision, which is 2
 in releases 2.0 and 1.2 and 1 in release 1.1 (release 1.0 has no such field
@@ -884,9 +884,7 @@ layouts at commit 26558a8, at both grades.
      - 24 rows, each within 1 ps of sign-off's slack group
      - 24 rows, each within 1 ps of sign-off's slack group
 
-The rows below ran on release 2.0's layouts at 115 MHz (the last on release
-1.2's) and have not been repeated on the layouts built for 130 MHz in a run
-that these notes name.
+The rows below ran on release 3.0's layouts, which serve both grades.
 
 .. list-table::
    :header-rows: 1
@@ -894,38 +892,38 @@ that these notes name.
    * - Run
      - Result
      - Record
-   * - whole sign-off of the partition, and at ``--release`` in a fresh
-       clone
-     - ``SIGNOFF PASS``, power 15.55 mW, setup +0.504 ns, hold +0.132 ns,
-       DRC 0, LVS clean
-     - "Release 2.0"
-   * - whole sign-off of the top, and at ``--release`` in a fresh clone
-     - ``SIGNOFF PASS``, power 76.59 mW, setup +0.663 ns, hold +0.125 ns,
-       DRC 0, LVS clean, gate-level runs from every start, the planted
-       faults caught
-     - "Release 2.0"
+   * - whole sign-off of the partition at both grades
+     - ``SIGNOFF PASS`` twice, 15.86 and 17.60 mW, setup +0.449 and
+       +0.331 ns, hold +0.124 ns, DRC 0, LVS clean
+     - "Release 3.0"
+   * - whole sign-off of the top at both grades
+     - ``SIGNOFF PASS`` twice, 78.54 and 87.13 mW, setup +1.420 and
+       +0.417 ns, hold +0.125 ns, DRC 0, LVS clean, gate-level runs from
+       every start, the planted faults caught
+     - "Release 3.0"
    * - scan shift simulation (``make scan-shift-partition scan-shift-top``)
      - all 4 chains of the partition and all 20 of the top shift
-     - "Release 2.0"
+     - "Release 3.0"
    * - four-state reset simulation (``make fourstate``)
      - no unknown control output after 700 cycles, on the RTL, its
        synthesized netlist and the routed layout
-     - "Release 2.0"
+     - "Release 3.0"
    * - gate-level runs on both netlists (``make gatesim-layout
        gatesim-running``)
      - ``BENCH PASS`` for the order and the running-bit runs, from unknown
        state and from three random starts
-     - "Release 2.0"
+     - "Release 3.0"
    * - the four metal-only examples on the routed top (``make metal-top``)
-     - each made with 0 router and 0 antenna violations, base layers equal
-       after the revision edit
-     - "Release 2.0"
+     - each made with 0 router and 0 antenna violations and the base layers
+       equal, and the revision edit signed off in the quick groups at both
+       grades
+     - "Metal-only stage on release 3.0"
    * - spare distance and spare leaves (``make spare-distance
        spare-leaves``)
-     - every register within 129.6 um (partition) and 140.0 um (top) of a
-       cluster, a free ungated clock leaf within 154 um and 283 um of every
-       cluster
-     - "Release 2.0"
+     - every register within 134.9 um (partition) and 130.8 um (top) of a
+       cluster, every cluster within 76.6 um (partition) and 14.8 um (top) of
+       a clock on the ungated tree
+     - "Release 3.0"
    * - extraction of both levels against sign-off's
      - SPEFs equal net by net, every hand-off timing row within 1 ps of
        sign-off (on release 1.2's layouts)

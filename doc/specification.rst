@@ -1127,17 +1127,17 @@ it failing on a layout with the busiest cluster removed.
      - Share of placed cells
      - Largest register distance
    * - Partition
-     - 19
-     - 247
-     - 1.20% of 20,641
-     - 129.6 um
+     - 24
+     - 312
+     - 1.52% of 20,550
+     - 133.7 um
    * - Top
-     - 39
-     - 507
-     - 1.58% of 32,149
-     - 140.0 um
+     - 45
+     - 585
+     - 1.79% of 32,666
+     - 131.7 um
 
-These figures come from the layouts of the record "Release 2.0" (release 1.1 had 21 and 41 clusters). Ties
+These figures come from the layouts of the record "Release 3.0" (release 2.0 had 19 and 39 clusters, release 1.1 21 and 41). Ties
 included, the share stays inside 1 to 2% at both levels. The top needs twice
 the partition's clusters for a third more registers, because its registers lie
 in a 300 um spine, a 440 um strip and along the north edge, which no square
