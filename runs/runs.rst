@@ -75,6 +75,10 @@ Date        Level          Stage reached    WNS (ns)    TNS (ns)   Hold (ns)  Ov
 2026-12-24  teq_top        metal, 3.0       +0.416      0          +0.122     --        0       550,420 um2
 2026-12-24  teq_top        metal, 115 MHz   +1.420      0          +0.125     --        --      550,420 um2
 2026-12-24  teq_top        metal, 130 MHz   +0.417      0          +0.125     --        --      550,420 um2
+2026-12-24  teq_partition  whole, 115 MHz   +0.449      0          +0.124     --        0       335,325 um2
+2026-12-24  teq_partition  whole, 130 MHz   +0.331      0          +0.124     --        0       335,325 um2
+2026-12-24  teq_top        whole, 115 MHz   +1.420      0          +0.125     --        0       550,420 um2
+2026-12-24  teq_top        whole, 130 MHz   +0.417      0          +0.125     --        0       550,420 um2
 ==========  =============  ===============  ==========  =========  =========  ========  ======  ===========
 
 Timing is at the slow corner with ideal clocks and wires estimated from the placement. Overflow
@@ -192,3 +196,6 @@ made in metal on release 3.0's routed top (the flow's own figures on its extract
 130 MHz constraints, and the router's checker over the whole changed layout), then sign-off's
 slack, clocks, electrical and frozen checks on the changed top with the configurations of both
 grades (commit e594e83), which passed with the slacks of the routed top before the change.
+
+The rows "whole, 115 MHz" and "whole, 130 MHz" are the whole sign-off runs of release 3.0's
+layouts in the four configurations, which wrote ``runs/signoff.csv`` (record "Release 3.0").
