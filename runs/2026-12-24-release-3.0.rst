@@ -81,6 +81,22 @@ partition's and the top's pin tables equal release 2.0's, the partition starts a
 utilization, every register lies within 133.7 um (partition) and 131.7 um (top) of a spare
 cluster, and every cluster within 76.6 and 14.8 um of a clock on the ungated tree.
 
+Fresh clone
+-----------
+
+A fresh clone of commit 9f95c4d, with no build folder and an empty home, ran ``make signoff
+handoff SIGNOFF_RECORD=--release`` in 59 min 44 s and exited 0::
+
+    SIGNOFF PASS teq_partition: 31 passed; not applicable: lock, frozen, levels
+    SIGNOFF PASS teq_partition_130: 31 passed; not applicable: lock, frozen, levels
+    SIGNOFF PASS teq_top: 32 passed; not applicable: lock, frozen
+    SIGNOFF PASS teq_top_130: 32 passed; not applicable: lock, frozen
+    handoff timing: PASS, 48 rows, largest difference 1 ps against 1 ps
+
+Every own check passed. The clone's routed DEF and GDS of both levels are byte-equal to the
+working build's, and the pin tables of both levels equal release 2.0's. ``.ci/run`` on a second
+clean clone of 9f95c4d, run at the same time, gave ``ci: 9 passed, 0 failed`` in 11 min 8 s.
+
 Not run
 -------
 
