@@ -257,6 +257,9 @@ clean-top:
 -include flow/teq_top/backend.mk
 -include flow/teq_top/metal.mk
 
+## ECO 2 of release 3.1: patched RTL and bench, and their synthesis
+-include eco/eco.mk
+
 ## The project's own checks (scan shift, four-state reset, flat timing, floorplan targets)
 -include scripts/checks.mk
 
