@@ -151,6 +151,11 @@ writes. Bits not listed read 0.
      - 3:0
      - ``CANDIDATES``
      - read only
+   * -
+     -
+     - 8
+     - 0
+     - ``STALL``, read and write one to clear (release 3.1 on, see below)
    * - 0x400 to 0x5FF
      - ``TARGET``
      - 15:0
@@ -167,6 +172,23 @@ A ``TARGET`` write and the pass's read of the same word in the same pass: the
 order is free, and the pass uses either the old or the new word. Every other
 ``TARGET`` read returns the last value written. A ``TARGET`` access never
 delays a pass.
+
+``STALL`` tells whether the probe link has ever held the partition up. It is
+set at the end of every cycle in which a sample waits in the input buffer and
+the pass can't start only because the probe queue has no room for its result,
+which happens when two results are already waiting for the probe link. A pass
+under way or the clear after reset does not set it, since the sample then
+waits for the pass or the clear. ``STALL`` stays set until a register write to
+``INFO`` with bit 8 at 1, which clears it in the cycle in which the write is
+done. A write with bit 8 at 0 leaves it as it is, and no write changes bits
+3:0. A clear in a cycle in which the bit is set again leaves it set, so a
+clear during a stall that goes on does not take. ``rst_n`` clears it, and it
+reads 0 during the clear after reset and in the first access after the clear
+ends. A read returns the bit as it stood at the end of the cycle in which the
+read is done, the cycle after the request was taken. In release 3.0 and earlier
+bit 8 reads 0 and ignores writes. At the top, bit 8 of partition ``p`` is
+bit 8 of the APB word at 0x8048 + 0x2000 ``p`` (0x8048, 0xA048, 0xC048 and
+0xE048).
 
 Selection link
 ~~~~~~~~~~~~~~
@@ -311,7 +333,7 @@ in Access timing below.
      -
      - R
      - 7:4
-     - 2
+     - 2 (3 in release 3.1)
      - ``LAYOUT_REVISION``, the layout revision, which names the function
        the part carries (see below). Bits 31:8 read 0.
    * - 0x0004
@@ -406,6 +428,12 @@ and reads 2. Its first metal-only revision will read 3, the next 4, and so on.
    * - 2.0
      - new base, from RTL that holds ECO 1
      - 2
+   * - 3.0
+     - new base for both speed grades, with the function of 2.0
+     - 2
+   * - 3.1
+     - 3.0's base, changed in metal by ECO 2 in both levels
+     - 3
 
 Outcomes where requests meet at the top:
 
