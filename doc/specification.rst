@@ -1291,3 +1291,145 @@ of the SRAM reads and sizing, so the RTL of release 2.0 (commit f4ae747) stands,
 and ``make lockstep-2.0`` compares the two at every port. Review row G8 (the
 configuration's request gate on a port signal) is left for a later RTL
 change.
+
+ECO 2
+-----
+
+Release 3.1 adds ``STALL``, bit 8 of the partition's ``INFO`` (Interface,
+section Partition registers), so that bring-up can tell whether the
+demodulator ever held a partition's probe link long enough to stop its sample
+input. The change is made in the metal and via layers of release 3.0's routed
+partition, which the top places four times, from spare cells, and the top's
+own metal-only revision raises the layout revision to 3. Release 3.0's RTL,
+bench and scripts stay as they are, so make still builds its databases. The
+RTL change is the patch ``eco/eco_2/stall_bit.patch`` and the top's revision
+``eco/eco_2/layout_revision.patch``, which make applies to a copy
+(``make eco-sources``).
+
+Logic
+~~~~~
+
+The pass sequencer already forms the pass start from four terms: a sample at
+the head of the input buffer, the clear finished, the slot counter at 43 or
+idle, and room in the probe queue, which is ``reserved[1]`` low. The patch
+adds the same product with the last term inverted, and a register in the
+configuration block:
+
+.. code-block:: systemverilog
+
+   assign stall_set = clear_done && sample_valid && !result_room && (slot >= LAST_SLOT);
+   assign stall_clear = reg_write && (req_addr == INFO_ADDR) && req_wdata[8];
+   stall <= stall_set || (stall && !stall_clear);
+
+A read of ``INFO`` takes bit 8 from ``stall``. The set wins over a clear in the
+same cycle, as ``DONE`` and ``ORDER`` do at the top, so no stall cycle is lost.
+The register is cleared by the partition's synchronized reset, and the clear
+after reset keeps ``clear_done`` low, so ``stall_set`` can't rise before the
+clear ends.
+
+Nets of release 3.0
+~~~~~~~~~~~~~~~~~~~
+
+The edit ``eco/eco_2/teq_partition.edit`` reads these nets of release 3.0's
+routed partition. Each was found by its function, which a 64-bit parallel
+evaluation of the netlist's cells over 2,560 biased random states matched
+exactly, and the edited netlist was evaluated against the patched RTL the same
+way before the first layout session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Function
+     - Driver
+   * - ``_00341_``, ``_00390_``
+     - their OR is the slot counter below 43
+     - ``_14645_`` (inverter), ``_14694_`` (AOI), near (776, 332) um
+   * - ``_02670_``
+     - NAND of ``head_valid`` and ``clear_done``
+     - ``_16973_``, (1145, 306) um
+   * - ``u_probe_output.reserved[1]``
+     - the probe queue has no room
+     - its register, (1100, 318) um
+   * - ``_03012_``
+     - NAND of the register write terms (``held``, ``req_write``, not target)
+     - ``_17315_``, (1197, 533) um
+   * - ``_08369_``
+     - ``req_addr`` is not 0x012
+     - ``_22672_``, (1152, 514) um
+   * - ``_08384_``
+     - read of 0x012 that is not a target read (``req_addr`` is 0x012, not
+       ``req_write``, not ``read_wait2``)
+     - ``_22687_``, (1158, 522) um
+   * - ``u_config.req_wdata[8]``
+     - write data bit 8
+     - its register, (1274, 571) um
+   * - ``_08449_``
+     - response bit 8 as release 3.0 loads it
+     - ``_22752_``, beside ``u_config.cfg_rsp_rdata[8]``
+   * - ``net1913``
+     - synchronized reset, 4 loads
+     - a buffer of the reset tree, 22 um from the register
+   * - ``net1044``
+     - ``scan_en``, 7 loads
+     - a buffer of the scan enable tree
+
+Spare cells
+~~~~~~~~~~~
+
+Nine cells and the flop of three clusters, all within 150 um of the nets they
+join:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster (middle)
+     - Cells
+     - Function
+   * - 10 (832, 346) um
+     - ``nor2_0``
+     - slot at 43 or idle
+   * - 15 (1190, 357) um
+     - ``nand2_0``, ``nor2_0``, ``inv_0``, ``nand2_1``
+     - ``stall_set``, its inverse, and the next state
+       ``!(!stall_set && !(stall && !stall_clear))``
+   * - 14 (1213, 509) um
+     - ``nor2_0``, ``nand2_0``, ``nand2_1``, ``mux2_0``, ``flop_0``
+     - the clear, the hold term, the register, and the read mux in front of
+       ``cfg_rsp_rdata[8]``
+
+The read mux selects ``stall`` when ``_08384_`` is high and release 3.0's bit
+8 otherwise, which is the RTL's response register exactly while its clock gate
+is open. Every spare flop of release 3.0's partition is clocked from the tree
+of ``clk`` behind no gate (cluster 14's from ``clknet_leaf_65_clk``), so the
+register needs no clock wire.
+
+Scan
+~~~~
+
+The register joins chain 2 between ``u_sequencer.g_line[2].phase[1]`` and
+``u_sequencer.g_line[3].phase[1]``, the nearest pair of the chain, 12.5 um from
+it together: its ``SCD`` takes the first's ``Q``, the second's ``SCD`` takes
+its ``Q``, and its ``SCE`` joins ``net1044``. Chain 2 of the partition grows
+from 638 to 639 flops, and so do chains 2, 6, 10 and 14 of the top. The scan
+shift check runs every chain of both levels at the new lengths.
+
+Timing and bounds
+~~~~~~~~~~~~~~~~~
+
+The set path runs from the slot, queue and buffer registers through release
+3.0's slot decode, three spare gates and about 510 um of new wire to the
+register, and the read path from the request address through release 3.0's
+decode and the mux, 60 um from the response register. Both start at registers
+and end at registers, inside the partition, and are judged at 7.692 ns by
+sign-off's slack groups, whose worst path of each the record "ECO 2 in metal"
+gives. No port, pin or port path changes, so the partition's budgets and the
+four placed contexts stand, and flat timing is run again on the changed
+layouts. The bounds set before the first edit are 60 rerouted nets in the
+partition (27 nets changed and up to 2 released over each of 13 newly
+connected pins) and 10 at the top (the revision edit changed 2 and released 1
+in its rehearsal).
+
+The top's revision is ``tests/metal/layout_revision_2_to_3.edit``, rehearsed
+on release 3.0 (record "Metal-only stage on release 3.0"), applied to the top
+assembled with the changed partition's views and GDS.
