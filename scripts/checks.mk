@@ -34,7 +34,7 @@ endef
 
 .PHONY: own-checks
 own-checks: scan-shift-partition scan-shift-top fourstate gatesim-layout gatesim-running check-top-floorplan flat-timing clock-skew \
-	flat-timing-130 clock-skew-130 spare-leaves lockstep grade-check
+	flat-timing-130 clock-skew-130 spare-leaves lockstep grade-check metal-configs
 
 ## Scan shift
 
@@ -343,3 +343,16 @@ grade-check-bad:
 		teq_top:signoff/teq_top.limits.toml:$(CHECKS)/teq_top_130.limits.toml > $(CHECKS)/grade_bad.log)
 	@grep -h 'FAIL' $(CHECKS)/grade_bad.log
 	@grep -q 'FAIL cfg_rsp_' $(CHECKS)/grade_bad.log && grep -q 'FAIL teq_top: .*differs' $(CHECKS)/grade_bad.log
+
+## Metal-only configurations against their base ones
+
+# Each pair is a base configuration and its metal-only revision. A pair whose revision is missing
+# fails until that configuration is written.
+METAL_CONFIGS := signoff/teq_partition.toml:signoff/teq_partition_metal.toml \
+	signoff/teq_partition_130.toml:signoff/teq_partition_130_metal.toml \
+	signoff/teq_top.toml:signoff/teq_top_metal.toml \
+	signoff/teq_top_130.toml:signoff/teq_top_130_metal.toml
+
+.PHONY: metal-configs
+metal-configs:
+	python3 scripts/metal_configs.py $(METAL_CONFIGS)
