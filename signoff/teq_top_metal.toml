@@ -5,12 +5,12 @@ include = "signoff/teq_top.limits.toml"
 name = "teq_top"
 patience = 3
 
-# The release's RTL and its synthesis, which serve a change that keeps the function. A revision
-# that changes it names its own RTL's design file and that RTL synthesized, as ECO 1 did.
-design = "designs/teq_top.json"
+# ECO 2's patched RTL and that RTL synthesized, since the revision changes INFO and the release's
+# RTL would fail the logic checks. A revision that keeps the function names the release's own.
+design = "build/eco/eco_2/teq_top.json"
 
 [files]
-synth = "build/teq_top/synth.v"
+synth = "build/eco/eco_2/teq_top/synth.v"
 def = "build/teq_top/metal/final.def"
 gds = "build/teq_top/metal/final.gds"
 
@@ -38,6 +38,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
+max = 10
 
 [[mode]]
 name = "func"
@@ -62,11 +63,12 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 
+# The changed partition of ECO 2 and its views
 [[macro]]
 name = "teq_partition"
-lef = "build/teq_partition/views/teq_partition.lef"
-gds = "build/teq_partition/final.gds"
-lib = { slow = "build/teq_partition/views/teq_partition_slow.lib", typical = "build/teq_partition/views/teq_partition_typ.lib", fast = "build/teq_partition/views/teq_partition_fast.lib" }
+lef = "build/teq_partition/metal/views/teq_partition.lef"
+gds = "build/teq_partition/metal/final.gds"
+lib = { slow = "build/teq_partition/metal/views/teq_partition_slow.lib", typical = "build/teq_partition/metal/views/teq_partition_typ.lib", fast = "build/teq_partition/metal/views/teq_partition_fast.lib" }
 
 # Resets
 # rst_n is asserted at once and released through two flops: the top's own reset synchronizer on
@@ -121,9 +123,9 @@ reason = "APB accesses are word aligned, so the byte address bits are ignored"
 # outline. Each strap that reaches the west or the east edge is fed at that end; those that stop at
 # the fuse square take their current from the east end and from the TopMetal1 stripes.
 [power]
-# Each partition draws what its own sign-off measured on its workload (15.55 mW), rounded up,
+# Each partition draws what its own sign-off measured on its workload (15.86 mW), rounded up,
 # since its timing views carry no power of their own.
-macro_mw.teq_partition = 15.6
+macro_mw.teq_partition = 15.9
 sources.VDD = [
     ["TopMetal2", 4.38, 406.00], ["TopMetal2", 4.38, 438.40], ["TopMetal2", 4.38, 488.80],
     ["TopMetal2", 4.38, 539.20], ["TopMetal2", 4.38, 589.60], ["TopMetal2", 4.38, 640.00],
