@@ -730,6 +730,17 @@ also names its own RTL's design file and that RTL synthesized in both
 configurations, as ECO 1 did in release 1.2, since the release's RTL would fail
 the logic checks.
 
+The partition has the same pair, ``signoff/teq_partition_metal.toml`` and
+``signoff/teq_partition_130_metal.toml``, which allow 60 rerouted nets where
+the top's two allow 10. Each revision configuration must equal its base
+configuration in every key but those that name the changed layout: the design
+file, ``[files]``, ``[frozen]`` and its goals, the changed partition's views at
+the top, the built paths under ``[[rebuilt]]`` and the name. ``make
+metal-configs`` compares the four pairs as parsed TOML and prints each key that
+differs, so a revision is judged by the release's crossings, budgets, power
+goals and faults, and ``make metal-configs-bad`` shows it failing on a copy
+with one crossing's reason and the power goal changed.
+
 The procedure was rehearsed on release 3.0's routed top with
 ``tests/metal/layout_revision_2_to_3.edit``, which changed 2 nets and released
 1 over the read gate's pin (commit e594e83, record "Metal-only stage on release
