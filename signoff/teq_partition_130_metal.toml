@@ -2,7 +2,6 @@
 # stage writes, judged against the layout it starts from. Both grades ship from one set of masks,
 # so a revision passes this run and teq_partition_metal's (Specification, section Speed grade).
 include = "signoff/teq_partition_130.limits.toml"
-name = "teq_partition_130"
 
 # ECO 2's patched RTL and that RTL synthesized, since the revision adds INFO bit 8 and the
 # release's RTL would fail the logic checks. A revision that keeps the function names the

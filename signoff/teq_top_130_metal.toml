@@ -2,7 +2,6 @@
 # judged against the layout it starts from. Both grades ship from one set of masks, so a revision
 # passes this run and teq_top_metal's (Specification, section Speed grade).
 include = "signoff/teq_top_130.limits.toml"
-name = "teq_top_130"
 patience = 3
 
 # ECO 2's patched RTL and that RTL synthesized, since the revision changes INFO and the release's

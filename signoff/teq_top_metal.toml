@@ -2,7 +2,6 @@
 # judged against the layout it starts from. Both grades ship from one set of masks, so a revision
 # passes this run and teq_top_130_metal's (Specification, section Speed grade).
 include = "signoff/teq_top.limits.toml"
-name = "teq_top"
 patience = 3
 
 # ECO 2's patched RTL and that RTL synthesized, since the revision changes INFO and the release's
@@ -69,6 +68,7 @@ name = "teq_partition"
 lef = "build/teq_partition/metal/views/teq_partition.lef"
 gds = "build/teq_partition/metal/final.gds"
 lib = { slow = "build/teq_partition/metal/views/teq_partition_slow.lib", typical = "build/teq_partition/metal/views/teq_partition_typ.lib", fast = "build/teq_partition/metal/views/teq_partition_fast.lib" }
+report = "build/signoff/teq_partition_metal/report.json"
 
 # Resets
 # rst_n is asserted at once and released through two flops: the top's own reset synchronizer on
