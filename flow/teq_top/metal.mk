@@ -3,6 +3,13 @@
 
 M := $(T)/metal
 METAL_START ?= $(T)/final.odb
+
+# The partition that the changed top is assembled with: release 3.0's routed partition, or its
+# changed layout (build/teq_partition/metal) for a revision of both levels. Its GDS goes into the
+# top's GDS and its LEF into the stream; the partition's pins and outline are the same in both.
+METAL_PARTITION ?= $(P)
+METAL_GDS_INPUTS = $(patsubst $(P)/final.gds,$(METAL_PARTITION)/final.gds,$(TOP_GDS_INPUTS))
+METAL_GDS_LEF = $(patsubst $(P)/views/teq_partition.lef,$(METAL_PARTITION)/views/teq_partition.lef,$(TOP_GDS_LEF))
 METAL_START_GDS = $(basename $(METAL_START)).gds
 METAL_VIEWS := $(addprefix $(M)/final.,odb def v spef summary)
 
@@ -59,11 +66,11 @@ $(METAL_VIEWS) &: $(M)/metal.inputs
 	@echo "wall_s $$(( $$(date +%s) - $$(cat $(M)/started) ))" >> $(M)/final.summary
 
 # GDS of the changed top, streamed as the top's own
-$(eval $(call metal_inputs,$(M)/gds.inputs,$(M)/final.def $(filter-out $(P)/%,$(TOP_GDS_INPUTS) $(TOP_GDS_LEF)) flow/teq_top/stream_gds.py,$(filter $(P)/%,$(TOP_GDS_INPUTS) $(TOP_GDS_LEF)),))
+$(eval $(call metal_inputs,$(M)/gds.inputs,$(M)/final.def $(filter-out $(P)/%,$(METAL_GDS_INPUTS) $(METAL_GDS_LEF)) flow/teq_top/stream_gds.py,$(filter $(P)/%,$(METAL_GDS_INPUTS) $(METAL_GDS_LEF)),))
 
 $(M)/final.gds: $(M)/gds.inputs
-	$$PYTHON_EXE flow/teq_top/stream_gds.py --def $(M)/final.def --lef $(TOP_GDS_LEF) \
-		--gds $(TOP_GDS_INPUTS) --map $(PLATFORM)/sg13g2.map --out $@ > $(M)/gds.log 2>&1 \
+	$$PYTHON_EXE flow/teq_top/stream_gds.py --def $(M)/final.def --lef $(METAL_GDS_LEF) \
+		--gds $(METAL_GDS_INPUTS) --map $(PLATFORM)/sg13g2.map --out $@ > $(M)/gds.log 2>&1 \
 		|| { tail -5 $(M)/gds.log; exit 1; }
 	@grep -h '^stream_gds:' $(M)/gds.log
 
