@@ -58,3 +58,30 @@ $(E)/teq_top/synth.v: $(E)/teq_top/synth.inputs
 .PHONY: eco-sources eco-synth
 eco-sources: $(ECO_DESIGNS)
 eco-synth: $(E)/teq_partition/synth.v $(E)/teq_top/synth.v
+
+## Release 3.1's layouts
+
+# ECO 2 in metal on release 3.0's routed partition, then the top's revision on release 3.0's routed
+# top, streamed with the changed partition. Each stage is a make call of its own, since both take
+# their edit as METAL_EDIT.
+ECO_PARTITION_EDIT := eco/$(ECO)/teq_partition.edit
+ECO_TOP_EDIT := eco/$(ECO)/teq_top.edit
+
+.PHONY: eco-layouts
+eco-layouts: $(ECO_DESIGNS) $(E)/teq_partition/synth.v $(E)/teq_top/synth.v
+	$(MAKE) --no-print-directory metal-partition views-metal-partition METAL_EDIT=$(ECO_PARTITION_EDIT)
+	$(MAKE) --no-print-directory metal-top views-metal METAL_EDIT=$(ECO_TOP_EDIT) METAL_PARTITION=$(P)/metal
+
+## Sign-off of release 3.1
+
+# The partition's revision at both grades first, since the top's runs read their verdicts. Every
+# run goes on when one fails, so that one call gives all four verdicts.
+ECO_SIGNOFF := teq_partition_metal teq_partition_130_metal teq_top_metal teq_top_130_metal
+
+.PHONY: signoff-eco
+signoff-eco: eco-layouts
+	@$(no_whole_signoff)
+	@failed=0; for config in $(ECO_SIGNOFF); do \
+		signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > $(BUILD)/signoff/$$config.log 2>&1 || failed=1; \
+		echo "$$config:"; grep -h '^FAIL\|^figures:\|^SIGNOFF' $(BUILD)/signoff/$$config.log; \
+	done; test $$failed = 0

@@ -15,7 +15,7 @@ from pathlib import Path
 REVISED = {"name", "design", "files", "frozen"}
 FROZEN_FIGURES = ("cells_added", "cells_removed", "cells_resized", "cells_moved", "nets_rerouted")
 MACRO_VIEWS = {"lef", "gds", "lib", "report"}
-SPECIAL = {"goal", "macro", "rebuilt"}
+SPECIAL = {"goal", "macro", "rebuilt", "fault"}
 
 
 def show(value):
@@ -93,6 +93,7 @@ def differences(base, metal):
     yield from compare_keyed("goal", kept_goals(base), kept_goals(metal), "figure", set())
     yield from compare_keyed("macro", base, metal, "name", MACRO_VIEWS)
     yield from compare_keyed("rebuilt", base, metal, "committed", {"built"})
+    yield from compare_keyed("fault", base, metal, "patch", {"build"})
     yield from revision_parts(metal)
 
 

@@ -154,9 +154,11 @@ plusargs = ["+seed=1", "+seed=2"]
 figure = "power_mw"
 max = 16.5
 
-# Faults of this project's own, each planted in a copy of the project by sign-off
+# Faults of this project's own, each planted in a copy of the project by sign-off, where make
+# applies the revision's patches again to the faulty RTL
 [[fault]]
 patch = "tests/faults/lane_saturation_short.patch"
+build = "make eco-sources"
 fails = "bench"
 
 # Committed views against the changed partition's

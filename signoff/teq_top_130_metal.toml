@@ -193,13 +193,16 @@ max = 94.9
 [decks]
 extra_rules = false
 
-# Faults of this project's own, each planted in a copy of the project by sign-off
+# Faults of this project's own, each planted in a copy of the project by sign-off, where make
+# applies the revision's patches again to the faulty RTL
 [[fault]]
 patch = "tests/faults/bridge_without_core_reset.patch"
+build = "make eco-sources"
 fails = "bench"
 
 [[fault]]
 patch = "tests/faults/running_bit_at_window_end.patch"
+build = "make eco-sources"
 fails = "bench"
 
 # Committed views against the changed top's, made by make views-metal
