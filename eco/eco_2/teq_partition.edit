@@ -19,16 +19,20 @@ connect spare_15_nor2_0 A eco2_queue_room_n
 disconnect spare_15_nor2_0 B
 connect spare_15_nor2_0 B _02670_
 connect spare_15_nor2_0 Y eco2_stall_set
-disconnect spare_15_inv_0 A
-connect spare_15_inv_0 A eco2_stall_set
-connect spare_15_inv_0 Y eco2_stall_set_n
 
 # Next state, cluster 15: set, or held while not cleared
-disconnect spare_15_nand2_1 A
-connect spare_15_nand2_1 A eco2_stall_set_n
-disconnect spare_15_nand2_1 B
-connect spare_15_nand2_1 B eco2_stall_keep_n
-connect spare_15_nand2_1 Y eco2_stall_next
+# The mux passes the set when it is high and the hold term otherwise. The cluster's second NAND
+# can't be used, since a clock wire of the routed partition covers its output.
+disconnect spare_15_inv_0 A
+connect spare_15_inv_0 A eco2_stall_keep_n
+connect spare_15_inv_0 Y eco2_stall_hold
+disconnect spare_15_mux2_0 S
+connect spare_15_mux2_0 S eco2_stall_set
+disconnect spare_15_mux2_0 A0
+connect spare_15_mux2_0 A0 eco2_stall_hold
+disconnect spare_15_mux2_0 A1
+connect spare_15_mux2_0 A1 eco2_stall_set
+connect spare_15_mux2_0 X eco2_stall_next
 
 # Clear, cluster 14: a register write to INFO with bit 8 set
 disconnect spare_14_nor2_0 A
