@@ -256,6 +256,7 @@ clean-top:
 -include flow/teq_partition/backend.mk
 -include flow/teq_top/backend.mk
 -include flow/teq_top/metal.mk
+-include flow/teq_partition/metal.mk
 
 ## The project's own checks (scan shift, four-state reset, flat timing, floorplan targets)
 -include scripts/checks.mk
