@@ -1,5 +1,5 @@
 # Partition metal-only change: an edit of connections on the routed partition, rerouted on Metal2
-# to Metal5 and their vias alone, with its GDS. It takes metal_inputs from the
+# to Metal5 and their vias alone, with its GDS and checks. It takes metal_inputs from the
 # top's stage, so the Makefile includes it after flow/teq_top/metal.mk.
 
 ifeq ($(value metal_inputs),)
@@ -62,3 +62,42 @@ metal-partition: $(PARTITION_METAL_VIEWS) $(PM)/final.gds
 	@awk '{ value[$$1] = $$2 } END { printf "metal: %d nets changed, %d released over their pins, %d rerouted, %d router violations, %d antenna violations, %d s\n", \
 		value["nets_changed"], value["nets_released"], value["nets_rerouted"], value["router_violations"], value["antenna_violations"], value["wall_s"] }' $(PM)/final.summary
 	@awk '/_wns_ns/ { printf "metal: %s %s\n", $$1, $$2 }' $(PM)/final.summary
+
+# The comparison of wiring seen to fail: the changed partition's DEF with one segment of its first
+# net moved by a track
+.PHONY: rerouted-nets-partition-bad
+rerouted-nets-partition-bad:
+	@for file in $(PM)/start.def $(PM)/final.def $(PM)/changed_nets.txt; do test -s $$file || { echo "missing $$file"; exit 1; }; done
+	awk -f tests/cases/def_wire_moved.awk $(PM)/final.def > $(PM)/wire_moved.def
+	! python3 scripts/rerouted_nets.py $(PM)/start.def $(PM)/wire_moved.def --changed-file $(PM)/changed_nets.txt > $(PM)/rerouted_bad.txt
+	@grep -h 'HELD NET MOVED' $(PM)/rerouted_bad.txt
+
+# The check of cells seen to fail: the partition's spare example with its inverter moved by a
+# site, a buffer sized up and a filler added
+.PHONY: metal-cells-partition-bad
+metal-cells-partition-bad:
+	@test -s $(PARTITION_METAL_START) || { echo "missing $(PARTITION_METAL_START)"; exit 1; }
+	@mkdir -p $(PM)/cells_bad
+	! FLOW_HOOKS=$(LAYOUT_OPTIONS) METAL_STEP=edit METAL_DIR=$(PM)/cells_bad METAL_START=$(PARTITION_METAL_START) \
+		METAL_EDIT=tests/metal/partition_spare_inverter_to_spare_nand.edit METAL_CASE=tests/cases/partition_metal_cells_changed.tcl \
+		$(call layout,flow/teq_partition/metal.tcl,$(PM)/cells_bad/edit.log) > /dev/null
+	@grep -h '^metal: \(added\|removed\|changed\)\|Error' $(PM)/cells_bad/edit.log
+	@grep -q '^metal: added spoiled_filler' $(PM)/cells_bad/edit.log && grep -q '^metal: changed .*sg13g2_buf_2' $(PM)/cells_bad/edit.log \
+		&& grep -q '^metal: changed spare_0_inv_0' $(PM)/cells_bad/edit.log
+
+# Base layers of the changed partition against the start's GDS, and the same check seen to fail on
+# a copy of the start with one cell moved 3 um
+.PHONY: base-layers-partition base-layers-partition-bad
+base-layers-partition:
+	@for file in $(PARTITION_METAL_START_GDS) $(PM)/final.gds; do test -s $$file || { echo "missing $$file"; exit 1; }; done
+	$$PYTHON_EXE scripts/base_layers.py $(PARTITION_METAL_START_GDS) $(PM)/final.gds > $(PM)/base_layers.log 2>&1 \
+		|| { cat $(PM)/base_layers.log; exit 1; }
+	@cat $(PM)/base_layers.log
+
+base-layers-partition-bad:
+	@test -s $(PARTITION_METAL_START_GDS) || { echo "missing $(PARTITION_METAL_START_GDS)"; exit 1; }
+	@mkdir -p $(PM)
+	$$PYTHON_EXE tests/cases/gds_cell_moved.py $(PARTITION_METAL_START_GDS) $(PM)/cell_moved.gds
+	! $$PYTHON_EXE scripts/base_layers.py $(PARTITION_METAL_START_GDS) $(PM)/cell_moved.gds > $(PM)/base_layers_bad.log 2>&1
+	@cat $(PM)/base_layers_bad.log
+	@grep -q '^Activ.drawing .* [1-9][0-9]* shapes' $(PM)/base_layers_bad.log && grep -q 'base layers differ$$' $(PM)/base_layers_bad.log
