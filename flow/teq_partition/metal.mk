@@ -1,5 +1,5 @@
 # Partition metal-only change: an edit of connections on the routed partition, rerouted on Metal2
-# to Metal5 and their vias alone, with its GDS and checks. It takes metal_inputs from the
+# to Metal5 and their vias alone, with its views, GDS and checks. It takes metal_inputs from the
 # top's stage, so the Makefile includes it after flow/teq_top/metal.mk.
 
 ifeq ($(value metal_inputs),)
@@ -101,3 +101,38 @@ base-layers-partition-bad:
 	! $$PYTHON_EXE scripts/base_layers.py $(PARTITION_METAL_START_GDS) $(PM)/cell_moved.gds > $(PM)/base_layers_bad.log 2>&1
 	@cat $(PM)/base_layers_bad.log
 	@grep -q '^Activ.drawing .* [1-9][0-9]* shapes' $(PM)/base_layers_bad.log && grep -q 'base layers differ$$' $(PM)/base_layers_bad.log
+
+## Views of the changed partition, as for the routed one
+
+# Each corner's Liberty in a session of its own, from that corner's parasitics, since with several
+# corners loaded the fast view would get the slow clock-to-output and hide hold misses at the top
+PARTITION_METAL_ABSTRACT := $(PM)/views/teq_partition.lef $(foreach corner,slow typ fast,$(PM)/views/teq_partition_$(corner).lib)
+$(eval $(call stage_inputs,$(PM)/views.inputs,$(PM)/final.odb $(PM)/final.spef $(PM)/handoff/max.spef $(PM)/handoff/min.spef $(PARTITION_SETUP) $(SIGNOFF_SDC) flow/teq_partition/metal_abstract.tcl,$(TOOL_VERSIONS)))
+
+$(PARTITION_METAL_ABSTRACT) &: $(PM)/views.inputs
+	for corner in slow typ fast; do \
+		FLOW_LAYOUT=$(PM) FLOW_CORNER=$$corner $(call layout,flow/teq_partition/metal_abstract.tcl,$(PM)/abstract.$$corner.log) > /dev/null || exit 1; \
+	done
+	@$(call view_header,$(PARTITION_METAL_ABSTRACT),views-metal-partition)
+
+# The changed partition must keep the outline and pins of the released one, since four instances
+# of it sit in the routed top
+PARTITION_RELEASE_LEF := $(P)/views/teq_partition.lef
+partition_pins = python3 scripts/lef_pins.py $(PARTITION_RELEASE_LEF) $(1) > $(2) 2>&1
+
+.PHONY: views-metal-partition pins-metal-partition pins-metal-partition-bad
+views-metal-partition: $(PARTITION_METAL_ABSTRACT)
+	@$(call partition_pins,$(PM)/views/teq_partition.lef,$(PM)/views/pins.log) || { cat $(PM)/views/pins.log; exit 1; }
+	@tail -1 $(PM)/views/pins.log
+
+pins-metal-partition:
+	@for file in $(PARTITION_RELEASE_LEF) $(PM)/views/teq_partition.lef; do test -s $$file || { echo "missing $$file"; exit 1; }; done
+	@$(call partition_pins,$(PM)/views/teq_partition.lef,$(PM)/views/pins.log) || { cat $(PM)/views/pins.log; exit 1; }
+	@cat $(PM)/views/pins.log
+
+pins-metal-partition-bad:
+	@test -s $(PM)/views/teq_partition.lef || { echo "missing $(PM)/views/teq_partition.lef"; exit 1; }
+	awk -f tests/cases/lef_pin_moved.awk $(PM)/views/teq_partition.lef > $(PM)/views/pin_moved.lef
+	! $(call partition_pins,$(PM)/views/pin_moved.lef,$(PM)/views/pins_bad.log)
+	@cat $(PM)/views/pins_bad.log
+	@grep -q '^  PIN CHANGED  pin [^ ]*: ports differ, 1 shapes lost' $(PM)/views/pins_bad.log
