@@ -1,4 +1,4 @@
-# Partition metal-only change: an edit of connections on the routed partition, rerouted on Metal2
+# Partition metal-only change: an edit of connections on the routed partition, rerouted on Metal1
 # to Metal5 and their vias alone, with its views, GDS and checks. It takes metal_inputs from the
 # top's stage, so the Makefile includes it after flow/teq_top/metal.mk.
 

@@ -1,4 +1,4 @@
-# Partition metal-only change: connections edited on the routed partition, then rerouted on Metal2
+# Partition metal-only change: connections edited on the routed partition, then rerouted on Metal1
 # to Metal5 and their vias alone around every other wire, held as it was
 
 source flow/teq_partition/setup.tcl
@@ -275,13 +275,14 @@ if {$step eq "edit"} {
 
     # Route of the changed nets
     # The router may cure antennas only with metal, and the hook file says how, where the router
-    # takes such an option. A net that still needs a diode fails the edit. TopMetal1 belongs to
-    # the top, which routes over the partition there.
+    # takes such an option. A net that still needs a diode fails the edit. The layers are those
+    # of the partition's own route, Metal1 for pin access included, and TopMetal1 belongs to the
+    # top, which routes over the partition there.
     set_routing_layers -signal $signal_layers
     global_route
     array set router_options {metal_route {}}
     if {[info exists ::env(FLOW_HOOKS)]} { source $::env(FLOW_HOOKS) }
-    detailed_route -output_drc $metal/route.drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1 \
+    detailed_route -output_drc $metal/route.drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1 \
         {*}$router_options(metal_route)
     check_cells "after routing"
     set antennas [check_antennas -report_file $metal/route.antenna.rpt]
