@@ -714,6 +714,17 @@ whenever the top is synthesized again, so it is written on the names of the
 released database. ``make metal-examples`` shows how the examples in
 ``tests/metal`` are found there by their pin connections.
 
+A change of the partition is requested the same way, on the names of the
+routed partition, and made with ``make metal-partition METAL_EDIT=FILE`` into
+``build/teq_partition/metal/``. The stage makes the same refusals and routes
+on Metal1 to Metal5 only, so TopMetal1 stays free for the top's wires over the
+four instances. Its LEF must keep the released outline and pins exactly, since
+the routed top connects to them, and ``make views-metal-partition`` fails
+otherwise. The stage never releases a clock wire, so it refuses an edit that
+connects a pin under one. In release 3.0's partition the outputs of 10 spare
+gates lie under a clock wire, ``spare_15_nand2_1`` among them (record
+"Metal-only stage of the partition").
+
 Both grades are cut from one set of masks, so every revision ships on 115 MHz
 and 130 MHz parts alike and must pass the top's sign-off at both periods. A
 path has 1.003 ns less at 7.692 ns than at 8.695 ns, and a change that costs a

@@ -79,6 +79,7 @@ Date        Level          Stage reached    WNS (ns)    TNS (ns)   Hold (ns)  Ov
 2026-12-24  teq_partition  whole, 130 MHz   +0.331      0          +0.124     --        0       335,325 um2
 2026-12-24  teq_top        whole, 115 MHz   +1.420      0          +0.125     --        0       550,420 um2
 2026-12-24  teq_top        whole, 130 MHz   +0.417      0          +0.125     --        0       550,420 um2
+2026-12-24  teq_partition  metal rehearsal  +0.331      0          +0.124     --        0       335,325 um2
 ==========  =============  ===============  ==========  =========  =========  ========  ======  ===========
 
 Timing is at the slow corner with ideal clocks and wires estimated from the placement. Overflow
@@ -199,3 +200,7 @@ grades (commit e594e83), which passed with the slacks of the routed top before t
 
 The rows "whole, 115 MHz" and "whole, 130 MHz" are the whole sign-off runs of release 3.0's
 layouts in the four configurations, which wrote ``runs/signoff.csv`` (record "Release 3.0").
+
+The last row is the partition's metal-only stage on release 3.0's routed partition with the
+rehearsal edit of ``tests/metal`` (record "Metal-only stage of the partition"), with setup at the
+slow corner and hold at the fast one on the stage's own extraction at 130 MHz.
