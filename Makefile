@@ -256,6 +256,7 @@ clean-top:
 -include flow/teq_partition/backend.mk
 -include flow/teq_top/backend.mk
 -include flow/teq_top/metal.mk
+-include flow/teq_partition/metal.mk
 
 ## ECO 2 of release 3.1: patched RTL and bench, and their synthesis
 -include eco/eco.mk
