@@ -9,7 +9,9 @@ runs are named by their plusargs (``test=NAME``) in the top-level testbench.
 Rows G1 onwards come from a review of the 130 MHz grade's plan (Specification,
 section Speed grade) and of its baseline record "Timing of release 2.0 at 130
 MHz". Their fix cells say what release 3.0 did, and G8 is left for a later
-RTL change.
+RTL change. Rows E1 onwards come from a review of the plan of ECO 2
+(Specification, section ECO 2), with the edit, the RTL patch and release 3.0's
+routed partition at hand, before the first layout session.
 
 .. list-table::
    :header-rows: 1
@@ -676,4 +678,98 @@ counts; and the IR-drop share.
        to its locked file except for the period of ``clk``.
      - ``make ci``, and ``make grade-check-bad`` with the top's setup
        uncertainty loosened in a copy
-
+   * - E1
+     - A clock wire covers a pin that the edit connects. The output of
+       ``spare_15_nand2_1``, the next-state gate, lies under Metal2 of
+       ``clknet_leaf_1__00166_`` (79 nm into the window that the metal-only
+       stage keeps over a new pin), and the stage never releases a clock
+       net, so it stops at that line. ``spare_14_inv_0``'s output is covered
+       by ``clknet_leaf_2__00240_`` too.
+     - serious
+     - The next state goes through cluster 15's mux and inverter
+       (``stall_set ? stall_set : !keep_n``), whose pins are clear, and the
+       edit uses neither covered cell.
+     - ``make metal-partition`` with ``eco/eco_2/teq_partition.edit``: the
+       stage refused the first edit at line 31 and took the second (28 nets
+       changed, 0 router and antenna violations)
+   * - E2
+     - The bench stays at release 3.0's and expects layout revision 2, so on
+       the patched top every run fails at its start-up read of ``INFO``
+       (0x37 against 0x27), in all four metal-only configurations.
+     - serious
+     - The bench patch ``eco/eco_2/bench.patch`` expects revision 3 and
+       models ``STALL``.
+     - bench check of the four metal-only configurations
+   * - E3
+     - No run sets, reads or clears ``STALL``. The link bench never stalls
+       the probe link with samples waiting, and the runs that stall it never
+       read 0x8048, so a design that drops the hold term or lets the clear win
+       passes every run, and a correct one would fail an exact read of
+       ``INFO`` once the bit is set.
+     - serious
+     - A new run of the bench patch drives a partition into a stall from the
+       top and checks each outcome of the Interface document: set, read,
+       write of 1 and of 0, a clear during a stall that goes on, ``rst_n``
+       in mid-stall and the first access after the clear. Each check is seen
+       to fail on release 3.0's RTL.
+     - the bench patch's ``test=stall`` run, and mutants on the patched RTL
+   * - E4
+     - The scan shift and flat timing checks read release 3.0's netlists and
+       the chain lengths of the stitching report, so on the changed layouts
+       chain 2 (and the top's chains 2, 6, 10 and 14) would come out a cycle
+       late, and flat timing would miss the new nets' parasitics.
+     - serious
+     - The own checks run on the changed layouts as well, with each chain's
+       length traced in the changed netlist and checked against the report
+       and the change.
+     - ``make own-checks-3.1``
+   * - E5
+     - The plan says that no port path changes, but the stage releases
+       ``u_config.req_wdata[1]``, whose Metal3 lies over the new flop's
+       ``SCD``. That net is the last flop of chain 2 and drives
+       ``scan_out[2]``, so the shift-mode arc of ``scan_out[2]`` can change.
+     - minor
+     - The Specification says so. The changed partition's views are written
+       from its own parasitics, the top is judged with them, and the
+       ``scan_out`` budgets are judged in all four placed contexts by flat
+       timing in shift mode.
+     - sign-off of ``teq_top_metal`` and ``teq_top_130_metal`` with the
+       changed views, and flat timing on the changed layouts
+   * - E6
+     - The bound on rerouted nets counted 13 newly connected pins, but the
+       stage checks every connected pin (34 lines), and a dry run of its rule
+       finds 9 nets to release, not 26.
+     - minor
+     - The bound (60) stands and is derived again from that dry run: 28
+       changed nets and 9 released, 37 in all.
+     - ``nets_rerouted`` goal of ``teq_partition_metal`` and
+       ``teq_partition_130_metal``
+   * - E7
+     - The Interface document said that a read returns the bit as it stood
+       at the end of its cycle. A read whose cycle is the first set cycle
+       returns 0, since the response register loads in that cycle, and only
+       the next read returns 1.
+     - minor
+     - The Interface document says that a read returns the bit from the
+       start of the cycle in which it is done, and that a set or clear in
+       that cycle shows in the next read.
+     - ``test=stall``
+   * - E8
+     - Two descriptions don't match the logic. The bit sets when one result
+       waits and the pass under way holds the other queue entry, not only
+       when two results wait. And it shows that a pass start was held back by
+       the probe link, which can happen by one cycle while ``smp_ready``
+       never falls.
+     - minor
+     - Both documents describe the bit as a pass start held back by the
+       probe queue, with the example of one waiting result and the pass
+       under way. The stopped sample input is the case that bring-up looks
+       for, and the bit is set well before it.
+     - ``test=stall``
+   * - E9
+     - ``make eco-layouts`` called the partition's metal-only stage before
+       any makefile had it.
+     - minor
+     - The partition's stage (``flow/teq_partition/metal.mk``), built from
+       the top's.
+     - ``make eco-layouts``

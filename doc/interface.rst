@@ -173,19 +173,23 @@ order is free, and the pass uses either the old or the new word. Every other
 ``TARGET`` read returns the last value written. A ``TARGET`` access never
 delays a pass.
 
-``STALL`` tells whether the probe link has ever held the partition up. It is
+``STALL`` tells whether the probe link has ever held a pass start back. It is
 set at the end of every cycle in which a sample waits in the input buffer and
-the pass can't start only because the probe queue has no room for its result,
-which happens when two results are already waiting for the probe link. A pass
-under way or the clear after reset does not set it, since the sample then
-waits for the pass or the clear. ``STALL`` stays set until a register write to
+the pass can't start only because the probe queue has no room for its result.
+The queue has no room once its two entries are taken, for example by one
+result waiting for the probe link and one reserved by the pass under way.
+A pass under way or the clear after reset does not set it, since the sample
+then waits for the pass or the clear. A stalled probe link sets it well before
+the input buffer fills and ``smp_ready`` falls, and a hold-up of one cycle
+sets it too. ``STALL`` stays set until a register write to
 ``INFO`` with bit 8 at 1, which clears it in the cycle in which the write is
 done. A write with bit 8 at 0 leaves it as it is, and no write changes bits
 3:0. A clear in a cycle in which the bit is set again leaves it set, so a
 clear during a stall that goes on does not take. ``rst_n`` clears it, and it
 reads 0 during the clear after reset and in the first access after the clear
-ends. A read returns the bit as it stood at the end of the cycle in which the
-read is done, the cycle after the request was taken. In release 3.0 and earlier
+ends. A read returns the bit as it stood at the start of the cycle in which
+the read is done, the cycle after the request was taken, so a set or a clear
+in that cycle shows in the next read. In release 3.0 and earlier
 bit 8 reads 0 and ignores writes. At the top, bit 8 of partition ``p`` is
 bit 8 of the APB word at 0x8048 + 0x2000 ``p`` (0x8048, 0xA048, 0xC048 and
 0xE048).

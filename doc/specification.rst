@@ -1297,8 +1297,8 @@ ECO 2
 
 Release 3.1 adds ``STALL``, bit 8 of the partition's ``INFO`` (Interface,
 section Partition registers), so that bring-up can tell whether the
-demodulator ever held a partition's probe link long enough to stop its sample
-input. The change is made in the metal and via layers of release 3.0's routed
+demodulator ever held a partition's probe link long enough to hold a pass
+start back, which comes before the sample input stops. The change is made in the metal and via layers of release 3.0's routed
 partition, which the top places four times, from spare cells, and the top's
 own metal-only revision raises the layout revision to 3. Release 3.0's RTL,
 bench and scripts stay as they are, so make still builds its databases. The
@@ -1390,15 +1390,18 @@ join:
      - ``nor2_0``
      - slot at 43 or idle
    * - 15 (1190, 357) um
-     - ``nand2_0``, ``nor2_0``, ``inv_0``, ``nand2_1``
-     - ``stall_set``, its inverse, and the next state
-       ``!(!stall_set && !(stall && !stall_clear))``
+     - ``nand2_0``, ``nor2_0``, ``inv_0``, ``mux2_0``
+     - ``stall_set``, the hold term ``stall && !stall_clear``, and the next
+       state ``stall_set ? stall_set : hold``
    * - 14 (1213, 509) um
      - ``nor2_0``, ``nand2_0``, ``nand2_1``, ``mux2_0``, ``flop_0``
      - the clear, the hold term, the register, and the read mux in front of
        ``cfg_rsp_rdata[8]``
 
-The read mux selects ``stall`` when ``_08384_`` is high and release 3.0's bit
+Cluster 15's second NAND and cluster 14's inverters are left alone, since
+clock wires of the routed partition cover their outputs (``clknet_leaf_1__00166_``
+and ``clknet_leaf_2__00240_``), and the metal-only stage never moves a clock
+wire. The read mux selects ``stall`` when ``_08384_`` is high and release 3.0's bit
 8 otherwise, which is the RTL's response register exactly while its clock gate
 is open. Every spare flop of release 3.0's partition is clocked from the tree
 of ``clk`` behind no gate (cluster 14's from ``clknet_leaf_65_clk``), so the
@@ -1418,17 +1421,21 @@ Timing and bounds
 ~~~~~~~~~~~~~~~~~
 
 The set path runs from the slot, queue and buffer registers through release
-3.0's slot decode, three spare gates and about 510 um of new wire to the
+3.0's slot decode, four spare gates and about 650 um of new wire to the
 register, and the read path from the request address through release 3.0's
 decode and the mux, 60 um from the response register. Both start at registers
 and end at registers, inside the partition, and are judged at 7.692 ns by
 sign-off's slack groups, whose worst path of each the record "ECO 2 in metal"
-gives. No port, pin or port path changes, so the partition's budgets and the
-four placed contexts stand, and flat timing is run again on the changed
-layouts. The bounds set before the first edit are 60 rerouted nets in the
-partition (27 nets changed and up to 2 released over each of 13 newly
-connected pins) and 10 at the top (the revision edit changed 2 and released 1
-in its rehearsal).
+gives. No port or pin changes. One port path may: the new flop's ``SCD`` lies
+under ``u_config.req_wdata[1]``, the last flop of chain 2, whose net the stage
+releases and routes again, so the shift-mode arc of ``scan_out[2]`` comes from
+the changed layout's parasitics. The changed partition's views are therefore
+written from its own layout, the top is judged with them, and flat timing is
+run again on the changed layouts in all four placed contexts. The bounds set
+before the first edit are 60 rerouted nets in the partition and 10 at the top.
+A dry run of the stage's rule over every pin that the edit connects finds 9
+nets to release besides the 28 that the edit changes, 37 in all, and the top's
+revision changed 2 and released 1 in its rehearsal.
 
 The top's revision is ``tests/metal/layout_revision_2_to_3.edit``, rehearsed
 on release 3.0 (record "Metal-only stage on release 3.0"), applied to the top
