@@ -1398,7 +1398,7 @@ join:
      - the clear, the hold term, the register, and the read mux in front of
        ``cfg_rsp_rdata[8]``
 
-Cluster 15's second NAND and cluster 14's inverters are left alone, since
+Cluster 15's second NAND and cluster 14's first inverter are left alone, since
 clock wires of the routed partition cover their outputs (``clknet_leaf_1__00166_``
 and ``clknet_leaf_2__00240_``), and the metal-only stage never moves a clock
 wire. The read mux selects ``stall`` when ``_08384_`` is high and release 3.0's bit
