@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
 """Verdict of the lockstep runs in one folder.
 
-Usage: lockstep_report.py FOLDER [--expect-mismatch]
+Usage: lockstep_report.py FOLDER [--expect-mismatch [--within-mask]]
 
 FOLDER/runs.tsv lists the runs, one a line: name, then "bench" where the run
 must also end in BENCH PASS. Each run left NAME.log and NAME.status (exit code
 and seconds). Without --expect-mismatch every run must pass. With it, every run
-must stop on a mismatch, and a crash, a time-out or a pass fails.
+must stop on a mismatch, and a crash, a time-out or a pass fails. With
+--within-mask as well, the mismatch must lie in the bits of a mask that is off.
 """
 
 import re
@@ -26,7 +27,7 @@ def read_runs(folder):
     return runs
 
 
-def judge(folder, name, needs_bench, expect_mismatch):
+def judge(folder, name, needs_bench, expect_mismatch, within_mask=False):
     """Return (passed, lines to print) for one run."""
     status_file = folder / f"{name}.status"
     log_file = folder / f"{name}.log"
@@ -40,7 +41,7 @@ def judge(folder, name, needs_bench, expect_mismatch):
     verdicts = [line for line in log if line.startswith("LOCKSTEP ")]
     mismatch = [line for line in verdicts if line.startswith("LOCKSTEP MISMATCH")]
     passed = [line for line in verdicts if line.startswith("LOCKSTEP PASS")]
-    masks = [line for line in verdicts if line.startswith("LOCKSTEP MASK")]
+    masks = [line for line in verdicts if line.startswith(("LOCKSTEP MASK", "LOCKSTEP DRIVE"))]
     stimulus = [line for line in log if line.startswith("STIMULUS ")]
     bench = [line for line in log if re.match(r"(BENCH|\w+: \d+ cycles)", line)]
     time = f"({seconds} s)"
@@ -49,6 +50,8 @@ def judge(folder, name, needs_bench, expect_mismatch):
         return False, [f"{name}: timed out after {seconds} s"]
 
     if expect_mismatch:
+        if mismatch and code != 0 and within_mask and "only bits of mask" not in mismatch[0]:
+            return False, [f"{name}: the mismatch lies outside every mask: {mismatch[0]} {time}"]
         if mismatch and code != 0:
             return True, [f"{name}: {mismatch[0]} {time}"]
         if passed:
@@ -78,6 +81,7 @@ def errors(log):
 def main():
     args = [arg for arg in sys.argv[1:] if not arg.startswith("--")]
     expect_mismatch = "--expect-mismatch" in sys.argv[1:]
+    within_mask = "--within-mask" in sys.argv[1:]
     if len(args) != 1:
         sys.exit(__doc__.strip().splitlines()[2])
     folder = Path(args[0])
@@ -85,7 +89,7 @@ def main():
     good = 0
     bad = 0
     for fields in read_runs(folder):
-        ok, lines = judge(folder, fields[0], "bench" in fields[1:], expect_mismatch)
+        ok, lines = judge(folder, fields[0], "bench" in fields[1:], expect_mismatch, within_mask)
         print("\n".join(lines))
         good += ok
         bad += not ok
