@@ -953,8 +953,10 @@ Not run:
   given a new test.
 * The partition's power measures were compared cycle by cycle with the RTL
   before them in lockstep simulations that are not kept in the project. The
-  kept lockstep check compares the RTL of both levels with release 1.2's at
-  every port (record "Lockstep comparison with releases 1.2 and 2.0").
+  kept lockstep check compares the RTL of both levels with that of releases
+  1.2 and 2.0, and release 3.1's with release 3.0's, at every port (records
+  "Lockstep comparison with releases 1.2 and 2.0" and "Lockstep comparison of
+  release 3.1 with release 3.0").
 
 The top's static drop and power, and the slow and fast parasitics of the flat
 runs, are estimates, as noted where they are given.

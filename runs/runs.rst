@@ -79,6 +79,8 @@ Date        Level          Stage reached    WNS (ns)    TNS (ns)   Hold (ns)  Ov
 2026-12-24  teq_partition  whole, 130 MHz   +0.331      0          +0.124     --        0       335,325 um2
 2026-12-24  teq_top        whole, 115 MHz   +1.420      0          +0.125     --        0       550,420 um2
 2026-12-24  teq_top        whole, 130 MHz   +0.417      0          +0.125     --        0       550,420 um2
+2026-12-24  teq_top        3.1 lockstep     --          --         --         --        --      --
+2026-12-24  teq_partition  3.1 lockstep     --          --         --         --        --      --
 ==========  =============  ===============  ==========  =========  =========  ========  ======  ===========
 
 Timing is at the slow corner with ideal clocks and wires estimated from the placement. Overflow
@@ -199,3 +201,10 @@ grades (commit e594e83), which passed with the slacks of the routed top before t
 
 The rows "whole, 115 MHz" and "whole, 130 MHz" are the whole sign-off runs of release 3.0's
 layouts in the four configurations, which wrote ``runs/signoff.csv`` (record "Release 3.0").
+
+The two "3.1 lockstep" rows are release 3.1's RTL, release 3.0's as ECO 2 patches it, compared
+in lockstep with release 3.0's at every port of both levels by ``make lockstep-3.0`` at commit
+a15e1c7 (record "Lockstep comparison of release 3.1 with release 3.0"). The 16 runs passed with
+1,536,595 ``clk`` cycles compared, STALL differed in 968 masked ``apb_clk`` cycles at the top and
+9,376 ``clk`` cycles at the partition, and with the masks off every run of ``make
+lockstep-3.0-bad`` stopped inside a mask.
