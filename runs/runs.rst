@@ -203,7 +203,7 @@ grades (commit e594e83), which passed with the slacks of the routed top before t
 The rows "whole, 115 MHz" and "whole, 130 MHz" are the whole sign-off runs of release 3.0's
 layouts in the four configurations, which wrote ``runs/signoff.csv`` (record "Release 3.0").
 
-The last row is the partition's metal-only stage on release 3.0's routed partition with the
+The row "metal rehearsal" is the partition's metal-only stage on release 3.0's routed partition with the
 rehearsal edit of ``tests/metal`` (record "Metal-only stage of the partition"), with setup at the
 slow corner and hold at the fast one on the stage's own extraction at 130 MHz.
 
