@@ -58,3 +58,5 @@ $(E)/teq_top/synth.v: $(E)/teq_top/synth.inputs
 .PHONY: eco-sources eco-synth
 eco-sources: $(ECO_DESIGNS)
 eco-synth: $(E)/teq_partition/synth.v $(E)/teq_top/synth.v
+
+include eco/bench.mk
