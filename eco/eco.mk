@@ -85,3 +85,6 @@ signoff-eco: eco-layouts
 		signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > $(BUILD)/signoff/$$config.log 2>&1 || failed=1; \
 		echo "$$config:"; grep -h '^FAIL\|^figures:\|^SIGNOFF' $(BUILD)/signoff/$$config.log; \
 	done; test $$failed = 0
+
+## Patched bench on the patched RTL
+include eco/bench.mk
