@@ -1,7 +1,10 @@
 # Worst setup (slow) and hold (fast) path through each net of a metal-only edit, on one layout
-# (EDIT_LAYOUT) with its extracted parasitics: the nets listed in EDIT_NETS that the layout has
+# (EDIT_LAYOUT) of a level (EDIT_LEVEL, the top unless given) with its extracted parasitics: the
+# nets listed in EDIT_NETS that the layout has
 
-source flow/teq_top/corners.tcl
+set level [expr {[info exists ::env(EDIT_LEVEL)] ? $::env(EDIT_LEVEL) : "teq_top"}]
+if {$level eq "teq_partition"} { source flow/teq_partition/setup.tcl }
+source flow/$level/corners.tcl
 set layout $::env(EDIT_LAYOUT)
 read_db $layout/final.odb
 read_constraints

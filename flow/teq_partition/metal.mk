@@ -136,3 +136,14 @@ pins-metal-partition-bad:
 	! $(call partition_pins,$(PM)/views/pin_moved.lef,$(PM)/views/pins_bad.log)
 	@cat $(PM)/views/pins_bad.log
 	@grep -q '^  PIN CHANGED  pin [^ ]*: ports differ, 1 shapes lost' $(PM)/views/pins_bad.log
+
+# Worst paths through the edit's nets on the routed partition and on the changed one, a report
+.PHONY: edit-paths-partition
+edit-paths-partition:
+	@$(call present,$(P)/final.odb $(P)/final.spef $(PM)/final.odb $(PM)/final.spef $(PM)/changed_nets.txt)
+	for layout in $(P) $(PM); do \
+		EDIT_LEVEL=teq_partition EDIT_LAYOUT=$$layout EDIT_NETS=$(PM)/changed_nets.txt \
+			$(call layout,scripts/edit_paths.tcl,$(PM)/edit_paths.$$(basename $$layout).log) > /dev/null || exit 1; \
+		echo "$$layout:"; grep -h '^edit_paths:' $(PM)/edit_paths.$$(basename $$layout).log; \
+	done > $(PM)/edit_paths.txt
+	@cat $(PM)/edit_paths.txt

@@ -178,4 +178,5 @@ edit-paths:
 	for layout in $(T) $(M); do \
 		EDIT_LAYOUT=$$layout EDIT_NETS=$(M)/changed_nets.txt $(call layout,scripts/edit_paths.tcl,$(M)/edit_paths.$$(basename $$layout).log) > /dev/null || exit 1; \
 		echo "$$layout:"; grep -h '^edit_paths:' $(M)/edit_paths.$$(basename $$layout).log; \
-	done | tee $(M)/edit_paths.txt
+	done > $(M)/edit_paths.txt
+	@cat $(M)/edit_paths.txt
