@@ -1184,7 +1184,8 @@ Layout revision
 ---------------
 
 ``INFO`` bits 7:4 read the layout revision (Interface, section APB registers),
-which is 2 in releases 2.0 and 1.2 and 1 in release 1.1. Each bit has a
+which is 3 in release 3.1, 2 in releases 3.0, 2.0 and 1.2 and 1 in release
+1.1. Each bit has a
 tie-high and a tie-low cell (``u_regs.u_revision.g_bit[i].u_one`` and
 ``u_zero``), both kept by synthesis and dont_touch in the flow from the spare
 stage on, so the tie repair after placement leaves them as they are. The spare
@@ -1196,7 +1197,7 @@ revision of either level also changes the top's revision cells, so the field
 counts revisions of the subsystem as a whole. Revision 2 moved bit 0 to its
 tie-low cell and bit 1 to its tie-high cell. Release 2.0's RTL sets the value 2
 in ``teq_regs``, so its new base layout is wired for 2 from the start, and its
-first metal-only revision will make it 3.
+first metal-only revision, ECO 2 in release 3.1 (section ECO 2), makes it 3.
 
 The metal-only change stage takes an edit of connections on the routed top and
 writes the changed layout beside it (Integration notes, section Spare cells and
