@@ -38,11 +38,27 @@ own-checks: scan-shift-partition scan-shift-top fourstate gatesim-layout gatesim
 
 ## Scan shift
 
-# Simulation of every chain in shift mode: name, bench, netlists, and the chain count with the
-# stitching reports
+# Flops that a metal change put on the chains after stitching: level, chain, flop and the flop it
+# follows. Without a change the benches take the stitching reports' lengths. With one they take
+# the lengths traced in the netlists, which must be the reports' plus these flops.
+SCAN_CHANGES :=
+# level, partition netlist (default: the layout's), name of the table of flops (default: the level)
+scan_trace = python3 scripts/scan_chains.py $(1) $(SCAN)/$(or $(3),$(1)).chains.tsv $(or $(2),$(PARTITION_NETLIST)) $(P)/global.log \
+	$(if $(filter teq_top,$(1)),$(TOP_NETLIST) $(T)/global.log) $(if $(SCAN_CHANGES),--changes $(SCAN_CHANGES))
+
+ifeq ($(SCAN_CHANGES),)
+PARTITION_LENGTHS = tclsh scripts/scan_lengths.tcl 4 $(P)/global.log
+TOP_LENGTHS = tclsh scripts/scan_lengths.tcl 20 $(T)/global.log $(P)/global.log 4
+else
+PARTITION_LENGTHS = $(call scan_trace,teq_partition)
+TOP_LENGTHS = $(call scan_trace,teq_top)
+endif
+
+# Simulation of every chain in shift mode: name, bench, netlists, and the command that gives the
+# chain lengths
 define scan_shift
 	@mkdir -p $(SCAN)
-	tclsh scripts/scan_lengths.tcl $(4) > $(SCAN)/$(1).lengths
+	$(4) > $(SCAN)/$(1).lengths
 	@printf '%s\n' $(MODEL_OPTIONS) -I tests/scan $$(cat $(SCAN)/$(1).lengths) $(CELL_MODELS) $(3) tests/scan/$(2).sv > $(SCAN)/$(1).f
 	$(call simulate,$(SCAN)/$(1).f,$(2),1) > $(SCAN)/$(1).log 2>&1; echo $$? > $(SCAN)/$(1).status
 endef
@@ -50,22 +66,28 @@ endef
 .PHONY: scan-shift-partition scan-shift-partition-bad scan-shift-top scan-shift-top-bad
 scan-shift-partition:
 	@$(call present,$(PARTITION_NETLIST) $(P)/global.log)
-	$(call scan_shift,partition,scan_shift_partition_tb,$(PARTITION_NETLIST),4 $(P)/global.log)
+	$(call scan_shift,partition,scan_shift_partition_tb,$(PARTITION_NETLIST),$(PARTITION_LENGTHS))
 	@grep -h '^chain\|SCAN' $(SCAN)/partition.log
 	@$(call simulation_passed,$(SCAN)/partition,SCAN)
 
 scan-shift-top:
 	@$(call present,$(PARTITION_NETLIST) $(TOP_NETLIST) $(P)/global.log $(T)/global.log)
-	$(call scan_shift,top,scan_shift_top_tb,$(PARTITION_NETLIST) $(TOP_NETLIST),20 $(T)/global.log $(P)/global.log 4)
+	$(call scan_shift,top,scan_shift_top_tb,$(PARTITION_NETLIST) $(TOP_NETLIST),$(TOP_LENGTHS))
 	@grep -h '^chain\|SCAN' $(SCAN)/top.log
 	@$(call simulation_passed,$(SCAN)/top,SCAN)
 
-# The partition with chain 2 reported one flop shorter than it was stitched
+# The partition with chain 2 one flop shorter than stitched: in the report without a metal change,
+# in the traced lengths with one
 scan-shift-partition-bad:
 	@$(call present,$(PARTITION_NETLIST) $(P)/global.log)
 	@mkdir -p $(SCAN)
+ifeq ($(SCAN_CHANGES),)
 	awk -f tests/cases/scan_chain_shortened.awk $(P)/global.log > $(SCAN)/partition_bad.report
-	$(call scan_shift,partition_bad,scan_shift_partition_tb,$(PARTITION_NETLIST),4 $(SCAN)/partition_bad.report)
+	$(call scan_shift,partition_bad,scan_shift_partition_tb,$(PARTITION_NETLIST),tclsh scripts/scan_lengths.tcl 4 $(SCAN)/partition_bad.report)
+else
+	$(PARTITION_LENGTHS) > $(SCAN)/partition_traced.lengths
+	$(call scan_shift,partition_bad,scan_shift_partition_tb,$(PARTITION_NETLIST),awk -f tests/cases/scan_length_shortened.awk $(SCAN)/partition_traced.lengths)
+endif
 	$(call expect_failure,$(call simulation_passed,$(SCAN)/partition_bad,SCAN))
 	@grep -h 'did not come out\|SCAN' $(SCAN)/partition_bad.log
 
@@ -74,9 +96,24 @@ scan-shift-top-bad:
 	@$(call present,$(PARTITION_NETLIST) $(TOP_NETLIST) $(P)/global.log $(T)/global.log)
 	@mkdir -p $(SCAN)
 	awk -f tests/cases/scan_flop_enable_low.awk $(PARTITION_NETLIST) > $(SCAN)/partition_bad.v
-	$(call scan_shift,top_bad,scan_shift_top_tb,$(SCAN)/partition_bad.v $(TOP_NETLIST),20 $(T)/global.log $(P)/global.log 4)
+	$(call scan_shift,top_bad,scan_shift_top_tb,$(SCAN)/partition_bad.v $(TOP_NETLIST),$(TOP_LENGTHS))
 	$(call expect_failure,$(call simulation_passed,$(SCAN)/top_bad,SCAN))
 	@grep -h 'did not come out\|SCAN' $(SCAN)/top_bad.log
+
+# The chains of both levels traced in their netlists against the stitching reports and
+# SCAN_CHANGES, and the same with one flop of partition chain 2 taken out of the chain
+.PHONY: scan-chains scan-chains-bad
+scan-chains:
+	@$(call present,$(PARTITION_NETLIST) $(TOP_NETLIST) $(P)/global.log $(T)/global.log)
+	@mkdir -p $(SCAN)
+	$(call scan_trace,teq_partition) > $(SCAN)/teq_partition.traced.lengths
+	$(call scan_trace,teq_top) > $(SCAN)/teq_top.traced.lengths
+
+scan-chains-bad: scan-chains
+	python3 tests/cases/scan_flop_bypassed.py $(SCAN)/teq_partition.chains.tsv $(PARTITION_NETLIST) $(SCAN)/partition_bypassed.v
+	$(call expect_failure,$(call scan_trace,teq_partition,$(SCAN)/partition_bypassed.v,partition_bypassed) > $(SCAN)/traced_bad.lengths 2> $(SCAN)/traced_bad.log)
+	@grep -h 'FAIL' $(SCAN)/traced_bad.log
+	@grep -q '^scan-chains: FAIL teq_partition chain 2: [0-9]* flops traced' $(SCAN)/traced_bad.log
 
 ## Gate-level bench runs on both levels' final netlists
 
