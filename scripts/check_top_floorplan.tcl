@@ -15,7 +15,11 @@ set sides {
 if {[info exists ::env(CHECK_DEF)]} {
     source flow/common/kit.tcl
     read_kit_lef {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
-    read_lef build/teq_partition/views/teq_partition.lef
+    if {[info exists ::env(CHECK_PARTITION_LEF)]} {
+        read_lef $::env(CHECK_PARTITION_LEF)
+    } else {
+        read_lef build/teq_partition/views/teq_partition.lef
+    }
     read_def $::env(CHECK_DEF)
 } else {
     read_db $::env(CHECK_DB)

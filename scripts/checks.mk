@@ -1,16 +1,21 @@
 # The project's own checks beside sign-off, each with a *-bad target that passes only when the check
 # fails on a spoiled input
 
-SCAN := $(BUILD)/scan
-FOURSTATE := $(BUILD)/fourstate
-FLAT := $(BUILD)/flat
-FLAT_130 := $(BUILD)/flat_130
-CHECKS := $(BUILD)/checks
+# Layouts that the checks read, and the folder that they write into: release 3.0's, unless
+# own-checks-3.1 names others (at the end)
+PARTITION_RELEASE := $(P)
+CHECK_OUT := $(BUILD)
+
+SCAN := $(CHECK_OUT)/scan
+FOURSTATE := $(CHECK_OUT)/fourstate
+FLAT := $(CHECK_OUT)/flat
+FLAT_130 := $(CHECK_OUT)/flat_130
+CHECKS := $(CHECK_OUT)/checks
 
 # Latest layout of a level: routed once it exists, else placed. The top is the routed one, and no
 # earlier layout stands in for it.
 latest = $(firstword $(wildcard $(1)/final.$(2)) $(1)/place.$(2))
-PARTITION_NETLIST = $(call latest,$(P),v)
+PARTITION_NETLIST = $(call latest,$(PARTITION_RELEASE),v)
 TOP_NETLIST = $(TOP_RELEASE)/final.v
 TOP_DB = $(TOP_RELEASE)/final.odb
 
@@ -120,20 +125,26 @@ scan-chains-bad: scan-chains
 # The bench's order run on the top's and the partition's final netlists together, from unknown
 # state and from three random start states of both netlists' registers: each start must reach
 # BENCH PASS, so reset clears every register whose state the run can see.
-GATES := $(BUILD)/gates
+GATES := $(CHECK_OUT)/gates
 GATE_RUN := +test=order +seed=9
 GATE_STARTS := 1 2 3
 GATE_MODULES := teq_partition teq_top
-BENCH_FILES = $(shell jq -r '.bench.files[]' $(TOP_DESIGN))
+GATE_JOBS := 4
+GATE_DESIGN := $(TOP_DESIGN)
+BENCH_DIR := tb
+BENCH_FILES = $(shell jq -r '.bench.files[]' $(GATE_DESIGN))
 
-# name, partition netlist, top netlist, run and its seed (default: the order run)
+# name, partition netlist, top netlist, run and its seed (default: the order run). At most
+# GATE_JOBS runs go side by side.
 define gate_runs
 	@mkdir -p $(GATES)
-	@printf '%s\n' $(MODEL_OPTIONS) -Itb --timescale 1ns/1ps $(CELL_MODELS) $(2) $(3) $(BENCH_FILES) > $(GATES)/$(1).f
+	@printf '%s\n' $(MODEL_OPTIONS) -I$(BENCH_DIR) --timescale 1ns/1ps $(CELL_MODELS) $(2) $(3) $(BENCH_FILES) > $(GATES)/$(1).f
 	( $(call simulate,$(GATES)/$(1).f,teq_tb,$(or $(5),9)) $(or $(4),$(GATE_RUN)) > $(GATES)/$(1).x.log 2>&1; echo $$? > $(GATES)/$(1).x.status ) & \
-	for start in $(GATE_STARTS); do \
+	running=1; for start in $(GATE_STARTS); do \
+	  if [ $$running -ge $(GATE_JOBS) ]; then wait; running=0; fi; \
 	  ( $(call simulate_random,$(GATES)/$(1).f,teq_tb,$(or $(5),9),$$start,$(GATE_MODULES)) $(or $(4),$(GATE_RUN)) > $(GATES)/$(1).r$$start.log 2>&1; \
 	    echo $$? > $(GATES)/$(1).r$$start.status ) & \
+	  running=$$((running + 1)); \
 	done; wait
 	@for start in x $(addprefix r,$(GATE_STARTS)); do \
 	  echo "$(1), start $$start: $$(grep -h -m1 'ERROR\|BENCH' $(GATES)/$(1).$$start.log)"; done
@@ -143,23 +154,23 @@ gate_runs_passed = ( for start in x $(addprefix r,$(GATE_STARTS)); do $(call sim
 
 .PHONY: gatesim-layout gatesim-layout-bad
 gatesim-layout:
-	@$(call present,$(P)/final.v $(TOP_NETLIST))
-	$(call gate_runs,layout,$(P)/final.v,$(TOP_NETLIST))
+	@$(call present,$(PARTITION_RELEASE)/final.v $(TOP_NETLIST) $(BENCH_FILES))
+	$(call gate_runs,layout,$(PARTITION_RELEASE)/final.v,$(TOP_NETLIST))
 	@$(call gate_runs_passed,layout)
 
 # The running-bit run on both netlists, which reads BEST in each cycle up to the compare that sets
 # DONE
 .PHONY: gatesim-running
 gatesim-running:
-	@$(call present,$(P)/final.v $(TOP_NETLIST))
-	$(call gate_runs,running,$(P)/final.v,$(TOP_NETLIST),+test=running +seed=11,11)
+	@$(call present,$(PARTITION_RELEASE)/final.v $(TOP_NETLIST) $(BENCH_FILES))
+	$(call gate_runs,running,$(PARTITION_RELEASE)/final.v,$(TOP_NETLIST),+test=running +seed=11,11)
 	@$(call gate_runs_passed,running)
 
 # The partition's selection registers with their clear tied off
 gatesim-layout-bad:
-	@$(call present,$(P)/final.v $(TOP_NETLIST))
+	@$(call present,$(PARTITION_RELEASE)/final.v $(TOP_NETLIST) $(BENCH_FILES))
 	@mkdir -p $(GATES)
-	awk -f tests/cases/selection_reset_lost.awk $(P)/final.v > $(GATES)/partition_bad.v
+	awk -f tests/cases/selection_reset_lost.awk $(PARTITION_RELEASE)/final.v > $(GATES)/partition_bad.v
 	$(call gate_runs,layout_bad,$(GATES)/partition_bad.v,$(TOP_NETLIST))
 	$(call expect_failure,$(call gate_runs_passed,layout_bad))
 
@@ -183,6 +194,14 @@ fourstate: $(T)/synth.v
 	@for run in rtl synthesis layout; do echo "$$run: $$(grep -h 'FOURSTATE' $(FOURSTATE)/$$run.log)"; done
 	@for run in rtl synthesis layout; do $(call simulation_passed,$(FOURSTATE)/$$run,FOURSTATE) || exit 1; done
 
+# The layouts alone, for layouts that were changed in metal only
+.PHONY: fourstate-layout
+fourstate-layout:
+	@$(call present,$(PARTITION_NETLIST) $(TOP_NETLIST))
+	$(call fourstate,layout,$(PARTITION_NETLIST) $(TOP_NETLIST))
+	@echo "layout: $$(grep -h 'FOURSTATE' $(FOURSTATE)/layout.log)"
+	@$(call simulation_passed,$(FOURSTATE)/layout,FOURSTATE)
+
 # A copy of the RTL whose register slices leave out_valid out of their reset
 fourstate-bad:
 	@$(call present,$(TOP_RTL))
@@ -205,10 +224,10 @@ check-top-floorplan:
 
 # The top's latest DEF with one cell moved into the fuse square
 check-top-floorplan-bad:
-	@$(call present,$(TOP_RELEASE)/final.def $(P)/views/teq_partition.lef)
+	@$(call present,$(TOP_RELEASE)/final.def $(PARTITION_RELEASE)/views/teq_partition.lef)
 	@mkdir -p $(CHECKS)
 	sed -f tests/cases/top_cell_in_fuse_square.sed $(TOP_RELEASE)/final.def > $(CHECKS)/top_fuse_cell.def
-	$(call expect_failure,CHECK_DEF=$(CHECKS)/top_fuse_cell.def $(call layout,scripts/check_top_floorplan.tcl,$(CHECKS)/top_floorplan_bad.log) > /dev/null)
+	$(call expect_failure,CHECK_DEF=$(CHECKS)/top_fuse_cell.def CHECK_PARTITION_LEF=$(PARTITION_RELEASE)/views/teq_partition.lef $(call layout,scripts/check_top_floorplan.tcl,$(CHECKS)/top_floorplan_bad.log) > /dev/null)
 	@grep -h '  FAIL  \|ERROR\|Error' $(CHECKS)/top_floorplan_bad.log
 	@grep -q '^fuse_cells   FAIL' $(CHECKS)/top_floorplan_bad.log
 
@@ -216,9 +235,9 @@ check-top-floorplan-bad:
 
 # Both routed levels with sign-off's extraction: the finish stage's nominal SPEF of each, scaled to
 # max and min RC by the hand-off's rules
-FLAT_PARTITION_NETLIST := $(P)/final.v
+FLAT_PARTITION_NETLIST := $(PARTITION_RELEASE)/final.v
 FLAT_INPUTS := $(FLAT_PARTITION_NETLIST) $(TOP_NETLIST) \
-	$(foreach level,$(P) $(TOP_RELEASE),$(level)/handoff/max.spef $(level)/handoff/min.spef)
+	$(foreach level,$(PARTITION_RELEASE) $(TOP_RELEASE),$(level)/handoff/max.spef $(level)/handoff/min.spef)
 PORT_BUDGETS := scripts/port_budgets.tsv
 
 # Functional constraints of each grade on the same layouts, each with its own budget column. The
@@ -230,7 +249,7 @@ TOP_SDC_130 := constraints/teq_top_130.func.sdc
 # A flat timing session: mode, constraints, output folder, partition netlist, the top's max and min
 # SPEF folder
 flat_command = FLAT_MODE=$(1) FLAT_SDC=$(2) FLAT_DIR=$(3) FLAT_PARTITION_NETLIST=$(4) FLAT_TOP_NETLIST=$(TOP_NETLIST) \
-	FLAT_PARTITION_PARASITICS=$(P)/handoff FLAT_TOP_PARASITICS=$(5) \
+	FLAT_PARTITION_PARASITICS=$(PARTITION_RELEASE)/handoff FLAT_TOP_PARASITICS=$(5) \
 	$(call layout,scripts/flat_timing.tcl,$(3)/$(1).log) > /dev/null
 
 # mode, constraints, output folder, partition netlist
@@ -278,6 +297,20 @@ flat-timing-data: $(FLAT_INPUTS)
 flat-timing-data-130: $(FLAT_INPUTS)
 	$(call flat_session,func,$(TOP_SDC_130),$(FLAT_130))
 	$(call flat_session,shift,$(TOP_SHIFT_SDC),$(FLAT_130))
+
+# The files that every flat session of both grades read, against the layouts that the checks
+# were given, and the same tables against a partition placed in another folder
+FLAT_SESSIONS = $(FLAT) $(FLAT)/skew $(FLAT_130) $(FLAT_130)/skew
+flat_inputs = python3 scripts/flat_inputs.py $(1) $(2) $(TOP_NETLIST) $(TOP_RELEASE)/handoff $(FLAT_SESSIONS)
+
+.PHONY: flat-inputs flat-inputs-bad
+flat-inputs: flat-timing-data flat-timing-data-130 clock-skew clock-skew-130
+	$(call flat_inputs,$(FLAT_PARTITION_NETLIST),$(PARTITION_RELEASE)/handoff)
+
+flat-inputs-bad: flat-timing-data flat-timing-data-130 clock-skew clock-skew-130
+	$(call expect_failure,$(call flat_inputs,$(CHECKS)/elsewhere/final.v,$(CHECKS)/elsewhere/handoff) > $(FLAT)/inputs_bad.log)
+	@grep -h 'FAIL' $(FLAT)/inputs_bad.log | head -4
+	@grep -q '^flat-inputs: FAIL .*/func.inputs.tsv: u_part3 did not read .*/elsewhere/handoff/min.spef at fast$$' $(FLAT)/inputs_bad.log
 
 ## Clock skew across both levels
 
@@ -331,9 +364,9 @@ endef
 SPARE_LEAF_REACH_UM := 150
 .PHONY: spare-leaves spare-leaves-bad
 spare-leaves:
-	@$(call present,$(P)/final.def $(TOP_RELEASE)/final.def)
+	@$(call present,$(PARTITION_RELEASE)/final.def $(TOP_RELEASE)/final.def)
 	@mkdir -p $(CHECKS)
-	python3 scripts/spare_leaves.py teq_partition $(P)/final.def $(CHECKS)/teq_partition.spare_leaves.tsv $(SPARE_LEAF_REACH_UM)
+	python3 scripts/spare_leaves.py teq_partition $(PARTITION_RELEASE)/final.def $(CHECKS)/teq_partition.spare_leaves.tsv $(SPARE_LEAF_REACH_UM)
 	python3 scripts/spare_leaves.py teq_top $(TOP_RELEASE)/final.def $(CHECKS)/teq_top.spare_leaves.tsv $(SPARE_LEAF_REACH_UM)
 
 spare-leaves-bad:
@@ -347,16 +380,16 @@ spare-distance: spare-distance-partition spare-distance-top
 spare-distance-bad: spare-distance-partition-bad spare-distance-top-bad
 
 spare-distance-partition:
-	$(call spare_distance,teq_partition,$(P))
+	$(call spare_distance,teq_partition,$(PARTITION_RELEASE))
 
 spare-distance-top:
-	$(call spare_distance,teq_top,$(T))
+	$(call spare_distance,teq_top,$(TOP_RELEASE))
 
 spare-distance-partition-bad:
-	$(call spare_distance_bad,teq_partition,$(P))
+	$(call spare_distance_bad,teq_partition,$(PARTITION_RELEASE))
 
 spare-distance-top-bad:
-	$(call spare_distance_bad,teq_top,$(T))
+	$(call spare_distance_bad,teq_top,$(TOP_RELEASE))
 
 ## The 130 MHz grade against the 115 MHz one
 
@@ -405,3 +438,28 @@ metal-configs-bad:
 	@grep -q '^metal-configs: teq_top_130_metal: crossing\[2\]\.reason: ".* one flop" here' $(CHECKS)/metal_configs_bad.log \
 		&& grep -q '^metal-configs: teq_top_130_metal: goal\[power_mw\]\.max: 99.0 here, 94.9 in the base$$' $(CHECKS)/metal_configs_bad.log \
 		&& grep -q '^metal-configs: teq_top_130_metal against teq_top_130: 2 differences$$' $(CHECKS)/metal_configs_bad.log
+
+## Release 3.1's layouts
+
+# The layout checks again on the layouts that ECO 2 changed in metal, each into a folder of its
+# own. The gate-level runs take the ECO's patched bench, and the chain lengths are traced in the
+# changed netlists. The changed layouts are never made from here: -o keeps make from rebuilding
+# them through the metal stage, which needs its edit on the command line.
+RELEASE_31 := $(BUILD)/release_3.1
+RELEASE_31_LAYOUTS := $(P)/metal $(T)/metal
+RELEASE_31_CHECKS := scan-shift-partition scan-shift-top fourstate-layout gatesim-layout gatesim-running check-top-floorplan \
+	flat-timing clock-skew flat-timing-130 clock-skew-130 flat-inputs spare-leaves spare-distance
+release_31 = $(MAKE) --no-print-directory PARTITION_RELEASE=$(P)/metal TOP_RELEASE=$(T)/metal CHECK_OUT=$(RELEASE_31) \
+	SCAN_CHANGES=eco/eco_2/scan_chains.tsv GATE_DESIGN=$(E)/teq_top.json BENCH_DIR=$(E)/src/tb \
+	$(foreach layout,$(RELEASE_31_LAYOUTS),$(foreach view,odb def v spef gds,-o $(layout)/final.$(view)))
+
+.PHONY: own-checks-3.1 own-checks-3.1-bad
+own-checks-3.1: $(ECO_DESIGNS)
+	@$(call present,$(foreach layout,$(RELEASE_31_LAYOUTS),$(addprefix $(layout)/,final.v final.def final.spef)))
+	$(release_31) -k $(RELEASE_31_CHECKS)
+
+# The scan shift of the changed partition with chain 2 stated a flop short, which is the length
+# that release 3.0's stitching report gives it
+own-checks-3.1-bad: $(ECO_DESIGNS)
+	@$(call present,$(foreach layout,$(RELEASE_31_LAYOUTS),$(addprefix $(layout)/,final.v final.def final.spef)))
+	$(release_31) scan-chains scan-chains-bad scan-shift-partition-bad

@@ -28,16 +28,27 @@ link_design -hier teq_top
 # Parasitics
 # Each level's max and min RC files, scaled from the nominal extraction of its finish stage
 proc read_parasitics {} {
-    global corners rc partitions
+    global corners rc partitions read_files
+    set read_files {}
     foreach corner $corners {
         set file [dict get $rc $corner].spef
         foreach inst $partitions {
             read_spef -corner $corner -path $inst $::env(FLAT_PARTITION_PARASITICS)/$file
+            lappend read_files $corner $inst $::env(FLAT_PARTITION_PARASITICS)/$file
         }
         read_spef -corner $corner $::env(FLAT_TOP_PARASITICS)/$file
+        lappend read_files $corner top $::env(FLAT_TOP_PARASITICS)/$file
     }
 }
 read_parasitics
+
+# Files read into each instance, for the check that the session timed the layouts it was given
+set file [open $out/$mode.inputs.tsv w]
+puts $file "corner\tinstance\tfile"
+foreach inst $partitions { puts $file "-\t$inst\t$::env(FLAT_PARTITION_NETLIST)" }
+puts $file "-\ttop\t$::env(FLAT_TOP_NETLIST)"
+foreach {corner inst path} $read_files { puts $file "$corner\t$inst\t$path" }
+close $file
 
 # Constraints
 # The clocks are propagated before the SDC is read, so that its port delays count from the mean
