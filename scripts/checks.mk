@@ -375,6 +375,17 @@ spare-leaves-bad:
 	python3 tests/cases/spare_clock_cut.py $(TOP_RELEASE)/final.def $(CHECKS)/teq_top.spare_clock_cut.def
 	$(call expect_failure,python3 scripts/spare_leaves.py teq_top $(CHECKS)/teq_top.spare_clock_cut.def $(CHECKS)/teq_top.spare_leaves_bad.tsv $(SPARE_LEAF_REACH_UM))
 
+# A layout changed in metal with its spare flops in use taken off their clocks
+.PHONY: spare-leaves-in-use-bad
+spare-leaves-in-use-bad:
+	@$(call present,$(PARTITION_RELEASE)/final.def)
+	@mkdir -p $(CHECKS)
+	python3 tests/cases/spare_used_clock_cut.py $(PARTITION_RELEASE)/final.def $(CHECKS)/teq_partition.used_clock_cut.def
+	$(call expect_failure,python3 scripts/spare_leaves.py teq_partition $(CHECKS)/teq_partition.used_clock_cut.def \
+		$(CHECKS)/teq_partition.spare_leaves_bad.tsv $(SPARE_LEAF_REACH_UM) > $(CHECKS)/spare_leaves_in_use_bad.log)
+	@cat $(CHECKS)/spare_leaves_in_use_bad.log
+	@grep -q '^spare-leaves: FAIL spare flops in use off the ungated tree' $(CHECKS)/spare_leaves_in_use_bad.log
+
 .PHONY: spare-distance spare-distance-partition spare-distance-top spare-distance-bad spare-distance-partition-bad spare-distance-top-bad
 spare-distance: spare-distance-partition spare-distance-top
 spare-distance-bad: spare-distance-partition-bad spare-distance-top-bad
@@ -459,7 +470,8 @@ own-checks-3.1: $(ECO_DESIGNS)
 	$(release_31) -k $(RELEASE_31_CHECKS)
 
 # The scan shift of the changed partition with chain 2 stated a flop short, which is the length
-# that release 3.0's stitching report gives it
+# that release 3.0's stitching report gives it, the chain trace with a flop taken out, and the
+# used spare flop off its clock
 own-checks-3.1-bad: $(ECO_DESIGNS)
 	@$(call present,$(foreach layout,$(RELEASE_31_LAYOUTS),$(addprefix $(layout)/,final.v final.def final.spef)))
-	$(release_31) scan-chains scan-chains-bad scan-shift-partition-bad
+	$(release_31) scan-shift-partition-bad scan-chains-bad spare-leaves-in-use-bad

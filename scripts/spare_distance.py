@@ -6,6 +6,11 @@ Usage: spare_distance.py LEVEL DEF REPORT LIMIT_UM LEF...
 Clusters are the components named spare_N_KIND_INDEX, and a cluster's place is the middle of its
 cells. Every cluster must hold the same mix of cells. REPORT gets a row for each cluster with the
 registers it is nearest to. Exits 1 if a register lies farther than LIMIT_UM from every cluster.
+
+A spare cell that a metal change put to use has a pin on a net other than its cluster's tie nets
+and a flop's clock. It stays in its cluster's mix and place, since the change moved no cell, and a
+spare flop in use is also counted among the registers. The cells in use are listed, with the
+largest distance from a register to a cluster whose flop is still free.
 """
 
 import collections
@@ -17,6 +22,8 @@ REGISTER = re.compile(r"^sg13g2_(s?dfrbp|dll|dlh)")
 SPARE = re.compile(r"^spare_(\d+)_([a-z0-9]+)_(\d+)$")
 HEAD = re.compile(r"^- (\S+) (\S+)(?: |$)")
 PLACE = re.compile(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)")
+TIE = re.compile(r"^spare_\d+_low_\d+$")
+PIN = re.compile(r"\( (\S+) (\S+) \)")
 
 
 def fail(message):
@@ -65,6 +72,24 @@ def read_components(path):
     return components
 
 
+def used_spares(path):
+    """Spare cells with a pin on a net other than their cluster's tie nets and a flop's clock."""
+    text = open(path).read()
+    section = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.M | re.S)
+    if not section:
+        return set()
+    used = set()
+    for entry in section.group(1).split(";"):
+        words = entry.split()
+        if len(words) < 2 or words[0] != "-" or TIE.match(words[1]):
+            continue
+        for inst, pin in PIN.findall(entry.split(" + ")[0]):
+            spare = SPARE.match(inst)
+            if spare and not (spare.group(2) == "flop" and pin == "CLK"):
+                used.add(inst)
+    return used
+
+
 def main():
     if len(sys.argv) < 6:
         print(__doc__)
@@ -72,6 +97,8 @@ def main():
     level, def_path, report_path, limit = sys.argv[1], sys.argv[2], sys.argv[3], float(sys.argv[4])
     sizes = read_sizes(sys.argv[5:])
 
+    used = used_spares(def_path)
+    free_flops = set()
     registers = []
     clusters = collections.defaultdict(list)
     for name, master, x, y, orientation in read_components(def_path):
@@ -86,7 +113,9 @@ def main():
         spare = SPARE.match(name)
         if spare:
             clusters[int(spare.group(1))].append((spare.group(2), master, centre))
-        elif REGISTER.match(master):
+            if spare.group(2) == "flop" and name not in used:
+                free_flops.add(int(spare.group(1)))
+        if REGISTER.match(master) and (not spare or name in used):
             registers.append((name, centre))
 
     if not registers:
@@ -128,7 +157,11 @@ def main():
     print(f"spare-distance: {level}: {len(clusters)} clusters of {len(mix)} cells, {cells} cells, {len(registers)} registers, "
           f"cluster spread {spread:.1f} um")
     print(f"spare-distance: {level}: largest distance {distance:.1f} um, from {register} to spare_{number}, limit {limit:.0f} um: {verdict}")
-    sys.exit(0 if distance <= limit else 1)
+    if used:
+        distance, register = max((min(math.dist(centre, places[number]) for number in free_flops), name) for name, centre in registers)
+        print(f"spare-distance: {level}: {len(used)} spare cells in use ({', '.join(sorted(used))}); largest distance "
+              f"to a cluster whose flop is free {distance:.1f} um, from {register}")
+    sys.exit(0 if largest[0] <= limit else 1)
 
 
 if __name__ == "__main__":

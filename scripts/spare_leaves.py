@@ -9,6 +9,10 @@ of that tree with fewer than eight sinks within LIMIT_UM, which a metal change c
 flop. The tree is walked from the clk port through buffers and inverters, and a leaf net is one
 that reaches a register, an SRAM or a block. REPORT gets a row for each cluster. Exits 1 if a
 cluster is served neither way.
+
+A spare flop that a metal change put to use, one with a pin on a net other than its cluster's tie
+nets and its clock, is a register of the design and no longer a spare. Its cluster needs no clock
+for it, but the flop itself must still be clocked from the ungated tree, as the change relied on.
 """
 
 import math
@@ -17,6 +21,7 @@ import sys
 
 FANOUT = 8
 SPARE = re.compile(r"^spare_(\d+)_([a-z0-9]+)_(\d+)$")
+TIE = re.compile(r"^spare_\d+_low_\d+$")
 COMPONENT = re.compile(r"^- (\S+) (\S+) .*\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)")
 PIN = re.compile(r"\( (\S+) (\S+) \)")
 
@@ -116,6 +121,19 @@ def clock_nets(nets):
     return clocks
 
 
+def used_spares(nets):
+    """Spare cells with a pin on a net other than their cluster's tie nets and a flop's clock."""
+    used = set()
+    for net, pins in nets.items():
+        if TIE.match(net):
+            continue
+        for inst, pin in pins:
+            found = SPARE.match(inst)
+            if found and found.group(2) != "low" and not (found.group(2) == "flop" and pin == "CLK"):
+                used.add(inst)
+    return used
+
+
 def middle(points):
     return sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points)
 
@@ -133,10 +151,13 @@ def main():
     if not clusters:
         fail(f"{def_path} has no spare cells")
     clocks = clock_nets(nets)
+    used = used_spares(nets)
 
     # A flop counts as within its cluster when it lies no farther from the middle of the
     # cluster's other cells than the farthest of them
     served = 0
+    in_use = []
+    off_tree = []
     misses = []
     farthest_clock = 0.0
     farthest_leaf = 0.0
@@ -148,8 +169,14 @@ def main():
         extent = max(math.hypot(cell[0] - x, cell[1] - y) for cell in others)
 
         flop, flop_net, flop_distance = "-", "-", None
+        used_flop = None
         for name, kind, flop_x, flop_y in cells:
             if kind != "flop":
+                continue
+            if name in used:
+                used_flop = name
+                if clocks.get(name) not in tree:
+                    off_tree.append(name)
                 continue
             distance = math.hypot(flop_x - x, flop_y - y)
             if clocks.get(name) in tree and distance <= extent:
@@ -167,6 +194,11 @@ def main():
             served += 1
             clock_distance = flop_distance
             way = "flop"
+        elif used_flop is not None:
+            in_use.append(f"{used_flop} on {clocks.get(used_flop, '-')}")
+            flop, flop_net = used_flop, clocks.get(used_flop, "-")
+            clock_distance = next(math.hypot(cell[2] - x, cell[3] - y) for cell in cells if cell[0] == used_flop)
+            way = "in use"
         else:
             clock_distance = leaf_distance
             way = "leaf" if leaf_distance <= limit else "none"
@@ -182,6 +214,10 @@ def main():
     print(f"spare-leaves: {level}: {len(clusters)} clusters, {served} with their spare flop on the ungated tree, "
           f"farthest cluster {farthest_clock:.1f} um from a clock; {len(leaves)} leaf nets behind no gate, "
           f"{len(free_leaves)} of them with fewer than {FANOUT} sinks, farthest cluster {farthest_leaf:.1f} um from one")
+    if in_use:
+        print(f"spare-leaves: {level}: in use and no longer spares: {', '.join(in_use)}")
+    if off_tree:
+        fail(f"spare flops in use off the ungated tree: {', '.join(off_tree)}")
     if misses:
         fail(f"{len(misses)} clusters ({', '.join(map(str, misses))}) have no clocked spare flop and no free leaf "
              f"within {limit:g} um")
