@@ -240,6 +240,10 @@ FLAT_INPUTS := $(FLAT_PARTITION_NETLIST) $(TOP_NETLIST) \
 	$(foreach level,$(PARTITION_RELEASE) $(TOP_RELEASE),$(level)/handoff/max.spef $(level)/handoff/min.spef)
 PORT_BUDGETS := scripts/port_budgets.tsv
 
+# A layout's SPEF that no rule of this tree writes is taken by make for an intermediate of the
+# scaled copies, and deleted after them. Keep it, since it is the layout's own.
+.SECONDARY: $(PARTITION_RELEASE)/final.spef $(TOP_RELEASE)/final.spef
+
 # Functional constraints of each grade on the same layouts, each with its own budget column. The
 # flow's TOP_SDC is the 130 MHz one, so the 115 MHz checks name theirs. Shift mode is the same in
 # both grades.
