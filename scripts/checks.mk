@@ -1,16 +1,21 @@
 # The project's own checks beside sign-off, each with a *-bad target that passes only when the check
 # fails on a spoiled input
 
-SCAN := $(BUILD)/scan
-FOURSTATE := $(BUILD)/fourstate
-FLAT := $(BUILD)/flat
-FLAT_130 := $(BUILD)/flat_130
-CHECKS := $(BUILD)/checks
+# Layouts that the checks read, and the folder that they write into: release 3.0's, unless
+# own-checks-3.1 names others (at the end)
+PARTITION_RELEASE := $(P)
+CHECK_OUT := $(BUILD)
+
+SCAN := $(CHECK_OUT)/scan
+FOURSTATE := $(CHECK_OUT)/fourstate
+FLAT := $(CHECK_OUT)/flat
+FLAT_130 := $(CHECK_OUT)/flat_130
+CHECKS := $(CHECK_OUT)/checks
 
 # Latest layout of a level: routed once it exists, else placed. The top is the routed one, and no
 # earlier layout stands in for it.
 latest = $(firstword $(wildcard $(1)/final.$(2)) $(1)/place.$(2))
-PARTITION_NETLIST = $(call latest,$(P),v)
+PARTITION_NETLIST = $(call latest,$(PARTITION_RELEASE),v)
 TOP_NETLIST = $(TOP_RELEASE)/final.v
 TOP_DB = $(TOP_RELEASE)/final.odb
 
@@ -38,11 +43,27 @@ own-checks: scan-shift-partition scan-shift-top fourstate gatesim-layout gatesim
 
 ## Scan shift
 
-# Simulation of every chain in shift mode: name, bench, netlists, and the chain count with the
-# stitching reports
+# Flops that a metal change put on the chains after stitching: level, chain, flop and the flop it
+# follows. Without a change the benches take the stitching reports' lengths. With one they take
+# the lengths traced in the netlists, which must be the reports' plus these flops.
+SCAN_CHANGES :=
+# level, partition netlist (default: the layout's), name of the table of flops (default: the level)
+scan_trace = python3 scripts/scan_chains.py $(1) $(SCAN)/$(or $(3),$(1)).chains.tsv $(or $(2),$(PARTITION_NETLIST)) $(P)/global.log \
+	$(if $(filter teq_top,$(1)),$(TOP_NETLIST) $(T)/global.log) $(if $(SCAN_CHANGES),--changes $(SCAN_CHANGES))
+
+ifeq ($(SCAN_CHANGES),)
+PARTITION_LENGTHS = tclsh scripts/scan_lengths.tcl 4 $(P)/global.log
+TOP_LENGTHS = tclsh scripts/scan_lengths.tcl 20 $(T)/global.log $(P)/global.log 4
+else
+PARTITION_LENGTHS = $(call scan_trace,teq_partition)
+TOP_LENGTHS = $(call scan_trace,teq_top)
+endif
+
+# Simulation of every chain in shift mode: name, bench, netlists, and the command that gives the
+# chain lengths
 define scan_shift
 	@mkdir -p $(SCAN)
-	tclsh scripts/scan_lengths.tcl $(4) > $(SCAN)/$(1).lengths
+	$(4) > $(SCAN)/$(1).lengths
 	@printf '%s\n' $(MODEL_OPTIONS) -I tests/scan $$(cat $(SCAN)/$(1).lengths) $(CELL_MODELS) $(3) tests/scan/$(2).sv > $(SCAN)/$(1).f
 	$(call simulate,$(SCAN)/$(1).f,$(2),1) > $(SCAN)/$(1).log 2>&1; echo $$? > $(SCAN)/$(1).status
 endef
@@ -50,22 +71,28 @@ endef
 .PHONY: scan-shift-partition scan-shift-partition-bad scan-shift-top scan-shift-top-bad
 scan-shift-partition:
 	@$(call present,$(PARTITION_NETLIST) $(P)/global.log)
-	$(call scan_shift,partition,scan_shift_partition_tb,$(PARTITION_NETLIST),4 $(P)/global.log)
+	$(call scan_shift,partition,scan_shift_partition_tb,$(PARTITION_NETLIST),$(PARTITION_LENGTHS))
 	@grep -h '^chain\|SCAN' $(SCAN)/partition.log
 	@$(call simulation_passed,$(SCAN)/partition,SCAN)
 
 scan-shift-top:
 	@$(call present,$(PARTITION_NETLIST) $(TOP_NETLIST) $(P)/global.log $(T)/global.log)
-	$(call scan_shift,top,scan_shift_top_tb,$(PARTITION_NETLIST) $(TOP_NETLIST),20 $(T)/global.log $(P)/global.log 4)
+	$(call scan_shift,top,scan_shift_top_tb,$(PARTITION_NETLIST) $(TOP_NETLIST),$(TOP_LENGTHS))
 	@grep -h '^chain\|SCAN' $(SCAN)/top.log
 	@$(call simulation_passed,$(SCAN)/top,SCAN)
 
-# The partition with chain 2 reported one flop shorter than it was stitched
+# The partition with chain 2 one flop shorter than stitched: in the report without a metal change,
+# in the traced lengths with one
 scan-shift-partition-bad:
 	@$(call present,$(PARTITION_NETLIST) $(P)/global.log)
 	@mkdir -p $(SCAN)
+ifeq ($(SCAN_CHANGES),)
 	awk -f tests/cases/scan_chain_shortened.awk $(P)/global.log > $(SCAN)/partition_bad.report
-	$(call scan_shift,partition_bad,scan_shift_partition_tb,$(PARTITION_NETLIST),4 $(SCAN)/partition_bad.report)
+	$(call scan_shift,partition_bad,scan_shift_partition_tb,$(PARTITION_NETLIST),tclsh scripts/scan_lengths.tcl 4 $(SCAN)/partition_bad.report)
+else
+	$(PARTITION_LENGTHS) > $(SCAN)/partition_traced.lengths
+	$(call scan_shift,partition_bad,scan_shift_partition_tb,$(PARTITION_NETLIST),awk -f tests/cases/scan_length_shortened.awk $(SCAN)/partition_traced.lengths)
+endif
 	$(call expect_failure,$(call simulation_passed,$(SCAN)/partition_bad,SCAN))
 	@grep -h 'did not come out\|SCAN' $(SCAN)/partition_bad.log
 
@@ -74,29 +101,50 @@ scan-shift-top-bad:
 	@$(call present,$(PARTITION_NETLIST) $(TOP_NETLIST) $(P)/global.log $(T)/global.log)
 	@mkdir -p $(SCAN)
 	awk -f tests/cases/scan_flop_enable_low.awk $(PARTITION_NETLIST) > $(SCAN)/partition_bad.v
-	$(call scan_shift,top_bad,scan_shift_top_tb,$(SCAN)/partition_bad.v $(TOP_NETLIST),20 $(T)/global.log $(P)/global.log 4)
+	$(call scan_shift,top_bad,scan_shift_top_tb,$(SCAN)/partition_bad.v $(TOP_NETLIST),$(TOP_LENGTHS))
 	$(call expect_failure,$(call simulation_passed,$(SCAN)/top_bad,SCAN))
 	@grep -h 'did not come out\|SCAN' $(SCAN)/top_bad.log
+
+# The chains of both levels traced in their netlists against the stitching reports and
+# SCAN_CHANGES, and the same with one flop of partition chain 2 taken out of the chain
+.PHONY: scan-chains scan-chains-bad
+scan-chains:
+	@$(call present,$(PARTITION_NETLIST) $(TOP_NETLIST) $(P)/global.log $(T)/global.log)
+	@mkdir -p $(SCAN)
+	$(call scan_trace,teq_partition) > $(SCAN)/teq_partition.traced.lengths
+	$(call scan_trace,teq_top) > $(SCAN)/teq_top.traced.lengths
+
+scan-chains-bad: scan-chains
+	python3 tests/cases/scan_flop_bypassed.py $(SCAN)/teq_partition.chains.tsv $(PARTITION_NETLIST) $(SCAN)/partition_bypassed.v
+	$(call expect_failure,$(call scan_trace,teq_partition,$(SCAN)/partition_bypassed.v,partition_bypassed) > $(SCAN)/traced_bad.lengths 2> $(SCAN)/traced_bad.log)
+	@grep -h 'FAIL' $(SCAN)/traced_bad.log
+	@grep -q '^scan-chains: FAIL teq_partition chain 2: [0-9]* flops traced' $(SCAN)/traced_bad.log
 
 ## Gate-level bench runs on both levels' final netlists
 
 # The bench's order run on the top's and the partition's final netlists together, from unknown
 # state and from three random start states of both netlists' registers: each start must reach
 # BENCH PASS, so reset clears every register whose state the run can see.
-GATES := $(BUILD)/gates
+GATES := $(CHECK_OUT)/gates
 GATE_RUN := +test=order +seed=9
 GATE_STARTS := 1 2 3
 GATE_MODULES := teq_partition teq_top
-BENCH_FILES = $(shell jq -r '.bench.files[]' $(TOP_DESIGN))
+GATE_JOBS := 4
+GATE_DESIGN := $(TOP_DESIGN)
+BENCH_DIR := tb
+BENCH_FILES = $(shell jq -r '.bench.files[]' $(GATE_DESIGN))
 
-# name, partition netlist, top netlist, run and its seed (default: the order run)
+# name, partition netlist, top netlist, run and its seed (default: the order run). At most
+# GATE_JOBS runs go side by side.
 define gate_runs
 	@mkdir -p $(GATES)
-	@printf '%s\n' $(MODEL_OPTIONS) -Itb --timescale 1ns/1ps $(CELL_MODELS) $(2) $(3) $(BENCH_FILES) > $(GATES)/$(1).f
+	@printf '%s\n' $(MODEL_OPTIONS) -I$(BENCH_DIR) --timescale 1ns/1ps $(CELL_MODELS) $(2) $(3) $(BENCH_FILES) > $(GATES)/$(1).f
 	( $(call simulate,$(GATES)/$(1).f,teq_tb,$(or $(5),9)) $(or $(4),$(GATE_RUN)) > $(GATES)/$(1).x.log 2>&1; echo $$? > $(GATES)/$(1).x.status ) & \
-	for start in $(GATE_STARTS); do \
+	running=1; for start in $(GATE_STARTS); do \
+	  if [ $$running -ge $(GATE_JOBS) ]; then wait; running=0; fi; \
 	  ( $(call simulate_random,$(GATES)/$(1).f,teq_tb,$(or $(5),9),$$start,$(GATE_MODULES)) $(or $(4),$(GATE_RUN)) > $(GATES)/$(1).r$$start.log 2>&1; \
 	    echo $$? > $(GATES)/$(1).r$$start.status ) & \
+	  running=$$((running + 1)); \
 	done; wait
 	@for start in x $(addprefix r,$(GATE_STARTS)); do \
 	  echo "$(1), start $$start: $$(grep -h -m1 'ERROR\|BENCH' $(GATES)/$(1).$$start.log)"; done
@@ -106,23 +154,23 @@ gate_runs_passed = ( for start in x $(addprefix r,$(GATE_STARTS)); do $(call sim
 
 .PHONY: gatesim-layout gatesim-layout-bad
 gatesim-layout:
-	@$(call present,$(P)/final.v $(TOP_NETLIST))
-	$(call gate_runs,layout,$(P)/final.v,$(TOP_NETLIST))
+	@$(call present,$(PARTITION_RELEASE)/final.v $(TOP_NETLIST) $(BENCH_FILES))
+	$(call gate_runs,layout,$(PARTITION_RELEASE)/final.v,$(TOP_NETLIST))
 	@$(call gate_runs_passed,layout)
 
 # The running-bit run on both netlists, which reads BEST in each cycle up to the compare that sets
 # DONE
 .PHONY: gatesim-running
 gatesim-running:
-	@$(call present,$(P)/final.v $(TOP_NETLIST))
-	$(call gate_runs,running,$(P)/final.v,$(TOP_NETLIST),+test=running +seed=11,11)
+	@$(call present,$(PARTITION_RELEASE)/final.v $(TOP_NETLIST) $(BENCH_FILES))
+	$(call gate_runs,running,$(PARTITION_RELEASE)/final.v,$(TOP_NETLIST),+test=running +seed=11,11)
 	@$(call gate_runs_passed,running)
 
 # The partition's selection registers with their clear tied off
 gatesim-layout-bad:
-	@$(call present,$(P)/final.v $(TOP_NETLIST))
+	@$(call present,$(PARTITION_RELEASE)/final.v $(TOP_NETLIST) $(BENCH_FILES))
 	@mkdir -p $(GATES)
-	awk -f tests/cases/selection_reset_lost.awk $(P)/final.v > $(GATES)/partition_bad.v
+	awk -f tests/cases/selection_reset_lost.awk $(PARTITION_RELEASE)/final.v > $(GATES)/partition_bad.v
 	$(call gate_runs,layout_bad,$(GATES)/partition_bad.v,$(TOP_NETLIST))
 	$(call expect_failure,$(call gate_runs_passed,layout_bad))
 
@@ -146,6 +194,14 @@ fourstate: $(T)/synth.v
 	@for run in rtl synthesis layout; do echo "$$run: $$(grep -h 'FOURSTATE' $(FOURSTATE)/$$run.log)"; done
 	@for run in rtl synthesis layout; do $(call simulation_passed,$(FOURSTATE)/$$run,FOURSTATE) || exit 1; done
 
+# The layouts alone, for layouts that were changed in metal only
+.PHONY: fourstate-layout
+fourstate-layout:
+	@$(call present,$(PARTITION_NETLIST) $(TOP_NETLIST))
+	$(call fourstate,layout,$(PARTITION_NETLIST) $(TOP_NETLIST))
+	@echo "layout: $$(grep -h 'FOURSTATE' $(FOURSTATE)/layout.log)"
+	@$(call simulation_passed,$(FOURSTATE)/layout,FOURSTATE)
+
 # A copy of the RTL whose register slices leave out_valid out of their reset
 fourstate-bad:
 	@$(call present,$(TOP_RTL))
@@ -168,10 +224,10 @@ check-top-floorplan:
 
 # The top's latest DEF with one cell moved into the fuse square
 check-top-floorplan-bad:
-	@$(call present,$(TOP_RELEASE)/final.def $(P)/views/teq_partition.lef)
+	@$(call present,$(TOP_RELEASE)/final.def $(PARTITION_RELEASE)/views/teq_partition.lef)
 	@mkdir -p $(CHECKS)
 	sed -f tests/cases/top_cell_in_fuse_square.sed $(TOP_RELEASE)/final.def > $(CHECKS)/top_fuse_cell.def
-	$(call expect_failure,CHECK_DEF=$(CHECKS)/top_fuse_cell.def $(call layout,scripts/check_top_floorplan.tcl,$(CHECKS)/top_floorplan_bad.log) > /dev/null)
+	$(call expect_failure,CHECK_DEF=$(CHECKS)/top_fuse_cell.def CHECK_PARTITION_LEF=$(PARTITION_RELEASE)/views/teq_partition.lef $(call layout,scripts/check_top_floorplan.tcl,$(CHECKS)/top_floorplan_bad.log) > /dev/null)
 	@grep -h '  FAIL  \|ERROR\|Error' $(CHECKS)/top_floorplan_bad.log
 	@grep -q '^fuse_cells   FAIL' $(CHECKS)/top_floorplan_bad.log
 
@@ -179,10 +235,14 @@ check-top-floorplan-bad:
 
 # Both routed levels with sign-off's extraction: the finish stage's nominal SPEF of each, scaled to
 # max and min RC by the hand-off's rules
-FLAT_PARTITION_NETLIST := $(P)/final.v
+FLAT_PARTITION_NETLIST := $(PARTITION_RELEASE)/final.v
 FLAT_INPUTS := $(FLAT_PARTITION_NETLIST) $(TOP_NETLIST) \
-	$(foreach level,$(P) $(TOP_RELEASE),$(level)/handoff/max.spef $(level)/handoff/min.spef)
+	$(foreach level,$(PARTITION_RELEASE) $(TOP_RELEASE),$(level)/handoff/max.spef $(level)/handoff/min.spef)
 PORT_BUDGETS := scripts/port_budgets.tsv
+
+# A layout's SPEF that no rule of this tree writes is taken by make for an intermediate of the
+# scaled copies, and deleted after them. Keep it, since it is the layout's own.
+.SECONDARY: $(PARTITION_RELEASE)/final.spef $(TOP_RELEASE)/final.spef
 
 # Functional constraints of each grade on the same layouts, each with its own budget column. The
 # flow's TOP_SDC is the 130 MHz one, so the 115 MHz checks name theirs. Shift mode is the same in
@@ -193,7 +253,7 @@ TOP_SDC_130 := constraints/teq_top_130.func.sdc
 # A flat timing session: mode, constraints, output folder, partition netlist, the top's max and min
 # SPEF folder
 flat_command = FLAT_MODE=$(1) FLAT_SDC=$(2) FLAT_DIR=$(3) FLAT_PARTITION_NETLIST=$(4) FLAT_TOP_NETLIST=$(TOP_NETLIST) \
-	FLAT_PARTITION_PARASITICS=$(P)/handoff FLAT_TOP_PARASITICS=$(5) \
+	FLAT_PARTITION_PARASITICS=$(PARTITION_RELEASE)/handoff FLAT_TOP_PARASITICS=$(5) \
 	$(call layout,scripts/flat_timing.tcl,$(3)/$(1).log) > /dev/null
 
 # mode, constraints, output folder, partition netlist
@@ -241,6 +301,20 @@ flat-timing-data: $(FLAT_INPUTS)
 flat-timing-data-130: $(FLAT_INPUTS)
 	$(call flat_session,func,$(TOP_SDC_130),$(FLAT_130))
 	$(call flat_session,shift,$(TOP_SHIFT_SDC),$(FLAT_130))
+
+# The files that every flat session of both grades read, against the layouts that the checks
+# were given, and the same tables against a partition placed in another folder
+FLAT_SESSIONS = $(FLAT) $(FLAT)/skew $(FLAT_130) $(FLAT_130)/skew
+flat_inputs = python3 scripts/flat_inputs.py $(1) $(2) $(TOP_NETLIST) $(TOP_RELEASE)/handoff $(FLAT_SESSIONS)
+
+.PHONY: flat-inputs flat-inputs-bad
+flat-inputs: flat-timing-data flat-timing-data-130 clock-skew clock-skew-130
+	$(call flat_inputs,$(FLAT_PARTITION_NETLIST),$(PARTITION_RELEASE)/handoff)
+
+flat-inputs-bad: flat-timing-data flat-timing-data-130 clock-skew clock-skew-130
+	$(call expect_failure,$(call flat_inputs,$(CHECKS)/elsewhere/final.v,$(CHECKS)/elsewhere/handoff) > $(FLAT)/inputs_bad.log)
+	@grep -h 'FAIL' $(FLAT)/inputs_bad.log | head -4
+	@grep -q '^flat-inputs: FAIL .*/func.inputs.tsv: u_part3 did not read .*/elsewhere/handoff/min.spef at fast$$' $(FLAT)/inputs_bad.log
 
 ## Clock skew across both levels
 
@@ -294,9 +368,9 @@ endef
 SPARE_LEAF_REACH_UM := 150
 .PHONY: spare-leaves spare-leaves-bad
 spare-leaves:
-	@$(call present,$(P)/final.def $(TOP_RELEASE)/final.def)
+	@$(call present,$(PARTITION_RELEASE)/final.def $(TOP_RELEASE)/final.def)
 	@mkdir -p $(CHECKS)
-	python3 scripts/spare_leaves.py teq_partition $(P)/final.def $(CHECKS)/teq_partition.spare_leaves.tsv $(SPARE_LEAF_REACH_UM)
+	python3 scripts/spare_leaves.py teq_partition $(PARTITION_RELEASE)/final.def $(CHECKS)/teq_partition.spare_leaves.tsv $(SPARE_LEAF_REACH_UM)
 	python3 scripts/spare_leaves.py teq_top $(TOP_RELEASE)/final.def $(CHECKS)/teq_top.spare_leaves.tsv $(SPARE_LEAF_REACH_UM)
 
 spare-leaves-bad:
@@ -305,21 +379,32 @@ spare-leaves-bad:
 	python3 tests/cases/spare_clock_cut.py $(TOP_RELEASE)/final.def $(CHECKS)/teq_top.spare_clock_cut.def
 	$(call expect_failure,python3 scripts/spare_leaves.py teq_top $(CHECKS)/teq_top.spare_clock_cut.def $(CHECKS)/teq_top.spare_leaves_bad.tsv $(SPARE_LEAF_REACH_UM))
 
+# A layout changed in metal with its spare flops in use taken off their clocks
+.PHONY: spare-leaves-in-use-bad
+spare-leaves-in-use-bad:
+	@$(call present,$(PARTITION_RELEASE)/final.def)
+	@mkdir -p $(CHECKS)
+	python3 tests/cases/spare_used_clock_cut.py $(PARTITION_RELEASE)/final.def $(CHECKS)/teq_partition.used_clock_cut.def
+	$(call expect_failure,python3 scripts/spare_leaves.py teq_partition $(CHECKS)/teq_partition.used_clock_cut.def \
+		$(CHECKS)/teq_partition.spare_leaves_bad.tsv $(SPARE_LEAF_REACH_UM) > $(CHECKS)/spare_leaves_in_use_bad.log)
+	@cat $(CHECKS)/spare_leaves_in_use_bad.log
+	@grep -q '^spare-leaves: FAIL spare flops in use off the ungated tree' $(CHECKS)/spare_leaves_in_use_bad.log
+
 .PHONY: spare-distance spare-distance-partition spare-distance-top spare-distance-bad spare-distance-partition-bad spare-distance-top-bad
 spare-distance: spare-distance-partition spare-distance-top
 spare-distance-bad: spare-distance-partition-bad spare-distance-top-bad
 
 spare-distance-partition:
-	$(call spare_distance,teq_partition,$(P))
+	$(call spare_distance,teq_partition,$(PARTITION_RELEASE))
 
 spare-distance-top:
-	$(call spare_distance,teq_top,$(T))
+	$(call spare_distance,teq_top,$(TOP_RELEASE))
 
 spare-distance-partition-bad:
-	$(call spare_distance_bad,teq_partition,$(P))
+	$(call spare_distance_bad,teq_partition,$(PARTITION_RELEASE))
 
 spare-distance-top-bad:
-	$(call spare_distance_bad,teq_top,$(T))
+	$(call spare_distance_bad,teq_top,$(TOP_RELEASE))
 
 ## The 130 MHz grade against the 115 MHz one
 
@@ -368,3 +453,29 @@ metal-configs-bad:
 	@grep -q '^metal-configs: teq_top_130_metal: crossing\[2\]\.reason: ".* one flop" here' $(CHECKS)/metal_configs_bad.log \
 		&& grep -q '^metal-configs: teq_top_130_metal: goal\[power_mw\]\.max: 99.0 here, 94.9 in the base$$' $(CHECKS)/metal_configs_bad.log \
 		&& grep -q '^metal-configs: teq_top_130_metal against teq_top_130: 2 differences$$' $(CHECKS)/metal_configs_bad.log
+
+## Release 3.1's layouts
+
+# The layout checks again on the layouts that ECO 2 changed in metal, each into a folder of its
+# own. The gate-level runs take the ECO's patched bench, and the chain lengths are traced in the
+# changed netlists. The changed layouts are never made from here: -o keeps make from rebuilding
+# them through the metal stage, which needs its edit on the command line.
+RELEASE_31 := $(BUILD)/release_3.1
+RELEASE_31_LAYOUTS := $(P)/metal $(T)/metal
+RELEASE_31_CHECKS := scan-shift-partition scan-shift-top fourstate-layout gatesim-layout gatesim-running check-top-floorplan \
+	flat-timing clock-skew flat-timing-130 clock-skew-130 flat-inputs spare-leaves spare-distance
+release_31 = $(MAKE) --no-print-directory PARTITION_RELEASE=$(P)/metal TOP_RELEASE=$(T)/metal CHECK_OUT=$(RELEASE_31) \
+	SCAN_CHANGES=eco/eco_2/scan_chains.tsv GATE_DESIGN=$(E)/teq_top.json BENCH_DIR=$(E)/src/tb \
+	$(foreach layout,$(RELEASE_31_LAYOUTS),$(foreach view,odb def v spef gds,-o $(layout)/final.$(view)))
+
+.PHONY: own-checks-3.1 own-checks-3.1-bad
+own-checks-3.1: $(ECO_DESIGNS)
+	@$(call present,$(foreach layout,$(RELEASE_31_LAYOUTS),$(addprefix $(layout)/,final.v final.def final.spef)))
+	$(release_31) -k $(RELEASE_31_CHECKS)
+
+# The scan shift of the changed partition with chain 2 stated a flop short, which is the length
+# that release 3.0's stitching report gives it, the chain trace with a flop taken out, and the
+# used spare flop off its clock
+own-checks-3.1-bad: $(ECO_DESIGNS)
+	@$(call present,$(foreach layout,$(RELEASE_31_LAYOUTS),$(addprefix $(layout)/,final.v final.def final.spef)))
+	$(release_31) scan-shift-partition-bad scan-chains-bad spare-leaves-in-use-bad
