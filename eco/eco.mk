@@ -72,6 +72,17 @@ eco-layouts: $(ECO_DESIGNS) $(E)/teq_partition/synth.v $(E)/teq_top/synth.v
 	$(MAKE) --no-print-directory metal-partition views-metal-partition METAL_EDIT=$(ECO_PARTITION_EDIT)
 	$(MAKE) --no-print-directory metal-top views-metal METAL_EDIT=$(ECO_TOP_EDIT) METAL_PARTITION=$(P)/metal
 
+# Committed copies of release 3.1's views beside release 3.0's, which its sign-off's rebuilt check
+# compares with the built ones
+.PHONY: views-3.1
+views-3.1:
+	@$(call present,$(PM_VIEWS_31))
+	mkdir -p views/3.1
+	cp $(PM_VIEWS_31) views/3.1/
+
+PM_VIEWS_31 = $(P)/metal/views/teq_partition.lef $(foreach corner,slow typ fast,$(P)/metal/views/teq_partition_$(corner).lib) \
+	$(T)/metal/views/teq_top.lef $(foreach corner,slow typ fast,$(T)/metal/views/teq_top_$(corner).lib)
+
 ## Sign-off of release 3.1
 
 # The partition's revision at both grades first, since the top's runs read their verdicts. Every

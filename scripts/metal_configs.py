@@ -88,11 +88,16 @@ def kept_goals(config):
     return {"goal": [goal for goal in config.get("goal", []) if goal.get("figure") not in FROZEN_FIGURES]}
 
 
+# Committed views by file name, since a revision commits its own copies beside the release's
+def named_views(config):
+    return {"rebuilt": [dict(entry, view=Path(entry.get("committed", "")).name) for entry in config.get("rebuilt", [])]}
+
+
 def differences(base, metal):
     yield from compare(plain(base), plain(metal), "")
     yield from compare_keyed("goal", kept_goals(base), kept_goals(metal), "figure", set())
     yield from compare_keyed("macro", base, metal, "name", MACRO_VIEWS)
-    yield from compare_keyed("rebuilt", base, metal, "committed", {"built"})
+    yield from compare_keyed("rebuilt", named_views(base), named_views(metal), "view", {"built", "committed"})
     yield from compare_keyed("fault", base, metal, "patch", {"build"})
     yield from revision_parts(metal)
 

@@ -163,9 +163,9 @@ fails = "bench"
 
 # Committed views against the changed partition's
 [[rebuilt]]
-committed = "views/teq_partition.lef"
+committed = "views/3.1/teq_partition.lef"
 built = "build/teq_partition/metal/views/teq_partition.lef"
 
 [[rebuilt]]
-committed = "views/teq_partition_*.lib"
+committed = "views/3.1/teq_partition_*.lib"
 built = "build/teq_partition/metal/views/teq_partition_*.lib"

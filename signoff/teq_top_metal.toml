@@ -206,9 +206,9 @@ fails = "bench"
 
 # Committed views against the changed top's, made by make views-metal
 [[rebuilt]]
-committed = "views/teq_top.lef"
+committed = "views/3.1/teq_top.lef"
 built = "build/teq_top/metal/views/teq_top.lef"
 
 [[rebuilt]]
-committed = "views/teq_top_*.lib"
+committed = "views/3.1/teq_top_*.lib"
 built = "build/teq_top/metal/views/teq_top_*.lib"
