@@ -276,7 +276,7 @@ clean-top:
 # first, so that a view that can't be built, a failing flat timing or clock skew check of either
 # grade, or hand-off timing that strays from sign-off's leaves no hand-off behind.
 H := $(BUILD)/handoff
-HANDOFF_TIMING := $(BUILD)/handoff_timing
+HANDOFF_TIMING = $(CHECK_OUT)/handoff_timing
 HANDOFF_MODES := func func_130 shift
 HANDOFF_CORNERS := slow typ fast
 
@@ -317,11 +317,11 @@ define write_handoff_sdc
 	done; done
 endef
 
-$(eval $(call stage_inputs,$(P)/handoff/sdc.inputs,$(P)/final.odb $(P)/final.spef $(P)/handoff/max.spef $(P)/handoff/min.spef $(PARTITION_SETUP) $(call handoff_constraints,teq_partition) $(SIGNOFF_SDC) scripts/handoff_sdc.tcl,$(TOOL_VERSIONS)))
+$(eval $(call stage_inputs,$(PARTITION_RELEASE)/handoff/sdc.inputs,$(PARTITION_RELEASE)/final.odb $(PARTITION_RELEASE)/final.spef $(PARTITION_RELEASE)/handoff/max.spef $(PARTITION_RELEASE)/handoff/min.spef $(PARTITION_SETUP) $(call handoff_constraints,teq_partition) $(SIGNOFF_SDC) scripts/handoff_sdc.tcl,$(TOOL_VERSIONS)))
 $(eval $(call stage_inputs,$(TOP_RELEASE)/handoff/sdc.inputs,$(TOP_RELEASE)/final.odb $(TOP_RELEASE)/final.spef $(TOP_RELEASE)/handoff/max.spef $(TOP_RELEASE)/handoff/min.spef $(TOP_SETUP) $(call handoff_constraints,teq_top) $(SIGNOFF_SDC) scripts/handoff_sdc.tcl,$(TOOL_VERSIONS)))
 
-$(call handoff_sdc,$(P)) &: $(P)/handoff/sdc.inputs
-	$(call write_handoff_sdc,teq_partition,$(P))
+$(call handoff_sdc,$(PARTITION_RELEASE)) &: $(PARTITION_RELEASE)/handoff/sdc.inputs
+	$(call write_handoff_sdc,teq_partition,$(PARTITION_RELEASE))
 
 $(call handoff_sdc,$(TOP_RELEASE)) &: $(TOP_RELEASE)/handoff/sdc.inputs
 	$(call write_handoff_sdc,teq_top,$(TOP_RELEASE))
@@ -343,22 +343,35 @@ $(eval $(call signoff_slack,teq_partition,_130,signoff/teq_partition_130.toml,$(
 $(eval $(call signoff_slack,teq_top,,$(TOP_RELEASE_SIGNOFF),$(TOP_SIGNOFF_FILES) $(PARTITION_ABSTRACT),constraints/teq_top.func.sdc $(TOP_SHIFT_SDC)))
 $(eval $(call signoff_slack,teq_top,_130,$(TOP_RELEASE_SIGNOFF_130),$(TOP_SIGNOFF_FILES) $(PARTITION_ABSTRACT),constraints/teq_top_130.func.sdc $(TOP_SHIFT_SDC)))
 
-HANDOFF_REPORTS := teq_partition:115=$(HANDOFF_SIGNOFF)_teq_partition/report.json \
-	teq_partition:130=$(HANDOFF_SIGNOFF)_teq_partition_130/report.json \
-	teq_top:115=$(HANDOFF_SIGNOFF)_teq_top/report.json teq_top:130=$(HANDOFF_SIGNOFF)_teq_top_130/report.json
+# Release 3.1's layouts in the metal-only configurations
+$(eval $(call signoff_slack,teq_partition,_metal,signoff/teq_partition_metal.toml,$(P)/metal/final.def,constraints/teq_partition.func.sdc $(PARTITION_SHIFT_SDC)))
+$(eval $(call signoff_slack,teq_partition,_130_metal,signoff/teq_partition_130_metal.toml,$(P)/metal/final.def,constraints/teq_partition_130.func.sdc $(PARTITION_SHIFT_SDC)))
+$(eval $(call signoff_slack,teq_top,_metal,signoff/teq_top_metal.toml,$(T)/metal/final.def $(T)/metal/final.gds $(P)/metal/final.gds,constraints/teq_top.func.sdc $(TOP_SHIFT_SDC)))
+$(eval $(call signoff_slack,teq_top,_130_metal,signoff/teq_top_130_metal.toml,$(T)/metal/final.def $(T)/metal/final.gds $(P)/metal/final.gds,constraints/teq_top_130.func.sdc $(TOP_SHIFT_SDC)))
 
-HANDOFF_INPUTS := $(foreach level,$(P) $(TOP_RELEASE),$(addprefix $(level)/,final.gds final.v final.def final.spef handoff/max.spef handoff/min.spef)) \
-	$(PARTITION_ABSTRACT) $(RELEASE_ABSTRACT) $(call handoff_sdc,$(P)) $(call handoff_sdc,$(TOP_RELEASE)) \
+# The configurations' suffix and the views of the layouts handed over: release 3.0's, unless
+# handoff-3.1 names release 3.1's
+HANDOFF_SUFFIX :=
+HANDOFF_VIEWS = $(PARTITION_ABSTRACT) $(RELEASE_ABSTRACT)
+HANDOFF_REPORTS = teq_partition:115=$(HANDOFF_SIGNOFF)_teq_partition$(HANDOFF_SUFFIX)/report.json \
+	teq_partition:130=$(HANDOFF_SIGNOFF)_teq_partition_130$(HANDOFF_SUFFIX)/report.json \
+	teq_top:115=$(HANDOFF_SIGNOFF)_teq_top$(HANDOFF_SUFFIX)/report.json \
+	teq_top:130=$(HANDOFF_SIGNOFF)_teq_top_130$(HANDOFF_SUFFIX)/report.json
+
+HANDOFF_INPUTS = $(foreach level,$(PARTITION_RELEASE) $(TOP_RELEASE),$(addprefix $(level)/,final.gds final.v final.def final.spef handoff/max.spef handoff/min.spef)) \
+	$(HANDOFF_VIEWS) $(call handoff_sdc,$(PARTITION_RELEASE)) $(call handoff_sdc,$(TOP_RELEASE)) \
 	$(foreach report,$(HANDOFF_REPORTS),$(lastword $(subst =, ,$(report)))) doc/budgets.rst scripts/port_budgets.tsv
 
 .PHONY: handoff handoff-files
 handoff:
 	rm -rf $(H)
 	$(MAKE) --no-print-directory handoff-files
+	$(release_31) H=$(H)/3.1 HANDOFF_SUFFIX=_metal HANDOFF_VIEWS="$(PARTITION_METAL_ABSTRACT) $(METAL_ABSTRACT)" handoff-files \
+		|| { rm -rf $(H); exit 1; }
 
 handoff-files: $(HANDOFF_INPUTS) flat-timing clock-skew flat-timing-130 clock-skew-130
 	mkdir -p $(H)
-	for pair in teq_partition:$(P) teq_top:$(TOP_RELEASE); do level=$${pair%%:*}; layout=$${pair#*:}; \
+	for pair in teq_partition:$(PARTITION_RELEASE) teq_top:$(TOP_RELEASE); do level=$${pair%%:*}; layout=$${pair#*:}; \
 		cp $$layout/final.gds $(H)/$$level.gds && cp $$layout/final.v $(H)/$$level.v \
 			&& cp $$layout/final.spef $(H)/$$level.nominal.spef && cp $$layout/handoff/max.spef $(H)/$$level.max.spef \
 			&& cp $$layout/handoff/min.spef $(H)/$$level.min.spef || exit 1; \
@@ -366,8 +379,8 @@ handoff-files: $(HANDOFF_INPUTS) flat-timing clock-skew flat-timing-130 clock-sk
 			cp $$layout/handoff/$$mode.$$corner.sdc $(H)/$$level.$$mode.$$corner.sdc || exit 1; \
 		done; done; \
 	done
-	cp $(PARTITION_ABSTRACT) $(RELEASE_ABSTRACT) $(H)/
-	python3 scripts/pin_order.py $(P)/final.def $(H)/partition_pins.tsv scripts/port_budgets.tsv
+	cp $(HANDOFF_VIEWS) $(H)/
+	python3 scripts/pin_order.py $(PARTITION_RELEASE)/final.def $(H)/partition_pins.tsv scripts/port_budgets.tsv
 	python3 scripts/pin_order.py $(TOP_RELEASE)/final.def $(H)/top_pins.tsv
 	cp doc/budgets.rst $(H)/
 	cp $(FLAT)/report.txt $(H)/flat_timing.txt

@@ -166,6 +166,14 @@ gatesim-running:
 	$(call gate_runs,running,$(PARTITION_RELEASE)/final.v,$(TOP_NETLIST),+test=running +seed=11,11)
 	@$(call gate_runs_passed,running)
 
+# The stall run of release 3.1's bench on both changed netlists, which sets, reads and clears the
+# probe-stall bit of a partition from the top
+.PHONY: gatesim-stall
+gatesim-stall:
+	@$(call present,$(PARTITION_RELEASE)/final.v $(TOP_NETLIST) $(BENCH_FILES))
+	$(call gate_runs,stall,$(PARTITION_RELEASE)/final.v,$(TOP_NETLIST),+test=stall +seed=12,12)
+	@$(call gate_runs_passed,stall)
+
 # The partition's selection registers with their clear tied off
 gatesim-layout-bad:
 	@$(call present,$(PARTITION_RELEASE)/final.v $(TOP_NETLIST) $(BENCH_FILES))
@@ -462,7 +470,7 @@ metal-configs-bad:
 # them through the metal stage, which needs its edit on the command line.
 RELEASE_31 := $(BUILD)/release_3.1
 RELEASE_31_LAYOUTS := $(P)/metal $(T)/metal
-RELEASE_31_CHECKS := scan-shift-partition scan-shift-top fourstate-layout gatesim-layout gatesim-running check-top-floorplan \
+RELEASE_31_CHECKS := scan-shift-partition scan-shift-top fourstate-layout gatesim-layout gatesim-running gatesim-stall check-top-floorplan \
 	flat-timing clock-skew flat-timing-130 clock-skew-130 flat-inputs spare-leaves spare-distance
 release_31 = $(MAKE) --no-print-directory PARTITION_RELEASE=$(P)/metal TOP_RELEASE=$(T)/metal CHECK_OUT=$(RELEASE_31) \
 	SCAN_CHANGES=eco/eco_2/scan_chains.tsv GATE_DESIGN=$(E)/teq_top.json BENCH_DIR=$(E)/src/tb \
@@ -472,6 +480,8 @@ release_31 = $(MAKE) --no-print-directory PARTITION_RELEASE=$(P)/metal TOP_RELEA
 own-checks-3.1: $(ECO_DESIGNS)
 	@$(call present,$(foreach layout,$(RELEASE_31_LAYOUTS),$(addprefix $(layout)/,final.v final.def final.spef)))
 	$(release_31) -k $(RELEASE_31_CHECKS)
+	$(MAKE) --no-print-directory $(foreach layout,$(RELEASE_31_LAYOUTS),$(foreach view,odb def v spef gds,-o $(layout)/final.$(view))) \
+		base-layers-partition base-layers
 
 # The scan shift of the changed partition with chain 2 stated a flop short, which is the length
 # that release 3.0's stitching report gives it, the chain trace with a flop taken out, and the
