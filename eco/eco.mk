@@ -62,15 +62,16 @@ eco-synth: $(E)/teq_partition/synth.v $(E)/teq_top/synth.v
 ## Release 3.1's layouts
 
 # ECO 2 in metal on release 3.0's routed partition, then the top's revision on release 3.0's routed
-# top, streamed with the changed partition. Each stage is a make call of its own, since both take
-# their edit as METAL_EDIT.
+# top, streamed with the changed partition. Each level's stage takes its own edit, so that any make
+# call that reads the changed layouts can name both and find their stages current.
 ECO_PARTITION_EDIT := eco/$(ECO)/teq_partition.edit
 ECO_TOP_EDIT := eco/$(ECO)/teq_top.edit
+ECO_EDITS := PARTITION_METAL_EDIT=$(ECO_PARTITION_EDIT) TOP_METAL_EDIT=$(ECO_TOP_EDIT) METAL_PARTITION=$(P)/metal
 
 .PHONY: eco-layouts
 eco-layouts: $(ECO_DESIGNS) $(E)/teq_partition/synth.v $(E)/teq_top/synth.v
-	$(MAKE) --no-print-directory metal-partition views-metal-partition METAL_EDIT=$(ECO_PARTITION_EDIT)
-	$(MAKE) --no-print-directory metal-top views-metal METAL_EDIT=$(ECO_TOP_EDIT) METAL_PARTITION=$(P)/metal
+	$(MAKE) --no-print-directory metal-partition views-metal-partition $(ECO_EDITS)
+	$(MAKE) --no-print-directory metal-top views-metal $(ECO_EDITS)
 
 # Committed copies of release 3.1's views beside release 3.0's, which its sign-off's rebuilt check
 # compares with the built ones

@@ -472,7 +472,7 @@ RELEASE_31 := $(BUILD)/release_3.1
 RELEASE_31_LAYOUTS := $(P)/metal $(T)/metal
 RELEASE_31_CHECKS := scan-shift-partition scan-shift-top fourstate-layout gatesim-layout gatesim-running gatesim-stall check-top-floorplan \
 	flat-timing clock-skew flat-timing-130 clock-skew-130 flat-inputs spare-leaves spare-distance
-release_31 = $(MAKE) --no-print-directory PARTITION_RELEASE=$(P)/metal TOP_RELEASE=$(T)/metal CHECK_OUT=$(RELEASE_31) \
+release_31 = $(MAKE) --no-print-directory PARTITION_RELEASE=$(P)/metal TOP_RELEASE=$(T)/metal CHECK_OUT=$(RELEASE_31) $(ECO_EDITS) \
 	SCAN_CHANGES=eco/eco_2/scan_chains.tsv GATE_DESIGN=$(E)/teq_top.json BENCH_DIR=$(E)/src/tb \
 	$(foreach layout,$(RELEASE_31_LAYOUTS),$(foreach view,odb def v spef gds,-o $(layout)/final.$(view)))
 
@@ -480,8 +480,7 @@ release_31 = $(MAKE) --no-print-directory PARTITION_RELEASE=$(P)/metal TOP_RELEA
 own-checks-3.1: $(ECO_DESIGNS)
 	@$(call present,$(foreach layout,$(RELEASE_31_LAYOUTS),$(addprefix $(layout)/,final.v final.def final.spef)))
 	$(release_31) -k $(RELEASE_31_CHECKS)
-	$(MAKE) --no-print-directory $(foreach layout,$(RELEASE_31_LAYOUTS),$(foreach view,odb def v spef gds,-o $(layout)/final.$(view))) \
-		base-layers-partition base-layers
+	$(MAKE) --no-print-directory $(ECO_EDITS) base-layers-partition base-layers
 
 # The scan shift of the changed partition with chain 2 stated a flop short, which is the length
 # that release 3.0's stitching report gives it, the chain trace with a flop taken out, and the

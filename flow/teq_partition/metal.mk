@@ -8,6 +8,9 @@ endif
 
 PM := $(P)/metal
 PARTITION_METAL_START ?= $(P)/final.odb
+
+# The edit, as METAL_EDIT or, where one make call changes both levels, PARTITION_METAL_EDIT
+PARTITION_METAL_EDIT ?= $(METAL_EDIT)
 PARTITION_METAL_START_GDS = $(basename $(PARTITION_METAL_START)).gds
 PARTITION_METAL_VIEWS := $(addprefix $(PM)/final.,odb def v spef summary)
 
@@ -18,20 +21,20 @@ endif
 # The start is hashed but never made from here, as in the top's stage
 PARTITION_METAL_FILES := flow/teq_partition/metal.tcl $(PARTITION_BACKEND_SETUP) $(SIGNOFF_SDC) $(LAYOUT_OPTIONS) $(KIT_LEF) \
 	$(call sram_lef,$(PARTITION_MACROS)) scripts/splice_nets.py scripts/rerouted_nets.py $(FINISH_EXTRACTION)
-$(eval $(call metal_inputs,$(PM)/metal.inputs,$(METAL_EDIT) $(PARTITION_METAL_FILES),$(PARTITION_METAL_START),$(PARTITION_METAL_START) $(METAL_EDIT) $(TOOL_VERSIONS) $(EXTRACTOR_VERSION) $(RC_SPREAD)))
+$(eval $(call metal_inputs,$(PM)/metal.inputs,$(PARTITION_METAL_EDIT) $(PARTITION_METAL_FILES),$(PARTITION_METAL_START),$(PARTITION_METAL_START) $(PARTITION_METAL_EDIT) $(TOOL_VERSIONS) $(EXTRACTOR_VERSION) $(RC_SPREAD)))
 
 # No default edit, as for the top
 $(PM)/metal.inputs: | metal-edit-given-partition
 
 .PHONY: metal-edit-given-partition
 metal-edit-given-partition:
-	@test "$(origin METAL_EDIT)" = "command line" -a -n "$(METAL_EDIT)" \
+	@test "$(origin METAL_EDIT)" = "command line" -o "$(origin PARTITION_METAL_EDIT)" = "command line" \
 		|| { echo "metal: no edit file; give one on make's command line (make metal-partition METAL_EDIT=FILE)"; exit 1; }
-	@test -s "$(METAL_EDIT)" || { echo "metal: edit file $(METAL_EDIT) is missing or empty"; exit 1; }
+	@test -s "$(PARTITION_METAL_EDIT)" || { echo "metal: edit file $(PARTITION_METAL_EDIT) is missing or empty"; exit 1; }
 
 # A session of the stage: step, log
 partition_metal_session = FLOW_HOOKS=$(LAYOUT_OPTIONS) $(extraction_settings) METAL_STEP=$(1) METAL_START=$(PARTITION_METAL_START) \
-	METAL_EDIT=$(METAL_EDIT) $(call layout,flow/teq_partition/metal.tcl,$(PM)/$(1).log) > /dev/null \
+	METAL_EDIT=$(PARTITION_METAL_EDIT) $(call layout,flow/teq_partition/metal.tcl,$(PM)/$(1).log) > /dev/null \
 	|| { grep -h '^metal:\|ERROR\|Error' $(PM)/$(1).log | tail -20; rm -f $(PARTITION_METAL_VIEWS); exit 1; }
 
 # Edit, route with every other wire held, splice into the start DEF and write, as in the top's

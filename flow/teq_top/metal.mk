@@ -3,6 +3,7 @@
 
 M := $(T)/metal
 METAL_START ?= $(T)/final.odb
+TOP_METAL_EDIT ?= $(METAL_EDIT)
 
 # The partition that the changed top is assembled with: release 3.0's routed partition, or its
 # changed layout (build/teq_partition/metal) for a revision of both levels. Its GDS goes into the
@@ -32,20 +33,21 @@ METAL_GIVEN = $(METAL_START) $(PARTITION_ABSTRACT)
 METAL_FILES := flow/teq_top/metal.tcl flow/teq_top/setup.tcl flow/teq_top/corners.tcl $(FLOW_COMMON) $(TOP_SDC) $(TOP_SHIFT_SDC) \
 	$(SIGNOFF_SDC) $(LAYOUT_OPTIONS) $(KIT_LEF) $(call sram_lef,$(TOP_MACROS)) scripts/splice_nets.py scripts/rerouted_nets.py \
 	$(FINISH_EXTRACTION)
-$(eval $(call metal_inputs,$(M)/metal.inputs,$(METAL_EDIT) $(METAL_FILES),$(METAL_GIVEN),$(METAL_START) $(METAL_EDIT) $(TOOL_VERSIONS) $(EXTRACTOR_VERSION) $(RC_SPREAD)))
+$(eval $(call metal_inputs,$(M)/metal.inputs,$(TOP_METAL_EDIT) $(METAL_FILES),$(METAL_GIVEN),$(METAL_START) $(TOP_METAL_EDIT) $(TOOL_VERSIONS) $(EXTRACTOR_VERSION) $(RC_SPREAD)))
 
 # The edit has no default, since an edit names cells of one layout only. It is given on make's
-# command line, and the stage stops before its first session without it.
+# command line, and the stage stops before its first session without it. A make call that reads
+# both levels' changed layouts names each level's edit (TOP_METAL_EDIT, PARTITION_METAL_EDIT).
 $(M)/metal.inputs: | metal-edit-given
 
 .PHONY: metal-edit-given
 metal-edit-given:
-	@test "$(origin METAL_EDIT)" = "command line" -a -n "$(METAL_EDIT)" \
+	@test "$(origin METAL_EDIT)" = "command line" -o "$(origin TOP_METAL_EDIT)" = "command line" \
 		|| { echo "metal: no edit file; give one on make's command line (make metal-top METAL_EDIT=FILE)"; exit 1; }
-	@test -s "$(METAL_EDIT)" || { echo "metal: edit file $(METAL_EDIT) is missing or empty"; exit 1; }
+	@test -s "$(TOP_METAL_EDIT)" || { echo "metal: edit file $(TOP_METAL_EDIT) is missing or empty"; exit 1; }
 
 # A session of the stage: step, log
-metal_session = FLOW_HOOKS=$(LAYOUT_OPTIONS) $(extraction_settings) METAL_STEP=$(1) METAL_START=$(METAL_START) METAL_EDIT=$(METAL_EDIT) \
+metal_session = FLOW_HOOKS=$(LAYOUT_OPTIONS) $(extraction_settings) METAL_STEP=$(1) METAL_START=$(METAL_START) METAL_EDIT=$(TOP_METAL_EDIT) \
 	$(call layout,flow/teq_top/metal.tcl,$(M)/$(1).log) > /dev/null \
 	|| { grep -h '^metal:\|ERROR\|Error' $(M)/$(1).log | tail -20; rm -f $(METAL_VIEWS); exit 1; }
 
