@@ -60,6 +60,22 @@ hand-off behind.
      - ``budgets.rst``, the Port budgets document
      -
 
+Release 3.1 is handed over beside release 3.0, in ``build/handoff/3.1/``,
+with the same files built the same way from the changed layouts: the changed
+partition's GDS, LEF, Liberty, netlist, SPEF and constraints, the top changed
+to layout revision 3 and assembled with the changed partition's GDS, and their
+flat timing, clock skew and view check (``timing.txt`` against the four
+metal-only configurations). The pins, the outline and the pin tables of both
+levels are release 3.0's, and the changed partition's Liberty views differ from
+release 3.0's only in the sixth digit of a few table values, so a chip that has
+placed release 3.0 takes release 3.1 by swapping the GDS and netlists of both
+levels, and the SPEF, Liberty and constraints with them. Both releases have
+the same base layers, so one set of base masks serves both, and the metal and
+via masks decide which one a part is. Firmware tells them apart by ``INFO``
+bits 7:4 at APB address 0x0000, which read 2 on release 3.0 and 3 on release
+3.1, and reads ``STALL`` (partition ``INFO`` bit 8) only on revision 3 and
+later (Interface, section Partition registers).
+
 The corners are the kit's ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
 ``fast_1p32V_m40C`` (the SRAMs' fast view is the kit's ``fast_1p32V_m55C``).
 
