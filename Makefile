@@ -331,7 +331,7 @@ $(call handoff_sdc,$(TOP_RELEASE)) &: $(TOP_RELEASE)/handoff/sdc.inputs
 HANDOFF_SIGNOFF := $(BUILD)/signoff/handoff
 
 define signoff_slack
-$(HANDOFF_SIGNOFF)_$(1)$(2)/report.json: $(4) $(5) $(SIGNOFF_SDC) $(3) $(3:.toml=.limits.toml)
+$(HANDOFF_SIGNOFF)_$(1)$(2)/report.json: $(4) $(5) $(SIGNOFF_SDC) $(3) $(subst _metal.limits,.limits,$(3:.toml=.limits.toml))
 	@mkdir -p $$(@D)
 	signoff run $(3) --only slack --out $$(@D) -j $(PNR_THREADS) > $$(@D).log 2>&1 \
 		|| { tail -5 $$(@D).log; rm -f $$@; exit 1; }
