@@ -27,6 +27,34 @@ teq_partition_130,setup_slack_ns,0.330871
 teq_partition_130,synth_cells,16979
 teq_partition_130,timed_endpoints,11802
 teq_partition_130,wire_length_um,1.07088e+06
+teq_partition_130_metal,bench_sample_cycles,44
+teq_partition_130_metal,bench_select_latency,14
+teq_partition_130_metal,cell_area_um2,335325
+teq_partition_130_metal,core_area_um2,1.02337e+06
+teq_partition_130_metal,die_area_um2,1.02786e+06
+teq_partition_130_metal,excepted_endpoints,0
+teq_partition_130_metal,exceptions,4
+teq_partition_130_metal,hold_slack_ns,0.123902
+teq_partition_130_metal,period_ns,7.692
+teq_partition_130_metal,power_mw,17.5577
+teq_partition_130_metal,setup_slack_ns,0.329559
+teq_partition_130_metal,synth_cells,16957
+teq_partition_130_metal,timed_endpoints,11808
+teq_partition_130_metal,wire_length_um,1.07243e+06
+teq_partition_metal,bench_sample_cycles,44
+teq_partition_metal,bench_select_latency,14
+teq_partition_metal,cell_area_um2,335325
+teq_partition_metal,core_area_um2,1.02337e+06
+teq_partition_metal,die_area_um2,1.02786e+06
+teq_partition_metal,excepted_endpoints,0
+teq_partition_metal,exceptions,4
+teq_partition_metal,hold_slack_ns,0.123902
+teq_partition_metal,period_ns,8.695
+teq_partition_metal,power_mw,15.8256
+teq_partition_metal,setup_slack_ns,0.448267
+teq_partition_metal,synth_cells,16957
+teq_partition_metal,timed_endpoints,11808
+teq_partition_metal,wire_length_um,1.07243e+06
 teq_top,bench_sample_cycles,44
 teq_top,bench_select_latency,14
 teq_top,cell_area_um2,550420
@@ -57,3 +85,33 @@ teq_top_130,setup_slack_ns,0.416572
 teq_top_130,synth_cells,23926
 teq_top_130,timed_endpoints,22466
 teq_top_130,wire_length_um,2.35437e+06
+teq_top_130_metal,bench_sample_cycles,44
+teq_top_130_metal,bench_select_latency,14
+teq_top_130_metal,cell_area_um2,550420
+teq_top_130_metal,core_area_um2,6.16783e+06
+teq_top_130_metal,die_area_um2,6.1861e+06
+teq_top_130_metal,excepted_endpoints,377
+teq_top_130_metal,exceptions,13
+teq_top_130_metal,hold_slack_ns,0.12453
+teq_top_130_metal,max_delays_ns,46.387
+teq_top_130_metal,period_ns,7.692
+teq_top_130_metal,power_mw,87.1151
+teq_top_130_metal,setup_slack_ns,0.416572
+teq_top_130_metal,synth_cells,24176
+teq_top_130_metal,timed_endpoints,22466
+teq_top_130_metal,wire_length_um,2.35436e+06
+teq_top_metal,bench_sample_cycles,44
+teq_top_metal,bench_select_latency,14
+teq_top_metal,cell_area_um2,550420
+teq_top_metal,core_area_um2,6.16783e+06
+teq_top_metal,die_area_um2,6.1861e+06
+teq_top_metal,excepted_endpoints,377
+teq_top_metal,exceptions,13
+teq_top_metal,hold_slack_ns,0.12453
+teq_top_metal,max_delays_ns,38.695
+teq_top_metal,period_ns,8.695
+teq_top_metal,power_mw,78.5269
+teq_top_metal,setup_slack_ns,1.41957
+teq_top_metal,synth_cells,24176
+teq_top_metal,timed_endpoints,22466
+teq_top_metal,wire_length_um,2.35436e+06
