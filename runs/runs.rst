@@ -82,6 +82,14 @@ Date        Level          Stage reached    WNS (ns)    TNS (ns)   Hold (ns)  Ov
 2026-12-24  teq_partition  metal rehearsal  +0.331      0          +0.124     --        0       335,325 um2
 2026-12-24  teq_top        3.1 lockstep     --          --         --         --        --      --
 2026-12-24  teq_partition  3.1 lockstep     --          --         --         --        --      --
+2026-12-24  teq_partition  ECO 2, metal     +0.329      0          +0.124     --        0       335,325 um2
+2026-12-24  teq_top        revision 3       +0.416      0          +0.122     --        0       550,420 um2
+2026-12-24  teq_partition  3.1, 115 MHz     +0.448      0          +0.124     --        0       335,325 um2
+2026-12-24  teq_partition  3.1, 130 MHz     +0.330      0          +0.124     --        0       335,325 um2
+2026-12-24  teq_top        3.1, 115 MHz     +1.420      0          +0.125     --        0       550,420 um2
+2026-12-24  teq_top        3.1, 130 MHz     +0.417      0          +0.125     --        0       550,420 um2
+2026-12-24  both levels    3.1 flat, 115    +1.333      0          +0.123     --        --      --
+2026-12-24  both levels    3.1 flat, 130    +0.330      0          +0.123     --        --      --
 ==========  =============  ===============  ==========  =========  =========  ========  ======  ===========
 
 Timing is at the slow corner with ideal clocks and wires estimated from the placement. Overflow
@@ -213,3 +221,11 @@ a15e1c7 (record "Lockstep comparison of release 3.1 with release 3.0"). The 16 r
 1,536,595 ``clk`` cycles compared, STALL differed in 968 masked ``apb_clk`` cycles at the top and
 9,376 ``clk`` cycles at the partition, and with the masks off every run of ``make
 lockstep-3.0-bad`` stopped inside a mask.
+
+The rows from "ECO 2, metal" on are release 3.1 (record "ECO 2 in metal"). The first two are the
+metal-only stages of both levels on the stage's own extraction at 130 MHz, the partition with
+ECO 2 (28 nets changed, 37 rerouted) and the top with layout revision 3 (2 changed, 3
+rerouted), each with the router's checker over the whole changed layout. The four "3.1" rows are
+the whole sign-off runs of the four metal-only configurations, which wrote their rows of
+``runs/signoff.csv``, and the two flat rows are ``make own-checks-3.1`` on the changed layouts.
+
