@@ -699,7 +699,8 @@ counts; and the IR-drop share.
      - serious
      - The bench patch ``eco/eco_2/bench.patch`` expects revision 3 and
        models ``STALL``.
-     - bench check of the four metal-only configurations
+     - bench check of the four metal-only configurations, 16 of 16 items at
+       the top and 10 of 10 at the partition in their whole runs
    * - E3
      - No run sets, reads or clears ``STALL``. The link bench never stalls
        the probe link with samples waiting, and the runs that stall it never
@@ -712,7 +713,9 @@ counts; and the IR-drop share.
        write of 1 and of 0, a clear during a stall that goes on, ``rst_n``
        in mid-stall and the first access after the clear. Each check is seen
        to fail on release 3.0's RTL.
-     - the bench patch's ``test=stall`` run, and mutants on the patched RTL
+     - the bench patch's ``test=stall`` run, in which seven checks fire on
+       release 3.0's RTL and each spoiled copy of ``make bench-eco-bad`` fails
+       a check, and the mutants of the metal-only configurations' runs
    * - E4
      - The scan shift and flat timing checks read release 3.0's netlists and
        the chain lengths of the stitching report, so on the changed layouts
@@ -722,7 +725,9 @@ counts; and the IR-drop share.
      - The own checks run on the changed layouts as well, with each chain's
        length traced in the changed netlist and checked against the report
        and the change.
-     - ``make own-checks-3.1``
+     - ``make own-checks-3.1``: every chain traced and shifted at its new
+       length (639 flops in partition chain 2), and flat timing with the
+       changed partition in all four instances at both grades
    * - E5
      - The plan says that no port path changes, but the stage releases
        ``u_config.req_wdata[1]``, whose Metal3 lies over the new flop's
