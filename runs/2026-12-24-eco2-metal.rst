@@ -100,14 +100,14 @@ Release 3.1's views are now committed in ``views/3.1`` (``make views-3.1``), and
 configurations compare with them. Every other check passed in those runs. The runs that count
 were then made at ``--release`` in the working tree, which took 60 minutes for the four:
 
-==========================  ===============  =========  =========  ========  =======  =======
-Configuration               Verdict          Setup      Hold       Power     IR drop  Mutants
-==========================  ===============  =========  =========  ========  =======  =======
-``teq_partition_metal``     PASS, 33 checks  +0.448 ns  +0.124 ns  15.83 mW  0.034%   27 of 30
-``teq_partition_130_metal`` PASS, 33 checks  +0.330 ns  +0.124 ns  17.56 mW  0.038%   27 of 30
-``teq_top_metal``           PASS, 34 checks  +1.420 ns  +0.125 ns  78.53 mW  0.23%    26 of 30
-``teq_top_130_metal``       PASS, 34 checks  +0.417 ns  +0.125 ns  87.12 mW  0.26%    26 of 30
-==========================  ===============  =========  =========  ========  =======  =======
+===========================  ===============  =========  =========  ========  =======  =======
+Configuration                Verdict          Setup      Hold       Power     IR drop  Mutants
+===========================  ===============  =========  =========  ========  =======  =======
+``teq_partition_metal``      PASS, 33 checks  +0.448 ns  +0.124 ns  15.83 mW  0.034%   27 of 30
+``teq_partition_130_metal``  PASS, 33 checks  +0.330 ns  +0.124 ns  17.56 mW  0.038%   27 of 30
+``teq_top_metal``            PASS, 34 checks  +1.420 ns  +0.125 ns  78.53 mW  0.23%    26 of 30
+``teq_top_130_metal``        PASS, 34 checks  +0.417 ns  +0.125 ns  87.12 mW  0.26%    26 of 30
+===========================  ===============  =========  =========  ========  =======  =======
 
 Setup is at the slow corner and hold at the fast one. Release 3.0 gave +0.449, +0.331, +1.420 and
 +0.417 ns and 15.86, 17.60, 78.54 and 87.13 mW in the same four runs. The frozen figures were
