@@ -98,7 +98,8 @@ partition's verdict::
 
 Release 3.1's views are now committed in ``views/3.1`` (``make views-3.1``), and the
 configurations compare with them. Every other check passed in those runs. The runs that count
-were then made at ``--release`` in the working tree, which took 60 minutes for the four:
+were then made at ``--release`` in the working tree at commit 1f661a1, which took 60 minutes for
+the four:
 
 ===========================  ===============  =========  =========  ========  =======  =======
 Configuration                Verdict          Setup      Hold       Power     IR drop  Mutants
