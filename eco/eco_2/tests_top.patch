@@ -13,8 +13,8 @@ diff -ruN a/tb/teq_tb.sv b/tb/teq_tb.sv
  
 +  `include "teq_tb_top_tests.svh"
    `include "teq_tb_runs.svh"
+   `include "teq_tb_lane_tests.svh"
  
-   // Watchdog
 diff -ruN a/tb/teq_tb_runs.svh b/tb/teq_tb_runs.svh
 --- a/tb/teq_tb_runs.svh
 +++ b/tb/teq_tb_runs.svh
