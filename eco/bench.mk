@@ -1,5 +1,5 @@
-# The patched bench on the patched RTL: every run of each grade's design file at that grade's
-# period, three side by side, and the stall run on RTL without the bit or with it spoiled
+# The patched bench on the patched RTL: every run of each grade's design files, top and partition,
+# at that grade's period, three side by side, and the stall run on RTL without the bit or with it spoiled
 
 # At 7.692 ns the running run fails in the simulator, as release 3.0's bench does there (record
 # "Hand-off of both grades"). It passes in Verilator, which sign-off runs, so it is left failing here.
@@ -21,7 +21,8 @@ bench-eco: $(ECO_DESIGNS)
 	rm -rf $(ECO_BENCH) && mkdir -p $(ECO_BENCH)
 	@$(call eco_bench_list,$(E)/src) > $(ECO_BENCH)/bench.f
 	@for grade in $(ECO_GRADES); do mkdir -p $(ECO_BENCH)/$$grade; period=$$(jq -r '.clocks[0].period_ns' $(E)/$$grade.json); \
-	  jq -r '.bench.plusargs[]' $(E)/$$grade.json | sed "s|^|$(ECO_BENCH)/bench.f $(ECO_BENCH)/$$grade $$period |"; done > $(ECO_BENCH)/runs.txt
+	  jq -r '.bench.plusargs[]' $(E)/$$grade.json $(E)/$$(echo $$grade | sed s/top/partition/).json | awk '!seen[$$0]++' \
+	  | sed "s|^|$(ECO_BENCH)/bench.f $(ECO_BENCH)/$$grade $$period |"; done > $(ECO_BENCH)/runs.txt
 	@echo "bench-eco: $$(wc -l < $(ECO_BENCH)/runs.txt) runs, $(ECO_RUNS_AT_ONCE) at a time"
 	@xargs -P $(ECO_RUNS_AT_ONCE) -L 1 sh -c '$(eco_bench_run)' < $(ECO_BENCH)/runs.txt
 	@failed=0; for grade in $(ECO_GRADES); do for status in $(ECO_BENCH)/$$grade/*.status; do run=$${status%.status}; \
