@@ -119,8 +119,68 @@ history's read strobe, a lane's product selector and two of the lanes' update an
 controls, as in release 3.0, and one new one, the configuration's response ready stuck at 0 in
 ``rsp_next``, in the partition, and at the top the history's write slot compare, ``cfg_start``
 without a reset, a bit of ``order_clear`` and ``cfg_start`` in the router. None lies in the ECO's
-logic. The new survivor was not analysed further and no test was added for it, so it stands
-as a listed weakness.
+logic. Each survivor was then traced through the RTL, as the next section gives.
+
+Surviving mutants and the tests added
+-------------------------------------
+
+Release 3.1's bench is a patch, so unlike release 3.0's locked bench it can take new tests. We
+traced each survivor of the runs above to the top's ports. Three change what the ports show and
+now have a test in ``eco/eco_2/tests_lanes.patch`` or ``tests_top.patch``. The others change
+only internal state or power, or a handshake that the top never applies, so no stimulus at the
+ports can show them and they get a written reason instead.
+
+The new ``lanes`` run sends single samples of one line into a sweep of that line, with step 0 and
+every delay 0. The samples 8, 100, -100 and -92 make the error of one training pass exactly 0
+while tap 2 holds 8, the next sample falls into candidate 4's test, whose capture shows the taps,
+and candidate 5, whose test saw no pass of the line, is made the winner, so its snapshot as the
+clear left it must give 0. Each result is checked against its value worked out by hand (32, 400,
+-400, -368, 7948 and 0) as well as against the model. The order run now ends with a lone bin 31
+on every line, each of which breaks the order, reads ``ORDER`` back as 0xffffffff after 100
+cycles and clears it under a random mask and then the rest.
+
+=======  =====  ==============================================  ===============================
+Mutant   Level  Change                                          Now
+=======  =====  ==============================================  ===============================
+20       part.  lane 4's product tap, bit 3 of tap 2, stuck 0   caught by ``lanes`` (7903, not
+                                                                7948)
+109      part.  coefficient memory 1's ``probe_here`` stuck 1   caught by ``lanes`` (4024, not 0)
+23       top    ``order_clear[11]`` inverted in the hold term   caught by ``order`` (0xfffff7ff)
+9        part.  history read strobe stuck at 1                  unobservable, power only
+21, 105  part.  a lane's update held open four more slots       unobservable
+103      part.  lane 2's product enable outside its slots       unobservable, power only
+100      part.  response ready stuck 0 in ``rsp_next``          unobservable at the top
+3        top    history write one slot later                    unobservable
+5        top    ``cfg_start`` without a reset                   unobservable
+25       top    router's response ready held outside a wait     unobservable
+=======  =====  ==============================================  ===============================
+
+The reasons, briefly:
+
+* 9: the history's capture register then loads in every cycle. Every value used in slots 2 to 17
+  was captured right after a read as before, and those of slots 0 and 1 reach no lane update.
+* 21 and 105: only tap 0 is clocked again, after its word has been written back, and the next
+  word's load overwrites it before any product reads it. No port reads the tap registers.
+* 103: the product register loads in slots 1 to 3 and 40 to 43, where the accumulator is closed.
+  Slot 8 overwrites it before the first accumulation, and the error sign is stored in slot 38.
+* 100: the partition's response ready is its response slice's input ready, which falls only
+  while the slice holds a word that the router has not taken. The router keeps the partition's
+  ready high from its request until the answer, one request at a time, so that never happens.
+  The partition's link bench catches this mutant, but an extra bench does not count at a release.
+* 3: the history's write address and data load only at a pass start (slot 43 or later), no read
+  falls in slots 16 or 17, and the next read of the word comes at least 27 cycles later.
+* 5: ``cfg_start`` still loads a term that the core reset clears, so it is 0 from the first edge
+  of a reset, and the router that reads it stays in reset two edges longer.
+* 25: a partition answers only a request, and the router waits from the request to the answer,
+  so the response slice is empty whenever the two versions differ, and an empty slice gives the
+  same ready either way.
+
+Outside the project, a copy of the bench held each of 3, 5 and 25 beside the unmutated top on the
+same inputs and compared every output at each falling edge of both clocks. It found no difference
+in any of the 12 runs, also with 10 resets placed exactly in the cycle in which ``cfg_start`` is
+high, and it flagged 23. That copy reaches inside the design, which the bench must not, so it is
+not kept. A Verilator build of the partition's mutated RTL showed the ``lanes`` run failing on
+20 and 109 alone.
 
 Flat timing
 -----------
