@@ -182,6 +182,30 @@ high, and it flagged 23. That copy reaches inside the design, which the bench mu
 not kept. A Verilator build of the partition's mutated RTL showed the ``lanes`` run failing on
 20 and 109 alone.
 
+Release run from a fresh clone
+------------------------------
+
+With the added tests in, release 3.1 is commit e10c3ce. A fresh clone of it, with no build folder
+and an empty home, ran ``make signoff handoff SIGNOFF_RECORD=--release`` in 149 minutes and exited
+0. The clone of 548d42a, the same layouts and configurations with the bench before the added
+tests, ran the same call in 145 minutes. Both ran beside other jobs.
+
+===========================  ==========================  ========================
+Configuration                e10c3ce                     548d42a
+===========================  ==========================  ========================
+``teq_partition_metal``      PASS, 32 checks, 28 of 30   PASS, 32 checks, 27 of 30
+``teq_partition_130_metal``  PASS, 32 checks, 28 of 30   PASS, 32 checks, 27 of 30
+``teq_top_metal``            PASS, 33 checks, 27 of 30   PASS, 33 checks, 26 of 30
+``teq_top_130_metal``        PASS, 33 checks, 27 of 30   PASS, 33 checks, 26 of 30
+===========================  ==========================  ========================
+
+The last figure is the mutants caught over all modules. The control mutants were 17 of 20 in
+both partition configurations of e10c3ce (17 and 16 at 548d42a) and 20 of 20 at the top. Setup,
+hold and power equal the table above to the last digit, and release 3.0's four configurations
+passed in both clones with 31 and 32 checks. The routed and changed DEF and GDS of both levels
+are byte-equal to the working build's, every own check of both releases passed, and the
+hand-off's 48 timing rows of each release came within 1 ps of sign-off.
+
 Flat timing
 -----------
 
@@ -212,4 +236,5 @@ What failed or went unchecked
   does not take. Equivalence holds the layout to the RTL, in which the set wins.
 * The top's metal-only stage read release 3.0's partition LEF and Liberty, whose pins equal the
   changed partition's. Sign-off, flat timing and the top's GDS read the changed partition's.
-* No fresh clone of release 3.1 was run at ``--release``, and nothing was run on silicon.
+* Nothing was run on silicon. Sign-off's lock comparison does not apply in a fresh clone
+  outside the project's workspace, so the clones ran one check fewer than the working tree.

@@ -34,6 +34,12 @@ Results
 comparisons, since the stimulus is the same. The bench's runs are the eleven of
 the copy's design file.
 
+In the fresh clone of release 3.1's commit e10c3ce, ``make lockstep-3.0`` passed 17 of 17 runs.
+The copy's design file then held twelve runs, the stall run and the longer order run among them.
+At the top's APB port the partitions' bit 8 of ``INFO`` differed in 547 of 1,228 masked
+``apb_clk`` cycles in the stall run and in none in the other runs, and the revision field
+differed in every masked cycle.
+
 .. list-table::
    :header-rows: 1
 
@@ -112,9 +118,7 @@ Not covered
 -----------
 
 * The masked bits are not checked. STALL's set and clear rules, and a clear
-  that meets a set, are left to the bench of release 3.1, which does not exist
-  yet. When it lands, its runs drive the current copy and need a new run of
-  ``make lockstep-3.0``.
+  that meets a set, are left to the stall run of release 3.1's bench.
 * Driven by the reference, the bench of release 3.0 judges release 3.0's
   responses, so it sees the ECO only through the port comparison.
 * The other limits of the record "Lockstep comparison with releases 1.2 and
