@@ -70,7 +70,9 @@
       "+test=latency +seed=3",
       "+test=backpressure +seed=7",
       "+test=resets +seed=8",
-      "+test=firmware +seed=10"
+      "+test=firmware +seed=10",
+      "+test=stall +seed=12",
+      "+test=lanes +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

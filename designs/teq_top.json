@@ -86,7 +86,8 @@
       "+test=resets +seed=8",
       "+test=order +seed=9",
       "+test=firmware +seed=10",
-      "+test=running +seed=11"
+      "+test=running +seed=11",
+      "+test=stall +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -10,8 +10,11 @@ module teq_tb;
   int candidates = 8;
   localparam int LINES_ALL = 32;
 
-  // INFO bits 7:4 in layout revision 2 (Interface document, section APB registers)
-  localparam int LAYOUT_REVISION = 2;
+  // INFO bits 7:4 in layout revision 3 (Interface document, section APB registers)
+  localparam int LAYOUT_REVISION = 3;
+
+  // STALL in partition INFO, release 3.1 on (Interface document, section Partition registers)
+  localparam int STALL_BIT = 8;
 
   // Loop bounds are variables, since the simulator's compiler unrolls loops
   // of constant bounds together with the tasks inlined into them, and the
@@ -212,6 +215,7 @@ module teq_tb;
   int marker_order [PARTITIONS][$];
   longint result_delay_worst = 0;
   longint last_result [PARTITIONS] = '{default: 0};
+  bit probe_link_held [PARTITIONS] = '{default: 0};
 
   // Failure
 
@@ -251,6 +255,7 @@ module teq_tb;
       score_before[line][c] = -1;
     end
     foreach (best_changed[line]) best_changed[line] = -1000;
+    foreach (probe_link_held[p]) probe_link_held[p] = 0;
     foreach (issue_cycle[line]) begin
       issue_cycle[line] = -1;
       selected_mode[line] = 0;
@@ -485,6 +490,12 @@ module teq_tb;
       end
       prb_ready[p] <= !probe_stall[p] && $urandom_range(99) < probe_ready_pct[p];
     end
+  end
+
+  // Probe links seen low since the last core reset
+  always @(posedge clk) begin
+    for (int p = 0; p < PARTITIONS; p++)
+      if (rst_n && !core_in_reset && prb_ready[p] !== 1'b1) probe_link_held[p] = 1;
   end
 
   // APB master
@@ -911,8 +922,12 @@ module teq_tb;
     for (int p = 0; p < partition_count; p++) begin
       int lanes;
       reg_read(partition_address(p, 16'h012), lanes);
-      if (lanes != candidates)
-        fail($sformatf("INFO reads %0d candidates per line at the top, but partition %0d has %0d lanes", candidates, p, lanes));
+      if ((lanes & 4'hf) != candidates)
+        fail($sformatf("INFO reads %0d candidates per line at the top, but partition %0d has %0d lanes", candidates, p, lanes & 4'hf));
+      if (lanes[STALL_BIT])
+        fail($sformatf("STALL of partition %0d reads 1 after reset, expected 0", p));
+      if ((lanes & ~(32'h000f | (1 << STALL_BIT))) != 0)
+        fail($sformatf("INFO of partition %0d reads 0x%04x, but only bits 8 and 3:0 are defined", p, lanes));
     end
     if (candidates < 6 || candidates > 10) fail($sformatf("INFO reads %0d candidates, outside 6 to 10", candidates));
     scores = new(candidates);
@@ -1016,7 +1031,9 @@ module teq_tb;
     for (int word = 0; word < (candidates + 1) / 2; word++) reg_check(16'h1000 + 4 * (line * 8 + word));
   endtask
 
+  `include "teq_tb_top_tests.svh"
   `include "teq_tb_runs.svh"
+  `include "teq_tb_lane_tests.svh"
 
   // Watchdog
   longint watchdog_cycles = 400000;
@@ -1035,6 +1052,7 @@ module teq_tb;
     foreach (part[p]) part[p] = new(candidates, $sformatf("partition %0d", p));
     models_reset();
     run_test();
+    final_stall_check();
     $display("BENCH PASS");
     $finish;
   end

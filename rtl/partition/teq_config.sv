@@ -11,6 +11,7 @@ module teq_config #(
   input  logic                       rst_n,
   input  logic                       scan_en,
   input  logic                       clear_done,
+  input  logic                       stall_set,
 
   input  logic                       cfg_req_valid,
   output logic                       cfg_req_ready,
@@ -102,6 +103,7 @@ module teq_config #(
 
   // register read
   logic [15:0] reg_rdata;
+  logic        stall;
 
   always_comb begin
     reg_rdata = '0;
@@ -118,6 +120,7 @@ module teq_config #(
     end
     if (req_addr == INFO_ADDR) begin
       reg_rdata[3:0] = 4'(CANDIDATES);
+      reg_rdata[8]   = stall;
     end
   end
 
@@ -143,6 +146,20 @@ module teq_config #(
   logic reg_write;
 
   assign reg_write = reg_access && req_write;
+
+  // probe stall, sticky until a write of one to INFO bit 8
+  // A set in the cycle of the clear wins, so no stall cycle is lost.
+  logic stall_clear;
+
+  assign stall_clear = reg_write && (req_addr == INFO_ADDR) && req_wdata[8];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stall <= 1'b0;
+    end else begin
+      stall <= stall_set || (stall && !stall_clear);
+    end
+  end
 
   for (genvar c = 0; c < CANDIDATES; c++) begin : g_delay
     logic       delay_clk;

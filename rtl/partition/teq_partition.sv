@@ -97,6 +97,7 @@ module teq_partition #(
   logic [3:0]                 cfg_step;
   logic [7:0]                 cfg_train;
   logic [CANDIDATES-1:0][5:0] cfg_delay;
+  logic                       stall_set;
 
   teq_config #(
     .CANDIDATES (CANDIDATES)
@@ -105,6 +106,7 @@ module teq_partition #(
     .rst_n         (reset_n),
     .scan_en       (scan_en),
     .clear_done    (clear_done),
+    .stall_set     (stall_set),
     .cfg_req_valid (cfg_req_valid),
     .cfg_req_ready (cfg_req_ready),
     .cfg_req_write (cfg_req_write),
@@ -147,6 +149,7 @@ module teq_partition #(
     .sample_data      (head_data),
     .sample_take      (pass_start),
     .result_room      (result_room),
+    .stall_set        (stall_set),
     .cfg_step         (cfg_step),
     .cfg_train        (cfg_train),
     .cfg_delay        (cfg_delay),

@@ -18,6 +18,7 @@ module teq_pass_sequencer #(
   input  logic [11:0]                sample_data,
   output logic                       sample_take,
   input  logic                       result_room,
+  output logic                       stall_set,
 
   input  logic [3:0]                 cfg_step,
   input  logic [7:0]                 cfg_train,
@@ -56,6 +57,9 @@ module teq_pass_sequencer #(
 
   // pass start and slot counter
   assign sample_take = clear_done && sample_valid && result_room && (slot >= LAST_SLOT);
+
+  // a sample held back by the probe queue alone
+  assign stall_set = clear_done && sample_valid && !result_room && (slot >= LAST_SLOT);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
