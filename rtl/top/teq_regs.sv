@@ -123,7 +123,7 @@ module teq_regs #(
   assign order_clear = order_strobe ? access_wdata : '0;
 
   // layout revision, raised by every metal-only revision
-  localparam logic [3:0] LAYOUT_REVISION = 4'd3;
+  localparam logic [3:0] LAYOUT_REVISION = 4'd4;
 
   logic [3:0] revision;
 
