@@ -60,11 +60,14 @@ module teq_config #(
   assign complete    = reg_access || target_done;
 
   // request register
+  // The gate opens whenever a request may be taken, since cfg_req_valid comes
+  // from the port too late for a gate's enable. The register then holds the
+  // bus of an idle cycle, which nothing reads until a request is held.
   logic req_clk;
 
   teq_clock_gate u_req_gate (
     .clk     (clk),
-    .enable  (accept),
+    .enable  (cfg_req_ready),
     .scan_en (scan_en),
     .gclk    (req_clk)
   );

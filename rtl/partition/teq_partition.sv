@@ -291,29 +291,31 @@ module teq_partition #(
   logic [1:0] marker_mode;
   logic [3:0] marker_cand;
   logic       marker_taken;
+  logic [2:0] marker_taken_line;
 
   teq_selection #(
     .CANDIDATES (CANDIDATES)
   ) u_selection (
-    .clk          (clk),
-    .rst_n        (reset_n),
-    .scan_en      (scan_en),
-    .clear_done   (clear_done),
-    .sel_valid    (sel_valid),
-    .sel_ready    (sel_ready),
-    .sel_line     (sel_line),
-    .sel_cand     (sel_cand),
-    .sel_mode     (sel_mode),
-    .pass_line    (pass_line),
-    .pass_sample  (pass_sample),
-    .line_mode    (line_mode),
-    .line_cand    (line_cand),
-    .line_capture (line_capture),
-    .marker_valid (marker_valid),
-    .marker_line  (marker_line),
-    .marker_mode  (marker_mode),
-    .marker_cand  (marker_cand),
-    .marker_taken (marker_taken)
+    .clk               (clk),
+    .rst_n             (reset_n),
+    .scan_en           (scan_en),
+    .clear_done        (clear_done),
+    .sel_valid         (sel_valid),
+    .sel_ready         (sel_ready),
+    .sel_line          (sel_line),
+    .sel_cand          (sel_cand),
+    .sel_mode          (sel_mode),
+    .pass_line         (pass_line),
+    .pass_sample       (pass_sample),
+    .line_mode         (line_mode),
+    .line_cand         (line_cand),
+    .line_capture      (line_capture),
+    .marker_valid      (marker_valid),
+    .marker_line       (marker_line),
+    .marker_mode       (marker_mode),
+    .marker_cand       (marker_cand),
+    .marker_taken      (marker_taken),
+    .marker_taken_line (marker_taken_line)
   );
 
   // probe filter
@@ -353,28 +355,29 @@ module teq_partition #(
 
   // probe output
   teq_probe_output u_probe_output (
-    .clk          (clk),
-    .rst_n        (reset_n),
-    .scan_en      (scan_en),
-    .pass_start   (pass_start),
-    .result_room  (result_room),
-    .result_push  (result_push),
-    .result_data  (result_data),
-    .result_line  (result_line),
-    .result_mode  (result_mode),
-    .result_cand  (result_cand),
-    .marker_valid (marker_valid),
-    .marker_line  (marker_line),
-    .marker_mode  (marker_mode),
-    .marker_cand  (marker_cand),
-    .marker_taken (marker_taken),
-    .prb_valid    (prb_valid),
-    .prb_ready    (prb_ready),
-    .prb_data     (prb_data),
-    .prb_line     (prb_line),
-    .prb_cand     (prb_cand),
-    .prb_mode     (prb_mode),
-    .prb_marker   (prb_marker)
+    .clk               (clk),
+    .rst_n             (reset_n),
+    .scan_en           (scan_en),
+    .pass_start        (pass_start),
+    .result_room       (result_room),
+    .result_push       (result_push),
+    .result_data       (result_data),
+    .result_line       (result_line),
+    .result_mode       (result_mode),
+    .result_cand       (result_cand),
+    .marker_valid      (marker_valid),
+    .marker_line       (marker_line),
+    .marker_mode       (marker_mode),
+    .marker_cand       (marker_cand),
+    .marker_taken      (marker_taken),
+    .marker_taken_line (marker_taken_line),
+    .prb_valid         (prb_valid),
+    .prb_ready         (prb_ready),
+    .prb_data          (prb_data),
+    .prb_line          (prb_line),
+    .prb_cand          (prb_cand),
+    .prb_mode          (prb_mode),
+    .prb_marker        (prb_marker)
   );
 
 endmodule

@@ -29,7 +29,8 @@ module teq_selection #(
   output logic [2:0] marker_line,
   output logic [1:0] marker_mode,
   output logic [3:0] marker_cand,
-  input  logic       marker_taken
+  input  logic       marker_taken,
+  input  logic [2:0] marker_taken_line
 );
 
   // input register
@@ -107,7 +108,10 @@ module teq_selection #(
   logic [7:0] marker_sent;
   logic [7:0] capture_used;
 
-  assign marker_want  = marker_pending | in_hit;
+  // The probe output reports a take one cycle late, with its line, so the
+  // pending bit of that line is cleared here before this cycle's hits.
+  assign marker_sent  = marker_taken ? (8'd1 << marker_taken_line) : 8'd0;
+  assign marker_want  = (marker_pending & ~marker_sent) | in_hit;
   assign marker_valid = (marker_want != 8'd0);
 
   always_comb begin
@@ -119,7 +123,6 @@ module teq_selection #(
     end
   end
 
-  assign marker_sent  = marker_taken ? (8'd1 << marker_line) : 8'd0;
   assign capture_used = pass_sample ? (8'd1 << pass_line) : 8'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -127,7 +130,7 @@ module teq_selection #(
       marker_pending  <= '0;
       capture_pending <= '0;
     end else begin
-      marker_pending <= marker_want & ~marker_sent;
+      marker_pending <= marker_want;
       for (int line = 0; line < 8; line++) begin
         if (in_hit[line]) begin
           capture_pending[line] <= (new_mode == 2'd1);
