@@ -84,6 +84,40 @@ module teq_top #(
     .rst_n_out (apb_core_rst_n)
   );
 
+  // partition resets
+  // Each partition takes rst_n from a synchronizer of its own beside its pin, so
+  // the wire into the pin is a clocked path that the top's constraints bound by
+  // the pin's budget. The partition's own synchronizer follows it.
+  logic [3:0] part_rst_n;
+
+  teq_reset_sync u_part0_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (part_rst_n[0])
+  );
+
+  teq_reset_sync u_part1_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (part_rst_n[1])
+  );
+
+  teq_reset_sync u_part2_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (part_rst_n[2])
+  );
+
+  teq_reset_sync u_part3_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (part_rst_n[3])
+  );
+
   // rst_n as the APB half sees it: low at once, high two apb_clk cycles after release
   logic apb_core_up;
 
@@ -466,7 +500,7 @@ module teq_top #(
   // partitions
   teq_partition u_part0 (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (part_rst_n[0]),
     .smp_valid     (part_smp_valid[0]),
     .smp_ready     (part_smp_ready[0]),
     .smp_line      (part_smp_data[14:12]),
@@ -499,7 +533,7 @@ module teq_top #(
 
   teq_partition u_part1 (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (part_rst_n[1]),
     .smp_valid     (part_smp_valid[1]),
     .smp_ready     (part_smp_ready[1]),
     .smp_line      (part_smp_data[29:27]),
@@ -532,7 +566,7 @@ module teq_top #(
 
   teq_partition u_part2 (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (part_rst_n[2]),
     .smp_valid     (part_smp_valid[2]),
     .smp_ready     (part_smp_ready[2]),
     .smp_line      (part_smp_data[44:42]),
@@ -565,7 +599,7 @@ module teq_top #(
 
   teq_partition u_part3 (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (part_rst_n[3]),
     .smp_valid     (part_smp_valid[3]),
     .smp_ready     (part_smp_ready[3]),
     .smp_line      (part_smp_data[59:57]),
