@@ -1184,8 +1184,9 @@ Layout revision
 ---------------
 
 ``INFO`` bits 7:4 read the layout revision (Interface, section APB registers),
-which is 3 in release 3.1, 2 in releases 3.0, 2.0 and 1.2 and 1 in release
-1.1. Each bit has a
+which is 4 in release 4.0, 3 in release 3.1, 2 in releases 3.0, 2.0 and 1.2
+and 1 in release 1.1. Firmware tells release 4.0 from 3.1 and 3.0 by this
+field alone, since 4.0's other visible change, ``STALL``, is also in 3.1. Each bit has a
 tie-high and a tie-low cell (``u_regs.u_revision.g_bit[i].u_one`` and
 ``u_zero``), both kept by synthesis and dont_touch in the flow from the spare
 stage on, so the tie repair after placement leaves them as they are. The spare
@@ -1198,6 +1199,8 @@ counts revisions of the subsystem as a whole. Revision 2 moved bit 0 to its
 tie-low cell and bit 1 to its tie-high cell. Release 2.0's RTL sets the value 2
 in ``teq_regs``, so its new base layout is wired for 2 from the start, and its
 first metal-only revision, ECO 2 in release 3.1 (section ECO 2), makes it 3.
+A new base layout takes the next value in its RTL in the same way, so release
+4.0 is wired for 4, and its first metal-only revision will make it 5.
 
 The metal-only change stage takes an edit of connections on the routed top and
 writes the changed layout beside it (Integration notes, section Spare cells and
@@ -1293,6 +1296,31 @@ and ``make lockstep-2.0`` compares the two at every port. Review row G8 (the
 configuration's request gate on a port signal) is left for a later RTL
 change.
 
+Release 4.0 makes the changes below, each with the reason that its commit
+names (section Release 4.0). The bench changes with them, run by run, as the
+record "Release 4.0" lists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - c05a3f5
+     - ECO 2's patches of release 3.1 folded into ``rtl/`` and ``tb/``
+       unchanged: ``STALL`` and the bench's ECO 2 runs
+     - release 3.1, and its surviving mutants 20, 109 and 23
+   * - cc4ac03
+     - layout revision 4
+     - section Layout revision
+   * - 0c035c8
+     - the request gate on ``cfg_req_ready``, and ``prb_ready`` only at the
+       probe output register's load select
+     - review row G8
+   * - b48d31f
+     - a reset synchronizer per partition at the top
+     - the top's flow left the ``rst_n`` wires into the partitions unbounded
+
 ECO 2
 -----
 
@@ -1303,9 +1331,10 @@ start back, which comes before the sample input stops. The change is made in the
 partition, which the top places four times, from spare cells, and the top's
 own metal-only revision raises the layout revision to 3. Release 3.0's RTL,
 bench and scripts stay as they are, so make still builds its databases. The
-RTL change is the patch ``eco/eco_2/stall_bit.patch`` and the top's revision
-``eco/eco_2/layout_revision.patch``, which make applies to a copy
-(``make eco-sources``).
+RTL change was the patch ``eco/eco_2/stall_bit.patch`` and the top's revision
+``eco/eco_2/layout_revision.patch``, which make applied to a copy. Release 4.0
+carries both in ``rtl/`` (section Release 4.0), and release 3.1 is built from
+its own commit.
 
 Logic
 ~~~~~
@@ -1441,3 +1470,148 @@ revision changed 2 and released 1 in its rehearsal.
 The top's revision is ``tests/metal/layout_revision_2_to_3.edit``, rehearsed
 on release 3.0 (record "Metal-only stage on release 3.0"), applied to the top
 assembled with the changed partition's views and GDS.
+
+Release 4.0
+-----------
+
+Release 4.0 is a new base layout of both levels, built at 7.692 ns as release
+3.0 was, that serves both grades. Its RTL carries ECO 2, and it clears the weak
+spots that the hand-off of release 3.1 still listed, each at its cause, so
+that the next metal-only change starts from a clean base. The partition's
+outline, pins and pin table, the top's outline and the partition placements
+stay as in release 3.0, so the chip's floorplan does not change. The table
+gives each change, its reason, what it touches and the checks that cover it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+     - RTL or scripts
+     - Checks
+   * - ECO 2 in the RTL: ``STALL``, bit 8 of the partition's ``INFO``, as
+       section ECO 2 defines it, and the bench's ECO 2 checks, ``lanes`` run
+       and longer ``order`` run
+     - release 3.1, and its surviving mutants 20, 109 and 23
+     - ``teq_config``, ``teq_pass_sequencer``, ``teq_partition``; ``tb/``
+     - the bench's ``stall`` run and ``make bench-bad``, equivalence,
+       ``make lockstep``
+   * - the configuration's request register is gated by ``cfg_req_ready``,
+       and ``prb_ready`` only selects the probe output register's load
+     - review row G8
+     - ``teq_config``, ``teq_probe_output``, ``teq_selection``,
+       ``teq_partition``
+     - ``make lockstep`` with no difference at any partition port, the
+       partition's link bench, sign-off's slack groups at both grades
+   * - each partition's ``rst_n`` comes from a reset synchronizer of its own
+       at the top, and the top's constraints bound the path into each pin by
+       its budget
+     - the top's flow did not bound the wire from the ``rst_n`` port to the
+       partition pins, and flat timing alone judged it (least headroom
+       0.465 ns at 130 MHz in release 3.0)
+     - ``teq_top``; the top's functional constraints and its flow's
+       path bounds
+     - sign-off's slack groups of the top, flat timing at both grades, the
+       bench's ``resets`` run, ``make lockstep`` with its reset mask
+   * - layout revision 4 in ``INFO`` bits 7:4
+     - section Layout revision
+     - ``teq_regs``; the bench's constant
+     - every bench run's start-up check of ``INFO``
+   * - every spare flop on the ungated clock tree, and Metal2 and Metal3
+       kept clear over every spare cell's output
+     - one partition cluster's flop was off the tree in release 3.0, and
+       clock wires covered the outputs of 10 partition spare gates, two of
+       which ECO 2 could not use
+     - ``flow/common/spares.tcl`` and the metal-only stage
+     - ``make spare-leaves``, ``make spare-distance`` and their failing
+       cases, the metal-only rehearsal
+   * - tests for the sweep's hold logic at 130 MHz and for a ``BEST`` read
+       in the first cycle after a window ends, and the running-bit run in
+       the project's simulator at 7.692 ns
+     - coverage at 130 MHz, and the run's failure in the simulator
+     - ``tb/``
+     - coverage of ``teq_top_130``, ``make bench``
+
+The request gate
+~~~~~~~~~~~~~~~~
+
+The configuration slave holds one request at a time and raises
+``cfg_req_ready`` only while it holds none, so ``cfg_req_ready`` is high in
+exactly the cycles in which a request can be taken. Its gate now opens on
+``cfg_req_ready``, a register, in place of the accept, which took
+``cfg_req_valid`` from the port. While the slave is idle the register loads
+the request bus in every cycle, and after an accept ``cfg_req_ready`` falls,
+so the register keeps the accepted request for as long as it is held. Nothing
+reads the register while no request is held: the target memory's enable and
+every register write take ``held``. The port timing does not change.
+
+The probe output
+~~~~~~~~~~~~~~~~
+
+A valid/ready sender whose outputs are registers must choose its next output
+in the cycle of the handshake, so ``prb_ready`` still selects whether the
+output register loads. That load select is now its only logic. Everything else
+takes ``prb_ready`` from a register, one cycle late: the queue's pop, the
+reservation count that gates a pass start and the marker's take. Each of them
+keeps its registered state as it was before last cycle's load, and corrects it
+in the current cycle by that load, which ``ready_last``, ``shown_last`` and the
+two offer bits of last cycle give. For example, a result that left at edge
+*k* is still in ``queue_first`` during cycle *k + 1*, and the queue's head in
+that cycle is ``queue_second``. The probe output tells the selection block of
+a marker's take in the cycle after it, with the marker's line from
+``prb_line``, and the selection block clears that line's pending bit before it
+adds the hits of the cycle. Every value that the ports, the pass sequencer and
+``STALL`` see is therefore the one of release 3.1 in every cycle, which the
+lockstep comparison with release 3.1 checks at every port. The queue never
+needs a third entry: a result can only be pushed for a pass that holds a
+reservation, and at most two are held.
+
+Partition resets
+~~~~~~~~~~~~~~~~
+
+Each partition instance takes ``rst_n`` from a synchronizer of its own at the
+top (``u_part0_reset`` to ``u_part3_reset``), placed by the flow beside the
+instance's pin, with the same scan bypass as the core's. The wire into the pin
+then starts at a register of the top, as every other crossing does, and the
+top's functional constraints bound it by the pin's budget (7.2 ns at 115 MHz,
+6.3 ns at 130 MHz), so the top's own sign-off fails a late arrival. The
+partition's timing views alone would not, since its synchronizer sits behind
+the pin. The flow bounds the pin by the budget less 0.2 ns, as the other
+partition pins. The partition keeps its own synchronizer, so its interface
+does not change. A partition now leaves reset two ``clk`` cycles after the
+top's core logic, and four after ``rst_n`` rises (Interface, section Resets).
+Both still enter reset at once. We chose a synchronizer per partition over a
+bound on the port-to-pin wire because that bound counts from the clock's root
+while the port delay counts from the mean clock arrival, which made the flow
+fail such pins by 0.26 ns while flat timing left them 2.6 ns (Port budgets,
+section Budgets in the top's flow).
+
+Spare cells
+~~~~~~~~~~~
+
+Every spare flop of both levels is a sink of the ungated tree, and every spare
+cell's output keeps Metal2 and Metal3 clear for a stacked via over the pin,
+by the revision cells' rule, so that a metal-only change can reach any spare
+without rerouting another net. The spare checks report both figures on each
+routed level and fail on a spoiled copy of each.
+
+Metal-only rehearsal
+~~~~~~~~~~~~~~~~~~~~
+
+The metal-only stages of both levels run on release 4.0's routed layouts with
+an edit that changes no function: the partition's drives a spare inverter of
+cluster 15 from ``spare_15_nand2_1``'s output, the gate that release 3.1 could
+not use, and the top's connects two spare cells of one cluster. Each changed
+layout is signed off in ``teq_partition_metal`` and ``teq_top_metal`` at
+``--release``, frozen against release 4.0's layout, with no cell added,
+removed, resized or moved and the base layers equal. With every spare output
+kept clear, an edit only reroutes the nets it changes, so the bound is 10
+rerouted nets at each level. A rehearsal is not a revision, so it leaves
+``INFO`` bits 7:4 at 4.
+
+Bench
+~~~~~
+
+The bench is not locked for this release. Every run and check of release
+3.1's bench stays in, none weakened, and the record "Release 4.0" lists the
+changes run by run.

@@ -43,14 +43,16 @@ report = "build/signoff/teq_partition_130/report.json"
 
 # Resets
 # rst_n is asserted at once and released through two flops: the top's own reset synchronizer on
-# clk, its copy on apb_clk for the bridge, and one inside each partition. apb_rst_n needs no
-# entry, since the constraints time it against apb_clk, the clock of its synchronizer.
+# clk, one beside each partition's rst_n pin, and a copy on apb_clk for the bridge. apb_rst_n needs
+# no entry, since the constraints time it against apb_clk, the clock of its synchronizer.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_apb_core_up.stage1", "u_apb_core_up.stage2"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_part0_reset.stage1", "u_part0_reset.stage2",
+      "u_part1_reset.stage1", "u_part1_reset.stage2", "u_part2_reset.stage1", "u_part2_reset.stage2",
+      "u_part3_reset.stage1", "u_part3_reset.stage2", "u_apb_core_up.stage1", "u_apb_core_up.stage2"]
 modes = ["func"]
-reason = "the core reset reaches only the flops of the top's two reset synchronizers for it, which release it on clk and on apb_clk"
+reason = "the core reset reaches only the flops of the top's reset synchronizers for it, which release it on clk for the core and for each partition, and on apb_clk"
 
 # The partitions' synchronizers lie inside their macros, which this level can't search. The
 # partition's own sign-off judges them.
