@@ -56,6 +56,7 @@
       "rtl/top/teq_apb_core.sv",
       "rtl/top/teq_regs.sv",
       "rtl/top/teq_cfg_router.sv",
+    "rtl/top/teq_core_reset.sv",
       "rtl/top/teq_top.sv",
       "tb/teq_model_pkg.sv",
       "tb/teq_score_model_pkg.sv",

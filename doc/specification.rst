@@ -742,11 +742,12 @@ timed at the gate's clock pin, which sits about 0.3 ns ahead of its registers'
 clock pins at the slow corner. Where only a port signal would close a gate
 (for example ``prb_valid`` from a partition into the top's first probe
 slice), the register stays ungated or its gate uses a superset without it.
-One gate of release 2.0 breaks this rule: the configuration's request gate
-opens on ``accept``, which takes ``cfg_req_valid`` straight from the port
-(review row G8). Its enable is timed at both grades, and release 3.0 keeps
-the RTL as it is. ``prb_ready`` is also the one partition input with logic
-before its register. The
+In releases 2.0 to 3.1 one gate broke this rule: the configuration's request
+gate opened on ``accept``, which took ``cfg_req_valid`` straight from the port,
+and ``prb_ready`` passed logic before its registers (review row G8). Release
+4.0 opens that gate on ``cfg_req_ready`` and lets ``prb_ready`` only select
+the probe output register's load (section Release 4.0). The request register
+is then clocked in every idle cycle, 28 flops in each partition. The
 data that a gated register holds while its gate is closed is never read: every
 reader qualifies it by the valid bit or by the slot that loaded it. The target
 memory's arbiter keeps slots 20 to 20 + ``CANDIDATES`` - 1 reserved in every
@@ -1317,8 +1318,9 @@ record "Release 4.0" lists.
      - the request gate on ``cfg_req_ready``, and ``prb_ready`` only at the
        probe output register's load select
      - review row G8
-   * - b48d31f
-     - a reset synchronizer per partition at the top
+   * - b48d31f and the commit after it
+     - the partitions' ``rst_n`` from registers of the top, copies of the
+       core reset synchronizer's second stage
      - the top's flow left the ``rst_n`` wires into the partitions unbounded
 
 ECO 2
@@ -1503,14 +1505,14 @@ gives each change, its reason, what it touches and the checks that cover it.
        ``teq_partition``
      - ``make lockstep`` with no difference at any partition port, the
        partition's link bench, sign-off's slack groups at both grades
-   * - each partition's ``rst_n`` comes from a reset synchronizer of its own
-       at the top, and the top's constraints bound the path into each pin by
-       its budget
+   * - each partition's ``rst_n`` comes from a copy of the core reset
+       synchronizer's second stage at the top, and the top's constraints
+       bound the path into each pin by its budget
      - the top's flow did not bound the wire from the ``rst_n`` port to the
        partition pins, and flat timing alone judged it (least headroom
        0.465 ns at 130 MHz in release 3.0)
-     - ``teq_top``; the top's functional constraints and its flow's
-       path bounds
+     - ``teq_top``, ``teq_core_reset``; the top's functional constraints
+       and its flow's path bounds
      - sign-off's slack groups of the top, flat timing at both grades, the
        bench's ``resets`` run, ``make lockstep`` with its reset mask
    * - layout revision 4 in ``INFO`` bits 7:4
@@ -1569,22 +1571,32 @@ reservation, and at most two are held.
 Partition resets
 ~~~~~~~~~~~~~~~~
 
-Each partition instance takes ``rst_n`` from a synchronizer of its own at the
-top (``u_part0_reset`` to ``u_part3_reset``), placed by the flow beside the
-instance's pin, with the same scan bypass as the core's. The wire into the pin
-then starts at a register of the top, as every other crossing does, and the
-top's functional constraints bound it by the pin's budget (7.2 ns at 115 MHz,
-6.3 ns at 130 MHz), so the top's own sign-off fails a late arrival. The
-partition's timing views alone would not, since its synchronizer sits behind
-the pin. The flow bounds the pin by the budget less 0.2 ns, as the other
-partition pins. The partition keeps its own synchronizer, so its interface
-does not change. A partition now leaves reset two ``clk`` cycles after the
-top's core logic, and four after ``rst_n`` rises (Interface, section Resets).
-Both still enter reset at once. We chose a synchronizer per partition over a
-bound on the port-to-pin wire because that bound counts from the clock's root
-while the port delay counts from the mean clock arrival, which made the flow
-fail such pins by 0.26 ns while flat timing left them 2.6 ns (Port budgets,
-section Budgets in the top's flow).
+Each partition instance takes ``rst_n`` from a copy of the second stage of
+the top's core reset synchronizer (``u_core_reset.part0`` to ``part3``, in
+``teq_core_reset``), with the same scan bypass as the core's. All five second
+stages share the first, so the core and every partition pin release on the
+same ``clk`` edge, whatever the first stage does when ``rst_n`` rises. The
+wire into the pin then starts at a register of the top, as every other
+crossing does. The flow bounds it by the pin's budget less 0.2 ns, as the other
+partition pins, and the top's functional constraints bound it too, so that
+the top's own sign-off fails a late arrival. The partition's timing views
+alone would not, since its synchronizer sits behind the pin. That bound is the
+budget (7.2 ns at 115 MHz, 6.3 ns at 130 MHz) less 0.3 ns, because the views'
+setup arc at the pin, about -0.26 ns, counts into it. Flat timing still judges
+the pin against its budget exactly. In shift mode the pins take the ``rst_n``
+port through the bypass, as before, with the shift budget.
+
+The partition keeps its own synchronizer, so its interface does not change. A
+partition now leaves reset exactly two ``clk`` cycles after the top's core
+logic, four after ``rst_n`` rises (Interface, section Resets), where release
+3.1's partitions released with the core unless their own first stage resolved
+a cycle apart. Both still enter reset at once. We chose copies of the core's
+second stage over a bound on the port-to-pin wire because that bound counts
+from the clock's root while the port delay counts from the mean clock arrival,
+which made the flow fail such pins by 0.26 ns while flat timing left them
+2.6 ns (Port budgets, section Budgets in the top's flow). A synchronizer per
+partition from the port would have let the partitions release a cycle apart
+from each other and from the core.
 
 Spare cells
 ~~~~~~~~~~~

@@ -36,4 +36,5 @@ rtl/top/teq_apb_slave.sv
 rtl/top/teq_apb_core.sv
 rtl/top/teq_regs.sv
 rtl/top/teq_cfg_router.sv
+rtl/top/teq_core_reset.sv
 rtl/top/teq_top.sv

@@ -67,14 +67,16 @@ module teq_top #(
 );
 
   // resets
-  logic core_rst_n;
-  logic apb_core_rst_n;
+  logic       core_rst_n;
+  logic [3:0] part_rst_n;
+  logic       apb_core_rst_n;
 
-  teq_reset_sync u_core_reset (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (core_rst_n)
+  teq_core_reset u_core_reset (
+    .clk        (clk),
+    .rst_n_in   (rst_n),
+    .scan_mode  (scan_mode),
+    .core_rst_n (core_rst_n),
+    .part_rst_n (part_rst_n)
   );
 
   teq_reset_sync u_apb_reset (
@@ -82,40 +84,6 @@ module teq_top #(
     .rst_n_in  (apb_rst_n),
     .scan_mode (scan_mode),
     .rst_n_out (apb_core_rst_n)
-  );
-
-  // partition resets
-  // Each partition takes rst_n from a synchronizer of its own beside its pin, so
-  // the wire into the pin is a clocked path that the top's constraints bound by
-  // the pin's budget. The partition's own synchronizer follows it.
-  logic [3:0] part_rst_n;
-
-  teq_reset_sync u_part0_reset (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (part_rst_n[0])
-  );
-
-  teq_reset_sync u_part1_reset (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (part_rst_n[1])
-  );
-
-  teq_reset_sync u_part2_reset (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (part_rst_n[2])
-  );
-
-  teq_reset_sync u_part3_reset (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (part_rst_n[3])
   );
 
   // rst_n as the APB half sees it: low at once, high two apb_clk cycles after release
