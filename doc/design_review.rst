@@ -11,7 +11,9 @@ section Speed grade) and of its baseline record "Timing of release 2.0 at 130
 MHz". Their fix cells say what release 3.0 did, and G8 is left for a later
 RTL change. Rows E1 onwards come from a review of the plan of ECO 2
 (Specification, section ECO 2), with the edit, the RTL patch and release 3.0's
-routed partition at hand, before the first layout session.
+routed partition at hand, before the first layout session. Rows F1 onwards
+come from a review of release 4.0's plan (Specification, section Release 4.0)
+with its RTL at hand, before the first layout run of that release.
 
 .. list-table::
    :header-rows: 1
@@ -641,11 +643,13 @@ counts; and the IR-drop share.
        register. Both are timed, and the grade cut both budgets (by 0.5 and
        1.1 ns) on that rule.
      - minor
-     - Left for a later RTL change, since release 3.0 changes no RTL. The
-       Specification, section Power, names the request gate as the
-       exception and ``prb_ready`` as the one input with logic before its
-       register. Both paths are timed at both grades.
-     - sign-off's slack group of ``teq_partition`` and ``teq_partition_130``
+     - Left for a later RTL change, since release 3.0 changes no RTL. Fixed
+       in release 4.0: the gate opens on ``cfg_req_ready``, and ``prb_ready``
+       only selects the probe output register's load (Specification,
+       section Release 4.0).
+     - sign-off's slack group of ``teq_partition`` and ``teq_partition_130``;
+       in release 4.0 ``make lockstep`` with no difference at any partition
+       port
    * - G9
      - Some figures hold at one period only. The shared shift constraints
        keep the bridge's bound at 8.695 ns and call it the functional one,
@@ -778,3 +782,82 @@ counts; and the IR-drop share.
      - The partition's stage (``flow/teq_partition/metal.mk``), built from
        the top's.
      - ``make eco-layouts``
+
+   * - F1
+     - The lockstep comparison that the plan names for the request gate and
+       the probe output does not exist: ``make lockstep`` compares with
+       releases 1.2, 2.0 and 3.0 only, and its 3.0 target reads ECO 2's
+       patched copy, not ``rtl/``. Against 1.2 and 2.0 it must differ at
+       every ``INFO`` read. The reset change moves every partition event two
+       cycles later after each reset with samples waiting, which no mask of
+       a few cycles covers.
+     - major
+     - ``make lockstep`` compares ``rtl/`` with release 3.1's RTL (commit
+       c05a3f5) at every port of both levels, with the top's revision
+       masked and the reference's partitions released from the current
+       design's partition resets, so that every other port is compared with
+       no mask. The partition pair and the link bench run with no mask.
+     - ``make lockstep`` and ``make lockstep-bad`` (record "Lockstep
+       comparison of release 4.0 with release 3.1")
+   * - F2
+     - Keeping Metal2 and Metal3 clear over every spare output is the
+       measure that release 1.1 tried and dropped: it left 45 router
+       violations in the partition and 232 at the top, between the
+       reservations and the clusters' tie nets (record "Release 1.1"). The
+       plan named no change that removes that cause, and the rehearsal's
+       bound of 10 rerouted nets rests on it.
+     - major
+     - The spare stage reserves only the via footprint over each output and
+       places the clusters' ties so that their nets stay off it (section
+       Release 4.0, Spare cells). The metal-only stage keeps its release
+       and reroute rule as the fallback.
+     - the routed layouts of both levels with no router violation, ``make
+       spare-leaves`` and ``make spare-distance`` with their failing cases,
+       the metal-only rehearsal of both levels
+   * - F3
+     - Separate synchronizers per partition sample the raw ``rst_n`` in
+       their own first stages. With ``rst_n`` rising in the setup and hold
+       window of edge *n*, the core can resolve at *n* and a partition's
+       synchronizer at *n* + 1, which releases that partition three cycles
+       after the core, or the reverse, one cycle after. The Interface
+       document states two.
+     - minor
+     - The partition pins take copies of the core synchronizer's second
+       stage (``teq_core_reset``), which share its first stage, so all five
+       release on one edge.
+     - ``test=resets`` at both grades, ``make lockstep``
+   * - F4
+     - The bound on each partition's ``rst_n`` pin is not the budget that it
+       claims. At 7.692 ns the views' setup arc at the pin is negative, so a
+       bound of 6.3 ns required 6.56 ns at the pin, and an arrival between
+       6.3 and 6.56 ns would pass the top's sign-off. In shift mode the pin
+       keeps only the port's constraint.
+     - minor
+     - The bound is the budget less 0.3 ns, the constraints say why, and
+       flat timing judges the pin against its budget exactly. The shift path
+       is the port's, through the bypass, as in every release.
+     - sign-off's slack groups of ``teq_top`` and ``teq_top_130``, flat
+       timing at both grades
+   * - F5
+     - The metal-only configurations still judge release 3.1's patched RTL
+       and its synthesis, and the top's configurations name neither the new
+       synchronizer stages in their reset crossing nor the new registers, so
+       a rehearsal of release 4.0 would fail equivalence and the crossing
+       check.
+     - minor
+     - The metal-only configurations take the release's own design file and
+       netlist, and every configuration of the top names the new stages.
+     - ``teq_partition_metal`` and ``teq_top_metal`` at ``--release``,
+       ``make metal-configs``
+   * - F6
+     - The plan says that the flow places each partition's reset register
+       beside its pin, and no flow file does. The Power section still calls
+       the request gate the rule's exception. The request register is now
+       clocked in every idle cycle, 28 flops in each partition, about 0.3 mW
+       over the four, which the plan does not count.
+     - minor
+     - The section no longer claims a placement step: the flow's bound keeps
+       the wire short. The Power section says what release 4.0 changed and
+       what the request register costs.
+     - sign-off's power figures of both levels at both grades against their
+       goals
