@@ -7,7 +7,8 @@ FOLDER/runs.tsv lists the runs, one a line: name, then "bench" where the run
 must also end in BENCH PASS. Each run left NAME.log and NAME.status (exit code
 and seconds). Without --expect-mismatch every run must pass. With it, every run
 must stop on a mismatch, and a crash, a time-out or a pass fails. With
---within-mask as well, the mismatch must lie in the bits of a mask that is off.
+--within-mask as well, the mismatch must lie wholly inside a mask that is off.
+The cycles that each mask left out are summed over the runs that passed.
 """
 
 import re
@@ -15,6 +16,7 @@ import sys
 from pathlib import Path
 
 TIMED_OUT = 124
+MASK_COUNT = re.compile(r"LOCKSTEP MASK (\S+) (.*): (\d+) (\w+) cycles masked")
 
 
 def read_runs(folder):
@@ -50,7 +52,7 @@ def judge(folder, name, needs_bench, expect_mismatch, within_mask=False):
         return False, [f"{name}: timed out after {seconds} s"]
 
     if expect_mismatch:
-        if mismatch and code != 0 and within_mask and "only bits of mask" not in mismatch[0]:
+        if mismatch and code != 0 and within_mask and "wholly inside mask" not in mismatch[0]:
             return False, [f"{name}: the mismatch lies outside every mask: {mismatch[0]} {time}"]
         if mismatch and code != 0:
             return True, [f"{name}: {mismatch[0]} {time}"]
@@ -73,6 +75,17 @@ def judge(folder, name, needs_bench, expect_mismatch, within_mask=False):
     return True, [f"{name}: {passed[0][len('LOCKSTEP '):]} {time}"] + [f"  {line}" for line in summary + stimulus + masks]
 
 
+def mask_counts(folder, name):
+    """Cycles in which each mask hid a difference, by mask, place and clock."""
+    counts = {}
+    for line in (folder / f"{name}.log").read_text(errors="replace").splitlines():
+        found = MASK_COUNT.match(line)
+        if found:
+            mask, place, cycles, clock = found.groups()
+            counts[(mask, place, clock)] = int(cycles)
+    return counts
+
+
 def errors(log):
     found = [line for line in log if re.search(r"\berror\b|ERROR|BENCH FAIL|LOCKSTEP FAIL", line)]
     return [f"  {line}" for line in found[:5]] or ["  (the log holds no error line)"]
@@ -88,12 +101,19 @@ def main():
 
     good = 0
     bad = 0
+    totals = {}
     for fields in read_runs(folder):
         ok, lines = judge(folder, fields[0], "bench" in fields[1:], expect_mismatch, within_mask)
         print("\n".join(lines))
         good += ok
         bad += not ok
+        if ok and not expect_mismatch:
+            for key, cycles in mask_counts(folder, fields[0]).items():
+                runs, total, hit = totals.get(key, (0, 0, 0))
+                totals[key] = (runs + 1, total + cycles, hit + (cycles > 0))
 
+    for (mask, place, clock), (runs, cycles, hit) in sorted(totals.items()):
+        print(f"lockstep: mask {mask} ({place}) hid a difference in {cycles} {clock} cycles, in {hit} of its {runs} runs")
     word = "found the planted difference" if expect_mismatch else "passed"
     print(f"lockstep: {good} runs {word}, {bad} did not")
     sys.exit(1 if bad else 0)

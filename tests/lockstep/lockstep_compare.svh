@@ -22,7 +22,7 @@
   // A mismatch that lies wholly in the bits of a mask which is off names it.
   function automatic string mask_note(logic [63:0] current, logic [63:0] reference, logic [63:0] bits, string mask);
     if (bits == '0 || (current & ~bits) !== (reference & ~bits)) return "";
-    return $sformatf(" (only bits of mask %s, which is off)", mask);
+    return $sformatf(" (wholly inside mask %s, which is off)", mask);
   endfunction
 
   // A run that compared nothing fails.

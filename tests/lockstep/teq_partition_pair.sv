@@ -79,50 +79,12 @@ module teq_partition #(
 
   `include "lockstep_compare.svh"
 
-  // Mask of a documented difference
-  //
-  // ECO 2 of release 3.1 adds the sticky STALL bit 8 to INFO (word 0x012,
-  // Interface, section Partition registers). Against release 3.0,
-  // +mask_stall leaves out cfg_rsp_rdata bit 8 while it holds the answer to
-  // a read of INFO. The response register keeps an answer until the next
-  // one loads, and a new answer always comes with a rise of cfg_rsp_valid,
-  // since a request is taken only while no response waits. So the owner is
-  // the last request taken before that rise.
-  bit mask_stall = 0;
-  bit request_taken = 0;
-  logic [10:0] request_addr;
-  logic request_write;
-  bit response_valid = 0;
-  bit answered = 0;
-  logic [10:0] answered_addr;
-  logic answered_write;
-  longint stall_masked = 0;
-  longint stall_differed = 0;
-
-  initial mask_stall = $test$plusargs("mask_stall");
-
   // Every port, mid-cycle
+  // Release 4.0 retimes the configuration request register and the probe
+  // queue's bookkeeping but keeps every port, so nothing is masked here.
   longint clk_cycles = 0;
 
   always @(negedge clk) begin
-    automatic logic [15:0] masked = '0;
-    automatic logic [15:0] stall_bits = '0;
-    automatic string note = "";
-    if (cfg_rsp_valid === 1'b1 && !response_valid && request_taken) begin
-      answered = 1;
-      answered_addr = request_addr;
-      answered_write = request_write;
-    end
-    response_valid = cfg_rsp_valid === 1'b1;
-    if (answered && answered_write === 1'b0 && answered_addr == 11'h012) stall_bits[8] = 1'b1;
-    if (mask_stall && stall_bits != '0) begin
-      masked = stall_bits;
-      stall_masked++;
-      if (cfg_rsp_rdata[8] !== reference_cfg_rsp_rdata[8]) stall_differed++;
-    end else begin
-      note = mask_note(cfg_rsp_rdata, reference_cfg_rsp_rdata, stall_bits, "stall");
-    end
-
     compare("clk", clk_cycles, "smp_ready", smp_ready, reference_smp_ready);
     compare("clk", clk_cycles, "prb_valid", prb_valid, reference_prb_valid);
     compare("clk", clk_cycles, "prb_data", prb_data, reference_prb_data);
@@ -133,24 +95,14 @@ module teq_partition #(
     compare("clk", clk_cycles, "sel_ready", sel_ready, reference_sel_ready);
     compare("clk", clk_cycles, "cfg_req_ready", cfg_req_ready, reference_cfg_req_ready);
     compare("clk", clk_cycles, "cfg_rsp_valid", cfg_rsp_valid, reference_cfg_rsp_valid);
-    compare("clk", clk_cycles, "cfg_rsp_rdata", cfg_rsp_rdata, reference_cfg_rsp_rdata, masked,
-            note == "" ? "" : $sformatf("%s, answering a read of 0x%03h", note, answered_addr));
+    compare("clk", clk_cycles, "cfg_rsp_rdata", cfg_rsp_rdata, reference_cfg_rsp_rdata);
     compare("clk", clk_cycles, "scan_out", scan_out, reference_scan_out);
-
-    if (cfg_req_valid === 1'b1 && cfg_req_ready === 1'b1) begin
-      request_taken = 1;
-      request_addr = cfg_req_addr;
-      request_write = cfg_req_write;
-    end
     clk_cycles++;
   end
 
   final begin
     report("teq_partition", $sformatf("%0d clk cycles", clk_cycles), clk_cycles == 0);
-    if (mask_stall)
-      $display("LOCKSTEP MASK stall INFO cfg_rsp_rdata[8]: %0d clk cycles masked, the bit differed in %0d", stall_masked, stall_differed);
-    else
-      $display("LOCKSTEP MASK none");
+    $display("LOCKSTEP MASK none");
   end
 
 endmodule

@@ -204,85 +204,195 @@ module teq_top #(
   assign apb_slverr = drive_reference ? reference_apb_slverr : current_apb_slverr;
   assign scan_out = drive_reference ? reference_scan_out : current_scan_out;
 
+  // Copy of the reference whose partitions leave reset as in release 4.0,
+  // built only for the runs with the masks off, where it tells whether a
+  // mismatch is one that +mask_reset would have removed
+  logic        held_smp_ready;
+  logic        held_fft_ready;
+  logic        held_prb_valid [4];
+  logic [19:0] held_prb_data [4];
+  logic [2:0]  held_prb_line [4];
+  logic [3:0]  held_prb_cand [4];
+  logic [1:0]  held_prb_mode [4];
+  logic        held_prb_marker [4];
+  logic [31:0] held_apb_rdata;
+  logic        held_apb_ready;
+  logic        held_apb_slverr;
+  logic [19:0] held_scan_out;
+
+`ifdef LOCKSTEP_HELD_COPY
+  localparam bit HELD_COPY = 1;
+
+  reference_teq_top #(
+    .CANDIDATES (CANDIDATES)
+  ) u_held (
+    .*,
+    .smp_ready   (held_smp_ready),
+    .fft_ready   (held_fft_ready),
+    .prb0_valid  (held_prb_valid[0]),
+    .prb0_data   (held_prb_data[0]),
+    .prb0_line   (held_prb_line[0]),
+    .prb0_cand   (held_prb_cand[0]),
+    .prb0_mode   (held_prb_mode[0]),
+    .prb0_marker (held_prb_marker[0]),
+    .prb1_valid  (held_prb_valid[1]),
+    .prb1_data   (held_prb_data[1]),
+    .prb1_line   (held_prb_line[1]),
+    .prb1_cand   (held_prb_cand[1]),
+    .prb1_mode   (held_prb_mode[1]),
+    .prb1_marker (held_prb_marker[1]),
+    .prb2_valid  (held_prb_valid[2]),
+    .prb2_data   (held_prb_data[2]),
+    .prb2_line   (held_prb_line[2]),
+    .prb2_cand   (held_prb_cand[2]),
+    .prb2_mode   (held_prb_mode[2]),
+    .prb2_marker (held_prb_marker[2]),
+    .prb3_valid  (held_prb_valid[3]),
+    .prb3_data   (held_prb_data[3]),
+    .prb3_line   (held_prb_line[3]),
+    .prb3_cand   (held_prb_cand[3]),
+    .prb3_mode   (held_prb_mode[3]),
+    .prb3_marker (held_prb_marker[3]),
+    .apb_rdata   (held_apb_rdata),
+    .apb_ready   (held_apb_ready),
+    .apb_slverr  (held_apb_slverr),
+    .scan_out    (held_scan_out)
+  );
+`else
+  localparam bit HELD_COPY = 0;
+
+  assign held_smp_ready = reference_smp_ready;
+  assign held_fft_ready = reference_fft_ready;
+  assign held_prb_valid = reference_prb_valid;
+  assign held_prb_data = reference_prb_data;
+  assign held_prb_line = reference_prb_line;
+  assign held_prb_cand = reference_prb_cand;
+  assign held_prb_mode = reference_prb_mode;
+  assign held_prb_marker = reference_prb_marker;
+  assign held_apb_rdata = reference_apb_rdata;
+  assign held_apb_ready = reference_apb_ready;
+  assign held_apb_slverr = reference_apb_slverr;
+  assign held_scan_out = reference_scan_out;
+`endif
+
   `include "lockstep_compare.svh"
 
   // Masks of documented differences
   //
-  // ECO 1 was made in metal for release 1.2 and folded into the RTL for
-  // release 2.0 (Specification, section RTL freeze). Against RTL from before
-  // the fold, BEST[L] bit 26 falls at the compare that sets DONE[L] instead of
-  // eight cycles earlier, and INFO bits 7:4 read layout revision 2 instead of 1
-  // (Interface, section APB registers). +mask_eco1 leaves out exactly these
-  // bits while apb_rdata holds the answer to an access of BEST or INFO.
+  // Release 4.0 raises the top's layout revision from 3 to 4 (Interface,
+  // section APB registers). +mask_revision4 leaves out apb_rdata bits 7:4
+  // while the bus holds the answer to an access of the top's INFO (0x0000).
   // apb_rdata keeps an answer until the next access completes, so the owner
-  // is the address on the bus while apb_ready is high.
+  // is the address on the bus while apb_ready is high. A write answers 0 in
+  // both copies, so only reads can differ.
   //
-  // T1 put the data registers of the link slices behind gates, so that the
-  // probe outputs other than the marker hold the last beat while prbP_valid
-  // is low, where they used to follow the slice's input (Specification,
-  // section Power, the link slices under Measures). The links allow it, since
-  // a beat counts only while valid is high (Interface, section Links).
-  // +mask_idle_payload leaves out prbP_data, prbP_line, prbP_cand and
-  // prbP_mode while prbP_valid is low in both copies. prbP_valid and
-  // prbP_marker are compared in every cycle.
-  //
-  // ECO 2 of release 3.1 adds the sticky STALL bit 8 to every partition's
-  // INFO and raises the top's layout revision to 3 (Interface, sections
-  // Partition registers and APB registers). Against release 3.0,
-  // +mask_stall leaves out apb_rdata bit 8 while it holds the answer to an
-  // access of a partition's INFO (0x8048 + 0x2000 p), and +mask_revision3
-  // leaves out bits 7:4 while it holds the answer to an access of the top's
-  // INFO. A write answers 0 in both copies, so only reads can differ.
-  bit mask_eco1 = 0;
-  bit mask_idle_payload = 0;
-  bit mask_stall = 0;
-  bit mask_revision3 = 0;
+  // Release 4.0 also gives every partition a reset synchronizer of its own
+  // at the top, so a partition leaves reset two clk cycles later than in
+  // release 3.1 and enters it at once with rst_n. Under a steady sample
+  // stream the later start shifts every pass of the partition by two cycles
+  // for as long as its sample FIFO stays full, and the top's smp_ready and
+  // the probe links move with it. No window of cycles at the ports holds
+  // that, so +mask_reset masks the cause instead. Each reference partition's
+  // own synchronizer takes its second stage from two stages behind the
+  // current copy's partition pin, as release 4.0's does. The pin itself may
+  // differ from rst_n only where it equals the core's synchronized reset,
+  // and every output port of the top is still compared in every cycle.
+  bit mask_revision4 = 0;
+  bit mask_reset = 0;
   bit answered = 0;
   logic [15:0] answered_addr;
-  longint info_masked = 0;
-  longint info_differed = 0;
-  longint best_masked = 0;
-  longint best_differed = 0;
-  longint idle_masked [4] = '{default: 0};
-  longint idle_differed [4] = '{default: 0};
-  longint stall_masked = 0;
-  longint stall_differed = 0;
+  longint revision_answers = 0;
   longint revision_masked = 0;
-  longint revision_differed = 0;
+  longint reset_masked = 0;
+  longint reset_releases = 0;
+
+  logic [3:0] partition_pin;
+  logic [3:0] partition_stage1;
+  logic [3:0] partition_stage2;
+
+  assign partition_pin[0] = u_current.u_part0.rst_n;
+  assign partition_pin[1] = u_current.u_part1.rst_n;
+  assign partition_pin[2] = u_current.u_part2.rst_n;
+  assign partition_pin[3] = u_current.u_part3.rst_n;
+
+  for (genvar p = 0; p < 4; p++) begin : g_partition_reset
+    always_ff @(posedge clk or negedge partition_pin[p]) begin
+      if (!partition_pin[p]) begin
+        partition_stage1[p] <= 1'b0;
+        partition_stage2[p] <= 1'b0;
+      end else begin
+        partition_stage1[p] <= 1'b1;
+        partition_stage2[p] <= partition_stage1[p];
+      end
+    end
+  end
 
   initial begin
-    mask_eco1 = $test$plusargs("mask_eco1");
-    mask_idle_payload = $test$plusargs("mask_idle_payload");
-    mask_stall = $test$plusargs("mask_stall");
-    mask_revision3 = $test$plusargs("mask_revision3");
+    mask_revision4 = $test$plusargs("mask_revision4");
+    mask_reset = $test$plusargs("mask_reset");
+    if (mask_reset) begin
+      force u_reference.u_part0.u_reset_sync.stage2 = partition_stage2[0];
+      force u_reference.u_part1.u_reset_sync.stage2 = partition_stage2[1];
+      force u_reference.u_part2.u_reset_sync.stage2 = partition_stage2[2];
+      force u_reference.u_part3.u_reset_sync.stage2 = partition_stage2[3];
+    end
   end
+
+`ifdef LOCKSTEP_HELD_COPY
+  initial begin
+    force u_held.u_part0.u_reset_sync.stage2 = partition_stage2[0];
+    force u_held.u_part1.u_reset_sync.stage2 = partition_stage2[1];
+    force u_held.u_part2.u_reset_sync.stage2 = partition_stage2[2];
+    force u_held.u_part3.u_reset_sync.stage2 = partition_stage2[3];
+  end
+`endif
+
+  // A mismatch that the held copy does not show is one of the reset alone.
+  function automatic string reset_note(logic [63:0] current, logic [63:0] held, logic [63:0] ignored = '0);
+    if (!HELD_COPY || mask_reset || (current & ~ignored) !== (held & ~ignored)) return "";
+    return " (wholly inside mask reset, which is off)";
+  endfunction
 
   // Core ports, mid-cycle of clk
   longint clk_cycles = 0;
 
-  task automatic compare_probe(int p);
-    string name = $sformatf("prb%0d_", p);
-    logic [63:0] held = '0;
-    compare("clk", clk_cycles, {name, "valid"}, current_prb_valid[p], reference_prb_valid[p]);
-    compare("clk", clk_cycles, {name, "marker"}, current_prb_marker[p], reference_prb_marker[p]);
-    if (mask_idle_payload && current_prb_valid[p] === 1'b0) begin
-      held = '1;
-      idle_masked[p]++;
-      if ({current_prb_data[p], current_prb_line[p], current_prb_cand[p], current_prb_mode[p]}
-          !== {reference_prb_data[p], reference_prb_line[p], reference_prb_cand[p], reference_prb_mode[p]})
-        idle_differed[p]++;
-    end
-    compare("clk", clk_cycles, {name, "data"}, current_prb_data[p], reference_prb_data[p], held);
-    compare("clk", clk_cycles, {name, "line"}, current_prb_line[p], reference_prb_line[p], held);
-    compare("clk", clk_cycles, {name, "cand"}, current_prb_cand[p], reference_prb_cand[p], held);
-    compare("clk", clk_cycles, {name, "mode"}, current_prb_mode[p], reference_prb_mode[p], held);
+  task automatic compare_port(string port, logic [63:0] current, logic [63:0] reference, logic [63:0] held);
+    compare("clk", clk_cycles, port, current, reference, '0, reset_note(current, held));
   endtask
 
+  task automatic compare_probe(int p);
+    string name = $sformatf("prb%0d_", p);
+    compare_port({name, "valid"}, current_prb_valid[p], reference_prb_valid[p], held_prb_valid[p]);
+    compare_port({name, "marker"}, current_prb_marker[p], reference_prb_marker[p], held_prb_marker[p]);
+    compare_port({name, "data"}, current_prb_data[p], reference_prb_data[p], held_prb_data[p]);
+    compare_port({name, "line"}, current_prb_line[p], reference_prb_line[p], held_prb_line[p]);
+    compare_port({name, "cand"}, current_prb_cand[p], reference_prb_cand[p], held_prb_cand[p]);
+    compare_port({name, "mode"}, current_prb_mode[p], reference_prb_mode[p], held_prb_mode[p]);
+  endtask
+
+  bit core_was_reset = 1;
+
   always @(negedge clk) begin
-    compare("clk", clk_cycles, "smp_ready", current_smp_ready, reference_smp_ready);
-    compare("clk", clk_cycles, "fft_ready", current_fft_ready, reference_fft_ready);
+    if (mask_reset) begin
+      for (int p = 0; p < 4; p++) begin
+        if (partition_pin[p] !== rst_n && partition_pin[p] !== u_reference.core_rst_n)
+          compare("clk", clk_cycles, $sformatf("u_part%0d.rst_n", p), partition_pin[p], u_reference.core_rst_n,
+                  '0, " (the pin follows neither rst_n nor the core's synchronized reset)");
+      end
+      for (int p = 0; p < 4; p++) begin
+        if (partition_stage2[p] !== u_reference.u_core_reset.stage2) begin
+          reset_masked++;
+          break;
+        end
+      end
+      if (core_was_reset && rst_n === 1'b1) reset_releases++;
+    end
+    core_was_reset = rst_n !== 1'b1;
+
+    compare_port("smp_ready", current_smp_ready, reference_smp_ready, held_smp_ready);
+    compare_port("fft_ready", current_fft_ready, reference_fft_ready, held_fft_ready);
     for (int p = 0; p < 4; p++) compare_probe(p);
-    compare("clk", clk_cycles, "scan_out", current_scan_out, reference_scan_out);
+    compare_port("scan_out", current_scan_out, reference_scan_out, held_scan_out);
     clk_cycles++;
   end
 
@@ -292,62 +402,39 @@ module teq_top #(
   always @(negedge apb_clk) begin
     automatic logic [31:0] masked = '0;
     automatic logic [31:0] revision_bits = '0;
-    automatic logic [31:0] stall_bits = '0;
     automatic string note = "";
     if (current_apb_ready === 1'b1) begin
       answered = 1;
       answered_addr = apb_addr;
     end
     if (answered && answered_addr[15:2] == '0) revision_bits[7:4] = '1;
-    if (answered && answered_addr[15] && answered_addr[12:2] == 11'h012) stall_bits[8] = 1'b1;
 
-    if (mask_eco1 && revision_bits != '0) begin
-      masked[7:4] = '1;
-      info_masked++;
-      if (current_apb_rdata[7:4] !== reference_apb_rdata[7:4]) info_differed++;
-    end
-    if (mask_eco1 && answered && answered_addr[15:7] == 9'b0000_0001_0) begin
-      masked[26] = 1'b1;
-      best_masked++;
-      if (current_apb_rdata[26] !== reference_apb_rdata[26]) best_differed++;
-    end
-    if (mask_revision3 && revision_bits != '0) begin
+    if (mask_revision4 && revision_bits != '0) begin
       masked |= revision_bits;
-      revision_masked++;
-      if (current_apb_rdata[7:4] !== reference_apb_rdata[7:4]) revision_differed++;
+      revision_answers++;
+      if (current_apb_rdata[7:4] !== reference_apb_rdata[7:4]) revision_masked++;
     end else begin
-      note = mask_note(current_apb_rdata, reference_apb_rdata, revision_bits, "revision3");
+      note = mask_note(current_apb_rdata, reference_apb_rdata, revision_bits, "revision4");
     end
-    if (mask_stall && stall_bits != '0) begin
-      masked |= stall_bits;
-      stall_masked++;
-      if (current_apb_rdata[8] !== reference_apb_rdata[8]) stall_differed++;
-    end else if (note == "") begin
-      note = mask_note(current_apb_rdata, reference_apb_rdata, stall_bits, "stall");
-    end
+    if (note == "") note = reset_note(current_apb_rdata, held_apb_rdata, mask_revision4 ? '0 : revision_bits);
 
     compare("apb_clk", apb_cycles, "apb_rdata", current_apb_rdata, reference_apb_rdata, masked,
             note == "" ? "" : $sformatf("%s, answering 0x%04h", note, answered_addr));
-    compare("apb_clk", apb_cycles, "apb_ready", current_apb_ready, reference_apb_ready);
-    compare("apb_clk", apb_cycles, "apb_slverr", current_apb_slverr, reference_apb_slverr);
+    compare("apb_clk", apb_cycles, "apb_ready", current_apb_ready, reference_apb_ready, '0,
+            reset_note(current_apb_ready, held_apb_ready));
+    compare("apb_clk", apb_cycles, "apb_slverr", current_apb_slverr, reference_apb_slverr, '0,
+            reset_note(current_apb_slverr, held_apb_slverr));
     apb_cycles++;
   end
 
   final begin
     report("teq_top", $sformatf("%0d clk cycles and %0d apb_clk cycles", clk_cycles, apb_cycles), clk_cycles == 0 || apb_cycles == 0);
-    if (mask_eco1) begin
-      $display("LOCKSTEP MASK eco1 INFO apb_rdata[7:4]: %0d apb_clk cycles masked, the bits differed in %0d", info_masked, info_differed);
-      $display("LOCKSTEP MASK eco1 BEST apb_rdata[26]: %0d apb_clk cycles masked, the bit differed in %0d", best_masked, best_differed);
-    end
-    if (mask_idle_payload) begin
-      for (int p = 0; p < 4; p++)
-        $display("LOCKSTEP MASK idle_payload prb%0d: %0d clk cycles masked, the payload differed in %0d", p, idle_masked[p], idle_differed[p]);
-    end
-    if (mask_stall)
-      $display("LOCKSTEP MASK stall partition INFO apb_rdata[8]: %0d apb_clk cycles masked, the bit differed in %0d", stall_masked, stall_differed);
-    if (mask_revision3)
-      $display("LOCKSTEP MASK revision3 INFO apb_rdata[7:4]: %0d apb_clk cycles masked, the bits differed in %0d", revision_masked, revision_differed);
-    if (!mask_eco1 && !mask_idle_payload && !mask_stall && !mask_revision3) $display("LOCKSTEP MASK none");
+    if (mask_revision4)
+      $display("LOCKSTEP MASK revision4 INFO apb_rdata[7:4]: %0d apb_clk cycles masked, of %0d that held an answer of INFO",
+               revision_masked, revision_answers);
+    if (mask_reset)
+      $display("LOCKSTEP MASK reset partition reset_n: %0d clk cycles masked after %0d releases of rst_n", reset_masked, reset_releases);
+    if (!mask_revision4 && !mask_reset) $display("LOCKSTEP MASK none");
     if (drive_reference) $display("LOCKSTEP DRIVE the reference copy drove the bench");
   end
 
