@@ -1,24 +1,19 @@
-# Lockstep comparison of the RTL with the RTL of an earlier release
+# Lockstep comparison of the RTL with the RTL of release 3.1
 
 LOCKSTEP := $(BUILD)/lockstep
 LOCKSTEP_SECONDS := 600
-LOCKSTEP_JOBS := 8
+LOCKSTEP_JOBS := 4
 LOCKSTEP_SEEDS := 1 2
 LOCKSTEP_TOP_CYCLES := 150000
 LOCKSTEP_PARTITION_CYCLES := 400000
 
-# Releases and the masks of the differences that each is meant to show
-# (tests/lockstep/teq_top_pair.sv). A release's RTL is rtl/ as committed there, so release
-# 1.2's still lacks ECO 1, which that release made in metal, and T1 came later still.
-RELEASE_1.2 := 6b9c433
-RELEASE_2.0 := f4ae747
-RELEASE_3.0 := 9f95c4d
-LOCKSTEP_MASKS_1.2 := +mask_eco1 +mask_idle_payload
-LOCKSTEP_MASKS_2.0 :=
-LOCKSTEP_MASKS_3.0 := +mask_stall +mask_revision3
+# Release 3.1's RTL is rtl/ and designs/ as committed with ECO 2 folded in. Earlier releases are
+# compared from their own commits, whose lockstep.mk holds their targets and masks.
+RELEASE_3.1 := c05a3f5
+LOCKSTEP_MASKS_3.1 := +mask_revision4 +mask_reset
 
 # Both copies renamed, and each elaborated alone: folder, reference commit,
-# root of the current RTL, its design file below that root (the top's by default)
+# root of the current RTL
 define lockstep_sources
 	rm -rf $(1) && mkdir -p $(1)/archive
 	@git rev-parse --verify --quiet '$(2)^{commit}' > /dev/null \
@@ -27,7 +22,7 @@ define lockstep_sources
 	tar -x -C $(1)/archive -f $(1)/reference.tar
 	@test -s $(1)/archive/designs/teq_top.json || { echo "lockstep: $(2) has no designs/teq_top.json"; exit 1; }
 	@python3 scripts/rename_modules.py reference_ $(1)/archive $(1)/reference $$(jq -r '.files[]' $(1)/archive/designs/teq_top.json) > $(1)/reference.f
-	@python3 scripts/rename_modules.py current_ $(3) $(1)/current $(if $(4),$$(jq -r '.files[]' $(3)/$(4)),$(TOP_FILES)) > $(1)/current.f
+	@python3 scripts/rename_modules.py current_ $(3) $(1)/current $(TOP_FILES) > $(1)/current.f
 	@printf '%s\n' $(MODEL_OPTIONS) $(CELL_MODELS) > $(1)/models.f
 	@cat $(1)/models.f $(1)/reference.f > $(1)/reference_only.f
 	@cat $(1)/models.f $(1)/current.f > $(1)/current_only.f
@@ -42,32 +37,32 @@ endef
 # folder, name, list, bench top, plusargs
 lockstep_run = while [ $$(find $(1) -maxdepth 1 -name '*.running' | wc -l) -ge $(LOCKSTEP_JOBS) ]; do sleep 1; done; \
 	touch $(1)/$(2).running; \
-	( start=$$(date +%s); timeout $(LOCKSTEP_SECONDS) $(call simulate,$(1)/$(3),$(4),1) $(5) > $(1)/$(2).log 2>&1; \
+	( start=$$(date +%s); timeout $(LOCKSTEP_SECONDS) $(call simulate,$(1)/$(3),$(4),1) $(5) < /dev/null > $(1)/$(2).log 2>&1; \
 	echo "$$? $$(($$(date +%s) - start))" > $(1)/$(2).status; rm -f $(1)/$(2).running ) &
 
-# Every run side by side: folder, mask plusargs, seeds of the random benches, "link" for the
-# partition's link bench, design file of the bench (the top's by default). The bench's runs are
-# listed in the folder's bench.runs.
-define lockstep_runs
-	@printf '%s\n' -Itests/lockstep | cat $(1)/models.f - $(1)/current.f $(1)/reference.f > $(1)/pair.f
-	@{ cat $(1)/pair.f; jq -r '.bench.files[] | "-I" + (split("/")[:-1] | join("/"))' $(or $(5),$(TOP_DESIGN)) | sort -u; \
-		printf '%s\n' tests/lockstep/teq_top_pair.sv; jq -r '.bench.files[]' $(or $(5),$(TOP_DESIGN)); } > $(1)/bench.f
+# The lists of every bench: folder, options of the pair's own (such as a define)
+define lockstep_lists
+	@printf '%s\n' $(2) -Itests/lockstep | cat $(1)/models.f - $(1)/current.f $(1)/reference.f > $(1)/pair.f
+	@{ cat $(1)/pair.f; jq -r '.bench.files[] | "-I" + (split("/")[:-1] | join("/"))' $(TOP_DESIGN) | sort -u; \
+		printf '%s\n' tests/lockstep/teq_top_pair.sv; jq -r '.bench.files[]' $(TOP_DESIGN); } > $(1)/bench.f
 	@{ cat $(1)/pair.f; printf '%s\n' tests/lockstep/teq_top_pair.sv tests/lockstep/lockstep_top_tb.sv; } > $(1)/top.f
 	@{ cat $(1)/pair.f; printf '%s\n' tests/lockstep/teq_partition_pair.sv tests/lockstep/lockstep_partition_tb.sv; } > $(1)/partition.f
 	@{ cat $(1)/pair.f; printf '%s\n' tests/lockstep/teq_partition_pair.sv tests/partition/teq_partition_link_tb.sv; } > $(1)/link.f
+endef
+
+# Lines of the folder's runs.list, one a run: name, list, bench top, plusargs
+lockstep_bench_lines = jq -r '.bench.plusargs[]' $(TOP_DESIGN) | grep -e '$(2)' | sed 's/^+test=\([^ ]*\)\(.*\)/bench-\1$(3) bench.f teq_tb +test=\1\2 $(1)/'
+lockstep_top_lines = for seed in $(2); do echo "top-$$seed$(3) top.f lockstep_top_tb +seed=$$seed +cycles=$(LOCKSTEP_TOP_CYCLES) $(1)"; done
+lockstep_partition_lines = for seed in $(2); do echo "partition-$$seed partition.f lockstep_partition_tb +seed=$$seed +cycles=$(LOCKSTEP_PARTITION_CYCLES) $(1)"; done
+lockstep_link_line = echo "link link.f teq_partition_link_tb +seed=1 $(1)"
+
+# Every run of the folder's runs.list side by side. A run of the bench must also end in BENCH PASS.
+define lockstep_runs
 	@: > $(1)/runs.tsv; \
-	while read -r run; do name=$${run#+test=}; name=bench-$${name%% *}; echo "$$name bench" >> $(1)/runs.tsv; \
-		$(call lockstep_run,$(1),$$name,bench.f,teq_tb,$$run $(2)) \
-	done < $(1)/bench.runs; \
-	for seed in $(3); do \
-		echo "top-$$seed" >> $(1)/runs.tsv; \
-		$(call lockstep_run,$(1),top-$$seed,top.f,lockstep_top_tb,+seed=$$seed +cycles=$(LOCKSTEP_TOP_CYCLES) $(2)) \
-		echo "partition-$$seed" >> $(1)/runs.tsv; \
-		$(call lockstep_run,$(1),partition-$$seed,partition.f,lockstep_partition_tb,+seed=$$seed +cycles=$(LOCKSTEP_PARTITION_CYCLES) $(2)) \
-	done; \
-	if [ "$(4)" = link ]; then echo "link bench" >> $(1)/runs.tsv; \
-		$(call lockstep_run,$(1),link,link.f,teq_partition_link_tb,+seed=1 $(2)) \
-	fi; \
+	while read -r name list top plusargs; do \
+		echo "$$name $$(test $$list = bench.f && echo bench)" >> $(1)/runs.tsv; \
+		$(call lockstep_run,$(1),$$name,$$list,$$top,$$plusargs) \
+	done < $(1)/runs.list; \
 	wait; \
 	echo "lockstep: $$(wc -l < $(1)/runs.tsv) runs, at most $(LOCKSTEP_JOBS) at once, in $(1)"
 endef
@@ -77,62 +72,43 @@ define lockstep_report
 	python3 scripts/lockstep_report.py $(1) $(2) > $(1)/report.txt; status=$$?; cat $(1)/report.txt; exit $$status
 endef
 
-# A release against the RTL as it stands: release
-define lockstep_release
-	$(call lockstep_sources,$(LOCKSTEP)/$(1),$(RELEASE_$(1)),.)
-	@jq -r '.bench.plusargs[]' $(TOP_DESIGN) > $(LOCKSTEP)/$(1)/bench.runs
-	$(call lockstep_runs,$(LOCKSTEP)/$(1),$(LOCKSTEP_MASKS_$(1)),$(LOCKSTEP_SEEDS),link)
-	@echo "lockstep $(1): reference $(RELEASE_$(1)), current $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with uncommitted changes')"
-	@$(call lockstep_report,$(LOCKSTEP)/$(1))
-endef
+.PHONY: lockstep lockstep-3.1 lockstep-bad lockstep-3.1-bad
+lockstep: lockstep-3.1
 
-# The bench's runs of ECO 2's copy, as its design file lists them. Until the ECO patches the bench
-# too, the copy's bench is release 3.0's and checks revision 2 in INFO, so the reference drives it:
-# folder, design file of the copy
-define lockstep_eco_bench
-	@git archive -o $(1)/bench.tar $(RELEASE_3.0) tb && tar -x -C $(1)/archive -f $(1)/bench.tar
-	@jq -r '.bench.plusargs[]' $(2) > $(1)/bench.runs
-	@if diff -rq $(1)/archive/tb $(E)/src/tb > /dev/null; then \
-		sed -i 's/$$/ +drive_reference/' $(1)/bench.runs; \
-		echo "lockstep: the bench is release 3.0's, so the reference copy drives it"; \
-	fi
-endef
-
-.PHONY: lockstep lockstep-1.2 lockstep-2.0 lockstep-3.0 lockstep-bad lockstep-3.0-bad
-lockstep: lockstep-1.2 lockstep-2.0 lockstep-3.0
-
-lockstep-1.2:
-	$(call lockstep_release,1.2)
-
-lockstep-2.0:
-	$(call lockstep_release,2.0)
-
-# Release 3.1, the copy of release 3.0's RTL that ECO 2's patches change (make eco-sources),
-# against release 3.0
-lockstep-3.0: $(E)/teq_top.json
-	$(call lockstep_sources,$(LOCKSTEP)/3.0,$(RELEASE_3.0),$(E)/src,designs/teq_top.json)
-	$(call lockstep_eco_bench,$(LOCKSTEP)/3.0,$(E)/teq_top.json)
-	$(call lockstep_runs,$(LOCKSTEP)/3.0,$(LOCKSTEP_MASKS_3.0),$(LOCKSTEP_SEEDS),link,$(E)/teq_top.json)
-	@echo "lockstep 3.0: reference $(RELEASE_3.0), current ECO 2 on $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with uncommitted changes')"
-	@$(call lockstep_report,$(LOCKSTEP)/3.0)
+lockstep-3.1:
+	$(call lockstep_sources,$(LOCKSTEP)/3.1,$(RELEASE_3.1),.)
+	$(call lockstep_lists,$(LOCKSTEP)/3.1)
+	@{ $(call lockstep_bench_lines,$(LOCKSTEP_MASKS_3.1)); \
+		$(call lockstep_top_lines,$(LOCKSTEP_MASKS_3.1),$(LOCKSTEP_SEEDS)); \
+		$(call lockstep_partition_lines,$(LOCKSTEP_MASKS_3.1),$(LOCKSTEP_SEEDS)); \
+		$(call lockstep_link_line,$(LOCKSTEP_MASKS_3.1)); } > $(LOCKSTEP)/3.1/runs.list
+	$(call lockstep_runs,$(LOCKSTEP)/3.1)
+	@echo "lockstep 3.1: reference $(RELEASE_3.1), current $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with uncommitted changes')"
+	@$(call lockstep_report,$(LOCKSTEP)/3.1)
 
 # A copy of the current RTL whose probe output loads no data for a marker that finds its queue
-# empty, against release 2.0, through the runs that send markers
+# empty, against release 3.1 with the masks on, through the runs that send markers
 lockstep-bad:
 	rm -rf $(LOCKSTEP)/bad_source && mkdir -p $(LOCKSTEP)/bad_source
 	@cp --parents $(TOP_FILES) $(LOCKSTEP)/bad_source
 	patch -d $(LOCKSTEP)/bad_source -p1 < tests/cases/lockstep_marker_data_gate.patch
-	$(call lockstep_sources,$(LOCKSTEP)/bad,$(RELEASE_2.0),$(LOCKSTEP)/bad_source)
-	@echo '+test=workload +seed=1' > $(LOCKSTEP)/bad/bench.runs
-	$(call lockstep_runs,$(LOCKSTEP)/bad,$(LOCKSTEP_MASKS_2.0),1,)
+	$(call lockstep_sources,$(LOCKSTEP)/bad,$(RELEASE_3.1),$(LOCKSTEP)/bad_source)
+	$(call lockstep_lists,$(LOCKSTEP)/bad)
+	@{ $(call lockstep_bench_lines,$(LOCKSTEP_MASKS_3.1),+test=workload ); \
+		$(call lockstep_top_lines,$(LOCKSTEP_MASKS_3.1),1); \
+		$(call lockstep_partition_lines,$(LOCKSTEP_MASKS_3.1),1); } > $(LOCKSTEP)/bad/runs.list
+	$(call lockstep_runs,$(LOCKSTEP)/bad)
 	@$(call lockstep_report,$(LOCKSTEP)/bad,--expect-mismatch)
 
-# Release 3.1 against release 3.0 with both masks off, through the workload run and seed 1 of both
-# random benches, each of which must stop on a difference that lies wholly in a mask's bits
-lockstep-3.0-bad: $(E)/teq_top.json
-	$(call lockstep_sources,$(LOCKSTEP)/3.0_bad,$(RELEASE_3.0),$(E)/src,designs/teq_top.json)
-	$(call lockstep_eco_bench,$(LOCKSTEP)/3.0_bad,$(E)/teq_top.json)
-	@grep -- '+test=workload ' $(LOCKSTEP)/3.0_bad/bench.runs > $(LOCKSTEP)/3.0_bad/workload.runs \
-		&& mv $(LOCKSTEP)/3.0_bad/workload.runs $(LOCKSTEP)/3.0_bad/bench.runs
-	$(call lockstep_runs,$(LOCKSTEP)/3.0_bad,,1,,$(E)/teq_top.json)
-	@$(call lockstep_report,$(LOCKSTEP)/3.0_bad,--expect-mismatch --within-mask)
+# The current RTL against release 3.1 with a mask off in each run: both off in the resets run and
+# seed 1 of the random top bench, and one of them in seed 2. Each run must stop on a difference
+# that lies wholly in a mask that is off, which the held copy of the reference tells for the reset.
+lockstep-3.1-bad:
+	$(call lockstep_sources,$(LOCKSTEP)/3.1_bad,$(RELEASE_3.1),.)
+	$(call lockstep_lists,$(LOCKSTEP)/3.1_bad,+define+LOCKSTEP_HELD_COPY)
+	@{ $(call lockstep_bench_lines,,+test=resets ); \
+		$(call lockstep_top_lines,,1); \
+		$(call lockstep_top_lines,+mask_reset,2,-revision4); \
+		$(call lockstep_top_lines,+mask_revision4,2,-reset); } > $(LOCKSTEP)/3.1_bad/runs.list
+	$(call lockstep_runs,$(LOCKSTEP)/3.1_bad)
+	@$(call lockstep_report,$(LOCKSTEP)/3.1_bad,--expect-mismatch --within-mask)
