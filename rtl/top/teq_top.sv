@@ -67,14 +67,16 @@ module teq_top #(
 );
 
   // resets
-  logic core_rst_n;
-  logic apb_core_rst_n;
+  logic       core_rst_n;
+  logic [3:0] part_rst_n;
+  logic       apb_core_rst_n;
 
-  teq_reset_sync u_core_reset (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (core_rst_n)
+  teq_core_reset u_core_reset (
+    .clk        (clk),
+    .rst_n_in   (rst_n),
+    .scan_mode  (scan_mode),
+    .core_rst_n (core_rst_n),
+    .part_rst_n (part_rst_n)
   );
 
   teq_reset_sync u_apb_reset (
@@ -466,7 +468,7 @@ module teq_top #(
   // partitions
   teq_partition u_part0 (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (part_rst_n[0]),
     .smp_valid     (part_smp_valid[0]),
     .smp_ready     (part_smp_ready[0]),
     .smp_line      (part_smp_data[14:12]),
@@ -499,7 +501,7 @@ module teq_top #(
 
   teq_partition u_part1 (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (part_rst_n[1]),
     .smp_valid     (part_smp_valid[1]),
     .smp_ready     (part_smp_ready[1]),
     .smp_line      (part_smp_data[29:27]),
@@ -532,7 +534,7 @@ module teq_top #(
 
   teq_partition u_part2 (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (part_rst_n[2]),
     .smp_valid     (part_smp_valid[2]),
     .smp_ready     (part_smp_ready[2]),
     .smp_line      (part_smp_data[44:42]),
@@ -565,7 +567,7 @@ module teq_top #(
 
   teq_partition u_part3 (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (part_rst_n[3]),
     .smp_valid     (part_smp_valid[3]),
     .smp_ready     (part_smp_ready[3]),
     .smp_line      (part_smp_data[59:57]),
