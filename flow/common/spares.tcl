@@ -91,8 +91,20 @@ proc spare_sites {points pitch reach} {
     list $sites $largest
 }
 
-# Clusters named spare_N_*, each placed around its site for the legalizer to settle, every cell
-# and net dont_touch. Returns the figures of the stage.
+# Six cells to a row at a 6 um pitch, alternately in the row below and the row above the flop,
+# whose middle is at x
+proc place_beside_flop {inst x y slot} {
+    set dbu [[ord::get_db] getDbuPerMicron]
+    set ring [expr {$slot / 12 + 1}]
+    set row [expr {$slot / 6 % 2 ? $ring : -$ring}]
+    $inst setLocation [expr {$x + ($slot % 6 * 6 - 18) * $dbu}] [expr {$y + $row * [[$inst getMaster] getHeight]}]
+    $inst setPlacementStatus PLACED
+}
+
+# Clusters named spare_N_*, every cell and net dont_touch. Returns the figures of the stage.
+# The flop is by far the widest cell of a cluster. Placed in a slot among the others, it was once
+# legalized two rows beyond the rest of its cluster, so each flop is now legalized alone at its
+# site and locked first, and the other cells go in the rows above and below it.
 proc insert_spare_clusters {pitch_um reach_um} {
     global spare_mix spare_tie spare_tie_fanout
     set db [ord::get_db]
@@ -101,18 +113,41 @@ proc insert_spare_clusters {pitch_um reach_um} {
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
     lassign [spare_sites [register_points] [expr {$pitch_um * $dbu}] [expr {$reach_um * $dbu}]] sites largest
-    set cells 0
+
+    # Flops
+    set flops {}
     set cluster 0
     foreach site $sites {
         lassign $site x y
-        set inputs {}
-        set members {}
-        set slot 0
         foreach {kind master count} $spare_mix {
+            if {$kind ne "flop"} continue
             for {set index 0} {$index < $count} {incr index} {
                 set inst [odb::dbInst_create $block [$db findMaster $master] spare_${cluster}_${kind}_$index]
-                $inst setLocation [expr {$x + ($slot % 4 - 2) * 8 * $dbu}] [expr {$y + ($slot / 4 - 2) * $row_height}]
+                $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y + $index * $row_height}]
                 $inst setPlacementStatus PLACED
+                lappend flops $inst
+            }
+        }
+        incr cluster
+    }
+    detailed_placement
+    foreach flop $flops { $flop setPlacementStatus LOCKED }
+
+    # Other cells
+    set cells [llength $flops]
+    set cluster 0
+    foreach site $sites {
+        set flop [$block findInst spare_${cluster}_flop_0]
+        lassign [$flop getLocation] x y
+        set x [expr {$x + [[$flop getMaster] getWidth] / 2}]
+        set members [list $flop]
+        set inputs {}
+        set slot 0
+        foreach {kind master count} $spare_mix {
+            if {$kind eq "flop"} continue
+            for {set index 0} {$index < $count} {incr index} {
+                set inst [odb::dbInst_create $block [$db findMaster $master] spare_${cluster}_${kind}_$index]
+                place_beside_flop $inst $x $y $slot
                 lappend members $inst
                 foreach iterm [$inst getITerms] {
                     if {[$iterm isInputSignal]} { lappend inputs $iterm }
@@ -121,12 +156,14 @@ proc insert_spare_clusters {pitch_um reach_um} {
                 incr cells
             }
         }
+        foreach iterm [$flop getITerms] {
+            if {[$iterm isInputSignal]} { lappend inputs $iterm }
+        }
 
         set tie 0
         for {set first 0} {$first < [llength $inputs]} {incr first $spare_tie_fanout} {
             set inst [odb::dbInst_create $block [$db findMaster $spare_tie] spare_${cluster}_tie_$tie]
-            $inst setLocation [expr {$x + ($slot % 4 - 2) * 8 * $dbu}] [expr {$y + ($slot / 4 - 2) * $row_height}]
-            $inst setPlacementStatus PLACED
+            place_beside_flop $inst $x $y $slot
             lappend members $inst
             set net [odb::dbNet_create $block spare_${cluster}_low_$tie]
             [$inst findITerm L_LO] connect $net
