@@ -215,32 +215,107 @@ proc keep_revision_cells {} {
     return $kept
 }
 
-# The unused tie cell of a revision bit has an open output, which the router would bury under other
-# nets' wires, and a metal-only revision could then not reach it without moving them. Metal2 and
-# Metal3 stay clear for a stacked via (0.3 um square) over the middle of each such pin, and the
-# revision cells are locked in place so that the reservations stay over them. A metal-only change
+# Site of a via stack onto an output: the middle of the pin (the mean of its shapes' middles)
+# where that lies on the pin and 0.5 um or more from the cell's other pins, else the point on the
+# middle line of a shape that keeps farthest from them, and of those the nearest to the middle.
+# In several gates (sg13g2_nand2_2, sg13g2_nor2_2) the middle of the output lies off the pin and
+# over an input, whose Metal2 access a reservation there takes away. An input's site is its middle.
+proc output_site {iterm} {
+    lassign [$iterm getAvgXY] found middle_x middle_y
+    if {!$found} { error "spares: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no shape" }
+    if {![$iterm isOutputSignal]} { return [list $middle_x $middle_y] }
+    set inst [$iterm getInst]
+    set transform [$inst getTransform]
+    set own {}
+    set others {}
+    foreach pin [$inst getITerms] {
+        if {[[$pin getMTerm] getSigType] in {POWER GROUND}} continue
+        foreach mpin [[$pin getMTerm] getMPins] {
+            foreach box [$mpin getGeometry] {
+                set rect [$box getBox]
+                $transform apply $rect
+                set shape [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+                if {[$pin getMTerm] eq [$iterm getMTerm]} { lappend own $shape } else { lappend others $shape }
+            }
+        }
+    }
+    set candidates [list [list $middle_x $middle_y]]
+    foreach shape $own {
+        lassign $shape x1 y1 x2 y2
+        if {$x2 - $x1 >= $y2 - $y1} {
+            for {set x [expr {min($x1 + 100, ($x1 + $x2) / 2)}]} {$x <= max($x2 - 100, ($x1 + $x2) / 2)} {incr x 50} {
+                lappend candidates [list $x [expr {($y1 + $y2) / 2}]]
+            }
+        } else {
+            for {set y [expr {min($y1 + 100, ($y1 + $y2) / 2)}]} {$y <= max($y2 - 100, ($y1 + $y2) / 2)} {incr y 50} {
+                lappend candidates [list [expr {($x1 + $x2) / 2}] $y]
+            }
+        }
+    }
+
+    set best {}
+    foreach candidate $candidates {
+        lassign $candidate x y
+        set on 0
+        foreach shape $own {
+            lassign $shape x1 y1 x2 y2
+            if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} { set on 1 }
+        }
+        if {!$on} continue
+        set clearance 500.0
+        foreach shape $others {
+            lassign $shape x1 y1 x2 y2
+            set dx [expr {max(0, $x1 - ($x + 150), ($x - 150) - $x2)}]
+            set dy [expr {max(0, $y1 - ($y + 150), ($y - 150) - $y2)}]
+            set clearance [expr {min($clearance, hypot($dx, $dy))}]
+        }
+        set score [list $clearance [expr {-hypot($x - $middle_x, $y - $middle_y)}]]
+        if {$best eq "" || [lindex $score 0] > [lindex $best 0] || ([lindex $score 0] == [lindex $best 0] && [lindex $score 1] > [lindex $best 1])} {
+            set best [list {*}$score $x $y]
+        }
+    }
+    lrange $best 2 3
+}
+
+# Open outputs kept clear
+# An open output is buried by the router under other nets' wires, and a metal-only change could
+# then not reach it without moving them, or not at all where a clock wire lies over it. Metal2 and
+# Metal3 stay clear for a stacked via (0.3 um square) over the site of each open output of the
+# named cells, which are locked so that the reservations stay over their pins. A metal-only change
 # removes the reservation of each pin that it connects.
-proc reserve_revision_outputs {} {
+proc reserve_open_outputs {pattern} {
     set block [ord::get_db_block]
     set tech [[ord::get_db] getTech]
     set layers [list [$tech findLayer Metal2] [$tech findLayer Metal3]]
     set pins 0
     foreach inst [$block getInsts] {
-        if {![string match *u_revision* [$inst getName]]} continue
+        if {![string match $pattern [$inst getName]]} continue
         $inst setPlacementStatus LOCKED
         foreach iterm [$inst getITerms] {
             if {![$iterm isOutputSignal]} continue
             set net [$iterm getNet]
             if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} continue
-            lassign [$iterm getAvgXY] found x y
-            if {!$found} { error "spares: [$inst getName]/[[$iterm getMTerm] getName] has no shape" }
+            lassign [output_site $iterm] x y
             foreach layer $layers {
                 odb::dbObstruction_create $block $layer [expr {$x - 150}] [expr {$y - 150}] [expr {$x + 150}] [expr {$y + 150}]
             }
             incr pins
         }
     }
+    return $pins
+}
+
+# The unused tie cell of each revision bit
+proc reserve_revision_outputs {} {
+    set pins [reserve_open_outputs *u_revision*]
     puts "spares: $pins open revision outputs kept clear on Metal2 and Metal3"
+    return $pins
+}
+
+# Spare cells, whose outputs are all open but the tie cells'
+proc reserve_spare_outputs {} {
+    set pins [reserve_open_outputs spare_*]
+    puts "spares: $pins open spare outputs kept clear on Metal2 and Metal3"
     return $pins
 }
 

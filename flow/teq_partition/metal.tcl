@@ -3,6 +3,7 @@
 
 source flow/teq_partition/setup.tcl
 source flow/teq_partition/corners.tcl
+source flow/common/spares.tcl
 set metal [expr {[info exists ::env(METAL_DIR)] ? $::env(METAL_DIR) : "$build/metal"}]
 file mkdir $metal
 set step $::env(METAL_STEP)
@@ -60,22 +61,27 @@ proc lift_dont_touch {args} {
     }
 }
 
-# A layout may keep Metal2 and Metal3 clear over an open output (the top does so for its revision
-# cells). The reservation goes wherever a changed net now has a pin.
+# The layout keeps Metal2 and Metal3 clear over the via site of every open output of a spare or
+# revision cell. The reservation centred on the site of each pin of a changed net goes, and the
+# log names the pin.
 proc release_reservations {names} {
     set block [ord::get_db_block]
+    set reserved [dict create]
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        dict lappend reserved [expr {([$box xMin] + [$box xMax]) / 2}],[expr {([$box yMin] + [$box yMax]) / 2}] $obstruction
+    }
     set released 0
     foreach name $names {
         set net [$block findNet $name]
         if {$net eq "NULL"} { error "metal: changed net $name not found" }
         foreach iterm [$net getITerms] {
-            set pin [$iterm getBBox]
-            foreach obstruction [$block getObstructions] {
-                set box [$obstruction getBBox]
-                if {[$box xMax] <= [$pin xMin] || [$box xMin] >= [$pin xMax] || [$box yMax] <= [$pin yMin] || [$box yMin] >= [$pin yMax]} continue
-                odb::dbObstruction_destroy $obstruction
-                incr released
-            }
+            lassign [output_site $iterm] x y
+            if {![dict exists $reserved $x,$y]} continue
+            foreach obstruction [dict get $reserved $x,$y] { odb::dbObstruction_destroy $obstruction }
+            dict unset reserved $x,$y
+            puts "metal: reservation over [[$iterm getInst] getName]/[[$iterm getMTerm] getName] released"
+            incr released
         }
     }
     puts "metal: $released reservations over the changed nets' pins released"
@@ -200,14 +206,14 @@ if {$step eq "edit"} {
 
     # Buried pins
     # A pin that was open when the layout was routed may lie under another net's Metal2 or Metal3,
-    # where no via can reach it. A net over the middle of a newly connected pin is released and
+    # where no via can reach it. A net over the via site of a newly connected pin is released and
     # routed again with the changed ones, and the summary counts it. A clock net is never released.
     set tech [[ord::get_db] getTech]
     set layers [list [$tech findLayer Metal2] [$tech findLayer Metal3]]
     set sites {}
     foreach iterm $connected {
-        lassign [$iterm getAvgXY] found x y
-        if {$found} { lappend sites [list [expr {$x - 150}] [expr {$y - 150}] [expr {$x + 150}] [expr {$y + 150}] [[$iterm getInst] getName]] }
+        lassign [output_site $iterm] x y
+        lappend sites [list [expr {$x - 150}] [expr {$y - 150}] [expr {$x + 150}] [expr {$y + 150}] [[$iterm getInst] getName]]
     }
     set shapes [odb::dbWireShapeItr]
     set shape [odb::dbShape]

@@ -11,7 +11,7 @@ set revision_cells [keep_revision_cells]
 
 set figures [insert_spare_clusters 250 140]
 lappend figures revision_cells $revision_cells
-lappend figures reserved_outputs [reserve_revision_outputs]
+lappend figures reserved_outputs [expr {[reserve_revision_outputs] + [reserve_spare_outputs]}]
 write_summary $build/spares.summary $figures
 write_db $build/spares.odb
 write_def $build/spares.def
