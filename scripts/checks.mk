@@ -369,23 +369,32 @@ define spare_distance_bad
 	$(call expect_failure,python3 scripts/spare_distance.py $(1) $(CHECKS)/$(1).spares_removed.def $(CHECKS)/$(1).spares_removed.tsv $(SPARE_REACH_UM) $(SPARE_LEF))
 endef
 
-# A clock for every spare cluster of a routed level: its spare flop on the tree behind no gate,
-# or a clock leaf with a free slot behind no gate within the reach. The flow puts every spare flop
-# on the tree, so the reach only matters where that is lost. The bad case takes the spare flop of
-# one top cluster off its clock, the cluster that is then farthest from a free leaf.
-SPARE_LEAF_REACH_UM := 150
+# Every spare flop of a routed level on the clock tree behind no gate and within its cluster, in
+# use or not. The bad case takes the first spare flop of each level off its clock.
+define spare_leaves
+	@$(call present,$(2)/final.def)
+	@mkdir -p $(CHECKS)
+	python3 scripts/spare_leaves.py $(1) $(2)/final.def $(CHECKS)/$(1).spare_leaves.tsv
+endef
+
+define spare_leaves_bad
+	@$(call present,$(2)/final.def)
+	@mkdir -p $(CHECKS)
+	python3 tests/cases/spare_clock_cut.py $(2)/final.def $(CHECKS)/$(1).spare_clock_cut.def
+	$(call expect_failure,python3 scripts/spare_leaves.py $(1) $(CHECKS)/$(1).spare_clock_cut.def \
+		$(CHECKS)/$(1).spare_leaves_bad.tsv > $(CHECKS)/$(1).spare_leaves_bad.log)
+	@cat $(CHECKS)/$(1).spare_leaves_bad.log
+	@grep -q '^spare-leaves: FAIL 1 spare flops off the ungated tree: spare_[0-9]*_flop_0$$' $(CHECKS)/$(1).spare_leaves_bad.log
+endef
+
 .PHONY: spare-leaves spare-leaves-bad
 spare-leaves:
-	@$(call present,$(PARTITION_RELEASE)/final.def $(TOP_RELEASE)/final.def)
-	@mkdir -p $(CHECKS)
-	python3 scripts/spare_leaves.py teq_partition $(PARTITION_RELEASE)/final.def $(CHECKS)/teq_partition.spare_leaves.tsv $(SPARE_LEAF_REACH_UM)
-	python3 scripts/spare_leaves.py teq_top $(TOP_RELEASE)/final.def $(CHECKS)/teq_top.spare_leaves.tsv $(SPARE_LEAF_REACH_UM)
+	$(call spare_leaves,teq_partition,$(PARTITION_RELEASE))
+	$(call spare_leaves,teq_top,$(TOP_RELEASE))
 
 spare-leaves-bad:
-	@$(call present,$(TOP_RELEASE)/final.def)
-	@mkdir -p $(CHECKS)
-	python3 tests/cases/spare_clock_cut.py $(TOP_RELEASE)/final.def $(CHECKS)/teq_top.spare_clock_cut.def
-	$(call expect_failure,python3 scripts/spare_leaves.py teq_top $(CHECKS)/teq_top.spare_clock_cut.def $(CHECKS)/teq_top.spare_leaves_bad.tsv $(SPARE_LEAF_REACH_UM))
+	$(call spare_leaves_bad,teq_partition,$(PARTITION_RELEASE))
+	$(call spare_leaves_bad,teq_top,$(TOP_RELEASE))
 
 # A layout changed in metal with its spare flops in use taken off their clocks
 .PHONY: spare-leaves-in-use-bad
@@ -394,9 +403,9 @@ spare-leaves-in-use-bad:
 	@mkdir -p $(CHECKS)
 	python3 tests/cases/spare_used_clock_cut.py $(PARTITION_RELEASE)/final.def $(CHECKS)/teq_partition.used_clock_cut.def
 	$(call expect_failure,python3 scripts/spare_leaves.py teq_partition $(CHECKS)/teq_partition.used_clock_cut.def \
-		$(CHECKS)/teq_partition.spare_leaves_bad.tsv $(SPARE_LEAF_REACH_UM) > $(CHECKS)/spare_leaves_in_use_bad.log)
+		$(CHECKS)/teq_partition.spare_leaves_bad.tsv > $(CHECKS)/spare_leaves_in_use_bad.log)
 	@cat $(CHECKS)/spare_leaves_in_use_bad.log
-	@grep -q '^spare-leaves: FAIL spare flops in use off the ungated tree' $(CHECKS)/spare_leaves_in_use_bad.log
+	@grep -q '^spare-leaves: FAIL [0-9]* spare flops off the ungated tree: .*(in use)' $(CHECKS)/spare_leaves_in_use_bad.log
 
 .PHONY: spare-distance spare-distance-partition spare-distance-top spare-distance-bad spare-distance-partition-bad spare-distance-top-bad
 spare-distance: spare-distance-partition spare-distance-top

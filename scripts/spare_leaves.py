@@ -1,18 +1,16 @@
 #!/usr/bin/env python3
-"""A clock for the spare flop of every spare cell cluster of a layout with its clock tree.
+"""Spare flops of a layout with its clock tree, each on the ungated tree within its cluster.
 
-Usage: spare_leaves.py LEVEL DEF REPORT LIMIT_UM
+Usage: spare_leaves.py LEVEL DEF REPORT
 
-A cluster is served when its spare flop is clocked from the tree behind no clock gate and lies
-within the cluster, so that a metal change can use it as it stands. Otherwise it needs a leaf net
-of that tree with fewer than eight sinks within LIMIT_UM, which a metal change can extend to the
-flop. The tree is walked from the clk port through buffers and inverters, and a leaf net is one
-that reaches a register, an SRAM or a block. REPORT gets a row for each cluster. Exits 1 if a
-cluster is served neither way.
-
-A spare flop that a metal change put to use, one with a pin on a net other than its cluster's tie
-nets and its clock, is a register of the design and no longer a spare. Its cluster needs no clock
-for it, but the flop itself must still be clocked from the ungated tree, as the change relied on.
+The tree is walked from the clk port through buffers and inverters, and a leaf net is one that
+reaches a register, an SRAM or a block. A spare flop is on the ungated tree when its clock pin is
+on one of the walked nets, and within its cluster when it lies no farther from the middle of the
+cluster's other cells than the farthest of them. A spare flop that a metal change put to use, one
+with a pin on a net other than its cluster's tie nets and its clock, must stay on the tree too.
+REPORT gets a row for each cluster, with the nearest leaf net that has fewer than eight sinks,
+where a change that needs a second register could take its clock. Exits 1 if a spare flop is off
+the tree or outside its cluster.
 """
 
 import math
@@ -139,9 +137,9 @@ def middle(points):
 
 
 def main():
-    if len(sys.argv) != 5:
-        fail("usage: spare_leaves.py LEVEL DEF REPORT LIMIT_UM")
-    level, def_path, report_path, limit = sys.argv[1], sys.argv[2], sys.argv[3], float(sys.argv[4])
+    if len(sys.argv) != 4:
+        fail("usage: spare_leaves.py LEVEL DEF REPORT")
+    level, def_path, report_path = sys.argv[1:4]
     components, nets = read_def(def_path)
     if "clk" not in nets:
         fail(f"{def_path} has no clk net")
@@ -153,13 +151,11 @@ def main():
     clocks = clock_nets(nets)
     used = used_spares(nets)
 
-    # A flop counts as within its cluster when it lies no farther from the middle of the
-    # cluster's other cells than the farthest of them
-    served = 0
-    in_use = []
+    flops = 0
+    on_tree = 0
     off_tree = []
-    misses = []
-    farthest_clock = 0.0
+    outside = []
+    in_use = []
     farthest_leaf = 0.0
     rows = []
     for cluster in sorted(clusters):
@@ -168,21 +164,6 @@ def main():
         x, y = middle(others)
         extent = max(math.hypot(cell[0] - x, cell[1] - y) for cell in others)
 
-        flop, flop_net, flop_distance = "-", "-", None
-        used_flop = None
-        for name, kind, flop_x, flop_y in cells:
-            if kind != "flop":
-                continue
-            if name in used:
-                used_flop = name
-                if clocks.get(name) not in tree:
-                    off_tree.append(name)
-                continue
-            distance = math.hypot(flop_x - x, flop_y - y)
-            if clocks.get(name) in tree and distance <= extent:
-                flop, flop_net, flop_distance = name, clocks[name], distance
-                break
-
         if free_leaves:
             leaf_net, sinks, leaf_x, leaf_y = min(free_leaves, key=lambda leaf: math.hypot(leaf[2] - x, leaf[3] - y))
             leaf_distance = math.hypot(leaf_x - x, leaf_y - y)
@@ -190,37 +171,39 @@ def main():
         else:
             leaf_net, sinks, leaf_distance = "-", 0, math.inf
 
-        if flop_distance is not None:
-            served += 1
-            clock_distance = flop_distance
-            way = "flop"
-        elif used_flop is not None:
-            in_use.append(f"{used_flop} on {clocks.get(used_flop, '-')}")
-            flop, flop_net = used_flop, clocks.get(used_flop, "-")
-            clock_distance = next(math.hypot(cell[2] - x, cell[3] - y) for cell in cells if cell[0] == used_flop)
-            way = "in use"
-        else:
-            clock_distance = leaf_distance
-            way = "leaf" if leaf_distance <= limit else "none"
-            if way == "none":
-                misses.append(cluster)
-        farthest_clock = max(farthest_clock, clock_distance)
-        rows.append(f"{cluster}\t{x:.1f}\t{y:.1f}\t{flop}\t{flop_net}\t{leaf_net}\t{sinks}\t{leaf_distance:.1f}\t{way}\t{clock_distance:.1f}\n")
+        cluster_flops = [(name, flop_x, flop_y) for name, kind, flop_x, flop_y in cells if kind == "flop"]
+        if not cluster_flops:
+            fail(f"cluster {cluster} has no spare flop")
+        for name, flop_x, flop_y in cluster_flops:
+            flops += 1
+            net = clocks.get(name, "-")
+            distance = math.hypot(flop_x - x, flop_y - y)
+            label = f"{name} (in use)" if name in used else name
+            if name in used:
+                in_use.append(f"{name} on {net}")
+            if net in tree:
+                on_tree += 1
+            else:
+                off_tree.append(label)
+            if distance > extent:
+                outside.append(f"{label} {distance:.2f} um from the middle, its cluster {extent:.2f} um")
+            rows.append(f"{cluster}\t{x:.1f}\t{y:.1f}\t{name}\t{net}\t{'yes' if net in tree else 'no'}\t"
+                        f"{'yes' if name in used else 'no'}\t{distance:.1f}\t{extent:.1f}\t{leaf_net}\t{sinks}\t{leaf_distance:.1f}\n")
 
     with open(report_path, "w") as report:
-        report.write("cluster\tx_um\ty_um\tspare_flop\tflop_clock_net\tfree_leaf_net\tleaf_sinks\tleaf_um\tclock_by\tclock_um\n")
+        report.write("cluster\tx_um\ty_um\tspare_flop\tclock_net\tungated\tin_use\tflop_um\tcluster_um\tfree_leaf_net\tleaf_sinks\tleaf_um\n")
         report.writelines(rows)
 
-    print(f"spare-leaves: {level}: {len(clusters)} clusters, {served} with their spare flop on the ungated tree, "
-          f"farthest cluster {farthest_clock:.1f} um from a clock; {len(leaves)} leaf nets behind no gate, "
-          f"{len(free_leaves)} of them with fewer than {FANOUT} sinks, farthest cluster {farthest_leaf:.1f} um from one")
+    print(f"spare-leaves: {level}: {on_tree} of {flops} spare flops on the ungated tree, {flops - len(outside)} within their "
+          f"cluster, in {len(clusters)} clusters")
+    print(f"spare-leaves: {level}: {len(leaves)} leaf nets behind no gate, {len(free_leaves)} of them with fewer than {FANOUT} "
+          f"sinks, farthest cluster {farthest_leaf:.1f} um from one")
     if in_use:
-        print(f"spare-leaves: {level}: in use and no longer spares: {', '.join(in_use)}")
+        print(f"spare-leaves: {level}: in use: {', '.join(in_use)}")
     if off_tree:
-        fail(f"spare flops in use off the ungated tree: {', '.join(off_tree)}")
-    if misses:
-        fail(f"{len(misses)} clusters ({', '.join(map(str, misses))}) have no clocked spare flop and no free leaf "
-             f"within {limit:g} um")
+        fail(f"{len(off_tree)} spare flops off the ungated tree: {', '.join(off_tree)}")
+    if outside:
+        fail(f"{len(outside)} spare flops outside their cluster: {'; '.join(outside)}")
 
 
 if __name__ == "__main__":
