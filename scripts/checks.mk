@@ -39,7 +39,7 @@ endef
 
 .PHONY: own-checks
 own-checks: scan-shift-partition scan-shift-top fourstate gatesim-layout gatesim-running check-top-floorplan flat-timing clock-skew \
-	flat-timing-130 clock-skew-130 spare-leaves lockstep grade-check metal-configs
+	flat-timing-130 clock-skew-130 spare-leaves spare-outputs lockstep grade-check metal-configs
 
 ## Scan shift
 
@@ -406,6 +406,40 @@ spare-leaves-in-use-bad:
 		$(CHECKS)/teq_partition.spare_leaves_bad.tsv > $(CHECKS)/spare_leaves_in_use_bad.log)
 	@cat $(CHECKS)/spare_leaves_in_use_bad.log
 	@grep -q '^spare-leaves: FAIL [0-9]* spare flops off the ungated tree: .*(in use)' $(CHECKS)/spare_leaves_in_use_bad.log
+
+# Spare output pins of a routed level with a wire of another net over them on Metal2 or Metal3,
+# where a metal-only change could reach them only by moving that wire. The bad case lays a clock
+# wire over the first clear one.
+spare_output_lef = $(SPARE_LEF) $(if $(filter teq_top,$(1)),$(P)/views/teq_partition.lef)
+
+# level, layout folder, DEF, report and log without their endings
+spare_outputs_run = SPARE_LEVEL=$(1) SPARE_DEF=$(3) SPARE_REPORT=$(4).tsv SPARE_LEF="$(call spare_output_lef,$(1))" $(call layout,scripts/spare_outputs.tcl,$(4).log) > /dev/null
+
+define spare_outputs
+	@$(call present,$(2)/final.def $(call spare_output_lef,$(1)))
+	@mkdir -p $(CHECKS)
+	$(call spare_outputs_run,$(1),$(2),$(2)/final.def,$(CHECKS)/$(1).spare_outputs) \
+		|| { grep -h '^spare-outputs:\|ERROR\|Error' $(CHECKS)/$(1).spare_outputs.log; exit 1; }
+	@grep -h '^spare-outputs:' $(CHECKS)/$(1).spare_outputs.log
+endef
+
+define spare_outputs_bad
+	$(call spare_outputs,$(1),$(2))
+	python3 tests/cases/spare_output_covered.py $(2)/final.def $(CHECKS)/$(1).spare_outputs.tsv $(CHECKS)/$(1).spare_output_covered.def
+	$(call expect_failure,$(call spare_outputs_run,$(1),$(2),$(CHECKS)/$(1).spare_output_covered.def,$(CHECKS)/$(1).spare_outputs_bad))
+	@grep -h '^spare-outputs:' $(CHECKS)/$(1).spare_outputs_bad.log
+	@grep -q '^spare-outputs: .* 1 with a wire of another net over them on Metal2 or Metal3, 1 of them under a clock net' \
+		$(CHECKS)/$(1).spare_outputs_bad.log
+endef
+
+.PHONY: spare-outputs spare-outputs-bad
+spare-outputs:
+	$(call spare_outputs,teq_partition,$(PARTITION_RELEASE))
+	$(call spare_outputs,teq_top,$(TOP_RELEASE))
+
+spare-outputs-bad:
+	$(call spare_outputs_bad,teq_partition,$(PARTITION_RELEASE))
+	$(call spare_outputs_bad,teq_top,$(TOP_RELEASE))
 
 .PHONY: spare-distance spare-distance-partition spare-distance-top spare-distance-bad spare-distance-partition-bad spare-distance-top-bad
 spare-distance: spare-distance-partition spare-distance-top
