@@ -19,16 +19,22 @@ proc um {value} { format %.3f [expr {$value / double($::dbu)}] }
 
 # Sites
 # The flow keeps Metal2 and Metal3 clear for a stacked via 0.3 um square over each open spare
-# output, at the site that the metal-only stage also takes, and the sites fall in 5 um bins.
+# output, at the site that the metal-only stage also takes, and the sites fall in 5 um bins. An
+# output that a metal change put to use is connected already and only counted.
 set bin [expr {5 * $dbu}]
 set bins [dict create]
 set sites {}
+set in_use 0
 foreach inst [$block getInsts] {
     if {![regexp {^spare_\d+_([a-z0-9]+)_\d+$} [$inst getName] -> kind] || $kind eq "tie"} continue
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal]} continue
-        lassign [output_site $iterm] x y
         set net [$iterm getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            incr in_use
+            continue
+        }
+        lassign [output_site $iterm] x y
         set index [llength $sites]
         lappend sites [list [$inst getName]/[[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}] \
             [expr {$x - 150}] [expr {$y - 150}] [expr {$x + 150}] [expr {$y + 150}]]
@@ -39,7 +45,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-if {![llength $sites]} { fail "$::env(SPARE_DEF) has no spare output" }
+if {![llength $sites]} { fail "$::env(SPARE_DEF) has no open spare output" }
 
 # Sites under one rectangle of a net
 proc cover {net layer x1 y1 x2 y2} {
@@ -125,8 +131,8 @@ foreach site $sites {
 }
 close $report
 
-puts "spare-outputs: $level: [llength $sites] spare output pins, [llength $covered] with a wire of another net over them\
-    on Metal2 or Metal3, $under_clock of them under a clock net"
+puts "spare-outputs: $level: [llength $sites] open spare output pins, [llength $covered] with a wire of another net over them\
+    on Metal2 or Metal3, $under_clock of them under a clock net; $in_use in use"
 if {[llength $covered]} {
     fail "[llength $covered] spare output pins under other nets' wires: [join [lrange $covered 0 9] {; }][expr {[llength $covered] > 10 ? "; ..." : ""}]"
 }
