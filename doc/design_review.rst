@@ -807,10 +807,14 @@ counts; and the IR-drop share.
        plan named no change that removes that cause, and the rehearsal's
        bound of 10 rerouted nets rests on it.
      - major
-     - The spare stage reserves only the via footprint over each output and
-       places the clusters' ties so that their nets stay off it (section
-       Release 4.0, Spare cells). The metal-only stage keeps its release
-       and reroute rule as the fallback.
+     - The spare stage reserves only the via footprint (a 0.3 um square on
+       Metal2 and Metal3) at a point of each open output pin that lies at
+       least 0.5 um from the cell's other pins, so the tie nets reach the
+       inputs around it. At the pin's middle the NAND2 and NOR2 sites lay
+       over an input, and the router was left with 47 Metal2 spacing
+       violations. The metal-only stage releases exactly the reservation of
+       each pin that an edit connects, and keeps its release and reroute
+       rule as the fallback (section Release 4.0, Spare cells).
      - the routed layouts of both levels with no router violation, ``make
        spare-leaves`` and ``make spare-distance`` with their failing cases,
        the metal-only rehearsal of both levels

@@ -60,21 +60,26 @@ hand-off behind.
      - ``budgets.rst``, the Port budgets document
      -
 
-Release 3.1 is handed over beside release 3.0, in ``build/handoff/3.1/``,
-with the same files built the same way from the changed layouts: the changed
-partition's GDS, LEF, Liberty, netlist, SPEF and constraints, the top changed
-to layout revision 3 and assembled with the changed partition's GDS, and their
-flat timing, clock skew and view check (``timing.txt`` against the four
-metal-only configurations). The pins, the outline and the pin tables of both
-levels are release 3.0's, and the changed partition's Liberty views differ from
-release 3.0's only in the sixth digit of a few table values, so a chip that has
-placed release 3.0 takes release 3.1 by swapping the GDS and netlists of both
-levels, and the SPEF, Liberty and constraints with them. Both releases have
-the same base layers, so one set of base masks serves both, and the metal and
-via masks decide which one a part is. Firmware tells them apart by ``INFO``
-bits 7:4 at APB address 0x0000, which read 2 on release 3.0 and 3 on release
-3.1, and reads ``STALL`` (partition ``INFO`` bit 8) only on revision 3 and
-later (Interface, section Partition registers).
+Release 4.0 is a new base layout of both levels, so a chip that has placed
+release 3.1 takes all of its views again. For integration three things change
+since release 3.1:
+
+* ``INFO`` bits 7:4 at APB address 0x0000 read layout revision 4, where
+  release 3.1 reads 3 and release 3.0 reads 2. ``STALL`` (partition ``INFO``
+  bit 8) is present in 3.1 and 4.0, so firmware tells the three releases apart
+  by the revision alone.
+* Each partition leaves reset two ``clk`` cycles after the top's core logic,
+  four after ``rst_n`` rises, where release 3.1's partitions released with the
+  core (Interface, section Resets). The minimum reset lengths and the
+  chip's ``rst_n`` timing do not change.
+* The pins, the outline and the pin tables of both levels, the partition
+  placements and the port budgets are release 3.0's, so the chip's floorplan
+  does not change. The hand-off's pin tables are compared with release 3.0's
+  (record "Release 4.0").
+
+Releases 3.1 and earlier are built from their own commits, which the README
+lists, and ``make handoff`` at release 4.0's commit hands over release 4.0
+alone.
 
 The corners are the kit's ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
 ``fast_1p32V_m40C`` (the SRAMs' fast view is the kit's ``fast_1p32V_m55C``).
@@ -702,9 +707,10 @@ The spare flops are off the scan chains. From commit 0a711ca on, the flow
 clocks them by the tree behind no gate, with ``RESET_B`` tied low, so a change
 that uses one moves its ``RESET_B`` to the level's synchronized reset and
 needs no clock wire (Specification, section Spare cells). In release 2.0's
-layouts their clocks were still tied low. In release 3.0's partition one
-cluster's flop is not on the tree, and a free ungated leaf lies within 76.6 um
-of it.
+layouts their clocks were still tied low. From release 4.0 on each cluster is
+built around its flop, and every open spare output keeps Metal2 and Metal3
+clear for a via, so that a change can reach any spare without moving another
+net (Specification, section Release 4.0).
 
 ``INFO`` bits 7:4 at APB address 0x0000 read the layout revision, which is 2
 in releases 2.0 and 1.2 and 1 in release 1.1 (release 1.0 has no such field

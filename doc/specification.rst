@@ -1601,11 +1601,20 @@ from each other and from the core.
 Spare cells
 ~~~~~~~~~~~
 
-Every spare flop of both levels is a sink of the ungated tree, and every spare
-cell's output keeps Metal2 and Metal3 clear for a stacked via over the pin,
-by the revision cells' rule, so that a metal-only change can reach any spare
-without rerouting another net. The spare checks report both figures on each
-routed level and fail on a spoiled copy of each.
+Every spare flop of both levels is a sink of the ungated tree, and every open
+spare output keeps Metal2 and Metal3 clear for a stacked via (a 0.3 um square)
+over the pin, by the revision cells' rule, so that a metal-only change can
+reach any spare without rerouting another net. The via site is the pin's
+middle where that lies on the pin and at least 0.5 um from the cell's other
+pins, and otherwise the point of the pin farthest from them, since the middle
+of a NAND2 or NOR2 output lies over an input and the reservation there blocked
+the tie nets. Each cluster is built around its flop: the flop is legalized
+alone at the cluster's site and locked, and the other cells fill the rows
+above and below it. In release 3.0 the legalizer had moved one partition flop
+two rows above its cluster, where the check that counts flops on the tree
+within their cluster did not find it, although it was clocked from the tree.
+The spare checks (``make spare-leaves``, ``make spare-outputs``) report both
+figures on each routed level and fail on a spoiled copy of each.
 
 Metal-only rehearsal
 ~~~~~~~~~~~~~~~~~~~~
