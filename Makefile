@@ -258,9 +258,6 @@ clean-top:
 -include flow/teq_top/metal.mk
 -include flow/teq_partition/metal.mk
 
-## ECO 2 of release 3.1: patched RTL and bench, and their synthesis
--include eco/eco.mk
-
 ## The project's own checks (scan shift, four-state reset, flat timing, floorplan targets)
 -include scripts/checks.mk
 
@@ -331,7 +328,7 @@ $(call handoff_sdc,$(TOP_RELEASE)) &: $(TOP_RELEASE)/handoff/sdc.inputs
 HANDOFF_SIGNOFF := $(BUILD)/signoff/handoff
 
 define signoff_slack
-$(HANDOFF_SIGNOFF)_$(1)$(2)/report.json: $(4) $(5) $(SIGNOFF_SDC) $(3) $(subst _metal.limits,.limits,$(3:.toml=.limits.toml))
+$(HANDOFF_SIGNOFF)_$(1)$(2)/report.json: $(4) $(5) $(SIGNOFF_SDC) $(3) $(3:.toml=.limits.toml)
 	@mkdir -p $$(@D)
 	signoff run $(3) --only slack --out $$(@D) -j $(PNR_THREADS) > $$(@D).log 2>&1 \
 		|| { tail -5 $$(@D).log; rm -f $$@; exit 1; }
@@ -343,20 +340,11 @@ $(eval $(call signoff_slack,teq_partition,_130,signoff/teq_partition_130.toml,$(
 $(eval $(call signoff_slack,teq_top,,$(TOP_RELEASE_SIGNOFF),$(TOP_SIGNOFF_FILES) $(PARTITION_ABSTRACT),constraints/teq_top.func.sdc $(TOP_SHIFT_SDC)))
 $(eval $(call signoff_slack,teq_top,_130,$(TOP_RELEASE_SIGNOFF_130),$(TOP_SIGNOFF_FILES) $(PARTITION_ABSTRACT),constraints/teq_top_130.func.sdc $(TOP_SHIFT_SDC)))
 
-# Release 3.1's layouts in the metal-only configurations
-$(eval $(call signoff_slack,teq_partition,_metal,signoff/teq_partition_metal.toml,$(P)/metal/final.def,constraints/teq_partition.func.sdc $(PARTITION_SHIFT_SDC)))
-$(eval $(call signoff_slack,teq_partition,_130_metal,signoff/teq_partition_130_metal.toml,$(P)/metal/final.def,constraints/teq_partition_130.func.sdc $(PARTITION_SHIFT_SDC)))
-$(eval $(call signoff_slack,teq_top,_metal,signoff/teq_top_metal.toml,$(T)/metal/final.def $(T)/metal/final.gds $(P)/metal/final.gds,constraints/teq_top.func.sdc $(TOP_SHIFT_SDC)))
-$(eval $(call signoff_slack,teq_top,_130_metal,signoff/teq_top_130_metal.toml,$(T)/metal/final.def $(T)/metal/final.gds $(P)/metal/final.gds,constraints/teq_top_130.func.sdc $(TOP_SHIFT_SDC)))
-
-# The configurations' suffix and the views of the layouts handed over: release 3.0's, unless
-# handoff-3.1 names release 3.1's
-HANDOFF_SUFFIX :=
 HANDOFF_VIEWS = $(PARTITION_ABSTRACT) $(RELEASE_ABSTRACT)
-HANDOFF_REPORTS = teq_partition:115=$(HANDOFF_SIGNOFF)_teq_partition$(HANDOFF_SUFFIX)/report.json \
-	teq_partition:130=$(HANDOFF_SIGNOFF)_teq_partition_130$(HANDOFF_SUFFIX)/report.json \
-	teq_top:115=$(HANDOFF_SIGNOFF)_teq_top$(HANDOFF_SUFFIX)/report.json \
-	teq_top:130=$(HANDOFF_SIGNOFF)_teq_top_130$(HANDOFF_SUFFIX)/report.json
+HANDOFF_REPORTS = teq_partition:115=$(HANDOFF_SIGNOFF)_teq_partition/report.json \
+	teq_partition:130=$(HANDOFF_SIGNOFF)_teq_partition_130/report.json \
+	teq_top:115=$(HANDOFF_SIGNOFF)_teq_top/report.json \
+	teq_top:130=$(HANDOFF_SIGNOFF)_teq_top_130/report.json
 
 HANDOFF_INPUTS = $(foreach level,$(PARTITION_RELEASE) $(TOP_RELEASE),$(addprefix $(level)/,final.gds final.v final.def final.spef handoff/max.spef handoff/min.spef)) \
 	$(HANDOFF_VIEWS) $(call handoff_sdc,$(PARTITION_RELEASE)) $(call handoff_sdc,$(TOP_RELEASE)) \
@@ -366,8 +354,6 @@ HANDOFF_INPUTS = $(foreach level,$(PARTITION_RELEASE) $(TOP_RELEASE),$(addprefix
 handoff:
 	rm -rf $(H)
 	$(MAKE) --no-print-directory handoff-files
-	$(release_31) H=$(H)/3.1 HANDOFF_SUFFIX=_metal HANDOFF_VIEWS="$(PARTITION_METAL_ABSTRACT) $(METAL_ABSTRACT)" handoff-files \
-		|| { rm -rf $(H); exit 1; }
 
 handoff-files: $(HANDOFF_INPUTS) flat-timing clock-skew flat-timing-130 clock-skew-130
 	mkdir -p $(H)

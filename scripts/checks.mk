@@ -1,8 +1,8 @@
 # The project's own checks beside sign-off, each with a *-bad target that passes only when the check
 # fails on a spoiled input
 
-# Layouts that the checks read, and the folder that they write into: release 3.0's, unless
-# own-checks-3.1 names others (at the end)
+# Layouts that the checks read, and the folder that they write into: the routed levels, unless
+# make is given others
 PARTITION_RELEASE := $(P)
 CHECK_OUT := $(BUILD)
 
@@ -38,8 +38,8 @@ define expect_failure
 endef
 
 .PHONY: own-checks
-own-checks: scan-shift-partition scan-shift-top fourstate gatesim-layout gatesim-running check-top-floorplan flat-timing clock-skew \
-	flat-timing-130 clock-skew-130 spare-leaves lockstep grade-check metal-configs
+own-checks: scan-shift-partition scan-shift-top fourstate gatesim-layout gatesim-running gatesim-stall check-top-floorplan flat-timing \
+	clock-skew flat-timing-130 clock-skew-130 spare-leaves lockstep grade-check metal-configs
 
 ## Scan shift
 
@@ -166,8 +166,8 @@ gatesim-running:
 	$(call gate_runs,running,$(PARTITION_RELEASE)/final.v,$(TOP_NETLIST),+test=running +seed=11,11)
 	@$(call gate_runs_passed,running)
 
-# The stall run of release 3.1's bench on both changed netlists, which sets, reads and clears the
-# probe-stall bit of a partition from the top
+# The stall run on both netlists, which sets, reads and clears the probe-stall bit of a partition
+# from the top
 .PHONY: gatesim-stall
 gatesim-stall:
 	@$(call present,$(PARTITION_RELEASE)/final.v $(TOP_NETLIST) $(BENCH_FILES))
@@ -461,30 +461,3 @@ metal-configs-bad:
 	@grep -q '^metal-configs: teq_top_130_metal: crossing\[2\]\.reason: ".* one flop" here' $(CHECKS)/metal_configs_bad.log \
 		&& grep -q '^metal-configs: teq_top_130_metal: goal\[power_mw\]\.max: 99.0 here, 94.9 in the base$$' $(CHECKS)/metal_configs_bad.log \
 		&& grep -q '^metal-configs: teq_top_130_metal against teq_top_130: 2 differences$$' $(CHECKS)/metal_configs_bad.log
-
-## Release 3.1's layouts
-
-# The layout checks again on the layouts that ECO 2 changed in metal, each into a folder of its
-# own. The gate-level runs take the ECO's patched bench, and the chain lengths are traced in the
-# changed netlists. The changed layouts are never made from here: -o keeps make from rebuilding
-# them through the metal stage, which needs its edit on the command line.
-RELEASE_31 := $(BUILD)/release_3.1
-RELEASE_31_LAYOUTS := $(P)/metal $(T)/metal
-RELEASE_31_CHECKS := scan-shift-partition scan-shift-top fourstate-layout gatesim-layout gatesim-running gatesim-stall check-top-floorplan \
-	flat-timing clock-skew flat-timing-130 clock-skew-130 flat-inputs spare-leaves spare-distance
-release_31 = $(MAKE) --no-print-directory PARTITION_RELEASE=$(P)/metal TOP_RELEASE=$(T)/metal CHECK_OUT=$(RELEASE_31) $(ECO_EDITS) \
-	SCAN_CHANGES=eco/eco_2/scan_chains.tsv GATE_DESIGN=$(E)/teq_top.json BENCH_DIR=$(E)/src/tb \
-	$(foreach layout,$(RELEASE_31_LAYOUTS),$(foreach view,odb def v spef gds,-o $(layout)/final.$(view)))
-
-.PHONY: own-checks-3.1 own-checks-3.1-bad
-own-checks-3.1: $(ECO_DESIGNS)
-	@$(call present,$(foreach layout,$(RELEASE_31_LAYOUTS),$(addprefix $(layout)/,final.v final.def final.spef)))
-	$(release_31) -k $(RELEASE_31_CHECKS)
-	$(MAKE) --no-print-directory $(ECO_EDITS) base-layers-partition base-layers
-
-# The scan shift of the changed partition with chain 2 stated a flop short, which is the length
-# that release 3.0's stitching report gives it, the chain trace with a flop taken out, and the
-# used spare flop off its clock
-own-checks-3.1-bad: $(ECO_DESIGNS)
-	@$(call present,$(foreach layout,$(RELEASE_31_LAYOUTS),$(addprefix $(layout)/,final.v final.def final.spef)))
-	$(release_31) scan-shift-partition-bad scan-chains-bad spare-leaves-in-use-bad

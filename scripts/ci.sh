@@ -37,18 +37,11 @@ signoff run signoff/teq_top_130.toml --only lock,design,bench --out "$build/sign
   > "$build/ci_top_130.log" 2>&1 &
 top_130_pid=$!
 
-# release 3.1's patched RTL and bench, and the partition revision's function checks on them
-step "patched sources of release 3.1" make --no-print-directory eco-sources
-signoff run signoff/teq_partition_metal.toml --only lock,design,bench --out "$build/signoff/ci_partition_metal" -j 4 \
-  > "$build/ci_partition_metal.log" 2>&1 &
-partition_metal_pid=$!
-
 step "score model check" tests/model/run_score_model_check.sh
 step "grade against 115 MHz" make --no-print-directory grade-check
 step "grade check, failing case" make --no-print-directory grade-check-bad
 step "metal-only configurations against their base" make --no-print-directory metal-configs
 step "metal-only configurations, failing case" make --no-print-directory metal-configs-bad
-step "stall run on release 3.0's RTL and on spoiled copies" make --no-print-directory bench-eco-bad
 step "early sign-off, partition" signoff run signoff/teq_partition.toml --early "$build/teq_partition/global.def" \
   --out "$build/signoff/ci_partition_early"
 step "early sign-off, top" signoff run signoff/teq_top.toml --early "$build/teq_top/synth.v" \
@@ -62,9 +55,6 @@ step "function sign-off, partition at 130 MHz" wait $partition_130_pid
 tail -20 "$build/ci_partition_130.log"
 step "function sign-off, top at 130 MHz" wait $top_130_pid
 tail -20 "$build/ci_top_130.log"
-
-step "function sign-off, partition revision of release 3.1" wait $partition_metal_pid
-tail -20 "$build/ci_partition_metal.log"
 
 echo "ci: $passed passed, $failed failed"
 echo "$passed passed, $failed failed"

@@ -82,15 +82,11 @@ signoff-levels: signoff-partition signoff-partition-130 $(TOP_SIGNOFF_FILES)
 	signoff run $(TOP_RELEASE_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 	signoff run $(TOP_RELEASE_SIGNOFF_130) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
-# Everything from a clean checkout: release 3.0's layouts, their sign-off at both grades and the
-# project's own checks, then release 3.1's layouts changed in metal from them, their sign-off and
-# the own checks on them. Each whole run waits for the one before, and the own checks read the
-# layouts and parasitics that the runs judged.
-signoff: signoff-levels own-checks signoff-eco own-checks-3.1
+# Everything from a clean checkout: both levels' layouts, their sign-off at both grades and the
+# project's own checks, which wait for the runs and read the layouts and parasitics that they judged
+signoff: signoff-levels own-checks
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 own-checks: | signoff-levels
-signoff-eco: | own-checks
-own-checks-3.1: | signoff-eco
 endif
 
 # Stands in for the project's own checks where their rules are missing; an explicit own-checks
