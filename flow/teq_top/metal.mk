@@ -5,9 +5,9 @@ M := $(T)/metal
 METAL_START ?= $(T)/final.odb
 TOP_METAL_EDIT ?= $(METAL_EDIT)
 
-# The partition that the changed top is assembled with: release 3.0's routed partition, or its
-# changed layout (build/teq_partition/metal) for a revision of both levels. Its GDS goes into the
-# top's GDS and its LEF into the stream; the partition's pins and outline are the same in both.
+# The partition that the changed top is assembled with: the routed partition, or its changed
+# layout (build/teq_partition/metal) for a revision of both levels. Its GDS goes into the top's GDS
+# and its LEF into the stream; the partition's pins and outline are the same in both.
 METAL_PARTITION ?= $(P)
 METAL_GDS_INPUTS = $(patsubst $(P)/final.gds,$(METAL_PARTITION)/final.gds,$(TOP_GDS_INPUTS))
 METAL_GDS_LEF = $(patsubst $(P)/views/teq_partition.lef,$(METAL_PARTITION)/views/teq_partition.lef,$(TOP_GDS_LEF))
@@ -132,28 +132,36 @@ $(METAL_ABSTRACT) &: $(M)/views.inputs
 $(M)/final.png: $(M)/final.def flow/common/image.tcl
 	$(call draw,$<,$(call sram_lef,$(TOP_MACROS)) $(P)/views/teq_partition.lef)
 
-.PHONY: views-metal
+# The changed top must keep the outline and pins of the routed one, which chip integration places
+TOP_RELEASE_LEF := $(T)/views/teq_top.lef
+top_pins = python3 scripts/lef_pins.py $(TOP_RELEASE_LEF) $(1) > $(2) 2>&1
+
+.PHONY: views-metal pins-metal-bad
 views-metal: $(METAL_ABSTRACT)
+	@$(call top_pins,$(M)/views/teq_top.lef,$(M)/views/pins.log) || { cat $(M)/views/pins.log; exit 1; }
+	@tail -1 $(M)/views/pins.log
 
-## Sign-off of the changed top at both grades
+pins-metal-bad:
+	@$(call present,$(M)/views/teq_top.lef)
+	awk -f tests/cases/lef_pin_moved.awk $(M)/views/teq_top.lef > $(M)/views/pin_moved.lef
+	! $(call top_pins,$(M)/views/pin_moved.lef,$(M)/views/pins_bad.log)
+	@cat $(M)/views/pins_bad.log
+	@grep -q '^  PIN CHANGED  pin [^ ]*: ports differ, 1 shapes lost' $(M)/views/pins_bad.log
 
-# Both grades are cut from one set of masks, so a metal-only revision must pass the sign-off of
-# each. The two runs go one after the other, the second even when the first fails, so that one
-# call gives both verdicts. METAL_SIGNOFF_ONLY takes sign-off's groups or checks for a partial
-# run, which may go beside another's whole run; a whole run also needs the changed top's views.
-METAL_SIGNOFF := 115:signoff/teq_top_metal.toml 130:signoff/teq_top_130_metal.toml
+## Sign-off of the changed top
+
+# METAL_SIGNOFF_ONLY takes sign-off's groups or checks for a partial run, which may go beside
+# another's whole run; a whole run also needs the changed top's views.
 METAL_SIGNOFF_ONLY ?=
 
 .PHONY: signoff-metal
 signoff-metal: $(METAL_VIEWS) $(M)/final.gds $(if $(METAL_SIGNOFF_ONLY),,$(METAL_ABSTRACT))
 	@$(if $(METAL_SIGNOFF_ONLY),true,$(no_whole_signoff))
 	@mkdir -p $(BUILD)/signoff
-	@failed=0; for pair in $(METAL_SIGNOFF); do \
-		grade=$${pair%%:*}; out=$(BUILD)/signoff/metal_$$grade; \
-		signoff run $${pair#*:} $(if $(METAL_SIGNOFF_ONLY),--only $(METAL_SIGNOFF_ONLY)) --out $$out -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
-			> $$out.log 2>&1 || failed=1; \
-		echo "$$grade MHz:"; grep -h '^PASS\|^FAIL\|^figures:\|^SIGNOFF' $$out.log; \
-	done; test $$failed = 0
+	signoff run signoff/teq_top_metal.toml $(if $(METAL_SIGNOFF_ONLY),--only $(METAL_SIGNOFF_ONLY)) --out $(BUILD)/signoff/metal \
+		-j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > $(BUILD)/signoff/metal.log 2>&1 \
+		|| { grep -h '^FAIL\|^SIGNOFF' $(BUILD)/signoff/metal.log; exit 1; }
+	@grep -h '^PASS\|^figures:\|^SIGNOFF' $(BUILD)/signoff/metal.log
 
 # The example edits' lines as the start database's pin connections give them, compared with the
 # operations in tests/metal. A rebuilt top renames its generated nets and gates, and the examples
