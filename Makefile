@@ -258,6 +258,9 @@ clean-top:
 -include flow/teq_top/metal.mk
 -include flow/teq_partition/metal.mk
 
+## Metal-only rehearsal on both routed levels
+-include eco/rehearsal.mk
+
 ## The project's own checks (scan shift, four-state reset, flat timing, floorplan targets)
 -include scripts/checks.mk
 

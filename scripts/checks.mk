@@ -442,22 +442,20 @@ grade-check-bad:
 # Each pair is a base configuration and its metal-only revision. A pair whose revision is missing
 # fails until that configuration is written.
 METAL_CONFIGS := signoff/teq_partition.toml:signoff/teq_partition_metal.toml \
-	signoff/teq_partition_130.toml:signoff/teq_partition_130_metal.toml \
-	signoff/teq_top.toml:signoff/teq_top_metal.toml \
-	signoff/teq_top_130.toml:signoff/teq_top_130_metal.toml
+	signoff/teq_top.toml:signoff/teq_top_metal.toml
 
 .PHONY: metal-configs metal-configs-bad
 metal-configs:
 	python3 scripts/metal_configs.py $(METAL_CONFIGS)
 
-# The 130 MHz top's revision with the bridge's request crossing through one flop and its power
-# goal raised to 99.0 mW
+# The top's revision with the bridge's request crossing through one flop and its power goal raised
+# to 99.0 mW
 metal-configs-bad:
 	@mkdir -p $(CHECKS)
-	sed -f tests/cases/metal_config_spoiled.sed signoff/teq_top_130_metal.toml > $(CHECKS)/teq_top_130_metal.toml
-	$(call expect_failure,python3 scripts/metal_configs.py signoff/teq_top_130.toml:$(CHECKS)/teq_top_130_metal.toml \
+	sed -f tests/cases/metal_config_spoiled.sed signoff/teq_top_metal.toml > $(CHECKS)/teq_top_metal.toml
+	$(call expect_failure,python3 scripts/metal_configs.py signoff/teq_top.toml:$(CHECKS)/teq_top_metal.toml \
 		> $(CHECKS)/metal_configs_bad.log)
 	@cat $(CHECKS)/metal_configs_bad.log
-	@grep -q '^metal-configs: teq_top_130_metal: crossing\[2\]\.reason: ".* one flop" here' $(CHECKS)/metal_configs_bad.log \
-		&& grep -q '^metal-configs: teq_top_130_metal: goal\[power_mw\]\.max: 99.0 here, 94.9 in the base$$' $(CHECKS)/metal_configs_bad.log \
-		&& grep -q '^metal-configs: teq_top_130_metal against teq_top_130: 2 differences$$' $(CHECKS)/metal_configs_bad.log
+	@grep -q '^metal-configs: teq_top_metal: crossing\[2\]\.reason: ".* one flop" here' $(CHECKS)/metal_configs_bad.log \
+		&& grep -q '^metal-configs: teq_top_metal: goal\[power_mw\]\.max: 99.0 here, 84.0 in the base$$' $(CHECKS)/metal_configs_bad.log \
+		&& grep -q '^metal-configs: teq_top_metal against teq_top: 2 differences$$' $(CHECKS)/metal_configs_bad.log

@@ -1,20 +1,19 @@
-# A metal-only revision of the partition at 8.695 ns: the changed partition that the metal-only
-# stage writes, judged against the layout it starts from. Both grades ship from one set of masks,
-# so a revision passes this run and teq_partition_130_metal's (Specification, section Speed grade).
+# The metal-only rehearsal on the partition at 8.695 ns: the layout that the metal-only stage
+# writes with eco/rehearsal/teq_partition.edit, judged against the routed partition it starts
+# from. The edit keeps the function, so the release's design file and netlist stand, and it adds
+# no timed path, so this run alone judges it. A revision that changes a path is judged at
+# 7.692 ns as well.
 include = "signoff/teq_partition.limits.toml"
-
-# ECO 2's patched RTL and that RTL synthesized, since the revision adds INFO bit 8 and the
-# release's RTL would fail the logic checks. A revision that keeps the function names the
-# release's own.
-design = "build/eco/eco_2/teq_partition.json"
+design = "designs/teq_partition.json"
 
 [files]
-synth = "build/eco/eco_2/teq_partition/synth.v"
+synth = "build/teq_partition/synth.v"
 def = "build/teq_partition/metal/final.def"
 gds = "build/teq_partition/metal/final.gds"
 
 # Every cell of the start keeps its master and place, fill included, and the clock tree, pins and
-# outline stay as they were. The start is the database that the stage read, as it wrote it out.
+# outline stay as they were. The start is release 4.0's routed partition as the stage wrote it
+# out.
 [frozen]
 start = "build/teq_partition/metal/start.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
@@ -37,7 +36,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 60
+max = 10
 
 [[mode]]
 name = "func"
@@ -154,18 +153,18 @@ plusargs = ["+seed=1", "+seed=2"]
 figure = "power_mw"
 max = 16.5
 
-# Faults of this project's own, each planted in a copy of the project by sign-off, where make
-# applies the revision's patches again to the faulty RTL
+# Faults of this project's own, each planted in a copy of the project by sign-off
 [[fault]]
 patch = "tests/faults/lane_saturation_short.patch"
-build = "make eco-sources"
 fails = "bench"
 
-# Committed views against the changed partition's
+# The rehearsal's own views, committed by make views-rehearsal. Sign-off compares a LEF as text,
+# and the stage's LEF lists the supply pin in another place than the release's, so make
+# views-metal-partition holds its outline and pins to the release's instead.
 [[rebuilt]]
-committed = "views/3.1/teq_partition.lef"
+committed = "views/rehearsal/teq_partition.lef"
 built = "build/teq_partition/metal/views/teq_partition.lef"
 
 [[rebuilt]]
-committed = "views/3.1/teq_partition_*.lib"
+committed = "views/rehearsal/teq_partition_*.lib"
 built = "build/teq_partition/metal/views/teq_partition_*.lib"

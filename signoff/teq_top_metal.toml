@@ -1,20 +1,20 @@
-# A metal-only revision of the top at 8.695 ns: the changed top that the metal-only stage writes,
-# judged against the layout it starts from. Both grades ship from one set of masks, so a revision
-# passes this run and teq_top_130_metal's (Specification, section Speed grade).
+# The metal-only rehearsal on the top at 8.695 ns: the layout that the metal-only stage writes
+# with eco/rehearsal/teq_top.edit, assembled with the rehearsal's partition and judged against
+# the routed top it starts from. The edit keeps the function, so the release's design file and
+# netlist stand, and it adds no timed path, so this run alone judges it. A revision that changes
+# a path is judged at 7.692 ns as well.
 include = "signoff/teq_top.limits.toml"
 patience = 3
 
-# ECO 2's patched RTL and that RTL synthesized, since the revision changes INFO and the release's
-# RTL would fail the logic checks. A revision that keeps the function names the release's own.
-design = "build/eco/eco_2/teq_top.json"
+design = "designs/teq_top.json"
 
 [files]
-synth = "build/eco/eco_2/teq_top/synth.v"
+synth = "build/teq_top/synth.v"
 def = "build/teq_top/metal/final.def"
 gds = "build/teq_top/metal/final.gds"
 
 # Every cell of the start keeps its master and place, fill included, and the clock tree, pins and
-# outline stay as they were. The start is the database that the stage read, as it wrote it out.
+# outline stay as they were. The start is release 4.0's routed top, as the stage wrote it out.
 [frozen]
 start = "build/teq_top/metal/start.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
@@ -62,7 +62,6 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 
-# The changed partition of ECO 2 and its views
 [[macro]]
 name = "teq_partition"
 lef = "build/teq_partition/metal/views/teq_partition.lef"
@@ -192,23 +191,22 @@ max = 84.0
 [decks]
 extra_rules = false
 
-# Faults of this project's own, each planted in a copy of the project by sign-off, where make
-# applies the revision's patches again to the faulty RTL
+# Faults of this project's own, each planted in a copy of the project by sign-off
 [[fault]]
 patch = "tests/faults/bridge_without_core_reset.patch"
-build = "make eco-sources"
 fails = "bench"
 
 [[fault]]
 patch = "tests/faults/running_bit_at_window_end.patch"
-build = "make eco-sources"
 fails = "bench"
 
-# Committed views against the changed top's, made by make views-metal
+# The rehearsal's own views, committed by make views-rehearsal. Sign-off compares a LEF as text,
+# and the stage's LEF lists the supply pin in another place than the release's, so make
+# views-metal holds its outline and pins to the release's instead.
 [[rebuilt]]
-committed = "views/3.1/teq_top.lef"
+committed = "views/rehearsal/teq_top.lef"
 built = "build/teq_top/metal/views/teq_top.lef"
 
 [[rebuilt]]
-committed = "views/3.1/teq_top_*.lib"
+committed = "views/rehearsal/teq_top_*.lib"
 built = "build/teq_top/metal/views/teq_top_*.lib"

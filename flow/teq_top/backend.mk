@@ -82,11 +82,14 @@ signoff-levels: signoff-partition signoff-partition-130 $(TOP_SIGNOFF_FILES)
 	signoff run $(TOP_RELEASE_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 	signoff run $(TOP_RELEASE_SIGNOFF_130) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
-# Everything from a clean checkout: both levels' layouts, their sign-off at both grades and the
-# project's own checks, which wait for the runs and read the layouts and parasitics that they judged
-signoff: signoff-levels own-checks
+# Everything from a clean checkout: both levels' layouts and their sign-off at both grades, the
+# metal-only rehearsal on the routed levels and its sign-off, then the project's own checks. Each
+# whole run waits for the one before, and the own checks read the layouts and parasitics that the
+# runs judged.
+signoff: signoff-levels signoff-eco own-checks
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
-own-checks: | signoff-levels
+rehearsal signoff-eco: | signoff-levels
+own-checks: | signoff-eco
 endif
 
 # Stands in for the project's own checks where their rules are missing; an explicit own-checks

@@ -1,0 +1,6 @@
+# Metal-only rehearsal on release 4.0's routed top, with no change of function. As in the
+# partition, the second NAND of cluster 0 drives the cluster's second inverter, whose output stays
+# open, and the NAND inputs stay tied low. The revision cells of INFO keep their connections.
+disconnect spare_0_inv_1 A
+connect spare_0_inv_1 A rehearsal_0
+connect spare_0_nand2_1 Y rehearsal_0

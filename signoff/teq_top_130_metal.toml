@@ -1,215 +1,0 @@
-# A metal-only revision of the top at 7.692 ns: the changed top that the metal-only stage writes,
-# judged against the layout it starts from. Both grades ship from one set of masks, so a revision
-# passes this run and teq_top_metal's (Specification, section Speed grade).
-include = "signoff/teq_top_130.limits.toml"
-patience = 3
-
-# ECO 2's patched RTL and that RTL synthesized, since the revision changes INFO and the release's
-# RTL would fail the logic checks. A revision that keeps the function names the release's own.
-design = "build/eco/eco_2/teq_top_130.json"
-
-[files]
-synth = "build/eco/eco_2/teq_top/synth.v"
-def = "build/teq_top/metal/final.def"
-gds = "build/teq_top/metal/final.gds"
-
-# Every cell of the start keeps its master and place, fill included, and the clock tree, pins and
-# outline stay as they were. The start is the database that the stage read, as it wrote it out.
-[frozen]
-start = "build/teq_top/metal/start.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 10
-
-[[mode]]
-name = "func"
-sdc = ["constraints/teq_top_130.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/teq_top.shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
-
-# The changed partition of ECO 2 and its views
-[[macro]]
-name = "teq_partition"
-lef = "build/teq_partition/metal/views/teq_partition.lef"
-gds = "build/teq_partition/metal/final.gds"
-lib = { slow = "build/teq_partition/metal/views/teq_partition_slow.lib", typical = "build/teq_partition/metal/views/teq_partition_typ.lib", fast = "build/teq_partition/metal/views/teq_partition_fast.lib" }
-report = "build/signoff/teq_partition_130_metal/report.json"
-
-# Resets
-# rst_n is asserted at once and released through two flops: the top's own reset synchronizer on
-# clk, its copy on apb_clk for the bridge, and one inside each partition. apb_rst_n needs no
-# entry, since the constraints time it against apb_clk, the clock of its synchronizer.
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_apb_core_up.stage1", "u_apb_core_up.stage2"]
-modes = ["func"]
-reason = "the core reset reaches only the flops of the top's two reset synchronizers for it, which release it on clk and on apb_clk"
-
-# The partitions' synchronizers lie inside their macros, which this level can't search. The
-# partition's own sign-off judges them.
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["u_part0.rst_n", "u_part1.rst_n", "u_part2.rst_n", "u_part3.rst_n"]
-modes = ["func"]
-reason = "each partition releases rst_n through a two-flop synchronizer of its own, behind its rst_n pin"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-# Core reset, budgeted like the links it crosses
-[[timing.port]]
-name = "rst_n"
-modes = ["func"]
-input_ns = [0.0, 4.3]
-
-# APB bridge
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb_slave.request", "u_apb_core.acknowledge"]
-reason = "four-phase request and acknowledge of the APB bridge, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_slave.held_addr", "u_apb_slave.held_write", "u_apb_slave.held_wdata", "u_apb_core.core_rdata", "u_apb_core.core_error"]
-reason = "held stable while the request or the acknowledge stands, and loaded on the other side only after that handshake signal has been synchronized"
-
-[[allow]]
-what = "unread_input"
-names = ["apb_addr[0]", "apb_addr[1]"]
-reason = "APB accesses are word aligned, so the byte address bits are ignored"
-
-# Supplies
-# TopMetal2 is the kit's top metal, so the chip can feed the top only where its straps meet the
-# outline. Each strap that reaches the west or the east edge is fed at that end; those that stop at
-# the fuse square take their current from the east end and from the TopMetal1 stripes.
-[power]
-# Each partition draws what the grade's partition sign-off measured on its workload at 130 MHz
-# (17.60 mW), rounded up, since its timing views carry no power of their own.
-macro_mw.teq_partition = 17.6
-sources.VDD = [
-    ["TopMetal2", 4.38, 406.00], ["TopMetal2", 4.38, 438.40], ["TopMetal2", 4.38, 488.80],
-    ["TopMetal2", 4.38, 539.20], ["TopMetal2", 4.38, 589.60], ["TopMetal2", 4.38, 640.00],
-    ["TopMetal2", 4.38, 690.40], ["TopMetal2", 4.38, 740.80], ["TopMetal2", 4.38, 791.20],
-    ["TopMetal2", 4.38, 841.60], ["TopMetal2", 4.38, 892.00], ["TopMetal2", 4.38, 942.40],
-    ["TopMetal2", 4.38, 992.80], ["TopMetal2", 4.38, 1043.20], ["TopMetal2", 4.38, 1093.60],
-    ["TopMetal2", 4.38, 1144.00], ["TopMetal2", 4.38, 1194.40], ["TopMetal2", 4.38, 1244.80],
-    ["TopMetal2", 4.38, 1295.20], ["TopMetal2", 4.38, 1345.60], ["TopMetal2", 4.38, 1396.00],
-    ["TopMetal2", 4.38, 1446.40], ["TopMetal2", 4.38, 1496.80], ["TopMetal2", 4.38, 1547.20],
-    ["TopMetal2", 4.38, 1597.60], ["TopMetal2", 4.38, 1648.00], ["TopMetal2", 4.38, 1698.40],
-    ["TopMetal2", 4.38, 1748.80], ["TopMetal2", 4.38, 1799.20], ["TopMetal2", 4.38, 1849.60],
-    ["TopMetal2", 4.38, 1900.00], ["TopMetal2", 4.38, 1950.40], ["TopMetal2", 4.38, 2000.80],
-    ["TopMetal2", 4.38, 2051.20], ["TopMetal2", 2941.38, 35.20], ["TopMetal2", 2941.38, 85.60],
-    ["TopMetal2", 2941.38, 136.00], ["TopMetal2", 2941.38, 186.40], ["TopMetal2", 2941.38, 236.80],
-    ["TopMetal2", 2941.38, 287.20], ["TopMetal2", 2941.38, 337.60], ["TopMetal2", 2941.38, 388.00],
-    ["TopMetal2", 2941.38, 438.40], ["TopMetal2", 2941.38, 488.80], ["TopMetal2", 2941.38, 539.20],
-    ["TopMetal2", 2941.38, 589.60], ["TopMetal2", 2941.38, 640.00], ["TopMetal2", 2941.38, 690.40],
-    ["TopMetal2", 2941.38, 740.80], ["TopMetal2", 2941.38, 791.20], ["TopMetal2", 2941.38, 841.60],
-    ["TopMetal2", 2941.38, 892.00], ["TopMetal2", 2941.38, 942.40], ["TopMetal2", 2941.38, 992.80],
-    ["TopMetal2", 2941.38, 1043.20], ["TopMetal2", 2941.38, 1093.60], ["TopMetal2", 2941.38, 1144.00],
-    ["TopMetal2", 2941.38, 1194.40], ["TopMetal2", 2941.38, 1244.80], ["TopMetal2", 2941.38, 1295.20],
-    ["TopMetal2", 2941.38, 1345.60], ["TopMetal2", 2941.38, 1396.00], ["TopMetal2", 2941.38, 1446.40],
-    ["TopMetal2", 2941.38, 1496.80], ["TopMetal2", 2941.38, 1547.20], ["TopMetal2", 2941.38, 1597.60],
-    ["TopMetal2", 2941.38, 1648.00], ["TopMetal2", 2941.38, 1698.40], ["TopMetal2", 2941.38, 1748.80],
-    ["TopMetal2", 2941.38, 1799.20], ["TopMetal2", 2941.38, 1849.60], ["TopMetal2", 2941.38, 1900.00],
-    ["TopMetal2", 2941.38, 1950.40], ["TopMetal2", 2941.38, 2000.80], ["TopMetal2", 2941.38, 2051.20],
-]
-sources.VSS = [
-    ["TopMetal2", 4.38, 413.20], ["TopMetal2", 4.38, 463.60], ["TopMetal2", 4.38, 514.00],
-    ["TopMetal2", 4.38, 564.40], ["TopMetal2", 4.38, 614.80], ["TopMetal2", 4.38, 665.20],
-    ["TopMetal2", 4.38, 715.60], ["TopMetal2", 4.38, 766.00], ["TopMetal2", 4.38, 816.40],
-    ["TopMetal2", 4.38, 866.80], ["TopMetal2", 4.38, 917.20], ["TopMetal2", 4.38, 967.60],
-    ["TopMetal2", 4.38, 1018.00], ["TopMetal2", 4.38, 1068.40], ["TopMetal2", 4.38, 1118.80],
-    ["TopMetal2", 4.38, 1169.20], ["TopMetal2", 4.38, 1219.60], ["TopMetal2", 4.38, 1230.00],
-    ["TopMetal2", 4.38, 1270.00], ["TopMetal2", 4.38, 1320.40], ["TopMetal2", 4.38, 1370.80],
-    ["TopMetal2", 4.38, 1421.20], ["TopMetal2", 4.38, 1471.60], ["TopMetal2", 4.38, 1522.00],
-    ["TopMetal2", 4.38, 1572.40], ["TopMetal2", 4.38, 1622.80], ["TopMetal2", 4.38, 1673.20],
-    ["TopMetal2", 4.38, 1723.60], ["TopMetal2", 4.38, 1774.00], ["TopMetal2", 4.38, 1824.40],
-    ["TopMetal2", 4.38, 1874.80], ["TopMetal2", 4.38, 1925.20], ["TopMetal2", 4.38, 1975.60],
-    ["TopMetal2", 4.38, 2026.00], ["TopMetal2", 4.38, 2076.40], ["TopMetal2", 2941.38, 10.00],
-    ["TopMetal2", 2941.38, 60.40], ["TopMetal2", 2941.38, 110.80], ["TopMetal2", 2941.38, 161.20],
-    ["TopMetal2", 2941.38, 211.60], ["TopMetal2", 2941.38, 262.00], ["TopMetal2", 2941.38, 312.40],
-    ["TopMetal2", 2941.38, 362.80], ["TopMetal2", 2941.38, 413.20], ["TopMetal2", 2941.38, 463.60],
-    ["TopMetal2", 2941.38, 514.00], ["TopMetal2", 2941.38, 564.40], ["TopMetal2", 2941.38, 614.80],
-    ["TopMetal2", 2941.38, 665.20], ["TopMetal2", 2941.38, 715.60], ["TopMetal2", 2941.38, 766.00],
-    ["TopMetal2", 2941.38, 816.40], ["TopMetal2", 2941.38, 866.80], ["TopMetal2", 2941.38, 917.20],
-    ["TopMetal2", 2941.38, 967.60], ["TopMetal2", 2941.38, 1018.00], ["TopMetal2", 2941.38, 1068.40],
-    ["TopMetal2", 2941.38, 1118.80], ["TopMetal2", 2941.38, 1169.20], ["TopMetal2", 2941.38, 1219.60],
-    ["TopMetal2", 2941.38, 1270.00], ["TopMetal2", 2941.38, 1320.40], ["TopMetal2", 2941.38, 1370.80],
-    ["TopMetal2", 2941.38, 1421.20], ["TopMetal2", 2941.38, 1471.60], ["TopMetal2", 2941.38, 1522.00],
-    ["TopMetal2", 2941.38, 1572.40], ["TopMetal2", 2941.38, 1622.80], ["TopMetal2", 2941.38, 1673.20],
-    ["TopMetal2", 2941.38, 1723.60], ["TopMetal2", 2941.38, 1774.00], ["TopMetal2", 2941.38, 1824.40],
-    ["TopMetal2", 2941.38, 1874.80], ["TopMetal2", 2941.38, 1925.20], ["TopMetal2", 2941.38, 1975.60],
-    ["TopMetal2", 2941.38, 2026.00], ["TopMetal2", 2941.38, 2076.40],
-]
-
-# Power on the workload run at 130 MHz: release 2.0's goal scaled by 130/115, the same energy per
-# sample (Specification, section Speed grade)
-[[goal]]
-figure = "power_mw"
-max = 94.9
-
-# The kit's extra DRC rules had not finished after 55 minutes on the top's 6.2 mm2; a release
-# leaves them out for a block of this size, and every other run now does the same.
-[decks]
-extra_rules = false
-
-# Faults of this project's own, each planted in a copy of the project by sign-off, where make
-# applies the revision's patches again to the faulty RTL
-[[fault]]
-patch = "tests/faults/bridge_without_core_reset.patch"
-build = "make eco-sources"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/running_bit_at_window_end.patch"
-build = "make eco-sources"
-fails = "bench"
-
-# Committed views against the changed top's, made by make views-metal
-[[rebuilt]]
-committed = "views/3.1/teq_top.lef"
-built = "build/teq_top/metal/views/teq_top.lef"
-
-[[rebuilt]]
-committed = "views/3.1/teq_top_*.lib"
-built = "build/teq_top/metal/views/teq_top_*.lib"
