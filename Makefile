@@ -267,6 +267,9 @@ clean-top:
 ## Lockstep comparison of the RTL with earlier releases
 -include scripts/lockstep.mk
 
+## The testbench on the committed RTL, and its stall run on spoiled copies
+-include scripts/bench.mk
+
 ## Clock tree reports, power tables and the power estimate
 -include scripts/power.mk
 

@@ -1,0 +1,55 @@
+# The testbench on the committed RTL: every run of each grade's design files, top and partition
+# runs together, at that grade's period, three side by side
+
+BENCH := $(BUILD)/bench
+BENCH_GRADES := teq_top teq_top_130
+BENCH_RUNS_AT_ONCE ?= 3
+
+# File list of a grade's top design, from a root that holds rtl/ and tb/: design file, root
+bench_list = { printf '%s\n' $(MODEL_OPTIONS) -I$(2)/tb --timescale 1ns/1ps $(CELL_MODELS); \
+	jq -r '.files[], .bench.files[]' $(1) | sed "s|^|$(2)/|"; }
+
+# Runs of a grade, each once: top design file
+bench_runs = jq -r '.bench.plusargs[]' $(1) $$(echo $(1) | sed s/teq_top/teq_partition/) | awk '!seen[$$0]++'
+
+# One run with its exit code and seconds, as xargs hands it over: list, folder, period, test, seed
+bench_run = seed=$${4\#+seed=}; name=$${3\#+test=}_$$seed; start=$$(date +%s); \
+	$(call simulate,$$0,teq_tb,$$seed) $$3 $$4 +period_ns=$$2 > $$1/$$name.log 2>&1; \
+	echo $$? > $$1/$$name.status; echo $$(($$(date +%s) - start)) > $$1/$$name.seconds
+
+# Verdict of every run in the folders given, and the count of failures as exit code
+bench_verdicts = failed=0; for folder in $(1); do for status in $$folder/*.status; do run=$${status%.status}; \
+	  if $(call simulation_passed,$$run,BENCH); then verdict=PASS; else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	  echo "$$(basename $$folder) $$(basename $$run): $$verdict in $$(cat $$run.seconds) s" $$(grep -h -m1 '^ERROR at' $$run.log); \
+	done; done
+
+.PHONY: bench
+bench:
+	rm -rf $(BENCH) && mkdir -p $(BENCH)
+	@for grade in $(BENCH_GRADES); do mkdir -p $(BENCH)/$$grade; \
+	  $(call bench_list,designs/$$grade.json,$(CURDIR)) > $(BENCH)/$$grade/bench.f || exit 1; \
+	  period=$$(jq -r '.clocks[0].period_ns' designs/$$grade.json); \
+	  $(call bench_runs,designs/$$grade.json) | sed "s|^|$(BENCH)/$$grade/bench.f $(BENCH)/$$grade $$period |"; \
+	done > $(BENCH)/runs.txt
+	@echo "bench: $$(wc -l < $(BENCH)/runs.txt) runs, $(BENCH_RUNS_AT_ONCE) at a time"
+	@xargs -P $(BENCH_RUNS_AT_ONCE) -L 1 sh -c '$(bench_run)' < $(BENCH)/runs.txt
+	@$(call bench_verdicts,$(addprefix $(BENCH)/,$(BENCH_GRADES))); echo "bench: $$failed failed"; test $$failed = 0
+
+# The stall run on copies of the RTL, each spoiled by one case, must fail on a check in every copy
+BENCH_BAD_CASES := $(sort $(wildcard tests/cases/stall_*.patch))
+
+.PHONY: bench-bad
+bench-bad:
+	@test -n "$(BENCH_BAD_CASES)" || { echo "bench-bad: no case in tests/cases"; exit 1; }
+	rm -rf $(BENCH)/bad && mkdir -p $(BENCH)/bad
+	@for case in $(BENCH_BAD_CASES); do copy=$(BENCH)/bad/$$(basename $$case .patch); mkdir -p $$copy/src; \
+	  cp -r rtl tb $$copy/src/ && patch -s -d $$copy/src -p1 -i $(CURDIR)/$$case < /dev/null || exit 1; \
+	  $(call bench_list,designs/teq_top.json,$$copy/src) > $$copy/bench.f || exit 1; \
+	  echo "$$copy/bench.f $$copy $$(jq -r '.clocks[0].period_ns' designs/teq_top.json) +test=stall +seed=12"; \
+	done > $(BENCH)/bad/runs.txt
+	@xargs -P $(BENCH_RUNS_AT_ONCE) -L 1 sh -c '$(bench_run)' < $(BENCH)/bad/runs.txt
+	@passed=0; for case in $(BENCH_BAD_CASES); do copy=$$(basename $$case .patch); run=$(BENCH)/bad/$$copy/stall_12; \
+	  if $(call simulation_passed,$$run,BENCH) || ! grep -q '^ERROR at' $$run.log; then \
+	    echo "$$copy: the stall run did not fail on a check"; passed=$$((passed + 1)); \
+	  else echo "$$copy: failed as expected:"; grep -h '^ERROR at' $$run.log | sed 's/^/  /'; fi; \
+	done; test $$passed = 0
