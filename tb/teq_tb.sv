@@ -1031,6 +1031,80 @@ module teq_tb;
     for (int word = 0; word < (candidates + 1) / 2; word++) reg_check(16'h1000 + 4 * (line * 8 + word));
   endtask
 
+  // A scored window of a line but for its last beat, which is left to the caller
+  task automatic window_but_last_beat(int line, real snr_db);
+    int symbols = 1 << (window_reg + 1);
+    for (int s = 0; s < symbols - 1; s++) send_symbol(line, s == 0, 0, snr_db);
+    while (line_beats[line] != 0) @(posedge clk);
+    for (int bin = 0; bin < bin_count - 1; bin++) push_beat(line, bin, bin_mean_re[line][bin], bin_mean_im[line][bin], 0, 1, 0);
+    while (line_beats[line] != 0) @(posedge clk);
+  endtask
+
+  // First clk edge after a moment between edges
+  function automatic realtime clk_edge_after(realtime moment);
+    return clk_edge_time + $ceil((moment - clk_edge_time) / clk_period) * clk_period;
+  endfunction
+
+  // Last beat of a line's window and a register access, placed so that the
+  // access samples (third clk edge after its take edge) a given number of
+  // cycles after the edge that transfers the beat. Both leave from one apb_clk
+  // edge. The APB master sees an access queued there at the next edge, sets it
+  // up at the one after and takes it at the third. The beat is queued at a
+  // falling clk edge, so the FFT driver loads it at the next rising edge and
+  // it is transferred at the one after. Queued at rising edges, both went out
+  // at that edge or the next, as the simulator chose which process to wake
+  // first.
+  task automatic timed_window_end(int line, int cycles, bit write, int address, int data, output int value, output int sampled);
+    int apb_edges = 0;
+    int falls;
+    realtime queued;
+    realtime take;
+    realtime push;
+    realtime first_fall;
+    real offset;
+
+    if (fft_queue.size() != 0 || fft_valid) fail($sformatf("a timed window end of line %0d found beats still queued", line));
+    @(posedge apb_clk);
+    queued = $realtime;
+    first_fall = clk_edge_time + clk_period / 2.0;
+    if (first_fall < queued) first_fall += clk_period;
+
+    // a take edge on a clk edge can count either way, so the next one is used
+    forever begin
+      take = queued + 20.0 * (apb_edges + 3);
+      offset = (take - clk_edge_time) / clk_period;
+      offset -= $floor(offset);
+      push = clk_edge_after(take) + (0.5 - cycles) * clk_period;
+      if (push > first_fall - 0.001 && offset * clk_period > 0.001 && (1.0 - offset) * clk_period > 0.001) break;
+      apb_edges++;
+    end
+    falls = int'((push - first_fall) / clk_period) + 1;
+
+    fork
+      begin
+        repeat (falls) @(negedge clk);
+        push_beat(line, 31, bin_mean_re[line][31], bin_mean_im[line][31], 0, 1, 0);
+      end
+      begin
+        repeat (apb_edges) @(posedge apb_clk);
+        if (write) reg_write(address, data);
+        else reg_read(address, value);
+      end
+    join
+    while (line_beats[line] != 0) @(posedge clk);
+
+    // The acknowledge of the access before falls within three clk cycles of
+    // its completion and crosses two apb_clk flops, so eight quiet apb_clk
+    // cycles leave the setup edge as the edge that takes the access.
+    if (access_edge_met) fail($sformatf("the setup edge of the access to 0x%04x met a clk edge", address));
+    if (access_quiet < 8 * 20.0)
+      fail($sformatf("the access to 0x%04x followed the access before it by %.1f ns only", address, access_quiet));
+    sampled = int'((access_sampled - window_closed_time[line]) / clk_period);
+    if (sampled != cycles)
+      fail($sformatf("the access to 0x%04x sampled in cycle %0d after the window end of line %0d, aimed at cycle %0d",
+                     address, sampled, line, cycles));
+  endtask
+
   `include "teq_tb_top_tests.svh"
   `include "teq_tb_runs.svh"
   `include "teq_tb_lane_tests.svh"

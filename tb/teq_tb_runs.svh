@@ -953,14 +953,14 @@
   // One sweep per read. The last candidate's scored window ends while a read
   // of the line's BEST word is under way, and the read's sample cycle is
   // counted from the edge at which that window's last beat is transferred.
-  // Cycles 1 to 8 must return the word from before the compare with bit 26
+  // Cycles 0 to 8 must return the word from before the compare with bit 26
   // set, cycle 9 (the compare) and later the final word with it clear.
   localparam int COMPARE_CYCLE = 9;
+  localparam int LAST_AIMED = COMPARE_CYCLE + 1;
 
-  task automatic running_sweep(int line, int shift, output int sampled);
+  task automatic running_sweep(int line, int aim, output int sampled);
     real snr[MOST_CANDIDATES];
     int last = candidates - 1;
-    int symbols = 1 << (window_reg + 1);
     int value;
     int word_before;
     int word_after;
@@ -977,42 +977,20 @@
       while (line_beats[line] != 0) @(posedge clk);
     end
 
-    // the dropped window, then the scored one but for its last beat
+    // the dropped window, then the scored one with its last beat timed against the read
     send_window(line, snr[last]);
-    for (int s = 0; s < symbols - 1; s++) send_symbol(line, s == 0, 0, snr[last]);
-    while (line_beats[line] != 0) @(posedge clk);
-    for (int bin = 0; bin < bin_count - 1; bin++) push_beat(line, bin, bin_mean_re[line][bin], bin_mean_im[line][bin], 0, 1, 0);
-    while (line_beats[line] != 0) @(posedge clk);
+    window_but_last_beat(line, snr[last]);
+    timed_window_end(line, aim, 0, 16'h0100 + 4 * line, 0, value, sampled);
 
-    // shift is the start of the read less that of the last beat, in cycles
-    fork
-      begin
-        wait_cycles(shift < 0 ? -shift : 0);
-        push_beat(line, 31, bin_mean_re[line][31], bin_mean_im[line][31], 0, 1, 0);
-      end
-      begin
-        wait_cycles(shift > 0 ? shift : 0);
-        reg_read(16'h0100 + 4 * line, value);
-      end
-    join
-    while (line_beats[line] != 0) @(posedge clk);
-
-    // The acknowledge of the access before falls within three clk cycles of
-    // its completion and crosses two apb_clk flops, so eight quiet apb_clk
-    // cycles leave the setup edge as the edge that takes the read.
-    if (access_edge_met) fail($sformatf("the setup edge of the BEST[%0d] read met a clk edge", line));
-    if (access_quiet < 8 * 20.0)
-      fail($sformatf("the BEST[%0d] read followed the access before it by %.1f ns only", line, access_quiet));
     if (best_changed[line] != window_closed[line])
       fail($sformatf("line %0d: the models did not change BEST at the last candidate's window end", line));
     if (!scores.done[line]) fail($sformatf("line %0d: the models did not finish the sweep", line));
 
-    sampled = int'((access_sampled - window_closed_time[line]) / clk_period);
     word_before = best_before[line];
     word_after = best_word(line);
     expected = sampled < COMPARE_CYCLE ? word_before : word_after;
-    if (verbose) $display("%0d: BEST[%0d] sampled in cycle %0d after the window end, read 0x%08x, before 0x%08x, after 0x%08x",
-                          cycle, line, sampled, value, word_before, word_after);
+    $display("running: BEST[%0d] sampled in cycle %0d after the last candidate's window end, read 0x%08x, before 0x%08x, after 0x%08x",
+             line, sampled, value, word_before, word_after);
     if (value[26] != expected[26])
       fail($sformatf("BEST[%0d] read sampled %0d cycles after the last candidate's window end has running bit %0d, expected %0d (read 0x%08x, expected 0x%08x)",
                      line, sampled, value[26], expected[26], value, expected));
@@ -1022,38 +1000,20 @@
     check_sweep_registers(line);
   endtask
 
-  // Each sweep aims its read at the first cycle from 1 to 9 not sampled yet.
-  // The read's sample moves with the phase of apb_clk as well, which differs
-  // from sweep to sweep, so a miss is aimed again.
+  // One sweep for each cycle from 0 to 10, each read aimed at its cycle
   task automatic run_running();
-    bit seen [COMPARE_CYCLE + 1] = '{default: 0};
-    int missing = COMPARE_CYCLE;
-    int most_sweeps = 40;
     int sweeps = 0;
-    int shift = -2;
     start_up();
     reg_write(16'h0004, 0);
     for (int line = 0; line < line_count; line++) choose_means(line, -8.0);
 
-    while (missing != 0) begin
+    for (int aim = 0; aim <= LAST_AIMED; aim++) begin
       int line = (5 * sweeps + 2) % LINES_ALL;
       int sampled;
-      int target = 1;
-      if (sweeps == most_sweeps) begin
-        string cycles = "";
-        for (int d = 1; d <= COMPARE_CYCLE; d++) if (!seen[d]) cycles = {cycles, $sformatf(" %0d", d)};
-        fail($sformatf("%0d sweeps left cycles%s after the window end without a BEST read", sweeps, cycles));
-      end
-      running_sweep(line, shift, sampled);
+      running_sweep(line, aim, sampled);
       sweeps++;
-      if (sampled >= 1 && sampled <= COMPARE_CYCLE && !seen[sampled]) begin
-        seen[sampled] = 1;
-        missing--;
-      end
-      while (target < COMPARE_CYCLE && seen[target]) target++;
-      shift += target - sampled;
     end
-    $display("running: %0d sweeps read BEST in each of cycles 1 to %0d after the last candidate's window end", sweeps, COMPARE_CYCLE);
+    $display("running: %0d sweeps read BEST in each of cycles 0 to %0d after the last candidate's window end", sweeps, LAST_AIMED);
     report_results("running");
   endtask
 
