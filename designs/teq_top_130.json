@@ -87,7 +87,8 @@
       "+test=order +seed=9",
       "+test=firmware +seed=10",
       "+test=running +seed=11",
-      "+test=stall +seed=12"
+      "+test=stall +seed=12",
+      "+test=meetings +seed=14"
     ]
   },
   "spec": "doc/specification.rst",

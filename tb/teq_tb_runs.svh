@@ -1017,6 +1017,68 @@
     report_results("running");
   endtask
 
+  // 14: SWEEP writes and BEST reads that meet a window end or a compare
+  // Line A's sweep is restarted by a SWEEP write timed against a scored window
+  // end of line B, in another partition. A write sampled in cycle c (the third
+  // clk edge after its take edge) is performed at the next edge and starts the
+  // sweep at edge c + 2, so c = -1 meets B's window end (edge 1) and c = 7 B's
+  // compare (edge 9). Every restart must read BEST[A] = 0x04100000 (running,
+  // test 0, best 0). A's own scored window then ends while a read of BEST[A]
+  // samples in the same cycle c. Up to cycle 8 it must return 0x04100000, and
+  // from cycle 9 test 1 with candidate 0 as the best, 0x04500000 with its score.
+  localparam int START_WORD = 32'h0410_0000;
+  localparam int TEST_1_WORD = 32'h0450_0000;
+  localparam int FIRST_MEETING = -1;
+
+  task automatic run_meetings();
+    int a_line = 3;
+    int b_line = 22;
+    start_up();
+    reg_write(16'h0004, 0);
+    choose_means(a_line, -8.0);
+    choose_means(b_line, -8.0);
+
+    for (int aim = FIRST_MEETING; aim <= LAST_AIMED; aim++) begin
+      int value;
+      int sampled;
+      int after;
+      int expected;
+
+      // B's dropped window, then the scored one whose end the write meets
+      if (scores.done[b_line] || !scores.sweep_running(b_line)) start_sweep(b_line);
+      send_window(b_line, 20.0);
+      window_but_last_beat(b_line, 20.0);
+      timed_window_end(b_line, aim, 1, 16'h000C, a_line, value, sampled);
+      $display("meetings: SWEEP write of line %0d sampled in cycle %0d after the window end of line %0d", a_line, sampled, b_line);
+
+      reg_read(16'h0100 + 4 * a_line, value);
+      if (value != START_WORD)
+        fail($sformatf("BEST[%0d] reads 0x%08x after a SWEEP write sampled in cycle %0d after the window end of line %0d, expected 0x%08x",
+                       a_line, value, sampled, b_line, START_WORD));
+      reg_check(16'h0100 + 4 * a_line);
+      reg_check(16'h0100 + 4 * b_line);
+      reg_check(16'h0010);
+
+      // A's dropped window, then the scored one whose end the read meets
+      send_window(a_line, 20.0);
+      window_but_last_beat(a_line, 20.0);
+      timed_window_end(a_line, aim, 0, 16'h0100 + 4 * a_line, 0, value, sampled);
+      after = TEST_1_WORD | scores.score(a_line, 0);
+      if (best_before[a_line] != START_WORD || best_word(a_line) != after)
+        fail($sformatf("line %0d: the models hold BEST at 0x%08x before and 0x%08x after the window end, expected 0x%08x and 0x%08x",
+                       a_line, best_before[a_line], best_word(a_line), START_WORD, after));
+      expected = sampled < COMPARE_CYCLE ? START_WORD : after;
+      $display("meetings: BEST[%0d] read sampled in cycle %0d after the window end of test 0, read 0x%08x, expected 0x%08x",
+               a_line, sampled, value, expected);
+      if (value != expected)
+        fail($sformatf("BEST[%0d] read sampled in cycle %0d after the window end of test 0 returned 0x%08x, expected 0x%08x",
+                       a_line, sampled, value, expected));
+      check_sweep_registers(a_line);
+    end
+    $display("meetings: SWEEP writes and BEST reads in each of cycles %0d to %0d after a scored window end", FIRST_MEETING, LAST_AIMED);
+    report_results("meetings");
+  endtask
+
   // 12: STALL of partition INFO, from a probe link held low
   // The checks of this run count their failures and go on, so that a design
   // without the bit shows every check it misses; the run fails at its end.
@@ -1159,6 +1221,7 @@
       "order": run_order();
       "firmware": run_firmware();
       "running": run_running();
+      "meetings": run_meetings();
       "stall": run_stall();
       "lanes": run_lanes();
       default: fail($sformatf("no run named %s", test_name));
