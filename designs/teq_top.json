@@ -87,8 +87,7 @@
       "+test=order +seed=9",
       "+test=firmware +seed=10",
       "+test=running +seed=11",
-      "+test=stall +seed=12",
-      "+test=meetings +seed=14"
+      "+test=stall +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

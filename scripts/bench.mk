@@ -54,26 +54,26 @@ bench-bad:
 	  else echo "$$copy: failed as expected:"; grep -h '^ERROR at' $$run.log | sed 's/^/  /'; fi; \
 	done; test $$passed = 0
 
-# The runs that time an access against a window end, each on copies of the RTL spoiled by a case
-# named after the run, at both grades. Every copy must fail on a check.
-BENCH_TIMED_CASES := $(sort $(wildcard tests/cases/running_*.patch tests/cases/meetings_*.patch))
+# The running run, which times its accesses against window ends, on copies of the RTL spoiled by
+# each running case, at both grades. Every copy must fail on a check.
+BENCH_RUNNING_CASES := $(sort $(wildcard tests/cases/running_*.patch))
 
-.PHONY: bench-timed-bad
-bench-timed-bad:
-	@test -n "$(BENCH_TIMED_CASES)" || { echo "bench-timed-bad: no case in tests/cases"; exit 1; }
-	rm -rf $(BENCH)/timed && mkdir -p $(BENCH)/timed
-	@for case in $(BENCH_TIMED_CASES); do name=$$(basename $$case .patch); test=$${name%%_*}; copy=$(BENCH)/timed/$$name; \
+.PHONY: bench-running-bad
+bench-running-bad:
+	@test -n "$(BENCH_RUNNING_CASES)" || { echo "bench-running-bad: no case in tests/cases"; exit 1; }
+	rm -rf $(BENCH)/running && mkdir -p $(BENCH)/running
+	@for case in $(BENCH_RUNNING_CASES); do copy=$(BENCH)/running/$$(basename $$case .patch); \
 	  mkdir -p $$copy/src && cp -r rtl tb $$copy/src/ && patch -s -d $$copy/src -p1 -i $(CURDIR)/$$case < /dev/null || exit 1; \
 	  for grade in $(BENCH_GRADES); do mkdir -p $$copy/$$grade; \
 	    $(call bench_list,designs/$$grade.json,$$copy/src) > $$copy/$$grade/bench.f || exit 1; \
-	    run=$$(jq -r '.bench.plusargs[]' designs/$$grade.json | grep "^+test=$$test ") || { echo "$$case: no run $$test in designs/$$grade.json"; exit 1; }; \
+	    run=$$(jq -r '.bench.plusargs[]' designs/$$grade.json | grep '^+test=running ') || { echo "no running run in designs/$$grade.json"; exit 1; }; \
 	    echo "$$copy/$$grade/bench.f $$copy/$$grade $$(jq -r '.clocks[0].period_ns' designs/$$grade.json) $$run"; \
 	  done; \
-	done > $(BENCH)/timed/runs.txt
-	@xargs -P $(BENCH_RUNS_AT_ONCE) -L 1 sh -c '$(bench_run)' < $(BENCH)/timed/runs.txt
+	done > $(BENCH)/running/runs.txt
+	@xargs -P $(BENCH_RUNS_AT_ONCE) -L 1 sh -c '$(bench_run)' < $(BENCH)/running/runs.txt
 	@passed=0; while read list folder period test seed; do run=$$folder/$${test#+test=}_$${seed#+seed=}; \
-	  copy=$$(basename $$(dirname $$folder)) grade=$$(basename $$folder); \
+	  copy=$$(basename $$(dirname $$folder)); grade=$$(basename $$folder); \
 	  if $(call simulation_passed,$$run,BENCH) || ! grep -q '^ERROR at' $$run.log; then \
 	    echo "$$copy at $$grade: the run did not fail on a check"; passed=$$((passed + 1)); \
 	  else echo "$$copy at $$grade: failed as expected:"; grep -h -m1 '^ERROR at' $$run.log | sed 's/^/  /'; fi; \
-	done < $(BENCH)/timed/runs.txt; test $$passed = 0
+	done < $(BENCH)/running/runs.txt; test $$passed = 0

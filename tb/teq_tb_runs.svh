@@ -1000,24 +1000,7 @@
     check_sweep_registers(line);
   endtask
 
-  // One sweep for each cycle from 0 to 10, each read aimed at its cycle
-  task automatic run_running();
-    int sweeps = 0;
-    start_up();
-    reg_write(16'h0004, 0);
-    for (int line = 0; line < line_count; line++) choose_means(line, -8.0);
-
-    for (int aim = 0; aim <= LAST_AIMED; aim++) begin
-      int line = (5 * sweeps + 2) % LINES_ALL;
-      int sampled;
-      running_sweep(line, aim, sampled);
-      sweeps++;
-    end
-    $display("running: %0d sweeps read BEST in each of cycles 0 to %0d after the last candidate's window end", sweeps, LAST_AIMED);
-    report_results("running");
-  endtask
-
-  // 14: SWEEP writes and BEST reads that meet a window end or a compare
+  // SWEEP writes and BEST reads that meet a window end or a compare
   // Line A's sweep is restarted by a SWEEP write timed against a scored window
   // end of line B, in another partition. A write sampled in cycle c (the third
   // clk edge after its take edge) is performed at the next edge and starts the
@@ -1030,13 +1013,9 @@
   localparam int TEST_1_WORD = 32'h0450_0000;
   localparam int FIRST_MEETING = -1;
 
-  task automatic run_meetings();
+  task automatic meeting_sweeps();
     int a_line = 3;
-    int b_line = 22;
-    start_up();
-    reg_write(16'h0004, 0);
-    choose_means(a_line, -8.0);
-    choose_means(b_line, -8.0);
+    int b_line = 30;
 
     for (int aim = FIRST_MEETING; aim <= LAST_AIMED; aim++) begin
       int value;
@@ -1049,7 +1028,7 @@
       send_window(b_line, 20.0);
       window_but_last_beat(b_line, 20.0);
       timed_window_end(b_line, aim, 1, 16'h000C, a_line, value, sampled);
-      $display("meetings: SWEEP write of line %0d sampled in cycle %0d after the window end of line %0d", a_line, sampled, b_line);
+      $display("running: SWEEP write of line %0d sampled in cycle %0d after the window end of line %0d", a_line, sampled, b_line);
 
       reg_read(16'h0100 + 4 * a_line, value);
       if (value != START_WORD)
@@ -1068,15 +1047,33 @@
         fail($sformatf("line %0d: the models hold BEST at 0x%08x before and 0x%08x after the window end, expected 0x%08x and 0x%08x",
                        a_line, best_before[a_line], best_word(a_line), START_WORD, after));
       expected = sampled < COMPARE_CYCLE ? START_WORD : after;
-      $display("meetings: BEST[%0d] read sampled in cycle %0d after the window end of test 0, read 0x%08x, expected 0x%08x",
+      $display("running: BEST[%0d] read sampled in cycle %0d after the window end of test 0, read 0x%08x, expected 0x%08x",
                a_line, sampled, value, expected);
       if (value != expected)
         fail($sformatf("BEST[%0d] read sampled in cycle %0d after the window end of test 0 returned 0x%08x, expected 0x%08x",
                        a_line, sampled, value, expected));
       check_sweep_registers(a_line);
     end
-    $display("meetings: SWEEP writes and BEST reads in each of cycles %0d to %0d after a scored window end", FIRST_MEETING, LAST_AIMED);
-    report_results("meetings");
+    $display("running: SWEEP writes and BEST reads in each of cycles %0d to %0d after a scored window end", FIRST_MEETING, LAST_AIMED);
+  endtask
+
+  // The sweep starts and reads that meet another line's window end, then one
+  // sweep for each cycle from 0 to 10 with its read aimed at that cycle
+  task automatic run_running();
+    int sweeps = 0;
+    start_up();
+    reg_write(16'h0004, 0);
+    for (int line = 0; line < line_count; line++) choose_means(line, -8.0);
+    meeting_sweeps();
+
+    for (int aim = 0; aim <= LAST_AIMED; aim++) begin
+      int line = (5 * sweeps + 2) % LINES_ALL;
+      int sampled;
+      running_sweep(line, aim, sampled);
+      sweeps++;
+    end
+    $display("running: %0d sweeps read BEST in each of cycles 0 to %0d after the last candidate's window end", sweeps, LAST_AIMED);
+    report_results("running");
   endtask
 
   // 12: STALL of partition INFO, from a probe link held low
@@ -1221,7 +1218,6 @@
       "order": run_order();
       "firmware": run_firmware();
       "running": run_running();
-      "meetings": run_meetings();
       "stall": run_stall();
       "lanes": run_lanes();
       default: fail($sformatf("no run named %s", test_name));
