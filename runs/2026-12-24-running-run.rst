@@ -106,8 +106,9 @@ Run                               Period   Before                        After
 ================================  =======  ============================  ====================
 
 The whole ``make bench`` gave 26 of 26 runs passing, and sign-off's bench group
-16 of 16 items at both grades (``build/signoff/bench115_after`` and
-``bench130_after``). Both simulators now land every read in the same cycle.
+16 of 16 items at both grades (``build/signoff/bench_teq_top`` and
+``bench_teq_top_130``, with the sweep starts below). Both simulators now land
+every access in the same cycle.
 With release 1.1's running bit (``tests/faults/running_bit_at_window_end.patch``)
 on a copy of the RTL, the run fails at its cycle 1 read in the simulator at
 both periods::
@@ -116,3 +117,59 @@ both periods::
 
 Sign-off's faults group, which plants that patch, was not run.
 The run also placed its reads in periods of 7.0 to 15.0 ns, each in 11 sweeps.
+
+Sweep starts and reads at a window end
+--------------------------------------
+
+At 130 MHz the bench never placed a ``SWEEP`` write in the cycle of another
+line's window end or compare, which leaves the sweep's one-cycle hold of a
+blocked start (``teq_score_sweep.sv`` lines 81 to 83) unreached. Nor did a
+passing run read ``BEST`` in the first cycle after a scored window ends. The
+running run therefore begins with twelve restarts of line 3, each from a
+``SWEEP`` write timed against a scored window end of line 30, in cycles -1 to
+10. A write sampled in cycle ``c`` is performed at the next edge and starts the
+sweep at edge ``c + 2``, so cycle -1 meets the window end and cycle 7 the
+compare. After each restart ``BEST[3]`` must read 0x04100000 (running, test 0,
+best 0). Line 3's test 0 window then ends while a read of ``BEST[3]`` samples in
+the same cycle, which must return 0x04100000 up to cycle 8 and 0x04500000 with
+candidate 0's score from cycle 9. The models must agree with both words. A
+thirteenth run would break sign-off's limit of twelve, so this went into the
+running run rather than a run of its own. At 7.692 ns::
+
+    running: SWEEP write of line 3 sampled in cycle -1 after the window end of line 30
+    running: BEST[3] read sampled in cycle 0 after the window end of test 0, read 0x04100000, expected 0x04100000
+    running: BEST[3] read sampled in cycle 1 after the window end of test 0, read 0x04100000, expected 0x04100000
+    running: BEST[3] read sampled in cycle 9 after the window end of test 0, read 0x045000cf, expected 0x045000cf
+
+``signoff run signoff/teq_top_130.toml --only coverage``:
+
+===========================  =====================  ==================
+Coverage at 7.692 ns         Before                 After
+===========================  =====================  ==================
+lines                        861 of 864 (99.65%),   864 of 864
+                             not lines 81 to 83
+branches                     344 of 352 (97.73%)    346 of 352 (98.30%)
+===========================  =====================  ==================
+
+Lines 81 to 83 are reached twice, both times in the running run. Each new
+check fails on a copy of the RTL spoiled by a case in ``tests/cases``
+(``make bench-running-bad``), at both grades:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - First failing check
+   * - ``running_sweep_start_lost``, a blocked start is dropped
+     - ``BEST[3] reads 0x00000000 after a SWEEP write sampled in cycle -1 after
+       the window end of line 30, expected 0x04100000``
+   * - ``running_candidate_from_sweep_state``, bits 25:22 from the sweep state
+     - ``BEST[3] read sampled in cycle 1 after the window end of test 0
+       returned 0x04500000, expected 0x04100000``
+   * - ``running_bit_look_ahead``, bit 26 low in cycle 0 alone
+     - ``BEST[2] read sampled 0 cycles after the last candidate's window end has
+       running bit 0, expected 1``
+
+With the hold dropped and cycle -1 left out, the write in cycle 7 (the
+compare) failed the same way. Coverage at 8.695 ns and the mutants group were
+not run again.
