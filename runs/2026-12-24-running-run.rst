@@ -123,11 +123,11 @@ Sweep starts and reads at a window end
 
 At 130 MHz the bench never placed a ``SWEEP`` write in the cycle of another
 line's window end or compare, which leaves the sweep's one-cycle hold of a
-blocked start (``teq_score_sweep.sv`` lines 81 to 83) unreached. Nor did a
-passing run read ``BEST`` in the first cycle after a scored window ends. The
-running run therefore begins with twelve restarts of line 3, each from a
-``SWEEP`` write timed against a scored window end of line 30, in cycles -1 to
-10. A write sampled in cycle ``c`` is performed at the next edge and starts the
+blocked start (``teq_score_sweep.sv`` lines 81 to 83) unreached, and the
+running run, the only one that aims ``BEST`` reads at a window end, did not
+pass there. The running run therefore begins with twelve restarts of line 3,
+each from a ``SWEEP`` write timed against a scored window end of line 30, in
+cycles -1 to 10. A write sampled in cycle ``c`` is performed at the next edge and starts the
 sweep at edge ``c + 2``, so cycle -1 meets the window end and cycle 7 the
 compare. After each restart ``BEST[3]`` must read 0x04100000 (running, test 0,
 best 0). Line 3's test 0 window then ends while a read of ``BEST[3]`` samples in
