@@ -291,7 +291,15 @@ if {$step eq "edit"} {
     detailed_route -output_drc $metal/route.drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1 \
         {*}$router_options(metal_route)
     check_cells "after routing"
-    set antennas [check_antennas -report_file $metal/route.antenna.rpt]
+
+    # Antennas of the changed nets
+    # The held nets keep the routed layout's wires, but as special wiring they lose their ports'
+    # connection and some of them read as antennas here, so only the changed nets are judged. The
+    # write step checks every net of the patched layout.
+    set antennas 0
+    foreach name $changed {
+        incr antennas [check_antennas -net $name]
+    }
     if {$antennas} { error "metal: $antennas antenna violations, which only a diode would cure" }
 
     # Only the changed nets are taken from this DEF. The held nets leave it without wires, since

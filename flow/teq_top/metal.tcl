@@ -110,7 +110,7 @@ proc edit_pin {number name pin} {
 proc read_views {def} {
     global macros partition
     read_kit_lef $macros
-    read_lef $partition/teq_partition.lef
+    read_lef [partition_lef]
     read_def $def
 }
 
@@ -290,7 +290,15 @@ if {$step eq "edit"} {
     detailed_route -output_drc $metal/route.drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 -verbose 1 \
         {*}$router_options(metal_route)
     check_cells "after routing"
-    set antennas [check_antennas -report_file $metal/route.antenna.rpt]
+
+    # Antennas of the changed nets
+    # The held nets keep the routed layout's wires, but as special wiring they lose their ports'
+    # connection and some of them read as antennas here, so only the changed nets are judged. The
+    # write step checks every net of the patched layout.
+    set antennas 0
+    foreach name $changed {
+        incr antennas [check_antennas -net $name]
+    }
     if {$antennas} { error "metal: $antennas antenna violations, which only a diode would cure" }
 
     # Only the changed nets are taken from this DEF. The held nets leave it without wires, since
