@@ -44,6 +44,12 @@ foreach memory {0 1} {
     delay_capture_clock "u_score.u_accum.g_macro\\\[$memory\\\].u_sram.u_capture_gate.u_cell" sg13g2_buf_2
 }
 
+# Score memory read
+# Its 32 capture registers sit beside the macro's clock pin, and in one rebuild the route left
+# them 0.055 ns ahead of the SRAM, past the 0.05 ns that the read allows. The same buffer behind
+# their gate keeps them after it.
+delay_capture_clock "u_score.u_memory.u_sram.u_capture_gate.u_cell" sg13g2_buf_2
+
 # Both modes, with the port budgets now counted from the tree's mean arrival
 read_constraints
 estimate_parasitics -placement

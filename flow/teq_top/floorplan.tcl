@@ -2,7 +2,7 @@
 
 source flow/teq_top/setup.tcl
 read_kit_lef $macros
-read_lef $partition/teq_partition.lef
+read_lef [partition_lef]
 read_verilog $build/synth.v
 link_design teq_top
 read_sdc $::func_sdc

@@ -110,6 +110,17 @@ check_placement -verbose
 
 # Detailed route
 detailed_route -output_drc $build/route.drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 -verbose 1
+
+# Antennas left by the detailed route
+# The detailed route's layers differ from the global route's, so a few long nets can exceed the
+# ratio again. Diodes go in and the changed nets are routed again, for at most three rounds.
+set antennas [check_antennas]
+for {set round 0} {$antennas > 0 && $round < 3} {incr round} {
+    repair_antennas sg13g2_antennanp -ratio_margin 30
+    detailed_route -output_drc $build/route.drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 -verbose 1
+    set antennas [check_antennas]
+    puts "route: $antennas antenna violations after repair round [expr {$round + 1}]"
+}
 check_antennas -report_file $build/route.antenna.rpt
 
 write_db $build/route.odb

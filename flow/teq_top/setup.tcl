@@ -72,3 +72,59 @@ proc apply_port_budgets {{margin 0.2}} {
     }
     puts "budgets: $count partition pins bounded by their budgets less $margin ns"
 }
+
+# Partition pins clear of the abstract's obstructions
+# The partition's abstract writes the via that its own net drops on a pin as an obstruction inside
+# the pin, and the top's router then left spacing violations at such pins that no round cured.
+# Those shapes belong to the pin's net, so the top reads a copy of the abstract without any
+# obstruction that lies wholly on a pin shape of the same layer. Sign-off's checks of the merged
+# layout see the real metal. Returns the copy's path.
+proc partition_lef {} {
+    set file [open $::partition/teq_partition.lef]
+    set lines [split [read $file] "\n"]
+    close $file
+
+    # pin shapes by layer
+    set pins {}
+    set section ""
+    set layer ""
+    foreach line $lines {
+        if {[regexp {^\s*PIN\s} $line]} { set section pin }
+        if {[regexp {^\s*OBS\s*$} $line]} { set section obs }
+        if {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} { set layer $name }
+        if {$section eq "pin" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
+            lappend pins [list $layer $x1 $y1 $x2 $y2]
+        }
+    }
+
+    # copy without the obstructions on pins
+    set kept {}
+    set removed 0
+    set section ""
+    foreach line $lines {
+        if {[regexp {^\s*PIN\s} $line]} { set section pin }
+        if {[regexp {^\s*OBS\s*$} $line]} { set section obs }
+        if {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} { set layer $name }
+        if {$section eq "obs" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
+            set inside 0
+            foreach pin $pins {
+                lassign $pin pin_layer px1 py1 px2 py2
+                if {$pin_layer eq $layer && $x1 >= $px1 && $x2 <= $px2 && $y1 >= $py1 && $y2 <= $py2} {
+                    set inside 1
+                    break
+                }
+            }
+            if {$inside} {
+                incr removed
+                continue
+            }
+        }
+        lappend kept $line
+    }
+    set copy $::build/teq_partition.lef
+    set file [open $copy w]
+    puts -nonewline $file [join $kept "\n"]
+    close $file
+    puts "partition: $removed obstructions on its pins left out of $copy"
+    return $copy
+}
