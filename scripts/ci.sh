@@ -40,6 +40,8 @@ top_130_pid=$!
 step "score model check" tests/model/run_score_model_check.sh
 step "grade against 115 MHz" make --no-print-directory grade-check
 step "grade check, failing case" make --no-print-directory grade-check-bad
+step "stall run on spoiled copies" make --no-print-directory bench-bad
+step "running run on spoiled copies" make --no-print-directory bench-running-bad
 step "metal-only configurations against their base" make --no-print-directory metal-configs
 step "metal-only configurations, failing case" make --no-print-directory metal-configs-bad
 step "early sign-off, partition" signoff run signoff/teq_partition.toml --early "$build/teq_partition/global.def" \
