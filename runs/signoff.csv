@@ -1,32 +1,32 @@
 name,figure,value
 teq_partition,bench_sample_cycles,44
 teq_partition,bench_select_latency,14
-teq_partition,cell_area_um2,335325
+teq_partition,cell_area_um2,337165
 teq_partition,core_area_um2,1.02337e+06
 teq_partition,die_area_um2,1.02786e+06
 teq_partition,excepted_endpoints,0
 teq_partition,exceptions,4
-teq_partition,hold_slack_ns,0.124065
+teq_partition,hold_slack_ns,0.134469
 teq_partition,period_ns,8.695
-teq_partition,power_mw,15.8614
-teq_partition,setup_slack_ns,0.448657
-teq_partition,synth_cells,16979
-teq_partition,timed_endpoints,11802
-teq_partition,wire_length_um,1.07088e+06
+teq_partition,power_mw,15.9609
+teq_partition,setup_slack_ns,0.410192
+teq_partition,synth_cells,16981
+teq_partition,timed_endpoints,11832
+teq_partition,wire_length_um,1.08603e+06
 teq_partition_130,bench_sample_cycles,44
 teq_partition_130,bench_select_latency,14
-teq_partition_130,cell_area_um2,335325
+teq_partition_130,cell_area_um2,337165
 teq_partition_130,core_area_um2,1.02337e+06
 teq_partition_130,die_area_um2,1.02786e+06
 teq_partition_130,excepted_endpoints,0
 teq_partition_130,exceptions,4
-teq_partition_130,hold_slack_ns,0.124065
+teq_partition_130,hold_slack_ns,0.134469
 teq_partition_130,period_ns,7.692
-teq_partition_130,power_mw,17.5992
-teq_partition_130,setup_slack_ns,0.330871
-teq_partition_130,synth_cells,16979
-teq_partition_130,timed_endpoints,11802
-teq_partition_130,wire_length_um,1.07088e+06
+teq_partition_130,power_mw,17.7082
+teq_partition_130,setup_slack_ns,0.284997
+teq_partition_130,synth_cells,16981
+teq_partition_130,timed_endpoints,11832
+teq_partition_130,wire_length_um,1.08603e+06
 teq_partition_130_metal,bench_sample_cycles,44
 teq_partition_130_metal,bench_select_latency,14
 teq_partition_130_metal,cell_area_um2,335325
