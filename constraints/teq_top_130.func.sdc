@@ -58,11 +58,11 @@ set_input_delay {*}$core -max 4.3 [get_ports rst_n]
 set_input_delay {*}$core -min 0.0 [get_ports rst_n]
 
 # Partition resets
-# Each partition's rst_n pin is driven by a copy of the core reset synchronizer's second stage, and
-# the partition's views would accept it well after the pin's budget (6.3 ns, Port budgets document),
-# since the partition's own synchronizer sits behind the pin. The budget therefore bounds the path
-# into each pin here. The views' setup arc at the pin (about -0.26 ns) counts into the bound, so it
-# is the budget less 0.3 ns. In shift mode the pins take the rst_n port through the bypass.
+# Each partition's rst_n pin is driven by a reset register of the top, and the partition's views
+# would accept it well after the pin's budget (6.3 ns, Port budgets document), since the partition's
+# own synchronizer sits behind the pin. The budget therefore bounds the path into each pin here. The
+# views' setup arc at the pin (about -0.26 ns) counts into the bound, so it is the budget less 0.3
+# ns. In shift mode the pins take the rst_n port through the bypass.
 set_max_delay -ignore_clock_latency 6.0 -to [get_pins {u_part0/rst_n u_part1/rst_n u_part2/rst_n u_part3/rst_n}]
 
 # APB, 8 ns of its 20 ns period

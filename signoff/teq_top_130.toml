@@ -43,25 +43,15 @@ report = "build/signoff/teq_partition_130/report.json"
 
 # Resets
 # rst_n is asserted at once and released through two flops: the top's own reset synchronizer on
-# clk, whose second stage has a copy beside each partition's rst_n pin, and a copy on apb_clk for
-# the bridge. apb_rst_n needs no entry, since the constraints time it against apb_clk, the clock of
-# its synchronizer.
+# clk, whose output also clears a reset register for each partition's rst_n pin, and a copy on
+# apb_clk for the bridge. apb_rst_n needs no entry, since the constraints time it against
+# apb_clk, the clock of its synchronizer.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_core_reset.part0", "u_core_reset.part1",
-      "u_core_reset.part2", "u_core_reset.part3", "u_apb_core_up.stage1", "u_apb_core_up.stage2"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_apb_core_up.stage1", "u_apb_core_up.stage2"]
 modes = ["func"]
-reason = "the core reset reaches only the flops of the top's reset synchronizers for it, which release it on clk for the core and for each partition, and on apb_clk"
-
-# The partitions' synchronizers lie inside their macros, which this level can't search. The
-# partition's own sign-off judges them.
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["u_part0.rst_n", "u_part1.rst_n", "u_part2.rst_n", "u_part3.rst_n"]
-modes = ["func"]
-reason = "rst_n reaches the partition pins only through the scan bypass of the top's synchronizer, and each partition releases its reset through a two-flop synchronizer of its own behind the pin"
+reason = "the core reset reaches only the flops of the top's reset synchronizers for it, which release it on clk and on apb_clk; the partitions' reset registers take the synchronized reset"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,9 +1,9 @@
-// Core reset synchronizer with a second stage for each partition
+// Core reset synchronizer and one reset register for each partition
 //
-// The core and every partition take rst_n from second stages that share one
-// first stage, so all five release on the same clk edge. Each copy is placed
-// beside its partition's rst_n pin, which makes that pin the end of a short
-// clocked path.
+// The two-flop synchronizer releases the core on clk. Each partition pin takes
+// a register of its own, cleared by the synchronized core reset and released
+// one clk edge after it, so the pin is the end of a short clocked path and
+// every partition leaves reset on the same edge.
 module teq_core_reset (
   input  logic       clk,
   input  logic       rst_n_in,
@@ -14,26 +14,14 @@ module teq_core_reset (
 
   logic stage1;
   logic stage2;
-  logic part0;
-  logic part1;
-  logic part2;
-  logic part3;
 
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
       stage1 <= 1'b0;
       stage2 <= 1'b0;
-      part0  <= 1'b0;
-      part1  <= 1'b0;
-      part2  <= 1'b0;
-      part3  <= 1'b0;
     end else begin
       stage1 <= 1'b1;
       stage2 <= stage1;
-      part0  <= stage1;
-      part1  <= stage1;
-      part2  <= stage1;
-      part3  <= stage1;
     end
   end
 
@@ -45,6 +33,26 @@ module teq_core_reset (
     .S  (scan_mode),
     .X  (core_rst_n)
   );
+
+  // partition reset registers
+  logic part0;
+  logic part1;
+  logic part2;
+  logic part3;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      part0 <= 1'b0;
+      part1 <= 1'b0;
+      part2 <= 1'b0;
+      part3 <= 1'b0;
+    end else begin
+      part0 <= 1'b1;
+      part1 <= 1'b1;
+      part2 <= 1'b1;
+      part3 <= 1'b1;
+    end
+  end
 
   sg13g2_mux2_1 u_part0_bypass (
     .A0 (part0),
