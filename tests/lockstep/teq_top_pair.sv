@@ -286,17 +286,19 @@ module teq_top #(
   // is the address on the bus while apb_ready is high. A write answers 0 in
   // both copies, so only reads can differ.
   //
-  // Release 4.0 also gives every partition a reset synchronizer of its own
-  // at the top, so a partition leaves reset two clk cycles later than in
-  // release 3.1 and enters it at once with rst_n. Under a steady sample
+  // Release 4.0 also drives every partition's rst_n from a reset register of
+  // the top, released one clk edge after the core's synchronized reset, so a
+  // partition leaves reset three clk cycles later than in release 3.1 and
+  // enters it at once with rst_n. Under a steady sample
   // stream the later start shifts every pass of the partition by two cycles
   // for as long as its sample FIFO stays full, and the top's smp_ready and
   // the probe links move with it. No window of cycles at the ports holds
   // that, so +mask_reset masks the cause instead. Each reference partition's
   // own synchronizer takes its second stage from two stages behind the
   // current copy's partition pin, as release 4.0's does. The pin itself may
-  // differ from rst_n only where it equals the core's synchronized reset,
-  // and every output port of the top is still compared in every cycle.
+  // differ from rst_n only where it equals the core's synchronized reset
+  // one clk edge late, and every output port of the top is still compared in
+  // every cycle.
   bit mask_revision4 = 0;
   bit mask_reset = 0;
   bit answered = 0;
@@ -372,12 +374,23 @@ module teq_top #(
 
   bit core_was_reset = 1;
 
+  // the core's synchronized reset one clk edge late, as the partition pins take it
+  logic core_late;
+
+  always_ff @(posedge clk or negedge u_reference.core_rst_n) begin
+    if (!u_reference.core_rst_n) begin
+      core_late <= 1'b0;
+    end else begin
+      core_late <= 1'b1;
+    end
+  end
+
   always @(negedge clk) begin
     if (mask_reset) begin
       for (int p = 0; p < 4; p++) begin
-        if (partition_pin[p] !== rst_n && partition_pin[p] !== u_reference.core_rst_n)
-          compare("clk", clk_cycles, $sformatf("u_part%0d.rst_n", p), partition_pin[p], u_reference.core_rst_n,
-                  '0, " (the pin follows neither rst_n nor the core's synchronized reset)");
+        if (partition_pin[p] !== rst_n && partition_pin[p] !== core_late)
+          compare("clk", clk_cycles, $sformatf("u_part%0d.rst_n", p), partition_pin[p], core_late,
+                  '0, " (the pin follows neither rst_n nor the core's synchronized reset one edge late)");
       end
       for (int p = 0; p < 4; p++) begin
         if (partition_stage2[p] !== u_reference.u_core_reset.stage2) begin
