@@ -789,7 +789,8 @@ counts; and the IR-drop share.
        releases 1.2, 2.0 and 3.0 only, and its 3.0 target reads ECO 2's
        patched copy, not ``rtl/``. Against 1.2 and 2.0 it must differ at
        every ``INFO`` read. The reset change moves every partition event two
-       cycles later after each reset with samples waiting, which no mask of
+       cycles later (three in the release as built) after each reset with
+       samples waiting, which no mask of
        a few cycles covers.
      - major
      - ``make lockstep`` compares ``rtl/`` with release 3.1's RTL (commit
@@ -826,9 +827,11 @@ counts; and the IR-drop share.
        after the core, or the reverse, one cycle after. The Interface
        document states two.
      - minor
-     - The partition pins take copies of the core synchronizer's second
-       stage (``teq_core_reset``), which share its first stage, so all five
-       release on one edge.
+     - The partition pins take reset registers of the top that the core's
+       synchronized reset clears (``teq_core_reset``), so all four release
+       one edge after the core. Copies of the core synchronizer's second
+       stage, the fix first made, failed sign-off's crossing rule that a
+       first stage feeds one flop alone.
      - ``test=resets`` at both grades, ``make lockstep``
    * - F4
      - The bound on each partition's ``rst_n`` pin is not the budget that it

@@ -68,8 +68,8 @@ since release 3.1:
   release 3.1 reads 3 and release 3.0 reads 2. ``STALL`` (partition ``INFO``
   bit 8) is present in 3.1 and 4.0, so firmware tells the three releases apart
   by the revision alone.
-* Each partition leaves reset two ``clk`` cycles after the top's core logic,
-  four after ``rst_n`` rises, where release 3.1's partitions released with the
+* Each partition leaves reset three ``clk`` cycles after the top's core logic,
+  five after ``rst_n`` rises, where release 3.1's partitions released with the
   core (Interface, section Resets). The minimum reset lengths and the
   chip's ``rst_n`` timing do not change.
 * The pins, the outline and the pin tables of both levels, the partition

@@ -588,7 +588,7 @@ Resets
      - Resets the core domain of the top and every partition: sample FIFOs,
        score unit state, best table, selections (bypass), registers. The
        top's core logic leaves reset two ``clk`` cycles after ``rst_n``
-       rises, and each partition two cycles later (four after ``rst_n``;
+       rises, and each partition three cycles later (five after ``rst_n``;
        two in releases before 4.0). The
        partitions then clear their memories for 512 ``clk`` cycles (4.45 us at
        115 MHz, 3.94 us at 130 MHz). An APB access in

@@ -1319,8 +1319,8 @@ record "Release 4.0" lists.
        probe output register's load select
      - review row G8
    * - b48d31f and the commit after it
-     - the partitions' ``rst_n`` from registers of the top, copies of the
-       core reset synchronizer's second stage
+     - the partitions' ``rst_n`` from reset registers of the top, which the
+       core's synchronized reset clears
      - the top's flow left the ``rst_n`` wires into the partitions unbounded
 
 ECO 2
@@ -1505,8 +1505,8 @@ gives each change, its reason, what it touches and the checks that cover it.
        ``teq_partition``
      - ``make lockstep`` with no difference at any partition port, the
        partition's link bench, sign-off's slack groups at both grades
-   * - each partition's ``rst_n`` comes from a copy of the core reset
-       synchronizer's second stage at the top, and the top's constraints
+   * - each partition's ``rst_n`` comes from a reset register of the top,
+       cleared by the core's synchronized reset, and the top's constraints
        bound the path into each pin by its budget
      - the top's flow did not bound the wire from the ``rst_n`` port to the
        partition pins, and flat timing alone judged it (least headroom
@@ -1571,32 +1571,34 @@ reservation, and at most two are held.
 Partition resets
 ~~~~~~~~~~~~~~~~
 
-Each partition instance takes ``rst_n`` from a copy of the second stage of
-the top's core reset synchronizer (``u_core_reset.part0`` to ``part3``, in
-``teq_core_reset``), with the same scan bypass as the core's. All five second
-stages share the first, so the core and every partition pin release on the
-same ``clk`` edge, whatever the first stage does when ``rst_n`` rises. The
-wire into the pin then starts at a register of the top, as every other
-crossing does. The flow bounds it by the pin's budget less 0.2 ns, as the other
-partition pins, and the top's functional constraints bound it too, so that
-the top's own sign-off fails a late arrival. The partition's timing views
-alone would not, since its synchronizer sits behind the pin. That bound is the
-budget (7.2 ns at 115 MHz, 6.3 ns at 130 MHz) less 0.3 ns, because the views'
-setup arc at the pin, about -0.26 ns, counts into it. Flat timing still judges
-the pin against its budget exactly. In shift mode the pins take the ``rst_n``
-port through the bypass, as before, with the shift budget.
+Each partition instance takes ``rst_n`` from a reset register of the top
+(``u_core_reset.part0`` to ``part3``, in ``teq_core_reset``), with the same
+scan bypass as the core's. The registers are cleared by the core's
+synchronized reset and load 1, so every partition pin releases one ``clk``
+edge after the core, all four on the same edge. The wire into the pin then
+starts at a register of the top, as every other crossing does. The flow
+bounds it by the pin's budget less 0.2 ns, as the other partition pins, and
+the top's functional constraints bound it too, so that the top's own sign-off
+fails a late arrival. The partition's timing views alone would not, since its
+synchronizer sits behind the pin. That bound is the budget (7.2 ns at
+115 MHz, 6.3 ns at 130 MHz) less 0.3 ns, because the views' setup arc at the
+pin, about -0.26 ns, counts into it. Flat timing still judges the pin against
+its budget exactly. In shift mode the pins take the ``rst_n`` port through the
+bypass, as before, with the shift budget.
 
 The partition keeps its own synchronizer, so its interface does not change. A
-partition now leaves reset exactly two ``clk`` cycles after the top's core
-logic, four after ``rst_n`` rises (Interface, section Resets), where release
+partition now leaves reset exactly three ``clk`` cycles after the top's core
+logic, five after ``rst_n`` rises (Interface, section Resets), where release
 3.1's partitions released with the core unless their own first stage resolved
-a cycle apart. Both still enter reset at once. We chose copies of the core's
-second stage over a bound on the port-to-pin wire because that bound counts
-from the clock's root while the port delay counts from the mean clock arrival,
-which made the flow fail such pins by 0.26 ns while flat timing left them
-2.6 ns (Port budgets, section Budgets in the top's flow). A synchronizer per
+a cycle apart. Both still enter reset at once. We chose a register of the top
+over a bound on the port-to-pin wire because that bound counts from the
+clock's root while the port delay counts from the mean clock arrival, which
+made the flow fail such pins by 0.26 ns while flat timing left them 2.6 ns
+(Port budgets, section Budgets in the top's flow). A synchronizer per
 partition from the port would have let the partitions release a cycle apart
-from each other and from the core.
+from each other and from the core, and copies of the core synchronizer's
+second stage, which share its first stage, fail sign-off's rule that a
+synchronizer's first stage feeds one flop alone.
 
 Spare cells
 ~~~~~~~~~~~
