@@ -12,9 +12,11 @@ drives it and ``+drive_reference`` is not needed.
 
 Release 4.0 is meant to differ from 3.1 in two ways only (Specification,
 section Release 4.0). The top's ``INFO`` reads layout revision 4 in bits 7:4,
-and each partition leaves reset two ``clk`` cycles later, because its
-``rst_n`` pin now comes from a copy of the second stage of the core reset
-synchronizer (Interface, section Resets). The retimed request register and
+and each partition leaves reset later, because its ``rst_n`` pin now comes
+from a register of the top (Interface, section Resets). The runs below were
+first made with the pins on copies of the core synchronizer's second stage,
+two cycles later than in release 3.1, and made again with the reset
+registers of the release, three cycles later (section Reset registers). The retimed request register and
 probe output of the partition must show no difference at all.
 
 Masks
@@ -163,3 +165,19 @@ Not covered
   include that is not kept.
 * ``scan_en`` stays low, only ports are compared, there is one clock ratio and
   ``CANDIDATES`` is 7, as in the earlier lockstep records.
+
+Reset registers
+---------------
+
+Sign-off's crossing check refused the copies of the second stage, since a
+synchronizer's first stage must feed one flop alone, so each partition pin now
+comes from a register that the core's synchronized reset clears, one ``clk``
+edge after the core. The pair accepts a pin that follows that reset one edge
+late in place of the reset itself, and its model still holds each reference
+partition two stages behind the pin. ``make lockstep`` at commit 4575797 then
+passed 17 of 17 runs, with three masked cycles for each release of ``rst_n``::
+
+    lockstep: mask reset (partition reset_n) hid a difference in 216 clk cycles, in 14 of its 14 runs
+    lockstep: mask revision4 (INFO apb_rdata[7:4]) hid a difference in 4335 apb_clk cycles, in 14 of its 14 runs
+    lockstep: 17 runs passed, 0 did not
+
