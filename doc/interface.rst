@@ -306,7 +306,8 @@ Top ports
      - core clock (115 or 130 MHz) and reset
 
 ``fft_ready`` is high whenever the core domain is out of reset; it never
-depends on the selection links or on APB accesses. ``smp_ready`` is low only
+depends on the selection links or on APB accesses. After ``rst_n`` rises it
+goes high with the third rising edge of ``clk``. ``smp_ready`` is low only
 while the core domain is in reset or the beat in the input register cannot
 move into its partition's FIFO because that FIFO is full.
 

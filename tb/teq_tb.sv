@@ -295,6 +295,32 @@ module teq_tb;
     if (!apb_rst_n && apb_reset_edge && apb_ready === 1'b1) fail("apb_ready is high while apb_rst_n is asserted");
   end
 
+  // Core release edge
+  // fft_ready must rise with exactly the third clk edge after rst_n rises
+  // (Interface document, section Resets), which a synchronizer stage short or
+  // long would move by one edge.
+  int release_edges = 0;
+  bit release_pending = 0;
+
+  always @(posedge rst_n) begin
+    release_edges = 0;
+    release_pending = 1;
+  end
+
+  always @(posedge clk) begin
+    if (release_pending && rst_n === 1'b1) release_edges++;
+  end
+
+  always @(negedge clk) begin
+    if (rst_n !== 1'b1) begin
+      release_pending = 0;
+    end else if (release_pending) begin
+      if (fft_ready !== (release_edges >= 3))
+        fail($sformatf("fft_ready is %b after %0d clk edges since rst_n rose, expected high from the third", fft_ready, release_edges));
+      if (release_edges >= 3) release_pending = 0;
+    end
+  end
+
   // Sample driver
   int sample_next_line = 0;
   int sample_round [LINES_ALL];
