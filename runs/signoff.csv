@@ -27,79 +27,50 @@ teq_partition_130,setup_slack_ns,0.284997
 teq_partition_130,synth_cells,16981
 teq_partition_130,timed_endpoints,11832
 teq_partition_130,wire_length_um,1.08603e+06
-teq_partition_130_metal,bench_sample_cycles,44
-teq_partition_130_metal,bench_select_latency,14
-teq_partition_130_metal,cell_area_um2,335325
-teq_partition_130_metal,core_area_um2,1.02337e+06
-teq_partition_130_metal,die_area_um2,1.02786e+06
-teq_partition_130_metal,excepted_endpoints,0
-teq_partition_130_metal,exceptions,4
-teq_partition_130_metal,hold_slack_ns,0.123902
-teq_partition_130_metal,period_ns,7.692
-teq_partition_130_metal,power_mw,17.5577
-teq_partition_130_metal,setup_slack_ns,0.329559
-teq_partition_130_metal,synth_cells,16957
-teq_partition_130_metal,timed_endpoints,11808
-teq_partition_130_metal,wire_length_um,1.07243e+06
 teq_partition_metal,bench_sample_cycles,44
 teq_partition_metal,bench_select_latency,14
-teq_partition_metal,cell_area_um2,335325
+teq_partition_metal,cell_area_um2,337165
 teq_partition_metal,core_area_um2,1.02337e+06
 teq_partition_metal,die_area_um2,1.02786e+06
 teq_partition_metal,excepted_endpoints,0
 teq_partition_metal,exceptions,4
-teq_partition_metal,hold_slack_ns,0.123902
+teq_partition_metal,hold_slack_ns,0.134469
 teq_partition_metal,period_ns,8.695
-teq_partition_metal,power_mw,15.8256
-teq_partition_metal,setup_slack_ns,0.448267
-teq_partition_metal,synth_cells,16957
-teq_partition_metal,timed_endpoints,11808
-teq_partition_metal,wire_length_um,1.07243e+06
+teq_partition_metal,power_mw,15.9613
+teq_partition_metal,setup_slack_ns,0.410192
+teq_partition_metal,synth_cells,16981
+teq_partition_metal,timed_endpoints,11832
+teq_partition_metal,wire_length_um,1.08605e+06
 teq_top,bench_sample_cycles,44
 teq_top,bench_select_latency,14
-teq_top,cell_area_um2,550420
+teq_top,cell_area_um2,541094
 teq_top,core_area_um2,6.16783e+06
 teq_top,die_area_um2,6.1861e+06
-teq_top,excepted_endpoints,377
-teq_top,exceptions,13
-teq_top,hold_slack_ns,0.12453
-teq_top,max_delays_ns,38.695
+teq_top,excepted_endpoints,381
+teq_top,exceptions,14
+teq_top,hold_slack_ns,0.115588
+teq_top,max_delays_ns,45.595
 teq_top,period_ns,8.695
-teq_top,power_mw,78.5431
-teq_top,setup_slack_ns,1.41957
-teq_top,synth_cells,23926
-teq_top,timed_endpoints,22466
-teq_top,wire_length_um,2.35437e+06
+teq_top,power_mw,78.0138
+teq_top,setup_slack_ns,1.42305
+teq_top,synth_cells,24052
+teq_top,timed_endpoints,22482
+teq_top,wire_length_um,2.32052e+06
 teq_top_130,bench_sample_cycles,44
 teq_top_130,bench_select_latency,14
-teq_top_130,cell_area_um2,550420
+teq_top_130,cell_area_um2,541094
 teq_top_130,core_area_um2,6.16783e+06
 teq_top_130,die_area_um2,6.1861e+06
-teq_top_130,excepted_endpoints,377
-teq_top_130,exceptions,13
-teq_top_130,hold_slack_ns,0.12453
-teq_top_130,max_delays_ns,46.387
+teq_top_130,excepted_endpoints,381
+teq_top_130,exceptions,14
+teq_top_130,hold_slack_ns,0.115588
+teq_top_130,max_delays_ns,52.387
 teq_top_130,period_ns,7.692
-teq_top_130,power_mw,87.1339
-teq_top_130,setup_slack_ns,0.416572
-teq_top_130,synth_cells,23926
-teq_top_130,timed_endpoints,22466
-teq_top_130,wire_length_um,2.35437e+06
-teq_top_130_metal,bench_sample_cycles,44
-teq_top_130_metal,bench_select_latency,14
-teq_top_130_metal,cell_area_um2,550420
-teq_top_130_metal,core_area_um2,6.16783e+06
-teq_top_130_metal,die_area_um2,6.1861e+06
-teq_top_130_metal,excepted_endpoints,377
-teq_top_130_metal,exceptions,13
-teq_top_130_metal,hold_slack_ns,0.12453
-teq_top_130_metal,max_delays_ns,46.387
-teq_top_130_metal,period_ns,7.692
-teq_top_130_metal,power_mw,87.1151
-teq_top_130_metal,setup_slack_ns,0.416572
-teq_top_130_metal,synth_cells,24176
-teq_top_130_metal,timed_endpoints,22466
-teq_top_130_metal,wire_length_um,2.35436e+06
+teq_top_130,power_mw,86.5415
+teq_top_130,setup_slack_ns,0.420051
+teq_top_130,synth_cells,24052
+teq_top_130,timed_endpoints,22482
+teq_top_130,wire_length_um,2.32052e+06
 teq_top_metal,bench_sample_cycles,44
 teq_top_metal,bench_select_latency,14
 teq_top_metal,cell_area_um2,550420
