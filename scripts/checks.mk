@@ -499,6 +499,6 @@ metal-configs-bad:
 	$(call expect_failure,python3 scripts/metal_configs.py signoff/teq_top.toml:$(CHECKS)/teq_top_metal.toml \
 		> $(CHECKS)/metal_configs_bad.log)
 	@cat $(CHECKS)/metal_configs_bad.log
-	@grep -q '^metal-configs: teq_top_metal: crossing\[2\]\.reason: ".* one flop" here' $(CHECKS)/metal_configs_bad.log \
+	@grep -q '^metal-configs: teq_top_metal: crossing\[1\]\.reason: ".* one flop" here' $(CHECKS)/metal_configs_bad.log \
 		&& grep -q '^metal-configs: teq_top_metal: goal\[power_mw\]\.max: 99.0 here, 84.0 in the base$$' $(CHECKS)/metal_configs_bad.log \
 		&& grep -q '^metal-configs: teq_top_metal against teq_top: 2 differences$$' $(CHECKS)/metal_configs_bad.log
