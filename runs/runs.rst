@@ -90,6 +90,19 @@ Date        Level          Stage reached    WNS (ns)    TNS (ns)   Hold (ns)  Ov
 2026-12-24  teq_top        3.1, 130 MHz     +0.417      0          +0.125     --        0       550,420 um2
 2026-12-24  both levels    3.1 flat, 115    +1.333      0          +0.123     --        --      --
 2026-12-24  both levels    3.1 flat, 130    +0.330      0          +0.123     --        --      --
+2026-12-25  teq_partition  4.0 first, 130   +0.155      0          +0.126     --        0       336,729 um2
+2026-12-25  teq_top        4.0 spares, eco  --          --         --         --        9       555,948 um2
+2026-12-25  teq_top        4.0 capture      --          --         --         --        0       --
+2026-12-25  teq_partition  4.0, 115 MHz     +0.410      0          +0.134     --        0       337,165 um2
+2026-12-25  teq_partition  4.0, 130 MHz     +0.285      0          +0.134     --        0       337,165 um2
+2026-12-25  teq_top        4.0 crossings    +1.423      0          +0.116     --        0       541,094 um2
+2026-12-25  teq_top        4.0, 115 MHz     +1.423      0          +0.116     --        0       541,094 um2
+2026-12-25  teq_top        4.0, 130 MHz     +0.420      0          +0.116     --        0       541,094 um2
+2026-12-25  teq_partition  4.0 rehearsal    +0.410      0          +0.134     --        0       337,165 um2
+2026-12-25  teq_top        4.0 rehearsal    +1.423      0          +0.116     --        0       541,094 um2
+2026-12-25  both levels    4.0 flat, 115    +1.287      0          +0.113     --        --      --
+2026-12-25  both levels    4.0 flat, 130    +0.284      0          +0.113     --        --      --
+2026-12-25  both levels    4.0 lockstep     --          --         --         --        --      --
 ==========  =============  ===============  ==========  =========  =========  ========  ======  ===========
 
 Timing is at the slow corner with ideal clocks and wires estimated from the placement. Overflow
@@ -228,4 +241,16 @@ ECO 2 (28 nets changed, 37 rerouted) and the top with layout revision 3 (2 chang
 rerouted), each with the router's checker over the whole changed layout. The four "3.1" rows are
 the whole sign-off runs of the four metal-only configurations, which wrote their rows of
 ``runs/signoff.csv``, and the two flat rows are ``make own-checks-3.1`` on the changed layouts.
+
+The rows from "4.0 first, 130" on are release 4.0 (record "Release 4.0"). "4.0 first, 130" is
+the first whole run of the partition on the new RTL, on release 3.0's spare placement, which
+failed only the record and the committed views. "4.0 spares, eco" is the top routed with the new
+spare rules, which kept 9 Metal3 spacing violations at partition pins and 180 antenna
+violations until the top read the abstract without the obstructions on its pins, and "4.0
+capture" the rebuild that then stopped at the score memory's capture registers, 0.055 ns ahead
+of their SRAM. "4.0 crossings" is the first whole run of the top, which failed the crossing check
+on the shared first stage of the partitions' resets. The other rows are the final layouts: the
+whole runs with ``--record`` (the top's failed only the ``levels`` check, since the partition's
+reports were older than the top's new reset file), the rehearsal, ``make own-checks`` and ``make
+lockstep``, 17 of 17 runs with the masks ``revision4`` and ``reset``.
 

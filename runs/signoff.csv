@@ -73,16 +73,16 @@ teq_top_130,timed_endpoints,22482
 teq_top_130,wire_length_um,2.32052e+06
 teq_top_metal,bench_sample_cycles,44
 teq_top_metal,bench_select_latency,14
-teq_top_metal,cell_area_um2,550420
+teq_top_metal,cell_area_um2,541094
 teq_top_metal,core_area_um2,6.16783e+06
 teq_top_metal,die_area_um2,6.1861e+06
-teq_top_metal,excepted_endpoints,377
-teq_top_metal,exceptions,13
-teq_top_metal,hold_slack_ns,0.12453
-teq_top_metal,max_delays_ns,38.695
+teq_top_metal,excepted_endpoints,381
+teq_top_metal,exceptions,14
+teq_top_metal,hold_slack_ns,0.115588
+teq_top_metal,max_delays_ns,45.595
 teq_top_metal,period_ns,8.695
-teq_top_metal,power_mw,78.5269
-teq_top_metal,setup_slack_ns,1.41957
-teq_top_metal,synth_cells,24176
-teq_top_metal,timed_endpoints,22466
-teq_top_metal,wire_length_um,2.35436e+06
+teq_top_metal,power_mw,78.0138
+teq_top_metal,setup_slack_ns,1.42305
+teq_top_metal,synth_cells,24052
+teq_top_metal,timed_endpoints,22482
+teq_top_metal,wire_length_um,2.32053e+06
