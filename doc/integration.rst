@@ -751,28 +751,30 @@ Both grades are cut from one set of masks, so every revision ships on 115 MHz
 and 130 MHz parts alike and must pass the top's sign-off at both periods. A
 path has 1.003 ns less at 7.692 ns than at 8.695 ns, and a change that costs a
 path more than its slack at 130 MHz would pass the 115 MHz run alone.
-``signoff/teq_top_metal.toml`` and ``signoff/teq_top_130_metal.toml`` are the
-two grades' configurations of the top with the changed layout in place of the
-routed one, and both carry the same ``[frozen]`` section. It compares the
+``signoff/teq_top_metal.toml`` is the top's configuration with the changed
+layout in place of the routed one. Its ``[frozen]`` section compares the
 changed DEF with the start that the stage wrote out, keeps ``base_layers``,
 ``ports``, ``pins``, ``pin_order``, ``outline`` and ``clock_tree``, and the
 goals hold the cells added, removed, resized and moved at 0. ``make
-signoff-metal METAL_EDIT=FILE`` runs the 115 MHz configuration and then the
-130 MHz one, and fails unless both pass. A revision that changes the function
-also names its own RTL's design file and that RTL synthesized in both
-configurations, as ECO 1 did in release 1.2, since the release's RTL would fail
-the logic checks.
+signoff-metal METAL_EDIT=FILE`` runs it. A revision that changes the function
+also names its own RTL's design file and that RTL synthesized, as ECO 1 did in
+release 1.2, since the release's RTL would fail the logic checks.
 
-The partition has the same pair, ``signoff/teq_partition_metal.toml`` and
-``signoff/teq_partition_130_metal.toml``, which allow 60 rerouted nets where
-the top's two allow 10. Each revision configuration must equal its base
-configuration in every key but those that name the changed layout: the design
-file, ``[files]``, ``[frozen]`` and its goals, the changed partition's views at
-the top, the built paths under ``[[rebuilt]]`` and the name. ``make
-metal-configs`` compares the four pairs as parsed TOML and prints each key that
-differs, so a revision is judged by the release's crossings, budgets, power
-goals and faults, and ``make metal-configs-bad`` shows it failing on a copy
-with one crossing's reason and the power goal changed.
+The partition has the same configuration, ``signoff/teq_partition_metal.toml``.
+Release 4.0 keeps these two at 8.695 ns only, since its rehearsal changes no
+function and adds no timed path. A revision that ships needs their 130 MHz
+twins too, as release 3.1 had them (``teq_partition_130_metal`` and
+``teq_top_130_metal`` at commit e10c3ce), made from the release's 130 MHz
+configurations in the same way, and ``make signoff-metal`` must then run both.
+Each revision configuration must equal its base configuration in every key
+but those that name the changed layout: the design file, ``[files]``,
+``[frozen]`` and its goals, the changed partition's views at the top, the
+built paths under ``[[rebuilt]]`` and the name. ``make metal-configs``
+compares the pairs as parsed TOML and prints each key that differs, so a
+revision is judged by the release's crossings, budgets, power goals and
+faults, and ``make metal-configs-bad`` shows it failing on a copy with one
+crossing's reason and the power goal changed. Release 4.0's rehearsal allows
+10 rerouted nets at each level (Specification, section Release 4.0).
 
 The procedure was rehearsed on release 3.0's routed top with
 ``tests/metal/layout_revision_2_to_3.edit``, which changed 2 nets and released
