@@ -130,6 +130,30 @@ the third edge after ``rst_n`` (commit b12a57c), and a copy released one edge ea
 cycle 12. With it, CI's mutant run of the top on a clean clone caught 30 as well, 27 of 30 in
 all, with 3, 5 and 25 left.
 
+Release run from a fresh clone
+------------------------------
+
+Release 4.0 is commit ebe5fc5. A fresh clone of it, with no build folder and an empty home, ran
+``make signoff handoff SIGNOFF_RECORD=--release`` in 109 minutes and exited 0::
+
+    SIGNOFF PASS teq_partition: 31 passed; not applicable: lock, frozen, levels
+    SIGNOFF PASS teq_partition_130: 31 passed; not applicable: lock, frozen, levels
+    SIGNOFF PASS teq_top: 32 passed; not applicable: lock, frozen
+    SIGNOFF PASS teq_top_130: 32 passed; not applicable: lock, frozen
+    SIGNOFF PASS teq_partition_metal: 32 passed; not applicable: lock, levels
+    SIGNOFF PASS teq_top_metal: 33 passed; not applicable: lock
+
+The lock comparison does not apply outside the project's workspace. The figures equal the
+whole runs' above, and the clone's routed DEF and GDS of both levels and of both rehearsal
+layouts are byte-equal to the working build's. The clone drew its mutants from the release's
+design files: 28 of 30 and 17 of 20 in control logic in the partition, with survivor 103 (the
+configuration's response ready stuck at 0 in ``rsp_next``, which only the partition's link bench
+shows, since the top's router keeps that ready high from request to answer) among them, and 27
+of 30 and 20 of 20 at the top, where the release-edge check caught 30. Every own check passed,
+and ``make handoff`` built both grades' views with 48 timing rows, the largest difference from
+sign-off 1 ps. ``.ci/run`` on a clean clone of ebe5fc5 gave ``ci: 13 passed, 0 failed`` in 14
+minutes.
+
 Own checks
 ----------
 
@@ -173,7 +197,8 @@ bench`` passed all 26 runs at both grades in the simulator.
 What failed or went unchecked
 -----------------------------
 
-* The whole runs of the top in the working tree failed ``levels`` as said above.
+* The whole runs of the top in the working tree failed ``levels`` as said above. The fresh
+  clone's runs passed it.
 * A checkout discarded what the partition's ``--record`` runs wrote to ``runs/signoff.csv``, and
   their rows were restored from the same runs' ``report.json``.
 * No ATPG, capture-mode timing, chip-level timing, typical-corner flat timing or silicon.
