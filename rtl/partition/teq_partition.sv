@@ -5,8 +5,13 @@
 // and history memories, compare with the target sample and keep the error
 // sign, and the probe filter sends the selected filter's output. Selections,
 // markers and the configuration link run beside the passes.
+// Candidates per line, 7 unless the design's file list defines another count
+`ifndef TEQ_CANDIDATES
+`define TEQ_CANDIDATES 7
+`endif
+
 module teq_partition #(
-  parameter int CANDIDATES = 7
+  parameter int CANDIDATES = `TEQ_CANDIDATES
 ) (
   input  logic        clk,
   input  logic        rst_n,

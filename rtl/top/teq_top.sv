@@ -1,7 +1,12 @@
 // TEQ top with four partitions, the score unit, the sample unit, the APB
 // register block with its bridge, and the register slices on the links
+// Candidates per line, 7 unless the design's file list defines another count
+`ifndef TEQ_CANDIDATES
+`define TEQ_CANDIDATES 7
+`endif
+
 module teq_top #(
-  parameter int CANDIDATES = 7
+  parameter int CANDIDATES = `TEQ_CANDIDATES
 ) (
   input  logic        smp_valid,
   output logic        smp_ready,
