@@ -16,12 +16,31 @@ RC_SPREAD := 0.12
 extraction_settings = FLOW_EXTRACTION_RULES=$(EXTRACTION_RULES) FLOW_RC_SPREAD=$(RC_SPREAD)
 FINISH_EXTRACTION := flow/common/extract.tcl scripts/scale_spef.py $(EXTRACTION_RULES)
 
+# Product: release 4.0's seven candidates, or with PRODUCT=c10 the ten-candidate derivative, which
+# has its own design files, constraints, settings and build folders (Specification, section
+# Ten-candidate derivative). Release 4.0's layout is built for its 130 MHz grade, the derivative's
+# for 115 MHz alone.
+PRODUCT ?=
+ifeq ($(PRODUCT),)
+SUFFIX :=
+LAYOUT_GRADE := _130
+else ifeq ($(PRODUCT),c10)
+SUFFIX := _c10
+LAYOUT_GRADE := _c10
+CANDIDATES := 10
+else
+$(error PRODUCT is empty or c10, not $(PRODUCT))
+endif
+export FLOW_PRODUCT := $(PRODUCT)
+PRODUCT_SETTINGS = $(if $(PRODUCT),flow/$(1)/$(PRODUCT).tcl)
+
 # The RTL's default number of candidates, unless make is given one
 CANDIDATES ?=
 PARTITION_PARAMETERS := $(if $(CANDIDATES),CANDIDATES=$(CANDIDATES))
+TOP_PARAMETERS := $(PARTITION_PARAMETERS)
 
-PARTITION_DESIGN ?= designs/teq_partition.json
-TOP_DESIGN ?= designs/teq_top.json
+PARTITION_DESIGN ?= designs/teq_partition$(SUFFIX).json
+TOP_DESIGN ?= designs/teq_top$(SUFFIX).json
 
 PARTITION_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
 TOP_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -66,16 +85,16 @@ draw = IMAGE_LEF="$(KIT_LEF) $(2)" IMAGE_DEF=$(1) IMAGE_PNG=$(basename $(1)).png
 
 ## Partition
 
-P := $(BUILD)/teq_partition
+P := $(BUILD)/teq_partition$(SUFFIX)
 PARTITION_FILES := $(call design_files,$(PARTITION_DESIGN))
 ifeq ($(strip $(PARTITION_FILES)),)
 $(error no source files read from $(PARTITION_DESIGN))
 endif
 PARTITION_INCLUDES := $(call design_includes,$(PARTITION_DESIGN))
 PARTITION_LIBS := $(call sram_slow,$(PARTITION_MACROS))
-PARTITION_SDC := constraints/teq_partition_130.func.sdc
+PARTITION_SDC := constraints/teq_partition$(LAYOUT_GRADE).func.sdc
 PARTITION_SHIFT_SDC := constraints/teq_partition.shift.sdc
-PARTITION_SETUP := flow/teq_partition/setup.tcl $(FLOW_COMMON) $(PARTITION_SDC)
+PARTITION_SETUP := flow/teq_partition/setup.tcl $(call PRODUCT_SETTINGS,teq_partition) $(FLOW_COMMON) $(PARTITION_SDC)
 
 $(eval $(call stage_inputs,$(P)/synth.inputs,$(PARTITION_DESIGN) $(PARTITION_FILES) tools/synth.tcl $(PARTITION_SDC) $(SIGNOFF_SDC),$(PARTITION_PARAMETERS) $(TOOL_VERSIONS)))
 $(eval $(call stage_inputs,$(P)/floorplan.inputs,$(P)/synth.v $(PARTITION_SETUP) flow/teq_partition/floorplan.tcl flow/teq_partition/pins.tcl flow/teq_partition/pdn.tcl,$(TOOL_VERSIONS)))
@@ -167,18 +186,18 @@ clean-partition:
 
 ## Top
 
-T := $(BUILD)/teq_top
+T := $(BUILD)/teq_top$(SUFFIX)
 TOP_FILES := $(call design_files,$(TOP_DESIGN))
 ifeq ($(strip $(TOP_FILES)),)
 $(error no source files read from $(TOP_DESIGN))
 endif
 TOP_INCLUDES := $(call design_includes,$(TOP_DESIGN))
 TOP_LIBS := $(call sram_slow,$(TOP_MACROS)) $(P)/views/teq_partition_slow.lib
-TOP_SDC := constraints/teq_top_130.func.sdc
+TOP_SDC := constraints/teq_top$(LAYOUT_GRADE).func.sdc
 TOP_SHIFT_SDC := constraints/teq_top.shift.sdc
-TOP_SETUP := flow/teq_top/setup.tcl $(FLOW_COMMON) $(TOP_SDC) $(PARTITION_ABSTRACT)
+TOP_SETUP := flow/teq_top/setup.tcl $(call PRODUCT_SETTINGS,teq_top) $(FLOW_COMMON) $(TOP_SDC) $(PARTITION_ABSTRACT)
 
-$(eval $(call stage_inputs,$(T)/synth.inputs,$(TOP_DESIGN) $(TOP_FILES) tools/synth.tcl $(TOP_SDC) $(SIGNOFF_SDC) $(P)/views/teq_partition_slow.lib,$(TOOL_VERSIONS)))
+$(eval $(call stage_inputs,$(T)/synth.inputs,$(TOP_DESIGN) $(TOP_FILES) tools/synth.tcl $(TOP_SDC) $(SIGNOFF_SDC) $(P)/views/teq_partition_slow.lib,$(TOP_PARAMETERS) $(TOOL_VERSIONS)))
 $(eval $(call stage_inputs,$(T)/floorplan.inputs,$(T)/synth.v $(TOP_SETUP) flow/teq_top/floorplan.tcl flow/teq_top/pins.tcl flow/teq_top/pdn.tcl,$(TOOL_VERSIONS)))
 $(eval $(call stage_inputs,$(T)/global.inputs,$(T)/floorplan.odb $(TOP_SETUP) flow/teq_top/place.tcl,$(TOOL_VERSIONS)))
 $(eval $(call stage_inputs,$(T)/spares.inputs,$(T)/global.odb $(TOP_SETUP) flow/common/spares.tcl flow/teq_top/spares.tcl,$(TOOL_VERSIONS)))
@@ -186,7 +205,7 @@ $(eval $(call stage_inputs,$(T)/place.inputs,$(T)/spares.odb $(TOP_SETUP) flow/t
 
 # The top as released: the flow's own routed top and its views
 TOP_RELEASE := $(T)
-TOP_RELEASE_SIGNOFF := signoff/teq_top.toml
+TOP_RELEASE_SIGNOFF := signoff/teq_top$(SUFFIX).toml
 TOP_RELEASE_SIGNOFF_130 := signoff/teq_top_130.toml
 RELEASE_ABSTRACT = $(TOP_ABSTRACT)
 
@@ -196,7 +215,7 @@ $(T)/rtl.f: $(T)/synth.inputs
 
 # The partition is an instance of its abstract here, and its RTL is not built again
 $(T)/synth.v: $(T)/synth.inputs $(T)/rtl.f
-	$(call synthesize,teq_top,$(T)/rtl.f,$(TOP_SDC),$(T),$(CELLS_SLOW) $(TOP_LIBS),$(TECH_LEF),,$(TOP_INCLUDES),teq_partition) > $(T)/synth.log 2>&1 || { tail -20 $(T)/synth.log; exit 1; }
+	$(call synthesize,teq_top,$(T)/rtl.f,$(TOP_SDC),$(T),$(CELLS_SLOW) $(TOP_LIBS),$(TECH_LEF),$(TOP_PARAMETERS),$(TOP_INCLUDES),teq_partition) > $(T)/synth.log 2>&1 || { tail -20 $(T)/synth.log; exit 1; }
 	@$(call synthesis_result,$(T)/synth.log)
 
 $(T)/floorplan.odb: $(T)/floorplan.inputs

@@ -25,8 +25,8 @@ report_clock_skew
 # Both modes, with the port budgets now counted from the tree's mean arrival
 read_constraints
 estimate_parasitics -placement
-check_sram_capture_latency slow 156
-check_sram_capture_latency fast 156
+check_sram_capture_latency slow $capture_registers
+check_sram_capture_latency fast $capture_registers
 foreach scene {slow fast shift_fast} { puts "tree: $scene setup [worst_slack -max -scene $scene] hold [worst_slack -min -scene $scene]" }
 
 # Repair behind the tree

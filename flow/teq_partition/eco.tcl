@@ -15,8 +15,8 @@ set_kit_cut_resistance
 extract_parasitics -ext_model_file $rules
 write_spef $build/eco.spef
 read_spef $build/eco.spef
-check_sram_capture_latency slow 156
-check_sram_capture_latency fast 156
+check_sram_capture_latency slow $capture_registers
+check_sram_capture_latency fast $capture_registers
 foreach scene {slow fast shift_fast} { puts "eco: before, $scene setup [worst_slack -max -scene $scene] hold [worst_slack -min -scene $scene]" }
 
 # Hold

@@ -8,12 +8,11 @@ read_sdc $::func_sdc
 set_kit_rc
 
 # Outline
-# The width is fixed, so that the four instances tile the top, and holds one SRAM strip and the
-# control column east of it. The height was derived at RTL freeze from the scan netlist's area at
-# 54% utilization (778.68 um at seven candidates) and is frozen since, so that the top keeps its
-# floorplan. Release 2.0's tap registers start it at 54.7%.
-set outline_width 1320.0
-set outline_height 778.68
+# The width holds one SRAM strip and the control column east of it, and the four instances tile
+# the top. The height was derived at RTL freeze from the scan netlist's area at 54% utilization
+# (778.68 um at seven candidates) and is frozen since, so that the top keeps its floorplan.
+# Release 2.0's tap registers start it at 54.7%. The derivative sets its own (setup).
+lassign $::outline outline_width outline_height
 set margin 2.88
 set halo 10.0
 set row 3.78
@@ -67,7 +66,7 @@ cut_rows -halo_width_x $halo -halo_width_y [expr {$halo / 2}]
 # order that the links leave the spine: samples, selection, probes, clock and reset, scan and
 # configuration. Each pin keeps the place it had in release 1.2, whose order is release 1.0's,
 # since the top and the chip are wired to it, whatever the netlist does to the placer's choice.
-source flow/teq_partition/pins.tcl
+source $::pins
 set_routing_layers -signal $signal_layers
 
 # Scan flops before the grid

@@ -7,6 +7,18 @@ set macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_I
 # grade's in every path, so one layout serves both (Specification, section Speed grade).
 set func_sdc constraints/teq_partition_130.func.sdc
 
+# Outline at RTL freeze, width and height in um, and its pins
+set outline {1320.0 778.68}
+set pins flow/teq_partition/pins.tcl
+
+# One capture register for every SRAM data bit: two coefficient words, a sample and a target
+set capture_registers 156
+
+# The ten-candidate derivative replaces these settings with its own
+if {[info exists ::env(FLOW_PRODUCT)] && $::env(FLOW_PRODUCT) ne ""} {
+    source flow/teq_partition/$::env(FLOW_PRODUCT).tcl
+}
+
 source flow/common/kit.tcl
 source flow/common/scan.tcl
 source flow/common/report.tcl

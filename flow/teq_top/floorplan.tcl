@@ -23,7 +23,7 @@ set spine 300.0
 set channel 40.0
 set fuse 400.0
 set width [expr {2 * $partition_width + $spine + 2 * $margin}]
-set height 2100.0
+set height $::outline_height
 initialize_floorplan -die_area "0 0 $width $height" \
     -core_area "$margin 0 [expr {$width - $margin}] $height" -site CoreSite
 make_kit_tracks
@@ -68,7 +68,7 @@ cut_rows -halo_width_x $halo -halo_width_y [expr {$halo / 2}]
 # edge beside the score unit, and APB, scan, clock and reset sit on the north edge over the spine.
 # Each pin keeps the place it had in release 1.0, which the chip is wired to, whatever the netlist
 # does to the placer's choice.
-source flow/teq_top/pins.tcl
+source $::pins
 set_routing_layers -signal $signal_layers
 
 # Scan flops before the grid

@@ -7,7 +7,17 @@ set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 # The layout is built for the 130 MHz grade, whose constraints are tighter than the 115 MHz
 # grade's in every path, so one layout serves both (Specification, section Speed grade).
 set func_sdc constraints/teq_top_130.func.sdc
+set budgets scripts/port_budgets.tsv
 set budget_column func_130_ns
+
+# Outline height in um, and the pins
+set outline_height 2100.0
+set pins flow/teq_top/pins.tcl
+
+# The ten-candidate derivative replaces these settings with its own
+if {[info exists ::env(FLOW_PRODUCT)] && $::env(FLOW_PRODUCT) ne ""} {
+    source flow/teq_top/$::env(FLOW_PRODUCT).tcl
+}
 
 source flow/common/kit.tcl
 source flow/common/scan.tcl
@@ -30,7 +40,7 @@ set signal_layers Metal2-TopMetal1
 # the difference between the flow's extraction and sign-off's. Repair then keeps the top's share
 # within the budget, which the flat timing check judges.
 proc apply_port_budgets {{margin 0.2}} {
-    set file [open scripts/port_budgets.tsv]
+    set file [open $::budgets]
     set rows {}
     set column -1
     foreach line [split [read $file] "\n"] {
@@ -40,7 +50,7 @@ proc apply_port_budgets {{margin 0.2}} {
             set column [lsearch -exact $fields $::budget_column]
             continue
         }
-        if {$column < 0} { error "scripts/port_budgets.tsv has no column $::budget_column" }
+        if {$column < 0} { error "$::budgets has no column $::budget_column" }
         lappend rows [list [lindex $fields 0] [lindex $fields 1] [lindex $fields $column]]
     }
     close $file
