@@ -243,3 +243,41 @@ Scan shift keeps its budgets, since its clock stays at 40 ns. The reset is the t
 release 2.0's top took 6.099 ns of its 6.3 ns. The top's flow bounds the partition pins by the
 grade's budgets less 0.2 ns, as at 115 MHz, and flat timing at 130 MHz (``make
 flat-timing-130``) judges every crossing against the grade's column.
+
+Ten-candidate derivative
+------------------------
+
+The derivative's partition (Specification, section Ten-candidate derivative) has an outline of
+its own, so its budgets come from its own trial top placement: the derivative's top, placed with
+the partition's first abstract, after global placement and before the tree (``make PRODUCT=c10
+budgets-top``, which writes ``build/teq_top_c10/budgets.tsv``). The first budgets were release
+4.0's 115 MHz column. The table gives the largest top share that the trial placement measured at
+each group of ports over the four instances, and the port and instance where it lies.
+
+=======================  =========  ==========  ========  =======  =========================================
+Ports                    Direction  Top share   Budget    Spare    Largest at
+=======================  =========  ==========  ========  =======  =========================================
+``smp_valid``            in         1.066 ns    3.1 ns    2.034    ``u_part1``
+``smp_line``             in         1.070 ns    3.1 ns    2.030    ``smp_line[2]`` of ``u_part0``
+``smp_data``             in         1.055 ns    3.1 ns    2.045    ``smp_data[0]`` of ``u_part0``
+``smp_ready``            out        2.530 ns    3.8 ns    1.270    ``u_part2``
+``prb_ready``            in         2.272 ns    4.3 ns    2.028    ``u_part0``
+``prb_*`` outputs        out        4.259 ns    6.1 ns    1.841    ``prb_valid`` of ``u_part0``
+``sel_*`` inputs         in         0.648 ns    4.3 ns    3.652    ``sel_valid`` of ``u_part1``
+``sel_ready``            out        2.730 ns    4.3 ns    1.570    ``u_part0``
+``cfg_req_*`` inputs     in         1.150 ns    4.3 ns    3.150    ``cfg_req_addr[6]`` of ``u_part2``
+``cfg_rsp_ready``        in         1.174 ns    4.3 ns    3.126    ``u_part2``
+``cfg_req_ready``        out        4.327 ns    6.2 ns    1.873    ``u_part3``
+``cfg_rsp_*`` outputs    out        2.372 ns    6.2 ns    3.828    ``cfg_rsp_valid`` of ``u_part3``
+``rst_n``                in         0.816 ns    7.2 ns    6.384    ``u_part0``
+``scan_in``              in         3.538 ns    4.8 ns    1.262    ``scan_in[0]`` of ``u_part3``
+``scan_out``             out        3.465 ns    4.8 ns    1.335    ``scan_out[2]`` of ``u_part2``
+=======================  =========  ==========  ========  =======  =========================================
+
+Every share lies at least 1.26 ns inside release 4.0's budget, so the derivative keeps release
+4.0's 115 MHz budgets at every port and in shift mode (``scripts/port_budgets_c10.tsv``,
+``constraints/teq_partition_c10.func.sdc``). The spare leaves room for what the top's clock tree,
+repair and extraction add after this stage. The top's flow bounds the partition pins by these budgets less
+0.2 ns, the top's constraints bound the reset pins by 6.9 ns as in release 4.0, and flat timing
+of the derivative (``make PRODUCT=c10 flat-timing``) judges every crossing of all four instances
+against them. The derivative has no 130 MHz column.

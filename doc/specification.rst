@@ -1638,3 +1638,231 @@ Bench
 The bench is not locked for this release. Every run and check of release
 3.1's bench stays in, none weakened, and the record "Release 4.0" lists the
 changes run by run.
+
+Ten-candidate derivative
+------------------------
+
+The requirements accept 6 to 10 candidates per line, and release 4.0 uses 7.
+The derivative is a second product of the same RTL with ten candidates per
+line, signed off at 115 MHz in the configurations ``teq_partition_c10`` and
+``teq_top_c10``. Its partition has ten lanes and three coefficient memories in
+an outline of its own, and its top places four such partitions in an outline
+of its own. Release 4.0's product stays exactly as released: its netlists,
+layouts and views are built from the same files as before and must come out
+equal (section Release 4.0 beside the derivative).
+
+``make PRODUCT=c10 ...`` builds the derivative in ``build/teq_partition_c10``
+and ``build/teq_top_c10`` from its own design files, constraints and flow
+settings (``flow/teq_partition/c10.tcl``, ``flow/teq_top/c10.tcl``).
+
+RTL
+~~~
+
+The RTL is release 4.0's. ``CANDIDATES`` of ``teq_partition`` and ``teq_top``
+now defaults to the define ``TEQ_CANDIDATES``, which is 7 unless a design file
+sets it, and the derivative's design files set 10. Release 4.0's design files
+set nothing, so every module sees 7 as before, and synthesis of release 4.0's
+files gives netlists with the same sha256 as release 4.0's. Everything else
+that the count changes was already written for 6 to 10: the lanes, the number
+of coefficient memories, the probe filter's memory select, the delay
+registers, the target slots, ``INFO`` bits 3:0, the sweep's last candidate and
+the score memory's layout of 16 scores a line.
+
+Memories
+~~~~~~~~
+
+The partition holds five SRAMs and the chip 4 x 5 + 3 = 23. Coefficient
+memories 0 and 1 hold candidates 0 to 7 as in release 4.0. Coefficient memory 2
+holds candidates 8 and 9 in its local lanes 0 and 1. Local lanes 2 and 3 do not
+exist, so their slots in the Slot table stay idle and their words (address
+bits {slot} = 2 and 3) are never used, half the macro. The history, target,
+score and accumulator memories do not change.
+
+.. list-table:: Accesses of coefficient memory 2 in one pass
+   :header-rows: 1
+
+   * - Access
+     - Slots
+     - Count
+   * - read of a working word (training passes)
+     - 0, 2, 8, 10, 16, 18, 24, 26
+     - 8
+   * - write back of a working word (training passes)
+     - 7, 9, 15, 17, 23, 25, 31, 33
+     - 8
+   * - probe read, when the line selects candidate 8 or 9
+     - 32, 34, 36, 38
+     - 4
+   * - capture write, when that selection is a pending ``test``
+     - 39 to 42
+     - 4
+   * - idle
+     - the rest
+     - 20 or more
+
+The kit has no 128x64 macro. A 256x32 (416.64 um wide against 784.48 um)
+would hold two taps a word, so candidates 8 and 9 would need 16 reads and 16
+write-backs, and a pass whose probe and capture fall in that memory 8 probe
+reads and 8 capture writes: 48 accesses in a 44-slot pass. The derivative
+therefore takes the 256x64 with half its words unused.
+
+Slots, address map and firmware
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pass keeps 44 cycles and the selection latency 14 cycles, since neither
+depends on the count. The target memory reads ``d`` for candidate ``c`` in
+slot 20 + ``c``, so slots 20 to 29 are reserved in every pass and firmware
+has the other 34. A ``TARGET`` access that arrives in slot 20 waits until
+slot 30, so firmware's worst wait for a free target slot is 10 cycles at ten
+candidates (7 in release 4.0), which the bench's ``firmware`` run measures
+under the workload.
+
+At the top nothing moves. ``DELAY[c]`` of partition ``p`` stays at word
+``c`` of the partition's register page for ``c`` = 0 to 9. The score memory
+window keeps eight words a line, of which words 0 to 4 hold candidates 0 to 9.
+A sweep issues ``test 0`` to ``test 9`` and then ``chosen b``, and ``BEST[L]``
+bits 19:16 carry candidates up to 9. ``INFO`` bits 3:0 read 10 at the top and in
+every partition.
+
+Layout revision
+~~~~~~~~~~~~~~~
+
+The derivative is a new base layout with the function of release 4.0 at ten
+candidates, so by the rule of section Layout revision its ``INFO`` bits 7:4
+read 4. Firmware tells it from release 4.0 by bits 3:0, which read 10 in place
+of 7, and reads the revision of either product from bits 7:4. The revision
+counts each product's metal-only revisions from there: the derivative's first
+would read 5, as release 4.0's first would.
+
+Size and floorplan
+~~~~~~~~~~~~~~~~~~
+
+Synthesis at ten candidates against the derivative's 115 MHz constraints gives
+21,892 cells at the partition (3,173 registers, 337,154 um2 of cells) and
+23,730 at the top (4,431 registers). The plan counts 22,000 and 24,000 cells,
+and the cell ceilings of the derivative's limits are twice that.
+
+.. list-table:: Partition area at the floorplan stage (um2)
+   :header-rows: 1
+
+   * - Item
+     - Release 4.0
+     - Derivative
+   * - cells of the scan netlist as it enters placement
+     - 301,737
+     - 383,332
+   * - SRAMs
+     - 259,797 (four)
+     - 352,978 (five)
+   * - halos (10 um beside, 5 um above and below each SRAM, inside the core)
+     - 16,700
+     - 25,800
+   * - core
+     - 1314.24 x 778.68 = 1,023,372
+     - 1494.24 x 910.98 = 1,361,231
+   * - starting utilization
+     - 54.9%
+     - 54.1%
+
+The partition has no channel besides the halos, since the gap between the two
+SRAMs of a strip is one halo wide. The top's two channels between the
+partitions of a column cover 2 x 1500 x 40 = 120,000 um2 (105,600 in release
+4.0).
+
+The top must stay about 1.4 times as wide as tall. Its width is two partitions
+and the 300 um spine, and its height the 440 um strip, two partitions and the
+40 um channel, so a partition of width ``W`` and height ``H`` gives a top of
+(2 ``W`` + 305.76) x (542.64 + 2 ``H``) um. With the 1.36 mm2 core that 54%
+asks for, 1.4 to 1 needs ``W`` of about 1500 um. Release 4.0's 1320 um width
+would need a 1030 um partition, a 2643 um tall top and so a 3700 um wide one,
+which would leave about 2 mm2 of the top empty. The derivative's partition is
+therefore 1500 x 910.98 um (241 rows), and its top 3305.76 x 2364.60 um (1.398
+to 1) with release 4.0's 62.64 um north margin.
+
+In the partition, coefficient memory 0 and the target memory lie along the
+north edge and coefficient memory 1 and the history memory along the south
+edge, as in release 4.0. Coefficient memory 2 lies across the middle of the
+lane band at its west edge, mirrored with its pins up, so that lanes 8 and 9
+sit between it and coefficient memory 0 and the band's east part stays open to
+the control column and the ports. The 120 pins keep release 4.0's heights on
+the east edge (``scripts/move_pins.py`` carries them over), so the partition's
+pin order and pin table equal release 4.0's.
+
+At the top, partitions 0 and 2 form the west column in R0 at x = 2.88 um and
+partitions 1 and 3 the east column in MY at x = 1802.88 um, with rows at y =
+440 and 1390.98 um. The 400 um fuse square stays empty at the southwest
+corner, and the channel between the partitions of a column is 40 um and holds
+no cells. The samples enter on the west edge at release 4.0's heights, the FFT
+bins and probes leave on the east edge at release 4.0's heights, and APB, scan,
+clock and reset sit on the north edge over the spine, 180 um east of release
+4.0's places because the spine moved east by that much. The score unit's SRAMs
+stay along the south edge east of the fuse square. Partitions route on Metal1
+to Metal5 with their grid on Metal5 and TopMetal1, and the top routes to
+TopMetal1 with power on TopMetal1 and TopMetal2, as in release 4.0.
+
+Budgets
+~~~~~~~
+
+The trial top placement of the derivative (``make PRODUCT=c10 budgets-top``)
+gives the top's share at every partition port. Every share lies at least
+1.26 ns inside release 4.0's 115 MHz budget for that port, so the derivative
+keeps those budgets (Port budgets document, section "Ten-candidate
+derivative"). Partition 0, in the northwest, is farthest from the score unit:
+its selection pins lie 1,166 um north of the score strip, 132 um further than
+in release 4.0. Its probe outputs need 4.259 ns of the 6.1 ns budget, its
+``prb_ready`` 2.272 of 4.3 ns and its ``sel_ready`` 2.730 of 4.3 ns, the
+largest shares at those ports of any instance. The selection inputs need at
+most 0.648 ns of 4.3 ns at any instance, since the placer puts the last
+register of each selection link near the partition's pins.
+
+Power
+~~~~~
+
+The goals keep release 4.0's energy per candidate and sample: 16.5 mW x 10 / 7
+= 23.57 mW for the partition and 84.0 + 4 x 7.07 = 112.3 mW for the top, on
+the bench's workload run at 115 MHz. The estimate scales release 4.0's power by
+unit (sign-off's power check of release 4.0's partition, 15.96 mW) with the
+work that each unit does at ten candidates.
+
+.. list-table:: Partition power estimate (mW)
+   :header-rows: 1
+
+   * - Unit
+     - Release 4.0
+     - Scale
+     - Derivative
+   * - coefficient memories and their ports
+     - 5.88
+     - 10 / 7 lanes' accesses
+     - 8.41
+   * - lanes
+     - 2.42
+     - 10 / 7
+     - 3.46
+   * - combinational logic (mostly the lanes)
+     - 2.68
+     - 10 / 7 for three quarters
+     - 3.59
+   * - clock tree
+     - 2.05
+     - 3,173 / 2,559 registers
+     - 2.54
+   * - history, target and the rest
+     - 2.93
+     - unchanged
+     - 2.98
+   * - total
+     - 15.96
+     -
+     - 21.0
+
+The top's estimate is four partitions at 21.0 mW and the top's own 14.4 mW of
+release 4.0, 98.4 mW. The record "Ten-candidate derivative" sets the measured
+figures beside these.
+
+What is not built
+~~~~~~~~~~~~~~~~~
+
+The derivative has no 130 MHz grade and no metal-only rehearsal, and neither
+is run. Its spare cells and revision cells follow release 4.0's rules, and the
+spare checks run on both of its layouts, so a metal change is possible.

@@ -1,9 +1,9 @@
 # TEQ top, ten-candidate derivative: the locked limits of the top with the cell ceiling at twice
-# the plan's estimate (24,200), the plan's outline and the power goal of the derivative
+# the plan's estimate (24,000), the plan's outline and the power goal of the derivative
 # (Specification, section Ten-candidate derivative). Nothing locks this file.
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 48400
+cells = 48000
 
 [limits]
 ir_drop_pct = 1.5
