@@ -42,7 +42,9 @@ result utilization [expr {abs($utilization - $utilization_target) <= $utilizatio
     [format "%.2f%% against %.0f +- %.0f" $utilization $utilization_target $utilization_tolerance]
 
 # SRAM orientation and pin side
-# Every SRAM's signal pins must face the lane band, which runs through the middle of the core.
+# Every SRAM's signal pins must face the lane band, which runs through the middle of the core. An
+# SRAM across the middle (the derivative's third coefficient memory) splits the band and faces up
+# into its north half.
 set band [expr {([$core yMin] + [$core yMax]) / 2}]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -53,7 +55,11 @@ foreach inst [$block getInsts] {
         lappend pins_y [[$iterm getBBox] yMin]
     }
     set pin_y [expr {[tcl::mathop::+ {*}$pins_y] / double([llength $pins_y])}]
-    set facing [expr {abs($pin_y - $band) < abs(([$box yMin] + [$box yMax]) / 2.0 - $band)}]
+    if {[$box yMin] < $band && $band < [$box yMax]} {
+        set facing [expr {abs($pin_y - [$box yMax]) < 1.0 * $dbu}]
+    } else {
+        set facing [expr {abs($pin_y - $band) < abs(([$box yMin] + [$box yMax]) / 2.0 - $band)}]
+    }
     set edge [expr {min(abs($pin_y - [$box yMin]), abs($pin_y - [$box yMax])) < 1.0 * $dbu}]
     result orientation [expr {$facing && $edge}] \
         "[$inst getName] [$inst getOrient], pins at y [format %.1f [um [expr {round($pin_y)}]]] um"

@@ -105,6 +105,15 @@ proc first_sync_stage {flop} {
     return 0
 }
 
+# Either stage of a synchronizer: its first stage, or a flop that loads a first stage's output
+proc sync_stage {flop} {
+    if {[first_sync_stage $flop]} { return 1 }
+    set data [through_buffers [[$flop findITerm D] getNet]]
+    if {$data eq "NULL"} { return 0 }
+    set source [driver_of $data]
+    expr {$source ne "" && [$source findITerm CLK] ne "NULL" && [$source findITerm D] ne "NULL" && [first_sync_stage $source]}
+}
+
 # Flops of the chains clocked from the given port, with their places in um
 proc scan_flops {clock} {
     set found {}
@@ -118,8 +127,8 @@ proc scan_flops {clock} {
 
 # Chains of one clock, numbered from first, from east to west and back. Flops are cut into
 # chains by height, and each chain into an even number of lanes that it runs along in turn, so
-# that both its ends lie at the east edge beside the scan ports. Synchronizer first stages are
-# kept off the ends of a chain.
+# that both its ends lie at the east edge beside the scan ports. Both stages of every
+# synchronizer are kept off the ends of a chain.
 proc stitch_scan_chains {clock first chains lanes} {
     set block [ord::get_db_block]
     set flops [lsort -real -index 2 [scan_flops $clock]]
@@ -159,7 +168,7 @@ proc stitch_scan_chains {clock first chains lanes} {
 }
 
 proc keep_sync_inside {path} {
-    set is_sync [lmap flop $path { first_sync_stage $flop }]
+    set is_sync [lmap flop $path { sync_stage $flop }]
     set first [lsearch -exact $is_sync 0]
     set last [lsearch -exact -all $is_sync 0]
     if {$first < 0 || [llength $last] < 2} { error "scan: a chain of synchronizer flops alone" }

@@ -33,6 +33,15 @@ global_connect
 check_placement -verbose
 
 detailed_route -output_drc $build/eco.drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 -verbose 1
+
+# Antennas left by the route, as after the first detailed route
+set antennas [check_antennas]
+for {set round 0} {$antennas > 0 && $round < 3} {incr round} {
+    repair_antennas sg13g2_antennanp -ratio_margin 30
+    detailed_route -output_drc $build/eco.drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 -verbose 1
+    set antennas [check_antennas]
+    puts "eco: $antennas antenna violations after repair round [expr {$round + 1}]"
+}
 puts "eco: [check_antennas -report_file $build/eco.antenna.rpt] antenna violations"
 
 write_db $build/eco.odb
