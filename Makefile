@@ -283,6 +283,9 @@ clean-top:
 ## The project's own checks (scan shift, four-state reset, flat timing, floorplan targets)
 -include scripts/checks.mk
 
+## The ten-candidate derivative's pins and limits, and release 4.0 unchanged beside it
+-include scripts/derivative.mk
+
 ## Lockstep comparison of the RTL with earlier releases
 -include scripts/lockstep.mk
 
@@ -294,20 +297,22 @@ clean-top:
 
 ## Hand-off views
 
-# Both levels as chip integration takes them, built into build/handoff. The folder is emptied
-# first, so that a view that can't be built, a failing flat timing or clock skew check of either
-# grade, or hand-off timing that strays from sign-off's leaves no hand-off behind.
+# Both levels of both products as chip integration takes them, built into build/handoff. The
+# folder is emptied first, so that a view that can't be built, a failing flat timing or clock skew
+# check of any grade, or hand-off timing that strays from sign-off's leaves no hand-off behind.
+# Every file of the derivative carries _c10 after the level's name.
 H := $(BUILD)/handoff
 HANDOFF_TIMING = $(CHECK_OUT)/handoff_timing
-HANDOFF_MODES := func func_130 shift
+HANDOFF_MODES := func $(if $(PRODUCT),,func_130) shift
 HANDOFF_CORNERS := slow typ fast
 
 # Committed copies of both levels' abstracts as released, which sign-off's rebuilt check compares
-# with the built ones
+# with the built ones, the derivative's in a folder of its own
+VIEWS := views$(if $(PRODUCT),/$(PRODUCT))
 .PHONY: views
 views: $(PARTITION_ABSTRACT) $(RELEASE_ABSTRACT)
-	mkdir -p views
-	cp $^ views/
+	mkdir -p $(VIEWS)
+	cp $^ $(VIEWS)/
 
 # Parasitics at the RC corners that flat timing uses: the nominal extraction at the typical corner,
 # and max and min RC (RC_SPREAD, above) at the slow and fast ones
@@ -325,12 +330,12 @@ $(BUILD)/%/handoff/min.spef: $(BUILD)/%/final.spef scripts/scale_spef.py Makefil
 # clock tree's arrival at that corner. Mode func is the 115 MHz grade and func_130 the 130 MHz
 # one, each from its own functional SDC. Shift is the same in both grades.
 handoff_sdc = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)/handoff/$(mode).$(corner).sdc))
-handoff_constraints = constraints/$(1).func.sdc constraints/$(1)_130.func.sdc constraints/$(1).shift.sdc
+handoff_constraints = constraints/$(1)$(SUFFIX).func.sdc $(if $(PRODUCT),,constraints/$(1)_130.func.sdc) constraints/$(1).shift.sdc
 
 # level, build folder
 define write_handoff_sdc
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-		case $$mode in func_130) sdc=constraints/$(1)_130.func.sdc ;; *) sdc=constraints/$(1).$$mode.sdc ;; esac; \
+		case $$mode in func_130) sdc=constraints/$(1)_130.func.sdc ;; func) sdc=constraints/$(1)$(SUFFIX).func.sdc ;; *) sdc=constraints/$(1).$$mode.sdc ;; esac; \
 		case $$corner in slow) spef=$(2)/handoff/max.spef ;; fast) spef=$(2)/handoff/min.spef ;; *) spef=$(2)/final.spef ;; esac; \
 		FLOW_LAYOUT=$(2) FLOW_CORNER=$$corner HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$mode HANDOFF_CONSTRAINTS=$$sdc \
 			HANDOFF_SPEF=$$spef HANDOFF_SDC=$(2)/handoff/$$mode.$$corner.sdc \
@@ -360,29 +365,33 @@ $(HANDOFF_SIGNOFF)_$(1)$(2)/report.json: $(4) $(5) $(SIGNOFF_SDC) $(3) $(3:.toml
 	@grep -h '^figures:' $$(@D).log
 endef
 
-$(eval $(call signoff_slack,teq_partition,,signoff/teq_partition.toml,$(P)/final.def,constraints/teq_partition.func.sdc $(PARTITION_SHIFT_SDC)))
+$(eval $(call signoff_slack,teq_partition,$(SUFFIX),signoff/teq_partition$(SUFFIX).toml,$(P)/final.def,constraints/teq_partition$(SUFFIX).func.sdc $(PARTITION_SHIFT_SDC)))
+$(eval $(call signoff_slack,teq_top,$(SUFFIX),$(TOP_RELEASE_SIGNOFF),$(TOP_SIGNOFF_FILES) $(PARTITION_ABSTRACT),constraints/teq_top$(SUFFIX).func.sdc $(TOP_SHIFT_SDC)))
+ifeq ($(PRODUCT),)
 $(eval $(call signoff_slack,teq_partition,_130,signoff/teq_partition_130.toml,$(P)/final.def,constraints/teq_partition_130.func.sdc $(PARTITION_SHIFT_SDC)))
-$(eval $(call signoff_slack,teq_top,,$(TOP_RELEASE_SIGNOFF),$(TOP_SIGNOFF_FILES) $(PARTITION_ABSTRACT),constraints/teq_top.func.sdc $(TOP_SHIFT_SDC)))
 $(eval $(call signoff_slack,teq_top,_130,$(TOP_RELEASE_SIGNOFF_130),$(TOP_SIGNOFF_FILES) $(PARTITION_ABSTRACT),constraints/teq_top_130.func.sdc $(TOP_SHIFT_SDC)))
+endif
 
 HANDOFF_VIEWS = $(PARTITION_ABSTRACT) $(RELEASE_ABSTRACT)
-HANDOFF_REPORTS = teq_partition:115=$(HANDOFF_SIGNOFF)_teq_partition/report.json \
-	teq_partition:130=$(HANDOFF_SIGNOFF)_teq_partition_130/report.json \
-	teq_top:115=$(HANDOFF_SIGNOFF)_teq_top/report.json \
-	teq_top:130=$(HANDOFF_SIGNOFF)_teq_top_130/report.json
+HANDOFF_REPORTS = teq_partition:115=$(HANDOFF_SIGNOFF)_teq_partition$(SUFFIX)/report.json \
+	teq_top:115=$(HANDOFF_SIGNOFF)_teq_top$(SUFFIX)/report.json \
+	$(if $(PRODUCT),,teq_partition:130=$(HANDOFF_SIGNOFF)_teq_partition_130/report.json \
+	teq_top:130=$(HANDOFF_SIGNOFF)_teq_top_130/report.json)
+HANDOFF_CHECKS := flat-timing clock-skew $(if $(PRODUCT),,flat-timing-130 clock-skew-130)
 
 HANDOFF_INPUTS = $(foreach level,$(PARTITION_RELEASE) $(TOP_RELEASE),$(addprefix $(level)/,final.gds final.v final.def final.spef handoff/max.spef handoff/min.spef)) \
 	$(HANDOFF_VIEWS) $(call handoff_sdc,$(PARTITION_RELEASE)) $(call handoff_sdc,$(TOP_RELEASE)) \
-	$(foreach report,$(HANDOFF_REPORTS),$(lastword $(subst =, ,$(report)))) doc/budgets.rst scripts/port_budgets.tsv
+	$(foreach report,$(HANDOFF_REPORTS),$(lastword $(subst =, ,$(report)))) doc/budgets.rst $(PORT_BUDGETS)
 
 .PHONY: handoff handoff-files
 handoff:
 	rm -rf $(H)
 	$(MAKE) --no-print-directory handoff-files
+	$(MAKE) --no-print-directory handoff-files PRODUCT=c10
 
-handoff-files: $(HANDOFF_INPUTS) flat-timing clock-skew flat-timing-130 clock-skew-130
+handoff-files: $(HANDOFF_INPUTS) $(HANDOFF_CHECKS)
 	mkdir -p $(H)
-	for pair in teq_partition:$(PARTITION_RELEASE) teq_top:$(TOP_RELEASE); do level=$${pair%%:*}; layout=$${pair#*:}; \
+	for pair in teq_partition:$(PARTITION_RELEASE) teq_top:$(TOP_RELEASE); do level=$${pair%%:*}$(SUFFIX); layout=$${pair#*:}; \
 		cp $$layout/final.gds $(H)/$$level.gds && cp $$layout/final.v $(H)/$$level.v \
 			&& cp $$layout/final.spef $(H)/$$level.nominal.spef && cp $$layout/handoff/max.spef $(H)/$$level.max.spef \
 			&& cp $$layout/handoff/min.spef $(H)/$$level.min.spef || exit 1; \
@@ -390,25 +399,28 @@ handoff-files: $(HANDOFF_INPUTS) flat-timing clock-skew flat-timing-130 clock-sk
 			cp $$layout/handoff/$$mode.$$corner.sdc $(H)/$$level.$$mode.$$corner.sdc || exit 1; \
 		done; done; \
 	done
-	cp $(HANDOFF_VIEWS) $(H)/
-	python3 scripts/pin_order.py $(PARTITION_RELEASE)/final.def $(H)/partition_pins.tsv scripts/port_budgets.tsv
-	python3 scripts/pin_order.py $(TOP_RELEASE)/final.def $(H)/top_pins.tsv
+	for view in $(HANDOFF_VIEWS); do name=$$(basename $$view); \
+		cp $$view $(H)/$$(echo $$name | sed 's/^\(teq_[a-z]*\)/\1$(SUFFIX)/') || exit 1; done
+	python3 scripts/pin_order.py $(PARTITION_RELEASE)/final.def $(H)/partition$(SUFFIX)_pins.tsv $(PORT_BUDGETS)
+	python3 scripts/pin_order.py $(TOP_RELEASE)/final.def $(H)/top$(SUFFIX)_pins.tsv
 	cp doc/budgets.rst $(H)/
-	cp $(FLAT)/report.txt $(H)/flat_timing.txt
-	cp $(FLAT)/skew/report.txt $(H)/clock_skew.txt
+	cp $(FLAT)/report.txt $(H)/flat_timing$(SUFFIX).txt
+	cp $(FLAT)/skew/report.txt $(H)/clock_skew$(SUFFIX).txt
+ifeq ($(PRODUCT),)
 	cp $(FLAT_130)/report.txt $(H)/flat_timing_130.txt
 	cp $(FLAT_130)/skew/report.txt $(H)/clock_skew_130.txt
+endif
 
 # Timing from the hand-off files alone, at both grades, beside sign-off's. Its sessions write
 # outside the hand-off, and the table goes in only when every row agrees with sign-off.
 	rm -rf $(HANDOFF_TIMING) && mkdir -p $(HANDOFF_TIMING)
 	for level in teq_partition teq_top; do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-		HANDOFF_DIR=$(H) HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_REPORTS=$(HANDOFF_TIMING) \
+		HANDOFF_DIR=$(H) HANDOFF_LEVEL=$$level HANDOFF_SUFFIX=$(SUFFIX) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_REPORTS=$(HANDOFF_TIMING) \
 			$(call layout,scripts/handoff_timing.tcl,$(HANDOFF_TIMING)/$$level.$$mode.$$corner.log) > /dev/null \
 			|| { grep -h 'ERROR\|Error' $(HANDOFF_TIMING)/$$level.$$mode.$$corner.log; rm -rf $(H); exit 1; }; \
 	done; done; done
 	python3 scripts/handoff_table.py $(HANDOFF_TIMING) $(HANDOFF_TIMING)/timing.txt $(HANDOFF_REPORTS) || { rm -rf $(H); exit 1; }
-	cp $(HANDOFF_TIMING)/timing.txt $(H)/timing.txt
+	cp $(HANDOFF_TIMING)/timing.txt $(H)/timing$(SUFFIX).txt
 	@ls $(H)
 
 ## Pictures in the documents, made from the final layouts' pictures

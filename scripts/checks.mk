@@ -2,9 +2,9 @@
 # fails on a spoiled input
 
 # Layouts that the checks read, and the folder that they write into: the routed levels, unless
-# make is given others
+# make is given others. The derivative's checks write into a folder of their own.
 PARTITION_RELEASE := $(P)
-CHECK_OUT := $(BUILD)
+CHECK_OUT := $(BUILD)$(if $(PRODUCT),/$(PRODUCT))
 
 SCAN := $(CHECK_OUT)/scan
 FOURSTATE := $(CHECK_OUT)/fourstate
@@ -23,7 +23,7 @@ TOP_DB = $(TOP_RELEASE)/final.odb
 CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(foreach macro,$(PARTITION_MACROS) $(TOP_MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v)
-MODEL_OPTIONS := -nospecify +define+FUNCTIONAL
+MODEL_OPTIONS := -nospecify +define+FUNCTIONAL $(if $(CANDIDATES),+define+TEQ_CANDIDATES=$(CANDIDATES))
 
 # Inputs that a check reads but never builds
 present = for file in $(1); do test -s $$file || { echo "missing $$file"; exit 1; }; done
@@ -38,8 +38,15 @@ define expect_failure
 endef
 
 .PHONY: own-checks
+ifeq ($(PRODUCT),)
 own-checks: scan-shift-partition scan-shift-top fourstate gatesim-layout gatesim-running gatesim-stall check-top-floorplan flat-timing \
 	clock-skew flat-timing-130 clock-skew-130 spare-leaves spare-outputs lockstep grade-check metal-configs
+else
+# The derivative has no 130 MHz grade, no metal-only configuration and no earlier release to run
+# in lockstep with, and its limits are held to the locked ones instead
+own-checks: scan-shift-partition scan-shift-top fourstate gatesim-layout gatesim-running gatesim-stall check-top-floorplan flat-timing \
+	clock-skew spare-leaves spare-outputs spare-distance derivative-limits
+endif
 
 ## Scan shift
 
@@ -246,7 +253,7 @@ check-top-floorplan-bad:
 FLAT_PARTITION_NETLIST := $(PARTITION_RELEASE)/final.v
 FLAT_INPUTS := $(FLAT_PARTITION_NETLIST) $(TOP_NETLIST) \
 	$(foreach level,$(PARTITION_RELEASE) $(TOP_RELEASE),$(level)/handoff/max.spef $(level)/handoff/min.spef)
-PORT_BUDGETS := scripts/port_budgets.tsv
+PORT_BUDGETS := scripts/port_budgets$(SUFFIX).tsv
 
 # A layout's SPEF that no rule of this tree writes is taken by make for an intermediate of the
 # scaled copies, and deleted after them. Keep it, since it is the layout's own.
@@ -255,7 +262,7 @@ PORT_BUDGETS := scripts/port_budgets.tsv
 # Functional constraints of each grade on the same layouts, each with its own budget column. The
 # flow's TOP_SDC is the 130 MHz one, so the 115 MHz checks name theirs. Shift mode is the same in
 # both grades.
-TOP_SDC_115 := constraints/teq_top.func.sdc
+TOP_SDC_115 := constraints/teq_top$(SUFFIX).func.sdc
 TOP_SDC_130 := constraints/teq_top_130.func.sdc
 
 # A flat timing session: mode, constraints, output folder, partition netlist, the top's max and min
@@ -282,7 +289,7 @@ flat-timing-130: flat-timing-data-130
 # The worst crossing of each port group and instance, the excerpt kept in runs/
 .PHONY: flat-excerpt
 flat-excerpt: flat-timing
-	python3 scripts/flat_excerpt.py $(FLAT)/report.txt runs/flat-crossings.rst $$(git rev-parse --short HEAD)
+	python3 scripts/flat_excerpt.py $(FLAT)/report.txt runs/flat-crossings$(SUFFIX).rst $$(git rev-parse --short HEAD)
 
 # The budget of the selection inputs tightened to 0.5 ns, below what the top takes to reach them
 flat-timing-bad: flat-timing-data

@@ -3,6 +3,7 @@
 
 set views $::env(HANDOFF_DIR)
 set level $::env(HANDOFF_LEVEL)
+set suffix [expr {[info exists ::env(HANDOFF_SUFFIX)] ? $::env(HANDOFF_SUFFIX) : ""}]
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set reports $::env(HANDOFF_REPORTS)
@@ -16,16 +17,16 @@ if {$level eq "teq_partition"} {
     read_kit_liberty $corner {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist}
 } else {
     read_kit_liberty $corner {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
-    read_liberty $views/teq_partition_$corner.lib
+    read_liberty $views/teq_partition${suffix}_$corner.lib
 }
-read_verilog $views/$level.v
+read_verilog $views/$level$suffix.v
 link_design $level
 
 # Parasitics and constraints
 # The SPEF is read again after the SDC, whose port loads are timed wrongly until it is.
-set parasitics $views/$level.[dict get {slow max typ nominal fast min} $corner].spef
+set parasitics $views/$level$suffix.[dict get {slow max typ nominal fast min} $corner].spef
 read_spef $parasitics
-read_sdc $views/$level.$mode.$corner.sdc
+read_sdc $views/$level$suffix.$mode.$corner.sdc
 read_spef $parasitics
 
 # Every driver with a load has its wire

@@ -58,7 +58,7 @@ gds-partition: $(P)/final.gds
 views-partition: $(PARTITION_ABSTRACT)
 signoff-partition: $(PARTITION_SIGNOFF_FILES)
 	@! pgrep -af 'signoff run' | grep -v -- '--only\|--early' || { echo "another whole sign-off run is going"; exit 1; }
-	signoff run signoff/teq_partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+	signoff run signoff/teq_partition$(SUFFIX).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 # The same layout at the 130 MHz grade
 .PHONY: signoff-partition-130

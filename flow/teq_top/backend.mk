@@ -76,21 +76,41 @@ signoff-top-130: $(TOP_SIGNOFF_FILES)
 	signoff run $(TOP_RELEASE_SIGNOFF_130) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 # Both levels at both grades, each partition run first, since the top's run of the same grade
-# reads its verdict
+# reads its verdict. The derivative has the 115 MHz grade alone.
+ifeq ($(PRODUCT),)
 signoff-levels: signoff-partition signoff-partition-130 $(TOP_SIGNOFF_FILES)
 	@$(no_whole_signoff)
 	signoff run $(TOP_RELEASE_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 	signoff run $(TOP_RELEASE_SIGNOFF_130) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+else
+signoff-levels: signoff-partition $(TOP_SIGNOFF_FILES)
+	@$(no_whole_signoff)
+	signoff run $(TOP_RELEASE_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+endif
 
 # Everything from a clean checkout: both levels' layouts and their sign-off at both grades, the
-# metal-only rehearsal on the routed levels and its sign-off, then the project's own checks. Each
-# whole run waits for the one before, and the own checks read the layouts and parasitics that the
-# runs judged.
-signoff: signoff-levels signoff-eco own-checks
+# metal-only rehearsal on the routed levels and its sign-off, the project's own checks and the
+# check that release 4.0's netlists and layouts came out equal, then the same for the derivative
+# (its layouts, its sign-off and its own checks). Each whole run waits for the one before, and the
+# own checks read the layouts and parasitics that the runs judged.
+ifeq ($(PRODUCT),)
+signoff: signoff-levels signoff-eco own-checks release-4.0-equal signoff-derivative
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 rehearsal signoff-eco: | signoff-levels
 own-checks: | signoff-eco
+release-4.0-equal: | own-checks
+signoff-derivative: | release-4.0-equal
 endif
+else
+signoff: signoff-levels own-checks
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+own-checks: | signoff-levels
+endif
+endif
+
+.PHONY: signoff-derivative
+signoff-derivative:
+	$(MAKE) --no-print-directory PRODUCT=c10 signoff
 
 # Stands in for the project's own checks where their rules are missing; an explicit own-checks
 # rule always wins over this pattern
