@@ -40,12 +40,12 @@ endef
 .PHONY: own-checks
 ifeq ($(PRODUCT),)
 own-checks: scan-shift-partition scan-shift-top fourstate gatesim-layout gatesim-running gatesim-stall check-top-floorplan flat-timing \
-	clock-skew flat-timing-130 clock-skew-130 spare-leaves spare-outputs lockstep grade-check metal-configs
+	clock-skew flat-timing-130 clock-skew-130 spare-leaves spare-outputs lockstep grade-check metal-configs macro-power
 else
 # The derivative has no 130 MHz grade, no metal-only configuration and no earlier release to run
 # in lockstep with, and its limits are held to the locked ones instead
 own-checks: scan-shift-partition scan-shift-top fourstate gatesim-layout gatesim-running gatesim-stall check-top-floorplan flat-timing \
-	clock-skew spare-leaves spare-outputs spare-distance derivative-limits
+	clock-skew spare-leaves spare-outputs spare-distance derivative-limits macro-power
 endif
 
 ## Scan shift
@@ -486,6 +486,31 @@ grade-check-bad:
 		teq_top:signoff/teq_top.limits.toml:$(CHECKS)/teq_top_130.limits.toml > $(CHECKS)/grade_bad.log)
 	@grep -h 'FAIL' $(CHECKS)/grade_bad.log
 	@grep -q 'FAIL cfg_rsp_' $(CHECKS)/grade_bad.log && grep -q 'FAIL teq_top: .*differs' $(CHECKS)/grade_bad.log
+
+## Partition power at the top
+
+# Each top configuration counts a partition at the power that the partition's own sign-off run of
+# the same product and grade measured, rounded up to 0.1 mW
+ifeq ($(PRODUCT),)
+MACRO_POWER := signoff/teq_top.toml:$(BUILD)/signoff/teq_partition/report.json \
+	signoff/teq_top_130.toml:$(BUILD)/signoff/teq_partition_130/report.json \
+	signoff/teq_top_metal.toml:$(BUILD)/signoff/teq_partition_metal/report.json
+else
+MACRO_POWER := signoff/teq_top$(SUFFIX).toml:$(BUILD)/signoff/teq_partition$(SUFFIX)/report.json
+endif
+
+.PHONY: macro-power macro-power-bad
+macro-power:
+	python3 scripts/macro_power.py $(MACRO_POWER)
+
+# The first top configuration counting 15.0 mW a partition
+macro-power-bad:
+	@mkdir -p $(CHECKS)
+	sed -f tests/cases/macro_power_low.sed $(firstword $(subst :, ,$(firstword $(MACRO_POWER)))) > $(CHECKS)/macro_power_low.toml
+	$(call expect_failure,python3 scripts/macro_power.py $(CHECKS)/macro_power_low.toml:$(lastword $(subst :, ,$(firstword $(MACRO_POWER)))) \
+		> $(CHECKS)/macro_power_bad.log)
+	@cat $(CHECKS)/macro_power_bad.log
+	@grep -q 'FAIL .* counts 15.0 mW' $(CHECKS)/macro_power_bad.log
 
 ## Metal-only configurations against their base ones
 

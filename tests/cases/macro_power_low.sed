@@ -1,0 +1,1 @@
+s/^macro_mw\.teq_partition = .*/macro_mw.teq_partition = 15.0/
