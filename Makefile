@@ -171,6 +171,12 @@ check-floorplan-bad: $(P)/global.odb
 		$(call layout,scripts/check_floorplan.tcl,$(P)/check_floorplan_bad.log) > /dev/null
 	@grep -h '  FAIL  ' $(P)/check_floorplan_bad.log
 	@grep -q '^orientation  FAIL' $(P)/check_floorplan_bad.log && grep -q '^ports        FAIL' $(P)/check_floorplan_bad.log
+ifneq ($(PRODUCT),)
+	! CHECK_DB=$(P)/global.odb CHECK_CASE=tests/cases/floorplan_middle_sram_down.tcl \
+		$(call layout,scripts/check_floorplan.tcl,$(P)/check_floorplan_middle.log) > /dev/null
+	@grep -h '  FAIL  ' $(P)/check_floorplan_middle.log
+	@grep -q '^orientation  FAIL  g_coef\\\[2\\\]' $(P)/check_floorplan_middle.log
+endif
 
 .PHONY: synth-partition floorplan-partition place-partition abstract-partition ci-flow equivalence-partition
 synth-partition: $(P)/synth.v
@@ -263,9 +269,13 @@ spares-ci: $(P)/spares.odb
 # the 130 MHz grade, the partition's flow through global placement with its flow rules and
 # equivalence, the floorplan check and its failing case, and the early sign-off of the placed
 # partition and of the top's synthesized RTL
-.PHONY: ci
-ci: ci-flow equivalence-partition check-floorplan check-floorplan-bad synth-top spares-ci
+.PHONY: ci ci-derivative
+ci: ci-flow equivalence-partition check-floorplan check-floorplan-bad synth-top spares-ci ci-derivative
 	BUILD=$(BUILD) scripts/ci.sh
+
+# The same flow targets for the ten-candidate derivative
+ci-derivative:
+	$(MAKE) --no-print-directory PRODUCT=c10 ci-flow equivalence-partition check-floorplan check-floorplan-bad synth-top
 
 .PHONY: clean-top
 clean-top:

@@ -333,12 +333,12 @@ in Access timing below.
      - R
      - 3:0
      - ``CANDIDATES``
-     - candidates per line
+     - candidates per line: 7, or 10 in the ten-candidate derivative
    * -
      -
      - R
      - 7:4
-     - 2 (3 in release 3.1)
+     - 4 (3 in release 3.1, 2 in 3.0)
      - ``LAYOUT_REVISION``, the layout revision, which names the function
        the part carries (see below). Bits 31:8 read 0.
    * - 0x0004
@@ -439,6 +439,15 @@ and reads 2. Its first metal-only revision will read 3, the next 4, and so on.
    * - 3.1
      - 3.0's base, changed in metal by ECO 2 in both levels
      - 3
+   * - 4.0
+     - new base for both speed grades, from RTL that holds ECO 2
+     - 4
+   * - 5.0, ten-candidate derivative
+     - new base at ten candidates, with the function of 4.0
+     - 4
+
+Release 5.0 holds two products. Bits 3:0 tell them apart (7 in release 4.0's
+product, 10 in the derivative), and bits 7:4 give the revision within each.
 
 Outcomes where requests meet at the top:
 

@@ -1648,8 +1648,8 @@ line, signed off at 115 MHz in the configurations ``teq_partition_c10`` and
 ``teq_top_c10``. Its partition has ten lanes and three coefficient memories in
 an outline of its own, and its top places four such partitions in an outline
 of its own. Release 4.0's product stays exactly as released: its netlists,
-layouts and views are built from the same files as before and must come out
-equal (section Release 4.0 beside the derivative).
+layouts and rehearsal are built from the same files as before and must come out
+with the sha256 of release 4.0's own build (``make release-4.0-equal``).
 
 ``make PRODUCT=c10 ...`` builds the derivative in ``build/teq_partition_c10``
 and ``build/teq_top_c10`` from its own design files, constraints and flow
@@ -1759,7 +1759,7 @@ and the cell ceilings of the derivative's limits are twice that.
      - 25,800
    * - core
      - 1314.24 x 778.68 = 1,023,372
-     - 1494.24 x 910.98 = 1,361,231
+     - 1494.24 x 910.98 = 1,361,223
    * - starting utilization
      - 54.9%
      - 54.1%
@@ -1774,8 +1774,8 @@ and the 300 um spine, and its height the 440 um strip, two partitions and the
 40 um channel, so a partition of width ``W`` and height ``H`` gives a top of
 (2 ``W`` + 305.76) x (542.64 + 2 ``H``) um. With the 1.36 mm2 core that 54%
 asks for, 1.4 to 1 needs ``W`` of about 1500 um. Release 4.0's 1320 um width
-would need a 1030 um partition, a 2643 um tall top and so a 3700 um wide one,
-which would leave about 2 mm2 of the top empty. The derivative's partition is
+would need a 1036 um partition, a 2614 um tall top and so a 3660 um wide one,
+which would leave about 1.9 mm2 of the top empty. The derivative's partition is
 therefore 1500 x 910.98 um (241 rows), and its top 3305.76 x 2364.60 um (1.398
 to 1) with release 4.0's 62.64 um north margin.
 
@@ -1784,7 +1784,13 @@ north edge and coefficient memory 1 and the history memory along the south
 edge, as in release 4.0. Coefficient memory 2 lies across the middle of the
 lane band at its west edge, mirrored with its pins up, so that lanes 8 and 9
 sit between it and coefficient memory 0 and the band's east part stays open to
-the control column and the ports. The 120 pins keep release 4.0's heights on
+the control column and the ports. Every SRAM's pins face the lanes that it
+serves: those of the edge strips face the middle of the core, and those of
+memory 2 face up into the band's north half, where the placer puts lanes 8 and
+9 (their registers lie at y = 548 to 714 um in the routed partition). The
+floorplan check holds each SRAM to that rule (``make PRODUCT=c10
+check-floorplan``) and fails on memory 2 turned with its pins down (``make
+PRODUCT=c10 check-floorplan-bad``). The 120 pins keep release 4.0's heights on
 the east edge (``scripts/move_pins.py`` carries them over), so the partition's
 pin order and pin table equal release 4.0's.
 
@@ -1806,8 +1812,10 @@ Budgets
 The trial top placement of the derivative (``make PRODUCT=c10 budgets-top``)
 gives the top's share at every partition port. Every share lies at least
 1.26 ns inside release 4.0's 115 MHz budget for that port, so the derivative
-keeps those budgets (Port budgets document, section "Ten-candidate
-derivative"). Partition 0, in the northwest, is farthest from the score unit:
+keeps those budgets in both modes (Port budgets document, section
+"Ten-candidate derivative"). The budgets rest on one trial placement, and flat
+timing of the routed levels in both modes judges every crossing of all four
+instances against them. Partition 0, in the northwest, is farthest from the score unit:
 its selection pins lie 1,166 um north of the score strip, 132 um further than
 in release 4.0. Its probe outputs need 4.259 ns of the 6.1 ns budget, its
 ``prb_ready`` 2.272 of 4.3 ns and its ``sel_ready`` 2.730 of 4.3 ns, the
@@ -1842,7 +1850,7 @@ work that each unit does at ten candidates.
    * - combinational logic (mostly the lanes)
      - 2.68
      - 10 / 7 for three quarters
-     - 3.59
+     - 3.54
    * - clock tree
      - 2.05
      - 3,173 / 2,559 registers
@@ -1850,14 +1858,18 @@ work that each unit does at ten candidates.
    * - history, target and the rest
      - 2.93
      - unchanged
-     - 2.98
+     - 2.93
    * - total
      - 15.96
      -
-     - 21.0
+     - 20.9
 
-The top's estimate is four partitions at 21.0 mW and the top's own 14.4 mW of
-release 4.0, 98.4 mW. The record "Ten-candidate derivative" sets the measured
+The top's estimate is four partitions at 20.9 mW and the top's own 14.4 mW of
+release 4.0, 97.9 mW. The top's own cells are taken as unchanged, although its
+die is 26% larger, so the longer spine links and clock wires are not in the
+estimate. The top's configuration counts each partition at the power that the
+partition's own sign-off measured, rounded up, and ``make macro-power`` holds
+every top configuration of both products to that figure. The record "Ten-candidate derivative" sets the measured
 figures beside these.
 
 What is not built

@@ -2,12 +2,13 @@
 # runs together, at that grade's period, three side by side
 
 BENCH := $(BUILD)/bench
-BENCH_GRADES := teq_top teq_top_130
+BENCH_GRADES := teq_top teq_top_130 teq_top_c10
 BENCH_RUNS_AT_ONCE ?= 3
 
-# File list of a grade's top design, from a root that holds rtl/ and tb/: design file, root
+# File list of a grade's top design, from a root that holds rtl/ and tb/, with the design's
+# defines: design file, root
 bench_list = { printf '%s\n' $(MODEL_OPTIONS) -I$(2)/tb --timescale 1ns/1ps $(CELL_MODELS); \
-	jq -r '.files[], .bench.files[]' $(1) | sed "s|^|$(2)/|"; }
+	jq -r '(.defines // [])[] | "+define+" + .' $(1); jq -r '.files[], .bench.files[]' $(1) | sed "s|^|$(2)/|"; }
 
 # Runs of a grade, each once: top design file
 bench_runs = jq -r '.bench.plusargs[]' $(1) $$(echo $(1) | sed s/teq_top/teq_partition/) | awk '!seen[$$0]++'
