@@ -13,7 +13,10 @@ RTL change. Rows E1 onwards come from a review of the plan of ECO 2
 (Specification, section ECO 2), with the edit, the RTL patch and release 3.0's
 routed partition at hand, before the first layout session. Rows F1 onwards
 come from a review of release 4.0's plan (Specification, section Release 4.0)
-with its RTL at hand, before the first layout run of that release.
+with its RTL at hand, before the first layout run of that release. Rows D1
+onwards come from a review of the ten-candidate derivative's plan
+(Specification, section Ten-candidate derivative), with the RTL, the derivative's
+first layouts and its trial top placement at hand.
 
 .. list-table::
    :header-rows: 1
@@ -868,3 +871,84 @@ counts; and the IR-drop share.
        what the request register costs.
      - sign-off's power figures of both levels at both grades against their
        goals
+   * - D1
+     - The derivative's top configuration still counted each partition at
+       release 4.0's 15.9 mW and had no supply sources for its outline. With
+       four partitions at about 21 mW, the top's power figure would read
+       about 20 mW low, and an overshoot of that size would pass the
+       112.3 mW goal. Release 4.0's own tops counted 15.9 and 17.6 mW
+       against measured 15.96 and 17.71 mW.
+     - serious
+     - Every top configuration counts the partition's own measured power
+       rounded up (release 4.0's now 16.0 and 17.8 mW), and the derivative's
+       sources come from its DEF by ``scripts/power_sources.py``, which
+       gives release 4.0's lists exactly from its DEF.
+     - ``make macro-power`` and ``make macro-power-bad``, sign-off's power
+       and IR checks of ``teq_top_c10``
+   * - D2
+     - The floorplan check wants every SRAM's pins to face the middle of the
+       core. Coefficient memory 2 is centred there with its pins up, so the
+       check failed on the planned floorplan (pins at y = 515.4 um, middle
+       at 455.5 um).
+     - serious
+     - The rule is that pins face the lanes they serve. The check lets an
+       SRAM across the middle face up into the band's north half, where
+       lanes 8 and 9 are placed.
+     - ``make PRODUCT=c10 check-floorplan``, and its failing case with
+       memory 2 turned pins down (``check-floorplan-bad``), both in CI
+   * - D3
+     - Nothing automatic ran the derivative. ``make bench`` dropped a design
+       file's defines, so a derivative grade would have simulated seven
+       candidates and passed, since the bench follows ``INFO``. CI ran no
+       derivative configuration.
+     - moderate
+     - ``make bench`` passes the defines and runs ``teq_top_c10``. CI runs
+       the derivative's bench, flow through global placement, equivalence,
+       floorplan checks, early sign-off and limits check.
+     - ``make bench`` (13 of 13 at ten candidates), ``.ci/run``
+   * - D4
+     - The plan says that the firmware run measures the 10-cycle target
+       wait, and no bench code did. A monitor of the grant delay saw 10
+       cycles at most, but only 2 of 296 accesses of one partition met slot
+       20, and every access of the workload run waited 0 cycles.
+     - minor
+     - The bench checks every target access's wait against ``CANDIDATES``
+       cycles from ``INFO`` and aims accesses at slot 20.
+     - ``test=firmware`` at seven and ten candidates
+   * - D5
+     - Checks made with ``PRODUCT=c10`` wrote into release 4.0's folders
+       (flat timing, the flat excerpt, the hand-off), read release 4.0's
+       budgets and constraints, and ran the four-state RTL run without the
+       define, so at seven candidates.
+     - minor
+     - The derivative's checks write under ``build/c10``, its hand-off files
+       carry ``_c10``, budgets and constraints follow the product, and RTL
+       simulations take the define.
+     - ``make PRODUCT=c10 own-checks``, then ``make release-4.0-equal``
+   * - D6
+     - The shift budgets were kept without a figure, and the budgets rest on
+       one trial placement, where release 4.0's ``cfg_req_ready`` share grew
+       by 1.78 ns from trial to routed layout. The derivative's south
+       partitions lie 264.6 um further from the north-edge scan ports.
+     - minor
+     - The plan states the single trial. Flat timing of the routed levels
+       judges every crossing of all four instances in both modes against the
+       budgets.
+     - ``make PRODUCT=c10 flat-timing`` (func and shift, slow and fast)
+   * - D7
+     - Figures of the plan: combinational power 3.54 mW, not 3.59, the
+       unchanged units 2.93 mW, not 2.98, the total 20.87 mW, not 21.0; a
+       1320 um partition would be 1036 um tall, not 1030; the core is
+       1,361,223 um2; a section that the plan cited did not exist.
+     - minor
+     - Corrected in the Specification.
+     - document review
+   * - D8
+     - The Interface document gave ``INFO`` bits 7:4 as 2 (3 in release
+       3.1) and its revision table stopped at 3.1, while the RTL reads 4.
+       The Integration notes had nothing on the derivative.
+     - minor
+     - The Interface document gives 4 and the rows of releases 4.0 and 5.0,
+       and the Integration notes gain a section on the derivative.
+     - every bench run's start-up check of ``INFO`` (revision 4, and 7 or
+       10 candidates)
