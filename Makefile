@@ -436,5 +436,5 @@ endif
 ## Pictures in the documents, made from the final layouts' pictures
 .PHONY: pictures
 pictures: $(P)/final.png $(TOP_RELEASE)/final.png
-	convert $(TOP_RELEASE)/final.png -resize 720x doc/layout_top.png
-	convert $(P)/final.png -resize 720x doc/layout_partition.png
+	convert $(TOP_RELEASE)/final.png -resize 720x doc/layout_top$(SUFFIX).png
+	convert $(P)/final.png -resize 720x doc/layout_partition$(SUFFIX).png

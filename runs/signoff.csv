@@ -27,6 +27,20 @@ teq_partition_130,setup_slack_ns,0.284997
 teq_partition_130,synth_cells,16981
 teq_partition_130,timed_endpoints,11832
 teq_partition_130,wire_length_um,1.08603e+06
+teq_partition_c10,bench_sample_cycles,44
+teq_partition_c10,bench_select_latency,14
+teq_partition_c10,cell_area_um2,432266
+teq_partition_c10,core_area_um2,1.36122e+06
+teq_partition_c10,die_area_um2,1.36647e+06
+teq_partition_c10,excepted_endpoints,0
+teq_partition_c10,exceptions,4
+teq_partition_c10,hold_slack_ns,0.121025
+teq_partition_c10,period_ns,8.695
+teq_partition_c10,power_mw,21.9011
+teq_partition_c10,setup_slack_ns,0.356815
+teq_partition_c10,synth_cells,21887
+teq_partition_c10,timed_endpoints,14660
+teq_partition_c10,wire_length_um,1.77313e+06
 teq_partition_metal,bench_sample_cycles,44
 teq_partition_metal,bench_select_latency,14
 teq_partition_metal,cell_area_um2,337165
@@ -71,6 +85,21 @@ teq_top_130,setup_slack_ns,0.420051
 teq_top_130,synth_cells,24052
 teq_top_130,timed_endpoints,22482
 teq_top_130,wire_length_um,2.32052e+06
+teq_top_c10,bench_sample_cycles,44
+teq_top_c10,bench_select_latency,14
+teq_top_c10,cell_area_um2,550052
+teq_top_c10,core_area_um2,7.79625e+06
+teq_top_c10,die_area_um2,7.8168e+06
+teq_top_c10,excepted_endpoints,381
+teq_top_c10,exceptions,14
+teq_top_c10,hold_slack_ns,0.121568
+teq_top_c10,max_delays_ns,45.595
+teq_top_c10,period_ns,8.695
+teq_top_c10,power_mw,105.1
+teq_top_c10,setup_slack_ns,0.761203
+teq_top_c10,synth_cells,23738
+teq_top_c10,timed_endpoints,22482
+teq_top_c10,wire_length_um,2.37618e+06
 teq_top_metal,bench_sample_cycles,44
 teq_top_metal,bench_select_latency,14
 teq_top_metal,cell_area_um2,541094
