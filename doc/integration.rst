@@ -895,6 +895,71 @@ ports of ``clk``'s chains get a quarter of its period outside the block
 derived from the trial and routed top placements, are in the Port budgets
 document.
 
+Ten-candidate derivative
+------------------------
+
+Release 5.0 holds two products. Release 4.0's, with seven candidates per line,
+is unchanged: its netlists, layouts and views are built from the same files and
+come out with the sha256 of release 4.0's own build. The derivative has ten
+candidates per line and is a hard block of its own, for a chip that wants the
+larger search. It is built from the same RTL with ``TEQ_CANDIDATES=10`` and is
+signed off at 115 MHz only. A chip takes one product or the other, never both,
+because the cell and module names inside the views are ``teq_partition`` and
+``teq_top`` in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 4.0's product
+     - Derivative
+   * - top outline
+     - 2945.76 x 2100 um
+     - 3305.76 x 2364.60 um (1.398 to 1)
+   * - partition outline
+     - 1320 x 778.68 um
+     - 1500 x 910.98 um
+   * - SRAMs
+     - 19 (four a partition)
+     - 23 (five a partition)
+   * - partition placements (lower left)
+     - x 2.88 and 1622.88 um, y 440 and 1258.68 um
+     - x 2.88 and 1802.88 um, y 440 and 1390.98 um
+   * - ``INFO`` bits 3:0 and 7:4
+     - 7, 4
+     - 10, 4
+   * - core clock
+     - 115 or 130 MHz
+     - 115 MHz
+   * - power on the bench's workload run
+     - 78.41 mW, each partition 16.0 mW
+     - 105.10 mW, each partition 22.0 mW (21.90 measured)
+   * - hand-off files
+     - ``teq_partition.*``, ``teq_top.*``, ``partition_pins.tsv``,
+       ``top_pins.tsv``, ``timing.txt``, ``flat_timing.txt``
+     - the same names with ``_c10`` after the level (``teq_top_c10.gds``,
+       ``teq_partition_c10_slow.lib``, ``partition_c10_pins.tsv``,
+       ``timing_c10.txt``, ``flat_timing_c10.txt``)
+
+The pins keep release 4.0's order and layers. On the top, the west pins keep
+their places, the east pins move 360 um east with the east edge, and the north
+pins move 180 um east with the spine and 264.6 um north with the north edge
+(``top_c10_pins.tsv``). On the partition every pin moves 180 um east with the
+east edge and keeps its height, so ``partition_c10_pins.tsv`` lists the same
+pins in the same order as release 4.0's. The partition's port budgets are
+release 4.0's 115 MHz ones (Port budgets document, section "Ten-candidate
+derivative"), and the top's port delays are the locked limits', as in release
+4.0. The fuse square, the supplies on TopMetal2 fed from the west and east
+edges, the clocks, resets, scan chains (20, with the top's chain 19 on
+``apb_clk``), the reset lengths, the spare cells and the metal-only procedure
+are as in release 4.0.
+
+Firmware reads ``INFO`` bits 3:0 first to know which product it talks to. At
+ten candidates ``DELAY[c]`` runs to word 9 of each partition's page, a sweep
+tests candidates 0 to 9, ``BEST[L]`` bits 19:16 carry up to 9, and the score
+window holds candidates 8 and 9 in word 4 of each line. A ``TARGET`` access
+waits at most 10 cycles for a free slot, against 7 in release 4.0's product.
+
 What was run
 ------------
 
