@@ -7,7 +7,8 @@ module teq_tb;
 
   localparam int MOST_CANDIDATES = 16;
   localparam int PARTITIONS = 4;
-  int candidates = 8;
+  // from INFO, read by start_up before any check
+  int candidates = 0;
   localparam int LINES_ALL = 32;
 
   // INFO bits 7:4 in layout revision 4 (Interface document, section APB registers)

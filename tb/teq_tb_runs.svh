@@ -927,11 +927,15 @@
       wait_cycles(90 * 352);
       for (int l = 5; l <= 6; l++) begin
         state = part[sat_part].states[l][0];
-        foreach (state.working[c, k]) if (state.working[c][k] == (l == 5 ? 32767 : -32768)) at_limit[l - 5]++;
+        for (int c = 0; c < candidates; c++) begin
+          int count = 0;
+          for (int k = 0; k < TAPS; k++) if (state.working[c][k] == (l == 5 ? 32767 : -32768)) count++;
+          if (count == 0) fail($sformatf("candidate %0d of line %0d has no coefficient at its limit", c, sat_part * 8 + l));
+          at_limit[l - 5] += count;
+        end
       end
       $display("firmware: %0d coefficients at 32767 on line %0d, %0d at -32768 on line %0d", at_limit[0], sat_part * 8 + 5,
                at_limit[1], sat_part * 8 + 6);
-      if (at_limit[0] == 0 || at_limit[1] == 0) fail("the steady lines did not bring their coefficients to both limits");
       fork
         sweep_profiled(sat_part * 8 + 5, 30.0);
         sweep_profiled(sat_part * 8 + 6, 30.0);

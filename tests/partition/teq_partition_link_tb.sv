@@ -318,7 +318,7 @@ module teq_partition_link_tb;
     reset_partition();
     request(0, INFO_ADDR, '0, 1);
     drain();
-    if (candidates < 1 || candidates > 15) fail($sformatf("INFO reads %0d candidates", candidates));
+    if (candidates < 6 || candidates > 10) fail($sformatf("INFO reads %0d candidates, outside 6 to 10", candidates));
     check_reset_values();
     repeat (400) random_access();
     drain();
