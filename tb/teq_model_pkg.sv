@@ -53,6 +53,7 @@ package teq_model_pkg;
     int taken;
     bit captured;
     int captures;
+    int captures_of[MOST_CANDIDATES];
 
     function new();
       clear();
@@ -71,6 +72,7 @@ package teq_model_pkg;
       taken = 0;
       captured = 0;
       captures = 0;
+      foreach (captures_of[c]) captures_of[c] = 0;
     endfunction
 
     function teq_line_state copy();
@@ -307,6 +309,7 @@ package teq_model_pkg;
       if (select.mode == 0) return signed20(4 * x);
       if (pending) begin
         state.captures++;
+        state.captures_of[select.cand]++;
         for (int k = 0; k < TAPS; k++) state.snapshot[select.cand][k] = state.working[select.cand][k];
       end
       window[0] = x;
@@ -403,6 +406,12 @@ package teq_model_pkg;
     function int captures();
       int count = 0;
       for (int line = 0; line < LINES; line++) count += states[line][0].captures;
+      return count;
+    endfunction
+
+    function int candidate_captures(int cand);
+      int count = 0;
+      for (int line = 0; line < LINES; line++) count += states[line][0].captures_of[cand];
       return count;
     endfunction
   endclass

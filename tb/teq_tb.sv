@@ -218,6 +218,11 @@ module teq_tb;
   longint last_result [PARTITIONS] = '{default: 0};
   bit probe_link_held [PARTITIONS] = '{default: 0};
 
+  // Results by partition and tags, and the last result of each line
+  int tagged_results [PARTITIONS][4][MOST_CANDIDATES];
+  int line_results [LINES_ALL] = '{default: 0};
+  longint line_result_cycle [LINES_ALL] = '{default: 0};
+
   // Failure
 
   task automatic fail(string message);
@@ -486,6 +491,9 @@ module teq_tb;
       longint started = part[p].samples.size() != 0 ? part[p].samples[0].start : cycle;
       check_text(part[p].result(prb_line[p], prb_mode[p], prb_cand[p], data, cycle));
       result_count[p]++;
+      tagged_results[p][prb_mode[p]][prb_cand[p]]++;
+      line_results[line]++;
+      line_result_cycle[line] = cycle;
       if (cycle - started > result_delay_worst) result_delay_worst = cycle - started;
       if (measuring) begin
         if (measured_results[p] == 0) measured_first[p] = cycle;

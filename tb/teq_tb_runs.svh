@@ -41,14 +41,14 @@
                      line, selected_mode[line], selected_cand[line], scores.best_cand(line)));
   endtask
 
-  task automatic sweep_profiled(int line, real top);
+  task automatic sweep_profiled(int line, real top, int winner = -1);
     real snr[MOST_CANDIDATES];
-    snr_profile(line, top, snr);
+    snr_profile(line, top, snr, winner);
     sweep_line(line, snr);
   endtask
 
-  function automatic void snr_profile(int line, real top, ref real snr[MOST_CANDIDATES]);
-    int winner = (line * 3 + 1) % candidates;
+  function automatic void snr_profile(int line, real top, ref real snr[MOST_CANDIDATES], input int winner = -1);
+    if (winner < 0) winner = (line * 3 + 1) % candidates;
     for (int c = 0; c < candidates; c++) snr[c] = top - 12.0 - 3.0 * ((c + line) % 4);
     snr[winner] = top;
   endfunction
@@ -238,22 +238,26 @@
     for (int line = 0; line < line_count; line++) choose_means(line, -4.0 - 2.0 * (line % 8));
     samples_begin(SAMPLES_EVEN);
 
-    // one line in each partition, side by side
+    // One line in each partition, side by side. Line 3 ends on the last
+    // candidate but one, and its second sweep below on the last one, so that
+    // BEST's candidate field shows both.
     fork
-      sweep_profiled(3, 40.0);
+      sweep_profiled(3, 40.0, candidates - 2);
       sweep_profiled(12, 34.0);
       sweep_profiled(21, 28.0);
       sweep_profiled(30, 45.0);
     join
     reg_check(16'h0010);
+    expect_best_candidate(3, candidates - 2);
     $display("sweep: lines 3, 12, 21, 30 chose %0d, %0d, %0d, %0d", scores.best_cand(3), scores.best_cand(12),
              scores.best_cand(21), scores.best_cand(30));
 
     // a second sweep whose scores all stay below the first one's best
     first_best = scores.best_score(3);
     for (int c = 0; c < candidates; c++) snr[c] = 8.0 + c % 3;
-    snr[6] = 18.0;
+    snr[candidates - 1] = 18.0;
     sweep_line(3, snr);
+    expect_best_candidate(3, candidates - 1);
     if (scores.best_score(3) >= first_best)
       fail($sformatf("line 3: the second sweep's best %0d is not below the first's %0d", scores.best_score(3), first_best));
     $display("sweep: line 3 swept again, best %0d (first sweep %0d), candidate %0d", scores.best_score(3), first_best,
@@ -337,6 +341,8 @@
     for (int line = 0; line < line_count; line++) reg_check(16'h0100 + 4 * line);
     reg_check(16'h0010);
     reg_check(16'h0014);
+    expect_probed("sweep", -1, candidates - 2, 1);
+    expect_probed("sweep", -1, candidates - 1, 1);
     report_results("sweep");
   endtask
 
@@ -569,6 +575,8 @@
     for (int line = 0; line < partition_lines; line++) reg_check(16'h0100 + 4 * line);
     reg_read(partition_address(0, 16'h012), value);
     if (!value[STALL_BIT]) fail("STALL of partition 0 reads 0 after its probe link was stalled for 2000 cycles with samples waiting");
+    expect_probed("backpressure", 0, candidates - 2, 0);
+    expect_probed("backpressure", 0, candidates - 1, 1);
     report_results("backpressure");
   endtask
 

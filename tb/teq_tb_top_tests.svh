@@ -22,3 +22,33 @@
     reg_check(16'h0014);
     $display("order: every line's ORDER bit set, held and cleared under mask 0x%08x", mask);
   endtask
+
+  // Captures and probe results of one candidate, in one partition or in all
+  // (p = -1), each result already checked against the models as it came
+  task automatic expect_probed(string run, int p, int cand, bit as_chosen);
+    int captures = 0;
+    int tested = 0;
+    int chosen = 0;
+    for (int q = 0; q < partition_count; q++) begin
+      if (p >= 0 && q != p) continue;
+      captures += part[q].candidate_captures(cand);
+      tested += tagged_results[q][1][cand];
+      chosen += tagged_results[q][2][cand];
+    end
+    $display("%s: candidate %0d in %s: %0d captures, %0d results under test, %0d as chosen", run, cand,
+             p < 0 ? "every partition" : $sformatf("partition %0d", p), captures, tested, chosen);
+    if (captures == 0 || tested == 0)
+      fail($sformatf("%s: candidate %0d was never captured and probed under test", run, cand));
+    if (as_chosen && chosen == 0)
+      fail($sformatf("%s: candidate %0d was never probed as the chosen candidate", run, cand));
+  endtask
+
+  // BEST[L] bits 19:16 and the chosen selection in bits 25:20, read at the port
+  task automatic expect_best_candidate(int line, int cand);
+    int value;
+    reg_read(16'h0100 + 4 * line, value);
+    if (((value >> 16) & 4'hf) != cand || ((value >> 20) & 3) != 2 || ((value >> 22) & 4'hf) != cand)
+      fail($sformatf("BEST[%0d] reads 0x%08x, expected candidate %0d in bits 19:16 and chosen %0d in bits 25:20",
+                     line, value, cand, cand));
+  endtask
+
