@@ -218,10 +218,14 @@ module teq_tb;
   longint last_result [PARTITIONS] = '{default: 0};
   bit probe_link_held [PARTITIONS] = '{default: 0};
 
-  // Results by partition and tags, and the last result of each line
+  // Results by partition and tags, and the last result and marker of each line
   int tagged_results [PARTITIONS][4][MOST_CANDIDATES];
   int line_results [LINES_ALL] = '{default: 0};
   longint line_result_cycle [LINES_ALL] = '{default: 0};
+  longint marker_cycle [LINES_ALL] = '{default: 0};
+  int marker_tags [LINES_ALL] = '{default: 0};
+  int tags_before [LINES_ALL] = '{default: 0};
+  bit marker_unanswered [LINES_ALL] = '{default: 0};
 
   // Failure
 
@@ -266,6 +270,8 @@ module teq_tb;
       issue_cycle[line] = -1;
       selected_mode[line] = 0;
       selected_cand[line] = 0;
+      marker_tags[line] = 0;
+      marker_unanswered[line] = 0;
     end
   endfunction
 
@@ -476,6 +482,10 @@ module teq_tb;
       check_text(part[p].marker(prb_line[p], prb_mode[p], prb_cand[p], data));
       marker_seen[p]++;
       marker_order[p].push_back(prb_line[p]);
+      tags_before[line] = marker_tags[line];
+      marker_tags[line] = 16 * int'(prb_mode[p]) + int'(prb_cand[p]);
+      marker_cycle[line] = cycle;
+      marker_unanswered[line] = 1;
       if (issue_cycle[line] >= 0) begin
         int latency = int'(probe_seen[p] - 1 - issue_cycle[line] - 2);
         if (issue_stalled[line]) begin
@@ -494,6 +504,10 @@ module teq_tb;
       tagged_results[p][prb_mode[p]][prb_cand[p]]++;
       line_results[line]++;
       line_result_cycle[line] = cycle;
+      if (marker_unanswered[line]) begin
+        marker_unanswered[line] = 0;
+        first_result_after_marker(line, cycle - marker_cycle[line], 16 * int'(prb_mode[p]) + int'(prb_cand[p]));
+      end
       if (cycle - started > result_delay_worst) result_delay_worst = cycle - started;
       if (measuring) begin
         if (measured_results[p] == 0) measured_first[p] = cycle;

@@ -133,6 +133,68 @@
     report_results("realrate");
   endtask
 
+  // Selections that reach a line near slot 32 of its own pass
+  //
+  // A pass samples its line's selection in slot 32, and its result reaches the
+  // port in slot 55. A selection applied by slot 32 has its marker at the port
+  // in slot 32 or earlier, since both leave through the same output register
+  // and slices. So the first result after a marker carries the new tags if it
+  // follows the marker by 23 cycles or more, and the old tags otherwise, as
+  // long as neither waits on the probe link.
+  localparam int SAMPLED_DISTANCE = 23;
+
+  int slot_line = -1;
+  int slot_moves [2] = '{0, 0};
+
+  task automatic first_result_after_marker(int line, longint distance, int tags);
+    bit sampled = distance >= SAMPLED_DISTANCE;
+    int expected = sampled ? marker_tags[line] : tags_before[line];
+    if (line != slot_line) return;
+    if (tags != expected)
+      fail($sformatf("line %0d: the first result %0d cycles after the marker of %s carries %s, expected %s",
+                     line, distance, tags_text(marker_tags[line]), tags_text(tags), tags_text(expected)));
+    // moves to another coefficient memory at slot 32
+    if (tags_before[line] / 16 != 0 && marker_tags[line] / 16 != 0 && (tags_before[line] % 16) / 4 != (marker_tags[line] % 16) / 4
+        && (distance == SAMPLED_DISTANCE || distance == SAMPLED_DISTANCE - 1))
+      slot_moves[sampled]++;
+  endtask
+
+  function automatic string tags_text(int tags);
+    string names[4] = '{"bypass", "test", "chosen", "mode 3"};
+    return $sformatf("%s %0d", names[tags / 16], tags % 16);
+  endfunction
+
+  // A sweep of a line that trains at saturation. The last beat of each scored
+  // window is timed against the result of the line whose pass comes just
+  // before, so that the selection it issues is applied in slot 32 of the
+  // line's next pass or one cycle later, by turns.
+  localparam int SLOT_AIM = 3;
+
+  task automatic slot_sweep(int line, int winner, int side);
+    real snr[MOST_CANDIDATES];
+    int preceding = 8 * (line / 8) + (line + 7) % 8;
+    for (int c = 0; c < candidates; c++) snr[c] = 12.0;
+    snr[winner] = 40.0;
+    slot_line = line;
+    start_sweep(line);
+    while (!scores.done[line]) begin
+      int results;
+      longint target;
+      int cand = selected_cand[line];
+      send_window(line, snr[cand]);
+      window_but_last_beat(line, snr[cand]);
+      results = line_results[preceding];
+      while (line_results[preceding] == results) @(posedge clk);
+      target = line_result_cycle[preceding] + SLOT_AIM + side;
+      do @(negedge clk); while (cycle < target);
+      push_beat(line, 31, bin_mean_re[line][31], bin_mean_im[line][31], 0, 1, 0);
+      while (line_beats[line] != 0) @(posedge clk);
+      side = 1 - side;
+    end
+    check_sweep_registers(line);
+    expect_best_candidate(line, winner);
+  endtask
+
   // 3: selection latency over every phase of the pass period
   task automatic run_latency();
     int measurements = 52;
@@ -146,6 +208,17 @@
     samples_begin(SAMPLES_ASCENDING);
     wait_cycles(400);
     latency_phases("saturation", measurements);
+
+    // Two sweeps of line 5 with opposite turns. Each move to another
+    // coefficient memory (test 4, test 8 at ten candidates, and the chosen
+    // candidate, four below the last) then comes just in time for slot 32 in
+    // one sweep and one cycle too late in the other.
+    slot_sweep(5, candidates - 5, 0);
+    slot_sweep(5, candidates - 5, 1);
+    slot_line = -1;
+    $display("latency: %0d moves to another coefficient memory applied in slot 32, %0d one cycle late", slot_moves[1], slot_moves[0]);
+    if (slot_moves[0] < (candidates + 3) / 4 || slot_moves[1] < (candidates + 3) / 4)
+      fail($sformatf("only %0d and %0d moves to another coefficient memory met slot 32 on either side", slot_moves[1], slot_moves[0]));
     samples_begin(SAMPLES_EVEN);
     wait_cycles(800);
     latency_phases("real rate", measurements);
@@ -155,6 +228,9 @@
     $display("latency: %0d selections measured, largest %0d cycles without contention, %0d with contention",
              latency_count, latency_worst, latency_contended);
     if (latency_count < 2 * measurements * 7 / 8) fail($sformatf("only %0d selection latencies were measured", latency_count));
+    expect_probed("latency", 0, candidates - 2, 0);
+    expect_probed("latency", 0, candidates - 1, 0);
+    expect_probed("latency", 0, candidates - 5, 1);
     report_results("latency");
     $display("FIGURE select_latency %0d", latency_worst);
   endtask
