@@ -566,6 +566,9 @@ module teq_tb;
   realtime access_sampled = 0.0;
   realtime access_quiet = 0.0;
   realtime access_end = 0.0;
+  realtime access_first_edge = 0.0;
+  realtime ready_rose = 0.0;
+  bit waits_timed = 0;
   bit access_edge_met = 0;
   realtime clk_edge_time = -1.0;
   realtime clk_period = 0.0;
@@ -575,18 +578,23 @@ module teq_tb;
     clk_edge_time = $realtime;
   end
 
+  always @(posedge apb_ready) ready_rose = $realtime;
+
   always @(setup_edge) begin
     fork
       begin
         automatic realtime taken = $realtime;
         automatic realtime quiet = taken - access_end;
         automatic bit met = clk_edge_time == taken;
+        automatic realtime first;
         @(posedge clk);
+        first = $realtime;
         if ($realtime == taken) met = 1;
         repeat (2) @(posedge clk);
         access_sampled = $realtime;
         access_edge_met = met;
         access_quiet = quiet;
+        access_first_edge = first;
       end
     join_none
   end
@@ -759,6 +767,7 @@ module teq_tb;
     apb_access(0, address, 0, value, slverr);
     apb_read_value = value;
     if (apb_abandoned) return;
+    if (waits_timed) partition_wait(address, 0);
     if (slverr !== !listed(address))
       fail($sformatf("APB read of 0x%04x: slverr %0d, expected %0d", address, slverr, !listed(address)));
   endtask
@@ -797,6 +806,7 @@ module teq_tb;
 
     apb_access(1, address, data, unused, slverr);
     if (apb_abandoned) return;
+    if (waits_timed) partition_wait(address, 1);
     // A write to a listed read-only register is taken as ignored, and its slverr is not judged.
     if (!listed(address) && slverr !== 1'b1)
       fail($sformatf("APB write of 0x%04x: slverr %0d, expected 1 for an unlisted address", address, slverr));

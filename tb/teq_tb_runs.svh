@@ -950,14 +950,28 @@
     for (int line = 0; line < line_count; line++) choose_means(line, -6.0);
     samples_begin(SAMPLES_ASCENDING);
 
-    // target words that the passes are reading, then read back
+    // target words that the passes are reading, read back, and delay registers, all timed
+    waits_timed = 1;
     for (int i = 0; i < writes; i++) begin
       int p = i % 4;
       int line = p;
       int word = $urandom_range(63);
+      bridge_pause();
       reg_write(partition_address(p, 16'h400 + line * 64 + word), $urandom_range(16'hffff));
-      if (i % 3 == 0) reg_check(partition_address(p, 16'h400 + line * 64 + $urandom_range(63)));
+      if (i % 3 == 0) begin
+        bridge_pause();
+        reg_check(partition_address(p, 16'h400 + line * 64 + $urandom_range(63)));
+      end
+      if (i % 8 == 5) begin
+        bridge_pause();
+        reg_check(partition_address(p, i % candidates));
+      end
     end
+    waits_timed = 0;
+    for (int w = 0; w < 16; w++) if (wait_histogram[w] != 0) $display("firmware: %0d TARGET accesses waited at least %0d cycles", wait_histogram[w], w);
+    $display("firmware: %0d partition accesses timed, longest TARGET wait %0d to %0d cycles for a write and %0d to %0d for a read, bound %0d",
+             waits_counted, wait_longest[1], wait_longest_most[1], wait_longest[0], wait_longest_most[0], candidates);
+    if (wait_longest[0] == 0 && wait_longest[1] == 0) fail("no TARGET access was seen waiting for a slot of the pass");
 
     // sweeps whose score writes meet reads of the same word, at offsets of
     // 0 to 39 cycles from the window's last beat
