@@ -1,12 +1,16 @@
-# The testbench on the committed RTL: every run of each grade's design files, top and partition
-# runs together, at that grade's period, three side by side
+# The testbench on the committed RTL: every run of each grade's design files and of the
+# ten-candidate derivative's, top and partition runs together, at that design's period, three side
+# by side
 
 BENCH := $(BUILD)/bench
 BENCH_GRADES := teq_top teq_top_130
+BENCH_DESIGNS := $(BENCH_GRADES) teq_top_c10
 BENCH_RUNS_AT_ONCE ?= 3
 
-# File list of a grade's top design, from a root that holds rtl/ and tb/: design file, root
+# File list of a grade's top design with its defines, from a root that holds rtl/ and tb/: design
+# file, root
 bench_list = { printf '%s\n' $(MODEL_OPTIONS) -I$(2)/tb --timescale 1ns/1ps $(CELL_MODELS); \
+	jq -r '(.defines // [])[] | "+define+" + .' $(1); \
 	jq -r '.files[], .bench.files[]' $(1) | sed "s|^|$(2)/|"; }
 
 # Runs of a grade, each once: top design file
@@ -26,14 +30,14 @@ bench_verdicts = failed=0; for folder in $(1); do for status in $$folder/*.statu
 .PHONY: bench
 bench:
 	rm -rf $(BENCH) && mkdir -p $(BENCH)
-	@for grade in $(BENCH_GRADES); do mkdir -p $(BENCH)/$$grade; \
+	@for grade in $(BENCH_DESIGNS); do mkdir -p $(BENCH)/$$grade; \
 	  $(call bench_list,designs/$$grade.json,$(CURDIR)) > $(BENCH)/$$grade/bench.f || exit 1; \
 	  period=$$(jq -r '.clocks[0].period_ns' designs/$$grade.json); \
 	  $(call bench_runs,designs/$$grade.json) | sed "s|^|$(BENCH)/$$grade/bench.f $(BENCH)/$$grade $$period |"; \
 	done > $(BENCH)/runs.txt
 	@echo "bench: $$(wc -l < $(BENCH)/runs.txt) runs, $(BENCH_RUNS_AT_ONCE) at a time"
 	@xargs -P $(BENCH_RUNS_AT_ONCE) -L 1 sh -c '$(bench_run)' < $(BENCH)/runs.txt
-	@$(call bench_verdicts,$(addprefix $(BENCH)/,$(BENCH_GRADES))); echo "bench: $$failed failed"; test $$failed = 0
+	@$(call bench_verdicts,$(addprefix $(BENCH)/,$(BENCH_DESIGNS))); echo "bench: $$failed failed"; test $$failed = 0
 
 # The stall run on copies of the RTL, each spoiled by one case, must fail on a check in every copy
 BENCH_BAD_CASES := $(sort $(wildcard tests/cases/stall_*.patch))
