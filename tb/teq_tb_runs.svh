@@ -874,34 +874,48 @@
   endtask
 
   // 10: firmware accesses that meet the passes and the score writes
-  // The last beat of each scored window goes alone, 20 cycles before to 19
-  // cycles after the start of a read of the score word it writes.
-  task automatic timed_score_sweep(int line, int first_offset);
+  // Reads of the score word that each scored window writes, timed against the
+  // window's last beat, one cycle later in each window of a sweep. A SCORE read
+  // sampled in cycle c (the third clk edge after its take edge) reads the
+  // memory at edge c + 2, and the score is written at edge 9 with the compare.
+  // A read sampled up to cycle 6 must return the old word, and from cycle 7,
+  // where it meets the write and waits a cycle, the new one.
+  localparam int SCORE_READ_MEETS = 7;
+
+  int score_reads_met = 0;
+
+  task automatic timed_score_sweep(int line, int first_shift);
     real snr[MOST_CANDIDATES];
-    int offset = first_offset;
-    int symbols;
+    int shift = first_shift;
     snr_profile(line, 33.0, snr);
     start_sweep(line);
     while (!scores.done[line]) begin
       int cand = selected_cand[line];
-      int shift = offset % 40 - 20;
-      symbols = 1 << (window_reg + 1);
+      int earlier = scores.score(line, cand);
+      int other = cand ^ 1;
+      int half = 16 * (cand % 2);
+      int score;
+      int value;
+      int sampled;
+      int expected = 0;
+      int mask = 0;
       send_window(line, snr[cand]);
-      for (int s = 0; s < symbols - 1; s++) send_symbol(line, s == 0, 0, snr[cand]);
-      while (line_beats[line] != 0) @(posedge clk);
-      for (int bin = 0; bin < bin_count - 1; bin++) push_beat(line, bin, bin_mean_re[line][bin], bin_mean_im[line][bin], 0, 1, 0);
-      while (line_beats[line] != 0) @(posedge clk);
-      fork
-        begin
-          wait_cycles(shift < 0 ? -shift : 0);
-          push_beat(line, 31, bin_mean_re[line][31], bin_mean_im[line][31], 0, 1, 0);
-        end
-        begin
-          wait_cycles(shift > 0 ? shift : 0);
-          reg_check(16'h1000 + 4 * (line * 8 + cand / 2));
-        end
-      join
-      offset += 3;
+      window_but_last_beat(line, snr[cand]);
+      timed_window_end(line, shift, 0, 16'h1000 + 4 * (line * 8 + cand / 2), 0, value, sampled);
+      score = sampled >= SCORE_READ_MEETS ? scores.score(line, cand) : earlier;
+      if (score >= 0) begin
+        expected |= (score & 16'hffff) << half;
+        mask |= 32'hffff << half;
+      end
+      if (other < candidates && scores.score(line, other) >= 0) begin
+        expected |= (scores.score(line, other) & 16'hffff) << (16 - half);
+        mask |= 32'hffff << (16 - half);
+      end
+      if (((value ^ expected) & mask) != 0)
+        fail($sformatf("SCORE read of line %0d sampled in cycle %0d after the window end of candidate %0d returned 0x%08x, expected 0x%08x (mask 0x%08x)",
+                       line, sampled, cand, value, expected, mask));
+      if (sampled == SCORE_READ_MEETS) score_reads_met++;
+      shift++;
     end
     while (line_beats[line] != 0) @(posedge clk);
     check_sweep_registers(line);
@@ -973,9 +987,12 @@
              waits_counted, wait_longest[1], wait_longest_most[1], wait_longest[0], wait_longest_most[0], candidates);
     if (wait_longest[0] == 0 && wait_longest[1] == 0) fail("no TARGET access was seen waiting for a slot of the pass");
 
-    // sweeps whose score writes meet reads of the same word, at offsets of
-    // 0 to 39 cycles from the window's last beat
-    for (int i = 0; i < partition_count; i++) timed_score_sweep(i * 8 + i, i * 10);
+    // sweeps whose score writes meet reads of the same word, from 20 cycles before the window end on
+    begin
+      int first_shifts[4] = '{-20, -10, SCORE_READ_MEETS - 4, SCORE_READ_MEETS + 6};
+      for (int i = 0; i < partition_count; i++) timed_score_sweep(i * 8 + i, first_shifts[i]);
+    end
+    if (score_reads_met == 0) fail("no timed SCORE read met the write of its word");
 
     // BEST reads that meet the compares, in a second sweep at other phases of apb_clk too
     timed_best_sweep(15, -3);
@@ -1045,8 +1062,8 @@
     drain();
     for (int p = 0; p < partition_count; p++)
       for (int word = 0; word < line_words; word++) reg_check(partition_address(p, 16'h400 + p * 64 + word));
-    $display("firmware: %0d score reads met a score write, %0d BEST reads met a compare, widest model state count %0d",
-             score_meetings, best_meetings,
+    $display("firmware: %0d score reads met a score write (%0d of them timed), %0d BEST reads met a compare, widest model state count %0d",
+             score_meetings + score_reads_met, score_reads_met, best_meetings,
              part[0].widest > part[1].widest ? part[0].widest : part[1].widest);
     report_results("firmware");
   endtask
