@@ -167,7 +167,10 @@
   // A sweep of a line that trains at saturation. The last beat of each scored
   // window is timed against the result of the line whose pass comes just
   // before, so that the selection it issues is applied in slot 32 of the
-  // line's next pass or one cycle later, by turns.
+  // line's next pass or one cycle later, by turns. That result reaches the port
+  // in slot 11 of the line's pass, and a beat queued three cycles after it
+  // has its selection applied in slot 32, as the first result after the marker
+  // shows by following it 23 cycles later.
   localparam int SLOT_AIM = 3;
 
   task automatic slot_sweep(int line, int winner, int side);
