@@ -7,7 +7,8 @@ module teq_tb;
 
   localparam int MOST_CANDIDATES = 16;
   localparam int PARTITIONS = 4;
-  int candidates = 8;
+  // from INFO, read by start_up before any check
+  int candidates = 0;
   localparam int LINES_ALL = 32;
 
   // INFO bits 7:4 in layout revision 4 (Interface document, section APB registers)
@@ -217,6 +218,15 @@ module teq_tb;
   longint last_result [PARTITIONS] = '{default: 0};
   bit probe_link_held [PARTITIONS] = '{default: 0};
 
+  // Results by partition and tags, and the last result and marker of each line
+  int tagged_results [PARTITIONS][4][MOST_CANDIDATES];
+  int line_results [LINES_ALL] = '{default: 0};
+  longint line_result_cycle [LINES_ALL] = '{default: 0};
+  longint marker_cycle [LINES_ALL] = '{default: 0};
+  int marker_tags [LINES_ALL] = '{default: 0};
+  int tags_before [LINES_ALL] = '{default: 0};
+  bit marker_unanswered [LINES_ALL] = '{default: 0};
+
   // Failure
 
   task automatic fail(string message);
@@ -260,6 +270,8 @@ module teq_tb;
       issue_cycle[line] = -1;
       selected_mode[line] = 0;
       selected_cand[line] = 0;
+      marker_tags[line] = 0;
+      marker_unanswered[line] = 0;
     end
   endfunction
 
@@ -470,6 +482,10 @@ module teq_tb;
       check_text(part[p].marker(prb_line[p], prb_mode[p], prb_cand[p], data));
       marker_seen[p]++;
       marker_order[p].push_back(prb_line[p]);
+      tags_before[line] = marker_tags[line];
+      marker_tags[line] = 16 * int'(prb_mode[p]) + int'(prb_cand[p]);
+      marker_cycle[line] = cycle;
+      marker_unanswered[line] = 1;
       if (issue_cycle[line] >= 0) begin
         int latency = int'(probe_seen[p] - 1 - issue_cycle[line] - 2);
         if (issue_stalled[line]) begin
@@ -485,6 +501,13 @@ module teq_tb;
       longint started = part[p].samples.size() != 0 ? part[p].samples[0].start : cycle;
       check_text(part[p].result(prb_line[p], prb_mode[p], prb_cand[p], data, cycle));
       result_count[p]++;
+      tagged_results[p][prb_mode[p]][prb_cand[p]]++;
+      line_results[line]++;
+      line_result_cycle[line] = cycle;
+      if (marker_unanswered[line]) begin
+        marker_unanswered[line] = 0;
+        first_result_after_marker(line, cycle - marker_cycle[line], 16 * int'(prb_mode[p]) + int'(prb_cand[p]));
+      end
       if (cycle - started > result_delay_worst) result_delay_worst = cycle - started;
       if (measuring) begin
         if (measured_results[p] == 0) measured_first[p] = cycle;
@@ -543,6 +566,9 @@ module teq_tb;
   realtime access_sampled = 0.0;
   realtime access_quiet = 0.0;
   realtime access_end = 0.0;
+  realtime access_first_edge = 0.0;
+  realtime ready_rose = 0.0;
+  bit waits_timed = 0;
   bit access_edge_met = 0;
   realtime clk_edge_time = -1.0;
   realtime clk_period = 0.0;
@@ -552,18 +578,23 @@ module teq_tb;
     clk_edge_time = $realtime;
   end
 
+  always @(posedge apb_ready) ready_rose = $realtime;
+
   always @(setup_edge) begin
     fork
       begin
         automatic realtime taken = $realtime;
         automatic realtime quiet = taken - access_end;
         automatic bit met = clk_edge_time == taken;
+        automatic realtime first;
         @(posedge clk);
+        first = $realtime;
         if ($realtime == taken) met = 1;
         repeat (2) @(posedge clk);
         access_sampled = $realtime;
         access_edge_met = met;
         access_quiet = quiet;
+        access_first_edge = first;
       end
     join_none
   end
@@ -736,6 +767,7 @@ module teq_tb;
     apb_access(0, address, 0, value, slverr);
     apb_read_value = value;
     if (apb_abandoned) return;
+    if (waits_timed) partition_wait(address, 0);
     if (slverr !== !listed(address))
       fail($sformatf("APB read of 0x%04x: slverr %0d, expected %0d", address, slverr, !listed(address)));
   endtask
@@ -774,6 +806,7 @@ module teq_tb;
 
     apb_access(1, address, data, unused, slverr);
     if (apb_abandoned) return;
+    if (waits_timed) partition_wait(address, 1);
     // A write to a listed read-only register is taken as ignored, and its slverr is not judged.
     if (!listed(address) && slverr !== 1'b1)
       fail($sformatf("APB write of 0x%04x: slverr %0d, expected 1 for an unlisted address", address, slverr));

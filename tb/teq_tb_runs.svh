@@ -41,14 +41,14 @@
                      line, selected_mode[line], selected_cand[line], scores.best_cand(line)));
   endtask
 
-  task automatic sweep_profiled(int line, real top);
+  task automatic sweep_profiled(int line, real top, int winner = -1);
     real snr[MOST_CANDIDATES];
-    snr_profile(line, top, snr);
+    snr_profile(line, top, snr, winner);
     sweep_line(line, snr);
   endtask
 
-  function automatic void snr_profile(int line, real top, ref real snr[MOST_CANDIDATES]);
-    int winner = (line * 3 + 1) % candidates;
+  function automatic void snr_profile(int line, real top, ref real snr[MOST_CANDIDATES], input int winner = -1);
+    if (winner < 0) winner = (line * 3 + 1) % candidates;
     for (int c = 0; c < candidates; c++) snr[c] = top - 12.0 - 3.0 * ((c + line) % 4);
     snr[winner] = top;
   endfunction
@@ -133,6 +133,71 @@
     report_results("realrate");
   endtask
 
+  // Selections that reach a line near slot 32 of its own pass
+  //
+  // A pass samples its line's selection in slot 32, and its result reaches the
+  // port in slot 55. A selection applied by slot 32 has its marker at the port
+  // in slot 32 or earlier, since both leave through the same output register
+  // and slices. So the first result after a marker carries the new tags if it
+  // follows the marker by 23 cycles or more, and the old tags otherwise, as
+  // long as neither waits on the probe link.
+  localparam int SAMPLED_DISTANCE = 23;
+
+  int slot_line = -1;
+  int slot_moves [2] = '{0, 0};
+
+  task automatic first_result_after_marker(int line, longint distance, int tags);
+    bit sampled = distance >= SAMPLED_DISTANCE;
+    int expected = sampled ? marker_tags[line] : tags_before[line];
+    if (line != slot_line) return;
+    if (tags != expected)
+      fail($sformatf("line %0d: the first result %0d cycles after the marker of %s carries %s, expected %s",
+                     line, distance, tags_text(marker_tags[line]), tags_text(tags), tags_text(expected)));
+    // moves to another coefficient memory at slot 32
+    if (tags_before[line] / 16 != 0 && marker_tags[line] / 16 != 0 && (tags_before[line] % 16) / 4 != (marker_tags[line] % 16) / 4
+        && (distance == SAMPLED_DISTANCE || distance == SAMPLED_DISTANCE - 1))
+      slot_moves[sampled]++;
+  endtask
+
+  function automatic string tags_text(int tags);
+    string names[4] = '{"bypass", "test", "chosen", "mode 3"};
+    return $sformatf("%s %0d", names[tags / 16], tags % 16);
+  endfunction
+
+  // A sweep of a line that trains at saturation. The last beat of each scored
+  // window is timed against the result of the line whose pass comes just
+  // before, so that the selection it issues is applied in slot 32 of the
+  // line's next pass or one cycle later, by turns. That result reaches the port
+  // in slot 11 of the line's pass, and a beat queued three cycles after it
+  // has its selection applied in slot 32, as the first result after the marker
+  // shows by following it 23 cycles later.
+  localparam int SLOT_AIM = 3;
+
+  task automatic slot_sweep(int line, int winner, int side);
+    real snr[MOST_CANDIDATES];
+    int preceding = 8 * (line / 8) + (line + 7) % 8;
+    for (int c = 0; c < candidates; c++) snr[c] = 12.0;
+    snr[winner] = 40.0;
+    slot_line = line;
+    start_sweep(line);
+    while (!scores.done[line]) begin
+      int results;
+      longint target;
+      int cand = selected_cand[line];
+      send_window(line, snr[cand]);
+      window_but_last_beat(line, snr[cand]);
+      results = line_results[preceding];
+      while (line_results[preceding] == results) @(posedge clk);
+      target = line_result_cycle[preceding] + SLOT_AIM + side;
+      do @(negedge clk); while (cycle < target);
+      push_beat(line, 31, bin_mean_re[line][31], bin_mean_im[line][31], 0, 1, 0);
+      while (line_beats[line] != 0) @(posedge clk);
+      side = 1 - side;
+    end
+    check_sweep_registers(line);
+    expect_best_candidate(line, winner);
+  endtask
+
   // 3: selection latency over every phase of the pass period
   task automatic run_latency();
     int measurements = 52;
@@ -146,6 +211,17 @@
     samples_begin(SAMPLES_ASCENDING);
     wait_cycles(400);
     latency_phases("saturation", measurements);
+
+    // Two sweeps of line 5 with opposite turns. Each move to another
+    // coefficient memory (test 4, test 8 at ten candidates, and the chosen
+    // candidate, four below the last) then comes just in time for slot 32 in
+    // one sweep and one cycle too late in the other.
+    slot_sweep(5, candidates - 5, 0);
+    slot_sweep(5, candidates - 5, 1);
+    slot_line = -1;
+    $display("latency: %0d moves to another coefficient memory applied in slot 32, %0d one cycle late", slot_moves[1], slot_moves[0]);
+    if (slot_moves[0] < (candidates + 3) / 4 || slot_moves[1] < (candidates + 3) / 4)
+      fail($sformatf("only %0d and %0d moves to another coefficient memory met slot 32 on either side", slot_moves[1], slot_moves[0]));
     samples_begin(SAMPLES_EVEN);
     wait_cycles(800);
     latency_phases("real rate", measurements);
@@ -155,6 +231,9 @@
     $display("latency: %0d selections measured, largest %0d cycles without contention, %0d with contention",
              latency_count, latency_worst, latency_contended);
     if (latency_count < 2 * measurements * 7 / 8) fail($sformatf("only %0d selection latencies were measured", latency_count));
+    expect_probed("latency", 0, candidates - 2, 0);
+    expect_probed("latency", 0, candidates - 1, 0);
+    expect_probed("latency", 0, candidates - 5, 1);
     report_results("latency");
     $display("FIGURE select_latency %0d", latency_worst);
   endtask
@@ -238,22 +317,26 @@
     for (int line = 0; line < line_count; line++) choose_means(line, -4.0 - 2.0 * (line % 8));
     samples_begin(SAMPLES_EVEN);
 
-    // one line in each partition, side by side
+    // One line in each partition, side by side. Line 3 ends on the last
+    // candidate but one, and its second sweep below on the last one, so that
+    // BEST's candidate field shows both.
     fork
-      sweep_profiled(3, 40.0);
+      sweep_profiled(3, 40.0, candidates - 2);
       sweep_profiled(12, 34.0);
       sweep_profiled(21, 28.0);
       sweep_profiled(30, 45.0);
     join
     reg_check(16'h0010);
+    expect_best_candidate(3, candidates - 2);
     $display("sweep: lines 3, 12, 21, 30 chose %0d, %0d, %0d, %0d", scores.best_cand(3), scores.best_cand(12),
              scores.best_cand(21), scores.best_cand(30));
 
     // a second sweep whose scores all stay below the first one's best
     first_best = scores.best_score(3);
     for (int c = 0; c < candidates; c++) snr[c] = 8.0 + c % 3;
-    snr[6] = 18.0;
+    snr[candidates - 1] = 18.0;
     sweep_line(3, snr);
+    expect_best_candidate(3, candidates - 1);
     if (scores.best_score(3) >= first_best)
       fail($sformatf("line 3: the second sweep's best %0d is not below the first's %0d", scores.best_score(3), first_best));
     $display("sweep: line 3 swept again, best %0d (first sweep %0d), candidate %0d", scores.best_score(3), first_best,
@@ -337,6 +420,8 @@
     for (int line = 0; line < line_count; line++) reg_check(16'h0100 + 4 * line);
     reg_check(16'h0010);
     reg_check(16'h0014);
+    expect_probed("sweep", -1, candidates - 2, 1);
+    expect_probed("sweep", -1, candidates - 1, 1);
     report_results("sweep");
   endtask
 
@@ -569,6 +654,8 @@
     for (int line = 0; line < partition_lines; line++) reg_check(16'h0100 + 4 * line);
     reg_read(partition_address(0, 16'h012), value);
     if (!value[STALL_BIT]) fail("STALL of partition 0 reads 0 after its probe link was stalled for 2000 cycles with samples waiting");
+    expect_probed("backpressure", 0, candidates - 2, 0);
+    expect_probed("backpressure", 0, candidates - 1, 1);
     report_results("backpressure");
   endtask
 
@@ -790,34 +877,48 @@
   endtask
 
   // 10: firmware accesses that meet the passes and the score writes
-  // The last beat of each scored window goes alone, 20 cycles before to 19
-  // cycles after the start of a read of the score word it writes.
-  task automatic timed_score_sweep(int line, int first_offset);
+  // Reads of the score word that each scored window writes, timed against the
+  // window's last beat, one cycle later in each window of a sweep. A SCORE read
+  // sampled in cycle c (the third clk edge after its take edge) reads the
+  // memory at edge c + 2, and the score is written at edge 9 with the compare.
+  // A read sampled up to cycle 6 must return the old word, and from cycle 7,
+  // where it meets the write and waits a cycle, the new one.
+  localparam int SCORE_READ_MEETS = 7;
+
+  int score_reads_met = 0;
+
+  task automatic timed_score_sweep(int line, int first_shift);
     real snr[MOST_CANDIDATES];
-    int offset = first_offset;
-    int symbols;
+    int shift = first_shift;
     snr_profile(line, 33.0, snr);
     start_sweep(line);
     while (!scores.done[line]) begin
       int cand = selected_cand[line];
-      int shift = offset % 40 - 20;
-      symbols = 1 << (window_reg + 1);
+      int earlier = scores.score(line, cand);
+      int other = cand ^ 1;
+      int half = 16 * (cand % 2);
+      int score;
+      int value;
+      int sampled;
+      int expected = 0;
+      int mask = 0;
       send_window(line, snr[cand]);
-      for (int s = 0; s < symbols - 1; s++) send_symbol(line, s == 0, 0, snr[cand]);
-      while (line_beats[line] != 0) @(posedge clk);
-      for (int bin = 0; bin < bin_count - 1; bin++) push_beat(line, bin, bin_mean_re[line][bin], bin_mean_im[line][bin], 0, 1, 0);
-      while (line_beats[line] != 0) @(posedge clk);
-      fork
-        begin
-          wait_cycles(shift < 0 ? -shift : 0);
-          push_beat(line, 31, bin_mean_re[line][31], bin_mean_im[line][31], 0, 1, 0);
-        end
-        begin
-          wait_cycles(shift > 0 ? shift : 0);
-          reg_check(16'h1000 + 4 * (line * 8 + cand / 2));
-        end
-      join
-      offset += 3;
+      window_but_last_beat(line, snr[cand]);
+      timed_window_end(line, shift, 0, 16'h1000 + 4 * (line * 8 + cand / 2), 0, value, sampled);
+      score = sampled >= SCORE_READ_MEETS ? scores.score(line, cand) : earlier;
+      if (score >= 0) begin
+        expected |= (score & 16'hffff) << half;
+        mask |= 32'hffff << half;
+      end
+      if (other < candidates && scores.score(line, other) >= 0) begin
+        expected |= (scores.score(line, other) & 16'hffff) << (16 - half);
+        mask |= 32'hffff << (16 - half);
+      end
+      if (((value ^ expected) & mask) != 0)
+        fail($sformatf("SCORE read of line %0d sampled in cycle %0d after the window end of candidate %0d returned 0x%08x, expected 0x%08x (mask 0x%08x)",
+                       line, sampled, cand, value, expected, mask));
+      if (sampled == SCORE_READ_MEETS) score_reads_met++;
+      shift++;
     end
     while (line_beats[line] != 0) @(posedge clk);
     check_sweep_registers(line);
@@ -866,18 +967,35 @@
     for (int line = 0; line < line_count; line++) choose_means(line, -6.0);
     samples_begin(SAMPLES_ASCENDING);
 
-    // target words that the passes are reading, then read back
+    // target words that the passes are reading, read back, and delay registers, all timed
+    waits_timed = 1;
     for (int i = 0; i < writes; i++) begin
       int p = i % 4;
       int line = p;
       int word = $urandom_range(63);
+      bridge_pause();
       reg_write(partition_address(p, 16'h400 + line * 64 + word), $urandom_range(16'hffff));
-      if (i % 3 == 0) reg_check(partition_address(p, 16'h400 + line * 64 + $urandom_range(63)));
+      if (i % 3 == 0) begin
+        bridge_pause();
+        reg_check(partition_address(p, 16'h400 + line * 64 + $urandom_range(63)));
+      end
+      if (i % 8 == 5) begin
+        bridge_pause();
+        reg_check(partition_address(p, i % candidates));
+      end
     end
+    waits_timed = 0;
+    for (int w = 0; w < 16; w++) if (wait_histogram[w] != 0) $display("firmware: %0d TARGET accesses waited at least %0d cycles", wait_histogram[w], w);
+    $display("firmware: %0d partition accesses timed, longest TARGET wait %0d to %0d cycles for a write and %0d to %0d for a read, bound %0d",
+             waits_counted, wait_longest[1], wait_longest_most[1], wait_longest[0], wait_longest_most[0], candidates);
+    if (wait_longest[0] == 0 && wait_longest[1] == 0) fail("no TARGET access was seen waiting for a slot of the pass");
 
-    // sweeps whose score writes meet reads of the same word, at offsets of
-    // 0 to 39 cycles from the window's last beat
-    for (int i = 0; i < partition_count; i++) timed_score_sweep(i * 8 + i, i * 10);
+    // sweeps whose score writes meet reads of the same word, from 20 cycles before the window end on
+    begin
+      int first_shifts[4] = '{-20, -10, SCORE_READ_MEETS - 4, SCORE_READ_MEETS + 6};
+      for (int i = 0; i < partition_count; i++) timed_score_sweep(i * 8 + i, first_shifts[i]);
+    end
+    if (score_reads_met == 0) fail("no timed SCORE read met the write of its word");
 
     // BEST reads that meet the compares, in a second sweep at other phases of apb_clk too
     timed_best_sweep(15, -3);
@@ -927,11 +1045,15 @@
       wait_cycles(90 * 352);
       for (int l = 5; l <= 6; l++) begin
         state = part[sat_part].states[l][0];
-        foreach (state.working[c, k]) if (state.working[c][k] == (l == 5 ? 32767 : -32768)) at_limit[l - 5]++;
+        for (int c = 0; c < candidates; c++) begin
+          int count = 0;
+          for (int k = 0; k < TAPS; k++) if (state.working[c][k] == (l == 5 ? 32767 : -32768)) count++;
+          if (count == 0) fail($sformatf("candidate %0d of line %0d has no coefficient at its limit", c, sat_part * 8 + l));
+          at_limit[l - 5] += count;
+        end
       end
       $display("firmware: %0d coefficients at 32767 on line %0d, %0d at -32768 on line %0d", at_limit[0], sat_part * 8 + 5,
                at_limit[1], sat_part * 8 + 6);
-      if (at_limit[0] == 0 || at_limit[1] == 0) fail("the steady lines did not bring their coefficients to both limits");
       fork
         sweep_profiled(sat_part * 8 + 5, 30.0);
         sweep_profiled(sat_part * 8 + 6, 30.0);
@@ -943,8 +1065,8 @@
     drain();
     for (int p = 0; p < partition_count; p++)
       for (int word = 0; word < line_words; word++) reg_check(partition_address(p, 16'h400 + p * 64 + word));
-    $display("firmware: %0d score reads met a score write, %0d BEST reads met a compare, widest model state count %0d",
-             score_meetings, best_meetings,
+    $display("firmware: %0d score reads met a score write (%0d of them timed), %0d BEST reads met a compare, widest model state count %0d",
+             score_meetings + score_reads_met, score_reads_met, best_meetings,
              part[0].widest > part[1].widest ? part[0].widest : part[1].widest);
     report_results("firmware");
   endtask
