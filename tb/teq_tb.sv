@@ -6,6 +6,11 @@ module teq_tb;
   import teq_score_model_pkg::*;
 
   localparam int MOST_CANDIDATES = 16;
+`ifdef TEQ_CANDIDATES
+  localparam int EXPECTED_CANDIDATES = `TEQ_CANDIDATES;
+`else
+  localparam int EXPECTED_CANDIDATES = 7;
+`endif
   localparam int PARTITIONS = 4;
   // from INFO, read by start_up before any check
   int candidates = 0;
@@ -989,6 +994,10 @@ module teq_tb;
         fail($sformatf("INFO of partition %0d reads 0x%04x, but only bits 8 and 3:0 are defined", p, lanes));
     end
     if (candidates < 6 || candidates > 10) fail($sformatf("INFO reads %0d candidates, outside 6 to 10", candidates));
+    // The count of the product that the bench was built for, so that a netlist of the other
+    // product can't pass under it
+    if (candidates != EXPECTED_CANDIDATES)
+      fail($sformatf("INFO reads %0d candidates, but the bench was built for %0d", candidates, EXPECTED_CANDIDATES));
     scores = new(candidates);
     foreach (part[p]) part[p] = new(candidates, $sformatf("partition %0d", p));
     models_reset();
