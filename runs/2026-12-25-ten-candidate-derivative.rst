@@ -137,6 +137,50 @@ Failures on the way
   derivative's netlist into it. ``make synth-partition`` wrote release 4.0's back, and ``make
   release-4.0-equal`` then found all 10 of release 4.0's files equal to its own build.
 
+Bench
+-----
+
+The same bench serves both products, and every run of release 4.0's bench runs in the
+derivative's configurations at ten candidates. No run or check was removed or weakened, and each
+change has its reason in its commit:
+
+* every run takes the count from ``INFO`` before any check, and fails when ``INFO`` reads another
+  count than the one the bench was built for (seen to fail on the derivative's routed netlists
+  under a bench built for seven);
+* ``sweep``: line 3's two sweeps are won by the last candidate but one and by the last, so
+  ``BEST``'s candidate field and the chosen selection are read at 8 and 9 (5 and 6 at seven), and
+  the run requires captures, results under test and results as chosen of the last two
+  candidates, which lie in coefficient memory 2 at ten;
+* ``latency``: two more sweeps of line 5 at saturation while it trains, each selection applied
+  in slot 32 of the line's pass or one cycle later by turns, so that the moves into and out of
+  coefficient memory 2 meet slot 32 on both sides, with the first result after each marker held
+  to the old or the new tags by its distance from the marker;
+* ``firmware``: every ``TARGET`` access is timed while all lines train, and its wait for a free
+  slot must lie within ``INFO``'s count (one write waited 10 cycles at ten, the longest wait at
+  seven was 7); ``SCORE`` reads are timed to the cycle against their window's end, which catches
+  the derivative top's mutant 17;
+* ``backpressure``: partition 0 must show captures and results of the last two candidates;
+* the partition's link bench accepts ``INFO`` counts of 6 to 10 only.
+
+Mutants of sign-off's function runs in the working tree, with the bench as merged: 28 of 30 in
+the derivative's partition and 27 of 30 at its top, every control mutant caught at both. The
+survivors change nothing that the ports can show, by the analysis of each, which is not a proof:
+
+* top 3 (the history write one slot later): slot 17 is free and the word and address are the
+  same;
+* top 5 (the configuration start never reset): its input is 0 throughout reset, so the first
+  edge of a reset of two cycles or more clears it;
+* top 25 or 26 (the router's start held at 1): the router is always ready, and a partition only
+  answers the one request sent to it, in the same cycles;
+* partition 9 (the history capture enabled in every cycle): the memory's output changes only on
+  a read, so the register reloads the same value;
+* partition 23, 30 and 108 (extra tap-0 updates in a lane), 106 (extra products): they fall after
+  the word's product and write-back, or are never added to the sum.
+
+A selection such as ``test 2`` straight to ``test 9`` can't be made through the top's ports,
+since the score unit steps ``test c`` to ``test c+1``, the last to ``chosen``, or restarts at
+``test 0``. ``make bench`` runs all 39 runs of both products in the project's simulator.
+
 Release 4.0 beside the derivative
 ---------------------------------
 

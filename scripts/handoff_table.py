@@ -13,7 +13,7 @@ import sys
 TOLERANCE_NS = 0.001
 
 # Grades of each hand-off mode and sign-off's name for it. Shift is shared, so its rows are
-# compared with the sign-off run of each grade.
+# compared with the sign-off run of each grade that the product has.
 MODES = {"func": (["115"], "func"), "func_130": (["130"], "func"), "shift": (["115", "130"], "shift")}
 
 
@@ -46,6 +46,8 @@ def main(timing, out_path, pairs):
         for line in open(path):
             level, mode, corner, check, slack, start, end = line.rstrip("\n").split("\t")
             grades, signoff_mode = MODES[mode]
+            if mode == "shift":
+                grades = [grade for grade in grades if (level, grade) in figures] or grades
             for grade in grades:
                 if (level, grade) not in figures:
                     sys.exit(f"no sign-off report for {level} at {grade} MHz")
