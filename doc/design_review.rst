@@ -912,8 +912,12 @@ counts; and the IR-drop share.
        cycles at most, but only 2 of 296 accesses of one partition met slot
        20, and every access of the workload run waited 0 cycles.
      - minor
-     - The bench checks every target access's wait against ``CANDIDATES``
-       cycles from ``INFO`` and aims accesses at slot 20.
+     - The firmware run times every target access while all lines train,
+       holds its wait for a free slot within ``INFO``'s count and requires
+       some access to wait. At ten candidates one write waited 10 cycles, at
+       seven the longest wait was 7. An overrun of one cycle on a single
+       access may go unseen, since the bench knows the acknowledge's edge
+       only to within one of two or three.
      - ``test=firmware`` at seven and ten candidates
    * - D5
      - Checks made with ``PRODUCT=c10`` wrote into release 4.0's folders

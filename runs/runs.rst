@@ -103,6 +103,12 @@ Date        Level          Stage reached    WNS (ns)    TNS (ns)   Hold (ns)  Ov
 2026-12-25  both levels    4.0 flat, 115    +1.287      0          +0.113     --        --      --
 2026-12-25  both levels    4.0 flat, 130    +0.284      0          +0.113     --        --      --
 2026-12-25  both levels    4.0 lockstep     --          --         --         --        --      --
+2026-12-25  teq_top        c10 trial place  +0.919      0          -0.635     none      --      509,714 um2
+2026-12-25  teq_partition  c10 routed       +0.475      0          +0.133     --        --      431,668 um2
+2026-12-25  teq_top        c10 routed       +0.851      0          +0.120     --        --      542,228 um2
+2026-12-25  teq_partition  c10 sign-off     +0.357      0          +0.121     --        0       432,266 um2
+2026-12-25  teq_top        c10 sign-off     +0.761      0          +0.122     --        0       550,052 um2
+2026-12-25  both levels    c10 flat         +0.404      0          +0.035     --        --      --
 ==========  =============  ===============  ==========  =========  =========  ========  ======  ===========
 
 Timing is at the slow corner with ideal clocks and wires estimated from the placement. Overflow
@@ -254,3 +260,8 @@ whole runs with ``--record`` (the top's failed only the ``levels`` check, since 
 reports were older than the top's new reset file), the rehearsal, ``make own-checks`` and ``make
 lockstep``, 17 of 17 runs with the masks ``revision4`` and ``reset``.
 
+The rows marked c10 are the ten-candidate derivative (record "Ten-candidate derivative"). The
+trial placement of its top gave the partition's budgets. The routed rows are the flow's own
+figures on its extraction before the scan chain ends and the floorplan rule were fixed, and the
+sign-off rows are the whole runs with ``--record`` on the final layouts, both ``SIGNOFF PASS``,
+with flat timing of the same layouts at 115 MHz in both modes.
