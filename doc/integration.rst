@@ -963,9 +963,11 @@ waits at most 10 cycles for a free slot, against 7 in release 4.0's product.
 What was run
 ------------
 
-The hand-off carries the layouts built for 130 MHz, which make lays out from
-``rtl/`` as it stands. The runs below are from ``make handoff`` on those
-layouts at commit 26558a8, at both grades.
+The hand-off carries release 4.0's layouts, built for 130 MHz, and the
+derivative's, built for 115 MHz, which make lays out from ``rtl/`` as it
+stands. The runs below are from the fresh clone of release 5.0 (commit
+e6951a8), whose ``make signoff handoff`` judged both products (record
+"Ten-candidate derivative", section Release 5.0).
 
 .. list-table::
    :header-rows: 1
@@ -973,27 +975,31 @@ layouts at commit 26558a8, at both grades.
    * - Run
      - 115 MHz
      - 130 MHz
-   * - sign-off's slack group of the partition (``teq_partition``,
-       ``teq_partition_130``)
-     - setup +0.449 ns (slow), hold +0.124 ns (fast)
-     - setup +0.331 ns (slow), hold +0.124 ns (fast)
-   * - sign-off's slack group of the top (``teq_top``, ``teq_top_130``)
-     - setup +1.420 ns (slow), hold +0.125 ns (fast)
-     - setup +0.417 ns (slow), hold +0.125 ns (fast)
+     - Derivative, 115 MHz
+   * - whole sign-off of the partition
+     - ``SIGNOFF PASS``, setup +0.410 ns, hold +0.134 ns, 15.96 mW
+     - ``SIGNOFF PASS``, setup +0.285 ns, hold +0.134 ns, 17.71 mW
+     - ``SIGNOFF PASS``, setup +0.357 ns, hold +0.121 ns, 21.90 mW
+   * - whole sign-off of the top
+     - ``SIGNOFF PASS``, setup +1.423 ns, hold +0.116 ns, 78.41 mW
+     - ``SIGNOFF PASS``, setup +0.420 ns, hold +0.116 ns, 87.34 mW
+     - ``SIGNOFF PASS``, setup +0.761 ns, hold +0.122 ns, 105.10 mW
    * - flat timing of both levels (``make flat-timing``,
-       ``flat-timing-130``)
-     - func setup +1.334 ns (slow), hold +0.123 ns (fast), shift setup
-       +7.501 ns, 0 of 1,920 crossings over ``func_ns``, least headroom
-       0.584 ns (``scan_out[1]``)
-     - func setup +0.331 ns (slow), hold +0.123 ns (fast), shift setup
-       +7.501 ns, 0 of 1,920 crossings over ``func_130_ns``, least headroom
-       0.465 ns (``rst_n``)
-   * - clock skew of both levels (``make clock-skew``, ``clock-skew-130``)
-     - passed, largest crossing skew 0.405 ns against 0.8 ns
-     - passed, the same trees and 0.405 ns
-   * - timing from the hand-off files alone (``timing.txt``)
-     - 24 rows, each within 1 ps of sign-off's slack group
-     - 24 rows, each within 1 ps of sign-off's slack group
+       ``flat-timing-130``, ``make PRODUCT=c10 flat-timing``)
+     - func setup +1.287 ns, hold +0.113 ns, 0 of 1,920 crossings over
+       budget, least headroom 0.775 ns (``u_part3`` ``scan_in[2]``)
+     - func setup +0.284 ns, hold +0.113 ns, 0 of 1,920 crossings over
+       budget
+     - func setup +0.404 ns, hold +0.035 ns, 0 of 1,920 crossings over
+       budget, least headroom 0.332 ns (``u_part3`` ``scan_in[0]``)
+   * - clock skew of both levels
+     - 0.381 ns against 0.8 ns
+     - the same trees, 0.381 ns
+     - 0.538 ns against 0.8 ns
+   * - timing from the hand-off files alone
+     - 48 rows over both grades, each within 1 ps of sign-off
+     -
+     - 24 rows, each within 1 ps of sign-off
 
 The rows below ran on release 3.0's layouts, which serve both grades.
 

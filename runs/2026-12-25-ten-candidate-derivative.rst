@@ -193,6 +193,53 @@ partition at 16.0 mW (17.8 mW at 130 MHz) in place of 15.9 and 17.6 mW, its part
 measured 15.96 and 17.71 mW rounded up (review row D1), which raises the tops' power figures by
 0.4 and 0.8 mW and changes no layout.
 
+Release 5.0
+-----------
+
+Release 5.0 is commit e6951a8. A fresh clone of it, with no build folder and an empty home, ran
+``make signoff handoff SIGNOFF_RECORD=--release`` in 148 minutes and exited 0::
+
+    SIGNOFF PASS teq_partition: 31 passed; not applicable: lock, frozen, levels
+    SIGNOFF PASS teq_partition_130: 31 passed; not applicable: lock, frozen, levels
+    SIGNOFF PASS teq_top: 32 passed; not applicable: lock, frozen
+    SIGNOFF PASS teq_top_130: 32 passed; not applicable: lock, frozen
+    SIGNOFF PASS teq_partition_metal: 32 passed; not applicable: lock, levels
+    SIGNOFF PASS teq_top_metal: 33 passed; not applicable: lock
+    equal: 10 of 10 files equal, 0 failures
+    SIGNOFF PASS teq_partition_c10: 31 passed; not applicable: lock, frozen, levels
+    SIGNOFF PASS teq_top_c10: 32 passed; not applicable: lock, frozen
+
+=====================  =========  =========  ========  ========  ===========  ============
+Configuration          Setup      Hold       Power     IR drop   Lines, br.   Mutants, ctl
+=====================  =========  =========  ========  ========  ===========  ============
+teq_partition          +0.410     +0.134     15.96     0.039%    100, 99.4    28, 17
+teq_partition_130      +0.285     +0.134     17.71     0.044%    100, 99.4    28, 17
+teq_top                +1.423     +0.116     78.41     0.228%    100, 98.3    27, 20
+teq_top_130            +0.420     +0.116     87.34     0.254%    100, 98.3    27, 20
+teq_partition_metal    +0.410     +0.134     15.96     0.039%    100, 99.4    28, 17
+teq_top_metal          +1.423     +0.116     78.41     0.228%    100, 98.3    27, 20
+teq_partition_c10      +0.357     +0.121     21.90     0.041%    100, 99.4    28, 19
+teq_top_c10            +0.761     +0.122     105.10    0.307%    100, 98.3    27, 20
+=====================  =========  =========  ========  ========  ===========  ============
+
+Slacks are in ns, power in mW, coverage in percent of lines and branches, and mutants caught of
+30 and of the 20 in control logic. Release 4.0's configurations give release 4.0's slacks to the
+picosecond. Their tops draw 0.40 and 0.80 mW more than in release 4.0's run, since each partition
+now counts at 16.0 and 17.8 mW. The derivative partition's bench alone catches 19 of its 20
+control mutants, and the partition's link bench the twentieth (an extra bench, which sign-off
+does not count at a release).
+
+Every own check of both products passed in the clone: flat timing and clock skew of release
+4.0's layouts at 115 and 130 MHz (0 of 1,920 crossings over budget each, least headroom
+0.775 ns, skew 0.381 ns) and of the derivative's at 115 MHz (0 of 1,920, 0.332 ns, 0.538 ns),
+the scan shift, four-state and gate-level runs of both products, the floorplan and spare checks,
+``make lockstep`` of release 4.0's RTL against release 3.1 (17 of 17), the grade, metal-only,
+derivative limits and partition power checks. ``make handoff`` built both products' views:
+release 4.0's with 48 timing rows and the derivative's with 24, each within 1 ps of sign-off.
+The clone's derivative netlists, DEF and GDS are byte-equal to the working build's, and its
+pin tables of release 4.0's product equal release 4.0's. The lock comparison does not apply in a
+clone outside the project's workspace.
+
 Not run
 -------
 
