@@ -1,11 +1,14 @@
 // APB half of the register bridge. We capture an access, hold it and raise
-// the request, then complete the access from registers once the synchronized
-// acknowledge rises. A new request waits until the acknowledge is seen low.
+// the request, then complete the access once the synchronized acknowledge
+// rises. A new request waits until the acknowledge is seen low.
 // An access completes only while the core domain is out of reset, as a copy
 // of rst_n that falls at once and rises through two apb_clk flops shows: an
 // acknowledge still in the synchronizer when rst_n falls is then never used,
 // the request stays high, and the core half performs the access again after
-// its reset.
+// its reset. That copy falls asynchronously, so apb_ready alone samples it:
+// the request falls at the edge after apb_ready rises, and the response
+// registers load whenever the acknowledge meets the request, from the core
+// half's held result, so one register decides the completion for all of them.
 module teq_apb_slave (
   input  logic        apb_clk,
   input  logic        rst_n,
@@ -45,7 +48,7 @@ module teq_apb_slave (
   // setup phase can fall in reset or meet the acknowledge still high, and the
   // fields are stable until the transfer completes.
   assign capture  = apb_sel && !request && !apb_ready && !acknowledge_sync;
-  assign complete = request && acknowledge_sync && core_up && apb_sel && apb_enable;
+  assign complete = request && acknowledge_sync && core_up && apb_sel && apb_enable && !apb_ready;
 
   always_ff @(posedge apb_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -55,11 +58,11 @@ module teq_apb_slave (
     end else begin
       if (capture) begin
         request <= 1'b1;
-      end else if (complete) begin
+      end else if (apb_ready) begin
         request <= 1'b0;
       end
       apb_ready <= complete;
-      if (complete) begin
+      if (request && acknowledge_sync) begin
         apb_slverr <= core_error;
       end
     end
@@ -74,9 +77,7 @@ module teq_apb_slave (
     end
   end
 
-  // read data
-  // The gate opens while the synchronized acknowledge meets the request,
-  // which covers complete without the APB ports.
+  // read data, loaded while the synchronized acknowledge meets the request
   logic rdata_clock;
 
   teq_clock_gate u_rdata_gate (
@@ -87,7 +88,7 @@ module teq_apb_slave (
   );
 
   always_ff @(posedge rdata_clock) begin
-    if (complete) begin
+    if (request && acknowledge_sync) begin
       apb_rdata <= core_rdata;
     end
   end
