@@ -81,3 +81,37 @@ bench-running-bad:
 	    echo "$$copy at $$grade: the run did not fail on a check"; passed=$$((passed + 1)); \
 	  else echo "$$copy at $$grade: failed as expected:"; grep -h -m1 '^ERROR at' $$run.log | sed 's/^/  /'; fi; \
 	done < $(BENCH)/running/runs.txt; test $$passed = 0
+
+# The bridge's own bench (tb/teq_bridge_split_tb.sv): rst_n falling at the edge that completes an
+# access, with each mixture of the APB half's registers seeing it before and after the edge. It
+# reaches inside the design, which the sign-off bench may not, so it runs here: on each design's
+# RTL, and on a copy with the completion decided by every response register
+# (tests/cases/bridge_completion_split.patch), where it must fail on a check.
+SPLIT := $(BENCH)/split
+
+# List of the bridge bench: design file, root
+split_list = { printf '%s\n' $(MODEL_OPTIONS) --timescale 1ns/1ps $(CELL_MODELS); \
+	jq -r '(.defines // [])[] | "+define+" + .' $(1); \
+	jq -r '.files[]' $(1) | sed "s|^|$(2)/|"; echo $(2)/tb/teq_bridge_split_tb.sv; }
+
+.PHONY: bench-split bench-split-bad
+bench-split:
+	rm -rf $(SPLIT) && mkdir -p $(SPLIT)
+	@failed=0; for grade in $(BENCH_DESIGNS); do \
+	  $(call split_list,designs/$$grade.json,$(CURDIR)) > $(SPLIT)/$$grade.f || exit 1; \
+	  period=$$(jq -r '.clocks[0].period_ns' designs/$$grade.json); \
+	  $(call simulate,$(SPLIT)/$$grade.f,teq_bridge_split_tb,1) +period_ns=$$period > $(SPLIT)/$$grade.log 2>&1; \
+	  echo $$? > $(SPLIT)/$$grade.status; \
+	  if $(call simulation_passed,$(SPLIT)/$$grade,BENCH); then echo "$$grade: $$(grep -h '^bridge split:' $(SPLIT)/$$grade.log), PASS"; \
+	  else echo "$$grade: FAIL"; grep -h -m5 '^ERROR' $(SPLIT)/$$grade.log; failed=$$((failed + 1)); fi; \
+	done; test $$failed = 0
+
+bench-split-bad:
+	rm -rf $(SPLIT)/bad && mkdir -p $(SPLIT)/bad/src
+	cp -r rtl tb $(SPLIT)/bad/src/ && patch -s -d $(SPLIT)/bad/src -p1 -i $(CURDIR)/tests/cases/bridge_completion_split.patch < /dev/null
+	$(call split_list,designs/teq_top.json,$(SPLIT)/bad/src) > $(SPLIT)/bad/split.f
+	-$(call simulate,$(SPLIT)/bad/split.f,teq_bridge_split_tb,1) +period_ns=$$(jq -r '.clocks[0].period_ns' designs/teq_top.json) \
+		> $(SPLIT)/bad/split.log 2>&1; echo $$? > $(SPLIT)/bad/split.status
+	@if $(call simulation_passed,$(SPLIT)/bad/split,BENCH) || ! grep -q '^ERROR' $(SPLIT)/bad/split.log; then \
+	  echo "bench-split-bad: the bridge bench did not fail on a check"; exit 1; fi
+	@echo "failed as expected:"; grep -h '^ERROR' $(SPLIT)/bad/split.log | head -8 | sed 's/^/  /'

@@ -48,6 +48,8 @@ top_c10_pid=$!
 step "score model check" tests/model/run_score_model_check.sh
 step "grade against 115 MHz" make --no-print-directory grade-check
 step "grade check, failing case" make --no-print-directory grade-check-bad
+step "bridge bench" make --no-print-directory bench-split
+step "bridge bench on a spoiled copy" make --no-print-directory bench-split-bad
 step "stall run on spoiled copies" make --no-print-directory bench-bad
 step "running run on spoiled copies" make --no-print-directory bench-running-bad
 step "metal-only configurations against their base" make --no-print-directory metal-configs
