@@ -19,6 +19,13 @@
 // after the reset and completes with its own response. The next accesses
 // then complete with their own responses.
 //
+// A second part measures the access timing over the phases between the
+// clocks: the cycles from the setup phase to apb_ready on an idle bridge, and
+// from the completing edge to the edge that takes the next access of a master
+// that goes straight into its setup phase. Both ranges must equal the ones
+// that the Interface gives for the clk period of the run (section Access
+// timing), at their smallest and at their largest.
+//
 // This bench reaches inside the design, which the sign-off bench may not, so
 // it is a bench of its own.
 `timescale 1ns/1ps
@@ -295,6 +302,70 @@ module teq_bridge_split_tb;
     $display("case %s: completed %s the reset", name, completed_early ? "before" : "after");
   endtask
 
+
+  // Access timing. The edge that takes an access is the one at which the
+  // request rises.
+  realtime taken_at = 0.0;
+  always @(posedge dut.u_apb_slave.request) taken_at = $realtime;
+
+  // k-th clk edge after the take edge, clk period T: apb_ready is high after
+  // 4 + floor((k - 1) T / 20) to 3 + ceil(k T / 20) cycles, and the next
+  // access can be taken 3 + floor(2 T / 20) to 2 + ceil(3 T / 20) cycles
+  // after the completing edge (Interface, section Access timing)
+  task automatic access_timing(int accesses);
+    int ready_low = 99, ready_high = 0, return_low = 99, return_high = 0;
+    int expected_ready_low = 4 + int'($floor(4.0 * period_ns / 20.0));
+    int expected_ready_high = 3 + int'($ceil(5.0 * period_ns / 20.0));
+    int expected_return_low = 3 + int'($floor(2.0 * period_ns / 20.0));
+    int expected_return_high = 2 + int'($ceil(3.0 * period_ns / 20.0));
+    case_name = "access timing";
+    for (int i = 0; i < accesses; i++) begin
+      realtime setup;
+      realtime ready;
+      realtime completing;
+      int cycles;
+      // an idle bridge, and a setup phase at a phase of its own against clk
+      repeat (8 + $urandom_range(0, 39)) @(posedge apb_clk);
+      @(posedge apb_clk);
+      setup = $realtime;
+      apb_sel <= 1;
+      apb_enable <= 0;
+      apb_write <= 0;
+      apb_addr <= INFO;
+      @(posedge apb_clk);
+      apb_enable <= 1;
+      do @(posedge apb_clk); while (apb_ready !== 1'b1);
+      completing = $realtime;
+      ready = completing - 20.0;
+      if (apb_rdata !== INFO_WORD || apb_slverr !== 1'b0) fail($sformatf("INFO read 0x%08x, slverr %0d", apb_rdata, apb_slverr));
+      cycles = int'((ready - setup) / 20.0);
+      if (cycles < ready_low) ready_low = cycles;
+      if (cycles > ready_high) ready_high = cycles;
+      // straight into the next setup phase
+      apb_addr <= WINDOW;
+      apb_enable <= 0;
+      @(posedge apb_clk);
+      apb_enable <= 1;
+      do @(posedge apb_clk); while (apb_ready !== 1'b1);
+      cycles = int'((taken_at - completing) / 20.0);
+      if (taken_at <= completing) fail("the next access was taken before the completing edge");
+      if (cycles < return_low) return_low = cycles;
+      if (cycles > return_high) return_high = cycles;
+      if (apb_rdata !== 1 || apb_slverr !== 1'b0) fail($sformatf("WINDOW read 0x%08x, slverr %0d", apb_rdata, apb_slverr));
+      apb_sel <= 0;
+      apb_enable <= 0;
+    end
+    $display("access timing at %.3f ns: apb_ready high after %0d to %0d cycles (Interface: %0d to %0d), next access taken %0d to %0d cycles after the completing edge (Interface: %0d to %0d), %0d phases",
+             period_ns, ready_low, ready_high, expected_ready_low, expected_ready_high, return_low, return_high,
+             expected_return_low, expected_return_high, accesses);
+    if (ready_low != expected_ready_low || ready_high != expected_ready_high)
+      fail($sformatf("apb_ready was high after %0d to %0d cycles, the Interface gives %0d to %0d", ready_low, ready_high,
+                     expected_ready_low, expected_ready_high));
+    if (return_low != expected_return_low || return_high != expected_return_high)
+      fail($sformatf("the next access was taken %0d to %0d cycles after the completing edge, the Interface gives %0d to %0d",
+                     return_low, return_high, expected_return_low, expected_return_high));
+  endtask
+
   mix_t none = '{request: 0, ready: 0, slverr: 0, rdata: 32'h0};
 
   initial begin
@@ -324,7 +395,9 @@ module teq_bridge_split_tb;
       end
     end
 
-    $display("bridge split: %0d cases, %0d failures", 2 * 25, failures);
+    access_timing(200);
+
+    $display("bridge split: %0d cases and 200 timed accesses, %0d failures", 2 * 25, failures);
     if (failures == 0) $display("BENCH PASS");
     else begin
       $display("BENCH FAIL");
