@@ -486,8 +486,8 @@ the first later edge at which it has. Cycles in the table are ``apb_clk``
 cycles, counted from the edge that starts the setup phase (``apb_sel`` high,
 ``apb_enable`` low) or from the edge at which a transfer completes (the
 completing edge). ``clk``
-edges are rising edges counted after the take edge or after the edge at which
-``apb_ready`` rises.
+edges are rising edges counted after the take edge or after the completing
+edge.
 
 .. list-table::
    :header-rows: 1
@@ -511,9 +511,9 @@ edges are rising edges counted after the take edge or after the edge at which
      - 8 to 9 cycles for a register, at least 8 for a ``TARGET`` word
      - 8 cycles for a register, at least 8 for a ``TARGET`` word
    * - completed transfer to the first edge that can take the next access
-     - acknowledge low at the 3rd ``clk`` edge after ``apb_ready`` rises
-     - 2 to 3 cycles
-     - 2 to 3 cycles
+     - acknowledge low at the 3rd ``clk`` edge after the completing edge
+     - 3 to 4 cycles
+     - 3 to 4 cycles
    * - take edge to the sample of a read below 0x1000
      - the register as it stands after the 3rd ``clk`` edge, 2 to 3 ``clk``
        periods after the take edge
@@ -536,24 +536,25 @@ one cycle later, with 4 or 5 wait states. At 130 MHz the 5th ``clk`` edge lies
 after it, so ``apb_ready`` is high after 5 cycles in every phase and the
 transfer has 4 wait states. A write behaves the same.
 
-``apb_ready`` is high for one cycle, and the request falls at the edge at which
-it rises. The core half lowers its acknowledge at the third ``clk`` edge after
-that, and the APB half sees it low two ``apb_clk`` edges later and can take the
-next access at the edge after. At 115 MHz that is the second edge after the
-completing edge where the completing edge lies less than 2.6 ns after a ``clk``
-edge, and the third otherwise. At 130 MHz the same holds with 4.6 ns in place
-of 2.6 ns. An access whose setup phase ends before
+``apb_ready`` is high for one cycle, and the request falls at the completing
+edge, the edge after the one at which ``apb_ready`` rises. The core half lowers
+its acknowledge at the third ``clk`` edge after that, and the APB half sees it
+low two ``apb_clk`` edges later and can take the next access at the edge after.
+At 115 MHz that is the third edge after the completing edge where the first
+``clk`` edge after the completing edge comes within 2.6 ns of it, and the fourth
+otherwise. At 130 MHz the same holds with 4.6 ns in place of 2.6 ns. An access
+whose setup phase ends before
 that edge is not refused. It waits with ``apb_ready`` low, is taken at that edge
 during its access phase, and its count grows by the cycles it waited. A master
 that goes from one transfer straight into the next setup phase therefore waits
-1 or 2 cycles, and such accesses to registers below 0x1000 complete every 7 to
-9 cycles at 115 MHz and every 7 to 8 cycles at 130 MHz.
+2 or 3 cycles, and such accesses to registers below 0x1000 complete every 8 to
+10 cycles at 115 MHz and every 8 to 9 cycles at 130 MHz.
 
 A slower ``clk`` stretches the core half's share of both. For an acknowledge at
 the ``k``-th ``clk`` edge and a ``clk`` period ``T``, ``apb_ready`` is high after
 4 + floor((k - 1) T / 20 ns) to 3 + ceil(k T / 20 ns) cycles, and the return to
-idle takes 2 + floor(2 T / 20 ns) to 1 + ceil(3 T / 20 ns) cycles. At 80 MHz,
-for example, a register access gives 6 to 7 cycles and the return to idle 3.
+idle takes 3 + floor(2 T / 20 ns) to 2 + ceil(3 T / 20 ns) cycles. At 80 MHz,
+for example, a register access gives 6 to 7 cycles and the return to idle 4.
 
 A ``clk`` edge that meets the take edge may or may not count as the first,
 because the request synchronizer can resolve either way there. A bench that aims
@@ -562,16 +563,21 @@ and leaves the bridge idle long enough for the return to idle, so that the read
 is taken at its setup edge. The testbench's running-bit run (``test=running``)
 does both and fails where either is not met. It starts each timed ``BEST[L]``
 read at least eight cycles after the completing edge of the access before it.
-That is more than the 3 cycles of the return to idle in either grade, and enough
-for any ``clk`` period up to 46 ns, so the read is always taken at once and samples
+That is more than the 4 cycles of the return to idle in either grade, and enough
+for any ``clk`` period up to 40 ns, so the read is always taken at once and samples
 ``BEST[L]`` at the third ``clk`` edge after its setup edge.
 
-The ranges follow from the RTL of the bridge. A sweep of the phase between the
-clocks in a simulation of ``teq_top``'s RTL, which is not kept in the project,
-measured the same ranges over 200 phases at 115 MHz and 100 at 80 MHz. It did
-not meet a score write during a ``SCORE`` read or a pass during a ``TARGET``
-access. The 130 MHz column follows from the rule above, and no sweep has been
-run at that period.
+The ranges follow from the RTL of the bridge. The bridge bench (``make
+bench-split``) times 200 register reads on an idle bridge and 200 returns to
+idle at each grade's period, each after a random idle count, and fails unless
+the smallest and the largest count equal the rule above. It prints the
+spacing of back-to-back reads, which gave the 8 to 10 and 8 to 9 cycles above.
+Its run at 12.5 ns (80 MHz) gave 6 to 7 cycles and 4. The ``SCORE`` and partition rows come from
+an earlier sweep of the phase between the clocks in a simulation of
+``teq_top``'s RTL, which is not kept in the project: 200 phases at 115 MHz and
+100 at 80 MHz, which did not meet a score write during a ``SCORE`` read or a
+pass during a ``TARGET`` access. No sweep of those rows has been run at
+130 MHz, whose column follows from the rule above.
 
 Sweep and window rules
 ----------------------

@@ -477,9 +477,9 @@ The APB half (``apb_clk``) captures the address, direction and write data of an
 access, holds them and raises its request. The core half synchronizes the
 request, performs the access on the register block, the score memory or a
 partition's configuration link, holds the read data and raises its
-acknowledge. The APB half synchronizes the acknowledge, completes the access
-with ``apb_ready`` and the held read data, and lowers its request. The core half
-then lowers its acknowledge, and the APB half starts no new request until it
+acknowledge. The APB half synchronizes the acknowledge and completes the access
+with ``apb_ready`` and the held read data, and lowers its request at the edge
+that ends the transfer. The core half then lowers its acknowledge, and the APB half starts no new request until it
 sees the acknowledge low. The held address, data and read data have no reset,
 so they never change while the other side samples them.
 
@@ -493,7 +493,13 @@ The APB half also keeps its own copy of ``rst_n``: a reset synchronizer on
 ``apb_clk`` cycles after its release. An access completes only while that copy
 is high. An acknowledge that is still passing the synchronizer when ``rst_n``
 falls is therefore never used: the request stays high, and the core half,
-after its reset, performs the access again and acknowledges it anew.
+after its reset, performs the access again and acknowledges it anew. The copy
+falls asynchronously, so ``apb_ready`` is the only register that samples it.
+The request falls at the edge after ``apb_ready`` rises, and ``apb_slverr`` and
+the read data load from the core half's held response whenever the
+synchronized acknowledge meets the request. Whether an access completes is thus
+decided at one register, and the request, ``apb_slverr`` and the read data
+follow that decision even when ``rst_n`` falls at the completing edge.
 
 Floorplan
 ---------

@@ -313,7 +313,7 @@ module teq_bridge_split_tb;
   // access can be taken 3 + floor(2 T / 20) to 2 + ceil(3 T / 20) cycles
   // after the completing edge (Interface, section Access timing)
   task automatic access_timing(int accesses);
-    int ready_low = 99, ready_high = 0, return_low = 99, return_high = 0;
+    int ready_low = 99, ready_high = 0, return_low = 99, return_high = 0, period_low = 99, period_high = 0;
     int expected_ready_low = 4 + int'($floor(4.0 * period_ns / 20.0));
     int expected_ready_high = 3 + int'($ceil(5.0 * period_ns / 20.0));
     int expected_return_low = 3 + int'($floor(2.0 * period_ns / 20.0));
@@ -352,12 +352,16 @@ module teq_bridge_split_tb;
       if (cycles < return_low) return_low = cycles;
       if (cycles > return_high) return_high = cycles;
       if (apb_rdata !== 1 || apb_slverr !== 1'b0) fail($sformatf("WINDOW read 0x%08x, slverr %0d", apb_rdata, apb_slverr));
+      cycles = int'(($realtime - completing) / 20.0);
+      if (cycles < period_low) period_low = cycles;
+      if (cycles > period_high) period_high = cycles;
       apb_sel <= 0;
       apb_enable <= 0;
     end
     $display("access timing at %.3f ns: apb_ready high after %0d to %0d cycles (Interface: %0d to %0d), next access taken %0d to %0d cycles after the completing edge (Interface: %0d to %0d), %0d phases",
              period_ns, ready_low, ready_high, expected_ready_low, expected_ready_high, return_low, return_high,
              expected_return_low, expected_return_high, accesses);
+    $display("access timing at %.3f ns: a read straight after another completed %0d to %0d cycles after it", period_ns, period_low, period_high);
     if (ready_low != expected_ready_low || ready_high != expected_ready_high)
       fail($sformatf("apb_ready was high after %0d to %0d cycles, the Interface gives %0d to %0d", ready_low, ready_high,
                      expected_ready_low, expected_ready_high));
