@@ -204,8 +204,9 @@ Selection, capture and probe output. Outcomes where requests meet:
 
 * A selection arrives during a pass of the same line. If it is applied before
   the pass samples the selection (slot 32), the pass uses it. Otherwise the
-  pass's result leaves after the marker with the old tags. At most one result
-  of the line carries old tags after the marker.
+  pass's result leaves after the marker with the old tags. At most two results
+  of the line carry old tags after the marker, and at most one while the probe
+  link has held no result back.
 * A marker and a waiting result. The marker goes first, unless the result is
   already presented on the port.
 * Two selections for one line before its marker has left. The later one
@@ -273,7 +274,8 @@ Top ports
      - ``prbP_data``, ``prbP_line``, ``prbP_cand``, ``prbP_mode``, ``prbP_marker``
      - out
      - 20, 3, 4, 2, 1
-     - as the partition's ``prb_*``, two register slices later
+     - as the partition's ``prb_*``, two register slices later; each register
+       slice holds two beats
    * - north
      - ``apb_clk``, ``apb_rst_n``
      - in
@@ -315,7 +317,9 @@ APB registers
 -------------
 
 Byte addresses; ``apb_addr[1:0]`` are ignored. ``apb_slverr`` is 1 on an access
-to an unlisted address, which reads 0 and writes nothing. How many cycles an
+to an unlisted address, which reads 0 and writes nothing. A write to a
+read-only register is ignored and gets no error. Bits not listed read 0. How
+many cycles an
 access takes, and at which ``clk`` edge a read samples its register, are given
 in Access timing below.
 
@@ -340,7 +344,7 @@ in Access timing below.
      - 7:4
      - 4 (3 in release 3.1, 2 in 3.0)
      - ``LAYOUT_REVISION``, the layout revision, which names the function
-       the part carries (see below). Bits 31:8 read 0.
+       the part carries (see below)
    * - 0x0004
      - ``WINDOW``
      - RW
@@ -370,13 +374,15 @@ in Access timing below.
      - R, W1C
      - 31:0
      - 0
-     - bit ``L``: a beat of line ``L`` broke the order
+     - bit ``L``: a beat of line ``L`` broke the order; set at the ``clk``
+       edge after the beat
    * - 0x0018
      - ``READY``
      - R
      - 3:0
      - 0
-     - bit ``p``: partition ``p`` has finished its clear
+     - bit ``p``: partition ``p`` has finished its clear; rises at the 518th
+       ``clk`` edge after ``rst_n`` rises
    * - 0x0100 + 4 ``L``
      - ``BEST[L]``
      - R
@@ -454,9 +460,12 @@ Outcomes where requests meet at the top:
 * An APB read of the score memory in the cycle of a score write: the write goes
   first and the read follows in the next cycle, so it returns the new score.
 * A ``SWEEP`` write for a line whose sweep is running restarts it.
-* A write to ``WINDOW`` or ``GAP`` while windows are open applies to the next
-  beat; a window whose symbols span the change is scored with mixed settings,
-  so firmware changes them only while no sweep runs.
+* A write to ``WINDOW`` or ``GAP`` while windows are open applies to the order
+  check of the beats taken from its ``clk`` edge on, and to the bits of the
+  beats taken from six edges before it on, since the bits are formed at edge 7
+  of the Selection latency table. A window whose symbols span the change is
+  scored with mixed settings, so firmware changes them only while no sweep
+  runs.
 * A ``DONE`` or ``ORDER`` clear in the cycle in which the unit sets the same bit:
   the bit stays set.
 * A ``BEST[L]`` read that meets a compare of line ``L``: bits 26:0 come whole
@@ -497,17 +506,21 @@ edge.
      - Core half
      - At 115 MHz ``clk``
      - At 130 MHz ``clk``
-   * - setup phase to ``apb_ready`` high, a read or write of any address but
-       ``SCORE`` and the partitions
+   * - setup phase to ``apb_ready`` high, a read or write of any address but a
+       ``SCORE`` read and the partitions
      - acknowledge at the 5th ``clk`` edge
      - 5 to 6 cycles
      - 5 cycles
    * - the same, a ``SCORE`` read
-     - acknowledge at the 8th, or the 9th where the read meets a score write
+     - acknowledge at the 8th, or the 9th where the read meets a score write;
+       the word as it stands after the 5th ``clk`` edge, a score write at that
+       edge first
      - 7 cycles
      - 6 to 7 cycles
    * - the same, a partition access
-     - acknowledge at the 12th for a register, later for a ``TARGET`` word
+     - acknowledge at the 12th for a register; for a ``TARGET`` word at the
+       12th for a write and the 14th for a read, each plus a wait of 0 to
+       ``CANDIDATES`` cycles
      - 8 to 9 cycles for a register, at least 8 for a ``TARGET`` word
      - 8 cycles for a register, at least 8 for a ``TARGET`` word
    * - completed transfer to the first edge that can take the next access
@@ -524,6 +537,10 @@ edge.
        edge
      - 26.1 to 34.8 ns
      - 23.1 to 30.8 ns
+   * - take edge to a ``DONE`` or ``ORDER`` clear
+     - at the 5th ``clk`` edge, 4 to 5 ``clk`` periods after the take edge
+     - 34.8 to 43.5 ns
+     - 30.8 to 38.5 ns
 
 Take a read of ``DONE`` as an example. The first ``clk`` edge comes within one
 period (8.7 ns) of the take edge, so the 5th lies 34.8 to 43.5 ns after it. The

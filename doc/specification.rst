@@ -297,8 +297,10 @@ Sample unit
 
 The decimator's beats are captured in an input register and then written into
 an 8-entry FIFO for partition ``smp_line[4:3]``, with the line's lower three bits
-and the sample. ``smp_ready`` falls only while the beat at the head of the
-input register cannot move because its FIFO is full. A whole round of 32
+and the sample, and a two-entry register slice carries them on to the
+partition, so the top takes up to 11 samples of a partition that takes none.
+``smp_ready`` falls only while the beat at the head of the input register
+cannot move because its FIFO is full. A whole round of 32
 lines in any order then fits, and a partition drains its eight samples in
 8 x 44 = 352 of the 417 cycles of a round. Without the FIFOs, lines sent in
 ascending order would stall the stream behind one partition and give each
@@ -417,8 +419,10 @@ state at once (edge 1) from scoring candidate ``c`` to waiting for the window
 that is dropped, while the score itself is formed nine cycles later. A window
 that starts right behind the scored one is therefore the dropped one, however
 soon it follows. A ``SWEEP`` write takes effect in the cycle after the core half
-of the bridge performs it. Its outcome is only defined for a line with no
-beats in flight, so firmware starts a sweep between two symbols of the line.
+of the bridge performs it, or one cycle later where that cycle holds the last
+beat or the compare of a scored window of any line. Its outcome is only
+defined for a line with no beats in flight, so firmware starts a sweep between
+two symbols of the line.
 
 Selection issue. Each line has a selection register and an issue-pending bit
 in the score unit. An issue sets both, and each partition's link takes the
