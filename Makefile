@@ -16,10 +16,10 @@ RC_SPREAD := 0.12
 extraction_settings = FLOW_EXTRACTION_RULES=$(EXTRACTION_RULES) FLOW_RC_SPREAD=$(RC_SPREAD)
 FINISH_EXTRACTION := flow/common/extract.tcl scripts/scale_spef.py $(EXTRACTION_RULES)
 
-# Product: release 4.0's seven candidates, or with PRODUCT=c10 the ten-candidate derivative, which
-# has its own design files, constraints, settings and build folders (Specification, section
-# Ten-candidate derivative). Release 4.0's layout is built for its 130 MHz grade, the derivative's
-# for 115 MHz alone.
+# Product: seven candidates, or with PRODUCT=c10 the ten-candidate derivative, which has its own
+# design files, constraints, settings and build folders (Specification, section Ten-candidate
+# derivative). The seven-candidate layout is built for its 130 MHz grade, the derivative's for
+# 115 MHz alone.
 PRODUCT ?=
 ifeq ($(PRODUCT),)
 SUFFIX :=
@@ -293,7 +293,7 @@ clean-top:
 ## The project's own checks (scan shift, four-state reset, flat timing, floorplan targets)
 -include scripts/checks.mk
 
-## The ten-candidate derivative's pins and limits, and release 4.0 unchanged beside it
+## The ten-candidate derivative's pins and limits, and the seven-candidate product unchanged beside it
 -include scripts/derivative.mk
 
 ## Lockstep comparison of the RTL with earlier releases

@@ -342,7 +342,7 @@ in Access timing below.
      -
      - R
      - 7:4
-     - 4 (3 in release 3.1, 2 in 3.0)
+     - 5 (4 in releases 4.0 and 5.0, 3 in 3.1, 2 in 3.0)
      - ``LAYOUT_REVISION``, the layout revision, which names the function
        the part carries (see below)
    * - 0x0004
@@ -417,8 +417,8 @@ a read in those cycles returned 0 beside the old best.
 The layout revision in ``INFO`` bits 7:4 tells firmware which function of the
 top it is talking to. Each metal-only revision raises it by one, and changes
 it in the metal and via layers alone. A new base layout, laid out from the
-RTL, reads the revision whose function it equals, so the count does not start
-again. The base layout of release 2.0 has the function of layout revision 2
+RTL, reads the revision whose function it equals, or the next number where its
+function is new (releases 4.0 and 6.0), so the count does not start again. The base layout of release 2.0 has the function of layout revision 2
 and reads 2. Its first metal-only revision will read 3, the next 4, and so on.
 
 .. list-table::
@@ -451,9 +451,15 @@ and reads 2. Its first metal-only revision will read 3, the next 4, and so on.
    * - 5.0, ten-candidate derivative
      - new base at ten candidates, with the function of 4.0
      - 4
+   * - 6.0, both products
+     - new base of the top for both products and both speed grades, from RTL
+       whose bridge completes an access at one register (Specification,
+       section APB bridge and registers); the partitions of 4.0 and 5.0
+     - 5
 
-Release 5.0 holds two products. Bits 3:0 tell them apart (7 in release 4.0's
-product, 10 in the derivative), and bits 7:4 give the revision within each.
+Releases 5.0 and 6.0 hold two products. Bits 3:0 tell them apart (7 in release
+4.0's product, 10 in the derivative), and bits 7:4 give the revision within
+each.
 
 Outcomes where requests meet at the top:
 

@@ -1,5 +1,5 @@
-# Metal-only rehearsal of release 4.0: an edit of each level that changes no function, made on the
-# routed layouts by both metal-only stages and signed off against them
+# Metal-only rehearsal on the seven-candidate product's routed layouts: an edit of each level that
+# changes no function, made by both metal-only stages and signed off against them
 
 # Each level's stage takes its own edit, and the top is streamed with the changed partition, so
 # that any make call that reads the changed layouts can name both edits and find both stages

@@ -40,7 +40,7 @@ endef
 .PHONY: own-checks
 ifeq ($(PRODUCT),)
 own-checks: scan-shift-partition scan-shift-top fourstate gatesim-layout gatesim-running gatesim-stall check-top-floorplan flat-timing \
-	clock-skew flat-timing-130 clock-skew-130 spare-leaves spare-outputs lockstep grade-check metal-configs macro-power
+	clock-skew flat-timing-130 clock-skew-130 spare-leaves spare-outputs lockstep lockstep-bridge-bad grade-check metal-configs macro-power
 else
 # The derivative has no 130 MHz grade, no metal-only configuration and no earlier release to run
 # in lockstep with, and its limits are held to the locked ones instead

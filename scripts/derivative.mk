@@ -1,5 +1,5 @@
-# The ten-candidate derivative beside release 4.0: its pins, its limits against the locked ones,
-# and release 4.0's netlists and layouts against release 4.0's own build
+# The ten-candidate derivative beside the seven-candidate product: its pins, its limits against the
+# locked ones, and the seven-candidate product's netlists and layouts against release 6.0's build
 
 ## Pins
 
@@ -30,29 +30,30 @@ derivative-limits-bad:
 	@grep -q 'FAIL teq_top: power_mw is 120.0' $(CHECKS)/derivative_limits_bad.log \
 		&& grep -q 'FAIL teq_top: differs beyond .*uncertainty' $(CHECKS)/derivative_limits_bad.log
 
-## Release 4.0 unchanged
+## The seven-candidate product unchanged
 
-# Release 4.0's synthesized netlists, routed layouts and metal-only rehearsal of both levels, as
-# this tree builds them, against the sha256 of release 4.0's own fresh build
-RELEASE_40_HASHES := runs/release-4.0.sha256
-RELEASE_40_FILES := $(foreach level,teq_partition teq_top,$(addprefix $(BUILD)/$(level)/,synth.v final.def final.gds metal/final.def metal/final.gds))
+# The seven-candidate product's synthesized netlists, routed layouts and metal-only rehearsal of
+# both levels, as this tree builds them, against the sha256 of release 6.0's build: the partition's
+# files are release 4.0's, and the top's those of its layout with the mended bridge
+RELEASE_HASHES := runs/release-6.0.sha256
+RELEASE_FILES := $(foreach level,teq_partition teq_top,$(addprefix $(BUILD)/$(level)/,synth.v final.def final.gds metal/final.def metal/final.gds))
 
-.PHONY: release-4.0-equal release-4.0-equal-bad release-4.0-hashes
-release-4.0-equal:
-	python3 scripts/equal_files.py $(RELEASE_40_HASHES) .
+.PHONY: release-6.0-equal release-6.0-equal-bad release-6.0-hashes
+release-6.0-equal:
+	python3 scripts/equal_files.py $(RELEASE_HASHES) .
 
 # A copy of the built files with one wire of the partition's DEF moved
-release-4.0-equal-bad:
+release-6.0-equal-bad:
 	rm -rf $(BUILD)/checks/equal_bad && mkdir -p $(BUILD)/checks/equal_bad
-	cp --parents $(RELEASE_40_FILES) $(BUILD)/checks/equal_bad/
+	cp --parents $(RELEASE_FILES) $(BUILD)/checks/equal_bad/
 	awk -f tests/cases/def_wire_moved.awk $(BUILD)/teq_partition/final.def > $(BUILD)/checks/equal_bad/$(BUILD)/teq_partition/final.def
-	$(call expect_failure,python3 scripts/equal_files.py $(RELEASE_40_HASHES) $(BUILD)/checks/equal_bad > $(BUILD)/checks/equal_bad.log)
+	$(call expect_failure,python3 scripts/equal_files.py $(RELEASE_HASHES) $(BUILD)/checks/equal_bad > $(BUILD)/checks/equal_bad.log)
 	@grep -h 'FAIL\|files equal' $(BUILD)/checks/equal_bad.log
 	@grep -q 'FAIL build/teq_partition/final.def: sha256' $(BUILD)/checks/equal_bad.log
 
-# The list itself, from a build of release 4.0's commit
-release-4.0-hashes:
-	@{ echo "# sha256 of release 4.0's synthesized netlists and routed layouts of both levels, and of its metal-only"; \
-	  echo "# rehearsal of both, from the fresh clone of release 4.0 (commit ebe5fc5); written by"; \
-	  echo "# make release-4.0-hashes in that clone's build"; \
-	  sha256sum $(RELEASE_40_FILES); } > $(RELEASE_40_HASHES)
+# The list itself, from a build of release 6.0's layouts
+release-6.0-hashes:
+	@{ echo "# sha256 of the seven-candidate product's synthesized netlists and routed layouts of both levels, and"; \
+	  echo "# of its metal-only rehearsal of both, as release 6.0 builds them (the partition's are release 4.0's);"; \
+	  echo "# written by make release-6.0-hashes"; \
+	  sha256sum $(RELEASE_FILES); } > $(RELEASE_HASHES)

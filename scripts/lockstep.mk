@@ -12,14 +12,25 @@ LOCKSTEP_PARTITION_CYCLES := 400000
 RELEASE_3.1 := c05a3f5
 LOCKSTEP_MASKS_3.1 := +mask_revision4 +mask_reset
 
+# The APB half of the bridge now lowers its request one apb_clk edge later, at the completing edge,
+# so that apb_ready alone samples the asynchronous copy of rst_n (Specification, section APB bridge
+# and registers). Every access after the first is then taken up to one cycle later, and no window of
+# cycles at the ports holds that, so the reference takes the current APB half in place of its own
+# (mask bridge, in the sources). Every other module of the reference stays release 3.1's, and every
+# port is still compared in every cycle. make lockstep-bridge-bad runs without it and must stop on
+# apb_ready.
+LOCKSTEP_BRIDGE := rtl/top/teq_apb_slave.sv
+
 # Both copies renamed, and each elaborated alone: folder, reference commit,
-# root of the current RTL
+# root of the current RTL, files of the current RTL that replace the reference's
 define lockstep_sources
 	rm -rf $(1) && mkdir -p $(1)/archive
 	@git rev-parse --verify --quiet '$(2)^{commit}' > /dev/null \
 		|| { echo "lockstep: commit $(2) is not in this repository"; exit 1; }
 	git archive -o $(1)/reference.tar $(2) rtl designs || { echo "lockstep: rtl/ and designs/ of $(2) can't be checked out"; exit 1; }
 	tar -x -C $(1)/archive -f $(1)/reference.tar
+	@for file in $(4); do test -s $(1)/archive/$$file || { echo "lockstep: $(2) has no $$file to replace"; exit 1; }; \
+		cp $(3)/$$file $(1)/archive/$$file && echo "lockstep: the reference takes the current $$file (mask bridge)"; done
 	@test -s $(1)/archive/designs/teq_top.json || { echo "lockstep: $(2) has no designs/teq_top.json"; exit 1; }
 	@python3 scripts/rename_modules.py reference_ $(1)/archive $(1)/reference $$(jq -r '.files[]' $(1)/archive/designs/teq_top.json) > $(1)/reference.f
 	@python3 scripts/rename_modules.py current_ $(3) $(1)/current $(TOP_FILES) > $(1)/current.f
@@ -76,7 +87,7 @@ endef
 lockstep: lockstep-3.1
 
 lockstep-3.1:
-	$(call lockstep_sources,$(LOCKSTEP)/3.1,$(RELEASE_3.1),.)
+	$(call lockstep_sources,$(LOCKSTEP)/3.1,$(RELEASE_3.1),.,$(LOCKSTEP_BRIDGE))
 	$(call lockstep_lists,$(LOCKSTEP)/3.1)
 	@{ $(call lockstep_bench_lines,$(LOCKSTEP_MASKS_3.1)); \
 		$(call lockstep_top_lines,$(LOCKSTEP_MASKS_3.1),$(LOCKSTEP_SEEDS)); \
@@ -92,7 +103,7 @@ lockstep-bad:
 	rm -rf $(LOCKSTEP)/bad_source && mkdir -p $(LOCKSTEP)/bad_source
 	@cp --parents $(TOP_FILES) $(LOCKSTEP)/bad_source
 	patch -d $(LOCKSTEP)/bad_source -p1 < tests/cases/lockstep_marker_data_gate.patch
-	$(call lockstep_sources,$(LOCKSTEP)/bad,$(RELEASE_3.1),$(LOCKSTEP)/bad_source)
+	$(call lockstep_sources,$(LOCKSTEP)/bad,$(RELEASE_3.1),$(LOCKSTEP)/bad_source,$(LOCKSTEP_BRIDGE))
 	$(call lockstep_lists,$(LOCKSTEP)/bad)
 	@{ $(call lockstep_bench_lines,$(LOCKSTEP_MASKS_3.1),+test=workload ); \
 		$(call lockstep_top_lines,$(LOCKSTEP_MASKS_3.1),1); \
@@ -104,7 +115,7 @@ lockstep-bad:
 # seed 1 of the random top bench, and one of them in seed 2. Each run must stop on a difference
 # that lies wholly in a mask that is off, which the held copy of the reference tells for the reset.
 lockstep-3.1-bad:
-	$(call lockstep_sources,$(LOCKSTEP)/3.1_bad,$(RELEASE_3.1),.)
+	$(call lockstep_sources,$(LOCKSTEP)/3.1_bad,$(RELEASE_3.1),.,$(LOCKSTEP_BRIDGE))
 	$(call lockstep_lists,$(LOCKSTEP)/3.1_bad,+define+LOCKSTEP_HELD_COPY)
 	@{ $(call lockstep_bench_lines,,+test=resets ); \
 		$(call lockstep_top_lines,,1); \
@@ -112,3 +123,16 @@ lockstep-3.1-bad:
 		$(call lockstep_top_lines,+mask_revision4,2,-reset); } > $(LOCKSTEP)/3.1_bad/runs.list
 	$(call lockstep_runs,$(LOCKSTEP)/3.1_bad)
 	@$(call lockstep_report,$(LOCKSTEP)/3.1_bad,--expect-mismatch --within-mask)
+
+# The current RTL against release 3.1 with its own APB half, the other masks on, through the resets
+# run and seed 1 of the random top bench: each must stop on a mismatch of apb_ready
+.PHONY: lockstep-bridge-bad
+lockstep-bridge-bad:
+	$(call lockstep_sources,$(LOCKSTEP)/bridge_bad,$(RELEASE_3.1),.)
+	$(call lockstep_lists,$(LOCKSTEP)/bridge_bad)
+	@{ $(call lockstep_bench_lines,$(LOCKSTEP_MASKS_3.1),+test=resets ); \
+		$(call lockstep_top_lines,$(LOCKSTEP_MASKS_3.1),1); } > $(LOCKSTEP)/bridge_bad/runs.list
+	$(call lockstep_runs,$(LOCKSTEP)/bridge_bad)
+	@$(call lockstep_report,$(LOCKSTEP)/bridge_bad,--expect-mismatch)
+	@test $$(grep -c 'LOCKSTEP MISMATCH .*: apb_ready is' $(LOCKSTEP)/bridge_bad/report.txt) = 2 \
+		|| { echo "lockstep-bridge-bad: a run did not stop on apb_ready"; exit 1; }

@@ -14,7 +14,7 @@ def = "build/teq_top/metal/final.def"
 gds = "build/teq_top/metal/final.gds"
 
 # Every cell of the start keeps its master and place, fill included, and the clock tree, pins and
-# outline stay as they were. The start is release 4.0's routed top, as the stage wrote it out.
+# outline stay as they were. The start is release 6.0's routed top, as the stage wrote it out.
 [frozen]
 start = "build/teq_top/metal/start.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]

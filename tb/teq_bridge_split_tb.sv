@@ -37,7 +37,7 @@ module teq_bridge_split_tb;
 `else
   localparam int CANDIDATES = 7;
 `endif
-  localparam int LAYOUT_REVISION = 4;
+  localparam int LAYOUT_REVISION = 5;
   localparam int INFO_WORD = CANDIDATES | (LAYOUT_REVISION << 4);
 
   localparam logic [15:0] INFO   = 16'h0000;

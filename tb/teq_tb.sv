@@ -16,8 +16,8 @@ module teq_tb;
   int candidates = 0;
   localparam int LINES_ALL = 32;
 
-  // INFO bits 7:4 in layout revision 4 (Interface document, section APB registers)
-  localparam int LAYOUT_REVISION = 4;
+  // INFO bits 7:4 in layout revision 5 (Interface document, section APB registers)
+  localparam int LAYOUT_REVISION = 5;
 
   // STALL in partition INFO, release 3.1 on (Interface document, section Partition registers)
   localparam int STALL_BIT = 8;

@@ -90,16 +90,16 @@ endif
 
 # Everything from a clean checkout: both levels' layouts and their sign-off at both grades, the
 # metal-only rehearsal on the routed levels and its sign-off, the project's own checks and the
-# check that release 4.0's netlists and layouts came out equal, then the same for the derivative
-# (its layouts, its sign-off and its own checks). Each whole run waits for the one before, and the
-# own checks read the layouts and parasitics that the runs judged.
+# check that the seven-candidate product's netlists and layouts came out as release 6.0's, then
+# the same for the derivative (its layouts, its sign-off and its own checks). Each whole run waits
+# for the one before, and the own checks read the layouts and parasitics that the runs judged.
 ifeq ($(PRODUCT),)
-signoff: signoff-levels signoff-eco own-checks release-4.0-equal signoff-derivative
+signoff: signoff-levels signoff-eco own-checks release-6.0-equal signoff-derivative
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 rehearsal signoff-eco: | signoff-levels
 own-checks: | signoff-eco
-release-4.0-equal: | own-checks
-signoff-derivative: | release-4.0-equal
+release-6.0-equal: | own-checks
+signoff-derivative: | release-6.0-equal
 endif
 else
 signoff: signoff-levels own-checks

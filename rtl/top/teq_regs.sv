@@ -122,8 +122,9 @@ module teq_regs #(
   assign done_clear  = done_strobe ? access_wdata : '0;
   assign order_clear = order_strobe ? access_wdata : '0;
 
-  // layout revision, raised by every metal-only revision
-  localparam logic [3:0] LAYOUT_REVISION = 4'd4;
+  // layout revision (Interface, section APB registers), raised by every
+  // metal-only revision and by a new base layout of a new function
+  localparam logic [3:0] LAYOUT_REVISION = 4'd5;
 
   logic [3:0] revision;
 

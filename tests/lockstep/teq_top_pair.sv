@@ -279,9 +279,10 @@ module teq_top #(
 
   // Masks of documented differences
   //
-  // Release 4.0 raises the top's layout revision from 3 to 4 (Interface,
-  // section APB registers). +mask_revision4 leaves out apb_rdata bits 7:4
-  // while the bus holds the answer to an access of the top's INFO (0x0000).
+  // Release 4.0 raised the top's layout revision from 3 to 4, and release 6.0
+  // to 5 (Interface, section APB registers). +mask_revision4 leaves out
+  // apb_rdata bits 7:4 while the bus holds the answer to an access of the
+  // top's INFO (0x0000).
   // apb_rdata keeps an answer until the next access completes, so the owner
   // is the address on the bus while apb_ready is high. A write answers 0 in
   // both copies, so only reads can differ.
