@@ -1195,9 +1195,10 @@ Layout revision
 ---------------
 
 ``INFO`` bits 7:4 read the layout revision (Interface, section APB registers),
-which is 4 in release 4.0, 3 in release 3.1, 2 in releases 3.0, 2.0 and 1.2
-and 1 in release 1.1. Firmware tells release 4.0 from 3.1 and 3.0 by this
-field alone, since 4.0's other visible change, ``STALL``, is also in 3.1. Each bit has a
+which is 5 in release 6.0, 4 in releases 4.0 and 5.0, 3 in release 3.1, 2 in
+releases 3.0, 2.0 and 1.2 and 1 in release 1.1. Firmware tells release 4.0 from
+3.1 and 3.0 by this field alone, since 4.0's other visible change, ``STALL``, is
+also in 3.1, and release 6.0 from 4.0 and 5.0 the same way. Each bit has a
 tie-high and a tie-low cell (``u_regs.u_revision.g_bit[i].u_one`` and
 ``u_zero``), both kept by synthesis and dont_touch in the flow from the spare
 stage on, so the tie repair after placement leaves them as they are. The spare
@@ -1211,7 +1212,8 @@ tie-low cell and bit 1 to its tie-high cell. Release 2.0's RTL sets the value 2
 in ``teq_regs``, so its new base layout is wired for 2 from the start, and its
 first metal-only revision, ECO 2 in release 3.1 (section ECO 2), makes it 3.
 A new base layout takes the next value in its RTL in the same way, so release
-4.0 is wired for 4, and its first metal-only revision will make it 5.
+4.0 is wired for 4 and release 6.0, a new base of the top with the mended
+bridge, for 5. The first metal-only revision of release 6.0 will make it 6.
 
 The metal-only change stage takes an edit of connections on the routed top and
 writes the changed layout beside it (Integration notes, section Spare cells and
@@ -1332,6 +1334,28 @@ record "Release 4.0" lists.
      - the partitions' ``rst_n`` from reset registers of the top, which the
        core's synchronized reset clears
      - the top's flow left the ``rst_n`` wires into the partitions unbounded
+
+Release 6.0 makes the changes below in the top's RTL, which both products
+share. The partitions' RTL is not touched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - 2bb003c
+     - ``apb_ready`` alone samples the APB half's copy of ``rst_n``; the
+       request falls at the completing edge, and ``apb_slverr`` and the read
+       data load whenever the acknowledge meets the request (section APB
+       bridge and registers)
+     - ``rst_n`` falling at the completing edge could complete a transfer whose
+       request stayed high, so the access was performed again after the reset
+       and the next access took its response; the bridge bench fails on the
+       earlier RTL (record "Bridge completion under rst_n")
+   * - 75722bc
+     - layout revision 5
+     - section Layout revision
 
 ECO 2
 -----
