@@ -288,18 +288,20 @@ uses it. This row is what that found.
      - minor
      - The Interface document, section APB registers, states the access
        timing in one table: ``apb_ready`` high 5 to 6 cycles after the setup
-       phase of a register access, read or write, the next access taken 2 to
-       3 cycles after the completing edge, an earlier one waiting with
+       phase of a register access, read or write, the next access taken 3 to
+       4 cycles after the completing edge, an earlier one waiting with
        ``apb_ready`` low, and a read sampled at the third ``clk`` edge after
        the take edge. Eight cycles exceed the return to idle at 115 MHz and
-       at any ``clk`` period up to 46 ns.
+       at any ``clk`` period up to 40 ns.
      - ``test=running``, which fails where a timed read follows the access
        before it by fewer than eight cycles or its setup edge meets a ``clk``
        edge, and the bench's APB master, which waits for ``apb_ready`` with
-       no bound on the count. No project run checks the counts themselves.
-       They were derived from the RTL and measured by a phase sweep of
-       ``teq_top``'s RTL (200 phases at 115 MHz, 100 at 80 MHz) in a
-       simulation that is not kept in the project.
+       no bound on the count. The bridge bench (``make bench-split``) times
+       200 register reads and 200 returns to idle at each grade's period and
+       fails unless both ranges equal the Interface's. The ``SCORE`` and
+       partition rows were derived from the RTL and measured by a phase
+       sweep of ``teq_top``'s RTL (200 phases at 115 MHz, 100 at 80 MHz) in
+       a simulation that is not kept in the project.
    * - P4
      - The hand-off SPEF was the router's own extraction, with 3.05% more
        capacitance than sign-off's in the partition and 2.16% more at the
@@ -952,7 +954,8 @@ counts; and the IR-drop share.
        3.1) and its revision table stopped at 3.1, while the RTL reads 4.
        The Integration notes had nothing on the derivative.
      - minor
-     - The Interface document gives 4 and the rows of releases 4.0 and 5.0,
-       and the Integration notes gain a section on the derivative.
-     - every bench run's start-up check of ``INFO`` (revision 4, and 7 or
+     - The Interface document gives the revision that the RTL reads (5 from
+       release 6.0 on) and a row for each release, and the Integration notes
+       gain a section on the derivative.
+     - every bench run's start-up check of ``INFO`` (revision 5, and 7 or
        10 candidates)
