@@ -8,7 +8,7 @@ teq_partition,excepted_endpoints,0
 teq_partition,exceptions,4
 teq_partition,hold_slack_ns,0.134469
 teq_partition,period_ns,8.695
-teq_partition,power_mw,15.9609
+teq_partition,power_mw,15.6344
 teq_partition,setup_slack_ns,0.410192
 teq_partition,synth_cells,16981
 teq_partition,timed_endpoints,11832
@@ -22,7 +22,7 @@ teq_partition_130,excepted_endpoints,0
 teq_partition_130,exceptions,4
 teq_partition_130,hold_slack_ns,0.134469
 teq_partition_130,period_ns,7.692
-teq_partition_130,power_mw,17.7082
+teq_partition_130,power_mw,17.5356
 teq_partition_130,setup_slack_ns,0.284997
 teq_partition_130,synth_cells,16981
 teq_partition_130,timed_endpoints,11832
@@ -36,7 +36,7 @@ teq_partition_c10,excepted_endpoints,0
 teq_partition_c10,exceptions,4
 teq_partition_c10,hold_slack_ns,0.121025
 teq_partition_c10,period_ns,8.695
-teq_partition_c10,power_mw,21.9011
+teq_partition_c10,power_mw,21.5722
 teq_partition_c10,setup_slack_ns,0.356815
 teq_partition_c10,synth_cells,21887
 teq_partition_c10,timed_endpoints,14660
@@ -50,7 +50,7 @@ teq_partition_metal,excepted_endpoints,0
 teq_partition_metal,exceptions,4
 teq_partition_metal,hold_slack_ns,0.134469
 teq_partition_metal,period_ns,8.695
-teq_partition_metal,power_mw,15.9613
+teq_partition_metal,power_mw,15.6344
 teq_partition_metal,setup_slack_ns,0.410192
 teq_partition_metal,synth_cells,16981
 teq_partition_metal,timed_endpoints,11832

@@ -87,9 +87,9 @@ reason = "APB accesses are word aligned, so the byte address bits are ignored"
 # the fuse square take their current from the east end and from the TopMetal1 stripes.
 [power]
 # Each partition draws what the grade's partition sign-off measured on its workload at 130 MHz
-# (17.71 mW in release 4.0), rounded up, since its timing views carry no power of their own (make
+# (17.54 mW in release 6.0), rounded up, since its timing views carry no power of their own (make
 # macro-power).
-macro_mw.teq_partition = 17.8
+macro_mw.teq_partition = 17.6
 sources.VDD = [
     ["TopMetal2", 4.38, 406.00], ["TopMetal2", 4.38, 438.40], ["TopMetal2", 4.38, 488.80],
     ["TopMetal2", 4.38, 539.20], ["TopMetal2", 4.38, 589.60], ["TopMetal2", 4.38, 640.00],

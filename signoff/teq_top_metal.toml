@@ -114,9 +114,9 @@ reason = "APB accesses are word aligned, so the byte address bits are ignored"
 # outline. Each strap that reaches the west or the east edge is fed at that end; those that stop at
 # the fuse square take their current from the east end and from the TopMetal1 stripes.
 [power]
-# Each partition draws what its own sign-off measured on its workload (15.96 mW in release 4.0's
+# Each partition draws what its own sign-off measured on its workload (15.63 mW in release 6.0's
 # rehearsal), rounded up, since its timing views carry no power of their own (make macro-power).
-macro_mw.teq_partition = 16.0
+macro_mw.teq_partition = 15.7
 sources.VDD = [
     ["TopMetal2", 4.38, 406.00], ["TopMetal2", 4.38, 438.40], ["TopMetal2", 4.38, 488.80],
     ["TopMetal2", 4.38, 539.20], ["TopMetal2", 4.38, 589.60], ["TopMetal2", 4.38, 640.00],
