@@ -60,12 +60,31 @@ hand-off behind.
      - ``budgets.rst``, the Port budgets document
      -
 
-Release 4.0 is a new base layout of both levels, so a chip that has placed
-release 3.1 takes all of its views again. For integration three things change
+Release 6.0 is a new base layout of the top in both products, from RTL whose
+bridge decides an access's completion at one register (Specification, section
+APB bridge and registers). The partitions' layouts and views are release
+4.0's and 5.0's, byte for byte, so a chip that has placed release 4.0 or 5.0
+takes the top's views again and keeps the partition's. For integration two
+things change since release 4.0:
+
+* ``INFO`` bits 7:4 read layout revision 5 in both products, where releases
+  4.0 and 5.0 read 4.
+* The bridge lowers its request at the completing edge, one ``apb_clk`` cycle
+  later than before, so back-to-back APB accesses to registers below 0x1000
+  complete every 8 to 10 cycles at 115 MHz and every 8 to 9 at 130 MHz, one
+  cycle more (Interface, section Access timing). An access that ``rst_n``
+  meets at its completing edge completes with its own response before the
+  reset, or is performed again after it and completes then.
+
+The pins, the outlines, the pin tables, the partition placements, the port
+budgets and the constraints do not change.
+
+Release 4.0 was a new base layout of both levels, so a chip that had placed
+release 3.1 took all of its views again. For integration three things changed
 since release 3.1:
 
 * ``INFO`` bits 7:4 at APB address 0x0000 read layout revision 4, where
-  release 3.1 reads 3 and release 3.0 reads 2. ``STALL`` (partition ``INFO``
+  release 3.1 read 3 and release 3.0 read 2. ``STALL`` (partition ``INFO``
   bit 8) is present in 3.1 and 4.0, so firmware tells the three releases apart
   by the revision alone.
 * Each partition leaves reset three ``clk`` cycles after the top's core logic,
@@ -898,9 +917,10 @@ document.
 Ten-candidate derivative
 ------------------------
 
-Release 5.0 holds two products. Release 4.0's, with seven candidates per line,
-is unchanged: its netlists, layouts and views are built from the same files and
-come out with the sha256 of release 4.0's own build. The derivative has ten
+Releases 5.0 and 6.0 hold two products. In release 6.0 the seven-candidate
+product's partition is release 4.0's, and its top is laid out again with the
+mended bridge; ``make release-6.0-equal`` holds its netlists and layouts to the
+sha256 of release 6.0's build (``runs/release-6.0.sha256``). The derivative has ten
 candidates per line and is a hard block of its own, for a chip that wants the
 larger search. It is built from the same RTL with ``TEQ_CANDIDATES=10`` and is
 signed off at 115 MHz only. A chip takes one product or the other, never both,
@@ -926,8 +946,8 @@ because the cell and module names inside the views are ``teq_partition`` and
      - x 2.88 and 1622.88 um, y 440 and 1258.68 um
      - x 2.88 and 1802.88 um, y 440 and 1390.98 um
    * - ``INFO`` bits 3:0 and 7:4
-     - 7, 4
-     - 10, 4
+     - 7, 5
+     - 10, 5
    * - core clock
      - 115 or 130 MHz
      - 115 MHz
