@@ -57,61 +57,61 @@ teq_partition_metal,timed_endpoints,11832
 teq_partition_metal,wire_length_um,1.08605e+06
 teq_top,bench_sample_cycles,44
 teq_top,bench_select_latency,14
-teq_top,cell_area_um2,541094
+teq_top,cell_area_um2,548112
 teq_top,core_area_um2,6.16783e+06
 teq_top,die_area_um2,6.1861e+06
-teq_top,excepted_endpoints,381
+teq_top,excepted_endpoints,345
 teq_top,exceptions,14
-teq_top,hold_slack_ns,0.115588
+teq_top,hold_slack_ns,0.121551
 teq_top,max_delays_ns,45.595
 teq_top,period_ns,8.695
-teq_top,power_mw,78.0138
-teq_top,setup_slack_ns,1.42305
-teq_top,synth_cells,24052
+teq_top,power_mw,77.163
+teq_top,setup_slack_ns,1.51629
+teq_top,synth_cells,23945
 teq_top,timed_endpoints,22482
-teq_top,wire_length_um,2.32052e+06
+teq_top,wire_length_um,2.35731e+06
 teq_top_130,bench_sample_cycles,44
 teq_top_130,bench_select_latency,14
-teq_top_130,cell_area_um2,541094
+teq_top_130,cell_area_um2,548112
 teq_top_130,core_area_um2,6.16783e+06
 teq_top_130,die_area_um2,6.1861e+06
-teq_top_130,excepted_endpoints,381
+teq_top_130,excepted_endpoints,345
 teq_top_130,exceptions,14
-teq_top_130,hold_slack_ns,0.115588
+teq_top_130,hold_slack_ns,0.121551
 teq_top_130,max_delays_ns,52.387
 teq_top_130,period_ns,7.692
-teq_top_130,power_mw,86.5415
-teq_top_130,setup_slack_ns,0.420051
-teq_top_130,synth_cells,24052
+teq_top_130,power_mw,86.5246
+teq_top_130,setup_slack_ns,0.513289
+teq_top_130,synth_cells,23945
 teq_top_130,timed_endpoints,22482
-teq_top_130,wire_length_um,2.32052e+06
+teq_top_130,wire_length_um,2.35731e+06
 teq_top_c10,bench_sample_cycles,44
 teq_top_c10,bench_select_latency,14
-teq_top_c10,cell_area_um2,550052
+teq_top_c10,cell_area_um2,547584
 teq_top_c10,core_area_um2,7.79625e+06
 teq_top_c10,die_area_um2,7.8168e+06
-teq_top_c10,excepted_endpoints,381
+teq_top_c10,excepted_endpoints,345
 teq_top_c10,exceptions,14
-teq_top_c10,hold_slack_ns,0.121568
+teq_top_c10,hold_slack_ns,0.127133
 teq_top_c10,max_delays_ns,45.595
 teq_top_c10,period_ns,8.695
-teq_top_c10,power_mw,105.1
-teq_top_c10,setup_slack_ns,0.761203
-teq_top_c10,synth_cells,23738
+teq_top_c10,power_mw,102.664
+teq_top_c10,setup_slack_ns,0.539413
+teq_top_c10,synth_cells,23640
 teq_top_c10,timed_endpoints,22482
-teq_top_c10,wire_length_um,2.37618e+06
+teq_top_c10,wire_length_um,2.34344e+06
 teq_top_metal,bench_sample_cycles,44
 teq_top_metal,bench_select_latency,14
-teq_top_metal,cell_area_um2,541094
+teq_top_metal,cell_area_um2,548112
 teq_top_metal,core_area_um2,6.16783e+06
 teq_top_metal,die_area_um2,6.1861e+06
-teq_top_metal,excepted_endpoints,381
+teq_top_metal,excepted_endpoints,345
 teq_top_metal,exceptions,14
-teq_top_metal,hold_slack_ns,0.115588
+teq_top_metal,hold_slack_ns,0.121551
 teq_top_metal,max_delays_ns,45.595
 teq_top_metal,period_ns,8.695
-teq_top_metal,power_mw,78.0138
-teq_top_metal,setup_slack_ns,1.42305
-teq_top_metal,synth_cells,24052
+teq_top_metal,power_mw,77.163
+teq_top_metal,setup_slack_ns,1.51629
+teq_top_metal,synth_cells,23945
 teq_top_metal,timed_endpoints,22482
-teq_top_metal,wire_length_um,2.32053e+06
+teq_top_metal,wire_length_um,2.35733e+06
