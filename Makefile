@@ -342,20 +342,25 @@ $(BUILD)/%/handoff/min.spef: $(BUILD)/%/final.spef scripts/scale_spef.py Makefil
 handoff_sdc = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)/handoff/$(mode).$(corner).sdc))
 handoff_constraints = constraints/$(1)$(SUFFIX).func.sdc $(if $(PRODUCT),,constraints/$(1)_130.func.sdc) constraints/$(1).shift.sdc
 
-# level, build folder
+# level, build folder. Each port delay counts from the register that sign-off's slack group chose
+# for its clock in the same mode and corner (scripts/handoff_sdc.tcl), in the folder of its run of
+# the grade: the 130 MHz run for func_130, the grade's own for func and shift.
 define write_handoff_sdc
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 		case $$mode in func_130) sdc=constraints/$(1)_130.func.sdc ;; func) sdc=constraints/$(1)$(SUFFIX).func.sdc ;; *) sdc=constraints/$(1).$$mode.sdc ;; esac; \
+		case $$mode in func_130) reference=$(HANDOFF_SIGNOFF)_$(1)_130/timing/func ;; *) reference=$(HANDOFF_SIGNOFF)_$(1)$(SUFFIX)/timing/$$mode ;; esac; \
 		case $$corner in slow) spef=$(2)/handoff/max.spef ;; fast) spef=$(2)/handoff/min.spef ;; *) spef=$(2)/final.spef ;; esac; \
 		FLOW_LAYOUT=$(2) FLOW_CORNER=$$corner HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$mode HANDOFF_CONSTRAINTS=$$sdc \
-			HANDOFF_SPEF=$$spef HANDOFF_SDC=$(2)/handoff/$$mode.$$corner.sdc \
+			HANDOFF_REFERENCE=$$reference HANDOFF_SPEF=$$spef HANDOFF_SDC=$(2)/handoff/$$mode.$$corner.sdc \
 			$(call layout,scripts/handoff_sdc.tcl,$(2)/handoff/$$mode.$$corner.log) > /dev/null || exit 1; \
 		grep -h '^handoff:' $(2)/handoff/$$mode.$$corner.log; \
 	done; done
 endef
 
-$(eval $(call stage_inputs,$(PARTITION_RELEASE)/handoff/sdc.inputs,$(PARTITION_RELEASE)/final.odb $(PARTITION_RELEASE)/final.spef $(PARTITION_RELEASE)/handoff/max.spef $(PARTITION_RELEASE)/handoff/min.spef $(PARTITION_SETUP) $(call handoff_constraints,teq_partition) $(SIGNOFF_SDC) scripts/handoff_sdc.tcl,$(TOOL_VERSIONS)))
-$(eval $(call stage_inputs,$(TOP_RELEASE)/handoff/sdc.inputs,$(TOP_RELEASE)/final.odb $(TOP_RELEASE)/final.spef $(TOP_RELEASE)/handoff/max.spef $(TOP_RELEASE)/handoff/min.spef $(TOP_SETUP) $(call handoff_constraints,teq_top) $(SIGNOFF_SDC) scripts/handoff_sdc.tcl,$(TOOL_VERSIONS)))
+HANDOFF_SIGNOFF := $(BUILD)/signoff/handoff
+handoff_signoff_reports = $(HANDOFF_SIGNOFF)_$(1)$(SUFFIX)/report.json $(if $(PRODUCT),,$(HANDOFF_SIGNOFF)_$(1)_130/report.json)
+$(eval $(call stage_inputs,$(PARTITION_RELEASE)/handoff/sdc.inputs,$(PARTITION_RELEASE)/final.odb $(PARTITION_RELEASE)/final.spef $(PARTITION_RELEASE)/handoff/max.spef $(PARTITION_RELEASE)/handoff/min.spef $(PARTITION_SETUP) $(call handoff_constraints,teq_partition) $(call handoff_signoff_reports,teq_partition) $(SIGNOFF_SDC) scripts/handoff_sdc.tcl,$(TOOL_VERSIONS)))
+$(eval $(call stage_inputs,$(TOP_RELEASE)/handoff/sdc.inputs,$(TOP_RELEASE)/final.odb $(TOP_RELEASE)/final.spef $(TOP_RELEASE)/handoff/max.spef $(TOP_RELEASE)/handoff/min.spef $(TOP_SETUP) $(call handoff_constraints,teq_top) $(call handoff_signoff_reports,teq_top) $(SIGNOFF_SDC) scripts/handoff_sdc.tcl,$(TOOL_VERSIONS)))
 
 $(call handoff_sdc,$(PARTITION_RELEASE)) &: $(PARTITION_RELEASE)/handoff/sdc.inputs
 	$(call write_handoff_sdc,teq_partition,$(PARTITION_RELEASE))
@@ -365,7 +370,6 @@ $(call handoff_sdc,$(TOP_RELEASE)) &: $(TOP_RELEASE)/handoff/sdc.inputs
 
 # Sign-off's slack group on the same layouts, for the table beside the hand-off's own timing, in
 # a folder of each configuration: level, grade suffix, configuration, layout files, constraints
-HANDOFF_SIGNOFF := $(BUILD)/signoff/handoff
 
 define signoff_slack
 $(HANDOFF_SIGNOFF)_$(1)$(2)/report.json: $(4) $(5) $(SIGNOFF_SDC) $(3) $(3:.toml=.limits.toml)

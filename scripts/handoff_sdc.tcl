@@ -1,12 +1,14 @@
 # Hand-off SDC of one level (HANDOFF_LEVEL), mode (HANDOFF_MODE, named by grade) and corner
 # (FLOW_CORNER) from the constraints in HANDOFF_CONSTRAINTS, the routed design with its tree and the
-# corner's parasitics (HANDOFF_SPEF), written to HANDOFF_SDC
+# corner's parasitics (HANDOFF_SPEF), written to HANDOFF_SDC. HANDOFF_REFERENCE names the folder of
+# sign-off's timing of the same mode (timing/<mode> of its slack group on the same layout).
 
 set level $::env(HANDOFF_LEVEL)
 set mode $::env(HANDOFF_MODE)
 set constraints $::env(HANDOFF_CONSTRAINTS)
 set parasitics $::env(HANDOFF_SPEF)
 set output $::env(HANDOFF_SDC)
+set reference_folder $::env(HANDOFF_REFERENCE)
 
 source flow/$level/setup.tcl
 set layout [expr {[info exists ::env(FLOW_LAYOUT)] ? $::env(FLOW_LAYOUT) : $build}]
@@ -22,6 +24,35 @@ read_spef $parasitics
 # output's reference pin as a capture clock instead (early for -max, late for -min), which at the
 # slow corner tightens every output of the partition by 0.117 ns.
 # Arrivals differ by corner, so each corner gets an SDC of its own.
+#
+# The register that a clock's port delays count from is the one that sign-off's timer chose in its
+# own run of this mode and corner, read from the effective SDC that it wrote. The constraints ask
+# for the register nearest the clock's mean arrival, and the router's timer, whose arrivals differ
+# from sign-off's by picoseconds, can pick a neighbour a few picoseconds from sign-off's, which
+# would move every port delay of that clock by as much.
+proc signoff_reference_pins {folder corner} {
+    set found [glob -nocomplain -directory $folder ${corner}_*/effective.sdc]
+    if {[llength $found] != 1} { error "no single effective SDC of corner $corner in $folder: $found" }
+    set path [lindex $found 0]
+    set file [open $path]
+    set text [read $file]
+    close $file
+    set pins {}
+    foreach line [split $text \n] {
+        if {![regexp {^set_(input|output)_delay } $line]} continue
+        if {![regexp {\-reference_pin \[get_pins \{([^\}]*)\}\]} $line -> pin]} continue
+        if {![regexp {\-clock \[get_clocks \{([^\}]*)\}\]} $line -> clock]} { error "a reference pin without a clock in $path: $line" }
+        if {[dict exists $pins $clock] && [dict get $pins $clock] ne $pin} {
+            error "two reference pins of clock $clock in $path: [dict get $pins $clock] and $pin"
+        }
+        dict set pins $clock $pin
+    }
+    if {![dict size $pins]} { error "no reference pin in $path" }
+    puts "handoff: reference pins of sign-off's $corner run: $pins"
+    return $pins
+}
+set signoff_pins [signoff_reference_pins $reference_folder $corner]
+
 proc clock_arrival {clock pin edge} {
     with_output_to_variable text { report_arrival -digits 6 $pin }
     set pattern "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)"
@@ -50,6 +81,10 @@ proc port_delay_in_numbers {command direction words} {
         }
     }
     if {$clock eq "" || $delay_at < 0} { error "port delay without a clock or a value: $words" }
+    if {![dict exists $::signoff_pins $clock]} { error "sign-off's run has no reference pin of clock $clock" }
+    set name [dict get $::signoff_pins $clock]
+    set pin [get_pins $name]
+    if {[llength $pin] != 1 || [get_full_name $pin] ne $name} { error "sign-off's reference pin $name is not one pin here: $pin" }
 
     set sides {}
     foreach side {max min} {
