@@ -882,7 +882,8 @@ counts; and the IR-drop share.
        against measured 15.96 and 17.71 mW.
      - serious
      - Every top configuration counts the partition's own measured power
-       rounded up (release 4.0's now 16.0 and 17.8 mW), and the derivative's
+       rounded up (the seven-candidate product's 15.7 and 17.6 mW, the
+       derivative's 21.6 mW), and the derivative's
        sources come from its DEF by ``scripts/power_sources.py``, which
        gives release 4.0's lists exactly from its DEF.
      - ``make macro-power`` and ``make macro-power-bad``, sign-off's power
@@ -930,7 +931,7 @@ counts; and the IR-drop share.
      - The derivative's checks write under ``build/c10``, its hand-off files
        carry ``_c10``, budgets and constraints follow the product, and RTL
        simulations take the define.
-     - ``make PRODUCT=c10 own-checks``, then ``make release-4.0-equal``
+     - ``make PRODUCT=c10 own-checks``, then ``make release-6.0-equal``
    * - D6
      - The shift budgets were kept without a figure, and the budgets rest on
        one trial placement, where release 4.0's ``cfg_req_ready`` share grew

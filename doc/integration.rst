@@ -158,7 +158,11 @@ check, with no clock reconvergence credit. The router's timer reads an output's
 reference pin the other way round, as it would a capture clock, and an SDC
 written that way was 0.117 ns tighter than sign-off at every output of the
 partition in functional mode at the slow corner, and up to 0.21 ns at the
-top's.
+top's. The register that stands for the mean is the one that sign-off's timer
+chose for that clock, mode and corner, read from the effective SDC of its
+slack group: the router's timer, whose arrivals differ from sign-off's by
+picoseconds, can choose a neighbour, and on release 6.0's top at the slow
+corner it chose an ``apb_clk`` register 2.8 ps earlier than sign-off's.
 
 As a check of the views themselves, ``make handoff`` times each level from the
 hand-off files alone with the kit's cell and SRAM views, in the modes ``func``,
@@ -168,8 +172,9 @@ configurations (``teq_partition``, ``teq_partition_130``, ``teq_top`` and
 ``teq_top_130``), the shared shift rows against both grades' runs
 (``timing.txt``). Since the hand-off's SPEF is sign-off's own extraction, net by
 net, the two agree to rounding, and the hand-off stops if a row differs by more
-than 1 ps. In ``make handoff`` at commit 26558a8 all 48 rows agreed within
-1 ps (section What was run). A chip can therefore budget against the hand-off
+than 1 ps. In ``make handoff`` at commit 3e4c290 all 48 rows of the
+seven-candidate product and all 24 of the derivative agreed within 1 ps
+(section What was run). A chip can therefore budget against the hand-off
 files directly, at either grade.
 
 Up to release 1.2 the SPEF was the router's own extraction, which read 3.05% more
@@ -433,9 +438,10 @@ of the 14,499 ``clk`` registers. Inside the block the trees of the top and of
 the partitions are balanced by the block's own flow. The same run found the
 largest skew between the two registers of any path through a partition port to
 be 0.382 ns at the slow corner, within the 0.8 ns that the port budgets set
-aside for the clock trees at both grades. On the layouts built for 130 MHz the
-largest such skew is 0.405 ns (``make clock-skew`` and ``clock-skew-130`` in
-``make handoff`` at commit 26558a8).
+aside for the clock trees at both grades. On release 6.0's layouts, built for
+130 MHz, the largest such skew is 0.337 ns, and 0.521 ns on the derivative's
+(``make clock-skew`` and ``clock-skew-130`` in the fresh clone of commit
+72cb6e5).
 
 Resets
 ------
@@ -931,7 +937,7 @@ because the cell and module names inside the views are ``teq_partition`` and
    :header-rows: 1
 
    * - Item
-     - Release 4.0's product
+     - Seven-candidate product
      - Derivative
    * - top outline
      - 2945.76 x 2100 um
@@ -952,8 +958,8 @@ because the cell and module names inside the views are ``teq_partition`` and
      - 115 or 130 MHz
      - 115 MHz
    * - power on the bench's workload run
-     - 78.41 mW, each partition 16.0 mW
-     - 105.10 mW, each partition 22.0 mW (21.90 measured)
+     - 77.16 mW, each partition 15.7 mW (15.63 measured)
+     - 102.66 mW, each partition 21.6 mW (21.57 measured)
    * - hand-off files
      - ``teq_partition.*``, ``teq_top.*``, ``partition_pins.tsv``,
        ``top_pins.tsv``, ``timing.txt``, ``flat_timing.txt``
@@ -978,16 +984,18 @@ Firmware reads ``INFO`` bits 3:0 first to know which product it talks to. At
 ten candidates ``DELAY[c]`` runs to word 9 of each partition's page, a sweep
 tests candidates 0 to 9, ``BEST[L]`` bits 19:16 carry up to 9, and the score
 window holds candidates 8 and 9 in word 4 of each line. A ``TARGET`` access
-waits at most 10 cycles for a free slot, against 7 in release 4.0's product.
+waits at most 10 cycles for a free slot, against 7 in the seven-candidate product.
 
 What was run
 ------------
 
-The hand-off carries release 4.0's layouts, built for 130 MHz, and the
-derivative's, built for 115 MHz, which make lays out from ``rtl/`` as it
-stands. The runs below are from the fresh clone of release 5.0 (commit
-e6951a8), whose ``make signoff handoff`` judged both products (record
-"Ten-candidate derivative", section Release 5.0).
+The hand-off carries the seven-candidate product's layouts, built for
+130 MHz, and the derivative's, built for 115 MHz, which make lays out from
+``rtl/`` as it stands. The runs below are from a fresh clone of commit
+72cb6e5, whose ``make signoff`` judged both products, and from ``make
+handoff`` in the same clone at commit 3e4c290, release 6.0, which changes only
+the hand-off's SDC script and its make rules (record "Bridge completion under
+rst_n", section Release 6.0).
 
 .. list-table::
    :header-rows: 1
@@ -997,25 +1005,25 @@ e6951a8), whose ``make signoff handoff`` judged both products (record
      - 130 MHz
      - Derivative, 115 MHz
    * - whole sign-off of the partition
-     - ``SIGNOFF PASS``, setup +0.410 ns, hold +0.134 ns, 15.96 mW
-     - ``SIGNOFF PASS``, setup +0.285 ns, hold +0.134 ns, 17.71 mW
-     - ``SIGNOFF PASS``, setup +0.357 ns, hold +0.121 ns, 21.90 mW
+     - ``SIGNOFF PASS``, setup +0.410 ns, hold +0.134 ns, 15.63 mW
+     - ``SIGNOFF PASS``, setup +0.285 ns, hold +0.134 ns, 17.54 mW
+     - ``SIGNOFF PASS``, setup +0.357 ns, hold +0.121 ns, 21.57 mW
    * - whole sign-off of the top
-     - ``SIGNOFF PASS``, setup +1.423 ns, hold +0.116 ns, 78.41 mW
-     - ``SIGNOFF PASS``, setup +0.420 ns, hold +0.116 ns, 87.34 mW
-     - ``SIGNOFF PASS``, setup +0.761 ns, hold +0.122 ns, 105.10 mW
+     - ``SIGNOFF PASS``, setup +1.516 ns, hold +0.122 ns, 77.16 mW
+     - ``SIGNOFF PASS``, setup +0.513 ns, hold +0.122 ns, 86.52 mW
+     - ``SIGNOFF PASS``, setup +0.539 ns, hold +0.127 ns, 102.66 mW
    * - flat timing of both levels (``make flat-timing``,
        ``flat-timing-130``, ``make PRODUCT=c10 flat-timing``)
-     - func setup +1.287 ns, hold +0.113 ns, 0 of 1,920 crossings over
-       budget, least headroom 0.775 ns (``u_part3`` ``scan_in[2]``)
-     - func setup +0.284 ns, hold +0.113 ns, 0 of 1,920 crossings over
-       budget
-     - func setup +0.404 ns, hold +0.035 ns, 0 of 1,920 crossings over
-       budget, least headroom 0.332 ns (``u_part3`` ``scan_in[0]``)
+     - func setup +1.287 ns, hold +0.097 ns, 0 of 1,920 crossings over
+       budget, least headroom 0.720 ns (``u_part3`` ``scan_out[2]``)
+     - func setup +0.284 ns, hold +0.097 ns, 0 of 1,920 crossings over
+       budget, least headroom 0.771 ns
+     - func setup +0.404 ns, hold +0.095 ns, 0 of 1,920 crossings over
+       budget, least headroom 0.501 ns (``u_part3`` ``scan_in[1]``)
    * - clock skew of both levels
-     - 0.381 ns against 0.8 ns
-     - the same trees, 0.381 ns
-     - 0.538 ns against 0.8 ns
+     - 0.337 ns against 0.8 ns
+     - the same trees, 0.337 ns
+     - 0.521 ns against 0.8 ns
    * - timing from the hand-off files alone
      - 48 rows over both grades, each within 1 ps of sign-off
      -

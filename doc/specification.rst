@@ -1681,9 +1681,9 @@ The derivative is a second product of the same RTL with ten candidates per
 line, signed off at 115 MHz in the configurations ``teq_partition_c10`` and
 ``teq_top_c10``. Its partition has ten lanes and three coefficient memories in
 an outline of its own, and its top places four such partitions in an outline
-of its own. Release 4.0's product stays exactly as released: its netlists,
-layouts and rehearsal are built from the same files as before and must come out
-with the sha256 of release 4.0's own build (``make release-4.0-equal``).
+of its own. The seven-candidate product's netlists, layouts and rehearsal
+must come out with the sha256 of release 6.0's build (``make
+release-6.0-equal``), whose partition files are release 4.0's.
 
 ``make PRODUCT=c10 ...`` builds the derivative in ``build/teq_partition_c10``
 and ``build/teq_top_c10`` from its own design files, constraints and flow

@@ -109,6 +109,13 @@ Date        Level          Stage reached    WNS (ns)    TNS (ns)   Hold (ns)  Ov
 2026-12-25  teq_partition  c10 sign-off     +0.357      0          +0.121     --        0       432,266 um2
 2026-12-25  teq_top        c10 sign-off     +0.761      0          +0.122     --        0       550,052 um2
 2026-12-25  both levels    c10 flat         +0.404      0          +0.035     --        --      --
+2026-12-25  teq_top        6.0 sign-off     +1.516      0          +0.122     --        0       548,112 um2
+2026-12-25  teq_top        6.0, 130 MHz     +0.513      0          +0.122     --        0       548,112 um2
+2026-12-25  teq_top        6.0 rehearsal    +1.516      0          +0.122     --        0       548,112 um2
+2026-12-25  teq_top        6.0 c10          +0.539      0          +0.127     --        0       547,584 um2
+2026-12-25  both levels    6.0 flat, 115    +1.287      0          +0.097     --        --      --
+2026-12-25  both levels    6.0 flat, 130    +0.284      0          +0.097     --        --      --
+2026-12-25  both levels    6.0 c10 flat     +0.404      0          +0.095     --        --      --
 ==========  =============  ===============  ==========  =========  =========  ========  ======  ===========
 
 Timing is at the slow corner with ideal clocks and wires estimated from the placement. Overflow
@@ -265,3 +272,8 @@ trial placement of its top gave the partition's budgets. The routed rows are the
 figures on its extraction before the scan chain ends and the floorplan rule were fixed, and the
 sign-off rows are the whole runs with ``--record`` on the final layouts, both ``SIGNOFF PASS``,
 with flat timing of the same layouts at 115 MHz in both modes.
+
+The rows marked 6.0 are release 6.0 (record "Bridge completion under rst_n"): the tops of both
+products laid out again with the mended APB bridge, from the whole sign-off runs at
+``--release`` in the fresh clone of commit 72cb6e5 and its own checks. The partitions' layouts
+are release 4.0's and 5.0's, and their rows are those of the same runs above.
