@@ -217,7 +217,12 @@ changes only ``scripts/handoff_sdc.tcl`` and the hand-off's make rules, which no
 layout or own check reads. In the same clone checked out at 3e4c290, ``make handoff`` passed:
 48 timing rows of the seven-candidate product and 24 of the derivative, each within 1 ps of
 sign-off, with every view of both products built. Release 6.0 is commit 3e4c290; the commits
-after it change only documents. A whole fresh-clone run of 3e4c290 itself was not made.
+after it change only documents. A second fresh clone, of 3e4c290, with no build folder and an
+empty home, ran ``make handoff`` alone in 20 minutes and passed: it laid out both products from
+nothing, ran sign-off's slack groups before it wrote the SDCs, and gave the same 48 and 24 rows,
+and its hand-off files equal the first clone's but for the SPEF files' date line. ``make
+signoff`` was not run again from 3e4c290. ``.ci/run`` on a clean clone of 5e78a86 gave ``ci: 21
+passed, 0 failed`` in 18 minutes.
 
 Not run
 -------
