@@ -36,7 +36,8 @@ first layouts and its trial top placement at hand.
      - serious
      - Per-line selection register written on arrival, marker sent at once
        ahead of waiting results, selection sampled late in the pass (slot 32).
-       At most one result with old tags follows the marker.
+       How many results with old tags can follow the marker is given in the
+       Interface, section Selection link.
      - ``test=latency`` (``FIGURE select_latency``, arrival swept over 52
        phases, tags checked against the model)
    * - R2
